@@ -1,0 +1,255 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second reading of the plan added the
+cases marked R2. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. "Open" in the last
+column means the test is planned and not yet passing; the README lists which
+of them run today.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With the frame macro chosen by the low word-address bit, stages 1 to 6
+       put both words of every butterfly in one single-port macro. A stage
+       then takes 256 cycles and a frame 1,868 against 1,100.
+     - serious
+     - Word m lives in the macro given by the XOR of all bits of m, at
+       address m >> 1 within its slot. Words one bit apart then always sit
+       in different macros, for butterflies and capture pairs alike.
+     - Lane assertion that every stage read and write cycle addresses both
+       macros (lane unit bench, and every testbench run); cycles per frame
+       in the workload run.
+   * - 2
+     - Bin 0 excluded in every mode. A centred carrier's x^2 line (BPSK, ASK)
+       or x^4 line (QPSK, 16-QAM) falls in bin 0, so BPSK reads as QPSK and
+       QPSK as 8PSK, and the ratios lose their DC term.
+     - serious
+     - Bin 0 is a candidate line in x^2 and x^4 and is excluded only in
+       |x|^2. The bin-0 power is kept per carrier and mode, each line takes
+       one peak-list word, and every dwell's features stay in the result
+       table.
+     - Model test: every class at offsets 0, a few kHz and 3 bins, class
+       unchanged. Testbench run ``classify``.
+   * - 3
+     - With fixed scaling a 0 dBFS |x|^2 DC bin reaches 2^32 in 5 frames and
+       a QPSK x^4 line falls under 1 LSB below about -20 dBFS.
+     - serious
+     - A per-carrier power-of-two gain ahead of the nonlinear unit, set from
+       a one-frame power estimate; dwell capped at 4,096 frames; saturation
+       kept as a flagged guard.
+     - Model test: every class from -3 to -30 dBFS at the longest dwell,
+       asserting that no accumulator word saturates.
+   * - 4
+     - Raw |x|^2 into the refiner: its DC term passes into the frequency
+       word as a tone, and detector gain follows carrier power, so a loop
+       model failed to lock at +10 and -20 dB from its design level.
+     - serious
+     - The tap loses its running mean and is scaled by the carrier's gain
+       and the coarse line's line-to-DC ratio, all outside the loop.
+     - Refiner model and RTL tests: QPSK, 16-QAM and BPSK, roll-off 0.2 to
+       0.5, -3 to -30 dBFS, start within half a bin.
+   * - 5
+     - Captures start when a slot frees, so nearly all 64 capture writes of
+       a frame stall the engine; with 20 cycles of turnaround a frame took
+       1,105 cycles.
+     - serious
+     - The lane budget takes all 64 stalls and limits stage turnaround to 12
+       cycles in total, from a fixed butterfly order and read-to-write
+       depth.
+     - Workload run: ``FIGURE frame_cycles`` at most 550 over at least 200
+       frames, and stall cycles per frame.
+   * - 6
+     - Two final passes that meet at offset d < 128 both run at half rate
+       and stay d apart, so every later frame collides; at d = 0 a frame
+       that writes instead of adding could erase another's sum.
+     - serious
+     - Frames start on a 1,100-cycle grid per lane, lane 1 offset by 550
+       (a register). The peak search reads and clears the banks, so no
+       frame is special. Arbiter and forwarding stay for dwell boundaries
+       and tests.
+     - Accumulator unit bench at offsets 0 and 80; testbench run
+       ``lanes_bank`` with sums against the model; workload at offset 550.
+   * - 7
+     - An absent or stopped carrier keeps its capture slot for ever, the
+       dwell never completes, and a fewest-frames scheduler parks every
+       slot on it.
+     - serious
+     - A slot is released after a programmed silence; a dwell ends at N
+       frames or at a cycle limit; short carriers are reported with their
+       count and class none; the peak search skips carriers with no frame.
+     - Testbench: one carrier stopped mid-frame and one absent from reset;
+       the census completes within the limit and the other seven classes
+       match the model.
+   * - 8
+     - With a toggle handshake, hresetn alone after an odd number of
+       transfers causes a phantom core access; an asynchronously cleared
+       strobe can tear a word; rst_n alone during a read can end it OKAY
+       with stale data.
+     - serious
+     - A four-phase level handshake, each side cleared only by its own
+       reset, the core side copying the request payload on its rise, the
+       AHB side answering ERROR from a synchronized copy of the core's
+       reset state.
+     - Testbench run ``resets``: each reset alone at its minimum length in
+       every hclk cycle of a read and a write.
+   * - 9
+     - A capture slot whose clock gate is closed during reset keeps its
+       sample count and mixes old and new samples after reset; from a
+       random start its flops stay unknown.
+     - serious
+     - Every clock gate is held open while its domain's reset is asserted;
+       SRAM enables are held low in reset.
+     - Four-state slice simulation from all-unknown with the stream idle;
+       testbench reset at sample 137 of a frame with the next spectrum
+       compared with the model.
+   * - 10
+     - The SRAMs' hold on DIN and ADDR at the slow corner (0.8 to 1.07 ns)
+       costs hundreds of delay cells per slice with a balanced tree, which
+       the kit update then bans.
+     - serious
+     - All 26 SRAMs are clocked about 0.8 ns early from a clock branch of
+       their own.
+     - Flow: hold report to every SRAM input before repair at both corners
+       and a count of hold-repair cells by type at each level (open until
+       the clock tree is built).
+   * - 11
+     - Counting macros in the 66% gave 43% standard-cell density and a
+       2,030 um slice.
+     - serious
+     - Utilization is standard cells over the core less macros and halos.
+       Not fixed: the die stays near 8.2 mm2 against the 6.5 mm2 estimate,
+       because the 784.48 um macros set the slice width.
+     - Floorplan check: standard-cell utilization per slice, die area and
+       aspect ratio for every placed run.
+
+Second reading (R2)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R2.1
+     - One silent carrier: once every active carrier has a frame it has the
+       fewest, so each free slot takes it, times out and takes it again,
+       until every slot waits on it.
+     - serious
+     - Slots are given by captures started in the dwell, so a timed-out
+       capture counts as that carrier's turn.
+     - Lane unit bench (silent tag) and the testbench's absent-carrier case.
+   * - R2.2
+     - Banks are cleared only by the peak search, so the first dwell after
+       power-up or a core reset adds to whatever the banks hold.
+     - serious
+     - After every core reset the slice writes zero to both banks (512
+       cycles) before any final pass may accumulate.
+     - Accumulator unit bench from random memory contents; gate-level runs
+       start from random memory.
+   * - R2.3
+     - Without a window, a QPSK x^4 line halfway between bins reads 0.41 of
+       its power, below a 16-QAM line on a bin centre.
+     - serious
+     - Each line's score is its peak bin plus the larger neighbour.
+     - Model test with offsets at half a bin.
+   * - R2.4
+     - hresetn alone clears the crossing's payload while the core copies
+       it, so a write can land with a mixed address or data; a core reset
+       can clear read data while the AHB side samples it.
+     - serious
+     - The crossing's payload registers have no reset and load only when a
+       request opens or its result is ready.
+     - Testbench run ``resets`` and the crossing unit bench.
+   * - R2.5
+     - The gain moves power in steps of four, so a bin can add 2^22 or
+       2^24 per frame and saturate long before 4,096 frames.
+     - serious
+     - |X|^2 is shifted right before accumulation by a per-mode amount
+       derived from each mode's largest possible line.
+     - Model test at the longest dwell with no saturation.
+   * - R2.6
+     - A run that contains a dwell change cannot average 550 cycles a frame,
+       because the grid never recovers lost time and a new dwell waits
+       2,048 cycles for its first frame.
+     - minor
+     - No change. The figure is defined over the steady state within a
+       dwell, where each lane starts on its grid; the dwell-change cost is
+       stated in the specification.
+     - Workload run measures inside one dwell.
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case
+     - Fix
+     - Covered by
+   * - The hclk chain (100 to 200 flops) can't be balanced with the clk
+       chains.
+     - Chains are balanced per clock domain.
+     - Floorplan and scan check.
+   * - Reset synchronizer flops are scan flops that drive clears, so a
+       shifted 0 could clear a chain.
+     - The synchronizers are bypassed in test mode.
+     - Scan shift simulation.
+   * - A record cut by a core reset, or torn by a census completing under
+       back-pressure.
+     - Start marker on the first beat; both beats copied before rec_valid;
+       saturating overrun counter.
+     - Testbench runs ``backpressure`` and ``resets``.
+   * - hresetn alone.
+     - The slave follows AHB-Lite in reset; the integration notes tie
+       hresetn to the fabric's reset.
+     - Testbench run ``resets``.
+   * - First-come capture starved half the carriers in a model.
+     - A free slot takes the carrier with the fewest captures started.
+     - Lane unit bench.
+   * - Frames captured under the old mode at a dwell change.
+     - Discarded, never accumulated into the new dwell.
+     - Lane unit bench; testbench ``classify``.
+   * - x^2 at I = Q = -2048 gives 2IQ = 2^23, one past 16 bits after
+       scaling.
+     - Saturate.
+     - Front unit bench.
+   * - |x|^2 lines above about 8.1 MBd fold, x^4 lines alias beyond about
+       2 MHz of offset.
+     - The specification states the ranges and takes line positions modulo
+       256 bins.
+     - Model tests.
+   * - A constant-envelope BFSK carrier has no |x|^2 line.
+     - The specification says where its symbol rate comes from.
+     - Model tests.
+   * - The 512x64 read leaves about 0.3 ns once the capturing flop's setup
+       is counted.
+     - The early SRAM clock covers it.
+     - Flow timing reports (open until the clock tree is built).
+   * - Side channels carry about 250 signals on 312 tracks at the busiest
+       cut.
+     - Wires only in the channels; retiming registers in the bands.
+     - Placement blockages in the floorplan; congestion at global route.
+   * - The macros cover the slice's north and south edges but for the
+       channel ends.
+     - Every slice pin sits at a channel end.
+     - Floorplan check (pin sides).
+   * - The peak search must not override the bank arbiters.
+     - It is a client of the arbiters.
+     - Accumulator unit bench.

@@ -1,0 +1,366 @@
+Uvira-CSE specification
+=======================
+
+Uvira-CSE is the blind symbol-rate and modulation census engine of the
+satellite carrier monitor chip. The channelizer hands it four streams, each
+carrying eight time-multiplexed carriers. For every carrier the engine finds
+the spectral lines of the squared envelope, the square and the fourth power,
+classifies the modulation as multilevel ASK, BFSK, BPSK, QPSK, 8PSK or 16-QAM
+(or none), refines the symbol rate of two chosen carriers with timing loops,
+and reports one record per carrier and census. Software configures and reads
+it over a 32-bit AHB-Lite slave.
+
+The block is built in IHP SG13G2 for 130 MHz at the slow corner (1.08 V,
+125 C). It is a top level, ``uvira_cse``, over four copies of one hardened
+partition, ``cse_slice``. Ports, registers and formats are in the interface
+document; this document gives the function, the structure and the budgets
+behind them.
+
+Data flow and rates
+-------------------
+
+Each stream delivers one 12-bit I/Q sample per 130 MHz cycle with a carrier
+tag. A carrier therefore gets one sample every eight cycles, 16.25 MS/s, and a
+256-sample frame of one carrier takes 2,048 cycles to arrive. One bin of the
+256-point transform is 16.25 MHz / 256 = 63.48 kHz.
+
+Stream ``chs`` feeds slice ``s``. A slice gains and squares the samples,
+captures frames, transforms them in two lanes, accumulates bin power per
+carrier over a dwell, and at the end of the dwell finds each carrier's bin-0
+power and four strongest lines. The top runs three dwells per census (|x|^2,
+x^2 and x^4), keeps each dwell's features in the result table, classifies
+every carrier once all three are present, and emits the records.
+
+We use these rates throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - From
+   * - carrier sample rate
+     - 16.25 MS/s
+     - 130 MHz / 8 carriers
+   * - frame arrival
+     - 2,048 cycles
+     - 256 samples x 8
+   * - lane frame period
+     - 1,100 cycles
+     - lane cycle budget below
+   * - slice frame period
+     - 550 cycles
+     - two lanes, grids offset by 550
+   * - bin width
+     - 63.48 kHz
+     - 16.25 MHz / 256
+
+Lane cycle budget
+~~~~~~~~~~~~~~~~~
+
+A lane transforms one frame in at most 1,100 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles per frame
+   * - stages 1 to 7, one read and one write cycle per two butterflies
+     - 7 x 128 = 896
+   * - final pass, one word (two bins) per cycle into the accumulator
+     - 128
+   * - capture word-pair writes, each stalling the engine one cycle
+     - at most 64
+   * - stage turnaround, in total
+     - at most 12
+   * - total
+     - at most 1,100
+
+Each lane starts a frame on a 1,100-cycle grid, at its grid point or at the
+end of its previous frame if that is later. Lane 1's grid is offset by
+LANE_OFFSET (550 after reset), so in steady state the two final passes stay at
+least 346 cycles apart and the slice accumulates one frame every 550 cycles.
+The figure that the workload run measures is this steady-state interval
+within one dwell. A dwell change costs more: captures of the old mode are
+discarded, so the first frame of the next dwell arrives 2,048 cycles after the
+change and is accumulated about 1,100 cycles later.
+
+Slice
+-----
+
+The slice's units are specified in the sections that follow: the front end
+(ingress, gain, nonlinear unit and refiner taps) with the slice registers and
+dwell control, then capture and the lanes, then the accumulator and the peak
+search.
+
+.. include:: spec/front.rst
+
+.. include:: spec/lane.rst
+
+.. include:: spec/accumulator.rst
+
+Top
+---
+
+Dwell sequence
+~~~~~~~~~~~~~~
+
+For each enabled slice a census is a power estimate followed by three dwells.
+The sequencer first commands ESTIMATE, which sets every carrier's gain so that
+its mean |x|^2 sits near 2^10 LSB. It then writes the dwell settings to the
+slice and starts the |x|^2 dwell, collects its peak words into the peak list
+and its features into the result table, and repeats for x^2 and x^4 with that
+mode's accumulator shift. Once the third dwell is in, the classifier runs on
+each carrier of the slice and the record emitter marks the slice's eight
+records pending. The four slices run their censuses independently.
+
+A dwell ends when every carrier has its programmed number of frames or when
+the programmed cycle limit passes, whichever comes first. A carrier short of
+frames is reported with its frame count, and a carrier with no frame at all
+gets class none.
+
+The result table and the peak list are single-port 256x32 memories shared by
+the sequencer, the classifier, the record emitter and AHB reads through one
+arbiter. Their layout and the arbitration order are in the interface document.
+
+.. include:: spec/classifier.rst
+
+.. include:: spec/refiner.rst
+
+Carriers and reference model
+----------------------------
+
+.. include:: spec/model.rst
+
+Clocks and resets
+-----------------
+
+The block has two clocks, ``clk`` (130 MHz) and ``hclk`` (the AHB fabric
+clock, 50 MHz), with no phase relation. Every register and memory of the
+design is in the ``clk`` domain except the AHB slave and the ``hclk`` half of
+its crossing. All crossings go through the wrappers for a two-flop
+synchronizer, the four-phase request-acknowledge handshake and the reset
+synchronizers.
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``hresetn`` for AHB, asserted asynchronously and released synchronously by a
+reset synchronizer in its own domain. A reset of one domain alone clears that
+domain only:
+
+- ``rst_n`` alone clears the core. AHB accesses end with ERROR while the core
+  is in reset, stream samples are dropped, ``rec_valid`` is low and a record
+  cut by the reset is abandoned. After release the slices clear their
+  accumulator banks before the first frame is accumulated.
+- ``hresetn`` alone clears the AHB slave and its half of the crossing and
+  leaves the core running. A write that was open when it struck either lands
+  whole or not at all.
+
+The handshake returns to idle by itself from either side's reset, because
+request and acknowledge are levels, each cleared only by its own domain's
+reset, and the payload registers have no reset. The minimum length of each
+reset, derived from the synchronizer depth in the slower clock, the
+handshake's return to idle and the longest pipeline it clears, is given with
+its derivation in the interface document.
+
+The top distributes the synchronized core reset to the slices through a
+three-stage register pipeline. Inside a slice the reset is synchronous to
+``clk``. Every clock gate is held open while its domain's reset is asserted,
+so flops behind a closed gate are reset too, and every SRAM enable is held low.
+
+Test
+----
+
+Every flop is a scan flop. The chains follow the clock domains: four per
+slice, three for the top's own ``clk`` flops and one for its ``hclk`` flops.
+The ``clk`` chains of a level are balanced within 20%; the ``hclk`` chain is
+as long as its domain. Scan ports stand in the RTL with their outputs tied
+low, and the chains are stitched by location after the first global
+placement. No chain ends on the first stage of a synchronizer.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
+at 25 MHz. In test mode the reset synchronizers are bypassed, so the reset
+ports control every flop's clear directly and shifting cannot clear a chain.
+
+Clock gates use the kit's scan-enabled latch gate behind the clock-gate
+wrapper, whose scan enable opens it in shift. Each lane's engine, each
+capture slot, the accumulator, the peak search, each refiner and the
+classifier have their own gate.
+
+Timing
+------
+
+The slow corner (1.08 V, 125 C) sets setup and the slow and fast corners both
+set hold, with 5% on-chip variation on cells and nets, 0.23 ns of setup and
+0.05 ns of hold uncertainty.
+
+.. list-table:: Port budgets of the top in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``ch0_`` to ``ch3_``
+     - 3.5
+     -
+   * - ``rec_``
+     - 3.8 (``rec_ready``)
+     - 3.8
+   * - ``ahb_``
+     - 9.0
+     - 9.0
+
+Minimum delays are 0. In ``shift`` every port has 10 ns each way against the
+40 ns clock. Drivers are ``sg13g2_buf_2`` and loads 20 fF. Budgets count from
+the mean clock arrival at the port registers.
+
+Every slice port is registered on the slice side, and every path between the
+top and a slice runs register to register in one cycle. The slice's port
+budgets, its crossings and the flat timing of the hierarchy are checked by the
+project's own script.
+
+SRAM timing
+~~~~~~~~~~~
+
+Every SRAM output is captured by flops along the pin edge with no logic in
+front of them. At the slow corner the 512x64 read takes 6.4 to 6.7 ns, about
+6.8 ns with 5% derate, and the capturing scan flop needs about 0.3 ns of
+setup: 7.1 ns against 7.692 - 0.23 = 7.46 ns leaves 0.36 ns. The 256x64 and
+256x32 reads take about 5.2 ns.
+
+The SRAMs' hold on ADDR and DIN at the slow corner is 0.8 to 1.07 ns. A
+balanced tree would pay for it with hundreds of delay cells per slice, which
+the kit update then bans. All 26 SRAMs are therefore clocked about 0.8 ns
+early, from a branch of their own near the root of each level's tree. That
+removes the hold padding and gives every read 0.8 ns more room, while the
+SRAMs' input setup, which is negative, keeps more than 6 ns.
+
+Floorplan
+---------
+
+The slices stand in a row along the south edge of the block, separated by
+channels of at most 20 um. The top's own logic and its two 256x32 macros form
+a band along the north edge, and a strip of top-level rows under the slices
+holds the stream port buffers. Streams enter on the south edge; AHB-Lite and
+the record stream leave on the north edge.
+
+Slice
+~~~~~
+
+A slice is a portrait block whose width is set by its macros. The frame
+macros and the accumulator banks are 784.48 um wide and keep their R0 or MX
+orientation, so they span the slice, stacked south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Content
+     - Pins face
+   * - 1
+     - lane 0 macro B (MX)
+     - north
+   * - 2
+     - lane 0 band: ingress, nonlinear unit, lane 0 capture and engine
+     -
+   * - 3
+     - lane 0 macro A (R0)
+     - south
+   * - 4
+     - bank 0 (MX)
+     - north
+   * - 5
+     - accumulator band: arbiters, read-add-write pipelines, peak search,
+       slice control
+     -
+   * - 6
+     - bank 1 (R0)
+     - south
+   * - 7
+     - lane 1 macro B (MX)
+     - north
+   * - 8
+     - lane 1 band: lane 1 capture and engine
+     -
+   * - 9
+     - lane 1 macro A (R0)
+     - south
+
+Each lane's read, butterfly and write-back loop stays inside its band, between
+two pin edges, with bit k of both macros in the same column. Back-to-back
+macros abut without pins between them. The macros block Metal1 to Metal4 and
+Metal5 runs east and west, so every north-south signal (the stream to lane 1,
+each lane's final pass to the accumulator, peaks and configuration to the
+north edge, the taps) runs in a side channel on each side of the macro stack.
+The channels carry wires only; the registers that retime them stand in the
+bands at the channel mouths. Every slice pin sits at a channel end: the stream
+pins at the south ends, and ``pk_``, ``cfg_``, ``tap_``, clock and reset at
+the north ends.
+
+The main sizes follow from the macros and the cell area:
+
+- Width: 784.48 um of macro plus two side channels of about 38 um gives about
+  860 um.
+- Macro height: four 256x64 macros of 118.78 um and two 512x64 banks of
+  191.34 um, 857.8 um in all.
+- Rows: utilization counts standard cells, with scan, tree and repair cells
+  and without fill, over the core less the macros and their halos. The plan's
+  27,000 cells at about 17 um2 are 0.46 mm2, so 66% asks for 0.70 mm2 of
+  rows. With 0.67 mm2 of macros and halos the slice is about 1.45 mm2, about
+  860 x 1,700 um. The floorplan script derives the height from the
+  synthesized cell area and reports the utilization it reaches.
+
+Top
+~~~
+
+Four slices and three channels of at most 20 um make the die about 3,500 um
+wide. At 1.5:1 that asks about 2,330 um of height, which leaves a band of
+about 600 um above the slices. The die is then about 8.2 mm2 against the
+6.5 mm2 estimate in the requirements, because the 784.48 um macros and not the
+cells set the slice width. Turning the macros (R90) puts a lane's read and
+write pins on one long edge and lengthens its loop, and a 2 x 2 arrangement of
+slices sends two streams and two slices' results over other slices, so both
+were rejected. The outline is fixed at RTL freeze from measured areas, with
+the aspect ratio between 1.5:1 and 1.6:1 and the smallest die in that range.
+
+Power grid
+----------
+
+In a slice, Metal1 rails feed the rows, Metal5 straps run east and west and
+also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps run north and
+south. The slice's supply pins are its TopMetal1 straps, and its signals stay
+on Metal1 to Metal5.
+
+The top uses the same grid in its band, with TopMetal1 straps at the slices'
+pitch and offset so that they land on the slices' pins. The top's own cells,
+its two macros and the port strip are fed from that grid. Top signals may use
+TopMetal1. TopMetal2 belongs to the chip and the block draws nothing on it.
+
+The static IR-drop budget of 3% per rail is shared because the drops of the
+two levels add: 1.5% inside a slice and 1.5% for the top. The top's analysis
+is fed at assumed TopMetal2 crossing points, which the integration notes
+state.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Own macros
+   * - lane (each)
+     - 11,000
+     - 2 x 256x64
+   * - slice
+     - 27,000
+     - 4 x 256x64, 2 x 512x64
+   * - top, own
+     - 20,000
+     - 2 x 256x32
+   * - whole block
+     - 128,000
+     - 26
+
+``LANES`` in the package sets the lanes per slice. Two is the plan; with one,
+a slice accumulates a frame every 1,100 cycles instead of every 550.
