@@ -1,0 +1,387 @@
+// Bit-exact reference model of the census slice datapath and the classifier.
+//
+// USAGE
+//   gain = estimate_gain(frame_i, frame_q)             ESTIMATE on one raw frame
+//   power = frame_power(frame_i, frame_q, mode, gain)  one frame, 256 bin powers
+//   accumulator.start(mode, acc_shift)                 begin a dwell (sums zero)
+//   accumulator.add_power(carrier, power)              or add_frame(carrier, i, q, gain)
+//   accumulator.carrier_words(carrier, ended, words)   pk_ words, index 0..5
+//   accumulator.dwell_words(ended, words)              all 48 pk_ words in stream order
+//   peak_words(sums, mode, words)                      peak search of one carrier
+//   classify(features, thresholds)                     census class of one carrier
+// Frames hold raw 12-bit samples as int (point n is the n-th sample of the
+// carrier). Powers and sums are longint and stay below 2^32.
+package cse_model_pkg;
+
+  import uvira_pkg::*;
+
+  // TYPES
+  typedef int sample_frame_t[BINS];
+  typedef longint power_frame_t[BINS];
+  typedef logic [31:0] carrier_words_t[6];
+  typedef logic [31:0] dwell_words_t[CARRIERS * 6];
+
+  localparam longint SUM_MAX = 64'hFFFF_FFFF;
+
+  // CLASS CODES
+  localparam logic [2:0] CLASS_NONE = 3'd0;
+  localparam logic [2:0] CLASS_ASK = 3'd1;
+  localparam logic [2:0] CLASS_BFSK = 3'd2;
+  localparam logic [2:0] CLASS_BPSK = 3'd3;
+  localparam logic [2:0] CLASS_QPSK = 3'd4;
+  localparam logic [2:0] CLASS_PSK8 = 3'd5;
+  localparam logic [2:0] CLASS_QAM16 = 3'd6;
+
+  // SATURATION
+  function automatic int saturate(input longint value, input int bits);
+    longint high;
+    longint low;
+    high = (64'sd1 <<< (bits - 1)) - 1;
+    low = -(64'sd1 <<< (bits - 1));
+    if (value > high) begin
+      return int'(high);
+    end
+    if (value < low) begin
+      return int'(low);
+    end
+    return int'(value);
+  endfunction
+
+  function automatic int msb_index(input longint value);
+    int index;
+    index = 0;
+    for (int b = 0; b < 64; b++) begin
+      if (value[b]) begin
+        index = b;
+      end
+    end
+    return index;
+  endfunction
+
+  // GAIN
+  function automatic int apply_gain(input int x, input int gain);
+    longint shifted;
+    if (gain >= 0) begin
+      shifted = longint'(x) <<< gain;
+    end else begin
+      shifted = (longint'(x) + (64'sd1 <<< (-gain - 1))) >>> (-gain);
+    end
+    return saturate(shifted, SAMPLE_W);
+  endfunction
+
+  // ESTIMATE
+  // The mean of |x|^2 over one raw frame is truncated to an integer, and g
+  // puts its leading one at bit 9 or 10 after the shift by 2g. A mean of 0
+  // counts as 1.
+  function automatic int estimate_gain(input sample_frame_t in_i, input sample_frame_t in_q);
+    longint total;
+    longint mean;
+    int exponent;
+    int gain;
+    total = 0;
+    for (int n = 0; n < BINS; n++) begin
+      total += longint'(in_i[n]) * in_i[n] + longint'(in_q[n]) * in_q[n];
+    end
+    mean = total >> 8;
+    if (mean < 1) begin
+      mean = 1;
+    end
+    exponent = msb_index(mean);
+    if (exponent <= 10) begin
+      gain = (10 - exponent) / 2;
+    end else begin
+      gain = -((exponent - 9) / 2);
+    end
+    if (gain > 7) begin
+      gain = 7;
+    end
+    if (gain < -8) begin
+      gain = -8;
+    end
+    return gain;
+  endfunction
+
+  // NONLINEAR UNIT
+  function automatic void nonlinear(input logic [1:0] mode, input int in_i, input int in_q,
+                                    output int out_i, output int out_q);
+    longint square_i;
+    longint square_q;
+    longint product;
+    int a16;
+    int b16;
+    square_i = longint'(in_i) * in_i;
+    square_q = longint'(in_q) * in_q;
+    product = 2 * longint'(in_i) * in_q;
+    case (mode)
+      MODE_ENV: begin
+        out_i = saturate(square_i + square_q, POINT_W);
+        out_q = 0;
+      end
+      MODE_SQ: begin
+        out_i = saturate(square_i - square_q, POINT_W);
+        out_q = saturate(product, POINT_W);
+      end
+      default: begin
+        a16 = saturate(square_i - square_q, POINT_W);
+        b16 = saturate(product, POINT_W);
+        out_i = saturate((longint'(a16) * a16 - longint'(b16) * b16 + 512) >>> 10, POINT_W);
+        out_q = saturate((2 * longint'(a16) * b16 + 512) >>> 10, POINT_W);
+      end
+    endcase
+  endfunction
+
+  // TWIDDLES
+  // W_k = round(32767 cos(2 pi k / 256)) - j round(32767 sin(2 pi k / 256)),
+  // rounded half away from zero.
+  int twiddle_re[BINS / 2];
+  int twiddle_im[BINS / 2];
+  bit twiddle_ready = 1'b0;
+
+  function automatic int round_away(input real value);
+    if (value >= 0.0) begin
+      return $rtoi(value + 0.5);
+    end
+    return -$rtoi(-value + 0.5);
+  endfunction
+
+  function automatic void make_twiddles();
+    real angle;
+    for (int k = 0; k < BINS / 2; k++) begin
+      angle = 2.0 * 3.14159265358979323846 * k / BINS;
+      twiddle_re[k] = round_away(32767.0 * $cos(angle));
+      twiddle_im[k] = round_away(-32767.0 * $sin(angle));
+    end
+    twiddle_ready = 1'b1;
+  endfunction
+
+  function automatic int bit_reverse8(input int value);
+    int reversed;
+    reversed = 0;
+    for (int b = 0; b < 8; b++) begin
+      reversed[7 - b] = value[b];
+    end
+    return reversed;
+  endfunction
+
+  // TRANSFORM AND POWER
+  // Stages 1 to 7 run in place; stage 8 is the final pass, which forms the
+  // powers of bins bitrev8(2m) and bitrev8(2m) + 128 from word m.
+  function automatic power_frame_t transform_power(input sample_frame_t point_re, input sample_frame_t point_im);
+    int re[BINS];
+    int im[BINS];
+    power_frame_t power;
+    int span;
+    int k;
+    int a_re;
+    int a_im;
+    int b_re;
+    int b_im;
+    int d_re;
+    int d_im;
+    int bin;
+    if (!twiddle_ready) begin
+      make_twiddles();
+    end
+    re = point_re;
+    im = point_im;
+
+    for (int stage = 1; stage <= 7; stage++) begin
+      span = BINS >> stage;
+      for (int j = 0; j < BINS; j++) begin
+        if ((j & span) == 0) begin
+          k = (j % span) << (stage - 1);
+          a_re = re[j];
+          a_im = im[j];
+          b_re = re[j + span];
+          b_im = im[j + span];
+          re[j] = (a_re + b_re + 1) >>> 1;
+          im[j] = (a_im + b_im + 1) >>> 1;
+          d_re = (a_re - b_re + 1) >>> 1;
+          d_im = (a_im - b_im + 1) >>> 1;
+          re[j + span] = saturate((longint'(d_re) * twiddle_re[k] - longint'(d_im) * twiddle_im[k] + 16384) >>> 15, POINT_W);
+          im[j + span] = saturate((longint'(d_re) * twiddle_im[k] + longint'(d_im) * twiddle_re[k] + 16384) >>> 15, POINT_W);
+        end
+      end
+    end
+
+    for (int m = 0; m < BINS / 2; m++) begin
+      a_re = re[2 * m];
+      a_im = im[2 * m];
+      b_re = re[2 * m + 1];
+      b_im = im[2 * m + 1];
+      bin = bit_reverse8(2 * m);
+      d_re = (a_re + b_re + 1) >>> 1;
+      d_im = (a_im + b_im + 1) >>> 1;
+      power[bin] = longint'(d_re) * d_re + longint'(d_im) * d_im;
+      d_re = (a_re - b_re + 1) >>> 1;
+      d_im = (a_im - b_im + 1) >>> 1;
+      power[bin + 128] = longint'(d_re) * d_re + longint'(d_im) * d_im;
+    end
+    return power;
+  endfunction
+
+  // ONE FRAME
+  function automatic power_frame_t frame_power(input sample_frame_t in_i, input sample_frame_t in_q,
+                                               input logic [1:0] mode, input int gain);
+    sample_frame_t point_re;
+    sample_frame_t point_im;
+    int out_i;
+    int out_q;
+    for (int n = 0; n < BINS; n++) begin
+      nonlinear(mode, apply_gain(in_i[n], gain), apply_gain(in_q[n], gain), out_i, out_q);
+      point_re[n] = out_i;
+      point_im[n] = out_q;
+    end
+    return transform_power(point_re, point_im);
+  endfunction
+
+  // FLOAT24
+  function automatic logic [23:0] float24(input longint value);
+    int exponent;
+    longint mantissa;
+    if (value < (64'sd1 <<< 18)) begin
+      return {6'd0, value[17:0]};
+    end
+    exponent = msb_index(value) - 17;
+    mantissa = value >> exponent;
+    return {6'(exponent), mantissa[17:0]};
+  endfunction
+
+  // PEAK SEARCH
+  // A candidate k is a local maximum (P[k] > P[k-1], P[k] >= P[k+1], bins
+  // mod 256) scored P[k] + max(P[k-1], P[k+1]). The four best scores are
+  // kept; an equal score keeps the lower bin first. Words 1 to 4 of a
+  // missing line are 0.
+  function automatic void peak_words(input power_frame_t sums, input logic [1:0] mode,
+                                     output logic [31:0] words[5]);
+    longint best_score[4];
+    int best_bin[4];
+    int count;
+    int first;
+    int last;
+    longint previous;
+    longint following;
+    longint score;
+    int place;
+    count = 0;
+    first = (mode == MODE_ENV) ? 1 : 0;
+    last = (mode == MODE_ENV) ? 127 : 255;
+    for (int k = first; k <= last; k++) begin
+      previous = sums[(k + BINS - 1) % BINS];
+      following = sums[(k + 1) % BINS];
+      if (sums[k] > previous && sums[k] >= following) begin
+        score = sums[k] + ((previous > following) ? previous : following);
+        place = count;
+        while (place > 0 && score > best_score[place - 1]) begin
+          place--;
+        end
+        if (place < 4) begin
+          for (int moved = ((count < 4) ? count : 3); moved > place; moved--) begin
+            best_score[moved] = best_score[moved - 1];
+            best_bin[moved] = best_bin[moved - 1];
+          end
+          best_score[place] = score;
+          best_bin[place] = k;
+          if (count < 4) begin
+            count++;
+          end
+        end
+      end
+    end
+    words[0] = {8'd0, float24(sums[0])};
+    for (int line = 0; line < 4; line++) begin
+      if (line < count) begin
+        words[line + 1] = {8'(best_bin[line]), float24(best_score[line])};
+      end else begin
+        words[line + 1] = 32'd0;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] status_word(input int frames, input bit saturated, input bit ended);
+    logic [31:0] word;
+    word = 32'd0;
+    word[12:0] = 13'(frames);
+    word[13] = saturated;
+    word[14] = ended;
+    return word;
+  endfunction
+
+  // DWELL ACCUMULATOR
+  // Sums follow min(sum + (power >> ACC_SHIFT), 2^32 - 1); a carrier's flag
+  // is set when an addition would pass 2^32 - 1.
+  class dwell_accumulator;
+    logic [1:0] mode;
+    int acc_shift;
+    longint sums[CARRIERS][BINS];
+    int frames[CARRIERS];
+    bit saturated[CARRIERS];
+    longint largest_add[CARRIERS];              // largest shifted power added to one bin
+
+    function new();
+      start(MODE_ENV, 0);
+    endfunction
+
+    function void start(input logic [1:0] dwell_mode, input int shift);
+      mode = dwell_mode;
+      acc_shift = shift;
+      for (int c = 0; c < CARRIERS; c++) begin
+        frames[c] = 0;
+        saturated[c] = 1'b0;
+        largest_add[c] = 0;
+        for (int k = 0; k < BINS; k++) begin
+          sums[c][k] = 0;
+        end
+      end
+    endfunction
+
+    function void add_power(input int carrier, input power_frame_t power);
+      longint added;
+      for (int k = 0; k < BINS; k++) begin
+        added = power[k] >> acc_shift;
+        if (added > largest_add[carrier]) begin
+          largest_add[carrier] = added;
+        end
+        if (sums[carrier][k] + added > SUM_MAX) begin
+          sums[carrier][k] = SUM_MAX;
+          saturated[carrier] = 1'b1;
+        end else begin
+          sums[carrier][k] += added;
+        end
+      end
+      frames[carrier]++;
+    endfunction
+
+    function void add_frame(input int carrier, input sample_frame_t in_i, input sample_frame_t in_q, input int gain);
+      add_power(carrier, frame_power(in_i, in_q, mode, gain));
+    endfunction
+
+    function void carrier_words(input int carrier, input bit ended, output carrier_words_t words);
+      logic [31:0] lines[5];
+      power_frame_t carrier_sums;
+      if (frames[carrier] == 0) begin
+        for (int index = 0; index < 5; index++) begin
+          words[index] = 32'd0;
+        end
+      end else begin
+        carrier_sums = sums[carrier];
+        peak_words(carrier_sums, mode, lines);
+        for (int index = 0; index < 5; index++) begin
+          words[index] = lines[index];
+        end
+      end
+      words[5] = status_word(frames[carrier], saturated[carrier], ended);
+    endfunction
+
+    function void dwell_words(input bit ended, output dwell_words_t words);
+      carrier_words_t one;
+      for (int c = 0; c < CARRIERS; c++) begin
+        carrier_words(c, ended, one);
+        for (int index = 0; index < 6; index++) begin
+          words[6 * c + index] = one[index];
+        end
+      end
+    endfunction
+  endclass
+
+endpackage
