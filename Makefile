@@ -1,0 +1,166 @@
+include tools/tools.mk
+
+THREADS := 8
+BUILD := build/flow
+PARTITION := cse_slice
+TOP := uvira_cse
+LEVELS := $(PARTITION) $(TOP)
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
+
+# SOURCES
+# The package comes first; the slice's sources stand beside the top's, where the
+# slice is a hardened block.
+RTL_COMMON := rtl/common/uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+RTL_$(PARTITION) := $(RTL_COMMON) $(RTL_SLICE)
+RTL_$(TOP) := $(RTL_COMMON) $(RTL_TOP) $(RTL_SLICE)
+BLACKBOXES_$(PARTITION) :=
+BLACKBOXES_$(TOP) := $(PARTITION)
+
+FLOW_COMMON := flow/load.tcl flow/config/common.tcl flow/sdc/$$*_func.sdc
+PARTITION_LEF := $(BUILD)/$(PARTITION)/$(PARTITION).lef
+PARTITION_LIBS := $(BUILD)/$(PARTITION)/$(PARTITION).slow.lib $(BUILD)/$(PARTITION)/$(PARTITION).fast.lib
+
+.PHONY: all synth floorplan power_grid place views check images counts clean FORCE
+all: place
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).v)
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorplan.odb)
+power_grid: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_power_grid.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
+views: $(PARTITION_LEF) $(PARTITION_LIBS)
+
+# CONTENT STAMPS
+# A stage reruns only when the content of one of its inputs changed: each stamp
+# holds the inputs' hashes and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/$*/logs
+	cd $(CURDIR) && LEVEL=$* FLOW_OUT=$(BUILD)/$* PARTITION_OUT=$(BUILD)/$(PARTITION) THREADS=$(THREADS) \
+		INPUT=$(1) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/logs/$(2).log; exit 1; }
+endef
+
+.SECONDEXPANSION:
+.SECONDARY:
+
+# SYNTHESIS
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) flow/sdc/$$*_func.sdc tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(BUILD)/%/synth/done: $(BUILD)/%/synth.stamp
+	@mkdir -p $(dir $@) $(BUILD)/$*/logs
+	LEVEL=$* SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+		RTL_FILES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SDC=flow/sdc/$*_func.sdc \
+		$(SYNTH_RUN) > $(BUILD)/$*/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$*/logs/synth.log; exit 1; }
+	touch $@
+
+$(BUILD)/%.v: $$(dir $$@)synth/done
+	cp $(dir $@)synth/$(notdir $@) $@
+
+# FLOORPLAN
+# The top's floorplan places the slice's abstract, so it follows the slice's grid.
+TOP_FLOORPLAN_INPUTS_$(PARTITION) :=
+TOP_FLOORPLAN_INPUTS_$(TOP) := $(PARTITION_LEF)
+
+$(BUILD)/%/1_floorplan.stamp: $(BUILD)/$$*/$$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$$*.tcl \
+		flow/config/floorplan.tcl $$(TOP_FLOORPLAN_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
+	$(call run_stage,$(BUILD)/$*/$*.v,floorplan)
+
+# POWER GRID
+$(BUILD)/%/2_power_grid.stamp: $(BUILD)/%/1_floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl \
+		flow/config/floorplan.tcl flow/config/power_grid.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/2_power_grid.odb: $(BUILD)/%/2_power_grid.stamp
+	$(call run_stage,$(BUILD)/$*/1_floorplan.odb,power_grid)
+
+# SCAN FLOP SWAP
+$(BUILD)/%/3_scan_swap.stamp: $(BUILD)/%/2_power_grid.odb $(FLOW_COMMON) flow/scan_swap.tcl flow/config/scan.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/3_scan_swap.odb: $(BUILD)/%/3_scan_swap.stamp
+	$(call run_stage,$(BUILD)/$*/2_power_grid.odb,scan_swap)
+
+# GLOBAL PLACEMENT
+# From here on the top is timed through the slice's own views.
+TIMING_INPUTS_$(PARTITION) :=
+TIMING_INPUTS_$(TOP) := $(PARTITION_LIBS)
+
+$(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl \
+		flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/4_global_place.odb: $(BUILD)/%/4_global_place.stamp
+	$(call run_stage,$(BUILD)/$*/3_scan_swap.odb,global_place)
+
+# SCAN STITCH
+$(BUILD)/%/5_scan_stitch.stamp: $(BUILD)/%/4_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl \
+		flow/config/scan.tcl flow/config/place.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/5_scan_stitch.odb: $(BUILD)/%/5_scan_stitch.stamp
+	$(call run_stage,$(BUILD)/$*/4_global_place.odb,scan_stitch)
+
+# DETAILED PLACEMENT
+$(BUILD)/%/6_detail_place.stamp: $(BUILD)/%/5_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl \
+		flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/6_detail_place.odb: $(BUILD)/%/6_detail_place.stamp
+	$(call run_stage,$(BUILD)/$*/5_scan_stitch.odb,detail_place)
+
+# SLICE VIEWS FOR THE TOP
+$(PARTITION_LEF): $(BUILD)/$(PARTITION)/2_power_grid.odb flow/abstract.tcl
+	cd $(CURDIR) && LEVEL=$(PARTITION) FLOW_OUT=$(BUILD)/$(PARTITION) PARTITION_OUT=$(BUILD)/$(PARTITION) \
+		THREADS=$(THREADS) INPUT=$< VIEW=lef $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_lef.log 2>&1
+
+$(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/6_detail_place.odb flow/abstract.tcl
+	cd $(CURDIR) && LEVEL=$(PARTITION) FLOW_OUT=$(BUILD)/$(PARTITION) PARTITION_OUT=$(BUILD)/$(PARTITION) \
+		THREADS=$(THREADS) INPUT=$< VIEW=$* $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_$*.log 2>&1
+
+# CHECKS AND PICTURES
+check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
+	for level in $(LEVELS); do \
+		LEVEL=$$level DEF=$(BUILD)/$$level/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) \
+			$(CHECK_RUN) scripts/check_floorplan.tcl || exit 1; \
+	done
+
+images: $(foreach level,$(LEVELS),doc/img/$(level).png)
+
+doc/img/%.png: $(BUILD)/%/6_detail_place.odb flow/image.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=600 \
+		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/image.tcl
+
+# CELL COUNTS BY LANE COUNT
+# The sizing parameter lives in the package: a build-time copy sets it.
+counts: $(BUILD)/counts/lanes1/done $(BUILD)/counts/lanes2/done
+	grep -h "^COUNT" $(BUILD)/counts/lanes*/count.txt
+
+$(BUILD)/counts/lanes%/done: $(RTL_SLICE) $(RTL_COMMON) tools/synth.tcl
+	@mkdir -p $(dir $@)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' rtl/common/uvira_pkg.sv > $(dir $@)uvira_pkg.sv
+	LEVEL=$(PARTITION) SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+		RTL_FILES="$(dir $@)uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(RTL_$(PARTITION)))" \
+		SYNTH_BLACKBOXES= SDC=flow/sdc/$(PARTITION)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1
+	echo "COUNT lanes $* $$(grep -c . $(dir $@)cells.rpt)" > $(dir $@)count.txt
+	touch $@
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,47 @@
+# STANDARD-CELL AREA
+# Utilization counts cells with scan, tree and repair cells over the rows left
+# beside the macros and their halos. Tree and repair cells come after placement,
+# so the rows are sized for the netlist with scan plus this allowance.
+set utilization_target 0.66
+set growth_allowance 0.15
+set scan_masters {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# SLICE OUTLINE
+# The macros span the slice; a channel on each side carries the north-south wires.
+set channel_width 38.32
+set pin_halo 4.0
+set macro_halo_x $channel_width
+
+# SLICE BANDS
+# Cells are counted into bands by instance name; the rest is shared in proportion.
+set band_patterns(lane0) {*lane0* *lane\[0\]* *front*}
+set band_patterns(accumulator) {*accum* *bank* *peak* *ctrl* *regs*}
+set band_patterns(lane1) {*lane1* *lane\[1\]* *capture*}
+set band_default_share(lane0) 0.45
+set band_default_share(accumulator) 0.15
+set band_default_share(lane1) 0.40
+
+# SLICE PINS
+# Only the channel ends reach the slice edges. Streams enter at the south,
+# everything else leaves at the north.
+set pin_groups(south_west) {in_*}
+set pin_groups(north_west) {clk rst_n cfg_* scan_* test_mode}
+set pin_groups(north_east) {pk_* tap_*}
+
+# POWER STRAP PITCH
+# The slices' TopMetal1 straps repeat at this pitch, and slices stand ten pitches
+# apart, so the top's straps land on every slice's pins.
+set strap_pitch 87.12
+set slice_pitch_straps 10
+
+# TOP OUTLINE
+set aspect_min 1.5
+set aspect_max 1.6
+set port_strip_rows 8
+set top_pin_halo 4.0
+set top_macro_gap 20.16

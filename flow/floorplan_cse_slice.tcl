@@ -1,0 +1,150 @@
+# FRAME MACROS AND BANKS
+# Lane, role and bank come from the instance path; without one, the name order decides.
+set frame_macros [macros_of RM_IHPSG13_1P_256x64*]
+set bank_macros [macros_of RM_IHPSG13_1P_512x64*]
+set macro_width [expr {[[[lindex $frame_macros 0] getMaster] getWidth] / double($dbu)}]
+
+set position 0
+foreach inst $frame_macros {
+    set name [$inst getName]
+    if {![regexp {lane[^0-9]*([0-9]+)} $name -> lane]} {
+        set lane [expr {$position / 2}]
+    }
+    if {![regexp {mem_([ab])[^a-z]} $name -> role]} {
+        set role [expr {$position % 2 ? "a" : "b"}]
+    }
+    set frame($lane,$role) $inst
+    incr position
+}
+set lanes [expr {[llength $frame_macros] / 2}]
+
+set position 0
+foreach inst $bank_macros {
+    if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+        set index $position
+    }
+    set bank($index) $inst
+    incr position
+}
+
+# BAND SHARES
+# Each band gets the share of the cells that belong to it by name.
+set bands {lane0 accumulator}
+if {$lanes > 1} {
+    lappend bands lane1
+}
+foreach band $bands {
+    set band_area($band) 0.0
+}
+set unmatched 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set owner ""
+    foreach band $bands {
+        foreach pattern $band_patterns($band) {
+            if {[string match $pattern [$inst getName]]} {
+                set owner $band
+                break
+            }
+        }
+        if {$owner ne ""} break
+    }
+    if {$owner eq ""} {
+        set unmatched [expr {$unmatched + $area}]
+    } else {
+        set band_area($owner) [expr {$band_area($owner) + $area}]
+    }
+}
+set matched [expr {[tcl::mathop::+ {*}[lmap band $bands { set band_area($band) }]]}]
+foreach band $bands {
+    if {$matched > 0.0} {
+        set share($band) [expr {$band_area($band) / $matched}]
+    } else {
+        set share($band) [expr {$band_default_share($band) / [tcl::mathop::+ {*}[lmap b $bands { set band_default_share($b) }]]}]
+    }
+}
+
+# STACK
+# South to north, each lane's band lies between its two frame macros, whose pins
+# face it; banks sit back to back with the frame macros around the accumulator band.
+set width [expr {$macro_width + 2 * $channel_width}]
+set stack [list \
+    [list macro $frame(0,b) MX] [list band lane0] [list macro $frame(0,a) R0] \
+    [list macro $bank(0) MX] [list band accumulator] [list macro $bank(1) R0]]
+if {$lanes > 1} {
+    lappend stack [list macro $frame(1,b) MX] [list band lane1] [list macro $frame(1,a) R0]
+}
+
+set y 0.0
+set after_band 0
+set macro_places {}
+foreach item $stack {
+    lassign $item kind what orient
+    if {$kind eq "band"} {
+        set rows [expr {int(ceil($row_area_needed * $share($what) / $width / $row_height))}]
+        set start [snap_up [expr {$y + $pin_halo}] $row_height]
+        set y [expr {$start + $rows * $row_height}]
+        puts [format "FLOORPLAN band %s share %.3f rows %d from %.2f to %.2f" $what $share($what) $rows $start $y]
+        set after_band 1
+    } else {
+        if {$after_band} {
+            set y [expr {$y + $pin_halo}]
+        }
+        lappend macro_places [list $what $channel_width $y $orient]
+        set y [expr {$y + [[$what getMaster] getHeight] / double($dbu)}]
+        set after_band 0
+    }
+}
+# The outline ends on a row edge: the last macro moves up to it.
+set height [snap_up $y $row_height]
+lassign [lindex $macro_places end] inst x last_y orient
+lset macro_places end [list $inst $x [expr {$last_y + $height - $y}] $orient]
+puts [format "FLOORPLAN slice %.2f x %.2f um" $width $height]
+
+# OUTLINE
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
+make_layer_tracks
+
+foreach place $macro_places {
+    lassign $place inst x y orient
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUTS
+# Rows go wherever a macro, its channels or its pin halo stand. The channels carry
+# wires only, so they are also marked as blockages beside every macro.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y [expr {$pin_halo - 0.01}]
+foreach place $macro_places {
+    lassign $place inst x y
+    set top [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    create_blockage -region [list 0 $y $channel_width $top]
+    create_blockage -region [list [expr {$width - $channel_width}] $y $width $top]
+}
+
+# PINS
+proc place_pins_by_plan {} {
+    set width [expr {[[$::block getDieArea] xMax] / double($::dbu)}]
+    set edge_margin 0.5
+    set west [list $edge_margin [expr {$::channel_width - $edge_margin}]]
+    set east [list [expr {$width - $::channel_width + $edge_margin}] [expr {$width - $edge_margin}]]
+    set regions(south_west) "bottom:[join $west -]"
+    set regions(north_west) "top:[join $west -]"
+    set regions(north_east) "top:[join $east -]"
+    foreach group {south_west north_west north_east} {
+        set names {}
+        foreach bterm [$::block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            foreach pattern $::pin_groups($group) {
+                if {[string match $pattern [$bterm getName]]} {
+                    lappend names [$bterm getName]
+                    break
+                }
+            }
+        }
+        set_io_pin_constraint -pin_names $names -region $regions($group)
+    }
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+}

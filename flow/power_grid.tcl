@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/config/floorplan.tcl
+source $flow_dir/config/power_grid.tcl
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
+    -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# MEMORY GRID
+define_pdn_grid -name memories -macro -cells $sram_masters -grid_over_boundary
+add_pdn_stripe -grid memories -layer Metal5 -width $memory_strap_width -pitch $memory_strap_pitch \
+    -offset $memory_strap_offset -spacing [expr {$memory_strap_pitch / 2 - $memory_strap_width}]
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+
+pdngen
+
+# SLICE STRAPS
+# The top's straps share the slices' pitch and offset, but the grid generator stops
+# them at each slice. Each slice pin strap is carried from the south edge to the
+# north edge, so band, port strip and slices form one grid.
+if {$level ne $partition} {
+    set block [ord::get_db_block]
+    set die_bottom [[$block getDieArea] yMin]
+    set die_top [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set wire [odb::dbSWire_create [$iterm getNet] ROUTED]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    set shape [$box getBox]
+                    [$inst getTransform] apply $shape
+                    odb::dbSBox_create $wire [$box getTechLayer] [$shape xMin] $die_bottom [$shape xMax] $die_top STRIPE
+                }
+            }
+        }
+    }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_power_grid
