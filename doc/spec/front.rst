@@ -87,16 +87,18 @@ Power estimate
 Writing CTRL with ESTIMATE set starts the estimate, and STATUS.estimate_busy
 stays set until it has ended. A write of ESTIMATE while an estimate runs is
 ignored. For every carrier the estimate sums |x|^2 = I*I + Q*Q of the raw
-12-bit samples (before gain) over the first 256 samples of that carrier. The
-sum S is at most 2^31. The mean is S/256, and the new exponent is the one that
-puts the mean after gain, S/256 * 4^g, in (2^9, 2^11], which is the octave pair
-centred on 2^10:
+12-bit samples (before gain) over the first 256 samples of that carrier that
+arrive after the command. The sum S is at most 2^31. The mean m = S >> 8 is
+truncated, and a mean of 0 counts as 1. The exponent puts the leading one of
+m * 4^g at bit 9 or 10, so the mean after gain lies in [2^9, 2^11), the octave
+pair centred on 2^10:
 
-- g = 7 - n, where n is the number of thresholds 2^5, 2^7, ..., 2^29 that S
-  exceeds (S > 2^(5+2j), j = 0..12).
+- g = 5 - n, where n is the number of thresholds 2^9, 2^11, ..., 2^31 that S
+  reaches (S >= 2^(9+2j), j = 0..11).
 
-S <= 32 gives g = 7, the largest gain. A full-scale carrier (S = 2^31) gives
-g = -6, so -7 and -8 are never chosen but can be written by software.
+A mean below 2^1 gives g = 5, the largest gain the estimate chooses, and a
+full-scale carrier (S = 2^31) gives g = -7. Software can still write any
+exponent in -8..7. This is the rule of the reference model's estimate.
 
 The estimate ends when every carrier has delivered 256 samples, or when
 256 x SILENCE cycles have passed since it started, whichever comes first. The
@@ -170,11 +172,13 @@ Dwell control
 
 A dwell runs through these steps:
 
-1. DWELL_START sets STATUS.dwell_busy at once. The dwell control waits eight
-   cycles, so that every sample still in the front end's pipeline under the
-   old mode has left it, then pulses ``dwell_start``. The frame counts and
-   DWELL_USED are cleared, and DWELL_FRAMES and DWELL_CYCLES are taken for this
-   dwell. Later writes to them apply to the next dwell.
+1. A STATUS read issued in any cycle after the DWELL_START write returns
+   dwell_busy = 1, and the same holds for estimate_busy after ESTIMATE. The
+   dwell control waits eight cycles, so that every sample formed under the
+   old mode has left the front end's pipeline, and pulses ``dwell_start`` in
+   cycle t + 11 for a write at the pins in cycle t. The frame counts and
+   DWELL_USED are cleared, and DWELL_FRAMES and DWELL_CYCLES are taken for
+   this dwell. Later writes to them apply to the next dwell.
 2. Every ``frame_done`` increments the frame count of its carrier, and every
    carrier's count is compared with the target (DWELL_FRAMES).
 3. The dwell ends when every carrier has reached the target, when DWELL_USED

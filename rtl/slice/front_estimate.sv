@@ -19,7 +19,7 @@ module front_estimate
 
   localparam int PRODUCT_W = 2 * SAMPLE_W;
   localparam int SUM_W = 32;
-  localparam int THRESHOLDS = 13;
+  localparam int THRESHOLDS = 12;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -83,10 +83,15 @@ module front_estimate
   end
 
   // PER-CARRIER SUMS
-  logic [SUM_W-1:0] sum [CARRIERS];
-  logic [8:0]       count [CARRIERS];
+  // One read port serves the additions while collecting and the exponent choice after.
+  logic [SUM_W-1:0]    sum [CARRIERS];
+  logic [8:0]          count [CARRIERS];
   logic [CARRIERS-1:0] complete;
-  logic             accumulate;
+  logic [TAG_W-1:0]    read_index;
+  logic [SUM_W-1:0]    read_sum;
+  logic [8:0]          read_count;
+  logic                accumulate;
+  logic [TAG_W:0]      decide_index;
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -94,7 +99,10 @@ module front_estimate
     end
   end
 
-  assign accumulate = power_valid && !complete[power_tag];
+  assign read_index = (state == COLLECT) ? power_tag : decide_index[TAG_W-1:0];
+  assign read_sum = sum[read_index];
+  assign read_count = count[read_index];
+  assign accumulate = power_valid && !read_count[8];
 
   always_ff @(posedge collect_clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -102,8 +110,8 @@ module front_estimate
         sum[c] <= '0;
         count[c] <= '0;
       end else if (accumulate && power_tag == TAG_W'(c)) begin
-        sum[c] <= sum[c] + SUM_W'(power);
-        count[c] <= count[c] + 9'd1;
+        sum[c] <= read_sum + SUM_W'(power);
+        count[c] <= read_count + 9'd1;
       end
     end
   end
@@ -111,7 +119,6 @@ module front_estimate
   // SEQUENCE
   logic [23:0]      elapsed;
   logic             timed_out;
-  logic [TAG_W:0]   decide_index;
   logic             selected_valid;
   logic             selected_complete;
   logic [TAG_W-1:0] selected_carrier;
@@ -169,19 +176,19 @@ module front_estimate
 
   always_ff @(posedge clk) begin
     selected_carrier <= decide_index[TAG_W-1:0];
-    selected_complete <= complete[decide_index[TAG_W-1:0]];
-    selected_sum <= sum[decide_index[TAG_W-1:0]];
+    selected_complete <= read_count[8];
+    selected_sum <= read_sum;
   end
 
   // EXPONENT CHOICE
-  // Each threshold 2^(5+2j) that the sum exceeds lowers the exponent by one.
-  logic [3:0] exceeded;
+  // Each threshold 2^(9+2j) that the sum reaches lowers the exponent by one.
+  logic [3:0] reached;
 
   always_comb begin
-    exceeded = '0;
+    reached = '0;
     for (int j = 0; j < THRESHOLDS; j++) begin
-      if (selected_sum > (SUM_W'(1) << (5 + 2 * j))) begin
-        exceeded = exceeded + 4'd1;
+      if ((selected_sum >> (9 + 2 * j)) != '0) begin
+        reached = reached + 4'd1;
       end
     end
   end
@@ -196,7 +203,7 @@ module front_estimate
 
   always_ff @(posedge clk) begin
     gain_carrier <= selected_carrier;
-    gain_value <= 4'd7 - exceeded;
+    gain_value <= 4'd5 - reached;
   end
 
 endmodule

@@ -177,6 +177,7 @@ module slice_regs
   end
 
   // READS
+  // A command still on its way to its unit already reads as busy.
   logic [31:0] read_value;
   logic        read_valid;
   logic [31:0] read_data;
@@ -186,7 +187,7 @@ module slice_regs
 
     case (request_addr)
       ADDR_CTRL: begin
-        read_value = {26'd0, mode, clear_busy, peak_busy, est_busy, dwell_busy};
+        read_value = {26'd0, mode, clear_busy, peak_busy, est_busy || est_start, dwell_held};
       end
 
       ADDR_DWELL_FRAMES: begin

@@ -1,4 +1,5 @@
 rtl/common/uvira_pkg.sv
+model/cse_model_pkg.sv
 rtl/common/clock_gate.sv
 tests/unit/front_cells.sv
 rtl/slice/front_gain.sv

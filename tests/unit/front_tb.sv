@@ -217,15 +217,6 @@ module front_tb;
     end
   endfunction
 
-  function automatic int choose_gain(input longint sum);
-    for (int g = 7; g >= -8; g--) begin
-      if (sum <= (64'sd1 <<< (19 - 2 * g))) begin
-        return g;
-      end
-    end
-    return -8;
-  endfunction
-
   function automatic int signed4(input logic [3:0] value);
     return int'($signed(value));
   endfunction
@@ -269,8 +260,9 @@ module front_tb;
 
   // estimate model state
   bit      estimate_collecting;
-  longint  estimate_sum [8];
   int      estimate_count [8];
+  cse_model_pkg::sample_frame_t estimate_frame_i [8];
+  cse_model_pkg::sample_frame_t estimate_frame_q [8];
 
   // cfg read tracking
   longint  read_issue [$];
@@ -282,6 +274,8 @@ module front_tb;
   longint  peak_pulses [$];
   longint  tick_cycles [2][$];
   bit      reset_previous;
+  bit      reset_seen;
+  bit      judging;
 
   initial begin
     cycle = 0;
@@ -304,7 +298,7 @@ module front_tb;
     estimate_collecting = 1'b0;
   end
 
-  always @(posedge clk) begin
+  task automatic observe();
     sample_t pins;
     sample_t looked;
     sample_t tapped;
@@ -314,6 +308,7 @@ module front_tb;
     int      n;
 
     n = int'(cycle % 16);
+
 
     // pins of this cycle
     pins.valid = in_valid && rst_n;
@@ -326,10 +321,21 @@ module front_tb;
     // stage 1 uses the gain and mode of this cycle for the sample of the previous one
     looked = pin_history[(n + 15) % 16];
     looked.m = mode;
+    if (looked.valid && longint'(cse_model_pkg::apply_gain(int'(looked.i), signed4(gain[4*looked.tag +: 4]))) != apply_gain(looked.i, signed4(gain[4*looked.tag +: 4]))) begin
+      fail("gain formula and reference model disagree");
+    end
     if (looked.valid) begin
       looked.i = apply_gain(looked.i, signed4(gain[4*looked.tag +: 4]));
       looked.q = apply_gain(looked.q, signed4(gain[4*looked.tag +: 4]));
       nonlinear(looked.i, looked.q, mode == 2'd3 ? 0 : int'(mode), oi, oq);
+      if (mode != 2'd3) begin
+        int model_i;
+        int model_q;
+        cse_model_pkg::nonlinear(mode, int'(looked.i), int'(looked.q), model_i, model_q);
+        if (longint'(model_i) != oi || longint'(model_q) != oq) begin
+          fail("formulas and reference model disagree");
+        end
+      end
       entry.due = cycle + 7;
       entry.tag = looked.tag;
       entry.i = oi;
@@ -415,12 +421,12 @@ module front_tb;
     if (est_start && !est_busy && rst_n) begin
       estimate_collecting = 1'b1;
       for (int c = 0; c < 8; c++) begin
-        estimate_sum[c] = 0;
         estimate_count[c] = 0;
       end
     end
     if (estimate_collecting && pins.valid && estimate_count[pins.tag] < 256) begin
-      estimate_sum[pins.tag] += pins.i * pins.i + pins.q * pins.q;
+      estimate_frame_i[pins.tag][estimate_count[pins.tag]] = int'(pins.i);
+      estimate_frame_q[pins.tag][estimate_count[pins.tag]] = int'(pins.q);
       estimate_count[pins.tag]++;
     end
 
@@ -478,6 +484,29 @@ module front_tb;
     end
     reset_previous = !rst_n;
 
+    // control outputs are known from the first cycle after a reset
+    if (reset_seen && rst_n) begin
+      if ($isunknown({nl_valid, tap_valid, est_busy, est_gain_we, cfg_rvalid, cfg_rdata, dwell_busy, dwell_start, dwell_stop, peak_start, dwell_short, grid_tick, tap_data})) begin
+        fail("unknown control output after reset");
+      end
+      if ($isunknown({mode, dwell_start_request, abort_request, est_start, dwell_frames, dwell_cycles, silence, lane_offset, acc_shift, tap_sel, tap_shift, gain, frames, frame_count, stall_count, dwell_used, dwell_target})) begin
+        fail("unknown register after reset");
+      end
+    end
+    if (!rst_n) begin
+      reset_seen = 1'b1;
+    end
+
+  endtask
+
+  // outputs are judged from the cycle after the first reset edge
+  always @(posedge clk) begin
+    if (judging) begin
+      observe();
+    end else begin
+      judging = !rst_n;
+      reset_previous = !rst_n;
+    end
     cycle = cycle + 1;
   end
 
@@ -896,8 +925,15 @@ module front_tb;
       estimate_before[c] = signed4(data[3:0]);
     end
     reg_write(6'h03, 32'(silence_value));
-    reg_write(6'h00, 32'h8);
-    expect_read(6'h00, 32'h2);
+    read_results.delete();
+    cfg_request(1'b1, 6'h00, 32'h8);
+    cfg_request(1'b0, 6'h00, '0);
+    cfg_idle();
+    repeat (4) @(negedge clk);
+    checks++;
+    if (read_results.size() != 1 || read_results[0] != 32'h2) begin
+      fail("STATUS right after ESTIMATE");
+    end
   endtask
 
   task automatic finish_estimate(input longint started, input int expected_max_cycles);
@@ -914,7 +950,11 @@ module front_tb;
     end
     for (int c = 0; c < 8; c++) begin
       int expected;
-      expected = (estimate_count[c] == 256) ? choose_gain(estimate_sum[c]) : estimate_before[c];
+      if (estimate_count[c] == 256) begin
+        expected = cse_model_pkg::estimate_gain(estimate_frame_i[c], estimate_frame_q[c]);
+      end else begin
+        expected = estimate_before[c];
+      end
       expect_read(6'(8 + c), 32'(expected) & 32'hF);
     end
   endtask
@@ -1083,10 +1123,19 @@ module front_tb;
     reg_write(6'h02, 32'd100000);
     reg_write(6'h00, 32'd0);
     repeat (20) @(negedge clk);
-    start_dwell(2, write_cycle);
-    @(negedge clk);
+    read_results.delete();
+    cfg_request(1'b1, 6'h00, (32'd2 << 1) | 32'h1);
+    write_cycle = cycle;
+    cfg_request(1'b0, 6'h00, '0);
+    cfg_request(1'b0, 6'h00, '0);
+    cfg_idle();
     in_dwell = 1'b1;
     dwell_start_cycle = write_cycle + 11;
+    repeat (4) @(negedge clk);
+    checks++;
+    if (read_results.size() != 2 || read_results[0] != 32'h21 || read_results[1] != 32'h21) begin
+      fail("STATUS right after DWELL_START");
+    end
     expect_read(6'h00, 32'h21);
     // a second start and a mode write during the dwell are ignored
     reg_write(6'h00, 32'h3);
