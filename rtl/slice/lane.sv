@@ -1,0 +1,342 @@
+// Spectrum lane: memory-based radix-2 transform of one frame at a time over two frame macros.
+module lane (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         grid_tick,
+  input  logic         dwell_stop,
+  input  logic         cap_valid,
+  input  logic [1:0]   cap_slot,
+  input  logic [5:0]   cap_pair,
+  input  logic [127:0] cap_data,
+  output logic         cap_ready,
+  input  logic         frame_ready,
+  input  logic [1:0]   frame_slot,
+  input  logic [2:0]   frame_tag,
+  output logic         frame_start,
+  output logic [1:0]   frame_start_slot,
+  output logic         slot_release,
+  output logic [1:0]   slot_release_slot,
+  output logic         fp_valid,
+  input  logic         fp_ready,
+  output logic [2:0]   fp_carrier,
+  output logic [6:0]   fp_pair,
+  output logic [63:0]  fp_power,
+  output logic         fp_last,
+  output logic         lane_idle,
+  output logic         stall
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic        engine_clk;
+  logic        gate_enable;
+
+  logic [1:0]  queue_slot [QUEUE_DEPTH];
+  logic [2:0]  queue_tag [QUEUE_DEPTH];
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic        credit;
+  logic        start;
+
+  logic        running;
+  logic [9:0]  operation;
+  logic [1:0]  active_slot;
+  logic [2:0]  active_carrier;
+  logic [2:0]  read_stage;
+  logic [5:0]  read_pair;
+
+  logic        write_valid;
+  logic [2:0]  write_stage;
+  logic [5:0]  write_pair;
+  logic [1:0]  write_slot;
+  logic [63:0] write_low_word;
+  logic [63:0] write_high_word;
+  logic        power_valid;
+  logic [2:0]  power_carrier;
+  logic [6:0]  power_pair;
+  logic [63:0] power_data;
+  logic        power_last;
+  logic        pipeline_busy;
+
+  logic        need_read;
+  logic        need_write;
+  logic        need_memory;
+  logic        capture_write;
+  logic        output_blocked;
+  logic        engine_busy;
+  logic        advance;
+
+  logic [2:0]  engine_stage;
+  logic [5:0]  engine_pair;
+  logic [1:0]  engine_slot;
+  logic [6:0]  engine_low_index;
+  logic [6:0]  engine_high_index;
+  logic [6:0]  capture_low_index;
+  logic [6:0]  capture_high_index;
+  logic        low_in_b;
+  logic        high_in_b;
+  logic        capture_low_in_b;
+  logic        capture_high_in_b;
+
+  logic        mem_a_enable;
+  logic        mem_a_write;
+  logic [7:0]  mem_a_addr;
+  logic [63:0] mem_a_wdata;
+  logic [63:0] mem_a_rdata;
+  logic        mem_b_enable;
+  logic        mem_b_write;
+  logic [7:0]  mem_b_addr;
+  logic [63:0] mem_b_wdata;
+  logic [63:0] mem_b_rdata;
+  logic        engine_access;
+
+  // WORD PLACEMENT
+  // Word m sits in macro B when the XOR of its bits is 1, at {slot, m[6:1]}.
+  function automatic logic word_macro(input logic [6:0] word);
+    return ^word;
+  endfunction
+
+  // Pair i of a stage: insert a zero at bit b of i (b = 6 - stage, 0 in the final pass).
+  function automatic logic [6:0] lower_word(input logic [2:0] stage, input logic [5:0] pair);
+    logic [5:0] low_mask;
+    logic [5:0] high_bits;
+    logic [5:0] low_bits;
+    low_mask = (stage == 3'd7) ? 6'd0 : (6'h3F >> stage);
+    high_bits = pair & ~low_mask;
+    low_bits = pair & low_mask;
+    return {high_bits, 1'b0} | {1'b0, low_bits};
+  endfunction
+
+  function automatic logic [6:0] upper_word(input logic [2:0] stage, input logic [5:0] pair);
+    logic [5:0] low_mask;
+    low_mask = (stage == 3'd7) ? 6'd0 : (6'h3F >> stage);
+    return lower_word(stage, pair) | ({1'b0, low_mask} + 7'd1);
+  endfunction
+
+  // READY QUEUE
+  assign queue_push = frame_ready && !dwell_stop;
+  assign start = !running && (queue_count != 3'd0) && credit && !dwell_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 3'd0;
+    end else if (dwell_stop) begin
+      queue_count <= 3'd0;
+    end else begin
+      queue_count <= queue_count + 3'(queue_push) - 3'(start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+        queue_slot[i] <= queue_slot[i+1];
+        queue_tag[i] <= queue_tag[i+1];
+      end
+    end
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && (3'(i) == queue_count - 3'(start))) begin
+        queue_slot[i] <= frame_slot;
+        queue_tag[i] <= frame_tag;
+      end
+    end
+  end
+
+  // GRID CREDIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= grid_tick || (credit && !start);
+    end
+  end
+
+  // SEQUENCER
+  // Even operations read a word pair, odd ones carry the write-back of the
+  // read seven operations earlier; 896 to 1023 form the final pass.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      operation <= 10'd0;
+      active_slot <= 2'd0;
+      active_carrier <= 3'd0;
+    end else if (start) begin
+      running <= 1'b1;
+      operation <= 10'd0;
+      active_slot <= queue_slot[0];
+      active_carrier <= queue_tag[0];
+    end else if (advance && running) begin
+      operation <= operation + 10'd1;
+      if (operation == 10'd1023) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  assign read_stage = operation[9:7];
+  assign read_pair = operation[6:1];
+
+  // ENGINE CONTROL
+  assign need_read = running && !operation[0];
+  assign need_write = write_valid;
+  assign need_memory = need_read || need_write;
+  assign capture_write = cap_valid && cap_ready;
+  assign output_blocked = fp_valid && !fp_ready;
+  assign engine_busy = running || pipeline_busy;
+  assign advance = engine_busy && !(capture_write && need_memory) && !output_blocked;
+  assign gate_enable = advance || !rst_n;
+
+  clock_gate u_engine_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .scan_en(scan_en),
+    .gclk(engine_clk)
+  );
+
+  // MEMORY REQUESTS
+  assign engine_stage = need_write ? write_stage : read_stage;
+  assign engine_pair = need_write ? write_pair : read_pair;
+  assign engine_slot = need_write ? write_slot : active_slot;
+  assign engine_low_index = lower_word(engine_stage, engine_pair);
+  assign engine_high_index = upper_word(engine_stage, engine_pair);
+  assign low_in_b = word_macro(engine_low_index);
+  assign high_in_b = word_macro(engine_high_index);
+
+  assign capture_low_index = {cap_pair, 1'b0};
+  assign capture_high_index = {cap_pair, 1'b1};
+  assign capture_low_in_b = word_macro(capture_low_index);
+  assign capture_high_in_b = word_macro(capture_high_index);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_a_enable <= 1'b0;
+      mem_a_write <= 1'b0;
+      mem_b_enable <= 1'b0;
+      mem_b_write <= 1'b0;
+      engine_access <= 1'b0;
+    end else if (capture_write) begin
+      mem_a_enable <= !capture_low_in_b || !capture_high_in_b;
+      mem_b_enable <= capture_low_in_b || capture_high_in_b;
+      mem_a_write <= 1'b1;
+      mem_b_write <= 1'b1;
+      mem_a_addr <= capture_low_in_b ? {cap_slot, capture_high_index[6:1]} : {cap_slot, capture_low_index[6:1]};
+      mem_b_addr <= capture_low_in_b ? {cap_slot, capture_low_index[6:1]} : {cap_slot, capture_high_index[6:1]};
+      mem_a_wdata <= capture_low_in_b ? cap_data[127:64] : cap_data[63:0];
+      mem_b_wdata <= capture_low_in_b ? cap_data[63:0] : cap_data[127:64];
+      engine_access <= 1'b0;
+    end else if (advance && need_memory) begin
+      mem_a_enable <= !low_in_b || !high_in_b;
+      mem_b_enable <= low_in_b || high_in_b;
+      mem_a_write <= need_write;
+      mem_b_write <= need_write;
+      mem_a_addr <= low_in_b ? {engine_slot, engine_high_index[6:1]} : {engine_slot, engine_low_index[6:1]};
+      mem_b_addr <= low_in_b ? {engine_slot, engine_low_index[6:1]} : {engine_slot, engine_high_index[6:1]};
+      mem_a_wdata <= low_in_b ? write_high_word : write_low_word;
+      mem_b_wdata <= low_in_b ? write_low_word : write_high_word;
+      engine_access <= 1'b1;
+    end else begin
+      mem_a_enable <= 1'b0;
+      mem_a_write <= 1'b0;
+      mem_b_enable <= 1'b0;
+      mem_b_write <= 1'b0;
+      engine_access <= 1'b0;
+    end
+  end
+
+  // Every engine read and write uses both macros at once.
+  always @(posedge clk) begin
+    if (rst_n && engine_access) begin
+      assert (mem_a_enable && mem_b_enable && (mem_a_write == mem_b_write));
+    end
+    if (rst_n) begin
+      assert (!(need_read && need_write));
+    end
+  end
+
+  // FRAME MACROS
+  sram_256x64 u_mem_a (
+    .clk(clk),
+    .enable(mem_a_enable && rst_n),
+    .write(mem_a_write),
+    .addr(mem_a_addr),
+    .wdata(mem_a_wdata),
+    .rdata(mem_a_rdata)
+  );
+
+  sram_256x64 u_mem_b (
+    .clk(clk),
+    .enable(mem_b_enable && rst_n),
+    .write(mem_b_write),
+    .addr(mem_b_addr),
+    .wdata(mem_b_wdata),
+    .rdata(mem_b_rdata)
+  );
+
+  // BUTTERFLY UNIT
+  lane_butterfly u_butterfly (
+    .clk(engine_clk),
+    .rst_n(rst_n),
+    .issue_valid(need_read),
+    .issue_stage(read_stage),
+    .issue_pair(read_pair),
+    .issue_slot(active_slot),
+    .issue_carrier(active_carrier),
+    .issue_swap(word_macro(lower_word(read_stage, read_pair))),
+    .mem_a_rdata(mem_a_rdata),
+    .mem_b_rdata(mem_b_rdata),
+    .write_valid(write_valid),
+    .write_stage(write_stage),
+    .write_pair(write_pair),
+    .write_slot(write_slot),
+    .write_low_word(write_low_word),
+    .write_high_word(write_high_word),
+    .power_valid(power_valid),
+    .power_carrier(power_carrier),
+    .power_pair(power_pair),
+    .power_data(power_data),
+    .power_last(power_last),
+    .busy(pipeline_busy)
+  );
+
+  // POWER OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fp_valid <= 1'b0;
+      fp_carrier <= 3'd0;
+      fp_pair <= 7'd0;
+      fp_power <= 64'd0;
+      fp_last <= 1'b0;
+    end else if (advance && power_valid) begin
+      fp_valid <= 1'b1;
+      fp_carrier <= power_carrier;
+      fp_pair <= power_pair;
+      fp_power <= power_data;
+      fp_last <= power_last;
+    end else if (fp_ready) begin
+      fp_valid <= 1'b0;
+    end
+  end
+
+  // STATUS TO CAPTURE AND SLICE CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cap_ready <= 1'b0;
+      frame_start <= 1'b0;
+      frame_start_slot <= 2'd0;
+      slot_release <= 1'b0;
+      slot_release_slot <= 2'd0;
+      lane_idle <= 1'b1;
+      stall <= 1'b0;
+    end else begin
+      cap_ready <= 1'b1;
+      frame_start <= start;
+      frame_start_slot <= queue_slot[0];
+      slot_release <= advance && need_read && (operation == 10'd1022);
+      slot_release_slot <= active_slot;
+      lane_idle <= !running && (queue_count == 3'd0) && !pipeline_busy && !fp_valid;
+      stall <= capture_write && need_memory && !output_blocked;
+    end
+  end
+
+endmodule
