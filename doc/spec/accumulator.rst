@@ -1,0 +1,275 @@
+Accumulator and peak search
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator adds every final-pass word of both lanes into the bin power of
+its carrier, and at the end of a dwell the peak search reads and clears the
+sums, keeps each carrier's bin-0 power and four strongest lines, and sends
+them to the top over the ``pk_`` stream.
+
+Banks
+^^^^^
+
+The sums of 8 carriers x 256 bins x 32 bits sit in two single-port 512x64
+banks (``u_bank0``, ``u_bank1``), two bins to a word. The word of carrier c
+and pair k (0..127) holds bin k in [31:0] and bin k + 128 in [63:32], exactly
+as the final pass delivers them. Its word address is {c[2:0], k[6:0]}, its bank
+is the XOR of those ten bits, and its address within the bank is the word
+address shifted right by one, {c, k[6:1]}. Two words whose addresses differ in
+one bit are always in different banks, so a final pass that steps through the
+pairs in an order where neighbours differ in one bit (a Gray-code order) uses
+the banks alternately.
+
+A read-add-write costs a bank two cycles, a read and a write. The banks work
+on a fixed schedule from a phase bit that toggles every cycle: bank 0 reads in
+phase 1 cycles and writes in phase 0 cycles, bank 1 the other way round. So
+the two banks together take one word per cycle, which is one lane's full
+final-pass rate when the lane alternates banks in step with the phase. A lane
+that presents a word for the bank that is not reading next loses one cycle
+and is then in step.
+
+Ports
+^^^^^
+
+``accumulator`` imports ``uvira_pkg``. The lane ports are packed arrays over
+LANES (1 or 2). ``clk`` and ``rst_n`` are the slice's clock and synchronous
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 12 64
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - opens both clock gates in shift
+   * - ``fp_valid``
+     - in
+     - LANES
+     - final-pass word valid
+   * - ``fp_ready``
+     - out
+     - LANES
+     - word taken when ``fp_valid`` and ``fp_ready`` are 1 in one cycle;
+       driven from a flop, 0 in reset and during the post-reset clear
+   * - ``fp_carrier``
+     - in
+     - LANES x 3
+     - carrier of the word
+   * - ``fp_pair``
+     - in
+     - LANES x 7
+     - pair k of the word
+   * - ``fp_power``
+     - in
+     - LANES x 64
+     - \|X\|^2 of bin k in [31:0] and of bin k + 128 in [63:32]
+   * - ``fp_last``
+     - in
+     - LANES
+     - last word of the frame
+   * - ``acc_shift``
+     - in
+     - 5
+     - right shift of each power before it is added (ACC_SHIFT)
+   * - ``mode``
+     - in
+     - 2
+     - mode of the dwell, taken at ``peak_start``
+   * - ``dwell_start``
+     - in
+     - 1
+     - pulse: clears the saturation flags
+   * - ``dwell_short``
+     - in
+     - 1
+     - dwell ended by the cycle limit or ABORT, for the status words
+   * - ``frames``
+     - in
+     - 8 x 13
+     - frame count of carrier c at [13c+12:13c], for the status words
+   * - ``peak_start``
+     - in
+     - 1
+     - pulse: start the peak search (ignored while it runs)
+   * - ``peak_busy``
+     - out
+     - 1
+     - peak search running, from ``peak_start`` until ``peak_done``
+   * - ``peak_done``
+     - out
+     - 1
+     - pulse: the last peak word has been taken by the top
+   * - ``clear_busy``
+     - out
+     - 1
+     - post-reset clear running (STATUS.clear_busy), 1 in reset
+   * - ``frame_done``
+     - out
+     - 1
+     - pulse: the last word of a frame has been written
+   * - ``frame_carrier``
+     - out
+     - 3
+     - carrier of the frame, valid with ``frame_done``
+   * - ``sat``
+     - out
+     - 8
+     - saturation flag per carrier, set when a sum of carrier c saturates
+   * - ``pk_valid``, ``pk_ready``, ``pk_carrier``, ``pk_index``,
+       ``pk_data``, ``pk_last``
+     - out, in, out, out, out, out
+     - 1, 1, 3, 3, 32, 1
+     - peak stream, as at the slice pins
+
+Every output is driven from a flop. ``dwell_short`` and ``frames`` must hold
+from ``peak_start`` until ``peak_done``, and ``acc_shift`` must hold while a
+dwell accumulates.
+
+Lane queues and arbitration
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each lane's words enter a two-entry queue. ``fp_ready`` is a flop set when the
+queue will have a free entry in the next cycle, so a lane whose words are
+taken at once keeps ``fp_ready`` high and sends one word per cycle.
+
+Each bank has an arbiter that grants one read every second cycle, in the cycle
+before the bank's read cycle. Its clients are the head word of each lane's
+queue that belongs to the bank, and the peak search. The post-reset clear owns
+both banks while it runs and nobody else is granted. Otherwise:
+
+1. A lane head for the bank is granted before the peak search.
+2. When both lane heads want the bank in one arbitration cycle, the lane that
+   lost the previous such conflict on this bank wins; after reset lane 0 wins
+   first. The other lane keeps its word and ``fp_ready`` falls once its queue
+   is full.
+3. The peak search is granted only in a cycle where no lane head wants the
+   bank.
+
+A lane's words are granted in the order it sent them, so its writes land in
+that order too.
+
+Read-add-write pipeline
+^^^^^^^^^^^^^^^^^^^^^^^
+
+For a word granted in cycle t - 1 the bank works as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - t - 1
+     - grant; address and operation registered at the bank's pins
+   * - t
+     - bank read; the power is shifted right by ACC_SHIFT
+   * - t + 1
+     - bank output captured in flops with no logic before them
+   * - t + 2
+     - old sum (captured or forwarded) plus power, saturated; the result is
+       registered at the bank's data pins
+   * - t + 3
+     - bank write
+   * - t + 4
+     - ``frame_done`` if the word was the last of its frame
+
+The next word of the same bank is read in cycle t + 2, before the write of
+cycle t + 3 has landed. If it has the same address, its old sum is taken from
+the registered result of the previous word instead of the bank. A word read in
+cycle t + 4 or later sees the write. Forwarding from the one previous word of
+the bank is therefore enough, and two updates of one word always leave exactly
+the sum of both, whichever lanes they came from and however close together
+they come.
+
+Each half of the word is added separately:
+
+- sum = min(sum + (power >> ACC_SHIFT), 2^32 - 1)
+
+When the unclamped sum exceeds 2^32 - 1 the flag ``sat[c]`` of the word's
+carrier is set. The flags stay set until ``dwell_start`` clears them; a
+saturation in the same cycle as ``dwell_start`` is kept. With the gain set by
+the power estimate a line adds at most 2^20 per frame, so a dwell of 4,096
+frames fits and the clamp is only a guard.
+
+``frame_done`` is one cycle high in the cycle after the write of a word with
+``fp_last``. Without waiting in the queue or for the bank, that is six cycles
+after the word was taken at the ``fp_`` ports. Only one bank writes in any
+cycle, so two frames never finish in the same cycle.
+
+Post-reset clear
+^^^^^^^^^^^^^^^^
+
+While ``rst_n`` is low the bank enables are held low, ``fp_ready`` and
+``pk_valid`` are 0 and both clock gates are open. In the first cycle after
+release the clear starts and writes zero to address 0 to 511 of both banks,
+one address per cycle, so the banks hold zero after 512 cycles whatever they
+held before. ``clear_busy`` is 1 from reset until the cycle in which the last
+address is written, and lanes are held off by ``fp_ready`` until the cycle
+after. A ``peak_start`` during the clear waits for it to end.
+
+Peak search
+^^^^^^^^^^^
+
+``peak_start`` is given by the dwell control once the lanes are idle. The
+search begins when the clear has ended and both lane queues are empty, so
+every word taken from a lane before that is in the sums it reads. It then
+reads and clears every word of both banks, carrier by carrier in pairs (0 and
+1, 2 and 3, 4 and 5, 6 and 7). The two carriers of a pair always have their
+word of pair k in different banks, so the search reads one word per cycle,
+both carriers of a pair step by step together, and a pair takes 260 read
+cycles: pairs k = 0 to 127 and then pairs 0 and 1 again. The first reads of
+pairs 0 and 1 leave the words as they were; every later read writes zero.
+
+For each carrier the search finds, in the sums P[0..255] of the dwell, the
+candidates k that are local maxima, P[k] > P[k-1] and P[k] >= P[k+1] with bin
+indices modulo 256. In MODE_ENV only k = 1..127 are candidates; in MODE_SQ and
+MODE_QUAD every k is. Mode 3 is treated as MODE_ENV, as in the
+nonlinear unit. The score of a candidate is
+P[k] + max(P[k-1], P[k+1]), 33 bits. The four candidates with the highest
+scores are kept in falling order of score, and of two equal scores the lower
+bin comes first. A score is never 0, since a local maximum is at least 1.
+
+After both carriers of a pair have been searched the search sends their twelve
+words and then moves to the next pair. The words are those of the peak stream
+format in the interface document: index 0 FLOAT24(P[0]), indices 1 to 4 the
+lines by falling score (the word 0 for a missing line), index 5 the status
+word with ``frames[c]``, ``sat[c]`` and ``dwell_short``. A carrier with
+``frames[c]`` = 0 sends 0 for index 0 to 4. ``pk_last`` goes with carrier 7
+index 5. FLOAT24 of a score is taken from the exact 33-bit value.
+
+A word that a lane writes during a search is added once. It is reported in
+this dwell if its bank grant comes before the search's read of that word and
+lands in the next dwell's sum otherwise. The dwell control never starts a
+search while frames are in flight, so this only happens in tests.
+
+Peak stream
+^^^^^^^^^^^
+
+``pk_ready`` is registered at the slice edge, so the slice learns in cycle
+t + 1 whether a word offered in cycle t moved. It therefore offers each word
+for one cycle and leaves ``pk_valid`` low in the next: if the word did not
+move it is offered again one cycle later, and otherwise the next word is
+offered. ``pk_valid`` is never high in two cycles in a row, so with
+``pk_ready`` held high the stream carries one word every two cycles. A two-word
+buffer (the word being offered and one behind it) decouples the search from
+the stream. ``peak_done`` is high for one cycle, two cycles after the
+``pk_last`` word moved.
+
+With ``pk_ready`` high a search takes about 1,150 cycles from ``peak_start``,
+of which 1,040 are bank reads; the rest is the twelve words per pair at two
+cycles each, which the search waits for before it reads the next pair.
+
+Clock gating
+^^^^^^^^^^^^
+
+The queues, arbiters, read-add-write pipelines and the clear run on one gated
+clock that is open while a lane presents or holds a word, a bank operation is
+in flight, the peak search has a request waiting, the clear runs, or
+``rst_n`` is low. The peak search runs on a second gated clock, open from
+``peak_start`` until the search is idle again, and while ``rst_n`` is low. The
+banks, the ``pk_`` stream, the flags and the ``frame_done`` flop run on the
+slice clock.

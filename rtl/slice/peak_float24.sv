@@ -1,0 +1,24 @@
+// FLOAT24 form of an unsigned 33-bit power: exponent in [23:18], mantissa in [17:0].
+module peak_float24 (
+  input  logic [32:0] value,
+  output logic [23:0] word
+);
+
+  // EXPONENT FROM THE LEADING ONE ABOVE BIT 17
+  logic [5:0]  exponent;
+  logic [32:0] shifted;
+
+  always_comb begin
+    exponent = 6'd0;
+    for (int position = 18; position <= 32; position++) begin
+      if (value[position]) begin
+        exponent = 6'(position - 17);
+      end
+    end
+  end
+
+  // TRUNCATED MANTISSA
+  assign shifted = value >> exponent;
+  assign word = {exponent, shifted[17:0]};
+
+endmodule

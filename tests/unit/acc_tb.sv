@@ -1,0 +1,748 @@
+// Unit bench of the accumulator: random final passes from both lanes, resets, saturation and the peak stream.
+`timescale 1ns/1ps
+
+module acc_tb;
+
+  import uvira_pkg::*;
+
+  localparam real HALF_PERIOD = 3.846;
+  localparam int PEAK_WORDS = 48;
+
+  // DUT SIGNALS
+  logic                   clk;
+  logic                   rst_n;
+  logic [LANES-1:0]       fp_valid;
+  logic [LANES-1:0]       fp_ready;
+  logic [LANES-1:0][2:0]  fp_carrier;
+  logic [LANES-1:0][6:0]  fp_pair;
+  logic [LANES-1:0][63:0] fp_power;
+  logic [LANES-1:0]       fp_last;
+  logic [4:0]             acc_shift;
+  logic [1:0]             mode;
+  logic                   dwell_start;
+  logic                   dwell_short;
+  logic [103:0]           frames;
+  logic                   peak_start;
+  logic                   peak_busy;
+  logic                   peak_done;
+  logic                   clear_busy;
+  logic                   frame_done;
+  logic [2:0]             frame_carrier;
+  logic [7:0]             sat;
+  logic                   pk_valid;
+  logic                   pk_ready;
+  logic [2:0]             pk_carrier;
+  logic [2:0]             pk_index;
+  logic [31:0]            pk_data;
+  logic                   pk_last;
+
+  accumulator dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .fp_valid(fp_valid),
+    .fp_ready(fp_ready),
+    .fp_carrier(fp_carrier),
+    .fp_pair(fp_pair),
+    .fp_power(fp_power),
+    .fp_last(fp_last),
+    .acc_shift(acc_shift),
+    .mode(mode),
+    .dwell_start(dwell_start),
+    .dwell_short(dwell_short),
+    .frames(frames),
+    .peak_start(peak_start),
+    .peak_busy(peak_busy),
+    .peak_done(peak_done),
+    .clear_busy(clear_busy),
+    .frame_done(frame_done),
+    .frame_carrier(frame_carrier),
+    .sat(sat),
+    .pk_valid(pk_valid),
+    .pk_ready(pk_ready),
+    .pk_carrier(pk_carrier),
+    .pk_index(pk_index),
+    .pk_data(pk_data),
+    .pk_last(pk_last)
+  );
+
+  // CLOCK AND CYCLE COUNT
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    forever begin
+      #(HALF_PERIOD);
+      clk = !clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // REFERENCE MODEL
+  logic [31:0] model_sum [8][256];
+  bit          model_sat [8];
+  int          expected_frames [8];
+  int          seen_frames [8];
+  int          errors;
+  bit          abort_lanes;
+  longint      last_accept_cycle [LANES];
+  longint      last_frame_cycle;
+  int          checks;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endtask
+
+  function automatic void model_clear_carrier(input int carrier);
+    for (int bin = 0; bin < 256; bin++) begin
+      model_sum[carrier][bin] = 32'd0;
+    end
+  endfunction
+
+  function automatic void model_clear();
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      model_sat[carrier] = 1'b0;
+      model_clear_carrier(carrier);
+    end
+  endfunction
+
+  function automatic void model_add(input int carrier, input int pair, input logic [63:0] power, input int shift);
+    logic [32:0] total;
+    total = {1'b0, model_sum[carrier][pair]} + {1'b0, power[31:0] >> shift};
+    if (total[32]) begin
+      model_sat[carrier] = 1'b1;
+      total = 33'h0_FFFF_FFFF;
+    end
+    model_sum[carrier][pair] = total[31:0];
+    total = {1'b0, model_sum[carrier][pair + 128]} + {1'b0, power[63:32] >> shift};
+    if (total[32]) begin
+      model_sat[carrier] = 1'b1;
+      total = 33'h0_FFFF_FFFF;
+    end
+    model_sum[carrier][pair + 128] = total[31:0];
+  endfunction
+
+  function automatic logic [23:0] float24(input logic [32:0] value);
+    int top;
+    int exponent;
+    logic [32:0] mantissa;
+    top = -1;
+    for (int position = 0; position < 33; position++) begin
+      if (value[position]) begin
+        top = position;
+      end
+    end
+    exponent = (top >= 18) ? top - 17 : 0;
+    mantissa = value >> exponent;
+    return {6'(exponent), mantissa[17:0]};
+  endfunction
+
+  // Expected six peak words of one carrier from the contract's rules.
+  function automatic void model_words(input int carrier, input bit env, input bit short_flag, input bit sat_flag,
+                                      output logic [31:0] words [6]);
+    logic [32:0] score [256];
+    bit          candidate [256];
+    int          chosen [4];
+    int          best;
+    for (int index = 0; index < 6; index++) begin
+      words[index] = 32'd0;
+    end
+    words[5] = {17'd0, short_flag, sat_flag, 13'(seen_frames[carrier])};
+    if (seen_frames[carrier] == 0) begin
+      return;
+    end
+    words[0] = {8'd0, float24({1'b0, model_sum[carrier][0]})};
+    for (int bin = 0; bin < 256; bin++) begin
+      logic [31:0] left;
+      logic [31:0] right;
+      logic [31:0] centre;
+      left = model_sum[carrier][(bin + 255) % 256];
+      right = model_sum[carrier][(bin + 1) % 256];
+      centre = model_sum[carrier][bin];
+      candidate[bin] = (centre > left) && (centre >= right);
+      if (env && (bin < 1 || bin > 127)) begin
+        candidate[bin] = 1'b0;
+      end
+      score[bin] = {1'b0, centre} + {1'b0, (left > right) ? left : right};
+    end
+    for (int rank = 0; rank < 4; rank++) begin
+      best = -1;
+      for (int bin = 0; bin < 256; bin++) begin
+        if (candidate[bin] && (best < 0 || score[bin] > score[best])) begin
+          best = bin;
+        end
+      end
+      chosen[rank] = best;
+      if (best >= 0) begin
+        candidate[best] = 1'b0;
+        words[rank + 1] = {8'(best), float24(score[best])};
+      end
+    end
+  endfunction
+
+  // BANK CONTENTS
+  function automatic logic [63:0] bank_word(input int bank, input int address);
+    if (bank == 0) begin
+      return dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    end
+    return dut.u_bank1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+  endfunction
+
+  task automatic bank_fill_random();
+    for (int address = 0; address < 512; address++) begin
+      dut.u_bank0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = {$urandom, $urandom};
+      dut.u_bank1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address] = {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic check_banks(input string what);
+    int mismatches;
+    mismatches = 0;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      for (int pair = 0; pair < 128; pair++) begin
+        logic [9:0]  word_address;
+        logic [63:0] expected;
+        logic [63:0] actual;
+        word_address = {3'(carrier), 7'(pair)};
+        expected = {model_sum[carrier][pair + 128], model_sum[carrier][pair]};
+        actual = bank_word(^word_address, int'(word_address >> 1));
+        if (actual !== expected) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("%s: carrier %0d pair %0d bank holds %h, model %h", what, carrier, pair, actual, expected));
+          end
+        end
+      end
+    end
+    checks++;
+    $display("check %s: %0d words differ", what, mismatches);
+  endtask
+
+  // FRAME COUNTS SEEN AT THE PORT
+  always @(negedge clk) begin
+    if (rst_n && frame_done) begin
+      seen_frames[frame_carrier]++;
+      last_frame_cycle = cycle;
+    end
+  end
+
+  always_comb begin
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      frames[13 * carrier +: 13] = 13'(seen_frames[carrier]);
+    end
+  end
+
+  // PROTOCOL CHECKS
+  // The reset is synchronous, so outputs are judged from the first edge that saw it.
+  logic pk_valid_before;
+  logic reset_seen;
+
+  always @(posedge clk) begin
+    reset_seen <= !rst_n;
+  end
+
+  always @(negedge clk) begin
+    pk_valid_before <= pk_valid;
+    if (rst_n && pk_valid && pk_valid_before) begin
+      fail("pk_valid high in two cycles in a row");
+    end
+    if (!rst_n && reset_seen) begin
+      if (fp_ready !== '0) begin
+        fail("fp_ready high in reset");
+      end
+      if (pk_valid !== 1'b0) begin
+        fail("pk_valid high in reset");
+      end
+      if (dut.u_bank0.enable !== 1'b0 || dut.u_bank1.enable !== 1'b0) begin
+        fail("bank enabled in reset");
+      end
+    end
+    if (rst_n && clear_busy && fp_ready !== '0) begin
+      fail("fp_ready high during the clear");
+    end
+    if (rst_n && $isunknown({fp_ready, pk_valid, frame_done, clear_busy, peak_busy, peak_done, sat})) begin
+      fail("control output unknown after reset");
+    end
+  end
+
+  // LANE DRIVER
+  // Word orders: 0 Gray code, 1 ascending, 2 random, 3 one pair repeated, 4 two pairs of one bank.
+  task automatic make_order(input int kind, output int order [128]);
+    int first;
+    int second;
+    first = $urandom_range(0, 127);
+    second = first ^ 3;
+    for (int index = 0; index < 128; index++) begin
+      case (kind)
+        0: order[index] = index ^ (index >> 1);
+        1: order[index] = index;
+        3: order[index] = first;
+        4: order[index] = (index % 2) ? second : first;
+        default: order[index] = index;
+      endcase
+    end
+    if (kind == 2) begin
+      for (int index = 127; index > 0; index--) begin
+        int other;
+        int swap;
+        other = $urandom_range(0, index);
+        swap = order[index];
+        order[index] = order[other];
+        order[other] = swap;
+      end
+    end
+  endtask
+
+  // Power kinds: 0 wide random, 1 few strong lines, 2 small values with ties, 3 near full scale, 4 zero.
+  function automatic logic [31:0] make_power(input int kind, input int bin, input int lines [4]);
+    case (kind)
+      0: return $urandom_range(0, 32'h00FF_FFFF);
+      1: begin
+        for (int line = 0; line < 4; line++) begin
+          if (bin == lines[line]) begin
+            return 32'h0010_0000 + $urandom_range(0, 32'h0001_0000);
+          end
+        end
+        return $urandom_range(0, 255);
+      end
+      2: return $urandom_range(0, 3);
+      3: return 32'h8000_0000 + $urandom_range(0, 32'h7FFF_FFFF);
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  task automatic send_frame(input int lane, input int carrier, input int order_kind, input int power_kind,
+                            input int gap_percent);
+    int order [128];
+    int lines [4];
+    make_order(order_kind, order);
+    for (int line = 0; line < 4; line++) begin
+      lines[line] = $urandom_range(0, 255);
+    end
+    if ($urandom_range(0, 3) == 0) begin
+      lines[0] = 0;
+      lines[1] = 127;
+      lines[2] = 128;
+      lines[3] = 255;
+    end
+    for (int index = 0; index < 128; index++) begin
+      logic [63:0] power;
+      power[31:0] = make_power(power_kind, order[index], lines);
+      power[63:32] = make_power(power_kind, order[index] + 128, lines);
+      while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent && !abort_lanes) begin
+        fp_valid[lane] = 1'b0;
+        @(negedge clk);
+      end
+      if (abort_lanes) begin
+        fp_valid[lane] = 1'b0;
+        return;
+      end
+      fp_valid[lane] = 1'b1;
+      fp_carrier[lane] = 3'(carrier);
+      fp_pair[lane] = 7'(order[index]);
+      fp_power[lane] = power;
+      fp_last[lane] = (index == 127);
+      while (!(fp_ready[lane] === 1'b1) && !abort_lanes) begin
+        @(negedge clk);
+      end
+      if (abort_lanes) begin
+        fp_valid[lane] = 1'b0;
+        return;
+      end
+      model_add(carrier, order[index], power, int'(acc_shift));
+      last_accept_cycle[lane] = cycle;
+      if (index == 127) begin
+        expected_frames[carrier]++;
+      end
+      @(negedge clk);
+      fp_valid[lane] = 1'b0;
+    end
+  endtask
+
+  // One lane's share of a dwell: a few frames on carriers from a mask.
+  task automatic lane_traffic(input int lane, input int count, input int start_delay, input bit [7:0] carriers,
+                              input int order_kind, input int power_kind, input int gap_percent);
+    repeat (start_delay) begin
+      @(negedge clk);
+    end
+    for (int frame = 0; frame < count && !abort_lanes; frame++) begin
+      int carrier;
+      int order;
+      int power;
+      do begin
+        carrier = $urandom_range(0, 7);
+      end while (!carriers[carrier]);
+      order = (order_kind < 0) ? $urandom_range(0, 4) : order_kind;
+      power = (power_kind < 0) ? $urandom_range(0, 2) : power_kind;
+      send_frame(lane, carrier, order, power, gap_percent);
+    end
+  endtask
+
+  // LANE DRIVER PROCESSES, ONE PER LANE, STARTED BY COMMAND
+  int      command_count [LANES];
+  int      command_delay [LANES];
+  bit [7:0] command_carriers [LANES];
+  int      command_order [LANES];
+  int      command_power [LANES];
+  int      command_gap [LANES];
+  bit      command_after_pair [LANES];
+  bit      lane_go [LANES];
+  bit      lane_busy [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_driver
+    initial begin
+      lane_go[lane] = 1'b0;
+      lane_busy[lane] = 1'b0;
+      forever begin
+        @(negedge clk);
+        if (lane_go[lane]) begin
+          lane_go[lane] = 1'b0;
+          lane_busy[lane] = 1'b1;
+          // optionally wait until the first carrier pair of a search has been sent
+          while (command_after_pair[lane] && !(pk_valid === 1'b1 && pk_carrier == 3'd2) && !abort_lanes) begin
+            @(negedge clk);
+          end
+          lane_traffic(lane, command_count[lane], command_delay[lane], command_carriers[lane], command_order[lane],
+                       command_power[lane], command_gap[lane]);
+          lane_busy[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic start_lane(input int lane, input int count, input int delay, input bit [7:0] carriers,
+                            input int order_kind, input int power_kind, input int gap_percent, input bit after_pair);
+    command_count[lane] = count;
+    command_delay[lane] = delay;
+    command_carriers[lane] = carriers;
+    command_order[lane] = order_kind;
+    command_power[lane] = power_kind;
+    command_gap[lane] = gap_percent;
+    command_after_pair[lane] = after_pair;
+    lane_go[lane] = 1'b1;
+    lane_busy[lane] = 1'b1;
+  endtask
+
+  function automatic bit lanes_running_check();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_busy[lane] || lane_go[lane]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic wait_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lane_busy[lane] || lane_go[lane]) begin
+        @(negedge clk);
+      end
+    end
+  endtask
+
+  // RESET
+  task automatic apply_reset(input int length, input bit random_memory);
+    longint release_cycle;
+    longint clear_cycles;
+    @(negedge clk);
+    rst_n = 1'b0;
+    abort_lanes = 1'b1;
+    fp_valid = '0;
+    peak_start = 1'b0;
+    dwell_start = 1'b0;
+    repeat (length) begin
+      @(negedge clk);
+    end
+    if (lanes_running_check()) begin
+      fail("a lane driver still runs at the end of the reset");
+    end
+    if (random_memory) begin
+      bank_fill_random();
+    end
+    abort_lanes = 1'b0;
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    model_clear();
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      expected_frames[carrier] = 0;
+      seen_frames[carrier] = 0;
+    end
+    // an access in the first cycle after release must wait for the clear
+    fp_valid[0] = 1'b1;
+    fp_carrier[0] = 3'd5;
+    fp_pair[0] = 7'd9;
+    fp_power[0] = 64'h0000_0001_0000_0001;
+    fp_last[0] = 1'b0;
+    while (clear_busy !== 1'b0) begin
+      @(negedge clk);
+    end
+    clear_cycles = cycle - release_cycle;
+    while (fp_ready[0] !== 1'b1) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    fp_valid[0] = 1'b0;
+    if (clear_cycles != 512) begin
+      fail($sformatf("clear took %0d cycles", clear_cycles));
+    end
+    check_banks("after clear");
+    // the held word went in after the clear
+    model_add(5, 9, 64'h0000_0001_0000_0001, int'(acc_shift));
+    repeat (8) begin
+      @(negedge clk);
+    end
+    check_banks("first word after clear");
+    $display("reset of %0d cycles, clear %0d cycles", length, clear_cycles);
+  endtask
+
+  // PEAK SEARCH AND STREAM
+  task automatic run_peak_search(input bit [1:0] search_mode, input int ready_percent, input bit short_flag,
+                                 output longint search_cycles);
+    logic [31:0] expected [8][6];
+    logic [31:0] words [6];
+    longint      start_cycle;
+    int          received;
+    bit          env;
+    env = (search_mode != MODE_SQ) && (search_mode != MODE_QUAD);
+    dwell_short = short_flag;
+    mode = search_mode;
+    @(negedge clk);
+    peak_start = 1'b1;
+    start_cycle = cycle;
+    @(negedge clk);
+    peak_start = 1'b0;
+    mode = 2'($urandom);
+    received = 0;
+    while (received < PEAK_WORDS) begin
+      pk_ready = ($urandom_range(0, 99) < ready_percent);
+      if (pk_valid === 1'b1 && pk_ready) begin
+        int carrier;
+        int index;
+        carrier = received / 6;
+        index = received % 6;
+        // a pair's sums are final once its first word is out; later words belong to the next dwell
+        if (received % 12 == 0) begin
+          for (int member = carrier; member < carrier + 2; member++) begin
+            model_words(member, env, short_flag, model_sat[member], words);
+            for (int slot = 0; slot < 6; slot++) begin
+              expected[member][slot] = words[slot];
+            end
+            model_clear_carrier(member);
+          end
+        end
+        if (pk_carrier !== 3'(carrier) || pk_index !== 3'(index)) begin
+          fail($sformatf("word %0d has carrier %0d index %0d", received, pk_carrier, pk_index));
+        end
+        if (pk_data !== expected[carrier][index]) begin
+          fail($sformatf("carrier %0d index %0d: %h, model %h", carrier, index, pk_data, expected[carrier][index]));
+        end
+        if (pk_last !== (received == PEAK_WORDS - 1)) begin
+          fail($sformatf("pk_last wrong on word %0d", received));
+        end
+        received++;
+      end
+      if (cycle - start_cycle > 20000) begin
+        fail("peak search did not finish");
+        return;
+      end
+      @(negedge clk);
+    end
+    pk_ready = 1'b0;
+    while (peak_done !== 1'b1) begin
+      if (cycle - start_cycle > 20000) begin
+        fail("no peak_done");
+        return;
+      end
+      @(negedge clk);
+    end
+    search_cycles = cycle - start_cycle;
+    @(negedge clk);
+    if (peak_busy !== 1'b0) begin
+      fail("peak_busy after peak_done");
+    end
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      if (sat[carrier] !== model_sat[carrier]) begin
+        fail($sformatf("saturation flag of carrier %0d is %0b, model %0b", carrier, sat[carrier], model_sat[carrier]));
+      end
+    end
+    check_banks("after peak search");
+  endtask
+
+  task automatic begin_dwell(input int shift);
+    @(negedge clk);
+    dwell_start = 1'b1;
+    acc_shift = 5'(shift);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      expected_frames[carrier] = 0;
+      seen_frames[carrier] = 0;
+      model_sat[carrier] = 1'b0;
+    end
+    @(negedge clk);
+    dwell_start = 1'b0;
+  endtask
+
+  task automatic end_traffic(input string what);
+    repeat (16) begin
+      @(negedge clk);
+    end
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      if (seen_frames[carrier] != expected_frames[carrier]) begin
+        fail($sformatf("%s: carrier %0d has %0d frame_done, %0d frames sent", what, carrier, seen_frames[carrier],
+                       expected_frames[carrier]));
+      end
+    end
+    check_banks(what);
+  endtask
+
+  // One dwell: traffic from both lanes at a given offset, bank check, search.
+  task automatic dwell(input string what, input int count, input int offset, input bit [7:0] carriers,
+                       input int order_kind, input int power_kind, input int gap_percent, input int shift,
+                       input bit [1:0] search_mode, input int ready_percent);
+    longint search_cycles;
+    begin_dwell(shift);
+    start_lane(0, count, 0, carriers, order_kind, power_kind, gap_percent, 1'b0);
+    if (LANES > 1) begin
+      start_lane(LANES - 1, count, offset, carriers, order_kind, power_kind, gap_percent, 1'b0);
+    end
+    wait_lanes();
+    end_traffic(what);
+    run_peak_search(search_mode, ready_percent, 1'($urandom), search_cycles);
+    $display("dwell %s: peak search %0d cycles", what, search_cycles);
+  endtask
+
+  // DIRECTED CASES
+  task automatic solo_rate();
+    longint first_cycle;
+    longint frame_latency;
+    begin_dwell(0);
+    first_cycle = cycle;
+    send_frame(0, 3, 0, 0, 0);
+    while (frame_done !== 1'b1) begin
+      @(negedge clk);
+    end
+    frame_latency = cycle - last_accept_cycle[0];
+    $display("solo Gray-order frame: 128 words in %0d cycles, frame_done %0d cycles after the last word",
+             last_accept_cycle[0] - first_cycle + 1, frame_latency);
+    if (last_accept_cycle[0] - first_cycle + 1 > 131) begin
+      fail("solo frame slower than one word per cycle");
+    end
+    if (frame_latency < 6 || frame_latency > 7) begin
+      fail($sformatf("frame_done latency %0d", frame_latency));
+    end
+    end_traffic("solo frame");
+  endtask
+
+  // Lane words sent during a search: carrier 7 lands in this dwell, carrier 0 in the next.
+  task automatic meet_search();
+    longint search_cycles;
+    begin_dwell(2);
+    send_frame(0, 6, 0, 1, 0);
+    end_traffic("before meeting search");
+    start_lane(LANES - 1, 1, 3, 8'h80, 0, 1, 0, 1'b0);
+    run_peak_search(MODE_SQ, 100, 1'b0, search_cycles);
+    wait_lanes();
+    $display("search met by a lane: %0d cycles", search_cycles);
+  endtask
+
+  task automatic late_words();
+    longint search_cycles;
+    start_lane(0, 1, 0, 8'h01, 2, 0, 0, 1'b1);
+    run_peak_search(MODE_QUAD, 100, 1'b0, search_cycles);
+    wait_lanes();
+    // run_peak_search cleared the model, then the late frame was added to it
+    check_banks("late frame in the next dwell");
+  endtask
+
+  // MAIN SEQUENCE
+  int unsigned seed;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    cycle = 0;
+    errors = 0;
+    checks = 0;
+    rst_n = 1'b0;
+    fp_valid = '0;
+    fp_carrier = '0;
+    fp_pair = '0;
+    fp_power = '0;
+    fp_last = '0;
+    acc_shift = 5'd0;
+    mode = MODE_ENV;
+    dwell_start = 1'b0;
+    dwell_short = 1'b0;
+    peak_start = 1'b0;
+    pk_ready = 1'b0;
+    abort_lanes = 1'b0;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      seen_frames[carrier] = 0;
+      expected_frames[carrier] = 0;
+    end
+    model_clear();
+
+    // reset from unknown banks, then from random contents
+    apply_reset(4, 1'b0);
+    apply_reset(4, 1'b1);
+
+    solo_rate();
+
+    dwell("offset 0, Gray order", 3, 0, 8'hFF, 0, -1, 0, 0, MODE_ENV, 100);
+    dwell("offset 80, Gray order", 3, 80, 8'hFF, 0, -1, 10, 2, MODE_SQ, 60);
+    dwell("offset 0, one word hammered", 2, 0, 8'h11, 3, 0, 0, 1, MODE_QUAD, 100);
+    dwell("offset 1, two words of one bank", 2, 1, 8'h22, 4, 0, 0, 0, MODE_ENV, 30);
+    dwell("random orders and gaps", 4, $urandom_range(0, 200), 8'($urandom), -1, -1, 30, 3, 2'($urandom_range(0, 3)), 80);
+    dwell("ties", 3, 80, 8'h0F, 2, 2, 0, 0, MODE_SQ, 100);
+    dwell("ties in |x|^2", 3, 0, 8'hF0, 1, 2, 0, 0, MODE_ENV, 100);
+    dwell("saturation", 2, 0, 8'h04, 0, 3, 0, 0, MODE_SQ, 100);
+    dwell("saturation after shift", 2, 40, 8'h08, 3, 3, 20, 1, MODE_ENV, 100);
+    dwell("no frames", 0, 0, 8'h01, 0, 0, 0, 0, MODE_QUAD, 100);
+
+    meet_search();
+    late_words();
+
+    // reset in mid-traffic, then traffic again
+    begin_dwell(0);
+    start_lane(0, 3, 0, 8'hFF, -1, 0, 10, 1'b0);
+    if (LANES > 1) begin
+      start_lane(LANES - 1, 3, 5, 8'hFF, -1, 0, 10, 1'b0);
+    end
+    repeat ($urandom_range(20, 300)) begin
+      @(negedge clk);
+    end
+    apply_reset(4, 1'b0);
+    wait_lanes();
+    dwell("after mid-traffic reset", 2, 80, 8'hFF, 0, 0, 0, 0, MODE_SQ, 100);
+
+    for (int round = 0; round < 3; round++) begin
+      dwell("random", $urandom_range(1, 4), $urandom_range(0, 300), 8'($urandom), -1, -1, $urandom_range(0, 40),
+            $urandom_range(0, 4), 2'($urandom_range(0, 3)), $urandom_range(30, 100));
+    end
+
+    if (errors == 0 && checks > 0) begin
+      $display("%0d bank checks, %0d cycles", checks, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(HALF_PERIOD * 2 * 400000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
