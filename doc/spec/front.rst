@@ -28,7 +28,7 @@ during reset are dropped. A sample then passes one stage per cycle:
    * - 3
      - products I*I, Q*Q and I*Q
    * - 4
-     - |x|^2 and the x^2 components, saturated to 16 bits (the taps start here)
+     - \|x\|^2 and the x^2 components, saturated to 16 bits (the taps start here)
    * - 5
      - x^4 only: a16 + b16 and a16 - b16
    * - 6
@@ -86,7 +86,7 @@ Power estimate
 
 Writing CTRL with ESTIMATE set starts the estimate, and STATUS.estimate_busy
 stays set until it has ended. A write of ESTIMATE while an estimate runs is
-ignored. For every carrier the estimate sums |x|^2 = I*I + Q*Q of the raw
+ignored. For every carrier the estimate sums \|x\|^2 = I*I + Q*Q of the raw
 12-bit samples (before gain) over the first 256 samples of that carrier that
 arrive after the command. The sum S is at most 2^31. The mean m = S >> 8 is
 truncated, and a mean of 0 counts as 1. The exponent puts the leading one of
@@ -101,7 +101,10 @@ full-scale carrier (S = 2^31) gives g = -7. Software can still write any
 exponent in -8..7. This is the rule of the reference model's estimate.
 
 The estimate ends when every carrier has delivered 256 samples, or when
-256 x SILENCE cycles have passed since it started, whichever comes first. The
+256 x SILENCE cycles have passed since it started, whichever comes first.
+With all eight carriers present it takes about 2,060 cycles. For an ESTIMATE
+write at the pins in cycle t, estimate_busy is low again by cycle
+t + 14 + 256 x SILENCE. The
 SILENCE value is compared while the estimate runs. It then writes the eight
 exponents in carrier order, one per cycle. A carrier that delivered fewer than
 256 samples keeps its previous gain. If software writes a GAIN register in the

@@ -260,6 +260,9 @@ module front_tb;
 
   // estimate model state
   bit      estimate_collecting;
+  bit      estimate_running;
+  longint  estimate_start_cycle;
+  longint  estimate_cycles;
   int      estimate_count [8];
   cse_model_pkg::sample_frame_t estimate_frame_i [8];
   cse_model_pkg::sample_frame_t estimate_frame_q [8];
@@ -418,7 +421,13 @@ module front_tb;
     end
 
     // estimate: samples at the pins from the start cycle on
+    if (estimate_running && !est_busy) begin
+      estimate_cycles = cycle - estimate_start_cycle;
+      estimate_running = 1'b0;
+    end
     if (est_start && !est_busy && rst_n) begin
+      estimate_start_cycle = cycle;
+      estimate_running = 1'b1;
       estimate_collecting = 1'b1;
       for (int c = 0; c < 8; c++) begin
         estimate_count[c] = 0;
@@ -983,6 +992,10 @@ module front_tb;
       end
       set_gains(values);
       run_estimate(1024, 2100 + 200);
+      checks++;
+      if (estimate_cycles > 2070) begin
+        fail($sformatf("estimate took %0d cycles", estimate_cycles));
+      end
     end
 
     // constant samples 2^m put the sum exactly on a threshold, 2^(9+2m)
@@ -1020,6 +1033,10 @@ module front_tb;
     stream_sparse[6] = 40;
     set_gains(values);
     run_estimate(20, 20 * 256 + 100);
+    checks++;
+    if (estimate_cycles != 20 * 256 + 12) begin
+      fail($sformatf("estimate with a silent carrier took %0d cycles", estimate_cycles));
+    end
 
     // an ESTIMATE while one runs is ignored
     stream_present[5] = 1'b1;
