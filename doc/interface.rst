@@ -244,6 +244,11 @@ An address phase gets ERROR, with no access made, when any of these holds:
 - the core is in reset, as seen by the ``hclk`` side through a two-flop
   synchronizer of the core's ready state.
 
+For the two ``hclk`` cycles between the release of ``hresetn`` and the
+release of the slave's synchronized reset, ``ahb_hreadyout`` is held low, so a
+transfer presented in the first cycle after ``hresetn`` rises waits and is
+then taken normally. While ``hresetn`` is low, ``ahb_hreadyout`` is 1.
+
 ERROR takes two cycles as AHB-Lite requires: ``ahb_hreadyout`` 0 with
 ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1. A cancelled
 transfer in the second cycle of an ERROR is taken like any other.
@@ -279,11 +284,16 @@ one cycle later. It holds the acknowledge until it sees the request fall. The
 ``hclk`` side takes the read data when it sees the acknowledge, ends the
 transfer and drops the request.
 
-The ``clk`` side accepts a request only after it has seen the request low
-since its own reset, and it holds its ready state (the one the ``hclk`` side
-samples for the ERROR rule above) low until then. An access that the ``clk``
-side has copied always completes. If the request fell before the access
-completed, the ``clk`` side raises no acknowledge for it.
+The synchronizers that carry the request, the acknowledge and the core's
+ready state have no reset, so each side always sees the other's real level.
+After a core reset the ``clk`` side holds its ready state (the one the
+``hclk`` side samples for the ERROR rule above) low until it has seen, through
+a synchronized echo, that the ``hclk`` side knows of the reset, and has then
+seen the request low. Only then does it take a request. A request that the
+``hclk`` side opened on a stale ready state, before it saw the reset, is
+therefore never served. An access that the ``clk`` side has copied always
+completes. If the request fell before the access completed, the ``clk`` side
+raises no acknowledge for it.
 
 AHB register map
 ----------------
@@ -863,9 +873,9 @@ Minimum lengths
        its synchronous reset low at 4 rising edges; the pipeline adds 3
        edges after release (the synchronizer 2 more outside test mode), so
        4 cycles of ``rst_n`` give a slice at least 7. The crossing needs no
-       length of its own: the ``clk`` side keeps its ready state low until it
-       has seen the request low, so the ``hclk`` side sees every core reset
-       however short.
+       length of its own: the ``clk`` side keeps its ready state low until the
+       echo shows that the ``hclk`` side has seen it low, so the ``hclk`` side
+       sees every core reset however short.
    * - ``hresetn``
      - 2 ``hclk`` cycles (40 ns in ``func``)
      - The ``hclk`` flops clear at once, and the synchronizer holds them 2
@@ -877,9 +887,10 @@ Minimum lengths
 
 The same lengths hold when both resets are applied together, in either order.
 An access in the first ``hclk`` cycle after ``hresetn`` ends is taken
-normally; one in the first cycles after ``rst_n`` ends gets ERROR until the
-``hclk`` side sees the core ready, about 6 ``clk`` and 3 ``hclk`` cycles after
-release.
+normally. One in the first cycles after ``rst_n`` ends gets ERROR until the
+``hclk`` side sees the core ready, about 7 ``clk`` and 3 ``hclk`` cycles after
+release when the reset was long enough for the ``hclk`` side to see it, and
+up to 4 ``hclk`` cycles more when it was not.
 
 Internal interfaces
 -------------------
