@@ -28,7 +28,7 @@ foreach inst $bank_macros {
 }
 
 # BAND SHARES
-# Each band gets the share of the cells that belong to it by name.
+# Each band gets the share of the named cells that belong to it.
 set bands {lane0 accumulator}
 if {$lanes > 1} {
     lappend bands lane1
@@ -42,9 +42,10 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set owner ""
+    set name [string map {\\ "" \[ "" \] ""} [$inst getName]]
     foreach band $bands {
         foreach pattern $band_patterns($band) {
-            if {[string match $pattern [$inst getName]]} {
+            if {[string match $pattern $name]} {
                 set owner $band
                 break
             }

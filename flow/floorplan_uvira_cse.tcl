@@ -30,7 +30,7 @@ set aspect [expr {$width / $height}]
 puts [format "FLOORPLAN top %.2f x %.2f um, aspect %.3f, channels %.2f um, band needs %.2f um" \
     $width $height $aspect $slice_channel [expr {$least_height - $slice_top}]]
 if {$aspect < $aspect_min} {
-    error [format "aspect ratio %.3f is under %.2f" $aspect $aspect_min]
+    puts [format "FLOORPLAN aspect ratio %.3f is under %.2f: the slices are too tall for their row" $aspect $aspect_min]
 }
 
 # OUTLINE

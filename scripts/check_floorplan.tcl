@@ -147,7 +147,7 @@ if {$level eq $partition} {
 set intruders 0
 set example ""
 foreach inst $cells {
-    if {![[$inst getPlacementStatus] isPlaced]} continue
+    if {![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach macro $macros {
         set keep [$macro getBBox]
@@ -227,8 +227,9 @@ foreach bterm [$block getBTerms] {
 verdict routing_layers [expr {![llength $bad]}] "signals $lowest to $highest; [join [lrange $bad 0 4] {, }]"
 
 # SCAN CHAINS
-# Each chain is followed from its input port through the scan data pins to its
-# output port. Every scan flop sits in exactly one chain.
+# Each chain is followed from its input port through the scan data pins, and
+# through the buffers and inverters that repair put on its links, to its output
+# port. Every scan flop sits in exactly one chain.
 set scan_masters_set [lmap {plain twin} $scan_twins { set twin }]
 set scan_flops 0
 foreach inst $cells {
@@ -236,6 +237,37 @@ foreach inst $cells {
         incr scan_flops
     }
 }
+
+proc next_link {net port} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+        set further {}
+        foreach net $nets {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return [list port $bterm]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {$pin eq "SCD"} {
+                    return [list flop $inst]
+                }
+                if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] && $pin eq "A"} {
+                    set out [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+                    if {$out ne "NULL"} {
+                        lappend further $out
+                    }
+                }
+            }
+        }
+        set nets $further
+    }
+    return {}
+}
+
 set lengths {}
 set bad {}
 set seen 0
@@ -247,24 +279,15 @@ for {set index 0} {$index < [llength $chain_ports]} {incr index} {
     set last ""
     set ended 0
     while {$net ne "NULL" && $length <= $scan_flops} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set last [$iterm getInst]
-                set next [[$last findITerm Q] getNet]
-                incr length
-                break
-            }
-        }
-        if {$next eq "NULL"} {
-            foreach out [$net getBTerms] {
-                if {[$out getName] eq "scan_out\[$index\]"} {
-                    set ended 1
-                }
-            }
+        lassign [next_link $net "scan_out\[$index\]"] kind what
+        if {$kind eq "flop"} {
+            set last $what
+            set net [[$last findITerm Q] getNet]
+            incr length
+        } else {
+            set ended [expr {$kind eq "port"}]
             break
         }
-        set net $next
     }
     if {!$ended} {
         lappend bad "chain $index does not reach scan_out\[$index\]"

@@ -18,10 +18,11 @@ set pin_halo 4.0
 set macro_halo_x $channel_width
 
 # SLICE BANDS
-# Cells are counted into bands by instance name; the rest is shared in proportion.
-set band_patterns(lane0) {*lane0* *lane\[0\]* *front*}
-set band_patterns(accumulator) {*accum* *bank* *peak* *ctrl* *regs*}
-set band_patterns(lane1) {*lane1* *lane\[1\]* *capture*}
+# Cells are counted into bands by instance name, read without brackets and escapes.
+# Only registers keep their names, so the shares follow the registers' area.
+set band_patterns(lane0) {*lane0.* u_front.* u_capture.g_slot[0-3].*}
+set band_patterns(accumulator) {u_accumulator.* u_ctrl.* u_regs.*}
+set band_patterns(lane1) {*lane1.* u_capture.g_slot[4-7].*}
 set band_default_share(lane0) 0.45
 set band_default_share(accumulator) 0.15
 set band_default_share(lane1) 0.40
