@@ -15,17 +15,13 @@ and pair k (0..127) holds bin k in [31:0] and bin k + 128 in [63:32], exactly
 as the final pass delivers them. Its word address is {c[2:0], k[6:0]}, its bank
 is the XOR of those ten bits, and its address within the bank is the word
 address shifted right by one, {c, k[6:1]}. Two words whose addresses differ in
-one bit are always in different banks, so a final pass that steps through the
-pairs in an order where neighbours differ in one bit (a Gray-code order) uses
-the banks alternately.
+one bit are always in different banks.
 
 A read-add-write costs a bank two cycles, a read and a write. The banks work
 on a fixed schedule from a phase bit that toggles every cycle: bank 0 reads in
 phase 1 cycles and writes in phase 0 cycles, bank 1 the other way round. So
 the two banks together take one word per cycle, which is one lane's full
-final-pass rate when the lane alternates banks in step with the phase. A lane
-that presents a word for the bank that is not reading next loses one cycle
-and is then in step.
+final-pass rate.
 
 Ports
 ^^^^^
@@ -132,25 +128,34 @@ dwell accumulates.
 Lane queues and arbitration
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane's words enter a two-entry queue. ``fp_ready`` is a flop set when the
-queue will have a free entry in the next cycle, so a lane whose words are
-taken at once keeps ``fp_ready`` high and sends one word per cycle.
+Each lane's words enter a three-entry queue. ``fp_ready`` is a flop set when
+the queue will have a free entry in the next cycle. In every cycle one bank
+arbitrates, and the queue offers it its oldest word for that bank, which may
+overtake older words for the other bank. Words of one bank, and so all updates
+of one word, keep the order in which the lane sent them. The final pass sends
+the pairs bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and
+often repeat a bank twice in a row; with the overtaking the queue still takes
+one word per cycle, so a lane alone on the banks never sees ``fp_ready`` low.
+
+When the last word of a frame overtakes an older word of its frame, the older
+word takes over the last-word mark, so the frame's last write is always the
+one that carries it.
 
 Each bank has an arbiter that grants one read every second cycle, in the cycle
-before the bank's read cycle. Its clients are the head word of each lane's
-queue that belongs to the bank, and the peak search. The post-reset clear owns
-both banks while it runs and nobody else is granted. Otherwise:
+before the bank's read cycle. Its clients are the lane queues and the peak
+search. The post-reset clear owns both banks while it runs and nobody else is
+granted. Otherwise:
 
 1. A lane head for the bank is granted before the peak search.
 2. When both lane heads want the bank in one arbitration cycle, the lane that
    lost the previous such conflict on this bank wins; after reset lane 0 wins
    first. The other lane keeps its word and ``fp_ready`` falls once its queue
    is full.
-3. The peak search is granted only in a cycle where no lane head wants the
-   bank.
+3. The peak search is granted only in a cycle where no lane queue holds a word
+   for the bank.
 
-A lane's words are granted in the order it sent them, so its writes land in
-that order too.
+Writes land in the order of the grants, since every read is written back
+exactly three cycles later.
 
 Read-add-write pipeline
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -215,9 +220,10 @@ Peak search
 ^^^^^^^^^^^
 
 ``peak_start`` is given by the dwell control once the lanes are idle. The
-search begins when the clear has ended and both lane queues are empty, so
-every word taken from a lane before that is in the sums it reads. It then
-reads and clears every word of both banks, carrier by carrier in pairs (0 and
+search begins in the next cycle, or when the clear has ended if it still
+runs. A word that a lane queue holds is granted before any read of the search
+in its bank, so every word taken from a lane before ``peak_start`` is in the
+sums the search reads. The search reads and clears every word of both banks, carrier by carrier in pairs (0 and
 1, 2 and 3, 4 and 5, 6 and 7). The two carriers of a pair always have their
 word of pair k in different banks, so the search reads one word per cycle,
 both carriers of a pair step by step together, and a pair takes 260 read
@@ -259,9 +265,10 @@ buffer (the word being offered and one behind it) decouples the search from
 the stream. ``peak_done`` is high for one cycle, two cycles after the
 ``pk_last`` word moved.
 
-With ``pk_ready`` high a search takes about 1,150 cycles from ``peak_start``,
-of which 1,040 are bank reads; the rest is the twelve words per pair at two
-cycles each, which the search waits for before it reads the next pair.
+With ``pk_ready`` held high a search takes 1,167 cycles from ``peak_start`` to
+``peak_done`` (measured by the unit bench), of which 1,040 are bank reads; most
+of the rest is the twelve words per pair at two cycles each, which the search
+sends before it reads the next pair.
 
 Clock gating
 ^^^^^^^^^^^^

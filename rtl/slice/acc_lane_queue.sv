@@ -1,8 +1,9 @@
-// Two-entry queue of one lane's final-pass words in front of the bank arbiters.
+// Three-entry queue of one lane's final-pass words; the oldest word for the arbitrating bank goes first.
 module acc_lane_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hold,
+  input  logic        slot_bank,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [2:0]  in_carrier,
@@ -10,7 +11,6 @@ module acc_lane_queue (
   input  logic [63:0] in_power,
   input  logic        in_last,
   output logic        head_valid,
-  output logic        head_bank,
   output logic [8:0]  head_addr,
   output logic [63:0] head_power,
   output logic        head_last,
@@ -18,26 +18,55 @@ module acc_lane_queue (
   output logic        empty
 );
 
-  // ENTRIES
-  logic [1:0]  count;
-  logic [1:0]  count_next;
-  logic        bank0;
-  logic [8:0]  addr0;
-  logic [63:0] power0;
-  logic        last0;
-  logic        bank1;
-  logic [8:0]  addr1;
-  logic [63:0] power1;
-  logic        last1;
+  localparam int DEPTH = 3;
+
+  // ENTRIES, OLDEST AT INDEX 0
+  logic [1:0]             count;
+  logic [1:0]             count_next;
+  logic [DEPTH-1:0]       valid;
+  logic [DEPTH-1:0]       bank;
+  logic [DEPTH-1:0][8:0]  addr;
+  logic [DEPTH-1:0][63:0] power;
+  logic [DEPTH-1:0]       last;
 
   // INCOMING WORD
   logic       push;
   logic       in_bank;
   logic [8:0] in_addr;
 
-  assign push = in_valid & in_ready;
+  assign push = in_valid && in_ready;
   assign in_bank = ^{in_carrier, in_pair};
   assign in_addr = {in_carrier, in_pair[6:1]};
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      valid[index] = (2'(index) < count);
+    end
+  end
+
+  // OLDEST ENTRY FOR THE BANK THAT ARBITRATES NOW
+  // Words of one bank keep their order, so updates of one word never swap.
+  logic [1:0] chosen;
+  logic       found;
+
+  always_comb begin
+    chosen = 2'd0;
+    found = 1'b0;
+    for (int index = DEPTH - 1; index >= 0; index--) begin
+      if (valid[index] && bank[index] == slot_bank) begin
+        chosen = 2'(index);
+        found = 1'b1;
+      end
+    end
+  end
+
+  // A frame's last word that overtakes an older word hands its mark to that
+  // word, which is then the frame's last write.
+  assign head_valid = found;
+  assign head_addr = addr[chosen];
+  assign head_power = power[chosen];
+  assign head_last = last[chosen] && (chosen == 2'd0);
+  assign empty = (count == 2'd0);
 
   // OCCUPANCY
   always_comb begin
@@ -56,40 +85,33 @@ module acc_lane_queue (
       in_ready <= 1'b0;
     end else begin
       count <= count_next;
-      in_ready <= !hold && (count_next != 2'd2);
+      in_ready <= !hold && (count_next != 2'(DEPTH));
     end
   end
 
-  // HEAD ENTRY
+  // SHIFT ABOVE THE POPPED ENTRY, APPEND THE NEW WORD
+  logic [1:0] append;
+
+  assign append = pop ? count - 2'd1 : count;
+
   always_ff @(posedge clk) begin
-    if (push && (count == 2'd0 || (count == 2'd1 && pop))) begin
-      bank0 <= in_bank;
-      addr0 <= in_addr;
-      power0 <= in_power;
-      last0 <= in_last;
-    end else if (pop && count == 2'd2) begin
-      bank0 <= bank1;
-      addr0 <= addr1;
-      power0 <= power1;
-      last0 <= last1;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pop && 2'(index) >= chosen && index < DEPTH - 1) begin
+        bank[index] <= bank[index + 1];
+        addr[index] <= addr[index + 1];
+        power[index] <= power[index + 1];
+        last[index] <= last[index + 1];
+      end
+      if (pop && last[chosen] && chosen != 2'd0 && 2'(index) == chosen - 2'd1) begin
+        last[index] <= 1'b1;
+      end
+      if (push && 2'(index) == append) begin
+        bank[index] <= in_bank;
+        addr[index] <= in_addr;
+        power[index] <= in_power;
+        last[index] <= in_last;
+      end
     end
   end
-
-  // SECOND ENTRY
-  always_ff @(posedge clk) begin
-    if (push && count == 2'd1 && !pop) begin
-      bank1 <= in_bank;
-      addr1 <= in_addr;
-      power1 <= in_power;
-      last1 <= in_last;
-    end
-  end
-
-  assign head_valid = (count != 2'd0);
-  assign head_bank = bank0;
-  assign head_addr = addr0;
-  assign head_power = power0;
-  assign head_last = last0;
-  assign empty = (count == 2'd0);
 
 endmodule

@@ -74,8 +74,8 @@ module accumulator
   );
 
   // LANE QUEUES
+  // Each queue offers its oldest word for the bank that arbitrates in this cycle.
   logic [LANES-1:0]       head_valid;
-  logic [LANES-1:0]       head_bank;
   logic [LANES-1:0][8:0]  head_addr;
   logic [LANES-1:0][63:0] head_power;
   logic [LANES-1:0]       head_last;
@@ -87,6 +87,7 @@ module accumulator
       .clk(acc_clk),
       .rst_n(rst_n),
       .hold(clear_busy),
+      .slot_bank(phase),
       .in_valid(fp_valid[lane]),
       .in_ready(fp_ready[lane]),
       .in_carrier(fp_carrier[lane]),
@@ -94,7 +95,6 @@ module accumulator
       .in_power(fp_power[lane]),
       .in_last(fp_last[lane]),
       .head_valid(head_valid[lane]),
-      .head_bank(head_bank[lane]),
       .head_addr(head_addr[lane]),
       .head_power(head_power[lane]),
       .head_last(head_last[lane]),
@@ -132,7 +132,7 @@ module accumulator
   assign slot[1] = phase;
 
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    assign lane_request[bank] = head_valid & ((bank == 1) ? head_bank : ~head_bank);
+    assign lane_request[bank] = head_valid;
 
     acc_bank_arbiter #(
       .LANES(LANES)
@@ -225,7 +225,6 @@ module accumulator
     .peak_start(peak_start),
     .mode(mode),
     .clear_busy(clear_busy),
-    .lanes_empty(&queue_empty),
     .sat(sat),
     .dwell_short(dwell_short),
     .frames(frames),
@@ -234,7 +233,7 @@ module accumulator
     .request_zero(peak_zero),
     .grant(peak_grant),
     .result_valid(any_result),
-    .result_addr(any_result_addr),
+    .result_addr(any_result_addr[6:0]),
     .result_zero(any_result_zero),
     .result_data(any_result_data),
     .out_valid(word_valid),

@@ -6,7 +6,7 @@ module peak_float24 (
 
   // EXPONENT FROM THE LEADING ONE ABOVE BIT 17
   logic [5:0]  exponent;
-  logic [32:0] shifted;
+  logic [17:0] mantissa;
 
   always_comb begin
     exponent = 6'd0;
@@ -18,7 +18,7 @@ module peak_float24 (
   end
 
   // TRUNCATED MANTISSA
-  assign shifted = value >> exponent;
-  assign word = {exponent, shifted[17:0]};
+  assign mantissa = 18'(value >> exponent);
+  assign word = {exponent, mantissa};
 
 endmodule

@@ -5,7 +5,6 @@ module peak_search (
   input  logic             peak_start,
   input  logic [1:0]       mode,
   input  logic             clear_busy,
-  input  logic             lanes_empty,
   input  logic [7:0]       sat,
   input  logic             dwell_short,
   input  logic [103:0]     frames,
@@ -14,7 +13,7 @@ module peak_search (
   output logic             request_zero,
   input  logic [1:0]       grant,
   input  logic             result_valid,
-  input  logic [8:0]       result_addr,
+  input  logic [6:0]       result_addr,
   input  logic             result_zero,
   input  logic [63:0]      result_data,
   output logic             out_valid,
@@ -31,7 +30,6 @@ module peak_search (
 
   // The two carriers of a pair differ only in bit 0, so their words of one
   // pair index always sit in different banks and one step reads both banks.
-  localparam logic [7:0] LAST_STEP = 8'd129;
   localparam logic [7:0] STEPS = 8'd130;
 
   typedef enum logic [2:0] {
@@ -67,7 +65,7 @@ module peak_search (
   // SEQUENCE
   always_comb begin
     scan_enter = 1'b0;
-    if (state == WAIT && !clear_busy && lanes_empty) begin
+    if (state == WAIT && !clear_busy) begin
       scan_enter = 1'b1;
     end
     if (pair_end && pair != 2'd3) begin

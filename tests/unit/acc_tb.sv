@@ -274,18 +274,27 @@ module acc_tb;
   end
 
   // LANE DRIVER
-  // Word orders: 0 Gray code, 1 ascending, 2 random, 3 one pair repeated, 4 two pairs of one bank.
+  // Word orders: 0 Gray code, 1 ascending, 2 random, 3 one pair repeated, 4 two pairs of one bank,
+  // 5 the lane's final-pass order (pair bitrev8(2m) for word m), 6 the shared hammer pair.
+  int hammer_pair;
+
   task automatic make_order(input int kind, output int order [128]);
     int first;
     int second;
     first = $urandom_range(0, 127);
     second = first ^ 3;
     for (int index = 0; index < 128; index++) begin
+      logic [7:0] doubled;
+      logic [7:0] reversed;
+      doubled = 8'(2 * index);
+      reversed = {<<{doubled}};
       case (kind)
         0: order[index] = index ^ (index >> 1);
         1: order[index] = index;
         3: order[index] = first;
         4: order[index] = (index % 2) ? second : first;
+        5: order[index] = int'(reversed);
+        6: order[index] = hammer_pair;
         default: order[index] = index;
       endcase
     end
@@ -301,7 +310,8 @@ module acc_tb;
     end
   endtask
 
-  // Power kinds: 0 wide random, 1 few strong lines, 2 small values with ties, 3 near full scale, 4 zero.
+  // Power kinds: 0 wide random, 1 few strong lines, 2 small values with ties, 3 near full scale, 4 zero,
+  // 5 near full scale in the upper half of the bins only.
   function automatic logic [31:0] make_power(input int kind, input int bin, input int lines [4]);
     case (kind)
       0: return $urandom_range(0, 32'h00FF_FFFF);
@@ -315,6 +325,7 @@ module acc_tb;
       end
       2: return $urandom_range(0, 3);
       3: return 32'h8000_0000 + $urandom_range(0, 32'h7FFF_FFFF);
+      5: return (bin >= 128) ? 32'h8000_0000 + $urandom_range(0, 32'h7FFF_FFFF) : $urandom_range(0, 1023);
       default: return 32'd0;
     endcase
   endfunction
@@ -623,6 +634,18 @@ module acc_tb;
     longint first_cycle;
     longint frame_latency;
     begin_dwell(0);
+    for (int kind = 5; kind >= 0; kind -= 5) begin
+      @(negedge clk);
+      first_cycle = cycle;
+      send_frame(0, 1 + kind / 5, kind, 0, 0);
+      $display("solo frame in order %0d: 128 words in %0d cycles", kind, last_accept_cycle[0] - first_cycle + 1);
+      if (last_accept_cycle[0] - first_cycle + 1 > 131) begin
+        fail($sformatf("solo frame in order %0d slower than one word per cycle", kind));
+      end
+    end
+    repeat (20) begin
+      @(negedge clk);
+    end
     first_cycle = cycle;
     send_frame(0, 3, 0, 0, 0);
     while (frame_done !== 1'b1) begin
@@ -700,12 +723,19 @@ module acc_tb;
     dwell("offset 0, Gray order", 3, 0, 8'hFF, 0, -1, 0, 0, MODE_ENV, 100);
     dwell("offset 80, Gray order", 3, 80, 8'hFF, 0, -1, 10, 2, MODE_SQ, 60);
     dwell("offset 0, one word hammered", 2, 0, 8'h11, 3, 0, 0, 1, MODE_QUAD, 100);
+    hammer_pair = $urandom_range(0, 127);
+    dwell("one lane hammers one word", 1, 1000, 8'h40, 6, 0, 0, 0, MODE_SQ, 100);
+    dwell("both lanes hammer one word at offset 0", 1, 0, 8'h40, 6, 0, 0, 0, MODE_SQ, 100);
+    dwell("both lanes hammer one word at offset 1", 1, 1, 8'h40, 6, 0, 0, 0, MODE_ENV, 100);
+    dwell("lane order, offset 0", 2, 0, 8'hFF, 5, 0, 0, 0, MODE_QUAD, 100);
+    dwell("lane order, offset 80", 3, 80, 8'hFF, 5, 1, 0, 0, MODE_ENV, 100);
     dwell("offset 1, two words of one bank", 2, 1, 8'h22, 4, 0, 0, 0, MODE_ENV, 30);
     dwell("random orders and gaps", 4, $urandom_range(0, 200), 8'($urandom), -1, -1, 30, 3, 2'($urandom_range(0, 3)), 80);
     dwell("ties", 3, 80, 8'h0F, 2, 2, 0, 0, MODE_SQ, 100);
     dwell("ties in |x|^2", 3, 0, 8'hF0, 1, 2, 0, 0, MODE_ENV, 100);
     dwell("saturation", 2, 0, 8'h04, 0, 3, 0, 0, MODE_SQ, 100);
     dwell("saturation after shift", 2, 40, 8'h08, 3, 3, 20, 1, MODE_ENV, 100);
+    dwell("saturation in the upper bins", 2, 0, 8'h20, 5, 5, 0, 0, MODE_SQ, 100);
     dwell("no frames", 0, 0, 8'h01, 0, 0, 0, 0, MODE_QUAD, 100);
 
     meet_search();
