@@ -50,7 +50,8 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$*/logs
 	cd $(CURDIR) && LEVEL=$* FLOW_OUT=$(BUILD)/$* PARTITION_OUT=$(BUILD)/$(PARTITION) THREADS=$(THREADS) \
-		INPUT=$(1) $(PNR_RUN) flow/$(2).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 \
+		INPUT=$(1) /usr/bin/time -f "$(2) %e s %M KB" -a -o $(BUILD)/$*/logs/times.txt \
+		$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/logs/$(2).log; exit 1; }
 endef
 
@@ -65,6 +66,7 @@ $(BUILD)/%/synth/done: $(BUILD)/%/synth.stamp
 	@mkdir -p $(dir $@) $(BUILD)/$*/logs
 	LEVEL=$* SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
 		RTL_FILES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SDC=flow/sdc/$*_func.sdc \
+		/usr/bin/time -f "synth %e s %M KB" -a -o $(BUILD)/$*/logs/times.txt \
 		$(SYNTH_RUN) > $(BUILD)/$*/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$*/logs/synth.log; exit 1; }
 	touch $@
 
@@ -145,8 +147,9 @@ check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
 images: $(foreach level,$(LEVELS),doc/img/$(level).png)
 
 doc/img/%.png: $(BUILD)/%/6_detail_place.odb flow/image.tcl
-	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=600 \
+	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=300 \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/image.tcl
+	convert $@ -colors 16 -strip $@
 
 # CELL COUNTS BY LANE COUNT
 # The sizing parameter lives in the package: a build-time copy sets it.
@@ -159,7 +162,7 @@ $(BUILD)/counts/lanes%/done: $(RTL_SLICE) $(RTL_COMMON) tools/synth.tcl
 	LEVEL=$(PARTITION) SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
 		RTL_FILES="$(dir $@)uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(RTL_$(PARTITION)))" \
 		SYNTH_BLACKBOXES= SDC=flow/sdc/$(PARTITION)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1
-	echo "COUNT lanes $* $$(grep -c . $(dir $@)cells.rpt)" > $(dir $@)count.txt
+	awk '/ cells$$/ { print "COUNT lanes $*", $$1, "cells,", $$2, "um2 with macros"; exit }' $(dir $@)cells.rpt > $(dir $@)count.txt
 	touch $@
 
 clean:

@@ -21,7 +21,7 @@ set macro_halo_x $channel_width
 # Cells are counted into bands by instance name, read without brackets and escapes.
 # Only registers keep their names, so the shares follow the registers' area.
 set band_patterns(lane0) {*lane0.* u_front.* u_capture.g_slot[0-3].*}
-set band_patterns(accumulator) {u_accumulator.* u_ctrl.* u_regs.*}
+set band_patterns(accumulator) {u_acc.* u_accumulator.* u_ctrl.* u_regs.*}
 set band_patterns(lane1) {*lane1.* u_capture.g_slot[4-7].*}
 set band_default_share(lane0) 0.45
 set band_default_share(accumulator) 0.15
