@@ -158,6 +158,15 @@ ready in time each lane starts exactly one frame per grid period, and lane 1's
 ticks are offset by LANE_OFFSET. The slot is handed back to capture once the
 final pass has issued its last read.
 
+Reset
+~~~~~
+
+While ``rst_n`` is low the engine's clock gate is open, every control
+register is cleared, the macro enables are low and no word pair, ready report,
+start or power word leaves the lane. Read, pipeline and point registers hold
+data only and are not reset. A frame cut by a reset is lost; the queue is
+empty and the credit cleared when the reset ends.
+
 Capture
 -------
 
@@ -238,7 +247,8 @@ DWELL stop ends capture. Captures in flight and ready frames are dropped and
 their slots freed at once, a ready report in flight is withheld, and each lane
 empties its queue. A frame that is transforming completes and accumulates.
 The lanes report idle once their engines and power outputs are empty. At
-DWELL start every slot is free. The scheduler's first visit takes 9 cycles,
+DWELL start every slot is free. A slice reset clears the slots and leaves
+capture stopped until the next DWELL start. The scheduler's first visit takes 9 cycles,
 so the first sample of the new dwell enters a frame at least 9 cycles after
 DWELL start, which clears the nonlinear unit's pipeline of samples formed in
 the previous mode.
@@ -349,3 +359,51 @@ Lane (``lane``):
      - out
      - 1
      - one engine cycle lost to a capture write
+
+Unit testbench
+--------------
+
+The unit testbench drives capture and both lanes with a full stream of eight
+random carriers, including full-scale points, and compares every power word
+with a bit-exact model of the transform written in the testbench from the
+Arithmetic section, with its own twiddle factors. It also checks every
+captured frame against the carrier's last 256 samples, the frame start
+spacing, the fewest-started choice at every assignment (against each carrier
+that was eligible through a whole scheduler visit) and the silence limit. The
+both-macros assertion is in the lane itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - content
+     - result
+   * - workload
+     - 60 frames per lane with continuous input
+     - every power word exact; frame start spacing exactly 1,100 cycles in
+       all 112 steady-state checks; at most 1,091 cycles from a frame's start
+       report to its last power word; at most 61 stalls in a frame (62 in the silence run)
+   * - target
+     - DWELL_FRAMES = 3
+     - exactly 3 frames per carrier, 24 assignments
+   * - silence
+     - carrier 0 absent, carrier 5 stopped for 13,200 cycles, SILENCE = 200
+     - slots released after exactly 200 silent cycles; carrier 0 keeps its
+       turns and never completes a frame; the other seven are served
+   * - stop
+     - DWELL stop in mid-traffic, then a new dwell
+     - no ready report or start after the stop, lanes idle, next dwell exact
+   * - backpressure
+     - ``fp_ready`` high in 60% of cycles
+     - every power word exact
+   * - reset
+     - 4-cycle reset with a capture at point 137 and a transform running,
+       also from a random start state
+     - no enable or output active in reset, no control output unknown after
+       it, next dwell exact
+
+Each check was also seen to fail on a deliberately broken copy of the RTL:
+placement by the low word-address bit (the both-macros assertion fires),
+the scheduler's comparison reversed, the silence comparison off by one and
+one twiddle entry changed. Capture was also run with ``LANES`` = 1.
+

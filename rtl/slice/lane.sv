@@ -50,6 +50,7 @@ module lane (
   logic [2:0]  write_stage;
   logic [5:0]  write_pair;
   logic [1:0]  write_slot;
+  logic        write_swap;
   logic [63:0] write_low_word;
   logic [63:0] write_high_word;
   logic        power_valid;
@@ -208,6 +209,8 @@ module lane (
   assign capture_low_in_b = word_macro(capture_low_index);
   assign capture_high_in_b = word_macro(capture_high_index);
 
+  // Write data follow the placement bit carried with the read, which keeps the
+  // decode of the operation count off the wide data multiplexers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mem_a_enable <= 1'b0;
@@ -232,8 +235,8 @@ module lane (
       mem_b_write <= need_write;
       mem_a_addr <= low_in_b ? {engine_slot, engine_high_index[6:1]} : {engine_slot, engine_low_index[6:1]};
       mem_b_addr <= low_in_b ? {engine_slot, engine_low_index[6:1]} : {engine_slot, engine_high_index[6:1]};
-      mem_a_wdata <= low_in_b ? write_high_word : write_low_word;
-      mem_b_wdata <= low_in_b ? write_low_word : write_high_word;
+      mem_a_wdata <= write_swap ? write_high_word : write_low_word;
+      mem_b_wdata <= write_swap ? write_low_word : write_high_word;
       engine_access <= 1'b1;
     end else begin
       mem_a_enable <= 1'b0;
@@ -289,6 +292,7 @@ module lane (
     .write_stage(write_stage),
     .write_pair(write_pair),
     .write_slot(write_slot),
+    .write_swap(write_swap),
     .write_low_word(write_low_word),
     .write_high_word(write_high_word),
     .power_valid(power_valid),

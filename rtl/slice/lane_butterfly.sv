@@ -14,6 +14,7 @@ module lane_butterfly (
   output logic [2:0]  write_stage,
   output logic [5:0]  write_pair,
   output logic [1:0]  write_slot,
+  output logic        write_swap,       // lower word of the pair sits in macro B
   output logic [63:0] write_low_word,   // lower word of the pair
   output logic [63:0] write_high_word,  // upper word of the pair
   output logic        power_valid,
@@ -228,7 +229,6 @@ module lane_butterfly (
     .power_mode(power_mode),
     .operand_a(operand_a),
     .operand_b(operand_b),
-    .power_mode_out(),
     .sum_re(product_re),
     .sum_im(product_im)
   );
@@ -267,6 +267,7 @@ module lane_butterfly (
   assign write_stage = tag[7].stage;
   assign write_pair = tag[7].pair;
   assign write_slot = tag[7].slot;
+  assign write_swap = tag[7].swap;
   assign write_low_word = sums_late;
   assign write_high_word = {result_im, result_re, first_result};
 

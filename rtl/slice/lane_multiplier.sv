@@ -4,7 +4,6 @@ module lane_multiplier (
   input  logic               power_mode,     // squares summed instead of a twiddle product
   input  logic [3:0][16:0]   operand_a,
   input  logic [3:0][16:0]   operand_b,
-  output logic               power_mode_out,
   output logic signed [33:0] sum_re,         // P1 - P2 + 2^14, or P1 + P2 in power mode
   output logic signed [33:0] sum_im          // P3 + P4 + 2^14, or P3 + P4 in power mode
 );
@@ -60,7 +59,6 @@ module lane_multiplier (
       sum_re <= product[0] - product[1] + 34'sd16384;
     end
     sum_im <= product[2] + product[3] + rounding;
-    power_mode_out <= power_products;
   end
 
 endmodule

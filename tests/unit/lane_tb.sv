@@ -135,6 +135,20 @@ module lane_tb;
     );
   end
 
+  logic [LANES-1:0] memory_enabled;
+  logic [LANES-1:0] lane_running;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_peek
+    assign memory_enabled[l] = g_lane[l].u_lane.mem_a_enable || g_lane[l].u_lane.mem_b_enable;
+    assign lane_running[l] = g_lane[l].u_lane.running;
+  end
+
+  logic [LANES*SLOTS-1:0] slot_at_137;
+
+  for (genvar s = 0; s < LANES * SLOTS; s++) begin : g_peek_slot
+    assign slot_at_137[s] = u_capture.g_slot[s].u_slot.is_capturing && (u_capture.g_slot[s].u_slot.point_count == 8'd137);
+  end
+
   always #3.846 clk = ~clk;
 
   // REFERENCE TRANSFORM
@@ -469,6 +483,32 @@ module lane_tb;
     end
   endtask
 
+  // Reset for the given number of cycles, then check that no control output is unknown.
+  task automatic apply_reset(input int length);
+    rst_n <= 1'b0;
+    run_cycles(1);
+    for (int n = 1; n < length; n++) begin
+      run_cycles(1);
+      for (int l = 0; l < LANES; l++) begin
+        if (memory_enabled[l] || fp_valid[l] || cap_valid[l]) begin
+          $display("ERROR lane %0d: memory enable, power word or word pair active in reset", l);
+          errors = errors + 1;
+        end
+      end
+    end
+    rst_n <= 1'b1;
+    run_cycles(1);
+    for (int l = 0; l < LANES; l++) begin
+      expect_count[l] = 0;
+      word_count[l] = 0;
+      previous_start[l] = 0;
+    end
+    if ($isunknown({cap_valid, cap_ready, frame_ready, frame_start, slot_release, fp_valid, fp_last, lane_idle, stall})) begin
+      $display("ERROR control output unknown after reset");
+      errors = errors + 1;
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -496,10 +536,8 @@ module lane_tb;
       stall_in_frame[l] = 0;
     end
 
-    rst_n <= 1'b0;
-    run_cycles(8);
-    rst_n <= 1'b1;
-    run_cycles(4);
+    apply_reset(4);
+    run_cycles(3);
     grid_origin = cycle + 3000;
 
     case (test_name)
@@ -571,6 +609,24 @@ module lane_tb;
         pulse_stop();
         wait_idle(3000);
       end
+      "reset": begin
+        // reset in the middle of a capture (point 137) and of a transform
+        pulse_start();
+        run_cycles(3000 + 2 * GRID);
+        while (!((slot_at_137 != '0) && lane_running[0])) begin
+          run_cycles(1);
+        end
+        apply_reset(4);
+        run_cycles(20);
+        if ((lane_idle != '1) || (u_capture.slot_free != '1)) begin
+          $display("ERROR state left over after reset");
+          errors = errors + 1;
+        end
+        pulse_start();
+        run_cycles(3000 + 8 * GRID);
+        pulse_stop();
+        wait_idle(2000);
+      end
       default: begin
         $display("ERROR unknown test %s", test_name);
         errors = errors + 1;
@@ -590,6 +646,7 @@ module lane_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d errors)", errors);
+      $error("unit bench failed");
     end
     $finish;
   end
