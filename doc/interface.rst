@@ -256,9 +256,8 @@ transfer in the second cycle of an ERROR is taken like any other.
 Every other transfer is carried to the core through the crossing and
 completes with OKAY after wait states (``ahb_hreadyout`` 0, ``ahb_hresp`` 0).
 The data phase starts with at least one wait state. A register access
-typically takes 8 to 12 ``hclk`` cycles from its address phase; an access to a
-slice register, the result table or the peak list waits in addition for its
-bus or memory. No access takes more than 32 wait states, except during the
+typically has 7 to 10 wait states; an access to a slice register, the result
+table or the peak list waits in addition for its bus or memory. No access takes more than 32 wait states, except during the
 256 ``clk`` cycles after a core reset in which the result table and the peak
 list are cleared, when an access to them waits for the clearing to end. If the
 core enters reset while a transfer waits, the transfer ends with ERROR (see

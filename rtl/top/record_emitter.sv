@@ -57,6 +57,7 @@ module record_emitter #(
   logic [CARRIERS-1:0]   pending_clear;
   logic [CARRIERS-1:0]   overwritten;
   logic [5:0]            overwritten_count;
+  logic [3:0]            slice_overwritten [SLICES];
   logic [5:0]            overwritten_sum;
   logic [16:0]           overrun_next;
   logic [15:0]           overrun_kept;
@@ -220,10 +221,20 @@ module record_emitter #(
   end
 
   // OVERRUN COUNT
+  // count per slice, then add the slices
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_overwritten[s] = '0;
+      for (int t = 0; t < 8; t++) begin
+        slice_overwritten[s] = slice_overwritten[s] + {3'd0, overwritten[s*8 + t]};
+      end
+    end
+  end
+
   always_comb begin
     overwritten_sum = '0;
-    for (int c = 0; c < CARRIERS; c++) begin
-      overwritten_sum = overwritten_sum + {5'd0, overwritten[c]};
+    for (int s = 0; s < SLICES; s++) begin
+      overwritten_sum = overwritten_sum + {2'd0, slice_overwritten[s]};
     end
   end
 

@@ -190,6 +190,8 @@ module top_ahb_tb;
 
   // MASTER
   int    errors = 0;
+  int    fewest_waits = 1000;
+  int    most_waits = 0;
   string trial_name = "plain";
 
   task automatic fail(input string text);
@@ -264,6 +266,12 @@ module top_ahb_tb;
       if (hreadyout) begin
         if (hresp) begin
           fail("ERROR response without its first cycle");
+        end
+        if (guard + 1 < fewest_waits) begin
+          fewest_waits = guard + 1;
+        end
+        if (guard + 1 > most_waits) begin
+          most_waits = guard + 1;
         end
         if (write && hrdata != 32'd0) begin
           fail("read data on a write");
@@ -563,11 +571,19 @@ module top_ahb_tb;
     offsets[2] = 12.5;
     offsets[3] = 17.5;
 
-    repeat (3) @(posedge hclk);
+    // both resets at their minimum length from the start state
     #3;
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    repeat (10) @(posedge hclk);
+    fork
+      begin
+        #40.0;
+        hresetn = 1'b1;
+      end
+      begin
+        #(8.0 * clk_half_ns);
+        rst_n = 1'b1;
+      end
+    join
+    read_after_core_reset(0, reset_value(0));
 
     plain_checks();
 
@@ -582,6 +598,7 @@ module top_ahb_tb;
     end
 
     $display("trials %0d: okay %0d, error %0d, aborted %0d", trials, okay_count, error_count, abort_count);
+    $display("wait states of OKAY transfers: %0d to %0d", fewest_waits, most_waits);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
