@@ -223,12 +223,16 @@ Peak search
 search begins in the next cycle, or when the clear has ended if it still
 runs. A word that a lane queue holds is granted before any read of the search
 in its bank, so every word taken from a lane before ``peak_start`` is in the
-sums the search reads. The search reads and clears every word of both banks, carrier by carrier in pairs (0 and
-1, 2 and 3, 4 and 5, 6 and 7). The two carriers of a pair always have their
-word of pair k in different banks, so the search reads one word per cycle,
-both carriers of a pair step by step together, and a pair takes 260 read
-cycles: pairs k = 0 to 127 and then pairs 0 and 1 again. The first reads of
-pairs 0 and 1 leave the words as they were; every later read writes zero.
+sums the search reads.
+
+The search then reads and clears every word of both banks, one carrier after
+the other. Words 2j and 2j + 1 of a carrier (pairs k = 2j and 2j + 1) differ
+in one address bit, so they sit at the same address {c, j} of the two banks.
+The search reads them as a group, one word per cycle, and tests bins 2j - 1
+and 2j of both halves when both have arrived. A carrier takes 65 groups, 130
+read cycles: j = 0 to 63 and then j = 0 again, which brings bins 0, 1, 128 and
+129 back as the neighbours of bins 127, 128, 255 and 0. The first read of
+words 0 and 1 leaves them as they were; every later read writes zero.
 
 For each carrier the search finds, in the sums P[0..255] of the dwell, the
 candidates k that are local maxima, P[k] > P[k-1] and P[k] >= P[k+1] with bin
@@ -239,8 +243,8 @@ P[k] + max(P[k-1], P[k+1]), 33 bits. The four candidates with the highest
 scores are kept in falling order of score, and of two equal scores the lower
 bin comes first. A score is never 0, since a local maximum is at least 1.
 
-After both carriers of a pair have been searched the search sends their twelve
-words and then moves to the next pair. The words are those of the peak stream
+After a carrier has been searched the search sends its six words and then
+moves to the next carrier. The words are those of the peak stream
 format in the interface document: index 0 FLOAT24(P[0]), indices 1 to 4 the
 lines by falling score (the word 0 for a missing line), index 5 the status
 word with ``frames[c]``, ``sat[c]`` and ``dwell_short``. A carrier with
@@ -265,10 +269,10 @@ buffer (the word being offered and one behind it) decouples the search from
 the stream. ``peak_done`` is high for one cycle, two cycles after the
 ``pk_last`` word moved.
 
-With ``pk_ready`` held high a search takes 1,167 cycles from ``peak_start`` to
+With ``pk_ready`` held high a search takes 1,191 cycles from ``peak_start`` to
 ``peak_done`` (measured by the unit bench), of which 1,040 are bank reads; most
-of the rest is the twelve words per pair at two cycles each, which the search
-sends before it reads the next pair.
+of the rest is the six words per carrier at two cycles each, which the search
+sends before it reads the next carrier.
 
 Clock gating
 ^^^^^^^^^^^^

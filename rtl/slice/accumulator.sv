@@ -105,7 +105,7 @@ module accumulator
 
   // PEAK SEARCH REQUESTS AND RESULTS
   logic [1:0]      peak_request;
-  logic [1:0][8:0] peak_addr;
+  logic [8:0]      peak_addr;
   logic            peak_zero;
   logic [1:0]      peak_grant;
   logic [1:0]      result_valid;
@@ -161,7 +161,7 @@ module accumulator
       .lane_power(head_power),
       .lane_last(head_last),
       .peak_grant(peak_grant[bank]),
-      .peak_addr(peak_addr[bank]),
+      .peak_addr(peak_addr),
       .peak_zero(peak_zero),
       .bank_enable(bank_enable[bank]),
       .bank_write(bank_write[bank]),
@@ -204,6 +204,7 @@ module accumulator
   // PEAK SEARCH
   // The banks compute in opposite phases, so at most one result arrives per cycle.
   logic        any_result;
+  logic        any_result_bank;
   logic [8:0]  any_result_addr;
   logic        any_result_zero;
   logic [63:0] any_result_data;
@@ -215,6 +216,7 @@ module accumulator
   logic        word_last;
 
   assign any_result = result_valid[0] || result_valid[1];
+  assign any_result_bank = result_valid[1];
   assign any_result_addr = result_valid[1] ? result_addr[1] : result_addr[0];
   assign any_result_zero = result_valid[1] ? result_zero[1] : result_zero[0];
   assign any_result_data = result_valid[1] ? result_data[1] : result_data[0];
@@ -233,7 +235,8 @@ module accumulator
     .request_zero(peak_zero),
     .grant(peak_grant),
     .result_valid(any_result),
-    .result_addr(any_result_addr[6:0]),
+    .result_bank(any_result_bank),
+    .result_addr(any_result_addr),
     .result_zero(any_result_zero),
     .result_data(any_result_data),
     .out_valid(word_valid),

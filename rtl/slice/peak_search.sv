@@ -1,4 +1,4 @@
-// Peak search: reads and clears the banks a carrier pair at a time and keeps four lines per carrier.
+// Peak search: reads and clears the banks carrier by carrier and keeps four lines per carrier.
 module peak_search (
   input  logic             clk,
   input  logic             rst_n,
@@ -9,11 +9,12 @@ module peak_search (
   input  logic             dwell_short,
   input  logic [103:0]     frames,
   output logic [1:0]       request_valid,
-  output logic [1:0][8:0]  request_addr,
+  output logic [8:0]       request_addr,
   output logic             request_zero,
   input  logic [1:0]       grant,
   input  logic             result_valid,
-  input  logic [6:0]       result_addr,
+  input  logic             result_bank,
+  input  logic [8:0]       result_addr,
   input  logic             result_zero,
   input  logic [63:0]      result_data,
   output logic             out_valid,
@@ -28,9 +29,12 @@ module peak_search (
 
   import uvira_pkg::*;
 
-  // The two carriers of a pair differ only in bit 0, so their words of one
-  // pair index always sit in different banks and one step reads both banks.
-  localparam logic [7:0] STEPS = 8'd130;
+  // Words 2j and 2j+1 of a carrier differ in one address bit, so they sit at
+  // bank address {carrier, j} of different banks and one group of two reads
+  // uses both banks. Groups 0 to 63 read j = 0 to 63; group 64 reads j = 0
+  // again to close the circle of bins.
+  localparam logic [6:0] GROUPS = 7'd65;
+  localparam logic [6:0] LAST_GROUP = 7'd64;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -42,25 +46,24 @@ module peak_search (
   } state_t;
 
   state_t     state;
-  logic [1:0] pair;
+  logic [2:0] carrier;
   logic       env_mode;
   logic       scan_enter;
-  logic       pair_end;
+  logic       carrier_end;
 
-  // OUTPUT COUNTERS
-  logic       out_half;
+  // OUTPUT COUNTER
   logic [2:0] out_word;
   logic       word_valid;
   logic       load_word;
 
-  // STEP COUNTERS
-  logic [7:0] issue_step;
-  logic [7:0] test_step;
+  // GROUP COUNTERS
+  logic [6:0] issue_group;
+  logic [6:0] test_group;
   logic       inserted_low;
   logic       inserted_high;
 
   assign load_word = (state == OUTPUT) && (!word_valid || out_ready);
-  assign pair_end = load_word && (out_word == 3'd5) && out_half;
+  assign carrier_end = load_word && (out_word == 3'd5);
 
   // SEQUENCE
   always_comb begin
@@ -68,7 +71,7 @@ module peak_search (
     if (state == WAIT && !clear_busy) begin
       scan_enter = 1'b1;
     end
-    if (pair_end && pair != 2'd3) begin
+    if (carrier_end && carrier != 3'd7) begin
       scan_enter = 1'b1;
     end
   end
@@ -76,7 +79,7 @@ module peak_search (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      pair <= 2'd0;
+      carrier <= 3'd0;
       env_mode <= 1'b1;
     end else begin
       case (state)
@@ -89,26 +92,26 @@ module peak_search (
         WAIT: begin
           if (scan_enter) begin
             state <= SCAN;
-            pair <= 2'd0;
+            carrier <= 3'd0;
           end
         end
         SCAN: begin
-          if (issue_step == STEPS && request_valid == 2'b00) begin
+          if (issue_group == GROUPS && request_valid == 2'b00) begin
             state <= DRAIN;
           end
         end
         DRAIN: begin
-          if (test_step == STEPS && !inserted_low && !inserted_high) begin
+          if (test_group == GROUPS && !inserted_low && !inserted_high) begin
             state <= OUTPUT;
           end
         end
         OUTPUT: begin
-          if (pair_end) begin
-            if (pair == 2'd3) begin
+          if (carrier_end) begin
+            if (carrier == 3'd7) begin
               state <= FINISH;
             end else begin
               state <= SCAN;
-              pair <= pair + 2'd1;
+              carrier <= carrier + 3'd1;
             end
           end
         end
@@ -126,27 +129,23 @@ module peak_search (
 
   assign busy = (state != IDLE);
 
-  // READ REQUESTS, ONE STEP TO BOTH BANKS
-  logic [6:0] issue_word;
-  logic       issue_parity;
-  logic       slots_free;
-  logic       issue_load;
+  // READ REQUESTS, ONE GROUP TO BOTH BANKS
+  logic slots_free;
+  logic issue_load;
 
-  assign issue_word = issue_step[7] ? {6'd0, issue_step[0]} : issue_step[6:0];
-  assign issue_parity = (^pair) ^ (^issue_word);
   assign slots_free = (!request_valid[0] || grant[0]) && (!request_valid[1] || grant[1]);
-  assign issue_load = (state == SCAN) && slots_free && (issue_step != STEPS);
+  assign issue_load = (state == SCAN) && slots_free && (issue_group != GROUPS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 2'b00;
-      issue_step <= 8'd0;
+      issue_group <= 7'd0;
     end else if (scan_enter) begin
       request_valid <= 2'b00;
-      issue_step <= 8'd0;
+      issue_group <= 7'd0;
     end else if (issue_load) begin
       request_valid <= 2'b11;
-      issue_step <= issue_step + 8'd1;
+      issue_group <= issue_group + 7'd1;
     end else begin
       request_valid <= request_valid & ~grant;
     end
@@ -154,141 +153,136 @@ module peak_search (
 
   always_ff @(posedge clk) begin
     if (issue_load) begin
-      request_addr[0] <= {pair, issue_parity, issue_word[6:1]};
-      request_addr[1] <= {pair, !issue_parity, issue_word[6:1]};
-      request_zero <= (issue_step >= 8'd2);
+      request_addr <= {carrier, (issue_group == LAST_GROUP) ? 6'd0 : issue_group[5:0]};
+      request_zero <= (issue_group != 7'd0);
     end
   end
 
-  // STAGING OF ONE STEP'S TWO WORDS
-  // Pairs 0 and 1 come back as steps 128 and 129 with their halves swapped,
-  // so the low stream continues into bins 128, 129 and the high one into 0, 1.
+  // STAGING OF ONE GROUP'S TWO WORDS
+  // Group 64 returns words 0 and 1 with their halves swapped, so the low
+  // stream runs on into bins 128 and 129 and the high stream into 0 and 1.
   logic [1:0]       stage_valid;
   logic [1:0][63:0] stage_data;
   logic             test_go;
+  logic             result_odd;
   logic             result_swap;
-  logic [1:0]       arrive;
 
   assign test_go = (stage_valid == 2'b11);
+  assign result_odd = result_bank ^ (^result_addr);
   assign result_swap = result_zero && (result_addr[5:0] == 6'd0);
-  assign arrive[0] = result_valid && !result_addr[6];
-  assign arrive[1] = result_valid && result_addr[6];
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
       stage_valid <= 2'b00;
     end else begin
-      stage_valid <= arrive | (stage_valid & {2{!test_go}});
+      stage_valid[0] <= (result_valid && !result_odd) || (stage_valid[0] && !test_go);
+      stage_valid[1] <= (result_valid && result_odd) || (stage_valid[1] && !test_go);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (arrive[half]) begin
-        if (result_swap) begin
-          stage_data[half] <= {result_data[31:0], result_data[63:32]};
-        end else begin
-          stage_data[half] <= result_data;
-        end
+    if (result_valid) begin
+      if (result_swap) begin
+        stage_data[result_odd] <= {result_data[31:0], result_data[63:32]};
+      end else begin
+        stage_data[result_odd] <= result_data;
       end
     end
   end
 
-  // LOCAL MAXIMUM TESTS, TWO CARRIERS BY TWO STREAMS
-  logic [1:0][1:0][31:0] window_before;
-  logic [1:0][1:0][31:0] window_centre;
-  logic [1:0][1:0]       key_valid;
-  logic [1:0][1:0][40:0] key;
-  logic [1:0][1:0]       key_valid_q;
-  logic [1:0][1:0][40:0] key_q;
-  logic [7:0]            test_bin;
-  logic                  low_enable;
-  logic                  high_enable;
+  // LOCAL MAXIMUM TESTS OF BINS 2j-1 AND 2j IN BOTH STREAMS
+  logic [1:0][31:0] window_earlier;
+  logic [1:0][31:0] window_first;
+  logic [1:0]       key_valid;
+  logic [1:0][40:0] key;
+  logic [1:0]       key_valid_q;
+  logic [1:0][40:0] key_q;
+  logic [7:0]       first_bin;
+  logic             low_first_enable;
+  logic             low_second_enable;
+  logic             high_enable;
 
-  assign test_bin = test_step - 8'd1;
-  assign low_enable = (test_step >= 8'd2) && (!env_mode || test_step <= 8'd128);
-  assign high_enable = (test_step >= 8'd2) && !env_mode;
+  assign first_bin = {test_group, 1'b0} - 8'd1;
+  assign low_first_enable = (test_group != 7'd0);
+  assign low_second_enable = (test_group != 7'd0) && (!env_mode || test_group != LAST_GROUP);
+  assign high_enable = (test_group != 7'd0) && !env_mode;
 
-  for (genvar half = 0; half < 2; half++) begin : gen_carrier
-    peak_local_max u_low (
-      .enable(low_enable),
-      .left_value(window_before[half][0]),
-      .centre_value(window_centre[half][0]),
-      .right_value(stage_data[half][31:0]),
-      .bin(test_bin),
-      .key_valid(key_valid[half][0]),
-      .key(key[half][0])
-    );
+  peak_pair_max u_low (
+    .enable_first(low_first_enable),
+    .enable_second(low_second_enable),
+    .earlier(window_earlier[0]),
+    .first(window_first[0]),
+    .second(stage_data[0][31:0]),
+    .later(stage_data[1][31:0]),
+    .first_bin(first_bin),
+    .key_valid(key_valid[0]),
+    .key(key[0])
+  );
 
-    peak_local_max u_high (
-      .enable(high_enable),
-      .left_value(window_before[half][1]),
-      .centre_value(window_centre[half][1]),
-      .right_value(stage_data[half][63:32]),
-      .bin(test_bin ^ 8'h80),
-      .key_valid(key_valid[half][1]),
-      .key(key[half][1])
-    );
-  end
+  peak_pair_max u_high (
+    .enable_first(high_enable),
+    .enable_second(high_enable),
+    .earlier(window_earlier[1]),
+    .first(window_first[1]),
+    .second(stage_data[0][63:32]),
+    .later(stage_data[1][63:32]),
+    .first_bin(first_bin ^ 8'h80),
+    .key_valid(key_valid[1]),
+    .key(key[1])
+  );
 
   always_ff @(posedge clk) begin
     if (test_go) begin
       key_valid_q <= key_valid;
       key_q <= key;
-      window_before <= window_centre;
-      for (int half = 0; half < 2; half++) begin
-        window_centre[half][0] <= stage_data[half][31:0];
-        window_centre[half][1] <= stage_data[half][63:32];
-      end
+      window_earlier[0] <= stage_data[0][31:0];
+      window_first[0] <= stage_data[1][31:0];
+      window_earlier[1] <= stage_data[0][63:32];
+      window_first[1] <= stage_data[1][63:32];
     end
   end
 
-  // BIN-0 POWER, FROM THE CLEARING READ OF PAIR 0
-  logic [1:0][31:0] bin0;
+  // BIN-0 POWER, FROM THE CLEARING READ OF WORD 0
+  logic [31:0] bin0;
 
   always_ff @(posedge clk) begin
-    if (test_go && test_step == 8'd128) begin
-      bin0[0] <= stage_data[0][63:32];
-      bin0[1] <= stage_data[1][63:32];
+    if (test_go && test_group == LAST_GROUP) begin
+      bin0 <= stage_data[0][63:32];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
-      test_step <= 8'd0;
+      test_group <= 7'd0;
       inserted_low <= 1'b0;
       inserted_high <= 1'b0;
     end else begin
       if (test_go) begin
-        test_step <= test_step + 8'd1;
+        test_group <= test_group + 7'd1;
       end
       inserted_low <= test_go;
       inserted_high <= inserted_low;
     end
   end
 
-  // TOP FOUR PER CARRIER: LOW STREAM FIRST, HIGH STREAM NEXT CYCLE
-  logic [1:0][3:0][40:0] entry;
+  // TOP FOUR: LOW STREAM FIRST, HIGH STREAM IN THE NEXT CYCLE
+  logic [3:0][40:0] entry;
+  logic             insert;
+  logic [40:0]      insert_key;
 
-  for (genvar half = 0; half < 2; half++) begin : gen_list
-    logic        insert;
-    logic [40:0] insert_key;
+  assign insert = (inserted_low && key_valid_q[0]) || (inserted_high && key_valid_q[1]);
+  assign insert_key = inserted_low ? key_q[0] : key_q[1];
 
-    assign insert = (inserted_low && key_valid_q[half][0]) || (inserted_high && key_valid_q[half][1]);
-    assign insert_key = inserted_low ? key_q[half][0] : key_q[half][1];
-
-    peak_top4 u_list (
-      .clk(clk),
-      .rst_n(rst_n),
-      .clear(scan_enter),
-      .insert(insert),
-      .key(insert_key),
-      .entry(entry[half])
-    );
-  end
+  peak_top4 u_list (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(scan_enter),
+    .insert(insert),
+    .key(insert_key),
+    .entry(entry)
+  );
 
   // WORD SELECTION
-  logic [2:0]  carrier;
   logic [12:0] frames_carrier;
   logic        has_frames;
   logic [40:0] line;
@@ -296,10 +290,9 @@ module peak_search (
   logic [7:0]  select_bin;
   logic        select_raw;
 
-  assign carrier = {pair, out_half};
   assign frames_carrier = frames[13 * carrier +: 13];
   assign has_frames = (frames_carrier != 13'd0);
-  assign line = entry[out_half][2'(out_word - 3'd1)];
+  assign line = entry[2'(out_word - 3'd1)];
 
   always_comb begin
     select_value = 33'd0;
@@ -310,7 +303,7 @@ module peak_search (
       select_value = {18'd0, dwell_short, sat[carrier], frames_carrier};
     end else if (out_word == 3'd0) begin
       if (has_frames) begin
-        select_value = {1'b0, bin0[out_half]};
+        select_value = {1'b0, bin0};
       end
     end else if (has_frames && line != 41'd0) begin
       select_value = line[40:8];
@@ -320,15 +313,9 @@ module peak_search (
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
-      out_half <= 1'b0;
       out_word <= 3'd0;
     end else if (load_word) begin
-      if (out_word == 3'd5) begin
-        out_word <= 3'd0;
-        out_half <= !out_half;
-      end else begin
-        out_word <= out_word + 3'd1;
-      end
+      out_word <= out_word + 3'd1;
     end
   end
 

@@ -5,7 +5,7 @@ rtl/slice/acc_lane_queue.sv
 rtl/slice/acc_bank_arbiter.sv
 rtl/slice/acc_bank_pipe.sv
 rtl/slice/acc_clear.sv
-rtl/slice/peak_local_max.sv
+rtl/slice/peak_pair_max.sv
 rtl/slice/peak_top4.sv
 rtl/slice/peak_float24.sv
 rtl/slice/peak_search.sv

@@ -539,15 +539,13 @@ module acc_tb;
         int index;
         carrier = received / 6;
         index = received % 6;
-        // a pair's sums are final once its first word is out; later words belong to the next dwell
-        if (received % 12 == 0) begin
-          for (int member = carrier; member < carrier + 2; member++) begin
-            model_words(member, env, short_flag, model_sat[member], words);
-            for (int slot = 0; slot < 6; slot++) begin
-              expected[member][slot] = words[slot];
-            end
-            model_clear_carrier(member);
+        // a carrier's sums are final once its first word is out; later words belong to the next dwell
+        if (index == 0) begin
+          model_words(carrier, env, short_flag, model_sat[carrier], words);
+          for (int slot = 0; slot < 6; slot++) begin
+            expected[carrier][slot] = words[slot];
           end
+          model_clear_carrier(carrier);
         end
         if (pk_carrier !== 3'(carrier) || pk_index !== 3'(index)) begin
           fail($sformatf("word %0d has carrier %0d index %0d", received, pk_carrier, pk_index));
