@@ -134,6 +134,9 @@ module dwell_sequencer #(
   store_t      store;
 
   // per-carrier census state
+  logic        status_valid;
+  logic [2:0]  status_carrier;
+  logic [14:0] status_data;
   logic [12:0] frames_fewest [8];
   logic        saturated [8];
   logic        ended_early [8];
@@ -543,6 +546,21 @@ module dwell_sequencer #(
   assign tbl_write = 1'b1;
 
   // CARRIER STATUS
+  // The status word is taken a cycle after its pop; the final writes follow
+  // a STATUS poll, long after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= pop && head_index == 3'd5;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_carrier <= head_carrier;
+    status_data <= head_data[14:0];
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 8; c++) begin
@@ -550,12 +568,12 @@ module dwell_sequencer #(
         saturated[c] <= 1'b0;
         ended_early[c] <= 1'b0;
       end
-    end else if (pop && head_index == 3'd5) begin
-      if (mode == 2'd0 || head_data[12:0] < frames_fewest[head_carrier]) begin
-        frames_fewest[head_carrier] <= head_data[12:0];
+    end else if (status_valid) begin
+      if (mode == 2'd0 || status_data[12:0] < frames_fewest[status_carrier]) begin
+        frames_fewest[status_carrier] <= status_data[12:0];
       end
-      saturated[head_carrier] <= head_data[13] || (mode != 2'd0 && saturated[head_carrier]);
-      ended_early[head_carrier] <= head_data[14] || (mode != 2'd0 && ended_early[head_carrier]);
+      saturated[status_carrier] <= status_data[13] || (mode != 2'd0 && saturated[status_carrier]);
+      ended_early[status_carrier] <= status_data[14] || (mode != 2'd0 && ended_early[status_carrier]);
     end
   end
 
