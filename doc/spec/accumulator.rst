@@ -146,8 +146,8 @@ before the bank's read cycle. Its clients are the lane queues and the peak
 search. The post-reset clear owns both banks while it runs and nobody else is
 granted. Otherwise:
 
-1. A lane head for the bank is granted before the peak search.
-2. When both lane heads want the bank in one arbitration cycle, the lane that
+1. A lane word for the bank is granted before the peak search.
+2. When both lanes offer a word to the bank in one arbitration cycle, the lane that
    lost the previous such conflict on this bank wins; after reset lane 0 wins
    first. The other lane keeps its word and ``fp_ready`` falls once its queue
    is full.
@@ -208,8 +208,9 @@ cycle, so two frames never finish in the same cycle.
 Post-reset clear
 ^^^^^^^^^^^^^^^^
 
-While ``rst_n`` is low the bank enables are held low, ``fp_ready`` and
-``pk_valid`` are 0 and both clock gates are open. In the first cycle after
+While ``rst_n`` is low the bank enables are held low and both clock gates are
+open. ``fp_ready`` and ``pk_valid`` are flops with the synchronous reset, so
+they are 0 from the first clock edge that sees ``rst_n`` low. In the first cycle after
 release the clear starts and writes zero to address 0 to 511 of both banks,
 one address per cycle, so the banks hold zero after 512 cycles whatever they
 held before. ``clear_busy`` is 1 from reset until the cycle in which the last
