@@ -81,7 +81,8 @@ Top ports
    * - ``ahb_hreadyout``
      - out
      - 1
-     - this slave's ready, from a flop
+     - this slave's ready, from a flop, and held low for the two cycles
+       after ``hresetn`` rises
    * - ``ahb_hresp``
      - out
      - 1

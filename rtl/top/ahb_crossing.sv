@@ -1,4 +1,4 @@
-// Four-phase request-acknowledge crossing between the AHB clock and the core clock.
+// Four-phase request-acknowledge crossing from hclk to clk.
 module ahb_crossing (
   // HCLK SIDE
   input  logic        hclk,

@@ -1,4 +1,4 @@
-// AHB-Lite slave that carries 32-bit word accesses to the core through the crossing.
+// AHB-Lite slave for 32-bit word accesses.
 module ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,

@@ -1,4 +1,4 @@
-// Census sequencer of one slice: power estimate, three dwells, peak collection and classification.
+// Census sequencer of one slice.
 module dwell_sequencer #(
   parameter logic [1:0] SLICE = 2'd0
 ) (

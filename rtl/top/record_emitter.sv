@@ -1,4 +1,4 @@
-// Record emitter: two 64-bit beats per carrier and completed census, copied whole before they are offered.
+// Record emitter for the 64-bit record stream.
 module record_emitter #(
   parameter int SLICES = 4
 ) (

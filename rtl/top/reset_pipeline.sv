@@ -1,4 +1,4 @@
-// Register pipeline that carries the synchronized core reset to the slices.
+// Reset pipeline from the core reset to the slices.
 module reset_pipeline #(
   parameter int SLICES = 4
 ) (

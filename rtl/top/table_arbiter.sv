@@ -1,6 +1,7 @@
-// Round-robin arbiter and read pipeline for the result table and the peak list.
+// Arbiter of the result table and the peak list.
 module table_arbiter #(
-  parameter int CLIENTS = 7
+  parameter int CLIENTS = 7,
+  parameter int INDEX_W = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,8 +19,6 @@ module table_arbiter #(
 
   output logic                  clearing
 );
-
-  localparam int INDEX_W = $clog2(CLIENTS);
 
   logic [7:0]         clear_addr;
 

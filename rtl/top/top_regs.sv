@@ -1,4 +1,4 @@
-// Register file of the top, census control and the routes to slice registers, tables, classifier and refiners.
+// Register file and census control of the top.
 module top_regs #(
   parameter logic [255:0] THRESH_RESET = '0,
   parameter logic [31:0]  REF_GAIN_RESET = '0

@@ -1,4 +1,4 @@
-// Top level of the census engine: four slices, sequencing, classification, refiners, tables, records and the AHB-Lite slave.
+// Top level of the census engine.
 module uvira_cse (
   input  logic        clk,
   input  logic        rst_n,

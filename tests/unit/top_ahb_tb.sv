@@ -1,4 +1,4 @@
-// Unit bench of the AHB-Lite slave and the crossing, with each reset alone and both together in every hclk cycle of a transfer.
+// Unit bench of the AHB-Lite slave and the crossing under resets.
 `timescale 1ns/1ps
 
 module top_ahb_tb;

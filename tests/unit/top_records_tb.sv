@@ -1,4 +1,4 @@
-// Unit bench of the record emitter with the table arbiter: record format, back-pressure, overruns and a core reset mid-record.
+// Unit bench of the record emitter and the table arbiter.
 `timescale 1ns/1ps
 
 module top_records_tb;
