@@ -31,6 +31,10 @@ set reset_inputs [get_ports {rst_n hresetn}]
 set_max_delay $crossing_bound -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The slave holds HREADYOUT high while hresetn is low, straight from the port: that
+# path is bounded by one fabric clock period, the output budget included.
+set_max_delay $fabric_period -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+
 # SCAN CONTROLS
 # Held off in functional sign-off. The flow sets scan_controls_free and leaves them
 # timed as inputs instead, so that shift paths are repaired with the rest.
@@ -79,22 +83,27 @@ set_output_delay {*}$fabric -min 0.0 $ahb_outputs
 
 # SCAN INTERFACE
 # Chain 3 holds the fabric clock's flops; every other chain, the slices' included,
-# is clocked by clk. The controls reach both domains.
+# is clocked by clk. The controls are timed against clk. Where the flow leaves them
+# free, their paths into the fabric domain are false: both are held still in
+# functional operation and constant in every sign-off mode.
+# The top's scan ports take small shares of the period because the slices' own scan
+# ports already take half of it at their pins.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] $scan_controls
+set_input_delay {*}$core -max [expr {0.2 * $core_period}] $scan_controls
 set_input_delay {*}$core -min 0.0 $scan_controls
-set_input_delay {*}$fabric -max [expr {0.5 * $core_period}] -add_delay $scan_controls
-set_input_delay {*}$fabric -min 0.0 -add_delay $scan_controls
+if {[info exists scan_controls_free] && $scan_controls_free} {
+    set_false_path -from $scan_controls -to [get_clocks hclk]
+}
 
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
-set_input_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core -max [expr {0.2 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0.0 $core_scan_inputs
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core -max [expr {0.3 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0.0 $core_scan_outputs
 
-set_input_delay {*}$fabric -max [expr {0.5 * $fabric_period}] [get_ports scan_in[3]]
+set_input_delay {*}$fabric -max [expr {0.2 * $fabric_period}] [get_ports scan_in[3]]
 set_input_delay {*}$fabric -min 0.0 [get_ports scan_in[3]]
-set_output_delay {*}$fabric -max [expr {0.5 * $fabric_period}] [get_ports scan_out[3]]
+set_output_delay {*}$fabric -max [expr {0.3 * $fabric_period}] [get_ports scan_out[3]]
 set_output_delay {*}$fabric -min 0.0 [get_ports scan_out[3]]

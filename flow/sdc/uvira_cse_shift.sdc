@@ -26,6 +26,10 @@ set reset_inputs [get_ports {rst_n hresetn}]
 set_max_delay 10.0 -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
+# The slave holds HREADYOUT high while hresetn is low, straight from the port: that
+# path is bounded by one fabric clock period, the output budget included.
+set_max_delay $period -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+
 # SCAN CONTROLS
 # Shift holds every scan flop on its scan input and every clock gate open.
 set_case_analysis 1 [get_ports scan_en]
@@ -60,8 +64,6 @@ set_output_delay {*}$core -min 0.0 $core_outputs
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[3]}]
 set_input_delay {*}$fabric -max 10.0 $fabric_inputs
 set_input_delay {*}$fabric -min 0.0 $fabric_inputs
-set_input_delay {*}$fabric -max 10.0 -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[3]}]
 set_output_delay {*}$fabric -max 10.0 $fabric_outputs
