@@ -79,8 +79,7 @@ read share one complex multiplier, element 0 one cycle ahead of element 1.
      - read registers; sums and differences of both elements; element 0
        operands registered
    * - r+3
-     - element 0 partial products (17x9 by 17x8 split); element 1 operands
-       registered
+     - element 0 products (four 17x17); element 1 operands registered
    * - r+4
      - element 0 products summed with the rounding constant
    * - r+5

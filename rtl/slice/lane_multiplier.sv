@@ -1,4 +1,4 @@
-// Three-stage complex multiplier of the lane: operands, split products, sums.
+// Three-stage complex multiplier of the lane: operands, products, sums.
 module lane_multiplier (
   input  logic               clk,
   input  logic               power_mode,     // squares summed instead of a twiddle product
@@ -22,27 +22,20 @@ module lane_multiplier (
     power_operands <= power_mode;
   end
 
-  // SPLIT PRODUCTS
-  // Each 17x17 product is formed as a 17x9 signed high part and a 17x8 unsigned
-  // low part, so the partial product tree ends at a register and the final
-  // carry chain moves to the next stage.
+  // PRODUCTS
   for (genvar x = 0; x < 4; x++) begin : g_product
     logic signed [16:0] left_value;
-    logic signed [8:0]  right_high;
-    logic signed [8:0]  right_low;
-    logic signed [25:0] product_high;
-    logic signed [25:0] product_low;
+    logic signed [16:0] right_value;
+    logic signed [33:0] product_value;
 
     assign left_value = left[x];
-    assign right_high = right[x][16:8];
-    assign right_low = {1'b0, right[x][7:0]};
+    assign right_value = right[x];
 
     always_ff @(posedge clk) begin
-      product_high <= left_value * right_high;
-      product_low <= left_value * right_low;
+      product_value <= left_value * right_value;
     end
 
-    assign product[x] = {product_high, 8'd0} + {{8{product_low[25]}}, product_low};
+    assign product[x] = product_value;
   end
 
   always_ff @(posedge clk) begin
