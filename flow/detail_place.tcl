@@ -7,6 +7,11 @@ set_routing_layers -signal [join $signal_layers($level) -]
 repair_tie_fanout -separation $tie_separation [join $tie_low /]
 repair_tie_fanout -separation $tie_separation [join $tie_high /]
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own; the top's stream buffers settle in
+# the port strip under the slices.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # The scan enable reaches every flop and gets its buffer tree here.
 estimate_parasitics -placement
