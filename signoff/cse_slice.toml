@@ -1,0 +1,31 @@
+include = "signoff/cse_slice.limits.toml"
+design = "designs/cse_slice.json"
+patience = 4
+
+[files]
+synth = "build/flow/cse_slice/cse_slice.v"
+def = "build/flow/cse_slice/final.def"
+gds = "build/flow/cse_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/cse_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/cse_slice_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"

@@ -1,0 +1,46 @@
+include = "signoff/uvira_cse.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/uvira_cse/uvira_cse.v"
+def = "build/flow/uvira_cse/final.def"
+gds = "build/flow/uvira_cse/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/uvira_cse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/uvira_cse_shift.sdc"]
+
+# MEMORIES AND PARTITION
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "cse_slice"
+lef = "build/flow/cse_slice/cse_slice.lef"
+gds = "build/flow/cse_slice/final.gds"
+lib = { slow = "build/flow/cse_slice/cse_slice.slow.lib", fast = "build/flow/cse_slice/cse_slice.fast.lib", typical = "build/flow/cse_slice/cse_slice.typ.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn", "rst_n"]
+reason = "asynchronous reset ports, each released through its own domain's synchronizer"
