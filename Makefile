@@ -15,19 +15,19 @@ SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
 # SOURCES
-# The package comes first; the slice's sources stand beside the top's, where the
-# slice is a hardened block.
+# Each level's sources are those of its design description, the package first; at
+# the top the slice is a hardened block.
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_COMMON := rtl/common/uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
-RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
-RTL_$(PARTITION) := $(RTL_COMMON) $(RTL_SLICE)
-RTL_$(TOP) := $(RTL_COMMON) $(RTL_TOP) $(RTL_SLICE)
+RTL_$(PARTITION) := $(call design_files,designs/$(PARTITION).json)
+RTL_$(TOP) := $(call design_files,design.json)
 BLACKBOXES_$(PARTITION) :=
 BLACKBOXES_$(TOP) := $(PARTITION)
 
 FLOW_COMMON := flow/load.tcl flow/config/common.tcl flow/sdc/$$*_func.sdc
 PARTITION_LEF := $(BUILD)/$(PARTITION)/$(PARTITION).lef
-PARTITION_LIBS := $(BUILD)/$(PARTITION)/$(PARTITION).slow.lib $(BUILD)/$(PARTITION)/$(PARTITION).fast.lib
+PARTITION_LIBS := $(foreach corner,slow fast typ,$(BUILD)/$(PARTITION)/$(PARTITION).$(corner).lib)
 
 .PHONY: all synth floorplan power_grid place views check images counts clean FORCE
 all: place
@@ -135,7 +135,7 @@ $(PARTITION_LEF): $(BUILD)/$(PARTITION)/2_power_grid.odb flow/abstract.tcl
 
 $(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/6_detail_place.odb flow/abstract.tcl
 	cd $(CURDIR) && LEVEL=$(PARTITION) FLOW_OUT=$(BUILD)/$(PARTITION) PARTITION_OUT=$(BUILD)/$(PARTITION) \
-		THREADS=$(THREADS) INPUT=$< VIEW=$* $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_$*.log 2>&1
+		THREADS=$(THREADS) INPUT=$< VIEW=$* CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_$*.log 2>&1
 
 # CHECKS AND PICTURES
 check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)

@@ -6,6 +6,10 @@ source $flow_dir/config/common.tcl
 set_thread_count $::env(THREADS)
 
 # LIBRARIES
+# A session for one view loads its corner alone.
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib $corner_libs($corner) {
@@ -34,7 +38,10 @@ if {[file extension $input] eq ".v"} {
 }
 
 # CONSTRAINTS
+# Views for the top leave out the port drivers, which the timing model would
+# otherwise count into every arc.
 set ::scan_controls_free 1
+set ::no_port_drivers [info exists ::env(VIEW)]
 read_sdc $flow_dir/sdc/${level}_func.sdc
 source $wire_rc_file
 set_dont_use $dont_use_cells

@@ -13,13 +13,15 @@ set sram_masters {
 set sram_lefs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
 
 # CORNERS
-# Setup at the slow corner, hold at both.
+# Setup at the slow corner, hold at both; the typical corner serves the slice's views.
 set corners {slow fast}
 set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set corner_libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 foreach master $sram_masters {
     lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
     lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 # WIRES
