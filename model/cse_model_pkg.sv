@@ -8,7 +8,8 @@
 //   accumulator.carrier_words(carrier, ended, words)   pk_ words, index 0..5
 //   accumulator.dwell_words(ended, words)              all 48 pk_ words in stream order
 //   peak_words(sums, mode, words)                      peak search of one carrier
-//   classify(features, thresholds)                     census class of one carrier
+//   words = result_words(env, square, quad, gain)      result table words 0..6
+//   classify(words, acc_shift, thresholds, class, bin)  class and rate bin (word 7)
 // Frames hold raw 12-bit samples as int (point n is the n-th sample of the
 // carrier). Powers and sums are longint and stay below 2^32.
 package cse_model_pkg;
@@ -22,6 +23,9 @@ package cse_model_pkg;
   typedef logic [31:0] dwell_words_t[CARRIERS * 6];
 
   localparam longint SUM_MAX = 64'hFFFF_FFFF;
+
+  // ACC_SHIFT default: |x|^2 6 at [4:0], x^2 6 at [12:8], x^4 11 at [20:16]
+  localparam logic [20:0] ACC_SHIFT_DEFAULT = 21'h0B_0606;
 
   // CLASS CODES
   localparam logic [2:0] CLASS_NONE = 3'd0;
@@ -383,5 +387,191 @@ package cse_model_pkg;
       end
     endfunction
   endclass
+
+  // LOGARITHM
+  // log2 in 1/64 octave: 64 * (index of the leading one) plus a table of
+  // round(64 * log2(1 + i/64)) on the six bits below it.
+  localparam int LOG_UNIT = 64;
+
+  localparam int LOG_TABLE[64] = '{
+    0, 1, 3, 4, 6, 7, 8, 10, 11, 12, 13, 15, 16, 17, 18, 19,
+    21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 34, 35, 35, 36,
+    37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 47, 48, 49, 50, 51,
+    52, 52, 53, 54, 55, 56, 56, 57, 58, 59, 60, 60, 61, 62, 63, 63
+  };
+
+  function automatic int log_fraction(input int index);
+    return LOG_TABLE[index];
+  endfunction
+
+  function automatic int log2_units(input longint value);
+    int leading;
+    longint normalized;
+    leading = msb_index(value);
+    normalized = value << (40 - leading);
+    return LOG_UNIT * leading + log_fraction(int'(normalized[39:34]));
+  endfunction
+
+  // A FLOAT24 word m * 2^e with m > 0.
+  function automatic int float24_log(input logic [23:0] word);
+    return log2_units(longint'(word[17:0])) + LOG_UNIT * int'(word[23:18]);
+  endfunction
+
+  // RESULT WORDS
+  // Words 0..6 of a carrier in the result table after a census: bin-0 and
+  // line 1 of each dwell, then fewest frames, saturation, early end, gain.
+  typedef logic [31:0] result_words_t[7];
+
+  function automatic result_words_t result_words(input carrier_words_t env, input carrier_words_t square,
+                                                 input carrier_words_t quad, input int gain);
+    result_words_t words;
+    int fewest;
+    words[0] = env[0];
+    words[1] = env[1];
+    words[2] = square[0];
+    words[3] = square[1];
+    words[4] = quad[0];
+    words[5] = quad[1];
+    fewest = env[5][12:0];
+    if (square[5][12:0] < fewest) begin
+      fewest = square[5][12:0];
+    end
+    if (quad[5][12:0] < fewest) begin
+      fewest = quad[5][12:0];
+    end
+    words[6] = 32'd0;
+    words[6][12:0] = 13'(fewest);
+    words[6][13] = env[5][13] | square[5][13] | quad[5][13];
+    words[6][14] = env[5][14] | square[5][14] | quad[5][14];
+    words[6][19:16] = 4'(gain);
+    return words;
+  endfunction
+
+  // CLASSIFIER
+  // Ratios in 1/64 octave, each normalized to one frame and to the shift of
+  // its dwell:
+  //   square   x^2 line 1 over the |x|^2 bin-0 power
+  //   envelope |x|^2 line 1 over the |x|^2 bin-0 power
+  //   quad     x^4 line 1 * frames * 2^20 over the square of the |x|^2 bin-0 power
+  //   kurtosis x^4 line 1 * frames * 2^20 over the square of the x^2 line 1
+  //   balance  quad less half the envelope
+  // A missing line (word 0) makes its ratios absent. The x^4 line of QPSK
+  // and 16-QAM falls by about 1.6 dB from roll-off 0.5 to 0.2 while their
+  // |x|^2 line falls by several dB, so balance holds the two apart better
+  // than quad alone.
+  typedef struct {
+    bit has_square;
+    bit has_envelope;
+    bit has_quad;
+    int square;
+    int envelope;
+    int quad;
+    int kurtosis;
+    int balance;
+    int frames;
+  } features_t;
+
+  localparam int THRESH_REAL = 0;               // square: at or above, ASK or BPSK
+  localparam int THRESH_ASK = 1;                // kurtosis: at or above, ASK
+  localparam int THRESH_TONES = 2;              // square: at or above, BFSK when the envelope is quiet
+  localparam int THRESH_QUIET = 3;              // envelope: below, a quiet envelope
+  localparam int THRESH_QPSK = 4;               // balance: at or above, QPSK
+  localparam int THRESH_QAM = 5;                // quad: at or above, 16-QAM
+  localparam int THRESH_SIGNAL = 6;             // square: below, no signal
+  localparam int THRESH_LOUD = 7;               // envelope: at or above, ASK
+
+  // Derived from the model's carriers (derivation run in the model tests).
+  localparam logic [31:0] THRESH_DEFAULT[8] = '{
+    32'h0000_FFBD,                              // REAL -67 (-3.15 dB)
+    32'h0000_0053,                              // ASK 83 (3.90 dB)
+    32'h0000_FF5F,                              // TONES -161 (-7.57 dB)
+    32'h0000_FEA1,                              // QUIET -351 (-16.51 dB)
+    32'h0000_0082,                              // QPSK 130 (6.11 dB)
+    32'h0000_FF77,                              // QAM -137 (-6.44 dB)
+    32'h0000_FEAE,                              // SIGNAL -338 (-15.90 dB)
+    32'h0000_FEFD                               // LOUD -259 (-12.18 dB)
+  };
+
+  function automatic features_t classifier_features(input result_words_t words, input logic [20:0] acc_shift);
+    features_t f;
+    int shift_env;
+    int shift_square;
+    int shift_quad;
+    int log_dc;
+    int log_square;
+    int log_quad;
+    shift_env = acc_shift[4:0];
+    shift_square = acc_shift[12:8];
+    shift_quad = acc_shift[20:16];
+    f.frames = words[6][12:0];
+    f.has_square = (words[3] != 0);
+    f.has_envelope = (words[1] != 0);
+    f.has_quad = (words[5] != 0);
+    f.square = 0;
+    f.envelope = 0;
+    f.quad = 0;
+    f.kurtosis = 0;
+    f.balance = 0;
+    if (words[0][23:0] == 0 || f.frames == 0) begin
+      f.has_square = 1'b0;
+      f.has_envelope = 1'b0;
+      f.has_quad = 1'b0;
+      return f;
+    end
+    log_dc = float24_log(words[0][23:0]) + LOG_UNIT * shift_env;
+    log_square = float24_log(words[3][23:0]) + LOG_UNIT * shift_square;
+    log_quad = float24_log(words[5][23:0]) + LOG_UNIT * (shift_quad + 20) + log2_units(f.frames);
+    if (f.has_square) begin
+      f.square = log_square - log_dc;
+    end
+    if (f.has_envelope) begin
+      f.envelope = float24_log(words[1][23:0]) - float24_log(words[0][23:0]);
+    end
+    if (f.has_quad) begin
+      f.quad = log_quad - 2 * log_dc;
+    end
+    if (f.has_quad && f.has_square) begin
+      f.kurtosis = log_quad - 2 * log_square;
+    end
+    f.balance = f.quad - (f.envelope >>> 1);
+    return f;
+  endfunction
+
+  function automatic int threshold_value(input logic [31:0] threshold);
+    return int'($signed(threshold[15:0]));
+  endfunction
+
+  function automatic void classify(input result_words_t words, input logic [20:0] acc_shift,
+                                   input logic [31:0] thresholds[8],
+                                   output logic [2:0] class_code, output logic [7:0] rate_bin);
+    features_t f;
+    f = classifier_features(words, acc_shift);
+    if (words[0][23:0] == 0 || f.frames == 0) begin
+      class_code = CLASS_NONE;
+    end else if (f.has_square && f.square >= threshold_value(thresholds[THRESH_REAL])) begin
+      if ((f.has_quad && f.kurtosis >= threshold_value(thresholds[THRESH_ASK]))
+          || (f.has_envelope && f.envelope >= threshold_value(thresholds[THRESH_LOUD]))) begin
+        class_code = CLASS_ASK;
+      end else begin
+        class_code = CLASS_BPSK;
+      end
+    end else if (f.has_square && f.square >= threshold_value(thresholds[THRESH_TONES])
+                 && (!f.has_envelope || f.envelope < threshold_value(thresholds[THRESH_QUIET]))) begin
+      class_code = CLASS_BFSK;
+    end else if (!f.has_square || f.square < threshold_value(thresholds[THRESH_SIGNAL])) begin
+      class_code = CLASS_NONE;
+    end else if (f.has_quad && f.balance >= threshold_value(thresholds[THRESH_QPSK])) begin
+      class_code = CLASS_QPSK;
+    end else if (f.has_quad && f.quad >= threshold_value(thresholds[THRESH_QAM])) begin
+      class_code = CLASS_QAM16;
+    end else begin
+      class_code = CLASS_PSK8;
+    end
+    rate_bin = (class_code == CLASS_NONE) ? 8'd0 : words[1][31:24];
+  endfunction
+
+  function automatic logic [31:0] result_word7(input logic [2:0] class_code, input logic [7:0] rate_bin);
+    return {16'd0, rate_bin, 5'd0, class_code};
+  endfunction
 
 endpackage

@@ -1,0 +1,5 @@
+rtl/common/uvira_pkg.sv
+model/cse_model_pkg.sv
+model/carrier_gen_pkg.sv
+tests/model/census_run_pkg.sv
+tests/model/classify_offsets_tb.sv
