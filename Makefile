@@ -8,10 +8,14 @@ LEVELS := $(PARTITION) $(TOP)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+# The flow's platform holds the cell views that sign-off reads; the kit gives the
+# rest, and the memories' Liberty, whose capacitance limits have the right units.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-export TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+kit_view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+export TECH_LEF := $(call kit_view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+SLOW_LIBS := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
 	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
 # SOURCES
@@ -59,7 +63,7 @@ endef
 .SECONDARY:
 
 # SYNTHESIS
-$(BUILD)/%/synth.stamp: $$(RTL_$$*) flow/sdc/$$*_func.sdc tools/synth.tcl tools/tools.mk FORCE
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) flow/sdc/$$*_func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) FORCE
 	$(stamp)
 
 $(BUILD)/%/synth/done: $(BUILD)/%/synth.stamp

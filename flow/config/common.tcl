@@ -1,7 +1,18 @@
 # KIT
+# The flow's platform holds the cell views that sign-off reads; the kit's own folders
+# give what the platform lacks. The memories' Liberty comes from the kit, whose
+# capacitance limits have the library's units where the platform's copy has farads.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+proc kit_view {kind name folder} {
+    set found $::platform/$kind/$name
+    if {![file exists $found]} {
+        set found $::kit/$folder/$kind/$name
+    }
+    return $found
+}
+set tech_lef [kit_view lef sg13g2_tech.lef sg13g2_stdcell]
+set cell_lef [kit_view lef sg13g2_stdcell.lef sg13g2_stdcell]
 set site CoreSite
 
 # MEMORIES
@@ -10,18 +21,20 @@ set sram_masters {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
 }
-set sram_lefs [lmap master $sram_masters { string cat $kit/sg13g2_sram/lef/$master.lef }]
+set sram_lefs [lmap master $sram_masters { kit_view lef $master.lef sg13g2_sram }]
 
 # CORNERS
 # Setup at the slow corner, hold at both; the typical corner serves the slice's views.
 set corners {slow fast}
-set corner_libs(slow) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set corner_libs(fast) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-set corner_libs(typ) [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
-foreach master $sram_masters {
-    lappend corner_libs(slow) $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    lappend corner_libs(fast) $kit/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
-    lappend corner_libs(typ) $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+set corner_names(slow) {slow_1p08V_125C slow_1p08V_125C}
+set corner_names(fast) {fast_1p32V_m40C fast_1p32V_m55C}
+set corner_names(typ) {typ_1p20V_25C typ_1p20V_25C}
+foreach corner {slow fast typ} {
+    lassign $corner_names($corner) cells memories
+    set corner_libs($corner) [list [kit_view lib sg13g2_stdcell_$cells.lib sg13g2_stdcell]]
+    foreach master $sram_masters {
+        lappend corner_libs($corner) $kit/sg13g2_sram/lib/${master}_$memories.lib
+    }
 }
 
 # WIRES
