@@ -1,0 +1,72 @@
+# SETTINGS
+# The run folder must be a real path, since eqcheck refuses symbolic links, and
+# the inputs lie one folder below it.
+EQ_OUT := build/eq
+EQ_FLOW := build/flow
+EQ_STAGE ?= 6_detail_place
+EQ_THREADS := 4
+EQ_WALL_S := 1200
+EQ_SCAN_OUTPUTS := scan_out
+EQ_CONSTANTS := scan_en=0 test_mode=0
+EQ_CLOCKS_cse_slice := clk
+EQ_CLOCKS_uvira_cse := clk hclk
+EQ_BOXES_cse_slice :=
+EQ_BOXES_uvira_cse := cse_slice
+
+.PHONY: eqcheck eqcheck-cse_slice eqcheck-uvira_cse eqcheck-selftest
+
+eqcheck: eqcheck-cse_slice eqcheck-uvira_cse
+
+# INPUTS OF ONE LEVEL
+# The netlist comes from the level's last placed database, with scan flops swapped
+# and chains stitched. The scan outputs leave both sides, and the scan controls are
+# held at 0 in the job.
+define eq_inputs
+	rm -rf $(EQ_OUT)/$(1) && mkdir -p $(EQ_OUT)/$(1)/in
+	LEVEL=$(1) INPUT=$(EQ_FLOW)/$(1)/$(EQ_STAGE).odb NETLIST=$(EQ_OUT)/$(1)/$(1).v \
+		$(or $(PNR_RUN),laypnr -exit) tools/eq_netlist.tcl > $(EQ_OUT)/$(1)/netlist.log 2>&1 \
+		|| { tail -20 $(EQ_OUT)/$(1)/netlist.log; exit 1; }
+	python3 tools/eq_drop_ports.py $(EQ_OUT)/$(1)/$(1).v $(EQ_OUT)/$(1)/in/net.v $(EQ_SCAN_OUTPUTS)
+	gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(EQ_BOXES_$(1))) \
+		$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --threads $(EQ_THREADS) \
+		--findings $(EQ_OUT)/$(1)/in/ref.findings -o $(EQ_OUT)/$(1)/in/ref.v $(RTL_$(1)) \
+		> $(EQ_OUT)/$(1)/ref.log 2>&1 || { tail -20 $(EQ_OUT)/$(1)/ref.log; exit 1; }
+	python3 tools/eq_job.py --top $(1) $(addprefix --clock ,$(EQ_CLOCKS_$(1))) $(addprefix --lib ,$(abspath $(SLOW_LIBS))) \
+		$(addprefix --constant ,$(EQ_CONSTANTS)) --threads $(EQ_THREADS) --wall $(EQ_WALL_S) \
+		--output $(EQ_OUT)/$(1)/job.yaml
+endef
+
+# RUN
+# Only exit 0 passes. The outer time limit turns a run that overstays its own
+# budget into a failure.
+define eq_run
+	cd "$$(realpath $(EQ_OUT)/$(1))" && /usr/bin/time -f "eqcheck $(1) %e s %M KB" -a -o times.txt \
+		timeout $$(( $(EQ_WALL_S) + 300 )) eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; echo "eqcheck $(1) exit $$status" >> times.txt; \
+		grep "Verdict" run.log | tail -1 | cut -c1-400; \
+		exit $$status
+endef
+
+eqcheck-cse_slice: $(EQ_FLOW)/cse_slice/$(EQ_STAGE).odb
+	$(call eq_inputs,cse_slice)
+	$(call eq_run,cse_slice)
+
+eqcheck-uvira_cse: $(EQ_FLOW)/uvira_cse/$(EQ_STAGE).odb
+	$(call eq_inputs,uvira_cse)
+	$(call eq_run,uvira_cse)
+
+# SELF TEST
+# One NAND2 of the slice netlist becomes a NOR2; the run must end in exit 1, a
+# difference found. Any other exit, a pass included, fails the target.
+eqcheck-selftest: eqcheck-cse_slice
+	rm -rf $(EQ_OUT)/selftest && mkdir -p $(EQ_OUT)/selftest/in
+	cp $(EQ_OUT)/cse_slice/in/ref.v $(EQ_OUT)/cse_slice/in/ref.v.boxes $(EQ_OUT)/cse_slice/job.yaml $(EQ_OUT)/selftest/
+	mv $(EQ_OUT)/selftest/ref.v $(EQ_OUT)/selftest/ref.v.boxes $(EQ_OUT)/selftest/in/
+	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(EQ_OUT)/cse_slice/in/net.v > $(EQ_OUT)/selftest/in/net.v
+	! cmp -s $(EQ_OUT)/cse_slice/in/net.v $(EQ_OUT)/selftest/in/net.v
+	diff $(EQ_OUT)/cse_slice/in/net.v $(EQ_OUT)/selftest/in/net.v | tee $(EQ_OUT)/selftest/edit.diff || true
+	cd "$$(realpath $(EQ_OUT)/selftest)" && /usr/bin/time -f "eqcheck selftest %e s %M KB" -a -o times.txt \
+		timeout $$(( $(EQ_WALL_S) + 300 )) eqcheck --config job.yaml > run.log 2>&1; \
+		status=$$?; echo "eqcheck selftest exit $$status" >> times.txt; \
+		grep "Verdict\|suspect" run.log | cut -c1-400; \
+		test $$status -eq 1 || { echo "the broken netlist gave exit $$status, not 1"; exit 1; }
