@@ -33,7 +33,7 @@ FLOW_COMMON := flow/load.tcl flow/config/common.tcl flow/sdc/$$*_func.sdc
 PARTITION_LEF := $(BUILD)/$(PARTITION)/$(PARTITION).lef
 PARTITION_LIBS := $(foreach corner,slow fast typ,$(BUILD)/$(PARTITION)/$(PARTITION).$(corner).lib)
 
-.PHONY: all synth floorplan power_grid place views check images counts clean FORCE
+.PHONY: all synth floorplan power_grid place views check early ci images counts clean FORCE
 all: place
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).v)
@@ -146,6 +146,19 @@ check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
 	for level in $(LEVELS); do \
 		LEVEL=$$level DEF=$(BUILD)/$$level/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) \
 			$(CHECK_RUN) scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# Constraints of each placed level against the specification's limits.
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --early $(BUILD)/$$level/6_detail_place.def || exit 1; \
+	done
+
+# CONTINUOUS INTEGRATION
+# The flow runs as far as it goes today, placement, and is checked there.
+ci: place check early
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
 images: $(foreach level,$(LEVELS),doc/img/$(level).png)
