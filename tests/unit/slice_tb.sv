@@ -9,6 +9,7 @@ module slice_tb;
   localparam int PEAK_WORDS = CARRIERS * 6;
   localparam int STATUS_GAP = 16;               // cycles between STATUS polls
   localparam int ABSENT_TAG = 5;                // carrier removed in the last dwell
+  localparam int SATURATED_TAG = 6;             // carrier given the largest gain
   localparam int FRONT_LATENCY = 8;             // pins to nonlinear output
   localparam int READY_LATENCY = 10;            // pins to the frame ready report
 
@@ -120,34 +121,34 @@ module slice_tb;
   int                                sample_q [CARRIERS][$];
   longint                            sample_cycle [CARRIERS][$];
 
-  task automatic make_carriers();
+  task automatic make_carriers(input int seed);
     carrier_gen_pkg::carrier_config_t cfg [CARRIERS];
-    cfg[0] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_BPSK, 101);
+    cfg[0] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_BPSK, 101 + 1000 * seed);
     cfg[0].symbol_rate = 1.0e6;
     cfg[0].level_dbfs = -6.0;
-    cfg[1] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QPSK, 202);
+    cfg[1] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QPSK, 202 + 1000 * seed);
     cfg[1].symbol_rate = 2.0e6;
     cfg[1].offset = 40.0e3;
     cfg[1].level_dbfs = -12.0;
-    cfg[2] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_PSK8, 303);
+    cfg[2] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_PSK8, 303 + 1000 * seed);
     cfg[2].symbol_rate = 1.5e6;
     cfg[2].level_dbfs = -18.0;
-    cfg[3] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QAM16, 404);
+    cfg[3] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QAM16, 404 + 1000 * seed);
     cfg[3].symbol_rate = 0.8e6;
     cfg[3].offset = -25.0e3;
     cfg[3].level_dbfs = -9.0;
-    cfg[4] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_ASK, 505);
+    cfg[4] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_ASK, 505 + 1000 * seed);
     cfg[4].levels = 4;
     cfg[4].symbol_rate = 1.2e6;
     cfg[4].level_dbfs = -10.0;
-    cfg[5] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_BFSK, 606);
+    cfg[5] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_BFSK, 606 + 1000 * seed);
     cfg[5].symbol_rate = 0.6e6;
     cfg[5].level_dbfs = -15.0;
-    cfg[6] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QPSK, 707);
+    cfg[6] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_QPSK, 707 + 1000 * seed);
     cfg[6].symbol_rate = 3.0e6;
     cfg[6].rolloff = 0.2;
     cfg[6].level_dbfs = -3.0;
-    cfg[7] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_NOISE, 808);
+    cfg[7] = carrier_gen_pkg::default_config(carrier_gen_pkg::KIND_NOISE, 808 + 1000 * seed);
     cfg[7].level_dbfs = -24.0;
     stream = new();
     for (int c = 0; c < CARRIERS; c++) begin
@@ -238,6 +239,7 @@ module slice_tb;
   logic        peak_last [$];
   logic        pk_valid_before;
   int          ready_percent;
+  int          lane_offset;
 
   always @(negedge clk) begin
     bit ready_now;
@@ -378,15 +380,20 @@ module slice_tb;
     end
   end
 
-  // LANE ASSERTION
-  // The lanes assert that every engine access uses both macros; the bench
-  // counts the accesses so that the assertion is seen to be exercised.
+  // BOTH MACROS
+  // The lanes assert that every engine access uses both macros. The bench
+  // repeats the test, so that the verdict line counts it, and counts the
+  // accesses, so that it is seen to be exercised.
   int engine_accesses [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_access
     always @(negedge clk) begin
       if (rst_n && dut.g_lane[l].u_lane.engine_access) begin
         engine_accesses[l]++;
+        if (!(dut.g_lane[l].u_lane.mem_a_enable && dut.g_lane[l].u_lane.mem_b_enable)
+            || dut.g_lane[l].u_lane.mem_a_write != dut.g_lane[l].u_lane.mem_b_write) begin
+          fail($sformatf("lane %0d engine access without both macros", l));
+        end
       end
     end
   end
@@ -400,12 +407,9 @@ module slice_tb;
   endtask
 
   // ESTIMATE
-  int gain_before [CARRIERS];
-
   task automatic run_estimate();
     logic [31:0] data;
     longint      command_cycle;
-    longint      started;
     int          expected;
     int          alternative;
     cse_model_pkg::sample_frame_t frame_i;
@@ -416,7 +420,6 @@ module slice_tb;
     cfg_write_word(ADDR_CTRL, 32'h0000_0008);
     cfg_read_word(ADDR_CTRL, data);
     check(data[1] === 1'b1, "estimate_busy not set right after ESTIMATE");
-    started = cycle;
     do begin
       repeat (STATUS_GAP) @(negedge clk);
       cfg_read_word(ADDR_CTRL, data);
@@ -460,12 +463,13 @@ module slice_tb;
   int frame_count_expected;
 
   task automatic run_dwell(input logic [1:0] mode, input int frames_target, input logic [31:0] cycle_limit,
-                           input int acc_shift, input int absent, input string name);
+                           input int acc_shift, input int absent, input int abort_after, input string name);
     logic [31:0]  data;
     logic [31:0]  frames_read;
     longint       command_cycle;
     int           frames_of [CARRIERS];
     bit           short_expected;
+    bit           frames_flag [CARRIERS];
     cse_model_pkg::dwell_words_t expected;
     cse_model_pkg::sample_frame_t frame_i;
     cse_model_pkg::sample_frame_t frame_q;
@@ -476,6 +480,7 @@ module slice_tb;
     int           lane_spacing_checks;
     int           lane_spacing_misses;
     longint       dwell_used;
+    bit           aborted;
 
     $display("dwell %s: mode %0d, %0d frames per carrier, cycle limit %0d, shift %0d", name, mode, frames_target,
              cycle_limit, acc_shift);
@@ -507,8 +512,14 @@ module slice_tb;
     cfg_read_word(ADDR_CTRL, data);
     check(data[0] === 1'b1, "dwell_busy not set right after DWELL_START");
     check(data[5:4] === mode, $sformatf("STATUS mode %0d, written %0d", data[5:4], mode));
+    aborted = 1'b0;
     do begin
       repeat (STATUS_GAP) @(negedge clk);
+      if (abort_after > 0 && !aborted && cycle - command_cycle >= abort_after) begin
+        cfg_write_word(ADDR_CTRL, 32'h0000_0010);
+        aborted = 1'b1;
+        $display("dwell %s: ABORT %0d cycles after the command", name, cycle - command_cycle);
+      end
       cfg_read_word(ADDR_CTRL, data);
     end while (data[0] && cycle - command_cycle < 200000);
     check(data[0] === 1'b0, "dwell does not end");
@@ -523,12 +534,15 @@ module slice_tb;
     foreach (accumulated[n]) begin
       frames_of[accumulated[n].carrier]++;
     end
-    short_expected = (absent >= 0);
+    short_expected = (absent >= 0) || aborted;
     for (int c = 0; c < CARRIERS; c++) begin
       cfg_read_word(ADDR_FRAMES + 6'(c), frames_read);
+      frames_flag[c] = frames_read[16];
       check(int'(frames_read[12:0]) == frames_of[c],
             $sformatf("FRAMES[%0d] reads %0d, %0d frames were transformed", c, frames_read[12:0], frames_of[c]));
-      if (c == absent) begin
+      if (aborted) begin
+        check(frames_of[c] < frames_target, $sformatf("carrier %0d reached its target before the ABORT", c));
+      end else if (c == absent) begin
         check(frames_of[c] == 0, $sformatf("absent carrier %0d has %0d frames", c, frames_of[c]));
       end else begin
         check(frames_of[c] == frames_target,
@@ -537,7 +551,7 @@ module slice_tb;
     end
     cfg_read_word(ADDR_DWELL_USED, data);
     dwell_used = data;
-    if (short_expected) begin
+    if (absent >= 0) begin
       check(data == cycle_limit, $sformatf("DWELL_USED %0d after a dwell ended by the limit %0d", data, cycle_limit));
     end else begin
       check(data < cycle_limit, $sformatf("DWELL_USED %0d reaches the limit %0d", data, cycle_limit));
@@ -553,6 +567,10 @@ module slice_tb;
       model_sums.add_frame(accumulated[n].carrier, frame_i, frame_q, gain_value[accumulated[n].carrier]);
     end
     model_sums.dwell_words(short_expected, expected);
+    for (int c = 0; c < CARRIERS; c++) begin
+      check(frames_flag[c] == model_sums.saturated[c],
+            $sformatf("FRAMES[%0d] saturation flag %0d, model %0d", c, frames_flag[c], model_sums.saturated[c]));
+    end
 
     check(peak_data.size() == PEAK_WORDS, $sformatf("%0d peak words, expected %0d", peak_data.size(), PEAK_WORDS));
     wrong = 0;
@@ -578,7 +596,7 @@ module slice_tb;
     frame_count_expected += accumulated.size();
     check(done_cycle.size() == accumulated.size(),
           $sformatf("%0d frames done, %0d started", done_cycle.size(), accumulated.size()));
-    if (absent < 0 && done_cycle.size() >= 16) begin
+    if (!short_expected && done_cycle.size() >= 16 && lane_offset == LANE_OFFSET_RESET) begin
       middle_first = 4;
       middle_last = done_cycle.size() - 5;
       if ((middle_last - middle_first) % 2 != 0) begin
@@ -633,7 +651,6 @@ module slice_tb;
     stall_pulses = 0;
     engine_accesses = '{default: 0};
     ready_latency_misses = 0;
-    ready_percent = 70;
     dwell_open = 1'b0;
     dwell_mode = MODE_ENV;
     for (int l = 0; l < LANES; l++) begin
@@ -644,6 +661,12 @@ module slice_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("ready=%d", ready_percent)) begin
+      ready_percent = 70;
+    end
+    if (!$value$plusargs("lane_offset=%d", lane_offset)) begin
+      lane_offset = LANE_OFFSET_RESET;
+    end
     void'($urandom(seed));
     model_sums = new();
 
@@ -653,7 +676,7 @@ module slice_tb;
     cfg_addr = '0;
     cfg_wdata = '0;
     pk_ready = 1'b0;
-    make_carriers();
+    make_carriers(seed);
     stream_on = 1'b1;
 
     // reset with the stream running
@@ -673,6 +696,8 @@ module slice_tb;
 
     // register setup
     cfg_write_word(ADDR_SILENCE, 32'd256);
+    cfg_write_word(ADDR_LANE_OFFSET, 32'(lane_offset));
+    expect_register(ADDR_LANE_OFFSET, 32'(lane_offset), "LANE_OFFSET");
     cfg_write_word(ADDR_TAP_SEL, 32'h0000_00B9);
     cfg_write_word(ADDR_TAP_SHIFT, 32'h0000_0201);
     expect_register(ADDR_SILENCE, 32'd256, "SILENCE");
@@ -691,13 +716,23 @@ module slice_tb;
     end while (data[3]);
 
     // one short dwell per mode, then one with a carrier absent
-    run_dwell(MODE_ENV, 2, 32'h0100_0000, 6, -1, "env");
-    run_dwell(MODE_SQ, 3, 32'h0100_0000, 6, -1, "square");
-    run_dwell(MODE_QUAD, 4, 32'h0100_0000, 11, -1, "quad");
+    run_dwell(MODE_ENV, 2, 32'h0100_0000, 6, -1, 0, "env");
+    run_dwell(MODE_SQ, 3, 32'h0100_0000, 6, -1, 0, "square");
+    run_dwell(MODE_QUAD, 4, 32'h0100_0000, 11, -1, 0, "quad");
+
+    // ABORT in mid-dwell, with the MODE field of the write ignored
+    run_dwell(MODE_QUAD, 64, 32'h0100_0000, 11, -1, 7000, "abort");
+
+    // a clipped carrier puts 32767^2 into bin 0 per frame, so five frames
+    // without shift saturate its sums
+    cfg_write_word(ADDR_GAIN + 6'(SATURATED_TAG), 32'd7);
+    gain_value[SATURATED_TAG] = 7;
+    run_dwell(MODE_ENV, 5, 32'h0100_0000, 0, -1, 0, "saturate");
+    check(model_sums.saturated[SATURATED_TAG] == 1'b1, "the saturation dwell does not saturate in the model");
 
     stream.set_carrier(ABSENT_TAG, null);
     repeat (20) @(negedge clk);
-    run_dwell(MODE_SQ, 2, 32'd16000, 6, ABSENT_TAG, "absent");
+    run_dwell(MODE_SQ, 2, 32'd16000, 6, ABSENT_TAG, 0, "absent");
 
     $display("%0d frames ready, %0d capture writes, %0d ready reports off the 10-cycle latency", frames_ready,
              capture_writes, ready_latency_misses);
