@@ -398,6 +398,82 @@ module slice_tb;
     end
   end
 
+  // REFINER TAPS
+  // Tap k follows its carrier from the first pulse after it is enabled,
+  // which seeds the running mean and gives 0. Each pulse comes 7 cycles
+  // after its sample at the pins, one for every sample of the carrier.
+  localparam int TAP_LATENCY = 7;
+
+  bit     tap_check_on;
+  bit     tap_ignore;                           // register read-back only
+  int     tap_carrier [2];
+  int     tap_shift_value [2];
+  bit     tap_primed [2];
+  longint tap_mean_sum [2];
+  int     tap_last_index [2];
+  int     tap_pulses [2];
+
+  always @(negedge clk) begin
+    int     index;
+    int     gained_i;
+    int     gained_q;
+    longint envelope;
+    longint difference;
+    logic signed [15:0] expected;
+    logic signed [15:0] seen;
+    for (int k = 0; k < 2; k++) begin
+      if (rst_n && tap_valid[k]) begin
+        if (tap_ignore) begin
+          continue;
+        end
+        checks++;
+        if (!tap_check_on) begin
+          fail($sformatf("tap %0d pulses while it is not enabled", k));
+          continue;
+        end
+        index = -1;
+        for (int n = sample_cycle[tap_carrier[k]].size() - 1; n >= 0; n--) begin
+          if (sample_cycle[tap_carrier[k]][n] == cycle - TAP_LATENCY) begin
+            index = n;
+            break;
+          end
+          if (sample_cycle[tap_carrier[k]][n] < cycle - TAP_LATENCY) begin
+            break;
+          end
+        end
+        if (index < 0) begin
+          fail($sformatf("tap %0d pulse without a sample of carrier %0d 7 cycles before", k, tap_carrier[k]));
+          continue;
+        end
+        gained_i = cse_model_pkg::apply_gain(sample_i[tap_carrier[k]][index], gain_value[tap_carrier[k]]);
+        gained_q = cse_model_pkg::apply_gain(sample_q[tap_carrier[k]][index], gain_value[tap_carrier[k]]);
+        envelope = longint'(gained_i) * gained_i + longint'(gained_q) * gained_q;
+        if (envelope > 32767) begin
+          envelope = 32767;
+        end
+        if (!tap_primed[k]) begin
+          difference = 0;
+          tap_mean_sum[k] = envelope * 64;
+          tap_primed[k] = 1'b1;
+        end else begin
+          checks++;
+          if (index != tap_last_index[k] + 1) begin
+            fail($sformatf("tap %0d skipped %0d samples of its carrier", k, index - tap_last_index[k] - 1));
+          end
+          difference = envelope - (tap_mean_sum[k] >>> 6);
+          tap_mean_sum[k] = tap_mean_sum[k] + difference;
+        end
+        tap_last_index[k] = index;
+        tap_pulses[k]++;
+        expected = 16'(difference >>> tap_shift_value[k]);
+        seen = tap_data[16 * k +: 16];
+        if (seen !== expected) begin
+          fail($sformatf("tap %0d data %0d, expected %0d", k, seen, expected));
+        end
+      end
+    end
+  end
+
   // RESET
   task automatic apply_reset(input int length);
     rst_n <= 1'b0;
@@ -637,6 +713,63 @@ module slice_tb;
     check(data > 0, "no stall at all while captures overlap transforms");
   endtask
 
+  // RESET IN MID-DWELL
+  // Requests presented in reset are dropped, outputs stay low, and every
+  // register and counter starts again from its reset value.
+  task automatic run_reset_in_dwell();
+    logic [31:0] data;
+    cfg_write_word(ADDR_DWELL_FRAMES, 32'd4);
+    cfg_write_word(ADDR_CTRL, 32'h1 | (32'(MODE_QUAD) << 1));
+    dwell_open = 1'b1;
+    dwell_mode = MODE_QUAD;
+    repeat (5000) @(negedge clk);
+    $display("reset of 4 cycles in mid-dwell at cycle %0d", cycle);
+    rst_n <= 1'b0;
+    cfg_valid <= 1'b1;
+    cfg_write <= 1'b0;
+    cfg_addr <= ADDR_CTRL;
+    repeat (4) begin
+      @(negedge clk);
+      tap_check_on = 1'b0;
+      dwell_open = 1'b0;
+      check(pk_valid === 1'b0 && tap_valid === 2'b00, "pk_valid or tap_valid high in reset");
+    end
+    cfg_valid <= 1'b0;
+    rst_n <= 1'b1;
+    repeat (4) begin
+      @(negedge clk);
+      check(cfg_rvalid === 1'b0, "answer to a request presented in reset");
+      check(pk_valid === 1'b0 && tap_valid === 2'b00, "pk_valid or tap_valid high after reset");
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_known[l][s] = 1'b0;
+      end
+    end
+    frame_count_expected = 0;
+    frame_done_total = 0;
+    capture_writes = 0;
+    stall_pulses = 0;
+
+    cfg_read_word(ADDR_CTRL, data);
+    check(data === 32'h0000_0008, $sformatf("STATUS after a reset in mid-dwell %h, expected clear_busy only", data));
+    expect_register(ADDR_FRAME_COUNT, 32'd0, "FRAME_COUNT after reset");
+    expect_register(ADDR_STALL_COUNT, 32'd0, "STALL_COUNT after reset");
+    expect_register(ADDR_TAP_SEL, 32'd0, "TAP_SEL after reset");
+    for (int c = 0; c < CARRIERS; c++) begin
+      cfg_read_word(ADDR_GAIN + 6'(c), data);
+      check(data === 32'd0, $sformatf("GAIN[%0d] after reset %h", c, data));
+      gain_value[c] = 0;
+      cfg_read_word(ADDR_FRAMES + 6'(c), data);
+      check(data === 32'd0, $sformatf("FRAMES[%0d] after reset %h", c, data));
+    end
+    cfg_write_word(ADDR_SILENCE, 32'd256);
+    cfg_write_word(ADDR_LANE_OFFSET, 32'(lane_offset));
+    cfg_read_word(ADDR_CTRL, data);
+    check(data[3] === 1'b1, "clear already over when the next dwell starts");
+  endtask
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] data;
@@ -652,6 +785,8 @@ module slice_tb;
     engine_accesses = '{default: 0};
     ready_latency_misses = 0;
     dwell_open = 1'b0;
+    tap_check_on = 1'b0;
+    tap_ignore = 1'b0;
     dwell_mode = MODE_ENV;
     for (int l = 0; l < LANES; l++) begin
       for (int s = 0; s < SLOTS; s++) begin
@@ -698,11 +833,23 @@ module slice_tb;
     cfg_write_word(ADDR_SILENCE, 32'd256);
     cfg_write_word(ADDR_LANE_OFFSET, 32'(lane_offset));
     expect_register(ADDR_LANE_OFFSET, 32'(lane_offset), "LANE_OFFSET");
+    tap_ignore = 1'b1;
     cfg_write_word(ADDR_TAP_SEL, 32'h0000_00B9);
     cfg_write_word(ADDR_TAP_SHIFT, 32'h0000_0201);
     expect_register(ADDR_SILENCE, 32'd256, "SILENCE");
     expect_register(ADDR_TAP_SEL, 32'h0000_00B9, "TAP_SEL");
     expect_register(ADDR_TAP_SHIFT, 32'h0000_0201, "TAP_SHIFT");
+    cfg_write_word(ADDR_TAP_SEL, 32'h0000_0000);
+    repeat (TAP_LATENCY + 3) @(negedge clk);
+    tap_ignore = 1'b0;
+
+    // unmapped addresses read 0, read-only registers ignore writes
+    cfg_write_word(ADDR_FRAME_COUNT, 32'hFFFF_FFFF);
+    cfg_write_word(6'h20, 32'hFFFF_FFFF);
+    expect_register(ADDR_FRAME_COUNT, 32'd0, "FRAME_COUNT after a write");
+    expect_register(6'h1B, 32'd0, "address 0x1B");
+    expect_register(6'h20, 32'd0, "address 0x20");
+    expect_register(6'h3F, 32'd0, "address 0x3F");
     cfg_write_word(ADDR_DWELL_FRAMES, 32'd0);
     expect_register(ADDR_DWELL_FRAMES, 32'd1, "DWELL_FRAMES written 0");
     cfg_write_word(ADDR_DWELL_FRAMES, 32'd5000);
@@ -714,6 +861,15 @@ module slice_tb;
     do begin
       cfg_read_word(ADDR_CTRL, data);
     end while (data[3]);
+
+    // taps on carriers 1 and 3 from here, with the gains settled
+    repeat (20) @(negedge clk);
+    tap_carrier = '{1, 3};
+    tap_shift_value = '{1, 2};
+    tap_primed = '{0, 0};
+    tap_pulses = '{0, 0};
+    tap_check_on = 1'b1;
+    cfg_write_word(ADDR_TAP_SEL, 32'h0000_00B9);
 
     // one short dwell per mode, then one with a carrier absent
     run_dwell(MODE_ENV, 2, 32'h0100_0000, 6, -1, 0, "env");
@@ -729,6 +885,13 @@ module slice_tb;
     gain_value[SATURATED_TAG] = 7;
     run_dwell(MODE_ENV, 5, 32'h0100_0000, 0, -1, 0, "saturate");
     check(model_sums.saturated[SATURATED_TAG] == 1'b1, "the saturation dwell does not saturate in the model");
+
+    $display("tap pulses %0d and %0d checked", tap_pulses[0], tap_pulses[1]);
+    check(tap_pulses[0] > 1000 && tap_pulses[1] > 1000, "too few tap pulses");
+
+    // a 4-cycle reset in mid-dwell, then a dwell started during the clear
+    run_reset_in_dwell();
+    run_dwell(MODE_ENV, 2, 32'h0100_0000, 6, -1, 0, "after reset");
 
     stream.set_carrier(ABSENT_TAG, null);
     repeat (20) @(negedge clk);
