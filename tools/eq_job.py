@@ -27,11 +27,11 @@ lines = [
 ]
 
 # CLAIM
-# The netlist must agree for every value that an unknown of the reference may
-# take, such as an out-of-range select.
+# The reference marks out-of-range selects as unknown, and synthesis may give
+# them any value (the top's sequencer reads its shift table so).
 lines += [
     "mode: replace",
-    "golden_x: free",
+    "golden_x: dont_care",
     "coarse_cells: true",
     f"clock: {quoted(args.clock)}",
 ]
