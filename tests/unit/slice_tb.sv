@@ -10,7 +10,6 @@ module slice_tb;
   localparam int STATUS_GAP = 16;               // cycles between STATUS polls
   localparam int ABSENT_TAG = 5;                // carrier removed in the last dwell
   localparam int SATURATED_TAG = 6;             // carrier given the largest gain
-  localparam int FRONT_LATENCY = 8;             // pins to nonlinear output
   localparam int READY_LATENCY = 10;            // pins to the frame ready report
 
   // REGISTER ADDRESSES
@@ -528,7 +527,7 @@ module slice_tb;
       alternative = cse_model_pkg::estimate_gain(frame_i, frame_q);
       check(gain_value[c] == expected, $sformatf("carrier %0d gain %0d, model %0d", c, gain_value[c], expected));
       if (alternative != expected) begin
-        $display("NOTE carrier %0d: a window from the command cycle on gives gain %0d", c, alternative);
+        $display("NOTE carrier %0d: a window one cycle earlier gives gain %0d", c, alternative);
       end
       $display("carrier %0d gain %0d", c, gain_value[c]);
     end
@@ -555,7 +554,6 @@ module slice_tb;
     real          interval;
     int           lane_spacing_checks;
     int           lane_spacing_misses;
-    longint       dwell_used;
     bit           aborted;
 
     $display("dwell %s: mode %0d, %0d frames per carrier, cycle limit %0d, shift %0d", name, mode, frames_target,
@@ -626,7 +624,6 @@ module slice_tb;
       end
     end
     cfg_read_word(ADDR_DWELL_USED, data);
-    dwell_used = data;
     if (absent >= 0) begin
       check(data == cycle_limit, $sformatf("DWELL_USED %0d after a dwell ended by the limit %0d", data, cycle_limit));
     end else begin
