@@ -149,10 +149,15 @@ Frame start
 -----------
 
 A lane keeps a queue of ready frames (slot and carrier), in the order capture
-completed them, and a grid credit. ``grid_tick`` sets the credit. A frame
-starts when the queue is not empty, the engine is idle and the credit is set;
-the start clears the credit. A tick that arrives while the engine is busy is
-kept, so a late frame starts as soon as the previous frame ends. With frames
+completed them, and a grid credit. A frame starts when the queue is not
+empty, the engine is idle and the credit is set; the start clears the credit.
+``grid_tick`` sets the credit only while the lane has work: a frame running or
+draining, or a frame queued or arriving. A tick that arrives while the engine
+is busy is therefore kept, so a late frame starts as soon as the previous
+frame ends, but a tick that finds the lane idle with nothing queued is
+dropped, and the next frame waits for the next grid point. Without that rule
+both lanes held a stale credit at the start of a dwell, started their first
+frames together, and their final passes stayed overlapped. With frames
 ready in time each lane starts exactly one frame per grid period, and lane 1's
 ticks are offset by LANE_OFFSET. The slot is handed back to capture once the
 final pass has issued its last read.

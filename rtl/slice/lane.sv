@@ -37,6 +37,7 @@ module lane (
   logic [2:0]  queue_count;
   logic        queue_push;
   logic        credit;
+  logic        credit_hold;
   logic        start;
 
   logic        running;
@@ -145,11 +146,15 @@ module lane (
   end
 
   // GRID CREDIT
+  // A tick counts only while the lane has work, so a lane that idled starts
+  // its next frame on a grid point and the two lanes keep their offset.
+  assign credit_hold = running || pipeline_busy || (queue_count != 3'd0) || queue_push;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 1'b0;
     end else begin
-      credit <= grid_tick || (credit && !start);
+      credit <= (grid_tick && credit_hold) || (credit && !start);
     end
   end
 
