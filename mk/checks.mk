@@ -6,11 +6,30 @@ CHECK_OUT := build/checks
 CHECK_ENV = THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	CHECK_SIM_RUN='$(CHECK_SIM_RUN)' CHECK_TIMER_RUN='$(CHECK_TIMER_RUN)'
 
-.PHONY: reset-check scan-check flat-timing check-selftest
+.PHONY: reset-check scan-check flat-timing flat-timing-dry flat-timing-wrapper check-selftest
 
 # RESET
 reset-check:
 	@$(CHECK_ENV) scripts/reset_check --out $(CHECK_OUT)/reset $(CHECK_LEVELS)
+
+# SCAN SHIFT
+# The top's chains cross the slices, so the slice runs first.
+scan-check:
+	@for level in $(CHECK_LEVELS); do \
+		$(CHECK_ENV) scripts/scan_shift $$level --out $(CHECK_OUT)/scan || exit 1; \
+	done
+
+# FLAT TIMING
+# The dry runs take placed databases with estimated parasitics; the wrapper
+# stands four slices in for a top that is not placed yet.
+flat-timing:
+	@$(CHECK_ENV) scripts/flat_timing --out $(CHECK_OUT)/flat
+
+flat-timing-dry:
+	@$(CHECK_ENV) scripts/flat_timing --dry-run --out $(CHECK_OUT)/flat_dry
+
+flat-timing-wrapper:
+	@$(CHECK_ENV) scripts/flat_timing --wrapper --out $(CHECK_OUT)/flat_wrapper
 
 # SELF TEST
 # Each check runs on its bad input and must fail with the fault it was given,
@@ -29,3 +48,11 @@ endef
 check-selftest:
 	$(call expect_failure,scripts/reset_check --patch tests/cases/reset_check_no_reset.patch \
 		--out $(CHECK_OUT)/selftest/reset cse_slice,reset_check,RESET_CHECK UNKNOWN pk_valid)
+	$(call expect_failure,scripts/scan_shift cse_slice --fault cut --chain 1 \
+		--out $(CHECK_OUT)/selftest/scan,scan_cut,SCAN_SHIFT chain 1 length [0-9]+ FAIL)
+	$(call expect_failure,scripts/scan_shift cse_slice --fault skip --chain 2 \
+		--out $(CHECK_OUT)/selftest/scan,scan_skip,SCAN_SHIFT chain 2 length [0-9]+ FAIL)
+	$(call expect_failure,FLAT_TOP_NETLIST=$(CHECK_OUT)/selftest/absent.v scripts/flat_timing \
+		--out $(CHECK_OUT)/selftest/flat_missing,flat_missing,FAIL missing input .*absent.v)
+	$(call expect_failure,FLAT_SDC_func=tests/cases/flat_timing_short_clock.sdc scripts/flat_timing --wrapper \
+		--out $(CHECK_OUT)/selftest/flat_short,flat_short,func slow setup WNS -[0-9.]+ .*FAIL)
