@@ -56,3 +56,5 @@ check-selftest:
 		--out $(CHECK_OUT)/selftest/flat_missing,flat_missing,FAIL missing input .*absent.v)
 	$(call expect_failure,FLAT_SDC_func=tests/cases/flat_timing_short_clock.sdc scripts/flat_timing --wrapper \
 		--out $(CHECK_OUT)/selftest/flat_short,flat_short,func slow setup WNS -[0-9.]+ .*FAIL)
+	$(call expect_failure,scripts/reset_check --patch tests/cases/reset_check_no_reset.patch \
+		--out $(CHECK_OUT)/selftest/reset uvira_cse,reset_check_top,RESET_CHECK (UNKNOWN|RECORDS))

@@ -11,6 +11,9 @@ module reset_check_top;
   localparam int TRANSFER_TIMEOUT = 200;
   localparam int READY_TIMEOUT = 100;
   localparam int IDLE_CYCLES = 2000;
+  localparam int CENSUS_DWELL_CYCLES = 1000;
+  localparam int CENSUS_TIMEOUT = 400000;
+  localparam int RECORD_BEATS = 64;
 
   // PORTS
   logic        clk;
@@ -182,9 +185,41 @@ module reset_check_top;
     error = ahb_hresp;
   endtask
 
+  task automatic ahb_write(input logic [15:0] addr, input logic [31:0] data);
+    int waited;
+    @(posedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'd2;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    ahb_haddr <= addr;
+
+    // address phase
+    waited = 0;
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < TRANSFER_TIMEOUT);
+    @(posedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'd0;
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= data;
+
+    // data phase
+    do begin
+      @(negedge hclk);
+      waited++;
+    end while (ahb_hreadyout !== 1'b1 && waited < TRANSFER_TIMEOUT);
+    if (waited >= TRANSFER_TIMEOUT || ahb_hresp !== 1'b0) begin
+      $display("RESET_CHECK WRITE 0x%04h failed: hreadyout %b hresp %b", addr, ahb_hreadyout, ahb_hresp);
+      errors++;
+    end
+  endtask
+
   // Accesses end with ERROR until the fabric side sees the core ready.
-  task automatic read_register(input logic [15:0] addr, input logic check_value, input logic [31:0] expected);
-    logic [31:0] value;
+  task automatic read_register(input logic [15:0] addr, input logic check_value, input logic [31:0] expected,
+                               output logic [31:0] value);
     logic error;
     int attempts;
     attempts = 0;
@@ -207,44 +242,82 @@ module reset_check_top;
     end
   endtask
 
+  // RECORDS
+  int record_beats;
+  int record_lasts;
+  int waited;
+  logic [31:0] status;
+
+  initial begin
+    record_beats = 0;
+    record_lasts = 0;
+  end
+
+  always @(posedge clk) begin
+    if (rec_valid === 1'b1 && rec_ready === 1'b1) begin
+      record_beats++;
+      if (rec_last === 1'b1) record_lasts++;
+    end
+  end
+
   // SEQUENCE
   // Register reads reach the crossing, the slave, the register file, the
   // slices' register buses and the table arbiter.
   initial begin
     wait (core_released && fabric_released);
 
-    read_register(16'h0000, 1'b1, 32'h4353_4531);
-    read_register(16'h0004, 1'b1, 32'h0000_00F0);
-    read_register(16'h0008, 1'b1, 32'h0000_0000);
-    read_register(16'h000C, 1'b1, 32'h0000_0040);
-    read_register(16'h0010, 1'b1, 32'h0100_0000);
-    read_register(16'h0014, 1'b1, 32'h0000_0400);
-    read_register(16'h0018, 1'b1, 32'h0000_0226);
-    read_register(16'h001C, 1'b1, 32'h0000_0000);
+    read_register(16'h0000, 1'b1, 32'h4353_4531, status);
+    read_register(16'h0004, 1'b1, 32'h0000_00F0, status);
+    read_register(16'h0008, 1'b1, 32'h0000_0000, status);
+    read_register(16'h000C, 1'b1, 32'h0000_0040, status);
+    read_register(16'h0010, 1'b1, 32'h0100_0000, status);
+    read_register(16'h0014, 1'b1, 32'h0000_0400, status);
+    read_register(16'h0018, 1'b1, 32'h0000_0226, status);
+    read_register(16'h001C, 1'b1, 32'h0000_0000, status);
     for (int k = 0; k < 8; k++) begin
-      read_register(16'h0020 + 16'(4 * k), 1'b1, 32'h0000_0000);
+      read_register(16'h0020 + 16'(4 * k), 1'b1, 32'h0000_0000, status);
     end
     for (int k = 0; k < 8; k++) begin
-      read_register(16'h0040 + 16'(4 * k), 1'b1, 32'h0000_0000);
+      read_register(16'h0040 + 16'(4 * k), 1'b1, 32'h0000_0000, status);
     end
-    read_register(16'h0060, 1'b1, 32'h0000_0000);
-    read_register(16'h0064, 1'b1, 32'h0000_0000);
+    read_register(16'h0060, 1'b1, 32'h0000_0000, status);
+    read_register(16'h0064, 1'b1, 32'h0000_0000, status);
     for (int s = 0; s < 4; s++) begin
-      read_register(16'h0080 + 16'(4 * s), 1'b1, 32'h0000_0000);
-      read_register(16'h0090 + 16'(4 * s), 1'b1, 32'h0000_0000);
+      read_register(16'h0080 + 16'(4 * s), 1'b1, 32'h0000_0000, status);
+      read_register(16'h0090 + 16'(4 * s), 1'b1, 32'h0000_0000, status);
     end
     for (int n = 0; n < 32; n++) begin
-      read_register(16'h0100 + 16'(4 * n), 1'b1, 32'h0000_0000);
+      read_register(16'h0100 + 16'(4 * n), 1'b1, 32'h0000_0000, status);
     end
     for (int w = 0; w < 256; w += 85) begin
-      read_register(16'h0400 + 16'(4 * w), 1'b1, 32'h0000_0000);
-      read_register(16'h0800 + 16'(4 * w), 1'b1, 32'h0000_0000);
+      read_register(16'h0400 + 16'(4 * w), 1'b1, 32'h0000_0000, status);
+      read_register(16'h0800 + 16'(4 * w), 1'b1, 32'h0000_0000, status);
     end
 
     // idle streams must leave the record stream idle and known
     repeat (IDLE_CYCLES) @(posedge clk);
     if (rec_valid !== 1'b0) begin
       $display("RESET_CHECK rec_valid %b with idle streams", rec_valid);
+      errors++;
+    end
+
+    // A census on idle streams ends each estimate and dwell at its limit and
+    // sends a record of every carrier, which reaches the sequencers, the
+    // classifier and the record emitter.
+    ahb_write(16'h0010, CENSUS_DWELL_CYCLES);
+    ahb_write(16'h0004, 32'h0000_00F2);
+    waited = 0;
+    while (record_beats < RECORD_BEATS && waited < CENSUS_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (100) @(posedge clk);
+    read_register(16'h0008, 1'b0, 32'h0, status);
+    $display("RESET_CHECK census: %0d record beats, %0d last beats, %0d cycles, STATUS %h",
+      record_beats, record_lasts, waited, status);
+    if (record_beats != RECORD_BEATS || record_lasts != RECORD_BEATS / 2) begin
+      $display("RESET_CHECK RECORDS %0d beats and %0d last beats, expected %0d and %0d",
+        record_beats, record_lasts, RECORD_BEATS, RECORD_BEATS / 2);
       errors++;
     end
 
