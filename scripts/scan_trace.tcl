@@ -1,4 +1,20 @@
-read_db $::env(INPUT)
+# A netlist is linked against the kit's views and the slice's abstract.
+set input $::env(INPUT)
+if {[file extension $input] eq ".v"} {
+    source flow/config/common.tcl
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    if {[info exists ::env(BLOCK_LEF)] && $::env(BLOCK_LEF) ne ""} {
+        read_lef $::env(BLOCK_LEF)
+    }
+    read_verilog $input
+    link_design $::env(LEVEL)
+} else {
+    read_db $input
+}
 set block [ord::get_db_block]
 set out_dir $::env(OUT_DIR)
 
