@@ -89,8 +89,9 @@ close $spef
 puts "FLAT_PREPARE nets $written"
 
 # TEST WRAPPER
-# Four copies of the block behind the block's own ports: inputs are shared and
-# the first copy drives the outputs, so the block's constraints apply as they are.
+# Four copies of the block behind the block's own ports. Every copy reads the
+# same inputs and the first one drives the outputs, so the block's constraints
+# apply as they are.
 if {[info exists ::env(WRAPPER)] && $::env(WRAPPER) ne ""} {
     set name [$block getName]
     set ports {}
