@@ -19,13 +19,17 @@ SLOW_LIBS := $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdce
 	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_slow_1p08V_125C.lib)
 
 # SOURCES
-# Each level's sources are those of its design description, the package first; at
-# the top the slice is a hardened block.
+# Each level's sources are those of its design description, the package first, and
+# any file of the level's own folder that the description does not list yet; at the
+# top the slice is a hardened block.
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 RTL_COMMON := rtl/common/uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 RTL_SLICE := $(sort $(wildcard rtl/slice/*.sv))
-RTL_$(PARTITION) := $(call design_files,designs/$(PARTITION).json)
-RTL_$(TOP) := $(call design_files,design.json)
+RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+LISTED_$(PARTITION) := $(call design_files,designs/$(PARTITION).json)
+LISTED_$(TOP) := $(call design_files,design.json)
+RTL_$(PARTITION) := $(LISTED_$(PARTITION)) $(filter-out $(LISTED_$(PARTITION)),$(RTL_SLICE))
+RTL_$(TOP) := $(LISTED_$(TOP)) $(filter-out $(LISTED_$(TOP)),$(RTL_TOP))
 BLACKBOXES_$(PARTITION) :=
 BLACKBOXES_$(TOP) := $(PARTITION)
 
@@ -161,10 +165,12 @@ ci: place check early
 		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
 
+IMAGE_WIDTH_$(PARTITION) := 300
+IMAGE_WIDTH_$(TOP) := 600
 images: $(foreach level,$(LEVELS),doc/img/$(level).png)
 
 doc/img/%.png: $(BUILD)/%/6_detail_place.odb flow/image.tcl
-	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=300 \
+	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/image.tcl
 	convert $@ -colors 16 -strip $@
 
