@@ -3,27 +3,28 @@ package refiner_model_pkg;
 
   // LOOP CONSTANTS
   localparam int WINDOW_SAMPLES = 4096;
-  localparam int WINDOW_SHIFT = 27;
+  localparam int WINDOW_SHIFT = 23;
   localparam int BLOCK_SAMPLES = 128;
-  localparam int BLOCK_SHIFT = 16;
+  localparam int BLOCK_SHIFT = 12;
   localparam int LOCK_LEVEL = 10;
   localparam int UNLOCK_LEVEL = 6;
   localparam int CONFIRM_WINDOWS = 3;
   localparam longint OFFSET_MAX = (64'sd1 <<< 40) - 1;
   localparam longint OFFSET_MIN = -(64'sd1 <<< 40);
   localparam real PI = 3.14159265358979323846;
+  localparam real SINE_AMPLITUDE = 2047.0;
 
   // REF_GAIN RESET FIELDS
-  localparam int DEFAULT_ACQ_KP = 18;
-  localparam int DEFAULT_ACQ_KI = 6;
-  localparam int DEFAULT_TRK_KP = 17;
-  localparam int DEFAULT_TRK_KI = 5;
+  localparam int DEFAULT_ACQ_KP = 22;
+  localparam int DEFAULT_ACQ_KI = 10;
+  localparam int DEFAULT_TRK_KP = 21;
+  localparam int DEFAULT_TRK_KI = 9;
   localparam int DEFAULT_FLL_KF = 14;
 
-  // Quarter-wave entry i holds round(32767 sin(2 pi (i + 0.5) / 1024)).
+  // Quarter-wave entry i holds round(2047 sin(2 pi (i + 0.5) / 1024)).
   function automatic int quarter_sine(input int index);
     real value;
-    value = 32767.0 * $sin(2.0 * PI * (real'(index) + 0.5) / 1024.0);
+    value = SINE_AMPLITUDE * $sin(2.0 * PI * (real'(index) + 0.5) / 1024.0);
     return $rtoi(value + 0.5);
   endfunction
 
@@ -262,13 +263,13 @@ package refiner_model_pkg;
     real phasor_q;
 
     // Gains follow the fixed-point fields: a product of tap and unit
-    // sine moves the word by 32767 * 2^(k-16) LSB, one LSB being 2^-32 cycle.
+    // sine moves the word by 2047 * 2^(k-16) LSB, one LSB being 2^-32 cycle.
     function new(int a_kp = DEFAULT_ACQ_KP, int a_ki = DEFAULT_ACQ_KI, int t_kp = DEFAULT_TRK_KP,
                  int t_ki = DEFAULT_TRK_KI, int f_kf = DEFAULT_FLL_KF);
-      proportional_gain[0] = 32767.0 * (2.0 ** (a_kp - 16)) / (2.0 ** 32);
-      integral_gain[0] = 32767.0 * (2.0 ** (a_ki - 16)) / (2.0 ** 32);
-      proportional_gain[1] = 32767.0 * (2.0 ** (t_kp - 16)) / (2.0 ** 32);
-      integral_gain[1] = 32767.0 * (2.0 ** (t_ki - 16)) / (2.0 ** 32);
+      proportional_gain[0] = SINE_AMPLITUDE * (2.0 ** (a_kp - 16)) / (2.0 ** 32);
+      integral_gain[0] = SINE_AMPLITUDE * (2.0 ** (a_ki - 16)) / (2.0 ** 32);
+      proportional_gain[1] = SINE_AMPLITUDE * (2.0 ** (t_kp - 16)) / (2.0 ** 32);
+      integral_gain[1] = SINE_AMPLITUDE * (2.0 ** (t_ki - 16)) / (2.0 ** 32);
       frequency_gain = (2.0 ** (f_kf - 16)) / (2.0 ** 32);
       running = 1'b0;
     endfunction
@@ -351,8 +352,8 @@ package refiner_model_pkg;
         window_count = 0;
       end
 
-      block_i += inphase * 32767.0;
-      block_q += error * 32767.0;
+      block_i += inphase * SINE_AMPLITUDE;
+      block_q += error * SINE_AMPLITUDE;
       block_count++;
       if (block_count == BLOCK_SAMPLES) begin
         current_i = block_i / (2.0 ** BLOCK_SHIFT);

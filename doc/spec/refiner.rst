@@ -19,10 +19,10 @@ The loop is a second-order phase-locked loop with a frequency detector that
 helps it during acquisition:
 
 - The NCO phase (32 bits) addresses a quarter-wave table with its top 10 bits,
-  which gives -sin and cos of the phase as 16-bit values.
-- Two 16x16 multipliers form the quadrature product e = tap * (-sin), which is
-  the phase error, and the in-phase product i = tap * cos, which measures the
-  line amplitude once the loop is locked.
+  which gives -sin and cos of the phase as 12-bit values.
+- A 16x16 multiplier forms the quadrature product e = tap * (-sin), which is
+  the phase error, and one cycle later the in-phase product i = tap * cos,
+  which measures the line amplitude once the loop is locked.
 - A proportional-integral filter turns e into the next frequency word. The
   integral path is an offset from the start word, clamped to one bin either
   side of it, so noise can never walk the NCO onto another line or onto the
@@ -47,11 +47,11 @@ Model and RTL agree bit for bit. Per tap sample t (signed 16-bit), with
 gain fields as in REF_GAIN:
 
 1. Lookup. p = phase[31:22], quadrant q = p[9:8], index j = p[7:0]. The table
-   holds Q[j] = round(32767 sin(2 pi (j + 0.5) / 1024)) for j = 0..255. With
+   holds Q[j] = round(2047 sin(2 pi (j + 0.5) / 1024)) for j = 0..255. With
    j' = 255 - j: sine magnitude Q[q[0] ? j' : j], cosine magnitude
    Q[q[0] ? j : j']. The value -sin is the sine magnitude when q[1] = 1 and
    its negative otherwise. The value cos is negative when q[1] XOR q[0] = 1.
-2. Products. e = t * (-sin) and i = t * cos, exact (31-bit signed).
+2. Products. e = t * (-sin) and i = t * cos, exact (27-bit signed).
 3. Gains. The gear selects KP and KI (acquisition or tracking). The
    proportional term is P = bits [47:16] of e * 2^KP as a 64-bit two's
    complement value, that is e * 2^(KP-16) word LSB rounded down and taken
@@ -63,13 +63,13 @@ gain fields as in REF_GAIN:
    The NCO step is S = F + P modulo 2^32.
 6. Phase. phase = phase + S modulo 2^32.
 7. Lock window. The sum of i over 4,096 samples, shifted right
-   arithmetically by 27, is the level L (signed 16-bit, about half the line
+   arithmetically by 23, is the level L (signed 16-bit, about half the line
    amplitude at the tap times the cosine of the phase error). At the end of
    each window: without tracking, L >= 10 sets tracking. With tracking,
    L < 6 clears tracking and locked, and otherwise a window count advances.
    Locked is set at the third such window after tracking was set.
 8. Frequency detector. Block sums of i and e over 128 samples are shifted
-   right arithmetically by 16 and saturated to 16 bits, giving (bi, bq). With
+   right arithmetically by 12 and saturated to 16 bits, giving (bi, bq). With
    the previous block's (pi, pq), c = bq * pi - bi * pq (32-bit signed); then
    (pi, pq) = (bi, bq). When tracking is clear after step 7,
    d = clamp(d + c * 2^KF). This update lands after step 5 of the same sample,
@@ -84,10 +84,10 @@ Schedule
 
 Cycle 0 is the cycle in which ``tap_valid`` is high at the refiner's pins. The
 path from the NCO phase to the next NCO step S takes six cycles (0 to 5), the
-specification's limit, and the phase moves on in cycle 6, so a sample that
-arrives 7 or more cycles later already sees it. The loop is not pipelined
-further, because the gains below assume that every sample's phase includes
-the correction from the sample before it.
+specification's limit, and the phase moves on in cycle 6, so the carrier's
+next sample, 8 cycles later, sees it. The loop is not pipelined further,
+because the gains below assume that every sample's phase includes the
+correction from the sample before it.
 
 .. list-table::
    :header-rows: 1
@@ -97,48 +97,60 @@ the correction from the sample before it.
      - operation
      - written at the end of the cycle
    * - 0
-     - quarter-wave lookup of the phase; tap captured
-     - tap, -sin, cos
+     - table lookup of -sin; tap captured
+     - tap, -sin
    * - 1
-     - two 16x16 products
-     - e, i
+     - e = tap * (-sin) on the multiplier; table lookup of cos
+     - e, cos
    * - 2
-     - gain shifts by KP and KI; window and block sums accumulate
-     - P, increment, window sum, block sums
+     - i = tap * cos on the multiplier; gain shifts of e by KP and KI; block sum of e
+     - i, P, increment, block sum of e
    * - 3
-     - offset + increment (48-bit add); start word + P; window verdict; block phasor
-     - sum, start word + P, level, tracking, locked, (bi, bq), (pi, pq)
+     - d + increment (48-bit add); start word + P; window sum and block sum of i
+     - sum, start word + P, window sum, block sum of i
    * - 4
-     - clamp to one bin; block cross products
-     - offset d, bq * pi, bi * pq
+     - clamp to one bin; window verdict; block phasor
+     - d, level, tracking, locked, (bi, bq), (pi, pq)
    * - 5
-     - (start word + P) + (d >>> 16) and start word + (d >>> 16), two 32-bit adds
-     - NCO step S, F; cross product c
+     - (start word + P) + (d >>> 16) and start word + (d >>> 16), two 32-bit adds; bq * pi on the multiplier
+     - NCO step S, F; first cross term
    * - 6
-     - phase + S (32-bit add)
-     - phase; c * 2^KF
+     - phase + S (32-bit add); bi * pq on the multiplier
+     - phase; second cross term
    * - 7
-     - offset + c * 2^KF on the same adder as cycle 3 (block end, acquisition only)
-     - sum
+     - c = first - second cross term
+     - c
    * - 8
+     - c * 2^KF
+     - detector term
+   * - 9
+     - d + detector term on the adder of cycle 3 (block end, acquisition only)
+     - sum
+   * - 10
      - clamp to one bin
-     - offset d
+     - d
 
 Each stage holds at most one 16x16 multiply or one adder of up to 48 bits,
-about 4 ns of logic against the 7.69 ns cycle at the slow corner. The adder of
-cycles 3 and 7 and the clamp of cycles 4 and 8 are shared, which works because
-two tap samples are at least 7 cycles apart. The slice delivers one every 8
-cycles, and an assertion in the RTL checks the spacing in every simulation.
+about 4 ns of logic against the 7.69 ns cycle at the slow corner. The table,
+the multiplier, the adder of cycles 3 and 9 and the clamp of cycles 4 and 10
+are shared, which works because two tap samples are at least 8 cycles apart:
+the next sample uses the multiplier in its cycles 1 and 2 (11 and 12 here)
+and reads d in its cycle 3 (11). The slice delivers exactly one sample every
+8 cycles, and an assertion in the RTL checks the spacing in every
+simulation. A trial synthesis of one refiner for the slow corner gave about
+6,200 cells, 690 of them flops, and met the 7.69 ns clock by the synthesis
+estimate of the layout; the same RTL also met a 5.0 ns clock by that
+estimate, with the multiplier stage as its latest path.
 
 Gains
 -----
 
 The tap conditioning (next section) puts the line amplitude A at the tap in
-[32, 64) LSB. The phase detector then has the gain A * 32767 / 2 product LSB
+[32, 64) LSB. The phase detector then has the gain A * 2047 / 2 product LSB
 per radian, and a field value k moves the word by 2^(k-16) LSB per product
 LSB, where one word LSB is 2 pi / 2^32 radian per sample. The loop gain per
-unit field gain is therefore K0 = A * 32767 * pi / 2^32, which is 7.67e-4 at
-A = 32 and 1.53e-3 at A = 64. With Kp = K0 * 2^(KP-16), Ki = K0 * 2^(KI-16),
+unit field gain is therefore K0 = A * 2047 * pi / 2^32, which is 4.79e-5 at
+A = 32 and 9.58e-5 at A = 64. With Kp = K0 * 2^(KP-16), Ki = K0 * 2^(KI-16),
 natural frequency wn = sqrt(Ki) and damping Kp / (2 wn):
 
 .. list-table::
@@ -151,13 +163,13 @@ natural frequency wn = sqrt(Ki) and damping Kp / (2 wn):
      - damping
      - noise bandwidth
    * - acquisition
-     - 18, 6
+     - 22, 10
      - 32 / 64
      - 8.7e-4 / 1.2e-3
      - 1.8 / 2.5
      - 13.5 / 25.9 kHz
    * - tracking
-     - 17, 5
+     - 21, 9
      - 32 / 64
      - 6.1e-4 / 8.7e-4
      - 1.25 / 1.8
@@ -169,7 +181,7 @@ much power per bin as the line itself, so a loop wide enough to pull in half a
 bin on its own (wn near 0.01) slips cycles and wanders. We therefore keep the
 loop narrow, clamp it to one bin, and let the frequency detector do the pull-in.
 
-The frequency detector sees a block phasor of about 32 A (16-bit after the
+The frequency detector sees a block phasor of about 32 A (16 bits after the
 shift) turning by 2 pi * 128 * (frequency error) per block. Its sign is right
 for errors up to one bin either side, which covers the clamp range from a
 start within half a bin. With KF = 14 one block removes 4.9% (A = 32) to
@@ -195,14 +207,16 @@ A^2 / 4 in its bin per frame (the transform scales by 1/256), and the
 peak list's score adds the larger neighbour, which catches most of a line that
 falls between bins. With S the line's score per frame, that is the score
 times 2^ACC_SHIFT divided by the frames accumulated, equivalently the
-bin-0 power per frame times the line-to-DC ratio:
+bin-0 power per frame times the line-to-DC ratio.
+
+::
 
     TAP_SHIFT = clamp(floor(log2(S) / 2) - 4, 0, 15)
 
 The rule is A = 2 sqrt(S) brought into [32, 64) with a power of two. Under the
 slice's gain (mean |x'|^2 near 2^10) a root-raised-cosine carrier of roll-off
-b has A = 2 b / pi * mean |x'|^2, which is 65 to 650 LSB for b = 0.2 to 0.5,
-so TAP_SHIFT is 1 to 4 in practice.
+b has A = 2 b / pi * mean |x'|^2, which is 65 to 650 LSB for b = 0.2 to 0.5.
+In the loop tests TAP_SHIFT came out between 0 and 4.
 
 Lock criterion and figures
 --------------------------
@@ -228,10 +242,23 @@ transform. Over 20 seeds (540 carriers) the latest lock was at sample 61,439
 (BPSK, roll-off 0.2, bin 34.3) and the largest error while locked was
 0.0065 bin. Final errors are typically below 0.001 bin (60 Hz).
 
-At roll-off 0.2 the line was among the four lines of the dwell's peak list in
-only about a third of those carriers, since local maxima of the self-noise
-below the line score higher. The tests therefore form the line score at the
-start bin from the dwell's sums, as the peak search scores a line.
+The RTL test compares the RTL with the bit-exact model after every sample
+(phase, offset d, F and REFk_STATUS). It runs a control sequence (a restart
+with a tap in the same cycle, the clock stopped with a tap at the pins, a core
+reset in mid-run, taps before the first restart), eight runs of random taps
+and random REFk_GAIN words that drive the clamp and the phasor saturation,
+and six lock runs of 81,920 samples, one per modulation and roll-off pair.
+Four seeds were run, with no mismatch in 525,340 samples each and every lock
+run within the figures. The model test is ``tests/model/refiner_lock_tb.sv``
+(file list ``refiner_lock.f``) and the RTL test ``refiner_rtl_tb.sv`` (file
+list ``refiner_rtl.f``); both take ``+seed=N`` and exit with an error on any
+failure.
+
+At roll-off 0.2 the line was among the four lines of the dwell's peak list
+for only 12 of those 180 carriers (166 of 180 at 0.35, all at 0.5), since
+local maxima of the self-noise below the line score higher. The tests
+therefore form the line score at the start bin from the dwell's sums, as the
+peak search scores a line.
 
 Outside that range the default gains are not specified. Below bin 32 at
 roll-off 0.2 the self-noise per bin relative to the line grows as the symbol
@@ -282,7 +309,7 @@ Ports
    * - ``tap_valid``
      - in
      - 1
-     - tap sample valid, at least 7 cycles apart; ignored until the first ``restart``
+     - tap sample valid, at least 8 cycles apart; ignored until the first ``restart``
    * - ``tap_data``
      - in
      - 16
@@ -305,7 +332,7 @@ Registers
 ---------
 
 REF_GAIN (REF0_GAIN at 0x0044, REF1_GAIN at 0x0054), read and write, reset
-0xE511_0612. Bits not listed read 0 and ignore writes.
+0xE915_0A16. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +343,19 @@ REF_GAIN (REF0_GAIN at 0x0044, REF1_GAIN at 0x0054), read and write, reset
      - meaning
    * - [4:0]
      - ACQ_KP
-     - 18
+     - 22
      - proportional gain while acquiring, 2^(ACQ_KP-16) word LSB per product LSB
    * - [11:8]
      - ACQ_KI
-     - 6
+     - 10
      - integral gain while acquiring, 2^(ACQ_KI-16) word LSB per product LSB
    * - [20:16]
      - TRK_KP
-     - 17
+     - 21
      - proportional gain while tracking
    * - [27:24]
      - TRK_KI
-     - 5
+     - 9
      - integral gain while tracking
    * - [31:28]
      - FLL_KF
