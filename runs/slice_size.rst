@@ -12,26 +12,35 @@ plan's 1,700 um.
    * - Figure
      - Plan
      - LANES = 1
-     - LANES = 2
-   * - Cells after synthesis, six or four macros included
+     - LANES = 2, first
+     - LANES = 2, latest
+   * - Cells after synthesis, macros included
      - 27,000
-     - 38,984
+     - 36,042
      - 54,472
+     - 51,292
    * - Registers
      -
-     - 5,559
+     - 5,068
      - 7,625
-   * - Standard-cell area after synthesis (um2)
+     - 7,070
+   * - Standard-cell area after synthesis, macros left out (um2)
      - 459,000
-     - 581,357
-     - 809,112
+     - 533,347
+     - 808,797
+     - 755,319
    * - Slice outline (um)
      - 860 x 1,700
      -
      - 861.12 x 2,759.40
+     - 861.12 x 2,634.66
 
-The largest parts of the two-lane slice, from a synthesis that kept the module
-borders: the two complex multipliers (6,200 cells each), the peak search (3,400), the
+The latest column is the RTL of the placement record (``placement.rst``); the counts
+come from ``make counts``, which synthesizes the slice with the package's sizing
+parameter set to 1 and to 2 in a build-time copy.
+
+The largest parts of the two-lane slice, from an early synthesis of the slice's
+modules that kept their borders: the two complex multipliers (6,200 cells each), the peak search (3,400), the
 capture slots (8 x 520) and the capture module (3,800), the nonlinear unit (4,200),
 the power estimate (2,600), the two butterflies (2,350 each) and the two bank
 pipelines (2,000 each).
@@ -63,7 +72,7 @@ Consequence for the outline
 ---------------------------
 
 Four such slices in a row make the die 3,474.72 um wide, and the slices alone make
-it over 2,790 um tall, so the outline cannot reach 1.5:1 (at most about 1.24:1).
+it over 2,660 um tall, so the outline cannot reach 1.5:1 (1.12:1 as placed).
 Keeping 66% and four slices in a row, 1.5:1 needs either about 480,000 um2 of
 synthesized slice cells (60% of today's) with the 861 um slice, or slices about
 1,020 um wide with rows beside the macros outside the 38 um channels (die about
