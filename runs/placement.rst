@@ -40,7 +40,7 @@ of both corners.
      - 1.124
 
 The slice's rows were sized for 66% once the tree and repair cells are in: 59.8% at
-placement, with 15% allowed for them. The floor check passes every item at the
+placement, with 15% allowed for them. The floorplan check passes every item at the
 slice; at the top it fails only the outline, which ``slice_size.rst`` explains.
 
 Run times on 8 threads, one level at a time:
