@@ -1,10 +1,10 @@
 Symbol-rate refiner
-===================
+~~~~~~~~~~~~~~~~~~~
 
 The top holds two refiners (``u_refiner0`` and ``u_refiner1``). Each one locks
 a 32-bit numerically controlled oscillator (NCO) onto the symbol-rate line in
-the squared envelope |x|^2 of one carrier, starting from the coarse bin that
-the |x|^2 dwell found. The result is the line frequency with a resolution of
+the squared envelope \|x\|^2 of one carrier, starting from the coarse bin that
+the \|x\|^2 dwell found. The result is the line frequency with a resolution of
 2^-32 of the carrier sample rate instead of one bin.
 
 A carrier delivers one sample every 8 cycles of the 130 MHz clock, so it runs
@@ -13,7 +13,7 @@ advances once per carrier sample. A frequency word w means w / 2^32 cycles per
 sample, so bin k is the word k * 2^24 and one word LSB is 3.78 mHz.
 
 Loop structure
---------------
+^^^^^^^^^^^^^^
 
 The loop is a second-order phase-locked loop with a frequency detector that
 helps it during acquisition:
@@ -41,7 +41,7 @@ Outside that loop, three slower parts run from the same two products:
   strong window and stops the frequency detector.
 
 Fixed-point arithmetic
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
 Model and RTL agree bit for bit. Per tap sample t (signed 16-bit), with
 gain fields as in REF_GAIN:
@@ -52,7 +52,8 @@ gain fields as in REF_GAIN:
    Q[q[0] ? j : j']. The value -sin is the sine magnitude when q[1] = 1 and
    its negative otherwise. The value cos is negative when q[1] XOR q[0] = 1.
 2. Products. e = t * (-sin) and i = t * cos, exact (27-bit signed).
-3. Gains. The gear selects KP and KI (acquisition or tracking). The
+3. Gains. The gear as the earlier windows left it selects KP and KI
+   (acquisition or tracking). The
    proportional term is P = bits [47:16] of e * 2^KP as a 64-bit two's
    complement value, that is e * 2^(KP-16) word LSB rounded down and taken
    modulo 2^32. The increment is e * 2^KI.
@@ -80,7 +81,7 @@ offset, sums, counts, level, gear and locked, and loads the start word into
 the base and into F, so the first block's cross product is zero.
 
 Schedule
---------
+^^^^^^^^
 
 Cycle 0 is the cycle in which ``tap_valid`` is high at the refiner's pins. The
 path from the NCO phase to the next NCO step S takes six cycles (0 to 5), the
@@ -133,7 +134,8 @@ correction from the sample before it.
 Each stage holds at most one 16x16 multiply or one adder of up to 48 bits,
 about 4 ns of logic against the 7.69 ns cycle at the slow corner. The table,
 the multiplier, the adder of cycles 3 and 9 and the clamp of cycles 4 and 10
-are shared, which works because two tap samples are at least 8 cycles apart:
+each serve two steps, which works because two tap samples are at least 8
+cycles apart:
 the next sample uses the multiplier in its cycles 1 and 2 (11 and 12 here)
 and reads d in its cycle 3 (11). The slice delivers exactly one sample every
 8 cycles, and an assertion in the RTL checks the spacing in every
@@ -143,7 +145,7 @@ estimate of the layout; the same RTL also met a 5.0 ns clock by that
 estimate, with the multiplier stage as its latest path.
 
 Gains
------
+^^^^^
 
 The tap conditioning (next section) puts the line amplitude A at the tap in
 [32, 64) LSB. The phase detector then has the gain A * 2047 / 2 product LSB
@@ -175,8 +177,8 @@ natural frequency wn = sqrt(Ki) and damping Kp / (2 wn):
      - 1.25 / 1.8
      - 7.2 / 13.5 kHz
 
-The bandwidths are set by the self-noise of |x|^2, not by channel noise. At
-roll-off 0.2 the continuous part of |x|^2 next to the line carries about as
+The bandwidths are set by the self-noise of \|x\|^2, not by channel noise. At
+roll-off 0.2 the continuous part of \|x\|^2 next to the line carries about as
 much power per bin as the line itself, so a loop wide enough to pull in half a
 bin on its own (wn near 0.01) slips cycles and wanders. We therefore keep the
 loop narrow, clamp it to one bin, and let the frequency detector do the pull-in.
@@ -192,17 +194,17 @@ Lock thresholds 10 and 6 sit at about 60% and 40% of the smallest locked level
 settle from the gear change before locked is reported.
 
 Tap conditioning
-----------------
+^^^^^^^^^^^^^^^^
 
 The refiner expects the slice's tap (signed 16-bit, one per carrier sample) to
-be |x'|^2 of the carrier after its gain, with the running mean removed and
+be \|x'\|^2 of the carrier after its gain, with the running mean removed and
 shifted right by TAP_SHIFT. None of this is inside the loop. The mean removal
 must be slow against the lowest line in the range. The slice's running mean
 over 64 samples has its corner at 0.6 bin, far below bin 32, and the loop
 tests condition the tap exactly as the slice does.
 
-TAP_SHIFT is set from the |x|^2 dwell of the carrier so that the line
-amplitude at the tap falls in [32, 64). A line of amplitude A in |x'|^2 gives
+TAP_SHIFT is set from the \|x\|^2 dwell of the carrier so that the line
+amplitude at the tap falls in [32, 64). A line of amplitude A in \|x'\|^2 gives
 A^2 / 4 in its bin per frame (the transform scales by 1/256), and the
 peak list's score adds the larger neighbour, which catches most of a line that
 falls between bins. With S the line's score per frame, that is the score
@@ -214,17 +216,17 @@ bin-0 power per frame times the line-to-DC ratio.
     TAP_SHIFT = clamp(floor(log2(S) / 2) - 4, 0, 15)
 
 The rule is A = 2 sqrt(S) brought into [32, 64) with a power of two. Under the
-slice's gain (mean |x'|^2 near 2^10) a root-raised-cosine carrier of roll-off
-b has A = 2 b / pi * mean |x'|^2, which is 65 to 650 LSB for b = 0.2 to 0.5.
+slice's gain (mean \|x'\|^2 near 2^10) a root-raised-cosine carrier of roll-off
+b has A = 2 b / pi * mean \|x'\|^2, which is 65 to 650 LSB for b = 0.2 to 0.5.
 In the loop tests TAP_SHIFT came out between 0 and 4.
 
 Lock criterion and figures
---------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Locked means three windows of tracking after a first window with a level of 10
 or more, with no window below 6 since. For BPSK, QPSK and 16-QAM carriers with
 root-raised-cosine shaping of roll-off 0.2 to 0.5, at -3 to -30 dBFS, with the
-|x|^2 line between bins 32 and 120 (2.03 to 7.62 MBd), the gain set by the
+\|x\|^2 line between bins 32 and 120 (2.03 to 7.62 MBd), the gain set by the
 one-frame estimate, TAP_SHIFT set by the rule above and a start bin within
 half a bin of the line, the default gains give:
 
@@ -237,7 +239,7 @@ real-valued model (lock only) and the RTL. Each model run takes 27 carriers
 from the project's carrier generator (three modulations, roll-offs 0.2, 0.35
 and 0.5, levels -3, -15 and -30 dBFS, its default 30 dB signal-to-noise ratio,
 line and carrier offset drawn per carrier), estimates the gain on one frame,
-and sets TAP_SHIFT from a 64-frame |x|^2 dwell through the reference
+and sets TAP_SHIFT from a 64-frame \|x\|^2 dwell through the reference
 transform. Over 20 seeds (540 carriers) the latest lock was at sample 61,439
 (BPSK, roll-off 0.2, bin 34.3) and the largest error while locked was
 0.0065 bin. Final errors are typically below 0.001 bin (60 Hz).
@@ -268,7 +270,7 @@ one exploratory run at bin 127.4 lost lock repeatedly. Software can lower the
 gains for those carriers, with lock times that we have not measured.
 
 Ports
------
+^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +331,7 @@ again with ``restart`` once ``enable`` is high. After reset ``freq`` and
 ``status`` read 0 and the refiner ignores taps until the first ``restart``.
 
 Registers
----------
+^^^^^^^^^
 
 REF_GAIN (REF0_GAIN at 0x0044, REF1_GAIN at 0x0054), read and write, reset
 0xE915_0A16. Bits not listed read 0 and ignore writes.
