@@ -364,8 +364,9 @@ writes.
    * - 0x0044
      - REF0_GAIN
      - RW
-     - 0x0000_0000
-     - [31:0] loop gains, to refiner 0
+     - 0xE915_0A16
+     - [31:0] loop gains, to refiner 0 (fields in the refiner section of the
+       specification)
    * - 0x0048
      - REF0_FREQ
      - R

@@ -50,7 +50,7 @@ module uvira_cse (
 
   // classifier and refiner defaults, given in their sections of the specification
   localparam logic [255:0] THRESH_RESET = '0;
-  localparam logic [31:0]  REF_GAIN_RESET = '0;
+  localparam logic [31:0]  REF_GAIN_RESET = 32'hE915_0A16;
 
   localparam int CLIENTS = 7;
   localparam int CLIENT_CLASSIFIER = 4;
