@@ -13,7 +13,10 @@ EQ_CLOCKS_uvira_cse := clk hclk
 EQ_BOXES_cse_slice :=
 EQ_BOXES_uvira_cse := cse_slice
 
-.PHONY: eqcheck eqcheck-cse_slice eqcheck-uvira_cse eqcheck-selftest
+# The include leaves the Makefile's default goal as it was.
+EQ_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+.PHONY: eqcheck eqcheck-cse_slice eqcheck-uvira_cse eqcheck-selftest eqcheck-selftest-top
 
 eqcheck: eqcheck-cse_slice eqcheck-uvira_cse
 
@@ -55,18 +58,33 @@ eqcheck-uvira_cse: $(EQ_FLOW)/uvira_cse/$(EQ_STAGE).odb
 	$(call eq_inputs,uvira_cse)
 	$(call eq_run,uvira_cse)
 
-# SELF TEST
-# One NAND2 of the slice netlist becomes a NOR2; the run must end in exit 1, a
-# difference found. Any other exit, a pass included, fails the target.
-eqcheck-selftest: eqcheck-cse_slice
-	rm -rf $(EQ_OUT)/selftest && mkdir -p $(EQ_OUT)/selftest/in
-	cp $(EQ_OUT)/cse_slice/in/ref.v $(EQ_OUT)/cse_slice/in/ref.v.boxes $(EQ_OUT)/cse_slice/job.yaml $(EQ_OUT)/selftest/
-	mv $(EQ_OUT)/selftest/ref.v $(EQ_OUT)/selftest/ref.v.boxes $(EQ_OUT)/selftest/in/
-	sed '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /' $(EQ_OUT)/cse_slice/in/net.v > $(EQ_OUT)/selftest/in/net.v
-	! cmp -s $(EQ_OUT)/cse_slice/in/net.v $(EQ_OUT)/selftest/in/net.v
-	diff $(EQ_OUT)/cse_slice/in/net.v $(EQ_OUT)/selftest/in/net.v | tee $(EQ_OUT)/selftest/edit.diff || true
-	cd "$$(realpath $(EQ_OUT)/selftest)" && /usr/bin/time -f "eqcheck selftest %e s %M KB" -a -o times.txt \
+# SELF TESTS
+# Each copies a level's inputs, breaks the netlist in one place and passes only
+# when the run ends in exit 1, a difference found. Any other exit fails it, a
+# pass included. In the slice one NAND2 becomes a NOR2; at the top one slice's
+# pk_ready pin is tied high, which only a comparison at the slice's pins sees.
+EQ_BREAK_cse_slice := '0,/^\( *\)sg13g2_nand2_1 /s//\1sg13g2_nor2_1 /'
+EQ_BREAK_uvira_cse := '/^ *cse_slice u_slice1 /,/);/s/\.pk_ready([^)]*)/.pk_ready(1'"'"'b1)/'
+
+define eq_selftest
+	rm -rf $(EQ_OUT)/selftest_$(1) && mkdir -p $(EQ_OUT)/selftest_$(1)/in
+	cp $(EQ_OUT)/$(1)/in/ref.v $(EQ_OUT)/$(1)/in/ref.v.boxes $(EQ_OUT)/selftest_$(1)/in/
+	cp $(EQ_OUT)/$(1)/job.yaml $(EQ_OUT)/selftest_$(1)/
+	sed $(EQ_BREAK_$(1)) $(EQ_OUT)/$(1)/in/net.v > $(EQ_OUT)/selftest_$(1)/in/net.v
+	diff $(EQ_OUT)/$(1)/in/net.v $(EQ_OUT)/selftest_$(1)/in/net.v > $(EQ_OUT)/selftest_$(1)/edit.diff; \
+		test $$? -eq 1 || { echo "the edit changed nothing"; exit 1; }
+	cat $(EQ_OUT)/selftest_$(1)/edit.diff
+	cd "$$(realpath $(EQ_OUT)/selftest_$(1))" && /usr/bin/time -f "eqcheck selftest $(1) %e s %M KB" -a -o times.txt \
 		timeout $$(( $(EQ_WALL_S) + 300 )) eqcheck --config job.yaml > run.log 2>&1; \
-		status=$$?; echo "eqcheck selftest exit $$status" >> times.txt; \
+		status=$$?; echo "eqcheck selftest $(1) exit $$status" >> times.txt; \
 		grep "Verdict\|suspect" run.log | cut -c1-400; \
 		test $$status -eq 1 || { echo "the broken netlist gave exit $$status, not 1"; exit 1; }
+endef
+
+eqcheck-selftest: eqcheck-cse_slice
+	$(call eq_selftest,cse_slice)
+
+eqcheck-selftest-top: eqcheck-uvira_cse
+	$(call eq_selftest,uvira_cse)
+
+.DEFAULT_GOAL := $(EQ_DEFAULT_GOAL)
