@@ -86,12 +86,12 @@ Power estimate
 
 Writing CTRL with ESTIMATE set starts the estimate, and STATUS.estimate_busy
 stays set until it has ended. A write of ESTIMATE while an estimate runs is
-ignored. For every carrier the estimate sums \|x\|^2 = I*I + Q*Q of the raw
-12-bit samples (before gain) over the first 256 samples of that carrier that
-arrive after the command. The sum S is at most 2^31. The mean m = S >> 8 is
-truncated, and a mean of 0 counts as 1. The exponent puts the leading one of
-m * 4^g at bit 9 or 10, so the mean after gain lies in [2^9, 2^11), the octave
-pair centred on 2^10:
+ignored. The estimate takes the carriers one at a time, in the order 0 to 7,
+with one sum. In its turn, carrier c sums \|x\|^2 = I*I + Q*Q of the raw
+12-bit samples (before gain) over its first 256 samples of the turn. The sum
+S is at most 2^31. The mean m = S >> 8 is truncated, and a mean of 0 counts
+as 1. The exponent puts the leading one of m * 4^g at bit 9 or 10, so the
+mean after gain lies in [2^9, 2^11), the octave pair centred on 2^10:
 
 - g = 5 - n, where n is the number of thresholds 2^9, 2^11, ..., 2^31 that S
   reaches (S >= 2^(9+2j), j = 0..11).
@@ -100,17 +100,30 @@ A mean below 2^1 gives g = 5, the largest gain the estimate chooses, and a
 full-scale carrier (S = 2^31) gives g = -7. Software can still write any
 exponent in -8..7. This is the rule of the reference model's estimate.
 
-The estimate ends when every carrier has delivered 256 samples, or when
-256 x SILENCE cycles have passed since it started, whichever comes first.
-With all eight carriers present it takes about 2,060 cycles. For an ESTIMATE
-write at the pins in cycle t, estimate_busy is low again by cycle
-t + 14 + 256 x SILENCE. The
-SILENCE value is compared while the estimate runs. It then writes the eight
-exponents in carrier order, one per cycle. A carrier that delivered fewer than
-256 samples keeps its previous gain. If software writes a GAIN register in the
-cycle in which the estimate writes the same register, the estimate's value is
-kept. The estimate's sums and counters are behind a clock gate that is open
-only while it collects samples.
+For an ESTIMATE write at the pins in cycle t, carrier 0's turn takes its
+samples at the pins from cycle t + 2 on. A turn ends with its 256th sample,
+or when SILENCE consecutive cycles have passed without a sample of its
+carrier (counted from the turn's first cycle or from the cycle after its last
+sample). If the turn ends in pins cycle L (the cycle of the 256th sample, or
+the last cycle of the silent run), the next carrier's turn takes samples at
+the pins from cycle L + 3. A carrier that delivered 256 samples in its turn
+gets its exponent written in cycle L + 4, so GAIN[c] holds it from L + 5;
+one that did not keeps its previous gain. When carrier 7's turn ends in
+cycle L, estimate_busy is low from cycle L + 4.
+
+With all eight carriers present, one sample each every eight cycles, a turn
+lasts about 2,050 cycles and the estimate about 16,400 cycles. An absent
+carrier costs SILENCE + 2 cycles. In every case estimate_busy is low again by
+cycle t + 19 + 2,048 x SILENCE, the bound for eight carriers that each
+deliver a sample just before SILENCE runs out. With SILENCE = 0 no turn takes
+a sample and the estimate ends by cycle t + 19. The SILENCE value is compared
+while the estimate runs. The estimate runs once per census, ahead of three
+dwells that each take far longer, so its length does not limit the census
+rate.
+
+If software writes a GAIN register in the cycle in which the estimate writes
+the same register, the estimate's value is kept. The estimate's sum and
+counters are behind a clock gate that is open only while it runs.
 
 Refiner taps
 ^^^^^^^^^^^^

@@ -1,4 +1,4 @@
-// One-frame power estimate that sets every carrier's gain exponent.
+// One-frame power estimate that sets each carrier's gain exponent, one carrier at a time.
 module front_estimate
   import uvira_pkg::*;
 (
@@ -17,7 +17,7 @@ module front_estimate
   output logic [3:0]                 gain_value
 );
 
-  localparam int PRODUCT_W = 2 * SAMPLE_W;
+  localparam int POWER_W = 2 * SAMPLE_W;
   localparam int SUM_W = 32;
   localparam int THRESHOLDS = 12;
 
@@ -27,15 +27,16 @@ module front_estimate
     DECIDE
   } state_t;
 
-  state_t state;
-  logic   launch;
-  logic   collect_enable;
-  logic   collect_clk;
+  state_t           state;
+  logic [TAG_W-1:0] carrier;
+  logic             launch;
+  logic             collect_enable;
+  logic             collect_clk;
 
   assign launch = start && state == IDLE;
 
   // COLLECTION CLOCK GATE
-  assign collect_enable = launch || state == COLLECT || !rst_n;
+  assign collect_enable = launch || state != IDLE || !rst_n;
 
   clock_gate u_collect_gate (
     .clk(clk),
@@ -44,126 +45,101 @@ module front_estimate
     .gclk(collect_clk)
   );
 
-  // RAW SQUARES
-  logic                        square_valid;
-  logic [TAG_W-1:0]            square_tag;
-  logic signed [PRODUCT_W-1:0] square_i;
-  logic signed [PRODUCT_W-1:0] square_q;
+  // TURN END
+  // A turn ends with the carrier's 256th sample or after SILENCE cycles without one.
+  logic [8:0]  count;
+  logic [15:0] quiet;
+  logic        ending;
+  logic        accept;
 
-  always_ff @(posedge collect_clk) begin
-    if (!rst_n || launch) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge collect_clk) begin
-    square_tag <= in_tag;
-    square_i <= in_i * in_i;
-    square_q <= in_q * in_q;
-  end
+  assign ending = count[8] || quiet >= silence;
+  assign accept = state == COLLECT && !ending && in_valid && in_tag == carrier;
 
   // SAMPLE POWER
-  logic                 power_valid;
-  logic [TAG_W-1:0]     power_tag;
-  logic [PRODUCT_W-1:0] power;
+  logic               power_valid;
+  logic [POWER_W-1:0] power;
 
   always_ff @(posedge collect_clk) begin
     if (!rst_n || launch) begin
       power_valid <= 1'b0;
     end else begin
-      power_valid <= square_valid;
+      power_valid <= accept;
     end
   end
 
   always_ff @(posedge collect_clk) begin
-    power_tag <= square_tag;
-    power <= square_i + square_q;
+    power <= POWER_W'(in_i * in_i) + POWER_W'(in_q * in_q);
   end
 
-  // PER-CARRIER SUMS
-  // One read port serves the additions while collecting and the exponent choice after.
-  logic [SUM_W-1:0]    sum [CARRIERS];
-  logic [8:0]          count [CARRIERS];
-  logic [CARRIERS-1:0] complete;
-  logic [TAG_W-1:0]    read_index;
-  logic [SUM_W-1:0]    read_sum;
-  logic [8:0]          read_count;
-  logic                accumulate;
-  logic [TAG_W:0]      decide_index;
+  // SUM AND COUNTERS
+  logic [SUM_W-1:0] sum;
+
+  always_ff @(posedge collect_clk) begin
+    if (!rst_n || launch || state == DECIDE) begin
+      sum <= '0;
+      count <= '0;
+      quiet <= '0;
+    end else begin
+      if (power_valid) begin
+        sum <= sum + SUM_W'(power);
+      end
+
+      if (accept) begin
+        count <= count + 9'd1;
+        quiet <= '0;
+      end else if (!ending) begin
+        quiet <= quiet + 16'd1;
+      end
+    end
+  end
+
+  // EXPONENT CHOICE
+  // Each threshold 2^(9+2j) that the sum reaches lowers the exponent by one.
+  logic [3:0] reached;
 
   always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      complete[c] = count[c][8];
-    end
-  end
-
-  assign read_index = (state == COLLECT) ? power_tag : decide_index[TAG_W-1:0];
-  assign read_sum = sum[read_index];
-  assign read_count = count[read_index];
-  assign accumulate = power_valid && !read_count[8];
-
-  always_ff @(posedge collect_clk) begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      if (launch) begin
-        sum[c] <= '0;
-        count[c] <= '0;
-      end else if (accumulate && power_tag == TAG_W'(c)) begin
-        sum[c] <= read_sum + SUM_W'(power);
-        count[c] <= read_count + 9'd1;
+    reached = '0;
+    for (int j = 0; j < THRESHOLDS; j++) begin
+      if ((sum >> (9 + 2 * j)) != '0) begin
+        reached = reached + 4'd1;
       end
     end
   end
 
   // SEQUENCE
-  logic [23:0]      elapsed;
-  logic             timed_out;
-  logic             selected_valid;
-  logic             selected_complete;
-  logic [TAG_W-1:0] selected_carrier;
-  logic [SUM_W-1:0] selected_sum;
-
-  assign timed_out = elapsed[23:8] >= silence;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       busy <= 1'b0;
-      elapsed <= '0;
-      decide_index <= '0;
-      selected_valid <= 1'b0;
+      carrier <= '0;
+      gain_we <= 1'b0;
     end else begin
-      selected_valid <= 1'b0;
+      gain_we <= 1'b0;
 
       case (state)
         IDLE: begin
           if (start) begin
             state <= COLLECT;
             busy <= 1'b1;
-            elapsed <= '0;
+            carrier <= '0;
           end
         end
 
         COLLECT: begin
-          elapsed <= elapsed + 24'd1;
-          decide_index <= '0;
-
-          if (&complete || timed_out) begin
+          if (ending) begin
             state <= DECIDE;
           end
         end
 
         DECIDE: begin
-          decide_index <= decide_index + 1'b1;
+          gain_we <= count[8];
+          carrier <= carrier + 1'b1;
 
-          if (!decide_index[TAG_W]) begin
-            selected_valid <= 1'b1;
-          end
-
-          if (decide_index == (TAG_W+1)'(CARRIERS + 1)) begin
+          if (carrier == TAG_W'(CARRIERS - 1)) begin
             state <= IDLE;
             busy <= 1'b0;
+          end else begin
+            state <= COLLECT;
           end
         end
 
@@ -175,34 +151,7 @@ module front_estimate
   end
 
   always_ff @(posedge clk) begin
-    selected_carrier <= decide_index[TAG_W-1:0];
-    selected_complete <= read_count[8];
-    selected_sum <= read_sum;
-  end
-
-  // EXPONENT CHOICE
-  // Each threshold 2^(9+2j) that the sum reaches lowers the exponent by one.
-  logic [3:0] reached;
-
-  always_comb begin
-    reached = '0;
-    for (int j = 0; j < THRESHOLDS; j++) begin
-      if ((selected_sum >> (9 + 2 * j)) != '0) begin
-        reached = reached + 4'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gain_we <= 1'b0;
-    end else begin
-      gain_we <= selected_valid && selected_complete;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    gain_carrier <= selected_carrier;
+    gain_carrier <= carrier;
     gain_value <= 4'd5 - reached;
   end
 

@@ -264,6 +264,10 @@ module front_tb;
   longint  estimate_start_cycle;
   longint  estimate_cycles;
   int      estimate_count [8];
+  int      estimate_turn;                    // carrier whose turn it is, 8 when all are done
+  longint  estimate_turn_start;              // first pins cycle of the turn
+  longint  estimate_last;                    // pins cycle of the turn's last sample
+  longint  estimate_end;                     // first cycle with estimate_busy low again
   cse_model_pkg::sample_frame_t estimate_frame_i [8];
   cse_model_pkg::sample_frame_t estimate_frame_q [8];
 
@@ -420,23 +424,46 @@ module front_tb;
       tap_select_last[k] = select;
     end
 
-    // estimate: samples at the pins from the start cycle on
+    // estimate: one carrier's turn at a time, from the pins of the start cycle on.
+    // A turn ends with its 256th sample or after SILENCE cycles without one, and
+    // the next turn takes samples from the third cycle after that.
     if (estimate_running && !est_busy) begin
       estimate_cycles = cycle - estimate_start_cycle;
       estimate_running = 1'b0;
+      if (cycle != estimate_end) begin
+        fail($sformatf("estimate ended in cycle %0d, expected %0d", cycle, estimate_end));
+      end
     end
     if (est_start && !est_busy && rst_n) begin
       estimate_start_cycle = cycle;
       estimate_running = 1'b1;
       estimate_collecting = 1'b1;
+      estimate_turn = 0;
+      estimate_turn_start = cycle;
+      estimate_last = cycle - 1;
       for (int c = 0; c < 8; c++) begin
         estimate_count[c] = 0;
       end
     end
-    if (estimate_collecting && pins.valid && estimate_count[pins.tag] < 256) begin
-      estimate_frame_i[pins.tag][estimate_count[pins.tag]] = int'(pins.i);
-      estimate_frame_q[pins.tag][estimate_count[pins.tag]] = int'(pins.q);
-      estimate_count[pins.tag]++;
+    if (estimate_collecting && estimate_turn < 8 && cycle >= estimate_turn_start) begin
+      if (cycle - estimate_last > longint'(silence)) begin
+        estimate_turn++;
+        estimate_turn_start = estimate_last + longint'(silence) + 3;
+        estimate_last = estimate_turn_start - 1;
+      end else if (pins.valid && pins.tag == estimate_turn) begin
+        estimate_frame_i[pins.tag][estimate_count[pins.tag]] = int'(pins.i);
+        estimate_frame_q[pins.tag][estimate_count[pins.tag]] = int'(pins.q);
+        estimate_count[pins.tag]++;
+        estimate_last = cycle;
+        if (estimate_count[pins.tag] == 256) begin
+          estimate_turn++;
+          estimate_turn_start = cycle + 3;
+          estimate_last = estimate_turn_start - 1;
+        end
+      end
+      if (estimate_turn == 8) begin
+        estimate_end = estimate_turn_start + 1;
+      end
     end
 
     // cfg responses
@@ -479,6 +506,7 @@ module front_tb;
       nl_expected.delete();
       read_issue.delete();
       estimate_collecting = 1'b0;
+      estimate_running = 1'b0;
       for (int k = 0; k < 2; k++) begin
         tap_primed[k] = 1'b0;
         tap_accumulator[k] = 0;
@@ -925,6 +953,7 @@ module front_tb;
     end
   endtask
 
+  localparam int ESTIMATE_CYCLES = 8 * 2050 + 30;     // all eight carriers present in turn
   int estimate_before [8];
 
   task automatic begin_estimate(input int silence_value);
@@ -991,9 +1020,9 @@ module front_tb;
         values[c] = 3;
       end
       set_gains(values);
-      run_estimate(1024, 2100 + 200);
+      run_estimate(1024, ESTIMATE_CYCLES + 200);
       checks++;
-      if (estimate_cycles > 2070) begin
+      if (estimate_cycles > ESTIMATE_CYCLES) begin
         fail($sformatf("estimate took %0d cycles", estimate_cycles));
       end
     end
@@ -1006,7 +1035,7 @@ module front_tb;
         values[c] = 0;
       end
       set_gains(values);
-      run_estimate(1024, 2100 + 200);
+      run_estimate(1024, ESTIMATE_CYCLES + 200);
     end
     for (int c = 0; c < 8; c++) begin
       stream_constant[c] = 1'b0;
@@ -1020,10 +1049,10 @@ module front_tb;
         values[c] = int'($urandom_range(15)) - 8;
       end
       set_gains(values);
-      run_estimate(1024, 8000);
+      run_estimate(1024, 8 * ESTIMATE_CYCLES);
     end
 
-    // one carrier absent, one sparse: the estimate ends after 256 x SILENCE cycles
+    // one carrier absent, one sparse: their turns end after SILENCE cycles without a sample
     stream_random_tags = 1'b0;
     for (int c = 0; c < 8; c++) begin
       stream_amplitude[c] = 100 * (c + 1);
@@ -1032,19 +1061,32 @@ module front_tb;
     stream_present[5] = 1'b0;
     stream_sparse[6] = 40;
     set_gains(values);
-    run_estimate(20, 20 * 256 + 100);
+    run_estimate(20, ESTIMATE_CYCLES);
     checks++;
-    if (estimate_cycles != 20 * 256 + 12) begin
+    if (estimate_count[5] != 0 || estimate_count[6] == 256 || estimate_cycles > 7 * 2100 + 2 * 20 * 256) begin
       fail($sformatf("estimate with a silent carrier took %0d cycles", estimate_cycles));
     end
 
-    // an ESTIMATE while one runs is ignored
+    // a sparse carrier within SILENCE completes its turn; SILENCE 0 takes no sample
     stream_present[5] = 1'b1;
+    stream_sparse[6] = 2;
+    run_estimate(200, ESTIMATE_CYCLES + 3 * 2048);
+    checks++;
+    if (estimate_count[6] != 256) begin
+      fail("a sparse carrier within SILENCE did not complete");
+    end
     stream_sparse[6] = 0;
+    run_estimate(0, 30);
+    checks++;
+    if (estimate_cycles != 1 + 8 * 2) begin
+      fail($sformatf("estimate with SILENCE 0 took %0d cycles", estimate_cycles));
+    end
+
+    // an ESTIMATE while one runs is ignored
     begin_estimate(1024);
     repeat (500) @(negedge clk);
     reg_write(6'h00, 32'h8);
-    finish_estimate(cycle - 520, 2300);
+    finish_estimate(cycle - 520, ESTIMATE_CYCLES + 200);
 
     // a reset stops it
     reg_write(6'h00, 32'h8);

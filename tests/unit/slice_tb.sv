@@ -490,6 +490,8 @@ module slice_tb;
     cse_model_pkg::sample_frame_t frame_i;
     cse_model_pkg::sample_frame_t frame_q;
     int          first;
+    longint      window_start;
+    longint      next_start;
 
     command_cycle = cycle;
     cfg_write_word(ADDR_CTRL, 32'h0000_0008);
@@ -498,17 +500,19 @@ module slice_tb;
     do begin
       repeat (STATUS_GAP) @(negedge clk);
       cfg_read_word(ADDR_CTRL, data);
-    end while (data[1] && cycle - command_cycle < 20000);
+    end while (data[1] && cycle - command_cycle < 40000);
     check(data[1] === 1'b0, "estimate does not end");
     $display("estimate ended within %0d cycles of the command", cycle - command_cycle);
-    check(cycle - command_cycle < 2100 + 2 * STATUS_GAP, "estimate took longer than about 2,060 cycles");
+    check(cycle - command_cycle < 8 * 2050 + 30 + 2 * STATUS_GAP, "estimate took longer than about 16,400 cycles");
 
-    // samples at the pins from 2 cycles after the command on
+    // carrier 0 takes samples at the pins from 2 cycles after the command on, and
+    // each later carrier from the third cycle after the previous one's last sample
+    window_start = command_cycle + 2;
     for (int c = 0; c < CARRIERS; c++) begin
       cfg_read_word(ADDR_GAIN + 6'(c), data);
       gain_value[c] = int'($signed(data[3:0]));
       first = 0;
-      while (sample_cycle[c][first] < command_cycle + 2) begin
+      while (sample_cycle[c][first] < window_start) begin
         first++;
       end
       for (int n = 0; n < BINS; n++) begin
@@ -516,10 +520,12 @@ module slice_tb;
         frame_q[n] = sample_q[c][first + n];
       end
       expected = cse_model_pkg::estimate_gain(frame_i, frame_q);
+      next_start = sample_cycle[c][first + BINS - 1] + 3;
       first = 0;
-      while (sample_cycle[c][first] < command_cycle + 1) begin
+      while (sample_cycle[c][first] < window_start - 1) begin
         first++;
       end
+      window_start = next_start;
       for (int n = 0; n < BINS; n++) begin
         frame_i[n] = sample_i[c][first + n];
         frame_q[n] = sample_q[c][first + n];
