@@ -29,3 +29,30 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# PORT BUDGETS
+# The slice's own budgets: the stream comes through the top's port strip and
+# gets 60% of the period, every other port 50%, and every port 30% of the
+# shift clock.
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 4.615]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.846]
+output_ns = [0.0, 3.846]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

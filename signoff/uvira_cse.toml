@@ -44,3 +44,21 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 scheme = "synchroniser"
 from = ["hresetn", "rst_n"]
 reason = "asynchronous reset ports, each released through its own domain's synchronizer"
+
+# PORT BUDGETS
+# The scan ports stand behind the slices' own in functional mode, and the
+# clocks and resets get the same drivers and loads as the data ports.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.308]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.538]
+output_ns = [0.0, 1.538]
+driver = "sg13g2_buf_2"
+load_ff = 20
