@@ -30,16 +30,15 @@ during reset are dropped. A sample then passes one stage per cycle:
    * - 4
      - \|x\|^2 and the x^2 components, saturated to 16 bits (the taps start here)
    * - 5
-     - x^4 only: a16 + b16 and a16 - b16
+     - mode selection, and a16 + b16 for x^4
    * - 6
-     - x^4 only: (a16 + b16)(a16 - b16) and a16*b16
+     - x^4 only: a16*a16 - b16*b16 and 2*a16*b16, rounded
    * - 7
-     - rounding, saturation and mode selection into ``nl_valid``, ``nl_tag``, ``nl_i``, ``nl_q``
+     - saturation into ``nl_valid``, ``nl_tag``, ``nl_i``, ``nl_q``
 
 A sample at the pins in cycle t appears on the ``nl_`` outputs in cycle t + 8
 in every mode, so samples never overtake one another when the mode changes.
-Each sample carries the mode it was given in stage 1. The x^4 product
-registers are behind a clock gate that opens only for x^4 samples.
+Each sample carries the mode it was given in stage 1.
 
 Gain
 ^^^^
@@ -77,9 +76,13 @@ clamping to [-32768, 32767]:
      - sat16((2*a16*b16 + 2^9) >>> 10)
 
 In x^4, a16 = sat16(I*I - Q*Q) and b16 = sat16(2*I*Q). At I = Q = -2048 the
-term 2*I*Q is 2^23, and b16 saturates to 32767. The RTL forms a16*a16 - b16*b16
-as (a16 + b16)(a16 - b16), which is exact and saves one multiplier, and
-2*a16*b16 + 2^9 >>> 10 as a16*b16 + 2^8 >>> 9. Mode 3 is treated as MODE_ENV.
+term 2*I*Q is 2^23, and b16 saturates to 32767. The RTL takes both x^4
+products from three squares, a16*a16, b16*b16 and (a16 + b16)^2, since
+2*a16*b16 = (a16 + b16)^2 - a16*a16 - b16*b16. Squares cost less than
+products of two different operands, and the result is exact. Stage 6 keeps
+bits 10 and up of each sum with 2^9 added, which is the rounded shift, and
+passes the value of the other modes sign-extended, so that the saturation in
+stage 7 serves every mode. Mode 3 is treated as MODE_ENV.
 
 Power estimate
 ^^^^^^^^^^^^^^

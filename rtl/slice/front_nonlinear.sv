@@ -4,7 +4,6 @@ module front_nonlinear
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       scan_en,
   input  logic                       in_valid,
   input  logic [TAG_W-1:0]           in_tag,
   input  logic [1:0]                 in_mode,
@@ -19,20 +18,23 @@ module front_nonlinear
   output logic signed [POINT_W-1:0]  out_q
 );
 
+  localparam int SQUARE_W = 2 * SAMPLE_W - 1;
   localparam int PRODUCT_W = 2 * SAMPLE_W;
-  localparam int QUAD_W = 2 * POINT_W;
+  localparam int QUAD_W = 2 * POINT_W + 2;
+  localparam int SCALED_W = QUAD_W - 11;
   localparam logic [PRODUCT_W-1:0] ENVELOPE_HIGH = 32767;
   localparam logic signed [PRODUCT_W:0] POINT_HIGH = 32767;
   localparam logic signed [PRODUCT_W:0] POINT_LOW = -32768;
-  localparam logic signed [QUAD_W-1:0] QUAD_HIGH = 32767;
-  localparam logic signed [QUAD_W-1:0] QUAD_LOW = -32768;
+  localparam logic signed [SCALED_W-1:0] SCALED_HIGH = 32767;
+  localparam logic signed [SCALED_W-1:0] SCALED_LOW = -32768;
 
   // STAGE 3: PRODUCTS
+  // I*I and Q*Q lie in [0, 2^22], so 23 unsigned bits hold them.
   logic                        product_valid;
   logic [TAG_W-1:0]            product_tag;
   logic [1:0]                  product_mode;
-  logic signed [PRODUCT_W-1:0] product_ii;
-  logic signed [PRODUCT_W-1:0] product_qq;
+  logic [SQUARE_W-1:0]         product_ii;
+  logic [SQUARE_W-1:0]         product_qq;
   logic signed [PRODUCT_W-1:0] product_iq;
 
   always_ff @(posedge clk) begin
@@ -46,8 +48,8 @@ module front_nonlinear
   always_ff @(posedge clk) begin
     product_tag <= in_tag;
     product_mode <= in_mode;
-    product_ii <= in_i * in_i;
-    product_qq <= in_q * in_q;
+    product_ii <= SQUARE_W'(in_i * in_i);
+    product_qq <= SQUARE_W'(in_q * in_q);
     product_iq <= in_i * in_q;
   end
 
@@ -59,7 +61,7 @@ module front_nonlinear
   logic signed [POINT_W-1:0] square_real_point;
   logic signed [POINT_W-1:0] square_imag_point;
 
-  assign envelope_sum = product_ii + product_qq;
+  assign envelope_sum = PRODUCT_W'(product_ii) + PRODUCT_W'(product_qq);
   assign square_real = (PRODUCT_W+1)'(product_ii) - (PRODUCT_W+1)'(product_qq);
   assign square_imag = {product_iq, 1'b0};
 
@@ -98,27 +100,13 @@ module front_nonlinear
     end
   end
 
-  // QUAD REGISTER CLOCK GATE
-  logic pass_valid;
-  logic [1:0] pass_mode;
-  logic quad_enable;
-  logic quad_clk;
-
-  assign quad_enable = (envelope_valid && square_mode == MODE_QUAD) || (pass_valid && pass_mode == MODE_QUAD) || !rst_n;
-
-  clock_gate u_quad_gate (
-    .clk(clk),
-    .enable(quad_enable),
-    .scan_en(scan_en),
-    .gclk(quad_clk)
-  );
-
-  // STAGE 5: MODE SELECTION, QUAD SUM AND DIFFERENCE
+  // STAGE 5: MODE SELECTION AND QUAD SUM
+  logic                      pass_valid;
   logic [TAG_W-1:0]          pass_tag;
+  logic                      pass_quad;
   logic signed [POINT_W-1:0] pass_i;
   logic signed [POINT_W-1:0] pass_q;
   logic signed [POINT_W:0]   quad_sum;
-  logic signed [POINT_W:0]   quad_difference;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,7 +118,8 @@ module front_nonlinear
 
   always_ff @(posedge clk) begin
     pass_tag <= envelope_tag;
-    pass_mode <= square_mode;
+    pass_quad <= square_mode == MODE_QUAD;
+    quad_sum <= square_real_point + square_imag_point;
 
     if (square_mode == MODE_SQ || square_mode == MODE_QUAD) begin
       pass_i <= square_real_point;
@@ -141,23 +130,26 @@ module front_nonlinear
     end
   end
 
-  always_ff @(posedge quad_clk) begin
-    quad_sum <= square_real_point + square_imag_point;
-    quad_difference <= square_real_point - square_imag_point;
-  end
+  // STAGE 6: QUAD PRODUCTS, ROUNDED
+  // With a = a16 and b = b16, a*a - b*b and 2*a*b = (a + b)^2 - a*a - b*b come
+  // from three squares, and both lie in [-2^30, 2^30]. Only the bits from 10 up
+  // of each rounded value are kept. Other modes pass their value sign-extended,
+  // which the saturation of stage 7 leaves unchanged.
+  logic                       delay_valid;
+  logic [TAG_W-1:0]           delay_tag;
+  logic signed [QUAD_W-1:0]   square_a;
+  logic signed [QUAD_W-1:0]   square_b;
+  logic signed [QUAD_W-1:0]   square_sum;
+  logic signed [QUAD_W-1:0]   quad_real;
+  logic signed [QUAD_W-1:0]   quad_cross;
+  logic signed [SCALED_W-1:0] delay_i;
+  logic signed [SCALED_W-1:0] delay_q;
 
-  // STAGE 6: QUAD PRODUCTS
-  logic                      delay_valid;
-  logic [TAG_W-1:0]          delay_tag;
-  logic [1:0]                delay_mode;
-  logic signed [POINT_W-1:0] delay_i;
-  logic signed [POINT_W-1:0] delay_q;
-  logic signed [QUAD_W-1:0]  quad_real;
-  logic signed [QUAD_W-1:0]  quad_cross;
-  logic signed [QUAD_W+1:0]  quad_real_full;
-
-  // a16*a16 - b16*b16 lies in [-2^30, 2^30], so the low 32 bits are exact
-  assign quad_real_full = quad_sum * quad_difference;
+  assign square_a = pass_i * pass_i;
+  assign square_b = pass_q * pass_q;
+  assign square_sum = quad_sum * quad_sum;
+  assign quad_real = square_a - square_b + QUAD_W'(512);
+  assign quad_cross = square_sum - square_a - square_b + QUAD_W'(512);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,23 +161,17 @@ module front_nonlinear
 
   always_ff @(posedge clk) begin
     delay_tag <= pass_tag;
-    delay_mode <= pass_mode;
-    delay_i <= pass_i;
-    delay_q <= pass_q;
+
+    if (pass_quad) begin
+      delay_i <= quad_real[QUAD_W-2:10];
+      delay_q <= quad_cross[QUAD_W-2:10];
+    end else begin
+      delay_i <= SCALED_W'(pass_i);
+      delay_q <= SCALED_W'(pass_q);
+    end
   end
 
-  always_ff @(posedge quad_clk) begin
-    quad_real <= quad_real_full[QUAD_W-1:0];
-    quad_cross <= pass_i * pass_q;
-  end
-
-  // STAGE 7: QUAD ROUNDING AND OUTPUT
-  logic signed [QUAD_W-1:0] quad_real_scaled;
-  logic signed [QUAD_W-1:0] quad_cross_scaled;
-
-  assign quad_real_scaled = (quad_real + QUAD_W'(512)) >>> 10;
-  assign quad_cross_scaled = (quad_cross + QUAD_W'(256)) >>> 9;
-
+  // STAGE 7: SATURATION AND OUTPUT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -197,24 +183,20 @@ module front_nonlinear
   always_ff @(posedge clk) begin
     out_tag <= delay_tag;
 
-    if (delay_mode != MODE_QUAD) begin
-      out_i <= delay_i;
-    end else if (quad_real_scaled > QUAD_HIGH) begin
-      out_i <= QUAD_HIGH[POINT_W-1:0];
-    end else if (quad_real_scaled < QUAD_LOW) begin
-      out_i <= QUAD_LOW[POINT_W-1:0];
+    if (delay_i > SCALED_HIGH) begin
+      out_i <= SCALED_HIGH[POINT_W-1:0];
+    end else if (delay_i < SCALED_LOW) begin
+      out_i <= SCALED_LOW[POINT_W-1:0];
     end else begin
-      out_i <= quad_real_scaled[POINT_W-1:0];
+      out_i <= delay_i[POINT_W-1:0];
     end
 
-    if (delay_mode != MODE_QUAD) begin
-      out_q <= delay_q;
-    end else if (quad_cross_scaled > QUAD_HIGH) begin
-      out_q <= QUAD_HIGH[POINT_W-1:0];
-    end else if (quad_cross_scaled < QUAD_LOW) begin
-      out_q <= QUAD_LOW[POINT_W-1:0];
+    if (delay_q > SCALED_HIGH) begin
+      out_q <= SCALED_HIGH[POINT_W-1:0];
+    end else if (delay_q < SCALED_LOW) begin
+      out_q <= SCALED_LOW[POINT_W-1:0];
     end else begin
-      out_q <= quad_cross_scaled[POINT_W-1:0];
+      out_q <= delay_q[POINT_W-1:0];
     end
   end
 

@@ -80,7 +80,6 @@ module slice_front
   front_nonlinear u_nonlinear (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .in_valid(gained_valid),
     .in_tag(gained_tag),
     .in_mode(gained_mode),

@@ -557,10 +557,11 @@ module front_tb;
   bit     stream_constant [8];
 
   // samples whose x^4 products sit on a rounding step, and full-scale pairs
-  localparam int CORNER_PAIRS = 12;
+  localparam int CORNER_PAIRS = 13;
   int corner_pairs [CORNER_PAIRS][2] = '{
     '{18, 38}, '{-30, -54}, '{-26, -30}, '{138, -2}, '{-94, 6}, '{-70, -66},
-    '{-2048, -2048}, '{2047, -2048}, '{-2048, 2047}, '{2047, 2047}, '{1448, 1448}, '{1449, -1448}
+    '{-2048, -2048}, '{2047, -2048}, '{-2048, 2047}, '{2047, 2047}, '{1448, 1448}, '{1449, -1448},
+    '{10, -2000}
   };
   int     stream_next_tag;
   longint stream_delivered [8];
