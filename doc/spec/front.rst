@@ -160,7 +160,8 @@ Slice registers
 The register map is in the interface document. A request in cycle t at the
 ``cfg_`` pins is registered at the slice edge, a write lands at the end of
 cycle t + 1, and a read answers with ``cfg_rvalid`` and ``cfg_rdata`` in
-cycle t + 3, so a read issued right after a write returns the new value.
+cycle t + 3 with the value the register holds in cycle t + 2, so a read
+issued right after a write returns the new value.
 ``cfg_rdata`` is 0 whenever ``cfg_rvalid`` is low. Unmapped addresses read 0
 and ignore writes, as do the read-only registers. Requests presented while
 ``rst_n`` is low are dropped.

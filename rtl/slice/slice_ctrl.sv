@@ -35,26 +35,22 @@ module slice_ctrl
     PEAK
   } state_t;
 
-  state_t      state;
-  logic [2:0]  settle_count;
-  logic [2:0]  drain_count;
-  logic        abort_pending;
-  logic [31:0] cycle_last;
-  logic        every_reached;
-  logic        limit_reached;
-  logic        stopping;
+  state_t              state;
+  logic [2:0]          settle_count;
+  logic [2:0]          drain_count;
+  logic                abort_pending;
+  logic [31:0]         cycle_limit;
+  logic [31:0]         used_next;
+  logic [CARRIERS-1:0] reached;
+  logic                every_reached;
+  logic                limit_reached;
+  logic                stopping;
+  logic                starting;
 
-  // FRAME TARGET
-  always_comb begin
-    every_reached = 1'b1;
-    for (int c = 0; c < CARRIERS; c++) begin
-      if (frames[13*c +: 13] < dwell_target) begin
-        every_reached = 1'b0;
-      end
-    end
-  end
-
-  assign limit_reached = dwell_used == cycle_last;
+  assign starting = state == SETTLE && settle_count == 3'd7;
+  assign every_reached = &reached;
+  assign used_next = dwell_used + 32'd1;
+  assign limit_reached = used_next == cycle_limit;
   assign stopping = every_reached || limit_reached || abort_request || abort_pending;
 
   // DWELL SEQUENCE
@@ -71,7 +67,7 @@ module slice_ctrl
       dwell_busy <= 1'b0;
       dwell_short <= 1'b0;
       dwell_target <= 13'd1;
-      cycle_last <= '0;
+      cycle_limit <= 32'd1;
       dwell_used <= '0;
     end else begin
       dwell_start <= 1'b0;
@@ -101,17 +97,12 @@ module slice_ctrl
             dwell_short <= 1'b0;
             dwell_used <= '0;
             dwell_target <= dwell_frames;
-
-            if (dwell_cycles == '0) begin
-              cycle_last <= '0;
-            end else begin
-              cycle_last <= dwell_cycles - 32'd1;
-            end
+            cycle_limit <= {dwell_cycles[31:1], dwell_cycles[0] || dwell_cycles == '0};
           end
         end
 
         RUN: begin
-          dwell_used <= dwell_used + 32'd1;
+          dwell_used <= used_next;
 
           if (stopping) begin
             state <= DRAIN;
@@ -145,14 +136,23 @@ module slice_ctrl
   end
 
   // FRAME COUNTS
+  // One incrementer serves the carrier of each frame_done, and a carrier's flag
+  // marks that its count has reached the dwell's target.
+  logic [12:0] frames_next;
+
+  assign frames_next = frames[13*frame_carrier +: 13] + 13'd1;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
-      if (!rst_n) begin
+      if (!rst_n || starting) begin
         frames[13*c +: 13] <= '0;
-      end else if (state == SETTLE && settle_count == 3'd7) begin
-        frames[13*c +: 13] <= '0;
+        reached[c] <= 1'b0;
       end else if (frame_done && frame_carrier == TAG_W'(c)) begin
-        frames[13*c +: 13] <= frames[13*c +: 13] + 13'd1;
+        frames[13*c +: 13] <= frames_next;
+
+        if (frames_next == dwell_target) begin
+          reached[c] <= 1'b1;
+        end
       end
     end
   end
@@ -178,13 +178,16 @@ module slice_ctrl
   end
 
   // LANE GRID
+  // LANE_OFFSET is below twice the grid, so lane 1 ticks where the count equals
+  // the offset or the offset less one grid period.
   logic [10:0] grid_count;
-  logic [10:0] offset_point;
+  logic [11:0] grid_count_late;
+
+  assign grid_count_late = {1'b0, grid_count} + 12'(FRAME_GRID);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grid_count <= '0;
-      offset_point <= 11'(LANE_OFFSET_RESET);
       grid_tick <= '0;
     end else begin
       if (grid_count == 11'(FRAME_GRID - 1)) begin
@@ -193,16 +196,10 @@ module slice_ctrl
         grid_count <= grid_count + 11'd1;
       end
 
-      if (lane_offset >= 11'(FRAME_GRID)) begin
-        offset_point <= lane_offset - 11'(FRAME_GRID);
-      end else begin
-        offset_point <= lane_offset;
-      end
-
       grid_tick[0] <= grid_count == '0;
 
       if (LANES > 1) begin
-        grid_tick[LANES-1] <= grid_count == offset_point;
+        grid_tick[LANES-1] <= grid_count == lane_offset || grid_count_late == {1'b0, lane_offset};
       end
     end
   end

@@ -177,15 +177,21 @@ module slice_regs
   end
 
   // READS
-  // A command still on its way to its unit already reads as busy.
-  logic [31:0] read_value;
+  // The address is held one cycle and the register is read in the cycle before
+  // the answer, so the answer pipeline carries six bits instead of 32. A command
+  // still on its way to its unit already reads as busy.
   logic        read_valid;
-  logic [31:0] read_data;
+  logic [5:0]  read_addr;
+  logic [31:0] read_value;
+
+  always_ff @(posedge clk) begin
+    read_addr <= request_addr;
+  end
 
   always_comb begin
     read_value = '0;
 
-    case (request_addr)
+    case (read_addr)
       ADDR_CTRL: begin
         read_value = {26'd0, mode, clear_busy, peak_busy, est_busy || est_start, dwell_held};
       end
@@ -231,10 +237,10 @@ module slice_regs
       end
 
       default: begin
-        if (request_addr[5:3] == 3'b001) begin
-          read_value = {28'd0, gain[4*request_addr[2:0] +: 4]};
-        end else if (request_addr[5:3] == 3'b010) begin
-          read_value = {15'd0, carrier_saturated[request_addr[2:0]], 3'd0, frames[13*request_addr[2:0] +: 13]};
+        if (read_addr[5:3] == 3'b001) begin
+          read_value = {28'd0, gain[4*read_addr[2:0] +: 4]};
+        end else if (read_addr[5:3] == 3'b010) begin
+          read_value = {15'd0, carrier_saturated[read_addr[2:0]], 3'd0, frames[13*read_addr[2:0] +: 13]};
         end
       end
     endcase
@@ -243,20 +249,17 @@ module slice_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_data <= '0;
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       read_valid <= request_valid && !request_write;
       cfg_rvalid <= read_valid;
 
-      if (request_valid && !request_write) begin
-        read_data <= read_value;
+      if (read_valid) begin
+        cfg_rdata <= read_value;
       end else begin
-        read_data <= '0;
+        cfg_rdata <= '0;
       end
-
-      cfg_rdata <= read_data;
     end
   end
 
