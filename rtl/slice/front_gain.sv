@@ -42,27 +42,26 @@ module front_gain
   end
 
   // STAGE 2: SHIFT, ROUND, SATURATE
-  localparam logic signed [SAMPLE_W+7:0] SAMPLE_HIGH = 2047;
-  localparam logic signed [SAMPLE_W+7:0] SAMPLE_LOW = -2048;
+  // One right shift serves both signs of g: x * 2^8 shifted right by 7 - g is
+  // x * 2^(g+1), truncated when g < 0. Adding 1 and halving then gives
+  // x << g for g >= 0 and the rounded x >>> -g for g < 0.
+  localparam int WIDE_W = SAMPLE_W + 8;
+  localparam logic signed [WIDE_W-1:0] SAMPLE_HIGH = 2047;
+  localparam logic signed [WIDE_W-1:0] SAMPLE_LOW = -2048;
 
   function automatic logic signed [SAMPLE_W-1:0] apply_gain(
     input logic signed [SAMPLE_W-1:0] sample,
     input logic signed [3:0]          exponent
   );
-    logic signed [SAMPLE_W+7:0] widened;
-    logic signed [SAMPLE_W+7:0] shifted;
-    logic signed [SAMPLE_W+7:0] rounding;
-    logic [3:0]                 right;
+    logic signed [WIDE_W-1:0] widened;
+    logic signed [WIDE_W-1:0] doubled;
+    logic signed [WIDE_W-1:0] shifted;
+    logic [3:0]               right;
 
-    widened = {{8{sample[SAMPLE_W-1]}}, sample};
-    right = 4'(-exponent);
-    rounding = (SAMPLE_W+8)'(1) <<< (right - 4'd1);
-
-    if (exponent[3]) begin
-      shifted = (widened + rounding) >>> right;
-    end else begin
-      shifted = widened <<< exponent[2:0];
-    end
+    widened = {sample, 8'd0};
+    right = {exponent[3], ~exponent[2:0]};
+    doubled = widened >>> right;
+    shifted = (doubled + WIDE_W'(1)) >>> 1;
 
     if (shifted > SAMPLE_HIGH) begin
       return SAMPLE_HIGH[SAMPLE_W-1:0];
