@@ -31,6 +31,8 @@ module lane (
 
   logic        engine_clk;
   logic        gate_enable;
+  logic        read_clk;
+  logic        read_enable;
 
   logic [1:0]  queue_slot [QUEUE_DEPTH];
   logic [2:0]  queue_tag [QUEUE_DEPTH];
@@ -48,14 +50,16 @@ module lane (
   logic [5:0]  read_pair;
 
   logic        write_valid;
+  logic [8:0]  write_operation;
   logic [2:0]  write_stage;
   logic [5:0]  write_pair;
-  logic [1:0]  write_slot;
   logic        write_swap;
+  logic [8:0]  twiddle_operation;
+  logic [6:0]  twiddle_index;
   logic [63:0] write_low_word;
   logic [63:0] write_high_word;
   logic        power_valid;
-  logic [2:0]  power_carrier;
+  logic [2:0]  final_carrier;
   logic [6:0]  power_pair;
   logic [63:0] power_data;
   logic        power_last;
@@ -71,7 +75,6 @@ module lane (
 
   logic [2:0]  engine_stage;
   logic [5:0]  engine_pair;
-  logic [1:0]  engine_slot;
   logic [6:0]  engine_low_index;
   logic [6:0]  engine_high_index;
   logic [6:0]  capture_low_index;
@@ -114,6 +117,15 @@ module lane (
     logic [5:0] low_mask;
     low_mask = (stage == 3'd7) ? 6'd0 : (6'h3F >> stage);
     return lower_word(stage, pair) | ({1'b0, low_mask} + 7'd1);
+  endfunction
+
+  // Element e of pair i in stage s: k = (2 (i mod 2^b) + e) 2^(s-1).
+  function automatic logic [6:0] twiddle_of(input logic [2:0] stage, input logic [5:0] pair, input logic element);
+    logic [5:0] span_mask;
+    logic [6:0] base;
+    span_mask = 6'h3F >> stage;
+    base = {pair & span_mask, element};
+    return base << stage;
   endfunction
 
   // READY QUEUE
@@ -183,6 +195,22 @@ module lane (
   assign read_stage = operation[9:7];
   assign read_pair = operation[6:1];
 
+  // The engine advances as one, so the pipeline position of a read follows
+  // from the operation count: write-back at read + 7, element 0 at the
+  // multiplier at read + 3 and element 1 at read + 4.
+  assign write_operation = operation[9:1] - 9'd3;
+  assign write_stage = write_operation[8:6];
+  assign write_pair = write_operation[5:0];
+  assign twiddle_operation = operation[9:1] - {7'd0, !operation[0], operation[0]};
+  assign twiddle_index = twiddle_of(twiddle_operation[8:6], twiddle_operation[5:0], !operation[0]);
+
+  // The last frame's power words leave after the next frame has started.
+  always_ff @(posedge clk) begin
+    if (running && (read_stage == 3'd7)) begin
+      final_carrier <= active_carrier;
+    end
+  end
+
   // ENGINE CONTROL
   assign need_read = running && !operation[0];
   assign need_write = write_valid;
@@ -200,10 +228,19 @@ module lane (
     .gclk(engine_clk)
   );
 
+  // Read registers take the macro outputs at the end of even operations only.
+  assign read_enable = (advance && !operation[0]) || !rst_n;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
   // MEMORY REQUESTS
   assign engine_stage = need_write ? write_stage : read_stage;
   assign engine_pair = need_write ? write_pair : read_pair;
-  assign engine_slot = need_write ? write_slot : active_slot;
   assign engine_low_index = lower_word(engine_stage, engine_pair);
   assign engine_high_index = upper_word(engine_stage, engine_pair);
   assign low_in_b = word_macro(engine_low_index);
@@ -228,20 +265,12 @@ module lane (
       mem_b_enable <= capture_low_in_b || capture_high_in_b;
       mem_a_write <= 1'b1;
       mem_b_write <= 1'b1;
-      mem_a_addr <= capture_low_in_b ? {cap_slot, capture_high_index[6:1]} : {cap_slot, capture_low_index[6:1]};
-      mem_b_addr <= capture_low_in_b ? {cap_slot, capture_low_index[6:1]} : {cap_slot, capture_high_index[6:1]};
-      mem_a_wdata <= capture_low_in_b ? cap_data[127:64] : cap_data[63:0];
-      mem_b_wdata <= capture_low_in_b ? cap_data[63:0] : cap_data[127:64];
       engine_access <= 1'b0;
     end else if (advance && need_memory) begin
       mem_a_enable <= !low_in_b || !high_in_b;
       mem_b_enable <= low_in_b || high_in_b;
       mem_a_write <= need_write;
       mem_b_write <= need_write;
-      mem_a_addr <= low_in_b ? {engine_slot, engine_high_index[6:1]} : {engine_slot, engine_low_index[6:1]};
-      mem_b_addr <= low_in_b ? {engine_slot, engine_low_index[6:1]} : {engine_slot, engine_high_index[6:1]};
-      mem_a_wdata <= write_swap ? write_high_word : write_low_word;
-      mem_b_wdata <= write_swap ? write_low_word : write_high_word;
       engine_access <= 1'b1;
     end else begin
       mem_a_enable <= 1'b0;
@@ -249,6 +278,21 @@ module lane (
       mem_b_enable <= 1'b0;
       mem_b_write <= 1'b0;
       engine_access <= 1'b0;
+    end
+  end
+
+  // Address and data are taken in every cycle and matter only with an enable.
+  always_ff @(posedge clk) begin
+    if (capture_write) begin
+      mem_a_addr <= capture_low_in_b ? {cap_slot, capture_high_index[6:1]} : {cap_slot, capture_low_index[6:1]};
+      mem_b_addr <= capture_low_in_b ? {cap_slot, capture_low_index[6:1]} : {cap_slot, capture_high_index[6:1]};
+      mem_a_wdata <= capture_low_in_b ? cap_data[127:64] : cap_data[63:0];
+      mem_b_wdata <= capture_low_in_b ? cap_data[63:0] : cap_data[127:64];
+    end else begin
+      mem_a_addr <= low_in_b ? {active_slot, engine_high_index[6:1]} : {active_slot, engine_low_index[6:1]};
+      mem_b_addr <= low_in_b ? {active_slot, engine_low_index[6:1]} : {active_slot, engine_high_index[6:1]};
+      mem_a_wdata <= write_swap ? write_high_word : write_low_word;
+      mem_b_wdata <= write_swap ? write_low_word : write_high_word;
     end
   end
 
@@ -284,24 +328,19 @@ module lane (
   // BUTTERFLY UNIT
   lane_butterfly u_butterfly (
     .clk(engine_clk),
+    .read_clk(read_clk),
     .rst_n(rst_n),
     .issue_valid(need_read),
-    .issue_stage(read_stage),
-    .issue_pair(read_pair),
-    .issue_slot(active_slot),
-    .issue_carrier(active_carrier),
+    .issue_final(read_stage == 3'd7),
     .issue_swap(word_macro(lower_word(read_stage, read_pair))),
+    .twiddle_index(twiddle_index),
     .mem_a_rdata(mem_a_rdata),
     .mem_b_rdata(mem_b_rdata),
     .write_valid(write_valid),
-    .write_stage(write_stage),
-    .write_pair(write_pair),
-    .write_slot(write_slot),
     .write_swap(write_swap),
     .write_low_word(write_low_word),
     .write_high_word(write_high_word),
     .power_valid(power_valid),
-    .power_carrier(power_carrier),
     .power_pair(power_pair),
     .power_data(power_data),
     .power_last(power_last),
@@ -318,7 +357,7 @@ module lane (
       fp_last <= 1'b0;
     end else if (advance && power_valid) begin
       fp_valid <= 1'b1;
-      fp_carrier <= power_carrier;
+      fp_carrier <= final_carrier;
       fp_pair <= power_pair;
       fp_power <= power_data;
       fp_last <= power_last;

@@ -1,24 +1,19 @@
 // Butterfly and power pipeline of a lane, from the frame macro outputs to write-back and power words.
 module lane_butterfly (
   input  logic        clk,              // engine clock, stopped while the engine is frozen
+  input  logic        read_clk,         // read register clock, ticking in engine cycles of even operations
   input  logic        rst_n,
   input  logic        issue_valid,      // a read of a word pair enters the macros
-  input  logic [2:0]  issue_stage,      // 0 to 6 for stages 1 to 7, 7 for the final pass
-  input  logic [5:0]  issue_pair,
-  input  logic [1:0]  issue_slot,
-  input  logic [2:0]  issue_carrier,
+  input  logic        issue_final,      // the read belongs to the final pass
   input  logic        issue_swap,       // lower word of the pair sits in macro B
+  input  logic [6:0]  twiddle_index,    // k of the element that enters the multiplier in this cycle
   input  logic [63:0] mem_a_rdata,
   input  logic [63:0] mem_b_rdata,
   output logic        write_valid,
-  output logic [2:0]  write_stage,
-  output logic [5:0]  write_pair,
-  output logic [1:0]  write_slot,
   output logic        write_swap,       // lower word of the pair sits in macro B
   output logic [63:0] write_low_word,   // lower word of the pair
   output logic [63:0] write_high_word,  // upper word of the pair
   output logic        power_valid,
-  output logic [2:0]  power_carrier,
   output logic [6:0]  power_pair,
   output logic [63:0] power_data,       // power of bin k in the low half, bin k + 128 in the high half
   output logic        power_last,
@@ -27,220 +22,145 @@ module lane_butterfly (
 
   localparam int DEPTH = 7;
 
-  typedef struct packed {
-    logic       valid;
-    logic [2:0] stage;
-    logic [5:0] pair;
-    logic [1:0] slot;
-    logic [2:0] carrier;
-    logic       swap;
-  } tag_t;
-
-  tag_t               tag [1:DEPTH];
+  logic [1:DEPTH]     tag_valid;
+  logic [1:DEPTH]     tag_final;
+  logic [1:DEPTH]     tag_swap;
   logic [63:0]        read_a;
   logic [63:0]        read_b;
-  logic [6:0]         twiddle_index;
-  logic signed [15:0] twiddle_re;
-  logic signed [15:0] twiddle_im;
+  logic               element_one;
+  logic               element_final;
+  logic               element_swap;
+  logic               a_from_b;
+  logic               a_upper;
+  logic               b_from_b;
+  logic               b_upper;
+  logic [63:0]        a_word;
+  logic [63:0]        b_word;
+  logic [31:0]        point_a;
+  logic [31:0]        point_b;
+  logic signed [15:0] a_re;
+  logic signed [15:0] a_im;
+  logic signed [15:0] b_re;
+  logic signed [15:0] b_im;
+  logic signed [16:0] total_re;
+  logic signed [16:0] total_im;
+  logic signed [17:0] gap_re;
+  logic signed [17:0] gap_im;
+  logic signed [15:0] sum_re;
+  logic signed [15:0] sum_im;
+  logic signed [16:0] difference_re;
+  logic signed [16:0] difference_im;
+  logic [31:0]        sum_delay [1:4];
   logic signed [15:0] weight_re;
-  logic signed [15:0] weight_im;
-  logic [63:0]        low_word;
-  logic [63:0]        high_word;
-  logic               final_pass;
-  logic [31:0]        point_a [2];
-  logic [31:0]        point_b [2];
-  logic signed [15:0] sum_re [2];
-  logic signed [15:0] sum_im [2];
-  logic signed [16:0] difference_re [2];
-  logic signed [16:0] difference_im [2];
-  logic signed [15:0] hold_sum_re;
-  logic signed [15:0] hold_sum_im;
-  logic signed [16:0] hold_difference_re;
-  logic signed [16:0] hold_difference_im;
-  logic signed [15:0] element_sum_re;
-  logic signed [15:0] element_sum_im;
-  logic signed [16:0] element_difference_re;
-  logic signed [16:0] element_difference_im;
-  logic               element_power;
-  logic [3:0][16:0]   operand_a;
-  logic [3:0][16:0]   operand_b;
-  logic               power_mode;
-  logic signed [33:0] product_re;
-  logic signed [33:0] product_im;
+  logic signed [16:0] weight_difference;
+  logic signed [16:0] weight_sum;
+  logic signed [32:0] product_re;
+  logic signed [32:0] product_im;
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
   logic [31:0]        first_result;
-  logic [63:0]        sums_early;
-  logic [63:0]        sums_late;
   logic               power_second;
-  tag_t               power_tag;
   logic [6:0]         power_word;
 
   // TAG PIPELINE
+  // Tag k belongs to the read issued k engine cycles earlier.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 1; i <= DEPTH; i++) begin
-        tag[i] <= '0;
-      end
+      tag_valid <= '0;
     end else begin
-      tag[1].valid <= issue_valid;
-      tag[1].stage <= issue_stage;
-      tag[1].pair <= issue_pair;
-      tag[1].slot <= issue_slot;
-      tag[1].carrier <= issue_carrier;
-      tag[1].swap <= issue_swap;
-      for (int i = 2; i <= DEPTH; i++) begin
-        tag[i] <= tag[i-1];
-      end
+      tag_valid <= {issue_valid, tag_valid[1:DEPTH-1]};
     end
   end
 
-  always_comb begin
-    busy = 1'b0;
-    for (int i = 1; i <= DEPTH; i++) begin
-      busy = busy | tag[i].valid;
-    end
+  always_ff @(posedge clk) begin
+    tag_final <= {issue_final, tag_final[1:DEPTH-1]};
+    tag_swap <= {issue_swap, tag_swap[1:DEPTH-1]};
   end
+
+  assign busy = |tag_valid;
 
   // READ REGISTERS
-  always_ff @(posedge clk) begin
+  // Loaded only at the end of even operations, so a read's data stay for the
+  // two cycles of its elements even when a capture write freezes the engine
+  // between them.
+  always_ff @(posedge read_clk) begin
     read_a <= mem_a_rdata;
     read_b <= mem_b_rdata;
   end
 
-  // TWIDDLE
-  // Element 0 is looked up while its read is in the macro, element 1 a cycle later.
-  function automatic logic [6:0] twiddle_of(input logic [2:0] stage, input logic [5:0] pair, input logic element);
-    logic [5:0] span_mask;
-    logic [6:0] base;
-    span_mask = 6'h3F >> stage;
-    base = {pair & span_mask, element};
-    return base << stage;
-  endfunction
+  // ELEMENT SELECTION
+  // Element 0 with tag 3, element 1 with tag 4. Stages 1 to 7 pair the same
+  // half of both words; the final pass pairs the two halves of one word.
+  assign element_one = tag_valid[4];
+  assign element_final = element_one ? tag_final[4] : tag_final[3];
+  assign element_swap = element_one ? tag_swap[4] : tag_swap[3];
 
-  always_comb begin
-    if (tag[2].valid) begin
-      twiddle_index = twiddle_of(tag[2].stage, tag[2].pair, 1'b0);
-    end else begin
-      twiddle_index = twiddle_of(tag[3].stage, tag[3].pair, 1'b1);
+  assign a_from_b = element_swap ^ (element_one && element_final);
+  assign a_upper = element_one && !element_final;
+  assign b_from_b = !element_swap ^ (!element_one && element_final);
+  assign b_upper = element_one || element_final;
+
+  assign a_word = a_from_b ? read_b : read_a;
+  assign b_word = b_from_b ? read_b : read_a;
+  assign point_a = a_upper ? a_word[63:32] : a_word[31:0];
+  assign point_b = b_upper ? b_word[63:32] : b_word[31:0];
+
+  // SUM AND DIFFERENCE
+  assign a_re = point_a[15:0];
+  assign a_im = point_a[31:16];
+  assign b_re = point_b[15:0];
+  assign b_im = point_b[31:16];
+
+  assign total_re = a_re + b_re + 17'sd1;
+  assign total_im = a_im + b_im + 17'sd1;
+  assign gap_re = a_re - b_re + 18'sd1;
+  assign gap_im = a_im - b_im + 18'sd1;
+
+  // the difference reaches +32768, so it keeps 17 bits
+  assign sum_re = total_re[16:1];
+  assign sum_im = total_im[16:1];
+  assign difference_re = gap_re[17:1];
+  assign difference_im = gap_im[17:1];
+
+  // Sums leave one element per cycle and wait for the write-back of their pair.
+  always_ff @(posedge clk) begin
+    sum_delay[1] <= {sum_im, sum_re};
+    for (int i = 2; i <= 4; i++) begin
+      sum_delay[i] <= sum_delay[i-1];
     end
   end
 
+  // TWIDDLE
   lane_twiddle u_twiddle (
     .index(twiddle_index),
-    .weight_re(twiddle_re),
-    .weight_im(twiddle_im)
+    .weight_re(weight_re),
+    .weight_difference(weight_difference),
+    .weight_sum(weight_sum)
   );
 
-  always_ff @(posedge clk) begin
-    weight_re <= twiddle_re;
-    weight_im <= twiddle_im;
-  end
-
-  // SUMS AND DIFFERENCES
-  // Stages 1 to 7 pair the same half of both words; the final pass pairs
-  // the two halves of each word.
-  assign low_word = tag[3].swap ? read_b : read_a;
-  assign high_word = tag[3].swap ? read_a : read_b;
-  assign final_pass = (tag[3].stage == 3'd7);
-
-  assign point_a[0] = low_word[31:0];
-  assign point_b[0] = final_pass ? low_word[63:32] : high_word[31:0];
-  assign point_a[1] = final_pass ? high_word[31:0] : low_word[63:32];
-  assign point_b[1] = high_word[63:32];
-
-  for (genvar e = 0; e < 2; e++) begin : g_element
-    logic signed [15:0] a_re;
-    logic signed [15:0] a_im;
-    logic signed [15:0] b_re;
-    logic signed [15:0] b_im;
-    logic signed [16:0] total_re;
-    logic signed [16:0] total_im;
-    logic signed [17:0] gap_re;
-    logic signed [17:0] gap_im;
-
-    assign a_re = point_a[e][15:0];
-    assign a_im = point_a[e][31:16];
-    assign b_re = point_b[e][15:0];
-    assign b_im = point_b[e][31:16];
-
-    assign total_re = a_re + b_re + 17'sd1;
-    assign total_im = a_im + b_im + 17'sd1;
-    assign gap_re = a_re - b_re + 18'sd1;
-    assign gap_im = a_im - b_im + 18'sd1;
-
-    // the difference reaches +32768, so it keeps 17 bits
-    assign sum_re[e] = total_re[16:1];
-    assign sum_im[e] = total_im[16:1];
-    assign difference_re[e] = gap_re[17:1];
-    assign difference_im[e] = gap_im[17:1];
-  end
-
-  // ELEMENT 1 HOLD
-  always_ff @(posedge clk) begin
-    hold_sum_re <= sum_re[1];
-    hold_sum_im <= sum_im[1];
-    hold_difference_re <= difference_re[1];
-    hold_difference_im <= difference_im[1];
-  end
-
-  // MULTIPLIER OPERANDS
-  always_comb begin
-    if (tag[3].valid) begin
-      element_sum_re = sum_re[0];
-      element_sum_im = sum_im[0];
-      element_difference_re = difference_re[0];
-      element_difference_im = difference_im[0];
-      element_power = final_pass;
-    end else begin
-      element_sum_re = hold_sum_re;
-      element_sum_im = hold_sum_im;
-      element_difference_re = hold_difference_re;
-      element_difference_im = hold_difference_im;
-      element_power = (tag[4].stage == 3'd7);
-    end
-  end
-
-  // Twiddle product: P1 = d.re W.re, P2 = d.im W.im, P3 = d.re W.im, P4 = d.im W.re.
-  // Power: P1 + P2 = |X0|^2 from the sum, P3 + P4 = |X1|^2 from the difference.
-  always_comb begin
-    power_mode = element_power;
-    if (element_power) begin
-      operand_a[0] = {element_sum_re[15], element_sum_re};
-      operand_b[0] = {element_sum_re[15], element_sum_re};
-      operand_a[1] = {element_sum_im[15], element_sum_im};
-      operand_b[1] = {element_sum_im[15], element_sum_im};
-      operand_b[2] = element_difference_re;
-      operand_b[3] = element_difference_im;
-    end else begin
-      operand_a[0] = element_difference_re;
-      operand_b[0] = {weight_re[15], weight_re};
-      operand_a[1] = element_difference_im;
-      operand_b[1] = {weight_im[15], weight_im};
-      operand_b[2] = {weight_im[15], weight_im};
-      operand_b[3] = {weight_re[15], weight_re};
-    end
-    operand_a[2] = element_difference_re;
-    operand_a[3] = element_difference_im;
-  end
-
+  // MULTIPLIER
   lane_multiplier u_multiplier (
     .clk(clk),
-    .power_mode(power_mode),
-    .operand_a(operand_a),
-    .operand_b(operand_b),
-    .sum_re(product_re),
-    .sum_im(product_im)
+    .power_mode(element_final),
+    .sum_re(sum_re),
+    .sum_im(sum_im),
+    .difference_re(difference_re),
+    .difference_im(difference_im),
+    .weight_re(weight_re),
+    .weight_difference(weight_difference),
+    .weight_sum(weight_sum),
+    .result_re(product_re),
+    .result_im(product_im)
   );
 
   // ROUND AND SATURATE
-  function automatic logic signed [15:0] saturate(input logic signed [33:0] value);
-    logic signed [18:0] shifted;
-    shifted = value[33:15];
-    if (shifted > 19'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [32:0] value);
+    logic signed [17:0] shifted;
+    shifted = value[32:15];
+    if (shifted > 18'sd32767) begin
       return 16'sh7FFF;
     end
-    if (shifted < -19'sd32768) begin
+    if (shifted < -18'sd32768) begin
       return 16'sh8000;
     end
     return shifted[15:0];
@@ -254,32 +174,26 @@ module lane_butterfly (
   end
 
   // WRITE-BACK
-  always_ff @(posedge clk) begin
-    if (tag[3].valid) begin
-      sums_early <= {sum_im[1], sum_re[1], sum_im[0], sum_re[0]};
-    end
-    if (tag[5].valid) begin
-      sums_late <= sums_early;
-    end
-  end
-
-  assign write_valid = tag[7].valid && (tag[7].stage != 3'd7);
-  assign write_stage = tag[7].stage;
-  assign write_pair = tag[7].pair;
-  assign write_slot = tag[7].slot;
-  assign write_swap = tag[7].swap;
-  assign write_low_word = sums_late;
+  assign write_valid = tag_valid[7] && !tag_final[7];
+  assign write_swap = tag_swap[7];
+  assign write_low_word = {sum_delay[3], sum_delay[4]};
   assign write_high_word = {result_im, result_re, first_result};
 
   // POWER WORDS
-  // Word 2i leaves with tag 6 and word 2i+1 with tag 7; bin pair k = bitrev7(word).
-  assign power_second = tag[7].valid && (tag[7].stage == 3'd7);
-  assign power_tag = power_second ? tag[7] : tag[6];
-  assign power_valid = power_second || (tag[6].valid && (tag[6].stage == 3'd7));
-  assign power_word = {power_tag.pair, power_second};
-  assign power_carrier = power_tag.carrier;
+  // Word 2i leaves with tag 6 and word 2i+1 with tag 7, so the words of a
+  // frame leave in order and a count names them; bin pair k = bitrev7(word).
+  assign power_second = tag_valid[7] && tag_final[7];
+  assign power_valid = power_second || (tag_valid[6] && tag_final[6]);
   assign power_data = {product_im[31:0], product_re[31:0]};
   assign power_last = (power_word == 7'd127);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power_word <= 7'd0;
+    end else if (power_valid) begin
+      power_word <= power_word + 7'd1;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 7; i++) begin

@@ -1,57 +1,83 @@
-// Three-stage complex multiplier of the lane: operands, products, sums.
+// Complex multiplier of the lane from three products, with a squarer for the final pass: operands, products, sums.
 module lane_multiplier (
   input  logic               clk,
-  input  logic               power_mode,     // squares summed instead of a twiddle product
-  input  logic [3:0][16:0]   operand_a,
-  input  logic [3:0][16:0]   operand_b,
-  output logic signed [33:0] sum_re,         // P1 - P2 + 2^14, or P1 + P2 in power mode
-  output logic signed [33:0] sum_im          // P3 + P4 + 2^14, or P3 + P4 in power mode
+  input  logic               power_mode,         // squares summed instead of a twiddle product
+  input  logic signed [15:0] sum_re,             // s, used in power mode
+  input  logic signed [15:0] sum_im,
+  input  logic signed [16:0] difference_re,      // d
+  input  logic signed [16:0] difference_im,
+  input  logic signed [15:0] weight_re,          // W.re
+  input  logic signed [16:0] weight_difference,  // W.im - W.re
+  input  logic signed [16:0] weight_sum,         // W.re + W.im
+  output logic signed [32:0] result_re,          // d.re W.re - d.im W.im + 2^14, or |s|^2 in power mode
+  output logic signed [32:0] result_im           // d.re W.im + d.im W.re + 2^14, or |d|^2 in power mode
 );
 
-  logic [3:0][16:0]   left;
-  logic [3:0][16:0]   right;
+  logic signed [17:0] common_left;
+  logic signed [15:0] common_right;
+  logic signed [16:0] im_left;
+  logic signed [16:0] im_right;
+  logic signed [16:0] re_left;
+  logic signed [16:0] re_right;
+  logic signed [16:0] square_operand;
   logic               power_operands;
+  logic signed [31:0] product_common;
+  logic signed [31:0] product_im;
+  logic signed [31:0] product_re;
+  logic [30:0]        product_square;
   logic               power_products;
-  logic signed [33:0] product [4];
-  logic signed [33:0] rounding;
+  logic signed [33:0] full_common;
+  logic signed [33:0] full_im;
+  logic signed [33:0] full_re;
+  logic signed [33:0] full_square;
+  logic signed [32:0] rounding;
+  logic signed [32:0] im_addend;
 
   // OPERAND REGISTERS
+  // Twiddle: common = W.re (d.re + d.im), im = d.re (W.im - W.re), re = d.im (W.re + W.im),
+  // so re = common - re and im = common + im. Power: common = s.re^2, re = -s.im^2,
+  // im = d.re^2 and the squarer gives d.im^2.
   always_ff @(posedge clk) begin
-    left <= operand_a;
-    right <= operand_b;
     power_operands <= power_mode;
+    im_left <= difference_re;
+    square_operand <= difference_im;
+    if (power_mode) begin
+      common_left <= 18'(sum_re);
+      common_right <= sum_re;
+      im_right <= difference_re;
+      re_left <= 17'(sum_im);
+      re_right <= -17'(sum_im);
+    end else begin
+      common_left <= 18'(difference_re) + 18'(difference_im);
+      common_right <= weight_re;
+      im_right <= weight_difference;
+      re_left <= difference_im;
+      re_right <= weight_sum;
+    end
   end
 
   // PRODUCTS
-  for (genvar x = 0; x < 4; x++) begin : g_product
-    logic signed [16:0] left_value;
-    logic signed [16:0] right_value;
-    logic signed [33:0] product_value;
-
-    assign left_value = left[x];
-    assign right_value = right[x];
-
-    always_ff @(posedge clk) begin
-      product_value <= left_value * right_value;
-    end
-
-    assign product[x] = product_value;
-  end
+  // Every product fits 32 bits: |d| <= 2^15 per part and |W.im -/+ W.re| < 46341.
+  assign full_common = common_left * common_right;
+  assign full_im = im_left * im_right;
+  assign full_re = re_left * re_right;
+  assign full_square = square_operand * square_operand;
 
   always_ff @(posedge clk) begin
     power_products <= power_operands;
+    product_common <= full_common[31:0];
+    product_im <= full_im[31:0];
+    product_re <= full_re[31:0];
+    product_square <= full_square[30:0];
   end
 
   // SUMS
-  assign rounding = power_products ? 34'sd0 : 34'sd16384;
+  assign rounding = power_products ? 33'sd0 : 33'sd16384;
+  assign im_addend = power_products ? $signed({2'b00, product_square}) : 33'(product_common);
 
   always_ff @(posedge clk) begin
-    if (power_products) begin
-      sum_re <= product[0] + product[1];
-    end else begin
-      sum_re <= product[0] - product[1] + 34'sd16384;
-    end
-    sum_im <= product[2] + product[3] + rounding;
+    result_re <= 33'(product_common) - 33'(product_re) + rounding;
+    result_im <= 33'(product_im) + im_addend + rounding;
   end
 
 endmodule
