@@ -128,10 +128,13 @@ dwell accumulates.
 Lane queues and arbitration
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each lane's words enter a three-entry queue. ``fp_ready`` is a flop set when
-the queue will have a free entry in the next cycle. In every cycle one bank
+Each lane's words enter a two-entry queue. In every cycle one bank
 arbitrates, and the queue offers it its oldest word for that bank, which may
-overtake older words for the other bank. Words of one bank, and so all updates
+overtake an older word for the other bank. ``fp_ready`` is a flop set when the
+queue will have a free entry in the next cycle, or when the arbiter will take
+one of its words in the next cycle. The grant of the next cycle is known a
+cycle ahead, because it depends only on the queues' contents and the turn bit
+of the other bank, which the current cycle does not change. Words of one bank, and so all updates
 of one word, keep the order in which the lane sent them. The final pass sends
 the pairs bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and
 often repeat a bank twice in a row; with the overtaking the queue still takes
@@ -141,9 +144,9 @@ When the last word of a frame overtakes an older word of its frame, the older
 word takes over the last-word mark, so the frame's last write is always the
 one that carries it.
 
-Each bank has an arbiter that grants one read every second cycle, in the cycle
-before the bank's read cycle. Its clients are the lane queues and the peak
-search. The post-reset clear owns both banks while it runs and nobody else is
+One arbiter grants one read in every cycle, to the bank whose read cycle
+follows, so each bank gets a grant every second cycle. Its clients are the
+lane queues and the peak search. The post-reset clear owns both banks while it runs and nobody else is
 granted. Otherwise:
 
 1. A lane word for the bank is granted before the peak search.
@@ -160,7 +163,10 @@ exactly three cycles later.
 Read-add-write pipeline
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-For a word granted in cycle t - 1 the bank works as follows:
+The banks share one read-add-write pipeline. Its stages hold operations of
+the two banks in turn, and one register drives the data pins of both banks,
+since only one bank writes in any cycle. For a word granted in cycle t - 1 the
+bank works as follows:
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +182,7 @@ For a word granted in cycle t - 1 the bank works as follows:
      - bank output captured in flops with no logic before them
    * - t + 2
      - old sum (captured or forwarded) plus power, saturated; the result is
-       registered at the bank's data pins
+       registered at the banks' data pins
    * - t + 3
      - bank write
    * - t + 4
@@ -184,7 +190,9 @@ For a word granted in cycle t - 1 the bank works as follows:
 
 The next word of the same bank is read in cycle t + 2, before the write of
 cycle t + 3 has landed. If it has the same address, its old sum is taken from
-the registered result of the previous word instead of the bank. A word read in
+the registered result of the previous word instead of the bank. The pipeline
+keeps a copy of the result register from one cycle earlier for this, because
+the result register itself holds the other bank's sum by then. A word read in
 cycle t + 4 or later sees the write. Forwarding from the one previous word of
 the bank is therefore enough, and two updates of one word always leave exactly
 the sum of both, whichever lanes they came from and however close together
@@ -229,10 +237,14 @@ sums the search reads.
 The search then reads and clears every word of both banks, one carrier after
 the other. Words 2j and 2j + 1 of a carrier (pairs k = 2j and 2j + 1) differ
 in one address bit, so they sit at the same address {c, j} of the two banks.
-The search reads them as a group, one word per cycle, and tests bins 2j - 1
-and 2j of both halves when both have arrived. A carrier takes 65 groups, 130
-read cycles: j = 0 to 63 and then j = 0 again, which brings bins 0, 1, 128 and
-129 back as the neighbours of bins 127, 128, 255 and 0. The first read of
+The search reads them as a group and tests bins 2j - 1 and 2j when both
+words have arrived, those of the low halves in one cycle and those of the
+high halves in the next, with one test unit. It asks for the next group one
+cycle after both reads of a group were granted, so its words never arrive
+before the high halves of the group before have been tested, and a group
+takes three cycles. A carrier takes 65 groups, 195 cycles: j = 0 to 63 and
+then j = 0 again, which brings bins 0, 1, 128 and 129 back as the neighbours
+of bins 127, 128, 255 and 0. The first read of
 words 0 and 1 leaves them as they were; every later read writes zero.
 
 For each carrier the search finds, in the sums P[0..255] of the dwell, the
@@ -265,15 +277,15 @@ t + 1 whether a word offered in cycle t moved. It therefore offers each word
 for one cycle and leaves ``pk_valid`` low in the next: if the word did not
 move it is offered again one cycle later, and otherwise the next word is
 offered. ``pk_valid`` is never high in two cycles in a row, so with
-``pk_ready`` held high the stream carries one word every two cycles. A two-word
-buffer (the word being offered and one behind it) decouples the search from
-the stream. ``peak_done`` is high for one cycle, two cycles after the
+``pk_ready`` held high the stream carries one word every two cycles. The
+search's output register holds the word behind the one being offered. ``peak_done`` is high for one cycle, two cycles after the
 ``pk_last`` word moved.
 
-With ``pk_ready`` held high a search takes 1,191 cycles from ``peak_start`` to
-``peak_done`` (measured by the unit bench), of which 1,040 are bank reads; most
-of the rest is the six words per carrier at two cycles each, which the search
-sends before it reads the next carrier.
+With ``pk_ready`` held high and no lane traffic a search takes 1,694 cycles
+from ``peak_start`` to ``peak_done`` (measured by the unit bench), of which
+1,560 are the 8 x 65 groups of three cycles; most of the rest is the six
+words per carrier at two cycles each, which the search sends before it reads
+the next carrier.
 
 Clock gating
 ^^^^^^^^^^^^

@@ -1,4 +1,4 @@
-// Three-entry queue of one lane's final-pass words; the oldest word for the arbitrating bank goes first.
+// Two-entry queue of one lane's final-pass words; the oldest word for the arbitrating bank goes first.
 module acc_lane_queue (
   input  logic        clk,
   input  logic        rst_n,
@@ -11,23 +11,21 @@ module acc_lane_queue (
   input  logic [63:0] in_power,
   input  logic        in_last,
   output logic        head_valid,
-  output logic [8:0]  head_addr,
-  output logic [63:0] head_power,
+  output logic        head_select,
+  output logic [1:0][8:0]  entry_addr,
+  output logic [1:0][63:0] entry_power,
   output logic        head_last,
   input  logic        pop,
+  output logic        next_request,
+  input  logic        next_grant,
   output logic        empty
 );
 
-  localparam int DEPTH = 3;
-
-  // ENTRIES, OLDEST AT INDEX 0
-  logic [1:0]             count;
-  logic [1:0]             count_next;
-  logic [DEPTH-1:0]       valid;
-  logic [DEPTH-1:0]       bank;
-  logic [DEPTH-1:0][8:0]  addr;
-  logic [DEPTH-1:0][63:0] power;
-  logic [DEPTH-1:0]       last;
+  // ENTRIES IN FIXED PLACES, WITH THE PLACE OF THE OLDEST
+  logic [1:0]      valid;
+  logic [1:0]      bank;
+  logic [1:0]      last;
+  logic            oldest;
 
   // INCOMING WORD
   logic       push;
@@ -38,77 +36,71 @@ module acc_lane_queue (
   assign in_bank = ^{in_carrier, in_pair};
   assign in_addr = {in_carrier, in_pair[6:1]};
 
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      valid[index] = (2'(index) < count);
-    end
-  end
-
   // OLDEST ENTRY FOR THE BANK THAT ARBITRATES NOW
   // Words of one bank keep their order, so updates of one word never swap.
-  logic [1:0] chosen;
-  logic       found;
+  logic [1:0] match;
+  logic       chosen;
 
-  always_comb begin
-    chosen = 2'd0;
-    found = 1'b0;
-    for (int index = DEPTH - 1; index >= 0; index--) begin
-      if (valid[index] && bank[index] == slot_bank) begin
-        chosen = 2'(index);
-        found = 1'b1;
-      end
-    end
-  end
+  assign match[0] = valid[0] && (bank[0] == slot_bank);
+  assign match[1] = valid[1] && (bank[1] == slot_bank);
+  assign chosen = (match == 2'b11) ? oldest : match[1];
 
   // A frame's last word that overtakes an older word hands its mark to that
   // word, which is then the frame's last write.
-  assign head_valid = found;
-  assign head_addr = addr[chosen];
-  assign head_power = power[chosen];
-  assign head_last = last[chosen] && (chosen == 2'd0);
-  assign empty = (count == 2'd0);
+  assign head_valid = |match;
+  assign head_select = chosen;
+  assign head_last = last[chosen] && (!valid[!chosen] || oldest == chosen);
+  assign empty = (valid == 2'b00);
 
-  // OCCUPANCY
+  // PLACES AFTER THIS CYCLE
+  logic [1:0] remain;
+  logic       target;
+  logic [1:0] valid_next;
+  logic [1:0] bank_next;
+
+  assign remain[0] = valid[0] && !(pop && chosen == 1'b0);
+  assign remain[1] = valid[1] && !(pop && chosen == 1'b1);
+  assign target = remain[0];
+
   always_comb begin
-    count_next = count;
-    if (push && !pop) begin
-      count_next = count + 2'd1;
-    end
-    if (pop && !push) begin
-      count_next = count - 2'd1;
+    valid_next = remain;
+    bank_next = bank;
+    if (push) begin
+      valid_next[target] = 1'b1;
+      bank_next[target] = in_bank;
     end
   end
+
+  // The other bank arbitrates in the next cycle; a lane the arbiter will serve
+  // then may take a word into a full queue.
+  assign next_request = (valid_next[0] && bank_next[0] != slot_bank) || (valid_next[1] && bank_next[1] != slot_bank);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
+      valid <= 2'b00;
+      oldest <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      count <= count_next;
-      in_ready <= !hold && (count_next != 2'(DEPTH));
+      valid <= valid_next;
+      if (push) begin
+        oldest <= remain[!target] ? !target : target;
+      end else if (pop) begin
+        oldest <= !chosen;
+      end
+      in_ready <= !hold && (valid_next != 2'b11 || next_grant);
     end
   end
 
-  // SHIFT ABOVE THE POPPED ENTRY, APPEND THE NEW WORD
-  logic [1:0] append;
-
-  assign append = pop ? count - 2'd1 : count;
-
+  // ENTRY CONTENTS
   always_ff @(posedge clk) begin
-    for (int index = 0; index < DEPTH; index++) begin
-      if (pop && 2'(index) >= chosen && index < DEPTH - 1) begin
-        bank[index] <= bank[index + 1];
-        addr[index] <= addr[index + 1];
-        power[index] <= power[index + 1];
-        last[index] <= last[index + 1];
-      end
-      if (pop && last[chosen] && chosen != 2'd0 && 2'(index) == chosen - 2'd1) begin
+    for (int index = 0; index < 2; index++) begin
+      if (pop && last[chosen] && chosen != 1'(index) && !head_last) begin
         last[index] <= 1'b1;
       end
-      if (push && 2'(index) == append) begin
+      if (push && target == 1'(index)) begin
         bank[index] <= in_bank;
-        addr[index] <= in_addr;
-        power[index] <= in_power;
+        entry_addr[index] <= in_addr;
+        entry_power[index] <= in_power;
         last[index] <= in_last;
       end
     end

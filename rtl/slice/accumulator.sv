@@ -75,12 +75,15 @@ module accumulator
 
   // LANE QUEUES
   // Each queue offers its oldest word for the bank that arbitrates in this cycle.
-  logic [LANES-1:0]       head_valid;
-  logic [LANES-1:0][8:0]  head_addr;
-  logic [LANES-1:0][63:0] head_power;
-  logic [LANES-1:0]       head_last;
-  logic [LANES-1:0]       queue_empty;
-  logic [LANES-1:0]       pop;
+  logic [LANES-1:0]            head_valid;
+  logic [LANES-1:0]            head_select;
+  logic [LANES-1:0][1:0][8:0]  entry_addr;
+  logic [LANES-1:0][1:0][63:0] entry_power;
+  logic [LANES-1:0]            head_last;
+  logic [LANES-1:0]            queue_empty;
+  logic [LANES-1:0]            lane_grant;
+  logic [LANES-1:0]            next_request;
+  logic [LANES-1:0]            next_grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     acc_lane_queue u_queue (
@@ -95,92 +98,89 @@ module accumulator
       .in_power(fp_power[lane]),
       .in_last(fp_last[lane]),
       .head_valid(head_valid[lane]),
-      .head_addr(head_addr[lane]),
-      .head_power(head_power[lane]),
+      .head_select(head_select[lane]),
+      .entry_addr(entry_addr[lane]),
+      .entry_power(entry_power[lane]),
       .head_last(head_last[lane]),
-      .pop(pop[lane]),
+      .pop(lane_grant[lane]),
+      .next_request(next_request[lane]),
+      .next_grant(next_grant[lane]),
       .empty(queue_empty[lane])
     );
   end
 
   // PEAK SEARCH REQUESTS AND RESULTS
-  logic [1:0]      peak_request;
-  logic [8:0]      peak_addr;
-  logic            peak_zero;
-  logic [1:0]      peak_grant;
-  logic [1:0]      result_valid;
-  logic [1:0][8:0] result_addr;
-  logic [1:0]      result_zero;
-  logic [1:0][63:0] result_data;
+  logic [1:0]  peak_request;
+  logic [8:0]  peak_addr;
+  logic        peak_zero;
+  logic        peak_grant;
+  logic        result_valid;
+  logic        result_bank;
+  logic [8:0]  result_addr;
+  logic        result_zero;
+  logic [63:0] result_data;
 
-  // BANK ARBITERS AND PIPELINES
-  logic [1:0][LANES-1:0] lane_request;
-  logic [1:0][LANES-1:0] lane_grant;
-  logic [1:0]            slot;
-  logic [1:0]            bank_enable;
-  logic [1:0]            bank_write;
-  logic [1:0][8:0]       bank_addr;
-  logic [1:0][63:0]      bank_wdata;
-  logic [1:0][63:0]      bank_rdata;
-  logic [1:0]            sat_set;
-  logic [1:0][2:0]       sat_carrier;
-  logic [1:0]            done;
-  logic [1:0][2:0]       done_carrier;
-  logic [1:0]            pipe_busy;
+  // ARBITER AND READ-ADD-WRITE PIPELINE
+  // Bank 0 arbitrates in phase 0 cycles, bank 1 in phase 1 cycles.
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][8:0]  bank_addr;
+  logic [63:0]      bank_wdata;
+  logic [1:0][63:0] bank_rdata;
+  logic             sat_set;
+  logic [2:0]       sat_carrier;
+  logic             done;
+  logic [2:0]       done_carrier;
+  logic             pipe_busy;
 
-  assign slot[0] = !phase;
-  assign slot[1] = phase;
+  acc_bank_arbiter #(
+    .LANES(LANES)
+  ) u_arbiter (
+    .clk(acc_clk),
+    .rst_n(rst_n),
+    .slot_bank(phase),
+    .clear_busy(clear_busy),
+    .lane_request(head_valid),
+    .peak_request(peak_request),
+    .next_request(next_request),
+    .lane_grant(lane_grant),
+    .peak_grant(peak_grant),
+    .next_grant(next_grant)
+  );
 
-  for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
-    assign lane_request[bank] = head_valid;
-
-    acc_bank_arbiter #(
-      .LANES(LANES)
-    ) u_arbiter (
-      .clk(acc_clk),
-      .rst_n(rst_n),
-      .slot(slot[bank]),
-      .clear_busy(clear_busy),
-      .lane_request(lane_request[bank]),
-      .peak_request(peak_request[bank]),
-      .lane_grant(lane_grant[bank]),
-      .peak_grant(peak_grant[bank])
-    );
-
-    acc_bank_pipe #(
-      .LANES(LANES)
-    ) u_pipe (
-      .clk(acc_clk),
-      .rst_n(rst_n),
-      .slot(slot[bank]),
-      .clear_busy(clear_busy),
-      .clear_addr(clear_addr),
-      .acc_shift(acc_shift),
-      .lane_grant(lane_grant[bank]),
-      .lane_addr(head_addr),
-      .lane_power(head_power),
-      .lane_last(head_last),
-      .peak_grant(peak_grant[bank]),
-      .peak_addr(peak_addr),
-      .peak_zero(peak_zero),
-      .bank_enable(bank_enable[bank]),
-      .bank_write(bank_write[bank]),
-      .bank_addr(bank_addr[bank]),
-      .bank_wdata(bank_wdata[bank]),
-      .bank_rdata(bank_rdata[bank]),
-      .result_valid(result_valid[bank]),
-      .result_addr(result_addr[bank]),
-      .result_zero(result_zero[bank]),
-      .result_data(result_data[bank]),
-      .sat_set(sat_set[bank]),
-      .sat_carrier(sat_carrier[bank]),
-      .done(done[bank]),
-      .done_carrier(done_carrier[bank]),
-      .busy(pipe_busy[bank])
-    );
-  end
-
-  assign pop = lane_grant[0] | lane_grant[1];
+  acc_bank_pipe #(
+    .LANES(LANES)
+  ) u_pipe (
+    .clk(acc_clk),
+    .rst_n(rst_n),
+    .slot_bank(phase),
+    .clear_busy(clear_busy),
+    .clear_addr(clear_addr),
+    .acc_shift(acc_shift),
+    .lane_grant(lane_grant),
+    .lane_select(head_select),
+    .lane_addr(entry_addr),
+    .lane_power(entry_power),
+    .lane_last(head_last),
+    .peak_grant(peak_grant),
+    .peak_addr(peak_addr),
+    .peak_zero(peak_zero),
+    .bank_enable(bank_enable),
+    .bank_write(bank_write),
+    .bank_addr(bank_addr),
+    .bank_wdata(bank_wdata),
+    .bank_rdata(bank_rdata),
+    .result_valid(result_valid),
+    .result_bank(result_bank),
+    .result_addr(result_addr),
+    .result_zero(result_zero),
+    .result_data(result_data),
+    .sat_set(sat_set),
+    .sat_carrier(sat_carrier),
+    .done(done),
+    .done_carrier(done_carrier),
+    .busy(pipe_busy)
+  );
 
   // BANKS
   sram_512x64 u_bank0 (
@@ -188,7 +188,7 @@ module accumulator
     .enable(bank_enable[0] && rst_n),
     .write(bank_write[0]),
     .addr(bank_addr[0]),
-    .wdata(bank_wdata[0]),
+    .wdata(bank_wdata),
     .rdata(bank_rdata[0])
   );
 
@@ -197,29 +197,17 @@ module accumulator
     .enable(bank_enable[1] && rst_n),
     .write(bank_write[1]),
     .addr(bank_addr[1]),
-    .wdata(bank_wdata[1]),
+    .wdata(bank_wdata),
     .rdata(bank_rdata[1])
   );
 
   // PEAK SEARCH
-  // The banks compute in opposite phases, so at most one result arrives per cycle.
-  logic        any_result;
-  logic        any_result_bank;
-  logic [8:0]  any_result_addr;
-  logic        any_result_zero;
-  logic [63:0] any_result_data;
   logic        word_valid;
   logic        word_ready;
   logic [2:0]  word_carrier;
   logic [2:0]  word_index;
   logic [31:0] word_data;
   logic        word_last;
-
-  assign any_result = result_valid[0] || result_valid[1];
-  assign any_result_bank = result_valid[1];
-  assign any_result_addr = result_valid[1] ? result_addr[1] : result_addr[0];
-  assign any_result_zero = result_valid[1] ? result_zero[1] : result_zero[0];
-  assign any_result_data = result_valid[1] ? result_data[1] : result_data[0];
 
   peak_search u_peak (
     .clk(peak_clk),
@@ -234,11 +222,12 @@ module accumulator
     .request_addr(peak_addr),
     .request_zero(peak_zero),
     .grant(peak_grant),
-    .result_valid(any_result),
-    .result_bank(any_result_bank),
-    .result_addr(any_result_addr),
-    .result_zero(any_result_zero),
-    .result_data(any_result_data),
+    .grant_bank(phase),
+    .result_valid(result_valid),
+    .result_bank(result_bank),
+    .result_addr(result_addr),
+    .result_zero(result_zero),
+    .result_data(result_data),
     .out_valid(word_valid),
     .out_ready(word_ready),
     .out_carrier(word_carrier),
@@ -268,7 +257,7 @@ module accumulator
   );
 
   // GATE ENABLES, OPEN DURING RESET
-  assign acc_active = !rst_n || clear_busy || (|fp_valid) || !(&queue_empty) || (|pipe_busy) || (|peak_request);
+  assign acc_active = !rst_n || clear_busy || (|fp_valid) || !(&queue_empty) || pipe_busy || (|peak_request);
   assign peak_active = !rst_n || peak_start || peak_busy;
 
   // FRAME END AND SATURATION FLAGS
@@ -277,11 +266,9 @@ module accumulator
       frame_done <= 1'b0;
       frame_carrier <= 3'd0;
     end else begin
-      frame_done <= done[0] || done[1];
-      if (done[1]) begin
-        frame_carrier <= done_carrier[1];
-      end else if (done[0]) begin
-        frame_carrier <= done_carrier[0];
+      frame_done <= done;
+      if (done) begin
+        frame_carrier <= done_carrier;
       end
     end
   end
@@ -291,7 +278,7 @@ module accumulator
       sat <= 8'd0;
     end else begin
       for (int carrier = 0; carrier < 8; carrier++) begin
-        if ((sat_set[0] && sat_carrier[0] == 3'(carrier)) || (sat_set[1] && sat_carrier[1] == 3'(carrier))) begin
+        if (sat_set && sat_carrier == 3'(carrier)) begin
           sat[carrier] <= 1'b1;
         end else if (dwell_start) begin
           sat[carrier] <= 1'b0;

@@ -1,4 +1,4 @@
-// Peak word stream to the top, driven from flops, with a registered ready and one word of buffer.
+// Peak word stream to the top, driven from flops, with a registered ready.
 module peak_out (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,26 +17,18 @@ module peak_out (
   output logic        peak_done
 );
 
-  // BUFFER WORD BEHIND THE OFFERED ONE
-  logic        buffer_valid;
-  logic [2:0]  buffer_carrier;
-  logic [2:0]  buffer_index;
-  logic [31:0] buffer_data;
-  logic        buffer_last;
-
   // OFFER STATE
   logic ready_q;
   logic offered;
   logic holding;
   logic taken;
-  logic free;
   logic holding_next;
 
   // The word offered in the previous cycle moved if the top was ready then.
+  // The search's output register is the word behind the offered one.
   assign taken = offered && ready_q;
-  assign free = !holding || taken;
-  assign holding_next = (holding && !taken) || (free && buffer_valid);
-  assign in_ready = !buffer_valid;
+  assign in_ready = !holding || taken;
+  assign holding_next = (holding && !taken) || in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -44,40 +36,28 @@ module peak_out (
       offered <= 1'b0;
       holding <= 1'b0;
       pk_valid <= 1'b0;
-      buffer_valid <= 1'b0;
       peak_done <= 1'b0;
     end else begin
       ready_q <= pk_ready;
       offered <= pk_valid;
       holding <= holding_next;
       pk_valid <= holding_next && !pk_valid;
-      buffer_valid <= (buffer_valid && !free) || (in_valid && in_ready);
       peak_done <= taken && pk_last;
     end
   end
 
-  // INPUT TO BUFFER
-  always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      buffer_carrier <= in_carrier;
-      buffer_index <= in_index;
-      buffer_data <= in_data;
-      buffer_last <= in_last;
-    end
-  end
-
-  // BUFFER TO OFFERED WORD
+  // SEARCH WORD TO OFFERED WORD
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pk_carrier <= 3'd0;
       pk_index <= 3'd0;
       pk_data <= 32'd0;
       pk_last <= 1'b0;
-    end else if (free && buffer_valid) begin
-      pk_carrier <= buffer_carrier;
-      pk_index <= buffer_index;
-      pk_data <= buffer_data;
-      pk_last <= buffer_last;
+    end else if (in_valid && in_ready) begin
+      pk_carrier <= in_carrier;
+      pk_index <= in_index;
+      pk_data <= in_data;
+      pk_last <= in_last;
     end
   end
 

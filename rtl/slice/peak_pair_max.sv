@@ -2,17 +2,20 @@
 module peak_pair_max (
   input  logic        enable_first,
   input  logic        enable_second,
+  input  logic        first_rises,
   input  logic [31:0] earlier,
   input  logic [31:0] first,
   input  logic [31:0] second,
   input  logic [31:0] later,
   input  logic [7:0]  first_bin,
+  output logic        later_rises,
   output logic        key_valid,
   output logic [40:0] key
 );
 
   // Two neighbours can never both be local maxima, so one adder serves both.
-  logic        first_rises;
+  // Whether the first bin rises above the earlier one was found with the
+  // previous pair, where they were the second and the later bin.
   logic        first_holds;
   logic        second_holds;
   logic        first_peaks;
@@ -20,13 +23,13 @@ module peak_pair_max (
   logic        earlier_larger;
   logic        first_larger;
 
-  assign first_rises = first > earlier;
   assign first_holds = first >= second;
   assign second_holds = second >= later;
   assign first_peaks = enable_first && first_rises && first_holds;
   assign second_peaks = enable_second && !first_holds && second_holds;
   assign earlier_larger = earlier >= second;
   assign first_larger = first >= later;
+  assign later_rises = !second_holds;
 
   // SCORE, LOWER BIN WINS A TIE
   logic [31:0] centre;

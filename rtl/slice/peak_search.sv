@@ -11,7 +11,8 @@ module peak_search (
   output logic [1:0]       request_valid,
   output logic [8:0]       request_addr,
   output logic             request_zero,
-  input  logic [1:0]       grant,
+  input  logic             grant,
+  input  logic             grant_bank,
   input  logic             result_valid,
   input  logic             result_bank,
   input  logic [8:0]       result_addr,
@@ -56,11 +57,11 @@ module peak_search (
   logic       word_valid;
   logic       load_word;
 
-  // GROUP COUNTERS
+  // GROUP COUNTERS AND TEST STEPS
   logic [6:0] issue_group;
   logic [6:0] test_group;
-  logic       inserted_low;
-  logic       inserted_high;
+  logic       test_high;
+  logic       key_valid_q;
 
   assign load_word = (state == OUTPUT) && (!word_valid || out_ready);
   assign carrier_end = load_word && (out_word == 3'd5);
@@ -101,7 +102,7 @@ module peak_search (
           end
         end
         DRAIN: begin
-          if (test_group == GROUPS && !inserted_low && !inserted_high) begin
+          if (test_group == GROUPS && !test_high && !key_valid_q) begin
             state <= OUTPUT;
           end
         end
@@ -130,11 +131,15 @@ module peak_search (
   assign busy = (state != IDLE);
 
   // READ REQUESTS, ONE GROUP TO BOTH BANKS
-  logic slots_free;
-  logic issue_load;
+  // A group is issued one cycle after both reads of the previous group were
+  // granted, so its first word arrives only after the previous group's high
+  // bins have been tested.
+  logic [1:0] granted;
+  logic       issue_load;
 
-  assign slots_free = (!request_valid[0] || grant[0]) && (!request_valid[1] || grant[1]);
-  assign issue_load = (state == SCAN) && slots_free && (issue_group != GROUPS);
+  assign granted[0] = grant && !grant_bank;
+  assign granted[1] = grant && grant_bank;
+  assign issue_load = (state == SCAN) && (request_valid == 2'b00) && (issue_group != GROUPS);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +152,7 @@ module peak_search (
       request_valid <= 2'b11;
       issue_group <= issue_group + 7'd1;
     end else begin
-      request_valid <= request_valid & ~grant;
+      request_valid <= request_valid & ~granted;
     end
   end
 
@@ -161,92 +166,100 @@ module peak_search (
   // STAGING OF ONE GROUP'S TWO WORDS
   // Group 64 returns words 0 and 1 with their halves swapped, so the low
   // stream runs on into bins 128 and 129 and the high stream into 0 and 1.
+  // The low halves are tested first; the high halves then move down and are
+  // tested in the next cycle by the same unit.
   logic [1:0]       stage_valid;
   logic [1:0][63:0] stage_data;
-  logic             test_go;
+  logic             test_low;
+  logic             test;
   logic             result_odd;
   logic             result_swap;
 
-  assign test_go = (stage_valid == 2'b11);
+  assign test_low = (stage_valid == 2'b11) && !test_high;
+  assign test = test_low || test_high;
   assign result_odd = result_bank ^ (^result_addr);
   assign result_swap = result_zero && (result_addr[5:0] == 6'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
       stage_valid <= 2'b00;
+      test_high <= 1'b0;
     end else begin
-      stage_valid[0] <= (result_valid && !result_odd) || (stage_valid[0] && !test_go);
-      stage_valid[1] <= (result_valid && result_odd) || (stage_valid[1] && !test_go);
+      stage_valid[0] <= (result_valid && !result_odd) || (stage_valid[0] && !test_high);
+      stage_valid[1] <= (result_valid && result_odd) || (stage_valid[1] && !test_high);
+      test_high <= test_low;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      if (result_swap) begin
-        stage_data[result_odd] <= {result_data[31:0], result_data[63:32]};
-      end else begin
-        stage_data[result_odd] <= result_data;
+    for (int word = 0; word < 2; word++) begin
+      if (result_valid && result_odd == 1'(word)) begin
+        if (result_swap) begin
+          stage_data[word] <= {result_data[31:0], result_data[63:32]};
+        end else begin
+          stage_data[word] <= result_data;
+        end
+      end else if (test_low) begin
+        stage_data[word][31:0] <= stage_data[word][63:32];
       end
     end
   end
 
-  // LOCAL MAXIMUM TESTS OF BINS 2j-1 AND 2j IN BOTH STREAMS
-  logic [1:0][31:0] window_earlier;
-  logic [1:0][31:0] window_first;
-  logic [1:0]       key_valid;
-  logic [1:0][40:0] key;
-  logic [1:0]       key_valid_q;
-  logic [1:0][40:0] key_q;
-  logic [7:0]       first_bin;
-  logic             low_first_enable;
-  logic             low_second_enable;
-  logic             high_enable;
+  // LOCAL MAXIMUM TESTS OF BINS 2j-1 AND 2j, LOW STREAM THEN HIGH STREAM
+  // The window holds bins 2j-2 and 2j-1 of the stream under test and, behind
+  // it, those of the other stream.
+  logic [31:0] window_earlier;
+  logic [31:0] window_first;
+  logic        window_rises;
+  logic [31:0] next_earlier;
+  logic [31:0] next_first;
+  logic        next_rises;
+  logic        later_rises;
+  logic        key_valid;
+  logic [40:0] key;
+  logic [40:0] key_q;
+  logic [7:0]  low_bin;
+  logic        enable_first;
+  logic        enable_second;
 
-  assign first_bin = {test_group, 1'b0} - 8'd1;
-  assign low_first_enable = (test_group != 7'd0);
-  assign low_second_enable = (test_group != 7'd0) && (!env_mode || test_group != LAST_GROUP);
-  assign high_enable = (test_group != 7'd0) && !env_mode;
+  assign low_bin = {test_group, 1'b0} - 8'd1;
+  assign enable_first = (test_group != 7'd0) && (!test_high || !env_mode);
+  assign enable_second = (test_group != 7'd0) && !(env_mode && (test_high || test_group == LAST_GROUP));
 
-  peak_pair_max u_low (
-    .enable_first(low_first_enable),
-    .enable_second(low_second_enable),
-    .earlier(window_earlier[0]),
-    .first(window_first[0]),
+  peak_pair_max u_pair (
+    .enable_first(enable_first),
+    .enable_second(enable_second),
+    .first_rises(window_rises),
+    .earlier(window_earlier),
+    .first(window_first),
     .second(stage_data[0][31:0]),
     .later(stage_data[1][31:0]),
-    .first_bin(first_bin),
-    .key_valid(key_valid[0]),
-    .key(key[0])
-  );
-
-  peak_pair_max u_high (
-    .enable_first(high_enable),
-    .enable_second(high_enable),
-    .earlier(window_earlier[1]),
-    .first(window_first[1]),
-    .second(stage_data[0][63:32]),
-    .later(stage_data[1][63:32]),
-    .first_bin(first_bin ^ 8'h80),
-    .key_valid(key_valid[1]),
-    .key(key[1])
+    .first_bin(test_high ? (low_bin ^ 8'h80) : low_bin),
+    .later_rises(later_rises),
+    .key_valid(key_valid),
+    .key(key)
   );
 
   always_ff @(posedge clk) begin
-    if (test_go) begin
-      key_valid_q <= key_valid;
-      key_q <= key;
-      window_earlier[0] <= stage_data[0][31:0];
-      window_first[0] <= stage_data[1][31:0];
-      window_earlier[1] <= stage_data[0][63:32];
-      window_first[1] <= stage_data[1][63:32];
+    if (test) begin
+      window_earlier <= next_earlier;
+      window_first <= next_first;
+      window_rises <= next_rises;
+      next_earlier <= stage_data[0][31:0];
+      next_first <= stage_data[1][31:0];
+      next_rises <= later_rises;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    key_q <= key;
   end
 
   // BIN-0 POWER, FROM THE CLEARING READ OF WORD 0
   logic [31:0] bin0;
 
   always_ff @(posedge clk) begin
-    if (test_go && test_group == LAST_GROUP) begin
+    if (test_low && test_group == LAST_GROUP) begin
       bin0 <= stage_data[0][63:32];
     end
   end
@@ -254,31 +267,24 @@ module peak_search (
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
       test_group <= 7'd0;
-      inserted_low <= 1'b0;
-      inserted_high <= 1'b0;
+      key_valid_q <= 1'b0;
     end else begin
-      if (test_go) begin
+      if (test_high) begin
         test_group <= test_group + 7'd1;
       end
-      inserted_low <= test_go;
-      inserted_high <= inserted_low;
+      key_valid_q <= test && key_valid;
     end
   end
 
-  // TOP FOUR: LOW STREAM FIRST, HIGH STREAM IN THE NEXT CYCLE
+  // TOP FOUR, ONE KEY PER CYCLE
   logic [3:0][40:0] entry;
-  logic             insert;
-  logic [40:0]      insert_key;
-
-  assign insert = (inserted_low && key_valid_q[0]) || (inserted_high && key_valid_q[1]);
-  assign insert_key = inserted_low ? key_q[0] : key_q[1];
 
   peak_top4 u_list (
     .clk(clk),
     .rst_n(rst_n),
     .clear(scan_enter),
-    .insert(insert),
-    .key(insert_key),
+    .insert(key_valid_q),
+    .key(key_q),
     .entry(entry)
   );
 
