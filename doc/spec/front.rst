@@ -26,15 +26,16 @@ during reset are dropped. A sample then passes one stage per cycle:
    * - 2
      - gain applied to I and Q
    * - 3
-     - products I*I, Q*Q and I*Q
+     - the gained sample is held
    * - 4
-     - \|x\|^2 and the x^2 components, saturated to 16 bits (the taps start here)
+     - products I*I, Q*Q and I*Q
    * - 5
-     - mode selection, and a16 + b16 for x^4
+     - \|x\|^2 and the x^2 components, saturated to 16 bits (the taps start here)
    * - 6
-     - x^4 only: a16*a16 - b16*b16 and 2*a16*b16, rounded
+     - mode selection, and a16 + b16 for x^4
    * - 7
-     - saturation into ``nl_valid``, ``nl_tag``, ``nl_i``, ``nl_q``
+     - x^4 products, rounded and saturated, and mode selection into
+       ``nl_valid``, ``nl_tag``, ``nl_i``, ``nl_q``
 
 A sample at the pins in cycle t appears on the ``nl_`` outputs in cycle t + 8
 in every mode, so samples never overtake one another when the mode changes.
@@ -79,10 +80,10 @@ In x^4, a16 = sat16(I*I - Q*Q) and b16 = sat16(2*I*Q). At I = Q = -2048 the
 term 2*I*Q is 2^23, and b16 saturates to 32767. The RTL takes both x^4
 products from three squares, a16*a16, b16*b16 and (a16 + b16)^2, since
 2*a16*b16 = (a16 + b16)^2 - a16*a16 - b16*b16. Squares cost less than
-products of two different operands, and the result is exact. Stage 6 keeps
+products of two different operands, and the result is exact. Stage 7 takes
 bits 10 and up of each sum with 2^9 added, which is the rounded shift, and
-passes the value of the other modes sign-extended, so that the saturation in
-stage 7 serves every mode. Mode 3 is treated as MODE_ENV.
+saturates them. The hold in stage 3 keeps the latency at eight cycles at the
+narrowest point of the pipeline, 24 bits. Mode 3 is treated as MODE_ENV.
 
 Power estimate
 ^^^^^^^^^^^^^^

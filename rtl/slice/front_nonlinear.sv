@@ -28,7 +28,31 @@ module front_nonlinear
   localparam logic signed [SCALED_W-1:0] SCALED_HIGH = 32767;
   localparam logic signed [SCALED_W-1:0] SCALED_LOW = -32768;
 
-  // STAGE 3: PRODUCTS
+  // STAGE 3: HOLD
+  // The gained sample waits one cycle here, where it is narrowest, so that the
+  // output still lands eight cycles after the pins.
+  logic                       hold_valid;
+  logic [TAG_W-1:0]           hold_tag;
+  logic [1:0]                 hold_mode;
+  logic signed [SAMPLE_W-1:0] hold_i;
+  logic signed [SAMPLE_W-1:0] hold_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_tag <= in_tag;
+    hold_mode <= in_mode;
+    hold_i <= in_i;
+    hold_q <= in_q;
+  end
+
+  // STAGE 4: PRODUCTS
   // I*I and Q*Q lie in [0, 2^22], so 23 unsigned bits hold them.
   logic                        product_valid;
   logic [TAG_W-1:0]            product_tag;
@@ -41,19 +65,19 @@ module front_nonlinear
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= in_valid;
+      product_valid <= hold_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_tag <= in_tag;
-    product_mode <= in_mode;
-    product_ii <= SQUARE_W'(in_i * in_i);
-    product_qq <= SQUARE_W'(in_q * in_q);
-    product_iq <= in_i * in_q;
+    product_tag <= hold_tag;
+    product_mode <= hold_mode;
+    product_ii <= SQUARE_W'(hold_i * hold_i);
+    product_qq <= SQUARE_W'(hold_q * hold_q);
+    product_iq <= hold_i * hold_q;
   end
 
-  // STAGE 4: ENVELOPE AND SQUARE, SATURATED
+  // STAGE 5: ENVELOPE AND SQUARE, SATURATED
   logic [PRODUCT_W-1:0]      envelope_sum;
   logic signed [PRODUCT_W:0] square_real;
   logic signed [PRODUCT_W:0] square_imag;
@@ -100,7 +124,7 @@ module front_nonlinear
     end
   end
 
-  // STAGE 5: MODE SELECTION AND QUAD SUM
+  // STAGE 6: MODE SELECTION AND QUAD SUM
   logic                      pass_valid;
   logic [TAG_W-1:0]          pass_tag;
   logic                      pass_quad;
@@ -130,73 +154,54 @@ module front_nonlinear
     end
   end
 
-  // STAGE 6: QUAD PRODUCTS, ROUNDED
+  // STAGE 7: QUAD PRODUCTS, ROUNDED AND SATURATED, AND OUTPUT
   // With a = a16 and b = b16, a*a - b*b and 2*a*b = (a + b)^2 - a*a - b*b come
-  // from three squares, and both lie in [-2^30, 2^30]. Only the bits from 10 up
-  // of each rounded value are kept. Other modes pass their value sign-extended,
-  // which the saturation of stage 7 leaves unchanged.
-  logic                       delay_valid;
-  logic [TAG_W-1:0]           delay_tag;
+  // from three squares, and both lie in [-2^30, 2^30].
   logic signed [QUAD_W-1:0]   square_a;
   logic signed [QUAD_W-1:0]   square_b;
   logic signed [QUAD_W-1:0]   square_sum;
   logic signed [QUAD_W-1:0]   quad_real;
   logic signed [QUAD_W-1:0]   quad_cross;
-  logic signed [SCALED_W-1:0] delay_i;
-  logic signed [SCALED_W-1:0] delay_q;
+  logic signed [SCALED_W-1:0] scaled_real;
+  logic signed [SCALED_W-1:0] scaled_cross;
 
   assign square_a = pass_i * pass_i;
   assign square_b = pass_q * pass_q;
   assign square_sum = quad_sum * quad_sum;
   assign quad_real = square_a - square_b + QUAD_W'(512);
   assign quad_cross = square_sum - square_a - square_b + QUAD_W'(512);
+  assign scaled_real = quad_real[QUAD_W-2:10];
+  assign scaled_cross = quad_cross[QUAD_W-2:10];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      delay_valid <= 1'b0;
-    end else begin
-      delay_valid <= pass_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delay_tag <= pass_tag;
-
-    if (pass_quad) begin
-      delay_i <= quad_real[QUAD_W-2:10];
-      delay_q <= quad_cross[QUAD_W-2:10];
-    end else begin
-      delay_i <= SCALED_W'(pass_i);
-      delay_q <= SCALED_W'(pass_q);
-    end
-  end
-
-  // STAGE 7: SATURATION AND OUTPUT
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= delay_valid;
+      out_valid <= pass_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tag <= delay_tag;
+    out_tag <= pass_tag;
 
-    if (delay_i > SCALED_HIGH) begin
+    if (!pass_quad) begin
+      out_i <= pass_i;
+    end else if (scaled_real > SCALED_HIGH) begin
       out_i <= SCALED_HIGH[POINT_W-1:0];
-    end else if (delay_i < SCALED_LOW) begin
+    end else if (scaled_real < SCALED_LOW) begin
       out_i <= SCALED_LOW[POINT_W-1:0];
     end else begin
-      out_i <= delay_i[POINT_W-1:0];
+      out_i <= scaled_real[POINT_W-1:0];
     end
 
-    if (delay_q > SCALED_HIGH) begin
+    if (!pass_quad) begin
+      out_q <= pass_q;
+    end else if (scaled_cross > SCALED_HIGH) begin
       out_q <= SCALED_HIGH[POINT_W-1:0];
-    end else if (delay_q < SCALED_LOW) begin
+    end else if (scaled_cross < SCALED_LOW) begin
       out_q <= SCALED_LOW[POINT_W-1:0];
     end else begin
-      out_q <= delay_q[POINT_W-1:0];
+      out_q <= scaled_cross[POINT_W-1:0];
     end
   end
 

@@ -16,37 +16,45 @@ module front_tap
   localparam int MEAN_SHIFT = 6;
   localparam int ACCUMULATOR_W = POINT_W - 1 + MEAN_SHIFT;
 
-  logic                     enabled;
-  logic [TAG_W-1:0]         carrier;
-  logic                     take;
-  logic [3:0]               select_last;
-  logic                     reselect;
-  logic                     primed;
-  logic                     seeded;
-  logic [ACCUMULATOR_W-1:0] accumulator;
-  logic [POINT_W-2:0]       mean;
-
-  assign enabled = select[3];
-  assign carrier = select[TAG_W-1:0];
-  assign take = envelope_valid && enabled && envelope_tag == carrier;
-  assign reselect = select != select_last;
-  assign mean = accumulator[ACCUMULATOR_W-1:MEAN_SHIFT];
-  assign seeded = primed && !reselect;
-
-  // RUNNING MEAN
-  logic                      difference_valid;
-  logic signed [POINT_W-1:0] difference;
+  // SELECT ALIGNMENT
+  // The envelope arrives one cycle after the select that applies to it, so the
+  // select is held one cycle to meet it.
+  logic [3:0] select_held;
+  logic [3:0] select_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      select_held <= '0;
       select_last <= '0;
+    end else begin
+      select_held <= select;
+      select_last <= select_held;
+    end
+  end
+
+  // RUNNING MEAN
+  logic                      enabled;
+  logic [TAG_W-1:0]          carrier;
+  logic                      take;
+  logic                      reselect;
+  logic                      primed;
+  logic                      seeded;
+  logic [ACCUMULATOR_W-1:0]  accumulator;
+  logic [POINT_W-2:0]        mean;
+  logic signed [POINT_W-1:0] difference;
+
+  assign enabled = select_held[3];
+  assign carrier = select_held[TAG_W-1:0];
+  assign take = envelope_valid && enabled && envelope_tag == carrier;
+  assign reselect = select_held != select_last;
+  assign mean = accumulator[ACCUMULATOR_W-1:MEAN_SHIFT];
+  assign seeded = primed && !reselect;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       primed <= 1'b0;
       accumulator <= '0;
-      difference_valid <= 1'b0;
     end else begin
-      select_last <= select;
-      difference_valid <= take;
-
       if (take) begin
         primed <= 1'b1;
       end else if (reselect || !enabled) begin
@@ -62,11 +70,11 @@ module front_tap
   end
 
   // The first sample after a change seeds the mean and gives 0.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (seeded) begin
-      difference <= POINT_W'(envelope) - POINT_W'(mean);
+      difference = POINT_W'(envelope) - POINT_W'(mean);
     end else begin
-      difference <= '0;
+      difference = '0;
     end
   end
 
@@ -76,9 +84,9 @@ module front_tap
       tap_valid <= 1'b0;
       tap_data <= '0;
     end else begin
-      tap_valid <= difference_valid;
+      tap_valid <= take;
 
-      if (difference_valid) begin
+      if (take) begin
         tap_data <= difference >>> shift;
       end
     end
