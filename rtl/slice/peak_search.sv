@@ -156,12 +156,12 @@ module peak_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_load) begin
-      request_addr <= {carrier, (issue_group == LAST_GROUP) ? 6'd0 : issue_group[5:0]};
-      request_zero <= (issue_group != 7'd0);
-    end
-  end
+  // The group in flight is the one before the issue count; group 64 wraps to j = 0.
+  logic [6:0] request_group;
+
+  assign request_group = issue_group - 7'd1;
+  assign request_addr = {carrier, request_group[5:0]};
+  assign request_zero = (request_group != 7'd0);
 
   // STAGING OF ONE GROUP'S TWO WORDS
   // Group 64 returns words 0 and 1 with their halves swapped, so the low
@@ -255,14 +255,12 @@ module peak_search (
     key_q <= key;
   end
 
-  // BIN-0 POWER, FROM THE CLEARING READ OF WORD 0
+  // BIN-0 POWER
+  // After the last group the window's next pair holds bins 0 and 1 from the
+  // clearing read of words 0 and 1, and no test moves it until the next carrier.
   logic [31:0] bin0;
 
-  always_ff @(posedge clk) begin
-    if (test_low && test_group == LAST_GROUP) begin
-      bin0 <= stage_data[0][63:32];
-    end
-  end
+  assign bin0 = next_earlier;
 
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
@@ -293,27 +291,30 @@ module peak_search (
   logic        has_frames;
   logic [40:0] line;
   logic [32:0] select_value;
-  logic [7:0]  select_bin;
-  logic        select_raw;
+  logic [23:0] select_float;
+  logic [31:0] select_data;
 
   assign frames_carrier = frames[13 * carrier +: 13];
   assign has_frames = (frames_carrier != 13'd0);
   assign line = entry[2'(out_word - 3'd1)];
+  assign select_value = (out_word == 3'd0) ? {1'b0, bin0} : line[40:8];
 
+  peak_float24 u_float (
+    .value(select_value),
+    .word(select_float)
+  );
+
+  // An empty line holds key 0, and its word is 0.
   always_comb begin
-    select_value = 33'd0;
-    select_bin = 8'd0;
-    select_raw = 1'b0;
+    select_data = 32'd0;
     if (out_word == 3'd5) begin
-      select_raw = 1'b1;
-      select_value = {18'd0, dwell_short, sat[carrier], frames_carrier};
+      select_data = {17'd0, dwell_short, sat[carrier], frames_carrier};
     end else if (out_word == 3'd0) begin
       if (has_frames) begin
-        select_value = {1'b0, bin0};
+        select_data = {8'd0, select_float};
       end
     end else if (has_frames && line != 41'd0) begin
-      select_value = line[40:8];
-      select_bin = ~line[7:0];
+      select_data = {~line[7:0], select_float};
     end
   end
 
@@ -326,11 +327,6 @@ module peak_search (
   end
 
   // OUTPUT WORD REGISTER
-  logic [32:0] word_value;
-  logic [7:0]  word_bin;
-  logic        word_raw;
-  logic [23:0] word_float;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -341,21 +337,13 @@ module peak_search (
 
   always_ff @(posedge clk) begin
     if (load_word) begin
-      word_value <= select_value;
-      word_bin <= select_bin;
-      word_raw <= select_raw;
+      out_data <= select_data;
       out_carrier <= carrier;
       out_index <= out_word;
       out_last <= (carrier == 3'd7) && (out_word == 3'd5);
     end
   end
 
-  peak_float24 u_float (
-    .value(word_value),
-    .word(word_float)
-  );
-
   assign out_valid = word_valid;
-  assign out_data = word_raw ? word_value[31:0] : {word_bin, word_float};
 
 endmodule
