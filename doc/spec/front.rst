@@ -105,11 +105,11 @@ full-scale carrier (S = 2^31) gives g = -7. Software can still write any
 exponent in -8..7. This is the rule of the reference model's estimate.
 
 For an ESTIMATE write at the pins in cycle t, carrier 0's turn takes its
-samples at the pins from cycle t + 2 on. A turn ends with its 256th sample,
-or when SILENCE consecutive cycles have passed without a sample of its
-carrier (counted from the turn's first cycle or from the cycle after its last
-sample). If the turn ends in pins cycle L (the cycle of the 256th sample, or
-the last cycle of the silent run), the next carrier's turn takes samples at
+samples at the pins from cycle t + 2 on. A turn that takes samples from pins
+cycle P on ends with its 256th sample, or after cycle P + 256 x SILENCE - 1
+if that comes first, so a carrier may pause for longer than SILENCE and still
+complete its turn. If the turn ends in pins cycle L (the cycle of the 256th
+sample, or P + 256 x SILENCE - 1), the next carrier's turn takes samples at
 the pins from cycle L + 3. A carrier that delivered 256 samples in its turn
 gets its exponent written in cycle L + 4, so GAIN[c] holds it from L + 5;
 one that did not keeps its previous gain. When carrier 7's turn ends in
@@ -117,10 +117,10 @@ cycle L, estimate_busy is low from cycle L + 4.
 
 With all eight carriers present, one sample each every eight cycles, a turn
 lasts about 2,050 cycles and the estimate about 16,400 cycles. An absent
-carrier costs SILENCE + 2 cycles. In every case estimate_busy is low again by
-cycle t + 19 + 2,048 x SILENCE, the bound for eight carriers that each
-deliver a sample just before SILENCE runs out. With SILENCE = 0 no turn takes
-a sample and the estimate ends by cycle t + 19. The SILENCE value is compared
+carrier costs 256 x SILENCE + 2 cycles. In every case estimate_busy is low
+again by cycle t + 19 + 2,048 x SILENCE, the bound for eight carriers that
+each fall short of 256 samples. With SILENCE = 0 no turn takes a sample and
+the estimate ends by cycle t + 19. The SILENCE value is compared
 while the estimate runs. The estimate runs once per census, ahead of three
 dwells that each take far longer, so its length does not limit the census
 rate.

@@ -46,13 +46,13 @@ module front_estimate
   );
 
   // TURN END
-  // A turn ends with the carrier's 256th sample or after SILENCE cycles without one.
+  // A turn ends with the carrier's 256th sample or 256 x SILENCE cycles after it began.
   logic [8:0]  count;
-  logic [15:0] quiet;
+  logic [23:0] elapsed;
   logic        ending;
   logic        accept;
 
-  assign ending = count[8] || quiet >= silence;
+  assign ending = count[8] || elapsed[23:8] >= silence;
   assign accept = state == COLLECT && !ending && in_valid && in_tag == carrier;
 
   // SAMPLE POWER
@@ -78,7 +78,7 @@ module front_estimate
     if (!rst_n || launch || state == DECIDE) begin
       sum <= '0;
       count <= '0;
-      quiet <= '0;
+      elapsed <= '0;
     end else begin
       if (power_valid) begin
         sum <= sum + SUM_W'(power);
@@ -86,9 +86,10 @@ module front_estimate
 
       if (accept) begin
         count <= count + 9'd1;
-        quiet <= '0;
-      end else if (!ending) begin
-        quiet <= quiet + 16'd1;
+      end
+
+      if (!ending) begin
+        elapsed <= elapsed + 24'd1;
       end
     end
   end

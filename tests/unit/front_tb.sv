@@ -266,7 +266,6 @@ module front_tb;
   int      estimate_count [8];
   int      estimate_turn;                    // carrier whose turn it is, 8 when all are done
   longint  estimate_turn_start;              // first pins cycle of the turn
-  longint  estimate_last;                    // pins cycle of the turn's last sample
   longint  estimate_end;                     // first cycle with estimate_busy low again
   cse_model_pkg::sample_frame_t estimate_frame_i [8];
   cse_model_pkg::sample_frame_t estimate_frame_q [8];
@@ -425,8 +424,8 @@ module front_tb;
     end
 
     // estimate: one carrier's turn at a time, from the pins of the start cycle on.
-    // A turn ends with its 256th sample or after SILENCE cycles without one, and
-    // the next turn takes samples from the third cycle after that.
+    // A turn ends with its 256th sample or after 256 x SILENCE cycles, and the
+    // next turn takes samples from the third cycle after its last cycle.
     if (estimate_running && !est_busy) begin
       estimate_cycles = cycle - estimate_start_cycle;
       estimate_running = 1'b0;
@@ -440,25 +439,21 @@ module front_tb;
       estimate_collecting = 1'b1;
       estimate_turn = 0;
       estimate_turn_start = cycle;
-      estimate_last = cycle - 1;
       for (int c = 0; c < 8; c++) begin
         estimate_count[c] = 0;
       end
     end
     if (estimate_collecting && estimate_turn < 8 && cycle >= estimate_turn_start) begin
-      if (cycle - estimate_last > longint'(silence)) begin
+      if (cycle - estimate_turn_start >= 256 * longint'(silence)) begin
         estimate_turn++;
-        estimate_turn_start = estimate_last + longint'(silence) + 3;
-        estimate_last = estimate_turn_start - 1;
+        estimate_turn_start = cycle + 2;
       end else if (pins.valid && pins.tag == estimate_turn) begin
         estimate_frame_i[pins.tag][estimate_count[pins.tag]] = int'(pins.i);
         estimate_frame_q[pins.tag][estimate_count[pins.tag]] = int'(pins.q);
         estimate_count[pins.tag]++;
-        estimate_last = cycle;
         if (estimate_count[pins.tag] == 256) begin
           estimate_turn++;
           estimate_turn_start = cycle + 3;
-          estimate_last = estimate_turn_start - 1;
         end
       end
       if (estimate_turn == 8) begin
@@ -1053,7 +1048,7 @@ module front_tb;
       run_estimate(1024, 8 * ESTIMATE_CYCLES);
     end
 
-    // one carrier absent, one sparse: their turns end after SILENCE cycles without a sample
+    // one carrier absent, one sparse: their turns end after 256 x SILENCE cycles
     stream_random_tags = 1'b0;
     for (int c = 0; c < 8; c++) begin
       stream_amplitude[c] = 100 * (c + 1);
@@ -1062,19 +1057,20 @@ module front_tb;
     stream_present[5] = 1'b0;
     stream_sparse[6] = 40;
     set_gains(values);
-    run_estimate(20, ESTIMATE_CYCLES);
+    run_estimate(20, ESTIMATE_CYCLES + 2 * 256 * 20);
     checks++;
     if (estimate_count[5] != 0 || estimate_count[6] == 256 || estimate_cycles > 7 * 2100 + 2 * 20 * 256) begin
       fail($sformatf("estimate with a silent carrier took %0d cycles", estimate_cycles));
     end
 
-    // a sparse carrier within SILENCE completes its turn; SILENCE 0 takes no sample
+    // a carrier whose samples pause for longer than SILENCE still completes its
+    // turn; SILENCE 0 takes no sample
     stream_present[5] = 1'b1;
     stream_sparse[6] = 2;
-    run_estimate(200, ESTIMATE_CYCLES + 3 * 2048);
+    run_estimate(20, ESTIMATE_CYCLES + 3 * 2048);
     checks++;
     if (estimate_count[6] != 256) begin
-      fail("a sparse carrier within SILENCE did not complete");
+      fail("a sparse carrier did not complete its turn");
     end
     stream_sparse[6] = 0;
     run_estimate(0, 30);
