@@ -58,7 +58,7 @@ endef
 define run_stage
 	@mkdir -p $(BUILD)/$*/logs
 	cd $(CURDIR) && LEVEL=$* FLOW_OUT=$(BUILD)/$* PARTITION_OUT=$(BUILD)/$(PARTITION) THREADS=$(THREADS) \
-		INPUT=$(1) /usr/bin/time -f "$(2) %e s %M KB" -a -o $(BUILD)/$*/logs/times.txt \
+		TOP_NETLIST=$(BUILD)/$(TOP)/$(TOP).v INPUT=$(1) /usr/bin/time -f "$(2) %e s %M KB" -a -o $(BUILD)/$*/logs/times.txt \
 		$(PNR_RUN) flow/$(2).tcl > $(BUILD)/$*/logs/$(2).log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/logs/$(2).log; exit 1; }
 endef
@@ -82,19 +82,20 @@ $(BUILD)/%.v: $$(dir $$@)synth/done
 	cp $(dir $@)synth/$(notdir $@) $@
 
 # FLOORPLAN
-# The top's floorplan places the slice's abstract, so it follows the slice's grid.
-TOP_FLOORPLAN_INPUTS_$(PARTITION) :=
+# The slice's width is derived from both levels' cell areas, so the slice reads the
+# top's netlist; the top's floorplan places the slice's abstract.
+TOP_FLOORPLAN_INPUTS_$(PARTITION) := $(BUILD)/$(TOP)/$(TOP).v
 TOP_FLOORPLAN_INPUTS_$(TOP) := $(PARTITION_LEF)
 
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/$$*/$$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$$*.tcl \
-		flow/config/floorplan.tcl $$(TOP_FLOORPLAN_INPUTS_$$*) FORCE
+		flow/outline.tcl flow/config/floorplan.tcl $$(TOP_FLOORPLAN_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
 	$(call run_stage,$(BUILD)/$*/$*.v,floorplan)
 
 # POWER GRID
-$(BUILD)/%/2_power_grid.stamp: $(BUILD)/%/1_floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl \
+$(BUILD)/%/2_power_grid.stamp: $(BUILD)/%/1_floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl flow/outline.tcl \
 		flow/config/floorplan.tcl flow/config/power_grid.tcl FORCE
 	$(stamp)
 
@@ -149,6 +150,7 @@ $(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/6_detail_place.o
 check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
 	for level in $(LEVELS); do \
 		LEVEL=$$level DEF=$(BUILD)/$$level/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) \
+			SLICE_DEF=$(BUILD)/$(PARTITION)/6_detail_place.def \
 			$(CHECK_RUN) scripts/check_floorplan.tcl || exit 1; \
 	done
 

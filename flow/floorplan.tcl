@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/config/floorplan.tcl
+source $flow_dir/outline.tcl
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -10,10 +11,6 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 set row_height [expr {[$core_site getHeight] / double($dbu)}]
-
-proc snap_up {value grid} {
-    expr {ceil($value / $grid - 1e-9) * $grid}
-}
 
 proc macros_of {pattern} {
     set found {}

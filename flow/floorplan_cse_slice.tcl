@@ -70,7 +70,6 @@ foreach band $bands {
 # STACK
 # South to north, each lane's band lies between its two frame macros, whose pins
 # face it; banks sit back to back with the frame macros around the accumulator band.
-set width [expr {$macro_width + 2 * $channel_width}]
 set stack [list \
     [list macro $frame(0,b) MX] [list band lane0] [list macro $frame(0,a) R0] \
     [list macro $bank(0) MX] [list band accumulator] [list macro $bank(1) R0]]
@@ -78,31 +77,25 @@ if {$lanes > 1} {
     lappend stack [list macro $frame(1,b) MX] [list band lane1] [list macro $frame(1,a) R0]
 }
 
-set y 0.0
-set after_band 0
-set macro_places {}
-foreach item $stack {
-    lassign $item kind what orient
-    if {$kind eq "band"} {
-        set rows [expr {int(ceil($row_area_needed * $share($what) / $width / $row_height))}]
-        set start [snap_up [expr {$y + $pin_halo}] $row_height]
-        set y [expr {$start + $rows * $row_height}]
-        puts [format "FLOORPLAN band %s share %.3f rows %d from %.2f to %.2f" $what $share($what) $rows $start $y]
-        set after_band 1
-    } else {
-        if {$after_band} {
-            set y [expr {$y + $pin_halo}]
-        }
-        lappend macro_places [list $what $channel_width $y $orient]
-        set y [expr {$y + [[$what getMaster] getHeight] / double($dbu)}]
-        set after_band 0
-    }
+# WIDTH
+# The smallest slice whose row of four, under the top's own band, reaches the
+# least aspect ratio; the top's cells come from its synthesized netlist.
+lassign [netlist_area $::env(TOP_NETLIST)] top_cells top_scan top_final top_row_area
+puts [format "FLOORPLAN top cells %.0f um2, scan adds %.0f, final estimate %.0f, rows needed %.0f" \
+    $top_cells $top_scan $top_final $top_row_area]
+lassign [derive_slice_width $stack $row_area_needed $top_row_area] width height top
+lassign [slice_stack $width $stack $row_area_needed] height macro_places band_places
+foreach band $band_places {
+    lassign $band what rows start end
+    puts [format "FLOORPLAN band %s share %.3f rows %d from %.2f to %.2f" $what $share($what) $rows $start $end]
 }
-# The outline ends on a row edge: the last macro moves up to it.
-set height [snap_up $y $row_height]
-lassign [lindex $macro_places end] inst x last_y orient
-lset macro_places end [list $inst $x [expr {$last_y + $height - $y}] $orient]
-puts [format "FLOORPLAN slice %.2f x %.2f um" $width $height]
+set side_width [expr {($width - $macro_width) / 2 - $channel_width}]
+puts [format "FLOORPLAN slice %.2f x %.2f um, side strips %.2f um, area %.3f mm2" \
+    $width $height $side_width [expr {$width * $height / 1e6}]]
+puts [format "FLOORPLAN top foreseen %.2f x %.2f um, aspect %.3f, area %.3f mm2, slice pitch %.2f, channel %.2f, strap pitch %.2f" \
+    [dict get $top width] [dict get $top height] [dict get $top aspect] \
+    [expr {[dict get $top width] * [dict get $top height] / 1e6}] \
+    [dict get $top pitch] [dict get $top channel] [dict get $top strap]]
 
 # OUTLINE
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
@@ -119,18 +112,19 @@ foreach place $macro_places {
 # wires only, so they are also marked as blockages beside every macro.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y [expr {$pin_halo - 0.01}]
 foreach place $macro_places {
-    lassign $place inst x y
-    set top [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
-    create_blockage -region [list 0 $y $channel_width $top]
-    create_blockage -region [list [expr {$width - $channel_width}] $y $width $top]
+    set box [[lindex $place 0] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+    create_blockage -region [list [expr {$x0 - $channel_width}] $y0 $x0 $y1]
+    create_blockage -region [list $x1 $y0 [expr {$x1 + $channel_width}] $y1]
 }
 
 # PINS
 proc place_pins_by_plan {} {
     set width [expr {[[$::block getDieArea] xMax] / double($::dbu)}]
     set edge_margin 0.5
-    set west [list $edge_margin [expr {$::channel_width - $edge_margin}]]
-    set east [list [expr {$width - $::channel_width + $edge_margin}] [expr {$width - $edge_margin}]]
+    set side $::side_width
+    set west [list [expr {$side + $edge_margin}] [expr {$side + $::channel_width - $edge_margin}]]
+    set east [list [expr {$width - $side - $::channel_width + $edge_margin}] [expr {$width - $side - $edge_margin}]]
     set regions(south_west) "bottom:[join $west -]"
     set regions(north_west) "top:[join $west -]"
     set regions(north_east) "top:[join $east -]"

@@ -1,34 +1,24 @@
 # SLICES
-# Slices stand in a row along the south edge, ten strap pitches apart, so the
-# channels between them are what the pitch leaves over.
+# Slices stand in a row along the south edge, a whole number of strap pitches
+# apart, so the channels between them are what the pitch leaves over.
 set slices [macros_of $partition]
-set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
-set slice_height [expr {[[[lindex $slices 0] getMaster] getHeight] / double($dbu)}]
-set slice_pitch [expr {$slice_pitch_straps * $strap_pitch}]
-set slice_channel [expr {$slice_pitch - $slice_width}]
-if {$slice_channel < 0.0 || $slice_channel > 20.0} {
-    error [format "channel between slices %.2f um is outside 0 to 20 um" $slice_channel]
-}
-set width [expr {[llength $slices] * $slice_pitch - $slice_channel}]
-
-# The port strip holds the stream buffers under the slices.
-set strip_height [expr {$port_strip_rows * $row_height}]
-set slice_y [expr {$strip_height + $top_pin_halo}]
-set slice_top [expr {$slice_y + $slice_height}]
+lassign [master_size [[[lindex $slices 0] getMaster] getName]] slice_width slice_height
+set macro_width [lindex [master_size [lindex $sram_masters 0]] 0]
 
 # TOP BAND
 # The top's own rows and its two memories fill the band above the slices. The
 # outline is the lowest that the band and the aspect ratio allow.
+set top [top_outline $slice_width $slice_height $row_area_needed]
+dict with top {}
+set slice_pitch $pitch
+set slice_channel $channel
+if {$slice_channel < 0.0 || $slice_channel > 20.0} {
+    error [format "channel between slices %.2f um is outside 0 to 20 um" $slice_channel]
+}
 set memories [macros_of RM_IHPSG13_1P_256x32*]
-set memory_height [expr {[[[lindex $memories 0] getMaster] getHeight] / double($dbu)}]
-set memory_width [expr {[[[lindex $memories 0] getMaster] getWidth] / double($dbu)}]
-set band_rows [expr {int(ceil($row_area_needed / $width / $row_height))}]
-set band_start [snap_up [expr {$slice_top + $top_pin_halo}] $row_height]
-set least_height [expr {$band_start + $band_rows * $row_height + $top_pin_halo + $memory_height}]
-set height [snap_up [expr {max($least_height, $width / $aspect_max)}] $row_height]
-set aspect [expr {$width / $height}]
-puts [format "FLOORPLAN top %.2f x %.2f um, aspect %.3f, channels %.2f um, band needs %.2f um" \
-    $width $height $aspect $slice_channel [expr {$least_height - $slice_top}]]
+lassign [master_size [[[lindex $memories 0] getMaster] getName]] memory_width memory_height
+puts [format "FLOORPLAN top %.2f x %.2f um, area %.3f mm2, aspect %.3f, slice pitch %.2f, channels %.2f um, strap pitch %.2f, band rows %d" \
+    $width $height [expr {$width * $height / 1e6}] $aspect $slice_pitch $slice_channel $strap $band_rows]
 if {$aspect < $aspect_min} {
     puts [format "FLOORPLAN aspect ratio %.3f is under %.2f: the slices are too tall for their row" $aspect $aspect_min]
 }
@@ -70,7 +60,8 @@ proc place_pins_by_plan {} {
             if {![string match ch${index}_* [$bterm getName]]} continue
             $bterm getName
         }]
-        set_io_pin_constraint -pin_names $names -region [format "bottom:%.2f-%.2f" [expr {$x + 0.5}] [expr {$x + 80.0}]]
+        set channel_x [expr {$x + ($::slice_width - $::macro_width) / 2 - $::channel_width}]
+        set_io_pin_constraint -pin_names $names -region [format "bottom:%.2f-%.2f" [expr {max(0.5, $channel_x - 20.0)}] [expr {$channel_x + 60.0}]]
     }
     set west_end [expr {[lindex $::memory_x 0] - 0.5}]
     set east_start [expr {[lindex $::memory_x 1] + $::memory_width + 0.5}]

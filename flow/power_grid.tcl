@@ -1,6 +1,19 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/config/floorplan.tcl
 source $flow_dir/config/power_grid.tcl
+source $flow_dir/outline.tcl
+
+# STRAP PITCH
+# Set by the slice width, so that the slices' pitch holds a whole number of straps.
+set block [ord::get_db_block]
+set slice_width [expr {[[$block getDieArea] dx] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $partition} {
+        set slice_width [lindex [master_size $partition] 0]
+    }
+}
+set strap_pitch [lindex [slice_pitch $slice_width] 1]
+puts [format "GRID strap pitch %.2f um" $strap_pitch]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -32,7 +45,6 @@ pdngen
 # them at each slice. Each slice pin strap is carried from the south edge to the
 # north edge, so band, port strip and slices form one grid.
 if {$level ne $partition} {
-    set block [ord::get_db_block]
     set die_bottom [[$block getDieArea] yMin]
     set die_top [[$block getDieArea] yMax]
     foreach inst [$block getInsts] {

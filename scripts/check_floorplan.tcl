@@ -78,15 +78,77 @@ if {$level eq $partition} {
     verdict utilization 1 [format "top rows %.1f%% used (no target)" [expr {$row_area > 0 ? 100 * $cell_area / $row_area : 0}]]
 }
 
+# SLICE UTILIZATION AT THE TOP
+# Read from the slice's own DEF of the same stage, which every slice copies.
+proc def_utilization {file} {
+    set handle [open $file]
+    set units 1000.0
+    set cells 0.0
+    set rows 0.0
+    set in_components 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> value]} {
+            set units [expr {double($value)}]
+        } elseif {[regexp {^ROW \S+ (\S+) \S+ \S+ \S+ DO ([0-9]+) BY ([0-9]+)} $line -> site columns lines]} {
+            set rows [expr {$rows + $columns * $lines}]
+        } elseif {[string match "COMPONENTS *" $line]} {
+            set in_components 1
+        } elseif {[string match "END COMPONENTS*" $line]} {
+            set in_components 0
+        } elseif {$in_components && [regexp {^\s*- \S+ (\S+)} $line -> name]} {
+            set master [[ord::get_db] findMaster $name]
+            if {$master ne "NULL" && ![$master isBlock] && ![$master isFiller]} {
+                set cells [expr {$cells + [$master getWidth] * [$master getHeight] / ($units * $units)}]
+            }
+        }
+    }
+    close $handle
+    set site_area [expr {[$::core_site getWidth] * [$::core_site getHeight] / ($units * $units)}]
+    list $cells [expr {$rows * $site_area}]
+}
+if {$level ne $partition} {
+    foreach lib [[ord::get_db] getLibs] {
+        if {[set found [$lib findSite $site]] ne "NULL"} {
+            set core_site $found
+        }
+    }
+    if {![info exists ::env(SLICE_DEF)] || ![file readable $::env(SLICE_DEF)]} {
+        verdict slice_utilization 0 "no slice DEF to read"
+    } else {
+        lassign [def_utilization $::env(SLICE_DEF)] slice_cells slice_rows
+        set utilization [expr {$slice_rows > 0 ? $slice_cells / $slice_rows : 0.0}]
+        verdict slice_utilization [expr {$slice_rows > 0}] \
+            [format "each of the 4 slices %.1f%%, %.0f um2 cells in %.0f um2 rows" \
+                [expr {100 * $utilization}] $slice_cells $slice_rows]
+    }
+}
+
 # OUTLINE
+# The slice is a portrait block at least as wide as its macros and their channels,
+# with the macros in the middle; the top's aspect ratio lies in its range.
+set frame_width 0.0
+foreach inst $macros {
+    if {[string match RM_IHPSG13_1P_256x64* [[$inst getMaster] getName]]} {
+        set frame_width [um [[$inst getMaster] getWidth]]
+    }
+}
 if {$level eq $partition} {
-    set expected [expr {[um [[[lindex $macros 0] getMaster] getWidth]] + 2 * $channel_width}]
-    verdict outline [expr {abs($width - $expected) < 0.5 && $height > $width}] \
-        [format "%.2f x %.2f um, portrait, width %.2f expected" $width $height $expected]
+    set side_width [expr {($width - $frame_width) / 2 - $channel_width}]
+    set centred 1
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {abs([um [$box xMin]] - $side_width - $channel_width) > 0.5} {
+            set centred 0
+        }
+    }
+    verdict outline [expr {$side_width >= -0.01 && $centred && $height > $width}] \
+        [format "%.2f x %.2f um, %.3f mm2, portrait, side strips %.2f um, macros centred %s" \
+            $width $height [expr {$width * $height / 1e6}] $side_width [expr {$centred ? "yes" : "no"}]]
 } else {
     set aspect [expr {$width / $height}]
     verdict outline [expr {$aspect >= $aspect_min - 1e-3 && $aspect <= $aspect_max + 1e-3}] \
-        [format "%.2f x %.2f um, aspect %.3f, range %.2f to %.2f" $width $height $aspect $aspect_min $aspect_max]
+        [format "%.2f x %.2f um, die %.3f mm2, aspect %.3f, range %.2f to %.2f" \
+            $width $height [expr {$width * $height / 1e6}] $aspect $aspect_min $aspect_max]
 }
 
 # SLICE ROW AND CHANNELS
@@ -189,7 +251,8 @@ foreach bterm [$block getBTerms] {
         }
         set want [expr {[string match south* $group] ? "bottom" : "top"}]
         set west [string match *west $group]
-        set in_channel [expr {$west ? $x <= $channel_width : $x >= $width - $channel_width}]
+        set in_channel [expr {$west ? $x >= $side_width && $x <= $side_width + $channel_width
+            : $x >= $width - $side_width - $channel_width && $x <= $width - $side_width}]
         set passed [expr {$group ne "" && $edge eq $want && $in_channel}]
     } else {
         set want [expr {[string match ch* $name] ? "bottom" : "top"}]

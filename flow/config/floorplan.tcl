@@ -13,9 +13,12 @@ set scan_masters {
 
 # SLICE OUTLINE
 # The macros span the slice; a channel on each side carries the north-south wires.
+# Where the cells need more rows than the bands give at the macros' own width, the
+# slice widens and strips of rows stand beside the macros outside the channels.
 set channel_width 38.32
 set pin_halo 4.0
 set macro_halo_x $channel_width
+set min_band_rows 20
 
 # SLICE BANDS
 # Cells are counted into bands by instance name, read without brackets and escapes.
@@ -35,10 +38,10 @@ set pin_groups(north_west) {clk rst_n cfg_* scan_* test_mode}
 set pin_groups(north_east) {pk_* tap_*}
 
 # POWER STRAP PITCH
-# The slices' TopMetal1 straps repeat at this pitch, and slices stand ten pitches
-# apart, so the top's straps land on every slice's pins.
-set strap_pitch 87.12
-set slice_pitch_straps 10
+# The slices' TopMetal1 straps repeat at about this pitch, and slices stand a whole
+# number of pitches apart, so the top's straps land on every slice's pins.
+set strap_pitch_target 87.12
+set slice_channel_least 10.08
 
 # TOP OUTLINE
 set aspect_min 1.5
