@@ -29,53 +29,67 @@ module capture
 
   localparam int SLOT_COUNT = LANES * SLOTS;
   localparam int LANE_CAPTURES = 3;
+  localparam int CAPTURE_COUNT = LANES * LANE_CAPTURES;
 
-  logic [SLOT_COUNT-1:0]       slot_free;
-  logic [SLOT_COUNT-1:0]       slot_capturing;
-  logic [SLOT_COUNT-1:0]       slot_ready;
-  logic [SLOT_COUNT-1:0][2:0]  slot_carrier;
-  logic [SLOT_COUNT-1:0]       slot_pair_done;
-  logic [SLOT_COUNT-1:0][5:0]  slot_pair_index;
-  logic [SLOT_COUNT-1:0][127:0] slot_pair_data;
-  logic [SLOT_COUNT-1:0]       slot_frame_done;
-  logic [SLOT_COUNT-1:0]       slot_silence_release;
-  logic [SLOT_COUNT-1:0]       slot_assign;
-  logic [SLOT_COUNT-1:0]       slot_transform_start;
-  logic [SLOT_COUNT-1:0]       slot_transform_release;
-  logic                        drop;
+  typedef enum logic [1:0] {
+    FREE = 2'd0,
+    CAPTURING = 2'd1,
+    READY = 2'd2,
+    TRANSFORMING = 2'd3
+  } state_t;
 
-  logic                        dwell_active;
-  logic [12:0]                 target;
-  logic [12:0]                 started [CARRIERS];
-  logic [12:0]                 committed [CARRIERS];
-  logic [CARRIERS-1:0]         carrier_busy;
-  logic [CARRIERS-1:0]         carrier_silenced;
-  logic [CARRIERS-1:0]         carrier_eligible;
+  state_t [SLOT_COUNT-1:0]        slot_state;
+  logic [SLOT_COUNT-1:0]          slot_free;
+  logic [SLOT_COUNT-1:0]          slot_capturing;
+  logic [SLOT_COUNT-1:0]          slot_ready;
+  logic [SLOT_COUNT-1:0]          slot_filled;
+  logic [SLOT_COUNT-1:0]          slot_silenced;
+  logic [SLOT_COUNT-1:0]          slot_assign;
 
-  logic [3:0]                  scan_phase;
-  logic [2:0]                  scan_carrier;
-  logic                        best_valid;
-  logic [2:0]                  best_carrier;
-  logic [12:0]                 best_started;
-  logic                        decide;
-  logic                        lane_found;
-  logic [1:0]                  chosen_lane;
-  logic [1:0]                  chosen_slot;
-  logic                        grant;
+  logic [CAPTURE_COUNT-1:0]       capture_busy;
+  logic [CAPTURE_COUNT-1:0][2:0]  capture_carrier;
+  logic [CAPTURE_COUNT-1:0][1:0]  capture_target;
+  logic [CAPTURE_COUNT-1:0]       capture_pair_done;
+  logic [CAPTURE_COUNT-1:0][5:0]  capture_pair_index;
+  logic [CAPTURE_COUNT-1:0][95:0] capture_points;
+  logic [CAPTURE_COUNT-1:0]       capture_frame_done;
+  logic [CAPTURE_COUNT-1:0]       capture_silence_release;
+  logic [CAPTURE_COUNT-1:0]       capture_assign;
+  logic                           drop;
 
-  logic [LANES-1:0]            cap_last;
-  logic [LANES-1:0][2:0]       cap_tag;
+  logic                           dwell_active;
+  logic [12:0]                    target;
+  logic [12:0]                    started [CARRIERS];
+  logic [12:0]                    committed [CARRIERS];
+  logic [CARRIERS-1:0]            carrier_busy;
+  logic [CARRIERS-1:0]            carrier_silenced;
+  logic                           scan_eligible;
+
+  logic [3:0]                     scan_phase;
+  logic [2:0]                     scan_carrier;
+  logic                           best_valid;
+  logic [2:0]                     best_carrier;
+  logic [12:0]                    best_started;
+  logic                           decide;
+  logic                           lane_found;
+  logic [1:0]                     chosen_lane;
+  logic [1:0]                     chosen_slot;
+  logic [1:0]                     chosen_capture;
+  logic                           grant;
+
+  logic                           pair_any;
+  logic [95:0]                    pair_points;
+  logic                           data_clk;
+  logic [127:0]                   pair_data;
+  logic [LANES-1:0]               cap_last;
+  logic [LANES-1:0][2:0]          cap_tag;
 
   assign drop = dwell_stop || dwell_start;
 
-  // SLOTS
-  for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
-    localparam int LANE = s / SLOTS;
-    localparam int LOCAL = s % SLOTS;
-
-    assign slot_transform_start[s] = frame_start[LANE] && (frame_start_slot[LANE] == 2'(LOCAL));
-    assign slot_transform_release[s] = slot_release[LANE] && (slot_release_slot[LANE] == 2'(LOCAL));
-
+  // CAPTURES IN FLIGHT
+  // Each lane has three, one for each frame slot that may fill at once; a
+  // capture carries the slot it fills.
+  for (genvar c = 0; c < CAPTURE_COUNT; c++) begin : g_capture
     capture_slot u_slot (
       .clk(clk),
       .rst_n(rst_n),
@@ -85,44 +99,96 @@ module capture
       .nl_i(nl_i),
       .nl_q(nl_q),
       .silence(silence),
-      .assign_slot(slot_assign[s]),
+      .assign_slot(capture_assign[c]),
       .assign_carrier(best_carrier),
+      .assign_target(chosen_slot),
       .drop(drop),
-      .transform_start(slot_transform_start[s]),
-      .transform_release(slot_transform_release[s]),
-      .is_free(slot_free[s]),
-      .is_capturing(slot_capturing[s]),
-      .is_ready(slot_ready[s]),
-      .carrier(slot_carrier[s]),
-      .pair_done(slot_pair_done[s]),
-      .pair_index(slot_pair_index[s]),
-      .pair_data(slot_pair_data[s]),
-      .frame_done(slot_frame_done[s]),
-      .silence_release(slot_silence_release[s])
+      .is_capturing(capture_busy[c]),
+      .carrier(capture_carrier[c]),
+      .target(capture_target[c]),
+      .pair_done(capture_pair_done[c]),
+      .pair_index(capture_pair_index[c]),
+      .pair_points(capture_points[c]),
+      .frame_done(capture_frame_done[c]),
+      .silence_release(capture_silence_release[c])
     );
+  end
+
+  // FRAME SLOTS
+  for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
+    localparam int LANE = s / SLOTS;
+    localparam int LOCAL = s % SLOTS;
+
+    logic transform_start;
+    logic transform_release;
+
+    assign transform_start = frame_start[LANE] && (frame_start_slot[LANE] == 2'(LOCAL));
+    assign transform_release = slot_release[LANE] && (slot_release_slot[LANE] == 2'(LOCAL));
+
+    always_comb begin
+      slot_filled[s] = 1'b0;
+      slot_silenced[s] = 1'b0;
+      for (int c = LANE * LANE_CAPTURES; c < (LANE + 1) * LANE_CAPTURES; c++) begin
+        if (capture_target[c] == 2'(LOCAL)) begin
+          slot_filled[s] = slot_filled[s] | capture_frame_done[c];
+          slot_silenced[s] = slot_silenced[s] | capture_silence_release[c];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_state[s] <= FREE;
+      end else if (slot_assign[s]) begin
+        slot_state[s] <= CAPTURING;
+      end else begin
+        case (slot_state[s])
+          CAPTURING: begin
+            if (drop || slot_silenced[s]) begin
+              slot_state[s] <= FREE;
+            end else if (slot_filled[s]) begin
+              slot_state[s] <= READY;
+            end
+          end
+          READY: begin
+            if (drop) begin
+              slot_state[s] <= FREE;
+            end else if (transform_start) begin
+              slot_state[s] <= TRANSFORMING;
+            end
+          end
+          TRANSFORMING: begin
+            if (transform_release) begin
+              slot_state[s] <= FREE;
+            end
+          end
+          default: begin
+            slot_state[s] <= FREE;
+          end
+        endcase
+      end
+    end
+
+    assign slot_free[s] = (slot_state[s] == FREE);
+    assign slot_capturing[s] = (slot_state[s] == CAPTURING);
+    assign slot_ready[s] = (slot_state[s] == READY);
   end
 
   // CARRIER STATE
   always_comb begin
     carrier_busy = '0;
     carrier_silenced = '0;
-    for (int s = 0; s < SLOT_COUNT; s++) begin
-      if (slot_capturing[s]) begin
-        carrier_busy[slot_carrier[s]] = 1'b1;
+    for (int c = 0; c < CAPTURE_COUNT; c++) begin
+      if (capture_busy[c]) begin
+        carrier_busy[capture_carrier[c]] = 1'b1;
       end
-      if (slot_silence_release[s]) begin
-        carrier_silenced[slot_carrier[s]] = 1'b1;
+      if (capture_silence_release[c]) begin
+        carrier_silenced[capture_carrier[c]] = 1'b1;
       end
     end
   end
 
   assign target = (dwell_frames == 13'd0) ? 13'd1 : dwell_frames;
-
-  always_comb begin
-    for (int c = 0; c < CARRIERS; c++) begin
-      carrier_eligible[c] = !carrier_busy[c] && (committed[c] < target);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,7 +202,8 @@ module capture
 
   // FRAME COUNTS
   // Started counts every assignment; committed leaves out silence releases,
-  // so it equals accumulated plus in-flight frames.
+  // so it equals accumulated plus in-flight frames. The granted carrier's
+  // start count is the one the scheduler kept.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
       if (!rst_n || dwell_start) begin
@@ -144,7 +211,7 @@ module capture
         committed[c] <= 13'd0;
       end else begin
         if (grant && (best_carrier == 3'(c))) begin
-          started[c] <= started[c] + 13'd1;
+          started[c] <= best_started + 13'd1;
           committed[c] <= committed[c] + 13'd1;
         end else if (carrier_silenced[c]) begin
           committed[c] <= committed[c] - 13'd1;
@@ -157,6 +224,7 @@ module capture
   // One carrier is visited per cycle; after all eight the best one gets a slot.
   assign scan_carrier = scan_phase[2:0];
   assign decide = scan_phase[3];
+  assign scan_eligible = !carrier_busy[scan_carrier] && (committed[scan_carrier] < target);
 
   always_ff @(posedge clk) begin
     if (!rst_n || dwell_start) begin
@@ -169,7 +237,7 @@ module capture
       best_valid <= 1'b0;
     end else begin
       scan_phase <= scan_phase + 4'd1;
-      if (carrier_eligible[scan_carrier] && (!best_valid || (started[scan_carrier] < best_started))) begin
+      if (scan_eligible && (!best_valid || (started[scan_carrier] < best_started))) begin
         best_valid <= 1'b1;
         best_carrier <= scan_carrier;
         best_started <= started[scan_carrier];
@@ -182,25 +250,30 @@ module capture
   logic [LANES-1:0]      lane_open;
   logic [LANES-1:0][2:0] lane_load;
   logic [LANES-1:0][1:0] lane_free_slot;
+  logic [LANES-1:0][1:0] lane_free_capture;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_state
-    logic [SLOTS-1:0] free;
-    logic [SLOTS-1:0] capturing;
-    logic [SLOTS-1:0] holding;
-    logic [2:0]       capture_count;
+    logic [SLOTS-1:0]         free;
+    logic [SLOTS-1:0]         holding;
+    logic [LANE_CAPTURES-1:0] busy;
 
     assign free = slot_free[l*SLOTS +: SLOTS];
-    assign capturing = slot_capturing[l*SLOTS +: SLOTS];
-    assign holding = capturing | slot_ready[l*SLOTS +: SLOTS];
-    assign capture_count = 3'(capturing[0]) + 3'(capturing[1]) + 3'(capturing[2]) + 3'(capturing[3]);
+    assign holding = slot_capturing[l*SLOTS +: SLOTS] | slot_ready[l*SLOTS +: SLOTS];
+    assign busy = capture_busy[l*LANE_CAPTURES +: LANE_CAPTURES];
     assign lane_load[l] = 3'(holding[0]) + 3'(holding[1]) + 3'(holding[2]) + 3'(holding[3]);
-    assign lane_open[l] = (free != '0) && (capture_count < 3'(LANE_CAPTURES));
+    assign lane_open[l] = (free != '0) && (busy != '1);
 
     always_comb begin
       lane_free_slot[l] = 2'd0;
       for (int k = SLOTS - 1; k >= 0; k--) begin
         if (free[k]) begin
           lane_free_slot[l] = 2'(k);
+        end
+      end
+      lane_free_capture[l] = 2'd0;
+      for (int k = LANE_CAPTURES - 1; k >= 0; k--) begin
+        if (!busy[k]) begin
+          lane_free_capture[l] = 2'(k);
         end
       end
     end
@@ -210,11 +283,13 @@ module capture
     lane_found = 1'b0;
     chosen_lane = 2'd0;
     chosen_slot = 2'd0;
+    chosen_capture = 2'd0;
     for (int l = 0; l < LANES; l++) begin
       if (lane_open[l] && (!lane_found || (lane_load[l] < lane_load[chosen_lane]))) begin
         lane_found = 1'b1;
         chosen_lane = 2'(l);
         chosen_slot = lane_free_slot[l];
+        chosen_capture = lane_free_capture[l];
       end
     end
   end
@@ -223,35 +298,58 @@ module capture
 
   always_comb begin
     slot_assign = '0;
+    capture_assign = '0;
     if (grant) begin
       slot_assign[chosen_lane * SLOTS + chosen_slot] = 1'b1;
+      capture_assign[chosen_lane * LANE_CAPTURES + chosen_capture] = 1'b1;
     end
+  end
+
+  // WORD PAIR DATA
+  // One sample arrives per cycle, so at most one capture of the slice
+  // completes a pair in a cycle and every lane reads the same register.
+  // Its contents matter only with cap_valid.
+  always_comb begin
+    pair_points = '0;
+    for (int c = 0; c < CAPTURE_COUNT; c++) begin
+      pair_points = pair_points | ({96{capture_pair_done[c]}} & capture_points[c]);
+    end
+  end
+
+  assign pair_any = |capture_pair_done;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .enable(pair_any || !rst_n),
+    .scan_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    pair_data <= {nl_q, nl_i, pair_points};
   end
 
   // WORD PAIRS TO THE LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic         pair_done;
-    logic         last_pair;
-    logic [1:0]   pair_slot;
-    logic [5:0]   pair_index;
-    logic [127:0] pair_data;
-    logic [2:0]   pair_carrier;
+    logic       pair_done;
+    logic       last_pair;
+    logic [1:0] pair_slot;
+    logic [5:0] pair_index;
+    logic [2:0] pair_carrier;
 
     always_comb begin
       pair_done = 1'b0;
       last_pair = 1'b0;
       pair_slot = 2'd0;
       pair_index = 6'd0;
-      pair_data = '0;
       pair_carrier = 3'd0;
-      for (int k = 0; k < SLOTS; k++) begin
-        if (slot_pair_done[l*SLOTS+k]) begin
+      for (int k = l * LANE_CAPTURES; k < (l + 1) * LANE_CAPTURES; k++) begin
+        if (capture_pair_done[k]) begin
           pair_done = 1'b1;
-          last_pair = slot_frame_done[l*SLOTS+k];
-          pair_slot = 2'(k);
-          pair_index = slot_pair_index[l*SLOTS+k];
-          pair_data = slot_pair_data[l*SLOTS+k];
-          pair_carrier = slot_carrier[l*SLOTS+k];
+          last_pair = capture_frame_done[k];
+          pair_slot = capture_target[k];
+          pair_index = capture_pair_index[k];
+          pair_carrier = capture_carrier[k];
         end
       end
     end
@@ -275,11 +373,7 @@ module capture
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pair_done) begin
-        cap_data[l] <= pair_data;
-      end
-    end
+    assign cap_data[l] = pair_data;
 
     // READY REPORTS
     always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// One frame slot of capture: state, carrier, point count, silence timer and the points of the open word pair.
+// One capture in flight: carrier, frame slot, point count, silence timer and the points of the open word pair.
 module capture_slot (
   input  logic         clk,
   input  logic         rst_n,
@@ -8,30 +8,20 @@ module capture_slot (
   input  logic [15:0]  nl_i,
   input  logic [15:0]  nl_q,
   input  logic [15:0]  silence,
-  input  logic         assign_slot,       // start a capture of assign_carrier
+  input  logic         assign_slot,       // start a capture of assign_carrier into frame slot assign_target
   input  logic [2:0]   assign_carrier,
-  input  logic         drop,              // free the slot unless it is transforming
-  input  logic         transform_start,
-  input  logic         transform_release,
-  output logic         is_free,
+  input  logic [1:0]   assign_target,
+  input  logic         drop,              // end the capture
   output logic         is_capturing,
-  output logic         is_ready,
   output logic [2:0]   carrier,
+  output logic [1:0]   target,            // frame slot being filled
   output logic         pair_done,         // a sample completes a word pair in this cycle
   output logic [5:0]   pair_index,
-  output logic [127:0] pair_data,
+  output logic [95:0]  pair_points,       // the first three points of the completed pair
   output logic         frame_done,        // the completed pair is the last of the frame
   output logic         silence_release
 );
 
-  typedef enum logic [1:0] {
-    FREE = 2'd0,
-    CAPTURING = 2'd1,
-    READY = 2'd2,
-    TRANSFORMING = 2'd3
-  } state_t;
-
-  state_t      state;
   logic [15:0] silent_cycles;
   logic        sample_hit;
   logic        silence_reached;
@@ -40,19 +30,17 @@ module capture_slot (
   logic [7:0]  point_count;
   logic [31:0] point [3];
 
-  assign is_free = (state == FREE);
-  assign is_capturing = (state == CAPTURING);
-  assign is_ready = (state == READY);
-
   // SAMPLE MATCH
   assign sample_hit = is_capturing && nl_valid && (nl_tag == carrier);
   assign pair_done = sample_hit && (point_count[1:0] == 2'd3);
   assign frame_done = pair_done && (point_count == 8'd255);
   assign pair_index = point_count[7:2];
-  assign pair_data = {nl_q, nl_i, point[2], point[1], point[0]};
+  assign pair_points = {point[2], point[1], point[0]};
 
   // POINT REGISTERS
-  // The slot's own gate opens only for its carrier's samples and its assignment.
+  // The gate opens only for the carrier's samples and the assignment. Every
+  // sample shifts in, so after three samples of a pair the points stand in
+  // order and no register needs an enable.
   assign gate_enable = sample_hit || assign_slot || !rst_n;
 
   clock_gate u_slot_gate (
@@ -66,18 +54,20 @@ module capture_slot (
     if (!rst_n) begin
       point_count <= 8'd0;
       carrier <= 3'd0;
+      target <= 2'd0;
     end else if (assign_slot) begin
       point_count <= 8'd0;
       carrier <= assign_carrier;
-    end else if (sample_hit) begin
+      target <= assign_target;
+    end else begin
       point_count <= point_count + 8'd1;
     end
   end
 
   always_ff @(posedge slot_clk) begin
-    if (sample_hit && (point_count[1:0] != 2'd3)) begin
-      point[point_count[1:0]] <= {nl_q, nl_i};
-    end
+    point[0] <= point[1];
+    point[1] <= point[2];
+    point[2] <= {nl_q, nl_i};
   end
 
   // SILENCE TIMER
@@ -94,37 +84,14 @@ module capture_slot (
     end
   end
 
-  // SLOT STATE
+  // STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= FREE;
+      is_capturing <= 1'b0;
     end else if (assign_slot) begin
-      state <= CAPTURING;
-    end else begin
-      case (state)
-        CAPTURING: begin
-          if (drop || silence_release) begin
-            state <= FREE;
-          end else if (frame_done) begin
-            state <= READY;
-          end
-        end
-        READY: begin
-          if (drop) begin
-            state <= FREE;
-          end else if (transform_start) begin
-            state <= TRANSFORMING;
-          end
-        end
-        TRANSFORMING: begin
-          if (transform_release) begin
-            state <= FREE;
-          end
-        end
-        default: begin
-          state <= FREE;
-        end
-      endcase
+      is_capturing <= 1'b1;
+    end else if (drop || silence_release || frame_done) begin
+      is_capturing <= 1'b0;
     end
   end
 

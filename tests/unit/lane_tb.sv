@@ -143,10 +143,12 @@ module lane_tb;
     assign lane_running[l] = g_lane[l].u_lane.running;
   end
 
-  logic [LANES*SLOTS-1:0] slot_at_137;
+  localparam int CAPTURES = 3 * LANES;
 
-  for (genvar s = 0; s < LANES * SLOTS; s++) begin : g_peek_slot
-    assign slot_at_137[s] = u_capture.g_slot[s].u_slot.is_capturing && (u_capture.g_slot[s].u_slot.point_count == 8'd137);
+  logic [CAPTURES-1:0] slot_at_137;
+
+  for (genvar c = 0; c < CAPTURES; c++) begin : g_peek_slot
+    assign slot_at_137[c] = u_capture.g_capture[c].u_slot.is_capturing && (u_capture.g_capture[c].u_slot.point_count == 8'd137);
   end
 
   always #3.846 clk = ~clk;
@@ -411,7 +413,7 @@ module lane_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       for (int c = 0; c < CARRIERS; c++) begin
-        if (u_capture.carrier_eligible[c] && u_capture.dwell_active) begin
+        if (!u_capture.carrier_busy[c] && (u_capture.committed[c] < u_capture.target) && u_capture.dwell_active) begin
           eligible_run[c] <= eligible_run[c] + 1;
         end else begin
           eligible_run[c] <= 0;
@@ -431,17 +433,17 @@ module lane_tb;
     end
   end
 
-  // A slot never keeps a carrier that has been silent for longer than SILENCE.
+  // A capture never keeps a carrier that has been silent for longer than SILENCE.
   int silent_capture_max = 0;
 
-  for (genvar s = 0; s < LANES * SLOTS; s++) begin : g_silence_check
+  for (genvar c = 0; c < CAPTURES; c++) begin : g_silence_check
     always @(posedge clk) begin
-      if (rst_n && u_capture.g_slot[s].u_slot.is_capturing) begin
-        if (u_capture.g_slot[s].u_slot.silent_cycles > silent_capture_max) begin
-          silent_capture_max = u_capture.g_slot[s].u_slot.silent_cycles;
+      if (rst_n && u_capture.g_capture[c].u_slot.is_capturing) begin
+        if (u_capture.g_capture[c].u_slot.silent_cycles > silent_capture_max) begin
+          silent_capture_max = u_capture.g_capture[c].u_slot.silent_cycles;
         end
-        if (u_capture.g_slot[s].u_slot.silent_cycles > silence) begin
-          $display("ERROR slot %0d: capturing after %0d silent cycles", s, u_capture.g_slot[s].u_slot.silent_cycles);
+        if (u_capture.g_capture[c].u_slot.silent_cycles > silence) begin
+          $display("ERROR capture %0d: capturing after %0d silent cycles", c, u_capture.g_capture[c].u_slot.silent_cycles);
           errors = errors + 1;
         end
       end
