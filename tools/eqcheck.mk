@@ -25,6 +25,8 @@ eqcheck: eqcheck-cse_slice eqcheck-uvira_cse
 # and chains stitched. The scan outputs leave both sides, and the scan controls are
 # held at 0 in the job.
 define eq_inputs
+	$(if $(strip $(RTL_$(1))),,$(error no RTL sources for $(1)))
+	$(if $(strip $(SLOW_LIBS)),,$(error no libraries for $(1)))
 	rm -rf $(EQ_OUT)/$(1) && mkdir -p $(EQ_OUT)/$(1)/in
 	LEVEL=$(1) INPUT=$(EQ_FLOW)/$(1)/$(EQ_STAGE).odb NETLIST=$(EQ_OUT)/$(1)/$(1).v \
 		$(or $(PNR_RUN),laypnr -exit) tools/eq_netlist.tcl > $(EQ_OUT)/$(1)/netlist.log 2>&1 \
