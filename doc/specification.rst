@@ -298,29 +298,81 @@ the north ends.
 
 The main sizes follow from the macros and the cell area:
 
-- Width: 784.48 um of macro plus two side channels of about 38 um gives about
-  860 um.
 - Macro height: four 256x64 macros of 118.78 um and two 512x64 banks of
-  191.34 um, 857.8 um in all.
+  191.34 um, 857.8 um in all. Each band starts and ends 4 um from the pin
+  edges around it.
 - Rows: utilization counts standard cells, with scan, tree and repair cells
-  and without fill, over the core less the macros and their halos. The plan's
-  27,000 cells at about 17 um2 are 0.46 mm2, so 66% asks for 0.70 mm2 of
-  rows. With 0.67 mm2 of macros and halos the slice is about 1.45 mm2, about
-  860 x 1,700 um. The floorplan script derives the height from the
-  synthesized cell area and reports the utilization it reaches.
+  and without fill, over the core less the macros and their halos. The
+  floorplan sizes the rows from the synthesized cells, adds what the scan
+  flops add and 15% for tree and repair cells, and asks for that area at 66%.
+- Width: the macros are 784.48 um wide and the side channels 38.32 um each, so
+  a slice is at least 861.12 um wide. Where the top's aspect ratio asks for a
+  wider slice, the macros stay in the middle and a strip of rows stands on
+  each side of the stack, outside the channels, for its whole height. The
+  channels stay free of cells beside the macros. The bands share the rows that
+  the strips leave by the area of their registers.
 
 Top
 ~~~
 
-Four slices and three channels of at most 20 um make the die about 3,500 um
-wide. At 1.5:1 that asks about 2,330 um of height, which leaves a band of
-about 600 um above the slices. The die is then about 8.2 mm2 against the
-6.5 mm2 estimate in the requirements, because the 784.48 um macros and not the
-cells set the slice width. Turning the macros (R90) puts a lane's read and
-write pins on one long edge and lengthens its loop, and a 2 x 2 arrangement of
-slices sends two streams and two slices' results over other slices, so both
-were rejected. The outline is fixed at RTL freeze from measured areas, with
-the aspect ratio between 1.5:1 and 1.6:1 and the smallest die in that range.
+Four slices stand in a row along the south edge. They are one slice pitch
+apart, which holds a whole number of TopMetal1 strap pitches of about 87 um, so
+that the top's straps land on every slice's supply pins. The strap pitch is a
+whole number of sites, and the channel between slices (at least 10.08 um, at
+most 20 um) takes what the pitch leaves. From south to north the die holds a
+port strip of 8 rows (30.24 um), the slices 4 um above it, the top's own rows
+4 um above them, sized like a slice's at 66%, and the two 118.78 um memories
+along the north edge.
+
+The outline has an aspect ratio between 1.5:1 and 1.6:1 and is the smallest
+die in that range. The height is the larger of what the stack above needs and
+the width over 1.6. A wider slice makes a wider and lower die with the same
+rows, so the aspect ratio rises with the slice width while the die area grows
+slowly, by the channels and halos beside the macros. The floorplan therefore
+tries slice widths from 861.12 um upward in steps of two sites (0.96 um) and
+takes the first whose die reaches 1.5:1.
+
+Two cell areas show the rule (the floorplan prints these figures on every run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice cells 755,612 um2
+     - Slice cells 602,237 um2
+   * - Slice rows needed at 66% (um2)
+     - 1,462,858
+     - 1,195,615
+   * - Top rows needed at 66% (um2)
+     - 1,008,096
+     - 1,008,096
+   * - Slice (um)
+     - 992.64 x 2,256.66
+     - 940.80 x 2,090.34
+   * - Strips beside the macros (um, each)
+     - 65.76
+     - 39.84
+   * - Slice pitch, strap pitch, channel (um)
+     - 1,008.00, 84.00, 15.36
+     - 955.68, 86.88, 14.88
+   * - Die (um)
+     - 4,016.64 x 2,676.24
+     - 3,807.84 x 2,525.04
+   * - Aspect ratio
+     - 1.501
+     - 1.508
+   * - Die area (mm2)
+     - 10.75
+     - 9.62
+
+The first column is the slice with which both levels were first placed. The
+second is the RTL after the first of the slice's area reductions, whose placed slice reaches 60.3% before
+the tree and repair cells. The die is well above the 6.5 mm2 estimate in the
+requirements, because the slices hold about twice the planned cells and the
+784.48 um macros set the least slice width. Turning the macros (R90) puts a
+lane's read and write pins on one long edge and lengthens its loop, and a
+2 x 2 arrangement of slices sends two streams and two slices' results over
+other slices, so both were rejected.
 
 Power grid
 ----------
