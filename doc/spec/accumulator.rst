@@ -130,15 +130,18 @@ Lane queues and arbitration
 
 Each lane's words enter a two-entry queue. In every cycle one bank
 arbitrates, and the queue offers it its oldest word for that bank, which may
-overtake an older word for the other bank. ``fp_ready`` is a flop set when the
-queue will have a free entry in the next cycle, or when the arbiter will take
-one of its words in the next cycle. The grant of the next cycle is known a
-cycle ahead, because it depends only on the queues' contents and the turn bit
-of the other bank, which the current cycle does not change. Words of one bank, and so all updates
-of one word, keep the order in which the lane sent them. The final pass sends
-the pairs bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and
-often repeat a bank twice in a row; with the overtaking the queue still takes
-one word per cycle, so a lane alone on the banks never sees ``fp_ready`` low.
+overtake an older word for the other bank. Words of one bank, and so all
+updates of one word, keep the order in which the lane sent them.
+
+``fp_ready`` is a flop, set when the queue will have a free entry in the next
+cycle or when the arbiter will take one of the queue's words in the next
+cycle. The next cycle's grant is known one cycle ahead, because it depends
+only on the queues' contents and on the turn bit of the bank that arbitrates
+next, which the current cycle cannot change. The final pass sends the pairs
+bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and often
+repeat a bank twice in a row; with the overtaking and this ready the queue
+still takes one word per cycle, so a lane alone on the banks never sees
+``fp_ready`` low.
 
 When the last word of a frame overtakes an older word of its frame, the older
 word takes over the last-word mark, so the frame's last write is always the
@@ -146,14 +149,14 @@ one that carries it.
 
 One arbiter grants one read in every cycle, to the bank whose read cycle
 follows, so each bank gets a grant every second cycle. Its clients are the
-lane queues and the peak search. The post-reset clear owns both banks while it runs and nobody else is
-granted. Otherwise:
+lane queues and the peak search. The post-reset clear owns both banks while
+it runs and nobody else is granted. Otherwise:
 
 1. A lane word for the bank is granted before the peak search.
-2. When both lanes offer a word to the bank in one arbitration cycle, the lane that
-   lost the previous such conflict on this bank wins; after reset lane 0 wins
-   first. The other lane keeps its word and ``fp_ready`` falls once its queue
-   is full.
+2. When both lanes offer a word to the bank in one arbitration cycle, the
+   lane that lost the previous such conflict on this bank wins; after reset
+   lane 0 wins first. The other lane keeps its word, and its ``fp_ready``
+   falls while its queue is full and not served.
 3. The peak search is granted only in a cycle where no lane queue holds a word
    for the bank.
 
@@ -237,15 +240,15 @@ sums the search reads.
 The search then reads and clears every word of both banks, one carrier after
 the other. Words 2j and 2j + 1 of a carrier (pairs k = 2j and 2j + 1) differ
 in one address bit, so they sit at the same address {c, j} of the two banks.
-The search reads them as a group and tests bins 2j - 1 and 2j when both
-words have arrived, those of the low halves in one cycle and those of the
-high halves in the next, with one test unit. It asks for the next group one
-cycle after both reads of a group were granted, so its words never arrive
-before the high halves of the group before have been tested, and a group
-takes three cycles. A carrier takes 65 groups, 195 cycles: j = 0 to 63 and
-then j = 0 again, which brings bins 0, 1, 128 and 129 back as the neighbours
-of bins 127, 128, 255 and 0. The first read of
-words 0 and 1 leaves them as they were; every later read writes zero.
+The search reads them as a group. When both words have arrived, one test
+unit checks bins 2j - 1 and 2j of the low halves in one cycle and those of the
+high halves in the next. The search asks for the next group one cycle after
+both reads of a group were granted, so the next words never arrive before the
+high halves have been tested, and a group takes three cycles. A carrier takes
+65 groups, 195 cycles: j = 0 to 63 and then j = 0 again, which brings bins 0,
+1, 128 and 129 back as the neighbours of bins 127, 128, 255 and 0. The first
+read of words 0 and 1 leaves them as they were; every later read writes
+zero.
 
 For each carrier the search finds, in the sums P[0..255] of the dwell, the
 candidates k that are local maxima, P[k] > P[k-1] and P[k] >= P[k+1] with bin
@@ -278,8 +281,9 @@ for one cycle and leaves ``pk_valid`` low in the next: if the word did not
 move it is offered again one cycle later, and otherwise the next word is
 offered. ``pk_valid`` is never high in two cycles in a row, so with
 ``pk_ready`` held high the stream carries one word every two cycles. The
-search's output register holds the word behind the one being offered. ``peak_done`` is high for one cycle, two cycles after the
-``pk_last`` word moved.
+search's output register holds the word behind the one being offered.
+``peak_done`` is high for one cycle, two cycles after the ``pk_last`` word
+moved.
 
 With ``pk_ready`` held high and no lane traffic a search takes 1,694 cycles
 from ``peak_start`` to ``peak_done`` (measured by the unit bench), of which
@@ -290,10 +294,10 @@ the next carrier.
 Clock gating
 ^^^^^^^^^^^^
 
-The queues, arbiters, read-add-write pipelines and the clear run on one gated
-clock that is open while a lane presents or holds a word, a bank operation is
-in flight, the peak search has a request waiting, the clear runs, or
-``rst_n`` is low. The peak search runs on a second gated clock, open from
+The queues, the arbiter, the read-add-write pipeline and the clear run on one
+gated clock that is open while a lane presents or holds a word, a bank
+operation is in flight, the peak search has a request waiting, the clear
+runs, or ``rst_n`` is low. The peak search runs on a second gated clock, open from
 ``peak_start`` until the search is idle again, and while ``rst_n`` is low. The
 banks, the ``pk_`` stream, the flags and the ``frame_done`` flop run on the
 slice clock.

@@ -1,31 +1,31 @@
 // Two-entry queue of one lane's final-pass words; the oldest word for the arbitrating bank goes first.
 module acc_lane_queue (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        hold,
-  input  logic        slot_bank,
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic [2:0]  in_carrier,
-  input  logic [6:0]  in_pair,
-  input  logic [63:0] in_power,
-  input  logic        in_last,
-  output logic        head_valid,
-  output logic        head_select,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             hold,
+  input  logic             slot_bank,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [2:0]       in_carrier,
+  input  logic [6:0]       in_pair,
+  input  logic [63:0]      in_power,
+  input  logic             in_last,
+  output logic             head_valid,
+  output logic             head_select,
   output logic [1:0][8:0]  entry_addr,
   output logic [1:0][63:0] entry_power,
-  output logic        head_last,
-  input  logic        pop,
-  output logic        next_request,
-  input  logic        next_grant,
-  output logic        empty
+  output logic             head_last,
+  input  logic             pop,
+  output logic             next_request,
+  input  logic             next_grant,
+  output logic             empty
 );
 
   // ENTRIES IN FIXED PLACES, WITH THE PLACE OF THE OLDEST
-  logic [1:0]      valid;
-  logic [1:0]      bank;
-  logic [1:0]      last;
-  logic            oldest;
+  logic [1:0] valid;
+  logic [1:0] bank;
+  logic [1:0] last;
+  logic       oldest;
 
   // INCOMING WORD
   logic       push;

@@ -121,7 +121,6 @@ module accumulator
   logic [63:0] result_data;
 
   // ARBITER AND READ-ADD-WRITE PIPELINE
-  // Bank 0 arbitrates in phase 0 cycles, bank 1 in phase 1 cycles.
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [1:0][8:0]  bank_addr;
