@@ -115,8 +115,12 @@ Verification
   the clear takes 512 cycles.
 - The same bench with the package set to one lane, seeds 1 and 2: pass.
 - Slice bench, seeds 1 to 3: pass.
-- The unit bench also builds and passes (seed 3) in the second simulator that
-  sign-off uses.
+- The unit bench also builds in Verilator with assertions on and passes there
+  (seeds 1 and 3).
+- Each queue asserts that no word is taken into a queue that keeps both
+  entries. With the ready flop set from the hold input alone the assertion
+  failed in the unit bench, as it must; with the real ready it holds in every
+  run above.
 
 Not run: synthesis and placement of the whole slice, the equivalence check and
 the reset check on the new netlist. The registers above are before scan

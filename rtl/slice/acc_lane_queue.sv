@@ -91,6 +91,10 @@ module acc_lane_queue (
     end
   end
 
+  // The ready flop must never let a word into a queue that keeps both entries.
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && remain == 2'b11));
+
   // ENTRY CONTENTS
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
