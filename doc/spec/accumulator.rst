@@ -136,8 +136,8 @@ updates of one word, keep the order in which the lane sent them.
 ``fp_ready`` is a flop, set when the queue will have a free entry in the next
 cycle or when the arbiter will take one of the queue's words in the next
 cycle. The next cycle's grant is known one cycle ahead, because it depends
-only on the queues' contents and on the turn bit of the bank that arbitrates
-next, which the current cycle cannot change. The final pass sends the pairs
+only on what the queues will hold then and on the turn bit of the bank that
+arbitrates next, which the current cycle cannot change. The final pass sends the pairs
 bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and often
 repeat a bank twice in a row; with the overtaking and this ready the queue
 still takes one word per cycle, so a lane alone on the banks never sees
