@@ -71,15 +71,15 @@ module capture_slot (
   end
 
   // SILENCE TIMER
+  // The count needs no limit: at 65,535 it has reached any SILENCE, so the
+  // capture ends or takes a sample in that cycle and the count starts over.
   assign silence_reached = (silent_cycles >= silence);
   assign silence_release = is_capturing && !sample_hit && silence_reached && !drop;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !is_capturing || assign_slot || sample_hit) begin
       silent_cycles <= 16'd0;
-    end else if (!is_capturing || assign_slot || sample_hit) begin
-      silent_cycles <= 16'd0;
-    end else if (silent_cycles != 16'hFFFF) begin
+    end else begin
       silent_cycles <= silent_cycles + 16'd1;
     end
   end

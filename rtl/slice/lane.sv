@@ -33,6 +33,8 @@ module lane (
   logic        gate_enable;
   logic        read_clk;
   logic        read_enable;
+  logic        output_clk;
+  logic        output_load;
 
   logic [1:0]  queue_slot [QUEUE_DEPTH];
   logic [2:0]  queue_tag [QUEUE_DEPTH];
@@ -348,21 +350,38 @@ module lane (
   );
 
   // POWER OUTPUT
+  // The word registers sit behind a gate of their own, which opens for a
+  // new word and in reset, so they need no hold path.
+  assign output_load = advance && power_valid;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk(output_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fp_valid <= 1'b0;
+    end else if (output_load) begin
+      fp_valid <= 1'b1;
+    end else if (fp_ready) begin
+      fp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
       fp_carrier <= 3'd0;
       fp_pair <= 7'd0;
       fp_power <= 64'd0;
       fp_last <= 1'b0;
-    end else if (advance && power_valid) begin
-      fp_valid <= 1'b1;
+    end else begin
       fp_carrier <= final_carrier;
       fp_pair <= power_pair;
       fp_power <= power_data;
       fp_last <= power_last;
-    end else if (fp_ready) begin
-      fp_valid <= 1'b0;
     end
   end
 
