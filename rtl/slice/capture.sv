@@ -77,10 +77,6 @@ module capture
   logic [1:0]                     chosen_capture;
   logic                           grant;
 
-  logic                           pair_any;
-  logic [95:0]                    pair_points;
-  logic                           data_clk;
-  logic [127:0]                   pair_data;
   logic [LANES-1:0]               cap_last;
   logic [LANES-1:0][2:0]          cap_tag;
 
@@ -305,37 +301,16 @@ module capture
     end
   end
 
-  // WORD PAIR DATA
-  // One sample arrives per cycle, so at most one capture of the slice
-  // completes a pair in a cycle and every lane reads the same register.
-  // Its contents matter only with cap_valid.
-  always_comb begin
-    pair_points = '0;
-    for (int c = 0; c < CAPTURE_COUNT; c++) begin
-      pair_points = pair_points | ({96{capture_pair_done[c]}} & capture_points[c]);
-    end
-  end
-
-  assign pair_any = |capture_pair_done;
-
-  clock_gate u_data_gate (
-    .clk(clk),
-    .enable(pair_any || !rst_n),
-    .scan_en(scan_en),
-    .gclk(data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    pair_data <= {nl_q, nl_i, pair_points};
-  end
-
   // WORD PAIRS TO THE LANES
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic       pair_done;
-    logic       last_pair;
-    logic [1:0] pair_slot;
-    logic [5:0] pair_index;
-    logic [2:0] pair_carrier;
+    logic                     pair_done;
+    logic                     last_pair;
+    logic [1:0]               pair_slot;
+    logic [5:0]               pair_index;
+    logic [2:0]               pair_carrier;
+    logic [LANE_CAPTURES-1:0] pair_source;
+    logic [31:0]              pair_last_point;
+    logic [95:0]              pair_points;
 
     always_comb begin
       pair_done = 1'b0;
@@ -373,7 +348,24 @@ module capture
       end
     end
 
-    assign cap_data[l] = pair_data;
+    // WORD PAIR DATA
+    // A capture keeps the first three points of a pair for the cycle after
+    // it completes, and the fourth is the sample of the cycle before, so the
+    // pair is read from the capture that completed it. cap_data is defined
+    // only while cap_valid is high, which the lane accepts at once.
+    always_ff @(posedge clk) begin
+      pair_source <= capture_pair_done[l*LANE_CAPTURES +: LANE_CAPTURES];
+      pair_last_point <= {nl_q, nl_i};
+    end
+
+    always_comb begin
+      pair_points = '0;
+      for (int k = 0; k < LANE_CAPTURES; k++) begin
+        pair_points = pair_points | ({96{pair_source[k]}} & capture_points[l*LANE_CAPTURES+k]);
+      end
+    end
+
+    assign cap_data[l] = {pair_last_point, pair_points};
 
     // READY REPORTS
     always_ff @(posedge clk) begin

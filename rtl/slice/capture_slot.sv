@@ -17,7 +17,7 @@ module capture_slot (
   output logic [1:0]   target,            // frame slot being filled
   output logic         pair_done,         // a sample completes a word pair in this cycle
   output logic [5:0]   pair_index,
-  output logic [95:0]  pair_points,       // the first three points of the completed pair
+  output logic [95:0]  pair_points,       // the first three points of a pair, held in the cycle after it completes
   output logic         frame_done,        // the completed pair is the last of the frame
   output logic         silence_release
 );
@@ -27,6 +27,8 @@ module capture_slot (
   logic        silence_reached;
   logic        gate_enable;
   logic        slot_clk;
+  logic        point_enable;
+  logic        point_clk;
   logic [7:0]  point_count;
   logic [31:0] point [3];
 
@@ -37,10 +39,8 @@ module capture_slot (
   assign pair_index = point_count[7:2];
   assign pair_points = {point[2], point[1], point[0]};
 
-  // POINT REGISTERS
-  // The gate opens only for the carrier's samples and the assignment. Every
-  // sample shifts in, so after three samples of a pair the points stand in
-  // order and no register needs an enable.
+  // CAPTURE STATE
+  // The gate opens only for the carrier's samples and the assignment.
   assign gate_enable = sample_hit || assign_slot || !rst_n;
 
   clock_gate u_slot_gate (
@@ -64,7 +64,20 @@ module capture_slot (
     end
   end
 
-  always_ff @(posedge slot_clk) begin
+  // POINT REGISTERS
+  // The first three samples of a pair shift in, so they stand in order
+  // without an enable. The fourth does not, which keeps the three for the
+  // cycle in which the pair goes to the lane.
+  assign point_enable = (sample_hit && (point_count[1:0] != 2'd3)) || !rst_n;
+
+  clock_gate u_point_gate (
+    .clk(clk),
+    .enable(point_enable),
+    .scan_en(scan_en),
+    .gclk(point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
     point[0] <= point[1];
     point[1] <= point[2];
     point[2] <= {nl_q, nl_i};
