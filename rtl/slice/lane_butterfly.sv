@@ -54,8 +54,8 @@ module lane_butterfly (
   logic signed [15:0] weight_re;
   logic signed [16:0] weight_difference;
   logic signed [16:0] weight_sum;
-  logic signed [32:0] product_re;
-  logic signed [32:0] product_im;
+  logic signed [31:0] product_re;
+  logic signed [31:0] product_im;
   logic signed [15:0] result_re;
   logic signed [15:0] result_im;
   logic [31:0]        first_result;
@@ -154,13 +154,13 @@ module lane_butterfly (
   );
 
   // ROUND AND SATURATE
-  function automatic logic signed [15:0] saturate(input logic signed [32:0] value);
-    logic signed [17:0] shifted;
-    shifted = value[32:15];
-    if (shifted > 18'sd32767) begin
+  function automatic logic signed [15:0] saturate(input logic signed [31:0] value);
+    logic signed [16:0] shifted;
+    shifted = value[31:15];
+    if (shifted > 17'sd32767) begin
       return 16'sh7FFF;
     end
-    if (shifted < -18'sd32768) begin
+    if (shifted < -17'sd32768) begin
       return 16'sh8000;
     end
     return shifted[15:0];

@@ -9,8 +9,8 @@ module lane_multiplier (
   input  logic signed [15:0] weight_re,          // W.re
   input  logic signed [16:0] weight_difference,  // W.im - W.re
   input  logic signed [16:0] weight_sum,         // W.re + W.im
-  output logic signed [32:0] result_re,          // d.re W.re - d.im W.im + 2^14, or |s|^2 in power mode
-  output logic signed [32:0] result_im           // d.re W.im + d.im W.re + 2^14, or |d|^2 in power mode
+  output logic signed [31:0] result_re,          // d.re W.re - d.im W.im + 2^14, or |s|^2 unsigned in power mode
+  output logic signed [31:0] result_im           // d.re W.im + d.im W.re + 2^14, or |d|^2 unsigned in power mode
 );
 
   logic signed [17:0] common_left;
@@ -30,8 +30,8 @@ module lane_multiplier (
   logic signed [33:0] full_im;
   logic signed [33:0] full_re;
   logic signed [33:0] full_square;
-  logic signed [32:0] rounding;
-  logic signed [32:0] im_addend;
+  logic signed [31:0] rounding;
+  logic signed [31:0] im_addend;
 
   // OPERAND REGISTERS
   // Twiddle: common = W.re (d.re + d.im), im = d.re (W.im - W.re), re = d.im (W.re + W.im),
@@ -72,12 +72,14 @@ module lane_multiplier (
   end
 
   // SUMS
-  assign rounding = power_products ? 33'sd0 : 33'sd16384;
-  assign im_addend = power_products ? $signed({2'b00, product_square}) : 33'(product_common);
+  // 32 bits hold both: a twiddle sum stays below 2^31 in magnitude,
+  // and a power, at most 2^31, is read as unsigned.
+  assign rounding = power_products ? 32'sd0 : 32'sd16384;
+  assign im_addend = power_products ? $signed({1'b0, product_square}) : product_common;
 
   always_ff @(posedge clk) begin
-    result_re <= 33'(product_common) - 33'(product_re) + rounding;
-    result_im <= 33'(product_im) + im_addend + rounding;
+    result_re <= product_common - product_re + rounding;
+    result_im <= product_im + im_addend + rounding;
   end
 
 endmodule
