@@ -33,8 +33,13 @@ they sit in different macros at the same slot. Every butterfly pair of stages
 1 to 7 and every capture word pair therefore uses both macros in one cycle.
 
 Every macro output is registered in flops with no logic in front of them, so
-read data are used two cycles after the read request. The macro enables are
-held low while the slice reset is asserted.
+read data are used two cycles after the read request. These read registers
+have a clock gate of their own, which opens only at the end of engine cycles
+with an even number (n, below) and in reset. A read's data therefore stay in
+them for the two engine cycles in which its two elements are formed, also when
+a capture write freezes the engine between those cycles and the macros'
+outputs move on to the next read. The macro enables are held low while the
+slice reset is asserted.
 
 Transform schedule
 ------------------
@@ -65,6 +70,24 @@ Butterfly pipeline
 
 The read-to-write depth is fixed at 7 engine cycles. Both butterflies of a
 read share one complex multiplier, element 0 one cycle ahead of element 1.
+The engine advances as one, so the position of a read in the pipeline follows
+from the engine cycle count: the write-back address is that of the read seven
+engine cycles earlier, and the twiddle index that of the read three (element
+0) or four (element 1) engine cycles earlier. Only a valid bit, a final-pass
+bit and the placement bit of each read travel down the pipeline.
+
+The multiplier forms the twiddle product from three products,
+
+* common = W.re (d.re + d.im)
+* P_re = d.im (W.re + W.im)
+* P_im = d.re (W.im - W.re)
+
+with d.re W.re - d.im W.im = common - P_re and d.re W.im + d.im W.re =
+common + P_im. Both are the exact integers of the four-product form, so the
+rounding and saturation that follow are unchanged. The twiddle table holds
+W.re and W.im, and two adders behind it give W.im - W.re and W.re + W.im
+(17 bits). Every product fits 32 bits, because |d.re| and |d.im| are at most
+2^15 and |W.im -/+ W.re| stays below 46,341.
 
 .. list-table::
    :header-rows: 1
@@ -76,10 +99,11 @@ read share one complex multiplier, element 0 one cycle ahead of element 1.
    * - r+1
      - macro outputs
    * - r+2
-     - read registers; sums and differences of both elements; element 0
-       operands registered
+     - read registers; element 0 points selected, their sum and difference;
+       element 0 operands and twiddle terms registered
    * - r+3
-     - element 0 products (four 17x17); element 1 operands registered
+     - element 0 products (18x16, 17x17, 17x17); element 1 selected from the
+       same read registers, its operands registered
    * - r+4
      - element 0 products summed with the rounding constant
    * - r+5
@@ -91,11 +115,19 @@ read share one complex multiplier, element 0 one cycle ahead of element 1.
 
 The difference (a - b + 1) >>> 1 reaches +32768 when a = 32767 and
 b = -32768, one past 16 bits. The engine keeps the difference at 17 bits, so
-the products are exact, and the multiplier takes 17-bit operands.
+the products are exact, and d.re + d.im takes 18 bits. The sums of the two
+elements wait in a four-stage shift register for the write-back of their
+pair.
 
 In the final pass each read fetches words 2i and 2i+1. The same pipeline forms
-X0 and X1 of each word and their powers with the four multipliers as squarers,
-and the power words leave at r+6 (word 2i) and r+7 (word 2i+1).
+X0 = s and X1 = d of each word and their powers. The common multiplier gives
+s.re^2, the P_re multiplier s.im^2 (as s.im times -s.im), the P_im multiplier
+d.re^2, and a 17-bit squarer, used only in the final pass, gives d.im^2. Four
+squares per engine cycle are the least that one power word per cycle needs.
+The power words leave at r+6 (word 2i) and r+7 (word 2i+1), in word order, so
+a count of the words sent names the bin pair of each. Their carrier is taken
+when the final pass starts, since the last words leave after the next frame
+may have started.
 
 Stage turnaround
 ~~~~~~~~~~~~~~~~
@@ -144,6 +176,8 @@ Accumulator back-pressure
 
 A power word waits in the output register while ``fp_ready`` is low, and the
 whole engine is frozen until it leaves. Capture writes continue meanwhile.
+The output data registers sit behind a clock gate of their own, opened by a
+new power word and in reset.
 
 Frame start
 -----------
@@ -178,15 +212,25 @@ Word assembly
 ~~~~~~~~~~~~~
 
 Capture takes one nonlinear unit output (``nl_valid``, ``nl_tag``, ``nl_i``,
-``nl_q``) per cycle. Each slot that is capturing holds its carrier, its point
-count and the first three points of the current word pair. The fourth point of
-a carrier completes a word pair (points 4p to 4p+3), which is written to the
-lane in one cycle as words 2p (bits 63:0) and 2p+1 (bits 127:64). The lane
-accepts a word pair in every cycle outside reset. The pair with p = 63 ends the
-frame; one cycle after it is written, capture reports the frame ready.
+``nl_q``) per cycle. A lane fills at most three frame slots at once, so capture
+keeps three captures in flight per lane, not one per slot. A capture that is
+running holds its carrier, the frame slot it fills, its point count, its
+silence count and the first three points of the current word pair. The fourth
+point of a carrier completes a word pair (points 4p to 4p+3), which is written
+to the lane in one cycle as words 2p (bits 63:0) and 2p+1 (bits 127:64). The
+lane accepts a word pair in every cycle outside reset. The pair with p = 63
+ends the frame; one cycle after it is written, capture reports the frame
+ready.
 
-Each slot's point registers sit behind a clock gate of their own, opened by a
-sample of the slot's carrier, by the slot's assignment and by reset.
+Each capture's carrier, slot and point count sit behind a clock gate of their
+own, opened by a sample of its carrier, by its assignment and by reset. Its
+point registers have a second gate, which opens for the first three samples
+of every pair and in reset. Those samples shift the points along, so they
+stand in order without enables, and the fourth sample leaves them in place for
+the next cycle. In that cycle the pair goes to the lane: ``cap_data`` is formed
+from the points of the capture that completed the pair and from a register
+that holds the sample of the cycle before. It is therefore defined only in the
+cycle in which ``cap_valid`` is high, which is the cycle the lane takes it.
 
 Slot states
 ~~~~~~~~~~~
@@ -237,12 +281,13 @@ counts are cleared at DWELL start.
 Silence release
 ~~~~~~~~~~~~~~~
 
-Each capturing slot counts the cycles since its assignment or its carrier's
-last sample. When the count reaches SILENCE the slot is freed, its points are
-dropped and the carrier's committed count falls by one. A sample in the same
-cycle wins over the release. The nominal gap between samples of one carrier is
-8 cycles, so SILENCE should be well above 8; a value of 0 releases every
-capture at once.
+Each capture counts the cycles since its assignment or its carrier's last
+sample. When the count reaches SILENCE the capture ends, its slot is freed,
+its points are dropped and the carrier's committed count falls by one. The
+count needs no limit, since at 65,535 it has reached any SILENCE. A sample in
+the same cycle wins over the release. The nominal gap between samples of one
+carrier is 8 cycles, so SILENCE should be well above 8; a value of 0 releases
+every capture at once.
 
 Dwell change
 ~~~~~~~~~~~~
@@ -292,7 +337,8 @@ Capture (``capture``), one entry per lane where an array is shown:
    * - cap_valid, cap_slot, cap_pair, cap_data
      - out
      - LANES x (1, 2, 6, 128)
-     - word pair to a lane
+     - word pair to a lane; ``cap_data`` holds the pair only while
+       ``cap_valid`` is high
    * - cap_ready
      - in
      - LANES
@@ -408,6 +454,8 @@ both-macros assertion is in the lane itself.
 
 Each check was also seen to fail on a deliberately broken copy of the RTL:
 placement by the low word-address bit (the both-macros assertion fires),
-the scheduler's comparison reversed, the silence comparison off by one and
-one twiddle entry changed. Capture was also run with ``LANES`` = 1.
+the scheduler's comparison reversed, the silence comparison off by one,
+one twiddle entry changed, read registers loaded in every engine cycle, the
+squarer given the wrong operand and the word-pair data with I and Q swapped.
+Capture was also run with ``LANES`` = 1.
 
