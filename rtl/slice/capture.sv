@@ -82,41 +82,44 @@ module capture
 
   assign drop = dwell_stop || dwell_start;
 
-  // CAPTURES IN FLIGHT
-  // Each lane has three, one for each frame slot that may fill at once; a
-  // capture carries the slot it fills.
-  for (genvar c = 0; c < CAPTURE_COUNT; c++) begin : g_capture
-    capture_slot u_slot (
-      .clk(clk),
-      .rst_n(rst_n),
-      .scan_en(scan_en),
-      .nl_valid(nl_valid),
-      .nl_tag(nl_tag),
-      .nl_i(nl_i),
-      .nl_q(nl_q),
-      .silence(silence),
-      .assign_slot(capture_assign[c]),
-      .assign_carrier(best_carrier),
-      .assign_target(chosen_slot),
-      .drop(drop),
-      .is_capturing(capture_busy[c]),
-      .carrier(capture_carrier[c]),
-      .target(capture_target[c]),
-      .pair_done(capture_pair_done[c]),
-      .pair_index(capture_pair_index[c]),
-      .pair_points(capture_points[c]),
-      .frame_done(capture_frame_done[c]),
-      .silence_release(capture_silence_release[c])
-    );
-  end
-
-  // FRAME SLOTS
+  // FRAME SLOTS AND CAPTURES IN FLIGHT
+  // Each lane has three captures, one for each frame slot that may fill at
+  // once, and a capture carries the slot it fills. They stand in the blocks
+  // of the lane's first three slots, so every name of a lane's capture
+  // logic carries the lane's slot numbers.
   for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
     localparam int LANE = s / SLOTS;
     localparam int LOCAL = s % SLOTS;
 
     logic transform_start;
     logic transform_release;
+
+    if (LOCAL < LANE_CAPTURES) begin : g_capture
+      localparam int CAPTURE = LANE * LANE_CAPTURES + LOCAL;
+
+      capture_slot u_slot (
+        .clk(clk),
+        .rst_n(rst_n),
+        .scan_en(scan_en),
+        .nl_valid(nl_valid),
+        .nl_tag(nl_tag),
+        .nl_i(nl_i),
+        .nl_q(nl_q),
+        .silence(silence),
+        .assign_slot(capture_assign[CAPTURE]),
+        .assign_carrier(best_carrier),
+        .assign_target(chosen_slot),
+        .drop(drop),
+        .is_capturing(capture_busy[CAPTURE]),
+        .carrier(capture_carrier[CAPTURE]),
+        .target(capture_target[CAPTURE]),
+        .pair_done(capture_pair_done[CAPTURE]),
+        .pair_index(capture_pair_index[CAPTURE]),
+        .pair_points(capture_points[CAPTURE]),
+        .frame_done(capture_frame_done[CAPTURE]),
+        .silence_release(capture_silence_release[CAPTURE])
+      );
+    end
 
     assign transform_start = frame_start[LANE] && (frame_start_slot[LANE] == 2'(LOCAL));
     assign transform_release = slot_release[LANE] && (slot_release_slot[LANE] == 2'(LOCAL));

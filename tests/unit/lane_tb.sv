@@ -147,8 +147,10 @@ module lane_tb;
 
   logic [CAPTURES-1:0] slot_at_137;
 
+  // capture k of lane l stands in the block of slot 4l + k
   for (genvar c = 0; c < CAPTURES; c++) begin : g_peek_slot
-    assign slot_at_137[c] = u_capture.g_capture[c].u_slot.is_capturing && (u_capture.g_capture[c].u_slot.point_count == 8'd137);
+    localparam int BLOCK = (c / 3) * SLOTS + c % 3;
+    assign slot_at_137[c] = u_capture.g_slot[BLOCK].g_capture.u_slot.is_capturing && (u_capture.g_slot[BLOCK].g_capture.u_slot.point_count == 8'd137);
   end
 
   always #3.846 clk = ~clk;
@@ -437,13 +439,15 @@ module lane_tb;
   int silent_capture_max = 0;
 
   for (genvar c = 0; c < CAPTURES; c++) begin : g_silence_check
+    localparam int BLOCK = (c / 3) * SLOTS + c % 3;
+
     always @(posedge clk) begin
-      if (rst_n && u_capture.g_capture[c].u_slot.is_capturing) begin
-        if (u_capture.g_capture[c].u_slot.silent_cycles > silent_capture_max) begin
-          silent_capture_max = u_capture.g_capture[c].u_slot.silent_cycles;
+      if (rst_n && u_capture.g_slot[BLOCK].g_capture.u_slot.is_capturing) begin
+        if (u_capture.g_slot[BLOCK].g_capture.u_slot.silent_cycles > silent_capture_max) begin
+          silent_capture_max = u_capture.g_slot[BLOCK].g_capture.u_slot.silent_cycles;
         end
-        if (u_capture.g_capture[c].u_slot.silent_cycles > silence) begin
-          $display("ERROR capture %0d: capturing after %0d silent cycles", c, u_capture.g_capture[c].u_slot.silent_cycles);
+        if (u_capture.g_slot[BLOCK].g_capture.u_slot.silent_cycles > silence) begin
+          $display("ERROR capture %0d: capturing after %0d silent cycles", c, u_capture.g_slot[BLOCK].g_capture.u_slot.silent_cycles);
           errors = errors + 1;
         end
       end
