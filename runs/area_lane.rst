@@ -142,13 +142,15 @@ cells more than the adders).
 Checks
 ------
 
-- The unit bench passes all six runs on seeds 1 to 3, and the slice bench
-  passes seeds 1 to 3. The slice bench's logs (peak words, frame and stall
-  counts, cycles per frame) are the same line for line as before.
+- The unit bench passes all six runs on seeds 1 to 3, in the simulator and
+  built once in Verilator (there also with the bench's own seed 1 to 3). The
+  slice bench passes seeds 1 to 3, and in Verilator seeds 1 to 5. Its logs
+  (peak words, frame and stall counts, cycles per frame) are the same line for
+  line as before.
 - A bench kept outside the repository ran the previous capture and lanes
   beside the new ones on the same stimulus and compared every output in every
-  cycle. All 18 runs showed no difference, and so did the six runs with
-  ``LANES`` = 1.
+  cycle. All 18 runs, 16 more on bench seeds 4 to 7 and the six runs with
+  ``LANES`` = 1 showed no difference.
 - ``cap_data`` is now defined only in the cycle in which ``cap_valid`` is high.
   Before, it held the last pair until the lane's next one. The lane takes the
   pair in that cycle, so the comparison checks ``cap_data`` only there.

@@ -32,7 +32,7 @@ def check_entries():
         for value in (weight_difference, weight_sum):
             if not -(2 ** 16) <= value < 2 ** 16:
                 raise SystemExit(f"sum or difference out of 17 bits at k={k}")
-        # the three products must give the exact complex product for every difference
+        # three products against the four-product form, at extreme differences
         for d_real, d_imaginary in ((32768, 32768), (32768, -32768), (-32768, 32767), (12345, -23456)):
             common = weight_real * (d_real + d_imaginary)
             product_real = common - d_imaginary * weight_sum
