@@ -182,9 +182,12 @@ at 25 MHz. In test mode the reset synchronizers are bypassed, so the reset
 ports control every flop's clear directly and shifting cannot clear a chain.
 
 Clock gates use the kit's scan-enabled latch gate behind the clock-gate
-wrapper, whose scan enable opens it in shift. Each lane's engine, each
-capture slot, the accumulator, the peak search, each refiner and the
-classifier have their own gate.
+wrapper, whose scan enable opens it in shift. Each lane gates its engine,
+its read registers and its power registers; each capture in flight gates its
+point shifter and its slot state; the accumulator gates its pipeline and the
+peak search; the front end gates its power estimate; each refiner and the
+classifier have their own gate. A gate's enable is held on while its
+domain's reset is asserted.
 
 Timing
 ------
