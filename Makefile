@@ -7,6 +7,7 @@ TOP := uvira_cse
 LEVELS := $(PARTITION) $(TOP)
 
 export PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 # The flow's platform holds the cell views that sign-off reads; the kit gives the
 # rest, and the memories' Liberty, whose capacitance limits have the right units.
@@ -37,13 +38,19 @@ FLOW_COMMON := flow/load.tcl flow/config/common.tcl flow/sdc/$$*_func.sdc
 PARTITION_LEF := $(BUILD)/$(PARTITION)/$(PARTITION).lef
 PARTITION_LIBS := $(foreach corner,slow fast typ,$(BUILD)/$(PARTITION)/$(PARTITION).$(corner).lib)
 
-.PHONY: all synth floorplan power_grid place views check early ci images counts clean FORCE
-all: place
+.PHONY: all synth floorplan power_grid place clock_tree global_route detail_route final gds views check flow-check \
+	early ci images counts clean FORCE
+all: gds
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/1_floorplan.odb)
 power_grid: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_power_grid.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
+clock_tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_clock_tree.odb)
+global_route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_global_route.odb)
+detail_route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_detail_route.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 views: $(PARTITION_LEF) $(PARTITION_LIBS)
 
 # CONTENT STAMPS
@@ -137,12 +144,64 @@ $(BUILD)/%/6_detail_place.stamp: $(BUILD)/%/5_scan_stitch.odb $(FLOW_COMMON) flo
 $(BUILD)/%/6_detail_place.odb: $(BUILD)/%/6_detail_place.stamp
 	$(call run_stage,$(BUILD)/$*/5_scan_stitch.odb,detail_place)
 
+# CLOCK TREE
+$(BUILD)/%/7_clock_tree.stamp: $(BUILD)/%/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl \
+		flow/config/clock.tcl flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/7_clock_tree.odb: $(BUILD)/%/7_clock_tree.stamp
+	$(call run_stage,$(BUILD)/$*/6_detail_place.odb,clock_tree)
+
+# GLOBAL ROUTE
+ROUTE_COMMON := flow/config/route.tcl flow/config/floorplan.tcl flow/route_capacity.tcl
+
+$(BUILD)/%/8_global_route.stamp: $(BUILD)/%/7_clock_tree.odb $(FLOW_COMMON) flow/global_route.tcl \
+		$(ROUTE_COMMON) $$(TIMING_INPUTS_$$*) FORCE
+	$(stamp)
+
+$(BUILD)/%/8_global_route.odb: $(BUILD)/%/8_global_route.stamp
+	$(call run_stage,$(BUILD)/$*/7_clock_tree.odb,global_route)
+
+# DETAILED ROUTE
+$(BUILD)/%/9_detail_route.stamp: $(BUILD)/%/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl \
+		$(ROUTE_COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/%/9_detail_route.odb: $(BUILD)/%/9_detail_route.stamp
+	$(call run_stage,$(BUILD)/$*/8_global_route.odb,detail_route)
+
+# FILL, FINAL LAYOUT AND NETLIST
+$(BUILD)/%/final.stamp: $(BUILD)/%/9_detail_route.odb $(FLOW_COMMON) flow/finish.tcl flow/config/route.tcl FORCE
+	$(stamp)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
+	$(call run_stage,$(BUILD)/$*/9_detail_route.odb,finish)
+
+# GDS
+# The final DEF with the cells' and memories' drawn layouts, and at the top the
+# slice's own GDS.
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
+CELL_LEFS := $(TECH_LEF) $(call kit_view,lef,sg13g2_stdcell.lef,sg13g2_stdcell) \
+	$(foreach memory,$(MEMORIES),$(call kit_view,lef,$(memory).lef,sg13g2_sram))
+LEVEL_GDS_$(PARTITION) :=
+LEVEL_GDS_$(TOP) := $(BUILD)/$(PARTITION)/final.gds
+LEVEL_LEFS_$(PARTITION) :=
+LEVEL_LEFS_$(TOP) := $(PARTITION_LEF)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/stream.py $$(LEVEL_GDS_$$*)
+	LEVEL=$* DEF=$(BUILD)/$*/final.def GDS=$@ LAYER_MAP=$(PLATFORM)/sg13g2.map \
+		LEF_FILES="$(abspath $(CELL_LEFS) $(LEVEL_LEFS_$*))" GDS_FILES="$(CELL_GDS) $(LEVEL_GDS_$*)" \
+		$(PYTHON_EXE) flow/stream.py > $(BUILD)/$*/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$*/logs/stream.log; exit 1; }
+
 # SLICE VIEWS FOR THE TOP
+# The abstract comes from the grid, so that the top can be planned early; timing
+# views from the slice's last stage, each corner in a session of its own.
+PARTITION_VIEW_STAGE ?= final
 $(PARTITION_LEF): $(BUILD)/$(PARTITION)/2_power_grid.odb flow/abstract.tcl
 	cd $(CURDIR) && LEVEL=$(PARTITION) FLOW_OUT=$(BUILD)/$(PARTITION) PARTITION_OUT=$(BUILD)/$(PARTITION) \
 		THREADS=$(THREADS) INPUT=$< VIEW=lef $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_lef.log 2>&1
 
-$(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/6_detail_place.odb flow/abstract.tcl
+$(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW_STAGE).odb flow/abstract.tcl
 	cd $(CURDIR) && LEVEL=$(PARTITION) FLOW_OUT=$(BUILD)/$(PARTITION) PARTITION_OUT=$(BUILD)/$(PARTITION) \
 		THREADS=$(THREADS) INPUT=$< VIEW=$* CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_$*.log 2>&1
 

@@ -21,6 +21,10 @@ if {$view eq "lef"} {
     puts -nonewline $file $text
     close $file
 } else {
-    estimate_parasitics -placement
+    if {[string match final* [file tail $input]]} {
+        extract_parasitics -ext_model_file $rcx_rules
+    } else {
+        estimate_parasitics -placement
+    }
     write_timing_model -corner $view $out_dir/$level.$view.lib
 }

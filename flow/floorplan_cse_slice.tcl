@@ -109,13 +109,34 @@ foreach place $macro_places {
 
 # KEEP-OUTS
 # Rows go wherever a macro, its channels or its pin halo stand. The channels carry
-# wires only, so they are also marked as blockages beside every macro.
+# wires only, so they are also marked as blockages beside every macro, and into
+# the bands by the mouth clearance.
 cut_rows -halo_width_x $macro_halo_x -halo_width_y [expr {$pin_halo - 0.01}]
 foreach place $macro_places {
     set box [[lindex $place 0] getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
-    create_blockage -region [list [expr {$x0 - $channel_width}] $y0 $x0 $y1]
-    create_blockage -region [list $x1 $y0 [expr {$x1 + $channel_width}] $y1]
+    set low [expr {max(0.0, $y0 - $mouth_clearance)}]
+    set high [expr {min($height, $y1 + $mouth_clearance)}]
+    create_blockage -region [list [expr {max(0.0, $x0 - $channel_width)}] $low $x0 $high]
+    create_blockage -region [list $x1 $low [expr {min($width, $x1 + $channel_width)}] $high]
+}
+
+# PIN EDGES
+# Each macro's pins leave its edge on Metal2 into the registers lined up along
+# it; the rows in front of the pin edge are kept partly free for those wires.
+foreach place $macro_places {
+    lassign $place inst x y orient
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    if {$orient eq "R0"} {
+        set edge [expr {[$box yMin] / double($dbu)}]
+        set region [list $x0 [expr {max(0.0, $edge - $pin_edge_depth)}] $x1 $edge]
+    } else {
+        set edge [expr {[$box yMax] / double($dbu)}]
+        set region [list $x0 $edge $x1 [expr {min($height, $edge + $pin_edge_depth)}]]
+    }
+    create_blockage -region $region -max_density $pin_edge_density
 }
 
 # PINS

@@ -40,19 +40,95 @@ if {[file extension $input] eq ".v"} {
 # CONSTRAINTS
 # Views for the top leave out the port drivers, which the timing model would
 # otherwise count into every arc.
+# Behind the clock tree the clocks are propagated and port budgets count from
+# the registers' mean clock arrival.
 set ::scan_controls_free 1
 set ::no_port_drivers [info exists ::env(VIEW)]
+set ::clock_tree_built [expr {[regexp {^([0-9]+)_} [file tail $input] -> stage] ? $stage >= 7 : [string match final* [file tail $input]]}]
 read_sdc $flow_dir/sdc/${level}_func.sdc
 source $wire_rc_file
 set_dont_use $dont_use_cells
 
-proc save_stage {name} {
-    write_db $::out_dir/$name.odb
-    write_def $::out_dir/$name.def
+# FIGURES OF A STAGE
+# What the flow's own check reads: slack, endpoints without constraints, macros,
+# supply pins, unrouted nets and the router's violations.
+proc write_figures {name parasitics} {
+    set block [ord::get_db_block]
+    switch $parasitics {
+        placement { estimate_parasitics -placement }
+        global_routing { estimate_parasitics -global_routing }
+    }
+    set figures [open $::out_dir/$name.figures w]
+    puts $figures [format "wns %.3f" [sta::worst_slack -max]]
+    puts $figures [format "tns %.3f" [sta::total_negative_slack -max]]
+    puts $figures [format "hold %.3f" [sta::worst_slack -min]]
+
+    check_setup -verbose -unconstrained_endpoints > $::out_dir/$name.unconstrained
+    set handle [open $::out_dir/$name.unconstrained]
+    set unconstrained [regexp -all -line {^\s+\S+} [read $handle]]
+    close $handle
+    puts $figures "unconstrained $unconstrained"
+
+    set die [$block getDieArea]
+    set macros {}
+    set illegal 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [[$inst getBBox] getBox]
+        if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+            || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] || [$box xMin] % 5 || [$box yMin] % 5} {
+            incr illegal
+        }
+        foreach other $macros {
+            if {[$box overlaps $other] && [[$box intersect $other] area] > 0} {
+                incr illegal
+            }
+        }
+        lappend macros $box
+    }
+    puts $figures "illegal_macros $illegal"
+
+    set open_supply 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_supply
+            }
+        }
+    }
+    puts $figures "unconnected_supply $open_supply"
+
+    if {[regexp {^(9|final)} $name]} {
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            if {[$net getWire] eq "NULL"} {
+                incr unrouted
+            }
+        }
+        puts $figures "unrouted $unrouted"
+        set violations 0
+        if {[file exists $::out_dir/9_route_drc.rpt]} {
+            set handle [open $::out_dir/9_route_drc.rpt]
+            set violations [regexp -all -line {^\s*violation type} [read $handle]]
+            close $handle
+        }
+        puts $figures "route_drc $violations"
+    }
+    close $figures
 }
 
-proc report_slack {label} {
-    estimate_parasitics -placement
+proc save_stage {name {parasitics placement}} {
+    write_db $::out_dir/$name.odb
+    write_def $::out_dir/$name.def
+    write_figures $name $parasitics
+}
+
+proc report_slack {label {parasitics placement}} {
+    if {$parasitics eq "placement"} {
+        estimate_parasitics -placement
+    }
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
     set hold [sta::worst_slack -min]

@@ -136,10 +136,10 @@ proc top_outline {slice_width slice_height top_row_area} {
 }
 
 # SLICE WIDTH
-# From the macro stack's own width upward, two sites at a time, to the first width
-# whose top reaches the least aspect ratio.
+# From the macro stack's own width, on a grid of two sites, upward two sites at a
+# time, to the first width whose top reaches the least aspect ratio.
 proc derive_slice_width {stack slice_row_area top_row_area} {
-    set width [expr {$::macro_width + 2 * $::channel_width}]
+    set width [snap_up [expr {$::macro_width + 2 * $::channel_width}] [expr {2 * $::site_width}]]
     while {1} {
         lassign [slice_stack $width $stack $slice_row_area] height
         set top [top_outline $width $height $top_row_area]

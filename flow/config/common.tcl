@@ -39,6 +39,7 @@ foreach corner {slow fast typ} {
 
 # WIRES
 set wire_rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # LEVELS
 set partition cse_slice

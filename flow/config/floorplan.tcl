@@ -13,12 +13,22 @@ set scan_masters {
 
 # SLICE OUTLINE
 # The macros span the slice; a channel on each side carries the north-south wires.
-# Where the cells need more rows than the bands give at the macros' own width, the
-# slice widens and strips of rows stand beside the macros outside the channels.
-set channel_width 38.32
+# About 480 nets cross each macro pair, where the plan counted 250, and channels
+# of 180 tracks a layer carry them with room at global routing. Where the cells
+# need more rows than the bands give at the macros' own width, the slice widens
+# and strips of rows stand beside the macros outside the channels.
+set channel_width 86.40
 set pin_halo 4.0
 set macro_halo_x $channel_width
 set min_band_rows 20
+
+# Every channel wire fans out where the channel meets a band: the first rows of
+# the band in front of each channel stay free of cells.
+set mouth_clearance 24.0
+
+# In front of each macro's pin edge, cells fill at most this share of the rows.
+set pin_edge_depth 30.0
+set pin_edge_density 60
 
 # SLICE BANDS
 # Cells are counted into bands by instance name, read without brackets and escapes.

@@ -1,7 +1,8 @@
 # GLOBAL PLACEMENT
 # Rows are sized for the final cell area, so the placement spreads a little above
 # the utilization that the netlist alone gives.
-set place_density 0.70
+set place_density(cse_slice) 0.70
+set place_density(uvira_cse) 0.70
 set place_options {-timing_driven -routability_driven}
 
 # TIE CELLS

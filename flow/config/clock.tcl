@@ -1,0 +1,29 @@
+# TREE
+# The kit's fanout limit of 8 holds on clock nets too, at the leaves and above.
+set tree_options {
+    -sink_clustering_size 8
+    -sink_clustering_max_diameter 60
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -root_buf sg13g2_buf_16
+    -distance_between_buffers 500
+    -max_skew 0.15
+    -apply_ndr none
+}
+set clock_fanout_limit 8
+
+# MEMORY BRANCH
+# The memories hang on a branch of their own from the clock port, a buffer near
+# the port and one at each memory, so that they are clocked about 0.8 ns before
+# the registers at the slow corner.
+set memory_root_cell sg13g2_buf_16
+set memory_leaf_cell sg13g2_buf_4
+set memory_early_target 0.8
+set memory_early_tolerance 0.1
+set memory_delay_cell sg13g2_buf_2
+set memory_delay_steps 12
+
+# REPAIR
+# Hold is repaired with margin, since the memories' input hold grows with their
+# clock slew and extraction moves it.
+set hold_margin 0.1
+set setup_margin 0.0

@@ -1,0 +1,27 @@
+# GLOBAL ROUTING CAPACITY
+# Rows lose tracks to pin access: Metal2 most, Metal3 less, the upper layers
+# little. The slice's channels beside the macros hold no cells and keep the upper
+# layers' share on Metal2 and Metal3 too. The top's rows are 40% used and its
+# band carries every slice's register and peak wires east and west, so its rows
+# lose less.
+set row_adjustment(cse_slice,Metal2) 0.65
+set row_adjustment(cse_slice,Metal3) 0.5
+set row_adjustment(uvira_cse,Metal2) 0.5
+set row_adjustment(uvira_cse,Metal3) 0.3
+set wire_only_adjustment 0.15
+
+# REPAIR ON GLOBAL ROUTES
+set route_hold_margin 0.05
+
+# ANTENNAS
+# A diode beside each slice input at the top: the slice's abstract has no antenna
+# values, so wires into it would pass the check and break the rule in the GDS.
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# DETAILED ROUTING
+set route_drc_limit 0
+
+# FILL
+# Plain fill only: decap cells beside wires break Metal1 spacing.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
