@@ -24,6 +24,7 @@ if {$aspect < $aspect_min} {
 }
 
 # OUTLINE
+source $flow_dir/config/power_grid.tcl
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
 make_layer_tracks
 
@@ -78,5 +79,14 @@ proc place_pins_by_plan {} {
     }
     set_io_pin_constraint -pin_names $fabric -region [format "top:0.50-%.2f" $west_end]
     set_io_pin_constraint -pin_names $record -region [format "top:%.2f-%.2f" $east_start [expr {$::width - 0.5}]]
-    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0
+
+    # The grid's via stacks under each TopMetal1 strap reach the edge rows, so no
+    # pin stands under a strap. The strap offset is the first strap's centre.
+    set excluded {}
+    for {set x $::strap_offset} {$x < $::width} {set x [expr {$x + $::strap / 2}]} {
+        foreach edge {top bottom} {
+            lappend excluded -exclude [format "%s:%.2f-%.2f" $edge [expr {$x - $::strap_width / 2 - 1.0}] [expr {$x + $::strap_width / 2 + 1.0}]]
+        }
+    }
+    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 0 {*}$excluded
 }

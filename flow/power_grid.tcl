@@ -43,7 +43,8 @@ pdngen
 # SLICE STRAPS
 # The top's straps share the slices' pitch and offset, but the grid generator stops
 # them at each slice. Each slice pin strap is carried from the south edge to the
-# north edge, so band, port strip and slices form one grid.
+# north edge, so band, port strip and slices form one grid. The slice's supply pins
+# also hold the ends of its Metal1 rails, which are not carried.
 if {$level ne $partition} {
     set die_bottom [[$block getDieArea] yMin]
     set die_top [[$block getDieArea] yMax]
@@ -54,6 +55,7 @@ if {$level ne $partition} {
             set wire [odb::dbSWire_create [$iterm getNet] ROUTED]
             foreach mpin [[$iterm getMTerm] getMPins] {
                 foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
                     set shape [$box getBox]
                     [$inst getTransform] apply $shape
                     odb::dbSBox_create $wire [$box getTechLayer] [$shape xMin] $die_bottom [$shape xMax] $die_top STRIPE
