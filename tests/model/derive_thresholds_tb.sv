@@ -181,6 +181,9 @@ module derive_thresholds_tb;
     logic [2:0] class_code;
     logic [7:0] rate_bin;
     int confusion[7][7];
+    int rate_hits[7][ROLLOFFS];
+    int rate_cases[7];
+    int rate_target;
     string class_names[7] = '{"none", "ASK", "BFSK", "BPSK", "QPSK", "8PSK", "16-QAM"};
 
     // RUNS
@@ -259,9 +262,24 @@ module derive_thresholds_tb;
         confusion[a][b] = 0;
       end
     end
+    for (int a = 0; a < 7; a++) begin
+      for (int b = 0; b < ROLLOFFS; b++) begin
+        rate_hits[a][b] = 0;
+      end
+      rate_cases[a] = 0;
+    end
     for (int c = 0; c < CASES; c++) begin
       classify(cases[c].words, ACC_SHIFT_DEFAULT, thresholds, class_code, rate_bin);
       confusion[cases[c].expected][class_code]++;
+      rate_target = int'(cases[c].rate / BIN_WIDTH + 0.5);
+      rate_cases[cases[c].expected]++;
+      if (int'(rate_bin) >= rate_target - 1 && int'(rate_bin) <= rate_target + 1) begin
+        for (int b = 0; b < ROLLOFFS; b++) begin
+          if (cases[c].rolloff == rolloffs[b]) begin
+            rate_hits[cases[c].expected][b]++;
+          end
+        end
+      end
       if (class_code != cases[c].expected) begin
         $display("MISS %s %0.1f MBd roll-off %0.2f offset %0.1f kHz %0.0f dBFS read as %s", cases[c].name,
                  cases[c].rate / 1.0e6, cases[c].rolloff, cases[c].offset / 1.0e3, cases[c].level, class_names[class_code]);
@@ -271,6 +289,12 @@ module derive_thresholds_tb;
     for (int a = 0; a < 7; a++) begin
       $display("  %-6s %4d %4d %4d %4d %4d %4d %4d", class_names[a], confusion[a][0], confusion[a][1], confusion[a][2],
                confusion[a][3], confusion[a][4], confusion[a][5], confusion[a][6]);
+    end
+
+    // the |x|^2 line 1 as the coarse symbol-rate bin
+    for (int a = 1; a < 7; a++) begin
+      $display("RATE %-6s |x|^2 line 1 within one bin of the symbol rate: roll-off 0.2 %0d, 0.35 %0d, 0.5 %0d, of %0d runs each",
+               class_names[a], rate_hits[a][0], rate_hits[a][1], rate_hits[a][2], rate_cases[a] / ROLLOFFS);
     end
 
     // PACKAGE DEFAULTS
