@@ -39,7 +39,7 @@ PARTITION_LEF := $(BUILD)/$(PARTITION)/$(PARTITION).lef
 PARTITION_LIBS := $(foreach corner,slow fast typ,$(BUILD)/$(PARTITION)/$(PARTITION).$(corner).lib)
 
 .PHONY: all synth floorplan power_grid place clock_tree global_route detail_route final gds views check flow-check \
-	early ci images counts clean FORCE
+	flow-check-selftest early ci images counts clean FORCE
 all: gds
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).v)
@@ -206,12 +206,30 @@ $(BUILD)/$(PARTITION)/$(PARTITION).%.lib: $(BUILD)/$(PARTITION)/$(PARTITION_VIEW
 		THREADS=$(THREADS) INPUT=$< VIEW=$* CORNERS=$* $(PNR_RUN) flow/abstract.tcl > $(BUILD)/$(PARTITION)/logs/abstract_$*.log 2>&1
 
 # CHECKS AND PICTURES
-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
+# The floorplan and scan targets on each level's final layout.
+check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	for level in $(LEVELS); do \
-		LEVEL=$$level DEF=$(BUILD)/$$level/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) \
-			SLICE_DEF=$(BUILD)/$(PARTITION)/6_detail_place.def \
+		LEVEL=$$level DEF=$(BUILD)/$$level/final.def STAGE=final PARTITION_OUT=$(BUILD)/$(PARTITION) \
+			SLICE_DEF=$(BUILD)/$(PARTITION)/final.def \
 			$(CHECK_RUN) scripts/check_floorplan.tcl || exit 1; \
 	done
+
+# Each level's last stage against the landing rules: constraints that match nothing,
+# endpoints without constraints, illegal macros, open supply pins, unrouted nets,
+# router violations and negative slack that signoff/pending does not list.
+flow-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	scripts/flow_check --require final $(LEVELS)
+
+# The flow check must reject a broken level's figures and logs.
+flow-check-selftest:
+	@if scripts/flow_check --build tests/cases/flow_check broken > $(BUILD)/flow_check_selftest.log 2>&1; then \
+		echo "flow-check-selftest: FAIL the broken case passed"; exit 1; fi
+	@for expected in 'constraint matches nothing' 'unconstrained endpoints' 'illegal macros' \
+			'unconnected supply' 'unrouted nets' 'router violations' 'setup slack'; do \
+		grep -q "$$expected" $(BUILD)/flow_check_selftest.log || { \
+			cat $(BUILD)/flow_check_selftest.log; echo "flow-check-selftest: FAIL no '$$expected'"; exit 1; }; \
+	done
+	@echo "flow-check-selftest: the broken case failed as expected"
 
 # Constraints of each placed level against the specification's limits.
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
@@ -220,8 +238,8 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
 	done
 
 # CONTINUOUS INTEGRATION
-# The flow runs as far as it goes today, placement, and is checked there.
-ci: place check early
+# Both levels through detailed routing, fill and GDS, then the checks.
+ci: flow-check-selftest gds check flow-check early
 	for level in $(LEVELS); do \
 		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
 	done
@@ -230,8 +248,8 @@ IMAGE_WIDTH_$(PARTITION) := 300
 IMAGE_WIDTH_$(TOP) := 600
 images: $(foreach level,$(LEVELS),doc/img/$(level).png)
 
-doc/img/%.png: $(BUILD)/%/6_detail_place.odb flow/image.tcl
-	LEVEL=$* DEF=$(BUILD)/$*/6_detail_place.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+doc/img/%.png: $(BUILD)/%/final.odb flow/image.tcl
+	LEVEL=$* DEF=$(BUILD)/$*/final.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/image.tcl
 	convert $@ -colors 16 -strip $@
 

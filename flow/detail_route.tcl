@@ -22,4 +22,22 @@ if {$violations > 0} {
 }
 puts "ROUTE antenna violations $violations"
 
-save_stage 9_detail_route global_routing
+# REPAIR ON EXTRACTED WIRES
+# The routed clock moves the memories' early branch against the registers, so
+# hold is judged again on extracted wires and repaired where it fails; the new
+# cells are routed in place.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_slack detail_route extracted
+if {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0} {
+    global_route -start_incremental
+    repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+    set violations [check_antennas -report_file $out_dir/9_antenna.rpt]
+    puts "ROUTE antenna violations after repair $violations"
+    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    report_slack detail_route_repaired extracted
+}
+
+save_stage 9_detail_route extracted

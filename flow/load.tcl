@@ -63,11 +63,23 @@ proc write_figures {name parasitics} {
     puts $figures [format "tns %.3f" [sta::total_negative_slack -max]]
     puts $figures [format "hold %.3f" [sta::worst_slack -min]]
 
+    # An input port that drives nothing is listed too, though no path ends there:
+    # it is counted apart.
     check_setup -verbose -unconstrained_endpoints > $::out_dir/$name.unconstrained
     set handle [open $::out_dir/$name.unconstrained]
-    set unconstrained [regexp -all -line {^\s+\S+} [read $handle]]
+    set unconstrained 0
+    set unused_inputs 0
+    foreach {whole endpoint} [regexp -all -inline -line {^\s+(\S+)} [read $handle]] {
+        set bterm [$block findBTerm $endpoint]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+            incr unused_inputs
+        } else {
+            incr unconstrained
+        }
+    }
     close $handle
     puts $figures "unconstrained $unconstrained"
+    puts $figures "unused_inputs $unused_inputs"
 
     set die [$block getDieArea]
     set macros {}

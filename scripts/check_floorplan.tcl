@@ -291,8 +291,8 @@ verdict routing_layers [expr {![llength $bad]}] "signals $lowest to $highest; [j
 
 # SCAN CHAINS
 # Each chain is followed from its input port through the scan data pins, and
-# through the buffers and inverters that repair put on its links, to its output
-# port. Every scan flop sits in exactly one chain.
+# through the buffers, inverters and hold delay cells that repair put on its
+# links, to its output port. Every scan flop sits in exactly one chain.
 set scan_masters_set [lmap {plain twin} $scan_twins { set twin }]
 set scan_flops 0
 foreach inst $cells {
@@ -318,7 +318,7 @@ proc next_link {net port} {
                 if {$pin eq "SCD"} {
                     return [list flop $inst]
                 }
-                if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] && $pin eq "A"} {
+                if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|dlygate4sd[0-9]_1)$} $master] && $pin eq "A"} {
                     set out [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
                     if {$out ne "NULL"} {
                         lappend further $out

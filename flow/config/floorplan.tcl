@@ -1,9 +1,10 @@
 # STANDARD-CELL AREA
 # Utilization counts cells with scan, tree and repair cells over the rows left
 # beside the macros and their halos. Tree and repair cells come after placement,
-# so the rows are sized for the netlist with scan plus this allowance.
+# so the rows are sized for the netlist with scan plus this allowance, which the
+# routed slice measured (10% from the scan netlist to the final cells).
 set utilization_target 0.66
-set growth_allowance 0.15
+set growth_allowance 0.10
 set scan_masters {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
