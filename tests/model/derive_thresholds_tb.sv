@@ -164,7 +164,7 @@ module derive_thresholds_tb;
         ask = (ask_kurtosis + bpsk_kurtosis) >>> 1;
       end
     end
-    void'(midpoint("ASK", 3, set_of(CLASS_ASK), set_of(CLASS_BPSK)));
+    void'(midpoint("KURT", 3, set_of(CLASS_ASK), set_of(CLASS_BPSK)));
     $display("THRESH ASK    %6d units (%6.2f dB) for the ASK carriers under LOUD, kurtosis margin %5.2f dB", ask,
              decibels(ask), decibels(ask - bpsk_kurtosis));
     $display("THRESH LOUD   %6d units (%6.2f dB): highest BPSK envelope %6.2f dB, margin %5.2f dB", loud, decibels(loud),
