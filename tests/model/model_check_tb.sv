@@ -23,6 +23,16 @@ module model_check_tb;
     expect_equal("float24 of 2^33-1", float24(64'h1_FFFF_FFFF), {6'd15, 18'h3FFFF});
   endtask
 
+  // LOGARITHM
+  task automatic check_logarithm();
+    for (int i = 0; i < 64; i++) begin
+      expect_equal($sformatf("log table %0d", i), LOG_TABLE[i], round_away(64.0 * $ln(1.0 + i / 64.0) / $ln(2.0)));
+    end
+    expect_equal("log of 1", log2_units(1), 0);
+    expect_equal("log of 3", log2_units(3), 64 + LOG_TABLE[32]);
+    expect_equal("log of FLOAT24 2^33 - 1", float24_log({6'd15, 18'h3FFFF}), 64 * 32 + LOG_TABLE[63]);
+  endtask
+
   // GAIN AND ESTIMATE
   task automatic check_gain();
     sample_frame_t frame_i;
@@ -280,6 +290,7 @@ module model_check_tb;
 
   initial begin
     check_float24();
+    check_logarithm();
     check_gain();
     check_nonlinear();
     check_transform();
