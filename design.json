@@ -35,9 +35,15 @@
   "rtl/top/ahb_crossing.sv",
   "rtl/top/ahb_slave.sv",
   "rtl/top/classifier.sv",
+  "rtl/top/classifier_log.sv",
   "rtl/top/dwell_sequencer.sv",
   "rtl/top/record_emitter.sv",
   "rtl/top/refiner.sv",
+  "rtl/top/refiner_frequency_detector.sv",
+  "rtl/top/refiner_lock_detector.sv",
+  "rtl/top/refiner_lookup.sv",
+  "rtl/top/refiner_loop_filter.sv",
+  "rtl/top/refiner_nco.sv",
   "rtl/top/reset_pipeline.sv",
   "rtl/top/table_arbiter.sv",
   "rtl/top/top_regs.sv",

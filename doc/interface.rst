@@ -349,12 +349,12 @@ writes.
    * - 0x001C
      - ACC_SHIFT
      - RW
-     - 0x0000_0000
+     - 0x000B_0606
      - [4:0] \|x\|^2 dwell, [12:8] x^2 dwell, [20:16] x^4 dwell
    * - 0x0020 + 4k
      - THRESHk, k = 0..7
      - RW
-     - 0x0000_0000
+     - see below
      - [31:0] classifier threshold k
    * - 0x0040
      - REF0_CTRL
@@ -442,13 +442,18 @@ DWELL_FRAMES, DWELL_CYCLES, SILENCE, LANE_OFFSET, ACC_SHIFT.
   The sequencer copies these to the slice before each dwell (see Census), so
   a write applies from the next dwell that is configured after it. The
   slice stores DWELL_FRAMES 0 as 1 and values above 4096 as 4096; the AHB
-  register reads back what was written. The ACC_SHIFT defaults are 0: at the
-  gain set by the power estimate a line adds at most 2^20 per frame, so a
-  dwell of 4,096 frames fits 32 bits without a shift.
+  register reads back what was written. The ACC_SHIFT defaults are 6 for
+  |x|^2 and x^2 and 11 for x^4. At the gain that the power estimate sets, the
+  reference model's carriers add up to 2^25.5 per frame to a bin in |x|^2 and
+  up to 2^30 in x^4, so without a shift a dwell saturates long before 4,096
+  frames; the classifier section of the specification derives the defaults.
 
 THRESHk.
   Held for the classifier and passed to it unchanged. The classifier section
-  of the specification gives their meaning.
+  of the specification gives their meaning and derives the reset values:
+  THRESH0 0x0000_FFBD, THRESH1 0x0000_0053, THRESH2 0x0000_FF5F, THRESH3
+  0x0000_FEA1, THRESH4 0x0000_0082, THRESH5 0x0000_FF77, THRESH6
+  0x0000_FEAE, THRESH7 0x0000_FEFD.
 
 REFk_CTRL.
   Carrier [4:0] selects tap k of slice [4:3] with carrier tag [2:0]. Every
@@ -935,6 +940,10 @@ Instance ``u_classifier`` of module ``classifier``. It gates its own clock.
      - in
      - 256
      - THRESHk at [32k+31:32k]
+   * - ``acc_shift``
+     - in
+     - 15
+     - ACC_SHIFT of each dwell: x^4 at [14:10], x^2 at [9:5], \|x\|^2 at [4:0]
    * - ``done``
      - out
      - 1

@@ -1,7 +1,8 @@
 // Register file and census control of the top.
 module top_regs #(
   parameter logic [255:0] THRESH_RESET = '0,
-  parameter logic [31:0]  REF_GAIN_RESET = '0
+  parameter logic [31:0]  REF_GAIN_RESET = '0,
+  parameter logic [14:0]  ACC_SHIFT_RESET = '0
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -176,7 +177,7 @@ module top_regs #(
       dwell_cycles <= 32'h0100_0000;
       silence <= 16'd1024;
       lane_offset <= 11'd550;
-      acc_shift <= '0;
+      acc_shift <= ACC_SHIFT_RESET;
       overrun_clear_valid <= 1'b0;
       overrun_clear <= '0;
       for (int k = 0; k < 2; k++) begin

@@ -49,8 +49,18 @@ module uvira_cse (
 );
 
   // classifier and refiner defaults, given in their sections of the specification
-  localparam logic [255:0] THRESH_RESET = '0;
+  localparam logic [255:0] THRESH_RESET = {
+    32'h0000_FEFD,
+    32'h0000_FEAE,
+    32'h0000_FF77,
+    32'h0000_0082,
+    32'h0000_FEA1,
+    32'h0000_FF5F,
+    32'h0000_0053,
+    32'h0000_FFBD
+  };
   localparam logic [31:0]  REF_GAIN_RESET = 32'hE915_0A16;
+  localparam logic [14:0]  ACC_SHIFT_RESET = {5'd11, 5'd6, 5'd6};   // x^4, x^2, |x|^2
 
   localparam int CLIENTS = 7;
   localparam int CLIENT_CLASSIFIER = 4;
@@ -349,7 +359,8 @@ module uvira_cse (
   // REGISTERS
   top_regs #(
     .THRESH_RESET(THRESH_RESET),
-    .REF_GAIN_RESET(REF_GAIN_RESET)
+    .REF_GAIN_RESET(REF_GAIN_RESET),
+    .ACC_SHIFT_RESET(ACC_SHIFT_RESET)
   ) u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -594,6 +605,7 @@ module uvira_cse (
     .start(cls_start),
     .slice(cls_slice),
     .thresholds(thresholds),
+    .acc_shift(acc_shift),
     .done(cls_done),
     .tbl_req(tbl_req[CLIENT_CLASSIFIER]),
     .tbl_write(tbl_write[CLIENT_CLASSIFIER]),
