@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, synchronous release, bypassed in test mode.
+// Reset synchronizer with a test-mode bypass.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -19,7 +19,7 @@ module reset_sync (
     end
   end
 
-  // test mode hands the port straight to every flop's clear
+  // test mode bypass
   assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule

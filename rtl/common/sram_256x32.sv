@@ -1,4 +1,4 @@
-// Single-port 256x32 memory around the kit macro, with BIST and delay trim tied off.
+// Single-port 256x32 memory with BIST and delay trim tied off.
 module sram_256x32 (
   input  logic        clk,
   input  logic        enable,

@@ -1,4 +1,4 @@
-// Single-port 512x64 memory around the kit macro, with BIST and delay trim tied off.
+// Single-port 512x64 memory with BIST and delay trim tied off.
 module sram_512x64 (
   input  logic        clk,
   input  logic        enable,

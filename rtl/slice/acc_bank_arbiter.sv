@@ -1,4 +1,4 @@
-// Read grant of the accumulator bank that arbitrates in this cycle, among the lane queues and the peak search.
+// Read arbiter of the accumulator banks.
 module acc_bank_arbiter #(
   parameter int LANES = 2
 ) (
@@ -51,8 +51,8 @@ module acc_bank_arbiter #(
   end
 
   // GRANT OF THE NEXT CYCLE
-  // The other bank arbitrates then, and its turn bit does not change in this
-  // cycle, so the grant is known a cycle ahead. The queues use it to keep
+  // The other bank arbitrates then and its turn bit holds in this cycle,
+  // which makes the grant known a cycle ahead. The queues use it to keep
   // their ready flops high while a word leaves.
   logic [1:0] next_wide;
   logic [1:0] next_won;

@@ -1,4 +1,4 @@
-// Read-add-write pipeline shared by both accumulator banks, with forwarding and saturation.
+// Read-add-write pipeline of both accumulator banks.
 module acc_bank_pipe #(
   parameter int LANES = 2
 ) (
@@ -33,9 +33,8 @@ module acc_bank_pipe #(
   output logic                        busy
 );
 
-  // One bank arbitrates in every cycle and the two alternate, so one pipeline
-  // carries the operations of both. Each stage holds an operation of the
-  // other bank than the stage before it.
+  // The banks arbitrate in alternate cycles and share one pipeline. Each
+  // stage holds an operation of the other bank than the stage before it.
 
   // GRANTED OPERATION
   // Without a lane grant the power is zero, which leaves a peak search read unchanged.
@@ -95,8 +94,8 @@ module acc_bank_pipe #(
     end
   end
 
-  // The operation in the add stage is the previous one of the bank that reads
-  // now; its sum is not yet written, so an equal address takes it instead.
+  // The add stage holds the previous operation of the bank that reads now.
+  // Its sum is not yet written, and an equal address takes it instead.
   always_ff @(posedge clk) begin
     read_peak <= peak_grant;
     read_zero <= peak_grant && peak_zero;

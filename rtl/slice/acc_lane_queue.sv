@@ -1,4 +1,4 @@
-// Two-entry queue of one lane's final-pass words; the oldest word for the arbitrating bank goes first.
+// Two-entry queue of final-pass words from one lane.
 module acc_lane_queue (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,7 +37,7 @@ module acc_lane_queue (
   assign in_addr = {in_carrier, in_pair[6:1]};
 
   // OLDEST ENTRY FOR THE BANK THAT ARBITRATES NOW
-  // Words of one bank keep their order, so updates of one word never swap.
+  // Words of one bank keep their order to avoid swapping two updates of one word.
   logic [1:0] match;
   logic       chosen;
 
@@ -71,8 +71,8 @@ module acc_lane_queue (
     end
   end
 
-  // The other bank arbitrates in the next cycle; a lane the arbiter will serve
-  // then may take a word into a full queue.
+  // The other bank arbitrates in the next cycle. A lane that the arbiter will
+  // serve then may take a word into a full queue.
   assign next_request = (valid_next[0] && bank_next[0] != slot_bank) || (valid_next[1] && bank_next[1] != slot_bank);
 
   always_ff @(posedge clk) begin

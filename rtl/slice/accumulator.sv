@@ -1,4 +1,4 @@
-// Bin-power accumulator of a slice: two banks, lane queues, peak search and peak stream.
+// Bin-power accumulator and peak search of a slice.
 module accumulator
   import uvira_pkg::*;
 (
@@ -74,7 +74,6 @@ module accumulator
   );
 
   // LANE QUEUES
-  // Each queue offers its oldest word for the bank that arbitrates in this cycle.
   logic [LANES-1:0]            head_valid;
   logic [LANES-1:0]            head_select;
   logic [LANES-1:0][1:0][8:0]  entry_addr;

@@ -1,4 +1,4 @@
-// Capture scheduler and word-pair assembler for every lane of a slice.
+// Frame capture and word-pair assembly for the lanes of a slice.
 module capture
   import uvira_pkg::*;
 (
@@ -84,9 +84,9 @@ module capture
 
   // FRAME SLOTS AND CAPTURES IN FLIGHT
   // Each lane has three captures, one for each frame slot that may fill at
-  // once, and a capture carries the slot it fills. They stand in the blocks
-  // of the lane's first three slots, so every name of a lane's capture
-  // logic carries the lane's slot numbers.
+  // once, and a capture carries the slot it fills. The captures stand in the
+  // blocks of the first three slots of the lane, which is why the capture
+  // names carry slot numbers.
   for (genvar s = 0; s < SLOT_COUNT; s++) begin : g_slot
     localparam int LANE = s / SLOTS;
     localparam int LOCAL = s % SLOTS;
@@ -200,9 +200,9 @@ module capture
   end
 
   // FRAME COUNTS
-  // Started counts every assignment; committed leaves out silence releases,
-  // so it equals accumulated plus in-flight frames. The granted carrier's
-  // start count is the one the scheduler kept.
+  // The started count includes every assignment. The committed count leaves
+  // out silence releases and equals accumulated plus in-flight frames. The
+  // granted carrier takes the start count that the scheduler kept.
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
       if (!rst_n || dwell_start) begin

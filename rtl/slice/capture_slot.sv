@@ -1,4 +1,4 @@
-// One capture in flight: carrier, frame slot, point count, silence timer and the points of the open word pair.
+// One capture in flight with the points of its open word pair.
 module capture_slot (
   input  logic         clk,
   input  logic         rst_n,
@@ -65,8 +65,8 @@ module capture_slot (
   end
 
   // POINT REGISTERS
-  // The first three samples of a pair shift in, so they stand in order
-  // without an enable. The fourth does not, which keeps the three for the
+  // The first three samples of a pair shift in and stand in order without an
+  // enable. The fourth does not shift them, which keeps the three for the
   // cycle in which the pair goes to the lane.
   assign point_enable = (sample_hit && (point_count[1:0] != 2'd3)) || !rst_n;
 
@@ -84,8 +84,8 @@ module capture_slot (
   end
 
   // SILENCE TIMER
-  // The count needs no limit: at 65,535 it has reached any SILENCE, so the
-  // capture ends or takes a sample in that cycle and the count starts over.
+  // The count needs no limit. At 65,535 it has reached any SILENCE, and the
+  // capture either ends or takes a sample in that cycle and starts over.
   assign silence_reached = (silent_cycles >= silence);
   assign silence_release = is_capturing && !sample_hit && silence_reached && !drop;
 

@@ -1,4 +1,4 @@
-// Census slice: one channelizer stream from ingress to per-carrier spectral lines.
+// Census slice for one channelizer stream.
 module cse_slice
   import uvira_pkg::*;
 (

@@ -1,4 +1,4 @@
-// One-frame power estimate that sets each carrier's gain exponent, one carrier at a time.
+// Power estimate that sets the gain exponent of each carrier.
 module front_estimate
   import uvira_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Refiner tap: one carrier's envelope with its running mean removed, scaled.
+// Refiner tap of one carrier with the running mean removed.
 module front_tap
   import uvira_pkg::*;
 (
@@ -17,8 +17,8 @@ module front_tap
   localparam int ACCUMULATOR_W = POINT_W - 1 + MEAN_SHIFT;
 
   // SELECT ALIGNMENT
-  // The envelope arrives one cycle after the select that applies to it, so the
-  // select is held one cycle to meet it.
+  // The envelope arrives one cycle after the select that applies to it, and
+  // the select is held one cycle to meet it.
   logic [3:0] select_held;
   logic [3:0] select_last;
 

@@ -1,4 +1,4 @@
-// Spectrum lane: memory-based radix-2 transform of one frame at a time over two frame macros.
+// Spectrum lane with a memory-based radix-2 transform.
 module lane (
   input  logic         clk,
   input  logic         rst_n,
@@ -160,8 +160,8 @@ module lane (
   end
 
   // GRID CREDIT
-  // A tick counts only while the lane has work, so a lane that idled starts
-  // its next frame on a grid point and the two lanes keep their offset.
+  // A tick counts only while the lane has work. A lane that idled then starts
+  // its next frame on a grid point, and the two lanes keep their offset.
   assign credit_hold = running || pipeline_busy || (queue_count != 3'd0) || queue_push;
 
   always_ff @(posedge clk) begin
@@ -174,7 +174,7 @@ module lane (
 
   // SEQUENCER
   // Even operations read a word pair, odd ones carry the write-back of the
-  // read seven operations earlier; 896 to 1023 form the final pass.
+  // read seven operations earlier. Operations 896 to 1023 form the final pass.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -197,9 +197,9 @@ module lane (
   assign read_stage = operation[9:7];
   assign read_pair = operation[6:1];
 
-  // The engine advances as one, so the pipeline position of a read follows
-  // from the operation count: write-back at read + 7, element 0 at the
-  // multiplier at read + 3 and element 1 at read + 4.
+  // The engine advances as one, and the pipeline position of a read follows
+  // from the operation count. Write-back is at read + 7, element 0 reaches
+  // the multiplier at read + 3 and element 1 at read + 4.
   assign write_operation = operation[9:1] - 9'd3;
   assign write_stage = write_operation[8:6];
   assign write_pair = write_operation[5:0];
@@ -350,8 +350,8 @@ module lane (
   );
 
   // POWER OUTPUT
-  // The word registers sit behind a gate of their own, which opens for a
-  // new word and in reset, so they need no hold path.
+  // The word registers sit behind a separate gate that opens for a new word
+  // and in reset. They need no hold path.
   assign output_load = advance && power_valid;
 
   clock_gate u_output_gate (

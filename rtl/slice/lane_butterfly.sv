@@ -1,4 +1,4 @@
-// Butterfly and power pipeline of a lane, from the frame macro outputs to write-back and power words.
+// Butterfly and power pipeline of a lane.
 module lane_butterfly (
   input  logic        clk,              // engine clock, stopped while the engine is frozen
   input  logic        read_clk,         // read register clock, ticking in engine cycles of even operations
@@ -80,17 +80,18 @@ module lane_butterfly (
   assign busy = |tag_valid;
 
   // READ REGISTERS
-  // Loaded only at the end of even operations, so a read's data stay for the
-  // two cycles of its elements even when a capture write freezes the engine
-  // between them.
+  // Loaded only at the end of even operations. The data of a read then stay
+  // for the two cycles of its elements, even when a capture write freezes the
+  // engine between them.
   always_ff @(posedge read_clk) begin
     read_a <= mem_a_rdata;
     read_b <= mem_b_rdata;
   end
 
   // ELEMENT SELECTION
-  // Element 0 with tag 3, element 1 with tag 4. Stages 1 to 7 pair the same
-  // half of both words; the final pass pairs the two halves of one word.
+  // Element 0 is taken with tag 3 and element 1 with tag 4. Stages 1 to 7
+  // pair the same half of both words, and the final pass pairs the two
+  // halves of one word.
   assign element_one = tag_valid[4];
   assign element_final = element_one ? tag_final[4] : tag_final[3];
   assign element_swap = element_one ? tag_swap[4] : tag_swap[3];
@@ -116,7 +117,7 @@ module lane_butterfly (
   assign gap_re = a_re - b_re + 18'sd1;
   assign gap_im = a_im - b_im + 18'sd1;
 
-  // the difference reaches +32768, so it keeps 17 bits
+  // 17 bits, since the difference reaches +32768
   assign sum_re = total_re[16:1];
   assign sum_im = total_im[16:1];
   assign difference_re = gap_re[17:1];
@@ -180,8 +181,8 @@ module lane_butterfly (
   assign write_high_word = {result_im, result_re, first_result};
 
   // POWER WORDS
-  // Word 2i leaves with tag 6 and word 2i+1 with tag 7, so the words of a
-  // frame leave in order and a count names them; bin pair k = bitrev7(word).
+  // Word 2i leaves with tag 6 and word 2i+1 with tag 7. The words of a frame
+  // leave in order and a count names them, with bin pair k = bitrev7(word).
   assign power_second = tag_valid[7] && tag_final[7];
   assign power_valid = power_second || (tag_valid[6] && tag_final[6]);
   assign power_data = {product_im[31:0], product_re[31:0]};

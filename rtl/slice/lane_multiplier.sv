@@ -1,4 +1,4 @@
-// Complex multiplier of the lane from three products, with a squarer for the final pass: operands, products, sums.
+// Complex multiplier of the lane, with a squarer for the final pass.
 module lane_multiplier (
   input  logic               clk,
   input  logic               power_mode,         // squares summed instead of a twiddle product
@@ -34,9 +34,10 @@ module lane_multiplier (
   logic signed [31:0] im_addend;
 
   // OPERAND REGISTERS
-  // Twiddle: common = W.re (d.re + d.im), im = d.re (W.im - W.re), re = d.im (W.re + W.im),
-  // so re = common - re and im = common + im. Power: common = s.re^2, re = -s.im^2,
-  // im = d.re^2 and the squarer gives d.im^2.
+  // With a twiddle, common = W.re (d.re + d.im), im = d.re (W.im - W.re) and
+  // re = d.im (W.re + W.im), giving re = common - re and im = common + im.
+  // With power, common = s.re^2, re = -s.im^2, im = d.re^2 and the squarer
+  // gives d.im^2.
   always_ff @(posedge clk) begin
     power_operands <= power_mode;
     im_left <= difference_re;
@@ -57,7 +58,7 @@ module lane_multiplier (
   end
 
   // PRODUCTS
-  // Every product fits 32 bits: |d| <= 2^15 per part and |W.im -/+ W.re| < 46341.
+  // Each product fits 32 bits, since |d| <= 2^15 per part and |W.im -/+ W.re| < 46341.
   assign full_common = common_left * common_right;
   assign full_im = im_left * im_right;
   assign full_re = re_left * re_right;
@@ -72,8 +73,8 @@ module lane_multiplier (
   end
 
   // SUMS
-  // 32 bits hold both: a twiddle sum stays below 2^31 in magnitude,
-  // and a power, at most 2^31, is read as unsigned.
+  // 32 bits hold both. A twiddle sum stays below 2^31 in magnitude, and a
+  // power, at most 2^31, is read as unsigned.
   assign rounding = power_products ? 32'sd0 : 32'sd16384;
   assign im_addend = power_products ? $signed({1'b0, product_square}) : product_common;
 

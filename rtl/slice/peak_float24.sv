@@ -1,4 +1,4 @@
-// FLOAT24 form of an unsigned 33-bit power: exponent in [23:18], mantissa in [17:0].
+// FLOAT24 form of an unsigned 33-bit power.
 module peak_float24 (
   input  logic [32:0] value,
   output logic [23:0] word

@@ -1,4 +1,4 @@
-// Local-maximum test of two neighbouring bins of one stream, with the score of the one that peaks.
+// Local-maximum test and score of two neighbouring bins.
 module peak_pair_max (
   input  logic        enable_first,
   input  logic        enable_second,
@@ -13,7 +13,7 @@ module peak_pair_max (
   output logic [40:0] key
 );
 
-  // Two neighbours can never both be local maxima, so one adder serves both.
+  // One adder serves both bins, because two neighbours cannot both be local maxima.
   // Whether the first bin rises above the earlier one was found with the
   // previous pair, where they were the second and the later bin.
   logic        first_holds;

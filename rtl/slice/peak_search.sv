@@ -1,4 +1,4 @@
-// Peak search: reads and clears the banks carrier by carrier and keeps four lines per carrier.
+// Peak search over the accumulator banks, four lines per carrier.
 module peak_search (
   input  logic             clk,
   input  logic             rst_n,
@@ -30,9 +30,9 @@ module peak_search (
 
   import uvira_pkg::*;
 
-  // Words 2j and 2j+1 of a carrier differ in one address bit, so they sit at
-  // bank address {carrier, j} of different banks and one group of two reads
-  // uses both banks. Groups 0 to 63 read j = 0 to 63; group 64 reads j = 0
+  // Words 2j and 2j+1 of a carrier differ in one address bit. They sit at
+  // bank address {carrier, j} of different banks, and one group of two reads
+  // uses both banks. Groups 0 to 63 read j = 0 to 63, and group 64 reads j = 0
   // again to close the circle of bins.
   localparam logic [6:0] GROUPS = 7'd65;
   localparam logic [6:0] LAST_GROUP = 7'd64;
@@ -164,9 +164,9 @@ module peak_search (
   assign request_zero = (request_group != 7'd0);
 
   // STAGING OF ONE GROUP'S TWO WORDS
-  // Group 64 returns words 0 and 1 with their halves swapped, so the low
-  // stream runs on into bins 128 and 129 and the high stream into 0 and 1.
-  // The low halves are tested first; the high halves then move down and are
+  // Group 64 returns words 0 and 1 with their halves swapped. The low stream
+  // then runs on into bins 128 and 129 and the high stream into 0 and 1.
+  // The low halves are tested first. The high halves then move down and are
   // tested in the next cycle by the same unit.
   logic [1:0]       stage_valid;
   logic [1:0][63:0] stage_data;

@@ -8,7 +8,7 @@ module peak_top4 (
   output logic [3:0][40:0] entry
 );
 
-  // An empty entry holds key 0, which every line beats, since a line's score is at least 1.
+  // An empty entry holds key 0, which any line beats with its score of at least 1.
   logic [3:0] beats;
 
   always_comb begin

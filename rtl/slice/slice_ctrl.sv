@@ -1,4 +1,4 @@
-// Dwell control, lane grid ticks, and frame and stall counters.
+// Dwell control and lane grid of a slice.
 module slice_ctrl
   import uvira_pkg::*;
 (
@@ -178,7 +178,7 @@ module slice_ctrl
   end
 
   // LANE GRID
-  // LANE_OFFSET is below twice the grid, so lane 1 ticks where the count equals
+  // LANE_OFFSET is below twice the grid. Lane 1 ticks where the count equals
   // the offset or the offset less one grid period.
   logic [10:0] grid_count;
   logic [11:0] grid_count_late;

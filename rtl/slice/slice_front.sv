@@ -1,4 +1,4 @@
-// Slice front end: ingress, gain, nonlinear unit, power estimate and refiner taps.
+// Front end of a slice.
 module slice_front
   import uvira_pkg::*;
 (

@@ -178,8 +178,8 @@ module slice_regs
 
   // READS
   // The address is held one cycle and the register is read in the cycle before
-  // the answer, so the answer pipeline carries six bits instead of 32. A command
-  // still on its way to its unit already reads as busy.
+  // the answer. The answer pipeline then carries six bits instead of 32. A
+  // command still on its way to its unit already reads as busy.
   logic        read_valid;
   logic [5:0]  read_addr;
   logic [31:0] read_value;
