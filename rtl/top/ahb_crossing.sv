@@ -59,8 +59,8 @@ module ahb_crossing (
   end
 
   // HCLK PAYLOAD
-  // No reset: these hold still through either reset until the next request
-  // opens, so a core access in flight never sees them change.
+  // No reset. These registers hold still through either reset until the next
+  // request opens, to avoid changing under a core access in flight.
   always_ff @(posedge hclk) begin
     if (h_open) begin
       addr_h <= h_addr;
@@ -70,10 +70,9 @@ module ahb_crossing (
   end
 
   // INTO HCLK
-  // The synchronizers of the handshake levels have no reset: each always
-  // shows the other side's real level, so neither side mistakes a cleared
-  // synchronizer for a request that has fallen or an acknowledge that has
-  // dropped.
+  // The synchronizers of the handshake levels have no reset. Each shows the
+  // real level of the other side, to avoid mistaking a cleared synchronizer
+  // for a fallen request or a dropped acknowledge.
   sync_2ff #(
     .WIDTH(1)
   ) u_acknowledge_sync (
@@ -93,7 +92,7 @@ module ahb_crossing (
   );
 
   // Loaded one cycle before the acknowledge rises and held until the next
-  // access completes; a core reset leaves it alone.
+  // access completes. A core reset leaves it alone.
   assign h_rdata = result_c;
 
   // INTO CLK

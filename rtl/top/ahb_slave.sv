@@ -67,7 +67,7 @@ module ahb_slave (
 
   // READY OUT
   // Low between the release of hresetn and the release of the synchronized
-  // reset, so a transfer presented in the first cycle after reset waits
+  // reset. A transfer presented in the first cycle after reset then waits
   // instead of being lost.
   assign ahb_hreadyout = ready_q && (hrst_n || !hresetn);
 

@@ -1,4 +1,4 @@
-// Modulation classifier of the eight carriers of one slice, working from the result table.
+// Modulation classifier of one slice, working from the result table.
 module classifier (
   input  logic         clk,
   input  logic         rst_n,
@@ -248,8 +248,8 @@ module classifier (
   end
 
   // TOTALS
-  // Each logarithm takes its dwell's shift back; the x^4 total also takes
-  // the 2^20 of the x^4 scaling and the frame count.
+  // Each logarithm takes back the shift of its dwell. The x^4 total also
+  // takes back the 2^20 of the x^4 scaling and the frame count.
   logic signed [15:0] dc_total;
   logic signed [15:0] square_total;
   logic signed [15:0] quad_total;
@@ -280,7 +280,6 @@ module classifier (
   end
 
   // DECISION
-  // The order of the tests is the rule order of the classifier section.
   logic real_valued;
   logic amplitude_keyed;
   logic two_tones;

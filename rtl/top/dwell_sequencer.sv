@@ -417,7 +417,7 @@ module dwell_sequencer #(
   end
 
   // PEAK STREAM INPUT
-  // pk_ready is a flop, so a word at the pins moves when both were 1 there.
+  // pk_ready is a flop, and a word at the pins moves when both were 1 there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pk_valid_q <= 1'b0;
@@ -471,7 +471,7 @@ module dwell_sequencer #(
   assign head_last = fifo_last[read_pointer];
 
   // TABLE WRITES
-  // Every peak word goes to the peak list; index 0 and 1 also go to the
+  // Each peak word goes to the peak list. Index 0 and 1 also go to the
   // result table at word 2 * MODE + index.
   assign pop = (store == STORE_PEAK && tbl_gnt && head_index > 3'd1)
             || (store == STORE_RESULT && tbl_gnt);
@@ -546,8 +546,8 @@ module dwell_sequencer #(
   assign tbl_write = 1'b1;
 
   // CARRIER STATUS
-  // The status word is taken a cycle after its pop; the final writes follow
-  // a STATUS poll, long after.
+  // The status word is taken a cycle after its pop. The final writes follow
+  // a STATUS poll much later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_valid <= 1'b0;

@@ -78,8 +78,8 @@ module record_emitter #(
 
   assign carrier_slice = carrier[4:3];
 
-  // A slice between its final writes and its completion is not copied, so a
-  // record never mixes two censuses.
+  // A slice between its final writes and its completion is not copied, to
+  // avoid a record that mixes two censuses.
   assign carrier_open = pending[carrier] && !slice_finishing[carrier_slice];
 
   assign output_free = !rec_valid;

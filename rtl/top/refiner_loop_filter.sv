@@ -1,4 +1,4 @@
-// Proportional-offset_word loop filter of the refiner with a one-bin clamp.
+// Proportional-integral loop filter of the refiner with a one-bin clamp.
 module refiner_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
@@ -55,8 +55,8 @@ module refiner_loop_filter (
     end
   end
 
-  // The start word joins the proportional term in cycle 3, so cycle 5
-  // needs only one 32-bit add after the clamp.
+  // The start word joins the proportional term in cycle 3, which leaves
+  // cycle 5 only one 32-bit add after the clamp.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;

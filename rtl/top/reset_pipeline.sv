@@ -12,8 +12,8 @@ module reset_pipeline #(
   logic stage2;
 
   // SHARED STAGES
-  // Cleared at once, so a slice's reset starts with the core reset and ends
-  // three edges after its release.
+  // Cleared at once. The reset of a slice starts with the core reset and
+  // ends three edges after its release.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;

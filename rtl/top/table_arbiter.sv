@@ -57,7 +57,7 @@ module table_arbiter #(
   end
 
   // ROUND-ROBIN PICK PER MEMORY
-  // The search starts after the client granted last; a client that held the
+  // The search starts after the client granted last. A client that held the
   // lock on its last grant is served first.
   function automatic logic [INDEX_W:0] pick_next(
     input logic [CLIENTS-1:0] request,
@@ -108,7 +108,7 @@ module table_arbiter #(
   assign gnt = mem_gnt[0] | mem_gnt[1];
 
   // MEMORY INPUTS
-  // Registered, so the enables are low from the first moment of a reset.
+  // Registered to hold the enables low from the first moment of a reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_enable <= '0;

@@ -381,7 +381,7 @@ module top_regs #(
   assign ref_gain = {ref_gain_reg[1], ref_gain_reg[0]};
 
   // CENSUS CONTROL
-  // A slice starts when it is enabled, idle and asked; a start is never
+  // A slice starts when it is enabled, idle and asked. A start is not
   // repeated in the cycle before its sequencer shows busy.
   always_comb begin
     done_count = '0;

@@ -48,7 +48,7 @@ module uvira_cse (
   output logic [19:0] scan_out
 );
 
-  // classifier and refiner defaults, given in their sections of the specification
+  // classifier and refiner defaults
   localparam logic [255:0] THRESH_RESET = {
     32'h0000_FEFD,
     32'h0000_FEAE,
