@@ -3,7 +3,6 @@
 # the inputs lie one folder below it.
 EQ_OUT := build/eq
 EQ_FLOW := build/flow
-EQ_STAGE ?= 6_detail_place
 EQ_THREADS := 4
 EQ_WALL_S := 1200
 EQ_SCAN_OUTPUTS := scan_out
@@ -21,17 +20,14 @@ EQ_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 eqcheck: eqcheck-cse_slice eqcheck-uvira_cse
 
 # INPUTS OF ONE LEVEL
-# The netlist comes from the level's last placed database, with scan flops swapped
-# and chains stitched. The scan outputs leave both sides, and the scan controls are
-# held at 0 in the job.
+# The netlist is the flow's last, written with the final layout after routing and
+# fill, so scan flops are swapped and chains stitched. The scan outputs leave both
+# sides, and the scan controls are held at 0 in the job.
 define eq_inputs
 	$(if $(strip $(RTL_$(1))),,$(error no RTL sources for $(1)))
 	$(if $(strip $(SLOW_LIBS)),,$(error no libraries for $(1)))
 	rm -rf $(EQ_OUT)/$(1) && mkdir -p $(EQ_OUT)/$(1)/in
-	LEVEL=$(1) INPUT=$(EQ_FLOW)/$(1)/$(EQ_STAGE).odb NETLIST=$(EQ_OUT)/$(1)/$(1).v \
-		$(or $(PNR_RUN),laypnr -exit) tools/eq_netlist.tcl > $(EQ_OUT)/$(1)/netlist.log 2>&1 \
-		|| { tail -20 $(EQ_OUT)/$(1)/netlist.log; exit 1; }
-	python3 tools/eq_drop_ports.py $(EQ_OUT)/$(1)/$(1).v $(EQ_OUT)/$(1)/in/net.v $(EQ_SCAN_OUTPUTS)
+	python3 tools/eq_drop_ports.py $(EQ_FLOW)/$(1)/final.v $(EQ_OUT)/$(1)/in/net.v $(EQ_SCAN_OUTPUTS)
 	gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(EQ_BOXES_$(1))) \
 		$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --threads $(EQ_THREADS) \
 		--findings $(EQ_OUT)/$(1)/in/ref.findings -o $(EQ_OUT)/$(1)/in/ref.v $(RTL_$(1)) \
@@ -52,11 +48,11 @@ define eq_run
 		exit $$status
 endef
 
-eqcheck-cse_slice: $(EQ_FLOW)/cse_slice/$(EQ_STAGE).odb
+eqcheck-cse_slice: $(EQ_FLOW)/cse_slice/final.odb
 	$(call eq_inputs,cse_slice)
 	$(call eq_run,cse_slice)
 
-eqcheck-uvira_cse: $(EQ_FLOW)/uvira_cse/$(EQ_STAGE).odb
+eqcheck-uvira_cse: $(EQ_FLOW)/uvira_cse/final.odb
 	$(call eq_inputs,uvira_cse)
 	$(call eq_run,uvira_cse)
 
