@@ -1,18 +1,20 @@
-Equivalence of the placed netlists with the RTL
-===============================================
+Equivalence of the final netlists with the RTL
+==============================================
 
-Each level's last netlist is written from its detailed placement database, after
-the scan flops were swapped and the chains stitched, and is proved equal to a
-reference written from the RTL. The scan outputs are removed from both sides, and
-the scan enable and test mode are held at 0. At the top the four slices are black
-boxes on both sides and are compared at their pins; the slice is proved at its own
-level. The make targets and settings are described in ``tools/README.rst``.
+Each level's last netlist, the one the flow writes with its final layout after
+clock tree, routing and fill, is proved equal to a reference written from the RTL.
+Scan flops are swapped and the chains stitched by then. The scan outputs are
+removed from both sides, and the scan enable and test mode are held at 0. At the
+top the four slices are black boxes on both sides and are compared at their pins;
+the slice is proved at its own level. The make targets and settings are described
+in ``tools/README.rst``.
 
 Results
 -------
 
-The runs below used 4 threads. Times are the checker's own; writing the netlist and
-the reference adds about 3 s per level.
+The runs below were made from a fresh clone of the committed design, with the
+classifier and both refiners in the top, through the whole flow at 4 threads. The
+flow and all four runs took 2 min 9 s. Times are the checker's own.
 
 .. list-table::
    :header-rows: 1
@@ -22,41 +24,41 @@ the reference adds about 3 s per level.
      - Exit
      - Time
      - Memory
-   * - Slice, flow's placed slice
-     - 57,359 cells, 7,070 scan flops, 6 macros
+   * - Slice, final netlist
+     - 71,698 cells (28,303 fill), 5,373 scan flops, 374 hold delay cells, 6 macros
      - 0 (equal)
-     - 3.9 s
-     - 274 MB
-   * - Top, slices as black boxes
-     - 34,934 cells, 5,422 scan flops, 4 slices and 2 macros
+     - 4.8 s
+     - 260 MB
+   * - Top, final netlist, slices as black boxes
+     - 113,223 cells (76,652 fill), 5,422 scan flops, 4 slices and 2 macros
      - 0 (equal)
-     - 12.7 s
-     - 591 MB
+     - 12.1 s
+     - 595 MB
    * - Self test, slice: one NAND2 made a NOR2
      - slice netlist above
      - 1 (difference, that gate named as the cause)
-     - 36.1 s
-     - 476 MB
+     - 22.0 s
+     - 307 MB
    * - Self test, top: ``u_slice1`` pin ``pk_ready`` tied high
      - top netlist above
      - 1 (difference, that pin named as the cause)
-     - 6.3 s
-     - 284 MB
+     - 6.6 s
+     - 281 MB
 
-The top was run on its RTL before the classifier and refiners were committed,
-through the same flow in a separate build folder, from a copy of the sources taken
-once so that synthesis and the reference read the same files. The committed top
-has not yet been checked; the top's target does that once the top's flow runs.
+Earlier runs compared the netlists written from detailed placement, before the
+flow reached routing. They gave the same results: the slice equal in 3.9 s, the
+top equal in 12.7 s, and both self tests exit 1.
 
 Unknowns in the reference
 -------------------------
 
-The first top run held the netlist to every value of the reference's unknowns. It
-ended with no answer (exit 2) after 78 s, with ``own_wdata`` of both dwell
+The first top run, on a synthesized netlist with a small stand-in for the refiner,
+which was not yet written, held the netlist to every value of the reference's
+unknowns. It ended with no answer (exit 2) after 78 s, with ``own_wdata`` of both dwell
 sequencers differing. The sequencer reads its shift table (``acc_shift``, 15 bits)
 past its end, which the reference writes as unknown and synthesis fills with any
 value. The job now lets such an unknown take any value, and the same netlist proved
-equal in 6 s. The slice proves equal under either setting. The reference also
+equal in 6 s. The placed slice proved equal under either setting. The reference also
 reports ``u_classifier.acc_shift`` as undriven, and out-of-range reads in the table
 arbiter; each of these is accepted under this setting, so a fix in the RTL is
 the way to remove them.
@@ -78,7 +80,5 @@ Not checked
 -----------
 
 Glitches on clocks and resets, and crossings between the core and fabric clocks,
-are not judged at the top, where the check runs with both clocks. The scan
-path itself is held off; the scan shift simulation covers it. The flow stops at
-detailed placement today, so the clock tree and routing netlists are not yet
-compared.
+are not judged at the top, where the check runs with both clocks. The scan path
+itself is held off; the scan shift simulation covers it.
