@@ -59,9 +59,10 @@ sequencers differing. The sequencer reads its shift table (``acc_shift``, 15 bit
 past its end, which the reference writes as unknown and synthesis fills with any
 value. The job now lets such an unknown take any value, and the same netlist proved
 equal in 6 s. The placed slice proved equal under either setting. The reference also
-reports ``u_classifier.acc_shift`` as undriven, and out-of-range reads in the table
-arbiter; each of these is accepted under this setting, so a fix in the RTL is
-the way to remove them.
+reports out-of-range reads in the table arbiter, and for the recorded runs it
+reported the classifier's ``acc_shift`` input as undriven, which a later commit
+connected. Each such unknown is accepted under this setting, so the way to remove
+one is a fix in the RTL.
 
 Failed runs
 -----------
