@@ -85,6 +85,7 @@ module dwell_sequencer #(
 
   state_t      state;
   logic [1:0]  mode;
+  logic [4:0]  mode_shift;
   logic [2:0]  config_step;
   logic [3:0]  wait_count;
   logic [3:0]  gain_issued;
@@ -203,6 +204,14 @@ module dwell_sequencer #(
 
   // DWELL SETTINGS
   always_comb begin
+    case (mode)
+      2'd1: mode_shift = acc_shift[9:5];
+      2'd2: mode_shift = acc_shift[14:10];
+      default: mode_shift = acc_shift[4:0];
+    endcase
+  end
+
+  always_comb begin
     case (config_step)
       3'd0: begin
         config_addr = 6'h01;
@@ -222,7 +231,7 @@ module dwell_sequencer #(
       end
       3'd4: begin
         config_addr = 6'h05;
-        config_wdata = {27'd0, acc_shift[mode*5 +: 5]};
+        config_wdata = {27'd0, mode_shift};
       end
       default: begin
         config_addr = 6'h00;
