@@ -12,9 +12,8 @@ it over a 32-bit AHB-Lite slave.
 
 The block is built in IHP SG13G2 for 130 MHz at the slow corner (1.08 V,
 125 C). It is a top level, ``uvira_cse``, over four copies of one hardened
-partition, ``cse_slice``. Ports, registers and formats are in the interface
-document; this document gives the function, the structure and the budgets
-behind them.
+partition, ``cse_slice``. Ports, registers and formats are given in the
+interface document.
 
 Data flow and rates
 -------------------
@@ -27,7 +26,7 @@ tag. A carrier therefore gets one sample every eight cycles, 16.25 MS/s, and a
 Stream ``chs`` feeds slice ``s``. A slice gains and squares the samples,
 captures frames, transforms them in two lanes, accumulates bin power per
 carrier over a dwell, and at the end of the dwell finds each carrier's bin-0
-power and four strongest lines. The top runs three dwells per census (|x|^2,
+power and four strongest lines. The top runs three dwells per census (\|x\|^2,
 x^2 and x^4), keeps each dwell's features in the result table, classifies
 every carrier once all three are present, and emits the records.
 
@@ -78,20 +77,19 @@ A lane transforms one frame in at most 1,100 cycles:
 
 Each lane starts a frame on a 1,100-cycle grid, at its grid point or at the
 end of its previous frame if that is later. Lane 1's grid is offset by
-LANE_OFFSET (550 after reset), so in steady state the two final passes stay at
-least 346 cycles apart and the slice accumulates one frame every 550 cycles.
-The figure that the workload run measures is this steady-state interval
-within one dwell. A dwell change costs more: captures of the old mode are
-discarded, so the first frame of the next dwell arrives 2,048 cycles after the
-change and is accumulated about 1,100 cycles later.
+LANE_OFFSET (550 after reset). In steady state the two final passes then stay
+at least 346 cycles apart, and the slice accumulates one frame every 550
+cycles. The workload run measures this steady-state interval within one
+dwell. A dwell change costs more. Captures of the old mode are discarded, and
+the first frame of the next dwell arrives 2,048 cycles after the change and is
+accumulated about 1,100 cycles later.
 
 Slice
 -----
 
-The slice's units are specified in the sections that follow: the front end
-(ingress, gain, nonlinear unit and refiner taps) with the slice registers and
-dwell control, then capture and the lanes, then the accumulator and the peak
-search.
+A slice contains the front end (ingress, gain, nonlinear unit and refiner
+taps) with the slice registers and dwell control, the capture unit and the
+lanes, and the accumulator with the peak search.
 
 .. include:: spec/front.rst
 
@@ -106,9 +104,9 @@ Dwell sequence
 ~~~~~~~~~~~~~~
 
 For each enabled slice a census is a power estimate followed by three dwells.
-The sequencer first commands ESTIMATE, which sets every carrier's gain so that
-its mean |x|^2 sits near 2^10 LSB. It then writes the dwell settings to the
-slice and starts the |x|^2 dwell, collects its peak words into the peak list
+The sequencer first commands ESTIMATE, which sets the gain of each carrier to
+bring its mean \|x\|^2 near 2^10 LSB. It then writes the dwell settings to the
+slice and starts the \|x\|^2 dwell, collects its peak words into the peak list
 and its features into the result table, and repeats for x^2 and x^4 with that
 mode's accumulator shift. Once the third dwell is in, the classifier runs on
 each carrier of the slice and the record emitter marks the slice's eight
@@ -142,9 +140,9 @@ its crossing. All crossings go through the wrappers for a two-flop
 synchronizer, the four-phase request-acknowledge handshake and the reset
 synchronizers.
 
-Each domain has its own active-low reset, ``rst_n`` for the core and
+Each domain has a separate active-low reset, ``rst_n`` for the core and
 ``hresetn`` for AHB, asserted asynchronously and released synchronously by a
-reset synchronizer in its own domain. A reset of one domain alone clears that
+reset synchronizer in that domain. A reset of one domain alone clears that
 domain only:
 
 - ``rst_n`` alone clears the core. AHB accesses end with ERROR while the core
@@ -155,39 +153,42 @@ domain only:
   leaves the core running. A write that was open when it struck either lands
   whole or not at all.
 
-The handshake returns to idle by itself from either side's reset, because
-request and acknowledge are levels, each cleared only by its own domain's
-reset, and the payload registers have no reset. The minimum length of each
+The handshake returns to idle by itself after a reset of either side, because
+request and acknowledge are levels, each cleared only by the reset of its
+domain, and the payload registers have no reset. The minimum length of each
 reset, derived from the synchronizer depth in the slower clock, the
 handshake's return to idle and the longest pipeline it clears, is given with
 its derivation in the interface document.
 
 The top distributes the synchronized core reset to the slices through a
 three-stage register pipeline. Inside a slice the reset is synchronous to
-``clk``. Every clock gate is held open while its domain's reset is asserted,
-so flops behind a closed gate are reset too, and every SRAM enable is held low.
+``clk``. Each clock gate is held open while the reset of its domain is
+asserted, to reset the flops behind it too, and each SRAM enable is held low.
 
 Test
 ----
 
 Every flop is a scan flop. The chains follow the clock domains: four per
-slice, three for the top's own ``clk`` flops and one for its ``hclk`` flops.
-The ``clk`` chains of a level are balanced within 20%; the ``hclk`` chain is
-as long as its domain. Scan ports stand in the RTL with their outputs tied
+slice, three for the ``clk`` flops of the top and one for its ``hclk`` flops.
+The ``clk`` chains of a level are balanced within 20%, and the ``hclk`` chain
+is as long as its domain. Scan ports stand in the RTL with their outputs tied
 low, and the chains are stitched by location after the first global
 placement. No chain ends on the first stage of a synchronizer.
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
-at 25 MHz. In test mode the reset synchronizers are bypassed, so the reset
-ports control every flop's clear directly and shifting cannot clear a chain.
+at 25 MHz. In test mode the reset synchronizers are bypassed. The reset ports
+then drive the flop clears directly, and shifting cannot clear a chain.
 
-Clock gates use the kit's scan-enabled latch gate behind the clock-gate
-wrapper, whose scan enable opens it in shift. Each lane gates its engine,
-its read registers and its power registers; each capture in flight gates its
-point shifter and its slot state; the accumulator gates its pipeline and the
-peak search; the front end gates its power estimate; each refiner and the
-classifier have their own gate. A gate's enable is held on while its
-domain's reset is asserted.
+Clock gates use the scan-enabled latch gate of the kit behind the clock-gate
+wrapper, whose scan enable opens it in shift. We gate these groups:
+
+- in each lane, the engine, the read registers and the power registers
+- in each capture in flight, the point shifter and the slot state
+- in the accumulator, the pipeline and the peak search
+- in the front end, the power estimate
+- each refiner and the classifier, with one gate each
+
+The enable of a gate is held on while the reset of its domain is asserted.
 
 Timing
 ------
@@ -227,15 +228,15 @@ SRAM timing
 Every SRAM output is captured by flops along the pin edge with no logic in
 front of them. At the slow corner the 512x64 read takes 6.4 to 6.7 ns, about
 6.8 ns with 5% derate, and the capturing scan flop needs about 0.3 ns of
-setup: 7.1 ns against 7.692 - 0.23 = 7.46 ns leaves 0.36 ns. The 256x64 and
-256x32 reads take about 5.2 ns.
+setup. That is 7.1 ns against 7.692 - 0.23 = 7.46 ns, a margin of 0.36 ns.
+The 256x64 and 256x32 reads take about 5.2 ns.
 
 The SRAMs' hold on ADDR and DIN at the slow corner is 0.8 to 1.07 ns. A
 balanced tree would pay for it with hundreds of delay cells per slice, which
-the kit update then bans. All 26 SRAMs are therefore clocked about 0.8 ns
-early, from a branch of their own near the root of each level's tree. That
-removes the hold padding and gives every read 0.8 ns more room, while the
-SRAMs' input setup, which is negative, keeps more than 6 ns.
+the kit update then bans. We therefore clock all 26 SRAMs about 0.8 ns early,
+from a separate branch near the root of the tree of each level. That removes
+the hold padding and gives each read 0.8 ns more room, while the input setup
+of the SRAMs, which is negative, keeps more than 6 ns.
 
 Floorplan
 ---------
@@ -243,8 +244,8 @@ Floorplan
 The slices stand in a row along the south edge of the block, separated by
 channels of at most 20 um. The top's own logic and its two 256x32 macros form
 a band along the north edge, and a strip of top-level rows under the slices
-holds the stream port buffers. Streams enter on the south edge; AHB-Lite and
-the record stream leave on the north edge.
+holds the stream port buffers. Streams enter on the south edge, and AHB-Lite
+and the record stream leave on the north edge.
 
 Slice
 ~~~~~
@@ -291,12 +292,12 @@ orientation, so they span the slice, stacked south to north:
 Each lane's read, butterfly and write-back loop stays inside its band, between
 two pin edges, with bit k of both macros in the same column. Back-to-back
 macros abut without pins between them. The macros block Metal1 to Metal4 and
-Metal5 runs east and west, so every north-south signal (the stream to lane 1,
+Metal5 runs east and west, so each north-south signal (the stream to lane 1,
 each lane's final pass to the accumulator, peaks and configuration to the
 north edge, the taps) runs in a side channel on each side of the macro stack.
-The channels carry wires only; the registers that retime them stand in the
-bands at the channel mouths. Every slice pin sits at a channel end: the stream
-pins at the south ends, and ``pk_``, ``cfg_``, ``tap_``, clock and reset at
+The channels carry wires only. The registers that retime them stand in the
+bands at the channel mouths. Each slice pin sits at a channel end. The stream
+pins are at the south ends, and ``pk_``, ``cfg_``, ``tap_``, clock and reset at
 the north ends.
 
 The main sizes follow from the macros and the cell area:
@@ -319,8 +320,8 @@ Top
 ~~~
 
 Four slices stand in a row along the south edge. They are one slice pitch
-apart, which holds a whole number of TopMetal1 strap pitches of about 87 um, so
-that the top's straps land on every slice's supply pins. The strap pitch is a
+apart, which holds a whole number of TopMetal1 strap pitches of about 87 um.
+The straps of the top then land on the supply pins of each slice. The strap pitch is a
 whole number of sites, and the channel between slices (at least 10.08 um, at
 most 20 um) takes what the pitch leaves. From south to north the die holds a
 port strip of 8 rows (30.24 um), the slices 4 um above it, the top's own rows
@@ -369,9 +370,9 @@ Two cell areas show the rule (the floorplan prints these figures on every run):
      - 9.62
 
 The first column is the slice with which both levels were first placed. The
-second is the RTL after the first of the slice's area reductions, whose placed slice reaches 60.3% before
-the tree and repair cells. The die is well above the 6.5 mm2 estimate in the
-requirements, because the slices hold about twice the planned cells and the
+second is the RTL after the first area reduction of the slice, whose placed
+slice reaches 60.3% before the tree and repair cells. The die is well above
+the planned 6.5 mm2, because the slices hold about twice the planned cells and the
 784.48 um macros set the least slice width. Turning the macros (R90) puts a
 lane's read and write pins on one long edge and lengthens its loop, and a
 2 x 2 arrangement of slices sends two streams and two slices' results over
@@ -417,5 +418,5 @@ Size
      - 128,000
      - 26
 
-``LANES`` in the package sets the lanes per slice. Two is the plan; with one,
+``LANES`` in the package sets the lanes per slice. Two is the plan. With one,
 a slice accumulates a frame every 1,100 cycles instead of every 550.
