@@ -1,12 +1,12 @@
 Uvira-CSE interface
 ===================
 
-This document gives what is seen at the ports and registers of the top level,
-``uvira_cse``, and of the slice partition, ``cse_slice``: every port, the AHB
-register map, the slice register map, the peak word, result table, peak list
-and record formats, the resets, and the outcome wherever two requests can meet
-on one address or resource. The testbench is written from it. The function
-behind these ports is in the specification.
+Uvira-CSE takes four channelizer streams, is configured and read through a
+32-bit AHB-Lite slave on the fabric clock, and sends its results as a 64-bit
+valid/ready record stream. The top level, ``uvira_cse``, holds four copies of
+the slice partition, ``cse_slice``, and the ports of both levels are given
+below. The testbench is written from this document, and the function behind
+the ports is in the specification.
 
 All widths are in bits. Every port name is given without its index range where
 the width column gives it. Signed values are two's complement.
@@ -126,7 +126,7 @@ Top ports
      - 20
      - same chains; 0 in the RTL, stitched after placement
 
-The streams are ``ch0_`` to ``ch3_``; stream s feeds slice ``u_slices``.
+The streams are ``ch0_`` to ``ch3_``, and stream s feeds slice ``u_slices``.
 
 Slice ports
 -----------
@@ -240,15 +240,15 @@ and unselected cycles get a zero-wait OKAY and have no effect.
 
 An address phase gets ERROR, with no access made, when any of these holds:
 
-- ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0;
-- the address is not in the register map below;
+- ``ahb_hsize`` is not 2, or ``ahb_haddr[1:0]`` is not 0
+- the address is not in the register map below
 - the core is in reset, as seen by the ``hclk`` side through a two-flop
   synchronizer of the core's ready state.
 
 For the two ``hclk`` cycles between the release of ``hresetn`` and the
-release of the slave's synchronized reset, ``ahb_hreadyout`` is held low, so a
-transfer presented in the first cycle after ``hresetn`` rises waits and is
-then taken normally. While ``hresetn`` is low, ``ahb_hreadyout`` is 1.
+release of the synchronized reset of the slave, ``ahb_hreadyout`` is held low.
+A transfer presented in the first cycle after ``hresetn`` rises then waits and
+is taken normally. While ``hresetn`` is low, ``ahb_hreadyout`` is 1.
 
 ERROR takes two cycles as AHB-Lite requires: ``ahb_hreadyout`` 0 with
 ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1. A cancelled
@@ -257,13 +257,14 @@ transfer in the second cycle of an ERROR is taken like any other.
 Every other transfer is carried to the core through the crossing and
 completes with OKAY after wait states (``ahb_hreadyout`` 0, ``ahb_hresp`` 0).
 The data phase starts with at least one wait state. A register access
-typically has 7 to 10 wait states; an access to a slice register, the result
-table or the peak list waits in addition for its bus or memory. No access takes more than 32 wait states, except during the
-256 ``clk`` cycles after a core reset in which the result table and the peak
-list are cleared, when an access to them waits for the clearing to end. If the
+typically has 7 to 10 wait states. An access to a slice register, the result
+table or the peak list waits in addition for its bus or memory. No access
+takes more than 32 wait states, except during the 256 ``clk`` cycles after a
+core reset in which the result table and the peak list are cleared, when an
+access to them waits for the clearing to end. If the
 core enters reset while a transfer waits, the transfer ends with ERROR (see
 Resets). The next address phase may be presented in the last cycle of a
-transfer; its data phase waits until the crossing is idle again.
+transfer, and its data phase waits until the crossing is idle again.
 
 Writes to read-only registers are ignored and answered OKAY. Read data of a
 write-only field reads as 0. ``ahb_hrdata`` is 0 except in the last cycle of
@@ -274,18 +275,18 @@ Crossing
 
 One four-phase request-acknowledge handshake carries every transfer between
 ``hclk`` and ``clk``. The request is a level in ``hclk`` and the acknowledge a
-level in ``clk``; each is reset to 0 by its own domain's reset only. The
+level in ``clk``. Each is reset to 0 only by the reset of its domain. The
 ``hclk`` side opens a request only while it sees the acknowledge low, loading
 the address, direction and write data into payload registers that have no
-reset. The ``clk`` side copies these into its own payload registers, which
-also have no reset, when it sees the request rise, makes the access, loads the
+reset. The ``clk`` side copies these into its payload registers, which also
+have no reset, when it sees the request rise, makes the access, loads the
 read data into a read-data register with no reset, and raises the acknowledge
 one cycle later. It holds the acknowledge until it sees the request fall. The
 ``hclk`` side takes the read data when it sees the acknowledge, ends the
 transfer and drops the request.
 
 The synchronizers that carry the request, the acknowledge and the core's
-ready state have no reset, so each side always sees the other's real level.
+ready state have no reset, and each side sees the real level of the other.
 After a core reset the ``clk`` side holds its ready state (the one the
 ``hclk`` side samples for the ERROR rule above) low until it has seen, through
 a synchronized echo, that the ``hclk`` side knows of the reset, and has then
@@ -298,8 +299,8 @@ raises no acknowledge for it.
 AHB register map
 ----------------
 
-Byte addresses. Every register is 32 bits; unlisted bits read 0 and ignore
-writes.
+Addresses are byte addresses. Each register is 32 bits wide. Unlisted bits
+read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +431,8 @@ CTRL.
   Writing START = 1 starts one census on every slice that is enabled in
   SLICE_EN (the value written in the same write) and not busy. While RUN is
   1, an enabled slice starts a new census as soon as it is idle. SLICE_EN is
-  sampled when a slice starts a census; clearing a slice's bit lets a running
-  census finish. Clearing RUN lets running censuses finish.
+  sampled when a slice starts a census. Clearing the bit of a slice lets a
+  running census finish. Clearing RUN lets running censuses finish.
 
 STATUS.
   Bit s is 1 from the start of a census on slice s until its records are
@@ -441,12 +442,12 @@ STATUS.
 DWELL_FRAMES, DWELL_CYCLES, SILENCE, LANE_OFFSET, ACC_SHIFT.
   The sequencer copies these to the slice before each dwell (see Census), so
   a write applies from the next dwell that is configured after it. The
-  slice stores DWELL_FRAMES 0 as 1 and values above 4096 as 4096; the AHB
-  register reads back what was written. The ACC_SHIFT defaults are 6 for
-  |x|^2 and x^2 and 11 for x^4. At the gain that the power estimate sets, the
-  reference model's carriers add up to 2^25.5 per frame to a bin in |x|^2 and
-  up to 2^30 in x^4, so without a shift a dwell saturates long before 4,096
-  frames; the classifier section of the specification derives the defaults.
+  slice stores DWELL_FRAMES 0 as 1 and values above 4096 as 4096, while the
+  AHB register reads back what was written. The ACC_SHIFT defaults are 6 for
+  \|x\|^2 and x^2 and 11 for x^4. At the gain that the power estimate sets, the
+  reference model's carriers add up to 2^25.5 per frame to a bin in \|x\|^2 and
+  up to 2^30 in x^4. Without a shift a dwell saturates long before 4,096
+  frames. The classifier section of the specification derives the defaults.
 
 THRESHk.
   Held for the classifier and passed to it unchanged. The classifier section
@@ -677,7 +678,7 @@ of a write.
 Census
 ------
 
-A census on slice s runs these steps, each slice on its own:
+A census on slice s runs these steps, independently of the other slices:
 
 1. Write slice CTRL = 0x08 (ESTIMATE). Read STATUS until estimate_busy is 0.
    Read GAIN[0] to GAIN[7] of the slice and keep them for the records.
@@ -687,13 +688,13 @@ A census on slice s runs these steps, each slice on its own:
    peak words of the dwell into the peak list and the result table. Read
    STATUS until dwell_busy is 0.
 3. Write result word 6 of the slice's eight carriers.
-4. Ask the classifier to classify the slice's eight carriers; it writes
+4. Ask the classifier to classify the eight carriers of the slice. It writes
    result word 7 of each.
 5. Mark the eight records pending and add 1 to STATUS[31:16] and to the
-   slice's own census number.
+   census number of the slice.
 
 STATUS polls are at least 16 cycles apart. The classifier takes one slice at a
-time; slices that ask together are served in the order slice 0 to 3, starting
+time. Slices that ask together are served in the order slice 0 to 3, starting
 after the slice served last.
 
 Record stream
@@ -778,29 +779,30 @@ Requests that meet
      - Outcome
    * - both lanes' final passes on one accumulator bank
      - The bank's arbiter takes one lane and stalls the other by
-       back-pressure. Every update is added; saturating addition of
-       non-negative terms gives the same sum in either order, so the order
+       back-pressure. Each update is added. Saturating addition of
+       non-negative terms gives the same sum in either order, and the order
        is free.
    * - back-to-back updates of one accumulator word
-     - The read-add-write pipeline forwards the pending sum, so the word ends
-       with both updates added, exactly as if they were a cycle apart.
+     - The read-add-write pipeline forwards the pending sum. The word ends
+       with both updates added, as if they were a cycle apart.
    * - capture write against the engine on a frame macro
      - The capture word-pair write goes first and the engine stalls that
-       cycle; the stall is counted in STALL_COUNT. The engine's access then
+       cycle. The stall is counted in STALL_COUNT. The engine access then
        proceeds unchanged.
    * - AHB read against a sequencer, classifier or record emitter access to
        the result table or peak list
      - Round-robin per memory. The read returns the word fully before or
-       fully after the other client's write, as granted; the order is free.
+       fully after the write of the other client, as granted. The order is
+       free.
    * - two sequencers on one memory
-     - Round-robin; each write lands whole, on its own carrier's words.
+     - Round-robin. Each write lands whole, on the words of its carrier.
    * - AHB slice register access against the sequencer on one ``cfg_`` bus
      - The two alternate, one request each per cycle when both wait. A GAIN
        write from AHB and an ESTIMATE of the same slice: the one that reaches
        the slice later wins.
    * - AHB write of a dwell setting during a census
-     - Order free: the sequencer takes the value it finds when it configures
-       each dwell.
+     - The order is free. The sequencer takes the value it finds when it
+       configures each dwell.
    * - a census completing while its carrier's record waits in the holding
        register
      - The waiting record is sent unchanged. The pending bit is set again and
@@ -812,17 +814,17 @@ Requests that meet
    * - OVERRUN write and an overrun in the same cycle
      - The written bits are cleared, then the increment is added.
    * - START written while a slice is busy
-     - That slice ignores it; idle enabled slices start.
+     - That slice ignores it, and idle enabled slices start.
 
 Resets
 ------
 
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released in their
-own domain by a two-flop reset synchronizer, which ``test_mode`` bypasses.
-The synchronized core reset clears the top's ``clk`` flops at once and reaches
-the slices through a three-stage pipeline whose stages are also cleared at
-once, so a slice's reset begins with ``rst_n`` and ends 2 + 3 ``clk`` edges
-after its release (3 in test mode).
+domain by a two-flop reset synchronizer, which ``test_mode`` bypasses. The
+synchronized core reset clears the ``clk`` flops of the top at once and
+reaches the slices through a three-stage pipeline whose stages are also
+cleared at once. The reset of a slice therefore begins with ``rst_n`` and ends
+2 + 3 ``clk`` edges after its release (3 in test mode).
 
 .. list-table:: One reset alone
    :header-rows: 1
@@ -841,27 +843,27 @@ after its release (3 in test mode).
        cleared (256 cycles) and the slices clear their accumulator banks (512
        cycles).
    * - ``hresetn``
-     - Clears the AHB slave and the ``hclk`` side of the crossing; the
+     - Clears the AHB slave and the ``hclk`` side of the crossing, and the
        request falls. The core runs on. An access that the ``clk`` side
        copied before it saw the request fall completes whole, a write
-       landing in full, and no acknowledge is raised for it; an access that
-       it had not copied is never made. The ``hclk`` payload registers keep
+       landing in full, and no acknowledge is raised for it. An access that
+       it had not copied is not made. The ``hclk`` payload registers keep
        their contents, and the next transfer completes normally.
 
 Transfers that overlap the start of a core reset end in one of two ways:
 
 - OKAY: the ``hclk`` side saw the acknowledge before it saw the core in
   reset. The access was made before the reset. Read data is the value from
-  before the reset; a write landed and was then returned to its reset value
+  before the reset. A write landed and was then returned to its reset value
   by the reset.
 - ERROR: the ``hclk`` side saw the core in reset first. A write may or may not
-  have landed before the reset; either way the register holds its reset value
-  after it. No access is made after the reset for a request opened before it.
+  have landed before the reset. In both cases the register holds its reset
+  value after it. No access is made after the reset for a request opened before it.
 
 The read-data register of the crossing has no reset and changes only when an
-access completes, and the ``clk`` side makes no access until it has seen the
-request low after its reset, so a core reset cannot change the read data
-while the ``hclk`` side takes it.
+access completes. The ``clk`` side makes no access until it has seen the
+request low after its reset. A core reset therefore cannot change the read
+data while the ``hclk`` side takes it.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
