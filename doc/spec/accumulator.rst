@@ -139,8 +139,8 @@ cycle. The next cycle's grant is known one cycle ahead, because it depends
 only on what the queues will hold then and on the turn bit of the bank that
 arbitrates next, which the current cycle cannot change. The final pass sends the pairs
 bitrev8(2m) for m = 0 to 127, whose banks follow the parity of m and often
-repeat a bank twice in a row; with the overtaking and this ready the queue
-still takes one word per cycle, so a lane alone on the banks never sees
+repeat a bank twice in a row. With the overtaking and this ready the queue
+still takes one word per cycle, and a lane alone on the banks does not see
 ``fp_ready`` low.
 
 When the last word of a frame overtakes an older word of its frame, the older
@@ -154,7 +154,7 @@ it runs and nobody else is granted. Otherwise:
 
 1. A lane word for the bank is granted before the peak search.
 2. When both lanes offer a word to the bank in one arbitration cycle, the
-   lane that lost the previous such conflict on this bank wins; after reset
+   lane that lost the previous such conflict on this bank wins. After reset
    lane 0 wins first. The other lane keeps its word, and its ``fp_ready``
    falls while its queue is full and not served.
 3. The peak search is granted only in a cycle where no lane queue holds a word
@@ -206,7 +206,7 @@ Each half of the word is added separately:
 - sum = min(sum + (power >> ACC_SHIFT), 2^32 - 1)
 
 When the unclamped sum exceeds 2^32 - 1 the flag ``sat[c]`` of the word's
-carrier is set. The flags stay set until ``dwell_start`` clears them; a
+carrier is set. The flags stay set until ``dwell_start`` clears them, and a
 saturation in the same cycle as ``dwell_start`` is kept. With the gain set by
 the power estimate a line adds at most 2^20 per frame, so a dwell of 4,096
 frames fits and the clamp is only a guard.
@@ -247,13 +247,13 @@ both reads of a group were granted, so the next words never arrive before the
 high halves have been tested, and a group takes three cycles. A carrier takes
 65 groups, 195 cycles: j = 0 to 63 and then j = 0 again, which brings bins 0,
 1, 128 and 129 back as the neighbours of bins 127, 128, 255 and 0. The first
-read of words 0 and 1 leaves them as they were; every later read writes
+read of words 0 and 1 leaves them as they were, and each later read writes
 zero.
 
 For each carrier the search finds, in the sums P[0..255] of the dwell, the
 candidates k that are local maxima, P[k] > P[k-1] and P[k] >= P[k+1] with bin
-indices modulo 256. In MODE_ENV only k = 1..127 are candidates; in MODE_SQ and
-MODE_QUAD every k is. Mode 3 is treated as MODE_ENV, as in the
+indices modulo 256. In MODE_ENV only k = 1..127 are candidates, and in MODE_SQ
+and MODE_QUAD all k are. Mode 3 is treated as MODE_ENV, as in the
 nonlinear unit. The score of a candidate is
 P[k] + max(P[k-1], P[k+1]), 33 bits. The four candidates with the highest
 scores are kept in falling order of score, and of two equal scores the lower
@@ -287,7 +287,7 @@ moved.
 
 With ``pk_ready`` held high and no lane traffic a search takes 1,694 cycles
 from ``peak_start`` to ``peak_done`` (measured by the unit bench), of which
-1,560 are the 8 x 65 groups of three cycles; most of the rest is the six
+1,560 are the 8 x 65 groups of three cycles. Most of the rest is the six
 words per carrier at two cycles each, which the search sends before it reads
 the next carrier.
 

@@ -109,8 +109,8 @@ A word of 0 (a line the peak search did not find) makes its features absent:
 a test on an absent feature fails, and an absent envelope counts as 0 in
 balance. The features and thresholds are 16-bit signed values. The x^4 line
 of QPSK and 16-QAM falls by about 1.6 dB from roll-off 0.5 to 0.2, while
-their \|x\|^2 line falls by about 9 dB; subtracting half the envelope ratio
-takes out much of the roll-off's effect on quad.
+their \|x\|^2 line falls by about 9 dB. Subtracting half the envelope ratio
+takes out much of the effect of roll-off on quad.
 
 Rules
 ^^^^^
@@ -138,12 +138,17 @@ Thresholds
 ^^^^^^^^^^
 
 The defaults come from ``tests/model/derive_thresholds_tb.sv``. It runs the
-model over 1,440 carriers: 2-, 4- and 8-level ASK, BFSK, BPSK, QPSK, 8PSK,
-16-QAM and noise alone; symbol rates 1, 2 and 4 MBd; root-raised-cosine
-roll-off 0.2, 0.35 and 0.5; offsets 0, 5 kHz, 7.9 kHz (the x^4 line half-way
-between bins) and 3 bins; levels -3, -12, -21 and -30 dBFS; 30 dB
-signal-to-noise ratio. Each census is one estimate frame and three dwells of
-64 frames with the default ACC_SHIFT. Each threshold is the midpoint between
+model over 1,440 carriers with these settings:
+
+- 2-, 4- and 8-level ASK, BFSK, BPSK, QPSK, 8PSK, 16-QAM and noise alone
+- symbol rates 1, 2 and 4 MBd
+- root-raised-cosine roll-off 0.2, 0.35 and 0.5
+- offsets 0, 5 kHz, 7.9 kHz (the x^4 line half-way between bins) and 3 bins
+- levels -3, -12, -21 and -30 dBFS
+- 30 dB signal-to-noise ratio
+
+Each census is one estimate frame and three dwells of 64 frames with the
+default ACC_SHIFT. Each threshold is the midpoint between
 the lowest value of the classes that must reach it and the highest value of
 those that must stay below. ASK and LOUD are chosen together: LOUD is raised
 from the highest BPSK envelope, ASK is the midpoint for the ASK carriers that
@@ -233,13 +238,13 @@ Operating range
 The defaults hold with the margins above for symbol rates of 1 to 4 MBd,
 roll-off 0.2 to 0.5, any offset inside the ranges of the model section,
 levels -3 to -30 dBFS and a signal-to-noise ratio of 30 dB, with dwells of 64
-frames or more; QPSK and 16-QAM as stated above. Below 1 MBd a frame holds
-fewer than 16 symbols: the one-frame estimate is less reliable and the
-continuous spectra of x^2 and x^4 rise towards the lines, so 8PSK and QPSK can
-pass TONES and 16-QAM reaches QPSK. Above about 4 MBd the x^2 spectrum of
+frames or more, and QPSK and 16-QAM as stated above. Below 1 MBd a frame holds
+fewer than 16 symbols. The one-frame estimate is then less reliable and the
+continuous spectra of x^2 and x^4 rise towards the lines, and 8PSK and QPSK
+can pass TONES and 16-QAM reaches QPSK. Above about 4 MBd the x^2 spectrum of
 8PSK fills the band as noise does, and rule 4 can call it none. Noise lowers
 the DC-referred features by 20 log10(1 + 1/SNR) (square) and twice that
-(quad), 0.09 and 0.17 dB at 20 dB; kurtosis does not move.
+(quad), 0.09 and 0.17 dB at 20 dB. Kurtosis does not move.
 
 Accumulator shifts
 ^^^^^^^^^^^^^^^^^^

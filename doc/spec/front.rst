@@ -111,8 +111,8 @@ if that comes first, so a carrier may pause for longer than SILENCE and still
 complete its turn. If the turn ends in pins cycle L (the cycle of the 256th
 sample, or P + 256 x SILENCE - 1), the next carrier's turn takes samples at
 the pins from cycle L + 3. A carrier that delivered 256 samples in its turn
-gets its exponent written in cycle L + 4, so GAIN[c] holds it from L + 5;
-one that did not keeps its previous gain. When carrier 7's turn ends in
+gets its exponent written in cycle L + 4, and GAIN[c] holds it from L + 5.
+One that did not keeps its previous gain. When carrier 7's turn ends in
 cycle L, estimate_busy is low from cycle L + 4.
 
 With all eight carriers present, one sample each every eight cycles, a turn

@@ -97,7 +97,7 @@ The pulse is tabulated over 8 symbols each side with 64 points per symbol and
 interpolated linearly. Samples are rounded to the nearest integer and clamped
 to 12 bits, so carriers with a high peak-to-mean ratio clip at -3 dBFS (ASK
 and 16-QAM peaks exceed full scale there). ``carrier_stream`` puts eight
-generators on one stream, one sample per cycle with tags 0 to 7 in turn; an
+generators on one stream, one sample per cycle with tags 0 to 7 in turn. An
 absent tag leaves its cycle without ``valid``.
 
 Lines and their ranges

@@ -141,7 +141,7 @@ and reads d in its cycle 3 (11). The slice delivers exactly one sample every
 8 cycles, and an assertion in the RTL checks the spacing in every
 simulation. A trial synthesis of one refiner for the slow corner gave about
 6,200 cells, 690 of them flops, and met the 7.69 ns clock by the synthesis
-estimate of the layout; the same RTL also met a 5.0 ns clock by that
+estimate of the layout. The same RTL also met a 5.0 ns clock by that
 estimate, with the multiplier stage as its latest path.
 
 Gains
@@ -253,7 +253,7 @@ and six lock runs of 81,920 samples, one per modulation and roll-off pair.
 Four seeds were run, with no mismatch in 525,340 samples each and every lock
 run within the figures. The model test is ``tests/model/refiner_lock_tb.sv``
 (file list ``refiner_lock.f``) and the RTL test ``refiner_rtl_tb.sv`` (file
-list ``refiner_rtl.f``); both take ``+seed=N`` and exit with an error on any
+list ``refiner_rtl.f``). Both take ``+seed=N`` and exit with an error on any
 failure.
 
 At roll-off 0.2 the line was among the four lines of the dwell's peak list
