@@ -269,3 +269,7 @@ $(BUILD)/counts/lanes%/done: $(RTL_SLICE) $(RTL_COMMON) tools/synth.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# PROJECT CHECKS AND EQUIVALENCE
+include mk/checks.mk
+include tools/eqcheck.mk
