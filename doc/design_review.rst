@@ -37,13 +37,13 @@ Serious findings
        QPSK as 8PSK, and the ratios lose their DC term.
      - serious
      - Bin 0 is a candidate line in x^2 and x^4 and is excluded only in
-       |x|^2. The bin-0 power is kept per carrier and mode, each line takes
+       \|x\|^2. The bin-0 power is kept per carrier and mode, each line takes
        one peak-list word, and every dwell's features stay in the result
        table.
      - Model test: every class at offsets 0, a few kHz and 3 bins, class
        unchanged. Testbench run ``classify``.
    * - 3
-     - With fixed scaling a 0 dBFS |x|^2 DC bin reaches 2^32 in 5 frames and
+     - With fixed scaling a 0 dBFS \|x\|^2 DC bin reaches 2^32 in 5 frames and
        a QPSK x^4 line falls under 1 LSB below about -20 dBFS.
      - serious
      - A per-carrier power-of-two gain ahead of the nonlinear unit, set from
@@ -52,7 +52,7 @@ Serious findings
      - Model test: every class from -3 to -30 dBFS at the longest dwell,
        asserting that no accumulator word saturates.
    * - 4
-     - Raw |x|^2 into the refiner: its DC term passes into the frequency
+     - Raw \|x\|^2 into the refiner: its DC term passes into the frequency
        word as a tone, and detector gain follows carrier power, so a loop
        model failed to lock at +10 and -20 dB from its design level.
      - serious
@@ -180,7 +180,7 @@ Second reading (R2)
      - The gain moves power in steps of four, so a bin can add 2^22 or
        2^24 per frame and saturate long before 4,096 frames.
      - serious
-     - |X|^2 is shifted right before accumulation by a per-mode amount
+     - \|X\|^2 is shifted right before accumulation by a per-mode amount
        derived from each mode's largest possible line.
      - Model test at the longest dwell with no saturation.
    * - R2.6
@@ -230,12 +230,12 @@ Minor findings
        scaling.
      - Saturate.
      - Front unit bench.
-   * - |x|^2 lines above about 8.1 MBd fold, x^4 lines alias beyond about
+   * - \|x\|^2 lines above about 8.1 MBd fold, x^4 lines alias beyond about
        2 MHz of offset.
      - The specification states the ranges and takes line positions modulo
        256 bins.
      - Model tests.
-   * - A constant-envelope BFSK carrier has no |x|^2 line.
+   * - A constant-envelope BFSK carrier has no \|x\|^2 line.
      - The specification says where its symbol rate comes from.
      - Model tests.
    * - The 512x64 read leaves about 0.3 ns once the capturing flop's setup
