@@ -91,6 +91,38 @@ A slice contains the front end (ingress, gain, nonlinear unit and refiner
 taps) with the slice registers and dwell control, the capture unit and the
 lanes, and the accumulator with the peak search.
 
+Arithmetic
+~~~~~~~~~~
+
+The transform and the power words are defined to the bit, so that the
+reference model and the RTL agree exactly. The gain and the nonlinear unit are
+given in the front end section, and accumulation and the peak search in the
+accumulator section.
+
+A frame is 256 consecutive samples of one carrier. Point n is the n-th sample
+and is stored in word n >> 1, point 2m in bits [31:0] of word m (real part in
+[15:0], imaginary part in [31:16]) and point 2m + 1 in bits [63:32].
+
+The transform is a 256-point radix-2 decimation in frequency, computed in
+place in 8 stages. In stage s (1 to 8) the span is h = 256 >> s. For every j
+with bit h of j clear, a = P[j], b = P[j + h] and k = (j mod h) << (s - 1):
+
+- P[j] = (a + b + 1) >>> 1, for the real and imaginary parts alike.
+- d = (a - b + 1) >>> 1, per part. d needs 17 bits: a = 32767 and b = -32768
+  give 32768, and it is kept at that width.
+- P[j + h] has the real part sat16((d.re W.re - d.im W.im + 2^14) >>> 15) and
+  the imaginary part sat16((d.re W.im + d.im W.re + 2^14) >>> 15).
+
+W_k is (round(32767 cos(2 pi k / 256)), round(-32767 sin(2 pi k / 256))) for
+k = 0 to 127, rounded half away from zero. sat16 clamps to -32768 and 32767,
+and >>> is an arithmetic shift.
+
+Stage 8 is the final pass and has k = 0. It uses W = 1 exactly, so that
+X0 = (a + b + 1) >>> 1 and X1 = d without a multiply. Its results are not
+written back. The power of each is re^2 + im^2, a 32-bit unsigned value. For
+word m, X0 is bin bitrev8(2m) and X1 is that bin + 128, so one final-pass word
+carries bins k and k + 128, bin k in its low 32 bits.
+
 .. include:: spec/front.rst
 
 .. include:: spec/lane.rst

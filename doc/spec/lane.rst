@@ -5,8 +5,8 @@ A slice holds one capture unit and one or two spectrum lanes (``LANES``).
 Capture cuts 256-sample frames of single carriers out of the nonlinear unit's
 output and writes them into the lanes' frame memories. Each lane transforms one
 frame at a time with a memory-based radix-2 engine and streams the power of
-every bin to the accumulator. The arithmetic of the transform is the one given
-in the Arithmetic section of the specification and is not repeated here.
+every bin to the accumulator. The arithmetic of the transform is given in the
+Arithmetic part of the specification's slice section and is not repeated here.
 
 Frame memory
 ^^^^^^^^^^^^
