@@ -337,75 +337,85 @@ The main sizes follow from the macros and the cell area:
 - Macro height: four 256x64 macros of 118.78 um and two 512x64 banks of
   191.34 um, 857.8 um in all. Each band starts and ends 4 um from the pin
   edges around it.
+- Channels: about 480 nets cross each back-to-back macro pair, where the plan
+  counted 250. Each side channel is 86.4 um wide (180 tracks on each of Metal2
+  and Metal4), which keeps the plan's ratio of signals to tracks. The first
+  24 um of each band in front of a channel stays free of cells, and the 30 um
+  in front of each macro pin edge is filled to at most 60%.
 - Rows: utilization counts standard cells, with scan, tree and repair cells
   and without fill, over the core less the macros and their halos. The
   floorplan sizes the rows from the synthesized cells, adds what the scan
-  flops add and 15% for tree and repair cells, and asks for that area at 66%.
-- Width: the macros are 784.48 um wide and the side channels 38.32 um each, so
-  a slice is at least 861.12 um wide. Where the top's aspect ratio asks for a
-  wider slice, the macros stay in the middle and a strip of rows stands on
-  each side of the stack, outside the channels, for its whole height. The
-  channels stay free of cells beside the macros. The bands share the rows that
-  the strips leave by the area of their registers.
+  flops add and 10% for tree and repair cells (as measured on the routed
+  slice), and asks for that area at 66%.
+- Width: the macros are 784.48 um wide, so with the channels a slice is at
+  least 957.28 um wide, 958.08 um on the grid of two sites. Where the top's
+  aspect ratio asks for a wider slice, the macros stay in the middle and a
+  strip of rows stands on each side of the stack, outside the channels, for
+  its whole height. The channels stay free of cells beside the macros. The
+  bands share the rows that the strips leave by the area of their registers.
 
 Top
 ~~~
 
 Four slices stand in a row along the south edge. They are one slice pitch
 apart, which holds a whole number of TopMetal1 strap pitches of about 87 um.
-The straps of the top then land on the supply pins of each slice. The strap pitch is a
-whole number of sites, and the channel between slices (at least 10.08 um, at
-most 20 um) takes what the pitch leaves. From south to north the die holds a
-port strip of 8 rows (30.24 um), the slices 4 um above it, the top's own rows
-4 um above them, sized like a slice's at 66%, and the two 118.78 um memories
-along the north edge.
+The straps of the top then land on the supply pins of each slice. The strap
+pitch is a whole number of sites, and the channel between slices (at least
+10.08 um, at most 20 um) takes what the pitch leaves. From south to north the
+die holds a port strip of 8 rows (30.24 um), the slices 4 um above it, the
+top's own rows 4 um above them, sized like a slice's at 66%, and the two
+118.78 um memories along the north edge.
 
 The outline has an aspect ratio between 1.5:1 and 1.6:1 and is the smallest
 die in that range. The height is the larger of what the stack above needs and
 the width over 1.6. A wider slice makes a wider and lower die with the same
 rows, so the aspect ratio rises with the slice width while the die area grows
 slowly, by the channels and halos beside the macros. The floorplan therefore
-tries slice widths from 861.12 um upward in steps of two sites (0.96 um) and
-takes the first whose die reaches 1.5:1.
+tries slice widths from the least (958.08 um) upward in steps of two sites
+(0.96 um) and takes the first whose die reaches 1.5:1.
 
-Two cell areas show the rule (the floorplan prints these figures on every run):
+Two cell areas show the rule (the floorplan prints these figures on every
+run; the first column gives the floorplan the earlier cell area, with the scan
+flops of the current netlist):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Slice cells 755,612 um2
-     - Slice cells 602,237 um2
+     - Slice cells 552,307 um2
    * - Slice rows needed at 66% (um2)
-     - 1,462,858
-     - 1,195,615
+     - 1,389,337
+     - 1,050,495
    * - Top rows needed at 66% (um2)
-     - 1,008,096
-     - 1,008,096
+     - 964,665
+     - 964,665
    * - Slice (um)
-     - 992.64 x 2,256.66
-     - 940.80 x 2,090.34
+     - 992.64 x 2,268.00
+     - 958.08 x 1,995.84
    * - Strips beside the macros (um, each)
-     - 65.76
-     - 39.84
+     - 17.68
+     - none
    * - Slice pitch, strap pitch, channel (um)
      - 1,008.00, 84.00, 15.36
-     - 955.68, 86.88, 14.88
+     - 971.52, 88.32, 13.44
    * - Die (um)
      - 4,016.64 x 2,676.24
-     - 3,807.84 x 2,525.04
+     - 3,872.64 x 2,422.98
    * - Aspect ratio
      - 1.501
-     - 1.508
+     - 1.598
    * - Die area (mm2)
      - 10.75
-     - 9.62
+     - 9.38
 
 The first column is the slice with which both levels were first placed. The
-second is the RTL after the first area reduction of the slice, whose placed
-slice reaches 60.3% before the tree and repair cells. The die is well above
-the planned 6.5 mm2, because the slices hold about twice the planned cells and the
-784.48 um macros set the least slice width. Turning the macros (R90) puts a
+second is the RTL after the first area reductions of the slice. Its least
+slice already gives 1.598:1, and its routed slice reaches 66.4%. A slice with
+fewer cells would give a die over 1.6:1 at the least width, and the height is
+then raised to the width over 1.6. The die is well above the planned 6.5 mm2,
+because the slices hold about twice the planned cells and the macros and
+their channels set the least slice width. Turning the macros (R90) puts a
 lane's read and write pins on one long edge and lengthens its loop, and a
 2 x 2 arrangement of slices sends two streams and two slices' results over
 other slices, so both were rejected.

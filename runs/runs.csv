@@ -13,3 +13,13 @@ outline rule on the first placement's area,cse_slice,2,floorplan,,,,,,,,992.64 x
 outline rule on the first placement's area,uvira_cse,2,floorplan (foreseen),,,,,,,,4016.64 x 2676.24,,outline.rst
 outline rule on reduced RTL,cse_slice,2,detailed placement,40146,5783,0.367,0.000,-0.719,,,940.80 x 2090.34,60.3,outline.rst
 outline rule on reduced RTL,uvira_cse,2,detailed placement,31400,5422,0.576,0.000,-0.214,,,3807.84 x 2525.04,40.0,outline.rst
+channels 38 um with strips,cse_slice,2,global route,,,0.360,0.000,,14600 tracks,,919.68 x 2041.20,60.5,congestion.rst
+bands fenced by nearest register,cse_slice,2,global route,,,-3.913,-121.785,,48492 tracks,,919.68 x 2041.20,63.9,congestion.rst
+channels 86.4 um,cse_slice,2,global route,,,0.350,0.000,,509 tracks,,957.28 x 2048.76,60.3,congestion.rst
+mouth clearance and pin edges,cse_slice,2,global route,,,0.305,0.000,0.086,10 tracks,,957.28 x 2041.20,60.1,congestion.rst
+top rows at 0.5 and 0.3,uvira_cse,2,global route,,,0.637,0.000,0.060,5 tracks,,3872.64 x 2468.34,40.0,congestion.rst
+clock tree,cse_slice,2,clock tree,,5373,0.315,0.000,0.098,,,958.08 x 1995.84,,clock_tree.rst
+clock tree,uvira_cse,2,clock tree,,5422,0.419,0.000,0.100,,,3872.64 x 2422.98,,clock_tree.rst
+first top route,uvira_cse,2,detailed route,,,0.946,0.000,0.089,4 tracks,4436,3872.64 x 2468.34,,routing.rst
+routed,cse_slice,2,final,,,0.328,0.000,0.055,95 tracks,0,958.08 x 1995.84,66.4,routing.rst
+routed,uvira_cse,2,final,,,0.604,0.000,0.074,3 tracks,0,3872.64 x 2422.98,41.5,routing.rst

@@ -1,0 +1,117 @@
+Clock trees and the early memory clock
+======================================
+
+Both levels build their trees after detailed placement. The memories' clock
+pins are taken off the clock first, so the tree balances the registers alone;
+they then hang on a branch of their own from the clock port: a buffer by the
+port and one at each memory. Small buffers go in ahead of the branch, and then
+ahead of each memory's own buffer, until every memory is clocked 0.8 ns (within
+0.1 ns) before the registers' mean arrival at the slow corner. The constraints
+are read again behind the tree, so port budgets count from the registers' mean
+arrival; setup is repaired, then hold with 0.1 ns of margin.
+
+The leaves drive at most 8 pins, and no net of either level drives more than 8
+(the kit's limit). The top's tree takes the slice's clock latency from the
+slice's own timing views, written from the routed slice one corner a session:
+its clock reaches the slices' pins about 2.2 ns before its own registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Tree buffers (clk)
+     - 1,352
+     - 1,039, and 22 for hclk
+   * - Latency to the registers, slow corner (ns)
+     - 2.30 to 2.40
+     - 1.16 (slice pins) to 3.41
+   * - Skew of the built tree (ps)
+     - 102
+     - 5.5 (hclk); clk counts the slice pins
+   * - Memories earlier than the registers' mean, slow (ns)
+     - 0.83 to 0.89
+     - 0.88, 0.89
+   * - Memories earlier than the registers' mean, fast (ns)
+     - 0.19 to 0.40
+     - 0.38, 0.40
+
+Memory input hold before hold repair
+------------------------------------
+
+``build/flow/LEVEL/7_memory_hold.rpt`` lists each memory input's hold slack at
+both corners right after the tree. With a balanced tree the slow corner's
+memory hold of 0.8 to 1.07 ns failed by up to 0.67 ns at placement.
+
+::
+
+    slice  HOLD slow memory inputs 452, worst 0.079 ns, failing 0, before hold repair
+    slice  HOLD fast memory inputs 452, worst -0.125 ns, failing 94, before hold repair
+    top    HOLD slow memory inputs 86, worst 0.130 ns, failing 0, before hold repair
+    top    HOLD fast memory inputs 86, worst 0.097 ns, failing 0, before hold repair
+
+At the fast corner the branch is only 0.19 to 0.40 ns early, less than the
+memories' fast hold, so lane write data into the slice's frame macros still
+fails there before repair. Worst of them:
+
+::
+
+    g_lane[0].u_lane.u_mem_b.u_macro/A_DIN[29]    1.257    1.132   -0.125 (VIOLATED)
+
+Hold-repair cells
+-----------------
+
+Counted by cell type, at the tree (``7_hold_cells.rpt``) and in the final
+layout (every ``hold*`` instance, with the repairs on global and extracted
+routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Slice, at the tree
+     - Slice, final
+     - Top, at the tree
+     - Top, final
+   * - sg13g2_buf_1
+     - 176
+     - 567
+     - 33
+     - 33
+   * - sg13g2_buf_2
+     - 1
+     - 2
+     - 2
+     - 2
+   * - sg13g2_buf_4
+     - 3
+     - 0
+     - 2
+     - 2
+   * - sg13g2_dlygate4sd1_1
+     - 41
+     - 13
+     - 1
+     - 1
+   * - sg13g2_dlygate4sd2_1
+     - 11
+     - 55
+     - 0
+     - 0
+   * - sg13g2_dlygate4sd3_1
+     - 95
+     - 202
+     - 0
+     - 0
+   * - All
+     - 327
+     - 839
+     - 38
+     - 38
+
+The plan's estimate for a balanced tree was 430 to 820 delay cells a slice. The
+final slice holds 270 delay cells from hold repair (374 delay cells in all),
+which the ECO will have to swap; the count by stage shows that most of the
+later buffers come from the repairs on routed wires with 0.05 ns of margin.
+The trial ECO on this database, which the design review asks for, was not run.
