@@ -3,3 +3,6 @@ SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
 PICTURE_RUN = openroad -exit
 CHECK_RUN = openroad -exit
+
+# The layout program's tree builder spends skew on timing unless a limit bounds it.
+export TREE_TOOL_OPTIONS = -max_skew 0.15
