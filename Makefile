@@ -145,7 +145,7 @@ $(BUILD)/%/6_detail_place.odb: $(BUILD)/%/6_detail_place.stamp
 	$(call run_stage,$(BUILD)/$*/5_scan_stitch.odb,detail_place)
 
 # CLOCK TREE
-$(BUILD)/%/7_clock_tree.stamp: $(BUILD)/%/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl \
+$(BUILD)/%/7_clock_tree.stamp: $(BUILD)/%/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl tools/tools.mk \
 		flow/config/clock.tcl flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
 	$(stamp)
 

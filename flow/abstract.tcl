@@ -81,7 +81,7 @@ if {$view eq "lef"} {
     close $file
 } else {
     if {[string match final* [file tail $input]]} {
-        extract_parasitics -ext_model_file $rcx_rules -for_timing
+        extract_wires
     } else {
         estimate_parasitics -placement
     }

@@ -26,7 +26,7 @@ puts "ROUTE antenna violations $violations"
 # The routed clock moves the memories' early branch against the registers, so
 # hold is judged again on extracted wires and repaired where it fails; the new
 # cells are routed in place.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_wires
 report_slack detail_route extracted
 if {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0} {
     global_route -start_incremental
@@ -36,7 +36,7 @@ if {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0} {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
     set violations [check_antennas -report_file $out_dir/9_antenna.rpt]
     puts "ROUTE antenna violations after repair $violations"
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    extract_wires
     report_slack detail_route_repaired extracted
 }
 

@@ -15,7 +15,7 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+extract_wires
 foreach corner $corners {
     report_checks -path_delay max -group_path_count 5 -digits 3 -scene $corner > $out_dir/final.$corner.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 3 -scene $corner > $out_dir/final.$corner.hold.rpt

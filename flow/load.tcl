@@ -49,6 +49,14 @@ read_sdc $flow_dir/sdc/${level}_func.sdc
 source $wire_rc_file
 set_dont_use $dont_use_cells
 
+# EXTRACTED WIRES
+# The timer takes the extraction through a SPEF file.
+proc extract_wires {} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $::out_dir/extracted.spef
+    read_spef $::out_dir/extracted.spef
+}
+
 # FIGURES OF A STAGE
 # What the flow's own check reads: slack, endpoints without constraints, macros,
 # supply pins, unrouted nets and the router's violations.

@@ -6,10 +6,14 @@ set tree_options {
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     -root_buf sg13g2_buf_16
     -distance_between_buffers 500
-    -max_skew 0.15
     -apply_ndr none
 }
 set clock_fanout_limit 8
+
+# Options that only the layout program knows come from the tools' make include.
+if {[info exists ::env(TREE_TOOL_OPTIONS)]} {
+    lappend tree_options {*}$::env(TREE_TOOL_OPTIONS)
+}
 
 # MEMORY BRANCH
 # The memories hang on a branch of their own from the clock port, a buffer near
