@@ -36,7 +36,12 @@ module ahb_master
   // phase holds it low.
   assign hready = hreadyout & ~foreign_hold;
 
+  bit     trace;
+  int     since_reset;                         // hclk edges since hresetn rose
+
   initial begin
+    trace = $test$plusargs("trace_ahb");
+    since_reset = 0;
     errors = 0;
     busy = 0;
     transfer_cycle = -1;
@@ -55,9 +60,23 @@ module ahb_master
     hwdata = '0;
   end
 
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      since_reset <= 0;
+    end else if (since_reset < 1000) begin
+      since_reset <= since_reset + 1;
+    end
+  end
+
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
   end
+
+  // The slave holds hreadyout low until its synchronized reset is released,
+  // two hclk edges after hresetn rises; the interface document allows this.
+  function automatic logic ready_hold();
+    return hresetn && since_reset <= 2 && hreadyout === 1'b0 && hresp === 1'b0;
+  endfunction
 
   task automatic fault(input string text);
     errors = errors + 1;
@@ -68,7 +87,11 @@ module ahb_master
   // With no transfer open the slave gives a zero-wait OKAY, in reset too.
   // Read data is 0 except in the last cycle of an OKAY read.
   always @(negedge hclk) begin
-    if (busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
+    if (trace) begin
+      $display("ahb t=%0t hsel %b htrans %0d haddr %04h hwrite %b hready %b hreadyout %b hresp %b hrdata %08h busy %0d",
+               $time, hsel, htrans, haddr, hwrite, hready, hreadyout, hresp, hrdata, busy);
+    end
+    if (busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0) && !ready_hold()) begin
       fault("idle bus without zero-wait OKAY");
     end
     if (!(in_data_phase && data_phase_read && hreadyout === 1'b1 && hresp === 1'b0)) begin
@@ -102,7 +125,29 @@ module ahb_master
   // same edge, and outputs are read at the falling edge, where they hold
   // the values that the next rising edge takes. A request that is not a
   // selected NONSEQ has no data phase of this slave; it must get no wait.
+  ahb_request_t  job_requests[$];
+  ahb_response_t job_responses[$];
+  event          job_ready;
+  event          job_finished;
+
   task automatic run(input ahb_request_t requests[$], output ahb_response_t responses[$]);
+    job_requests = requests;
+    -> job_ready;
+    @(job_finished);
+    responses = job_responses;
+  endtask
+
+  // One process serves every sequence, so the bus logic is built once
+  // however many places call run.
+  initial begin
+    forever begin
+      @(job_ready);
+      serve(job_requests, job_responses);
+      -> job_finished;
+    end
+  end
+
+  task automatic serve(input ahb_request_t requests[$], output ahb_response_t responses[$]);
     int count = requests.size();
     int address_index = 0;
     int data_index = -1;
@@ -199,7 +244,7 @@ module ahb_master
         end
         error_first = hresp && !slave_ready;
       end else begin
-        if (!slave_ready || hresp) begin
+        if ((!slave_ready || hresp) && !ready_hold()) begin
           fault("response other than zero-wait OKAY with no transfer open");
         end
         error_first = 1'b0;
@@ -242,18 +287,35 @@ module ahb_master
   endtask
 
   // SINGLE TRANSFERS
+  logic [15:0] single_addr;
+  logic        single_write;
+  logic [2:0]  single_size;
+  logic [31:0] single_wdata;
+  event        single_ready;
+
   task automatic transfer(input logic [15:0] addr, input logic write, input logic [2:0] size,
                           input logic [31:0] wdata, output ahb_response_t response);
-    ahb_request_t requests[$];
-    ahb_response_t responses[$];
-    ahb_request_t request;
-
-    request = word_request(addr, write, wdata);
-    request.size = size;
-    requests.push_back(request);
-    run(requests, responses);
-    response = responses[0];
+    single_addr = addr;
+    single_write = write;
+    single_size = size;
+    single_wdata = wdata;
+    -> single_ready;
+    @(job_finished);
+    response = job_responses[0];
   endtask
+
+  initial begin
+    forever begin
+      ahb_request_t request;
+
+      @(single_ready);
+      request = word_request(single_addr, single_write, single_wdata);
+      request.size = single_size;
+      job_requests = {request};
+      serve(job_requests, job_responses);
+      -> job_finished;
+    end
+  end
 
   task automatic read(input logic [15:0] addr, output logic [31:0] data);
     ahb_response_t response;

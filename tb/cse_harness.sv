@@ -33,6 +33,7 @@ module cse_harness (
   import uvira_tb_pkg::*;
   import carrier_gen_pkg::*;
   import cse_model_pkg::*;
+  import census_scoreboard_pkg::*;
 
   // CLOCKS
   real  clk_period_ns;
@@ -175,8 +176,7 @@ module cse_harness (
 
   carrier_config_t carrier_config [4][8];
   int              carrier_play [4][8];
-  int              burst_i [4][8][BINS];
-  int              burst_q [4][8][BINS];
+  census_scoreboard scoreboard;
   int              burst_gap;                  // silent sample slots after each burst
 
   task automatic load_carrier(input int slice, input int carrier, input carrier_config_t config_in,
@@ -201,8 +201,7 @@ module cse_harness (
       values_i.push_back(12'(sample_i));
       values_q.push_back(12'(sample_q));
       if (n < BINS) begin
-        burst_i[slice][carrier][n] = sample_i;
-        burst_q[slice][carrier][n] = sample_q;
+        scoreboard.set_sample(slice, carrier, n, sample_i, sample_q);
       end
     end
 
@@ -264,9 +263,10 @@ module cse_harness (
 
   // RUN START
   initial begin
+    scoreboard = new();
     errors = 0;
     clk_cycle = 0;
-    watchdog_ns = 2_000_000;
+    watchdog_ns = 12_000_000;
     test_name = "classify";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -274,6 +274,7 @@ module cse_harness (
     random = new(longint'(seed));
     hclk_phase_ns = 0.37 + 19.2 * real'(random.below(1000)) / 1000.0;
     burst_gap = 16;
+    verbose = $test$plusargs("verbose");
 
     rst_n = 1'b0;
     hresetn = 1'b0;
@@ -310,6 +311,8 @@ module cse_harness (
   end
 
   // REGISTER ACCESS
+  localparam logic [31:0] ACC_SHIFT_RESET = 32'h000B_0606;
+  localparam logic [31:0] REF_GAIN_RESET = 32'hE915_0A16;
   localparam int CORE_RESET_MIN = 4;           // clk cycles, interface document
   localparam int AHB_RESET_MIN = 2;            // hclk cycles, interface document
   localparam int READY_BOUND = 16;             // hclk cycles from core reset release to OKAY
@@ -393,13 +396,13 @@ module cse_harness (
     registers.push_back(make_register(ADDR_DWELL_CYCLES, 32'h0100_0000, 32'hFFFF_FFFF));
     registers.push_back(make_register(ADDR_SILENCE, 32'h0000_0400, 32'h0000_FFFF));
     registers.push_back(make_register(ADDR_LANE_OFFSET, 32'h0000_0226, 32'h0000_07FF));
-    registers.push_back(make_register(ADDR_ACC_SHIFT, 32'h0, 32'h001F_1F1F));
+    registers.push_back(make_register(ADDR_ACC_SHIFT, ACC_SHIFT_RESET, 32'h001F_1F1F));
     for (int k = 0; k < 8; k++) begin
-      registers.push_back(make_register(ADDR_THRESH + 16'(4 * k), 32'h0, 32'hFFFF_FFFF));
+      registers.push_back(make_register(ADDR_THRESH + 16'(4 * k), THRESH_DEFAULT[k], 32'hFFFF_FFFF));
     end
     for (int r = 0; r < 2; r++) begin
       registers.push_back(make_register(ADDR_REF0_CTRL + 16'(16 * r), 32'h0, 32'h0FFF_011F));
-      registers.push_back(make_register(ADDR_REF0_GAIN + 16'(16 * r), 32'h0, 32'hFFFF_FFFF));
+      registers.push_back(make_register(ADDR_REF0_GAIN + 16'(16 * r), REF_GAIN_RESET, 32'hFFFF_FFFF));
       registers.push_back(make_register(ADDR_REF0_FREQ + 16'(16 * r), 32'h0, 32'h0));
       registers.push_back(make_register(ADDR_REF0_STATUS + 16'(16 * r), 32'h0, 32'h0));
     end
@@ -466,14 +469,16 @@ module cse_harness (
     write_register(ADDR_CTRL, {24'h0, slices, 4'b0010});
   endtask
 
-  // Waits until the census count reaches target and no slice is busy.
-  task automatic wait_censuses(input int target, input longint cycle_limit, output logic [31:0] status);
+  // Waits until the census count reaches target and, unless running is
+  // set, no slice is busy.
+  task automatic wait_censuses(input int target, input longint cycle_limit, output logic [31:0] status,
+                               input logic running = 1'b0);
     longint first = clk_cycle;
 
     forever begin
       wait_clk(400);
       read_register(ADDR_STATUS, status);
-      if (int'(status[31:16]) >= target && status[4:0] == 5'b0) begin
+      if (int'(status[31:16]) >= target && (running || status[4:0] == 5'b0)) begin
         break;
       end
       if (clk_cycle - first > cycle_limit) begin
@@ -620,6 +625,485 @@ module cse_harness (
     u_ahb.wait_bound = 32;
   endtask
 
+  // CENSUS SCOREBOARD
+  // The expected census of a slice follows from each carrier's burst: the
+  // estimate's gain, then for each mode the burst's power added once per
+  // accumulated frame. A dwell that every carrier completes has exactly
+  // DWELL_FRAMES frames per carrier. Otherwise the result table's two words
+  // of the |x|^2 and x^2 dwells must match some whole number of frames,
+  // and the peak list's status word gives the x^4 dwell's count.
+  logic [31:0] result_table [256];
+  logic [31:0] peak_list [256];
+  logic [31:0] thresholds [8];
+  int          census_count [4];               // censuses completed per slice since reset
+  int          dwell_frames;
+  logic [31:0] acc_shifts;
+  int          expected_frames [4][8][3];
+  bit          verbose;
+  logic        expected_short [4][3];
+
+  function automatic void clear_expectations();
+    for (int slice = 0; slice < 4; slice++) begin
+      census_count[slice] = 0;
+    end
+    scoreboard.clear_gains();
+    for (int k = 0; k < 8; k++) begin
+      thresholds[k] = THRESH_DEFAULT[k];
+    end
+    acc_shifts = ACC_SHIFT_RESET;
+  endfunction
+
+  function automatic logic carrier_present(input int slice, input int carrier);
+    return carrier_play[slice][carrier] != PLAY_OFF;
+  endfunction
+
+  function automatic int shift_of(input int mode);
+    return int'((acc_shifts >> (8 * mode)) & 32'h1F);
+  endfunction
+
+  // Peak words of one carrier after a given number of frames of its burst.
+  function automatic void dwell_expectation(input int slice, input int carrier, input int mode, input int frames,
+                                            input logic ended, output carrier_words_t words);
+    scoreboard.dwell_words(slice, carrier, mode, frames, shift_of(mode), ended, words);
+  endfunction
+
+  task automatic read_tables(input int slice);
+    for (int word = 64 * slice; word < 64 * slice + 64; word++) begin
+      read_register(ADDR_RESULT + 16'(4 * word), result_table[word]);
+      read_register(ADDR_PEAKS + 16'(4 * word), peak_list[word]);
+    end
+  endtask
+
+  // Applies the census's estimate to the expected gains.
+  function automatic void expect_estimate(input int slice);
+    logic [7:0] present;
+
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      present[carrier] = carrier_present(slice, carrier);
+    end
+    scoreboard.estimate(slice, present);
+  endfunction
+
+  // Checks the result table and peak list of a slice against the model.
+  // With complete set every dwell must reach DWELL_FRAMES for every carrier;
+  // otherwise each carrier's counts are found from its words. A dwell is
+  // short when some carrier of the slice ended it below DWELL_FRAMES.
+  task automatic check_census_tables(input int slice, input logic complete, input string text);
+    carrier_words_t words;
+    logic short_dwell [3];
+
+    read_tables(slice);
+
+    // frame counts of every carrier and dwell
+    for (int mode = 0; mode < 3; mode++) begin
+      short_dwell[mode] = 1'b0;
+    end
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      int n = 8 * slice + carrier;
+
+      for (int mode = 0; mode < 2; mode++) begin
+        int found = -1;
+        int first = complete ? dwell_frames : 0;
+
+        for (int frames = dwell_frames; frames >= first && found < 0; frames--) begin
+          dwell_expectation(slice, carrier, mode, frames, 1'b0, words);
+          if (result_table[8 * n + 2 * mode] == words[0] && result_table[8 * n + 2 * mode + 1] == words[1]) begin
+            found = frames;
+          end
+        end
+        if (found < 0) begin
+          dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
+        end
+        check(found >= 0, $sformatf("%s: carrier %0d mode %0d result words %08h %08h match no frame count (%08h %08h for %0d frames)",
+                                    text, n, mode, result_table[8 * n + 2 * mode], result_table[8 * n + 2 * mode + 1],
+                                    words[0], words[1], dwell_frames));
+        expected_frames[slice][carrier][mode] = (found < 0) ? dwell_frames : found;
+      end
+
+      expected_frames[slice][carrier][2] = int'(peak_list[8 * n + 5][12:0]);
+      if (complete) begin
+        check(expected_frames[slice][carrier][2] == dwell_frames,
+              $sformatf("%s: carrier %0d x^4 status word %08h, expected %0d frames", text, n, peak_list[8 * n + 5], dwell_frames));
+      end
+      for (int mode = 0; mode < 3; mode++) begin
+        if (expected_frames[slice][carrier][mode] < dwell_frames) begin
+          short_dwell[mode] = 1'b1;
+        end
+      end
+    end
+
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      int n = 8 * slice + carrier;
+      carrier_words_t dwell_words [3];
+      result_words_t expected;
+      logic [2:0] class_code;
+      logic [7:0] rate_bin;
+
+      for (int mode = 0; mode < 3; mode++) begin
+        dwell_expectation(slice, carrier, mode, expected_frames[slice][carrier][mode], short_dwell[mode],
+                          dwell_words[mode]);
+      end
+      expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
+
+      // x^4 dwell: all six words from the peak list
+      for (int index = 0; index < 6; index++) begin
+        check(peak_list[8 * n + index] == dwell_words[2][index],
+              $sformatf("%s: carrier %0d x^4 peak word %0d is %08h, model %08h", text, n, index,
+                        peak_list[8 * n + index], dwell_words[2][index]));
+      end
+      check(peak_list[8 * n + 6] == 32'h0 && peak_list[8 * n + 7] == 32'h0,
+            $sformatf("%s: carrier %0d peak list words 6 and 7 not 0", text, n));
+
+      // words 0 to 6: features, fewest frames, flags and gain
+      for (int word = 0; word < 7; word++) begin
+        check(result_table[8 * n + word] == expected[word],
+              $sformatf("%s: carrier %0d result word %0d is %08h, model %08h", text, n, word,
+                        result_table[8 * n + word], expected[word]));
+      end
+
+      // word 7: the model's class of the model's words
+      classify(expected, {acc_shifts[20:16], 3'b0, acc_shifts[12:8], 3'b0, acc_shifts[4:0]}, thresholds,
+               class_code, rate_bin);
+      check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
+            $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
+                      result_word7(class_code, rate_bin)));
+      if (verbose) begin
+        $display("%s: carrier %0d %s class %0d (generated as %0d), rate bin %0d, gain %0d, frames %0d %0d %0d",
+                 text, n, kind_name(carrier_config[slice][carrier].kind, carrier_config[slice][carrier].levels),
+                 class_code, expected_class(carrier_config[slice][carrier].kind), rate_bin,
+                 scoreboard.gain[slice][carrier], expected_frames[slice][carrier][0],
+                 expected_frames[slice][carrier][1], expected_frames[slice][carrier][2]);
+      end
+      if (expected_frames[slice][carrier][0] == 0 && expected_frames[slice][carrier][1] == 0
+          && expected_frames[slice][carrier][2] == 0) begin
+        check(result_table[8 * n + 7][2:0] == CLASS_NONE,
+              $sformatf("%s: carrier %0d without frames has class %0d", text, n, result_table[8 * n + 7][2:0]));
+      end
+    end
+  endtask
+
+  // Every record of the census: one per carrier, fields from the tables.
+  task automatic check_census_records(input int slice, input string text);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      int n = 8 * slice + carrier;
+      int copies = 0;
+
+      foreach (u_records.records[r]) begin
+        record_t record = u_records.records[r];
+
+        if (int'(record.beat0[55:51]) == n && int'(record.beat0[15:0]) == census_count[slice]) begin
+          logic [63:0] beat0;
+
+          copies++;
+          beat0 = {8'hA5, 5'(n), result_table[8 * n + 7][2:0], result_table[8 * n + 7][15:8],
+                   result_table[8 * n + 6][19:16], result_table[8 * n + 6][13], result_table[8 * n + 6][14],
+                   1'b0, 4'h0, result_table[8 * n + 6][12:0], 16'(census_count[slice])};
+          check(record.beat0 == beat0, $sformatf("%s: record of carrier %0d is %016h, expected %016h", text, n,
+                                                 record.beat0, beat0));
+          check(record.beat1 == 64'h0, $sformatf("%s: record of carrier %0d second beat %016h", text, n, record.beat1));
+        end
+      end
+      check(copies == 1, $sformatf("%s: %0d records of carrier %0d census %0d", text, copies, n, census_count[slice]));
+    end
+  endtask
+
+  // CLASSIFY
+  // Every class on every slice, at a different offset per slice: centred,
+  // a few kHz off, three bins off, and random.
+  // A capture begun inside a burst sees 104 silent cycles at the gap and is
+  // released after 64. A slot given in the gap waits at most 104 cycles and
+  // is given again after a release, so the next burst starts a whole frame.
+  localparam int BURST_GAP = 12;               // silent sample slots between bursts
+  localparam int BURST_SILENCE = 64;
+
+  function automatic carrier_config_t census_carrier(input int slice, input int carrier, input int variant);
+    carrier_config_t config_in;
+    kind_t kinds[8] = '{KIND_ASK, KIND_ASK, KIND_ASK, KIND_BFSK, KIND_BPSK, KIND_QPSK, KIND_PSK8, KIND_QAM16};
+    int levels[8] = '{2, 4, 8, 2, 2, 4, 8, 16};
+    int pick = (carrier + slice + variant) % 8;
+
+    config_in = default_config(kinds[pick], longint'(7919 * variant + 64 * slice + carrier + 1));
+    config_in.levels = levels[pick];
+    config_in.symbol_rate = 0.6e6 + 0.2e6 * ((carrier + 3 * slice + variant) % 8);
+    config_in.level_dbfs = -6.0 - 3.0 * ((carrier + slice) % 7);
+    case (slice)
+      0: config_in.offset = 0.0;
+      1: config_in.offset = 3.0e3 + 1.0e3 * carrier;
+      2: config_in.offset = 3.0 * BIN_WIDTH;
+      default: config_in.offset = -2.0 * BIN_WIDTH + 20.0e3 * ((carrier + variant) % 9);
+    endcase
+    if (kinds[pick] == KIND_BFSK) begin
+      config_in.tone_spacing = config_in.symbol_rate;
+    end
+    return config_in;
+  endfunction
+
+  task automatic run_classify(input int variant);
+    clear_expectations();
+    power_up();
+    load_census_carriers(variant);
+    dwell_frames = 2;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+    census_and_check(4'hF, 1'b1, 400000, "classify");
+  endtask
+
+  // ONE CENSUS OF BURST CARRIERS
+  // Loads every carrier of every slice as a burst, runs one census on all
+  // slices and checks tables and records against the model.
+  task automatic load_census_carriers(input int variant);
+    burst_gap = BURST_GAP;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        load_carrier(slice, carrier, census_carrier(slice, carrier, variant), PLAY_BURST, -1);
+      end
+    end
+  endtask
+
+  task automatic census_and_check(input logic [3:0] slices, input logic complete, input longint cycle_limit,
+                                  input string text);
+    logic [31:0] status;
+    int target = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      target += census_count[slice];
+    end
+    target += $countones(slices);
+    start_census(slices);
+    wait_censuses(target, cycle_limit, status);
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slices[slice]) begin
+        expect_estimate(slice);
+        census_count[slice]++;
+        check_census_tables(slice, complete, $sformatf("%s slice %0d", text, slice));
+        check_census_records(slice, $sformatf("%s slice %0d", text, slice));
+      end
+    end
+  endtask
+
+  // WORKLOAD
+  // Every carrier of every slice runs without a gap, so both lanes of every
+  // slice stay busy. FRAME_COUNT and STALL_COUNT are read early in the first
+  // dwell and again at least 200 frames later, still inside that dwell.
+  localparam int WORKLOAD_FRAMES = 200;
+  localparam int FRAME_LIMIT = 550;            // the specification's slice frame period
+  localparam int STALL_LIMIT = 64;             // capture writes per frame
+
+  task automatic read_counters(output logic [31:0] frames [4], output logic [31:0] stalls [4],
+                               output longint cycles [4]);
+    for (int slice = 0; slice < 4; slice++) begin
+      longint start = clk_cycle;
+
+      read_register(ADDR_FRAME_COUNT + 16'(4 * slice), frames[slice]);
+      cycles[slice] = (start + clk_cycle) / 2;
+      read_register(ADDR_STALL_COUNT + 16'(4 * slice), stalls[slice]);
+    end
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] status;
+    logic [31:0] first_frames [4];
+    logic [31:0] first_stalls [4];
+    longint      first_cycles [4];
+    logic [31:0] last_frames [4];
+    logic [31:0] last_stalls [4];
+    longint      last_cycles [4];
+    real         worst = 0.0;
+    logic        done;
+
+    clear_expectations();
+    power_up();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        load_carrier(slice, carrier, census_carrier(slice, carrier, seed), PLAY_RUN, -1);
+      end
+    end
+    configure_dwells(40, 32'h0100_0000, 1024, 550, 32'h0);
+    start_census(4'hF);
+
+    // past the estimate and the first frames of the |x|^2 dwell
+    do begin
+      wait_clk(1000);
+      read_counters(first_frames, first_stalls, first_cycles);
+      done = 1'b1;
+      for (int slice = 0; slice < 4; slice++) begin
+        done = done && first_frames[slice] >= 8;
+      end
+    end while (!done && clk_cycle < 40000);
+
+    do begin
+      wait_clk(5000);
+      read_counters(last_frames, last_stalls, last_cycles);
+      done = 1'b1;
+      for (int slice = 0; slice < 4; slice++) begin
+        done = done && last_frames[slice] >= first_frames[slice] + WORKLOAD_FRAMES;
+      end
+    end while (!done && clk_cycle < 400000);
+
+    read_register(ADDR_STATUS, status);
+    check(status[15:0] == 16'h001F && status[31:16] == 16'h0,
+          $sformatf("the measurement left the first dwell: STATUS %08h", status));
+    for (int slice = 0; slice < 4; slice++) begin
+      int frames = int'(last_frames[slice] - first_frames[slice]);
+      real period = real'(last_cycles[slice] - first_cycles[slice]) / real'(frames > 0 ? frames : 1);
+      real stall = real'(last_stalls[slice] - first_stalls[slice]) / real'(frames > 0 ? frames : 1);
+
+      $display("slice %0d: %0d frames in %0d cycles, %0.1f cycles a frame, %0.1f stall cycles a frame",
+               slice, frames, last_cycles[slice] - first_cycles[slice], period, stall);
+      check(frames >= WORKLOAD_FRAMES, $sformatf("slice %0d accumulated only %0d frames", slice, frames));
+      check(period <= real'(FRAME_LIMIT), $sformatf("slice %0d takes %0.1f cycles a frame", slice, period));
+      check(stall <= real'(STALL_LIMIT), $sformatf("slice %0d loses %0.1f cycles a frame to capture", slice, stall));
+      if (period > worst) begin
+        worst = period;
+      end
+    end
+    $display("FIGURE frame_cycles %0d", int'($ceil(worst)));
+  endtask
+
+  // BACK-PRESSURE
+  // With rec_ready low, censuses repeat under RUN. The emitter holds one
+  // record and every later census of a carrier still pending counts an
+  // overrun. Released, the held record leaves first, unchanged, and then
+  // one record per carrier with its slice's last census.
+  task automatic run_backpressure();
+    logic [31:0] status;
+    logic [31:0] value;
+    int total;
+    int expected_overrun;
+    int held;
+
+    clear_expectations();
+    power_up();
+    load_census_carriers(seed + 5);
+    dwell_frames = 1;
+    acc_shifts = 32'h0003_0201;
+    u_records.set_ready(u_records.READY_HOLD_LOW, 0, seed);
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+
+    write_register(ADDR_CTRL, 32'h0000_00F1);
+    wait_censuses(8, 600000, status, 1'b1);
+    write_register(ADDR_CTRL, 32'h0000_00F0);
+    wait_censuses(8, 300000, status);
+    total = int'(status[31:16]);
+    $display("%0d censuses under back-pressure", total);
+    check(u_records.beats == 0, "a beat moved with rec_ready low");
+    check(rec_valid === 1'b1 && rec_data[63:56] == 8'hA5, "no record held while rec_ready is low");
+    held = int'(rec_data[55:51]);
+
+    read_register(ADDR_PENDING, value);
+    check(value == 32'hFFFF_FFFF, $sformatf("PENDING %08h after repeated censuses", value));
+    expected_overrun = 8 * (total - 4) - 1;
+    read_register(ADDR_OVERRUN, value);
+    check(value == 32'(expected_overrun), $sformatf("OVERRUN %0d, expected %0d", value, expected_overrun));
+    write_register(ADDR_OVERRUN, 32'h0000_0005);
+    expect_register(ADDR_OVERRUN, 32'(expected_overrun) & ~32'h5, "OVERRUN after clearing bits 0 and 2");
+    write_register(ADDR_OVERRUN, 32'h0000_FFFF);
+    expect_register(ADDR_OVERRUN, 32'h0, "OVERRUN after clearing");
+
+    // each slice's tables hold its last census
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_estimate(slice);
+      check_census_tables(slice, 1'b1, $sformatf("backpressure slice %0d", slice));
+    end
+
+    // release in random steps
+    u_records.set_ready(u_records.READY_RANDOM, 30, seed);
+    while (u_records.records.size() < 33) begin
+      wait_clk(50);
+    end
+    wait_clk(500);
+    check(u_records.records.size() == 33, $sformatf("%0d records after release, expected 33", u_records.records.size()));
+    check(int'(u_records.records[0].beat0[55:51]) == held && u_records.records[0].beat0[15:0] == 16'd1,
+          $sformatf("first record after release %016h is not the held one", u_records.records[0].beat0));
+    read_register(ADDR_PENDING, value);
+    check(value == 32'h0, $sformatf("PENDING %08h after every record left", value));
+
+    // census numbers of the later records give each slice's count
+    for (int slice = 0; slice < 4; slice++) begin
+      census_count[slice] = 0;
+      foreach (u_records.records[r]) begin
+        if (r > 0 && int'(u_records.records[r].beat0[55:51]) / 8 == slice) begin
+          census_count[slice] = int'(u_records.records[r].beat0[15:0]);
+        end
+      end
+      check_census_records(slice, $sformatf("backpressure slice %0d", slice));
+    end
+  endtask
+
+  // LANES ON ONE BANK
+  // LANE_OFFSET 0 starts both lanes' frames on the same grid tick, so their
+  // final passes run on the banks together; 80 overlaps them partly. Eight
+  // burst carriers keep both lanes' queues full.
+  task automatic run_lanes_bank();
+    clear_expectations();
+    power_up();
+    load_census_carriers(seed + 11);
+    dwell_frames = 3;
+    acc_shifts = 32'h0008_0404;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 0, acc_shifts);
+    census_and_check(4'hF, 1'b1, 500000, "offset 0");
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 80, acc_shifts);
+    census_and_check(4'hF, 1'b1, 500000, "offset 80");
+  endtask
+
+  // SILENT CARRIERS
+  // After a first census, carrier 5 of every slice goes silent between
+  // censuses and carrier 2 stops in the middle of a burst during the second
+  // census. The census must end by the cycle limit with both reported.
+  task automatic run_silence();
+    clear_expectations();
+    power_up();
+    load_census_carriers(seed + 17);
+    dwell_frames = 2;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+    census_and_check(4'hF, 1'b1, 400000, "all present");
+
+    configure_dwells(dwell_frames, 20000, BURST_SILENCE, 550, acc_shifts);
+    for (int slice = 0; slice < 4; slice++) begin
+      stop_carrier(slice, 5);
+      carrier_play[slice][5] = PLAY_OFF;
+    end
+    fork
+      census_and_check(4'hF, 1'b0, 400000, "silent carriers");
+      begin
+        wait_clk(BINS * BURST_SILENCE + 4000 + random.below(8000));
+        for (int slice = 0; slice < 4; slice++) begin
+          do @(negedge clk); while (burst_position(slice, 2) != 100 + 30 * slice);
+          stop_carrier(slice, 2);
+        end
+      end
+    join
+  endtask
+
+  // RESET INSIDE A FRAME
+  // A core reset at minimum length when carrier 3 of slice 0 has delivered
+  // 137 samples of its burst. The census after the reset must match the
+  // model, so no capture carries samples across the reset.
+  task automatic run_reset_frame();
+    int cycles;
+
+    clear_expectations();
+    power_up();
+    load_census_carriers(seed + 23);
+    dwell_frames = 2;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+    start_census(4'hF);
+    wait_clk(12000 + random.below(4000));
+    do @(negedge clk); while (burst_position(0, 3) != 137);
+    assert_core_reset();
+    wait_clk(CORE_RESET_MIN);
+    release_core_reset();
+    u_ahb.wait_bound = 300;
+    wait_core_ready(READY_BOUND, cycles);
+    u_ahb.wait_bound = 32;
+    clear_expectations();
+    u_records.clear();
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+    census_and_check(4'hF, 1'b1, 400000, "after a reset inside a frame");
+  endtask
+
+  // RESETS IN MID-TRAFFIC
+  // RESETS IN MID-TRAFFIC
+  // RESETS IN MID-TRAFFIC
   // RESETS IN MID-TRAFFIC
   // Every carrier of every slice runs, so each reset lands on samples,
   // captures, transforms and bus transfers in flight.
@@ -645,19 +1129,25 @@ module cse_harness (
     fork
       u_ahb.transfer(addr, write, HSIZE_WORD, wdata, response);
       begin
-        wait (u_ahb.transfer_cycle == cycle);
+        do begin
+          @(posedge hclk);
+          #2;
+        end while (u_ahb.transfer_cycle != cycle);
+        #(16.0 * real'(random.below(1000)) / 1000.0);
         if (core) begin
-          assert_core_reset();
+          rst_n = 1'b0;
           wait_clk(CORE_RESET_MIN);
           release_core_reset();
         end else begin
-          assert_ahb_reset();
+          hresetn = 1'b0;
           wait_hclk(AHB_RESET_MIN);
           release_ahb_reset();
         end
       end
     join
-    wait (rst_n === 1'b1 && hresetn === 1'b1);
+    while (rst_n !== 1'b1 || hresetn !== 1'b1) begin
+      @(negedge hclk);
+    end
   endtask
 
   task automatic run_resets();
@@ -737,7 +1227,9 @@ module cse_harness (
     // no phantom access: a START left as the last transfer must not repeat
     // after an AHB reset
     write_register(ADDR_CTRL, 32'h0000_0012);
-    wait (u_records.records.size() >= 16);
+    while (u_records.records.size() < 16) begin
+      wait_clk(50);
+    end
     wait_clk(200);
     ahb_reset(AHB_RESET_MIN);
     wait_hclk(40);
@@ -770,7 +1262,7 @@ module cse_harness (
               check(value == old_value, $sformatf("AHB reset in cycle %0d of a read changed the register to %08h", cycle, value));
             end
           end else begin
-            check(value == 32'h0, $sformatf("core reset in cycle %0d left THRESH2 %08h", cycle, value));
+            check(value == THRESH_DEFAULT[2], $sformatf("core reset in cycle %0d left THRESH2 %08h", cycle, value));
             if (direction == 0 && !response.error) begin
               check(response.rdata == old_value,
                     $sformatf("core reset in cycle %0d of a read: OKAY with %08h", cycle, response.rdata));

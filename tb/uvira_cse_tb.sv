@@ -112,6 +112,12 @@ module uvira_cse_tb;
 
     case (test_name)
       "smoke": u_harness.run_smoke();
+      "classify": u_harness.run_classify(u_harness.seed);
+      "workload": u_harness.run_workload();
+      "backpressure": u_harness.run_backpressure();
+      "lanes_bank": u_harness.run_lanes_bank();
+      "silence": u_harness.run_silence();
+      "reset_frame": u_harness.run_reset_frame();
       "ahb_errors": u_harness.run_ahb_errors();
       "resets": u_harness.run_resets();
       default: u_harness.check(1'b0, $sformatf("no run named %s in this bench", test_name));

@@ -85,6 +85,9 @@ package uvira_tb_pkg;
       if (state == 0) begin
         state = 64'd1;
       end
+      for (int n = 0; n < 16; n++) begin
+        void'(next());
+      end
     endfunction
 
     function logic [31:0] next();
