@@ -129,7 +129,8 @@ At 60% slice utilization the slice's overflow was 5 to 10 tracks; at the
 specification's 66% it is 95. The remaining edges lie in the accumulator and
 lane 1 bands in front of the bank pin edges, where lane 1's multiplier and the
 peak search cross (nets ``u_multiplier.result_*`` and ``u_peak.stage_data``).
-Global routing therefore did not reach zero overflow at the slice. We routed in
+Keeping the pin edges to 50% over 40 um gave 112 tracks, no better, and was
+dropped. Global routing therefore did not reach zero overflow at the slice. We routed in
 detail anyway because every over-full edge had free tracks, and the router
 closed with no violation at both levels. Moving lane 1's logic back into its
 band needs the slice's register and peak pins to leave lane 1's rows, which

@@ -12,8 +12,9 @@ Steps after the clock tree:
 - Global route, with the capacity by region of ``congestion.rst``. Setup and
   hold are repaired on the global routes (hold margin 0.05 ns) and the moved
   cells are routed again incrementally.
-- At the top, an sg13g2_antennanp beside each of the 308 slice inputs before
-  global routing, since the slice's abstract has no antenna values.
+- At the top, before global routing, an sg13g2_antennanp beside each of the
+  308 slice inputs and beside each of the 444 gate inputs that slice outputs
+  drive (752 diodes), since the slice's abstract has no antenna values.
 - Detailed route, the antenna check, and a repair with diodes and a second
   route where it finds a violation.
 - Hold and setup on extracted wires, with a repair and an incremental route
@@ -34,7 +35,7 @@ Results
      - Top
    * - Overflow at global route (tracks)
      - 95
-     - 3
+     - 4
    * - Router violations
      - 0
      - 0
@@ -46,10 +47,10 @@ Results
      - 0
    * - Setup WNS, extracted (ns)
      - +0.328
-     - +0.604
+     - +0.599
    * - Hold WNS, extracted, both corners (ns)
      - +0.055
-     - +0.074
+     - +0.079
    * - Utilization (cells over rows)
      - 66.4%
      - 41.5% of the top's rows
@@ -73,10 +74,29 @@ routed memory branch came 0.17 ns closer to the registers than estimated.
 The repair on extracted wires added hold buffers and routed them in place:
 +0.056 ns.
 
-A sign-off run of the slice's layout groups (placement, macros, grid,
-routing, antenna, slack, clocks, electrical) passed every item: setup
-+0.157 ns and hold +0.059 ns in every mode and corner, with the router's own
-checker clean. Neither level has run DRC, LVS, power or IR drop yet.
+Sign-off runs of the layout and timing groups (placement, macros, grid,
+routing, antenna, slack, clocks, electrical) passed every item at both levels,
+with the router's checker clean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Slice
+     - Top
+   * - Setup slack, every mode and corner (ns)
+     - +0.157
+     - +0.559
+   * - Hold slack (ns)
+     - +0.059
+     - +0.055
+   * - Items passed
+     - 87 of 87
+     - 108 of 108
+
+The top is timed there through the slice's Liberty views, not flat, and its
+antenna check leaves out the slice inputs, whose abstract has no antenna
+values (the diodes above stand for that). Power and IR drop were not run.
 
 The first routed top had 4,436 router violations. The slice's supply pins
 include the ends of its Metal1 rails, and the top's grid carried them, like the

@@ -23,3 +23,5 @@ clock tree,uvira_cse,2,clock tree,,5422,0.419,0.000,0.100,,,3872.64 x 2422.98,,c
 first top route,uvira_cse,2,detailed route,,,0.946,0.000,0.089,4 tracks,4436,3872.64 x 2468.34,,routing.rst
 routed,cse_slice,2,final,,,0.328,0.000,0.055,95 tracks,0,958.08 x 1995.84,66.4,routing.rst
 routed,uvira_cse,2,final,,,0.604,0.000,0.074,3 tracks,0,3872.64 x 2422.98,41.5,routing.rst
+pin edges at 50% over 40 um,cse_slice,2,global route,,5373,0.384,0.000,0.049,112 tracks,,958.08 x 1995.84,62.7,congestion.rst
+slice and gate diodes,uvira_cse,2,final,,5422,0.599,0.000,0.079,4 tracks,0,3872.64 x 2422.98,41.5,routing.rst
