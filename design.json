@@ -80,6 +80,7 @@
    "model/carrier_gen_pkg.sv",
    "model/cse_model_pkg.sv",
    "tb/uvira_tb_pkg.sv",
+   "tb/census_scoreboard_pkg.sv",
    "tb/stream_driver.sv",
    "tb/ahb_master.sv",
    "tb/record_monitor.sv",
@@ -92,6 +93,12 @@
   "plusargs": [
    "+test=smoke",
    "+test=classify +seed=1",
+   "+test=classify +seed=2",
+   "+test=workload",
+   "+test=backpressure",
+   "+test=lanes_bank",
+   "+test=silence",
+   "+test=reset_frame",
    "+test=ahb_errors",
    "+test=resets"
   ]
@@ -101,7 +108,8 @@
  "macros": [
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
   "RM_IHPSG13_1P_512x64_c2_bm_bist",
-  "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  "RM_IHPSG13_1P_256x32_c2_bm_bist",
+  "cse_slice"
  ],
  "platform": "ihp-sg13g2",
  "flow": {

@@ -68,6 +68,7 @@
    "model/carrier_gen_pkg.sv",
    "model/cse_model_pkg.sv",
    "tb/uvira_tb_pkg.sv",
+   "tb/census_scoreboard_pkg.sv",
    "tb/stream_driver.sv",
    "tb/ahb_master.sv",
    "tb/record_monitor.sv",
@@ -81,6 +82,12 @@
   "plusargs": [
    "+test=smoke",
    "+test=classify +seed=1",
+   "+test=classify +seed=2",
+   "+test=workload",
+   "+test=backpressure",
+   "+test=lanes_bank",
+   "+test=silence",
+   "+test=reset_frame",
    "+test=ahb_errors",
    "+test=resets"
   ]
