@@ -98,6 +98,10 @@ The top is timed there through the slice's Liberty views, not flat, and its
 antenna check leaves out the slice inputs, whose abstract has no antenna
 values (the diodes above stand for that). Power and IR drop were not run.
 
+The slice's GDS then passed the kit's DRC deck (3 of 3 items, 16 minutes on
+the shared machine, density not checked) and LVS (11 of 11 items, 8 minutes),
+with the memories as the kit's black boxes.
+
 The first routed top had 4,436 router violations. The slice's supply pins
 include the ends of its Metal1 rails, and the top's grid carried them, like the
 straps, over the whole height of the die, so VDD and VSS met on Metal1. The
