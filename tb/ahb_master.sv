@@ -86,15 +86,24 @@ module ahb_master
   // IDLE BUS AND READ DATA
   // With no transfer open the slave gives a zero-wait OKAY, in reset too.
   // Read data is 0 except in the last cycle of an OKAY read.
+  // Outputs count once the reset has acted on them.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+    @(posedge hclk iff hresetn === 1'b0);
+    checking = 1'b1;
+  end
+
   always @(negedge hclk) begin
     if (trace) begin
       $display("ahb t=%0t hsel %b htrans %0d haddr %04h hwrite %b hready %b hreadyout %b hresp %b hrdata %08h busy %0d",
                $time, hsel, htrans, haddr, hwrite, hready, hreadyout, hresp, hrdata, busy);
     end
-    if (busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0) && !ready_hold()) begin
+    if (checking && busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0) && !ready_hold()) begin
       fault("idle bus without zero-wait OKAY");
     end
-    if (!(in_data_phase && data_phase_read && hreadyout === 1'b1 && hresp === 1'b0)) begin
+    if (checking && !(in_data_phase && data_phase_read && hreadyout === 1'b1 && hresp === 1'b0)) begin
       if (hrdata !== 32'h0) begin
         fault($sformatf("hrdata %08h outside the last cycle of an OKAY read", hrdata));
       end

@@ -41,6 +41,7 @@ module cse_harness (
   real  hclk_phase_ns;
 
   // RUN STATE
+  bit           verbose;
   string        test_name;
   int           seed;
   int           errors;
@@ -639,7 +640,6 @@ module cse_harness (
   int          dwell_frames;
   logic [31:0] acc_shifts;
   int          expected_frames [4][8][3];
-  bit          verbose;
   logic        expected_short [4][3];
 
   function automatic void clear_expectations();
@@ -1033,11 +1033,11 @@ module cse_harness (
   // LANE_OFFSET 0 starts both lanes' frames on the same grid tick, so their
   // final passes run on the banks together; 80 overlaps them partly. Eight
   // burst carriers keep both lanes' queues full.
-  task automatic run_lanes_bank();
+  task automatic run_lanes_bank(input int frames);
     clear_expectations();
     power_up();
     load_census_carriers(seed + 11);
-    dwell_frames = 3;
+    dwell_frames = frames;
     acc_shifts = 32'h0008_0404;
     configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 0, acc_shifts);
     census_and_check(4'hF, 1'b1, 500000, "offset 0");
@@ -1057,7 +1057,7 @@ module cse_harness (
     configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
     census_and_check(4'hF, 1'b1, 400000, "all present");
 
-    configure_dwells(dwell_frames, 20000, BURST_SILENCE, 550, acc_shifts);
+    configure_dwells(dwell_frames, 16000, BURST_SILENCE, 550, acc_shifts);
     for (int slice = 0; slice < 4; slice++) begin
       stop_carrier(slice, 5);
       carrier_play[slice][5] = PLAY_OFF;
@@ -1072,6 +1072,23 @@ module cse_harness (
         end
       end
     join
+  endtask
+
+  // ABSENT FROM RESET
+  // Carrier 5 of every slice never delivers a sample. The first census's
+  // estimate then waits its full limit of 256 x SILENCE cycles at the reset
+  // SILENCE, and every dwell ends by the cycle limit.
+  task automatic run_absent_from_reset();
+    clear_expectations();
+    load_census_carriers(seed + 29);
+    for (int slice = 0; slice < 4; slice++) begin
+      stop_carrier(slice, 5);
+      carrier_play[slice][5] = PLAY_OFF;
+    end
+    power_up();
+    dwell_frames = 2;
+    configure_dwells(dwell_frames, 16000, BURST_SILENCE, 550, acc_shifts);
+    census_and_check(4'hF, 1'b0, 600000, "absent from reset");
   endtask
 
   // RESET INSIDE A FRAME
@@ -1275,17 +1292,6 @@ module cse_harness (
         end
       end
     end
-  endtask
-
-  // SMOKE
-  // SMOKE
-  // SMOKE
-  task automatic run_smoke();
-    logic [31:0] value;
-
-    power_up();
-    u_ahb.read(ADDR_ID, value);
-    check(value == ID_VALUE, $sformatf("ID reads %08h", value));
   endtask
 
 endmodule

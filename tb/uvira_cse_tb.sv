@@ -111,11 +111,10 @@ module uvira_cse_tb;
     #1;
 
     case (test_name)
-      "smoke": u_harness.run_smoke();
       "classify": u_harness.run_classify(u_harness.seed);
       "workload": u_harness.run_workload();
       "backpressure": u_harness.run_backpressure();
-      "lanes_bank": u_harness.run_lanes_bank();
+      "lanes_bank": u_harness.run_lanes_bank(2);
       "silence": u_harness.run_silence();
       "reset_frame": u_harness.run_reset_frame();
       "ahb_errors": u_harness.run_ahb_errors();

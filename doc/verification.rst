@@ -1,0 +1,208 @@
+Verification plan
+=================
+
+The top-level testbench checks ``uvira_cse`` at its ports against the
+interface document and the reference model. It is written from the documents
+alone and sees nothing inside the design. Each run is chosen by plusargs
+(``+test=NAME +seed=N``) and ends with ``BENCH PASS`` or ``BENCH FAIL``. The
+design stands once, as ``dut``, with no parameter override. The bench uses no
+DPI and writes no file.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/uvira_cse_tb.sv``
+     - top ``uvira_cse_tb``: the design, the harness and the selection of
+       the main runs
+   * - ``tb/uvira_cse_long_tb.sv``
+     - top ``uvira_cse_long_tb``: the same harness with the runs that do not
+       fit the main bench's time budget
+   * - ``tb/cse_harness.sv``
+     - clocks, resets, watchdog, carriers, the census checks and every run
+   * - ``tb/stream_driver.sv``
+     - one channelizer stream: eight carriers in tag order, one sample per
+       cycle, noise on the sample bits of every idle slot
+   * - ``tb/ahb_master.sv``
+     - AHB-Lite master in ``hclk`` with pipelined transfers and protocol
+       checks
+   * - ``tb/record_monitor.sv``
+     - record receiver with ``rec_ready`` patterns and beat checks
+   * - ``tb/census_scoreboard_pkg.sv``
+     - expected peak words of each carrier and dwell, from the reference
+       model
+   * - ``tb/uvira_tb_pkg.sv``
+     - register addresses, transfer and record types, the random source
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` runs at the period given by ``+period_ns`` (7.692 ns) and ``hclk`` at
+20 ns. ``hclk`` starts at a phase drawn from the seed, so the two clocks keep
+no fixed edge pattern between runs. Every reset assertion and release falls at
+a random point of its clock's cycle, away from the edges. The minimum lengths
+are the interface document's: 4 ``clk`` cycles for ``rst_n`` and 2 ``hclk``
+cycles for ``hresetn``.
+
+A watchdog ends any run after 12 ms of simulated time with ``BENCH FAIL``.
+Every wait for the design also has its own cycle limit.
+
+Carriers
+~~~~~~~~
+
+The carriers come from the model's carrier generator. In the census runs each
+carrier repeats one 256-sample burst followed by 12 silent sample slots (104
+cycles without a sample), and SILENCE is 64. A capture that begins inside a
+burst is released in the gap, and a slot given in the gap starts with the
+next burst, so every frame that is accumulated is exactly that burst. The
+model then predicts every sum: a dwell's sum is the burst's power times the
+frame count, saturated. Any 256 consecutive samples of a carrier hold the
+burst once, so the power estimate gives the same sum wherever it starts. The
+workload and reset runs use carriers that run without a gap.
+
+Checks in every run
+~~~~~~~~~~~~~~~~~~~
+
+- AHB: every ERROR takes two cycles; an OKAY has at least one wait state and
+  at most 32 (more only while the tables clear after a core reset); an idle or
+  unselected bus gets a zero-wait OKAY; ``ahb_hrdata`` is 0 outside the last
+  cycle of an OKAY read; no transfer hangs.
+- Records: a beat offered and not taken stays unchanged until it moves; the
+  first beat of a record carries 0xA5 with ``rec_last`` 0, the second 0x00
+  with ``rec_last`` 1; ``rec_valid`` is 0 while ``rst_n`` is low; after a core
+  reset the next beat starts a record.
+
+Census checks
+~~~~~~~~~~~~~
+
+After a census the bench reads the slice's 64 result-table words and 64
+peak-list words and compares them with the model:
+
+- the gain that the estimate sets (result word 6);
+- bin-0 and line-1 words of the |x|^2 and x^2 dwells (result words 0 to 3);
+- all six peak words of the x^4 dwell (peak list), words 6 and 7 at 0;
+- fewest frames, saturation and short-dwell flags (result word 6);
+- class and coarse symbol-rate bin (result word 7) from the model's
+  classifier with the thresholds and shifts in force;
+- one record per carrier with the fields of words 6 and 7 and the slice's
+  census number.
+
+When every carrier must complete its dwells, each dwell must hold exactly
+DWELL_FRAMES frames. When a dwell may end by the cycle limit, the bench finds
+the frame count whose words match, takes the x^4 count from its status word,
+and marks a dwell short when some carrier ended below DWELL_FRAMES.
+
+Runs
+----
+
+.. list-table:: Main bench, ``uvira_cse_tb``
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it checks
+     - Design review
+   * - ``test=classify,seed=1``, ``seed=2``
+     - 32 carriers of every class (2-, 4- and 8-ASK, BFSK, BPSK, QPSK, 8PSK,
+       16-QAM), centred, a few kHz off, three bins off and mixed, one census
+       with DWELL_FRAMES 2 and the reset shifts and thresholds; all census
+       checks
+     - 2; old-mode frames at a dwell change
+   * - ``test=workload,seed=1``
+     - every carrier of all four slices running, both lanes busy; FRAME_COUNT
+       and STALL_COUNT read early in the first dwell and again at least 200
+       frames later inside it; prints ``FIGURE frame_cycles`` (worst slice,
+       rounded up) and fails above 550 cycles a frame or 64 stall cycles a
+       frame. Also the activity for power.
+     - 5, R2.6
+   * - ``test=resets,seed=1``
+     - from a random state (random settings, censuses running) both resets
+       together at minimum length in a random order, then every register at
+       its reset value; ``rst_n`` alone in mid-traffic with an access in the
+       first ``hclk`` cycle after release (ERROR), the core ready within 16
+       ``hclk`` cycles, registers reset, no record after; ``hresetn`` alone
+       with an access in the first ``hclk`` cycle after release (taken
+       normally), the census running on and the settings kept; no repeated
+       START after an ``hresetn``; each reset in each ``hclk`` cycle of a read
+       and of a write across the crossing: the register fully old or fully
+       new, an OKAY read returning the old value, the next transfer complete
+     - 8, R2.4; minor: hresetn alone, record cut by reset
+   * - ``test=backpressure,seed=1``
+     - ``rec_ready`` held low while RUN repeats censuses: no beat moves, one
+       record held, PENDING full, OVERRUN equal to 8 per later census less
+       the held carrier, cleared by W1C; the tables hold the last census;
+       released at random, the held record leaves first with census 1, then
+       one record per carrier with its slice's last census
+     - minor: record torn under back-pressure
+   * - ``test=ahb_errors,seed=1``
+     - reset values of every register; read-back of every writable field;
+       writes to read-only registers ignored with OKAY; unmapped addresses,
+       sizes other than a word and unaligned words refused with ERROR and no
+       effect; unselected, BUSY and IDLE transfers without effect;
+       back-to-back transfers with ERROR among them, with and without
+       cancelling after the ERROR's first cycle; another slave's wait states
+       in front of an address phase; access while the core is in reset
+     -
+   * - ``test=lanes_bank,seed=1``
+     - LANE_OFFSET 0, then 80, eight burst carriers per slice so both lanes'
+       queues stay full; sums through every census check
+     - 6
+   * - ``test=silence,seed=1``
+     - a census with every carrier present, then carrier 5 of every slice
+       silent and carrier 2 stopped inside a burst during the next census;
+       the census ends by the cycle limit, the silent carrier has class none,
+       the others match the model
+     - 7, R2.1
+   * - ``test=reset_frame,seed=1``
+     - ``rst_n`` at minimum length when carrier 3 of slice 0 has delivered 137
+       samples of its burst, in the middle of a census; the next census
+       matches the model
+     - 9, R2.2
+
+The nine main runs took 24 s together in Verilator on this machine. The
+``ahb_errors``, ``classify``, ``resets`` and ``workload`` runs also pass in the
+four-state simulator.
+
+.. list-table:: Long bench, ``uvira_cse_long_tb``
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - What it checks
+     - Design review
+   * - ``test=absent_from_reset,seed=1``
+     - carrier 5 of every slice absent from reset, so the first estimate waits
+       256 x SILENCE at the reset SILENCE; every census check on a census
+       whose dwells end by the cycle limit
+     - 7
+   * - ``test=resets,seed=2``, ``seed=3``
+     - the resets run at other ``hclk`` phases and reset points
+     - 8
+   * - ``test=lanes_bank,seed=1``
+     - the lanes run with DWELL_FRAMES 6
+     - 6
+   * - ``test=classify,seed=3``
+     - another draw of classes and offsets
+     - 2
+
+Limits of the bench
+-------------------
+
+- Back-to-back updates of one accumulator word need both lanes to transform
+  frames of one carrier at once. The capture chooses lanes and carriers, so
+  the bench makes that likely (LANE_OFFSET 0, full queues) but cannot force
+  it; the accumulator unit bench forces it.
+- A stream sample in the first cycle after ``rst_n`` rises is dropped by the
+  specification and has no effect at the ports. The streams run through
+  every reset, and the census after a reset must match the model.
+- The refiners are not checked against a model. Records must carry a zero
+  frequency and a clear valid bit, since no run enables a refiner.
+- The x^2 and |x|^2 dwells are checked through their bin-0 and line-1 words;
+  lines 2 to 4 of those dwells are not visible after the census.
+- The model's class is not always the generated kind at two frames of one
+  burst (a BPSK read as ASK, an 8PSK as 16-QAM). The bench checks the design
+  against the model, and ``+verbose`` prints both.
