@@ -106,6 +106,9 @@ Runs
    * - Run
      - What it checks
      - Design review
+   * - ``test=smoke``
+     - power-up from both resets and the ID register
+     -
    * - ``test=classify,seed=1``, ``seed=2``
      - 32 carriers of every class (2-, 4- and 8-ASK, BFSK, BPSK, QPSK, 8PSK,
        16-QAM), centred, a few kHz off, three bins off and mixed, one census
@@ -163,7 +166,7 @@ Runs
        matches the model
      - 9, R2.2
 
-The nine main runs took 24 s together in Verilator on this machine. The
+The nine main runs other than ``smoke`` took 24 s together in Verilator on this machine. The
 ``ahb_errors``, ``classify``, ``resets`` and ``workload`` runs also pass in the
 four-state simulator.
 

@@ -1294,4 +1294,11 @@ module cse_harness (
     end
   endtask
 
+  // SMOKE
+  // Power-up and one register read.
+  task automatic run_smoke();
+    power_up();
+    expect_register(ADDR_ID, ID_VALUE, "smoke");
+  endtask
+
 endmodule

@@ -111,6 +111,7 @@ module uvira_cse_tb;
     #1;
 
     case (test_name)
+      "smoke": u_harness.run_smoke();
       "classify": u_harness.run_classify(u_harness.seed);
       "workload": u_harness.run_workload();
       "backpressure": u_harness.run_backpressure();
