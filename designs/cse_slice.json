@@ -84,12 +84,12 @@
    "+test=classify +seed=1",
    "+test=classify +seed=2",
    "+test=workload",
+   "+test=resets +seed=1",
    "+test=backpressure",
+   "+test=ahb_errors",
    "+test=lanes_bank",
    "+test=silence",
-   "+test=reset_frame",
-   "+test=ahb_errors",
-   "+test=resets"
+   "+test=reset_frame"
   ]
  },
  "spec": "doc/specification.rst",
