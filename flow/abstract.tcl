@@ -7,8 +7,11 @@ source [file join [file dirname [info script]] load.tcl]
 set view $::env(VIEW)
 
 # The blockage rectangle less a notch around each pin on the north and south
-# edges, from the edge to just past the pin's inner end.
-set pin_clearance 0.6
+# edges, from the edge to just past the pin's inner end. The notch leaves the
+# least spacing of the pin layers around the pin and no more: a wider one showed
+# the top the slice's own wires beside the pins, and the top's GDS had shorts
+# there.
+set pin_clearance 0.22
 proc notched_rects {rect pins} {
     lassign $rect x0 y0 x1 y1
     set low {}
