@@ -28,6 +28,12 @@ module table_arbiter #(
   logic [1:0][INDEX_W-1:0] mem_pick;
   logic [1:0][INDEX_W-1:0] last_pick;
   logic [1:0]              last_lock;
+  logic [1:0]              last_request;
+
+  logic [1:0]              pick_write;
+  logic [1:0]              pick_lock;
+  logic [1:0][7:0]         pick_addr;
+  logic [1:0][31:0]        pick_wdata;
 
   logic [1:0]              sram_enable;
   logic [1:0]              sram_write;
@@ -86,9 +92,22 @@ module table_arbiter #(
     end
   end
 
+  // Every client index is compared with a constant, so a pick past the
+  // last client selects nothing in every reading of this code.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      if (last_lock[m] && mem_req[m][last_pick[m]]) begin
+      last_request[m] = 1'b0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (last_pick[m] == INDEX_W'(c)) begin
+          last_request[m] = mem_req[m][c];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      if (last_lock[m] && last_request[m]) begin
         mem_found[m] = 1'b1;
         mem_pick[m] = last_pick[m];
       end else begin
@@ -107,6 +126,24 @@ module table_arbiter #(
 
   assign gnt = mem_gnt[0] | mem_gnt[1];
 
+  // PICKED CLIENT
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      pick_write[m] = 1'b0;
+      pick_lock[m] = 1'b0;
+      pick_addr[m] = '0;
+      pick_wdata[m] = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (mem_pick[m] == INDEX_W'(c)) begin
+          pick_write[m] = write[c];
+          pick_lock[m] = lock[c];
+          pick_addr[m] = addr[c*8 +: 8];
+          pick_wdata[m] = wdata[c*32 +: 32];
+        end
+      end
+    end
+  end
+
   // MEMORY INPUTS
   // Registered to hold the enables low from the first moment of a reset.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -124,12 +161,12 @@ module table_arbiter #(
           read_issued[m] <= 1'b0;
         end else begin
           sram_enable[m] <= mem_found[m];
-          sram_write[m] <= write[mem_pick[m]];
-          read_issued[m] <= mem_found[m] && !write[mem_pick[m]];
+          sram_write[m] <= pick_write[m];
+          read_issued[m] <= mem_found[m] && !pick_write[m];
         end
         if (mem_found[m]) begin
           last_pick[m] <= mem_pick[m];
-          last_lock[m] <= lock[mem_pick[m]];
+          last_lock[m] <= pick_lock[m];
         end else begin
           last_lock[m] <= 1'b0;
         end
@@ -143,8 +180,8 @@ module table_arbiter #(
         sram_addr[m] <= clear_addr;
         sram_wdata[m] <= '0;
       end else begin
-        sram_addr[m] <= addr[mem_pick[m]*8 +: 8];
-        sram_wdata[m] <= wdata[mem_pick[m]*32 +: 32];
+        sram_addr[m] <= pick_addr[m];
+        sram_wdata[m] <= pick_wdata[m];
       end
       read_client[m] <= mem_pick[m];
     end
@@ -195,9 +232,11 @@ module table_arbiter #(
     rvalid = '0;
     rdata = '0;
     for (int m = 0; m < 2; m++) begin
-      if (read_stage3[m]) begin
-        rvalid[read_client3[m]] = 1'b1;
-        rdata[read_client3[m]*32 +: 32] = rdata_q[m];
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (read_stage3[m] && read_client3[m] == INDEX_W'(c)) begin
+          rvalid[c] = 1'b1;
+          rdata[c*32 +: 32] = rdata_q[m];
+        end
       end
     end
   end
