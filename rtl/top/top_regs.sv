@@ -293,7 +293,11 @@ module top_regs #(
         // start bin 0 takes the bin of the carrier's |x|^2 line 1
         A_REF_TABLE: begin
           if (ref_ctrl[ref_index][23:16] != 8'd0) begin
-            ref_start_bin[ref_index*8 +: 8] <= ref_ctrl[ref_index][23:16];
+            if (ref_index) begin
+              ref_start_bin[15:8] <= ref_ctrl[1][23:16];
+            end else begin
+              ref_start_bin[7:0] <= ref_ctrl[0][23:16];
+            end
             access <= A_TAP_SELECT;
           end else if (!tbl_req) begin
             tbl_req <= 1'b1;
@@ -307,7 +311,11 @@ module top_regs #(
 
         A_REF_TABLE_WAIT: begin
           if (tbl_rvalid) begin
-            ref_start_bin[ref_index*8 +: 8] <= tbl_rdata[31:24];
+            if (ref_index) begin
+              ref_start_bin[15:8] <= tbl_rdata[31:24];
+            end else begin
+              ref_start_bin[7:0] <= tbl_rdata[31:24];
+            end
             access <= A_TAP_SELECT;
           end
         end
