@@ -102,6 +102,22 @@ The slice's GDS then passed the kit's DRC deck (3 of 3 items, 16 minutes on
 the shared machine, density not checked) and LVS (11 of 11 items, 8 minutes),
 with the memories as the kit's black boxes.
 
+The top's GDS passed DRC (38 minutes) but failed LVS with 5 shorts between top
+nets just north of the slices, all at slice pins:
+
+::
+
+    fail shorts: 5 shorts: u_sequencer0.cfg_wdata[21] [_37157_/A (497.04, 2084.67)]
+        with u_sequencer0.cfg_wdata[31] [_37188_/A (513.84, 2058.21)], ...
+
+The slice pins cfg_wdata[21] and [31] stand 0.76 um apart on Metal2. The
+notches of 0.6 um around each pin in the slice's abstract overlapped, so the
+top saw free metal between the pins where the slice's own wires run. The
+notches now keep only the pin layers' least spacing (0.22 um). The top then
+routed with no router violation again (+0.699 ns, hold +0.066 ns, 15 tracks of
+overflow at global route), and its LVS passed, 11 of 11 items. DRC was run
+again on that GDS as well; see the table of runs.
+
 The first routed top had 4,436 router violations. The slice's supply pins
 include the ends of its Metal1 rails, and the top's grid carried them, like the
 straps, over the whole height of the die, so VDD and VSS met on Metal1. The
