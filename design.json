@@ -79,6 +79,7 @@
   "files": [
    "model/carrier_gen_pkg.sv",
    "model/cse_model_pkg.sv",
+   "model/refiner_model.sv",
    "tb/uvira_tb_pkg.sv",
    "tb/census_scoreboard_pkg.sv",
    "tb/stream_driver.sv",

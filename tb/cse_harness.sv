@@ -34,6 +34,7 @@ module cse_harness (
   import carrier_gen_pkg::*;
   import cse_model_pkg::*;
   import census_scoreboard_pkg::*;
+  import refiner_model_pkg::*;
 
   // CLOCKS
   real  clk_period_ns;
@@ -845,6 +846,220 @@ module cse_harness (
     dwell_frames = 2;
     configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
     census_and_check(4'hF, 1'b1, 400000, "classify");
+    check_refiners("classify");
+  endtask
+
+  // REFINERS
+  // Each refiner runs on one burst carrier: refiner 0 from a start bin drawn
+  // here, refiner 1 from the bin of its carrier's |x|^2 line 1 in the result
+  // table. The first REFk_CTRL write selects the tap, whose running mean then
+  // settles. A second write of the same value restarts the loop alone. The
+  // bench forms the taps as the slice does and runs the loop model from each
+  // sample that the restart can have met. One such start must give every
+  // REFk_FREQ value read, at a sample delivered around its read, and the
+  // REFk_STATUS read at the end.
+  localparam int REF_SETTLE_SAMPLES = 3000;
+  localparam int REF_READS = 12;
+  localparam int REF_READ_CYCLES = 1000;       // clk cycles between reads
+  localparam int REF_MARGIN = 8;               // samples around a register access
+
+  function automatic longint delivered_of(input int slice, input int carrier);
+    case (slice)
+      0: return u_stream0.samples_delivered(carrier);
+      1: return u_stream1.samples_delivered(carrier);
+      2: return u_stream2.samples_delivered(carrier);
+      default: return u_stream3.samples_delivered(carrier);
+    endcase
+  endfunction
+
+  function automatic void stream_sample(input int slice, input int carrier, input longint index,
+                                        output int value_i, output int value_q);
+    case (slice)
+      0: u_stream0.sample_at(carrier, index, value_i, value_q);
+      1: u_stream1.sample_at(carrier, index, value_i, value_q);
+      2: u_stream2.sample_at(carrier, index, value_i, value_q);
+      default: u_stream3.sample_at(carrier, index, value_i, value_q);
+    endcase
+  endfunction
+
+  // Taps of samples first to last, with the running mean seeded by sample seed.
+  function automatic void tap_samples(input int slice, input int carrier, input int gain, input int shift,
+                                      input longint seed, input longint first, input longint last,
+                                      output shortint taps[]);
+    longint mean_sum;
+    longint difference;
+    int value_i;
+    int value_q;
+    int gained_i;
+    int gained_q;
+    int envelope;
+
+    taps = new[last - first + 1];
+    mean_sum = 0;
+    for (longint n = seed; n <= last; n++) begin
+      stream_sample(slice, carrier, n, value_i, value_q);
+      gained_i = apply_gain(value_i, gain);
+      gained_q = apply_gain(value_q, gain);
+      envelope = gained_i * gained_i + gained_q * gained_q;
+      if (envelope > 32767) begin
+        envelope = 32767;
+      end
+
+      if (n == seed) begin
+        mean_sum = longint'(envelope) <<< 6;
+        difference = 0;
+      end else begin
+        difference = longint'(envelope) - (mean_sum >>> 6);
+        mean_sum += difference;
+      end
+
+      if (n >= first) begin
+        taps[n - first] = shortint'(difference >>> shift);
+      end
+    end
+  endfunction
+
+  task automatic check_refiners(input string text);
+    int          slice [2];
+    int          carrier [2];
+    int          gain [2];
+    int          shift [2];
+    logic [15:0] base [2];
+    logic [7:0]  start_bin [2];
+    logic [31:0] ctrl [2];
+    logic [31:0] gain_word [2];
+    longint      seed_low [2];
+    longint      seed_high [2];
+    longint      restart_low [2];
+    longint      restart_high [2];
+    longint      read_low [2][REF_READS];
+    longint      read_high [2][REF_READS];
+    logic [31:0] read_value [2][REF_READS];
+    logic [31:0] status [2];
+    logic [31:0] value;
+
+    // set-up
+    for (int k = 0; k < 2; k++) begin
+      int n;
+      logic [7:0] start_field;
+
+      slice[k] = (k == 0) ? random.below(4) : (slice[0] + 1 + random.below(3)) % 4;
+      carrier[k] = random.below(8);
+      for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
+        carrier[k] = (carrier[k] + 1) % 8;
+      end
+      check(carrier_play[slice[k]][carrier[k]] == PLAY_BURST, $sformatf("%s: no burst carrier for refiner %0d", text, k));
+      n = 8 * slice[k] + carrier[k];
+      base[k] = ADDR_REF0_CTRL + 16'(16 * k);
+
+      read_register(ADDR_GAIN + 16'(4 * n), value);
+      gain[k] = int'($signed(value[3:0]));
+      read_register(base[k] + 16'h4, gain_word[k]);
+      shift[k] = random.range(0, 4);
+      if (k == 0) begin
+        start_field = 8'(random.range(1, 120));
+        start_bin[k] = start_field;
+      end else begin
+        start_field = 8'd0;
+        read_register(ADDR_RESULT + 16'(4 * (8 * n + 1)), value);
+        start_bin[k] = value[31:24];
+      end
+      ctrl[k] = {4'd0, 4'(shift[k]), start_field, 7'd0, 1'b1, 3'd0, 5'(n)};
+      if (verbose) begin
+        $display("%s: refiner %0d on carrier %0d, gain %0d, tap shift %0d, start bin %0d",
+                 text, k, n, gain[k], shift[k], start_bin[k]);
+      end
+    end
+
+    // tap selection, then the restarts once the means have settled
+    for (int k = 0; k < 2; k++) begin
+      seed_low[k] = delivered_of(slice[k], carrier[k]);
+      write_register(base[k], ctrl[k]);
+      seed_high[k] = delivered_of(slice[k], carrier[k]) + REF_MARGIN;
+    end
+    wait_clk(REF_SETTLE_SAMPLES * 9);
+    for (int k = 0; k < 2; k++) begin
+      restart_low[k] = delivered_of(slice[k], carrier[k]) - 1;
+      write_register(base[k], ctrl[k]);
+      restart_high[k] = delivered_of(slice[k], carrier[k]) + REF_MARGIN;
+    end
+
+    // frequency words along the acquisition
+    for (int r = 0; r < REF_READS; r++) begin
+      wait_clk(REF_READ_CYCLES);
+      for (int k = 0; k < 2; k++) begin
+        read_low[k][r] = delivered_of(slice[k], carrier[k]);
+        read_register(base[k] + 16'h8, read_value[k][r]);
+        read_high[k][r] = delivered_of(slice[k], carrier[k]);
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      read_register(base[k] + 16'hC, status[k]);
+    end
+
+    // loop model from every possible restart
+    for (int k = 0; k < 2; k++) begin
+      longint  last;
+      shortint taps[];
+      shortint other[];
+      logic    settled;
+      logic    matched;
+      logic    moved;
+
+      last = read_high[k][REF_READS - 1] + 1;
+      settled = 1'b1;
+      matched = 1'b0;
+      moved = 1'b0;
+      tap_samples(slice[k], carrier[k], gain[k], shift[k], seed_low[k], restart_low[k], last, taps);
+      for (longint seed_index = seed_low[k] + 1; seed_index <= seed_high[k]; seed_index++) begin
+        tap_samples(slice[k], carrier[k], gain[k], shift[k], seed_index, restart_low[k], last, other);
+        if (other != taps) begin
+          settled = 1'b0;
+        end
+      end
+      check(settled, $sformatf("%s: refiner %0d tap mean not settled by the restart (bench timing)", text, k));
+
+      for (longint restart = restart_low[k]; restart <= restart_high[k] && !matched; restart++) begin
+        refiner_model model;
+        logic [31:0] freq_after [longint];
+        logic all_found;
+
+        model = new();
+        freq_after.delete();
+        all_found = 1'b1;
+        model.set_gain_word(gain_word[k]);
+        model.start({start_bin[k], 24'd0});
+        freq_after[restart - 1] = model.freq_word;
+        for (longint n = restart; n <= last; n++) begin
+          model.sample(taps[n - restart_low[k]]);
+          freq_after[n] = model.freq_word;
+        end
+
+        for (int r = 0; r < REF_READS; r++) begin
+          logic found;
+          found = 1'b0;
+          for (longint n = read_low[k][r] - REF_MARGIN; n <= read_high[k][r]; n++) begin
+            if (freq_after.exists(n) && freq_after[n] == read_value[k][r]) begin
+              found = 1'b1;
+            end
+          end
+          all_found &= found;
+        end
+
+        if (all_found && status[k] == {16'(model.level), 14'd0, model.tracking, model.locked}) begin
+          matched = 1'b1;
+        end
+      end
+
+      for (int r = 0; r < REF_READS; r++) begin
+        if (read_value[k][r] != {start_bin[k], 24'd0}) begin
+          moved = 1'b1;
+        end
+      end
+      check(matched, $sformatf("%s: refiner %0d frequency words %h ... %h and status %h match no restart of the model",
+                               text, k, read_value[k][0], read_value[k][REF_READS - 1], status[k]));
+      check(moved, $sformatf("%s: refiner %0d frequency word never left the start word", text, k));
+    end
   endtask
 
   // ONE CENSUS OF BURST CARRIERS

@@ -24,6 +24,7 @@ module stream_driver (
   int          position [8];                   // next table entry
   int          gap_left [8];
   longint      delivered [8];                  // samples put on the stream
+  int          first_position [8];             // table entry of the first sample delivered
   int          tag_phase;
   longint      cycle;
   logic [31:0] noise;                          // junk on idle slots
@@ -36,6 +37,7 @@ module stream_driver (
       position[c] = 0;
       gap_left[c] = 0;
       delivered[c] = 0;
+      first_position[c] = 0;
     end
     tag_phase = 0;
     cycle = 0;
@@ -58,6 +60,7 @@ module stream_driver (
     play_mode[carrier] = PLAY_RUN;
     stop_after[carrier] = stop_count;
     delivered[carrier] = 0;
+    first_position[carrier] = position[carrier];
   endtask
 
   task automatic play_burst(input int carrier, input int gap_samples, input int start_position);
@@ -67,6 +70,7 @@ module stream_driver (
     gap_left[carrier] = 0;
     stop_after[carrier] = -1;
     delivered[carrier] = 0;
+    first_position[carrier] = start_position;
   endtask
 
   task automatic play_off(input int carrier);
@@ -83,6 +87,16 @@ module stream_driver (
 
   function automatic longint samples_delivered(input int carrier);
     return delivered[carrier];
+  endfunction
+
+  // Sample number index of the carrier since it was last started.
+  function automatic void sample_at(input int carrier, input longint index, output int value_i, output int value_q);
+    longint size;
+    int entry;
+    size = (play_mode[carrier] == PLAY_BURST) ? longint'(FRAME) : longint'(table_i[carrier].size());
+    entry = int'((longint'(first_position[carrier]) + index) % size);
+    value_i = int'($signed(table_i[carrier][entry]));
+    value_q = int'($signed(table_q[carrier][entry]));
   endfunction
 
   // SAMPLE SLOTS
