@@ -23,6 +23,10 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the top's memory, for the bench that tests the slice where it stands
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
