@@ -240,10 +240,12 @@ early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)
 
 # CONTINUOUS INTEGRATION
 # Both levels through detailed routing, fill and GDS, then the checks.
-ci: flow-check-selftest gds check flow-check early
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
-	done
+ci-flow: flow-check-selftest gds check flow-check early
+
+# Every CI step, with a count of those passed and failed.
+.PHONY: ci ci-flow
+ci:
+	scripts/ci
 
 IMAGE_WIDTH_$(PARTITION) := 300
 IMAGE_WIDTH_$(TOP) := 600
