@@ -115,8 +115,8 @@ notches of 0.6 um around each pin in the slice's abstract overlapped, so the
 top saw free metal between the pins where the slice's own wires run. The
 notches now keep only the pin layers' least spacing (0.22 um). The top then
 routed with no router violation again (+0.699 ns, hold +0.066 ns, 15 tracks of
-overflow at global route), and its LVS passed, 11 of 11 items. DRC was run
-again on that GDS as well; see the table of runs.
+overflow at global route), and its LVS passed, 11 of 11 items. DRC passed again on that GDS, 3 of 3
+items (39 minutes, density not checked).
 
 The first routed top had 4,436 router violations. The slice's supply pins
 include the ends of its Metal1 rails, and the top's grid carried them, like the

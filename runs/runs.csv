@@ -26,4 +26,4 @@ routed,uvira_cse,2,final,,,0.604,0.000,0.074,3 tracks,0,3872.64 x 2422.98,41.5,r
 pin edges at 50% over 40 um,cse_slice,2,global route,,5373,0.384,0.000,0.049,112 tracks,,958.08 x 1995.84,62.7,congestion.rst
 slice and gate diodes,uvira_cse,2,final,,5422,0.599,0.000,0.079,4 tracks,0,3872.64 x 2422.98,41.5,routing.rst
 top GDS with wide pin notches,uvira_cse,2,final (DRC pass; LVS 5 shorts),,5422,0.599,0.000,0.079,4 tracks,0,3872.64 x 2422.98,41.5,routing.rst
-top GDS with 0.22 um pin notches,uvira_cse,2,final (LVS pass),,5422,0.699,0.000,0.066,15 tracks,0,3872.64 x 2422.98,41.5,routing.rst
+top GDS with 0.22 um pin notches,uvira_cse,2,final (DRC and LVS pass),,5422,0.699,0.000,0.066,15 tracks,0,3872.64 x 2422.98,41.5,routing.rst
