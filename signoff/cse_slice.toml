@@ -66,3 +66,9 @@ load_ff = 20
 top = "uvira_cse_long_tb"
 files = ["rtl/top/ahb_crossing.sv", "rtl/top/ahb_slave.sv", "rtl/top/classifier.sv", "rtl/top/classifier_log.sv", "rtl/top/dwell_sequencer.sv", "rtl/top/record_emitter.sv", "rtl/top/refiner.sv", "rtl/top/refiner_frequency_detector.sv", "rtl/top/refiner_lock_detector.sv", "rtl/top/refiner_lookup.sv", "rtl/top/refiner_loop_filter.sv", "rtl/top/refiner_nco.sv", "rtl/top/reset_pipeline.sv", "rtl/top/table_arbiter.sv", "rtl/top/top_regs.sv", "rtl/top/uvira_cse.sv", "model/carrier_gen_pkg.sv", "model/cse_model_pkg.sv", "model/refiner_model.sv", "tb/uvira_tb_pkg.sv", "tb/census_scoreboard_pkg.sv", "tb/stream_driver.sv", "tb/ahb_master.sv", "tb/record_monitor.sv", "tb/cse_harness.sv", "tb/uvira_cse_long_tb.sv"]
 plusargs = ["+test=absent_from_reset +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=lanes_bank +seed=1", "+test=classify +seed=3"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset is synchronous and comes from the top's reset pipeline, which the top bypasses in test mode; the port keeps the slice's scan interface complete"

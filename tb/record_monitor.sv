@@ -66,6 +66,8 @@ module record_monitor
   // BEAT CHECKS
   // A beat offered and not taken stays on the stream unchanged. Only a core
   // reset may withdraw it, and the record it belonged to is then abandoned.
+  bit reset_acted = 1'b0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
@@ -75,10 +77,13 @@ module record_monitor
       end
       expect_second = 1'b0;
       held_valid = 1'b0;
-      if (rec_valid !== 1'b0) begin
+      // judged from the second edge of a reset, once the reset has acted
+      if (reset_acted && rec_valid !== 1'b0) begin
         fault("rec_valid high while the core is in reset");
       end
+      reset_acted = 1'b1;
     end else begin
+      reset_acted = 1'b0;
       if (held_valid && (rec_valid !== 1'b1 || rec_data !== held_data || rec_last !== held_last)) begin
         fault("offered beat changed before it was taken");
       end
