@@ -846,13 +846,14 @@ module cse_harness (
     dwell_frames = 2;
     configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
     census_and_check(4'hF, 1'b1, 400000, "classify");
-    check_refiners("classify");
+    check_refiners(variant, "classify");
   endtask
 
   // REFINERS
   // Each refiner runs on one burst carrier: refiner 0 from a start bin drawn
   // here, refiner 1 from the bin of its carrier's |x|^2 line 1 in the result
-  // table. The first REFk_CTRL write selects the tap, whose running mean then
+  // table. Variant 1 puts both on slice 0, so that both of its taps run;
+  // other variants draw two different slices. The first REFk_CTRL write selects the tap, whose running mean then
   // settles. A second write of the same value restarts the loop alone. The
   // bench forms the taps as the slice does and runs the loop model from each
   // sample that the restart can have met. One such start must give every
@@ -919,7 +920,7 @@ module cse_harness (
     end
   endfunction
 
-  task automatic check_refiners(input string text);
+  task automatic check_refiners(input int variant, input string text);
     int          slice [2];
     int          carrier [2];
     int          gain [2];
@@ -943,8 +944,13 @@ module cse_harness (
       int n;
       logic [7:0] start_field;
 
-      slice[k] = (k == 0) ? random.below(4) : (slice[0] + 1 + random.below(3)) % 4;
-      carrier[k] = random.below(8);
+      if (variant == 1) begin
+        slice[k] = 0;
+        carrier[k] = (k == 0) ? random.below(8) : (carrier[0] + 1 + random.below(7)) % 8;
+      end else begin
+        slice[k] = (k == 0) ? random.below(4) : (slice[0] + 1 + random.below(3)) % 4;
+        carrier[k] = random.below(8);
+      end
       for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
         carrier[k] = (carrier[k] + 1) % 8;
       end
