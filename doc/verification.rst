@@ -96,6 +96,29 @@ DWELL_FRAMES frames. When a dwell may end by the cycle limit, the bench finds
 the frame count whose words match, takes the x^4 count from its status word,
 and marks a dwell short when some carrier ended below DWELL_FRAMES.
 
+Refiner checks
+~~~~~~~~~~~~~~
+
+After the census of a ``classify`` run both refiners are set to burst
+carriers. Refiner 0 gets a start bin drawn by the seed, and refiner 1 takes
+its start bin from the result table (start bin 0). The first run puts both on
+slice 0, so that both of its taps are used, and the other runs draw two
+different slices. The first REFk_CTRL write selects the tap. After 3,000
+samples, when the tap's running mean no longer depends on the sample that
+seeded it, a second write of the same value restarts the loop alone. The
+bench then reads REFk_FREQ twelve times, 1,000 cycles apart, and REFk_STATUS
+once.
+
+The bench forms the taps from the samples that it drove, with the gain read
+from GAIN[n], the 64-sample running mean and the tap shift. It runs the
+bit-exact loop model of the specification's refiner section from each
+sample that the restart can have met. One such start must give every word
+read, at a sample delivered during or just before its read, and the final
+status. A word that never leaves the start word also fails. The check was
+seen to fail with the loop filter's add condition inverted, with the tap
+never taking a sample, and with one bit of the frequency detector's in-phase
+sum held at 1.
+
 Runs
 ----
 
@@ -113,7 +136,7 @@ Runs
      - 32 carriers of every class (2-, 4- and 8-ASK, BFSK, BPSK, QPSK, 8PSK,
        16-QAM), centred, a few kHz off, three bins off and mixed, one census
        with DWELL_FRAMES 2 and the reset shifts and thresholds; all census
-       checks
+       checks; then both refiners against the loop model
      - 2; old-mode frames at a dwell change
    * - ``test=workload,seed=1``
      - every carrier of all four slices running, both lanes busy; FRAME_COUNT
@@ -166,9 +189,10 @@ Runs
        matches the model
      - 9, R2.2
 
-The nine main runs other than ``smoke`` took 24 s together in Verilator on this machine. The
-``ahb_errors``, ``classify``, ``resets`` and ``workload`` runs also pass in the
-four-state simulator.
+The ten main runs took 16 s together in Verilator on this machine, with the
+refiner checks in both ``classify`` runs. The ``ahb_errors``, ``classify``,
+``resets`` and ``workload`` runs also passed in the four-state simulator,
+before the refiner checks were added.
 
 .. list-table:: Long bench, ``uvira_cse_long_tb``
    :header-rows: 1
@@ -202,8 +226,12 @@ Limits of the bench
 - A stream sample in the first cycle after ``rst_n`` rises is dropped by the
   specification and has no effect at the ports. The streams run through
   every reset, and the census after a reset must match the model.
-- The refiners are not checked against a model. Records must carry a zero
-  frequency and a clear valid bit, since no run enables a refiner.
+- The refiners are checked through about 1,400 samples of acquisition, not
+  through lock, which takes 65,536 samples. Records must carry a zero
+  frequency and a clear valid bit, since no refiner locks in any run.
+- The accumulator sums stay below 2^27 in the main runs (a trial census of
+  four frames without a shift reached about 2^26), so a fault in the upper
+  bits of a stored sum is not seen there.
 - The x^2 and |x|^2 dwells are checked through their bin-0 and line-1 words;
   lines 2 to 4 of those dwells are not visible after the census.
 - The model's class is not always the generated kind at two frames of one
