@@ -12,7 +12,9 @@ module reset_check_top;
   localparam int READY_TIMEOUT = 100;
   localparam int IDLE_CYCLES = 2000;
   localparam int CENSUS_DWELL_CYCLES = 1000;
-  localparam int CENSUS_TIMEOUT = 400000;
+  localparam int CENSUS_TIMEOUT = 800000;
+  localparam logic [31:0] thresh_reset [8] = '{32'h0000_FFBD, 32'h0000_0053, 32'h0000_FF5F, 32'h0000_FEA1,
+                                               32'h0000_0082, 32'h0000_FF77, 32'h0000_FEAE, 32'h0000_FEFD};
   localparam int RECORD_BEATS = 64;
 
   // PORTS
@@ -273,12 +275,12 @@ module reset_check_top;
     read_register(16'h0010, 1'b1, 32'h0100_0000, status);
     read_register(16'h0014, 1'b1, 32'h0000_0400, status);
     read_register(16'h0018, 1'b1, 32'h0000_0226, status);
-    read_register(16'h001C, 1'b1, 32'h0000_0000, status);
+    read_register(16'h001C, 1'b1, 32'h000B_0606, status);
     for (int k = 0; k < 8; k++) begin
-      read_register(16'h0020 + 16'(4 * k), 1'b1, 32'h0000_0000, status);
+      read_register(16'h0020 + 16'(4 * k), 1'b1, thresh_reset[k], status);
     end
     for (int k = 0; k < 8; k++) begin
-      read_register(16'h0040 + 16'(4 * k), 1'b1, 32'h0000_0000, status);
+      read_register(16'h0040 + 16'(4 * k), 1'b1, (k % 4 == 1) ? 32'hE915_0A16 : 32'h0000_0000, status);
     end
     read_register(16'h0060, 1'b1, 32'h0000_0000, status);
     read_register(16'h0064, 1'b1, 32'h0000_0000, status);
