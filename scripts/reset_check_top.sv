@@ -12,7 +12,10 @@ module reset_check_top;
   localparam int READY_TIMEOUT = 100;
   localparam int IDLE_CYCLES = 2000;
   localparam int CENSUS_DWELL_CYCLES = 1000;
-  localparam int CENSUS_TIMEOUT = 800000;
+  // The first census's estimate runs with the slices' reset SILENCE of 1,024
+  // (the sequencer copies SILENCE only before each dwell): on idle streams it
+  // ends within 19 + 2,048 x 1,024 cycles, and the three dwells add 3 x 1,000.
+  localparam int CENSUS_TIMEOUT = 2200000;
   localparam logic [31:0] thresh_reset [8] = '{32'h0000_FFBD, 32'h0000_0053, 32'h0000_FF5F, 32'h0000_FEA1,
                                                32'h0000_0082, 32'h0000_FF77, 32'h0000_FEAE, 32'h0000_FEFD};
   localparam int RECORD_BEATS = 64;
