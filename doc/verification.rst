@@ -69,8 +69,11 @@ Checks in every run
 
 - AHB: every ERROR takes two cycles; an OKAY has at least one wait state and
   at most 32 (more only while the tables clear after a core reset); an idle or
-  unselected bus gets a zero-wait OKAY; ``ahb_hrdata`` is 0 outside the last
-  cycle of an OKAY read; no transfer hangs.
+  unselected bus gets a zero-wait OKAY, in reset and in the cycles after
+  ``hresetn`` rises too; ``ahb_hrdata`` is 0 outside the last cycle of an
+  OKAY read; no transfer hangs. With the slave that held
+  ``ahb_hreadyout`` low for two cycles after ``hresetn`` rose, this check
+  failed all ten runs of the main bench.
 - Records: a beat offered and not taken stays unchanged until it moves; the
   first beat of a record carries 0xA5 with ``rec_last`` 0, the second 0x00
   with ``rec_last`` 1; ``rec_valid`` is 0 while ``rst_n`` is low; after a core

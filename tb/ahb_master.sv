@@ -37,11 +37,9 @@ module ahb_master
   assign hready = hreadyout & ~foreign_hold;
 
   bit     trace;
-  int     since_reset;                         // hclk edges since hresetn rose
 
   initial begin
     trace = $test$plusargs("trace_ahb");
-    since_reset = 0;
     errors = 0;
     busy = 0;
     transfer_cycle = -1;
@@ -60,23 +58,9 @@ module ahb_master
     hwdata = '0;
   end
 
-  always @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      since_reset <= 0;
-    end else if (since_reset < 1000) begin
-      since_reset <= since_reset + 1;
-    end
-  end
-
   always @(posedge hclk) begin
     hclk_cycle <= hclk_cycle + 1;
   end
-
-  // The slave holds hreadyout low until its synchronized reset is released,
-  // two hclk edges after hresetn rises; the interface document allows this.
-  function automatic logic ready_hold();
-    return hresetn && since_reset <= 2 && hreadyout === 1'b0 && hresp === 1'b0;
-  endfunction
 
   task automatic fault(input string text);
     errors = errors + 1;
@@ -100,7 +84,7 @@ module ahb_master
       $display("ahb t=%0t hsel %b htrans %0d haddr %04h hwrite %b hready %b hreadyout %b hresp %b hrdata %08h busy %0d",
                $time, hsel, htrans, haddr, hwrite, hready, hreadyout, hresp, hrdata, busy);
     end
-    if (checking && busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0) && !ready_hold()) begin
+    if (checking && busy == 0 && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
       fault("idle bus without zero-wait OKAY");
     end
     if (checking && !(in_data_phase && data_phase_read && hreadyout === 1'b1 && hresp === 1'b0)) begin
@@ -253,7 +237,7 @@ module ahb_master
         end
         error_first = hresp && !slave_ready;
       end else begin
-        if ((!slave_ready || hresp) && !ready_hold()) begin
+        if (!slave_ready || hresp) begin
           fault("response other than zero-wait OKAY with no transfer open");
         end
         error_first = 1'b0;
