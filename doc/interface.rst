@@ -81,8 +81,8 @@ Top ports
    * - ``ahb_hreadyout``
      - out
      - 1
-     - this slave's ready, from a flop, and held low for the two cycles
-       after ``hresetn`` rises
+     - this slave's ready: 1 in reset and with no transfer open, 0 in
+       wait states
    * - ``ahb_hresp``
      - out
      - 1
@@ -245,10 +245,13 @@ An address phase gets ERROR, with no access made, when any of these holds:
 - the core is in reset, as seen by the ``hclk`` side through a two-flop
   synchronizer of the core's ready state.
 
-For the two ``hclk`` cycles between the release of ``hresetn`` and the
-release of the synchronized reset of the slave, ``ahb_hreadyout`` is held low.
-A transfer presented in the first cycle after ``hresetn`` rises then waits and
-is taken normally. While ``hresetn`` is low, ``ahb_hreadyout`` is 1.
+While ``hresetn`` is low, and from the first ``hclk`` edge of a reset,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0. The synchronized reset of the
+slave is released two ``hclk`` edges after ``hresetn`` rises. An address
+phase in either of those two cycles is accepted with ``ahb_hreadyout`` 1 like
+any other; its data phase has wait states until the slave's transfer state
+runs, and then goes on as that of a transfer presented in the first cycle
+after the release, with the same ERROR rules.
 
 ERROR takes two cycles as AHB-Lite requires: ``ahb_hreadyout`` 0 with
 ``ahb_hresp`` 1, then ``ahb_hreadyout`` 1 with ``ahb_hresp`` 1. A cancelled

@@ -41,6 +41,9 @@ module ahb_slave (
   logic        refused;
   logic [13:0] addr_q;
   logic        write_q;
+  logic        format_bad_q;
+  logic        early_q;
+  logic        early_next;
 
   // ADDRESS DECODE
   // 0x0000-0x0064, 0x0080-0x009C, 0x0100-0x017C, 0x0400-0x0BFC
@@ -57,6 +60,31 @@ module ahb_slave (
                  || !mapped
                  || !cross_core_ready;
 
+  // ADDRESS PHASE REGISTER
+  // Address, direction and the refusal that the address alone decides, taken
+  // at every address phase in reset and in READY. They need no reset: they are
+  // read only in the transfer that loaded them.
+  always_ff @(posedge hclk) begin
+    if (address_phase && state == READY && !early_q) begin
+      addr_q <= ahb_haddr[15:2];
+      write_q <= ahb_hwrite;
+      format_bad_q <= (ahb_hsize != 3'd2) || (ahb_haddr[1:0] != 2'd0) || !mapped;
+    end
+  end
+
+  // TRANSFERS DURING THE RESET RELEASE
+  // For two hclk edges after hresetn rises the synchronized reset still holds
+  // the transfer state. An address phase in that time is accepted with
+  // ahb_hreadyout high, as AHB-Lite asks of a slave that was idle, and noted
+  // here; its data phase waits until the transfer state runs and takes it up.
+  // While hresetn is low the flop is cleared at each edge, so it is known
+  // from the first edge of every reset of at least the minimum length.
+  assign early_next = hresetn && !hrst_n && (early_q || address_phase);
+
+  always_ff @(posedge hclk) begin
+    early_q <= early_next;
+  end
+
   // CROSSING CONTROL
   // A request opens only while the acknowledge of the previous one is low.
   assign cross_open = (state == OPEN) && cross_core_ready && !cross_ack;
@@ -66,10 +94,9 @@ module ahb_slave (
   assign cross_wdata = ahb_hwdata;
 
   // READY OUT
-  // Low between the release of hresetn and the release of the synchronized
-  // reset. A transfer presented in the first cycle after reset then waits
-  // instead of being lost.
-  assign ahb_hreadyout = ready_q && (hrst_n || !hresetn);
+  // High in reset and with no transfer open; low in the data phase of a
+  // transfer taken during the reset release until the transfer state runs.
+  assign ahb_hreadyout = ready_q && !(early_q && hresetn);
 
   // TRANSFER STATE
   always_ff @(posedge hclk or negedge hrst_n) begin
@@ -78,16 +105,20 @@ module ahb_slave (
       ready_q <= 1'b1;
       ahb_hresp <= 1'b0;
       ahb_hrdata <= '0;
-      addr_q <= '0;
-      write_q <= 1'b0;
     end else begin
       case (state)
         READY: begin
           ahb_hrdata <= '0;
           ahb_hresp <= 1'b0;
-          if (address_phase) begin
-            addr_q <= ahb_haddr[15:2];
-            write_q <= ahb_hwrite;
+          if (early_q) begin
+            ready_q <= 1'b0;
+            if (format_bad_q || !cross_core_ready) begin
+              ahb_hresp <= 1'b1;
+              state <= ERROR;
+            end else begin
+              state <= OPEN;
+            end
+          end else if (address_phase) begin
             ready_q <= 1'b0;
             if (refused) begin
               ahb_hresp <= 1'b1;
