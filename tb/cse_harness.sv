@@ -278,8 +278,10 @@ module cse_harness (
     burst_gap = 16;
     verbose = $test$plusargs("verbose");
 
-    rst_n = 1'b0;
-    hresetn = 1'b0;
+    // Both resets fall 0.1 ns in, before any clock edge, so that every
+    // asynchronous reset acts at once whatever the start state.
+    rst_n = 1'b1;
+    hresetn = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
@@ -358,6 +360,7 @@ module cse_harness (
   task automatic power_up();
     int cycles;
 
+    #0.1;
     rst_n = 1'b0;
     hresetn = 1'b0;
     wait_clk(8 + random.below(8));
