@@ -276,3 +276,6 @@ clean:
 # PROJECT CHECKS AND EQUIVALENCE
 include mk/checks.mk
 include tools/eqcheck.mk
+include mk/clock_check.mk
+include mk/signoff.mk
+include tools/benches.mk
