@@ -41,9 +41,37 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb_slave.early_q"]
+reason = "hresetn, while high, lets the slave note an address phase in the two hclk cycles before its synchronized reset is released; it rises while the master, in reset with it, drives IDLE, so the flop's input cannot change at that edge; the bench makes an access in the first hclk cycle after hresetn"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous core reset, released through the clk domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_reset_sync.stage1", "u_ahb_reset_sync.stage2"]
+reason = "asynchronous AHB reset, released through the hclk domain's two-flop reset synchronizer"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["hresetn", "rst_n"]
-reason = "asynchronous reset ports, each released through its own domain's synchronizer"
+from = ["u_crossing.acknowledge", "u_crossing.core_ready", "u_crossing.request", "u_crossing.u_ready_sync.q"]
+reason = "the four-phase handshake's request and acknowledge levels and the core's ready state, each through a two-flop synchronizer into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.addr_h", "u_crossing.wdata_h", "u_crossing.write_h"]
+reason = "held from before the request rises until the acknowledge has been seen; the clk side copies them once its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.result_c"]
+reason = "held from before the acknowledge rises until the next access; the slave takes it once its synchronized acknowledge is high"
 
 # PORT BUDGETS
 # The scan ports stand behind the slices' own in functional mode, and the
@@ -68,3 +96,9 @@ load_ff = 20
 top = "uvira_cse_long_tb"
 files = ["model/carrier_gen_pkg.sv", "model/cse_model_pkg.sv", "model/refiner_model.sv", "tb/uvira_tb_pkg.sv", "tb/census_scoreboard_pkg.sv", "tb/stream_driver.sv", "tb/ahb_master.sv", "tb/record_monitor.sv", "tb/cse_harness.sv", "tb/uvira_cse_long_tb.sv"]
 plusargs = ["+test=absent_from_reset +seed=1", "+test=resets +seed=2", "+test=resets +seed=3", "+test=lanes_bank +seed=1", "+test=classify +seed=3"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite's IDLE and BUSY differ from NONSEQ and SEQ in bit 1 alone, and the slave takes every SEQ like a NONSEQ, so bit 0 decides nothing"
