@@ -23,7 +23,7 @@ if {$::env(TOP_SPEF) ne ""} {
 foreach instance $::env(BLOCK_INSTANCES) {
     read_spef -path $instance $::env(BLOCK_SPEF)
 }
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 
 # CONSTRAINTS
 # Routed levels carry their clock trees; a dry run on placed levels has none,
