@@ -139,8 +139,8 @@ module dwell_sequencer #(
   logic [2:0]  status_carrier;
   logic [14:0] status_data;
   logic [12:0] frames_fewest [8];
-  logic        saturated [8];
-  logic        ended_early [8];
+  logic [7:0]  saturated;
+  logic [7:0]  ended_early;
   logic [3:0]  gain [8];
 
   // REGISTER BUS ARBITRATION
