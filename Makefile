@@ -145,7 +145,7 @@ $(BUILD)/%/6_detail_place.odb: $(BUILD)/%/6_detail_place.stamp
 	$(call run_stage,$(BUILD)/$*/5_scan_stitch.odb,detail_place)
 
 # CLOCK TREE
-$(BUILD)/%/7_clock_tree.stamp: $(BUILD)/%/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl tools/tools.mk \
+$(BUILD)/%/7_clock_tree.stamp: $(BUILD)/%/6_detail_place.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/memory_clock.tcl tools/tools.mk \
 		flow/config/clock.tcl flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
 	$(stamp)
 
@@ -164,6 +164,7 @@ $(BUILD)/%/8_global_route.odb: $(BUILD)/%/8_global_route.stamp
 
 # DETAILED ROUTE
 $(BUILD)/%/9_detail_route.stamp: $(BUILD)/%/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl \
+		flow/memory_clock.tcl flow/config/clock.tcl \
 		$(ROUTE_COMMON) FORCE
 	$(stamp)
 

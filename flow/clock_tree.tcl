@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/config/place.tcl
 source $flow_dir/config/clock.tcl
+source $flow_dir/memory_clock.tcl
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -38,25 +39,9 @@ foreach corner $corners {
 # MEMORY BRANCH
 # A buffer by the clock port drives one buffer at each memory's clock pin. Small
 # buffers go in ahead of the branch's first buffer, then ahead of each memory's
-# own buffer, until
-# each memory is clocked the target time before the registers' mean at the slow
-# corner, within one buffer's delay.
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-proc earliness {iterm corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 4 [get_pins [pin_name $iterm]]}
-    if {![regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> low high]} {
-        error "no clock arrival at [pin_name $iterm]"
-    }
-    expr {$::register_latency($corner) - ($low + $high) / 2}
-}
-proc report_memory_clocks {label} {
-    foreach corner $::corners {
-        puts [format "CLOCK %s %s registers' mean latency %.3f ns, memories earlier by %s ns" $label $corner \
-            $::register_latency($corner) [join [lmap iterm $::memory_pins { format %.3f [earliness $iterm $corner] }] " "]]
-    }
-}
+# own buffer, until each memory is clocked the target time before the
+# registers' mean at the slow corner, within one buffer's delay. The detailed
+# route stage trims the branch again on extracted wires.
 if {[llength $memory_pins]} {
     foreach iterm $memory_pins {
         $iterm connect $clock_net

@@ -22,6 +22,33 @@ if {$violations > 0} {
 }
 puts "ROUTE antenna violations $violations"
 
+# MEMORY CLOCKS ON EXTRACTED WIRES
+# The tree stage trims the memory branch on placement estimates, and the
+# branch's long routed wires move the memories by up to 0.15 ns. On extracted
+# wires each memory outside a narrower window is trimmed again and the changed
+# nets are routed; further rounds take what the first left.
+source $flow_dir/config/clock.tcl
+source $flow_dir/memory_clock.tcl
+set memory_pins [find_memory_pins]
+if {[llength $memory_pins]} {
+    extract_wires
+    for {set round 0} {$round < $memory_route_rounds} {incr round} {
+        foreach corner $corners {
+            set register_latency($corner) [mean_clock_arrival clk $corner]
+        }
+        report_memory_clocks routed
+        global_route -start_incremental
+        set edits [retrim_memory_clocks $memory_route_tolerance $memory_trim_delay]
+        detailed_placement
+        global_route -end_incremental
+        puts "CLOCK round $round: $edits trim edits"
+        if {!$edits} break
+        detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+        extract_wires
+    }
+    report_memory_clocks retrimmed
+}
+
 # REPAIR ON EXTRACTED WIRES
 # The routed clock moves the memories' early branch against the registers, so
 # hold is judged again on extracted wires and repaired where it fails; the new

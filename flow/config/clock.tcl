@@ -26,6 +26,13 @@ set memory_early_tolerance 0.1
 set memory_delay_cell sg13g2_buf_2
 set memory_delay_steps 12
 
+# On extracted wires the branch is trimmed again where a memory is more than
+# 0.06 ns off the target, in at most three rounds. A trim buffer by
+# a leaf adds about 0.08 ns at the slow corner.
+set memory_route_tolerance 0.06
+set memory_route_rounds 3
+set memory_trim_delay 0.08
+
 # REPAIR
 # Hold is repaired with margin, since the memories' input hold grows with their
 # clock slew and extraction moves it.
