@@ -389,7 +389,7 @@ flops of the current netlist):
      - 1,050,495
    * - Top rows needed at 66% (um2)
      - 964,665
-     - 964,665
+     - 965,034
    * - Slice (um)
      - 992.64 x 2,268.00
      - 958.08 x 1,995.84
