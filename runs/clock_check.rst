@@ -25,8 +25,8 @@ The run took the slice's layout of 08:26 and the top's of 15:14 (both
 One extraction serves both corners, as in the flow. ``make clock-check`` ran
 in 50 s on 2 threads, each session in 1 to 2 s for a level and 7 to 9 s flat.
 
-Result
-------
+First run
+---------
 
 The check fails on the memories' early clock, at both levels. Every other
 target is met.
@@ -120,6 +120,78 @@ branch buffer at lane 0's ``u_mem_b``, at 0.688 ns: that buffer stands about
 2.2 mm (x plus y) from the branch's first buffer by the clock port. The
 layouts were not changed here, so the misses stand until the branch is
 trimmed on routed wires.
+
+After the memory branch is trimmed on extracted wires
+-----------------------------------------------------
+
+The detailed route stage now trims the memory branch again on extracted wires
+(the clock tree record describes it). The check ran again on the layouts of
+16:11 (slice) and 16:12 (top), built from commit 9d08519, and passed every
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (clk unless named)
+     - Slow, func
+     - Target
+     - Fast, func
+   * - Slice registers: min / mean / max arrival (ns)
+     - 2.194 / 2.275 / 2.335
+     -
+     - 0.943 / 0.979 / 1.011
+   * - Slice skew (ns)
+     - 0.141
+     - 0.15, PASS
+     - 0.068
+   * - Slice insertion delay (ns)
+     - 2.335
+     - 3.846, PASS
+     - 1.011
+   * - Slice memories earlier than the registers' mean (ns)
+     - 0.747 to 0.847
+     - 0.7 to 0.9, PASS (6 of 6)
+     - 0.149 to 0.299
+   * - Top registers: min / mean / max arrival (ns)
+     - 3.434 / 3.487 / 3.552
+     -
+     - 1.465 / 1.496 / 1.534
+   * - Top skew (ns)
+     - 0.117
+     - 0.15, PASS
+     - 0.069
+   * - Top hclk skew (ns), 107 registers
+     - 0.006
+     - 0.15, PASS
+     - 0.002
+   * - Top memories earlier than the registers' mean (ns)
+     - 0.808, 0.810
+     - 0.7 to 0.9, PASS
+     - 0.338 to 0.342
+   * - Flat skew over all five (ns)
+     - 0.292
+     -
+     -
+   * - Flat insertion delay (ns)
+     - 3.552
+     - 3.846, PASS
+     -
+   * - Flat: slices' mean minus top's mean (ns)
+     - 3.354 - 3.487 = -0.133
+     - 0.15, PASS
+     -
+   * - Clock network slew, slice (ns)
+     - 0.687
+     - none
+     - 0.626
+   * - Clock network slew, top (ns)
+     - 0.159
+     - none
+     - 0.072
+
+The slice's slowest clock pin is still on the memory branch, now the input of
+the trim buffer at lane 0's memories, 0.687 ns; the branch's first buffer by
+the clock port drives the long wire to it.
 
 Self test
 ---------

@@ -37,6 +37,27 @@ its clock reaches the slices' pins about 2.2 ns before its own registers.
      - 0.19 to 0.40
      - 0.38, 0.40
 
+Memory branch on extracted wires
+--------------------------------
+
+The routed wires of the branch's long nets moved the memories: on the layouts
+of 08:26 (slice) and 15:14 (top), the clock check found the slice's memories
+0.687 to 0.940 ns early and the top's 0.902 and 0.904 ns, four of them outside
+0.7 to 0.9 ns. The detailed route stage now extracts the routed wires and,
+where a memory stands more than 0.06 ns from 0.8 ns, adds trim buffers by its
+leaf buffer (about 0.08 ns each) or takes out the trim buffer ahead of its
+leaf, routes the changed nets, and measures again, for up to three rounds.
+On the layouts of commit 9d08519 it took five edits in the slice and two at
+the top, in one round each:
+
+::
+
+    cse_slice  CLOCK retrimmed slow registers' mean latency 2.273 ns, memories earlier by 0.765 0.766 0.747 0.805 0.851 0.784 ns
+    uvira_cse  CLOCK retrimmed slow registers' mean latency 3.487 ns, memories earlier by 0.810 0.808 ns
+
+Slack on the final layouts was unchanged in kind: setup +0.313 ns and hold
++0.051 ns in the slice, +0.551 and +0.057 ns at the top (flow figures).
+
 Memory input hold before hold repair
 ------------------------------------
 
