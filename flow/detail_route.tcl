@@ -51,13 +51,22 @@ if {[llength $memory_pins]} {
 
 # REPAIR ON EXTRACTED WIRES
 # The routed clock moves the memories' early branch against the registers, so
-# hold is judged again on extracted wires and repaired where it fails; the new
-# cells are routed in place.
+# hold is judged again on extracted wires and repaired where it fails. A hold
+# buffer that lands far from its load can break a slew limit, which the
+# electrical repair then mends. The new cells are routed in place, and a
+# second round takes what the first left.
+proc electrical_violations {} {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
 extract_wires
 report_slack detail_route extracted
-if {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0} {
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
+    set electrical [electrical_violations]
+    puts "ROUTE slew, capacitance and fanout violations $electrical"
+    if {[sta::worst_slack -min] >= 0.0 && [sta::worst_slack -max] >= 0.0 && $electrical == 0} break
     global_route -start_incremental
     repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
+    repair_design
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
@@ -66,5 +75,6 @@ if {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0} {
     extract_wires
     report_slack detail_route_repaired extracted
 }
+puts "ROUTE slew, capacitance and fanout violations at the end [electrical_violations]"
 
 save_stage 9_detail_route extracted

@@ -13,6 +13,9 @@ set wire_only_adjustment 0.15
 # REPAIR ON GLOBAL ROUTES
 set route_hold_margin 0.05
 
+# REPAIR ON EXTRACTED WIRES
+set route_repair_rounds 2
+
 # ANTENNAS
 # A diode beside each slice input at the top: the slice's abstract has no antenna
 # values, so wires into it would pass the check and break the rule in the GDS.
