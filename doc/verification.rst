@@ -219,6 +219,18 @@ before the refiner checks were added.
      - another draw of classes and offsets
      - 2
 
+Unit benches and model tests
+----------------------------
+
+The unit benches in tests/unit (front end, lane, accumulator, slice, the AHB
+slave and crossing, the record emitter) and the model tests in tests/model
+(the model against itself, classification over offsets, the threshold
+derivation, the longest dwell, the refiner's lock and its RTL, the
+classifier's RTL) run with ``make benches``, each judged by its own pass line
+and exit status under a time limit. CI runs one run of each with ``make
+benches-quick``; ``make benches`` adds further seeds and settings. The runs
+and their times stand in runs/benches.rst.
+
 Limits of the bench
 -------------------
 
