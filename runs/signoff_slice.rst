@@ -1,6 +1,9 @@
 Whole sign-off of the slice
 ===========================
 
+First run
+---------
+
 The first whole ``signoff run signoff/cse_slice.toml`` ran on the routed slice
 built from commit 4589504's RTL (layout of 08:26, RTL unchanged since but for
 comments), on 6 cores, in about 45 minutes. It was not recorded. The verdict
@@ -66,3 +69,81 @@ Figures of the run: setup slack +0.157 ns and hold +0.059 ns over both modes
 and all three corners, clock skew 156 ps, clock-pin slew 60 ps at typical,
 power 64.0 mW on the workload, static IR drop 0.29% (3.4 mV, ideal supplies
 at the TopMetal1 pins), DRC and LVS clean, 36,021 synthesized cells.
+
+Second run
+----------
+
+``signoff run signoff/cse_slice.toml --record`` at 15:08, commit 409b4dd, on
+the same layout of 08:26: FAIL, 27 checks passed, gatesim failed. In every
+gate-level run from a random start the dwell sequencer's read-latency
+assertion fired at 4 ns, before the reset had acted: the bench drove both
+resets low from time 0, so a reset net that started low saw no falling edge
+and the asynchronous flops took it only at the first clock edge. The bench
+now lets both resets fall 0.1 ns in (commit f3374cf), and ``signoff run
+--only bench,gatesim`` then passed. The run's final-netlist build also read
+the bench's AHB master while it was being edited; that too passed on the
+rerun.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+``signoff run signoff/cse_slice.toml -j 8 --record`` at 16:19, commit
+11bfafb, on the slice rebuilt at that commit (the memory branch trimmed on
+extracted wires, the hold buffers' slew repaired), in 24 minutes. A run at
+16:14 on the layout one commit earlier had failed electrical (two memory data
+inputs at 1 ns against 0.595 ns, from a hold buffer 380 um away) and was
+stopped; the flow now repairs slew after hold.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 8 s
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 45 s
+    PASS  equiv        6 of 6 items passed, 69 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 114 s
+    PASS  bench        13 of 13 items passed, 121 s
+    PASS  crossings    2 of 2 items passed, 125 s
+    PASS  parasitics   3 of 3 items passed, 153 s
+    PASS  electrical   19 of 19 items passed, 154 s
+    PASS  corners      12 of 12 items passed, 154 s
+    PASS  slack        30 of 30 items passed, 155 s
+    PASS  macros       11 of 11 items passed, 184 s
+    PASS  constrained  19 of 19 items passed, 238 s
+    PASS  exceptions   3 of 3 items passed, 238 s
+    PASS  clocks       10 of 10 items passed, 238 s
+    PASS  sdc          20 of 20 items passed, 239 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  routing      6 of 6 items passed, 458 s
+    PASS  lvs          11 of 11 items passed, 634 s
+    PASS  rtl          7 of 7 items passed, 747 s
+    PASS  power        3 of 3 items passed, 785 s
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  gatesim      20 of 20 items passed, 940 s
+    PASS  mutants      2 of 2 items passed, 1292 s
+    PASS  drc          3 of 3 items passed, 1431 s
+    SIGNOFF PASS cse_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Key lines of its items:
+
+::
+
+    slack setup/func/slow_1p08V_125C 0.13756 ns (at least 0), g_lane[1].u_lane.u_butterfly.tag_valid[4]$_SDFF_PP0_/Q to g_lane[1].u_lane.u_butterfly.u_multiplier.common_right[13]$_DFF_P_/D
+    slack hold/func/fast_1p32V_m40C 0.047556 ns (at least 0), g_lane[1].u_lane.mem_b_wdata[23]$_DFF_P_/Q to g_lane[1].u_lane.u_mem_b.u_macro/A_DIN[23]
+    electrical slew/func/slow_1p08V_125C 0 pins over; worst g_lane[1].u_lane.u_mem_a.u_macro/A_DIN[3] 0.351 ns (at most 0.5952)
+    clocks port_skew/func/slow_1p08V_125C/clk 0.073045 ns (at most 0.5)
+    clocks slew/func/typ_1p20V_25C 59.878 ps (at most 150)
+    ir drop/VDD 0.28558 % (at most 1.5), 3.43 mV
+    ir drop/VSS 0.054167 % (at most 1.5), 0.65 mV
+    power total 64.04 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    coverage lines 98.703 % (at least 90), 1294 of 1311 covered
+    coverage branches 96.893 % (at least 90), 499 of 515 covered
+    mutants all 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    drc deck ran 862 KLayout rules
+    lvs opens 0 opens
+
+The run's figures are in runs/signoff.csv.
+
