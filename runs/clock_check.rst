@@ -125,9 +125,8 @@ After the memory branch is trimmed on extracted wires
 -----------------------------------------------------
 
 The detailed route stage now trims the memory branch again on extracted wires
-(the clock tree record describes it). The check ran again on the layouts of
-16:11 (slice) and 16:12 (top), built from commit 9d08519, and passed every
-target.
+(the clock tree record describes it). The check ran again on the layouts
+built at commit 11bfafb (16:19), and passed every target.
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +152,13 @@ target.
      - 0.7 to 0.9, PASS (6 of 6)
      - 0.149 to 0.299
    * - Top registers: min / mean / max arrival (ns)
-     - 3.434 / 3.487 / 3.552
+     - 3.436 / 3.488 / 3.554
      -
-     - 1.465 / 1.496 / 1.534
+     - 1.465 / 1.496 / 1.535
    * - Top skew (ns)
-     - 0.117
+     - 0.118
      - 0.15, PASS
-     - 0.069
+     - 0.070
    * - Top hclk skew (ns), 107 registers
      - 0.006
      - 0.15, PASS
@@ -167,17 +166,17 @@ target.
    * - Top memories earlier than the registers' mean (ns)
      - 0.808, 0.810
      - 0.7 to 0.9, PASS
-     - 0.338 to 0.342
+     - 0.337 to 0.343
    * - Flat skew over all five (ns)
-     - 0.292
+     - 0.294
      -
      -
    * - Flat insertion delay (ns)
-     - 3.552
+     - 3.554
      - 3.846, PASS
      -
    * - Flat: slices' mean minus top's mean (ns)
-     - 3.354 - 3.487 = -0.133
+     - 3.354 - 3.488 = -0.134
      - 0.15, PASS
      -
    * - Clock network slew, slice (ns)
