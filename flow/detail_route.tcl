@@ -53,7 +53,8 @@ if {[llength $memory_pins]} {
 # The routed clock moves the memories' early branch against the registers, so
 # hold is judged again on extracted wires and repaired where it fails. A hold
 # buffer that lands far from its load can break a slew limit, which the
-# electrical repair then mends. The new cells are routed in place, and a
+# electrical repair then mends; each repair runs only where something fails,
+# since a hold repair pads every path below its margin. The new cells are routed in place, and a
 # second round takes what the first left.
 proc electrical_violations {} {
     expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
@@ -61,12 +62,17 @@ proc electrical_violations {} {
 extract_wires
 report_slack detail_route extracted
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
+    set failing [expr {[sta::worst_slack -min] < 0.0 || [sta::worst_slack -max] < 0.0}]
     set electrical [electrical_violations]
-    puts "ROUTE slew, capacitance and fanout violations $electrical"
-    if {[sta::worst_slack -min] >= 0.0 && [sta::worst_slack -max] >= 0.0 && $electrical == 0} break
+    puts "ROUTE failing slack $failing, slew, capacitance and fanout violations $electrical"
+    if {!$failing && $electrical == 0} break
     global_route -start_incremental
-    repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
-    repair_design
+    if {$failing} {
+        repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
+    }
+    if {[electrical_violations] > 0} {
+        repair_design
+    }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
