@@ -126,7 +126,8 @@ After the memory branch is trimmed on extracted wires
 
 The detailed route stage now trims the memory branch again on extracted wires
 (the clock tree record describes it). The check ran again on the layouts
-built at commit 11bfafb (16:19), and passed every target.
+built at commit 90ba97d (17:04; the slice's layout is the same as at
+11bfafb), and passed every target.
 
 .. list-table::
    :header-rows: 1
@@ -152,13 +153,13 @@ built at commit 11bfafb (16:19), and passed every target.
      - 0.7 to 0.9, PASS (6 of 6)
      - 0.149 to 0.299
    * - Top registers: min / mean / max arrival (ns)
-     - 3.436 / 3.488 / 3.554
+     - 3.434 / 3.487 / 3.552
      -
-     - 1.465 / 1.496 / 1.535
+     - 1.465 / 1.496 / 1.534
    * - Top skew (ns)
-     - 0.118
+     - 0.117
      - 0.15, PASS
-     - 0.070
+     - 0.069
    * - Top hclk skew (ns), 107 registers
      - 0.006
      - 0.15, PASS
@@ -166,17 +167,17 @@ built at commit 11bfafb (16:19), and passed every target.
    * - Top memories earlier than the registers' mean (ns)
      - 0.808, 0.810
      - 0.7 to 0.9, PASS
-     - 0.337 to 0.343
+     - 0.338 to 0.342
    * - Flat skew over all five (ns)
-     - 0.294
+     - 0.292
      -
      -
    * - Flat insertion delay (ns)
-     - 3.554
+     - 3.552
      - 3.846, PASS
      -
    * - Flat: slices' mean minus top's mean (ns)
-     - 3.354 - 3.488 = -0.134
+     - 3.354 - 3.487 = -0.133
      - 0.15, PASS
      -
    * - Clock network slew, slice (ns)

@@ -69,8 +69,11 @@ memory hold of 0.8 to 1.07 ns failed by up to 0.67 ns at placement.
 
     slice  HOLD slow memory inputs 452, worst 0.079 ns, failing 0, before hold repair
     slice  HOLD fast memory inputs 452, worst -0.125 ns, failing 94, before hold repair
-    top    HOLD slow memory inputs 86, worst 0.130 ns, failing 0, before hold repair
-    top    HOLD fast memory inputs 86, worst 0.097 ns, failing 0, before hold repair
+    top    HOLD slow memory inputs 86, worst -0.002 ns, failing 1, before hold repair
+    top    HOLD fast memory inputs 86, worst 0.037 ns, failing 0, before hold repair
+
+(The top's lines are from the layout built at commit 90ba97d; before the AHB
+slave's change of commit ee3a305 they read 0.130 and 0.097 ns.)
 
 At the fast corner the branch is only 0.19 to 0.40 ns early, less than the
 memories' fast hold, so lane write data into the slice's frame macros still
@@ -85,7 +88,7 @@ Hold-repair cells
 
 Counted by cell type, at the tree (``7_hold_cells.rpt``) and in the final
 layout (every ``hold*`` instance, with the repairs on global and extracted
-routes):
+routes), on the layouts built at commit 90ba97d:
 
 .. list-table::
    :header-rows: 1
@@ -97,42 +100,42 @@ routes):
      - Top, final
    * - sg13g2_buf_1
      - 176
-     - 567
-     - 33
-     - 33
+     - 511
+     - 37
+     - 37
    * - sg13g2_buf_2
      - 1
-     - 2
-     - 2
-     - 2
+     - 12
+     - 0
+     - 0
    * - sg13g2_buf_4
      - 3
+     - 1
      - 0
-     - 2
-     - 2
+     - 0
    * - sg13g2_dlygate4sd1_1
      - 41
-     - 13
+     - 26
      - 1
      - 1
    * - sg13g2_dlygate4sd2_1
      - 11
-     - 55
-     - 0
-     - 0
+     - 89
+     - 1
+     - 1
    * - sg13g2_dlygate4sd3_1
      - 95
-     - 202
-     - 0
-     - 0
+     - 204
+     - 13
+     - 14
    * - All
      - 327
-     - 839
-     - 38
-     - 38
+     - 843
+     - 52
+     - 53
 
 The plan's estimate for a balanced tree was 430 to 820 delay cells a slice. The
-final slice holds 270 delay cells from hold repair (374 delay cells in all),
-which the ECO will have to swap; the count by stage shows that most of the
+final slice holds 319 delay cells from hold repair (420 delay cells in all)
+and the top 16 (17 in all), which the kit-update ECO will have to swap; most of the
 later buffers come from the repairs on routed wires with 0.05 ns of margin.
 The trial ECO on this database, which the design review asks for, was not run.

@@ -29,4 +29,5 @@ top GDS with wide pin notches,uvira_cse,2,final (DRC pass; LVS 5 shorts),,5422,0
 top GDS with 0.22 um pin notches,uvira_cse,2,final (DRC and LVS pass),,5422,0.699,0.000,0.066,15 tracks,0,3872.64 x 2422.98,41.5,routing.rst
 memory branch trimmed on extracted wires,cse_slice,2,final,,,0.313,0.000,0.051,95 tracks,0,958.08 x 1995.84,66.5,clock_tree.rst
 memory branch trimmed on extracted wires,uvira_cse,2,final,,,0.519,0.000,0.119,2 tracks,0,3872.64 x 2422.98,41.6,clock_tree.rst
+repairs on extracted wires only where needed,uvira_cse,2,final,,,0.551,0.000,0.057,2 tracks,0,3872.64 x 2422.98,41.4,clock_tree.rst
 slice sign-off (SIGNOFF PASS),cse_slice,2,sign-off,36021,,0.138,0.000,0.048,,0,958.08 x 1995.84,66.5,signoff_slice.rst
