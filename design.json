@@ -100,6 +100,7 @@
    "+test=backpressure",
    "+test=ahb_errors",
    "+test=lanes_bank",
+   "+test=full_range",
    "+test=silence",
    "+test=reset_frame"
   ]

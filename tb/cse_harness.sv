@@ -1269,6 +1269,84 @@ module cse_harness (
     census_and_check(4'hF, 1'b1, 500000, "offset 80");
   endtask
 
+  // SUMS OVER THE FULL RANGE
+  // Carrier 6 of every slice is silent through the census's power estimate,
+  // so it keeps the gain written by software, and starts its bursts once its
+  // estimate turn has ended. At gain 7 its samples clip, its |x|^2 output
+  // sits near 32767 and bin 0 adds close to 2^30 a frame. With ACC_SHIFT 0
+  // in every mode and five frames a carrier the sums reach 2^31 and clamp at
+  // 2^32 - 1, so every bit of a stored sum is used. The run fails when no
+  // bin-0 sum of a slice reaches 2^31, since the census then no longer tests
+  // the upper bits.
+  localparam int FULL_RANGE_FRAMES = 5;
+  localparam int FULL_RANGE_CARRIER = 6;
+  localparam int FULL_RANGE_GAIN = 7;
+  localparam int FULL_RANGE_START = 32000;     // clk cycles from START, after the estimate turn of carrier 6
+
+  task automatic run_full_range();
+    logic [31:0] status;
+
+    clear_expectations();
+    power_up();
+    load_census_carriers(seed + 37);
+    acc_shifts = 32'h0;
+
+    // a first census of one frame leaves SILENCE 64 in the slices, which
+    // bounds the estimate turn of a silent carrier
+    dwell_frames = 1;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+    census_and_check(4'hF, 1'b1, 300000, "full range, one frame");
+
+    for (int slice = 0; slice < 4; slice++) begin
+      stop_carrier(slice, FULL_RANGE_CARRIER);
+      write_register(ADDR_GAIN + 16'(4 * (8 * slice + FULL_RANGE_CARRIER)), 32'(FULL_RANGE_GAIN));
+      scoreboard.gain[slice][FULL_RANGE_CARRIER] = FULL_RANGE_GAIN;
+      scoreboard.forget(slice, FULL_RANGE_CARRIER);
+    end
+    dwell_frames = FULL_RANGE_FRAMES;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, acc_shifts);
+
+    // one census, carrier 6 joining after the estimate
+    start_census(4'hF);
+    wait_clk(FULL_RANGE_START);
+    for (int slice = 0; slice < 4; slice++) begin
+      start_carrier(slice, FULL_RANGE_CARRIER, -1);
+    end
+    wait_censuses(8, 600000, status);
+
+    for (int slice = 0; slice < 4; slice++) begin
+      logic [7:0] present = 8'hFF;
+      longint largest = 0;
+      int saturated = 0;
+
+      present[FULL_RANGE_CARRIER] = 1'b0;
+      scoreboard.estimate(slice, present);
+      census_count[slice]++;
+      check_census_tables(slice, 1'b1, $sformatf("full range slice %0d", slice));
+      check_census_records(slice, $sformatf("full range slice %0d", slice));
+
+      // bin-0 sums of the three dwells
+      for (int n = 8 * slice; n < 8 * slice + 8; n++) begin
+        logic [23:0] words [3];
+
+        words[0] = result_table[8 * n][23:0];
+        words[1] = result_table[8 * n + 2][23:0];
+        words[2] = peak_list[8 * n][23:0];
+        foreach (words[k]) begin
+          longint value = longint'(words[k][17:0]) << words[k][23:18];
+
+          if (value > largest) begin
+            largest = value;
+          end
+        end
+        saturated += int'(result_table[8 * n + 6][13]);
+      end
+      $display("full range slice %0d: largest bin-0 sum %0d, %0d carriers saturated", slice, largest, saturated);
+      check(largest >= 64'd1 << 31,
+            $sformatf("full range slice %0d: largest bin-0 sum %0d below 2^31 (bench stimulus)", slice, largest));
+    end
+  endtask
+
   // SILENT CARRIERS
   // After a first census, carrier 5 of every slice goes silent between
   // censuses and carrier 2 stops in the middle of a burst during the second

@@ -116,6 +116,7 @@ module uvira_cse_tb;
       "workload": u_harness.run_workload();
       "backpressure": u_harness.run_backpressure();
       "lanes_bank": u_harness.run_lanes_bank(2);
+      "full_range": u_harness.run_full_range();
       "silence": u_harness.run_silence();
       "reset_frame": u_harness.run_reset_frame();
       "ahb_errors": u_harness.run_ahb_errors();
