@@ -180,6 +180,12 @@ Runs
      - LANE_OFFSET 0, then 80, eight burst carriers per slice so both lanes'
        queues stay full; sums through every census check
      - 6
+   * - ``test=full_range,seed=1``
+     - ACC_SHIFT 0 in every mode; a census of one frame, then one of five
+       frames in which carrier 6 of every slice keeps a GAIN of 7 written
+       over the bus, so its bin-0 sums pass 2^31 and clamp at 2^32 - 1; all
+       census checks, and a failure when no bin-0 sum of a slice reaches 2^31
+     -
    * - ``test=silence,seed=1``
      - a census with every carrier present, then carrier 5 of every slice
        silent and carrier 2 stopped inside a burst during the next census;
@@ -192,8 +198,22 @@ Runs
        matches the model
      - 9, R2.2
 
-The ten main runs took 16 s together in Verilator on this machine, with the
-refiner checks in both ``classify`` runs. The ``ahb_errors``, ``classify``,
+The ``full_range`` run checks the accumulator's sums over their whole
+width. A carrier that delivers fewer than 256 samples in its estimate turn
+keeps the gain that software wrote, so carrier 6 of every slice is held
+silent through the second census's estimate with GAIN 7 and starts its
+bursts 32,000 cycles after START. Its turn ends by then, since the first
+census left SILENCE at 64. Its samples clip, its \|x\|^2 output sits near
+32767, and bin 0 adds close to 2^30 a frame. After five frames its \|x\|^2
+and x^2 bin-0 sums clamp at 2^32 - 1 and its saturation flag is set, as the
+model predicts. The run fails if no bin-0 sum of a slice reaches 2^31, so
+that new carriers cannot leave the upper bits untested. It was seen to fail
+with bit 27 of a bank's write data held at 0, and with the dwell control
+taking a carrier's frame target as reached at its first frame.
+
+The eleven main runs took 23 s together in Verilator on this machine, one
+after another, 4.6 s of it in ``full_range``, with the refiner checks in both
+``classify`` runs. The ``ahb_errors``, ``classify``,
 ``resets`` and ``workload`` runs also passed in the four-state simulator,
 before the refiner checks were added.
 
@@ -244,9 +264,9 @@ Limits of the bench
 - The refiners are checked through about 1,400 samples of acquisition, not
   through lock, which takes 65,536 samples. Records must carry a zero
   frequency and a clear valid bit, since no refiner locks in any run.
-- The accumulator sums stay below 2^27 in the main runs (a trial census of
-  four frames without a shift reached about 2^26), so a fault in the upper
-  bits of a stored sum is not seen there.
+- At the gains that the estimate sets, a trial census of four frames
+  without a shift kept every sum below 2^28. Only carrier 6 of each slice in
+  the ``full_range`` run takes the sums to the upper bits and the clamp.
 - The x^2 and |x|^2 dwells are checked through their bin-0 and line-1 words;
   lines 2 to 4 of those dwells are not visible after the census.
 - The model's class is not always the generated kind at two frames of one

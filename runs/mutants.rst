@@ -105,6 +105,92 @@ Survivors left:
 - Slice control, ``acc_bank_arbiter``: the conflict condition inverted when
   the favoured lane toggles, as above.
 
+Sums over the full range
+------------------------
+
+At a release only the main bench counts, and there the slice caught 25 of 30
+over all modules, below the 85% that a release needs. One survivor was bit 27
+of a sum held at 0 at a bank's data pins. With the gain that the estimate
+sets, every sum of the main runs stayed below 2^27.
+
+The new main run ``test=full_range`` (see the verification plan, "Runs")
+keeps carrier 6 of every slice silent through the estimate, so it keeps a
+GAIN of 7 written over the bus. With ACC_SHIFT 0 its bin-0 sums pass 2^31 and
+clamp at 2^32 - 1 in five frames. The run catches the stuck bit and also the
+dwell control's frame target taken as reached at the first frame (mutant 10
+of the slice), which before only the long bench caught.
+
+Mutant, bench and coverage runs of both levels on the bench of commit
+556f1e1, with the same draw as above (default seed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Own bench alone, after
+   * - slice
+     - all (30)
+     - 26 caught (25 by the own bench)
+     - 27 caught
+     - 27 (90%)
+   * - slice
+     - control (20)
+     - 19 caught
+     - 19 caught
+     - 19 (95%)
+   * - top
+     - all (30)
+     - 28 caught
+     - 28 caught
+     - 27 (90%)
+   * - top
+     - control (20)
+     - 19 caught
+     - 19 caught
+     - 19 (95%)
+
+The bench and coverage checks passed at both levels in the same runs, with
+lines at 98.7% and branches at 96.9% for the slice, and 97.8% and 95.8% for
+the top, by the main bench alone. Run one after another on a quiet machine,
+the eleven main runs took 23 s in Verilator, 4.6 s of it in the new run. The
+top keeps its survivors of the earlier run.
+
+Four survivors of the slice are left. We found no test for them that the
+ports can show:
+
+- ``sram_256x64``, the frame macro clocked on the falling edge. Its address,
+  data and enable come from flops on the rising edge and hold for the whole
+  cycle, so the macro takes the same access half a cycle earlier and shows
+  its read data half a cycle earlier. The engine never reads one macro in two
+  cycles in a row (a read is followed by a write-back, a free cycle or a
+  capture write, and a write leaves the macro's output as it was), so the
+  read register still takes the right word. In a simulation without delays
+  the change cannot be seen. Only the timing of the half-cycle paths shows it.
+- ``capture``, a slot that returns to the capturing state instead of free
+  after its transform. It holds no capture and stays there until the next
+  DWELL start or stop, so its lane works with three slots for the rest of the
+  dwell. The sums are the same, and only the cycles of the captures and
+  frame starts move. In the workload run slice 0 still took 200 frames in
+  109,766 cycles, with 60.3 instead of 60.4 stall cycles a frame.
+- ``lane``, the third entry of the frame queue keeping its own slot when the
+  fourth moves up. This needs four frames queued in one lane at a frame
+  start. At the nominal rate of one sample of a carrier in eight cycles a
+  capture takes 2,048 cycles, while a ready frame starts by the lane's next
+  grid tick, at most 1,100 cycles later, and a lane has at most three
+  captures in flight, so its queue never holds four frames at a start. This
+  rests on that reasoning, not on a run. A stream that carries a few carriers
+  much faster than that could reach it, and the stream driver has no such
+  pattern yet.
+- ``acc_bank_arbiter``, the lane favoured on a bank conflict changing in the
+  cycles without a conflict instead of after one. This only changes which
+  lane's word waits. The clamped sum of non-negative powers is the same in any
+  order, so the sums are unchanged, and only the cycle in which a frame ends
+  moves. ``test=lanes_bank``, with both lanes' final passes on the banks
+  together, passes with the mutant.
+
 Not checked
 -----------
 
