@@ -58,3 +58,84 @@ Causes and what followed:
   of them the one-bit per-carrier flags held as unpacked arrays and the
   table words built from them. Held as packed vectors, the same RTL passes
   ``--only rtl`` on the rebuilt top.
+
+Second run
+----------
+
+The second run started at 16:43 on the top built at commit 11bfafb. Its
+checks passed as far as they went (26 of them, up to rtl), and it was stopped
+during drc: the flow's repair on extracted wires had answered the top's one
+slew violation with a hold repair as well, which padded 336 paths that met
+their margin, and the flow now runs each repair only where it is needed.
+
+Third run: SIGNOFF PASS
+-----------------------
+
+``signoff run signoff/uvira_cse.toml -j 8 --record`` at 17:04, commit
+90ba97d, on the top built at that commit with the slice of the slice's
+passing run (its layout, GDS and views are the same at both commits), in 46
+minutes. The bench's own files were edited while it ran (the ``full_range``
+run of commit 556f1e1 was being written), so its gatesim and mutants checks
+read a bench between the two commits; both passed.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 32 s
+    PASS  antenna      1 of 1 items passed, 81 s
+    PASS  grid         7 of 7 items passed, 134 s
+    PASS  bench        14 of 14 items passed, 135 s
+    PASS  parasitics   3 of 3 items passed, 136 s
+    PASS  electrical   19 of 19 items passed, 137 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  corners      12 of 12 items passed, 140 s
+    PASS  slack        45 of 45 items passed, 143 s
+    PASS  crossings    8 of 8 items passed, 144 s
+    PASS  clocks       16 of 16 items passed, 230 s
+    PASS  constrained  19 of 19 items passed, 231 s
+    PASS  exceptions   3 of 3 items passed, 231 s
+    PASS  sdc          21 of 21 items passed, 232 s
+    PASS  macros       11 of 11 items passed, 298 s
+    PASS  coverage     3 of 3 items passed, 304 s
+    PASS  power        4 of 4 items passed, 642 s
+    PASS  routing      6 of 6 items passed, 651 s
+    PASS  lvs          11 of 11 items passed, 849 s
+    PASS  ir           2 of 2 items passed, 920 s
+    PASS  gatesim      20 of 20 items passed, 929 s
+    PASS  rtl          7 of 7 items passed, 1161 s
+    PASS  mutants      2 of 2 items passed, 1586 s
+    PASS  drc          3 of 3 items passed, 2740 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS uvira_cse: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Key lines of its items:
+
+::
+
+    slack setup/func/slow_1p08V_125C 0.40771 ns (at least 0), u_crossing.c_addr[1]$_DFFE_PP_/Q to u_regs.bus_result[31]$_DFFE_PP0P_/D
+    slack hold/func/fast_1p32V_m40C 0.072497 ns (at least 0), u_tables.sram_wdata[60]$_DFF_P_/Q to u_tables.u_peak_list.u_macro/A_DIN[28]
+    slack hold/func/slow_1p08V_125C 0.25335 ns (at least 0), u_slice1/cfg_rdata[15] to u_sequencer1.rdata_q[15]$_DFF_P_/D
+    electrical slew/func/slow_1p08V_125C 0 pins over; worst u_tables.u_peak_list.u_macro/A_ADDR[6] 0.2789 ns (at most 0.5952)
+    clocks port_skew/func/slow_1p08V_125C/clk 0.067551 ns (at most 0.5)
+    clocks port_skew/func/slow_1p08V_125C/hclk 0.0053742 ns (at most 0.6)
+    clocks slew/func/typ_1p20V_25C 54.312 ps (at most 150)
+    crossings unlisted/func 0 crossings with no [[crossing]] entry
+    ir drop/VDD 0.85358 % (at most 1.5), 10.2 mV at u_slice0 (480.061, 992.857)
+    ir drop/VSS 0.85108 % (at most 1.5), 10.2 mV at u_slice0 (478.475, 990.518)
+    power total 285.3 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    coverage lines 97.803 % (at least 90), 2448 of 2503 covered
+    coverage branches 95.853 % (at least 90), 1040 of 1085 covered
+    mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    drc deck ran 862 KLayout rules
+    lvs opens 0 opens
+    levels cse_slice build/signoff/cse_slice/report.json says PASS
+    goals bench_frame_cycles 549 (at most 550)
+
+The slices are timed through their views here; flat timing across the
+hierarchy is in runs/flat_timing.rst. The run's figures are in
+runs/signoff.csv.
