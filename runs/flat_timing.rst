@@ -32,19 +32,19 @@ now drive those ports and the stitching leaves the buffers in place. They
 time nothing, but they are dead cells, and the scan stitching should remove
 them.
 
-Run on the layouts of commit 11bfafb
+Run on the layouts of commit 90ba97d
 ------------------------------------
 
-Again from the netlists and parasitics of the whole sign-off runs: the slice's
-SIGNOFF PASS run of 16:19 and the top's run of 16:43, both on the layouts
-built at commit 11bfafb.
+Again from the netlists and parasitics of the whole sign-off runs on the
+layouts built at commit 90ba97d: the slice's run of 17:58 (its layout is the
+same as at commit 11bfafb) and the top's SIGNOFF PASS run of 17:04.
 
 ::
 
     flat_timing: uvira_cse with cse_slice at u_slice0, u_slice1, u_slice2, u_slice3 (routed)
-    flat_timing: func slow setup WNS 0.137 TNS 0.000 hold WNS 0.275 PASS
+    flat_timing: func slow setup WNS 0.137 TNS 0.000 hold WNS 0.212 PASS
     flat_timing: func fast hold WNS 0.051 PASS
-    flat_timing: shift slow setup WNS 5.908 TNS 0.000 hold WNS 0.275 PASS
+    flat_timing: shift slow setup WNS 5.908 TNS 0.000 hold WNS 0.212 PASS
     flat_timing: shift fast hold WNS 0.051 PASS
     flat_timing: PASS (routed)
 
@@ -53,4 +53,3 @@ Hold at the fast corner is +0.051 ns flat against +0.048 ns in the slice
 alone. The two differ in how the slice's clock pin is driven: in the slice
 alone by the constraints' sg13g2_buf_2, flat by the top's tree. The same 21
 drivers have no parasitics.
-
