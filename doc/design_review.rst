@@ -253,7 +253,9 @@ Minor findings
    * - The 512x64 read leaves about 0.3 ns once the capturing flop's setup
        is counted.
      - The early SRAM clock covers it.
-     - Flow timing reports (open until the clock tree is built).
+     - Sign-off slack of the slice at the slow corner: every path, the
+       memories' reads included, meets setup by at least 0.138 ns
+       (runs/signoff_slice.rst).
    * - Side channels carry about 250 signals on 312 tracks at the busiest
        cut.
      - Wires only in the channels; retiming registers in the bands.
