@@ -147,3 +147,21 @@ Key lines of its items:
 
 The run's figures are in runs/signoff.csv.
 
+
+Fourth run: SIGNOFF PASS with the full-range bench run
+------------------------------------------------------
+
+``signoff run signoff/cse_slice.toml -j 8 --record`` at 17:58, commit
+556f1e1, which adds the bench's ``full_range`` run; the layout is that of the
+third run. SIGNOFF PASS in 24 minutes, 28 checks passed; the layout, timing,
+power and drop figures are those of the third run. What changed:
+
+::
+
+    PASS  bench        14 of 14 items passed, 122 s
+    PASS  gatesim      22 of 22 items passed, 1006 s
+    coverage lines 98.856 % (at least 90), 1296 of 1311 covered
+    coverage branches 97.282 % (at least 90), 501 of 515 covered
+    mutants all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    SIGNOFF PASS cse_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
