@@ -94,3 +94,28 @@ The sum per rail is therefore not yet made. With the slice at 0.29% on VDD, the
 top may take up to 2.71% before the split fails, and its own limit of 1.5% is
 judged by sign-off. ``make signoff`` runs this check after both sign-off runs.
 Its shape was checked with ``make -n signoff`` only.
+
+Run on the layouts of commit 90ba97d
+------------------------------------
+
+``make layout-check`` at 19:11, after the slice's whole sign-off run of 17:58
+and the top's of 18:24 (both SIGNOFF PASS), on the GDS of each level built at
+commit 90ba97d (the slice's is the same as at 11bfafb). It passed:
+
+::
+
+    TOPMETAL2 cse_slice PASS no shape on TopMetal2 or TopVia2
+    TM2.bR cse_slice space 5 um where a line is wider than 5 um over a run above 50 um: 0 merged shapes, 0 wide, 0 long runs closer than 5 um, 0 violations
+    TOPMETAL2 uvira_cse PASS no shape on TopMetal2 or TopVia2
+    TM2.bR uvira_cse space 5 um where a line is wider than 5 um over a run above 50 um: 0 merged shapes, 0 wide, 0 long runs closer than 5 um, 0 violations
+    IR cse_slice VDD worst 0.29 %
+    IR cse_slice VSS worst 0.05417 %
+    IR uvira_cse VDD worst 0.8536 %
+    IR uvira_cse VSS worst 0.8511 %
+    IR_SPLIT PASS VDD 0.29 + 0.8536 = 1.144 % (at most 3)
+    IR_SPLIT PASS VSS 0.05417 + 0.8511 = 0.9052 % (at most 3)
+    LAYOUT_CHECK PASS
+
+The top's analysis feeds its grid at the TopMetal1 straps (sign-off's ideal
+supplies), as the slice's does; both levels' drops stay within their 1.5%
+shares, and the sums within the 3% per rail.

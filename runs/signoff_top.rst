@@ -139,3 +139,22 @@ Key lines of its items:
 The slices are timed through their views here; flat timing across the
 hierarchy is in runs/flat_timing.rst. The run's figures are in
 runs/signoff.csv.
+
+Fourth run: SIGNOFF PASS with the full-range bench run
+------------------------------------------------------
+
+``signoff run signoff/uvira_cse.toml -j 8 --record`` at 18:24, commit
+7148349 (the bench of commit 556f1e1, the layout of the third run), in 45
+minutes, with no file edited while it ran. SIGNOFF PASS, 30 checks passed;
+the layout, timing, power and drop figures are those of the third run. What
+changed:
+
+::
+
+    PASS  bench        15 of 15 items passed, 139 s
+    PASS  gatesim      22 of 22 items passed, 1115 s
+    coverage lines 97.883 % (at least 90), 2450 of 2503 covered
+    coverage branches 96.037 % (at least 90), 1042 of 1085 covered
+    mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    SIGNOFF PASS uvira_cse: 30 passed; not applicable: frozen, rebuilt, faults, record
