@@ -21,3 +21,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz scan shift
 uncertainty_ns = [0.05, 0.23]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # 958.08 x 1,995.84 um, 66% standard-cell utilization, frozen with the RTL
+max = 1912200

@@ -64,3 +64,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"  # mean cycles between frames accumulated by one slice, workload run
 max = 550
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"        # 3,872.64 x 2,422.98 um, four slices in a row at 1.6:1, frozen with the RTL
+max = 9383400
