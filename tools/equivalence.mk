@@ -15,9 +15,9 @@ EQ_BOXES_uvira_cse := cse_slice
 # The include leaves the Makefile's default goal as it was.
 EQ_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: eqcheck eqcheck-cse_slice eqcheck-uvira_cse eqcheck-selftest eqcheck-selftest-top
+.PHONY: equivalence equivalence-cse_slice equivalence-uvira_cse equivalence-selftest equivalence-selftest-top
 
-eqcheck: eqcheck-cse_slice eqcheck-uvira_cse
+equivalence: equivalence-cse_slice equivalence-uvira_cse
 
 # INPUTS OF ONE LEVEL
 # The netlist is the flow's last, written with the final layout after routing and
@@ -48,11 +48,11 @@ define eq_run
 		exit $$status
 endef
 
-eqcheck-cse_slice: $(EQ_FLOW)/cse_slice/final.odb
+equivalence-cse_slice: $(EQ_FLOW)/cse_slice/final.odb
 	$(call eq_inputs,cse_slice)
 	$(call eq_run,cse_slice)
 
-eqcheck-uvira_cse: $(EQ_FLOW)/uvira_cse/final.odb
+equivalence-uvira_cse: $(EQ_FLOW)/uvira_cse/final.odb
 	$(call eq_inputs,uvira_cse)
 	$(call eq_run,uvira_cse)
 
@@ -79,10 +79,10 @@ define eq_selftest
 		test $$status -eq 1 || { echo "the broken netlist gave exit $$status, not 1"; exit 1; }
 endef
 
-eqcheck-selftest: eqcheck-cse_slice
+equivalence-selftest: equivalence-cse_slice
 	$(call eq_selftest,cse_slice)
 
-eqcheck-selftest-top: eqcheck-uvira_cse
+equivalence-selftest-top: equivalence-uvira_cse
 	$(call eq_selftest,uvira_cse)
 
 .DEFAULT_GOAL := $(EQ_DEFAULT_GOAL)
