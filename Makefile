@@ -276,7 +276,7 @@ clean:
 
 # PROJECT CHECKS AND EQUIVALENCE
 include mk/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include mk/clock_check.mk
 include mk/signoff.mk
 include tools/benches.mk
