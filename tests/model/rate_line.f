@@ -1,0 +1,4 @@
+rtl/common/uvira_pkg.sv
+model/cse_model_pkg.sv
+model/carrier_gen_pkg.sv
+tests/model/rate_line_tb.sv
