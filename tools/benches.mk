@@ -41,6 +41,7 @@ BENCH_FILES_longest_dwell_tb := -f tests/model/longest_dwell.f
 BENCH_FILES_refiner_lock_tb := -f tests/model/refiner_lock.f
 BENCH_FILES_refiner_rtl_tb := -f tests/model/refiner_rtl.f
 BENCH_FILES_classifier_rtl_tb := -f tests/model/classifier_rtl.f
+BENCH_FILES_rate_line_tb := -f tests/model/rate_line.f
 
 BENCH_PASS_model_check_tb := model_check: 0 failures
 BENCH_PASS_classify_offsets_tb := classify_offsets: [0-9]+ runs, 0 misread
@@ -49,6 +50,7 @@ BENCH_PASS_longest_dwell_tb := longest_dwell: [0-9]+ runs, no saturation, classe
 BENCH_PASS_refiner_lock_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_refiner_rtl_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_classifier_rtl_tb := classifier_rtl: [0-9]+ carriers match the model
+BENCH_PASS_rate_line_tb := rate_line: seed [0-9]+, [0-9]+ carriers, every figure met
 
 # The lane's twiddle table is generated and committed, so it is held to its
 # generator before the lane runs.
@@ -78,16 +80,19 @@ BENCH_PLUSARGS_refiner_lock_tb.seed2 := +seed=2
 BENCH_PLUSARGS_refiner_lock_tb.seed3 := +seed=3
 BENCH_PLUSARGS_refiner_rtl_tb.seed2 := +seed=2
 BENCH_PLUSARGS_refiner_rtl_tb.seed3 := +seed=3
+BENCH_PLUSARGS_rate_line_tb.seed2 := +seed=2
 
 # RUN LISTS
 # The quick list is one run of every bench and fits CI's budget of about five
 # minutes on two threads. The full list adds further seeds and settings.
 BENCH_QUICK_RUNS := lane_twiddle_table acc_tb front_tb lane_tb.workload lane_tb.backpressure lane_tb.silence \
 	lane_tb.target lane_tb.stop lane_tb.reset slice_tb top_ahb_tb top_records_tb model_check_tb \
-	classify_offsets_tb refiner_lock_tb refiner_rtl_tb classifier_rtl_tb derive_thresholds_tb longest_dwell_tb
+	classify_offsets_tb refiner_lock_tb refiner_rtl_tb classifier_rtl_tb derive_thresholds_tb longest_dwell_tb \
+	rate_line_tb
 BENCH_RUNS := $(BENCH_QUICK_RUNS) acc_tb.seed2 acc_tb.seed3 front_tb.seed2 front_tb.seed3 lane_tb.workload_seed2 \
 	lane_tb.reset_seed2 slice_tb.seed2 slice_tb.seed3 slice_tb.full_ready top_ahb_tb.quarter_phase \
-	top_ahb_tb.half_phase refiner_lock_tb.seed2 refiner_lock_tb.seed3 refiner_rtl_tb.seed2 refiner_rtl_tb.seed3
+	top_ahb_tb.half_phase refiner_lock_tb.seed2 refiner_lock_tb.seed3 refiner_rtl_tb.seed2 refiner_rtl_tb.seed3 \
+	rate_line_tb.seed2
 
 # BAD INPUTS
 # Each must fail, with the cause named in its log: a test the bench does not
