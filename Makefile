@@ -250,11 +250,12 @@ ci:
 
 IMAGE_WIDTH_$(PARTITION) := 300
 IMAGE_WIDTH_$(TOP) := 600
-images: $(foreach level,$(LEVELS),doc/img/$(level).png)
+IMAGE_WIDTH_$(TOP)_large := 1600
+images: $(foreach level,$(LEVELS) $(TOP)_large,doc/img/$(level).png)
 
-doc/img/%.png: $(BUILD)/%/final.odb flow/image.tcl
-	LEVEL=$* DEF=$(BUILD)/$*/final.def PARTITION_OUT=$(BUILD)/$(PARTITION) IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
-		QT_QPA_PLATFORM=offscreen $(PICTURE_RUN) flow/image.tcl
+doc/img/%.png: $(BUILD)/$$(subst _large,,$$*)/final.gds flow/picture.py
+	LEVEL=$(subst _large,,$*) PARTITION=$(PARTITION) MACROS="$(MEMORIES)" GDS=$< IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+		LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) flow/picture.py
 	convert $@ -colors 16 -strip $@
 
 # CELL COUNTS BY LANE COUNT
