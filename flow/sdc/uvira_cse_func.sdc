@@ -27,9 +27,26 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Both resets are asserted asynchronously and released through a synchronizer in
 # their own domain, or straight to the clears in test mode. The bound keeps the
 # reset tree inside one core clock period; removal has no fixed clock to meet.
+# Only the registers' clear pins are named, so that no data path from a reset
+# port falls under the bound unseen.
 set reset_inputs [get_ports {rst_n hresetn}]
-set_max_delay $crossing_bound -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set register_clears [get_pins */RESET_B]
+set_max_delay $crossing_bound -from $reset_inputs -to $register_clears
+set_false_path -hold -from $reset_inputs -to $register_clears
+
+# hresetn also enters the flop that notes an address phase during the reset
+# release. It rises while the master, in reset with it, drives IDLE, so the flop's
+# input cannot change at that hclk edge; it keeps the reset's bound and no hold.
+set early_flag [get_pins {u_ahb_slave.early_q*/D}]
+set_max_delay $crossing_bound -from [get_ports hresetn] -to $early_flag
+set_false_path -hold -from [get_ports hresetn] -to $early_flag
+
+# Where the flow leaves test_mode free, rst_n also reaches the clock gates'
+# enables past its synchronizer, as in shift; it keeps the reset's bound there.
+set gate_enables [get_pins {*u_clock_gate.u_cell/GATE}]
+if {[info exists scan_controls_free] && $scan_controls_free} {
+    set_max_delay $crossing_bound -from [get_ports rst_n] -to $gate_enables
+}
 
 # The slave holds HREADYOUT high while hresetn is low, straight from the port: that
 # path is bounded by one fabric clock period, the output budget included.

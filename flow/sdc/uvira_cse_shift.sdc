@@ -21,10 +21,18 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # RESETS
 # In test mode both reset ports drive the clears straight, past the synchronizers;
-# the bound matches the shift port budget.
+# the bound matches the shift port budget. Only the registers' clear pins are
+# named, so that no data path from a reset port falls under the bound unseen.
 set reset_inputs [get_ports {rst_n hresetn}]
-set_max_delay 10.0 -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set register_clears [get_pins */RESET_B]
+set_max_delay 10.0 -from $reset_inputs -to $register_clears
+set_false_path -hold -from $reset_inputs -to $register_clears
+
+# rst_n also reaches the clock gates' enables, which scan_en overrides in shift,
+# so the path changes no clock here. It keeps the reset's bound and no hold.
+set gate_enables [get_pins {*u_clock_gate.u_cell/GATE}]
+set_max_delay 10.0 -from [get_ports rst_n] -to $gate_enables
+set_false_path -hold -from [get_ports rst_n] -to $gate_enables
 
 # The slave holds HREADYOUT high while hresetn is low, straight from the port: that
 # path is bounded by one fabric clock period, the output budget included.
