@@ -253,49 +253,57 @@ package cse_model_pkg;
 
   // PEAK SEARCH
   // A candidate k is a local maximum (P[k] > P[k-1], P[k] >= P[k+1], bins
-  // mod 256) scored P[k] + max(P[k-1], P[k+1]). The four best scores are
-  // kept; an equal score keeps the lower bin first. Words 1 to 4 of a
-  // missing line are 0.
+  // mod 256) scored S = P[k] + max(P[k-1], P[k+1]). Line 1 is the candidate
+  // of highest score. Lines 2 to 4 are the three others of highest rank, and
+  // an equal score or rank puts the lower bin first. In MODE_ENV the
+  // candidates are k = 2..127 and the rank is S - P[k-2] - P[k+2]; in MODE_SQ
+  // and MODE_QUAD every k is a candidate and the rank is S. Every line's word
+  // carries its score; words 1 to 4 of a missing line are 0.
+  function automatic bit ahead(input longint value, input int bin, input longint other_value, input int other_bin);
+    return value > other_value || (value == other_value && bin < other_bin);
+  endfunction
+
   function automatic void peak_words(input power_frame_t sums, input logic [1:0] mode,
                                      output logic [31:0] words[5]);
-    longint best_score[4];
-    int best_bin[4];
-    int count;
+    longint score[BINS];
+    longint rank[BINS];
+    bit candidate[BINS];
+    int chosen[4];
+    bit env;
     int first;
     int last;
     longint previous;
     longint following;
-    longint score;
-    int place;
-    count = 0;
-    first = (mode == MODE_ENV) ? 1 : 0;
-    last = (mode == MODE_ENV) ? 127 : 255;
-    for (int k = first; k <= last; k++) begin
+    env = (mode != MODE_SQ) && (mode != MODE_QUAD);
+    first = env ? 2 : 0;
+    last = env ? 127 : 255;
+    for (int k = 0; k < BINS; k++) begin
       previous = sums[(k + BINS - 1) % BINS];
       following = sums[(k + 1) % BINS];
-      if (sums[k] > previous && sums[k] >= following) begin
-        score = sums[k] + ((previous > following) ? previous : following);
-        place = count;
-        while (place > 0 && score > best_score[place - 1]) begin
-          place--;
-        end
-        if (place < 4) begin
-          for (int moved = ((count < 4) ? count : 3); moved > place; moved--) begin
-            best_score[moved] = best_score[moved - 1];
-            best_bin[moved] = best_bin[moved - 1];
-          end
-          best_score[place] = score;
-          best_bin[place] = k;
-          if (count < 4) begin
-            count++;
+      candidate[k] = k >= first && k <= last && sums[k] > previous && sums[k] >= following;
+      score[k] = sums[k] + ((previous > following) ? previous : following);
+      rank[k] = env ? score[k] - sums[(k + BINS - 2) % BINS] - sums[(k + 2) % BINS] : score[k];
+    end
+    for (int line = 0; line < 4; line++) begin
+      chosen[line] = -1;
+      for (int k = 0; k < BINS; k++) begin
+        if (candidate[k]) begin
+          if (chosen[line] < 0) begin
+            chosen[line] = k;
+          end else if (line == 0 ? ahead(score[k], k, score[chosen[line]], chosen[line])
+                                 : ahead(rank[k], k, rank[chosen[line]], chosen[line])) begin
+            chosen[line] = k;
           end
         end
+      end
+      if (chosen[line] >= 0) begin
+        candidate[chosen[line]] = 1'b0;
       end
     end
     words[0] = {8'd0, float24(sums[0])};
     for (int line = 0; line < 4; line++) begin
-      if (line < count) begin
-        words[line + 1] = {8'(best_bin[line]), float24(best_score[line])};
+      if (chosen[line] >= 0) begin
+        words[line + 1] = {8'(chosen[line]), float24(score[chosen[line]])};
       end else begin
         words[line + 1] = 32'd0;
       end

@@ -24,13 +24,16 @@ module rate_line_tb;
 
   // LEAST HITS OF THE SPECIFICATION, OF 36 CARRIERS
   // Rows are roll-offs, columns dwell lengths.
-  int least_listed[ROLLOFFS][LENGTHS] = '{'{4, 9, 10, 10}, '{33, 33, 33, 35}, '{36, 36, 36, 36}};
-  int least_first[ROLLOFFS][LENGTHS] = '{'{2, 2, 2, 2}, '{29, 30, 32, 31}, '{36, 36, 36, 36}};
+  int least_listed[ROLLOFFS][LENGTHS] = '{'{34, 36, 36, 36}, '{36, 36, 36, 36}, '{36, 36, 36, 36}};
+  int least_first[ROLLOFFS][LENGTHS] = '{'{2, 2, 2, 2}, '{26, 30, 30, 30}, '{35, 36, 36, 36}};
+  int least_first_two[ROLLOFFS][LENGTHS] = '{'{32, 35, 35, 36}, '{36, 36, 36, 36}, '{36, 36, 36, 36}};
 
   int listed[ROLLOFFS][LENGTHS];
   int first[ROLLOFFS][LENGTHS];
+  int first_two[ROLLOFFS][LENGTHS];
   int refiner_listed[ROLLOFFS][LENGTHS];
   int refiner_first[ROLLOFFS][LENGTHS];
+  int refiner_first_two[ROLLOFFS][LENGTHS];
   int refiner_carriers[ROLLOFFS];
 
   // The line counts as found when the listed bin is one of the two bins
@@ -72,8 +75,10 @@ module rate_line_tb;
       foreach (lengths[d]) begin
         listed[r][d] = 0;
         first[r][d] = 0;
+        first_two[r][d] = 0;
         refiner_listed[r][d] = 0;
         refiner_first[r][d] = 0;
+        refiner_first_two[r][d] = 0;
       end
     end
 
@@ -119,9 +124,11 @@ module rate_line_tb;
             end
             listed[r][length_index] += found;
             first[r][length_index] += is_line(words[1], line_bin);
+            first_two[r][length_index] += is_line(words[1], line_bin) || is_line(words[2], line_bin);
             if (line_bin >= REFINER_LOWEST_BIN) begin
               refiner_listed[r][length_index] += found;
               refiner_first[r][length_index] += is_line(words[1], line_bin);
+              refiner_first_two[r][length_index] += is_line(words[1], line_bin) || is_line(words[2], line_bin);
             end
             length_index++;
           end
@@ -134,12 +141,14 @@ module rate_line_tb;
     // FIGURES
     foreach (rolloffs[r]) begin
       foreach (lengths[d]) begin
-        $display("rolloff %0.2f, %4d frames: in the list %2d of %0d, line 1 %2d (bins 32 and up: %2d and %2d of %0d)",
-                 rolloffs[r], lengths[d], listed[r][d], CARRIERS_PER_ROLLOFF, first[r][d], refiner_listed[r][d],
-                 refiner_first[r][d], refiner_carriers[r]);
-        if (listed[r][d] < least_listed[r][d] || first[r][d] < least_first[r][d]) begin
-          $error("rolloff %0.2f, %0d frames: %0d in the list and %0d as line 1, below %0d and %0d",
-                 rolloffs[r], lengths[d], listed[r][d], first[r][d], least_listed[r][d], least_first[r][d]);
+        $display("rolloff %0.2f, %4d frames: in the list %2d of %0d, line 1 %2d, line 1 or 2 %2d (bins 32 and up: %2d, %2d and %2d of %0d)",
+                 rolloffs[r], lengths[d], listed[r][d], CARRIERS_PER_ROLLOFF, first[r][d], first_two[r][d],
+                 refiner_listed[r][d], refiner_first[r][d], refiner_first_two[r][d], refiner_carriers[r]);
+        if (listed[r][d] < least_listed[r][d] || first[r][d] < least_first[r][d]
+            || first_two[r][d] < least_first_two[r][d]) begin
+          $error("rolloff %0.2f, %0d frames: %0d in the list, %0d as line 1 and %0d as line 1 or 2, below %0d, %0d and %0d",
+                 rolloffs[r], lengths[d], listed[r][d], first[r][d], first_two[r][d], least_listed[r][d],
+                 least_first[r][d], least_first_two[r][d]);
           failures++;
         end
       end
