@@ -68,6 +68,177 @@ Test
 Hand-off views
 --------------
 
-For each release the block and the slice are delivered as GDS, LEF, Liberty
-for the slow, typical and fast corners, a Verilog netlist, SPEF and the SDC
-of each mode.
+``make handoff`` writes the views of both levels under
+``build/handoff/LEVEL/`` from the final layout of each level. The layouts are
+read from ``build/flow`` unless ``HANDOFF_BUILD`` names another folder, such as
+that of an ECO. A view is written again only when the content of its layout,
+the scripts or the constraints has changed. ``build/handoff/MANIFEST.txt``
+lists each view with its size and SHA-256 and the commit at which it was built,
+and the target fails if a view is missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - GDS
+     - ``LEVEL.gds``
+     - The drawn layout. The top's holds the four slices and the memories.
+   * - LEF
+     - ``LEVEL.lef``
+     - The abstract for placement and routing at the next level.
+   * - Liberty
+     - ``LEVEL.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - The block as one timing cell at each corner.
+   * - SPEF
+     - ``LEVEL.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - Extracted wires, for timing with the netlist.
+   * - Netlist
+     - ``LEVEL.v``
+     - Simulation, without physical cells or supplies.
+   * - Netlist
+     - ``LEVEL.physical.v``
+     - LVS, with every cell and the VDD and VSS connections.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode, with the netlist.
+
+Timing views
+~~~~~~~~~~~~
+
+- The chip reads the slow Liberty for setup and the fast Liberty for hold.
+  The typical Liberty serves power and typical-case estimates. Each file names
+  its library after the block, so each must be read for its own corner
+  (``read_liberty -corner``).
+- Each corner is written in a session of its own. With several corners loaded,
+  the fast view takes the slow corner's clock-to-output and hides hold misses
+  at the next level. At the top's ``rec_valid`` the clock-to-output is 4.59 ns
+  at slow, 2.90 ns at typical and 1.93 ns at fast.
+- The views are written without the port drivers of the block's constraints,
+  which the timing model would otherwise count into every arc. The scan
+  controls are left free, so the arcs cover both modes.
+- The top's views are timed through the slice's own hand-off views.
+- The kit's extraction rules hold one model, so the three SPEF files carry the
+  same wires. The corners differ only in their cells' Liberty.
+- For flat timing the chip reads the top's netlist and SPEF, and the slice's
+  netlist and SPEF once for each of the four instances (``read_spef -path``).
+- The SPEF comes from the layout program's extraction. It gives the slice
+  0.18 ns more setup slack at the slow corner than the sign-off extraction
+  does (table below). Sign-off's figures bind.
+
+Constraints
+~~~~~~~~~~~
+
+- ``func`` holds ``scan_en`` and ``test_mode`` at 0 and runs ``clk`` at
+  130 MHz and ``hclk`` at 50 MHz. ``shift`` holds both at 1 and runs the clocks
+  at 25 MHz.
+- The files are written from the loaded layout with every corner and its
+  extracted wires loaded. Each port delay therefore refers to one register
+  clock pin (``-reference_pin``), the one nearest the mean clock arrival at all
+  three corners. Sign-off picks one for each corner, so the files name internal
+  pins and need the netlist.
+- The files set no driving cell, because the slow library would be named in it
+  and the files could not be read at the other corners. The chip's own drivers
+  take its place. The 20 fF output load stays.
+
+Netlists
+~~~~~~~~
+
+- ``LEVEL.v`` leaves out the fill cells (``sg13g2_fill_1``, ``_2``, ``_4`` and
+  ``_8``) at both levels and the 754 antenna diodes (``sg13g2_antennanp``) of
+  the top. These cells have no function. The design has no tap, end cap or
+  decap cells. The top's netlist instantiates ``cse_slice`` four times, so the
+  slice's netlist must be simulated with it.
+- ``LEVEL.physical.v`` keeps every cell and adds the supply connections, for
+  LVS against the GDS.
+
+Layout views
+~~~~~~~~~~~~
+
+- Pin shapes are drawn on datatype 2 of their metal and pin labels on
+  datatype 25: Metal2 (10/2) and Metal4 (50/2) for signals, TopMetal1 (126/2)
+  for the supply straps and Metal1 (8/2) for the ends of the rails.
+- Neither GDS draws on TopMetal2, which belongs to the chip.
+- The slice's LEF is the abstract that the top was placed and routed against.
+- The top's LEF blocks Metal1 to TopMetal1 over the whole block. TopMetal1
+  carries signals between the straps. The supply pins are the 44 VDD and
+  44 VSS TopMetal1 straps over the full height, the slices' columns included,
+  and the TopMetal1 blockage leaves them open, so that the chip's TopMetal2
+  straps can land anywhere along them. Each signal pin has a 0.22 um notch in
+  the blockage of its layer.
+
+Hand-off run
+~~~~~~~~~~~~
+
+The views of commit ``eb95df8`` were made from the final layouts of commit
+``90ba97d``. The run took 29.5 s with three sessions at a time, each on one
+thread. A corner's session took 8 to 9.5 s, a mode's 3.6 to 4.5 s and the
+netlists 1.1 to 1.4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View (MB)
+     - ``cse_slice``
+     - ``uvira_cse``
+   * - GDS
+     - 52.1
+     - 100.5
+   * - LEF
+     - 0.06
+     - 0.19
+   * - Liberty, each corner
+     - 0.57
+     - 1.05 to 1.06
+   * - SPEF, each corner
+     - 68.3
+     - 58.9
+   * - Netlist, simulation
+     - 5.6
+     - 4.7
+   * - Netlist, LVS
+     - 8.6
+     - 10.2
+   * - SDC, each mode
+     - 0.07
+     - 0.91
+
+All views together take 545 MB. We read each level's hand-off views back, one
+corner a session, with the hand-off SDC and SPEF, and compared the worst slack
+of the ``func`` mode with the sign-off runs on the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup (ns), hand-off
+     - Setup (ns), sign-off
+     - Hold (ns), hand-off
+     - Hold (ns), sign-off
+   * - ``cse_slice`` slow
+     - +0.314
+     - +0.138
+     - +0.254
+     - +0.263
+   * - ``cse_slice`` fast
+     - +2.220
+     - +2.171
+     - +0.057
+     - +0.048
+   * - ``uvira_cse`` slow
+     - +0.551
+     - +0.408
+     - +0.182
+     - +0.253
+   * - ``uvira_cse`` fast
+     - +2.501
+     - +2.498
+     - +0.061
+     - +0.072
+
+The sign-off extraction of the slice, read with the hand-off SDC at the slow
+corner, gives +0.137 ns of setup slack, so the slice's setup difference comes
+from the extraction. The top's differences were not traced. The top's SDC
+also carries the reset bounds to the clear pins, which came after its sign-off
+run.
