@@ -90,6 +90,7 @@
    "+test=ahb_errors",
    "+test=lanes_bank",
    "+test=full_range",
+   "+test=four_queued",
    "+test=silence",
    "+test=reset_frame"
   ]

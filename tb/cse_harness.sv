@@ -48,6 +48,7 @@ module cse_harness (
   int           errors;
   longint       watchdog_ns;
   longint       clk_cycle;
+  longint       core_release_cycle;
   random_source random;
 
   // STREAMS
@@ -139,6 +140,7 @@ module cse_harness (
     @(posedge clk);
     #(clk_period_ns * (0.1 + 0.8 * real'(random.below(1000)) / 1000.0));
     rst_n = 1'b1;
+    core_release_cycle = clk_cycle;
   endtask
 
   task automatic assert_ahb_reset();
@@ -1344,6 +1346,165 @@ module cse_harness (
       $display("full range slice %0d: largest bin-0 sum %0d, %0d carriers saturated", slice, largest, saturated);
       check(largest >= 64'd1 << 31,
             $sformatf("full range slice %0d: largest bin-0 sum %0d below 2^31 (bench stimulus)", slice, largest));
+    end
+  endtask
+
+  // FOUR FRAMES QUEUED IN A LANE
+  // A lane holds no grid credit only from the core reset to its first
+  // frame, and has three captures for its four slots. Four frames wait in
+  // its queue at that first start only when a fourth capture, begun after
+  // the first three ended, ends before the lane's next grid tick. Carriers
+  // deliver only in rounds that the bench plays: carriers 0 to 5 send one
+  // burst each in their own cycle slots, so both lanes end three captures
+  // together, and then carriers 6 and 7 send one burst each with all eight
+  // cycle slots, in 256 cycles. Carrier 6 goes to lane 0, which wins the tie
+  // of three slots held, and carrier 7 to lane 1. The first round starts at
+  // a set distance from the core reset, which puts the grid tick of both
+  // lanes (LANE_OFFSET 0) about 850 cycles after the first three frames are
+  // ready and 290 after the fourth. A lane that starts earlier takes capture
+  // writes while it runs, so STALL_COUNT must not move in that round. The
+  // second round of each dwell needs all eight slots of the slice again.
+  // SILENCE is long enough that a capture waits for the next round, and a
+  // dwell starts only between rounds, so every frame is a whole burst. The
+  // estimate takes the carriers one by one at the full rate.
+  localparam int QUEUE_FRAMES = 2;             // rounds of a dwell
+  localparam int QUEUE_SILENCE = 20000;
+  localparam int QUEUE_PHASE = 406;            // clk cycles after the core reset, modulo the grid
+  localparam int QUEUE_DWELL_GAP = 4000;       // clk cycles for the peak search and the next dwell start
+  localparam int QUEUE_GRANT_WAIT = 40;        // clk cycles for the grants of carriers 6 and 7
+  localparam int ONE_BURST_GAP = 1 << 30;
+
+  task automatic give_slots(input int owners[8]);
+    for (int slot = 0; slot < 8; slot++) begin
+      u_stream0.set_slot_owner(slot, owners[slot]);
+      u_stream1.set_slot_owner(slot, owners[slot]);
+      u_stream2.set_slot_owner(slot, owners[slot]);
+      u_stream3.set_slot_owner(slot, owners[slot]);
+    end
+  endtask
+
+  task automatic give_all_slots(input int carrier);
+    int owners[8] = '{8{carrier}};
+
+    give_slots(owners);
+  endtask
+
+  task automatic give_own_slots();
+    int owners[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+
+    give_slots(owners);
+  endtask
+
+  // One burst of the carrier on every stream, from its first sample.
+  task automatic play_one_burst(input int carrier);
+    u_stream0.play_burst(carrier, ONE_BURST_GAP, 0);
+    u_stream1.play_burst(carrier, ONE_BURST_GAP, 0);
+    u_stream2.play_burst(carrier, ONE_BURST_GAP, 0);
+    u_stream3.play_burst(carrier, ONE_BURST_GAP, 0);
+  endtask
+
+  // The streams run in step, so stream 0 stands for all four.
+  task automatic wait_burst_sent(input int carrier);
+    do @(negedge clk); while (u_stream0.samples_delivered(carrier) < longint'(BINS));
+  endtask
+
+  task automatic read_frame_counts(output logic [31:0] frames [4]);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_register(ADDR_FRAME_COUNT + 16'(4 * slice), frames[slice]);
+    end
+  endtask
+
+  task automatic read_stall_counts(output logic [31:0] stalls [4]);
+    for (int slice = 0; slice < 4; slice++) begin
+      read_register(ADDR_STALL_COUNT + 16'(4 * slice), stalls[slice]);
+    end
+  endtask
+
+  task automatic run_four_queued();
+    logic [31:0] status;
+    logic [31:0] frames [4];
+    logic [31:0] stalls [4];
+    logic [31:0] first_frames [4];
+    logic [31:0] first_stalls [4];
+
+    clear_expectations();
+    power_up();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        load_carrier(slice, carrier, census_carrier(slice, carrier, seed + 41), PLAY_BURST, -1);
+        stop_carrier(slice, carrier);
+      end
+    end
+    dwell_frames = QUEUE_FRAMES;
+    configure_dwells(dwell_frames, 32'h0100_0000, QUEUE_SILENCE, 0, acc_shifts);
+    start_census(4'hF);
+
+    // estimate
+    wait_clk(1000);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      give_all_slots(carrier);
+      play_one_burst(carrier);
+      wait_burst_sent(carrier);
+      wait_clk(32);
+    end
+    give_own_slots();
+
+    // QUEUE_FRAMES rounds in each dwell, the first at a set grid phase
+    for (int round = 0; round < 3 * QUEUE_FRAMES; round++) begin
+      longint first;
+      logic   done;
+
+      wait_clk((round % QUEUE_FRAMES == 0) ? QUEUE_DWELL_GAP : 200);
+      read_frame_counts(first_frames);
+      read_stall_counts(first_stalls);
+      if (round == 0) begin
+        while ((clk_cycle - core_release_cycle) % FRAME_GRID != longint'(QUEUE_PHASE)) begin
+          @(posedge clk);
+        end
+      end
+
+      for (int carrier = 0; carrier < 6; carrier++) begin
+        play_one_burst(carrier);
+      end
+      for (int carrier = 0; carrier < 6; carrier++) begin
+        wait_burst_sent(carrier);
+      end
+      wait_clk(QUEUE_GRANT_WAIT);
+      for (int carrier = 6; carrier < 8; carrier++) begin
+        give_all_slots(carrier);
+        play_one_burst(carrier);
+        wait_burst_sent(carrier);
+      end
+      give_own_slots();
+
+      first = clk_cycle;
+      do begin
+        wait_clk(500);
+        read_frame_counts(frames);
+        done = 1'b1;
+        for (int slice = 0; slice < 4; slice++) begin
+          done = done && frames[slice] >= first_frames[slice] + 32'd8;
+        end
+      end while (!done && clk_cycle - first < 20000);
+      read_stall_counts(stalls);
+      for (int slice = 0; slice < 4; slice++) begin
+        check(frames[slice] == first_frames[slice] + 32'd8,
+              $sformatf("four queued round %0d slice %0d: %0d frames accumulated, expected 8", round, slice,
+                        frames[slice] - first_frames[slice]));
+        if (round == 0) begin
+          check(stalls[slice] == first_stalls[slice],
+                $sformatf("four queued slice %0d: %0d stall cycles, so a lane started before its fourth frame was ready (bench stimulus)",
+                          slice, stalls[slice] - first_stalls[slice]));
+        end
+      end
+    end
+
+    wait_censuses(4, 100000, status);
+    for (int slice = 0; slice < 4; slice++) begin
+      expect_estimate(slice);
+      census_count[slice]++;
+      check_census_tables(slice, 1'b1, $sformatf("four queued slice %0d", slice));
+      check_census_records(slice, $sformatf("four queued slice %0d", slice));
     end
   endtask
 

@@ -26,6 +26,7 @@ module stream_driver (
   longint      delivered [8];                  // samples put on the stream
   int          first_position [8];             // table entry of the first sample delivered
   int          tag_phase;
+  int          slot_owner [8];                 // carrier of each cycle slot
   longint      cycle;
   logic [31:0] noise;                          // junk on idle slots
 
@@ -38,6 +39,7 @@ module stream_driver (
       gap_left[c] = 0;
       delivered[c] = 0;
       first_position[c] = 0;
+      slot_owner[c] = c;
     end
     tag_phase = 0;
     cycle = 0;
@@ -81,6 +83,12 @@ module stream_driver (
     tag_phase = phase;
   endtask
 
+  // A carrier that owns several cycle slots delivers that many samples in
+  // eight cycles.
+  task automatic set_slot_owner(input int slot, input int carrier);
+    slot_owner[slot] = carrier;
+  endtask
+
   function automatic int burst_position(input int carrier);
     return position[carrier];
   endfunction
@@ -100,10 +108,11 @@ module stream_driver (
   endfunction
 
   // SAMPLE SLOTS
-  // Tag c owns every eighth cycle. A carrier that is off, stopped or in a
-  // burst gap leaves its slot with valid low.
+  // Tag c owns every eighth cycle unless the slots are given out otherwise.
+  // A carrier that is off, stopped or in a burst gap leaves its slot with
+  // valid low.
   always @(posedge clk) begin
-    automatic int slot = int'((cycle + longint'(tag_phase)) % 8);
+    automatic int slot = slot_owner[int'((cycle + longint'(tag_phase)) % 8)];
     automatic logic active = 1'b0;
 
     if (play_mode[slot] == PLAY_RUN && table_i[slot].size() > 0) begin

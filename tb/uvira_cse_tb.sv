@@ -117,6 +117,7 @@ module uvira_cse_tb;
       "backpressure": u_harness.run_backpressure();
       "lanes_bank": u_harness.run_lanes_bank(2);
       "full_range": u_harness.run_full_range();
+      "four_queued": u_harness.run_four_queued();
       "silence": u_harness.run_silence();
       "reset_frame": u_harness.run_reset_frame();
       "ahb_errors": u_harness.run_ahb_errors();
