@@ -106,6 +106,65 @@ module refiner_rtl_tb;
     end
   end
 
+  // LOOP LATENCY
+  // The lookup reads the NCO phase in the cycle of a tap (cycle 0), and the
+  // loop filter writes the frequency word and the NCO step at the end of
+  // cycle 5. The loop's count runs from that read to that write, and the
+  // phase must not move in between. The edges from the phase write that the
+  // read saw are counted beside it. At the 8-cycle tap spacing they add the
+  // cycle in which the loop waits for its next tap. +loop_extra_cycle adds
+  // one cycle to every count, as a bad input that must fail.
+  localparam int LOOP_LIMIT = 6;               // the specification's refiner loop limit
+
+  longint loop_read_cycle;
+  longint loop_phase_cycle;
+  logic   loop_open;
+  int     loop_measured;
+  int     loop_most;
+  int     loop_extra;
+  int     phase_edges_least;
+  int     phase_edges_most;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      loop_open <= 1'b0;
+    end else begin
+      if (u_refiner.u_nco.advance || u_refiner.u_nco.clear) begin
+        loop_phase_cycle <= cycle_count;
+      end
+      if (u_refiner.accept) begin
+        loop_read_cycle <= cycle_count;
+        loop_open <= 1'b1;
+      end else if (restart) begin
+        loop_open <= 1'b0;
+      end
+      if (loop_open && u_refiner.u_loop_filter.step_valid) begin
+        automatic int cycles = int'(cycle_count - loop_read_cycle) + 1 + loop_extra;
+        automatic int edges = int'(cycle_count - loop_phase_cycle) + loop_extra;
+
+        loop_open <= 1'b0;
+        loop_measured++;
+        if (cycles > loop_most) begin
+          loop_most = cycles;
+        end
+        if (edges < phase_edges_least) begin
+          phase_edges_least = edges;
+        end
+        if (edges > phase_edges_most) begin
+          phase_edges_most = edges;
+        end
+        if (cycles > LOOP_LIMIT || loop_phase_cycle >= loop_read_cycle) begin
+          failures++;
+          if (failures <= 10) begin
+            $error("loop: tap read the phase in cycle %0d, frequency word written at the end of cycle %0d: %0d cycles, limit %0d%s",
+                   loop_read_cycle, cycle_count, cycles, LOOP_LIMIT,
+                   (loop_phase_cycle >= loop_read_cycle) ? ", and the phase moved in between" : "");
+          end
+        end
+      end
+    end
+  end
+
   task automatic wait_cycles(int count);
     repeat (count) begin
       @(negedge clk);
@@ -337,6 +396,11 @@ module refiner_rtl_tb;
     levels = '{-30.0, -15.0, -3.0, -3.0, -15.0, -30.0};
 
     model = new();
+    loop_extra = $test$plusargs("loop_extra_cycle") ? 1 : 0;
+    loop_measured = 0;
+    loop_most = 0;
+    phase_edges_least = 1 << 30;
+    phase_edges_most = 0;
     cycle_count = 0;
     mismatches = 0;
     compared = 0;
@@ -370,6 +434,13 @@ module refiner_rtl_tb;
 
     $display("refiner RTL test, seed %0d: %0d cases, %0d samples compared, %0d mismatches", seed, cases, compared,
              mismatches);
+    $display("refiner loop: %0d taps, NCO phase read to frequency word written in %0d cycles at most, %0d to %0d edges from the phase write",
+             loop_measured, loop_most, phase_edges_least, phase_edges_most);
+    $display("FIGURE refiner_loop_cycles %0d", loop_most);
+    if (loop_measured == 0) begin
+      $error("loop: no tap reached the frequency word");
+      failures++;
+    end
     if (mismatches != 0 || failures != 0 || compared == 0) begin
       $fatal(1, "refiner RTL test failed: %0d mismatches, %0d other failures", mismatches, failures);
     end
