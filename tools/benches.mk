@@ -96,14 +96,18 @@ BENCH_RUNS := $(BENCH_QUICK_RUNS) acc_tb.seed2 acc_tb.seed3 front_tb.seed2 front
 
 # BAD INPUTS
 # Each must fail, with the cause named in its log: a test the bench does not
-# know, a run cut by its time limit, and a memory model left out.
+# know, a run cut by its time limit, a memory model left out, and a refiner
+# loop count one cycle over the limit.
 BENCH_PLUSARGS_lane_tb.unknown_test := +test=unknown_test
 BENCH_EXPECT_lane_tb.unknown_test := ERROR unknown test unknown_test
 BENCH_TIME_LIMIT_longest_dwell_tb.time_limit := 5
 BENCH_EXPECT_longest_dwell_tb.time_limit := time limit of 5 s reached
 BENCH_FILES_top_records_tb.no_memory_model := $(filter-out %/RM_IHPSG13_1P_256x32_c2_bm_bist.v,$(BENCH_FILES_top_records_tb))
 BENCH_EXPECT_top_records_tb.no_memory_model := RM_IHPSG13_1P_256x32_c2_bm_bist
-BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_records_tb.no_memory_model
+BENCH_PLUSARGS_refiner_rtl_tb.loop_extra_cycle := +loop_extra_cycle +lock_runs=1
+BENCH_EXPECT_refiner_rtl_tb.loop_extra_cycle := frequency word written at the end of cycle
+BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_records_tb.no_memory_model \
+	refiner_rtl_tb.loop_extra_cycle
 
 # ONE RUN
 # A run passes when the simulator exits 0 and the log holds the bench's pass line
