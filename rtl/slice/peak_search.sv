@@ -208,6 +208,11 @@ module peak_search (
   // LOCAL MAXIMUM TESTS OF BINS 2j-1 AND 2j, LOW STREAM THEN HIGH STREAM
   // The window holds bins 2j-2 and 2j-1 of the stream under test and, behind
   // it, those of the other stream.
+  // In MODE_ENV only the low stream holds candidates, and the rank needs the
+  // bins two away. The window then moves only with the low stream, so it
+  // holds bins 2j-4 and 2j-3 and, behind it, 2j-2 and 2j-1, and the test is
+  // of bins 2j-2 and 2j-1. The high test of the last group still moves it, so
+  // that bins 0 and 1 end up behind the window as in the other modes.
   logic [31:0] window_earlier;
   logic [31:0] window_first;
   logic        window_rises;
@@ -216,32 +221,62 @@ module peak_search (
   logic        next_rises;
   logic        later_rises;
   logic        key_valid;
-  logic [40:0] key;
-  logic [40:0] key_q;
+  logic [73:0] key;
+  logic [73:0] key_q;
   logic [7:0]  low_bin;
   logic        enable_first;
   logic        enable_second;
+  logic        window_move;
+  logic [31:0] pair_earlier;
+  logic [31:0] pair_first;
+  logic [31:0] pair_second;
+  logic [31:0] pair_later;
+  logic        pair_rises;
+  logic [7:0]  pair_bin;
 
+  // MODE_ENV CANDIDATES K = 2..127
   assign low_bin = {test_group, 1'b0} - 8'd1;
-  assign enable_first = (test_group != 7'd0) && (!test_high || !env_mode);
-  assign enable_second = (test_group != 7'd0) && !(env_mode && (test_high || test_group == LAST_GROUP));
+  assign enable_first = env_mode ? (!test_high && test_group > 7'd1) : (test_group != 7'd0);
+  assign enable_second = enable_first;
+  assign window_move = test && !(env_mode && test_high && test_group != LAST_GROUP);
+
+  always_comb begin
+    if (env_mode) begin
+      pair_earlier = window_first;
+      pair_first = next_earlier;
+      pair_second = next_first;
+      pair_later = stage_data[0][31:0];
+      pair_rises = next_rises;
+      pair_bin = low_bin - 8'd1;
+    end else begin
+      pair_earlier = window_earlier;
+      pair_first = window_first;
+      pair_second = stage_data[0][31:0];
+      pair_later = stage_data[1][31:0];
+      pair_rises = window_rises;
+      pair_bin = test_high ? (low_bin ^ 8'h80) : low_bin;
+    end
+  end
 
   peak_pair_max u_pair (
     .enable_first(enable_first),
     .enable_second(enable_second),
-    .first_rises(window_rises),
-    .earlier(window_earlier),
-    .first(window_first),
-    .second(stage_data[0][31:0]),
-    .later(stage_data[1][31:0]),
-    .first_bin(test_high ? (low_bin ^ 8'h80) : low_bin),
+    .rank_env(env_mode),
+    .first_rises(pair_rises),
+    .outer_earlier(window_earlier),
+    .earlier(pair_earlier),
+    .first(pair_first),
+    .second(pair_second),
+    .later(pair_later),
+    .outer_later(stage_data[1][31:0]),
+    .first_bin(pair_bin),
     .later_rises(later_rises),
     .key_valid(key_valid),
     .key(key)
   );
 
   always_ff @(posedge clk) begin
-    if (test) begin
+    if (window_move) begin
       window_earlier <= next_earlier;
       window_first <= next_first;
       window_rises <= next_rises;
@@ -274,8 +309,8 @@ module peak_search (
     end
   end
 
-  // TOP FOUR, ONE KEY PER CYCLE
-  logic [3:0][40:0] entry;
+  // LINE LIST, ONE KEY PER CYCLE
+  logic [3:0][74:0] entry;
 
   peak_top4 u_list (
     .clk(clk),
@@ -296,7 +331,7 @@ module peak_search (
 
   assign frames_carrier = frames[13 * carrier +: 13];
   assign has_frames = (frames_carrier != 13'd0);
-  assign line = entry[2'(out_word - 3'd1)];
+  assign line = entry[2'(out_word - 3'd1)][40:0];
   assign select_value = (out_word == 3'd0) ? {1'b0, bin0} : line[40:8];
 
   peak_float24 u_float (

@@ -149,8 +149,8 @@ module acc_tb;
   function automatic void model_words(input int carrier, input bit env, input bit short_flag, input bit sat_flag,
                                       output logic [31:0] words [6]);
     logic [32:0] score [256];
+    longint      rank [256];
     bit          candidate [256];
-    int          chosen [4];
     int          best;
     for (int index = 0; index < 6; index++) begin
       words[index] = 32'd0;
@@ -168,22 +168,26 @@ module acc_tb;
       right = model_sum[carrier][(bin + 1) % 256];
       centre = model_sum[carrier][bin];
       candidate[bin] = (centre > left) && (centre >= right);
-      if (env && (bin < 1 || bin > 127)) begin
+      if (env && (bin < 2 || bin > 127)) begin
         candidate[bin] = 1'b0;
       end
       score[bin] = {1'b0, centre} + {1'b0, (left > right) ? left : right};
+      rank[bin] = longint'(score[bin]);
+      if (env) begin
+        rank[bin] -= longint'(model_sum[carrier][(bin + 254) % 256]) + longint'(model_sum[carrier][(bin + 2) % 256]);
+      end
     end
-    for (int rank = 0; rank < 4; rank++) begin
+    // line 1 by score, lines 2 to 4 by rank; the lower bin wins a tie
+    for (int line = 0; line < 4; line++) begin
       best = -1;
       for (int bin = 0; bin < 256; bin++) begin
-        if (candidate[bin] && (best < 0 || score[bin] > score[best])) begin
+        if (candidate[bin] && (best < 0 || (line == 0 ? score[bin] > score[best] : rank[bin] > rank[best]))) begin
           best = bin;
         end
       end
-      chosen[rank] = best;
       if (best >= 0) begin
         candidate[best] = 1'b0;
-        words[rank + 1] = {8'(best), float24(score[best])};
+        words[line + 1] = {8'(best), float24(score[best])};
       end
     end
   endfunction
