@@ -164,7 +164,7 @@ $(BUILD)/%/8_global_route.odb: $(BUILD)/%/8_global_route.stamp
 
 # DETAILED ROUTE
 $(BUILD)/%/9_detail_route.stamp: $(BUILD)/%/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl \
-		flow/memory_clock.tcl flow/config/clock.tcl \
+		flow/memory_clock.tcl flow/clock_balance.tcl flow/config/clock.tcl \
 		$(ROUTE_COMMON) FORCE
 	$(stamp)
 
@@ -277,7 +277,9 @@ clean:
 
 # PROJECT CHECKS AND EQUIVALENCE
 include mk/checks.mk
+include mk/exceptions.mk
 include tools/equivalence.mk
 include mk/clock_check.mk
 include mk/signoff.mk
 include tools/benches.mk
+include mk/handoff.mk

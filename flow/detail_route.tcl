@@ -22,13 +22,32 @@ if {$violations > 0} {
 }
 puts "ROUTE antenna violations $violations"
 
+# REGISTER TREE ON EXTRACTED WIRES
+# Branches that the routed wires left early are trimmed towards the latest
+# register, and the trim buffers are routed; further rounds take what the
+# first left.
+source $flow_dir/config/clock.tcl
+source $flow_dir/memory_clock.tcl
+source $flow_dir/clock_balance.tcl
+extract_wires
+foreach clock_port $balanced_clocks {
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        global_route -start_incremental
+        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
+        detailed_placement
+        global_route -end_incremental
+        puts "CLOCK $clock_port round $round: $edits trim buffers"
+        if {!$edits} break
+        detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+        extract_wires
+    }
+}
+
 # MEMORY CLOCKS ON EXTRACTED WIRES
 # The tree stage trims the memory branch on placement estimates, and the
 # branch's long routed wires move the memories by up to 0.15 ns. On extracted
 # wires each memory outside a narrower window is trimmed again and the changed
 # nets are routed; further rounds take what the first left.
-source $flow_dir/config/clock.tcl
-source $flow_dir/memory_clock.tcl
 set memory_pins [find_memory_pins]
 if {[llength $memory_pins]} {
     extract_wires

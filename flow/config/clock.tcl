@@ -33,6 +33,19 @@ set memory_route_tolerance 0.06
 set memory_route_rounds 3
 set memory_trim_delay 0.08
 
+# REGISTER TREE ON EXTRACTED WIRES
+# After routing, branches whose registers are clocked more than the window
+# before the latest register get trim buffers, in at most three rounds. One
+# trim buffer ahead of a tree buffer moved its branch by about 0.12 ns at the
+# slow corner on extracted wires, so no branch is trimmed past the latest
+# register by a window smaller than that.
+set balanced_clocks {clk}
+set clock_pass_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
+set balance_window 0.12
+set balance_trim_cell sg13g2_buf_2
+set balance_trim_delay 0.12
+set balance_rounds 3
+
 # REPAIR
 # Hold is repaired with margin, since the memories' input hold grows with their
 # clock slew and extraction moves it.

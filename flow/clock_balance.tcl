@@ -1,0 +1,173 @@
+# REGISTER TREE ON EXTRACTED WIRES
+# The tree builder balances the registers on placement estimates, and the routed
+# wires move whole branches against each other by up to 0.1 ns. On extracted
+# wires, every branch whose earliest register lies more than the window before
+# the latest register gets trim buffers ahead of it, as high in the tree as the
+# branch's latest register allows.
+
+proc clock_cell_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_cell_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc passes_clock {inst} {
+    foreach pattern $::clock_pass_masters {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# At the slow corner, midway between early and late, kept for the round.
+proc register_arrival {iterm} {
+    if {![info exists ::sink_time($iterm)]} {
+        set ::sink_time($iterm) [clock_arrival [pin_name $iterm] slow]
+    }
+    return $::sink_time($iterm)
+}
+
+# Each node of the tree below the clock port, with its register loads and the
+# nodes it drives; the memory branch is left to its own trim.
+proc walk_clock_tree {net} {
+    set nodes {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match memory_clock* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+        if {[passes_clock $inst]} {
+            set output [clock_cell_output $inst]
+            if {$output eq "NULL"} continue
+            lappend nodes $inst
+            set ::clock_node_input($inst) [clock_cell_input $inst]
+            walk_clock_tree [$output getNet]
+            set ::clock_node_nodes($inst) $::walked_nodes
+            set ::clock_node_sinks($inst) $::walked_sinks
+        } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            lappend sinks $iterm
+        }
+    }
+    set ::walked_nodes $nodes
+    set ::walked_sinks $sinks
+}
+
+# Earliest and latest register below a node.
+proc clock_node_span {inst} {
+    set times [lmap iterm $::clock_node_sinks($inst) { register_arrival $iterm }]
+    foreach child $::clock_node_nodes($inst) {
+        lappend times {*}[clock_node_span $child]
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    set ::clock_node_min($inst) [tcl::mathfunc::min {*}$times]
+    set ::clock_node_max($inst) [tcl::mathfunc::max {*}$times]
+    return [list $::clock_node_min($inst) $::clock_node_max($inst)]
+}
+
+proc add_trim {load_pins count location} {
+    for {set step 0} {$step < $count} {incr step} {
+        insert_buffer -buffer_cell $::balance_trim_cell -load_pins $load_pins -location $location \
+            -buffer_name clock_balance_trim -net_name clock_balance_trim
+    }
+    incr ::balance_edits $count
+}
+
+proc location_of {inst} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# A branch is trimmed where it stands if its latest register stays before the
+# tree's latest once trimmed, and otherwise its parts are trimmed one by one,
+# down to the early registers of a leaf.
+proc balance_node {inst lower latest delay} {
+    if {![info exists ::clock_node_min($inst)]} return
+    set need [expr {$lower - $::clock_node_min($inst)}]
+    if {$need <= 0} return
+    set count [expr {int(ceil($need / $delay))}]
+    set room [expr {$latest - $::clock_node_max($inst)}]
+    set children $::clock_node_nodes($inst)
+    if {$count * $delay <= $room} {
+        add_trim [list [pin_name $::clock_node_input($inst)]] $count [location_of $inst]
+        puts [format "CLOCK trim %s %d, registers %.3f to %.3f ns" [$inst getName] $count $::clock_node_min($inst) $::clock_node_max($inst)]
+        return
+    }
+    foreach child $children {
+        balance_node $child $lower $latest $delay
+    }
+    set early {}
+    set times {}
+    foreach iterm $::clock_node_sinks($inst) {
+        set time [register_arrival $iterm]
+        if {$time < $lower} {
+            set count [expr {int(ceil(($lower - $time) / $delay))}]
+            if {$time + $count * $delay > $latest} continue
+            lappend early [pin_name $iterm]
+            lappend times $time
+        }
+    }
+    if {[llength $early]} {
+        set count [expr {int(ceil(($lower - [tcl::mathfunc::min {*}$times]) / $delay))}]
+        if {[tcl::mathfunc::max {*}$times] + $count * $delay > $latest} {
+            set count [expr {int(floor(($latest - [tcl::mathfunc::max {*}$times]) / $delay))}]
+        }
+        if {$count < 1} return
+        add_trim $early $count [location_of $inst]
+        puts [format "CLOCK trim %d registers of %s %d, from %.3f ns" [llength $early] [$inst getName] $count [tcl::mathfunc::min {*}$times]]
+    }
+}
+
+# One round on the current parasitics; returns the number of trim buffers added.
+proc balance_register_clocks {clock_port window delay} {
+    array unset ::clock_node_min
+    array unset ::clock_node_max
+    array unset ::sink_time
+    set ::balance_edits 0
+    set net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+    walk_clock_tree $net
+    set roots $::walked_nodes
+    set times {}
+    foreach root $roots {
+        lappend times {*}[clock_node_span $root]
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    set lower [expr {$latest - $window}]
+    puts [format "CLOCK %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $earliest $latest [expr {$latest - $earliest}]]
+    foreach {iterm time} [lrange [lsort -real -decreasing -stride 2 -index 1 [array get ::sink_time]] 0 5] {
+        set chain {}
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            set driver ""
+            foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+            if {$driver eq ""} break
+            lappend chain [$driver getName]
+            set input [clock_cell_input $driver]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+        puts [format "CLOCK latest %.3f %s via %s" $time [pin_name $iterm] [join [lrange $chain 0 6] " < "]]
+    }
+    foreach root $roots {
+        balance_node $root $lower $latest $delay
+    }
+    puts "CLOCK $clock_port $::balance_edits trim buffers added"
+    return $::balance_edits
+}
