@@ -140,6 +140,31 @@ proc output_net {inst} {
     return $net
 }
 
+# A net that drives nothing goes, with the tie cell or buffer that drives it,
+# and so on back along the buffer's input.
+proc prune_dead {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} return
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} return
+            set driver [$iterm getInst]
+        }
+        set next "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {![string match sg13g2_tie* $master] && ![string match sg13g2_buf_* $master]} return
+            if {[string match sg13g2_buf_* $master]} {
+                set next [[$driver findITerm A] getNet]
+            }
+            puts "SCAN removed $master [$driver getName]"
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 dict for {index flops} $chains {
     set source [[port_net "scan_in\[$index\]"] getNet]
     foreach inst $flops {
@@ -147,23 +172,12 @@ dict for {index flops} $chains {
         set source [output_net $inst]
     }
 
-    # The output port leaves the constant that drove it in the netlist for the
-    # chain's last flop.
+    # The output port leaves the constant that drove it in the netlist, through
+    # its port buffer, for the chain's last flop.
     set out [port_net "scan_out\[$index\]"]
     set old [$out getNet]
     $out disconnect
-    set readers [lmap iterm [$old getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set iterm
-    }]
-    if {![llength $readers] && ![llength [$old getBTerms]]} {
-        foreach iterm [$old getITerms] {
-            if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$iterm getInst]
-            }
-        }
-        odb::dbNet_destroy $old
-    }
+    prune_dead $old
     $out connect $source
     puts "SCAN chain $index clock [lindex $chain_ports $index] flops [llength $flops]"
 }
