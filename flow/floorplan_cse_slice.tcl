@@ -139,6 +139,20 @@ foreach place $macro_places {
     create_blockage -region $region -max_density $pin_edge_density
 }
 
+# MOUTH CORNERS
+# Wires from the channels turn into the bands beside each mouth, across the band's
+# first rows. Cells there are spread thinner, so that those rows keep tracks for
+# the turns.
+foreach place $macro_places {
+    set box [[lindex $place 0] getBBox]
+    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
+    foreach {low high} [list [expr {max(0.0, $y0 - $corner_depth)}] $y0 $y1 [expr {min($height, $y1 + $corner_depth)}]] {
+        if {$high - $low < 1.0} continue
+        create_blockage -region [list $x0 $low [expr {$x0 + $corner_width}] $high] -max_density $corner_density
+        create_blockage -region [list [expr {$x1 - $corner_width}] $low $x1 $high] -max_density $corner_density
+    }
+}
+
 # PINS
 proc place_pins_by_plan {} {
     set width [expr {[[$::block getDieArea] xMax] / double($::dbu)}]

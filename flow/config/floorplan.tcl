@@ -27,6 +27,11 @@ set min_band_rows 20
 # the band in front of each channel stay free of cells.
 set mouth_clearance 24.0
 
+# Beside each mouth, cells fill at most this share of the band's first rows.
+set corner_width 48.0
+set corner_depth 60.0
+set corner_density 40
+
 # In front of each macro's pin edge, cells fill at most this share of the rows.
 set pin_edge_depth 30.0
 set pin_edge_density 60
