@@ -252,12 +252,128 @@ zero.
 
 For each carrier the search finds, in the sums P[0..255] of the dwell, the
 candidates k that are local maxima, P[k] > P[k-1] and P[k] >= P[k+1] with bin
-indices modulo 256. In MODE_ENV only k = 1..127 are candidates, and in MODE_SQ
-and MODE_QUAD all k are. Mode 3 is treated as MODE_ENV, as in the
-nonlinear unit. The score of a candidate is
-P[k] + max(P[k-1], P[k+1]), 33 bits. The four candidates with the highest
-scores are kept in falling order of score, and of two equal scores the lower
-bin comes first. A score is never 0, since a local maximum is at least 1.
+indices modulo 256. In MODE_ENV only k = 2..127 are candidates, and in MODE_SQ
+and MODE_QUAD all k are. Mode 3 is treated as MODE_ENV, as in the nonlinear
+unit. Each candidate has a score and a rank:
+
+- score S = P[k] + max(P[k-1], P[k+1]), 33 bits, at least 1
+- rank R = S - P[k-2] - P[k+2] in MODE_ENV, and R = S in the other modes
+
+Line 1 is the candidate with the highest score. Lines 2 to 4 are the three
+other candidates with the highest ranks, in falling order of rank. Of two
+equal scores or ranks the lower bin comes first. Every line reports its
+score, so in MODE_SQ and MODE_QUAD the four lines are the four highest
+scores.
+
+The rank serves the \|x\|^2 dwell. Its continuous part, the self-noise of
+the symbols, is a broad hump that peaks near half the symbol rate. At
+roll-off 0.2 the symbol-rate line is about as high as the top of the hump
+and stands on a background several times lower. The hump's local maxima have
+a neighbour of almost their own height, so their scores beat the line's at
+every dwell length, while the line is narrow and its bins two away hold only
+its background. R takes that background out, and the highest ranks go to
+narrow lines.
+
+Line 1 stays the highest score because the classifier reads its value as the
+strength of the envelope's variation. Bin 1 cannot rise above bin 0 for the
+non-negative \|x\|^2, so it is no loss as a candidate, and leaving it out
+keeps both bins two away inside the bins the search holds.
+
+Every P is below 2^32, so S and P[k-2] + P[k+2] are at most 2^33 - 2 and R
+lies in -(2^33 - 3) to 2^33 - 2. The search stores R + 2^33, which is 3 to
+2^34 - 2 in 34 bits and compares unsigned, and the sum of the two bins is
+formed in 33 bits before it is taken from the score. Neither can overflow.
+
+The test unit finds at most one candidate per pair of bins and passes it with
+its score and the sum P[k-2] + P[k+2] to the line list in the next cycle.
+The list holds line 1 and lines 2 to 4, each with its rank, score and bin. A
+candidate with a higher score than line 1 takes its place and sends the old
+line 1 into lines 2 to 4 by its rank, and any other candidate goes there
+itself. In MODE_ENV only the low halves hold candidates, and the window of
+the test moves only with them. It then holds bins 2j - 4 to 2j - 1 when the
+words of pairs 2j and 2j + 1 arrive, and the unit tests bins 2j - 2 and
+2j - 1, whose bins two away are all present. The search reads the same
+groups in every mode, so its timing does not depend on the mode.
+
+The model test ``tests/model/rate_line_tb.sv`` counts how often the
+\|x\|^2 dwell's list holds the symbol-rate line (a listed bin within one
+bin of the line). Each roll-off has 36 carriers: BPSK, QPSK, 8PSK and 16-QAM
+at -3, -15 and -30 dBFS, lines from 16 to 120 bins (1.02 to 7.62 MBd) and
+offsets from -4 to +4 bins on fixed low-discrepancy sequences, 30 dB
+signal-to-noise ratio, the gain from a one-frame estimate and ACC_SHIFT 6.
+The dwells of 64, 256, 1,024 and 4,096 frames are the first frames of one
+run. The table gives the carriers, of 36, with the line among the four,
+as line 1, and as line 1 or 2, for seeds 1, 2 and 3 at commit c392230:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 25 25 26
+
+   * - Roll-off
+     - Frames
+     - In the list
+     - Line 1
+     - Line 1 or 2
+   * - 0.2
+     - 64
+     - 35, 35, 34
+     - 2, 2, 2
+     - 32, 33, 32
+   * - 0.2
+     - 256
+     - 36, 36, 36
+     - 2, 2, 2
+     - 36, 36, 35
+   * - 0.2
+     - 1,024
+     - 36, 36, 36
+     - 2, 2, 2
+     - 35, 35, 36
+   * - 0.2
+     - 4,096
+     - 36, 36, 36
+     - 2, 2, 2
+     - 36, 36, 36
+   * - 0.35
+     - 64
+     - 36, 36, 36
+     - 29, 26, 28
+     - 36, 36, 36
+   * - 0.35
+     - 256 to 4,096
+     - 36, 36, 36
+     - 30 to 32
+     - 36, 36, 36
+   * - 0.5
+     - 64
+     - 36, 36, 36
+     - 36, 35, 36
+     - 36, 36, 36
+   * - 0.5
+     - 256 to 4,096
+     - 36, 36, 36
+     - 36, 36, 36
+     - 36, 36, 36
+
+Ranked by score alone (the model of commit 8e09fc7, same test and seeds) the
+list held the line at roll-off 0.2 for only 4 to 13 of 36 carriers, and at
+0.35 for 31 to 35. The test fails when a figure falls below the least of the
+three seeds: at roll-off 0.2, 34, 36, 36 and 36 in the list and 32, 35, 35
+and 36 as line 1 or 2 for 64 to 4,096 frames. For lines of 32 bins and up
+(29 of the 36 carriers) every seed has the line in the list at every length
+and as line 1 or 2 from 256 frames on (28 of 29 at 64 frames).
+
+What remains:
+
+- Line 1 is still the highest score, which at roll-off 0.2 is nearly always
+  a maximum of the hump, so the rate bin of the census record (line 1) is
+  the symbol rate for only 2 of those 36 carriers. The symbol-rate line is
+  then line 2.
+- Below the test's 16 bins, at roll-off 0.2, the line sits on the steep
+  side of the hump and can be no local maximum at all, which no ranking can
+  mend. The test does not cover that range.
+- Where the line lies exactly half-way between two bins the listed bin can
+  be either of them.
 
 After a carrier has been searched the search sends its six words and then
 moves to the next carrier. The words are those of the peak stream

@@ -227,6 +227,25 @@ score at low symbol rates. Balance recovers most of the roll-off's share, and
 the rest overlaps by 0.2 dB at 2 and 4 MBd. Software that knows the roll-off
 of its carriers can move QPSK.
 
+The peak search ranks lines 2 to 4 of the \|x\|^2 dwell by their height
+over the bins two away, and line 1 stays the highest score. The features
+read line 1 only, so they did not move: at commit c392230 the derivation
+printed the same feature for every carrier of the grid, the same defaults
+and the same 11 misreads.
+
+The other words of the three dwells do not separate those 11. Eight are QPSK
+at 1 MBd and roll-off 0.2 with offsets of 5 and 7.9 kHz, which put the x^4
+line 0.3 and 0.5 bin from a bin centre, and three are 16-QAM at 3 bins. No
+word tells where a line sits between bins, so nothing can take the half-bin
+loss back. In an exploratory run of the model at that commit, over the
+grid's 288 QPSK and 16-QAM carriers with the derivation's seeds, the best
+single threshold on balance left 8 of them on the wrong side. Correcting
+quad by the symbol-rate line itself, which the list now holds, instead of by
+line 1 left 57 of the 284 carriers that list it on the wrong side. Adding to
+balance half the ratio of the x^4 line to the next x^4 line left 7, one
+carrier better, which we do not take for a rule. The rules therefore stay as
+they are.
+
 Kurtosis alone would leave ASK and BPSK 4.1 dB apart the wrong way: ASK at
 -3 dBFS clips in the 12-bit input, and a 2-ASK carrier whose estimate frame
 held few ones gets one gain step too many and saturates x^4. Its envelope is

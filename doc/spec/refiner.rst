@@ -256,11 +256,19 @@ run within the figures. The model test is ``tests/model/refiner_lock_tb.sv``
 list ``refiner_rtl.f``). Both take ``+seed=N`` and exit with an error on any
 failure.
 
-At roll-off 0.2 the line was among the four lines of the dwell's peak list
-for only 12 of those 180 carriers (166 of 180 at 0.35, all at 0.5), since
-local maxima of the self-noise below the line score higher. The tests
-therefore form the line score at the start bin from the dwell's sums, as the
-peak search scores a line.
+The peak search ranks lines 2 to 4 of the \|x\|^2 dwell by their height
+over the bins two away (Accumulator and peak search, Peak search), so that
+the symbol-rate line is listed at every roll-off. Over the same 20 seeds at
+commit c392230 the dwell's list held a bin within one bin of the line for
+all 540 carriers. For 3 of them the listed bin is the line's other
+neighbour, not the start bin: the lines at 56.496, 57.503 and 108.500 bins
+lie half-way between two bins. Ranked by score alone, the list had held the
+line at roll-off 0.2 for only 12 of those 180 carriers (166 of 180 at 0.35,
+all at 0.5), since the local maxima of the self-noise scored higher. Line 1
+is still the highest score, so at roll-off 0.2 the line is nearly always
+line 2, and at 0.5 line 1. The tests form the line score at the start bin
+from the dwell's sums, as the peak search scores a line, so that the lock
+figures do not rest on the list.
 
 Outside that range the default gains are not specified. Below bin 32 at
 roll-off 0.2 the self-noise per bin relative to the line grows as the symbol
