@@ -85,6 +85,31 @@ puts [format "FLOORPLAN top cells %.0f um2, scan adds %.0f, final estimate %.0f,
     $top_cells $top_scan $top_final $top_row_area]
 lassign [derive_slice_width $stack $row_area_needed $top_row_area] width height top
 lassign [slice_stack $width $stack $row_area_needed] height macro_places band_places
+
+# FROZEN OUTLINE
+# The outline stands as it was frozen with the RTL. The bands then share the
+# largest row area whose stack fits the frozen height, and the last macro moves
+# up to the outline's edge.
+if {[info exists frozen_outline($level)]} {
+    lassign $frozen_outline($level) width frozen_height
+    set low 0.0
+    set high [expr {2.0 * $row_area_needed}]
+    for {set step 0} {$step < 40} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {[lindex [slice_stack $width $stack $middle] 0] <= $frozen_height + 1e-6} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    lassign [slice_stack $width $stack $low] height macro_places band_places
+    lassign [lindex $macro_places end] inst x last_y orient
+    lset macro_places end [list $inst $x [expr {$last_y + $frozen_height - $height}] $orient]
+    puts [format "FLOORPLAN frozen outline %.2f x %.2f um: rows for %.0f um2 where %.0f are needed" \
+        $width $frozen_height $low $row_area_needed]
+    set height $frozen_height
+    set top [top_outline $width $height $top_row_area]
+}
 foreach band $band_places {
     lassign $band what rows start end
     puts [format "FLOORPLAN band %s share %.3f rows %d from %.2f to %.2f" $what $share($what) $rows $start $end]

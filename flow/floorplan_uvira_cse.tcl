@@ -15,6 +15,12 @@ set slice_channel $channel
 if {$slice_channel < 0.0 || $slice_channel > 20.0} {
     error [format "channel between slices %.2f um is outside 0 to 20 um" $slice_channel]
 }
+if {[info exists frozen_outline($level)]} {
+    lassign $frozen_outline($level) frozen_width frozen_height
+    if {abs($width - $frozen_width) > 0.005 || abs($height - $frozen_height) > 0.005} {
+        error [format "outline %.2f x %.2f um differs from the frozen %.2f x %.2f um" $width $height $frozen_width $frozen_height]
+    }
+}
 set memories [macros_of RM_IHPSG13_1P_256x32*]
 lassign [master_size [[[lindex $memories 0] getMaster] getName]] memory_width memory_height
 puts [format "FLOORPLAN top %.2f x %.2f um, area %.3f mm2, aspect %.3f, slice pitch %.2f, channels %.2f um, strap pitch %.2f, band rows %d" \

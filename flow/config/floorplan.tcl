@@ -39,9 +39,12 @@ set pin_edge_density 60
 # SLICE BANDS
 # Cells are counted into bands by instance name, read without brackets and escapes.
 # Only registers keep their names, so the shares follow the registers' area.
+# The peak search is placed by its stream pins on the north edge, in lane 1's
+# band (three quarters of its registers in the layout of commit 90ba97d).
 set band_patterns(lane0) {*lane0.* u_front.* u_capture.g_slot[0-3].*}
-set band_patterns(accumulator) {u_acc.* u_accumulator.* u_ctrl.* u_regs.*}
-set band_patterns(lane1) {*lane1.* u_capture.g_slot[4-7].*}
+set band_patterns(accumulator) {u_acc.u_pipe* u_acc.gen_lane* u_acc.u_clear* u_acc.u_arbiter* u_acc.u_bank*
+    u_acc.sat* u_acc.frame* u_acc.phase* u_ctrl.* u_regs.*}
+set band_patterns(lane1) {*lane1.* u_capture.g_slot[4-7].* u_acc.u_peak*}
 set band_default_share(lane0) 0.45
 set band_default_share(accumulator) 0.15
 set band_default_share(lane1) 0.40
@@ -58,6 +61,12 @@ set pin_groups(north_east) {pk_* tap_*}
 # number of pitches apart, so the top's straps land on every slice's pins.
 set strap_pitch_target 87.12
 set slice_channel_least 10.08
+
+# FROZEN OUTLINES
+# Both outlines were frozen with the RTL at commit ca8c68b, and the
+# specification's limits hold their die areas.
+set frozen_outline(cse_slice) {958.08 1995.84}
+set frozen_outline(uvira_cse) {3872.64 2422.98}
 
 # TOP OUTLINE
 set aspect_min 1.5
