@@ -1,7 +1,9 @@
 KIT_OUT := build/kit
 KIT_SELFTEST := $(KIT_OUT)/selftest
+ECO_TRIAL_OUT := build/eco_trial
+ECO_LEVELS := cse_slice uvira_cse
 
-.PHONY: kit-update kit-update-selftest
+.PHONY: kit-update kit-update-selftest eco-budget eco-budget-selftest
 
 # KIT UPDATE
 # Copies of the kit's cell Liberty, cell and technology LEF, layer RC and
@@ -46,3 +48,36 @@ kit-update-selftest:
 	@test ! -e $(KIT_SELFTEST)/out || { echo "kit-update-selftest: FAIL the broken kit wrote files"; exit 1; }
 	@grep FAIL $(KIT_SELFTEST)/kit_update.log
 	@echo "kit-update-selftest: the broken kit failed as expected"
+
+# ECO BUDGET
+# Each level's ECO'd DEF against its start: no banned instance left, and at most
+# 3% of the start's instances added or resized beyond the swaps.
+ECO_START_DEF_cse_slice ?= build/flow/cse_slice/final.def
+ECO_START_DEF_uvira_cse ?= build/flow/uvira_cse/final.def
+ECO_DEF_cse_slice ?= build/eco/cse_slice/final.def
+ECO_DEF_uvira_cse ?= build/eco/uvira_cse/final.def
+
+eco-budget:
+	@$(PYTHON_EXE) scripts/eco_budget $(foreach level,$(ECO_LEVELS),--level $(level) $(ECO_START_DEF_$(level)) $(ECO_DEF_$(level)))
+
+# SELF TEST
+# One banned cell left with 4% added, and a DEF cut off in its components, must
+# fail; both banned cells swapped with 3% added must pass.
+ECO_CASES := tests/cases/eco_budget
+ECO_BUDGET_EXPECT := 'level=eco_over verdict=FAIL banned_left=1 ' 'over the budget of 3 (3% of 100)' \
+	'level=eco_truncated verdict=FAIL unreadable input'
+
+eco-budget-selftest:
+	@mkdir -p $(ECO_TRIAL_OUT)
+	@if $(PYTHON_EXE) scripts/eco_budget --level eco_over $(ECO_CASES)/start.def $(ECO_CASES)/eco_over.def \
+			--level eco_truncated $(ECO_CASES)/start.def $(ECO_CASES)/eco_truncated.def \
+			> $(ECO_TRIAL_OUT)/eco_budget_selftest.log 2>&1; then \
+		echo "eco-budget-selftest: FAIL the bad cases passed"; exit 1; fi
+	@for expected in $(ECO_BUDGET_EXPECT); do \
+		grep -q -F "$$expected" $(ECO_TRIAL_OUT)/eco_budget_selftest.log || { \
+			cat $(ECO_TRIAL_OUT)/eco_budget_selftest.log; echo "eco-budget-selftest: FAIL no '$$expected'"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/eco_budget --level eco_within $(ECO_CASES)/start.def $(ECO_CASES)/eco_within.def \
+		|| { echo "eco-budget-selftest: FAIL the case within the budget failed"; exit 1; }
+	@grep 'FAIL' $(ECO_TRIAL_OUT)/eco_budget_selftest.log
+	@echo "eco-budget-selftest: the bad cases failed as expected"
