@@ -3,7 +3,7 @@ KIT_SELFTEST := $(KIT_OUT)/selftest
 ECO_TRIAL_OUT := build/eco_trial
 ECO_LEVELS := cse_slice uvira_cse
 
-.PHONY: kit-update kit-update-selftest eco-budget eco-budget-selftest
+.PHONY: kit-update kit-update-selftest eco-trial eco-budget eco-budget-selftest
 
 # KIT UPDATE
 # Copies of the kit's cell Liberty, cell and technology LEF, layer RC and
@@ -48,6 +48,16 @@ kit-update-selftest:
 	@test ! -e $(KIT_SELFTEST)/out || { echo "kit-update-selftest: FAIL the broken kit wrote files"; exit 1; }
 	@grep FAIL $(KIT_SELFTEST)/kit_update.log
 	@echo "kit-update-selftest: the broken kit failed as expected"
+
+# TRIAL ON THE START DATABASE
+# Both levels and the flat design on the old and the updated kit, each corner
+# and mode, before and after the banned cells are swapped. It reads the flow's
+# final layouts and never rebuilds them.
+eco-trial: kit-update
+	@mkdir -p $(ECO_TRIAL_OUT)
+	@PNR_RUN='$(PNR_RUN)' CHECK_RUN='$(CHECK_RUN)' PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+		scripts/eco_trial --out $(ECO_TRIAL_OUT) --kit $(KIT_OUT) > $(ECO_TRIAL_OUT)/eco_trial.log 2>&1; status=$$?; \
+		grep ' estimate \|^eco_trial: ' $(ECO_TRIAL_OUT)/eco_trial.log; exit $$status
 
 # ECO BUDGET
 # Each level's ECO'd DEF against its start: no banned instance left, and at most

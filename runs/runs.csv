@@ -31,3 +31,7 @@ memory branch trimmed on extracted wires,cse_slice,2,final,,,0.313,0.000,0.051,9
 memory branch trimmed on extracted wires,uvira_cse,2,final,,,0.519,0.000,0.119,2 tracks,0,3872.64 x 2422.98,41.6,clock_tree.rst
 repairs on extracted wires only where needed,uvira_cse,2,final,,,0.551,0.000,0.057,2 tracks,0,3872.64 x 2422.98,41.4,clock_tree.rst
 slice sign-off (SIGNOFF PASS),cse_slice,2,sign-off,36021,,0.138,0.000,0.048,,0,958.08 x 1995.84,66.5,signoff_slice.rst
+kit-update trial: start layout on the updated kit,cse_slice,2,final,,,-0.097,-0.173,0.046,,,958.08 x 1995.84,,eco_trial.rst
+kit-update trial: start layout on the updated kit,uvira_cse,2,final,,,-0.047,-0.090,0.085,,,3872.64 x 2422.98,,eco_trial.rst
+kit-update trial: banned cells swapped without repair,cse_slice,2,final,,,-0.097,-0.173,-0.154,,,958.08 x 1995.84,,eco_trial.rst
+kit-update trial: banned cells swapped without repair,uvira_cse,2,final,,,-0.047,-0.090,0.025,,,3872.64 x 2422.98,,eco_trial.rst
