@@ -199,8 +199,8 @@ A frame macro's write data takes a hold time of 0.376 ns at the fast corner,
 so it must arrive well after the registers' clock, and the hold repair had put
 delay cells on those paths. Once they become buffers, 205 of the slice's 452
 memory inputs miss hold at the fast corner, by up to 0.154 ns, and 49 at the
-typical corner; flat, 800 of 1,894. Every failing hold endpoint in the slice
-but two is a memory input: write data of the frame macros (125) and of the
+typical corner; flat, 800 of 1,894. Of the slice's 207 failing hold endpoints,
+205 are memory inputs: write data of the frame macros (125) and of the
 accumulator banks (67), and 13 addresses. The worst:
 
 ::
@@ -232,6 +232,72 @@ What this means for the ECO
   on the multiply and on the top's register read.
 - sg13g2_mux2_2 is one site wider than sg13g2_mux2_1, so 25 swaps in the slice
   and one at the top need room beside them.
+
+Layouts rebuilt at commit c5870dd
+---------------------------------
+
+After the trial above, build/flow was rebuilt from commit c5870dd (new peak
+search, register tree balanced on extracted wires, scan outputs without their
+port buffers). Those layouts have not had a whole sign-off. We ran the trial
+script on copies of them (``scripts/eco_trial --flow``), and ``signoff run
+--only corners,slack`` on the slice with a configuration that adds to the
+slice's own three [[corner]] entries, each with the updated Liberty and the
+updated rules, and the updated technology LEF under [platform]. Sign-off gave
++0.078 ns setup at the slow corner and +0.067 ns hold at the fast corner; the
+trial gives +0.077 and +0.067 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design, kit, state
+     - Setup WNS
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - Slice, old, start
+     - +0.215
+     - +0.177
+     - +0.114
+     - +0.055
+   * - Slice, new, start
+     - +0.077
+     - +0.232
+     - +0.147
+     - +0.067
+   * - Slice, new, swapped
+     - +0.077
+     - +0.010
+     - -0.030 (31 endpoints)
+     - -0.053 (54 endpoints)
+   * - Top, new, start
+     - +0.641
+     - +0.292
+     - +0.191
+     - +0.098
+   * - Top, new, swapped
+     - +0.655
+     - +0.188
+     - +0.093
+     - +0.045
+   * - Flat, new, start
+     - +0.077
+     - +0.244
+     - +0.154
+     - +0.053
+   * - Flat, new, swapped
+     - +0.077
+     - +0.028
+     - -0.023 (42 endpoints)
+     - -0.049 (204 endpoints)
+
+These layouts hold 303 banned instances in the slice (16, 127 and 117 of the
+three delay cells and 43 sg13g2_mux2_1) and 17 at the top (1, 15 and 1, no
+sd1_1). Setup meets on the updated kit at both levels. The slice's memories are
+clocked 0.300 to 0.392 ns early at the fast corner, so once swapped only 32 of
+its memory inputs miss hold (two of them by less than 1 ps), by up to 0.053 ns,
+and padding them takes about 30 buffers. The other 22 failing endpoints are the
+front end's input registers (``u_front.ingress_i`` and ``ingress_q``, fed from
+the stream ports), at up to -0.050 ns.
 
 Not checked
 -----------
