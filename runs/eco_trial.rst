@@ -226,8 +226,8 @@ macro, so the repair costs no setup there. 290 instances are 0.7% of the slice's
 What this means for the ECO
 ---------------------------
 
-- Hold at the fast corner, on the frame macros' write data, is the main repair
-  in the slice; the top's own paths keep hold once swapped.
+- Hold at the fast corner, on the memories' write data, is the main repair in
+  the slice; the top's own paths keep hold once swapped.
 - Setup at the slow corner needs two endpoints mended in each level, by sizing
   on the multiply and on the top's register read.
 - sg13g2_mux2_2 is one site wider than sg13g2_mux2_1, so 25 swaps in the slice
@@ -238,8 +238,8 @@ Layouts rebuilt at commit c5870dd
 
 After the trial above, build/flow was rebuilt from commit c5870dd (new peak
 search, register tree balanced on extracted wires, scan outputs without their
-port buffers). Those layouts have not had a whole sign-off. We ran the trial
-script on copies of them (``scripts/eco_trial --flow``), and ``signoff run
+port buffers). No whole sign-off had run on them when we timed them. We ran
+the trial script on copies of them (``scripts/eco_trial --flow``), and ``signoff run
 --only corners,slack`` on the slice with a configuration that adds to the
 slice's own three [[corner]] entries, each with the updated Liberty and the
 updated rules, and the updated technology LEF under [platform]. Sign-off gave
