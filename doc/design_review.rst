@@ -205,6 +205,117 @@ Second reading (R2)
        did cost 36 to 42 cycles a frame and was fixed.
      - Workload run measures inside one dwell.
 
+Frozen outline and peak ranking (R3)
+------------------------------------
+
+The frozen outline and the rank of lines 2 to 4 in MODE_ENV were reviewed in
+the same way, from the floorplan and peak search sections. Model figures come
+from the model's peak search on carriers of the project's carrier generator
+(its seed given per case) with the gain from a one-frame estimate and
+ACC_SHIFT 6, at commit ca3737d, whose model and RTL are those of commit
+1a42b2f. Layout figures come from the slice routed with the floorplan of
+commit c5870dd. A fix marked open has not landed.
+
+We also worked through the arithmetic and the search's timing and found no
+fault there. The rank stays in 3 to 2^34 - 2 once offset, as stated. In
+MODE_ENV the last group's swapped words give bins 126 and 127 their bins 128
+and 129, and the accumulator unit bench (``acc_tb``, seed 1) matched the rank
+rule at every bin with 1,694 cycles a search at full ``pk_ready``. The search
+falls between dwells, so it does not enter the 550-cycle frame interval, which
+is measured within one dwell (R2.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3.1
+     - The frozen outline no longer holds the slice at 66%. The rank added
+       19,247 um2 of synthesized cells after the freeze. The floorplan now
+       prints ``rows for 1052544 um2 where 1086690 are needed``, and the
+       routed slice fills 67.95% of its 1,057,490 um2 of rows, against 66.5%
+       at the freeze and 0.05 points under the floorplan check's 68.0%
+       limit. Inside the macro span and more than 60 um from the pin edges,
+       cells fill 76.6% of lane 0's band, 82.2% of the accumulator band and
+       76.1% of lane 1's. The specification's rule would give a slice about
+       40 um taller, near 1.95 mm2, and a die near 9.54 mm2, above the
+       frozen goals of 1,912,200 and 9,383,400 um2.
+     - medium
+     - Open. Take about 20,500 um2 of synthesized cells with scan out of the
+       slice, about what the rank added, or reopen the outline and its
+       goals. The floorplan section and the RTL freeze record still give
+       66.4% and 66.5% and must give the current figure.
+     - Floorplan check (utilization of the routed slice) and the
+       floorplan's rows-needed line, which must not exceed the rows placed.
+   * - R3.2
+     - The symbol-rate line that the rank brings into lines 2 to 4 of the
+       \|x\|^2 dwell is lost after the census. The peak list then holds the
+       x^4 dwell, and the result table keeps only line 1, which gives the
+       record's coarse symbol-rate bin, the default start bin of REFk_CTRL
+       and, by its score, TAP_SHIFT. For BPSK at roll-off 0.2 with its line
+       at bin 100, -15 dBFS and 64 frames (seed 51), line 1 is bin 66 (score
+       2,198) and line 2 bin 100 (score 1,224). The record reports bin 66,
+       and a refiner started there is clamped to bins 65 to 67. With the
+       line at bin 40 (BPSK seed 31, 16-QAM seed 33), line 1's score gives
+       TAP_SHIFT 2 where the line's own gives 1, which puts the tap
+       amplitude in [16, 32) instead of [32, 64). The refiner section's
+       advice to start from the highest-ranked line cannot be followed
+       once the x^2 dwell's words are in, and no word tells whether line 1
+       is a line of its own.
+     - high
+     - Open. Keep the \|x\|^2 dwell's highest-ranked line of all four in a
+       word that survives the census (peak list word 8n + 6 is free), and
+       take the record's rate bin, the default start bin and TAP_SHIFT from
+       it.
+     - Open. A testbench census of a roll-off 0.2 BPSK carrier with its
+       line at bin 100, in which the record's rate bin and the start bin of
+       a refiner restarted with start bin 0 lie within one bin of 100.
+   * - R3.3
+     - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
+       the mirror of P[127], so a line at bin 127 loses its own power. For
+       BPSK at roll-off 0.2, line at 127.0 bins, offset 1.3 bins, -15 dBFS
+       and 256 frames (seed 47), bin 127 scores 5,282 and ranks -141, and
+       the list is bins 72, 48, 79 and 89. Over 12 carriers per position
+       (BPSK, QPSK, 8PSK and 16-QAM, three seeds each), lines at 126.7 to
+       127.2 bins were listed for 6 to 10, and lines at 120, 126.4 to 126.6,
+       127.3 and 127.4 bins for all 12. With 2 P[125] as the background at
+       k = 127 all 12 were listed from 126.4 to 127.4 bins. A line at 127.5
+       bins (8.09 MBd, inside the model section's range) was listed for none
+       under either ranking, because bin 128 is no candidate. At k = 2 the
+       rank takes away the DC bin, so a line there can only be line 1.
+     - medium
+     - Open. At k = 127 take 2 P[125] as the background (in the last group,
+       the bin below instead of bin 129), and state the \|x\|^2 line range
+       as the search lists it, up to about 127.4 bins (8.09 MBd).
+     - Open. The rate line model test with lines up to 127.4 bins, and an
+       accumulator unit bench case with a spectrum mirrored about bin 128.
+   * - R3.4
+     - The interface document still gives peak words 1 to 4 by falling
+       score (``pk_index`` and the peak word table), while the search sends
+       lines 2 to 4 by falling rank. For BPSK at roll-off 0.2 with its line
+       at bin 40 and 64 frames (seed 31), index 2 is bin 40 with score
+       2,048 and index 3 bin 20 with score 5,251. A bench written from the
+       interface document fails on the RTL.
+     - medium
+     - Open. The interface document gives index 1 as the highest score and
+       indices 2 to 4 by falling rank, with the rank of MODE_ENV.
+     - Accumulator unit bench ``acc_tb``, which checks the order of the
+       accumulator section.
+   * - R3.5
+     - The peak search section argues that bin 1 cannot rise above bin 0
+       for the non-negative \|x\|^2. In the fixed-point transform it can,
+       and 7,585 of 200,000 random non-negative frames (seed 5) gave P[1] or
+       P[255] above P[0], for example P[0] = 1 and P[1] = 2.
+     - low
+     - No design change. It happened only with P[0] of 4 or less, which
+       ACC_SHIFT 6 removes, and a line at bin 1 lies below the stated range.
+       The sentence should rest on the range.
+     - None needed.
+
 Minor findings
 --------------
 
