@@ -93,7 +93,9 @@ model and use one thread.
      - pass
      - 2.2
    * - ``refiner_rtl_tb``
-     - refiner RTL against the bit-exact loop model (525,340 samples)
+     - refiner RTL against the bit-exact loop model (525,340 samples); the
+       loop from the NCO phase read to the frequency word write at most 6
+       cycles
      - pass
      - 1.1
    * - ``classifier_rtl_tb``
@@ -148,7 +150,7 @@ since all of them together take under two minutes.
 Bad inputs
 ----------
 
-``make benches-selftest`` runs three bad inputs through the same judging, and each
+``make benches-selftest`` runs four bad inputs through the same judging, and each
 failed with its cause in the log:
 
 - ``lane_tb`` with a test that it does not know: ``BENCH FAIL (2 errors)`` and an
@@ -157,6 +159,9 @@ failed with its cause in the log:
   reached``
 - ``top_records_tb`` without the 256x32 memory model: the build stops on the
   missing ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+- ``refiner_rtl_tb`` with ``+loop_extra_cycle``: ``loop: tap read the phase
+  in cycle 14, frequency word written at the end of cycle 19: 7 cycles,
+  limit 6``, at commit 5d35680
 
 Not run
 -------
