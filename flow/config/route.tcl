@@ -15,6 +15,8 @@ set route_hold_margin 0.05
 
 # REPAIR ON EXTRACTED WIRES
 set route_repair_rounds 2
+set route_hold_floor 0.02
+set route_electrical_margin 10
 
 # ANTENNAS
 # A diode beside each slice input at the top: the slice's abstract has no antenna
