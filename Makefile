@@ -283,3 +283,4 @@ include mk/clock_check.mk
 include mk/signoff.mk
 include tools/benches.mk
 include mk/handoff.mk
+include mk/eco.mk
