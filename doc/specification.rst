@@ -353,6 +353,11 @@ The main sizes follow from the macros and the cell area:
   strip of rows stands on each side of the stack, outside the channels, for
   its whole height. The channels stay free of cells beside the macros. The
   bands share the rows that the strips leave by the area of their registers.
+  The peak search counts into lane 1's band, where the placer puts it by its
+  stream pins on the north edge.
+- Mouth corners: the channel wires turn into the bands beside each channel
+  mouth, so the first 60 um of band rows there, 48 um wide at each macro
+  corner, are filled to at most 40%.
 
 Top
 ~~~
@@ -419,6 +424,15 @@ their channels set the least slice width. Turning the macros (R90) puts a
 lane's read and write pins on one long edge and lengthens its loop, and a
 2 x 2 arrangement of slices sends two streams and two slices' results over
 other slices, so both were rejected.
+
+The outline was frozen with the RTL at commit ``ca8c68b``, and the
+specification's limits hold both die areas (1,912,200 um2 for the slice and
+9,383,400 um2 for the die). The floorplan still prints the outline that the
+rule gives, but places the frozen one, and the bands share the largest row
+area that fits the frozen height. The peak search's rank of lines 2 to 4 (see
+the accumulator section) added 19,247 um2 of cells after the freeze, so the
+routed slice uses 68.0% of its rows against the 66% target. By the rule the
+slice would have grown about 40 um taller and the die past its limit.
 
 Power grid
 ----------
