@@ -256,7 +256,8 @@ package cse_model_pkg;
   // mod 256) scored S = P[k] + max(P[k-1], P[k+1]). Line 1 is the candidate
   // of highest score. Lines 2 to 4 are the three others of highest rank, and
   // an equal score or rank puts the lower bin first. In MODE_ENV the
-  // candidates are k = 2..127 and the rank is S - P[k-2] - P[k+2]; in MODE_SQ
+  // candidates are k = 2..127 and the rank is S - P[k-2] - P[k+2], but at
+  // k = 127 it is S - 2 P[125], since P[129] mirrors P[127] in |x|^2; in MODE_SQ
   // and MODE_QUAD every k is a candidate and the rank is S. Every line's word
   // carries its score; words 1 to 4 of a missing line are 0.
   function automatic bit ahead(input longint value, input int bin, input longint other_value, input int other_bin);
@@ -274,6 +275,7 @@ package cse_model_pkg;
     int last;
     longint previous;
     longint following;
+    longint above;
     env = (mode != MODE_SQ) && (mode != MODE_QUAD);
     first = env ? 2 : 0;
     last = env ? 127 : 255;
@@ -282,7 +284,8 @@ package cse_model_pkg;
       following = sums[(k + 1) % BINS];
       candidate[k] = k >= first && k <= last && sums[k] > previous && sums[k] >= following;
       score[k] = sums[k] + ((previous > following) ? previous : following);
-      rank[k] = env ? score[k] - sums[(k + BINS - 2) % BINS] - sums[(k + 2) % BINS] : score[k];
+      above = (k == 127) ? sums[125] : sums[(k + 2) % BINS];
+      rank[k] = env ? score[k] - sums[(k + BINS - 2) % BINS] - above : score[k];
     end
     for (int line = 0; line < 4; line++) begin
       chosen[line] = -1;

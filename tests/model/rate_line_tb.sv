@@ -28,6 +28,21 @@ module rate_line_tb;
   int least_first[ROLLOFFS][LENGTHS] = '{'{2, 2, 2, 2}, '{26, 30, 30, 30}, '{35, 36, 36, 36}};
   int least_first_two[ROLLOFFS][LENGTHS] = '{'{32, 35, 35, 36}, '{36, 36, 36, 36}, '{36, 36, 36, 36}};
 
+  // TOP OF THE RANGE
+  // Lines at 120 bins and from 126.4 to 127.4 bins, where bin 129 mirrors bin
+  // 127: every kind three times at roll-off 0.2, offset 1.3 bins, -15 dBFS and
+  // 256 frames. Each position must be listed for all 12.
+  localparam int EDGE_PLACES = 12;
+  localparam int EDGE_REPEATS = 3;
+  localparam int EDGE_CARRIERS = KINDS * EDGE_REPEATS;
+  localparam int EDGE_FRAMES = 256;
+  localparam real EDGE_OFFSET_BIN = 1.3;
+  localparam real EDGE_LEVEL = -15.0;
+  localparam real EDGE_ROLLOFF = 0.2;
+  real edge_bins[EDGE_PLACES] = '{120.0, 126.4, 126.5, 126.6, 126.7, 126.8, 126.9, 127.0, 127.1, 127.2, 127.3, 127.4};
+  int least_edge_listed = 12;
+  int edge_listed[EDGE_PLACES];
+
   int listed[ROLLOFFS][LENGTHS];
   int first[ROLLOFFS][LENGTHS];
   int first_two[ROLLOFFS][LENGTHS];
@@ -138,7 +153,51 @@ module rate_line_tb;
       end
     end
 
+    // CARRIERS AT THE TOP OF THE RANGE
+    foreach (edge_bins[p]) begin
+      edge_listed[p] = 0;
+      places = "";
+      for (int n = 0; n < EDGE_CARRIERS; n++) begin
+        line_bin = edge_bins[p];
+        cfg = default_config(kinds[n % KINDS], 1000 * seed + 400 + EDGE_CARRIERS * p + n);
+        cfg.rolloff = EDGE_ROLLOFF;
+        cfg.symbol_rate = line_bin * BIN_WIDTH;
+        cfg.offset = EDGE_OFFSET_BIN * BIN_WIDTH;
+        cfg.level_dbfs = EDGE_LEVEL;
+        generator = new(cfg);
+        generator.next_frame(frame_i, frame_q);
+        gain = estimate_gain(frame_i, frame_q);
+        accumulator.start(MODE_ENV, ENV_ACC_SHIFT);
+        for (int f = 1; f <= EDGE_FRAMES; f++) begin
+          generator.next_frame(frame_i, frame_q);
+          accumulator.add_frame(0, frame_i, frame_q, gain);
+        end
+        accumulator.carrier_words(0, 1'b0, words);
+        found = 1'b0;
+        for (int line = 1; line <= 4; line++) begin
+          if (is_line(words[line], line_bin)) begin
+            found = 1'b1;
+            places = {places, $sformatf(" %0d", line)};
+          end
+        end
+        if (!found) begin
+          places = {places, " -"};
+        end
+        edge_listed[p] += found;
+      end
+      $display("line %7.3f rolloff %0.2f offset %0.1f, %0d frames: line place by carrier%s",
+               edge_bins[p], EDGE_ROLLOFF, EDGE_OFFSET_BIN, EDGE_FRAMES, places);
+    end
+
     // FIGURES
+    foreach (edge_bins[p]) begin
+      $display("line %7.3f bins, %0d frames: in the list %2d of %0d", edge_bins[p], EDGE_FRAMES, edge_listed[p],
+               EDGE_CARRIERS);
+      if (edge_listed[p] < least_edge_listed) begin
+        $error("line %0.3f bins: %0d in the list, below %0d", edge_bins[p], edge_listed[p], least_edge_listed);
+        failures++;
+      end
+    end
     foreach (rolloffs[r]) begin
       foreach (lengths[d]) begin
         $display("rolloff %0.2f, %4d frames: in the list %2d of %0d, line 1 %2d, line 1 or 2 %2d (bins 32 and up: %2d, %2d and %2d of %0d)",
@@ -156,7 +215,8 @@ module rate_line_tb;
     if (failures != 0) begin
       $fatal(1, "rate_line: %0d figures below the specification", failures);
     end
-    $display("rate_line: seed %0d, %0d carriers, every figure met", seed, ROLLOFFS * CARRIERS_PER_ROLLOFF);
+    $display("rate_line: seed %0d, %0d carriers, every figure met", seed,
+             ROLLOFFS * CARRIERS_PER_ROLLOFF + EDGE_PLACES * EDGE_CARRIERS);
     $finish;
   end
 
