@@ -258,6 +258,13 @@ module peak_search (
     end
   end
 
+  // MIRROR BACKGROUND AT K = 127
+  // In MODE_ENV the last group tests bins 126 and 127, and bin 129 mirrors
+  // bin 127 in |x|^2. Bin 127 then takes bin 125 as its bin above too.
+  logic [31:0] pair_outer_later;
+
+  assign pair_outer_later = (env_mode && test_group == LAST_GROUP) ? pair_earlier : stage_data[1][31:0];
+
   peak_pair_max u_pair (
     .enable_first(enable_first),
     .enable_second(enable_second),
@@ -268,7 +275,7 @@ module peak_search (
     .first(pair_first),
     .second(pair_second),
     .later(pair_later),
-    .outer_later(stage_data[1][31:0]),
+    .outer_later(pair_outer_later),
     .first_bin(pair_bin),
     .later_rises(later_rises),
     .key_valid(key_valid),

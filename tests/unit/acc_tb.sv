@@ -91,6 +91,7 @@ module acc_tb;
   longint      last_accept_cycle [LANES];
   longint      last_frame_cycle;
   int          checks;
+  bit          expect_line_127;
 
   task automatic fail(input string message);
     errors++;
@@ -174,7 +175,9 @@ module acc_tb;
       score[bin] = {1'b0, centre} + {1'b0, (left > right) ? left : right};
       rank[bin] = longint'(score[bin]);
       if (env) begin
-        rank[bin] -= longint'(model_sum[carrier][(bin + 254) % 256]) + longint'(model_sum[carrier][(bin + 2) % 256]);
+        // at bin 127 the bin above is bin 125, since bin 129 mirrors bin 127
+        rank[bin] -= longint'(model_sum[carrier][(bin + 254) % 256])
+                     + longint'(model_sum[carrier][(bin == 127) ? 125 : (bin + 2) % 256]);
       end
     end
     // line 1 by score, lines 2 to 4 by rank; the lower bin wins a tie
@@ -315,7 +318,7 @@ module acc_tb;
   endtask
 
   // Power kinds: 0 wide random, 1 few strong lines, 2 small values with ties, 3 near full scale, 4 zero,
-  // 5 near full scale in the upper half of the bins only.
+  // 5 near full scale in the upper half of the bins only, 6 mirrored about bin 128 (set in send_frame).
   function automatic logic [31:0] make_power(input int kind, input int bin, input int lines [4]);
     case (kind)
       0: return $urandom_range(0, 32'h00FF_FFFF);
@@ -338,7 +341,20 @@ module acc_tb;
                             input int gap_percent);
     int order [128];
     int lines [4];
+    logic [31:0] mirror [129];
     make_order(order_kind, order);
+    // MIRRORED SPECTRUM
+    // P[b] = P[256 - b] as in |x|^2: a wide line at bins 60 and 61 takes line 1
+    // by its score, and a narrow line at bin 127 must take a rank among lines 2 to 4.
+    for (int bin = 0; bin <= 128; bin++) begin
+      if (bin == 60 || bin == 61) begin
+        mirror[bin] = 32'h0040_0000 + $urandom_range(0, 32'h0001_0000);
+      end else if (bin == 127) begin
+        mirror[bin] = 32'h0010_0000 + $urandom_range(0, 32'h0001_0000);
+      end else begin
+        mirror[bin] = $urandom_range(0, 255);
+      end
+    end
     for (int line = 0; line < 4; line++) begin
       lines[line] = $urandom_range(0, 255);
     end
@@ -352,6 +368,10 @@ module acc_tb;
       logic [63:0] power;
       power[31:0] = make_power(power_kind, order[index], lines);
       power[63:32] = make_power(power_kind, order[index] + 128, lines);
+      if (power_kind == 6) begin
+        power[31:0] = mirror[order[index]];
+        power[63:32] = mirror[128 - order[index]];
+      end
       while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent && !abort_lanes) begin
         fp_valid[lane] = 1'b0;
         @(negedge clk);
@@ -546,6 +566,10 @@ module acc_tb;
         // a carrier's sums are final once its first word is out; later words belong to the next dwell
         if (index == 0) begin
           model_words(carrier, env, short_flag, model_sat[carrier], words);
+          if (expect_line_127 && seen_frames[carrier] != 0 && words[1][31:24] != 8'd127
+              && words[2][31:24] != 8'd127 && words[3][31:24] != 8'd127 && words[4][31:24] != 8'd127) begin
+            fail($sformatf("carrier %0d: the line at bin 127 is not listed", carrier));
+          end
           for (int slot = 0; slot < 6; slot++) begin
             expected[carrier][slot] = words[slot];
           end
@@ -697,6 +721,7 @@ module acc_tb;
     cycle = 0;
     errors = 0;
     checks = 0;
+    expect_line_127 = 1'b0;
     rst_n = 1'b0;
     fp_valid = '0;
     fp_carrier = '0;
@@ -739,6 +764,9 @@ module acc_tb;
     dwell("saturation after shift", 2, 40, 8'h08, 3, 3, 20, 1, MODE_ENV, 100);
     dwell("saturation in the upper bins", 2, 0, 8'h20, 5, 5, 0, 0, MODE_SQ, 100);
     dwell("no frames", 0, 0, 8'h01, 0, 0, 0, 0, MODE_QUAD, 100);
+    expect_line_127 = 1'b1;
+    dwell("mirrored about bin 128, line at bin 127", 3, 0, 8'hFF, 0, 6, 0, 0, MODE_ENV, 100);
+    expect_line_127 = 1'b0;
 
     meet_search();
     late_words();
