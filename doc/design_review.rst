@@ -288,11 +288,22 @@ is measured within one dwell (R2.6).
        under either ranking, because bin 128 is no candidate. At k = 2 the
        rank takes away the DC bin, so a line there can only be line 1.
      - medium
-     - Open. At k = 127 take 2 P[125] as the background (in the last group,
-       the bin below instead of bin 129), and state the \|x\|^2 line range
-       as the search lists it, up to about 127.4 bins (8.09 MBd).
-     - Open. The rate line model test with lines up to 127.4 bins, and an
-       accumulator unit bench case with a spectrum mirrored about bin 128.
+     - Fixed in the model (commit ab103c6) and the RTL (commit ce382b2):
+       at k = 127 the rank takes 2 P[125] as the background, the bin below
+       in place of bin 129. The background stays at most 2^33 - 2, so the
+       offset rank keeps 3 to 2^34 - 2 in 34 bits. A search still takes
+       1,694 cycles (``acc_tb``, seeds 1 to 3). Synthesis of the slice
+       (LANES 2, against the peak search of commit d2c03d0) grew by 200
+       cells to 37,597, macros included, and by 663 um2 of standard cells
+       to 572,035 um2. The peak search section states the range, up to
+       about 127.4 bins (8.09 MBd).
+     - The rate line model test (``rate_line_tb``) with lines at 120 and
+       126.4 to 127.4 bins, all 12 carriers listed at every position for
+       seeds 1 to 3 at commit ab103c6, where the old rank listed 6 to 10
+       from 126.7 to 127.2 bins (seed 1). The accumulator unit bench's dwell
+       mirrored about bin 128 with a line at bin 127, which must list bin
+       127; on the RTL of commit d2c03d0 it failed on all four carriers that
+       had frames (seed 1).
    * - R3.4
      - The interface document still gives peak words 1 to 4 by falling
        score (``pk_index`` and the peak word table), while the search sends
@@ -313,7 +324,7 @@ is measured within one dwell (R2.6).
      - low
      - No design change. It happened only with P[0] of 4 or less, which
        ACC_SHIFT 6 removes, and a line at bin 1 lies below the stated range.
-       The sentence should rest on the range.
+       The peak search section now rests the sentence on the range.
      - None needed.
 
 Minor findings

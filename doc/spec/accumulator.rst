@@ -257,7 +257,8 @@ and MODE_QUAD all k are. Mode 3 is treated as MODE_ENV, as in the nonlinear
 unit. Each candidate has a score and a rank:
 
 - score S = P[k] + max(P[k-1], P[k+1]), 33 bits, at least 1
-- rank R = S - P[k-2] - P[k+2] in MODE_ENV, and R = S in the other modes
+- rank R = S - P[k-2] - P[k+2] in MODE_ENV, but R = S - 2 P[125] at k = 127,
+  and R = S in the other modes
 
 Line 1 is the candidate with the highest score. Lines 2 to 4 are the three
 other candidates with the highest ranks, in falling order of rank. Of two
@@ -274,26 +275,39 @@ every dwell length, while the line is narrow and its bins two away hold only
 its background. R takes that background out, and the highest ranks go to
 narrow lines.
 
-Line 1 stays the highest score because the classifier reads its value as the
-strength of the envelope's variation. Bin 1 cannot rise above bin 0 for the
-non-negative \|x\|^2, so it is no loss as a candidate, and leaving it out
-keeps both bins two away inside the bins the search holds.
+At k = 127 the bin two above is bin 129, which for the real \|x\|^2 is the
+mirror of bin 127, so S - P[125] - P[129] would take a line at bin 127 away
+by its own power. The rank there takes the bin below twice. The search lists
+the \|x\|^2 line up to about 127.4 bins (8.09 MBd). A line at 127.5 bins
+lies half-way between bins 127 and 128, and bin 128 is no candidate.
 
-Every P is below 2^32, so S and P[k-2] + P[k+2] are at most 2^33 - 2 and R
-lies in -(2^33 - 3) to 2^33 - 2. The search stores R + 2^33, which is 3 to
-2^34 - 2 in 34 bits and compares unsigned, and the sum of the two bins is
-formed in 33 bits before it is taken from the score. Neither can overflow.
+Line 1 stays the highest score because the classifier reads its value as the
+strength of the envelope's variation. Bin 1 is no candidate because a
+symbol-rate line there lies below the range the search serves (bins 2 to
+about 127.4, Model, line positions), and leaving it out keeps both bins two
+away inside the bins the search holds. The non-negative \|x\|^2 alone does
+not keep bin 1 below bin 0 in the fixed-point transform, but it rose above
+only where P[0] was 4 or less, which ACC_SHIFT 6 removes.
+
+Every P is below 2^32, so S and the background, P[k-2] + P[k+2] or
+2 P[125], are at most 2^33 - 2 and R lies in -(2^33 - 3) to 2^33 - 2. The
+search stores R + 2^33, which is 3 to 2^34 - 2 in 34 bits and compares
+unsigned, and the background is formed in 33 bits before it is taken from
+the score. Neither can overflow.
 
 The test unit finds at most one candidate per pair of bins and passes it with
-its score and the sum P[k-2] + P[k+2] to the line list in the next cycle.
+its score and its background to the line list in the next cycle.
 The list holds line 1 and lines 2 to 4, each with its rank, score and bin. A
 candidate with a higher score than line 1 takes its place and sends the old
 line 1 into lines 2 to 4 by its rank, and any other candidate goes there
 itself. In MODE_ENV only the low halves hold candidates, and the window of
 the test moves only with them. It then holds bins 2j - 4 to 2j - 1 when the
 words of pairs 2j and 2j + 1 arrive, and the unit tests bins 2j - 2 and
-2j - 1, whose bins two away are all present. The search reads the same
-groups in every mode, so its timing does not depend on the mode.
+2j - 1, whose bins two away are all present. In the last group (j = 64) it
+takes bin 125 in place of bin 129 as bin 127's bin above, so bin 127's
+background is 2 P[125]. That is a choice of word before the adder and adds
+no cycle. The search reads the same groups in every mode, so its timing does
+not depend on the mode.
 
 The model test ``tests/model/rate_line_tb.sv`` counts how often the
 \|x\|^2 dwell's list holds the symbol-rate line (a listed bin within one
@@ -303,7 +317,8 @@ offsets from -4 to +4 bins on fixed low-discrepancy sequences, 30 dB
 signal-to-noise ratio, the gain from a one-frame estimate and ACC_SHIFT 6.
 The dwells of 64, 256, 1,024 and 4,096 frames are the first frames of one
 run. The table gives the carriers, of 36, with the line among the four,
-as line 1, and as line 1 or 2, for seeds 1, 2 and 3 at commit c392230:
+as line 1, and as line 1 or 2, for seeds 1, 2 and 3 at commit c392230, and
+the same at commit ab103c6:
 
 .. list-table::
    :header-rows: 1
@@ -375,6 +390,32 @@ What remains:
 - Where the line lies exactly half-way between two bins the listed bin can
   be either of them.
 
+The test also places lines at the top of the range, at 120 bins and at
+126.4 to 127.4 bins in steps of 0.1 bin: 12 carriers per position (BPSK,
+QPSK, 8PSK and 16-QAM, three each) at roll-off 0.2, offset 1.3 bins,
+-15 dBFS and 256 frames. It fails when fewer than 12 are in the list at any
+position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Line (bins)
+     - Rank with 2 P[125] at k = 127, seeds 1, 2, 3 (commit ab103c6)
+     - Rank with P[129] at k = 127, seed 1 (commit d2c03d0)
+   * - 120, 126.4 to 126.6
+     - 12, 12, 12
+     - 12
+   * - 126.7
+     - 12, 12, 12
+     - 10
+   * - 126.8 to 127.2
+     - 12, 12, 12
+     - 6
+   * - 127.3, 127.4
+     - 12, 12, 12
+     - 12
+
 After a carrier has been searched the search sends its six words and then
 moves to the next carrier. The words are those of the peak stream
 format in the interface document: index 0 FLOAT24(P[0]), indices 1 to 4 the
@@ -402,7 +443,8 @@ search's output register holds the word behind the one being offered.
 moved.
 
 With ``pk_ready`` held high and no lane traffic a search takes 1,694 cycles
-from ``peak_start`` to ``peak_done`` (measured by the unit bench), of which
+from ``peak_start`` to ``peak_done`` (measured by the unit bench, seeds 1 to
+3 at commit ce382b2), of which
 1,560 are the 8 x 65 groups of three cycles. Most of the rest is the six
 words per carrier at two cycles each, which the search sends before it reads
 the next carrier.

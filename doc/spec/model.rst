@@ -127,8 +127,10 @@ The transform folds every frequency into the 256 bins, so a line's bin is its
 frequency modulo 16.25 MHz. The lines keep distinct, unfolded positions inside
 these ranges:
 
-- Rs line: bins 2 to 127 of the \|x\|^2 candidates, so 0.13 MBd < Rs < 8.1 MBd.
-  Above 8.1 MBd the line folds to 16.25 MHz - Rs.
+- Rs line: bins 2 to 127 of the \|x\|^2 candidates. The peak search lists
+  the line up to about 127.4 bins (Accumulator and peak search, Peak search),
+  so 0.13 MBd < Rs < 8.09 MBd. Above 8.1 MBd the line folds to
+  16.25 MHz - Rs.
 - x^2 line: \|f0\| < 16.25 / 4 = 4.06 MHz.
 - x^4 line: \|f0\| < 16.25 / 8 = 2.03 MHz.
 
