@@ -77,7 +77,7 @@ module dwell_sequencer #(
   typedef enum logic [1:0] {
     STORE_IDLE,
     STORE_PEAK,
-    STORE_RESULT
+    STORE_COPY
   } store_t;
 
   localparam int FIFO_DEPTH = 4;
@@ -132,6 +132,7 @@ module dwell_sequencer #(
   logic [2:0]  head_index;
   logic [31:0] head_data;
   logic        head_last;
+  logic        head_copied;
   store_t      store;
 
   // per-carrier census state
@@ -481,9 +482,13 @@ module dwell_sequencer #(
 
   // TABLE WRITES
   // Each peak word goes to the peak list. Index 0 and 1 also go to the
-  // result table at word 2 * MODE + index.
-  assign pop = (store == STORE_PEAK && tbl_gnt && head_index > 3'd1)
-            || (store == STORE_RESULT && tbl_gnt);
+  // result table at word 2 * MODE + index. Index 2 of the |x|^2 dwell also
+  // goes to peak list word 6, which no later dwell writes, so that its
+  // highest-ranked line stays readable after the census.
+  assign head_copied = (head_index <= 3'd1) || (mode == 2'd0 && head_index == 3'd2);
+
+  assign pop = (store == STORE_PEAK && tbl_gnt && !head_copied)
+            || (store == STORE_COPY && tbl_gnt);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -530,7 +535,10 @@ module dwell_sequencer #(
             if (head_index <= 3'd1) begin
               tbl_mem <= 1'b0;
               tbl_addr <= {SLICE, head_carrier, mode, head_index[0]};
-              store <= STORE_RESULT;
+              store <= STORE_COPY;
+            end else if (head_copied) begin
+              tbl_addr <= {SLICE, head_carrier, 3'd6};
+              store <= STORE_COPY;
             end else begin
               tbl_req <= 1'b0;
               store <= STORE_IDLE;
@@ -538,7 +546,7 @@ module dwell_sequencer #(
           end
         end
 
-        STORE_RESULT: begin
+        STORE_COPY: begin
           if (tbl_gnt) begin
             tbl_req <= 1'b0;
             store <= STORE_IDLE;
