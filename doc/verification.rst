@@ -186,6 +186,15 @@ Runs
        over the bus, so its bin-0 sums pass 2^31 and clamp at 2^32 - 1; all
        census checks, and a failure when no bin-0 sum of a slice reaches 2^31
      -
+   * - ``test=four_queued,seed=1``
+     - carriers deliver only in rounds that the bench plays: six bursts in
+       their own cycle slots, then carriers 6 and 7 with all eight cycle
+       slots; the first round after reset is set so that both lanes of every
+       slice start their first frame with four frames queued (STALL_COUNT
+       unchanged in that round shows it), and the second round of each dwell
+       needs all eight frame slots again; eight frames per round and all
+       census checks with DWELL_FRAMES 2 and LANE_OFFSET 0
+     -
    * - ``test=silence,seed=1``
      - a census with every carrier present, then carrier 5 of every slice
        silent and carrier 2 stopped inside a burst during the next census;
@@ -211,9 +220,26 @@ that new carriers cannot leave the upper bits untested. It was seen to fail
 with bit 27 of a bank's write data held at 0, and with the dwell control
 taking a carrier's frame target as reached at its first frame.
 
-The eleven main runs took 23 s together in Verilator on this machine, one
-after another, 4.6 s of it in ``full_range``, with the refiner checks in both
-``classify`` runs. The ``ahb_errors``, ``classify``,
+A lane holds no grid credit only between a core reset and its first frame,
+and it has three captures for four frame slots, so its queue holds four
+frames only if a fourth capture, begun after three others ended, ends before
+the lane's next grid tick. At one sample in eight cycles a capture takes
+2,048 cycles, so the ``four_queued`` run gives carriers 6 and 7 all eight
+cycle slots in turn, 256 cycles a burst. Its first round starts 406 cycles
+after the core reset, modulo the 1,100-cycle grid, which puts the grid tick
+of both lanes about 290 cycles after the fourth frame is ready. A lane that
+starts earlier takes capture writes while it runs, so the run fails on any
+STALL_COUNT change in that round, as it did with the round started at 0.
+The run was seen to fail with the third queue entry keeping its own slot
+when the fourth moves up, and with a frame slot that returns to capturing
+after its transform, which leaves carrier 7 without a slot in the second
+round.
+
+The eleven main runs before ``four_queued`` took 23 s together in Verilator
+on this machine, one after another, 4.6 s of it in ``full_range``, with the
+refiner checks in both ``classify`` runs. With ``four_queued``, which takes
+0.8 s alone, the twelve took 25.6 s in the slice's bench check and 27.6 s in
+the top's at commit 1c4f5af, on a loaded machine. The ``ahb_errors``, ``classify``,
 ``resets`` and ``workload`` runs also passed in the four-state simulator,
 before the refiner checks were added.
 
@@ -251,6 +277,20 @@ and exit status under a time limit. CI runs one run of each with ``make
 benches-quick``; ``make benches`` adds further seeds and settings. The runs
 and their times stand in runs/benches.rst.
 
+The refiner RTL bench also measures the specification's refiner loop limit.
+For every tap it counts the cycles from the tap's cycle, in which the lookup
+reads the NCO phase, to the end of the cycle in which the loop filter writes
+the frequency word and the NCO step, and it fails above 6 or when the phase
+moves in between. It prints ``FIGURE refiner_loop_cycles``. The run
+``refiner_rtl_tb`` (seed 1, ``make benches``) at commit 35a38cb gave 6
+cycles over 525,320 taps. Counted from the edge that writes the phase, the
+same frequency word writes come 7 to 43 edges later; the least, 7, holds the
+one cycle in which the loop waits for its next tap at the 8-cycle spacing.
+With ``+loop_extra_cycle`` every count is one cycle longer, and the run must
+fail; ``make benches-selftest`` holds it to that. It also failed at 7 cycles
+on a copy of the refiner with the frequency word and the phase each written
+one cycle later.
+
 Limits of the bench
 -------------------
 
@@ -258,6 +298,11 @@ Limits of the bench
   frames of one carrier at once. The capture chooses lanes and carriers, so
   the bench makes that likely (LANE_OFFSET 0, full queues) but cannot force
   it; the accumulator unit bench forces it.
+- Four frames wait in a lane's queue only at its first start after a core
+  reset. The ``four_queued`` run reaches it by starting its first round at
+  a set distance from the reset, so a change of the reset pipeline or the
+  grid moves it; the run's STALL_COUNT check then fails rather than passing
+  without four queued frames.
 - A stream sample in the first cycle after ``rst_n`` rises is dropped by the
   specification and has no effect at the ports. The streams run through
   every reset, and the census after a reset must match the model.
