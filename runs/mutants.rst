@@ -196,3 +196,121 @@ Not checked
 
 - The refiners are checked through acquisition only, not through lock.
 - The refiner checks have not been run in the four-state simulator.
+
+Four frames queued in a lane
+----------------------------
+
+Two of the four slice survivors need a lane to use all of its frame slots:
+the third entry of the frame queue keeping its own slot when the fourth moves
+up, and a slot that returns to capturing instead of free after its
+transform. The record above held that no stream reaches four queued frames,
+because a capture takes 2,048 cycles at one sample in eight cycles. That
+holds only for the stream driver's fixed cycle slots. A transform spans a
+grid tick, so a lane keeps a credit when a frame ends and starts the next
+ready frame at once. Only before its first frame after a core reset does a
+lane wait for a tick with frames ready, so that is where four can wait.
+
+The new main run ``test=four_queued`` (see the verification plan, "Runs")
+lets the stream driver give a carrier several cycle slots. Carriers deliver
+only in rounds. Carriers 0 to 5 send one burst each, so both lanes of every
+slice end three captures together, and then carriers 6 and 7 send one burst
+each with all eight cycle slots, in 256 cycles. The first round starts 406
+cycles after the core reset, modulo the 1,100-cycle grid, so the grid tick
+of both lanes comes about 290 cycles after the fourth frame is ready. A
+debug print of the lanes (not kept) showed a queue count of 4 at the first
+start of both lanes in slice 0 for seeds 1, 2 and 3. The run also checks
+this at the ports: a lane that starts before its fourth frame takes capture
+writes while it runs, so STALL_COUNT must stay unchanged in that round. With
+the first round started at 0 instead it moved by 100 cycles and the run
+failed. The second round of each dwell needs all eight slots of the slice,
+so a slot stuck in capturing leaves carrier 7 without one and the round ends
+with 7 frames.
+
+Mutant runs on an export of commit 1c4f5af, bench and RTL (default seed,
+same draw as above, two jobs, 784 s for the slice and 1,338 s for the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before (commit 556f1e1)
+     - After
+     - Run folder
+   * - slice
+     - all (30)
+     - 27 caught
+     - 29 caught (96.7%)
+     - build/mutants/slice_1
+   * - slice
+     - control (20)
+     - 19 caught
+     - 19 caught (95.0%)
+     - build/mutants/slice_1
+   * - top
+     - all (30)
+     - 28 caught
+     - 28 caught (90.0%)
+     - build/mutants/top_1
+   * - top
+     - control (20)
+     - 19 caught
+     - 19 caught (95.0%)
+     - build/mutants/top_1
+
+``four_queued`` caught slice mutants 30 (capture: slot returned to
+capturing) and 31 (lane: wrong queue slot), which every other run had let
+through. Before the full run we saw each
+fail the run on its own, both with 7 frames in the second round of the first
+dwell. In a trial with one round a dwell, mutant 31 instead gave carrier 6 of
+slice 0 the sums of another carrier's slot. The bench and
+coverage checks passed at both levels on the same commit
+(build/mutants/slice_dbc_1 and build/mutants/top_dbc_1): lines 98.7% and
+branches 96.9% for the slice, 97.8% and 95.8% for the top, by the main bench
+alone. The twelve main runs took 25.6 s in the slice's bench check and 27.6 s
+in the top's, on a loaded machine, under the 40 s that the bench check
+allows. ``four_queued`` alone takes 0.8 s.
+
+Survivors left
+--------------
+
+None of these is shown equivalent by a proof. What follows is reasoning,
+with a comparison of simulations where we made one.
+
+- Slice, ``sram_256x64``, the frame macro clocked on the falling edge
+  (mutant 22). Reasoning as in "Sums over the full range" above: the macro
+  takes each access half a cycle early and no read of a frame macro follows
+  another in the next cycle, so the read register takes the same word. In a
+  simulation of the mutant beside the RTL, the ports of slice 0 (``cfg_``
+  read data, peak words with their handshake, taps) were the same in every
+  cycle of the ``four_queued``, ``lanes_bank`` and ``workload`` runs. Only
+  the half-cycle timing paths of the layout can show it.
+- Slice control, ``acc_bank_arbiter``, the turn bit toggled in the cycles
+  without a conflict instead of after one (mutant 107). This breaks the
+  accumulator section's rule that the lane that lost the previous conflict
+  on a bank wins the next. It does change the ports, but only in time: in
+  the same comparison 239 of the 403 traced port cycles of ``four_queued``
+  and 1,049 of 1,804 of ``lanes_bank`` differ, as the peak words leave in
+  other cycles and a frame count read over ``cfg_`` in cycle 15,527 gives 8
+  instead of 6, while every sum, table word and record is the same. The sums are clamped sums of
+  non-negative powers, which do not depend on the order of two updates.
+  A test at the ports would need the cycle in which each frame ends, which
+  the specification does not give.
+- Top, ``capture_slot`` of slice 3, ``drop`` held at 0 in the silence
+  release (mutant 12), and top, ``table_arbiter``, a peak-list write also
+  marked as a read (mutant 27). Reasoning as in "Survivors and the tests
+  added" above. In a simulation of each mutant beside the RTL, every data
+  phase of the AHB slave (``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``)
+  and every record beat were the same in every cycle of the
+  ``four_queued``, ``lanes_bank``, ``silence``, ``classify`` (seed 1) and
+  ``backpressure`` runs.
+- Top control, ``acc_bank_arbiter`` of slice 3, the turn bit of bank 0 read
+  as 1 in the grant forecast for the next cycle (mutant 104). The forecast
+  lets a queue raise its ready flop while a word leaves. A forecast that
+  wrongly favours lane 1 could let lane 1 take a word into a full queue that
+  does not empty, and lose a word. No run reached that: the sums, tables and
+  records were right in every run. The comparison shows the ports changed
+  only in time: in ``four_queued`` 17 AHB data phases differ (a FRAME_COUNT
+  read gives 8 instead of 6) and 64 cycles of record beats move, the record
+  beats of ``backpressure`` move, and ``lanes_bank``, ``silence``
+  and ``classify`` are the same in every cycle.
