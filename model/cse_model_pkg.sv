@@ -9,6 +9,7 @@
 //   accumulator.dwell_words(ended, words)              all 48 pk_ words in stream order
 //   peak_words(sums, mode, words)                      peak search of one carrier
 //   words = result_words(env, square, quad, gain)      result table words 0..6
+//   words = peak_list_words(env, quad)                 peak list words 0..7
 //   classify(words, acc_shift, thresholds, class, bin)  class and rate bin (word 7)
 // Frames hold raw 12-bit samples as int (point n is the n-th sample of the
 // carrier). Powers and sums are longint and stay below 2^32.
@@ -455,6 +456,22 @@ package cse_model_pkg;
     words[6][13] = env[5][13] | square[5][13] | quad[5][13];
     words[6][14] = env[5][14] | square[5][14] | quad[5][14];
     words[6][19:16] = 4'(gain);
+    return words;
+  endfunction
+
+  // PEAK LIST WORDS
+  // Words 0..7 of a carrier in the peak list after a census: the x^4 dwell's
+  // six words, then the |x|^2 dwell's index 2 (its highest-ranked line
+  // besides line 1), which the sequencer copies to word 6, and 0.
+  typedef logic [31:0] peak_list_words_t[8];
+
+  function automatic peak_list_words_t peak_list_words(input carrier_words_t env, input carrier_words_t quad);
+    peak_list_words_t words;
+    for (int index = 0; index < 6; index++) begin
+      words[index] = quad[index];
+    end
+    words[6] = env[2];
+    words[7] = 32'd0;
     return words;
   endfunction
 
