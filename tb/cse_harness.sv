@@ -757,8 +757,11 @@ module cse_harness (
               $sformatf("%s: carrier %0d x^4 peak word %0d is %08h, model %08h", text, n, index,
                         peak_list[8 * n + index], dwell_words[2][index]));
       end
-      check(peak_list[8 * n + 6] == 32'h0 && peak_list[8 * n + 7] == 32'h0,
-            $sformatf("%s: carrier %0d peak list words 6 and 7 not 0", text, n));
+      // word 6: the |x|^2 dwell's peak word 2, kept after the census
+      check(peak_list[8 * n + 6] == dwell_words[0][2],
+            $sformatf("%s: carrier %0d peak list word 6 is %08h, |x|^2 peak word 2 of the model %08h", text, n,
+                      peak_list[8 * n + 6], dwell_words[0][2]));
+      check(peak_list[8 * n + 7] == 32'h0, $sformatf("%s: carrier %0d peak list word 7 not 0", text, n));
 
       // words 0 to 6: features, fewest frames, flags and gain
       for (int word = 0; word < 7; word++) begin
