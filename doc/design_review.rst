@@ -267,13 +267,26 @@ is measured within one dwell (R2.6).
        once the x^2 dwell's words are in, and no word tells whether line 1
        is a line of its own.
      - high
-     - Open. Keep the \|x\|^2 dwell's highest-ranked line of all four in a
-       word that survives the census (peak list word 8n + 6 is free), and
-       take the record's rate bin, the default start bin and TAP_SHIFT from
-       it.
-     - Open. A testbench census of a roll-off 0.2 BPSK carrier with its
-       line at bin 100, in which the record's rate bin and the start bin of
-       a refiner restarted with start bin 0 lie within one bin of 100.
+     - Partly fixed in the sequencer (commit e7abbbd) and the model
+       (commit 0974873). In the \|x\|^2 dwell the sequencer also writes
+       each carrier's index 2, the highest-ranked line other than line 1,
+       to peak list word 8n + 6, which no later dwell writes. The result
+       table, the record, the classifier and the default start bin of
+       REFk_CTRL still take line 1, so at roll-off 0.2 the record's rate bin
+       is still the hump's maximum. Software takes the start bin and
+       TAP_SHIFT from word 8n + 6 when line 1 is not the symbol-rate line
+       (interface document, REFk_CTRL). No word yet tells whether line 1 is
+       a line of its own.
+     - Open. The top testbench's peak list check still expects words 6
+       and 7 at 0, and on commit 0974873 it failed 8 of its 16 runs, every
+       run that checks the census tables, on word 6. Compared instead with
+       the model's ``peak_list_words`` (a change to the testbench that has
+       not landed), all 16 runs passed on commit 0974873 and the same 8
+       failed with the sequencer before commit e7abbbd, which leaves word 6
+       at 0.
+       A census of a roll-off 0.2 BPSK carrier with its line at bin 100,
+       whose word 8n + 6 must give a bin within one bin of 100, is still to
+       be added.
    * - R3.3
      - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
        the mirror of P[127], so a line at bin 127 loses its own power. For
@@ -312,10 +325,14 @@ is measured within one dwell (R2.6).
        2,048 and index 3 bin 20 with score 5,251. A bench written from the
        interface document fails on the RTL.
      - medium
-     - Open. The interface document gives index 1 as the highest score and
-       indices 2 to 4 by falling rank, with the rank of MODE_ENV.
+     - Fixed in the interface document (``pk_index`` and the peak word
+       table): index 1 is the highest score and indices 2 to 4 come by
+       falling rank, the score less P[k-2] + P[k+2] in MODE 0 and the score
+       in the other modes. The accumulator section's list of the six words
+       had the same error and now gives lines 2 to 4 by falling rank.
      - Accumulator unit bench ``acc_tb``, which checks the order of the
-       accumulator section.
+       accumulator section, and the top testbench, which compares the
+       x^4 dwell's words in the peak list with the model.
    * - R3.5
      - The peak search section argues that bin 1 cannot rise above bin 0
        for the non-negative \|x\|^2. In the fixed-point transform it can,

@@ -195,7 +195,8 @@ driven from a flop.
    * - ``pk_index``
      - out
      - 3
-     - 0 bin-0 power, 1 to 4 lines by falling score, 5 status
+     - 0 bin-0 power, 1 line of highest score, 2 to 4 further lines by
+       falling rank, 5 status
    * - ``pk_data``
      - out
      - 32
@@ -469,7 +470,9 @@ REFk_CTRL.
   bin of the carrier's \|x\|^2 line 1 in the result table (word 8n + 1, bits
   [31:24]). The transfer ends OKAY after the slice writes have been issued.
   The tap shift field [27:24] carries the line-to-DC scaling of the tap and is
-  set by software from the result table.
+  set by software from the score of the line it starts from. To start from
+  the \|x\|^2 dwell's line 2, software writes the bin of peak list word
+  8n + 6 (bits [31:24]) into [23:16].
 
 REFk_FREQ, REFk_STATUS.
   Read live from refiner k.
@@ -604,6 +607,13 @@ else e = msb_index(v) - 17 and m = v >> e (truncated). The field is
      - [12:0] frames accumulated, [13] a sum saturated, [14] dwell ended by
        the cycle limit or ABORT, other bits 0
 
+Index 1 is the line of highest score. Indices 2 to 4 are the three other
+lines of highest rank, in falling order of rank. In MODE 0 the rank is the
+score less P[k-2] + P[k+2], and in MODE 1 and 2 it is the score, so there the
+four lines come by falling score. Of two equal scores or ranks the lower bin
+comes first. The rank itself is not sent. The specification gives the
+candidates and the rank (Accumulator and peak search, Peak search).
+
 A slice sends its words in order: carrier 0 indices 0 to 5, then carrier 1, up
 to carrier 7 index 5 with ``pk_last``. A carrier with no frame sends index 0
 to 4 as 0 and its status word.
@@ -659,8 +669,17 @@ Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
    * - 0 to 5
      - peak word index k of carrier n's latest dwell (after a census, the x^4
        dwell)
-   * - 6, 7
+   * - 6
+     - peak word index 2 of the \|x\|^2 dwell (its highest-ranked line other
+       than line 1), written by the sequencer in the \|x\|^2 dwell
+   * - 7
      - 0
+
+Word 6 keeps the \|x\|^2 dwell's line 2 after the census, since no later
+dwell writes it. At small roll-off line 1 is nearly always a maximum of the
+self-noise hump, and the symbol-rate line is then line 2. Software takes
+the refiner's start bin and the tap shift from word 6 when line 1 is not the
+symbol-rate line (see REFk_CTRL).
 
 After a core reset the top writes zero to every word of both memories in the
 first 256 ``clk`` cycles after release. The sequencer, the classifier, the
@@ -688,8 +707,9 @@ A census on slice s runs these steps, independently of the other slices:
 2. For MODE = 0, 1, 2 in turn: write the slice's DWELL_FRAMES, DWELL_CYCLES,
    SILENCE, LANE_OFFSET and ACC_SHIFT (the MODE's field of the AHB ACC_SHIFT
    register) from the AHB registers, then CTRL = 1 | MODE << 1. Take the 48
-   peak words of the dwell into the peak list and the result table. Read
-   STATUS until dwell_busy is 0.
+   peak words of the dwell into the peak list and the result table, and in
+   the \|x\|^2 dwell each carrier's index 2 also into peak list word
+   8n + 6. Read STATUS until dwell_busy is 0.
 3. Write result word 6 of the slice's eight carriers.
 4. Ask the classifier to classify the eight carriers of the slice. It writes
    result word 7 of each.

@@ -144,6 +144,29 @@ mode's accumulator shift. Once the third dwell is in, the classifier runs on
 each carrier of the slice and the record emitter marks the slice's eight
 records pending. The four slices run their censuses independently.
 
+Each peak word is written to the peak list at word 8n + index. Indices 0
+and 1 are written again to the result table, and in the \|x\|^2 dwell
+index 2 is written again to peak list word 8n + 6. No later dwell writes
+word 6, so the \|x\|^2 dwell's line 2, which is the symbol-rate line at
+small roll-off, is kept after the census. The result table, the record and
+the classifier still take line 1.
+
+The sequencer takes the peak stream through a queue of four words and
+lowers ``pk_ready`` before the queue can overflow, so no word is lost. Every
+write is a request to the table arbiter, and a word with a second write
+holds the queue's head until both are granted. With grants in the cycle of
+the request a word takes two cycles and a word with a second write three,
+so a carrier's six words take 15 cycles in the \|x\|^2 dwell and 14 in the
+others. The slice sends at most one word every two cycles, and the queue
+takes up the difference. At the arbiter's
+longest waits, five cycles for a peak list grant (four other clients) and
+eight for a result table grant (six others, the record emitter's locked
+pair counting twice), the seven peak list and two result table writes of a
+carrier take at most 57 cycles. The search then reads the next carrier for
+195 cycles without sending, so the queue is empty again before the next
+carrier's words. A full queue only holds ``pk_ready`` low, as the peak
+stream allows, and delays the search by those cycles.
+
 A dwell ends when every carrier has its programmed number of frames or when
 the programmed cycle limit passes, whichever comes first. A carrier short of
 frames is reported with its frame count, and a carrier with no frame at all

@@ -418,8 +418,9 @@ position.
 
 After a carrier has been searched the search sends its six words and then
 moves to the next carrier. The words are those of the peak stream
-format in the interface document: index 0 FLOAT24(P[0]), indices 1 to 4 the
-lines by falling score (the word 0 for a missing line), index 5 the status
+format in the interface document: index 0 FLOAT24(P[0]), index 1 line 1,
+indices 2 to 4 lines 2 to 4 by falling rank (the word 0 for a missing
+line), index 5 the status
 word with ``frames[c]``, ``sat[c]`` and ``dwell_short``. A carrier with
 ``frames[c]`` = 0 sends 0 for index 0 to 4. ``pk_last`` goes with carrier 7
 index 5. FLOAT24 of a score is taken from the exact 33-bit value.

@@ -270,6 +270,12 @@ line 2, and at 0.5 line 1. The tests form the line score at the start bin
 from the dwell's sums, as the peak search scores a line, so that the lock
 figures do not rest on the list.
 
+The default start bin of REFk_CTRL is line 1 of the \|x\|^2 dwell (result
+table word 8n + 1). The sequencer keeps that dwell's line 2 in peak list word
+8n + 6 after the census. When line 1 is not the symbol-rate line, as at
+roll-off 0.2, software takes the start bin from word 8n + 6 (bits [31:24])
+and sets TAP_SHIFT from that word's score by the rule above.
+
 Outside that range the default gains are not specified. Below bin 32 at
 roll-off 0.2 the self-noise per bin relative to the line grows as the symbol
 rate falls, and exploratory loop runs at bins 8 to 24 did not lock within the
