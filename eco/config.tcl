@@ -1,0 +1,27 @@
+# SWAPS
+# Every delay cell is slower than any buffer, so the slowest buffer is the
+# nearest in delay. The two-drive multiplexer is one site wider than the banned
+# one.
+set swap_cells {
+    sg13g2_dlygate4sd1_1 sg13g2_buf_1
+    sg13g2_dlygate4sd2_1 sg13g2_buf_1
+    sg13g2_dlygate4sd3_1 sg13g2_buf_1
+    sg13g2_mux2_1 sg13g2_mux2_2
+}
+
+# MEMORY BRANCH
+# A memory whose inputs miss hold at the fast corner loses the trim buffer
+# ahead of its leaf, which clocks it earlier, if that keeps it within the clock
+# check's window of 0.7 to 0.9 ns early at the slow corner with the guard to
+# spare. Padding takes what is left.
+set memory_retrim 1
+set memory_window_high 0.9
+set memory_window_guard 0.02
+
+# REPAIR
+# Hold is repaired with the flow's margin on extracted wires, since sign-off
+# reads the fast corner with less capacitance than the flow's extraction.
+set eco_hold_margin 0.05
+set eco_hold_floor 0.02
+set eco_electrical_margin 10
+set eco_repair_rounds 2
