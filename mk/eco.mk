@@ -91,3 +91,93 @@ eco-budget-selftest:
 		|| { echo "eco-budget-selftest: FAIL the case within the budget failed"; exit 1; }
 	@grep 'FAIL' $(ECO_TRIAL_OUT)/eco_budget_selftest.log
 	@echo "eco-budget-selftest: the bad cases failed as expected"
+
+# ECO ON THE SIGNED-OFF LAYOUTS
+# Each level's signed-off database on the updated kit: banned cells swapped in
+# place, hold, setup, slew and capacitance repaired, the changed nets routed,
+# fill, and the same views as the flow writes. The slice goes first, and the top
+# is timed on the slice's views written again from its ECO'd layout. The start
+# databases are read by content and never rebuilt here.
+ECO_OUT := build/eco
+ECO_THREADS := 6
+ECO_HOME := $(abspath $(KIT_OUT)/flow)
+ECO_KIT_VIEWS := $(addprefix $(KIT_OUT)/,sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_typ_1p20V_25C.lib \
+	sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell.lef sg13g2_tech.lef setRC.tcl rcx_patterns.rules IHP_rcx_patterns.rules)
+ECO_SCRIPTS := eco/eco.tcl eco/config.tcl flow/load.tcl flow/config/common.tcl flow/config/floorplan.tcl \
+	flow/config/route.tcl flow/config/clock.tcl flow/memory_clock.tcl
+ECO_SLICE_VIEWS := $(ECO_OUT)/$(PARTITION)/$(PARTITION).lef $(foreach corner,slow fast typ,$(ECO_OUT)/$(PARTITION)/$(PARTITION).$(corner).lib)
+ECO_VIEWS_$(PARTITION) :=
+ECO_VIEWS_$(TOP) := $(ECO_SLICE_VIEWS)
+
+.PHONY: eco eco-views
+eco: $(foreach level,$(ECO_LEVELS),$(ECO_OUT)/$(level)/final.gds) eco-views
+eco-views: $(ECO_SLICE_VIEWS)
+
+# The updated kit is written again only when its script or settings change.
+$(ECO_OUT)/kit.stamp: scripts/kit_update eco/kit_update.json FORCE
+	$(stamp)
+
+$(ECO_OUT)/kit.done: $(ECO_OUT)/kit.stamp
+	@mkdir -p $(KIT_OUT)
+	@$(PYTHON_EXE) scripts/kit_update --out $(KIT_OUT) > $(KIT_OUT)/kit_update.log 2>&1 \
+		|| { grep FAIL $(KIT_OUT)/kit_update.log; exit 1; }
+	@touch $@
+
+$(ECO_KIT_VIEWS): $(ECO_OUT)/kit.done ;
+
+# The start database is hashed with the inputs, not made a prerequisite, so
+# that no rule of the flow runs from here.
+$(ECO_OUT)/%/eco.stamp: $(ECO_SCRIPTS) flow/sdc/$$*_func.sdc $(ECO_KIT_VIEWS) $$(ECO_VIEWS_$$*) FORCE
+	@test -f $(BUILD)/$*/final.odb || { echo "eco: no signed-off database $(BUILD)/$*/final.odb (make gds builds it)"; exit 1; }
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(BUILD)/$*/final.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/%/final.odb: $(ECO_OUT)/%/eco.stamp
+	@mkdir -p $(ECO_OUT)/$*/logs
+	cd $(CURDIR) && FLOW_HOME=$(ECO_HOME) LEVEL=$* FLOW_OUT=$(ECO_OUT)/$* PARTITION_OUT=$(ECO_OUT)/$(PARTITION) \
+		THREADS=$(ECO_THREADS) INPUT=$(BUILD)/$*/final.odb /usr/bin/time -f "eco %e s %M KB" -a -o $(ECO_OUT)/$*/logs/times.txt \
+		$(PNR_RUN) eco/eco.tcl > $(ECO_OUT)/$*/logs/eco.log 2>&1 || { tail -20 $(ECO_OUT)/$*/logs/eco.log; exit 1; }
+
+# GDS
+# As the flow streams it; the update leaves the cells' drawings unchanged.
+ECO_CELL_LEFS := $(KIT_OUT)/sg13g2_tech.lef $(KIT_OUT)/sg13g2_stdcell.lef \
+	$(foreach memory,$(MEMORIES),$(call kit_view,lef,$(memory).lef,sg13g2_sram))
+ECO_LEVEL_GDS_$(PARTITION) :=
+ECO_LEVEL_GDS_$(TOP) := $(ECO_OUT)/$(PARTITION)/final.gds
+ECO_LEVEL_LEFS_$(PARTITION) :=
+ECO_LEVEL_LEFS_$(TOP) := $(ECO_OUT)/$(PARTITION)/$(PARTITION).lef
+
+$(ECO_OUT)/%/final.gds: $(ECO_OUT)/%/final.odb flow/stream.py $$(ECO_LEVEL_GDS_$$*) $$(ECO_LEVEL_LEFS_$$*)
+	LEVEL=$* DEF=$(ECO_OUT)/$*/final.def GDS=$@ LAYER_MAP=$(ECO_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		LEF_FILES="$(abspath $(ECO_CELL_LEFS) $(ECO_LEVEL_LEFS_$*))" GDS_FILES="$(CELL_GDS) $(ECO_LEVEL_GDS_$*)" \
+		$(PYTHON_EXE) flow/stream.py > $(ECO_OUT)/$*/logs/stream.log 2>&1 || { tail -20 $(ECO_OUT)/$*/logs/stream.log; exit 1; }
+
+# SLICE VIEWS FOR THE TOP
+# The flow's view script on the updated kit, each in a folder of its own since
+# each session extracts; timing from the ECO'd layout, one corner a session.
+# The abstract comes from the grid as in the flow, which the ECO leaves as it
+# is, and must equal the signed-off one, since outline and pins are frozen.
+$(ECO_OUT)/$(PARTITION)/$(PARTITION).%.lib: $(ECO_OUT)/$(PARTITION)/final.odb flow/abstract.tcl
+	@mkdir -p $(ECO_OUT)/$(PARTITION)/views/$*
+	cd $(CURDIR) && FLOW_HOME=$(ECO_HOME) LEVEL=$(PARTITION) FLOW_OUT=$(ECO_OUT)/$(PARTITION)/views/$* \
+		PARTITION_OUT=$(ECO_OUT)/$(PARTITION) THREADS=2 INPUT=$< VIEW=$* CORNERS=$* \
+		$(PNR_RUN) flow/abstract.tcl > $(ECO_OUT)/$(PARTITION)/logs/abstract_$*.log 2>&1 \
+		|| { tail -20 $(ECO_OUT)/$(PARTITION)/logs/abstract_$*.log; exit 1; }
+	cp $(ECO_OUT)/$(PARTITION)/views/$*/$(PARTITION).$*.lib $@
+
+$(ECO_OUT)/$(PARTITION)/grid.stamp: flow/abstract.tcl $(ECO_KIT_VIEWS) FORCE
+	@test -f $(BUILD)/$(PARTITION)/2_power_grid.odb || { echo "eco: no grid database $(BUILD)/$(PARTITION)/2_power_grid.odb"; exit 1; }
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) $(BUILD)/$(PARTITION)/2_power_grid.odb $(PARTITION_LEF) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_OUT)/$(PARTITION)/$(PARTITION).lef: $(ECO_OUT)/$(PARTITION)/grid.stamp
+	@mkdir -p $(ECO_OUT)/$(PARTITION)/views/lef $(ECO_OUT)/$(PARTITION)/logs
+	cd $(CURDIR) && FLOW_HOME=$(ECO_HOME) LEVEL=$(PARTITION) FLOW_OUT=$(ECO_OUT)/$(PARTITION)/views/lef \
+		PARTITION_OUT=$(ECO_OUT)/$(PARTITION) THREADS=2 INPUT=$(BUILD)/$(PARTITION)/2_power_grid.odb VIEW=lef \
+		$(PNR_RUN) flow/abstract.tcl > $(ECO_OUT)/$(PARTITION)/logs/abstract_lef.log 2>&1 \
+		|| { tail -20 $(ECO_OUT)/$(PARTITION)/logs/abstract_lef.log; exit 1; }
+	@cmp -s $(ECO_OUT)/$(PARTITION)/views/lef/$(PARTITION).lef $(PARTITION_LEF) \
+		|| { echo "eco: the abstract differs from the signed-off $(PARTITION_LEF)"; exit 1; }
+	cp $(ECO_OUT)/$(PARTITION)/views/lef/$(PARTITION).lef $@
