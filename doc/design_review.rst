@@ -277,16 +277,13 @@ is measured within one dwell (R2.6).
        TAP_SHIFT from word 8n + 6 when line 1 is not the symbol-rate line
        (interface document, REFk_CTRL). No word yet tells whether line 1 is
        a line of its own.
-     - Open. The top testbench's peak list check still expects words 6
-       and 7 at 0, and on commit 0974873 it failed 8 of its 16 runs, every
-       run that checks the census tables, on word 6. Compared instead with
-       the model's ``peak_list_words`` (a change to the testbench that has
-       not landed), all 16 runs passed on commit 0974873 and the same 8
-       failed with the sequencer before commit e7abbbd, which leaves word 6
-       at 0.
-       A census of a roll-off 0.2 BPSK carrier with its line at bin 100,
-       whose word 8n + 6 must give a bin within one bin of 100, is still to
-       be added.
+     - The top testbench compares peak list word 6 of every carrier with
+       the model's \|x\|^2 peak word 2 and word 7 with 0 (commit
+       ce72c80). All 16 bench runs passed on commit 8bc3e4c, and with the
+       sequencer before commit e7abbbd, which leaves word 6 at 0, the 8
+       runs that check the census tables failed on word 6. Open: a census
+       of a roll-off 0.2 BPSK carrier with its line at bin 100, whose word
+       8n + 6 must give a bin within one bin of 100.
    * - R3.3
      - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
        the mirror of P[127], so a line at bin 127 loses its own power. For
