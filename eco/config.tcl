@@ -24,4 +24,12 @@ set memory_window_guard 0.02
 set eco_hold_margin 0.05
 set eco_hold_floor 0.02
 set eco_electrical_margin 10
-set eco_repair_rounds 2
+
+# Setup is sized towards a small margin, since the changed nets' new routes
+# move the slack by up to 0.1 ns either way; each route is followed by
+# another round while anything fails.
+set eco_setup_target 0.03
+set eco_trim_delay 0.15
+set eco_sizing_rounds 20
+set eco_sizing_reach 5.0
+set eco_repair_rounds 5

@@ -3,6 +3,7 @@ source $flow_dir/config/floorplan.tcl
 source $flow_dir/config/route.tcl
 source $flow_dir/config/clock.tcl
 source $flow_dir/memory_clock.tcl
+source $flow_dir/clock_balance.tcl
 source [file join [file dirname [info script]] config.tcl]
 
 set block [ord::get_db_block]
@@ -41,22 +42,26 @@ puts "ECO banned instances at the start [count_banned]"
 
 # SNAPSHOT
 # Each instance's master and place, and each net's pins, so that the moved,
-# resized and rewired ones can be found after the edits.
+# resized and rewired ones can be found after the edits; taken again after
+# each route.
 remove_fillers
-set start_master [dict create]
-set start_place [dict create]
-foreach inst [$block getInsts] {
-    dict set start_master [$inst getName] [[$inst getMaster] getName]
-    dict set start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
-}
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] { pin_name $iterm }]
 }
-set start_pins [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set start_pins [$net getName] [net_pins $net]
+proc take_snapshot {} {
+    set ::start_master [dict create]
+    set ::start_place [dict create]
+    foreach inst [$::block getInsts] {
+        dict set ::start_master [$inst getName] [[$inst getMaster] getName]
+        dict set ::start_place [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set ::start_pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set ::start_pins [$net getName] [net_pins $net]
+    }
 }
+take_snapshot
 
 global_route -start_incremental
 
@@ -116,26 +121,148 @@ if {$memory_retrim && [llength $memory_pins]} {
 }
 
 # REPAIR
-# Hold without delay cells, then setup, slew and capacitance under the updated
-# layer capacitance. Timing is repaired only where setup fails or hold comes
-# within the floor of failing, since the repair also pads paths that pass.
-proc timing_failing {} {
-    expr {[sta::worst_slack -min] < $::eco_hold_floor || [sta::worst_slack -max] < 0.0}
+# Slew and capacitance under the updated layer capacitance, then hold without
+# delay cells and setup. Timing is repaired only where setup fails or hold
+# comes within the floor of failing, since the repair also pads paths that
+# pass.
+proc setup_failing {} {
+    expr {[sta::worst_slack -max] < $::eco_setup_target}
 }
-if {[timing_failing]} {
-    repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap
+proc hold_failing {} {
+    expr {[sta::worst_slack -min] < $::eco_hold_floor}
 }
-repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
+
+# SETUP BY CLOCK
+# A register that misses setup is clocked later by a trim buffer ahead of its
+# clock pin, where the paths that it launches keep the trim's delay and the
+# target to spare; the registers of one leaf share the buffer. The new clock
+# wires are short, where sizing moved cells and the nets around them.
+proc trim_late_registers {} {
+    set groups [dict create]
+    set location [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max $::eco_setup_target -sort_by_slack] {
+        set data_pin [lindex [[$end path] pins] 0]
+        set inst [get_cells -of_objects $data_pin]
+        set name [get_full_name $inst]
+        set clock_pin [get_pins -quiet $name/CLK]
+        if {$clock_pin eq ""} continue
+        set launch 1.0
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            set launch [expr {min($launch, [get_property $output slack_max])}]
+        }
+        if {$launch < $::eco_trim_delay + $::eco_setup_target} continue
+        set leaf [[driver_of [[$::block findInst $name] findITerm CLK]] getInst]
+        dict lappend groups [$leaf getName] $name/CLK
+        dict set location [$leaf getName] [location_of [$::block findInst $name]]
+    }
+    set trims 0
+    dict for {leaf pins} $groups {
+        insert_buffer -buffer_cell $::balance_trim_cell -load_pins [lsort -unique $pins] \
+            -location [dict get $location $leaf] -buffer_name eco_clock_trim -net_name eco_clock_trim
+        puts "ECO clock trim on [llength [lsort -unique $pins]] registers of $leaf"
+        incr trims
+    }
+    return $trims
+}
+
+# SETUP BY SIZING
+# The repair takes back every sizing step it tries on the slice's multiply,
+# and each try takes the wires off the nets it touched. Instead each cell on
+# the worst path is tried one drive stronger, and kept where the worst slack,
+# or the total with the worst unchanged, improves.
+set sized_cells {}
+proc stronger_cell {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+        return ""
+    }
+    foreach next {2 4 8 16} {
+        if {$next <= $drive} continue
+        set cell [lindex [get_lib_cells -quiet */${family}_$next] 0]
+        if {$cell ne "" && ![get_property $cell dont_use]} {
+            return ${family}_$next
+        }
+    }
+    return ""
+}
+
+proc size_worst_paths {rounds} {
+    set sized 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        set wns [sta::worst_slack -max]
+        set tns [sta::total_negative_slack -max]
+        if {$wns >= $::eco_setup_target} break
+        set kept 0
+        foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+            foreach pin [[$end path] pins] {
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [get_cells -of_objects $pin]
+                set master [get_property $inst ref_name]
+                set stronger [stronger_cell $master]
+                if {$stronger eq ""} continue
+                replace_cell $inst $stronger
+                set new_wns [sta::worst_slack -max]
+                set new_tns [sta::total_negative_slack -max]
+                if {$new_wns > $wns + 0.0005 || ($new_wns > $wns - 0.0001 && $new_tns > $tns + 0.0005)} {
+                    set wns $new_wns
+                    set tns $new_tns
+                    lappend ::sized_cells [get_full_name $inst]
+                    incr kept
+                } else {
+                    replace_cell $inst $master
+                }
+            }
+        }
+        incr sized $kept
+        puts [format "ECO sizing round %d: %d cells one drive stronger, wns %.3f tns %.3f" $round $kept $wns $tns]
+        if {!$kept} break
+    }
+    return $sized
+}
+
+proc repair_eco {} {
+    repair_design -cap_margin $::eco_electrical_margin -slew_margin $::eco_electrical_margin
+    if {[setup_failing]} {
+        trim_late_registers
+    }
+    if {[hold_failing]} {
+        repair_timing -hold -hold_margin $::eco_hold_margin -skip_pin_swap
+    }
+    if {[setup_failing]} {
+        size_worst_paths $::eco_sizing_rounds
+    }
+}
+repair_eco
 report_slack eco_repaired extracted
 
 # LEGALIZE
-# Only new and resized cells move; the others are locked meanwhile.
+# Only new and resized cells move; the others are locked meanwhile, but for
+# the row neighbours of a cell sized for setup. With them locked too, a sized
+# cell that no longer fitted was moved up to 85 um and lost more on its new
+# wires than the sizing gained.
 proc legalize {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {int($::eco_sizing_reach * $dbu)}]
+    set windows {}
+    foreach name $::sized_cells {
+        set box [[$::block findInst $name] getBBox]
+        lappend windows [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}]]
+    }
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         set name [$inst getName]
-        if {[dict exists $::start_master $name] && [dict get $::start_master $name] eq [[$inst getMaster] getName]} {
+        if {![dict exists $::start_master $name] || [dict get $::start_master $name] ne [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        set free 0
+        foreach window $windows {
+            lassign $window x0 y0 x1
+            if {[$box yMin] == $y0 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+                set free 1
+                break
+            }
+        }
+        if {!$free} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -144,6 +271,7 @@ proc legalize {} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    set ::sized_cells {}
     puts "ECO legalized with [llength $locked] cells locked"
 }
 legalize
@@ -201,18 +329,18 @@ proc mend_antennas {} {
 mend_antennas
 
 # FURTHER ROUNDS ON EXTRACTED WIRES
+# The changed nets' routes move the slack, so the repair runs again on each
+# extraction until nothing fails.
 extract_wires
 report_slack eco_routed extracted
 for {set round 1} {$round < $eco_repair_rounds} {incr round} {
-    set failing [timing_failing]
+    set failing [expr {[setup_failing] || [hold_failing]}]
     set electrical [electrical_violations]
     puts "ECO round $round failing slack $failing, slew, capacitance and fanout violations $electrical"
     if {!$failing && $electrical == 0} break
+    take_snapshot
     global_route -start_incremental
-    if {$failing} {
-        repair_timing -setup -hold -hold_margin $eco_hold_margin -skip_pin_swap
-    }
-    repair_design -cap_margin $eco_electrical_margin -slew_margin $eco_electrical_margin
+    repair_eco
     legalize
     reroute_changed
     global_route -end_incremental
