@@ -104,7 +104,7 @@ ECO_HOME := $(abspath $(KIT_OUT)/flow)
 ECO_KIT_VIEWS := $(addprefix $(KIT_OUT)/,sg13g2_stdcell_slow_1p08V_125C.lib sg13g2_stdcell_typ_1p20V_25C.lib \
 	sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell.lef sg13g2_tech.lef setRC.tcl rcx_patterns.rules IHP_rcx_patterns.rules)
 ECO_SCRIPTS := eco/eco.tcl eco/config.tcl flow/load.tcl flow/config/common.tcl flow/config/floorplan.tcl \
-	flow/config/route.tcl flow/config/clock.tcl flow/memory_clock.tcl
+	flow/config/route.tcl flow/config/clock.tcl flow/memory_clock.tcl flow/clock_balance.tcl
 ECO_SLICE_VIEWS := $(ECO_OUT)/$(PARTITION)/$(PARTITION).lef $(foreach corner,slow fast typ,$(ECO_OUT)/$(PARTITION)/$(PARTITION).$(corner).lib)
 ECO_VIEWS_$(PARTITION) :=
 ECO_VIEWS_$(TOP) := $(ECO_SLICE_VIEWS)
