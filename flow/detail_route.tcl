@@ -72,10 +72,11 @@ if {[llength $memory_pins]} {
 # The routed clock moves the memories' early branch against the registers, so
 # hold is judged again on extracted wires and repaired where it fails. A hold
 # buffer that lands far from its load can break a slew limit, which the
-# electrical repair then mends. Timing repair runs only where setup fails or
-# hold comes within a floor of failing, since a hold repair pads every path
-# below its margin; the floor covers sign-off's extraction, which read a
-# memory input at the top 0.003 ns worse than the flow. The first round always
+# electrical repair then mends. Timing repair runs only where setup or hold
+# comes within its margin or floor, since a hold repair pads every path below
+# its margin. Sign-off's extraction reads more capacitance than the flow's at
+# the slow corner: the slice's worst path was 0.21 ns shorter of setup there,
+# and a memory input at the top 0.003 ns shorter of hold. The first round always
 # repairs slew and capacitance with a margin, because sign-off's extraction
 # reads more capacitance than the flow's (a slice output at the top read 309.5
 # fF against its 300 fF limit at sign-off and passed here). The new cells are
@@ -86,13 +87,13 @@ proc electrical_violations {} {
 extract_wires
 report_slack detail_route extracted
 for {set round 0} {$round < $route_repair_rounds} {incr round} {
-    set failing [expr {[sta::worst_slack -min] < $route_hold_floor || [sta::worst_slack -max] < 0.0}]
+    set failing [expr {[sta::worst_slack -min] < $route_hold_floor || [sta::worst_slack -max] < $route_setup_margin}]
     set electrical [electrical_violations]
     puts "ROUTE failing slack $failing, slew, capacitance and fanout violations $electrical"
     if {$round > 0 && !$failing && $electrical == 0} break
     global_route -start_incremental
     if {$failing} {
-        repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
+        repair_timing -setup -setup_margin $route_setup_margin -hold -hold_margin $route_hold_margin -skip_pin_swap
     }
     repair_design -cap_margin $route_electrical_margin -slew_margin $route_electrical_margin
     detailed_placement

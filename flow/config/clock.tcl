@@ -50,4 +50,8 @@ set balance_rounds 3
 # Hold is repaired with margin, since the memories' input hold grows with their
 # clock slew and extraction moves it.
 set hold_margin 0.1
-set setup_margin 0.0
+
+# Setup is repaired behind the tree with margin, since the slice's worst path
+# read 0.27 ns worse on extracted wires than at global routing, and sign-off's
+# extraction another 0.21 ns worse.
+set setup_margin 0.3

@@ -16,6 +16,7 @@ set route_hold_margin 0.05
 # REPAIR ON EXTRACTED WIRES
 set route_repair_rounds 2
 set route_hold_floor 0.02
+set route_setup_margin 0.25
 set route_electrical_margin 10
 
 # ANTENNAS
