@@ -18,6 +18,11 @@ set memory_retrim 1
 set memory_window_high 0.9
 set memory_window_guard 0.02
 
+# SIGN-OFF EXTRACTION
+set signoff_cap_scale(slow) 1.12
+set signoff_cap_scale(fast) 0.88
+set signoff_cap_scale(typ) 1.0
+
 # REPAIR
 # Hold is repaired with the flow's margin on extracted wires, since sign-off
 # reads the fast corner with less capacitance than the flow's extraction.
