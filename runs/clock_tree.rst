@@ -139,3 +139,96 @@ final slice holds 319 delay cells from hold repair (420 delay cells in all)
 and the top 16 (17 in all), which the kit-update ECO will have to swap; most of the
 later buffers come from the repairs on routed wires with 0.05 ns of margin.
 The trial ECO on this database, which the design review asks for, was not run.
+
+Register tree on extracted wires (layouts of commit e1fbc5f)
+------------------------------------------------------------
+
+The slice met its 0.15 ns skew bound at 0.141 ns on the layouts of commit
+90ba97d, and a placement that differed only by four removed buffers gave
+0.190 ns. Per-register arrivals on extracted wires showed why. The tree
+builder balances on placement estimates, and once routed whole bands moved
+against each other: lane 0's band, farthest from the clock port, came 0.05 to
+0.06 ns early, and the capture slots of lane 1, whose registers the placer
+had split across bank 1, came 0.03 to 0.06 ns late behind their clock gates.
+Neither the tree builder's skew bound (0.08 ns gave 0.181 ns routed) nor a
+clock wire estimate from the routed layers (0.224 ns) helped, so both were
+dropped.
+
+The detailed route stage now balances the register tree on extracted wires.
+Every branch whose earliest register lies more than 0.12 ns before the
+latest register gets trim buffers (``sg13g2_buf_2``, about 0.12 ns each
+there) ahead of it, as high in the tree as its own latest register allows,
+and down to single registers of a leaf otherwise. The trim buffers are routed
+and the round repeats, three times at most. The four one-input buffers per
+level that tied the RTL's scan outputs low, and drove nothing once the chains
+were stitched, are now taken out by the scan stitch with their tie cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (slow corner)
+     - Routed, before
+     - Round 1
+     - Round 2
+     - Round 3
+     - Trim buffers
+     - Clock check, final
+   * - Slice
+     - 0.224 ns
+     - 0.164 ns
+     - 0.122 ns
+     - (8 more)
+     - 131
+     - 0.121 ns, insertion 2.437 ns
+   * - Top
+     - 0.187 ns
+     - 0.122 ns
+     - 0.117 ns
+     - none
+     - 8
+     - 0.117 ns, insertion 3.520 ns flat
+
+The figures come from ``flow/detail_route.tcl``'s CLOCK lines and ``make
+clock-check`` on the layouts of commit e1fbc5f. Every register target holds,
+with 0.029 ns of margin in the slice. The flat check of the two levels'
+means fails by 0.004 ns: the slices' registers come 0.154 ns before the
+top's. The top's routed tree lands 0.116 ns later than its placement
+estimate (3.340 against 3.456 ns), and a slice's registers at the top's drive
+come 0.127 ns sooner than in the slice alone, whose constraints drive its
+clock port through a weaker cell. This stands in signoff/pending.
+
+Memory branch at the fast corner
+--------------------------------
+
+The memory branch is built and trimmed at the slow corner, where the
+memories are clocked 0.76 to 0.85 ns before the registers' mean. At the fast
+corner the same branch is only 0.19 to 0.33 ns early in the slice and 0.34
+to 0.38 ns at the top (flow's CLOCK lines, commit e1fbc5f), because the
+memories' own clock path scales less than the tree's buffers. Against the
+memories' input hold at the fast corner, the slice's memory inputs before
+hold repair read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Memory inputs
+     - Worst hold before repair, slow
+     - Worst hold before repair, fast
+     - Failing at fast
+   * - Slice
+     - 452
+     - +0.054 ns
+     - -0.049 ns
+     - 28
+   * - Top
+     - 86
+     - +0.018 ns
+     - +0.058 ns
+     - 0
+
+The slice's hold repair behind the tree added 236 cells, 62 of them delay
+cells (29, 27 and 6 of ``sg13g2_dlygate4sd1_1``, ``sd2_1`` and ``sd3_1``),
+and the top's 75, 17 of them delay cells. These are the cells that the
+kit-update ECO must replace without delay cells, and the fast corner's small
+earliness is what sets that repair.

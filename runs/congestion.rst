@@ -135,3 +135,62 @@ detail anyway because every over-full edge had free tracks, and the router
 closed with no violation at both levels. Moving lane 1's logic back into its
 band needs the slice's register and peak pins to leave lane 1's rows, which
 the floorplan's pin plan does not allow today.
+
+Mouth corners and the peak search's band (layouts of commit e1fbc5f)
+---------------------------------------------------------------------
+
+The congestion report of the slice at 66.5% (95 tracks) put 49 of its 65
+over-full edges at horizontal crossings 7 to 22 um inside the east channel's
+mouths, 0 to 64 um into the accumulator band above bank 0 and below bank 1,
+and into lane 1's band above its B macro. The nets there were lane 1's write
+data and multiplier results, the accumulator's read data and the peak
+search's stage registers, all turning from the channel into the band's first
+rows, where Metal3 had half its tracks taken by pin access. The floorplan now
+fills the first 60 um of band rows beside each mouth, 48 um wide at each
+macro corner, to at most 40%. That gave 52 tracks, and the edges left were
+those of lane 1's butterfly in the accumulator band, as before.
+
+The peak search's rank then added 19,247 um2 of cells, all counted into the
+accumulator band, whose rows grew from 101 to 107 while lane 1's fell from
+76 to 73. The placer had put three quarters of the peak search's registers
+in lane 1's band, by its stream pins on the north edge, and overflow rose to
+254 tracks, nearly all of it vertical in lane 1's band and its channel. The
+band shares now count the peak search into lane 1's band (accumulator 66
+rows, lane 1 114 rows), which brought the overflow to 10 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slice cells (um2, synthesis)
+     - Utilization
+     - Overflow at global route
+   * - Commit 90ba97d (signed off)
+     - 552,307
+     - 66.5%
+     - 95 tracks
+   * - Mouth corners at 40%
+     - 552,307
+     - 66.5%
+     - 52 tracks
+   * - Peak search's rank, old band shares
+     - 571,570
+     - 68.2%
+     - 254 tracks
+   * - Peak search in lane 1's band
+     - 571,570
+     - 68.0%
+     - 10 tracks
+   * - Rank at bin 127, setup margins (commit e1fbc5f)
+     - 572,035
+     - 68.9%
+     - 74 tracks
+
+The last row is the layout that was signed off again. The bin-127 change
+added 663 um2, and the setup repair behind the tree, now with a 0.3 ns
+margin against the extraction's shortfall, upsized lane 1's multiplier paths;
+together they moved the placement, and 74 tracks of overflow came back on 59
+gcell edges, none of them short of tracks by the global router's count. The
+detailed router closed with no violation. The overflow was not brought to zero: the last cells
+moved in lane 1's band, and the slice at 68.9% has no rows to give them. The
+top's global route ends with 7 tracks on 7 edges.
