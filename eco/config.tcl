@@ -24,9 +24,9 @@ set signoff_cap_scale(fast) 0.88
 set signoff_cap_scale(typ) 1.0
 
 # REPAIR
-# Hold is repaired with the flow's margin on extracted wires, since sign-off
-# reads the fast corner with less capacitance than the flow's extraction.
-set eco_hold_margin 0.05
+# Each corner is timed on sign-off's extraction, so hold needs only a small
+# margin; the flow's 0.05 ns padded 894 paths in the slice.
+set eco_hold_margin 0.02
 set eco_hold_floor 0.02
 set eco_electrical_margin 10
 
@@ -35,6 +35,8 @@ set eco_electrical_margin 10
 # another round while anything fails.
 set eco_setup_target 0.03
 set eco_trim_delay 0.15
+set eco_skew_limit 0.15
+set eco_skew_guard 0.02
 set eco_sizing_rounds 20
 set eco_sizing_reach 5.0
 set eco_repair_rounds 5

@@ -124,9 +124,14 @@ if {$memory_retrim && [llength $memory_pins]} {
         }
         if {$inputs == 0} continue
         set early [earliness $clock_pin slow]
-        set room [expr {$memory_window_high - $memory_window_guard - $early - $memory_trim_delay}]
-        set driver [driver_of [[[driver_of $clock_pin] getInst] findITerm A]]
+        set leaf [[driver_of $clock_pin] getInst]
+        set driver [driver_of [$leaf findITerm A]]
         set trimmed [expr {$driver ne "NULL" && [string match memory_clock_trim* [[$driver getInst] getName]]}]
+        set room -1.0
+        if {$trimmed} {
+            set trim_delay [expr {[clock_arrival "[$leaf getName]/A" slow] - [clock_arrival "[[$driver getInst] getName]/A" slow]}]
+            set room [expr {$memory_window_high - $memory_window_guard - $early - $trim_delay}]
+        }
         puts [format "ECO memory %s %d inputs short of hold, worst %.3f ns, %.3f ns early at slow, room %.3f ns, trim buffer %s" \
             [$memory getName] $inputs $worst $early $room [expr {$trimmed ? "ahead of its leaf" : "none"}]]
         if {$room < 0.0 || !$trimmed} continue
@@ -155,11 +160,23 @@ proc hold_failing {} {
 # SETUP BY CLOCK
 # A register that misses setup is clocked later by a trim buffer ahead of its
 # clock pin, where the paths that it launches keep the trim's delay and the
-# target to spare; the registers of one leaf share the buffer. The new clock
+# target to spare and the register stays within the clock check's skew of the
+# earliest one; the registers of one leaf share the buffer. Without the skew
+# bound, trims stacked on one register took the slice's skew to 0.583 ns. The new clock
 # wires are short, where sizing moved cells and the nets around them.
+proc earliest_register_arrival {} {
+    set earliest 1e9
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        set earliest [expr {min($earliest, [clock_arrival [get_full_name $pin] slow])}]
+    }
+    return $earliest
+}
+
 proc trim_late_registers {} {
     set groups [dict create]
     set location [dict create]
+    set latest [expr {[earliest_register_arrival] + $::eco_skew_limit - $::eco_skew_guard}]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $::eco_setup_target -sort_by_slack] {
         set data_pin [lindex [[$end path] pins] 0]
@@ -172,6 +189,7 @@ proc trim_late_registers {} {
             set launch [expr {min($launch, [get_property $output slack_max])}]
         }
         if {$launch < $::eco_trim_delay + $::eco_setup_target} continue
+        if {[clock_arrival $name/CLK slow] + $::eco_trim_delay > $latest} continue
         set leaf [[driver_of [[$::block findInst $name] findITerm CLK]] getInst]
         dict lappend groups [$leaf getName] $name/CLK
         dict set location [$leaf getName] [location_of [$::block findInst $name]]
