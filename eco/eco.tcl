@@ -103,13 +103,17 @@ report_paths swapped
 # hold time, and the hold cells on their write data were delay cells. A memory
 # with inputs short of hold is clocked earlier by taking out the trim buffer
 # ahead of its leaf, where its slow corner earliness leaves room in the window.
+# The window is judged on the nominal extraction, as the clock check reads it.
 set memory_pins [find_memory_pins]
 set retrimmed 0
-if {$memory_retrim && [llength $memory_pins]} {
+if {[llength $memory_pins]} {
+    read_spef -corner slow $out_dir/extracted.spef
     foreach corner $corners {
         set register_latency($corner) [mean_clock_arrival clk $corner]
     }
     report_memory_clocks eco_start
+}
+if {$memory_retrim && [llength $memory_pins]} {
     foreach clock_pin $memory_pins {
         set memory [$clock_pin getInst]
         set worst 1.0
@@ -139,10 +143,28 @@ if {$memory_retrim && [llength $memory_pins]} {
         incr retrimmed
     }
     puts "ECO memory branch: $retrimmed memories clocked one trim buffer earlier"
+}
+
+# The added capacitance slows the long register tree more than the memory
+# branch, and took the top's peak list memory to 0.928 ns early where the
+# window ends at 0.9. A memory past the window gets a trim buffer by its leaf.
+foreach clock_pin $memory_pins {
+    set early [earliness $clock_pin slow]
+    if {$early <= $memory_window_high - $memory_window_guard} continue
+    set leaf [[driver_of $clock_pin] getInst]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell $memory_delay_cell -load_pins [list "[$leaf getName]/A"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name memory_clock_trim -net_name memory_clock_trim
+    incr retrimmed
+    puts [format "ECO memory %s %.3f ns early at slow, one trim buffer added" [[$clock_pin getInst] getName] $early]
+}
+if {[llength $memory_pins]} {
     if {$retrimmed} {
         report_memory_clocks eco_retrimmed
-        report_slack eco_retrimmed extracted
     }
+    read_spef -corner slow $out_dir/extracted.slow.spef
+    report_slack eco_retrimmed extracted
 }
 
 # REPAIR
