@@ -250,7 +250,7 @@ same draw as above, two jobs, 784 s for the slice and 1,338 s for the top):
    * - top
      - all (30)
      - 28 caught
-     - 28 caught (90.0%)
+     - 28 caught, 27 by the main bench (90.0%)
      - build/mutants/top_1
    * - top
      - control (20)
@@ -314,3 +314,67 @@ with a comparison of simulations where we made one.
   read gives 8 instead of 6) and 64 cycles of record beats move, the record
   beats of ``backpressure`` move, and ``lanes_bank``, ``silence``
   and ``classify`` are the same in every cycle.
+
+Re-run on the new peak search and dwell sequencer
+-------------------------------------------------
+
+After commit 1c4f5af the peak search's rank changed (commits 1a42b2f and
+ce382b2) and the dwell sequencer began to keep the \|x\|^2 dwell's peak
+word 2 in peak list word 6 (commit e7abbbd). The bench had checked that word
+at 0, so every census run failed there. Commit ce72c80 checks it against the
+model's peak word 2 instead; on the RTL of commit 1c4f5af the new check
+fails (``peak list word 6 is 00000000``), and on the RTL of ce72c80 all
+twelve main runs pass.
+
+Runs on an export of commit ce72c80 (same seed; the slice's mutants on two
+jobs in 1,100 s, the top's on three in 960 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Result
+     - Run folder
+   * - slice
+     - mutants, all (30)
+     - 27 caught (90.0%)
+     - build/mutants/slice_2
+   * - slice
+     - mutants, control (20)
+     - 19 caught (95.0%)
+     - build/mutants/slice_2
+   * - slice
+     - bench, coverage
+     - pass; lines 98.7%, branches 97.0%; twelve runs in 30.2 s on a loaded machine
+     - build/mutants/slice_dbc_2
+   * - top
+     - bench, coverage
+     - pass; lines 97.8%, branches 95.7%; twelve runs in 32.1 s on a loaded machine
+     - build/mutants/top_dbc_2
+   * - top
+     - mutants, all (30)
+     - 28 caught, all by the main bench (93.3%)
+     - build/mutants/top_2
+   * - top
+     - mutants, control (20)
+     - 19 caught (95.0%)
+     - build/mutants/top_2
+
+The top keeps its three survivors (12, 27 and 104) with the reasoning
+above. The new RTL moved the slice's draw. Its survivors are the frame macro
+clocked on the falling edge (now mutant 23) and the bank turn (now 106), as
+above, and two more:
+
+- ``slice_ctrl``, a carrier's frame target taken as reached at every frame
+  (mutant 10). This is reasoning: held for every carrier it would end each
+  dwell after one frame, which every census run would catch, so it must act
+  on one carrier's flag. The dwell then ends when the other seven reach
+  their target, and the change shows only when that carrier is the last to
+  reach it. ``full_range`` caught the mutant of the same text at 1c4f5af,
+  which fits carrier 6, the one that starts late there, and ``four_queued``
+  would catch it for carrier 6 or 7, which end each round. A run in which
+  each carrier in turn ends a dwell last would catch it for every carrier;
+  we have not written it.
+- ``peak_top4``, bit 73 of the fourth list entry held at 0 (mutant 19),
+  from the new rank. We have not looked into it.
