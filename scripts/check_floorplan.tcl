@@ -7,7 +7,28 @@ set level $::env(LEVEL)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
 set failures 0
 
+# A miss listed in signoff/pending as floorplan-LEVEL-NAME is printed but does not fail
+# the check; a listed target that is met fails it, so that the row is taken out.
+set pending_keys {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] \n] {
+        lappend pending_keys [lindex $line 0]
+    }
+    close $handle
+}
+
 proc verdict {name passed detail} {
+    set listed [expr {"floorplan-$::level-$name" in $::pending_keys}]
+    if {$listed && !$passed} {
+        puts [format "CHECK %-24s %s  %s" $name "FAIL, listed in signoff/pending" $detail]
+        return
+    }
+    if {$listed} {
+        set passed 0
+        append detail " (met, but listed in signoff/pending)"
+    }
     puts [format "CHECK %-24s %s  %s" $name [expr {$passed ? "PASS" : "FAIL"}] $detail]
     if {!$passed} {
         incr ::failures
