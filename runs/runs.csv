@@ -37,3 +37,5 @@ kit-update trial: banned cells swapped without repair,cse_slice,2,final,,,-0.097
 kit-update trial: banned cells swapped without repair,uvira_cse,2,final,,,-0.047,-0.090,0.025,,,3872.64 x 2422.98,,eco_trial.rst
 kit-update trial on the layouts of commit c5870dd: updated kit,cse_slice,2,final,,,0.077,0.000,0.067,,,958.08 x 1995.84,,eco_trial.rst
 kit-update trial on the layouts of commit c5870dd: updated kit,uvira_cse,2,final,,,0.641,0.000,0.098,,,3872.64 x 2422.98,,eco_trial.rst
+kit-update ECO round 1 (sign-off slack),cse_slice,2,final,,,0.139,0.000,0.037,,0,958.08 x 1995.84,,eco_round1.rst
+kit-update ECO round 1 (sign-off slack),uvira_cse,2,final,,,0.345,0.000,0.087,,0,3872.64 x 2422.98,,eco_round1.rst
