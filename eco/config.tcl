@@ -25,14 +25,15 @@ set signoff_cap_scale(typ) 1.0
 
 # REPAIR
 # Each corner is timed on sign-off's extraction, so hold needs only a small
-# margin; the flow's 0.05 ns padded 894 paths in the slice.
+# margin; the flow's 0.05 ns took 894 buffers in the slice, 0.02 took 778.
 set eco_hold_margin 0.02
 set eco_hold_floor 0.02
 set eco_electrical_margin 10
 
-# Setup is sized towards a small margin, since the changed nets' new routes
+# Setup is mended towards a small margin, since the changed nets' new routes
 # move the slack by up to 0.1 ns either way; each route is followed by
-# another round while anything fails.
+# another round while anything fails. A trim buffer at a register's clock pin
+# is counted at 0.15 ns against the paths that the register launches.
 set eco_setup_target 0.03
 set eco_trim_delay 0.15
 set eco_skew_limit 0.15
