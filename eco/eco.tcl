@@ -183,9 +183,9 @@ proc hold_failing {} {
 # A register that misses setup is clocked later by a trim buffer ahead of its
 # clock pin, where the paths that it launches keep the trim's delay and the
 # target to spare and the register stays within the clock check's skew of the
-# earliest one; the registers of one leaf share the buffer. Without the skew
-# bound, trims stacked on one register took the slice's skew to 0.583 ns. The new clock
-# wires are short, where sizing moved cells and the nets around them.
+# earliest one; the registers of one leaf share the buffer. Its new wires are
+# short, where a sized cell moves and its nets are routed anew. Without the
+# skew bound, trims stacked on one register took the slice's skew to 0.583 ns.
 proc earliest_register_arrival {} {
     set earliest 1e9
     foreach pin [all_registers -edge_triggered -clock_pins] {
