@@ -2,9 +2,11 @@ LAYOUT_CHECK_OUT := build/checks/layout
 LAYOUT_SELFTEST_OUT := build/checks/selftest/layout
 SIGNOFF_LOGS := $(LAYOUT_CHECK_OUT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := 9
+SIGNOFF_STEPS := 16
+ECO_SIGNOFF_LINKS := build/checks/eco_signoff
+ECO_KIT_HOME = $(abspath build/kit/flow)
 
-.PHONY: layout-check layout-check-selftest signoff
+.PHONY: layout-check layout-check-selftest signoff eco-flat-timing eco-clock-check eco-layout-check
 
 # LAYOUT CHECK
 # No level draws on TopMetal2, which belongs to the chip, and the levels' static
@@ -52,9 +54,32 @@ layout-check-selftest:
 		'IR FAIL cse_slice VDD: unread line' \
 		'IR FAIL cse_slice VDD: unread figures nan V')
 
+# OWN CHECKS OF THE ECO
+# The ECO'd layouts on the updated kit: flat timing from the ECO sign-off's
+# netlists and parasitics, the clock trees, and the layout check against the
+# ECO sign-off's reports.
+eco-flat-timing:
+	@$(CHECK_ENV) FLOW_HOME=$(ECO_KIT_HOME) \
+		FLAT_TOP_NETLIST=build/signoff/eco_uvira_cse/layout/final.v FLAT_BLOCK_NETLIST=build/signoff/eco_cse_slice/layout/final.v \
+		FLAT_TOP_SPEF_DIR=build/signoff/eco_uvira_cse/parasitics FLAT_BLOCK_SPEF_DIR=build/signoff/eco_cse_slice/parasitics \
+		scripts/flat_timing --out $(CHECK_OUT)/eco_flat
+
+eco-clock-check:
+	@$(CHECK_ENV) FLOW_HOME=$(ECO_KIT_HOME) CLOCK_CHECK_FLOW=build/eco CLOCK_CHECK_KEY=eco-clock-check \
+		scripts/clock_check --out $(CHECK_OUT)/eco_clock $(CHECK_LEVELS) flat
+
+eco-layout-check:
+	@mkdir -p $(ECO_SIGNOFF_LINKS) $(LAYOUT_CHECK_OUT)
+	@for level in $(CHECK_LEVELS); do ln -sfn ../../signoff/eco_$$level $(ECO_SIGNOFF_LINKS)/$$level; done
+	@$(PYTHON_EXE) scripts/layout_check --flow-root build/eco --signoff-root $(ECO_SIGNOFF_LINKS) \
+		> $(LAYOUT_CHECK_OUT)/eco_layout_check.log 2>&1; status=$$?; \
+		cat $(LAYOUT_CHECK_OUT)/eco_layout_check.log; exit $$status
+
 # SIGN-OFF
 # Every level from its sources to GDS and the slice's views, a whole recorded
-# sign-off run of each level in turn, then the project's own checks. A step's
+# sign-off run of each level in turn, then the project's own checks; then the
+# kit-update ECO of both levels, its budget, its recorded sign-off runs on the
+# updated kit, and the own checks of the ECO'd layouts. A step's
 # failure does not stop the next, and the run ends with a line per step. A
 # sign-off run passes only with SIGNOFF PASS.
 define signoff_step
@@ -76,6 +101,13 @@ signoff:
 	$(call signoff_step,check,$(MAKE) check,,-a)
 	$(call signoff_step,layout-check,$(MAKE) layout-check,,-a)
 	$(call signoff_step,clock-check,$(MAKE) clock-check,,-a)
+	$(call signoff_step,eco,$(MAKE) eco,,-a)
+	$(call signoff_step,eco-budget,$(MAKE) eco-budget,,-a)
+	$(call signoff_step,signoff-eco_cse_slice,signoff run signoff/eco_cse_slice.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_cse_slice),-a)
+	$(call signoff_step,signoff-eco_uvira_cse,signoff run signoff/eco_uvira_cse.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_uvira_cse),-a)
+	$(call signoff_step,eco-flat-timing,$(MAKE) eco-flat-timing,,-a)
+	$(call signoff_step,eco-clock-check,$(MAKE) eco-clock-check,,-a)
+	$(call signoff_step,eco-layout-check,$(MAKE) eco-layout-check,,-a)
 	@echo "=== summary"; cat $(SIGNOFF_LOGS)/steps.txt; \
 		awk '{ if ($$2 == "PASS") passed++; else failed++ } \
 			END { printf "signoff: %d of $(SIGNOFF_STEPS) steps passed, %d failed\n", passed, failed; \
