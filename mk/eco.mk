@@ -181,3 +181,9 @@ $(ECO_OUT)/$(PARTITION)/$(PARTITION).lef: $(ECO_OUT)/$(PARTITION)/grid.stamp
 	@cmp -s $(ECO_OUT)/$(PARTITION)/views/lef/$(PARTITION).lef $(PARTITION_LEF) \
 		|| { echo "eco: the abstract differs from the signed-off $(PARTITION_LEF)"; exit 1; }
 	cp $(ECO_OUT)/$(PARTITION)/views/lef/$(PARTITION).lef $@
+
+# SECOND HAND-OFF
+# The ECO'd databases' views on the updated kit, beside the first hand-off.
+.PHONY: eco-handoff
+eco-handoff: eco
+	$(MAKE) handoff HANDOFF=build/handoff_eco HANDOFF_BUILD=build/eco FLOW_HOME=$(abspath build/kit/flow)

@@ -1,5 +1,5 @@
 HANDOFF_BUILD ?= $(BUILD)
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
