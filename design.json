@@ -102,6 +102,7 @@
    "+test=lanes_bank",
    "+test=full_range",
    "+test=four_queued",
+   "+test=last_carrier",
    "+test=silence",
    "+test=reset_frame"
   ]

@@ -1511,6 +1511,216 @@ module cse_harness (
     end
   endtask
 
+  // LAST CARRIER OF A DWELL
+  // A dwell ends when the last carrier reaches its frame target, so a wrong
+  // flag of one carrier shows only when that carrier comes last. In dwell d
+  // of the run carrier d mod 8 sends its burst of the last round only after
+  // the other seven frames of the round are counted, and three censuses
+  // give every carrier one dwell as the last. The scheduler gives the first
+  // six captures of a round to tags 0 to 5, so these send in their own cycle
+  // slots, as in the four_queued run, and tags 6 and 7 after them with all
+  // eight. A held carrier's capture waits, well inside SILENCE. A dwell
+  // starts only between rounds.
+  // Carriers 2 and 5 of every slice are noiseless, so the shift of the
+  // |x|^2 dwell leaves few candidates. Their line 4 has a negative rank and
+  // enters the list at line 4 itself, and a later candidate of lower
+  // negative rank follows (bins 16 and 18 of carrier 2, 17 and 19 of
+  // carrier 5). The peak list holds the |x|^2 dwell's words until the x^2
+  // dwell ends and the x^2 dwell's until the x^4 dwell ends, so the first
+  // census checks words 3 to 5 of both there. The first census gets every
+  // census check; the later two, for their frame counts, result words 6
+  // and 7 and the records.
+  localparam int LAST_CENSUSES = 3;
+
+  function automatic carrier_config_t rank_carrier(input int carrier);
+    carrier_config_t config_in;
+
+    if (carrier == 2) begin
+      config_in = default_config(KIND_BPSK, 7002);
+      config_in.symbol_rate = 1.0e6;
+      config_in.rolloff = 0.5;
+      config_in.level_dbfs = -12.0;
+    end else begin
+      config_in = default_config(KIND_ASK, 7000);
+      config_in.symbol_rate = 1.2e6;
+      config_in.rolloff = 0.2;
+      config_in.level_dbfs = -6.0;
+    end
+    config_in.levels = 2;
+    config_in.root = 1'b0;
+    config_in.snr_db = NO_NOISE;
+    return config_in;
+  endfunction
+
+  // One round of a dwell. The carrier last sends its burst last, and with
+  // hold set only after the other seven frames are counted.
+  task automatic play_round_last(input int round, input int last, input logic hold);
+    int order[8];
+    logic [31:0] first_frames [4];
+    logic [31:0] frames [4];
+    longint first;
+    logic done;
+    int count = 0;
+
+    // the scheduler's order: tags 0 to 5 hold the first six captures
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      if (carrier != last) begin
+        order[count++] = carrier;
+      end
+    end
+    order[7] = last;
+    read_frame_counts(first_frames);
+    give_own_slots();
+    for (int index = 0; index < 7; index++) begin
+      if (order[index] < 6) begin
+        play_one_burst(order[index]);
+      end
+    end
+    for (int index = 0; index < 7; index++) begin
+      if (order[index] < 6) begin
+        wait_burst_sent(order[index]);
+      end
+    end
+    wait_clk(QUEUE_GRANT_WAIT);
+    for (int index = 0; index < 8; index++) begin
+      if (order[index] < 6 && index < 7) begin
+        continue;
+      end
+      if (index == 7 && hold) begin
+        first = clk_cycle;
+        do begin
+          wait_clk(200);
+          read_frame_counts(frames);
+          done = 1'b1;
+          for (int slice = 0; slice < 4; slice++) begin
+            done = done && frames[slice] >= first_frames[slice] + 32'd7;
+          end
+        end while (!done && clk_cycle - first < 20000);
+        for (int slice = 0; slice < 4; slice++) begin
+          check(frames[slice] == first_frames[slice] + 32'd7,
+                $sformatf("last carrier round %0d slice %0d: %0d frames before carrier %0d, expected 7", round, slice,
+                          frames[slice] - first_frames[slice], last));
+        end
+      end
+      give_all_slots(order[index]);
+      play_one_burst(order[index]);
+      wait_burst_sent(order[index]);
+    end
+    give_own_slots();
+
+    first = clk_cycle;
+    do begin
+      wait_clk(200);
+      read_frame_counts(frames);
+      done = 1'b1;
+      for (int slice = 0; slice < 4; slice++) begin
+        done = done && frames[slice] >= first_frames[slice] + 32'd8;
+      end
+    end while (!done && clk_cycle - first < 20000);
+    for (int slice = 0; slice < 4; slice++) begin
+      check(frames[slice] == first_frames[slice] + 32'd8,
+            $sformatf("last carrier round %0d slice %0d: %0d frames accumulated, expected 8", round, slice,
+                      frames[slice] - first_frames[slice]));
+    end
+  endtask
+
+  // Words 3 to 5 (lines 3 and 4, status) of a dwell still in the peak list.
+  task automatic check_dwell_peaks(input int mode, input string text);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        int n = 8 * slice + carrier;
+        carrier_words_t words;
+
+        dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
+        for (int index = 3; index < 6; index++) begin
+          logic [31:0] value;
+
+          read_register(ADDR_PEAKS + 16'(4 * (8 * n + index)), value);
+          check(value == words[index], $sformatf("%s: carrier %0d mode %0d peak word %0d is %08h, model %08h",
+                                                 text, n, mode, index, value, words[index]));
+        end
+      end
+    end
+  endtask
+
+  // Result words 6 and 7 only: word 6 holds the fewest frames of the three
+  // dwells, which must all reach DWELL_FRAMES.
+  task automatic check_frame_words(input int slice, input string text);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      int n = 8 * slice + carrier;
+      carrier_words_t dwell_words [3];
+      result_words_t expected;
+
+      for (int mode = 0; mode < 3; mode++) begin
+        dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, dwell_words[mode]);
+      end
+      expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
+      read_register(ADDR_RESULT + 16'(4 * (8 * n + 6)), result_table[8 * n + 6]);
+      read_register(ADDR_RESULT + 16'(4 * (8 * n + 7)), result_table[8 * n + 7]);
+      check(result_table[8 * n + 6] == expected[6],
+            $sformatf("%s: carrier %0d result word 6 is %08h, model %08h", text, n, result_table[8 * n + 6], expected[6]));
+    end
+  endtask
+
+  task automatic run_last_carrier();
+    logic [31:0] status;
+
+    clear_expectations();
+    power_up();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        carrier_config_t config_in = census_carrier(slice, carrier, seed + 43);
+
+        if (carrier == 2 || carrier == 5) begin
+          config_in = rank_carrier(carrier);
+        end
+        load_carrier(slice, carrier, config_in, PLAY_BURST, -1);
+        stop_carrier(slice, carrier);
+      end
+    end
+    dwell_frames = QUEUE_FRAMES;
+    configure_dwells(dwell_frames, 32'h0100_0000, QUEUE_SILENCE, 0, acc_shifts);
+
+    for (int census = 0; census < LAST_CENSUSES; census++) begin
+      start_census(4'hF);
+
+      // estimate
+      wait_clk(1000);
+      for (int carrier = 0; carrier < 8; carrier++) begin
+        give_all_slots(carrier);
+        play_one_burst(carrier);
+        wait_burst_sent(carrier);
+        wait_clk(32);
+      end
+      for (int slice = 0; slice < 4; slice++) begin
+        expect_estimate(slice);
+      end
+
+      for (int mode = 0; mode < 3; mode++) begin
+        int last = (3 * census + mode) % 8;
+
+        wait_clk(QUEUE_DWELL_GAP);
+        if (census == 0 && mode > 0) begin
+          check_dwell_peaks(mode - 1, $sformatf("last carrier census %0d", census));
+        end
+        for (int round = 0; round < QUEUE_FRAMES; round++) begin
+          play_round_last(round, last, round == QUEUE_FRAMES - 1);
+        end
+      end
+
+      wait_censuses(4 * (census + 1), 100000, status);
+      for (int slice = 0; slice < 4; slice++) begin
+        census_count[slice]++;
+        if (census == 0) begin
+          check_census_tables(slice, 1'b1, $sformatf("last carrier census %0d slice %0d", census, slice));
+        end else begin
+          check_frame_words(slice, $sformatf("last carrier census %0d slice %0d", census, slice));
+        end
+        check_census_records(slice, $sformatf("last carrier census %0d slice %0d", census, slice));
+      end
+    end
+  endtask
+
   // SILENT CARRIERS
   // After a first census, carrier 5 of every slice goes silent between
   // censuses and carrier 2 stops in the middle of a burst during the second
