@@ -102,7 +102,6 @@
    "+test=lanes_bank",
    "+test=full_range",
    "+test=four_queued",
-   "+test=last_carrier",
    "+test=silence",
    "+test=reset_frame"
   ]

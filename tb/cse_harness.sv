@@ -1509,18 +1509,19 @@ module cse_harness (
       check_census_tables(slice, 1'b1, $sformatf("four queued slice %0d", slice));
       check_census_records(slice, $sformatf("four queued slice %0d", slice));
     end
+    last_carrier_censuses();
   endtask
 
   // LAST CARRIER OF A DWELL
   // A dwell ends when the last carrier reaches its frame target, so a wrong
-  // flag of one carrier shows only when that carrier comes last. In dwell d
-  // of the run carrier d mod 8 sends its burst of the last round only after
-  // the other seven frames of the round are counted, and three censuses
-  // give every carrier one dwell as the last. The scheduler gives the first
-  // six captures of a round to tags 0 to 5, so these send in their own cycle
-  // slots, as in the four_queued run, and tags 6 and 7 after them with all
-  // eight. A held carrier's capture waits, well inside SILENCE. A dwell
-  // starts only between rounds.
+  // flag of one carrier shows only when that carrier comes last. After its
+  // first census the four_queued run goes on with three more. In dwell d of
+  // these carrier d mod 8 sends its burst of the last round only after the
+  // other seven frames of the round are counted, so every carrier ends one
+  // dwell. The scheduler gives the first six captures of a round to tags 0
+  // to 5, so these send in their own cycle slots and tags 6 and 7 after them
+  // with all eight, as in the first census. A held carrier's capture waits,
+  // well inside SILENCE. A dwell starts only between rounds.
   // Carriers 2 and 5 of every slice are noiseless, so the shift of the
   // |x|^2 dwell leaves few candidates. Their line 4 has a negative rank and
   // enters the list at line 4 itself, and a later candidate of lower
@@ -1662,11 +1663,14 @@ module cse_harness (
     end
   endtask
 
-  task automatic run_last_carrier();
+  // Follows the four_queued run's census, without a reset.
+  task automatic last_carrier_censuses();
     logic [31:0] status;
+    int target = 0;
 
-    clear_expectations();
-    power_up();
+    for (int slice = 0; slice < 4; slice++) begin
+      target += census_count[slice];
+    end
     for (int slice = 0; slice < 4; slice++) begin
       for (int carrier = 0; carrier < 8; carrier++) begin
         carrier_config_t config_in = census_carrier(slice, carrier, seed + 43);
@@ -1708,7 +1712,8 @@ module cse_harness (
         end
       end
 
-      wait_censuses(4 * (census + 1), 100000, status);
+      target += 4;
+      wait_censuses(target, 100000, status);
       for (int slice = 0; slice < 4; slice++) begin
         census_count[slice]++;
         if (census == 0) begin

@@ -118,7 +118,6 @@ module uvira_cse_tb;
       "lanes_bank": u_harness.run_lanes_bank(2);
       "full_range": u_harness.run_full_range();
       "four_queued": u_harness.run_four_queued();
-      "last_carrier": u_harness.run_last_carrier();
       "silence": u_harness.run_silence();
       "reset_frame": u_harness.run_reset_frame();
       "ahb_errors": u_harness.run_ahb_errors();
