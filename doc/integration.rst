@@ -168,11 +168,15 @@ Layout views
   straps can land anywhere along them. Each signal pin has a 0.22 um notch in
   the blockage of its layer.
 
-Hand-off run
-~~~~~~~~~~~~
+Hand-off runs
+~~~~~~~~~~~~~
 
-The views of commit ``eb95df8`` were made from the final layouts of commit
-``90ba97d``. The run took 29.5 s with three sessions at a time, each on one
+The first hand-off, after the first sign-off, was built at commit ``0650f31``
+from the final layouts of commit ``e1fbc5f``, the layouts that sign-off passed
+at commit ``c84daed``. It took 37 s with three sessions at a time.
+
+An earlier run, at commit ``eb95df8`` from the final layouts of commit
+``90ba97d``, gave the figures below. The run took 29.5 s with three sessions at a time, each on one
 thread. A corner's session took 8 to 9.5 s, a mode's 3.6 to 4.5 s and the
 netlists 1.1 to 1.4 s.
 
@@ -242,3 +246,28 @@ corner, gives +0.137 ns of setup slack, so the slice's setup difference comes
 from the extraction. The top's differences were not traced. The top's SDC
 also carries the reset bounds to the clear pins, which came after its sign-off
 run.
+
+After the kit-update ECO
+------------------------
+
+``make eco-handoff`` writes the same views of the ECO'd layouts under
+``build/handoff_eco/LEVEL/``, on the updated kit: its Liberty, technology LEF,
+layer RC and extraction rules, with 10% more capacitance per unit length on
+Metal1 to Metal5 and 6% more on the top metals. The second hand-off was built
+at commit ``6538376`` from the ECO'd layouts of the first hand-off's
+databases. For the integrator the ECO changed the following:
+
+- The outline, the macros, every pin with its shape, layer and order, and
+  the slice's LEF are unchanged (sign-off's frozen check on each level, and a
+  byte comparison of the slice's LEF).
+- Inside, every delay cell became ``sg13g2_buf_1`` and every
+  ``sg13g2_mux2_1`` became ``sg13g2_mux2_2``, in place. Hold repair then added
+  779 buffers in the slice and 377 at the top, and 27 and 1 cells were
+  resized. No banned cell is left at either level (``make eco-budget``).
+- The Liberty, SPEF and SDC views are those of the updated kit. The chip must
+  time the ECO'd views with the updated kit's cell Liberty and extraction
+  rules, and must not mix them with the first hand-off's views.
+- The GDS holds the same metal outside the changed cells' nets. The
+  netlists name the new cells, so an LVS or simulation netlist of the first
+  hand-off does not match the ECO'd GDS.
+
