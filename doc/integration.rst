@@ -267,7 +267,7 @@ databases. For the integrator the ECO changed the following:
 - The Liberty, SPEF and SDC views are those of the updated kit. The chip must
   time the ECO'd views with the updated kit's cell Liberty and extraction
   rules, and must not mix them with the first hand-off's views.
-- The GDS holds the same metal outside the changed cells' nets. The
-  netlists name the new cells, so an LVS or simulation netlist of the first
-  hand-off does not match the ECO'd GDS.
+- The GDS differs from the first hand-off wherever cells were swapped, added
+  or resized and their nets routed again. The netlists name the new cells, so
+  a netlist of the first hand-off does not match the ECO'd GDS.
 
