@@ -165,3 +165,41 @@ power and drop figures are those of the third run. What changed:
     mutants all 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
     mutants control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
     SIGNOFF PASS cse_slice: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+
+Fifth run: SIGNOFF PASS on commit c84daed, with the new peak search
+--------------------------------------------------------------------
+
+``make signoff`` in a clean clone of commit c84daed, which rebuilt both
+levels from their sources and ran ``signoff run signoff/cse_slice.toml
+--record -j 8`` at 22:25. The RTL holds the peak search's rank of lines 2 to
+4 and the bin-127 background, and the sequencer's copy of the \|x\|^2 line 2;
+the flow balances the register tree on extracted wires and repairs setup with
+margin; the outline is the frozen one. SIGNOFF PASS in 28 minutes, 28 checks
+passed. The clone lies outside the project's folder, so the lock check found
+no lock to compare and was not applicable; ``signoff run --only lock`` in the
+project passed on the same files. Lines of its report:
+
+::
+
+    PASS  bench        15 of 15 items passed, 181 s
+    PASS  slack        30 of 30 items passed, 206 s
+    PASS  coverage     3 of 3 items passed, 511 s
+    PASS  lvs          11 of 11 items passed, 961 s
+    PASS  ir           2 of 2 items passed, 1230 s
+    PASS  gatesim      24 of 24 items passed, 1282 s
+    PASS  mutants      2 of 2 items passed, 1628 s
+    PASS  drc          3 of 3 items passed, 1657 s
+    PASS  goals        1 of 1 items passed, 0 s
+    goals die_area_um2 1.9122e+06 (at most 1.9122e+06)
+    ir drop/VDD 0.115 % (at most 1.5), 1.38 mV
+    ir drop/VSS 0.0585 % (at most 1.5), 0.702 mV
+    power total 64.91 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    drc deck ran 862 KLayout rules
+    figures: bench_frame_cycles=549 synth_cells=37591 setup_slack_ns=0.2781 hold_slack_ns=0.050738
+    SIGNOFF PASS cse_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Coverage by the design's own bench is 98.7% of lines and 97.1% of branches,
+and it catches 27 of 30 drawn mutants and 19 of 20 control mutants. Setup is
++0.278 ns at the slow corner and hold +0.051 ns at the fast corner, both in
+the functional mode.
