@@ -194,7 +194,10 @@ Runs
        slice start their first frame with four frames queued (STALL_COUNT
        unchanged in that round shows it), and the second round of each dwell
        needs all eight frame slots again; eight frames per round and all
-       census checks with DWELL_FRAMES 2 and LANE_OFFSET 0
+       census checks with DWELL_FRAMES 2 and LANE_OFFSET 0; then three more
+       censuses in which each carrier in turn sends the last frame of one
+       dwell, and lines 3 and 4 of the \|x\|^2 and x^2 dwells read from the
+       peak list before the next dwell ends
      -
    * - ``test=silence,seed=1``
      - a census with every carrier present, then carrier 5 of every slice
@@ -236,11 +239,44 @@ when the fourth moves up, and with a frame slot that returns to capturing
 after its transform, which leaves carrier 7 without a slot in the second
 round.
 
+A dwell ends when its last carrier reaches the frame target, so a carrier
+whose target is taken as reached too early changes the dwell only when that
+carrier comes last. After its first census the ``four_queued`` run plays
+three more censuses in the same rounds. In the last round of dwell d of
+these, carrier d mod 8 sends its burst only after the other seven frames of
+the round are counted, so each of the eight carriers ends one dwell, and the
+round must count seven frames before it and eight after it. The scheduler
+gives the first six captures of a round to tags 0 to 5, so the bench sends
+those in their own cycle slots and tags 6 and 7 after them with all eight;
+the held carrier's capture waits for its burst, well inside SILENCE. The
+first of the three censuses gets every census check, the other two the
+frame counts in result word 6, word 7 and the records.
+
+Carriers 2 and 5 of every slice in these censuses are noiseless (a BPSK and a
+2-ASK carrier on raised-cosine pulses without root). The \|x\|^2 dwell's
+shift leaves them few candidates, and their line 4 has a negative rank, is
+written straight into line 4, and is followed in bin order by a candidate of
+lower negative rank (bins 16 and 18 of carrier 2, bins 17 and 19 of
+carrier 5). Lines 3 and 4 of the \|x\|^2 and x^2 dwells are not kept after a
+census, but the peak list holds a dwell's words until the next dwell's
+search writes its own, so the first census reads words 3 to 5 of every
+carrier for the \|x\|^2 dwell during the x^2 dwell and for the x^2 dwell
+during the x^4 dwell, against the model. We found the two carriers by
+running the model's \|x\|^2 sums through a copy of the line list, with and
+without the stored rank's bit 32 held at 0, over 4,608 drawn carriers of
+two equal frames at ACC_SHIFT 6; line 4 changed for 14 of them.
+
 The eleven main runs before ``four_queued`` took 23 s together in Verilator
 on this machine, one after another, 4.6 s of it in ``full_range``, with the
 refiner checks in both ``classify`` runs. With ``four_queued``, which takes
 0.8 s alone, the twelve took 25.6 s in the slice's bench check and 27.6 s in
-the top's at commit 1c4f5af, on a loaded machine. The ``ahb_errors``, ``classify``,
+the top's at commit 1c4f5af, on a loaded machine. With the three censuses
+added to ``four_queued`` (2.0 ms simulated instead of 0.59 ms) the bench
+check's simulation time at commit dfcc404 was 24.6 s for the slice, 3.3 s of
+it in ``four_queued``, and 32.5 s for the top. A second slice check of the
+same commit, at a load average of about 9, took 39.2 s, 4.5 s in
+``four_queued``, which leaves little margin under the 40 s on a busy
+machine. The ``ahb_errors``, ``classify``,
 ``resets`` and ``workload`` runs also passed in the four-state simulator,
 before the refiner checks were added.
 
@@ -313,8 +349,10 @@ Limits of the bench
 - At the gains that the estimate sets, a trial census of four frames
   without a shift kept every sum below 2^28. Only carrier 6 of each slice in
   the ``full_range`` run takes the sums to the upper bits and the clamp.
-- The x^2 and |x|^2 dwells are checked through their bin-0 and line-1 words;
-  lines 2 to 4 of those dwells are not visible after the census.
+- After a census the x^2 and \|x\|^2 dwells show their bin-0 and line-1
+  words, and the \|x\|^2 dwell its line 2 in peak list word 6. Lines 3 and
+  4 of both are read only in the first of the ``four_queued`` run's
+  last-carrier censuses, while the next dwell runs.
 - The model's class is not always the generated kind at two frames of one
   burst (a BPSK read as ASK, an 8PSK as 16-QAM). The bench checks the design
   against the model, and ``+verbose`` prints both.

@@ -378,3 +378,91 @@ above, and two more:
   we have not written it.
 - ``peak_top4``, bit 73 of the fourth list entry held at 0 (mutant 19),
   from the new rank. We have not looked into it.
+
+Last carrier of a dwell and line 4 of the new rank
+--------------------------------------------------
+
+Two survivors of the re-run above had no test.
+
+- ``slice_ctrl``, mutant 10: ``reached[c]`` set at every frame of the
+  carrier. In the mutated design it acts on carrier 1 alone (the OR with the
+  mutant's select feeds flag 1 only). Carrier 1 then counts as done after
+  its first frame, so a dwell ends early only when carrier 1 is the last to
+  reach the target.
+- ``peak_top4``, mutant 19: bit 73 of line 4 held at 0 when a candidate is
+  written straight into line 4 (not moved down from line 3). An entry is
+  {rank, score, ~bin} with the rank in bits 74 to 41, so bit 73 is bit 32 of
+  the stored rank R + 2^33. That bit is 1 for R from -2^32 to -1 and for R of
+  2^32 or more. R = S in the x^2 and x^4 dwells needs a score of 2^32 or
+  more, near the clamp, which only the clamped carriers of ``full_range``
+  come close to; we have not looked at their lines 2 to 4. In the \|x\|^2
+  dwell every negative
+  rank has the bit, and with it held at 0 the entry reads 2^32 lower, so any
+  later candidate of negative rank takes line 4. Two things hid this: line 4
+  needs a negative rank written straight into it with a lower one after it
+  in bin order, which a noisy carrier seldom gives (it has many candidates
+  of positive rank), and no word of the \|x\|^2 dwell past line 2 stays in
+  the tables after a census.
+
+Both now have a test in the ``four_queued`` run, which after its first
+census plays three more (see the verification plan, "Runs"). In the last
+round of each dwell one carrier in turn sends its burst only after the
+other seven frames are counted, and carriers 2 and 5 of every slice are
+noiseless carriers whose \|x\|^2 line 4 follows that pattern (bins 16 then
+18, and 17 then 19). The first of these censuses reads words 3 to 5 of the
+\|x\|^2 dwell from the peak list while the x^2 dwell runs, and those of the
+x^2 dwell while the x^4 dwell runs. A first version as a thirteenth run
+passed the bench and coverage checks but failed the design check, which
+allows twelve runs (build/mutants2/slice_dbc_3), so the censuses moved into
+``four_queued``.
+
+Runs on exports of commit dfcc404 (default seed, same draw; the slice's
+mutants on three jobs in 759 s). The times are the bench check's simulation
+time of the twelve runs, three at a time. The run of build/mutants2/slice_dbc_4
+was on an export of commit 6538376, with the four bench and run-list files
+of dfcc404 copied in, which gives the same tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Before (commit ce72c80)
+     - After
+     - Run folder
+   * - slice
+     - mutants, all (30)
+     - 27 caught (90.0%)
+     - 29 caught (96.7%)
+     - build/mutants2/slice_3
+   * - slice
+     - mutants, control (20)
+     - 19 caught (95.0%)
+     - 19 caught (95.0%)
+     - build/mutants2/slice_3
+   * - slice
+     - bench, coverage
+     - lines 98.7%, branches 97.0%; 30.2 s
+     - pass; lines 98.7%, branches 97.0%; 24.6 s, ``four_queued`` 3.3 s
+     - build/mutants2/slice_dbc_4
+   * - slice
+     - bench, coverage, again
+     -
+     - pass; the same coverage; 39.2 s at a load average of about 9, ``four_queued`` 4.5 s
+     - build/mutants2/slice_dbc_5
+   * - top
+     - bench, coverage
+     - lines 97.8%, branches 95.7%; 32.1 s
+     - pass; lines 97.8%, branches 95.7%; 32.5 s, ``four_queued`` 3.5 s
+     - build/mutants2/top_dbc_3
+
+``four_queued`` caught both: mutant 10 with ``last carrier round 1 slice 0:
+7 frames accumulated, expected 8``, as carrier 1's burst came after its
+dwell had ended, and mutant 19 with ``carrier 2 mode 0 peak word 4 is
+1200002a, model 1000014e``, line 4 at bin 18 instead of 16. Before the
+full run we saw both fail a first version of the new censuses, run alone
+in a build of the mutated slice. We did not run the top's mutants again.
+
+The slice keeps two survivors, the frame macro clocked on the falling edge
+(mutant 23) and the bank turn toggled without a conflict (mutant 106), with
+the reasoning in "Survivors left" above.
