@@ -42,7 +42,7 @@ kit-update ECO round 1 (sign-off slack),uvira_cse,2,final,,,0.345,0.000,0.087,,0
 mouth corners at 40% (flow at commit 67c3cb7),cse_slice,2,global route,,,,,,52,,958.08 x 1995.84,66.5,congestion.rst
 peak search's rank with the old band shares,cse_slice,2,global route,,,,,,254,,958.08 x 1995.84,68.2,congestion.rst
 peak search in lane 1's band (commit c5870dd),cse_slice,2,final,,,0.282,0.000,0.057,10,0,958.08 x 1995.84,68.0,congestion.rst
-rank at bin 127 without setup margin (flow),cse_slice,2,final,,,0.023,0.000,0.044,68,0,958.08 x 1995.84,68.5,clock_tree.rst
+rank at bin 127 without setup margin (sign-off setup -0.185),cse_slice,2,final,,,0.023,0.000,0.044,68,0,958.08 x 1995.84,68.5,setup_margin.rst
 first sign-off layout (commit e1fbc5f): flow,cse_slice,2,final,37591,5542,0.395,0.000,0.050,74,0,958.08 x 1995.84,68.9,clock_tree.rst
 first sign-off layout (commit e1fbc5f): flow,uvira_cse,2,final,,,0.945,0.000,0.035,7,0,3872.64 x 2422.98,,clock_tree.rst
 slice sign-off at commit c84daed (SIGNOFF PASS),cse_slice,2,sign-off,37591,5542,0.278,0.000,0.051,,0,958.08 x 1995.84,68.9,signoff_slice.rst
