@@ -30,7 +30,7 @@ route stage repairs setup where it comes within 0.25 ns on extracted wires.
      - Sign-off setup
      - Sign-off hold
      - Utilization
-   * - Without margin (flow of commit f1ddf87's parent)
+   * - Without margin (RTL of commit 8bc3e4c, flow of commit d2c03d0)
      - +0.023 ns
      - -0.185 ns
      - +0.038 ns
