@@ -158,3 +158,50 @@ changed:
     mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
     mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
     SIGNOFF PASS uvira_cse: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+
+Fifth run: SIGNOFF PASS on commit c84daed
+-----------------------------------------
+
+``make signoff`` in a clean clone of commit c84daed ran
+``signoff run signoff/uvira_cse.toml --record -j 8`` at 22:53, after the
+slice's run on the same commit. SIGNOFF PASS in 43 minutes, 29 checks passed,
+the slice's report included (levels). The clone lies outside the project's
+folder, so the lock check was not applicable; ``signoff run --only lock`` in
+the project passed. Lines of its report:
+
+::
+
+    PASS  bench        16 of 16 items passed, 120 s
+    PASS  slack        45 of 45 items passed, 125 s
+    PASS  crossings    8 of 8 items passed, 190 s
+    PASS  exceptions   3 of 3 items passed, 194 s
+    PASS  coverage     3 of 3 items passed, 286 s
+    PASS  lvs          11 of 11 items passed, 883 s
+    PASS  ir           2 of 2 items passed, 922 s
+    PASS  mutants      2 of 2 items passed, 1520 s
+    PASS  drc          3 of 3 items passed, 2598 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    goals bench_frame_cycles 549 (at most 550)
+    goals die_area_um2 9.3833e+06 (at most 9.3834e+06)
+    ir drop/VDD 0.86525 % (at most 1.5), 10.4 mV
+    mutants all 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+    figures: synth_cells=31506 power_mw=288.91 setup_slack_ns=0.72853 hold_slack_ns=0.065435
+             timed_endpoints=30143 exceptions=22 excepted_endpoints=7796
+    SIGNOFF PASS uvira_cse: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Coverage by the design's own bench is 97.8% of lines and 96.0% of branches.
+The exceptions are the narrowed reset bounds of runs/exceptions.rst: 22
+exceptions cover 7,796 of 30,143 timed endpoints.
+
+The same ``make signoff`` then ran the project's own checks on the clone's
+layouts, in 101 s: reset check, scan shift, flat timing (func and shift: setup
++0.278 ns at slow, hold +0.030 ns at fast, 0.215 ns at slow) and the layout
+check (no TopMetal2, static drop 0.115% + 0.865% = 0.98% of VDD) passed. The
+floorplan check failed on the slice's 68.9% utilization and the clock check
+on the flat clock means, 0.154 ns apart; both stand in signoff/pending. At
+that commit neither check read signoff/pending, so ``make signoff`` ended
+with 7 of 9 steps passed in 75 minutes. From commit f1ddf87 both checks print
+a listed miss as such and pass on it.
