@@ -199,7 +199,7 @@ exceptions cover 7,796 of 30,143 timed endpoints.
 The same ``make signoff`` then ran the project's own checks on the clone's
 layouts, in 101 s: reset check, scan shift, flat timing (func and shift: setup
 +0.278 ns at slow, hold +0.030 ns at fast, 0.215 ns at slow) and the layout
-check (no TopMetal2, static drop 0.115% + 0.865% = 0.98% of VDD) passed. The
+check (no TopMetal2, static drop 0.115% + 0.87% = 0.985% of VDD) passed. The
 floorplan check failed on the slice's 68.9% utilization and the clock check
 on the flat clock means, 0.154 ns apart; both stand in signoff/pending. At
 that commit neither check read signoff/pending, so ``make signoff`` ended
