@@ -12,6 +12,19 @@ cse_slice,setup_slack_ns,0.278098
 cse_slice,synth_cells,37591
 cse_slice,timed_endpoints,23328
 cse_slice,wire_length_um,2.69141e+06
+eco_cse_slice,bench_frame_cycles,549
+eco_cse_slice,cell_area_um2,731640
+eco_cse_slice,core_area_um2,1.67315e+06
+eco_cse_slice,die_area_um2,1.91217e+06
+eco_cse_slice,excepted_endpoints,0
+eco_cse_slice,exceptions,4
+eco_cse_slice,hold_slack_ns,0.036723
+eco_cse_slice,period_ns,7.692
+eco_cse_slice,power_mw,65.8187
+eco_cse_slice,setup_slack_ns,0.13885
+eco_cse_slice,synth_cells,37591
+eco_cse_slice,timed_endpoints,23328
+eco_cse_slice,wire_length_um,2.7149e+06
 uvira_cse,bench_frame_cycles,549
 uvira_cse,cell_area_um2,625126
 uvira_cse,core_area_um2,9.38333e+06
