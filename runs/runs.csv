@@ -47,3 +47,5 @@ first sign-off layout (commit e1fbc5f): flow,cse_slice,2,final,37591,5542,0.395,
 first sign-off layout (commit e1fbc5f): flow,uvira_cse,2,final,,,0.945,0.000,0.035,7,0,3872.64 x 2422.98,,clock_tree.rst
 slice sign-off at commit c84daed (SIGNOFF PASS),cse_slice,2,sign-off,37591,5542,0.278,0.000,0.051,,0,958.08 x 1995.84,68.9,signoff_slice.rst
 top sign-off at commit c84daed (SIGNOFF PASS),uvira_cse,2,sign-off,31506,,0.729,0.000,0.065,,0,3872.64 x 2422.98,,signoff_top.rst
+slice ECO sign-off on the updated kit (SIGNOFF PASS),cse_slice,2,sign-off,37591,5542,0.139,0.000,0.037,,0,958.08 x 1995.84,,signoff_eco.rst
+top ECO sign-off on the updated kit (SIGNOFF PASS),uvira_cse,2,sign-off,31506,,0.345,0.000,0.087,,0,3872.64 x 2422.98,,signoff_eco.rst

@@ -25,6 +25,20 @@ eco_cse_slice,setup_slack_ns,0.13885
 eco_cse_slice,synth_cells,37591
 eco_cse_slice,timed_endpoints,23328
 eco_cse_slice,wire_length_um,2.7149e+06
+eco_uvira_cse,bench_frame_cycles,549
+eco_uvira_cse,cell_area_um2,627730
+eco_uvira_cse,core_area_um2,9.38333e+06
+eco_uvira_cse,die_area_um2,9.38333e+06
+eco_uvira_cse,excepted_endpoints,7796
+eco_uvira_cse,exceptions,22
+eco_uvira_cse,hold_slack_ns,0.087342
+eco_uvira_cse,max_delays_ns,77
+eco_uvira_cse,period_ns,7.692
+eco_uvira_cse,power_mw,292.784
+eco_uvira_cse,setup_slack_ns,0.345397
+eco_uvira_cse,synth_cells,31506
+eco_uvira_cse,timed_endpoints,30143
+eco_uvira_cse,wire_length_um,2.40345e+06
 uvira_cse,bench_frame_cycles,549
 uvira_cse,cell_area_um2,625126
 uvira_cse,core_area_um2,9.38333e+06
