@@ -93,3 +93,22 @@ Setup at the top fell from +0.729 to +0.345 ns on the updated kit, and hold
 rose from +0.065 to +0.087 ns with the top's 377 hold buffers. ``make
 signoff`` now runs these steps after the first sign-off's; it was not run
 end to end with them.
+
+Release run of the slice's ECO configuration
+--------------------------------------------
+
+``signoff run signoff/eco_cse_slice.toml --release --out
+build/signoff_release/eco_cse_slice -j 8`` at 00:54 on commit 99a879a, the
+same layout and bench, SIGNOFF PASS in 21 minutes with the release bars,
+31 checks passed; the record check compared the run's figures with the
+recorded ones:
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS eco_cse_slice: 31 passed; not applicable: rebuilt, levels, faults
+
+The release runs of the top's ECO configuration and of both first sign-off
+configurations were not made.
