@@ -1,7 +1,6 @@
 # Tools of each flow step. Nothing outside tools/ names them.
 SYNTH_RUN = gatesyn tools/synth.tcl
 PNR_RUN = laypnr -exit
-PICTURE_RUN = openroad -exit
 CHECK_RUN = openroad -exit
 
 # The layout program's tree builder spends skew on timing unless a limit bounds it.
