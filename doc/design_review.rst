@@ -245,10 +245,12 @@ is measured within one dwell (R2.6).
        40 um taller, near 1.95 mm2, and a die near 9.54 mm2, above the
        frozen goals of 1,912,200 and 9,383,400 um2.
      - medium
-     - Open. Take about 20,500 um2 of synthesized cells with scan out of the
-       slice, about what the rank added, or reopen the outline and its
-       goals. The floorplan section and the RTL freeze record still give
-       66.4% and 66.5% and must give the current figure.
+     - Open, listed in signoff/pending. The layout signed off at commit
+       c84daed fills 68.9% of the rows (the bin-127 background and the
+       setup repair's margin added the rest), and the floorplan section
+       now gives that figure. The fix is to take about 20,500 um2 of
+       synthesized cells with scan out of the slice, about what the rank
+       added, or to reopen the outline and its goals; neither was done.
      - Floorplan check (utilization of the routed slice) and the
        floorplan's rows-needed line, which must not exceed the rows placed.
    * - R3.2
