@@ -453,8 +453,9 @@ specification's limits hold both die areas (1,912,200 um2 for the slice and
 9,383,400 um2 for the die). The floorplan still prints the outline that the
 rule gives, but places the frozen one, and the bands share the largest row
 area that fits the frozen height. The peak search's rank of lines 2 to 4 (see
-the accumulator section) added 19,247 um2 of cells after the freeze, so the
-routed slice uses 68.0% of its rows against the 66% target. By the rule the
+the accumulator section) added 19,247 um2 of cells after the freeze, and
+with the setup repair's margin the routed slice signed off at commit
+``c84daed`` uses 68.9% of its rows against the 66% target. By the rule the
 slice would have grown about 40 um taller and the die past its limit.
 
 Power grid
