@@ -110,5 +110,20 @@ recorded ones:
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS eco_cse_slice: 31 passed; not applicable: rebuilt, levels, faults
 
-The release runs of the top's ECO configuration and of both first sign-off
-configurations were not made.
+Release run of the top's ECO configuration
+------------------------------------------
+
+``signoff run signoff/eco_uvira_cse.toml --release --out
+build/signoff_release/eco_uvira_cse -j 8`` at 01:16 on commit 7602aef, the
+same layouts and bench, SIGNOFF PASS in 36 minutes with the release bars, 32
+checks passed, the record check within the recorded figures:
+
+::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eco_uvira_cse: 32 passed; not applicable: rebuilt, faults
+
+Its equivalence check notes that 54 of 16,960 compare points, among them
+``u_records.overwritten_count``, rest on 20,000 random cycles rather than a
+full proof. The release runs of both first sign-off configurations were not
+made.
