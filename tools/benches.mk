@@ -33,6 +33,7 @@ BENCH_FILES_top_ahb_tb := rtl/common/uvira_pkg.sv rtl/common/sync_2ff.sv rtl/com
 	rtl/top/reset_pipeline.sv rtl/top/ahb_slave.sv rtl/top/ahb_crossing.sv tests/unit/top_ahb_tb.sv
 BENCH_FILES_top_records_tb := $(BENCH_KIT_MODELS) rtl/common/uvira_pkg.sv rtl/common/sram_256x32.sv \
 	rtl/top/table_arbiter.sv rtl/top/record_emitter.sv tests/unit/top_records_tb.sv
+BENCH_FILES_rate_word_tb := $(BENCH_KIT_MODELS) -f tests/unit/rate_word_files.f
 
 BENCH_FILES_model_check_tb := -f tests/model/model_check.f
 BENCH_FILES_classify_offsets_tb := -f tests/model/classify_offsets.f
@@ -51,6 +52,7 @@ BENCH_PASS_refiner_lock_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_refiner_rtl_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_classifier_rtl_tb := classifier_rtl: [0-9]+ carriers match the model
 BENCH_PASS_rate_line_tb := rate_line: seed [0-9]+, [0-9]+ carriers, every figure met
+BENCH_PASS_rate_word_tb := rate_word: [0-9]+ carriers, word 6 holds the symbol-rate line and matches the model
 
 # The lane's twiddle table is generated and committed, so it is held to its
 # generator before the lane runs.
@@ -92,12 +94,13 @@ BENCH_QUICK_RUNS := lane_twiddle_table acc_tb front_tb lane_tb.workload lane_tb.
 BENCH_RUNS := $(BENCH_QUICK_RUNS) acc_tb.seed2 acc_tb.seed3 front_tb.seed2 front_tb.seed3 lane_tb.workload_seed2 \
 	lane_tb.reset_seed2 slice_tb.seed2 slice_tb.seed3 slice_tb.full_ready top_ahb_tb.quarter_phase \
 	top_ahb_tb.half_phase refiner_lock_tb.seed2 refiner_lock_tb.seed3 refiner_rtl_tb.seed2 refiner_rtl_tb.seed3 \
-	rate_line_tb.seed2
+	rate_line_tb.seed2 rate_word_tb
 
 # BAD INPUTS
 # Each must fail, with the cause named in its log: a test the bench does not
-# know, a run cut by its time limit, a memory model left out, and a refiner
-# loop count one cycle over the limit.
+# know, a run cut by its time limit, a memory model left out, a refiner
+# loop count one cycle over the limit, and the symbol-rate line sought in peak
+# list word 8n + 4, which the x^4 dwell writes.
 BENCH_PLUSARGS_lane_tb.unknown_test := +test=unknown_test
 BENCH_EXPECT_lane_tb.unknown_test := ERROR unknown test unknown_test
 BENCH_TIME_LIMIT_longest_dwell_tb.time_limit := 5
@@ -106,8 +109,10 @@ BENCH_FILES_top_records_tb.no_memory_model := $(filter-out %/RM_IHPSG13_1P_256x3
 BENCH_EXPECT_top_records_tb.no_memory_model := RM_IHPSG13_1P_256x32_c2_bm_bist
 BENCH_PLUSARGS_refiner_rtl_tb.loop_extra_cycle := +loop_extra_cycle +lock_runs=1
 BENCH_EXPECT_refiner_rtl_tb.loop_extra_cycle := frequency word written at the end of cycle
+BENCH_PLUSARGS_rate_word_tb.word4 := +word=4
+BENCH_EXPECT_rate_word_tb.word4 := peak list word 8n + 4 holds bin
 BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_records_tb.no_memory_model \
-	refiner_rtl_tb.loop_extra_cycle
+	refiner_rtl_tb.loop_extra_cycle rate_word_tb.word4
 
 # ONE RUN
 # A run passes when the simulator exits 0 and the log holds the bench's pass line
