@@ -283,9 +283,16 @@ is measured within one dwell (R2.6).
        the model's \|x\|^2 peak word 2 and word 7 with 0 (commit
        ce72c80). All 16 bench runs passed on commit 8bc3e4c, and with the
        sequencer before commit e7abbbd, which leaves word 6 at 0, the 8
-       runs that check the census tables failed on word 6. Open: a census
-       of a roll-off 0.2 BPSK carrier with its line at bin 100, whose word
-       8n + 6 must give a bin within one bin of 100.
+       runs that check the census tables failed on word 6. The bench run
+       ``rate_word_tb`` takes the three carriers above through a census on
+       the top, on the RTL of commit cc68e4d. Word 8n + 6 gave bins 100, 40
+       and 40, and every table word matched the model. Line 1, and with it
+       the record's rate bin, stayed at bins 66, 27 and 17. For both bin-40
+       carriers TAP_SHIFT is 2 from line 1's score and 1 from word 6's. For
+       frames 1 to 64 after the estimate on frame 0 the model scores bin 66
+       at 2,190 and bin 100 at 1,236, a little off the case above.
+       The run failed with the line sought in word 8n + 4, and with the
+       sequencer from before commit e7abbbd.
    * - R3.3
      - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
        the mirror of P[127], so a line at bin 127 loses its own power. For

@@ -147,10 +147,54 @@ model and use one thread.
 The quick list is the first 19 runs of the table. It holds every bench once,
 since all of them together take under two minutes.
 
+Symbol-rate line after the census
+---------------------------------
+
+``rate_word_tb`` (full list, not the quick one) runs one census on the top
+over AHB with three carriers at roll-off 0.2 and -15 dBFS, one per slice on
+tag 0 with the other tags silent. It sends frames 1 to 64 of each carrier's
+generator to the \|x\|^2 dwell one burst at a time, and sends a burst again
+when FRAME_COUNT shows that no capture took it, so that the dwell holds
+exactly those frames. The x^2 and x^4 dwells take 64 copies of frame 65. The
+bench then compares all 16 words of each carrier in the result table and the
+peak list with the model, and requires peak list word 8n + 6 to hold a bin
+within one bin of the line. We ran it alone on the RTL and model of commit
+``cc68e4d``, with two simulation threads. It passed in 10.5 s (5.85 million
+core cycles), and every word matched the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier (seed)
+     - Word 8n + 6, bin and score
+     - Line 1, bin and score
+     - TAP_SHIFT from word 6 / line 1
+     - Record rate bin
+   * - BPSK, line at bin 100 (51)
+     - 100, 1,236
+     - 66, 2,190
+     - 1 / 1
+     - 66
+   * - BPSK, line at bin 40 (31)
+     - 40, 2,065
+     - 27, 5,421
+     - 1 / 2
+     - 27
+   * - 16-QAM, line at bin 40 (33)
+     - 40, 1,506
+     - 17, 4,640
+     - 1 / 2
+     - 17
+
+The \|x\|^2 dwell took 73 to 75 bursts for its 64 frames, and a counted
+frame came at most 2,204 cycles after its burst. With the sequencer of the
+commit before ``e7abbbd``, which leaves word 6 at 0, the run failed on word 6
+of all three carriers.
+
 Bad inputs
 ----------
 
-``make benches-selftest`` runs four bad inputs through the same judging, and each
+``make benches-selftest`` runs five bad inputs through the same judging, and each
 failed with its cause in the log:
 
 - ``lane_tb`` with a test that it does not know: ``BENCH FAIL (2 errors)`` and an
@@ -162,6 +206,11 @@ failed with its cause in the log:
 - ``refiner_rtl_tb`` with ``+loop_extra_cycle``: ``loop: tap read the phase
   in cycle 14, frequency word written at the end of cycle 19: 7 cycles,
   limit 6``, at commit 5d35680
+- ``rate_word_tb`` with ``+word=4``, which seeks the line in the x^4 dwell's
+  word 8n + 4: ``peak list word 8n + 4 holds bin 203, expected within one bin
+  of 100`` and the same for the other two carriers, on the RTL of commit
+  ``cc68e4d``, after which ``make benches-selftest`` reported every bad input
+  failed as expected
 
 Not run
 -------
