@@ -187,3 +187,10 @@ $(ECO_OUT)/$(PARTITION)/$(PARTITION).lef: $(ECO_OUT)/$(PARTITION)/grid.stamp
 .PHONY: eco-handoff
 eco-handoff: eco
 	$(MAKE) handoff HANDOFF=build/handoff_eco HANDOFF_BUILD=build/eco FLOW_HOME=$(abspath build/kit/flow)
+
+# EQUIVALENCE OF THE ECO'D NETLISTS
+# The same proof as the first layouts', on each ECO'd level's last netlist:
+# swaps, hold buffers and sizing must leave the function equal to the RTL.
+.PHONY: eco-equivalence
+eco-equivalence: eco
+	$(MAKE) equivalence EQ_FLOW=$(ECO_OUT) EQ_OUT=build/eq_eco

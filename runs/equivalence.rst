@@ -64,6 +64,42 @@ reported the classifier's ``acc_shift`` input as undriven, which a later commit
 connected. Each such unknown is accepted under this setting, so the way to remove
 one is a fix in the RTL.
 
+ECO'd netlists
+--------------
+
+``make eco-equivalence`` runs the same proof on each level's last netlist
+after the kit-update ECO (build/eco), against the same RTL, with the slices
+black boxes at the top. We ran it at commit cc68e4d on the ECO'd layouts of
+the first sign-off's databases, two threads per run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Exit
+     - Time
+     - Memory
+   * - Slice, ECO'd netlist
+     - 0 (equal)
+     - 6.4 s
+     - 220 MB
+   * - Top, ECO'd netlist, slices as black boxes
+     - 0 (equal)
+     - 6.6 s
+     - 303 MB
+   * - Self test, slice: one NAND2 made a NOR2
+     - 1 (difference, that gate named as a suspect)
+     - 42.7 s
+     - 337 MB
+   * - Self test, top: ``u_slice1`` pin ``pk_ready`` tied high
+     - 1 (difference, that pin named as a suspect)
+     - 5.3 s
+     - 259 MB
+
+The proof at the top covers the 54 compare points, ``u_records.overwritten_count``
+among them, that sign-off's logic check of the top ECO rests on random
+simulation. The target is not one of ``make signoff``'s steps.
+
 Failed runs
 -----------
 
