@@ -174,6 +174,10 @@ Hand-off runs
 The first hand-off, after the first sign-off, was built at commit ``0650f31``
 from the final layouts of commit ``e1fbc5f``, the layouts that sign-off passed
 at commit ``c84daed``. It took 37 s with three sessions at a time.
+The hand-offs of release 1.0, both the first layouts' and the ECO'd ones,
+were built together by ``make handoff eco-handoff THREADS=4`` in a clean
+clone at commit ``1653784``, after that clone's ``make signoff`` run, in
+67.5 s: 569 MB under build/handoff and 584 MB under build/handoff_eco.
 
 An earlier run, at commit ``eb95df8`` from the final layouts of commit
 ``90ba97d``, gave the figures below. The run took 29.5 s with three sessions at a time, each on one
