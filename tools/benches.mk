@@ -90,11 +90,11 @@ BENCH_PLUSARGS_rate_line_tb.seed2 := +seed=2
 BENCH_QUICK_RUNS := lane_twiddle_table acc_tb front_tb lane_tb.workload lane_tb.backpressure lane_tb.silence \
 	lane_tb.target lane_tb.stop lane_tb.reset slice_tb top_ahb_tb top_records_tb model_check_tb \
 	classify_offsets_tb refiner_lock_tb refiner_rtl_tb classifier_rtl_tb derive_thresholds_tb longest_dwell_tb \
-	rate_line_tb
+	rate_line_tb rate_word_tb
 BENCH_RUNS := $(BENCH_QUICK_RUNS) acc_tb.seed2 acc_tb.seed3 front_tb.seed2 front_tb.seed3 lane_tb.workload_seed2 \
 	lane_tb.reset_seed2 slice_tb.seed2 slice_tb.seed3 slice_tb.full_ready top_ahb_tb.quarter_phase \
 	top_ahb_tb.half_phase refiner_lock_tb.seed2 refiner_lock_tb.seed3 refiner_rtl_tb.seed2 refiner_rtl_tb.seed3 \
-	rate_line_tb.seed2 rate_word_tb
+	rate_line_tb.seed2
 
 # BAD INPUTS
 # Each must fail, with the cause named in its log: a test the bench does not
