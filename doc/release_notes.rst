@@ -1,0 +1,121 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Uvira-CSE is recorded by the commit that adds these notes.
+Its design, flow and sign-off inputs are those of commit ``cc68e4d``; the
+commits after it add one bench run, one proof target, a change to CI's bench
+list, and records, and change none of those inputs. The release is the hard block
+``uvira_cse`` over four copies of the hardened slice ``cse_slice``, in IHP
+SG13G2 at 130 MHz, in two forms:
+
+- the first sign-off's layouts, on the kit as installed;
+- the kit-update ECO of those layouts, on the updated kit, which bans the
+  three delay cells and ``sg13g2_mux2_1`` and raises the wires' capacitance
+  per unit length by 10% on Metal1 to Metal5 and 6% on the top metals. Use
+  this form with the updated kit.
+
+Outline, macros, pins and pin order are the same in both.
+
+What was run
+~~~~~~~~~~~~
+
+All in one clean clone (runs/release.rst):
+
+- ``make signoff`` at commit ``cc68e4d``: 16 of 16 steps passed in 145
+  minutes on 8 threads. It rebuilt both levels to GDS, ran the recorded
+  whole sign-off of each level and the own checks, built the ECO, counted
+  its budget, ran the recorded sign-off of both ECO'd levels on the updated
+  kit and the ECO'd layouts' own checks. Every recorded figure equalled the
+  one committed in runs/signoff.csv.
+- At commit ``1653784``: both hand-offs (``make handoff eco-handoff``), the
+  equivalence proofs of all four final netlists (``make equivalence
+  eco-equivalence``), and ``signoff run --release`` for each configuration,
+  one at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Recorded run in make signoff
+     - Release run
+   * - ``cse_slice``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks, record within
+   * - ``uvira_cse``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, record within
+   * - ``eco_cse_slice``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks, record within
+   * - ``eco_uvira_cse``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks, record within
+
+Main figures
+~~~~~~~~~~~~
+
+From the recorded runs of that ``make signoff`` (README, "Targets and
+results", gives every target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice, first / ECO
+     - Top, first / ECO
+   * - Setup slack, slow corner
+     - +0.278 / +0.139 ns
+     - +0.729 / +0.345 ns
+   * - Hold slack, all corners
+     - +0.051 / +0.037 ns
+     - +0.065 / +0.087 ns
+   * - Flat timing across the hierarchy
+     -
+     - setup +0.278 / +0.138 ns, hold +0.030 / +0.042 ns
+   * - Frame interval per slice
+     - 549 cycles
+     - 549 cycles
+   * - Power
+     - 64.9 / 65.8 mW
+     - 288.9 / 292.8 mW
+   * - Cells after synthesis
+     - 37,591
+     - 31,506
+   * - ECO budget used
+     - 1.78% of 3%
+     - 1.02% of 3%
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` writes the first layouts' views under build/handoff and
+``make eco-handoff`` the ECO'd layouts' under build/handoff_eco: each
+level's GDS, LEF, Liberty at the slow, typical and fast corners (one corner a
+session), netlists with and without physical cells, SPEF for each corner
+and the SDC of each mode. The integration notes say how to use them and what
+the ECO changed. None is committed.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Each is in the README's open items with its record.
+
+- The slice uses 68.9% of its rows against the specification's 66% (design
+  review R3.1), listed in signoff/pending.
+- On the first layouts the slices' registers are clocked 0.154 ns before the
+  top's, against 0.15 ns, listed in signoff/pending; the ECO'd layouts meet
+  the bound.
+- At roll-off 0.2 the record's rate bin, the refiner's default start bin and
+  TAP_SHIFT come from a self-noise maximum for most carriers; software takes
+  the symbol-rate line from peak list word 8n + 6 (design review R3.2, bench
+  run ``rate_word_tb``).
+- 11 of 288 QPSK and 16-QAM model carriers of the threshold derivation are
+  misread.
+- The refiner's lock figures hold for lines at bins 32 to 120.
+- The mutants that survive the bench are explained by reasoning, not proved.
+- The slice's global routing ends with 74 tracks of overflow; detailed
+  routing is clean.
+- The top's abstract has not been tried in a chip-level layout.
