@@ -6,7 +6,7 @@ CHECK_OUT := build/checks
 CHECK_ENV = THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	CHECK_SIM_RUN='$(CHECK_SIM_RUN)' CHECK_TIMER_RUN='$(CHECK_TIMER_RUN)'
 
-.PHONY: reset-check scan-check flat-timing flat-timing-dry flat-timing-wrapper check-selftest
+.PHONY: reset-check scan-check flat-timing flat-timing-dry flat-timing-wrapper area-breakdown check-selftest
 
 # RESET
 reset-check:
@@ -31,6 +31,19 @@ flat-timing-dry:
 flat-timing-wrapper:
 	@$(CHECK_ENV) scripts/flat_timing --wrapper --out $(CHECK_OUT)/flat_wrapper
 
+# AREA BY CLASS
+# The layout is read as it stands and is not rebuilt, so that any stage's database
+# can be given.
+LEVEL ?= $(PARTITION)
+DB ?= $(BUILD)/$(LEVEL)/final.odb
+NETLIST ?= $(BUILD)/$(LEVEL)/$(LEVEL).v
+
+area-breakdown:
+	@mkdir -p $(CHECK_OUT)
+	@DB=$(DB) NETLIST=$(NETLIST) $(PNR_RUN) scripts/area_breakdown.tcl > $(CHECK_OUT)/area_breakdown.log 2>&1 \
+		|| { tail -5 $(CHECK_OUT)/area_breakdown.log; exit 1; }
+	@grep '^AREA' $(CHECK_OUT)/area_breakdown.log
+
 # SELF TEST
 # Each check runs on its bad input and must fail with the fault it was given,
 # not with some other error.
@@ -54,6 +67,8 @@ check-selftest:
 		--out $(CHECK_OUT)/selftest/scan,scan_skip,SCAN_SHIFT chain 2 length [0-9]+ FAIL)
 	$(call expect_failure,FLAT_TOP_NETLIST=$(CHECK_OUT)/selftest/absent.v scripts/flat_timing \
 		--out $(CHECK_OUT)/selftest/flat_missing,flat_missing,FAIL missing input .*absent.v)
+	$(call expect_failure,DB=$(CHECK_OUT)/selftest/absent.odb NETLIST=$(BUILD)/$(PARTITION)/$(PARTITION).v \
+		$(PNR_RUN) scripts/area_breakdown.tcl,area_missing,AREA FAIL missing input .*absent.odb)
 	$(call expect_failure,FLAT_SDC_func=tests/cases/flat_timing_short_clock.sdc scripts/flat_timing --wrapper \
 		--out $(CHECK_OUT)/selftest/flat_short,flat_short,func slow setup WNS -[0-9.]+ .*FAIL)
 	$(call expect_failure,scripts/reset_check --patch tests/cases/reset_check_no_reset.patch \
