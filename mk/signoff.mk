@@ -2,7 +2,7 @@ LAYOUT_CHECK_OUT := build/checks/layout
 LAYOUT_SELFTEST_OUT := build/checks/selftest/layout
 SIGNOFF_LOGS := $(LAYOUT_CHECK_OUT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := 16
+SIGNOFF_STEPS := 17
 ECO_SIGNOFF_LINKS := build/checks/eco_signoff
 ECO_KIT_HOME = $(abspath build/kit/flow)
 
@@ -78,10 +78,10 @@ eco-layout-check:
 # SIGN-OFF
 # Every level from its sources to GDS and the slice's views, a whole recorded
 # sign-off run of each level in turn, then the project's own checks; then the
-# kit-update ECO of both levels, its budget, its recorded sign-off runs on the
-# updated kit, and the own checks of the ECO'd layouts. A step's
-# failure does not stop the next, and the run ends with a line per step. A
-# sign-off run passes only with SIGNOFF PASS.
+# kit-update ECO of both levels, its budget, the proof that its netlists equal
+# the RTL, its recorded sign-off runs on the updated kit, and the own checks of
+# the ECO'd layouts. A step's failure does not stop the next, and the run ends
+# with a line per step. A sign-off run passes only with SIGNOFF PASS.
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS); echo "=== $(1): $(2)"; start=$$(date +%s); \
 		if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 $(3); then status=PASS; else status=FAIL; fi; \
@@ -103,6 +103,7 @@ signoff:
 	$(call signoff_step,clock-check,$(MAKE) clock-check,,-a)
 	$(call signoff_step,eco,$(MAKE) eco,,-a)
 	$(call signoff_step,eco-budget,$(MAKE) eco-budget,,-a)
+	$(call signoff_step,eco-equivalence,$(MAKE) eco-equivalence,,-a)
 	$(call signoff_step,signoff-eco_cse_slice,signoff run signoff/eco_cse_slice.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_cse_slice),-a)
 	$(call signoff_step,signoff-eco_uvira_cse,signoff run signoff/eco_uvira_cse.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_uvira_cse),-a)
 	$(call signoff_step,eco-flat-timing,$(MAKE) eco-flat-timing,,-a)
