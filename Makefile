@@ -121,7 +121,7 @@ $(BUILD)/%/3_scan_swap.odb: $(BUILD)/%/3_scan_swap.stamp
 TIMING_INPUTS_$(PARTITION) :=
 TIMING_INPUTS_$(TOP) := $(PARTITION_LIBS)
 
-$(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl \
+$(BUILD)/%/4_global_place.stamp: $(BUILD)/%/3_scan_swap.odb $(FLOW_COMMON) flow/global_place.tcl flow/ties.tcl \
 		flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
 	$(stamp)
 
@@ -137,7 +137,7 @@ $(BUILD)/%/5_scan_stitch.odb: $(BUILD)/%/5_scan_stitch.stamp
 	$(call run_stage,$(BUILD)/$*/4_global_place.odb,scan_stitch)
 
 # DETAILED PLACEMENT
-$(BUILD)/%/6_detail_place.stamp: $(BUILD)/%/5_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl \
+$(BUILD)/%/6_detail_place.stamp: $(BUILD)/%/5_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl flow/ties.tcl \
 		flow/config/place.tcl $$(TIMING_INPUTS_$$*) FORCE
 	$(stamp)
 

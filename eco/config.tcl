@@ -18,11 +18,6 @@ set memory_retrim 1
 set memory_window_high 0.9
 set memory_window_guard 0.02
 
-# SIGN-OFF EXTRACTION
-set signoff_cap_scale(slow) 1.12
-set signoff_cap_scale(fast) 0.88
-set signoff_cap_scale(typ) 1.0
-
 # REPAIR
 # Each corner is timed on sign-off's extraction, so hold needs only a small
 # margin; the flow's 0.05 ns took 894 buffers in the slice, 0.02 took 778.

@@ -13,26 +13,6 @@ set_dont_use $banned_cells
 set_routing_layers -signal [join $signal_layers($level) -]
 lassign $signal_layers($level) lowest highest
 
-# EXTRACTED WIRES AS SIGN-OFF READS THEM
-# Sign-off spreads the rules' capacitance by 1.12 at the slow corner and 0.88
-# at the fast one, and a slice that met setup by 0.042 ns on the nominal
-# extraction missed it there by 0.166 ns. Each corner reads its own copy of
-# the extraction with that capacitance unit; the nominal one is handed over.
-proc extract_corner_wires {} {
-    extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::out_dir/extracted.spef
-    set file [open $::out_dir/extracted.spef]
-    set text [read $file]
-    close $file
-    foreach corner $::corners {
-        set scaled $::out_dir/extracted.$corner.spef
-        set file [open $scaled w]
-        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::signoff_cap_scale($corner) PF"]
-        close $file
-        read_spef -corner $corner $scaled
-    }
-}
-
 proc report_paths {label} {
     foreach corner $::corners {
         report_checks -path_delay max -group_path_count 5 -digits 3 -scene $corner > $::out_dir/eco_$label.$corner.setup.rpt
@@ -55,7 +35,7 @@ proc count_banned {} {
 }
 
 # START ON THE UPDATED KIT
-extract_corner_wires
+extract_wires
 report_slack eco_start extracted
 report_paths start
 puts "ECO banned instances at the start [count_banned]"
@@ -391,7 +371,7 @@ mend_antennas
 # FURTHER ROUNDS ON EXTRACTED WIRES
 # The changed nets' routes move the slack, so the repair runs again on each
 # extraction until nothing fails.
-extract_corner_wires
+extract_wires
 report_slack eco_routed extracted
 for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     set failing [expr {[setup_failing] || [hold_failing]}]
@@ -406,7 +386,7 @@ for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     global_route -end_incremental
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
     mend_antennas
-    extract_corner_wires
+    extract_wires
     report_slack eco_routed_$round extracted
 }
 puts "ECO slew, capacitance and fanout violations at the end [electrical_violations]"
@@ -423,7 +403,7 @@ write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
-extract_corner_wires
+extract_wires
 report_slack eco_final extracted
 report_paths final
 foreach corner $corners {

@@ -1,11 +1,14 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/config/place.tcl
+source $flow_dir/ties.tcl
 
 set_routing_layers -signal [join $signal_layers($level) -]
 
 # TIE CELLS
-repair_tie_fanout -separation $tie_separation [join $tie_low /]
-repair_tie_fanout -separation $tie_separation [join $tie_high /]
+# The repairs would give each pin of a tie wire along a memory's edge a tie cell
+# of its own, so the grouped tie nets are kept from them.
+group_tie_loads $tie_group_size $tie_band
+set_dont_touch [lmap net [tie_nets] { get_nets [$net getName] }]
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own; the top's stream buffers settle in

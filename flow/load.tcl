@@ -50,11 +50,24 @@ source $wire_rc_file
 set_dont_use $dont_use_cells
 
 # EXTRACTED WIRES
-# The timer takes the extraction through a SPEF file.
+# The timer takes the extraction through SPEF files. Sign-off spreads the rules'
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, so each corner
+# reads its own copy with that capacitance unit; the nominal one is handed over.
+# A view's session writes files of its own, since views are made side by side.
 proc extract_wires {} {
+    set name [expr {[info exists ::env(VIEW)] ? "extracted_$::env(VIEW)" : "extracted"}]
     extract_parasitics -ext_model_file $::rcx_rules
-    write_spef $::out_dir/extracted.spef
-    read_spef $::out_dir/extracted.spef
+    write_spef $::out_dir/$name.spef
+    set file [open $::out_dir/$name.spef]
+    set text [read $file]
+    close $file
+    foreach corner $::corners {
+        set scaled $::out_dir/$name.$corner.spef
+        set file [open $scaled w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::signoff_cap_scale($corner) PF"]
+        close $file
+        read_spef -corner $corner $scaled
+    }
 }
 
 # FIGURES OF A STAGE

@@ -1,8 +1,10 @@
 # TREE
 # The kit's fanout limit of 8 holds on clock nets too, at the leaves and above.
+# Leaf clusters span up to 100 um, so that most leaf buffers drive eight
+# registers; at 60 um they averaged five.
 set tree_options {
     -sink_clustering_size 8
-    -sink_clustering_max_diameter 60
+    -sink_clustering_max_diameter 100
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     -root_buf sg13g2_buf_16
     -distance_between_buffers 500
@@ -48,10 +50,11 @@ set balance_rounds 3
 
 # REPAIR
 # Hold is repaired with margin, since the memories' input hold grows with their
-# clock slew and extraction moves it.
-set hold_margin 0.1
+# clock slew and extraction moves it; the routed repair mends what is left on
+# sign-off's extraction.
+set hold_margin 0.05
 
-# Setup is repaired behind the tree with margin, since the slice's worst path
-# read 0.27 ns worse on extracted wires than at global routing, and sign-off's
-# extraction another 0.21 ns worse.
-set setup_margin 0.3
+# Setup is repaired behind the tree with some margin, since the slice's worst
+# path read 0.27 ns worse on extracted wires than at global routing; the routed
+# repair times each corner as sign-off extracts it and mends the rest.
+set setup_margin 0.1

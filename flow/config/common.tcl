@@ -41,6 +41,11 @@ foreach corner {slow fast typ} {
 set wire_rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# SIGN-OFF EXTRACTION
+set signoff_cap_scale(slow) 1.12
+set signoff_cap_scale(fast) 0.88
+set signoff_cap_scale(typ) 1.0
+
 # LEVELS
 set partition cse_slice
 set top_level uvira_cse

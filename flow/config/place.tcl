@@ -3,11 +3,17 @@
 # the utilization that the netlist alone gives.
 set place_density(cse_slice) 0.70
 set place_density(uvira_cse) 0.70
-set place_options {-timing_driven -routability_driven}
+
+# The placement's own buffering runs at an overflow of 0.3, on wires far longer
+# than the legal places give, and took 5% of the slice's area; the repair after
+# detailed placement buffers on the real places instead.
+set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0}
 
 # TIE CELLS
-# Every tied pin gets a tie cell of its own near it.
-set tie_separation 5.0
+# Each tie cell drives up to the kit's fanout limit of 8 loads, taken in bands of
+# 20 um, so that a tie wire stays short.
+set tie_group_size 8
+set tie_band 20.0
 
 # REPAIR
 # Slew, capacitance and fanout first; setup repair at placement only where the

@@ -14,9 +14,11 @@ set wire_only_adjustment 0.15
 set route_hold_margin 0.05
 
 # REPAIR ON EXTRACTED WIRES
+# Each corner is timed as sign-off extracts it, so the repair aims at small
+# margins, as the kit-update ECO did.
 set route_repair_rounds 2
 set route_hold_floor 0.02
-set route_setup_margin 0.25
+set route_setup_margin 0.05
 set route_electrical_margin 10
 
 # ANTENNAS
