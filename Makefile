@@ -74,12 +74,17 @@ endef
 .SECONDARY:
 
 # SYNTHESIS
+# The slice gates the clocks of registers that share an enable, for area and power;
+# the top, at 40% of its rows, keeps its multiplexers.
+CLOCK_GATING_$(PARTITION) := 1
+CLOCK_GATING_$(TOP) := 0
+
 $(BUILD)/%/synth.stamp: $$(RTL_$$*) flow/sdc/$$*_func.sdc tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(TECH_LEF) FORCE
 	$(stamp)
 
 $(BUILD)/%/synth/done: $(BUILD)/%/synth.stamp
 	@mkdir -p $(dir $@) $(BUILD)/$*/logs
-	LEVEL=$* SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	LEVEL=$* SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" CLOCK_GATING=$(CLOCK_GATING_$*) \
 		RTL_FILES="$(RTL_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" SDC=flow/sdc/$*_func.sdc \
 		/usr/bin/time -f "synth %e s %M KB" -a -o $(BUILD)/$*/logs/times.txt \
 		$(SYNTH_RUN) > $(BUILD)/$*/logs/synth.log 2>&1 || { tail -20 $(BUILD)/$*/logs/synth.log; exit 1; }
@@ -266,7 +271,7 @@ counts: $(BUILD)/counts/lanes1/done $(BUILD)/counts/lanes2/done
 $(BUILD)/counts/lanes%/done: $(RTL_SLICE) $(RTL_COMMON) tools/synth.tcl
 	@mkdir -p $(dir $@)
 	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' rtl/common/uvira_pkg.sv > $(dir $@)uvira_pkg.sv
-	LEVEL=$(PARTITION) SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" \
+	LEVEL=$(PARTITION) SYNTH_OUT=$(dir $@) THREADS=$(THREADS) SYNTH_LIBS="$(SLOW_LIBS)" CLOCK_GATING=$(CLOCK_GATING_$(PARTITION)) \
 		RTL_FILES="$(dir $@)uvira_pkg.sv $(filter-out rtl/common/uvira_pkg.sv,$(RTL_$(PARTITION)))" \
 		SYNTH_BLACKBOXES= SDC=flow/sdc/$(PARTITION)_func.sdc $(SYNTH_RUN) > $(dir $@)synth.log 2>&1
 	awk '/ cells$$/ { print "COUNT lanes $*", $$1, "cells,", $$2, "um2 with macros"; exit }' $(dir $@)cells.rpt > $(dir $@)count.txt

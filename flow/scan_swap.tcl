@@ -33,5 +33,31 @@ foreach inst [$block getInsts] {
 }
 puts "SCAN swapped $swapped flops"
 
+# CLOCK GATES
+# Synthesis ties the scan enable of the clock gates it adds low; in shift every
+# gate must pass the clock.
+set opened 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} continue
+    set pin [$inst findITerm SCE]
+    set net [$pin getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getMaster]
+            }
+        }
+        if {$driver eq "" || [$driver getName] ne [lindex $tie_low 0]} {
+            error "clock gate [$inst getName] has its scan enable on [$net getName]"
+        }
+        $pin disconnect
+    }
+    $pin connect $scan_enable
+    incr opened
+}
+puts "SCAN $opened clock gates opened by the scan enable"
+
 global_connect
 save_stage 3_scan_swap

@@ -18,3 +18,7 @@ set chain_strip_height 30.0
 
 # A chain must not end on the first stage of a synchronizer.
 set synchronizer_first_stages {*stage1*}
+
+# CLOCK GATES
+# The kit's scan clock gate, as the RTL's wrapper and synthesis place it.
+set clock_gate_masters {sg13g2_slgcp_1}
