@@ -49,10 +49,11 @@ set balance_trim_delay 0.12
 set balance_rounds 3
 
 # REPAIR
-# Hold is repaired with margin, since the memories' input hold grows with their
-# clock slew and extraction moves it; the routed repair mends what is left on
-# sign-off's extraction.
-set hold_margin 0.05
+# Hold is repaired to a small margin behind the tree. The memories' input hold
+# grows with their clock slew and extraction moves it, which the routed repair
+# mends on sign-off's extraction. With 0.1 ns here and 0.05 ns after routing, the
+# slice took 894 hold buffers.
+set hold_margin 0.02
 
 # Setup is repaired behind the tree with some margin, since the slice's worst
 # path read 0.27 ns worse on extracted wires than at global routing; the routed

@@ -1,13 +1,16 @@
 # GLOBAL PLACEMENT
-# Rows are sized for the final cell area, so the placement spreads a little above
-# the utilization that the netlist alone gives.
+# Rows are sized for the final cell area, so the slice's placement spreads a little
+# above the utilization that the netlist alone gives. The top's band is 40% full and
+# its logic gathers where the slices' wires meet, so it spreads wider.
 set place_density(cse_slice) 0.70
-set place_density(uvira_cse) 0.70
+set place_density(uvira_cse) 0.50
 
 # The placement's own buffering runs at an overflow of 0.3, on wires far longer
 # than the legal places give, and took 5% of the slice's area; the repair after
-# detailed placement buffers on the real places instead.
-set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0}
+# detailed placement buffers on the real places instead. Cells swell until the
+# routes' demand reaches 90% of their capacity, which the global route stage
+# then reduces for pin access.
+set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0 -routability_target_rc_metric 0.9}
 
 # TIE CELLS
 # Each tie cell drives up to the kit's fanout limit of 8 loads, taken in bands of
