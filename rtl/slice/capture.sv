@@ -305,6 +305,13 @@ module capture
   end
 
   // WORD PAIRS TO THE LANES
+  // Both lanes take the fourth point of a pair from one register of the last sample.
+  logic [31:0] last_point;
+
+  always_ff @(posedge clk) begin
+    last_point <= {nl_q, nl_i};
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic                     pair_done;
     logic                     last_pair;
@@ -312,7 +319,6 @@ module capture
     logic [5:0]               pair_index;
     logic [2:0]               pair_carrier;
     logic [LANE_CAPTURES-1:0] pair_source;
-    logic [31:0]              pair_last_point;
     logic [95:0]              pair_points;
 
     always_comb begin
@@ -358,7 +364,6 @@ module capture
     // only while cap_valid is high, which the lane accepts at once.
     always_ff @(posedge clk) begin
       pair_source <= capture_pair_done[l*LANE_CAPTURES +: LANE_CAPTURES];
-      pair_last_point <= {nl_q, nl_i};
     end
 
     always_comb begin
@@ -368,7 +373,7 @@ module capture
       end
     end
 
-    assign cap_data[l] = {pair_last_point, pair_points};
+    assign cap_data[l] = {last_point, pair_points};
 
     // READY REPORTS
     always_ff @(posedge clk) begin
