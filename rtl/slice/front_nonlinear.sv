@@ -59,7 +59,16 @@ module front_nonlinear
   logic [1:0]                  product_mode;
   logic [SQUARE_W-1:0]         product_ii;
   logic [SQUARE_W-1:0]         product_qq;
+  logic [SQUARE_W-1:2]         square_ii_high;
+  logic [SQUARE_W-1:2]         square_qq_high;
+  logic                        square_ii_low;
+  logic                        square_qq_low;
+  logic [SQUARE_W-1:0]         square_ii;
+  logic [SQUARE_W-1:0]         square_qq;
   logic signed [PRODUCT_W-1:0] product_iq;
+
+  assign square_ii = SQUARE_W'(hold_i * hold_i);
+  assign square_qq = SQUARE_W'(hold_q * hold_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,10 +81,16 @@ module front_nonlinear
   always_ff @(posedge clk) begin
     product_tag <= hold_tag;
     product_mode <= hold_mode;
-    product_ii <= SQUARE_W'(hold_i * hold_i);
-    product_qq <= SQUARE_W'(hold_q * hold_q);
+    square_ii_high <= square_ii[SQUARE_W-1:2];
+    square_qq_high <= square_qq[SQUARE_W-1:2];
+    square_ii_low <= square_ii[0];
+    square_qq_low <= square_qq[0];
     product_iq <= hold_i * hold_q;
   end
+
+  // Bit 1 of a square is always 0, so it has no register.
+  assign product_ii = {square_ii_high, 1'b0, square_ii_low};
+  assign product_qq = {square_qq_high, 1'b0, square_qq_low};
 
   // STAGE 5: ENVELOPE AND SQUARE, SATURATED
   logic [PRODUCT_W-1:0]      envelope_sum;

@@ -284,15 +284,25 @@ module lane (
   end
 
   // Address and data are taken in every cycle and matter only with an enable.
+  // Both macros address the same slot, so one register holds it for both.
+  logic [1:0] mem_slot;
+  logic [5:0] mem_a_word;
+  logic [5:0] mem_b_word;
+
+  assign mem_a_addr = {mem_slot, mem_a_word};
+  assign mem_b_addr = {mem_slot, mem_b_word};
+
   always_ff @(posedge clk) begin
     if (capture_write) begin
-      mem_a_addr <= capture_low_in_b ? {cap_slot, capture_high_index[6:1]} : {cap_slot, capture_low_index[6:1]};
-      mem_b_addr <= capture_low_in_b ? {cap_slot, capture_low_index[6:1]} : {cap_slot, capture_high_index[6:1]};
+      mem_slot <= cap_slot;
+      mem_a_word <= capture_low_in_b ? capture_high_index[6:1] : capture_low_index[6:1];
+      mem_b_word <= capture_low_in_b ? capture_low_index[6:1] : capture_high_index[6:1];
       mem_a_wdata <= capture_low_in_b ? cap_data[127:64] : cap_data[63:0];
       mem_b_wdata <= capture_low_in_b ? cap_data[63:0] : cap_data[127:64];
     end else begin
-      mem_a_addr <= low_in_b ? {active_slot, engine_high_index[6:1]} : {active_slot, engine_low_index[6:1]};
-      mem_b_addr <= low_in_b ? {active_slot, engine_low_index[6:1]} : {active_slot, engine_high_index[6:1]};
+      mem_slot <= active_slot;
+      mem_a_word <= low_in_b ? engine_high_index[6:1] : engine_low_index[6:1];
+      mem_b_word <= low_in_b ? engine_low_index[6:1] : engine_high_index[6:1];
       mem_a_wdata <= write_swap ? write_high_word : write_low_word;
       mem_b_wdata <= write_swap ? write_low_word : write_high_word;
     end

@@ -25,6 +25,8 @@ module lane_multiplier (
   logic signed [31:0] product_im;
   logic signed [31:0] product_re;
   logic [30:0]        product_square;
+  logic [30:2]        square_high;
+  logic               square_low;
   logic               power_products;
   logic signed [33:0] full_common;
   logic signed [33:0] full_im;
@@ -69,8 +71,12 @@ module lane_multiplier (
     product_common <= full_common[31:0];
     product_im <= full_im[31:0];
     product_re <= full_re[31:0];
-    product_square <= full_square[30:0];
+    square_high <= full_square[30:2];
+    square_low <= full_square[0];
   end
+
+  // Bit 1 of a square is always 0, so it has no register.
+  assign product_square = {square_high, 1'b0, square_low};
 
   // SUMS
   // 32 bits hold both. A twiddle sum stays below 2^31 in magnitude, and a

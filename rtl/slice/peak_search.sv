@@ -377,9 +377,16 @@ module peak_search (
     end
   end
 
+  // Bits 23 and 22 are 0 in every word, since an exponent stays below 16.
+  logic [31:24] out_data_high;
+  logic [21:0]  out_data_low;
+
+  assign out_data = {out_data_high, 2'b00, out_data_low};
+
   always_ff @(posedge clk) begin
     if (load_word) begin
-      out_data <= select_data;
+      out_data_high <= select_data[31:24];
+      out_data_low <= select_data[21:0];
       out_carrier <= carrier;
       out_index <= out_word;
       out_last <= (carrier == 3'd7) && (out_word == 3'd5);
