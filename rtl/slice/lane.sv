@@ -396,21 +396,22 @@ module lane (
   end
 
   // STATUS TO CAPTURE AND SLICE CONTROL
+  // A start loads the slot that the report names, and the frame's last read
+  // leaves it unchanged, so both reports take it from the active slot.
+  assign frame_start_slot = active_slot;
+  assign slot_release_slot = active_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_ready <= 1'b0;
       frame_start <= 1'b0;
-      frame_start_slot <= 2'd0;
       slot_release <= 1'b0;
-      slot_release_slot <= 2'd0;
       lane_idle <= 1'b1;
       stall <= 1'b0;
     end else begin
       cap_ready <= 1'b1;
       frame_start <= start;
-      frame_start_slot <= queue_slot[0];
       slot_release <= advance && need_read && (operation == 10'd1022);
-      slot_release_slot <= active_slot;
       lane_idle <= !running && (queue_count == 3'd0) && !pipeline_busy && !fp_valid;
       stall <= capture_write && need_memory && !output_blocked;
     end
