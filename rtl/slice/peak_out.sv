@@ -25,7 +25,7 @@ module peak_out (
   logic holding_next;
 
   // The word offered in the previous cycle moved if the top was ready then.
-  // The search's output register is the word behind the offered one.
+  // The search's word count names the word behind the offered one.
   assign taken = offered && ready_q;
   assign in_ready = !holding || taken;
   assign holding_next = (holding && !taken) || in_valid;

@@ -328,38 +328,12 @@ module peak_search (
     .entry(entry)
   );
 
-  // WORD SELECTION
-  logic [12:0] frames_carrier;
-  logic        has_frames;
-  logic [40:0] line;
-  logic [32:0] select_value;
-  logic [23:0] select_float;
-  logic [31:0] select_data;
-
-  assign frames_carrier = frames[13 * carrier +: 13];
-  assign has_frames = (frames_carrier != 13'd0);
-  assign line = entry[2'(out_word - 3'd1)][40:0];
-  assign select_value = (out_word == 3'd0) ? {1'b0, bin0} : line[40:8];
-
-  peak_float24 u_float (
-    .value(select_value),
-    .word(select_float)
-  );
-
-  // An empty line holds key 0, and its word is 0.
-  always_comb begin
-    select_data = 32'd0;
-    if (out_word == 3'd5) begin
-      select_data = {17'd0, dwell_short, sat[carrier], frames_carrier};
-    end else if (out_word == 3'd0) begin
-      if (has_frames) begin
-        select_data = {8'd0, select_float};
-      end
-    end else if (has_frames && line != 41'd0) begin
-      select_data = {~line[7:0], select_float};
-    end
-  end
-
+  // WORD COUNT
+  // A load moves the count on, and the word behind the offered one is formed
+  // from the count when the peak stream takes it. Until the carrier's status
+  // word is loaded, the list and the bin-0 power stand still, and the status
+  // word reads neither. The last load of a carrier clears the count, and that
+  // of carrier 7 leaves it at 6.
   always_ff @(posedge clk) begin
     if (!rst_n || scan_enter) begin
       out_word <= 3'd0;
@@ -368,7 +342,6 @@ module peak_search (
     end
   end
 
-  // OUTPUT WORD REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
@@ -377,22 +350,40 @@ module peak_search (
     end
   end
 
-  // Bits 23 and 22 are 0 in every word, since an exponent stays below 16.
-  logic [31:24] out_data_high;
-  logic [21:0]  out_data_low;
+  assign out_valid = word_valid;
+  assign out_index = (out_word == 3'd0) ? 3'd5 : out_word - 3'd1;
+  assign out_carrier = (out_word == 3'd0) ? carrier - 3'd1 : carrier;
+  assign out_last = (out_word == 3'd6);
 
-  assign out_data = {out_data_high, 2'b00, out_data_low};
+  // WORD SELECTION
+  logic [12:0] frames_carrier;
+  logic        has_frames;
+  logic [40:0] line;
+  logic [32:0] select_value;
+  logic [23:0] select_float;
 
-  always_ff @(posedge clk) begin
-    if (load_word) begin
-      out_data_high <= select_data[31:24];
-      out_data_low <= select_data[21:0];
-      out_carrier <= carrier;
-      out_index <= out_word;
-      out_last <= (carrier == 3'd7) && (out_word == 3'd5);
+  assign frames_carrier = frames[13 * out_carrier +: 13];
+  assign has_frames = (frames_carrier != 13'd0);
+  assign line = entry[2'(out_index - 3'd1)][40:0];
+  assign select_value = (out_index == 3'd0) ? {1'b0, bin0} : line[40:8];
+
+  peak_float24 u_float (
+    .value(select_value),
+    .word(select_float)
+  );
+
+  // An empty line holds key 0, and its word is 0.
+  always_comb begin
+    out_data = 32'd0;
+    if (out_index == 3'd5) begin
+      out_data = {17'd0, dwell_short, sat[out_carrier], frames_carrier};
+    end else if (out_index == 3'd0) begin
+      if (has_frames) begin
+        out_data = {8'd0, select_float};
+      end
+    end else if (has_frames && line != 41'd0) begin
+      out_data = {~line[7:0], select_float};
     end
   end
-
-  assign out_valid = word_valid;
 
 endmodule
