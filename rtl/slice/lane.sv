@@ -62,9 +62,7 @@ module lane (
   logic [63:0] write_high_word;
   logic        power_valid;
   logic [2:0]  final_carrier;
-  logic [6:0]  power_pair;
   logic [63:0] power_data;
-  logic        power_last;
   logic        pipeline_busy;
 
   logic        need_read;
@@ -353,9 +351,7 @@ module lane (
     .write_low_word(write_low_word),
     .write_high_word(write_high_word),
     .power_valid(power_valid),
-    .power_pair(power_pair),
     .power_data(power_data),
-    .power_last(power_last),
     .busy(pipeline_busy)
   );
 
@@ -381,19 +377,30 @@ module lane (
     end
   end
 
+  // The count of words sent names the word in the register, with bin pair
+  // k = bitrev7(word). It starts at 127, so that the first word is word 0.
+  // The carrier stays until the next frame's final pass, which no word of
+  // this frame can wait for.
+  logic [6:0] fp_word;
+
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
-      fp_carrier <= 3'd0;
-      fp_pair <= 7'd0;
+      fp_word <= 7'd127;
       fp_power <= 64'd0;
-      fp_last <= 1'b0;
     end else begin
-      fp_carrier <= final_carrier;
-      fp_pair <= power_pair;
+      fp_word <= fp_word + 7'd1;
       fp_power <= power_data;
-      fp_last <= power_last;
     end
   end
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      fp_pair[i] = fp_word[6-i];
+    end
+  end
+
+  assign fp_last = (fp_word == 7'd127);
+  assign fp_carrier = final_carrier;
 
   // STATUS TO CAPTURE AND SLICE CONTROL
   // A start loads the slot that the report names, and the frame's last read

@@ -14,9 +14,7 @@ module lane_butterfly (
   output logic [63:0] write_low_word,   // lower word of the pair
   output logic [63:0] write_high_word,  // upper word of the pair
   output logic        power_valid,
-  output logic [6:0]  power_pair,
   output logic [63:0] power_data,       // power of bin k in the low half, bin k + 128 in the high half
-  output logic        power_last,
   output logic        busy
 );
 
@@ -60,7 +58,6 @@ module lane_butterfly (
   logic signed [15:0] result_im;
   logic [31:0]        first_result;
   logic               power_second;
-  logic [6:0]         power_word;
 
   // TAG PIPELINE
   // Tag k belongs to the read issued k engine cycles earlier.
@@ -181,25 +178,10 @@ module lane_butterfly (
   assign write_high_word = {result_im, result_re, first_result};
 
   // POWER WORDS
-  // Word 2i leaves with tag 6 and word 2i+1 with tag 7. The words of a frame
-  // leave in order and a count names them, with bin pair k = bitrev7(word).
+  // Word 2i leaves with tag 6 and word 2i+1 with tag 7, so the words of a
+  // frame leave in order.
   assign power_second = tag_valid[7] && tag_final[7];
   assign power_valid = power_second || (tag_valid[6] && tag_final[6]);
   assign power_data = {product_im[31:0], product_re[31:0]};
-  assign power_last = (power_word == 7'd127);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      power_word <= 7'd0;
-    end else if (power_valid) begin
-      power_word <= power_word + 7'd1;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < 7; i++) begin
-      power_pair[i] = power_word[6-i];
-    end
-  end
 
 endmodule
