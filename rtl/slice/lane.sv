@@ -62,9 +62,7 @@ module lane (
   logic [63:0] write_high_word;
   logic        power_valid;
   logic [2:0]  final_carrier;
-  logic [6:0]  power_pair;
   logic [63:0] power_data;
-  logic        power_last;
   logic        pipeline_busy;
 
   logic        need_read;
@@ -284,15 +282,25 @@ module lane (
   end
 
   // Address and data are taken in every cycle and matter only with an enable.
+  // Both macros address the same slot, so one register holds it for both.
+  logic [1:0] mem_slot;
+  logic [5:0] mem_a_word;
+  logic [5:0] mem_b_word;
+
+  assign mem_a_addr = {mem_slot, mem_a_word};
+  assign mem_b_addr = {mem_slot, mem_b_word};
+
   always_ff @(posedge clk) begin
     if (capture_write) begin
-      mem_a_addr <= capture_low_in_b ? {cap_slot, capture_high_index[6:1]} : {cap_slot, capture_low_index[6:1]};
-      mem_b_addr <= capture_low_in_b ? {cap_slot, capture_low_index[6:1]} : {cap_slot, capture_high_index[6:1]};
+      mem_slot <= cap_slot;
+      mem_a_word <= capture_low_in_b ? capture_high_index[6:1] : capture_low_index[6:1];
+      mem_b_word <= capture_low_in_b ? capture_low_index[6:1] : capture_high_index[6:1];
       mem_a_wdata <= capture_low_in_b ? cap_data[127:64] : cap_data[63:0];
       mem_b_wdata <= capture_low_in_b ? cap_data[63:0] : cap_data[127:64];
     end else begin
-      mem_a_addr <= low_in_b ? {active_slot, engine_high_index[6:1]} : {active_slot, engine_low_index[6:1]};
-      mem_b_addr <= low_in_b ? {active_slot, engine_low_index[6:1]} : {active_slot, engine_high_index[6:1]};
+      mem_slot <= active_slot;
+      mem_a_word <= low_in_b ? engine_high_index[6:1] : engine_low_index[6:1];
+      mem_b_word <= low_in_b ? engine_low_index[6:1] : engine_high_index[6:1];
       mem_a_wdata <= write_swap ? write_high_word : write_low_word;
       mem_b_wdata <= write_swap ? write_low_word : write_high_word;
     end
@@ -343,9 +351,7 @@ module lane (
     .write_low_word(write_low_word),
     .write_high_word(write_high_word),
     .power_valid(power_valid),
-    .power_pair(power_pair),
     .power_data(power_data),
-    .power_last(power_last),
     .busy(pipeline_busy)
   );
 
@@ -371,36 +377,48 @@ module lane (
     end
   end
 
+  // The count of words sent names the word in the register, with bin pair
+  // k = bitrev7(word). It starts at 127, so that the first word is word 0.
+  // The carrier stays until the next frame's final pass, which no word of
+  // this frame can wait for.
+  logic [6:0] fp_word;
+
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
-      fp_carrier <= 3'd0;
-      fp_pair <= 7'd0;
+      fp_word <= 7'd127;
       fp_power <= 64'd0;
-      fp_last <= 1'b0;
     end else begin
-      fp_carrier <= final_carrier;
-      fp_pair <= power_pair;
+      fp_word <= fp_word + 7'd1;
       fp_power <= power_data;
-      fp_last <= power_last;
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      fp_pair[i] = fp_word[6-i];
+    end
+  end
+
+  assign fp_last = (fp_word == 7'd127);
+  assign fp_carrier = final_carrier;
+
   // STATUS TO CAPTURE AND SLICE CONTROL
+  // A start loads the slot that the report names, and the frame's last read
+  // leaves it unchanged, so both reports take it from the active slot.
+  assign frame_start_slot = active_slot;
+  assign slot_release_slot = active_slot;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_ready <= 1'b0;
       frame_start <= 1'b0;
-      frame_start_slot <= 2'd0;
       slot_release <= 1'b0;
-      slot_release_slot <= 2'd0;
       lane_idle <= 1'b1;
       stall <= 1'b0;
     end else begin
       cap_ready <= 1'b1;
       frame_start <= start;
-      frame_start_slot <= queue_slot[0];
       slot_release <= advance && need_read && (operation == 10'd1022);
-      slot_release_slot <= active_slot;
       lane_idle <= !running && (queue_count == 3'd0) && !pipeline_busy && !fp_valid;
       stall <= capture_write && need_memory && !output_blocked;
     end
