@@ -29,7 +29,7 @@ puts "ROUTE antenna violations $violations"
 source $flow_dir/config/clock.tcl
 source $flow_dir/memory_clock.tcl
 source $flow_dir/clock_balance.tcl
-extract_wires
+extract_wires nominal
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
         global_route -start_incremental
@@ -39,8 +39,31 @@ foreach clock_port $balanced_clocks {
         puts "CLOCK $clock_port round $round: $edits trim buffers"
         if {!$edits} break
         detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-        extract_wires
+        extract_wires nominal
     }
+}
+
+# SLICE CLOCK PINS
+# At the top's drive a slice's registers come earlier than its view tells, and
+# the routed balance above moves the top's registers later, so each slice's
+# clock pin gets trim buffers ahead of it; the flat clock check measures the
+# result.
+if {$level ne $partition && $slice_clock_trims > 0} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    global_route -start_incremental
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $partition} continue
+        set pin [$inst findITerm clk]
+        set box [$pin getBBox]
+        add_trim [list [pin_name $pin]] $slice_clock_trims \
+            [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        puts "CLOCK [$inst getName] clock pin: $slice_clock_trims trim buffers"
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+    extract_wires nominal
 }
 
 # MEMORY CLOCKS ON EXTRACTED WIRES
@@ -50,7 +73,7 @@ foreach clock_port $balanced_clocks {
 # nets are routed; further rounds take what the first left.
 set memory_pins [find_memory_pins]
 if {[llength $memory_pins]} {
-    extract_wires
+    extract_wires nominal
     for {set round 0} {$round < $memory_route_rounds} {incr round} {
         foreach corner $corners {
             set register_latency($corner) [mean_clock_arrival clk $corner]
@@ -63,7 +86,7 @@ if {[llength $memory_pins]} {
         puts "CLOCK round $round: $edits trim edits"
         if {!$edits} break
         detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-        extract_wires
+        extract_wires nominal
     }
     report_memory_clocks retrimmed
 }

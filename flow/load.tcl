@@ -53,11 +53,16 @@ set_dont_use $dont_use_cells
 # The timer takes the extraction through SPEF files. Sign-off spreads the rules'
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one, so each corner
 # reads its own copy with that capacitance unit; the nominal one is handed over.
+# The clock trees are judged on the nominal one, as the clock check reads it.
 # A view's session writes files of its own, since views are made side by side.
-proc extract_wires {} {
+proc extract_wires {{spread signoff}} {
     set name [expr {[info exists ::env(VIEW)] ? "extracted_$::env(VIEW)" : "extracted"}]
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::out_dir/$name.spef
+    if {$spread eq "nominal"} {
+        read_spef $::out_dir/$name.spef
+        return
+    }
     set file [open $::out_dir/$name.spef]
     set text [read $file]
     close $file

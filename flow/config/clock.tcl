@@ -59,3 +59,8 @@ set hold_margin 0.02
 # path read 0.27 ns worse on extracted wires than at global routing; the routed
 # repair times each corner as sign-off extracts it and mends the rest.
 set setup_margin 0.1
+
+# SLICE CLOCK PINS AT THE TOP
+# Without trims the flat check read the slices' registers 0.19 ns before the
+# top's at the slow corner, and one trim buffer put them 0.04 ns after.
+set slice_clock_trims 1
