@@ -245,12 +245,13 @@ is measured within one dwell (R2.6).
        40 um taller, near 1.95 mm2, and a die near 9.54 mm2, above the
        frozen goals of 1,912,200 and 9,383,400 um2.
      - medium
-     - Open, listed in signoff/pending. The layout signed off at commit
-       c84daed fills 68.9% of the rows (the bin-127 background and the
-       setup repair's margin added the rest), and the floorplan section
-       now gives that figure. The fix is to take about 20,500 um2 of
-       synthesized cells with scan out of the slice, about what the rank
-       added, or to reopen the outline and its goals; neither was done.
+     - Fixed in release 1.1 inside the frozen outline. The layout signed
+       off at commit c84daed filled 68.9% of the rows (the bin-127
+       background and the setup repair's margin added the rest). Release
+       1.1 ties cells in groups, buffers after placement, times each corner
+       as sign-off extracts it, lets synthesis add clock gates and drops
+       109 registers from the RTL; its routed slice fills 65.4% of the rows
+       (runs/area_recovery.rst).
      - Floorplan check (utilization of the routed slice) and the
        floorplan's rows-needed line, which must not exceed the rows placed.
    * - R3.2
@@ -349,6 +350,92 @@ is measured within one dwell (R2.6).
        ACC_SHIFT 6 removes, and a line at bin 1 lies below the stated range.
        The peak search section now rests the sentence on the range.
      - None needed.
+
+Clock gates added by synthesis (R4)
+-----------------------------------
+
+Release 1.1 lets synthesis add clock gates in the slice (see the test section
+of the specification). That change was reviewed against the requirements and
+the plan from the change alone, before its layouts were signed off. Each row
+names the check that covers it. The results are in runs/area_recovery.rst and
+the sign-off records of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R4.1
+     - An added gate that stays closed while the reset is asserted leaves the
+       registers behind it unreset, against the rule that every gate is held
+       open in reset.
+     - medium
+     - No design change. Synthesis gates the register's whole load
+       condition, and in the RTL the reset is part of it. The specification's
+       test section now says so.
+     - Equivalence of each routed netlist with the RTL (``make
+       equivalence``), which resets every register that the RTL resets;
+       sign-off's gate-level simulation of the bench.
+   * - R4.2
+     - Synthesis ties an added gate's scan enable low. A gate missed by the
+       scan swap stops its registers in shift without any error, and the
+       equivalence check, run with ``scan_en`` at 0, can't see it.
+     - high
+     - The scan swap connects every tied scan enable to ``scan_en`` and stops
+       the flow on a gate whose scan enable is on any other net.
+     - Scan shift simulation of every chain on the routed netlists of both
+       levels (``make scan-check``); sign-off's scan check.
+   * - R4.3
+     - The latch gate needs its enable before the clock edge at the gate,
+       which sits earlier in the tree than the registers, so an enable that
+       met timing to the registers can miss at the gate.
+     - high
+     - No design change. The gates' enables are timed like any path, with
+       propagated clocks, and repaired by the flow.
+     - Sign-off's slack check at every corner and mode, which times the
+       gates' enable checks.
+   * - R4.4
+     - In shift the added gates open on ``scan_en``, so that path reaches
+       136 more pins before the first capture edge.
+     - medium
+     - No design change. ``scan_en`` is timed in both modes as an input with
+       its budget, and the flow buffers it as a tree.
+     - Sign-off's slack check in the ``shift`` mode.
+   * - R4.5
+     - Gated groups are balanced with buffers, which moves the slice's
+       insertion delay and its registers' mean against the top's tree, and
+       the gates' own clock pins against the registers.
+     - medium
+     - No design change. The top is built against the slice's new views.
+     - Clock check (skew of every register behind a gate or not, insertion
+       delay, memory window, slices' mean against the top's, network slew at
+       every pin of the tree, gates included); flat timing.
+   * - R4.6
+     - Registers behind an added gate that feed an SRAM input can come out
+       earlier, and their hold repair then takes delay cells, which the kit
+       update bans.
+     - medium
+     - No design change. The ECO swaps every banned cell, as in release 1.0.
+     - ``make eco`` and ``make eco-budget`` (no banned cell left, at most 3%
+       added or resized); sign-off of both ECO'd levels on the updated kit.
+   * - R4.7
+     - Sign-off's logic check pairs registers by name, and the added gates
+       have no register of the RTL behind them.
+     - medium
+     - No design change. The gates are logic between registers that keep
+       their names.
+     - Sign-off's logic and equivalence checks of both levels.
+   * - R4.8
+     - The plan lists the gated groups by unit and does not know the added
+       gates, and their effect on power is not stated.
+     - low
+     - The specification's test section describes the added gates, and the
+       run record gives the slice's power before and after.
+     - Sign-off's power check of both levels.
 
 Minor findings
 --------------

@@ -245,6 +245,15 @@ wrapper, whose scan enable opens it in shift. We gate these groups:
 
 The enable of a gate is held on while the reset of its domain is asserted.
 
+Synthesis adds gates of the same kit cell in the slice, in place of the
+multiplexer in front of each register, for every set of 32 or more registers
+that share one load condition. Each added gate drives at most eight registers,
+the kit's fanout limit, and release 1.1 has 136 of them for 1,033 registers.
+A gate follows the register's whole load condition, reset included, so the
+registers behind it reset as the RTL's do. Synthesis ties an added gate's
+scan enable low, and the scan swap connects it to ``scan_en``. The top adds no
+gates.
+
 Timing
 ------
 
@@ -455,8 +464,11 @@ rule gives, but places the frozen one, and the bands share the largest row
 area that fits the frozen height. The peak search's rank of lines 2 to 4 (see
 the accumulator section) added 19,247 um2 of cells after the freeze, and
 with the setup repair's margin the routed slice signed off at commit
-``c84daed`` uses 68.9% of its rows against the 66% target. By the rule the
+``c84daed`` used 68.9% of its rows against the 66% target. By the rule the
 slice would have grown about 40 um taller and the die past its limit.
+Release 1.1 took the area back inside the frozen outline (added clock gates,
+fewer registers, and a flow that times as sign-off extracts), and its routed
+slice uses 65.4% of its rows.
 
 Power grid
 ----------
