@@ -49,3 +49,11 @@ slice sign-off at commit c84daed (SIGNOFF PASS),cse_slice,2,sign-off,37591,5542,
 top sign-off at commit c84daed (SIGNOFF PASS),uvira_cse,2,sign-off,31506,,0.729,0.000,0.065,,0,3872.64 x 2422.98,,signoff_top.rst
 slice ECO sign-off on the updated kit (SIGNOFF PASS),cse_slice,2,sign-off,37591,5542,0.139,0.000,0.037,,0,958.08 x 1995.84,,signoff_eco.rst
 top ECO sign-off on the updated kit (SIGNOFF PASS),uvira_cse,2,sign-off,31506,,0.345,0.000,0.087,,0,3872.64 x 2422.98,,signoff_eco.rst
+area attempt 1: flow at the cause (commit 019ddc3),cse_slice,2,final,37597,5542,0.083,0.000,0.064,73,0,958.08 x 1995.84,67.5,area_recovery.rst
+area attempt 1: flow at the cause (commit 019ddc3),uvira_cse,2,final,31512,,0.343,0.000,0.109,14,0,3872.64 x 2422.98,,area_recovery.rst
+area attempt 2: clock gates from synthesis (commit 3ad232b),cse_slice,2,final,35206,5542,0.153,0.000,0.050,57,0,958.08 x 1995.84,66.5,area_recovery.rst
+area attempt 2: clock gates from synthesis (commit 3ad232b),uvira_cse,2,final,31056,,0.046,0.000,0.106,61,0,3872.64 x 2422.98,,area_recovery.rst
+area attempt 3: hold margin and congestion (commit b97afb8),cse_slice,2,final,35206,5542,0.120,0.000,0.024,34,0,958.08 x 1995.84,66.5,area_recovery.rst
+area attempt 3: hold margin and congestion (commit b97afb8),uvira_cse,2,final,31056,,0.603,0.000,0.084,12,0,3872.64 x 2422.98,,area_recovery.rst
+release 1.1 layout (commit 5784af8): flow,cse_slice,2,final,34828,5433,0.069,0.000,0.026,45,0,958.08 x 1995.84,65.4,area_recovery.rst
+release 1.1 layout (commit 5784af8): flow,uvira_cse,2,final,31056,,0.945,0.000,0.098,13,0,3872.64 x 2422.98,,area_recovery.rst
