@@ -310,3 +310,114 @@ Not checked here: the routing stages' databases, which were not kept, and the
 current flow's own layout, which was not rebuilt. ``make check-selftest`` now
 runs the script on a missing database and expects ``AREA FAIL missing input``.
 Only that step of the self test was run, and it failed as expected.
+
+Release 1.1
+-----------
+
+The same split of the release 1.1 slice (commit 5784af8, runs/area_recovery.rst),
+beside release 1.0, in um2. The clock gates that synthesis adds have synthesized
+names, so the logic of their enables reaches no unit's register and is counted
+apart. The repair after detailed placement names its buffers by cause (slew,
+capacitance, fanout), where the placement's own repair named them all
+rebuffer, so those rows are best read together: buffers on logic nets fell
+from 26,397 to 23,353 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - lane 0, registers
+     - 44,413
+     - 43,511
+   * - lane 0, logic
+     - 68,045
+     - 67,229
+   * - lane 1, registers
+     - 44,409
+     - 43,508
+   * - lane 1, logic
+     - 67,265
+     - 67,889
+   * - accumulator, registers
+     - 41,608
+     - 41,608
+   * - accumulator, logic
+     - 18,090
+     - 13,207
+   * - peak search, registers
+     - 36,553
+     - 34,637
+   * - peak search, logic
+     - 39,300
+     - 32,200
+   * - front, registers
+     - 26,492
+     - 26,374
+   * - front, logic
+     - 55,040
+     - 51,690
+   * - capture, registers
+     - 54,748
+     - 53,180
+   * - capture, logic
+     - 23,366
+     - 23,056
+   * - control, registers
+     - 13,766
+     - 13,766
+   * - control, logic
+     - 9,371
+     - 8,696
+   * - register block, registers
+     - 10,288
+     - 10,288
+   * - register block, logic
+     - 6,481
+     - 6,194
+   * - logic reaching no register (enables of added clock gates)
+     - 0
+     - 4,327
+   * - scan swap (added)
+     - 80,443
+     - 78,861
+   * - setup sizing (added)
+     - 1,746
+     - 889
+   * - clock tree
+     - 25,153
+     - 27,757
+   * - hold buffers
+     - 8,617
+     - 7,142
+   * - placement buffers on the tie-high net
+     - 6,568
+     - 0
+   * - placement buffers on scan_en
+     - 9,709
+     - 4,438
+   * - placement and setup buffers on logic nets
+     - 24,356
+     - 9,605
+   * - fanout buffers
+     - 1,578
+     - 3,190
+   * - capacitance buffers
+     - 189
+     - 1,167
+   * - slew buffers
+     - 272
+     - 9,391
+   * - input port buffers
+     - 978
+     - 1,009
+   * - output port buffers
+     - 806
+     - 807
+   * - tie cells
+     - 9,021
+     - 6,060
+   * - total
+     - 728,694
+     - 691,684
