@@ -187,6 +187,13 @@ What did not work
   same name. Sign-off's gate-level reading of that netlist failed on it; the
   names now differ.
 
+Not tried
+---------
+
+Sizing cells down on paths with slack was not tried: once the utilization
+target was met, the setup repair's own sizing had fallen to 889 um2, and the
+slice's setup slack at sign-off's quick run was +0.075 ns.
+
 Still open
 ----------
 
