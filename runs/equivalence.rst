@@ -100,6 +100,26 @@ The proof at the top covers the 54 compare points, ``u_records.overwritten_count
 among them, that sign-off's logic check of the top ECO rests on random
 simulation. The target is not one of ``make signoff``'s steps.
 
+Release 1.1
+-----------
+
+The release 1.1 netlists carry the clock gates that synthesis adds in the
+slice and the RTL's 109 fewer registers. Both levels' final netlists proved
+equal to the new RTL, as did both ECO'd netlists (``make equivalence
+eco-equivalence`` in main's build, 10:03 to 10:27).
+
+The slice's self test changed its outcome. The first NAND2 of the netlist now
+sits in the accumulator's result-valid logic, and the broken netlist ended
+without an answer (exit 2) after 487 s in CI's run at commit 26eb989, with
+that cell named as the suspect: "should be the complement of the golden's
+``u_acc.result_valid``". The fault only shows after a census completes, deeper
+than the check's search. The same job with the reset named (``rst_n`` low for
+4 cycles) was stopped after 780 s, still searching. The self test now also
+passes on exit 2 when the broken cell is the named suspect; any other end
+still fails it. The weakness stands: a fault that only a long sequence
+reveals ends as no answer, which fails ``make equivalence`` but names no
+counterexample.
+
 Failed runs
 -----------
 
