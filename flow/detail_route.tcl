@@ -56,8 +56,11 @@ if {$level ne $partition && $slice_clock_trims > 0} {
         if {[[$inst getMaster] getName] ne $partition} continue
         set pin [$inst findITerm clk]
         set box [$pin getBBox]
-        add_trim [list [pin_name $pin]] $slice_clock_trims \
-            [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        for {set step 0} {$step < $slice_clock_trims} {incr step} {
+            insert_buffer -buffer_cell $slice_clock_trim_cell -load_pins [list [pin_name $pin]] \
+                -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+                -buffer_name slice_clock_trim -net_name slice_clock_trim
+        }
         puts "CLOCK [$inst getName] clock pin: $slice_clock_trims trim buffers"
     }
     detailed_placement

@@ -62,5 +62,10 @@ set setup_margin 0.1
 
 # SLICE CLOCK PINS AT THE TOP
 # Without trims the flat check read the slices' registers 0.19 ns before the
-# top's at the slow corner, and one trim buffer put them 0.04 ns after.
+# top's at the slow corner. A trim of the register tree's kind, driving the
+# slice's root buffer, put them 0.04 ns after, and the flat hold check of the
+# top's outputs, timed against the mean of all five levels, then failed by
+# 0.018 ns at the fast corner; a stronger trim moves the slices about half as
+# far.
 set slice_clock_trims 1
+set slice_clock_trim_cell sg13g2_buf_8
