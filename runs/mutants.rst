@@ -466,3 +466,17 @@ in a build of the mutated slice. We did not run the top's mutants again.
 The slice keeps two survivors, the frame macro clocked on the falling edge
 (mutant 23) and the bank turn toggled without a conflict (mutant 106), with
 the reasoning in "Survivors left" above.
+
+Release 1.1
+-----------
+
+The recorded sign-off runs of release 1.1 (commit 26eb989, with the slice's
+RTL changes and the clock gates that synthesis adds) caught 29 of 30 mutants
+and 19 of 20 control mutants in the slice, and 28 of 30 and 19 of 20 at the
+top, as before. The survivors are the same mutants under new numbers: in the
+slice the frame macro clocked on the falling edge (mutant 23) and the bank
+turn toggled without a conflict (control mutant 105); at the top the silence
+release's ``drop`` held at 0 in slice 3 (mutant 11), the peak-list write
+also marked as a read (mutant 27) and the bank turn's grant forecast (control
+mutant 103). The reasoning in "Survivors left" above stands for each, and
+none is proved.
