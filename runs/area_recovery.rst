@@ -93,19 +93,20 @@ every cycle. Synthesis shrank by 7,365 um2 without clock gates, and the slice
 fell by 12,035 um2 to 65.40%. The routed netlists of both levels were proved
 equal to the new RTL.
 
-Final layout (commit 5784af8)
------------------------------
+Final layout (commits 5784af8 and 571388e)
+------------------------------------------
 
 On the layouts of attempt 4 the clock check failed at the top: its skew was
 0.153 ns and its two memories 0.673 and 0.682 ns early, since the flow had
 balanced the tree and trimmed the memory branches on sign-off's spread while
 the check reads the nominal extraction. The clock trees are now judged on the
 nominal extraction. Balanced that way, the top's registers came 0.19 ns after
-the slices' registers, flat, so each slice's clock pin now gets one trim
-buffer, which put the slices 0.04 ns after the top. In the slice only the
-clock trims changed, by 47 um2. Every own check passed on these layouts: floorplan
-(65.4%), clock trees, flat timing (+0.137 ns setup, +0.051 ns hold), reset,
-scan shift, and the equivalence of both routed netlists with the RTL.
+the slices' registers, flat, so each slice's clock pin now gets a trim buffer
+at the top. A buf_2 there moved the slices 0.23 ns, to 0.04 ns after the top,
+and the flat check then failed hold by 0.018 ns at the fast corner on the
+top's record outputs, which it times against the mean of all five levels'
+registers. A buf_8 moves them to 0.082 ns before the top, and flat hold passes
+with +0.048 ns. In the slice only the clock trims changed, by 47 um2.
 
 Results
 -------
@@ -161,17 +162,19 @@ Results
      - 45 / 38
      - 62.36 / 29.61
      - +0.596 / +0.065
-   * - Final (5784af8)
+   * - Final (571388e), whole sign-off
      - +0.075 / 0
      - +0.044
      - 691,684
      - 65.41%
      - 45 / 13
-     - 62.31 / 30.17
+     - 62.31 / 30.19
      - +0.967 / +0.092
 
-Release 1.0's figures are from its sign-off record (runs/signoff.csv); the
-top's own power there is its 288.9 mW less four slices of 64.9 mW.
+Release 1.0's figures are from its sign-off record, and the final layout's
+from the recorded sign-off runs of ``make signoff`` at commit 571388e
+(runs/release_1_1.rst); the top's own power there is the whole top's figure
+(288.9 and 279.4 mW) less four slices.
 
 What did not work
 -----------------

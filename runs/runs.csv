@@ -55,5 +55,5 @@ area attempt 2: clock gates from synthesis (commit 3ad232b),cse_slice,2,final,35
 area attempt 2: clock gates from synthesis (commit 3ad232b),uvira_cse,2,final,31056,,0.046,0.000,0.106,61,0,3872.64 x 2422.98,,area_recovery.rst
 area attempt 3: hold margin and congestion (commit b97afb8),cse_slice,2,final,35206,5542,0.120,0.000,0.024,34,0,958.08 x 1995.84,66.5,area_recovery.rst
 area attempt 3: hold margin and congestion (commit b97afb8),uvira_cse,2,final,31056,,0.603,0.000,0.084,12,0,3872.64 x 2422.98,,area_recovery.rst
-release 1.1 layout (commit 5784af8): flow,cse_slice,2,final,34828,5433,0.069,0.000,0.026,45,0,958.08 x 1995.84,65.4,area_recovery.rst
-release 1.1 layout (commit 5784af8): flow,uvira_cse,2,final,31056,,0.945,0.000,0.098,13,0,3872.64 x 2422.98,,area_recovery.rst
+release 1.1 layout (commit 571388e): flow,cse_slice,2,final,34828,5433,0.069,0.000,0.026,45,0,958.08 x 1995.84,65.4,area_recovery.rst
+release 1.1 layout (commit 571388e): flow,uvira_cse,2,final,31056,,0.945,0.000,0.098,13,0,3872.64 x 2422.98,,area_recovery.rst
