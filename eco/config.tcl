@@ -25,14 +25,19 @@ set eco_hold_margin 0.02
 set eco_hold_floor 0.02
 set eco_electrical_margin 10
 
-# Setup is mended towards a small margin, since the changed nets' new routes
-# move the slack by up to 0.1 ns either way; each route is followed by
-# another round while anything fails. A trim buffer at a register's clock pin
-# is counted at 0.15 ns against the paths that the register launches.
-set eco_setup_target 0.03
+# Setup is mended towards a margin, since the changed nets' new routes move
+# the slack by up to 0.1 ns either way; each route is followed by another
+# round while setup is below the floor. The slice's views take their minimum
+# period from its worst path, which the top checks at each slice's clock pin:
+# on release 1.1's slice, repairs to 0.03 ns until that was met ended five
+# rounds at -0.005 ns, and the top's sign-off failed there. A trim buffer at a
+# register's clock pin is counted at 0.15 ns against the paths that the
+# register launches.
+set eco_setup_target 0.08
+set eco_setup_floor 0.02
 set eco_trim_delay 0.15
 set eco_skew_limit 0.15
 set eco_skew_guard 0.02
 set eco_sizing_rounds 20
 set eco_sizing_reach 5.0
-set eco_repair_rounds 5
+set eco_repair_rounds 8

@@ -153,7 +153,7 @@ if {[llength $memory_pins]} {
 # comes within the floor of failing, since the repair also pads paths that
 # pass.
 proc setup_failing {} {
-    expr {[sta::worst_slack -max] < $::eco_setup_target}
+    expr {[sta::worst_slack -max] < $::eco_setup_floor}
 }
 proc hold_failing {} {
     expr {[sta::worst_slack -min] < $::eco_hold_floor}
