@@ -1,8 +1,73 @@
 Release notes
 =============
 
-Release 1.0
+Release 1.1
 -----------
+
+Release 1.1 takes the slice's area back inside the frozen outline: the routed
+slice fills 65.4% of its rows, against 68.9% at release 1.0 and the
+specification's 66%. Function, outline, pins and pin order, memories,
+register map and ``LANES`` are those of release 1.0, so the slice and the top
+are drop-in replacements for it. The locked testbench and reference model are
+unchanged. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
+clone there rebuilt both layouts with release 1.0's figures (728,694 um2 of
+slice cells, +0.395 and +0.945 ns in the flow's own timing) in 2 min 25 s.
+
+What changed
+~~~~~~~~~~~~
+
+- The flow ties cells in groups, buffers after detailed placement, times each
+  corner on sign-off's extraction spread, repairs setup and hold to small
+  margins, and lets clock leaves drive eight registers (runs/area_recovery.rst).
+- Synthesis adds 136 clock gates in the slice for register sets of 32 bits or
+  more that share an enable; their scan enables are tied to ``scan_en``
+  (specification, test section; design review R4).
+- The slice's RTL holds 109 registers fewer (5,433), with every output at its
+  value and cycle.
+- At the top, each slice's clock pin gets one trim buffer, so the slices'
+  registers are clocked 0.082 ns before the top's, flat.
+- ``make signoff`` also proves both ECO'd netlists equal to the RTL (17 steps).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Pins, pin order, outline, macros and the power grid's pins are as in release
+1.0. The hand-off views are written as in release 1.0. The flow's own views
+of the slice, which the top's layout and sign-off read, are now written on
+sign-off's extraction spread for each corner (capacitance times 1.12 at the
+slow corner and 0.88 at the fast one). The slice's clock tree, with its
+added gates, has an insertion delay of 2.466 ns at the slow corner (2.437 ns
+at release 1.0). At the top, a buf_8 stands ahead of each slice's clock pin.
+The slice draws 62.3 mW in the workload run, against 64.9 mW at release 1.0,
+and the top as a whole 279.4 mW against 288.9 mW.
+
+What was run
+~~~~~~~~~~~~
+
+``make signoff`` in a clean clone of commit ``571388e`` passed 15 of its 17
+steps in 143 minutes (runs/release_1_1.rst): both levels signed off, every
+own check of the first layouts, the ECO with its budget and proof, and the
+slice ECO's sign-off. The top ECO's sign-off failed its slack check on the
+slices' minimum period (-0.005 ns), which commit ``fc996e6`` mends in a quick
+run, and the ECO'd slice's register skew is 0.189 ns against 0.15 ns. CI's
+``make ci`` passed all 9 steps in a clean clone of commit ``0a5d500``. The
+release runs and the hand-off views of release 1.1 are not run yet, so
+release 1.1 is not complete.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+As in release 1.0, less the two listed misses that release 1.1 meets (the
+slice's utilization and the flat register mean), and with these added:
+
+- Global routing ends with 45 tracks of overflow in the slice and 13 at the
+  top; detailed routing is clean.
+- The slice meets setup by +0.075 ns at sign-off.
+- The slice's equivalence self test ends without an answer, with the broken
+  cell named as the suspect.
+- The ECO'd slice's register skew is 0.189 ns against 0.15 ns, and the ECO'd
+  levels have not had their whole sign-off since commit ``fc996e6``.
+
 
 Release 1.0 of Uvira-CSE is recorded by the commit that adds these notes.
 Its design, flow and sign-off inputs are those of commit ``cc68e4d``; the
