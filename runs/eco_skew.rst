@@ -1,0 +1,87 @@
+ECO'd slice register skew
+=========================
+
+The kit-update ECO of release 1.1's slice ends with its registers' clock
+arrivals 0.200 ns apart at the slow corner, where the clock check allows
+0.15 ns (the plan's tree bound). This record holds the trials made on it, all
+on the layouts of commit 571388e, and what they showed. None of them is in
+the release: the ECO stays as commit fc996e6 left it, and the miss stays
+listed.
+
+Figures are from ``make eco`` (the ECO's own final extraction, line
+``TIMING eco_final``), ``make eco-clock-check`` and ``make eco-budget`` in
+one working copy, 25 December 2026, one trial after the other on the same
+start layouts.
+
+Cause
+-----
+
+Before any repair, on the updated kit, the slice's registers spread over
+0.135 ns on the nominal extraction (2.392 to 2.527 ns), against 0.124 ns on
+the old kit. The ECO's setup sizing then tries each cell on the worst path
+one drive stronger. The path's pins run back through the launch clock's tree
+to the clock port, so tree buffers are tried too, and twelve were kept: a
+stronger tree buffer clocks its whole branch earlier, which helps the paths
+that the branch launches. The earliest register, a lane's memory write data
+register behind three of them, came to 2.350 ns while the latest, in the
+butterfly's multiplier behind the engine's clock gate, stayed at 2.550 ns.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Slice setup / hold (ns)
+     - Register skew, slice / top (ns)
+     - Result
+   * - The release's ECO (commit fc996e6)
+     - +0.049 / +0.027
+     - 0.200 / 0.140
+     - setup met, skew missed
+   * - Tree buffers left out of the sizing; the flow's register balance run
+       once after the swaps (window 0.12 ns, a trim counted at 0.12 ns)
+     - +0.026 / +0.040
+     - 0.173 / 0.169
+     - 77 trims in the slice and 66 at the top; a trim ahead of a clock gate
+       added 0.155 ns, and the trimmed branches became the latest
+   * - Tree buffers left out, no balance
+     - -0.046 / +0.035
+     - 0.147 / 0.140
+     - setup swung between -0.20 and +0.03 ns from one round to the next
+   * - Tree buffers kept only while the spread stays within its value at the
+       round's start
+     - -0.028 / +0.031
+     - 0.153 / 0.140
+     - the bound rose with each round's new routes
+   * - Tree buffers left out; every path below the target sized, not only
+       the worst
+     - +0.010 / +0.036
+     - 0.143 / 0.140
+     - skew met and 1.74% of the slice's cells touched; but sign-off's slack
+       group read -0.032 ns (below)
+
+In the last trial sign-off's slack group (``--only slack,electrical``) found
+a path from the accumulator shift register through long, high-slew nets at
+-0.032 ns, where the ECO's own timing read +0.110 ns. The same timer session
+read -0.033 ns with sign-off's parasitics in place of the ECO's, so the
+difference is in the extraction. The platform's layer settings give Via1 to
+Via4 2 ohm, TopVia1 0.4 and TopVia2 0.22 ohm, a tenth of the kit's
+technology LEF (22 ohm for contacts, 20 for Via1 to Via4, 4.0 and 2.2 for
+the top vias), and sign-off extracts with the kit's values.
+
+With the kit's via resistance in the ECO's extraction, the slice started at
+-0.380 ns and ended at -0.104 ns, with its skew at 0.181 ns on that
+extraction. The first layout of the slice, extracted the same way, reads a
+register skew of 0.149 ns, against 0.124 ns on the flow's extraction.
+
+What follows
+------------
+
+- The flow and the clock check read the platform's via resistance, so the
+  clock check's skews are about 0.025 ns low. The first layouts still pass
+  with the kit's values (slice 0.149 ns); the ECO'd slice does not.
+- An ECO that meets both needs its extraction at the kit's via resistance,
+  a register balance whose trims are measured rather than assumed, and
+  setup repair that holds up after the changed nets are routed again.
