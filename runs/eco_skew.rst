@@ -76,6 +76,60 @@ With the kit's via resistance in the ECO's extraction, the slice started at
 extraction. The first layout of the slice, extracted the same way, reads a
 register skew of 0.149 ns, against 0.124 ns on the flow's extraction.
 
+Further trials
+--------------
+
+Later trials, each a commit on the unmerged branch ``eco-skew``, read the
+kit's via resistance in the ECO's extraction throughout. On that extraction
+the slice starts the ECO with its registers 0.165 ns apart (2.435 to
+2.600 ns), so the ECO has to narrow the spread, not only keep it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Slice setup / hold (ns)
+     - Slice skew (ns)
+   * - ad69062
+     - kit's via resistance; every path below the target sized; tree buffers
+       left out
+     - -0.104 / +0.055
+     - 0.181
+   * - 2866290
+     - the clock network's cells and the registers neither sized nor moved,
+       so no clock net is routed again
+     - -0.027 / +0.055
+     - 0.158
+   * - d2529fb
+     - registers outside the 0.125 ns window moved to a nearby leaf of the
+       same branch
+     - -0.055
+     - 0.173
+   * - 5ba2195
+     - as 2866290, and each leaf whose registers come more than 0.125 ns
+       before the latest gets the input of a spare buffer or inverter as an
+       extra load on its output net (140 in the slice)
+     - +0.019 / +0.056
+     - 0.148
+   * - 70d02fc
+     - as 5ba2195, with a buffer after cells that have no stronger drive
+     - -1.568, 3.43% of the cells touched
+     -
+   * - 8c4085c
+     - as 5ba2195, with the load cell tried one drive weaker
+     - -0.408
+     - 0.153
+
+At commit 5ba2195 the ECO's clock check passed at every level (top 0.139 ns),
+``make eco-budget`` passed (slice 920 of 40,704 cells, 2.26%; top 19 cells),
+and one sign-off run of the slice's slack and electrical groups passed 30 of
+30 and 19 of 19 (setup +0.095 ns, hold +0.062 ns). The top's sign-off, the
+equivalence proof and the layout check were not run on it, and a load whose
+output drives nothing has not been judged by them; the slice's skew keeps
+2 ps of margin, and its setup is held by an o21ai_1, which has no stronger
+drive, on a net of 63 fF.
+
 What follows
 ------------
 
