@@ -9,7 +9,9 @@ slice fills 65.4% of its rows, against 68.9% at release 1.0 and the
 specification's 66%. Function, outline, pins and pin order, memories,
 register map and ``LANES`` are those of release 1.0, so the slice and the top
 are drop-in replacements for it. The locked testbench and reference model are
-unchanged. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
+unchanged. Release 1.1 is recorded by the commit that adds this paragraph;
+its design, flow and sign-off inputs are those of commit ``b1d2bea``, and
+the commits after it add records only. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
 clone there rebuilt both layouts with release 1.0's figures (728,694 um2 of
 slice cells, +0.395 and +0.945 ns in the flow's own timing) in 2 min 25 s.
 
@@ -39,20 +41,23 @@ slow corner and 0.88 at the fast one). The slice's clock tree, with its
 added gates, has an insertion delay of 2.466 ns at the slow corner (2.437 ns
 at release 1.0). At the top, a buf_8 stands ahead of each slice's clock pin.
 The slice draws 62.3 mW in the workload run, against 64.9 mW at release 1.0,
-and the top as a whole 279.4 mW against 288.9 mW.
+and the top as a whole 279.4 mW against 288.9 mW; on the updated kit, the
+ECO'd slice draws 63.3 mW and the ECO'd top 283.5 mW. Each hand-off folder
+holds a manifest with every file's size and SHA-256 sum.
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff`` in a clean clone of commit ``571388e`` passed 15 of its 17
-steps in 143 minutes (runs/release_1_1.rst): both levels signed off, every
-own check of the first layouts, the ECO with its budget and proof, and the
-slice ECO's sign-off. The top ECO's sign-off failed its slack check on the
-slices' minimum period (-0.005 ns), which commit ``fc996e6`` mends in a quick
-run, and the ECO'd slice's register skew is 0.189 ns against 0.15 ns. CI's
-``make ci`` passed all 9 steps in a clean clone of commit ``0a5d500``. The
-release runs and the hand-off views of release 1.1 are not run yet, so
-release 1.1 is not complete.
+``make signoff`` in a clean clone of commit ``b1d2bea`` passed 16 of its 17
+steps in 138 minutes (runs/release_1_1.rst): both levels and both ECO'd
+levels signed off (SIGNOFF PASS), every own check of the first layouts, the
+ECO with its budget and equivalence proof, and the ECO'd layouts' flat timing
+and layout check. The ECO's clock check failed on the ECO'd slice's register
+skew, 0.200 ns against 0.15 ns. The same clone, moved to commit ``c21ced9``
+(records only), wrote both hand-offs and proved both first netlists equal to
+the RTL, and ``signoff run --release`` passed for all four configurations
+(SIGNOFF PASS). Release 1.1 is recorded with two of its targets short: the
+ECO'd slice's register skew and global-route overflow.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -60,13 +65,16 @@ Known limitations
 As in release 1.0, less the two listed misses that release 1.1 meets (the
 slice's utilization and the flat register mean), and with these added:
 
+- The ECO'd slice's registers are clocked 0.200 ns apart against the plan's
+  tree bound of 0.15 ns (runs/eco_skew.rst); the first layouts meet it.
 - Global routing ends with 45 tracks of overflow in the slice and 13 at the
-  top; detailed routing is clean.
-- The slice meets setup by +0.075 ns at sign-off.
+  top, against release 1.1's target of none; detailed routing is clean.
+- The slice meets setup by +0.075 ns at sign-off, and the ECO'd slice by
+  +0.053 ns.
+- The flow and the ECO extract with the platform's via resistance, a tenth
+  of the kit's; sign-off uses the kit's.
 - The slice's equivalence self test ends without an answer, with the broken
   cell named as the suspect.
-- The ECO'd slice's register skew is 0.189 ns against 0.15 ns, and the ECO'd
-  levels have not had their whole sign-off since commit ``fc996e6``.
 
 
 Release 1.0 of Uvira-CSE is recorded by the commit that adds these notes.

@@ -57,3 +57,9 @@ area attempt 3: hold margin and congestion (commit b97afb8),cse_slice,2,final,35
 area attempt 3: hold margin and congestion (commit b97afb8),uvira_cse,2,final,31056,,0.603,0.000,0.084,12,0,3872.64 x 2422.98,,area_recovery.rst
 release 1.1 layout (commit 571388e): flow,cse_slice,2,final,34828,5433,0.069,0.000,0.026,45,0,958.08 x 1995.84,65.4,area_recovery.rst
 release 1.1 layout (commit 571388e): flow,uvira_cse,2,final,31056,,0.945,0.000,0.098,13,0,3872.64 x 2422.98,,area_recovery.rst
+release 1.1 sign-off at commit b1d2bea (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.075,0.000,0.044,,0,958.08 x 1995.84,65.4,release_1_1.rst
+release 1.1 sign-off at commit b1d2bea (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.967,0.000,0.092,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 kit-update ECO (commit b1d2bea): flow,cse_slice,2,final,,,0.049,0.000,0.027,,0,958.08 x 1995.84,,eco_skew.rst
+release 1.1 kit-update ECO (commit b1d2bea): flow,uvira_cse,2,final,,,0.565,0.000,0.100,,0,3872.64 x 2422.98,,eco_skew.rst
+release 1.1 ECO sign-off at commit b1d2bea (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.053,0.000,0.050,,0,958.08 x 1995.84,,release_1_1.rst
+release 1.1 ECO sign-off at commit b1d2bea (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.580,0.000,0.090,,0,3872.64 x 2422.98,,release_1_1.rst
