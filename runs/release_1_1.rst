@@ -111,7 +111,7 @@ CI
 --
 
 ``make ci`` in a clean clone of commit 0a5d500 passed all 9 steps in 28 min
-54 s on 6 threads, beside the sign-off run above on 8. The run before it, at
+54 s on 6 threads, beside the sign-off run of commit 571388e on 8. The run before it, at
 commit 26eb989, failed the equivalence self test (runs/equivalence.rst).
 
 Hand-off views and proofs
