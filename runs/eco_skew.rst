@@ -124,8 +124,10 @@ the slice starts the ECO with its registers 0.165 ns apart (2.435 to
 At commit 5ba2195 the ECO's clock check passed at every level (top 0.139 ns),
 ``make eco-budget`` passed (slice 920 of 40,704 cells, 2.26%; top 19 cells),
 and one sign-off run of the slice's slack and electrical groups passed 30 of
-30 and 19 of 19 (setup +0.095 ns, hold +0.062 ns). The top's sign-off, the
-equivalence proof and the layout check were not run on it, and a load whose
+30 and 19 of 19 (setup +0.095 ns, hold +0.062 ns). The top's ECO on those
+slice views then passed the same two groups (setup +0.581 ns, hold
++0.079 ns). The other sign-off groups, the equivalence proof and the layout
+check were not run on it, and a load whose
 output drives nothing has not been judged by them; the slice's skew keeps
 2 ps of margin, and its setup is held by an o21ai_1, which has no stronger
 drive, on a net of 63 fF.

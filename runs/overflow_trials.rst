@@ -73,11 +73,18 @@ tracks), routing without timing weights (5 tracks, setup -0.119 ns), one
 site of padding round every top cell (221 tracks), and a top placement
 density of 0.45 or 0.55 (33 and 14 tracks).
 
-Not checked
------------
+Sign-off groups run on the slice
+--------------------------------
 
-The narrower via stacks raise the grid's drop. Only the flow's own grid
-analysis was run, whose figures do not match sign-off's: its average drop
-went from 1.06 to 1.87 mV, and its worst instance from 98 to 132 mV. IR
-drop, DRC and LVS at sign-off, and every other sign-off check, have not
-been run on these layouts.
+On the slice of commit b95206b, in that working copy, sign-off ran some of
+its groups (``--only``), not its whole set:
+
+- slack and electrical: 30 of 30 and 19 of 19 items passed; setup
+  +0.341 ns, hold +0.050 ns (first layout of release 1.1: +0.075 and
+  +0.044 ns);
+- ir: passed, with a drop of 0.29% of VDD (3.5 mV), against 0.11% with the
+  release's via stacks and the slice's share of 1.5%;
+- drc, lvs and antenna: passed (drc with the kit's extra rules; density was
+  not checked, as in every slice run).
+
+The top of that commit and the other sign-off groups have not been run.
