@@ -73,8 +73,8 @@ tracks), routing without timing weights (5 tracks, setup -0.119 ns), one
 site of padding round every top cell (221 tracks), and a top placement
 density of 0.45 or 0.55 (33 and 14 tracks).
 
-Sign-off groups run on the slice
---------------------------------
+Sign-off groups run on both levels
+---------------------------------
 
 On the slice of commit b95206b, in that working copy, sign-off ran some of
 its groups (``--only``), not its whole set:
@@ -87,4 +87,9 @@ its groups (``--only``), not its whole set:
 - drc, lvs and antenna: passed (drc with the kit's extra rules; density was
   not checked, as in every slice run).
 
-The top of that commit and the other sign-off groups have not been run.
+On the top of that commit, with that slice's views, the same groups
+passed: slack 45 of 45 and electrical 19 of 19 (setup +1.015 ns, hold
++0.089 ns), ir with a drop of 0.18% of VDD (0.83% on release 1.1's top),
+drc (34 minutes), lvs and antenna. The other sign-off groups, the whole
+sign-off of either level and the project's own checks have not been run on
+these layouts.
