@@ -39,5 +39,15 @@ set eco_trim_delay 0.15
 set eco_skew_limit 0.15
 set eco_skew_guard 0.02
 set eco_sizing_rounds 20
+set eco_sizing_paths 20
 set eco_sizing_reach 5.0
 set eco_repair_rounds 8
+
+# Where the register spread on nominal wires is above the trigger, leaves
+# whose registers come more than the target before the latest one are loaded,
+# keeping the room before the latest; the paths of their registers must keep
+# the margin.
+set eco_skew_trigger 0.135
+set eco_skew_target 0.125
+set eco_skew_room 0.02
+set eco_trim_margin 0.3

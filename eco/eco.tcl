@@ -34,6 +34,121 @@ proc count_banned {} {
     return $count
 }
 
+# An instance by the timer's name, whose brackets the database escapes.
+proc db_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+# The clock network's cells, registers and memories by name: every load of a
+# clock port's net, and through each buffer, inverter and clock gate the loads
+# of its output.
+proc clock_instances {} {
+    set found [dict create]
+    set nets {}
+    foreach port {clk hclk} {
+        set bterm [$::block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[dict exists $found [$inst getName]]} continue
+            dict set found [$inst getName] 1
+            if {[passes_clock $inst]} {
+                set output [clock_cell_output $inst]
+                if {$output ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Each register's clock arrival at the slow corner, midway between early and
+# late as the clock check reads it.
+proc register_arrivals {} {
+    set times {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        if {[get_property $pin lib_pin_name] ne "CLK"} continue
+        set name [get_full_name $pin]
+        lappend times [list [clock_arrival $name slow] $name]
+    }
+    lsort -real -index 0 $times
+}
+
+proc report_register_skew {label} {
+    set times [register_arrivals]
+    set first [lindex $times 0 0]
+    set last [lindex $times end 0]
+    set ::register_skew [expr {$last - $first}]
+    puts [format "CLOCK %s registers from %.3f to %.3f ns at slow on nominal wires, skew %.3f ns, latest %s" $label \
+        $first $last [expr {$last - $first}] [lindex $times end 1]]
+    set bins [dict create]
+    foreach entry $times {
+        dict incr bins [expr {int(([lindex $entry 0] - $first) / 0.01)}]
+    }
+    puts "CLOCK $label registers by 10 ps from the earliest: [lmap bin [lsort -integer [dict keys $bins]] { format %d:%d $bin [dict get $bins $bin] }]"
+    foreach entry [concat [lrange $times 0 5] [lrange $times end-5 end]] {
+        lassign $entry time name
+        set inst [db_inst [file dirname $name]]
+        set leaf [[driver_of [$inst findITerm CLK]] getInst]
+        set capture 1.0
+        foreach input [get_pins -quiet [file dirname $name]/D] {
+            set capture [get_property $input slack_max]
+        }
+        set launch 1.0
+        foreach output [get_pins -of_objects [get_cells [file dirname $name]] -filter "direction == output"] {
+            set launch [expr {min($launch, [get_property $output slack_max])}]
+        }
+        puts [format "CLOCK %s register %.3f %s leaf %s %s capture %.3f launch %.3f" $label $time $name \
+            [$leaf getName] [[$leaf getMaster] getName] $capture $launch]
+    }
+}
+# VIA RESISTANCE
+# The platform's layer settings give Via1 to Via4 2 ohm and the top vias a
+# tenth of the kit's values, where the kit's technology LEF gives 20 ohm and
+# sign-off extracts with the kit's. On release 1.1's ECO'd slice one path
+# through long, high-slew nets read +0.110 ns here and -0.032 ns at sign-off,
+# its cells' delays within 2 ps of sign-off's once the same wires were read.
+# Every cut layer takes the LEF's resistance before the first extraction.
+set file [open $tech_lef]
+set layer_name ""
+set cut 0
+set cut_layers 0
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+        set layer_name $name
+        set cut 0
+    } elseif {$layer_name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        puts [format "ECO via resistance %s: %.3f ohm, the kit's %s" $layer_name [$layer getResistance] $ohms]
+        $layer setResistance $ohms
+        incr cut_layers
+        set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+        if {$cut} {
+            error "ECO: cut layer $layer_name has no resistance in $tech_lef"
+        }
+        set layer_name ""
+    }
+}
+close $file
+if {$cut_layers < 7} {
+    error "ECO: $cut_layers cut layers with a resistance in $tech_lef, where the kit has 7"
+}
+
 # START ON THE UPDATED KIT
 extract_wires
 report_slack eco_start extracted
@@ -92,6 +207,7 @@ if {[llength $memory_pins]} {
         set register_latency($corner) [mean_clock_arrival clk $corner]
     }
     report_memory_clocks eco_start
+    report_register_skew eco_start
 }
 if {$memory_retrim && [llength $memory_pins]} {
     foreach clock_pin $memory_pins {
@@ -159,6 +275,100 @@ proc hold_failing {} {
     expr {[sta::worst_slack -min] < $::eco_hold_floor}
 }
 
+# REGISTER SPREAD
+# The register spread is judged on the nominal extraction at the slow corner,
+# as the clock check reads it; on the updated kit release 1.1's slice starts at
+# 0.165 ns. A leaf buffer one drive stronger moved its registers 0.035 ns
+# earlier on the old wires, but its input net was routed again with it, and
+# the next extraction put them 0.05 ns later than before and moved the
+# neighbouring leaves too. A trim buffer by a leaf moved its registers by 0.13
+# ns before routing and more after, past the latest register, and rounds of
+# them ran the spread away to 0.7 ns. Registers moved one by one to a nearby
+# leaf left their leaf's others earlier and ended the slice at 0.173 ns.
+proc register_margin {pin} {
+    set margin 1.0
+    foreach other [get_pins -of_objects [get_cells -of_objects [get_pins $pin]]] {
+        if {[get_property $other direction] ni {input output} || [llength [get_property $other clocks]]} continue
+        set slack [get_property $other slack_max]
+        if {[string is double -strict $slack]} {
+            set margin [expr {min($margin, $slack)}]
+        }
+    }
+    return $margin
+}
+
+proc leaf_of {pin} {
+    set inst [db_inst [file dirname $pin]]
+    [driver_of [$inst findITerm [file tail $pin]]] getInst
+}
+
+# Instead a leaf whose registers come more than the target before the latest
+# one gets an extra load on its output net: a buffer's or inverter's input
+# with nothing on its output, which slows the leaf by about 0.012 to 0.05 ns
+# without a new stage, as far as the room before the latest register allows.
+# Only the leaf net is routed again. A leaf at the fanout limit is left as it
+# is, and so is one whose registers' paths lack the margin.
+set leaf_loads {sg13g2_buf_8 0.012 sg13g2_buf_16 0.025 sg13g2_inv_16 0.05}
+set leaf_load_count 0
+proc load_early_leaves {label} {
+    read_spef -corner slow $::out_dir/extracted.spef
+    set times [register_arrivals]
+    set first [lindex $times 0 0]
+    set last [lindex $times end 0]
+    if {$last - $first <= $::eco_skew_trigger} {
+        read_spef -corner slow $::out_dir/extracted.slow.spef
+        return 0
+    }
+    set lower [expr {$last - $::eco_skew_target}]
+    set span [dict create]
+    set pins_of [dict create]
+    foreach entry $times {
+        lassign $entry time pin
+        set leaf [[leaf_of $pin] getName]
+        dict lappend pins_of $leaf $pin
+        if {![dict exists $span $leaf]} {
+            dict set span $leaf [list $time $time]
+        }
+        dict set span $leaf [list [lindex [dict get $span $leaf] 0] $time]
+    }
+    set added 0
+    set left 0
+    dict for {leaf range} $span {
+        lassign $range low high
+        if {$low >= $lower} continue
+        set inst [$::block findInst $leaf]
+        set net [[clock_cell_output $inst] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        set margin [tcl::mathfunc::min {*}[lmap pin [dict get $pins_of $leaf] { register_margin $pin }]]
+        set cell ""
+        foreach {master delay} $::leaf_loads {
+            if {$high + $delay > $last - $::eco_skew_room} break
+            set cell $master
+            if {$low + $delay >= $lower} break
+        }
+        if {$loads >= $::clock_fanout_limit || $margin < $::eco_trim_margin || $cell eq ""} {
+            incr left
+            continue
+        }
+        set load [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] eco_leaf_load_[incr ::leaf_load_count]]
+        $load setLocation {*}[$inst getLocation]
+        $load setPlacementStatus PLACED
+        [$load findITerm A] connect $net
+        puts [format "CLOCK %s load %s on %s, %d registers from %.3f to %.3f ns" $label $cell $leaf $loads $low $high]
+        incr added
+    }
+    set times [register_arrivals]
+    puts [format "CLOCK %s %d leaves loaded, %d left, registers from %.3f to %.3f ns, skew %.3f ns on the old wires" $label $added $left \
+        [lindex $times 0 0] [lindex $times end 0] [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
+    read_spef -corner slow $::out_dir/extracted.slow.spef
+    return $added
+}
+
 # SETUP BY CLOCK
 # A register that misses setup is clocked later by a trim buffer ahead of its
 # clock pin, where the paths that it launches keep the trim's delay and the
@@ -192,9 +402,9 @@ proc trim_late_registers {} {
         }
         if {$launch < $::eco_trim_delay + $::eco_setup_target} continue
         if {[clock_arrival $name/CLK slow] + $::eco_trim_delay > $latest} continue
-        set leaf [[driver_of [[$::block findInst $name] findITerm CLK]] getInst]
+        set leaf [[driver_of [[db_inst $name] findITerm CLK]] getInst]
         dict lappend groups [$leaf getName] $name/CLK
-        dict set location [$leaf getName] [location_of [$::block findInst $name]]
+        dict set location [$leaf getName] [location_of [db_inst $name]]
     }
     set trims 0
     dict for {leaf pins} $groups {
@@ -209,8 +419,16 @@ proc trim_late_registers {} {
 # SETUP BY SIZING
 # The repair takes back every sizing step it tries on the slice's multiply,
 # and each try takes the wires off the nets it touched. Instead each cell on
-# the worst path is tried one drive stronger, and kept where the worst slack,
-# or the total with the worst unchanged, improves.
+# each path below the target is tried one drive stronger, and kept where the
+# worst slack stays and the path's own slack improves. Paths short of the
+# target but not the worst are mended too, since the changed nets' new routes
+# move slack by up to 0.15 ns either way: mending the worst path alone left
+# release 1.1's slice between -0.2 and +0.03 ns from one round to the next.
+# The path's pins run back through the launch clock's tree, and a stronger
+# tree buffer clocks its whole branch earlier: allowed, twelve of them took
+# the slice's register skew from 0.135 to 0.200 ns against the clock check's
+# 0.15, so they are left alone, and so are the registers, whose stronger
+# drives load their leaves.
 set sized_cells {}
 proc stronger_cell {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
@@ -226,24 +444,47 @@ proc stronger_cell {master} {
     return ""
 }
 
+proc timing_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        set pin [get_ports $name]
+    }
+    return $pin
+}
+
 proc size_worst_paths {rounds} {
     set sized 0
     for {set round 0} {$round < $rounds} {incr round} {
         set wns [sta::worst_slack -max]
         set tns [sta::total_negative_slack -max]
         if {$wns >= $::eco_setup_target} break
-        set kept 0
-        foreach end [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
-            foreach pin [[$end path] pins] {
+        set work {}
+        foreach end [find_timing_paths -path_delay max -group_path_count $::eco_sizing_paths -endpoint_path_count 1 \
+                -slack_max $::eco_setup_target -sort_by_slack] {
+            set pins [[$end path] pins]
+            set outputs {}
+            foreach pin $pins {
                 if {[get_property $pin direction] ne "output"} continue
-                set inst [get_cells -of_objects $pin]
+                set cell [db_inst [get_full_name [get_cells -of_objects $pin]]]
+                if {[dict exists $::clock_cells [$cell getName]]} continue
+                lappend outputs [get_full_name $pin]
+            }
+            lappend work [get_full_name [lindex $pins 0]] $outputs
+        }
+        set kept 0
+        foreach {endpoint outputs} $work {
+            set end_pin [timing_pin $endpoint]
+            foreach output $outputs {
+                set inst [get_cells -of_objects [get_pins $output]]
                 set master [get_property $inst ref_name]
                 set stronger [stronger_cell $master]
                 if {$stronger eq ""} continue
+                set slack [get_property $end_pin slack_max]
                 replace_cell $inst $stronger
                 set new_wns [sta::worst_slack -max]
                 set new_tns [sta::total_negative_slack -max]
-                if {$new_wns > $wns + 0.0005 || ($new_wns > $wns - 0.0001 && $new_tns > $tns + 0.0005)} {
+                set new_slack [get_property $end_pin slack_max]
+                if {$new_wns > $wns - 0.0001 && ($new_wns > $wns + 0.0005 || $new_slack > $slack + 0.0005)} {
                     set wns $new_wns
                     set tns $new_tns
                     lappend ::sized_cells [get_full_name $inst]
@@ -254,13 +495,16 @@ proc size_worst_paths {rounds} {
             }
         }
         incr sized $kept
-        puts [format "ECO sizing round %d: %d cells one drive stronger, wns %.3f tns %.3f" $round $kept $wns $tns]
+        puts [format "ECO sizing round %d: %d cells one drive stronger on %d paths, wns %.3f tns %.3f" \
+            $round $kept [expr {[llength $work] / 2}] $wns $tns]
         if {!$kept} break
     }
     return $sized
 }
 
 proc repair_eco {} {
+    load_early_leaves spread
+    set ::clock_cells [clock_instances]
     repair_design -cap_margin $::eco_electrical_margin -slew_margin $::eco_electrical_margin
     if {[setup_failing]} {
         trim_late_registers
@@ -279,15 +523,19 @@ report_slack eco_repaired extracted
 # Only new and resized cells move; the others are locked meanwhile, but for
 # the row neighbours of a cell sized for setup. With them locked too, a sized
 # cell that no longer fitted was moved up to 85 um and lost more on its new
-# wires than the sizing gained.
+# wires than the sizing gained. The clock network's cells and the registers
+# stay locked in any case, so that no clock net is routed again: with the
+# registers free, the slice's register skew ended at 0.181 ns, where with them
+# locked it ended at 0.158 ns, from 0.165 ns at the start.
 proc legalize {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set reach [expr {int($::eco_sizing_reach * $dbu)}]
     set windows {}
     foreach name $::sized_cells {
-        set box [[$::block findInst $name] getBBox]
+        set box [[db_inst $name] getBBox]
         lappend windows [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}]]
     }
+    set clock_cells [clock_instances]
     set locked {}
     foreach inst [$::block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED"} continue
@@ -302,7 +550,7 @@ proc legalize {} {
                 break
             }
         }
-        if {!$free} {
+        if {!$free || [dict exists $clock_cells $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -373,8 +621,11 @@ mend_antennas
 # extraction until nothing fails.
 extract_wires
 report_slack eco_routed extracted
+read_spef -corner slow $out_dir/extracted.spef
+report_register_skew eco_routed
+read_spef -corner slow $out_dir/extracted.slow.spef
 for {set round 1} {$round < $eco_repair_rounds} {incr round} {
-    set failing [expr {[setup_failing] || [hold_failing]}]
+    set failing [expr {[setup_failing] || [hold_failing] || $register_skew > $eco_skew_trigger}]
     set electrical [electrical_violations]
     puts "ECO round $round failing slack $failing, slew, capacitance and fanout violations $electrical"
     if {!$failing && $electrical == 0} break
@@ -388,6 +639,10 @@ for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     mend_antennas
     extract_wires
     report_slack eco_routed_$round extracted
+    report_checks -path_delay max -digits 3 -scene slow -fields {slew cap fanout} > $out_dir/eco_routed_$round.slow.setup.rpt
+    read_spef -corner slow $out_dir/extracted.spef
+    report_register_skew eco_routed_$round
+    read_spef -corner slow $out_dir/extracted.slow.spef
 }
 puts "ECO slew, capacitance and fanout violations at the end [electrical_violations]"
 puts "ECO banned instances at the end [count_banned]"
