@@ -93,3 +93,45 @@ passed: slack 45 of 45 and electrical 19 of 19 (setup +1.015 ns, hold
 drc (34 minutes), lvs and antenna. The other sign-off groups, the whole
 sign-off of either level and the project's own checks have not been run on
 these layouts.
+
+Clock check and ECO on the trial layouts
+----------------------------------------
+
+Merged with the ECO of commit 32ea0b3 in a working copy of its own, the
+layouts of commit b95206b were put through ``make clock-check``, ``make
+eco``, ``make eco-clock-check`` and ``make eco-budget``. All four runs
+failed:
+
+- The first layouts miss the clock check's targets: the slice's registers are
+  0.153 ns apart, the top's 0.155 ns (both 0.150 at most), and the slices'
+  register mean comes 0.209 ns before the top's in the flat check (0.150 at
+  most). Release 1.1's layouts read 0.124 ns, 0.128 ns and 0.082 ns.
+- The ECO'd slice's registers are 0.203 ns apart, and the ECO'd top's are
+  0.546 ns apart. The top's budget fails at 1,267 cells added or resized,
+  3.46% of 36,654 (3% at most).
+
+The cause at the first layouts is the routed register balance of the detail
+route stage (flow/clock_balance.tcl). It counts each trim buffer as 0.12 ns
+and lets a branch be trimmed only where that leaves it before the latest
+register. On the trial slice the trims measure 0.100 to 0.170 ns (median
+0.119, 90th percentile 0.134). Trimmed branches then moved 0.143 to
+0.148 ns, since the trim's weaker drive also slows the leaf behind it. In
+each round a trimmed branch overshot the latest register, so the slice's
+latest register moved from 2.501 ns to 2.522, 2.544 and 2.574 ns over the
+three rounds, and its earliest followed it. At the top the same balance
+ended at 0.155 ns, and the top's registers finished later than the slice
+clock pins' one trim covers.
+
+The cause in the ECO is its leaf loads. A load on a leaf's output also
+slows the buffer that drives the leaf, and with it the leaf's siblings. At
+the top it put the latest register later, from 3.764 to 3.851 ns. The
+register spread grew from 0.199 to 0.259 ns on the old wires, the memory
+branch was then trimmed on the wider spread, and the hold repair that
+followed added 520 buffers. On release 1.1's layouts the same loads
+narrowed the slice from 0.165 to 0.148 ns, with 2 ps of margin
+(runs/eco_skew.rst); that margin depends on the layout.
+
+So the placement and grid changes of this branch need, before they can be
+merged, a routed balance that measures its trims (or steps finer than the
+window), a slice clock pin trim matched to the top's final register mean,
+and an ECO spread repair that never slows the latest branch.
