@@ -4,9 +4,9 @@ ECO'd slice register skew
 The kit-update ECO of release 1.1's slice ends with its registers' clock
 arrivals 0.200 ns apart at the slow corner, where the clock check allows
 0.15 ns (the plan's tree bound). This record holds the trials made on it, all
-on the layouts of commit 571388e, and what they showed. None of them is in
-the release: the ECO stays as commit fc996e6 left it, and the miss stays
-listed.
+on the layouts of commit 571388e, and what they showed. The trial of commit
+5ba2195 went into the ECO at commit 32ea0b3, and with it the ECO'd slice
+meets the bound in release 1.1's run of ``make signoff`` (the last section).
 
 Figures are from ``make eco`` (the ECO's own final extraction, line
 ``TIMING eco_final``), ``make eco-clock-check`` and ``make eco-budget`` in
@@ -132,12 +132,45 @@ output drives nothing has not been judged by them; the slice's skew keeps
 2 ps of margin, and its setup is held by an o21ai_1, which has no stronger
 drive, on a net of 63 fF.
 
+In the release
+--------------
+
+Commit 32ea0b3 takes the ECO of commit 5ba2195 (commit ed95c7c changed
+only a comment). In a clean clone of that commit, ``make signoff`` ran the
+ECO on the same first layouts as above and ended with these figures
+(runs/release_1_1.rst):
+
+- The ECO's own final extraction: slice setup +0.019 ns, hold +0.056 ns;
+  top +0.545 ns, +0.072 ns.
+- ``make eco-budget``: slice 920 of 40,704 cells (2.26%), top 19 of
+  36,591 (0.05%), no banned cell left.
+- ``make eco-clock-check``: register skew 0.148 ns in the slice and 0.139 ns
+  at the top, and the slices' register mean 0.068 ns before the top's, flat.
+  The ECO writes the kit's via resistance into the databases it saves, so
+  this check now reads the ECO'd layouts on the kit's values. Release 1.1's
+  earlier figure of 0.200 ns was read on the platform's values.
+- Sign-off: SIGNOFF PASS for both ECO'd levels; slice setup +0.095 ns, hold
+  +0.062 ns, 63.8 mW; top +0.581 ns, +0.079 ns, 285.6 mW.
+
+Weaknesses that remain:
+
+- The slice's skew has 2 ps of margin. Its setup on the ECO's own
+  extraction has 19 ps, held by an o21ai_1 that has no stronger drive.
+- A leaf load also slows the buffer that drives the leaf, and with it the
+  leaf's siblings. On the layouts of the unmerged overflow trials it put the
+  top's latest register later and widened its spread from 0.199 to
+  0.259 ns, and the top then broke its budget (runs/overflow_trials.rst).
+  The repair works on release 1.1's layouts and is not general.
+- A load cell's output drives nothing. The whole sign-off of both ECO'd
+  levels, the ECO's equivalence proof and its layout check passed with
+  them.
+
 What follows
 ------------
 
-- The flow and the clock check read the platform's via resistance, so the
-  clock check's skews are about 0.025 ns low. The first layouts still pass
-  with the kit's values (slice 0.149 ns); the ECO'd slice does not.
-- An ECO that meets both needs its extraction at the kit's via resistance,
-  a register balance whose trims are measured rather than assumed, and
-  setup repair that holds up after the changed nets are routed again.
+- The flow and the first layouts' clock check read the platform's via
+  resistance, so the clock check's skews are about 0.025 ns low there. The
+  first layouts still pass with the kit's values (slice 0.149 ns).
+- An ECO that holds up on other layouts needs a register balance whose
+  steps are measured rather than assumed, and that never slows the latest
+  branch.

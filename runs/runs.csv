@@ -63,3 +63,9 @@ release 1.1 kit-update ECO (commit b1d2bea): flow,cse_slice,2,final,,,0.049,0.00
 release 1.1 kit-update ECO (commit b1d2bea): flow,uvira_cse,2,final,,,0.565,0.000,0.100,,0,3872.64 x 2422.98,,eco_skew.rst
 release 1.1 ECO sign-off at commit b1d2bea (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.053,0.000,0.050,,0,958.08 x 1995.84,,release_1_1.rst
 release 1.1 ECO sign-off at commit b1d2bea (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.580,0.000,0.090,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 sign-off at commit 32ea0b3 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.075,0.000,0.044,,0,958.08 x 1995.84,65.4,release_1_1.rst
+release 1.1 sign-off at commit 32ea0b3 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.967,0.000,0.092,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 kit-update ECO (commit 32ea0b3): flow,cse_slice,2,final,,,0.019,0.000,0.056,,0,958.08 x 1995.84,,eco_skew.rst
+release 1.1 kit-update ECO (commit 32ea0b3): flow,uvira_cse,2,final,,,0.545,0.000,0.072,,0,3872.64 x 2422.98,,eco_skew.rst
+release 1.1 ECO sign-off at commit 32ea0b3 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.095,0.000,0.062,,0,958.08 x 1995.84,,release_1_1.rst
+release 1.1 ECO sign-off at commit 32ea0b3 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.581,0.000,0.079,,0,3872.64 x 2422.98,,release_1_1.rst
