@@ -135,3 +135,12 @@ So the placement and grid changes of this branch need, before they can be
 merged, a routed balance that measures its trims (or steps finer than the
 window), a slice clock pin trim matched to the top's final register mean,
 and an ECO spread repair that never slows the latest branch.
+
+One probe looked for a balance that could stand in for the flow's own. The
+layout program's repair of routed clock trees, run once on the trial
+slice's final layout with a skew bound of 0.12 ns and without timing, read
+the clock's skew as 0.920 ns, since it counts the memories' clock pins,
+which the plan clocks about 0.8 ns before the registers. It took back its
+only round, and the register spread stayed at 0.153 ns. Its trials, which
+take a change back with its wiring, would let the flow's balance undo a trim
+that overshoots. That has not been tried.
