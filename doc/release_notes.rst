@@ -10,8 +10,10 @@ specification's 66%. Function, outline, pins and pin order, memories,
 register map and ``LANES`` are those of release 1.0, so the slice and the top
 are drop-in replacements for it. The locked testbench and reference model are
 unchanged. Release 1.1 is recorded by the commit that adds this paragraph;
-its design, flow and sign-off inputs are those of commit ``b1d2bea``, and
-the commits after it add records only. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
+its design, flow and sign-off inputs are those of commit ``32ea0b3``, and
+the commits after it add records only. Its first layouts are those of commit
+``b1d2bea``, file for file; commit ``32ea0b3`` changes the kit-update ECO
+only. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
 clone there rebuilt both layouts with release 1.0's figures (728,694 um2 of
 slice cells, +0.395 and +0.945 ns in the flow's own timing) in 2 min 25 s.
 
@@ -29,6 +31,12 @@ What changed
 - At the top, each slice's clock pin gets one trim buffer, so the slices'
   registers are clocked 0.082 ns before the top's, flat.
 - ``make signoff`` also proves both ECO'd netlists equal to the RTL (17 steps).
+- The kit-update ECO extracts with the kit's via resistance, leaves the clock
+  tree and the registers unsized and in place, sizes every path short of its
+  target, and slows clock leaves that come early by loading them with a spare
+  cell's input; the ECO'd slice's registers are now 0.148 ns apart on the
+  kit's via resistance, where the ECO before it left them 0.200 ns apart on
+  the platform's (runs/eco_skew.rst).
 
 For the integrator
 ~~~~~~~~~~~~~~~~~~
@@ -42,22 +50,26 @@ added gates, has an insertion delay of 2.466 ns at the slow corner (2.437 ns
 at release 1.0). At the top, a buf_8 stands ahead of each slice's clock pin.
 The slice draws 62.3 mW in the workload run, against 64.9 mW at release 1.0,
 and the top as a whole 279.4 mW against 288.9 mW; on the updated kit, the
-ECO'd slice draws 63.3 mW and the ECO'd top 283.5 mW. Each hand-off folder
+ECO'd slice draws 63.8 mW and the ECO'd top 285.6 mW. The ECO'd slice's
+clock tree has an insertion delay of 2.602 ns at the slow corner on the kit's
+via resistance, and it holds spare buffers and inverters whose inputs load
+clock leaves and whose outputs drive nothing. Each hand-off folder
 holds a manifest with every file's size and SHA-256 sum.
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff`` in a clean clone of commit ``b1d2bea`` passed 16 of its 17
-steps in 138 minutes (runs/release_1_1.rst): both levels and both ECO'd
-levels signed off (SIGNOFF PASS), every own check of the first layouts, the
-ECO with its budget and equivalence proof, and the ECO'd layouts' flat timing
-and layout check. The ECO's clock check failed on the ECO'd slice's register
-skew, 0.200 ns against 0.15 ns. The same clone, moved to commit ``c21ced9``
-(records only), wrote both hand-offs and proved both first netlists equal to
-the RTL, and ``signoff run --release`` passed for all four configurations
-(SIGNOFF PASS). Release 1.1 is recorded with two of its targets short: the
-ECO'd slice's register skew and global-route overflow.
+``make signoff`` in a clean clone of commit ``32ea0b3`` passed all 17 of its
+steps in 123 minutes (runs/release_1_1.rst): both levels and both ECO'd
+levels signed off (SIGNOFF PASS), every own check of the first layouts, and
+the ECO with its budget, equivalence proof, flat timing, clock check and
+layout check. The same clone, moved to commit ``e4014a6`` (records only),
+wrote both hand-offs and proved both first netlists equal to the RTL, and
+``signoff run --release`` passed for all four configurations (SIGNOFF
+PASS). Release 1.1 is recorded with one of its targets short: global-route
+overflow. An earlier run of the same target at commit ``b1d2bea``, with the
+ECO before this change, passed 16 of 17 steps; its ECO'd slice missed the
+register skew bound.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -65,14 +77,14 @@ Known limitations
 As in release 1.0, less the two listed misses that release 1.1 meets (the
 slice's utilization and the flat register mean), and with these added:
 
-- The ECO'd slice's registers are clocked 0.200 ns apart against the plan's
-  tree bound of 0.15 ns (runs/eco_skew.rst); the first layouts meet it.
+- The ECO'd slice meets the plan's tree bound of 0.15 ns with 2 ps to spare,
+  and its leaf loads are fitted to these layouts (runs/eco_skew.rst).
 - Global routing ends with 45 tracks of overflow in the slice and 13 at the
   top, against release 1.1's target of none; detailed routing is clean.
 - The slice meets setup by +0.075 ns at sign-off, and the ECO'd slice by
-  +0.053 ns.
-- The flow and the ECO extract with the platform's via resistance, a tenth
-  of the kit's; sign-off uses the kit's.
+  +0.095 ns (+0.019 ns on the ECO's own extraction).
+- The flow extracts with the platform's via resistance, a tenth of the
+  kit's; sign-off and the ECO use the kit's.
 - The slice's equivalence self test ends without an answer, with the broken
   cell named as the suspect.
 

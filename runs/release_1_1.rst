@@ -1,10 +1,159 @@
 Release 1.1 runs
 ================
 
-The runs behind release 1.1, in the order they ran.
+The runs behind release 1.1. The release's run is the first below; the
+earlier runs, whose ECO missed the register skew bound, follow it.
 
 make signoff, end to end
 ------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit
+32ea0b3, started at 21:03 and done at 23:06 on 25 December 2026: all 17
+steps passed in 122 min 56 s. The lock check compared the locked limits,
+testbench and model in this clone. The flow rebuilt both first layouts
+file for file as at commit b1d2bea (their DEF files are identical), so the
+first layouts' sign-off figures and own checks came out as in the run of
+b1d2bea below. Commit 32ea0b3 changes the ECO only (runs/eco_skew.rst). The
+four recorded sign-off runs wrote runs/signoff.csv, committed from that clone
+as commit e4014a6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - build (``make gds views``)
+     - PASS
+     - 174
+   * - ``signoff run signoff/cse_slice.toml --record``
+     - SIGNOFF PASS, 29 checks; setup +0.075 ns, hold +0.044 ns; 691,684 um2
+       of cells, 62.3 mW
+     - 1,282
+   * - ``signoff run signoff/uvira_cse.toml --record``
+     - SIGNOFF PASS, 30 checks, both goals; setup +0.967 ns, hold +0.092 ns;
+       279.4 mW
+     - 2,144
+   * - ``make reset-check``
+     - PASS
+     - 13
+   * - ``make scan-check``
+     - PASS
+     - 4
+   * - ``make flat-timing``
+     - PASS: func setup +0.075 ns at slow, hold +0.048 ns at fast; shift
+       setup +5.431 ns
+     - 20
+   * - ``make check`` (floorplan)
+     - PASS: the slice's cells fill 65.4% of its rows
+     - 10
+   * - ``make layout-check``
+     - PASS
+     - 4
+   * - ``make clock-check``
+     - PASS: register skew 0.124 ns (slice) and 0.128 ns (top); flat, the
+       slices' register mean 0.082 ns before the top's
+     - 33
+   * - ``make eco``
+     - PASS: on its own final extraction, slice setup +0.019 ns and hold
+       +0.056 ns, top +0.545 ns and +0.072 ns
+     - 97
+   * - ``make eco-budget``
+     - PASS: slice 920 of 40,704 (2.26%), top 19 of 36,591 (0.05%), no
+       banned cell left
+     - 2
+   * - ``make eco-equivalence``
+     - PASS
+     - 13
+   * - ``signoff run signoff/eco_cse_slice.toml --record``
+     - SIGNOFF PASS, 30 checks; setup +0.095 ns, hold +0.062 ns; 698,807 um2
+       of cells, 63.8 mW
+     - 1,252
+   * - ``signoff run signoff/eco_uvira_cse.toml --record``
+     - SIGNOFF PASS, 31 checks; setup +0.581 ns, hold +0.079 ns; 285.6 mW
+     - 2,267
+   * - ``make eco-flat-timing``
+     - PASS: func setup +0.095 ns at slow, hold +0.016 ns at fast
+     - 21
+   * - ``make eco-clock-check``
+     - PASS: register skew 0.148 ns (slice) and 0.139 ns (top); flat, the
+       slices' register mean 0.068 ns before the top's; insertion delay
+       3.655 ns flat; on the kit's via resistance, which the ECO writes
+       into its databases
+     - 36
+   * - ``make eco-layout-check``
+     - PASS: IR drop 0.12% + 0.85% of VDD summed over the levels, no
+       TopMetal2
+     - 5
+
+Last lines of the step summary::
+
+    signoff-eco_cse_slice PASS 1252 s SIGNOFF PASS eco_cse_slice: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff-eco_uvira_cse PASS 2267 s SIGNOFF PASS eco_uvira_cse: 31 passed; not applicable: rebuilt, faults, record
+    eco-flat-timing PASS 21 s
+    eco-clock-check PASS 36 s
+    eco-layout-check PASS 5 s LAYOUT_CHECK PASS
+    signoff: 17 of 17 steps passed, 0 failed
+
+Hand-off views and proofs
+-------------------------
+
+The same clone then went forward to commit e4014a6, which adds
+runs/signoff.csv and changes no input of the flow or of sign-off. There, in
+52.3 s, ``make handoff eco-handoff THREADS=4`` wrote both hand-offs under
+build/handoff (552 MB) and build/handoff_eco (566 MB), each with a manifest
+of its files, sizes and SHA-256 sums. ``make equivalence THREADS=4`` proved
+both first netlists equal to the RTL (exit 0, 5.7 and 4.8 s), as ``make
+eco-equivalence`` had the ECO'd ones in the run above.
+
+Release runs
+------------
+
+In the same clone at commit e4014a6, after the hand-offs, ``signoff run
+signoff/NAME.toml --release --out build/signoff_release/NAME -j 8`` ran for
+each configuration, one after the other, from 23:13 on 25 December to 00:26 on 26 December. The record
+check compared each run's figures with runs/signoff.csv. Sign-off left out
+the kit's extra DRC rules in these runs, as it does for a release of over
+10,000 cells; the recorded runs of ``make signoff`` ran them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Record check
+     - Time
+   * - ``cse_slice``
+     - SIGNOFF PASS, 30 checks
+     - 15 of 15 figures within the record
+     - 18 min 25 s
+   * - ``uvira_cse``
+     - SIGNOFF PASS, 31 checks
+     - 16 of 16
+     - 18 min 59 s
+   * - ``eco_cse_slice``
+     - SIGNOFF PASS, 31 checks
+     - 15 of 15
+     - 16 min 27 s
+   * - ``eco_uvira_cse``
+     - SIGNOFF PASS, 32 checks
+     - 16 of 16
+     - 19 min 22 s
+
+Each top run's logic check rests 54 of 16,960 compare points on 20,000
+random cycles, and each slice run's 274 of 18,102; the project's proofs
+cover those netlists (``make equivalence``, ``make eco-equivalence``).
+
+Last lines of the ``eco_uvira_cse`` release run::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eco_uvira_cse: 32 passed; not applicable: rebuilt, faults
+
+The earlier run, at commit b1d2bea
+----------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit
 b1d2bea, started at 15:32 and done at 17:51: 16 of 17 steps passed in
@@ -89,8 +238,8 @@ Last lines of the step summary::
     eco-layout-check PASS 5 s LAYOUT_CHECK PASS
     signoff: 16 of 17 steps passed, 1 failed
 
-The run before it
------------------
+The run before that
+~~~~~~~~~~~~~~~~~~~
 
 The same target in a clean clone of commit 571388e, whose layouts are the
 same, passed 15 of 17 steps in 142 min 56 s. Its top ECO's sign-off failed
@@ -108,14 +257,14 @@ there too, on the ECO'd slice's skew of 0.189 ns. An earlier run, at commit
 hold by 0.018 ns, which commit 571388e mended (runs/area_recovery.rst).
 
 CI
---
+~~
 
 ``make ci`` in a clean clone of commit 0a5d500 passed all 9 steps in 28 min
 54 s on 6 threads, beside the sign-off run of commit 571388e on 8. The run before it, at
 commit 26eb989, failed the equivalence self test (runs/equivalence.rst).
 
-Hand-off views and proofs
--------------------------
+Hand-off views and proofs at commit c21ced9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same clone then went forward to commit c21ced9, which adds records and
 runs/signoff.csv and changes no input of the flow or of sign-off. There, in
@@ -125,8 +274,8 @@ of its files, sizes and SHA-256 sums. ``make equivalence`` proved both first
 netlists equal to the RTL (exit 0, 6.6 and 5.6 s), as ``make
 eco-equivalence`` had the ECO'd ones in the run above.
 
-Release runs
-------------
+Release runs at commit c21ced9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the same clone at commit c21ced9, after the hand-offs, ``signoff run
 signoff/NAME.toml --release --out build/signoff_release/NAME -j 8`` ran for
