@@ -144,3 +144,57 @@ which the plan clocks about 0.8 ns before the registers. It took back its
 only round, and the register spread stayed at 0.153 ns. Its trials, which
 take a change back with its wiring, would let the flow's balance undo a trim
 that overshoots. That has not been tried.
+
+A routed balance that checks its trims
+--------------------------------------
+
+The unmerged branch ``balance-trial`` takes the overflow trial's layouts and
+mends both causes above, in two commits:
+
+- ad7ce73: after each round of the routed balance, the round's trims are
+  judged on the next extraction. A trim whose branch now ends more than 5 ps
+  past the round's latest register takes the next stronger cell (buf_2,
+  then buf_8, then buf_16); at the strongest it is taken out and its branch
+  is not trimmed again. On the trial slice the first round's one overshoot
+  (six registers behind one buf_16, moved 0.155 ns by a buf_2) came back
+  within the window as a buf_8.
+- 0743e6d: the ECO runs the same balance after its first route, on the
+  nominal extraction at the kit's via resistance, and trims a memory that the
+  balance left past the window; the leaf loads stay off.
+
+In its working copy, with 8 threads (4 threads gave the same files), at
+commit 0743e6d:
+
+- The flow: overflow at global route 1 track in the slice at the first
+  route and none after the hold repair, none at the top; the slice's cells
+  fill 65.4% of its rows (691,678 um2); flow timing slice +0.309 ns setup
+  and +0.025 ns hold, top +0.808 and +0.082 ns.
+- ``make clock-check`` passes: register skew 0.120 ns in the slice and
+  0.133 ns at the top, insertion delay 3.357 ns flat, the slices' register
+  mean 0.046 ns before the top's.
+- ``make check``, ``make flow-check``, ``make reset-check``, ``make
+  scan-check``, ``make equivalence`` and ``make eco-equivalence`` pass.
+- ``make eco``: the ECO's own final timing is slice +0.157 ns setup and
+  +0.028 ns hold, top +0.602 and +0.088 ns. ``make eco-budget`` passes
+  (slice 742 of 40,779 cells, 1.82%; top 130 of 36,809, 0.35%), and ``make
+  eco-clock-check`` passes (slice 0.130 ns, top 0.138 ns on the kit's via
+  resistance, the slices' register mean 0.050 ns before the top's, the top's
+  memories 0.818 and 0.820 ns early).
+
+In the same working copy, sign-off ran whole on the first layouts of commit
+0743e6d, without ``--record``, each with its own ``--out`` (``-j 8``):
+
+- ``cse_slice``: 28 checks passed, setup +0.414 ns, hold +0.036 ns,
+  691,680 um2 of cells, 62.1 mW. The record check failed, since the run's
+  setup slack lies 0.339 ns from the release's recorded +0.075 ns (0.154 ns
+  allowed); SIGNOFF FAIL on that item alone.
+- ``uvira_cse``: 28 checks passed, setup +0.898 ns, hold +0.070 ns,
+  278.6 mW. The record check failed on wire length (2,862,200 um against the
+  recorded 3,041,700 um), and the levels check on the slice's run above;
+  SIGNOFF FAIL on those two items.
+
+The record check compares a run with runs/signoff.csv, which holds release
+1.1's layouts, so it fails on any other layout until a recorded run (``make
+signoff``) writes the new figures. The ECO'd levels' sign-off, the flat
+timing and layout checks, and a ``make signoff`` of this branch have not been
+run.
