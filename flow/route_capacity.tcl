@@ -59,7 +59,16 @@ foreach span $channels {
 if {$die_height > $y + 0.01} {
     lappend bands [list 0 $y $die_width $die_height]
 }
-foreach cut $mouths {
+
+# The legalizer keeps cells out of every placement blockage, also out of those
+# with a density limit, so the rows in front of the macros' pin edges and at the
+# mouth corners hold no pins and stay wire-only, as the mouths do.
+set cell_free $mouths
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend cell_free [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+}
+foreach cut $cell_free {
     set bands [concat {*}[lmap band $bands { subtract $band $cut }]]
 }
 lappend row_regions {*}$bands
