@@ -29,7 +29,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset $strap_offset -spacing [expr {$strap_pitch / 2 - $strap_width}]
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # MEMORY GRID
 define_pdn_grid -name memories -macro -cells $sram_masters -grid_over_boundary
