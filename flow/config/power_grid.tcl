@@ -9,8 +9,8 @@ set strap_offset 21.78
 
 # Each strap meets every Metal1 rail with a stack of vias. Stacks as wide as the
 # strap took 5 um of Metal2 to Metal5 at every rail, so the routing tracks under
-# each strap were mostly lost; narrower stacks keep most of them.
-set rail_via_columns 4
+# each strap were mostly lost; stacks of two cuts keep most of them.
+set rail_via_columns 2
 
 # METAL5 STRAPS OVER THE MEMORIES
 # East-west across the memories' Metal4 supply pins. At this pitch every memory's
