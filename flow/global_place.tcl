@@ -9,7 +9,7 @@ set_routing_layers -signal [join $signal_layers($level) -]
 # once the loads are placed.
 set ties [lmap net [tie_nets] { get_nets [$net getName] }]
 set_dont_touch $ties
-global_placement -density $place_density($level) {*}$place_options
+global_placement -density $place_density($level) -routability_target_rc_metric $routability_target($level) {*}$place_options
 unset_dont_touch $ties
 report_slack global_place
 

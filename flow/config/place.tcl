@@ -7,10 +7,15 @@ set place_density(uvira_cse) 0.50
 
 # The placement's own buffering runs at an overflow of 0.3, on wires far longer
 # than the legal places give, and took 5% of the slice's area; the repair after
-# detailed placement buffers on the real places instead. Cells swell until the
-# routes' demand reaches 90% of their capacity, which the global route stage
-# then reduces for pin access.
-set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0 -routability_target_rc_metric 0.9}
+# detailed placement buffers on the real places instead.
+set place_options {-timing_driven -routability_driven -keep_resize_below_overflow 0}
+
+# Cells swell until the routes' demand reaches this share of their capacity,
+# which the global route stage then reduces for pin access. The top's band
+# carries the slices' wires east and west, and its Metal3 and Metal5 ran full in
+# the middle at 0.9; its rows are 40% used, so its cells may swell further.
+set routability_target(cse_slice) 0.9
+set routability_target(uvira_cse) 0.7
 
 # TIE CELLS
 # Each tie cell drives up to the kit's fanout limit of 8 loads, taken in bands of
