@@ -97,6 +97,7 @@ proc location_of {inst} {
 # A branch is trimmed where it stands if its latest register stays before the
 # tree's latest once trimmed, and otherwise its parts are trimmed one by one,
 # down to the early registers of a leaf.
+set ::clock_blocked [dict create]
 proc balance_node {inst lower latest delay} {
     if {![info exists ::clock_node_min($inst)]} return
     set need [expr {$lower - $::clock_node_min($inst)}]
@@ -104,7 +105,7 @@ proc balance_node {inst lower latest delay} {
     set count [expr {int(ceil($need / $delay))}]
     set room [expr {$latest - $::clock_node_max($inst)}]
     set children $::clock_node_nodes($inst)
-    if {$count * $delay <= $room} {
+    if {$count * $delay <= $room && ![dict exists $::clock_blocked [$inst getName]]} {
         add_trim [list [pin_name $::clock_node_input($inst)]] $count [location_of $inst]
         puts [format "CLOCK trim %s %d, registers %.3f to %.3f ns" [$inst getName] $count $::clock_node_min($inst) $::clock_node_max($inst)]
         return
@@ -112,6 +113,7 @@ proc balance_node {inst lower latest delay} {
     foreach child $children {
         balance_node $child $lower $latest $delay
     }
+    if {[dict exists $::clock_blocked registers:[$inst getName]]} return
     set early {}
     set times {}
     foreach iterm $::clock_node_sinks($inst) {
@@ -149,6 +151,7 @@ proc balance_register_clocks {clock_port window delay} {
     }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
+    set ::balance_latest $latest
     set lower [expr {$latest - $window}]
     puts [format "CLOCK %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $earliest $latest [expr {$latest - $earliest}]]
     foreach {iterm time} [lrange [lsort -real -decreasing -stride 2 -index 1 [array get ::sink_time]] 0 5] {
@@ -170,4 +173,115 @@ proc balance_register_clocks {clock_port window delay} {
     }
     puts "CLOCK $clock_port $::balance_edits trim buffers added"
     return $::balance_edits
+}
+
+# OVERSHOOT
+# The trims of a round, checked on the extraction after they are routed.
+
+proc balance_trims {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_balance_trim* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+# The latest register behind a cell of the tree.
+proc latest_behind {inst} {
+    set latest -1
+    set nets [list [[clock_cell_output $inst] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} continue
+            if {[passes_clock $load]} {
+                set output [clock_cell_output $load]
+                if {$output ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set latest [expr {max($latest, [clock_arrival [pin_name $iterm] slow])}]
+            }
+        }
+    }
+    return $latest
+}
+
+# What a taken-out trim blocks: the tree cell it drove, or the registers of
+# the leaf above it.
+proc trim_block_key {trim} {
+    set loads {}
+    foreach iterm [[[clock_cell_output $trim] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [passes_clock $load]} {
+        if {[string match clock_balance_trim* [$load getName]]} {
+            return [trim_block_key $load]
+        }
+        return [$load getName]
+    }
+    set net [[clock_cell_input $trim] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clock_balance_trim* [$driver getName]]} break
+        set net [[clock_cell_input $driver] getNet]
+    }
+    return registers:[$driver getName]
+}
+
+proc overshooting {trims latest} {
+    set over {}
+    foreach name $trims {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        if {[latest_behind $inst] > $latest + $::balance_overshoot_tolerance} {
+            lappend over $name
+        }
+    }
+    return $over
+}
+
+# Each overshooting trim takes the next stronger cell, or goes; the changed
+# nets are routed again by the caller's route command, and the check repeats.
+proc mend_overshoots {trims latest route} {
+    set over [overshooting $trims $latest]
+    for {set step 0} {[llength $over] && $step < [llength $::balance_stronger_cells]} {incr step} {
+        set block [ord::get_db_block]
+        set remove {}
+        global_route -start_incremental
+        foreach name $over {
+            set inst [$block findInst $name]
+            set at [lsearch -exact $::balance_stronger_cells [[$inst getMaster] getName]]
+            if {$at < 0 || $at == [llength $::balance_stronger_cells] - 1} {
+                set key [trim_block_key $inst]
+                dict set ::clock_blocked $key 1
+                lappend remove $name
+                puts "CLOCK overshoot: $name taken out, $key not trimmed again"
+            } else {
+                set stronger [lindex $::balance_stronger_cells [expr {$at + 1}]]
+                replace_cell [get_cells $name] $stronger
+                puts "CLOCK overshoot: $name now $stronger"
+            }
+        }
+        if {[llength $remove]} {
+            remove_buffers [get_cells $remove]
+        }
+        detailed_placement
+        global_route -end_incremental
+        uplevel #0 $route
+        set over [overshooting $over $latest]
+    }
 }

@@ -30,16 +30,21 @@ source $flow_dir/config/clock.tcl
 source $flow_dir/memory_clock.tcl
 source $flow_dir/clock_balance.tcl
 extract_wires nominal
+set balance_route {
+    detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+    extract_wires nominal
+}
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
+        set before [balance_trims]
         global_route -start_incremental
         set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
         detailed_placement
         global_route -end_incremental
         puts "CLOCK $clock_port round $round: $edits trim buffers"
         if {!$edits} break
-        detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-        extract_wires nominal
+        eval $balance_route
+        mend_overshoots [lmap name [balance_trims] { if {$name in $before} continue; set name }] $balance_latest $balance_route
     }
 }
 

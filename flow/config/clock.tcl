@@ -48,6 +48,15 @@ set balance_trim_cell sg13g2_buf_2
 set balance_trim_delay 0.12
 set balance_rounds 3
 
+# A trim counted at 0.12 ns measured 0.10 to 0.17 ns on extracted wires, and
+# a branch behind it moved up to 0.155 ns, since the trim's weak drive also
+# slows the cells behind it. A trimmed branch whose latest register then lies
+# more than the tolerance past the latest register before the round takes the
+# next stronger trim cell, which moves it less, and at the strongest the trim
+# is taken out and its branch is not trimmed again.
+set balance_overshoot_tolerance 0.005
+set balance_stronger_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
+
 # REPAIR
 # Hold is repaired to a small margin behind the tree. The memories' input hold
 # grows with their clock slew and extraction moves it, which the routed repair
