@@ -46,8 +46,10 @@ set eco_repair_rounds 8
 # Where the register spread on nominal wires is above the trigger, leaves
 # whose registers come more than the target before the latest one are loaded,
 # keeping the room before the latest; the paths of their registers must keep
-# the margin.
-set eco_skew_trigger 0.135
+# the margin. The routed balance now evens the spread, and the loads stay off:
+# on the overflow trial's layouts they slowed the top's latest branch and
+# widened its spread to 0.36 ns.
+set eco_skew_trigger 1.0
 set eco_skew_target 0.125
 set eco_skew_room 0.02
 set eco_trim_margin 0.3

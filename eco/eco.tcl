@@ -616,6 +616,55 @@ proc mend_antennas {} {
 }
 mend_antennas
 
+# REGISTER BALANCE ON THE KIT'S VIA RESISTANCE
+# As the flow's detail route stage balances the routed tree, with its check
+# of trims that overshoot, on the nominal extraction at the slow corner.
+set balance_route {
+    detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+    extract_wires nominal
+}
+extract_wires nominal
+foreach clock_port $balanced_clocks {
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        set before [balance_trims]
+        global_route -start_incremental
+        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
+        detailed_placement
+        global_route -end_incremental
+        puts "ECO clock $clock_port round $round: $edits trim buffers"
+        if {!$edits} break
+        eval $balance_route
+        mend_overshoots [lmap name [balance_trims] { if {$name in $before} continue; set name }] $balance_latest $balance_route
+    }
+}
+# The balance moves the registers' mean later, so a memory now past the
+# window gets a trim buffer by its leaf.
+if {[llength $memory_pins]} {
+    foreach corner $corners {
+        set register_latency($corner) [mean_clock_arrival clk $corner]
+    }
+    set edits 0
+    global_route -start_incremental
+    foreach clock_pin $memory_pins {
+        set early [earliness $clock_pin slow]
+        if {$early <= $memory_window_high - $memory_window_guard} continue
+        set leaf [[driver_of $clock_pin] getInst]
+        lassign [$leaf getLocation] x y
+        insert_buffer -buffer_cell $memory_delay_cell -load_pins [list "[$leaf getName]/A"] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name memory_clock_trim -net_name memory_clock_trim
+        incr edits
+        puts [format "ECO memory %s %.3f ns early at slow after the balance, one trim buffer added" [[$clock_pin getInst] getName] $early]
+    }
+    detailed_placement
+    global_route -end_incremental
+    if {$edits} {
+        eval $balance_route
+    }
+    report_memory_clocks eco_balanced
+}
+mend_antennas
+
 # FURTHER ROUNDS ON EXTRACTED WIRES
 # The changed nets' routes move the slack, so the repair runs again on each
 # extraction until nothing fails.
