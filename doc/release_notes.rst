@@ -6,16 +6,19 @@ Release 1.1
 
 Release 1.1 takes the slice's area back inside the frozen outline: the routed
 slice fills 65.4% of its rows, against 68.9% at release 1.0 and the
-specification's 66%. Function, outline, pins and pin order, memories,
-register map and ``LANES`` are those of release 1.0, so the slice and the top
-are drop-in replacements for it. The locked testbench and reference model are
-unchanged. Release 1.1 is recorded by the commit that adds this paragraph;
-its design, flow and sign-off inputs are those of commit ``32ea0b3``, and
-the commits after it add records only. Its first layouts are those of commit
-``b1d2bea``, file for file; commit ``32ea0b3`` changes the kit-update ECO
-only. Release 1.0 stays buildable from its commit ``f4a6c27``: a clean
-clone there rebuilt both layouts with release 1.0's figures (728,694 um2 of
-slice cells, +0.395 and +0.945 ns in the flow's own timing) in 2 min 25 s.
+specification's 66%, and the global routing that detailed routing follows
+has no overflow at either level. Function, outline, pins and pin order,
+memories, register map and ``LANES`` are those of release 1.0, so the slice
+and the top are drop-in replacements for it. The locked testbench and
+reference model are unchanged. Release 1.1 is recorded by the commit that
+adds this paragraph; its design, flow and sign-off inputs are those of
+commit ``a177de7``, and the commits after it add records only. An earlier
+record of release 1.1, at commit ``32ea0b3``, signed off with global-route
+overflow left (45 tracks in the slice, 13 at the top); its layouts are
+replaced by these. Release 1.0 stays buildable from its commit ``f4a6c27``:
+a clean clone there rebuilt both layouts with release 1.0's figures
+(728,694 um2 of slice cells, +0.395 and +0.945 ns in the flow's own timing)
+in 2 min 25 s.
 
 What changed
 ~~~~~~~~~~~~
@@ -28,48 +31,52 @@ What changed
   (specification, test section; design review R4).
 - The slice's RTL holds 109 registers fewer (5,433), with every output at its
   value and cycle.
-- At the top, each slice's clock pin gets one trim buffer, so the slices'
-  registers are clocked 0.082 ns before the top's, flat.
+- Global routing: rows under any placement blockage are wire-only, the power
+  straps meet the Metal1 rails with via stacks of two cuts a layer, and the
+  top's placement spreads cells until the routes' demand reaches 70% of
+  their capacity (runs/overflow_trials.rst).
+- The routed register balance checks each round's trims on the next
+  extraction and makes a trim that overshoots stronger. At the top, each
+  slice's clock pin gets one trim buffer, so the slices' registers are
+  clocked 0.046 ns before the top's, flat.
 - ``make signoff`` also proves both ECO'd netlists equal to the RTL (17 steps).
-- The kit-update ECO extracts with the kit's via resistance, leaves the clock
-  tree and the registers unsized and in place, sizes every path short of its
-  target, and slows clock leaves that come early by loading them with a spare
-  cell's input; the ECO'd slice's registers are now 0.148 ns apart on the
-  kit's via resistance, where the ECO before it left them 0.200 ns apart on
-  the platform's (runs/eco_skew.rst).
+- The kit-update ECO extracts with the kit's via resistance, leaves the
+  registers unsized and in place, sizes every path short of its target, and
+  evens the register tree with the flow's routed balance, which adds trim
+  buffers on early branches and makes overshooting ones stronger
+  (runs/eco_skew.rst, runs/overflow_trials.rst).
 
 For the integrator
 ~~~~~~~~~~~~~~~~~~
 
 Pins, pin order, outline, macros and the power grid's pins are as in release
-1.0. The hand-off views are written as in release 1.0. The flow's own views
-of the slice, which the top's layout and sign-off read, are now written on
+1.0; inside the slice the straps' via stacks to the rails are narrower, and
+the slice's static IR drop is 0.30% of VDD (0.11% at the earlier record).
+The hand-off views are written as in release 1.0. The flow's own views of
+the slice, which the top's layout and sign-off read, are now written on
 sign-off's extraction spread for each corner (capacitance times 1.12 at the
 slow corner and 0.88 at the fast one). The slice's clock tree, with its
-added gates, has an insertion delay of 2.466 ns at the slow corner (2.437 ns
+added gates, has an insertion delay of 2.503 ns at the slow corner (2.437 ns
 at release 1.0). At the top, a buf_8 stands ahead of each slice's clock pin.
-The slice draws 62.3 mW in the workload run, against 64.9 mW at release 1.0,
-and the top as a whole 279.4 mW against 288.9 mW; on the updated kit, the
-ECO'd slice draws 63.8 mW and the ECO'd top 285.6 mW. The ECO'd slice's
-clock tree has an insertion delay of 2.602 ns at the slow corner on the kit's
-via resistance, and it holds spare buffers and inverters whose inputs load
-clock leaves and whose outputs drive nothing. Each hand-off folder
-holds a manifest with every file's size and SHA-256 sum.
+The slice draws 62.1 mW in the workload run, against 64.9 mW at release 1.0,
+and the top as a whole 278.6 mW against 288.9 mW; on the updated kit, the
+ECO'd slice draws 63.1 mW and the ECO'd top 283.1 mW. The ECO'd slice's
+clock tree has an insertion delay of 2.656 ns at the slow corner on the
+kit's via resistance. Each hand-off folder holds a manifest with every
+file's size and SHA-256 sum.
 
 What was run
 ~~~~~~~~~~~~
 
-``make signoff`` in a clean clone of commit ``32ea0b3`` passed all 17 of its
-steps in 123 minutes (runs/release_1_1.rst): both levels and both ECO'd
+``make signoff`` in a clean clone of commit ``a177de7`` passed all 17 of its
+steps in 128 minutes (runs/release_1_1.rst): both levels and both ECO'd
 levels signed off (SIGNOFF PASS), every own check of the first layouts, and
 the ECO with its budget, equivalence proof, flat timing, clock check and
-layout check. The same clone, moved to commit ``e4014a6`` (records only),
-wrote both hand-offs and proved both first netlists equal to the RTL, and
-``signoff run --release`` passed for all four configurations (SIGNOFF
-PASS). Release 1.1 is recorded with one of its targets short: global-route
-overflow. An earlier run of the same target at commit ``b1d2bea``, with the
-ECO before this change, passed 16 of 17 steps; its ECO'd slice missed the
-register skew bound.
+layout check. The same clone, moved to commit ``dbbb415`` (its sign-off
+record), wrote both hand-offs and proved both first netlists equal to the
+RTL, and ``signoff run --release`` passed for all four configurations
+(SIGNOFF PASS, every record figure within its bound). ``make ci`` passed all
+9 steps in a clean clone of commit ``a177de7``.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
@@ -77,12 +84,13 @@ Known limitations
 As in release 1.0, less the two listed misses that release 1.1 meets (the
 slice's utilization and the flat register mean), and with these added:
 
-- The ECO'd slice meets the plan's tree bound of 0.15 ns with 2 ps to spare,
-  and its leaf loads are fitted to these layouts (runs/eco_skew.rst).
-- Global routing ends with 45 tracks of overflow in the slice and 13 at the
-  top, against release 1.1's target of none; detailed routing is clean.
-- The slice meets setup by +0.075 ns at sign-off, and the ECO'd slice by
-  +0.095 ns (+0.019 ns on the ECO's own extraction).
+- The clock check and the routed balance read one nominal extraction at both
+  corners. On sign-off's slow-corner parasitics the registers spread
+  0.178 ns in the slice and 0.195 ns at the top (0.164 and 0.180 ns ECO'd),
+  against the plan's 0.15 ns, and the top's memories come up to 1.036 ns
+  before its registers; sign-off's slack, on those parasitics, passes.
+- Flat timing meets hold by +0.007 ns (+0.001 ns ECO'd) at the top's
+  record-data outputs.
 - The flow extracts with the platform's via resistance, a tenth of the
   kit's; sign-off and the ECO use the kit's.
 - The slice's equivalence self test ends without an answer, with the broken

@@ -170,11 +170,23 @@ Results
      - 45 / 13
      - 62.31 / 30.19
      - +0.967 / +0.092
+   * - Overflow and routed balance (a177de7), whole sign-off
+     - +0.414 / 0
+     - +0.036
+     - 691,678
+     - 65.41%
+     - 0 / 0
+     - 62.10 / 30.20
+     - +0.898 / +0.070
 
-Release 1.0's figures are from its sign-off record, and the final layout's
-from the recorded sign-off runs of ``make signoff`` at commit 571388e
-(runs/release_1_1.rst); the top's own power there is the whole top's figure
-(288.9 and 279.4 mW) less four slices.
+Release 1.0's figures are from its sign-off record, the final layout's
+from the recorded sign-off runs of ``make signoff`` at commit 571388e, and
+the last row's from those at commit a177de7 (runs/release_1_1.rst); the
+top's own power is the whole top's figure (288.9, 279.4 and 278.6 mW) less
+four slices. The last row's overflow is the global routing that detailed
+routing follows; the slice's first route there left 1 track, which the hold
+repair's incremental route cleared (runs/overflow_trials.rst). That row's
+layouts are release 1.1's; the final layout above was its first record.
 
 What did not work
 -----------------

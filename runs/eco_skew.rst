@@ -174,3 +174,16 @@ What follows
 - An ECO that holds up on other layouts needs a register balance whose
   steps are measured rather than assumed, and that never slows the latest
   branch.
+
+After the first record
+----------------------
+
+Commit 5419892 (in release 1.1 from commit a177de7) sets the skew trigger
+to 1.0 ns, so the leaf loads above no longer run; the ECO evens the register
+tree with the flow's routed balance instead, which checks each round's trims
+on the next extraction (runs/overflow_trials.rst). On release 1.1's layouts
+from commit a177de7 the ECO's clock check passed with 0.130 ns in the slice
+and 0.138 ns at the top, the budget with 1.82% and 0.35%, and both ECO'd
+levels signed off (runs/release_1_1.rst). On sign-off's slow-corner
+parasitics the same ECO'd trees read 0.164 and 0.180 ns (runs/release_1_1.rst,
+probe section).

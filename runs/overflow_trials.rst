@@ -4,12 +4,13 @@ Global-route overflow trials
 Release 1.1's first layouts end global routing with 45 tracks of overflow in
 the slice and 13 at the top, against the release's target of none; detailed
 routing is clean. These trials, on 25 December 2026, look for the cause on
-the layouts of commit 571388e. Each is a commit on the unmerged branch
+the layouts of commit 571388e. Each was a commit on the branch
 ``gr-overflow``, built in a working copy of its own with 4 threads. Figures
 are the flow's: overflow from the global route stage's log (first route, and
 after the hold repair at global route), cell area and utilization from
-``make check``, setup and hold from the flow's final timing. No trial has
-been through sign-off, and none is in release 1.1.
+``make check``, setup and hold from the flow's final timing. The trial
+commits, with the routed balance below, were merged into the main line as
+commit a177de7, whose layouts are release 1.1's (last section).
 
 Cause
 -----
@@ -148,8 +149,10 @@ that overshoots. That has not been tried.
 A routed balance that checks its trims
 --------------------------------------
 
-The unmerged branch ``balance-trial`` takes the overflow trial's layouts and
-mends both causes above, in two commits:
+The branch ``balance-trial`` took the overflow trial's layouts and mended
+both causes above, in two commits, merged into the main line as commits
+e29203f and 5419892 (their trial hashes ad7ce73 and 0743e6d are given
+below):
 
 - ad7ce73: after each round of the routed balance, the round's trims are
   judged on the next extraction. A trim whose branch now ends more than 5 ps
@@ -193,8 +196,24 @@ In the same working copy, sign-off ran whole on the first layouts of commit
   recorded 3,041,700 um), and the levels check on the slice's run above;
   SIGNOFF FAIL on those two items.
 
-The record check compares a run with runs/signoff.csv, which holds release
-1.1's layouts, so it fails on any other layout until a recorded run (``make
-signoff``) writes the new figures. The ECO'd levels' sign-off, the flat
-timing and layout checks, and a ``make signoff`` of this branch have not been
-run.
+The record check compares a run with runs/signoff.csv, which then held the
+layouts of release 1.1's first record, so it fails on any other layout until
+a recorded run (``make signoff``) writes the new figures.
+
+In the release
+--------------
+
+The branch was merged into the main line as commit a177de7. ``make
+signoff`` in a clean clone of that commit rebuilt the same layouts (the same
+overflow, utilization and flow timing as above) and passed all 17 steps, and
+its recorded runs wrote runs/signoff.csv (runs/release_1_1.rst). The first
+layouts' slack and power at sign-off equal those of the working copy above
+(slice +0.414 ns, +0.036 ns, 62.1 mW; top +0.898 ns, +0.070 ns, 278.6 mW),
+and its slice has 691,678 um2 of cells (691,680 above). The ECO'd levels,
+signed off there for the first time, read slice +0.258 ns and +0.038 ns, top
++0.606 ns and +0.078 ns. Global-route
+overflow, from that run's flow logs: the slice's first route ends with 1
+track over the adjusted capacity of one Metal5 gcell edge at (813.6,
+1490.4) um, on which the router reports free tracks, and the hold repair's
+incremental route stores no congestion marker; the top's route ends with
+none. Detailed routing follows the routing after the hold repair.

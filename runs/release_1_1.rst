@@ -1,11 +1,233 @@
 Release 1.1 runs
 ================
 
-The runs behind release 1.1. The release's run is the first below; the
-earlier runs, whose ECO missed the register skew bound, follow it.
+The runs behind release 1.1. The release's run, at commit a177de7, is the
+first below. The first record of release 1.1, at commit 32ea0b3, whose
+layouts ended global routing with overflow, and the runs before it follow.
 
-make signoff, end to end
-------------------------
+make signoff at commit a177de7
+------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit
+a177de7, started at 02:10 and done at 04:18 on 26 December 2026: all 17
+steps passed in 127 min 37 s. The lock check compared the locked limits,
+testbench and model in this clone. The four recorded sign-off runs wrote
+runs/signoff.csv, committed from that clone as commit dbbb415. The flow's
+logs give global-route overflow: the slice's first route ends with 1 track
+over the adjusted capacity of one Metal5 gcell edge (the router reports
+free tracks on it), and the hold repair's incremental route stores no
+congestion marker; the top's route ends with none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - build (``make gds views``)
+     - PASS
+     - 181
+   * - ``signoff run signoff/cse_slice.toml --record``
+     - SIGNOFF PASS, 29 checks; setup +0.414 ns, hold +0.036 ns; 691,678 um2
+       of cells, 62.1 mW
+     - 1,273
+   * - ``signoff run signoff/uvira_cse.toml --record``
+     - SIGNOFF PASS, 30 checks, both goals; setup +0.898 ns, hold +0.070 ns;
+       278.6 mW
+     - 2,220
+   * - ``make reset-check``
+     - PASS
+     - 14
+   * - ``make scan-check``
+     - PASS: 20 chains
+     - 5
+   * - ``make flat-timing``
+     - PASS: func setup +0.414 ns at slow, hold +0.007 ns at fast; shift
+       setup +5.150 ns
+     - 27
+   * - ``make check`` (floorplan)
+     - PASS: the slice's cells fill 65.4% of its rows
+     - 10
+   * - ``make layout-check``
+     - PASS: IR drop 0.30% + 0.83% of VDD summed over the levels
+     - 4
+   * - ``make clock-check``
+     - PASS: register skew 0.120 ns (slice) and 0.133 ns (top); flat, the
+       slices' register mean 0.046 ns before the top's; insertion delay
+       3.357 ns flat
+     - 42
+   * - ``make eco``
+     - PASS: on its own final extraction, slice setup +0.157 ns and hold
+       +0.028 ns, top +0.602 ns and +0.088 ns
+     - 71
+   * - ``make eco-budget``
+     - PASS: slice 742 of 40,779 (1.82%), top 130 of 36,809 (0.35%), no
+       banned cell left
+     - 1
+   * - ``make eco-equivalence``
+     - PASS
+     - 13
+   * - ``signoff run signoff/eco_cse_slice.toml --record``
+     - SIGNOFF PASS, 30 checks; setup +0.258 ns, hold +0.038 ns; 694,768 um2
+       of cells, 63.1 mW
+     - 1,325
+   * - ``signoff run signoff/eco_uvira_cse.toml --record``
+     - SIGNOFF PASS, 31 checks; setup +0.606 ns, hold +0.078 ns; 283.1 mW
+     - 2,411
+   * - ``make eco-flat-timing``
+     - PASS: func setup +0.258 ns at slow, hold +0.001 ns at fast
+     - 21
+   * - ``make eco-clock-check``
+     - PASS: register skew 0.130 ns (slice) and 0.138 ns (top); flat, the
+       slices' register mean 0.050 ns before the top's; insertion delay
+       3.571 ns flat; on the kit's via resistance, which the ECO writes
+       into its databases
+     - 34
+   * - ``make eco-layout-check``
+     - PASS: IR drop 0.31% + 0.84% of VDD summed over the levels, no
+       TopMetal2
+     - 5
+
+Last lines of the step summary::
+
+    signoff-eco_cse_slice PASS 1325 s SIGNOFF PASS eco_cse_slice: 30 passed; not applicable: rebuilt, levels, faults, record
+    signoff-eco_uvira_cse PASS 2411 s SIGNOFF PASS eco_uvira_cse: 31 passed; not applicable: rebuilt, faults, record
+    eco-flat-timing PASS 21 s
+    eco-clock-check PASS 34 s
+    eco-layout-check PASS 5 s LAYOUT_CHECK PASS
+    signoff: 17 of 17 steps passed, 0 failed
+
+In both flat timing runs the tightest hold paths run from the top's record
+registers to its ``rec_data`` outputs, against their output budget.
+
+Clock spread on sign-off's parasitics (probe)
+---------------------------------------------
+
+The clock check times each level on the flow's nominal extraction (the ECO's
+for the ECO'd levels) at both corners. As a probe, after the run above, the
+clock check's own timer script (scripts/clock_check.tcl, func mode, slow
+corner, run by the timer command of tools/checks.mk) read each level's
+database with the parasitics that sign-off had extracted for its slow
+corner (build/signoff/LEVEL/parasitics/slow_1p08V_125C.spef; the kit's via
+resistance, capacitance times 1.12). The top read the slice's slow view of
+the same run. Figures are the registers' earliest and latest clock arrival
+and their spread, and how early each memory's clock comes against the
+registers' mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Registers (ns)
+     - Spread (ns)
+     - Memories early (ns)
+   * - slice, first
+     - 2.466 to 2.644
+     - 0.178
+     - 0.741 to 0.844
+   * - top, first
+     - 3.391 to 3.586
+     - 0.195
+     - 1.036, 0.935
+   * - slice, ECO'd
+     - 2.572 to 2.736
+     - 0.164
+     - 0.797 to 0.912
+   * - top, ECO'd
+     - 3.534 to 3.714
+     - 0.180
+     - 0.952, 0.950
+   * - slice, first, commit 32ea0b3
+     - 2.436 to 2.607
+     - 0.171
+     - 0.740 to 0.906
+   * - top, first, commit 32ea0b3
+     - 3.528 to 3.681
+     - 0.153
+     - 1.015, 1.008
+
+Every spread is over the plan's tree bound of 0.15 ns, and the top's
+memories, with one memory of the ECO'd slice and one of the earlier slice,
+lie outside the plan's 0.7 to 0.9 ns there, at release 1.1's first record
+as now; on the checks' own extraction they pass. In each session one driver had no
+parasitics: the ``test_mode`` input, which sign-off's extraction leaves out
+and which the func mode holds constant. The ECO'd levels
+were read with the installed kit's cell views, since the probe script loads
+those. Sign-off's slack group, which times these trees on the same
+parasitics at every corner, passed in every run above. The ECO's own
+check already reads the kit's via resistance, and its slice spread grows
+from 0.130 to 0.164 ns here, so about 0.034 ns of the difference comes from
+the capacitance scale and the other extractor; the rest of the first
+layouts' difference (0.120 to 0.178 ns in the slice) includes the via
+resistance, which was not separated. The probe is not a step of ``make
+signoff``, and the balance has not been tried on sign-off's parasitics.
+
+CI
+--
+
+``make ci THREADS=4 CI_THREADS=4`` in a clean clone of commit a177de7 passed
+all 9 steps in 28 min 42 s, beside the run above on 8 threads.
+
+Hand-off views and proofs at commit dbbb415
+-------------------------------------------
+
+The same clone then went forward to commit dbbb415, which adds
+runs/signoff.csv and changes no input of the flow or of sign-off. There, in
+68.7 s, ``make handoff eco-handoff THREADS=4`` wrote both hand-offs under
+build/handoff (534 MB) and build/handoff_eco (547 MB), each with a manifest
+of its files, sizes and SHA-256 sums. ``make equivalence THREADS=4`` proved
+both first netlists equal to the RTL (exit 0, 7.7 and 6.6 s), as ``make
+eco-equivalence`` had the ECO'd ones in the run above.
+
+Release runs at commit dbbb415
+------------------------------
+
+In the same clone at commit dbbb415, after the hand-offs, ``signoff run
+signoff/NAME.toml --release --out build/signoff_release/NAME -j 8`` ran for
+each configuration, one after the other, from 04:25 to 05:43 on 26
+December. The record check compared each run's figures with
+runs/signoff.csv. Sign-off left out the kit's extra DRC rules in these
+runs, as it does for a release of over 10,000 cells; the recorded runs of
+``make signoff`` ran them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Record check
+     - Time
+   * - ``cse_slice``
+     - SIGNOFF PASS, 30 checks
+     - 15 of 15 figures within the record
+     - 18 min 43 s
+   * - ``uvira_cse``
+     - SIGNOFF PASS, 31 checks
+     - 16 of 16
+     - 19 min 50 s
+   * - ``eco_cse_slice``
+     - SIGNOFF PASS, 31 checks
+     - 15 of 15
+     - 18 min 35 s
+   * - ``eco_uvira_cse``
+     - SIGNOFF PASS, 32 checks
+     - 16 of 16
+     - 20 min 21 s
+
+Each top run's logic check rests 54 of 16,960 compare points on 20,000
+random cycles, and each slice run's 274 of 18,102; the project's proofs
+cover those netlists (``make equivalence``, ``make eco-equivalence``).
+
+Last lines of the ``eco_uvira_cse`` release run::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS eco_uvira_cse: 32 passed; not applicable: rebuilt, faults
+
+make signoff at commit 32ea0b3 (first record)
+---------------------------------------------
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` in a clean clone of commit
 32ea0b3, started at 21:03 and done at 23:06 on 25 December 2026: all 17
@@ -95,8 +317,8 @@ Last lines of the step summary::
     eco-layout-check PASS 5 s LAYOUT_CHECK PASS
     signoff: 17 of 17 steps passed, 0 failed
 
-Hand-off views and proofs
--------------------------
+Hand-off views and proofs at commit e4014a6
+-------------------------------------------
 
 The same clone then went forward to commit e4014a6, which adds
 runs/signoff.csv and changes no input of the flow or of sign-off. There, in
@@ -106,8 +328,8 @@ of its files, sizes and SHA-256 sums. ``make equivalence THREADS=4`` proved
 both first netlists equal to the RTL (exit 0, 5.7 and 4.8 s), as ``make
 eco-equivalence`` had the ECO'd ones in the run above.
 
-Release runs
-------------
+Release runs at commit e4014a6
+------------------------------
 
 In the same clone at commit e4014a6, after the hand-offs, ``signoff run
 signoff/NAME.toml --release --out build/signoff_release/NAME -j 8`` ran for

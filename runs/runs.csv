@@ -69,3 +69,11 @@ release 1.1 kit-update ECO (commit 32ea0b3): flow,cse_slice,2,final,,,0.019,0.00
 release 1.1 kit-update ECO (commit 32ea0b3): flow,uvira_cse,2,final,,,0.545,0.000,0.072,,0,3872.64 x 2422.98,,eco_skew.rst
 release 1.1 ECO sign-off at commit 32ea0b3 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.095,0.000,0.062,,0,958.08 x 1995.84,,release_1_1.rst
 release 1.1 ECO sign-off at commit 32ea0b3 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.581,0.000,0.079,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 flow at commit a177de7 (global route after the hold repair),cse_slice,2,global route,,,,,,0,,958.08 x 1995.84,,overflow_trials.rst
+release 1.1 flow at commit a177de7 (global route),uvira_cse,2,global route,,,,,,0,,3872.64 x 2422.98,,overflow_trials.rst
+release 1.1 sign-off at commit a177de7 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.414,0.000,0.036,0,0,958.08 x 1995.84,65.4,release_1_1.rst
+release 1.1 sign-off at commit a177de7 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.898,0.000,0.070,0,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 kit-update ECO (commit a177de7): flow,cse_slice,2,final,,,0.157,0.000,0.028,,0,958.08 x 1995.84,,release_1_1.rst
+release 1.1 kit-update ECO (commit a177de7): flow,uvira_cse,2,final,,,0.602,0.000,0.088,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.258,0.000,0.038,,0,958.08 x 1995.84,65.7,release_1_1.rst
+release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.606,0.000,0.078,,0,3872.64 x 2422.98,,release_1_1.rst
