@@ -75,7 +75,7 @@ site of padding round every top cell (221 tracks), and a top placement
 density of 0.45 or 0.55 (33 and 14 tracks).
 
 Sign-off groups run on both levels
----------------------------------
+----------------------------------
 
 On the slice of commit b95206b, in that working copy, sign-off ran some of
 its groups (``--only``), not its whole set:
