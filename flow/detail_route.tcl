@@ -99,6 +99,67 @@ if {[llength $memory_pins]} {
     report_memory_clocks retrimmed
 }
 
+# RECORD OUTPUT HOLD
+# The flat check times the record stream against the mean clock arrival of
+# every register, the slices' included, which this session can't see. Each
+# record output short of the margin here gets buffers ahead of its output
+# buffer, as many as the step delay says, and a further round takes what the
+# routed wires left.
+proc pad_output_hold {} {
+    set edits 0
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach port [get_ports $::output_hold_ports] {
+        if {[get_property $port direction] ne "output"} continue
+        set path [find_timing_paths -path_delay min -to $port]
+        if {$path eq ""} {
+            error "RECORD no hold path to [get_full_name $port]"
+        }
+        set slack [get_property $path slack]
+        if {$slack >= $::output_hold_margin} continue
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set driver ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set input ""
+        if {$driver ne ""} {
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    lappend input [pin_name $iterm]
+                }
+            }
+        }
+        if {[llength $input] != 1} {
+            error "RECORD [get_full_name $port] is not driven by a one-input buffer"
+        }
+        lassign [$driver getLocation] x y
+        set count [expr {int(ceil(($::output_hold_margin - $slack) / $::output_hold_step))}]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $::output_hold_cell -load_pins $input \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name output_hold -net_name output_hold
+        }
+        puts [format "RECORD %s hold %.3f ns, %d buffers" [get_full_name $port] $slack $count]
+        incr edits $count
+    }
+    return $edits
+}
+if {$level eq $top_level} {
+    extract_wires
+    for {set round 0} {$round < $output_hold_rounds} {incr round} {
+        global_route -start_incremental
+        set edits [pad_output_hold]
+        detailed_placement
+        global_route -end_incremental
+        puts "RECORD round $round: $edits hold buffers"
+        if {!$edits} break
+        detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+        extract_wires
+    }
+}
+
 # REPAIR ON EXTRACTED WIRES
 # The routed clock moves the memories' early branch against the registers, so
 # hold is judged again on extracted wires and repaired where it fails. A hold

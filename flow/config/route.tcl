@@ -21,6 +21,20 @@ set route_hold_floor 0.02
 set route_setup_margin 0.05
 set route_electrical_margin 10
 
+# RECORD OUTPUTS
+# On release 1.1's first layouts the flat check read rec_data[36]'s hold at
+# the fast corner 0.104 ns below this stage's own session (+0.007 against
+# +0.111 ns). Its reference register is one of the slices', clocked later than
+# the top's mean, and shares less of the launching register's tree, so less
+# pessimism comes back. The margin keeps 0.02 ns flat with room for the ECOs.
+# A buffer of the smallest drive ahead of the output buffer adds about 0.04
+# ns there.
+set output_hold_ports {rec_valid rec_last rec_data[*]}
+set output_hold_margin 0.2
+set output_hold_cell sg13g2_buf_1
+set output_hold_step 0.04
+set output_hold_rounds 3
+
 # ANTENNAS
 # A diode beside each slice input at the top: the slice's abstract has no antenna
 # values, so wires into it would pass the check and break the rule in the GDS.
