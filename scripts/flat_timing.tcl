@@ -41,3 +41,19 @@ set hold [sta::worst_slack -min]
 report_checks -path_delay max -group_path_count 5 -format full_clock > $::env(REPORT_DIR)/$mode.$corner.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock > $::env(REPORT_DIR)/$mode.$corner.hold.rpt
 puts [format "FLAT_TIMING %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $mode $corner $setup $total $hold]
+
+# OUTPUT PORTS
+# Each output's budget counts from the mean clock arrival of every register
+# here, the slices' included, which the top's own sign-off can't see.
+set outputs {}
+foreach port [all_outputs] {
+    set path [find_timing_paths -path_delay min -to $port]
+    if {$path ne ""} {
+        lappend outputs [list [get_property $path slack] [get_full_name $port]]
+    }
+}
+if {![llength $outputs]} {
+    error "no output port has a hold path"
+}
+lassign [lindex [lsort -real -index 0 $outputs] 0] port_hold port
+puts [format "FLAT_OUTPUTS %s %s hold_wns %.3f port %s" $mode $corner $port_hold $port]
