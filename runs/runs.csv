@@ -77,3 +77,7 @@ release 1.1 kit-update ECO (commit a177de7): flow,cse_slice,2,final,,,0.157,0.00
 release 1.1 kit-update ECO (commit a177de7): flow,uvira_cse,2,final,,,0.602,0.000,0.088,,0,3872.64 x 2422.98,,release_1_1.rst
 release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.258,0.000,0.038,,0,958.08 x 1995.84,65.7,release_1_1.rst
 release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.606,0.000,0.078,,0,3872.64 x 2422.98,,release_1_1.rst
+flat hold margin at commit 757129d: flow,uvira_cse,2,final,,,0.808,0.000,0.083,,0,3872.64 x 2422.98,,flat_hold.rst
+flat hold margin at commit 757129d: sign-off timing group only,uvira_cse,2,sign-off timing,,,0.898,0.000,0.070,,,3872.64 x 2422.98,,flat_hold.rst
+flat hold margin at commit 757129d: kit-update ECO flow,uvira_cse,2,final,,,0.602,0.000,0.093,,0,3872.64 x 2422.98,,flat_hold.rst
+flat hold margin at commit 757129d: ECO sign-off timing group only,uvira_cse,2,sign-off timing,,,0.606,0.000,0.093,,,3872.64 x 2422.98,,flat_hold.rst
