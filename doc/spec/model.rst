@@ -176,8 +176,52 @@ of Rs in these shares of runs:
 An ASK carrier's envelope carries the modulation itself, so its low-frequency
 spectrum always outweighs the Rs line. At roll-off 0.2 the line is about
 24 dB under the DC term and sits below the envelope's own spectrum for every
-class. The coarse symbol-rate bin that the classifier writes is the \|x\|^2
-line 1, so it marks Rs only where this table says so.
+class. At release 1.1 the coarse symbol-rate bin that the classifier writes
+was the \|x\|^2 line 1, so it marked Rs only where this table says so.
+
+From release 1.2 the classifier writes the bin of the symbol-rate line that
+the peak search marks in the \|x\|^2 dwell's index 0 (whichever of lines 1
+and 2 has the higher rank), and 0 for class none. Over the same grid, in the
+threshold derivation run on the patched model at commit 9c86b10, that bin
+fell within one bin of Rs in these shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roll-off
+     - BPSK
+     - QPSK
+     - 8PSK
+     - 16-QAM
+     - BFSK
+     - ASK
+   * - 0.2
+     - 17 of 48
+     - 24 of 48
+     - 28 of 48
+     - 19 of 48
+     - 15 of 48
+     - 0 of 144
+   * - 0.35
+     - 45 of 48
+     - 48 of 48
+     - 48 of 48
+     - 47 of 48
+     - 39 of 48
+     - 2 of 144
+   * - 0.5
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 48 of 48
+     - 15 of 144
+
+The grid's 1 MBd lies at 15.75 bins, below the 16 bins from which the peak
+search's test finds the line at roll-off 0.2 (Accumulator and peak search,
+Peak search), and its dwells are 64 frames. The line position test's
+carriers give 30 to 36 of 36 at roll-off 0.2 (Accumulator and peak search,
+Symbol-rate line).
 
 BFSK symbol rate
 ~~~~~~~~~~~~~~~~
@@ -189,8 +233,9 @@ oscillators add with their phases free, so the envelope dips once per tone
 change, and \|x\|^2 gets a line at Rs (and lines at the tone spacing and its
 distance from Rs). The BFSK symbol rate comes from that line: at roll-off 0.5
 it was the \|x\|^2 line 1 in 47 of 48 runs, at 0.35 in 16 of 48 and at 0.2 in
-none. The tone spacing is seen in the x^2 dwell, whose line 1 is one of the
-two tones at 2 f0 -/+ h Rs. A continuous-phase FSK carrier (the reference's
+none. From release 1.2 the record's bin lies on it in 48, 39 and 15 of those
+48 runs at roll-off 0.5, 0.35 and 0.2. The tone spacing is seen in the x^2
+dwell, whose line 1 is one of the two tones at 2 f0 -/+ h Rs. A continuous-phase FSK carrier (the reference's
 variable-oscillator method, "Digital Modulation Techniques on FPGA" 3.1.2,
 Figure 3.5) has no envelope dip, and its symbol rate is not seen by any of the
 three dwells.
@@ -199,7 +244,9 @@ Reference model
 ~~~~~~~~~~~~~~~
 
 The model implements the arithmetic of the front end, lane and accumulator
-sections exactly. Its interface, documented at the top of the package, is:
+sections exactly. ``model/`` holds release 1.1's model, and release 1.2's is
+that package with ``eco/rate/model.patch`` applied to a copy under
+``build/rate/src/``. Its interface, documented at the top of the package, is:
 
 .. list-table::
    :header-rows: 1
@@ -216,11 +263,14 @@ sections exactly. Its interface, documented at the top of the package, is:
      - the sums of a dwell with ACC_SHIFT and saturation, and the peak
        stream words of one carrier or of the slice in stream order
    * - ``peak_words(sums, mode, words)``
-     - the peak search of one carrier
+     - the peak search of one carrier; from release 1.2 index 0 [31:24] holds
+       the bin of the symbol-rate line in MODE_ENV
    * - ``result_words(env, square, quad, gain)``
      - result table words 0 to 6 after a census
    * - ``classify(words, acc_shift, thresholds, class, bin)``
-     - the classifier's class and coarse symbol-rate bin
+     - the classifier's class and coarse symbol-rate bin, the latter from
+       result word 1 [31:24] at release 1.1 and from word 0 [31:24] from
+       release 1.2
 
 The power estimate takes the mean of \|x\|^2 over one raw frame, truncated to
 an integer with 0 counted as 1, and chooses g so that the leading one of the

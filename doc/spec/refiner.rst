@@ -270,11 +270,25 @@ line 2, and at 0.5 line 1. The tests form the line score at the start bin
 from the dwell's sums, as the peak search scores a line, so that the lock
 figures do not rest on the list.
 
-The default start bin of REFk_CTRL is line 1 of the \|x\|^2 dwell (result
-table word 8n + 1). The sequencer keeps that dwell's line 2 in peak list word
-8n + 6 after the census. When line 1 is not the symbol-rate line, as at
-roll-off 0.2, software takes the start bin from word 8n + 6 (bits [31:24])
-and sets TAP_SHIFT from that word's score by the rule above.
+Release 1.2 changes the default start bin. A write of REFk_CTRL with start
+bin [23:16] = 0 starts the refiner from result table word 8n + 0 [31:24],
+the bin of the symbol-rate line that the peak search marks (Accumulator and
+peak search, Symbol-rate line). That is whichever of the \|x\|^2 dwell's
+line 1 and line 2 has the higher rank. At release 1.1 the default was line 1
+(word 8n + 1), which at roll-off 0.2 is nearly always a maximum of the
+self-noise. Over the carriers of the line position test the default start
+bin now lies within one bin of the line for 30 to 36 of 36 at roll-off 0.2
+and for all 36 at 0.35 and 0.5, at dwells of 64 to 4,096 frames
+(``rate_record_tb``, seeds 1 to 3 at commit 9c86b10). A field of 0 means
+that the dwell found no line, and the refiner then starts from bin 0,
+outside the range above.
+
+Software sets TAP_SHIFT by the rule above from the score of the symbol-rate
+line. That is the score of result word 8n + 1 when its bin equals word
+8n + 0 [31:24], and otherwise the score of peak list word 8n + 6, which the
+sequencer keeps from the \|x\|^2 dwell's line 2 after the census. A start
+bin written in [23:16] takes its score from whichever of the two words holds
+that bin.
 
 Outside that range the default gains are not specified. Below bin 32 at
 roll-off 0.2 the self-noise per bin relative to the line grows as the symbol
