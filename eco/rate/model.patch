@@ -1,5 +1,5 @@
 diff --git a/model/cse_model_pkg.sv b/model/cse_model_pkg.sv
-index db5ee95..04b2a69 100644
+index db5ee95..8613d7b 100644
 --- a/model/cse_model_pkg.sv
 +++ b/model/cse_model_pkg.sv
 @@ -260,7 +260,9 @@ package cse_model_pkg;
@@ -50,7 +50,7 @@ index db5ee95..04b2a69 100644
        class_code = CLASS_PSK8;
      end
 -    rate_bin = (class_code == CLASS_NONE) ? 8'd0 : words[1][31:24];
-+    rate_bin = (class_code == CLASS_NONE) ? 8'd0 : words[0][31:24];
++    rate_bin = words[0][31:24];
    endfunction
  
    function automatic logic [31:0] result_word7(input logic [2:0] class_code, input logic [7:0] rate_bin);
