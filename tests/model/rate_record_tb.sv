@@ -135,11 +135,16 @@ module rate_record_tb;
           // START BIN AND RECORD
           rate_field = words[rate_word][31:24];
           start_bin = rate_field;
-          record_bin = (class_code == CLASS_NONE) ? 8'd0 : rate_field;
-          if (rate_word == 0 && record_bin != rate_bin) begin
+          record_bin = rate_bin;
+          if (rate_word == 0 && rate_bin != rate_field) begin
             $error("rolloff %0.2f carrier %0d, %0d frames: classifier rate bin %0d, result word 0 gives %0d",
-                   rolloffs[r], n, lengths[d], rate_bin, record_bin);
+                   rolloffs[r], n, lengths[d], rate_bin, rate_field);
             failures++;
+          end
+
+          // Release 1.1 wrote line 1's bin, and 0 for class none.
+          if (rate_word != 0) begin
+            record_bin = (class_code == CLASS_NONE) ? 8'd0 : rate_field;
           end
 
           // RATE FIELD OF THE BIN-0 WORDS
