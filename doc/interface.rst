@@ -195,8 +195,9 @@ driven from a flop.
    * - ``pk_index``
      - out
      - 3
-     - 0 bin-0 power, 1 line of highest score, 2 to 4 further lines by
-       falling rank, 5 status
+     - 0 bin-0 power (from release 1.2 with the symbol-rate bin, see Peak
+       words), 1 line of highest score, 2 to 4 further lines by falling
+       rank, 5 status
    * - ``pk_data``
      - out
      - 32
@@ -467,12 +468,26 @@ REFk_CTRL.
   REF1 tag, REF0 enable and REF0 slice = s, REF0 tag} and TAP_SHIFT = REF1
   tap shift at [11:8] and REF0 tap shift at [3:0]. The write then restarts
   refiner k from its start bin: the written [23:16], or when that is 0 the
-  bin of the carrier's \|x\|^2 line 1 in the result table (word 8n + 1, bits
-  [31:24]). The transfer ends OKAY after the slice writes have been issued.
+  carrier's symbol-rate bin in the result table (word 8n + 0, bits [31:24]).
+  The transfer ends OKAY after the slice writes have been issued.
+
+  Changed in release 1.2: the start bin for a written 0 is read from result
+  word 8n + 0 [31:24]. Release 1.1 reads the bin of the \|x\|^2 line 1
+  from result word 8n + 1 [31:24]. A written start bin other than 0 is used
+  as it stands in both releases.
+
   The tap shift field [27:24] carries the line-to-DC scaling of the tap and is
-  set by software from the score of the line it starts from. To start from
-  the \|x\|^2 dwell's line 2, software writes the bin of peak list word
-  8n + 6 (bits [31:24]) into [23:16].
+  set by software from the score of the line it starts from.
+
+  Changed in release 1.2: the default start is the symbol-rate line, and
+  software finds its score in one of two words. When result word 8n + 1
+  [31:24] (the bin of line 1) equals result word 8n + 0 [31:24], the score is
+  result word 8n + 1 [23:0]. Otherwise the symbol-rate line is the \|x\|^2
+  dwell's line 2, and the score is peak list word 8n + 6 [23:0], whose bin
+  [31:24] then equals result word 8n + 0 [31:24]. At release 1.1 the default
+  start is line 1, whose score is result word 8n + 1 [23:0]. In both
+  releases software can start from the \|x\|^2 dwell's line 2 by writing
+  the bin of peak list word 8n + 6 [31:24] into [23:16].
 
 REFk_FREQ, REFk_STATUS.
   Read live from refiner k.
@@ -599,7 +614,8 @@ else e = msb_index(v) - 17 and m = v >> e (truncated). The field is
    * - Index
      - Word
    * - 0
-     - [31:24] 0, [23:0] FLOAT24(P[0])
+     - [31:24] symbol-rate bin in MODE 0 and 0 in MODE 1 and 2 (changed in
+       release 1.2, 0 in every mode at release 1.1), [23:0] FLOAT24(P[0])
    * - 1 to 4
      - [31:24] bin k, [23:0] FLOAT24(P[k] + max(P[k-1], P[k+1])), bins
        modulo 256; a missing line is the word 0
@@ -613,6 +629,17 @@ score less P[k-2] + P[k+2], and in MODE 1 and 2 it is the score, so there the
 four lines come by falling score. Of two equal scores or ranks the lower bin
 comes first. The rank itself is not sent. The specification gives the
 candidates and the rank (Accumulator and peak search, Peak search).
+
+Changed in release 1.2: in MODE 0, and in MODE 3, which the slice treats as
+MODE 0, index 0 [31:24] is the symbol-rate bin. It is the bin of index 1
+or of index 2, whichever of the two lines has the higher rank (line 1's
+rank is formed as that of the others), and of equal ranks the lower bin
+(the order the list itself uses). Where index 2 is the
+word 0 it is the bin of index 1, and where the carrier has no line it is 0.
+A line bin in MODE 0 is 2 to 127, so 0 never names a line. In MODE 1 and 2
+[31:24] is 0. At release 1.1 index 0 [31:24] is 0 in every mode. Index 0
+[23:0], indices 1 to 5 and the word 0 of a carrier with no frame are the
+same in both releases.
 
 A slice sends its words in order: carrier 0 indices 0 to 5, then carrier 1, up
 to carrier 7 index 5 with ``pk_last``. A carrier with no frame sends index 0
@@ -633,7 +660,8 @@ Both are 256 x 32 single-port memories in the ``clk`` domain. Carrier n
      - Content
    * - 0
      - sequencer, \|x\|^2 dwell
-     - peak word index 0 of the \|x\|^2 dwell (bin-0 power)
+     - peak word index 0 of the \|x\|^2 dwell: [31:24] symbol-rate bin
+       (changed in release 1.2, 0 at release 1.1), [23:0] bin-0 power
    * - 1
      - sequencer, \|x\|^2 dwell
      - peak word index 1 of the \|x\|^2 dwell (line 1)
@@ -656,7 +684,9 @@ Both are 256 x 32 single-port memories in the ``clk`` domain. Carrier n
        gain exponent after the census's ESTIMATE, other bits 0
    * - 7
      - classifier
-     - [2:0] class, [15:8] coarse symbol-rate bin, other bits 0
+     - [2:0] class, [15:8] coarse symbol-rate bin, other bits 0. The bin is
+       0 for class 0 and else word 0 [31:24]. Changed in release 1.2, since
+       release 1.1 takes word 1 [31:24], the bin of line 1.
 
 Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
 
@@ -668,7 +698,7 @@ Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
      - Content
    * - 0 to 5
      - peak word index k of carrier n's latest dwell (after a census, the x^4
-       dwell)
+       dwell, so word 0 [31:24] is 0 in both releases)
    * - 6
      - peak word index 2 of the \|x\|^2 dwell (its highest-ranked line other
        than line 1), written by the sequencer in the \|x\|^2 dwell
@@ -677,9 +707,13 @@ Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
 
 Word 6 keeps the \|x\|^2 dwell's line 2 after the census, since no later
 dwell writes it. At small roll-off line 1 is nearly always a maximum of the
-self-noise hump, and the symbol-rate line is then line 2. Software takes
-the refiner's start bin and the tap shift from word 6 when line 1 is not the
-symbol-rate line (see REFk_CTRL).
+self-noise hump, and the symbol-rate line is then line 2. From release 1.2
+the symbol-rate bin of the \|x\|^2 dwell stays in result word 8n + 0
+[31:24], and the top starts a refiner from it. Software then reads word 6
+only for the score behind the tap shift, when that bin is not line 1's (see
+REFk_CTRL). At
+release 1.1 software takes both the start bin and the tap shift from word 6
+when line 1 is not the symbol-rate line.
 
 After a core reset the top writes zero to every word of both memories in the
 first 256 ``clk`` cycles after release. The sequencer, the classifier, the
@@ -744,7 +778,9 @@ two beats of 64 bits:
      - class (result word 7 [2:0])
    * - 0
      - [47:40]
-     - coarse symbol-rate bin (result word 7 [15:8])
+     - coarse symbol-rate bin (result word 7 [15:8]). From release 1.2 it
+       is the bin of result word 0 [31:24], the higher-ranked of the
+       \|x\|^2 dwell's lines 1 and 2, and at release 1.1 the bin of line 1.
    * - 0
      - [39:36]
      - gain exponent (result word 6 [19:16])
