@@ -1,25 +1,21 @@
 diff --git a/rtl/slice/peak_search.sv b/rtl/slice/peak_search.sv
-index 7080087..25d1244 100644
+index 7080087..f55e781 100644
 --- a/rtl/slice/peak_search.sv
 +++ b/rtl/slice/peak_search.sv
-@@ -372,6 +372,32 @@ module peak_search (
+@@ -372,6 +372,28 @@ module peak_search (
      .word(select_float)
    );
  
 +  // SYMBOL-RATE LINE
 +  // In MODE_ENV index 0 carries the bin of whichever of lines 1 and 2 has the
 +  // higher rank, the lower bin on equal ranks as the list orders them. The
-+  // rule is this one comparison of the list's entries 0 and 1.
-+  // The comparison is registered because its 42 bits would otherwise lie in
-+  // series with the word selection. The list stands still from at least two
-+  // cycles before index 0 is formed until the carrier's status word is loaded.
++  // rule is this one comparison of the list's entries 0 and 1. It adds no
++  // register, so that the change reaches the layout as logic alone.
 +  logic       rate_second;
 +  logic       rate_present;
 +  logic [7:0] rate_bin;
 +
-+  always_ff @(posedge clk) begin
-+    rate_second <= {entry[1][74:41], entry[1][7:0]} > {entry[0][74:41], entry[0][7:0]};
-+  end
++  assign rate_second = {entry[1][74:41], entry[1][7:0]} > {entry[0][74:41], entry[0][7:0]};
 +
 +  assign rate_present = env_mode && (entry[0][40:8] != 33'd0);
 +
@@ -35,7 +31,7 @@ index 7080087..25d1244 100644
    // An empty line holds key 0, and its word is 0.
    always_comb begin
      out_data = 32'd0;
-@@ -379,7 +405,7 @@ module peak_search (
+@@ -379,7 +401,7 @@ module peak_search (
        out_data = {17'd0, dwell_short, sat[out_carrier], frames_carrier};
      end else if (out_index == 3'd0) begin
        if (has_frames) begin
