@@ -41,7 +41,7 @@ index 7080087..f55e781 100644
      end else if (has_frames && line != 41'd0) begin
        out_data = {~line[7:0], select_float};
 diff --git a/rtl/top/classifier.sv b/rtl/top/classifier.sv
-index 279997d..46b9479 100644
+index 279997d..f113abf 100644
 --- a/rtl/top/classifier.sv
 +++ b/rtl/top/classifier.sv
 @@ -27,7 +27,7 @@ module classifier (
@@ -53,6 +53,15 @@ index 279997d..46b9479 100644
    localparam logic [2:0] WORD_ENVELOPE = 3'd1;  // |x|^2 line 1
    localparam logic [2:0] WORD_SQUARE = 3'd3;    // x^2 line 1
    localparam logic [2:0] WORD_QUAD = 3'd5;      // x^4 line 1
+@@ -187,7 +187,7 @@ module classifier (
+   assign tbl_req = state == REQUEST || state == WRITE;
+   assign tbl_write = state == WRITE;
+   assign tbl_addr = {slice_held, carrier, word};
+-  assign tbl_wdata = (state == WRITE) ? {16'd0, (class_code == CLASS_NONE) ? 8'd0 : rate_bin, 5'd0, class_code} : 32'd0;
++  assign tbl_wdata = (state == WRITE) ? {16'd0, rate_bin, 5'd0, class_code} : 32'd0;
+ 
+   // READ DATA
+   always_ff @(posedge gclk) begin
 @@ -225,11 +225,11 @@ module classifier (
          WORD_DC: begin
            dc_log <= log_value;
