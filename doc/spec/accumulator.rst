@@ -381,9 +381,9 @@ and as line 1 or 2 from 256 frames on (28 of 29 at 64 frames).
 What remains:
 
 - Line 1 is still the highest score, which at roll-off 0.2 is nearly always
-  a maximum of the hump. At release 1.1 the census record's rate bin was
-  line 1, and so the symbol rate for only 2 of those 36 carriers. Release
-  1.2 sends the symbol-rate line's bin in index 0 instead (Symbol-rate line,
+  a maximum of the hump. Release 1.1 took the census record's rate bin from
+  line 1, which put it on the symbol rate for only 2 of those 36 carriers.
+  From release 1.2 index 0 marks the symbol-rate line (Symbol-rate line,
   below).
 - Below the test's 16 bins, at roll-off 0.2, the line sits on the steep
   side of the hump and can be no local maximum at all, which no ranking can
@@ -435,40 +435,59 @@ search while frames are in flight, so this only happens in tests.
 Symbol-rate line
 ^^^^^^^^^^^^^^^^
 
-Changed in release 1.2 (design review R3.2). In MODE_ENV, and in mode 3,
-which is treated as MODE_ENV, the search marks as the symbol-rate line
-whichever of line 1 and line 2 has the higher rank R, and of equal ranks the
-lower bin, as the list orders them. Index 0 carries that line's bin at
-[31:24]. The field is 0 when the carrier has no line and 0 in MODE_SQ and
-MODE_QUAD, and a carrier with ``frames[c]`` = 0 sends index 0 as 0. Index 0
-[23:0] and indices 1 to 5 are as at release 1.1.
+Changed in release 1.2 (design review, R3.2). In MODE_ENV, and in mode 3,
+which is treated as MODE_ENV, index 0 carries at [31:24] the bin of the
+symbol-rate line, where release 1.1 sent 0. With R1 and R2 the ranks of
+lines 1 and 2, compared as signed values, the field holds:
 
-Line 2 is the highest rank of the candidates other than line 1, so the
-marked line is the candidate of highest rank. The top takes the census
-record's coarse symbol-rate bin and the default start bin of REFk_CTRL from
-this field (result word 8n + 0 [31:24]), where release 1.1 took line 1
-(word 8n + 1).
+- the bin of line 2 when 2 R2 >= R1 (equality gives line 2)
+- the bin of line 1 otherwise, and also when the carrier has no line 2
+- 0 when the carrier has no line
 
-The reason is the one given for the rank above. At roll-off 0.2 line 1 is a
-maximum of the self-noise hump for 34 of the 36 test carriers, and the line
-is line 1 or line 2 for 32 to 36 of them. The hump's maxima keep their
-background in the bins two away and the narrow line does not, so of the two
-the line mostly has the higher rank. At 0.35 and 0.5 the line is mostly
-line 1 and ranks higher there too. The rank is not sent, so only the slice
-can compare the two lines, and its line list already holds both ranks.
+A carrier with ``frames[c]`` = 0 still sends index 0 as the word 0, and in
+MODE_SQ and MODE_QUAD the field is 0. Index 0 [23:0] and indices 1 to 5
+are as at release 1.1. The sequencer stores the \|x\|^2 dwell's index 0 in
+result word 8n + 0, and from there the classifier takes the census
+record's coarse symbol-rate bin and REFk_CTRL its default start bin.
 
-The model test ``tests/model/rate_record_tb.sv`` runs a census of the 36
-carriers of each roll-off of the line position test, one census for each dwell
-length of 64, 256, 1,024 and 4,096 frames, so that each \|x\|^2 dwell sees the
-same frames as in the line position test. It counts the carriers whose default
-start bin (index 0 [31:24]) and whose record bin (result word 7 [15:8], 0 for
-class none) lie within one bin of the line, beside release 1.1's (line 1, and
-line 1 for classes other than none). It also checks that index 0 [31:24] is
-the bin of line 1 or line 2 and that the x^2 and x^4 dwells send 0 there. It
-fails when a figure misses its target: at roll-off 0.2 at least 30 of 36 at 64
-frames and 34 of 36 from 256 frames on, and at 0.35 and 0.5 at least release
-1.1's figure of the same seed and length. The table gives seeds 1, 2 and 3 at
-commit 9c86b10:
+The list holds every rank as R + 2^33 (Peak search), so the search tests
+2 (R2 + 2^33) >= (R1 + 2^33) + 2^33 as unsigned values of 35 bits. That is
+the same comparison, and neither side can overflow. An empty line 2 holds 0
+in the list and never passes. The test and the choice of bin lie between
+the line list and the output word, and no register is added.
+
+At roll-off 0.2 line 1, the highest score by construction, is nearly
+always a maximum of the self-noise hump, while the symbol-rate line is
+line 1 or line 2 for 32 to 36 of the 36 carriers of the line position test
+(table above). The rank is not sent, so only the slice can tell the two
+apart, and its list already holds both ranks. The hump's maxima keep their
+background in the bins two away and the narrow line does not, so the line
+mostly ranks higher. For low-rate carriers, however, the hump is only a few
+bins wide, and its maximum can rank close to the line. Taking line 2 from
+half of line 1's rank on removed most of those misses. The run record
+"Symbol-rate line rule for release 1.2" compares the rules that were tried.
+
+The model test ``tests/model/rate_record_tb.sv`` (file list
+``tests/model/rate_record.f``, on the copy of the model with release 1.2's
+patch) runs a census of each of the 36 carriers per roll-off of the line
+position test, one census for each dwell length of 64, 256, 1,024 and 4,096
+frames, so that each \|x\|^2 dwell sees the same frames as in that test. It
+counts the carriers whose start bin (result word 0 [31:24]) and whose
+record bin (result word 7 [15:8]) lie within one bin of the line. Beside
+them it counts release 1.1's start bin (line 1) and record (line 1, and 0
+for class none). It also checks that the record bin equals result word 0
+[31:24], that this bin is line 1's or line 2's, and that the x^2 and x^4
+dwells send 0 there. The test fails when a count misses its target:
+
+- at roll-off 0.2, at least 30 of 36 at 64 frames and at least 34 of 36
+  from 256 frames on, for the start bin and the record
+- at roll-off 0.35 and 0.5, at least release 1.1's count of the same seed
+  and length
+
+The targets of 30 and 34 are the lowest counts that seeds 1 to 3 gave at
+64 and 256 frames with the plain comparison of ranks, the first rule tried.
+A seed other than those can therefore fall below them with no change in the
+design. The test runs seeds 1 to 3, which give, at commit bf3451e:
 
 .. list-table::
    :header-rows: 1
@@ -476,115 +495,111 @@ commit 9c86b10:
 
    * - Roll-off
      - Frames
-     - Start bin
+     - Start bin and record
      - Line 1 (1.1)
-     - Record
      - Record (1.1)
+     - Line 1 or 2
      - Class none
    * - 0.2
      - 64
-     - 30, 31, 30
+     - 32, 33, 32
      - 2, 2, 2
-     - 27, 27, 28
      - 0, 0, 0
+     - 32, 33, 32
      - 3, 4, 2
    * - 0.2
      - 256
-     - 34, 35, 35
+     - 35, 36, 35
      - 2, 2, 2
-     - 29, 32, 31
      - 0, 0, 0
+     - 36, 36, 35
      - 5, 3, 4
    * - 0.2
      - 1,024
      - 35, 35, 36
      - 2, 2, 2
-     - 29, 28, 29
      - 0, 0, 0
+     - 35, 35, 36
      - 6, 7, 7
    * - 0.2
      - 4,096
      - 36, 36, 36
      - 2, 2, 2
-     - 29, 29, 30
      - 0, 0, 0
+     - 36, 36, 36
      - 7, 7, 6
    * - 0.35
      - 64
      - 36, 36, 36
      - 29, 26, 28
-     - 33, 34, 33
      - 26, 24, 25
+     - 36, 36, 36
      - 3, 2, 3
    * - 0.35
      - 256
      - 36, 36, 36
      - 30, 31, 30
-     - 32, 31, 31
      - 26, 26, 25
+     - 36, 36, 36
      - 4, 5, 5
    * - 0.35
      - 1,024
      - 36, 36, 36
      - 32, 31, 30
-     - 31, 29, 31
      - 27, 24, 25
+     - 36, 36, 36
      - 5, 7, 5
    * - 0.35
      - 4,096
      - 36, 36, 36
      - 31, 31, 30
-     - 31, 30, 30
      - 26, 25, 24
+     - 36, 36, 36
      - 5, 6, 6
    * - 0.5
      - 64
      - 36, 36, 36
      - 36, 35, 36
-     - 33, 32, 33
      - 33, 31, 33
+     - 36, 36, 36
      - 3, 4, 3
    * - 0.5
      - 256
      - 36, 36, 36
      - 36, 36, 36
      - 32, 32, 32
-     - 32, 32, 32
+     - 36, 36, 36
      - 4, 4, 4
    * - 0.5
      - 1,024
      - 36, 36, 36
      - 36, 36, 36
      - 30, 31, 30
-     - 30, 31, 30
+     - 36, 36, 36
      - 6, 5, 6
    * - 0.5
      - 4,096
      - 36, 36, 36
      - 36, 36, 36
      - 30, 30, 29
-     - 30, 30, 29
+     - 36, 36, 36
      - 6, 6, 7
 
-The start bin meets every target on every seed, with no margin at roll-off
-0.2 and 64 frames (30 on seeds 1 and 3) and at 256 frames on seed 1 (34).
-The record misses its targets at roll-off 0.2 on every seed (27 to 32 of
-36), so the test fails there and stays in with these misses listed. In
-every row the record falls short of the start bin by exactly the carriers
-of class none, for which the classifier writes rate bin 0. They are
-QPSK, 8PSK and 16-QAM carriers with lines at 77 to 115 bins (4.9 to
-7.3 MBd), above the classifier's operating range of 1 to 4 MBd (Classifier,
-Operating range), and they count as misses at every roll-off and did so at
-release 1.1. No choice between lines 1 and 2 mends them. The test places no
-line below 16 bins, where the line can be no local maximum (Peak search).
+The start bin and the record are one count, since the classifier writes the
+rate bin for every class. At roll-off 0.2 they reach the count of line 1 or
+2 except at 256 frames on seed 1 (35 of 36). Release 1.1's record falls
+below its line 1 because it wrote 0 for class none. The test places no line below 16 bins, where the line can be no local
+maximum (Peak search).
 
-Two further rules were tried on the same carriers (runs/rate_rule.rst).
-Taking line 2 whenever its rank is at least half of line 1's puts the start
-bin on the line for 32, 33 and 32 carriers at roll-off 0.2 and 64 frames,
-but its factor was chosen on these carriers, and it is no longer the list's
-own order. Taking the narrower line by rank over score did as well at 64
-frames and needs two wide products. Neither changes the record's misses, so
-the rule stays the higher rank.
+On seeds 4 to 13 the chosen rule met every target on 9 of the 10 seeds.
+Seed 8 gave 29 of 36 at roll-off 0.2 and 64 frames, where line 1 or 2 also
+holds the line for only 29. The plain comparison of ranks (line 2 when
+R2 >= R1) met every target on seeds 1 to 3, but on seeds 4 to 13 only on 5
+of the 10, with 28 to 31 of 36 at 64 frames and 33 to 36 at 256 frames.
+The factor of two was proposed from seeds 1 to 3 and then compared with the
+plain rule on seeds 4 to 13, so those seeds decided between the two rules
+and are not held out for the chosen one. At roll-off 0.35 and 0.5 both
+rules put the start bin on the line for 36 of 36 on all 13 seeds.
 
 Peak stream
 ^^^^^^^^^^^

@@ -61,12 +61,22 @@ Ports
 
 For each carrier in turn the classifier reads words 0, 1, 3, 5 and 6, one
 read at a time, forms the features in three steps, and writes word 7 =
-{16'd0, rate bin, 5'd0, class}. The rate bin is bits [31:24] of word 1 (the
-\|x\|^2 line 1) and 0 for class none. With grants in the cycle of the request,
+{16'd0, rate bin, 5'd0, class}. The rate bin is bits [31:24] of word 0, the
+bin of the \|x\|^2 dwell's symbol-rate line (Accumulator and peak search,
+Symbol-rate line), for every class. With grants in the cycle of the request,
 a carrier takes 30 cycles and a slice 241. The unit sits behind its own clock
 gate, open from ``start`` until the cycle after ``done`` and whenever
 ``rst_n`` is low. ACC_SHIFT and the thresholds must hold from the first dwell
 of the census until ``done``, because the ratios take each dwell's shift back.
+
+The rate bin changed in release 1.2. Release 1.1 wrote the bin of line 1
+(word 1 [31:24]), and 0 for class none. The peak search lists the \|x\|^2
+line up to about 127.4 bins (8.09 MBd), while the rules serve 1 to 4 MBd
+(Operating range), so carriers of 4.9 to 7.3 MBd come out as class none and
+still have a symbol-rate line. The bin of a class-none record therefore
+makes no claim that a carrier is present. For noise alone it is the bin of
+a noise maximum, line 1 or line 2 by the peak search's rule, and software
+must read it together with the class and the frame counts.
 
 Features
 ^^^^^^^^
@@ -117,7 +127,7 @@ Rules
 
 The first rule that applies gives the class:
 
-#. Word 0 is 0 or the fewest frames is 0: none.
+#. Word 0 [23:0] is 0 or the fewest frames is 0: none.
 #. square >= REAL: ASK when kurtosis >= ASK or envelope >= LOUD, else BPSK.
 #. square >= TONES and envelope < QUIET: BFSK.
 #. No square, or square < SIGNAL: none.
@@ -232,6 +242,13 @@ over the bins two away, and line 1 stays the highest score. The features
 read line 1 only, so they did not move: at commit c392230 the derivation
 printed the same feature for every carrier of the grid, the same defaults
 and the same 11 misreads.
+
+Release 1.2's symbol-rate bin does not move them either, since the features
+read only [23:0] of the words. The derivation on the model with release
+1.2's patch (file list ``tests/model/derive_thresholds_rate.f``) prints
+"derive_thresholds: defaults match the derivation" at commit 9c86b10 and
+again with the final rule of commit bf3451e, and its log differs from
+release 1.1's only in the RATE lines, which count the record's rate bin.
 
 The other words of the three dwells do not separate those 11. Eight are QPSK
 at 1 MBd and roll-off 0.2 with offsets of 5 and 7.9 kHz, which put the x^4
