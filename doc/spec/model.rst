@@ -179,11 +179,12 @@ spectrum always outweighs the Rs line. At roll-off 0.2 the line is about
 class. At release 1.1 the coarse symbol-rate bin that the classifier writes
 was the \|x\|^2 line 1, so it marked Rs only where this table says so.
 
-From release 1.2 the classifier writes the bin of the symbol-rate line that
-the peak search marks in the \|x\|^2 dwell's index 0 (whichever of lines 1
-and 2 has the higher rank), and 0 for class none. Over the same grid, in the
-threshold derivation run on the patched model at commit 9c86b10, that bin
-fell within one bin of Rs in these shares:
+From release 1.2 the classifier writes, for every class, the bin of the
+symbol-rate line that the peak search marks in the \|x\|^2 dwell's index 0:
+line 2 where twice its rank is at least line 1's, and line 1 otherwise.
+Over the same grid, in the threshold derivation on the model with release
+1.2's patch at commit bf3451e, that bin fell within one bin of Rs in these
+shares of runs:
 
 .. list-table::
    :header-rows: 1
@@ -196,18 +197,18 @@ fell within one bin of Rs in these shares:
      - BFSK
      - ASK
    * - 0.2
-     - 17 of 48
-     - 24 of 48
-     - 28 of 48
-     - 19 of 48
+     - 21 of 48
+     - 29 of 48
+     - 34 of 48
+     - 21 of 48
      - 15 of 48
      - 0 of 144
    * - 0.35
-     - 45 of 48
+     - 46 of 48
      - 48 of 48
      - 48 of 48
-     - 47 of 48
-     - 39 of 48
+     - 48 of 48
+     - 46 of 48
      - 2 of 144
    * - 0.5
      - 48 of 48
@@ -215,13 +216,13 @@ fell within one bin of Rs in these shares:
      - 48 of 48
      - 48 of 48
      - 48 of 48
-     - 15 of 144
+     - 19 of 144
 
 The grid's 1 MBd lies at 15.75 bins, below the 16 bins from which the peak
 search's test finds the line at roll-off 0.2 (Accumulator and peak search,
 Peak search), and its dwells are 64 frames. The line position test's
-carriers give 30 to 36 of 36 at roll-off 0.2 (Accumulator and peak search,
-Symbol-rate line).
+carriers give 32 to 36 of 36 at roll-off 0.2 and 36 of 36 at 0.35 and 0.5
+(Accumulator and peak search, Symbol-rate line).
 
 BFSK symbol rate
 ~~~~~~~~~~~~~~~~
@@ -233,9 +234,10 @@ oscillators add with their phases free, so the envelope dips once per tone
 change, and \|x\|^2 gets a line at Rs (and lines at the tone spacing and its
 distance from Rs). The BFSK symbol rate comes from that line: at roll-off 0.5
 it was the \|x\|^2 line 1 in 47 of 48 runs, at 0.35 in 16 of 48 and at 0.2 in
-none. From release 1.2 the record's bin lies on it in 48, 39 and 15 of those
+none. From release 1.2 the record's bin lies on it in 48, 46 and 15 of those
 48 runs at roll-off 0.5, 0.35 and 0.2. The tone spacing is seen in the x^2
-dwell, whose line 1 is one of the two tones at 2 f0 -/+ h Rs. A continuous-phase FSK carrier (the reference's
+dwell, whose line 1 is one of the two tones at 2 f0 -/+ h Rs. A
+continuous-phase FSK carrier (the reference's
 variable-oscillator method, "Digital Modulation Techniques on FPGA" 3.1.2,
 Figure 3.5) has no envelope dip, and its symbol rate is not seen by any of the
 three dwells.
@@ -269,8 +271,8 @@ that package with ``eco/rate/model.patch`` applied to a copy under
      - result table words 0 to 6 after a census
    * - ``classify(words, acc_shift, thresholds, class, bin)``
      - the classifier's class and coarse symbol-rate bin, the latter from
-       result word 1 [31:24] at release 1.1 and from word 0 [31:24] from
-       release 1.2
+       result word 1 [31:24] and 0 for class none at release 1.1, and from
+       word 0 [31:24] for every class from release 1.2
 
 The power estimate takes the mean of \|x\|^2 over one raw frame, truncated to
 an integer with 0 counted as 1, and chooses g so that the leading one of the
