@@ -468,26 +468,27 @@ REFk_CTRL.
   REF1 tag, REF0 enable and REF0 slice = s, REF0 tag} and TAP_SHIFT = REF1
   tap shift at [11:8] and REF0 tap shift at [3:0]. The write then restarts
   refiner k from its start bin: the written [23:16], or when that is 0 the
-  carrier's symbol-rate bin in the result table (word 8n + 0, bits [31:24]).
-  The transfer ends OKAY after the slice writes have been issued.
+  carrier's symbol-rate bin, result word 8n + 0 [31:24] as it stands at the
+  grant of the top's read of the result table (see Arbitration). A start
+  bin of 0 there (no line, no frame or no census) starts the refiner from
+  bin 0. The transfer ends OKAY after the slice writes have been issued.
 
   Changed in release 1.2: the start bin for a written 0 is read from result
-  word 8n + 0 [31:24]. Release 1.1 reads the bin of the \|x\|^2 line 1
-  from result word 8n + 1 [31:24]. A written start bin other than 0 is used
-  as it stands in both releases.
+  word 8n + 0 [31:24]. Release 1.1 reads result word 8n + 1 [31:24], the
+  bin of the \|x\|^2 dwell's line 1. A written start bin other than 0 is
+  used as it stands in both releases.
 
   The tap shift field [27:24] carries the line-to-DC scaling of the tap and is
-  set by software from the score of the line it starts from.
-
-  Changed in release 1.2: the default start is the symbol-rate line, and
-  software finds its score in one of two words. When result word 8n + 1
-  [31:24] (the bin of line 1) equals result word 8n + 0 [31:24], the score is
-  result word 8n + 1 [23:0]. Otherwise the symbol-rate line is the \|x\|^2
-  dwell's line 2, and the score is peak list word 8n + 6 [23:0], whose bin
-  [31:24] then equals result word 8n + 0 [31:24]. At release 1.1 the default
-  start is line 1, whose score is result word 8n + 1 [23:0]. In both
-  releases software can start from the \|x\|^2 dwell's line 2 by writing
-  the bin of peak list word 8n + 6 [31:24] into [23:16].
+  set by software from the score of the line it starts from. For the
+  symbol-rate line that score is result word 8n + 1 [23:0] when result word
+  8n + 1 [31:24] equals result word 8n + 0 [31:24], and otherwise peak list
+  word 8n + 6 [23:0], the \|x\|^2 dwell's line 2 (changed in release 1.2,
+  where release 1.1's default start is line 1 with the score of result word
+  8n + 1). The sequencer rewrites result words 8n + 0 and 8n + 1 and peak
+  list word 8n + 6 in the \|x\|^2 dwell of every later census of the slice.
+  Software that sets TAP_SHIFT from a line's score should therefore write
+  that line's bin into [23:16] in the same write, as at release 1.1, so that
+  the start bin and the tap shift come from one census.
 
 REFk_FREQ, REFk_STATUS.
   Read live from refiner k.
@@ -614,8 +615,9 @@ else e = msb_index(v) - 17 and m = v >> e (truncated). The field is
    * - Index
      - Word
    * - 0
-     - [31:24] symbol-rate bin in MODE 0 and 0 in MODE 1 and 2 (changed in
-       release 1.2, 0 in every mode at release 1.1), [23:0] FLOAT24(P[0])
+     - [31:24] symbol-rate bin in MODE 0 and 3, 0 in MODE 1 and 2 (changed
+       in release 1.2, 0 in every mode at release 1.1), [23:0]
+       FLOAT24(P[0])
    * - 1 to 4
      - [31:24] bin k, [23:0] FLOAT24(P[k] + max(P[k-1], P[k+1])), bins
        modulo 256; a missing line is the word 0
@@ -631,15 +633,20 @@ comes first. The rank itself is not sent. The specification gives the
 candidates and the rank (Accumulator and peak search, Peak search).
 
 Changed in release 1.2: in MODE 0, and in MODE 3, which the slice treats as
-MODE 0, index 0 [31:24] is the symbol-rate bin. It is the bin of index 1
-or of index 2, whichever of the two lines has the higher rank (line 1's
-rank is formed as that of the others), and of equal ranks the lower bin
-(the order the list itself uses). Where index 2 is the
-word 0 it is the bin of index 1, and where the carrier has no line it is 0.
+MODE 0, index 0 [31:24] is the symbol-rate bin. With R1 and R2 the ranks of
+the lines sent as index 1 and index 2, signed values formed as the
+specification gives them (line 1's too, although line 1 is chosen by
+score), it is:
+
+- the bin of index 2 when index 2 is not the word 0 and 2 R2 >= R1
+  (equality gives index 2)
+- the bin of index 1 otherwise, also when index 2 is the word 0
+- 0 when index 1 is the word 0, so the carrier has no line
+
 A line bin in MODE 0 is 2 to 127, so 0 never names a line. In MODE 1 and 2
-[31:24] is 0. At release 1.1 index 0 [31:24] is 0 in every mode. Index 0
-[23:0], indices 1 to 5 and the word 0 of a carrier with no frame are the
-same in both releases.
+[31:24] is 0, and a carrier with no frame sends index 0 as the word 0 in
+every mode. At release 1.1 index 0 [31:24] is 0 in every mode. Index 0
+[23:0] and indices 1 to 5 are the same in both releases.
 
 A slice sends its words in order: carrier 0 indices 0 to 5, then carrier 1, up
 to carrier 7 index 5 with ``pk_last``. A carrier with no frame sends index 0
@@ -685,10 +692,18 @@ Both are 256 x 32 single-port memories in the ``clk`` domain. Carrier n
    * - 7
      - classifier
      - [2:0] class, [15:8] coarse symbol-rate bin, other bits 0. The bin is
-       0 for class 0 and else word 0 [31:24]. Changed in release 1.2, since
-       release 1.1 takes word 1 [31:24], the bin of line 1.
+       word 8n + 0 [31:24] for every class, class 0 included (changed in
+       release 1.2, where release 1.1 writes word 8n + 1 [31:24], the bin
+       of line 1, and 0 for class 0).
 
 Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
+
+The classifier serves 1 to 4 MBd, while the peak search lists the
+\|x\|^2 line up to about 8.09 MBd, so a carrier of 4.9 to 7.3 MBd can be
+class 0 and still have its symbol-rate line in word 7. The bin of a class 0
+record makes no claim that a carrier is present. For noise alone it is the
+bin of a noise maximum. Software must read it together with the class and
+the frame counts.
 
 .. list-table:: Peak list, word 8n + k
    :header-rows: 1
@@ -697,8 +712,10 @@ Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
    * - k
      - Content
    * - 0 to 5
-     - peak word index k of carrier n's latest dwell (after a census, the x^4
-       dwell, so word 0 [31:24] is 0 in both releases)
+     - peak word index k of carrier n's latest dwell. After a census that
+       is the x^4 dwell, and word 0 [31:24] is 0. From release 1.2 word 0
+       [31:24] holds the symbol-rate bin from the \|x\|^2 dwell's words
+       until the x^2 dwell's words replace them.
    * - 6
      - peak word index 2 of the \|x\|^2 dwell (its highest-ranked line other
        than line 1), written by the sequencer in the \|x\|^2 dwell
@@ -708,10 +725,8 @@ Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
 Word 6 keeps the \|x\|^2 dwell's line 2 after the census, since no later
 dwell writes it. At small roll-off line 1 is nearly always a maximum of the
 self-noise hump, and the symbol-rate line is then line 2. From release 1.2
-the symbol-rate bin of the \|x\|^2 dwell stays in result word 8n + 0
-[31:24], and the top starts a refiner from it. Software then reads word 6
-only for the score behind the tap shift, when that bin is not line 1's (see
-REFk_CTRL). At
+result word 8n + 0 [31:24] names the symbol-rate line, and software reads
+word 6 for its score when that bin is not line 1's (see REFk_CTRL). At
 release 1.1 software takes both the start bin and the tap shift from word 6
 when line 1 is not the symbol-rate line.
 
@@ -778,9 +793,9 @@ two beats of 64 bits:
      - class (result word 7 [2:0])
    * - 0
      - [47:40]
-     - coarse symbol-rate bin (result word 7 [15:8]). From release 1.2 it
-       is the bin of result word 0 [31:24], the higher-ranked of the
-       \|x\|^2 dwell's lines 1 and 2, and at release 1.1 the bin of line 1.
+     - coarse symbol-rate bin (result word 7 [15:8]): result word 8n + 0
+       [31:24] of the census for every class (changed in release 1.2,
+       where release 1.1 sends line 1's bin and 0 for class 0)
    * - 0
      - [39:36]
      - gain exponent (result word 6 [19:16])
@@ -853,6 +868,12 @@ Requests that meet
      - Round-robin per memory. The read returns the word fully before or
        fully after the write of the other client, as granted. The order is
        free.
+   * - REFk_CTRL write with start bin 0 against the sequencer's write of
+       result word 8n + 0 in a later census's \|x\|^2 dwell
+     - Round-robin on the result table. The refiner starts from word
+       8n + 0 [31:24] as it stands at the grant of the top's read, from the
+       earlier census or the later one. The order is free. Software that
+       writes the start bin avoids this (see REFk_CTRL).
    * - two sequencers on one memory
      - Round-robin. Each write lands whole, on the words of its carrier.
    * - AHB slice register access against the sequencer on one ``cfg_`` bus
