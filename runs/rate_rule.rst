@@ -3,279 +3,277 @@ Symbol-rate line rule for release 1.2
 
 Release 1.2 sends the bin of the \|x\|^2 dwell's symbol-rate line in peak
 word index 0 [31:24], and the top takes the census record's coarse
-symbol-rate bin and the default start bin of REFk_CTRL from result word
-8n + 0 [31:24] (design review R3.2). These runs decide which line the slice
-marks. The rule we take is the provisional one: whichever of line 1 and
-line 2 has the higher rank, of equal ranks the lower bin.
+symbol-rate bin (for every class) and the default start bin of REFk_CTRL
+from result word 8n + 0 [31:24] (design review, R3.2). These runs chose
+which of lines 1 and 2 the slice marks. We take line 2 where twice its rank
+is at least line 1's (2 R2 >= R1, signed), and line 1 otherwise.
 
 Runs
 ----
 
-Every run is of the reference model with ``eco/rate/model.patch`` applied to
-a copy, made at commit 9c86b10 from the repository root:
+Every run is of the reference model with release 1.2's patches applied to a
+copy, made from the repository root:
 
 ::
 
     rm -rf build/rate/src && mkdir -p build/rate/src && cp -r rtl model tb tests build/rate/src/
     for p in eco/rate/*.patch; do (cd build/rate/src && patch -p1 < $OLDPWD/$p); done
 
-The test is ``tests/model/rate_record_tb.sv`` with the file list
-``tests/model/rate_record.f``, run by the simulator on one thread, once for
-each of ``+seed=1``, ``+seed=2`` and ``+seed=3`` (250 to 260 s a run). For
-each roll-off it takes the 36 carriers of the line position test
-(``rate_line_tb``) and runs one census per dwell length. It counts the
-carriers whose start bin (result word 0 [31:24]) and whose record bin (word
-7 [15:8], 0 for class none) lie within one bin of the line, and release
-1.1's figures beside them (line 1, and line 1 for classes other than none).
-Its targets are the specification's: at roll-off 0.2 at least 30 of 36 at
-64 frames and 34 from 256 frames on, at 0.35 and 0.5 at least release 1.1's
-figure on the same seed and length.
+The test is ``tests/model/rate_record_tb.sv``, run by the simulator on one
+thread with the file list ``tests/model/rate_record.f`` and ``+seed=N``. No
+make target runs it yet. For each roll-off it takes the 36 carriers of the
+line position test and runs one census per dwell length (64, 256, 1,024 and
+4,096 frames). It counts the carriers whose start bin (result word 0
+[31:24]) and record bin (word 7 [15:8]) lie within one bin of the line,
+beside release 1.1's line 1 and record, and line 1 or 2 as the bound that
+any choice between the two lines can reach. It fails below the
+specification's targets: at roll-off 0.2 at least 30 of 36 at 64 frames
+and 34 from 256 frames on, at 0.35 and 0.5 at least release 1.1's count of
+the same seed and length.
+
+The rules were run on seeds 1 to 13 from two trees:
+
+- R2 >= R1 (line 2 where its rank is higher, of equal ranks the lower bin,
+  which is the list's own order): commit 3d1527f, whose model patch is that
+  of commit ac51d37
+- 2 R2 >= R1: commit bf3451e, which differs from 3d1527f only in that
+  comparison and its comment
+
+A run takes about 260 s. Seeds 1 and 8 of commit bf3451e were run again for
+this record and printed the same tables.
 
 Rules tried
 -----------
 
-The start bin on the line, of 36, at roll-off 0.2 for seeds 1, 2 and 3:
+- Line 1, the highest score, as at release 1.1. At roll-off 0.2 it is
+  nearly always a maximum of the self-noise hump and holds the line for 1
+  to 3 of 36 carriers.
+- The higher rank of lines 1 and 2. Line 2 is the highest rank after
+  line 1, so this marks the candidate of highest rank.
+- Line 2 from half of line 1's rank on. The factor was proposed from
+  seeds 1 to 3 of the rule above. Its 23 misses at roll-off 0.2 there
+  (17 at 64 frames, 4 at 256, 2 at 1,024) were 14 where neither line 1 nor
+  line 2 holds the line, and 9 where one of them does and the rule chose
+  the other. For low-rate carriers the hump is only a few bins wide, so its
+  maximum can rank close to the line. With the factor of two 1 of those 9
+  is left.
+- The narrower of lines 1 and 2 by R / S. Comparing two such ratios needs
+  two products of 34 by 33 bits in the slice. It was tried only in an
+  exploratory model run that was not kept, so we give no figures for it,
+  and it was not taken.
+
+The table gives the start bin on the line, of 36, at roll-off 0.2 for 64,
+256, 1,024 and 4,096 frames. Met says whether the seed met every target of the test. The
+record equals the start bin in every row of every run, since the classifier
+writes the rate bin for every class.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 20 20 8 20 8 20
 
-   * - Rule
-     - 64 frames
-     - 256
-     - 1,024
-     - 4,096
-     - 0.35 and 0.5
-   * - line 1 (release 1.1)
-     - 2, 2, 2
-     - 2, 2, 2
-     - 2, 2, 2
-     - 2, 2, 2
-     - 26 to 32 and 35 to 36
-   * - higher rank of lines 1 and 2 (taken)
-     - 30, 31, 30
-     - 34, 35, 35
-     - 35, 35, 36
-     - 36, 36, 36
-     - 36
-   * - line 2 when 2 R2 >= R1
-     - 32, 33, 32
-     - 35, 36, 35
-     - 35, 35, 36
-     - 36, 36, 36
-     - 36
-   * - the narrower, higher R / S, of lines 1 and 2
-     - 32, 33, 32
-     - 36, 36, 35
-     - 35, 35, 36
-     - 36, 36, 36
-     - 36
-   * - line 1 or line 2 holds the line (bound)
-     - 32, 33, 32
-     - 36, 36, 35
-     - 35, 35, 36
-     - 36, 36, 36
-     - 36
+   * - Seed
+     - Line 1 (release 1.1)
+     - R2 >= R1
+     - Met
+     - 2 R2 >= R1
+     - Met
+     - Line 1 or 2
+   * - 1
+     - 2, 2, 2, 2
+     - 30, 34, 35, 36
+     - yes
+     - 32, 35, 35, 36
+     - yes
+     - 32, 36, 35, 36
+   * - 2
+     - 2, 2, 2, 2
+     - 31, 35, 35, 36
+     - yes
+     - 33, 36, 35, 36
+     - yes
+     - 33, 36, 35, 36
+   * - 3
+     - 2, 2, 2, 2
+     - 30, 35, 36, 36
+     - yes
+     - 32, 35, 36, 36
+     - yes
+     - 32, 35, 36, 36
+   * - 4
+     - 2, 2, 2, 2
+     - 31, 36, 36, 36
+     - yes
+     - 32, 36, 36, 36
+     - yes
+     - 32, 36, 36, 36
+   * - 5
+     - 2, 2, 2, 2
+     - 30, 34, 36, 36
+     - yes
+     - 31, 34, 36, 36
+     - yes
+     - 31, 35, 36, 36
+   * - 6
+     - 2, 2, 2, 3
+     - 31, 33, 35, 36
+     - no
+     - 31, 36, 36, 36
+     - yes
+     - 31, 36, 36, 36
+   * - 7
+     - 2, 3, 2, 2
+     - 30, 35, 36, 36
+     - yes
+     - 31, 36, 36, 36
+     - yes
+     - 31, 36, 36, 36
+   * - 8
+     - 1, 2, 2, 2
+     - 28, 34, 35, 36
+     - no
+     - 29, 36, 35, 36
+     - no
+     - 29, 36, 35, 36
+   * - 9
+     - 2, 2, 2, 2
+     - 30, 34, 35, 36
+     - yes
+     - 31, 35, 35, 36
+     - yes
+     - 31, 35, 35, 36
+   * - 10
+     - 1, 2, 2, 2
+     - 29, 34, 35, 36
+     - no
+     - 30, 36, 36, 36
+     - yes
+     - 30, 36, 36, 36
+   * - 11
+     - 2, 2, 2, 2
+     - 31, 35, 36, 36
+     - yes
+     - 33, 36, 36, 36
+     - yes
+     - 33, 36, 36, 36
+   * - 12
+     - 2, 2, 2, 2
+     - 31, 33, 36, 36
+     - no
+     - 32, 34, 36, 36
+     - yes
+     - 32, 34, 36, 36
+   * - 13
+     - 2, 2, 2, 2
+     - 29, 34, 35, 36
+     - no
+     - 31, 34, 35, 36
+     - yes
+     - 31, 34, 35, 36
 
-The first two rows are from the runs at commit 9c86b10. The third ran the
-same test on a copy whose patch compares twice line 2's rank with line 1's
-in place of the two ranks, and changed only that comparison. The fourth
-comes from an exploratory model run, not kept, that printed bin, score and
-rank of lines 1 to 4 of the same \|x\|^2 dwells. That run also gave the
-first rule's figures, and they equal the test's.
+At roll-off 0.35 and 0.5 both rules put the start bin on the line for 36 of
+36 on every seed and length, where release 1.1's line 1 gave 26 to 32 (0.35)
+and 35 to 36 (0.5), and release 1.1's record, with 0 for class none, 23 to
+27 and 29 to 34. The two rules' figures differ only at roll-off 0.2.
 
-The second rule meets every target of the start bin, with no margin at
-64 frames on seeds 1 and 3 and at 256 frames on seed 1. The third gains
-one or two carriers at 64 and 256 frames, but its factor of two was chosen
-on these same carriers, and it departs from the list's own order, in which
-the higher rank of lines 1 and 2 is simply the candidate of highest rank.
-The fourth needs two products of 34 by 33 bits in the slice, and it is no
-better than the third. We keep the second.
+Choice
+------
 
-The second rule's 23 misses at roll-off 0.2 over the three seeds (17 at
-64 frames, 4 at 256, 2 at 1,024) lie at lines of 16.7 to 47.0 bins, 10 of
-them at 16.7 and 22.5 bins. In 14 the line is line 3, line 4 or not listed,
-which no choice between lines 1 and 2 can mend. In 9 it is line 2 with a
-lower rank than line 1, a maximum of the hump, and the third rule's gains
-come from these.
+The plain comparison met every target on seeds 1 to 3 but only on 5 of
+seeds 4 to 13, with 28 to 31 of 36 at 64 frames and 33 to 36 at 256
+frames. The factor of two met every target on 9 of those 10 seeds. Seed 8
+gave 29 of 36 at 64 frames, where line 1 or 2 holds the line for 29 too,
+so no choice between the two lines reaches 30 there. The factor of two
+reaches the bound everywhere except at 256 frames on seeds 1 and 5, and
+it is never below the plain comparison. We take it.
 
-Figures of the rule taken
--------------------------
+Seeds 4 to 13 decided between the two rules after the factor had been
+proposed from seeds 1 to 3, so they are not held out for the chosen rule.
+The targets are the plain comparison's lowest counts on seeds 1 to 3
+(30 at 64 frames, 34 at 256), and a seed outside 1 to 3 can fall below
+them with no change in the design, as seed 8 does. The test runs seeds 1
+to 3.
 
-Seeds 1, 2 and 3 at commit 9c86b10. Line 1 and record (1.1) are release
-1.1's start bin and record. Of 36 carriers:
+In the slice the list holds ranks as R + 2^33, so the rule is one unsigned
+comparison of 35 bits, 2 (R2 + 2^33) >= (R1 + 2^33) + 2^33, with no added
+register (``eco/rate/rtl.patch``, commit 66fbac9).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Roll-off
-     - Frames
-     - Start bin
-     - Line 1 (1.1)
-     - Record
-     - Record (1.1)
-     - Class none
-   * - 0.2
-     - 64
-     - 30, 31, 30
-     - 2, 2, 2
-     - 27, 27, 28
-     - 0, 0, 0
-     - 3, 4, 2
-   * - 0.2
-     - 256
-     - 34, 35, 35
-     - 2, 2, 2
-     - 29, 32, 31
-     - 0, 0, 0
-     - 5, 3, 4
-   * - 0.2
-     - 1,024
-     - 35, 35, 36
-     - 2, 2, 2
-     - 29, 28, 29
-     - 0, 0, 0
-     - 6, 7, 7
-   * - 0.2
-     - 4,096
-     - 36, 36, 36
-     - 2, 2, 2
-     - 29, 29, 30
-     - 0, 0, 0
-     - 7, 7, 6
-   * - 0.35
-     - 64
-     - 36, 36, 36
-     - 29, 26, 28
-     - 33, 34, 33
-     - 26, 24, 25
-     - 3, 2, 3
-   * - 0.35
-     - 256
-     - 36, 36, 36
-     - 30, 31, 30
-     - 32, 31, 31
-     - 26, 26, 25
-     - 4, 5, 5
-   * - 0.35
-     - 1,024
-     - 36, 36, 36
-     - 32, 31, 30
-     - 31, 29, 31
-     - 27, 24, 25
-     - 5, 7, 5
-   * - 0.35
-     - 4,096
-     - 36, 36, 36
-     - 31, 31, 30
-     - 31, 30, 30
-     - 26, 25, 24
-     - 5, 6, 6
-   * - 0.5
-     - 64
-     - 36, 36, 36
-     - 36, 35, 36
-     - 33, 32, 33
-     - 33, 31, 33
-     - 3, 4, 3
-   * - 0.5
-     - 256
-     - 36, 36, 36
-     - 36, 36, 36
-     - 32, 32, 32
-     - 32, 32, 32
-     - 4, 4, 4
-   * - 0.5
-     - 1,024
-     - 36, 36, 36
-     - 36, 36, 36
-     - 30, 31, 30
-     - 30, 31, 30
-     - 6, 5, 6
-   * - 0.5
-     - 4,096
-     - 36, 36, 36
-     - 36, 36, 36
-     - 30, 30, 29
-     - 30, 30, 29
-     - 6, 6, 7
-
-Every run fails, on the record at roll-off 0.2 alone:
+The run of seed 8 on commit bf3451e ends:
 
 ::
 
-    ERROR: tests/model/rate_record_tb.sv:192: rolloff 0.20, 64 frames: record on the line for 27 of 36, below 30
-    ERROR: tests/model/rate_record_tb.sv:192: rolloff 0.20, 256 frames: record on the line for 29 of 36, below 34
-    FATAL: tests/model/rate_record_tb.sv:209: rate_record: 4 figures or words below the specification
-
-In every row the record is the start bin's count less the carriers of class
-none, for which the classifier writes rate bin 0. Those are QPSK, 8PSK and
-16-QAM carriers with lines at 77.4 to 114.9 bins (4.9 to 7.3 MBd), above
-the classifier's operating range of 1 to 4 MBd (Classifier, Operating
-range). They miss at every roll-off, as they did at release 1.1, and no rule
-of the peak search reaches them. The test stays in with the record's four
-misses at roll-off 0.2 listed. The start bin, which the refiner takes with
-no class, meets all its targets.
+    ERROR: tests/model/rate_record_tb.sv:192: rolloff 0.20, 64 frames: start bin on the line for 29 of 36, below 30
+    ERROR: tests/model/rate_record_tb.sv:197: rolloff 0.20, 64 frames: record on the line for 29 of 36, below 30
+    FATAL: tests/model/rate_record_tb.sv:214: rate_record: 2 figures or words below the specification
 
 Bad input
 ---------
 
-With ``+rate_word=1`` the test takes the start bin and the record's rate bin
-from result word 1 [31:24], line 1, as release 1.1 did. The run with
-``+seed=1`` at commit 9c86b10 fails with 8 misses, the first being:
+With ``+rate_word=1`` the test takes the start bin and the record's rate
+bin from result word 1 [31:24], line 1, as release 1.1 did. The run with
+``+seed=1`` on commit bf3451e fails:
 
 ::
 
-    ERROR: tests/model/rate_record_tb.sv:187: rolloff 0.20, 64 frames: start bin on the line for 2 of 36, below 30
+    ERROR: tests/model/rate_record_tb.sv:192: rolloff 0.20, 64 frames: start bin on the line for 2 of 36, below 30
+    ERROR: tests/model/rate_record_tb.sv:197: rolloff 0.20, 64 frames: record on the line for 0 of 36, below 30
+    FATAL: tests/model/rate_record_tb.sv:214: rate_record: 8 figures or words below the specification
 
-The runs of the patched model print no such line for the start bin.
+It misses both targets at every length of roll-off 0.2. At 0.35 and 0.5 its
+start bin and record equal release 1.1's counts, which the targets allow.
 
 Classifier features
 -------------------
 
 The threshold derivation ``derive_thresholds_tb`` ran on the patched copy
-(file list ``tests/model/derive_thresholds_rate.f``, commit 9c86b10) and on
-release 1.1's model (``tests/model/derive_thresholds.f``, same commit). Both
-print "derive_thresholds: defaults match the derivation". Their logs differ
-only in the six RATE lines, which count the record's rate bin. Every
-feature of the 1,296 carriers, the eight thresholds, the confusion table
-and the 11 misread carriers are the same, as they must be, since the
-features read only [23:0] of the words.
+(file list ``tests/model/derive_thresholds_rate.f``) and on release 1.1's
+model (``tests/model/derive_thresholds.f``, make target
+``build/benches/derive_thresholds_tb.result``). At commit 9c86b10, with the
+plain comparison and rate bin 0 for class none, and again at commit
+bf3451e, both print "derive_thresholds: defaults match the derivation",
+and the logs differ only in the six RATE lines, which count the record's
+rate bin. Every feature, the eight thresholds, the confusion table and the
+11 misread carriers are the same, since the features read only [23:0] of
+the words. The RATE lines at bf3451e, within one bin of the symbol rate at
+roll-off 0.2, 0.35 and 0.5:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Rate bin on the line, release 1.1 (0.2 / 0.35 / 0.5)
+     - Release 1.1
      - Release 1.2
    * - ASK (of 144)
-     - 0 / 0 / 1
-     - 0 / 2 / 15
+     - 0, 0, 1
+     - 0, 2, 19
    * - BFSK (of 48)
-     - 0 / 16 / 47
-     - 15 / 39 / 48
-   * - BPSK
-     - 0 / 16 / 44
-     - 17 / 45 / 48
-   * - QPSK
-     - 0 / 31 / 48
-     - 24 / 48 / 48
-   * - 8PSK
-     - 0 / 31 / 48
-     - 28 / 48 / 48
-   * - 16-QAM
-     - 0 / 16 / 31
-     - 19 / 47 / 48
+     - 0, 16, 47
+     - 15, 46, 48
+   * - BPSK (of 48)
+     - 0, 16, 44
+     - 21, 46, 48
+   * - QPSK (of 48)
+     - 0, 31, 48
+     - 29, 48, 48
+   * - 8PSK (of 48)
+     - 0, 31, 48
+     - 34, 48, 48
+   * - 16-QAM (of 48)
+     - 0, 16, 31
+     - 21, 48, 48
 
 Open points
 -----------
 
-- The model check ``model_check_tb`` fails on the patched copy: "env
-  bin-0 word: got 671093640, expected 5000". The patched model sends bin 40
-  there, line 1, whose rank equals line 2's and whose bin is lower, as the
-  rule says. The test expects release 1.1's word and needs its release 1.2
+- The model check ``model_check_tb`` fails on the patched copy at commit
+  bf3451e: "env bin-0 word: got 1006637960, expected 5000". The patched
+  model sends bin 60 there, line 2, where the plain comparison sent bin 40,
+  line 1 (commit 9c86b10). The two ranks are equal, and equality gives
+  line 2. The check expects release 1.1's word and needs its release 1.2
   value.
-- The derivation's RATE lines still name \|x\|^2 line 1, while on the
+- The derivation's RATE lines still name the \|x\|^2 line 1, while on the
   patched model they count the record's rate bin.
 - The test checks that index 0 [31:24] is the bin of line 1 or line 2, but
-  not which, since the words carry no rank. The rank comparison itself is
+  not which, since the words carry no rank. The comparison itself is
   covered only by the counts. Mode 3 is not run.
+- No make target runs the record test or the derivation on the patched
+  copy.
