@@ -588,8 +588,8 @@ design. The test runs seeds 1 to 3, which give, at commit bf3451e:
 The start bin and the record are one count, since the classifier writes the
 rate bin for every class. At roll-off 0.2 they reach the count of line 1 or
 2 except at 256 frames on seed 1 (35 of 36). Release 1.1's record falls
-below its line 1 because it wrote 0 for class none. The test places no line below 16 bins, where the line can be no local
-maximum (Peak search).
+below its line 1 because it wrote 0 for class none. The test places no
+line below 16 bins, where the line can be no local maximum (Peak search).
 
 On seeds 4 to 13 the chosen rule met every target on 9 of the 10 seeds.
 Seed 8 gave 29 of 36 at roll-off 0.2 and 64 frames, where line 1 or 2 also
