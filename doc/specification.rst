@@ -148,8 +148,12 @@ Each peak word is written to the peak list at word 8n + index. Indices 0
 and 1 are written again to the result table, and in the \|x\|^2 dwell
 index 2 is written again to peak list word 8n + 6. No later dwell writes
 word 6, so the \|x\|^2 dwell's line 2, which is the symbol-rate line at
-small roll-off, is kept after the census. The result table, the record and
-the classifier still take line 1.
+small roll-off, is kept after the census. From release 1.2 index 0 of the
+\|x\|^2 dwell also carries the bin of the symbol-rate line, and the record's
+coarse symbol-rate bin and the default start bin of REFk_CTRL come from it
+in result word 8n + 0 (Accumulator and peak search, Symbol-rate line).
+Release 1.1 took both from line 1. The classifier's features read line 1
+in both releases.
 
 The sequencer takes the peak stream through a queue of four words and
 lowers ``pk_ready`` before the queue can overflow, so no word is lost. Every
