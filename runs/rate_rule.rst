@@ -4,7 +4,7 @@ Symbol-rate line rule for release 1.2
 Release 1.2 sends the bin of the \|x\|^2 dwell's symbol-rate line in peak
 word index 0 [31:24], and the top takes the census record's coarse
 symbol-rate bin (for every class) and the default start bin of REFk_CTRL
-from result word 8n + 0 [31:24] (design review, R3.2). These runs chose
+from result word 8n + 0 [31:24] (design review R3.2). These runs chose
 which of lines 1 and 2 the slice marks. We take line 2 where twice its rank
 is at least line 1's (2 R2 >= R1, signed), and line 1 otherwise.
 

@@ -435,7 +435,7 @@ search while frames are in flight, so this only happens in tests.
 Symbol-rate line
 ^^^^^^^^^^^^^^^^
 
-Changed in release 1.2 (design review, R3.2). In MODE_ENV, and in mode 3,
+Changed in release 1.2 (design review R3.2). In MODE_ENV, and in mode 3,
 which is treated as MODE_ENV, index 0 carries at [31:24] the bin of the
 symbol-rate line, where release 1.1 sent 0. With R1 and R2 the ranks of
 lines 1 and 2, compared as signed values, the field holds:
@@ -485,7 +485,7 @@ dwells send 0 there. The test fails when a count misses its target:
   and length
 
 The targets of 30 and 34 are the lowest counts that seeds 1 to 3 gave at
-64 and 256 frames with the plain comparison of ranks, the first rule tried.
+64 and 256 frames with the plain comparison of ranks, the rule first proposed.
 A seed other than those can therefore fall below them with no change in the
 design. The test runs seeds 1 to 3, which give, at commit bf3451e:
 
