@@ -1,8 +1,16 @@
 diff --git a/tb/census_scoreboard_pkg.sv b/tb/census_scoreboard_pkg.sv
-index 97a341f..98b77a3 100644
+index 97a341f..0588c3a 100644
 --- a/tb/census_scoreboard_pkg.sv
 +++ b/tb/census_scoreboard_pkg.sv
-@@ -74,6 +74,52 @@ package census_scoreboard_pkg;
+@@ -15,6 +15,7 @@ package census_scoreboard_pkg;
+     int            gain [4][8];
+     power_frame_t  power [4][8][3];
+     bit            power_valid [4][8][3];
++    bit            rate_tie;                    // another candidate had the rate line's rank
+ 
+     function new();
+       for (int slice = 0; slice < 4; slice++) begin
+@@ -74,6 +75,56 @@ package census_scoreboard_pkg;
        end
        accumulator.carrier_words(carrier, ended, words);
      endfunction
@@ -20,6 +28,7 @@ index 97a341f..98b77a3 100644
 +      longint best_rank;
 +      int best = -1;
 +
++      rate_tie = 1'b0;
 +      if (frames == 0 || mode == MODE_SQ || mode == MODE_QUAD) begin
 +        return 0;
 +      end
@@ -48,6 +57,9 @@ index 97a341f..98b77a3 100644
 +        if (best < 0 || rank > best_rank) begin
 +          best = k;
 +          best_rank = rank;
++          rate_tie = 1'b0;
++        end else if (rank == best_rank) begin
++          rate_tie = 1'b1;
 +        end
 +      end
 +      return (best < 0) ? 0 : best;
@@ -56,21 +68,39 @@ index 97a341f..98b77a3 100644
  
  endpackage
 diff --git a/tb/cse_harness.sv b/tb/cse_harness.sv
-index e4cbf03..6d3217f 100644
+index e4cbf03..5ec773f 100644
 --- a/tb/cse_harness.sv
 +++ b/tb/cse_harness.sv
-@@ -647,6 +647,10 @@ module cse_harness (
+@@ -109,6 +109,8 @@ module cse_harness (
+   task automatic finish_run();
+     int total = errors + u_ahb.errors + u_records.errors;
+ 
++    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d of equal rank",
++             test_name, rate_lines[0], rate_lines[1], rate_lines[2], rate_lines[3]);
+     $display("run %s seed %0d: %0d bench errors, %0d bus faults, %0d record faults",
+              test_name, seed, errors, u_ahb.errors, u_records.errors);
+     if (total == 0) begin
+@@ -269,6 +271,7 @@ module cse_harness (
+   initial begin
+     scoreboard = new();
+     errors = 0;
++    rate_lines = '{0, 0, 0, 0};
+     clk_cycle = 0;
+     watchdog_ns = 12_000_000;
+     test_name = "classify";
+@@ -647,6 +650,11 @@ module cse_harness (
    logic [31:0] acc_shifts;
    int          expected_frames [4][8][3];
    logic        expected_short [4][3];
-+  logic [2:0]  expected_class [32];            // model's class of carrier n
-+  logic [7:0]  expected_record_bin [32];       // model's coarse symbol-rate bin of the record
-+  logic [7:0]  expected_start_bin [32];        // model's result word 8n + 0 [31:24]
-+  logic [7:0]  expected_line1_bin [32];        // model's result word 8n + 1 [31:24]
++  logic [2:0]  model_class [32];               // class of carrier n by the model
++  logic [7:0]  model_rate_bin [32];            // record's coarse symbol-rate bin by the model
++  logic [7:0]  model_start_bin [32];           // result word 8n + 0 [31:24] by the model
++  logic [7:0]  model_line1_bin [32];           // result word 8n + 1 [31:24] by the model
++  int          rate_lines [4];                 // rate lines checked: line 1, line 2, none, equal ranks
  
    function automatic void clear_expectations();
      for (int slice = 0; slice < 4; slice++) begin
-@@ -744,6 +748,7 @@ module cse_harness (
+@@ -744,6 +752,7 @@ module cse_harness (
        result_words_t expected;
        logic [2:0] class_code;
        logic [7:0] rate_bin;
@@ -78,7 +108,7 @@ index e4cbf03..6d3217f 100644
  
        for (int mode = 0; mode < 3; mode++) begin
          dwell_expectation(slice, carrier, mode, expected_frames[slice][carrier][mode], short_dwell[mode],
-@@ -751,6 +756,25 @@ module cse_harness (
+@@ -751,6 +760,35 @@ module cse_harness (
        end
        expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
  
@@ -98,13 +128,23 @@ index e4cbf03..6d3217f 100644
 +      check(dwell_words[1][0][31:24] == 8'd0 && dwell_words[2][0][31:24] == 8'd0,
 +            $sformatf("%s: carrier %0d model x^2 and x^4 index 0 words %08h %08h carry a bin", text, n,
 +                      dwell_words[1][0], dwell_words[2][0]));
-+      expected_start_bin[n] = expected[0][31:24];
-+      expected_line1_bin[n] = expected[1][31:24];
++      model_start_bin[n] = expected[0][31:24];
++      model_line1_bin[n] = expected[1][31:24];
++      if (rule_bin == 0) begin
++        rate_lines[2]++;
++      end else if (8'(rule_bin) == dwell_words[0][1][31:24]) begin
++        rate_lines[0]++;
++      end else begin
++        rate_lines[1]++;
++      end
++      if (scoreboard.rate_tie) begin
++        rate_lines[3]++;
++      end
 +
        // x^4 dwell: all six words from the peak list
        for (int index = 0; index < 6; index++) begin
          check(peak_list[8 * n + index] == dwell_words[2][index],
-@@ -776,6 +800,16 @@ module cse_harness (
+@@ -776,6 +814,16 @@ module cse_harness (
        check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
              $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                        result_word7(class_code, rate_bin)));
@@ -116,21 +156,21 @@ index e4cbf03..6d3217f 100644
 +      check(result_table[8 * n + 7][15:8] == rate_bin,
 +            $sformatf("%s: carrier %0d result word 7 rate bin %0d, model %0d (line 1 bin %0d)", text, n,
 +                      result_table[8 * n + 7][15:8], rate_bin, expected[1][31:24]));
-+      expected_class[n] = class_code;
-+      expected_record_bin[n] = rate_bin;
++      model_class[n] = class_code;
++      model_rate_bin[n] = rate_bin;
        if (verbose) begin
          $display("%s: carrier %0d %s class %0d (generated as %0d), rate bin %0d, gain %0d, frames %0d %0d %0d",
                   text, n, kind_name(carrier_config[slice][carrier].kind, carrier_config[slice][carrier].levels),
-@@ -804,7 +838,7 @@ module cse_harness (
+@@ -804,7 +852,7 @@ module cse_harness (
            logic [63:0] beat0;
  
            copies++;
 -          beat0 = {8'hA5, 5'(n), result_table[8 * n + 7][2:0], result_table[8 * n + 7][15:8],
-+          beat0 = {8'hA5, 5'(n), expected_class[n], expected_record_bin[n],
++          beat0 = {8'hA5, 5'(n), model_class[n], model_rate_bin[n],
                     result_table[8 * n + 6][19:16], result_table[8 * n + 6][13], result_table[8 * n + 6][14],
                     1'b0, 4'h0, result_table[8 * n + 6][12:0], 16'(census_count[slice])};
            check(record.beat0 == beat0, $sformatf("%s: record of carrier %0d is %016h, expected %016h", text, n,
-@@ -962,6 +996,22 @@ module cse_harness (
+@@ -962,6 +1010,22 @@ module cse_harness (
        for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
          carrier[k] = (carrier[k] + 1) % 8;
        end
@@ -144,7 +184,7 @@ index e4cbf03..6d3217f 100644
 +          int m = 8 * slice[1] + other;
 +
 +          if (carrier_play[slice[1]][other] == PLAY_BURST && !(slice[1] == slice[0] && other == carrier[0])
-+              && expected_start_bin[m] != expected_line1_bin[m]) begin
++              && model_start_bin[m] != model_line1_bin[m]) begin
 +            carrier[1] = other;
 +            break;
 +          end
@@ -153,23 +193,23 @@ index e4cbf03..6d3217f 100644
        check(carrier_play[slice[k]][carrier[k]] == PLAY_BURST, $sformatf("%s: no burst carrier for refiner %0d", text, k));
        n = 8 * slice[k] + carrier[k];
        base[k] = ADDR_REF0_CTRL + 16'(16 * k);
-@@ -975,8 +1025,13 @@ module cse_harness (
+@@ -975,8 +1039,13 @@ module cse_harness (
          start_bin[k] = start_field;
        end else begin
          start_field = 8'd0;
 -        read_register(ADDR_RESULT + 16'(4 * (8 * n + 1)), value);
 -        start_bin[k] = value[31:24];
-+        start_bin[k] = expected_start_bin[n];
++        start_bin[k] = model_start_bin[n];
 +        read_register(ADDR_RESULT + 16'(4 * (8 * n)), value);
-+        check(value[31:24] == expected_start_bin[n],
++        check(value[31:24] == model_start_bin[n],
 +              $sformatf("%s: refiner %0d default start: result word 0 of carrier %0d holds bin %0d, model %0d", text,
-+                        k, n, value[31:24], expected_start_bin[n]));
++                        k, n, value[31:24], model_start_bin[n]));
 +        $display("%s: refiner %0d on carrier %0d starts from result word 8n + 0 bin %0d (line 1 bin %0d)", text, k,
-+                 n, expected_start_bin[n], expected_line1_bin[n]);
++                 n, model_start_bin[n], model_line1_bin[n]);
        end
        ctrl[k] = {4'd0, 4'(shift[k]), start_field, 7'd0, 1'b1, 3'd0, 5'(n)};
        if (verbose) begin
-@@ -1528,8 +1583,8 @@ module cse_harness (
+@@ -1528,8 +1597,8 @@ module cse_harness (
    // negative rank follows (bins 16 and 18 of carrier 2, 17 and 19 of
    // carrier 5). The peak list holds the |x|^2 dwell's words until the x^2
    // dwell ends and the x^2 dwell's until the x^4 dwell ends, so the first
@@ -180,7 +220,7 @@ index e4cbf03..6d3217f 100644
    // and 7 and the records.
    localparam int LAST_CENSUSES = 3;
  
-@@ -1625,7 +1680,7 @@ module cse_harness (
+@@ -1625,7 +1694,7 @@ module cse_harness (
      end
    endtask
  
@@ -189,7 +229,7 @@ index e4cbf03..6d3217f 100644
    task automatic check_dwell_peaks(input int mode, input string text);
      for (int slice = 0; slice < 4; slice++) begin
        for (int carrier = 0; carrier < 8; carrier++) begin
-@@ -1633,7 +1688,7 @@ module cse_harness (
+@@ -1633,7 +1702,7 @@ module cse_harness (
          carrier_words_t words;
  
          dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
@@ -198,7 +238,7 @@ index e4cbf03..6d3217f 100644
            logic [31:0] value;
  
            read_register(ADDR_PEAKS + 16'(4 * (8 * n + index)), value);
-@@ -1644,22 +1699,37 @@ module cse_harness (
+@@ -1644,22 +1713,37 @@ module cse_harness (
      end
    endtask
  
@@ -231,10 +271,10 @@ index e4cbf03..6d3217f 100644
 +      check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
 +            $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
 +                      result_word7(class_code, rate_bin)));
-+      expected_class[n] = class_code;
-+      expected_record_bin[n] = rate_bin;
-+      expected_start_bin[n] = expected[0][31:24];
-+      expected_line1_bin[n] = expected[1][31:24];
++      model_class[n] = class_code;
++      model_rate_bin[n] = rate_bin;
++      model_start_bin[n] = expected[0][31:24];
++      model_line1_bin[n] = expected[1][31:24];
      end
    endtask
  
