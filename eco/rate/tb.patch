@@ -68,10 +68,18 @@ index 97a341f..0588c3a 100644
  
  endpackage
 diff --git a/tb/cse_harness.sv b/tb/cse_harness.sv
-index e4cbf03..5ec773f 100644
+index e4cbf03..267b013 100644
 --- a/tb/cse_harness.sv
 +++ b/tb/cse_harness.sv
-@@ -109,6 +109,8 @@ module cse_harness (
+@@ -50,6 +50,7 @@ module cse_harness (
+   longint       clk_cycle;
+   longint       core_release_cycle;
+   random_source random;
++  int           rate_lines [4];                // rate lines checked: line 1, line 2, none, equal ranks
+ 
+   // STREAMS
+   stream_driver u_stream0 (.clk(clk), .valid(ch_valid[0]), .tag(ch_tag[0]), .sample_i(ch_i[0]), .sample_q(ch_q[0]));
+@@ -109,6 +110,8 @@ module cse_harness (
    task automatic finish_run();
      int total = errors + u_ahb.errors + u_records.errors;
  
@@ -80,7 +88,7 @@ index e4cbf03..5ec773f 100644
      $display("run %s seed %0d: %0d bench errors, %0d bus faults, %0d record faults",
               test_name, seed, errors, u_ahb.errors, u_records.errors);
      if (total == 0) begin
-@@ -269,6 +271,7 @@ module cse_harness (
+@@ -269,6 +272,7 @@ module cse_harness (
    initial begin
      scoreboard = new();
      errors = 0;
@@ -88,7 +96,7 @@ index e4cbf03..5ec773f 100644
      clk_cycle = 0;
      watchdog_ns = 12_000_000;
      test_name = "classify";
-@@ -647,6 +650,11 @@ module cse_harness (
+@@ -647,6 +651,10 @@ module cse_harness (
    logic [31:0] acc_shifts;
    int          expected_frames [4][8][3];
    logic        expected_short [4][3];
@@ -96,7 +104,6 @@ index e4cbf03..5ec773f 100644
 +  logic [7:0]  model_rate_bin [32];            // record's coarse symbol-rate bin by the model
 +  logic [7:0]  model_start_bin [32];           // result word 8n + 0 [31:24] by the model
 +  logic [7:0]  model_line1_bin [32];           // result word 8n + 1 [31:24] by the model
-+  int          rate_lines [4];                 // rate lines checked: line 1, line 2, none, equal ranks
  
    function automatic void clear_expectations();
      for (int slice = 0; slice < 4; slice++) begin
