@@ -286,7 +286,7 @@ index e4cbf03..267b013 100644
    endtask
  
 diff --git a/tests/unit/rate_word_tb.sv b/tests/unit/rate_word_tb.sv
-index 73d6d5e..30ddbb8 100644
+index 73d6d5e..1ab3ced 100644
 --- a/tests/unit/rate_word_tb.sv
 +++ b/tests/unit/rate_word_tb.sv
 @@ -1,4 +1,4 @@
@@ -394,7 +394,7 @@ index 73d6d5e..30ddbb8 100644
      errors += u_ahb.errors;
      if (errors == 0) begin
 -      $display("rate_word: %0d carriers, word 6 holds the symbol-rate line and matches the model", CASES);
-+      $display("rate_word: %0d carriers, word 6, the record's rate bin and the default start bin hold the symbol-rate line (bins %s) and match the model",
++      $display("rate_word: %0d carriers, peak list word 6, result word 0, the record's rate bin and the default start bin hold the symbol-rate line (bins %s) and match the model",
 +               CASES, bins_text);
        $display("BENCH PASS");
      end else begin
