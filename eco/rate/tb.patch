@@ -68,7 +68,7 @@ index 97a341f..0588c3a 100644
  
  endpackage
 diff --git a/tb/cse_harness.sv b/tb/cse_harness.sv
-index e4cbf03..267b013 100644
+index e4cbf03..0fd8e23 100644
 --- a/tb/cse_harness.sv
 +++ b/tb/cse_harness.sv
 @@ -50,6 +50,7 @@ module cse_harness (
@@ -156,8 +156,8 @@ index e4cbf03..267b013 100644
              $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                        result_word7(class_code, rate_bin)));
 +
-+      // the record's rate bin is result word 8n + 0 [31:24], 0 for class none
-+      check(rate_bin == ((class_code == CLASS_NONE) ? 8'd0 : expected[0][31:24]),
++      // the record's rate bin is result word 8n + 0 [31:24], class none too
++      check(rate_bin == expected[0][31:24],
 +            $sformatf("%s: carrier %0d model class %0d rate bin %0d, result word 0 bin %0d", text, n, class_code,
 +                      rate_bin, expected[0][31:24]));
 +      check(result_table[8 * n + 7][15:8] == rate_bin,
