@@ -1,34 +1,41 @@
 diff --git a/tb/census_scoreboard_pkg.sv b/tb/census_scoreboard_pkg.sv
-index 97a341f..0588c3a 100644
+index 97a341f..054a6a1 100644
 --- a/tb/census_scoreboard_pkg.sv
 +++ b/tb/census_scoreboard_pkg.sv
-@@ -15,6 +15,7 @@ package census_scoreboard_pkg;
+@@ -15,6 +15,9 @@ package census_scoreboard_pkg;
      int            gain [4][8];
      power_frame_t  power [4][8][3];
      bit            power_valid [4][8][3];
-+    bit            rate_tie;                    // another candidate had the rate line's rank
++    bit            rate_edge;                   // twice line 2's rank equals line 1's
++    int            rate_line_one;               // bins of lines 1 and 2 by the rule, 0 missing
++    int            rate_line_two;
  
      function new();
        for (int slice = 0; slice < 4; slice++) begin
-@@ -74,6 +75,56 @@ package census_scoreboard_pkg;
+@@ -74,6 +77,77 @@ package census_scoreboard_pkg;
        end
        accumulator.carrier_words(carrier, ended, words);
      endfunction
 +
 +    // Bin of the symbol-rate line that peak word index 0 carries at [31:24],
 +    // found from the dwell's sums by the specification's rule rather than by
-+    // the model's peak search. In MODE_ENV (and mode 3) it is the candidate
-+    // of highest rank, the lower bin of equal ranks, which is whichever of
-+    // line 1 and line 2 ranks higher. It is 0 without a candidate, without
-+    // frames and in MODE_SQ and MODE_QUAD.
++    // the model's peak search. Line 1 is the candidate of highest score and
++    // line 2 the other candidate of highest rank, the lower bin first on
++    // equal values. In MODE_ENV (and mode 3) line 2 is the rate line where
++    // 2 R2 >= R1 with signed ranks, line 1 otherwise or without a line 2.
++    // It is 0 without a candidate, without frames and in MODE_SQ and
++    // MODE_QUAD.
 +    function int rate_line_bin(input int slice, input int carrier, input int mode, input int frames,
 +                               input int shift);
 +      dwell_accumulator accumulator = new();
 +      longint sums[BINS];
-+      longint best_rank;
-+      int best = -1;
++      longint score [BINS];
++      longint rank [BINS];
++      bit candidate [BINS];
 +
-+      rate_tie = 1'b0;
++      rate_edge = 1'b0;
++      rate_line_one = 0;
++      rate_line_two = 0;
 +      if (frames == 0 || mode == MODE_SQ || mode == MODE_QUAD) begin
 +        return 0;
 +      end
@@ -43,39 +50,55 @@ index 97a341f..0588c3a 100644
 +      end
 +      sums = accumulator.sums[carrier];
 +
++      // CANDIDATES
++      for (int k = 0; k < BINS; k++) begin
++        candidate[k] = 1'b0;
++      end
 +      for (int k = 2; k <= 127; k++) begin
-+        longint score;
-+        longint rank;
 +        longint above;
 +
 +        if (!(sums[k] > sums[k - 1] && sums[k] >= sums[k + 1])) begin
 +          continue;
 +        end
-+        score = sums[k] + ((sums[k - 1] > sums[k + 1]) ? sums[k - 1] : sums[k + 1]);
++        candidate[k] = 1'b1;
++        score[k] = sums[k] + ((sums[k - 1] > sums[k + 1]) ? sums[k - 1] : sums[k + 1]);
 +        above = (k == 127) ? sums[125] : sums[k + 2];
-+        rank = score - sums[k - 2] - above;
-+        if (best < 0 || rank > best_rank) begin
-+          best = k;
-+          best_rank = rank;
-+          rate_tie = 1'b0;
-+        end else if (rank == best_rank) begin
-+          rate_tie = 1'b1;
++        rank[k] = score[k] - sums[k - 2] - above;
++      end
++
++      // LINES 1 AND 2
++      for (int k = 2; k <= 127; k++) begin
++        if (candidate[k] && (rate_line_one == 0 || score[k] > score[rate_line_one])) begin
++          rate_line_one = k;
 +        end
 +      end
-+      return (best < 0) ? 0 : best;
++      for (int k = 2; k <= 127; k++) begin
++        if (candidate[k] && k != rate_line_one && (rate_line_two == 0 || rank[k] > rank[rate_line_two])) begin
++          rate_line_two = k;
++        end
++      end
++
++      if (rate_line_one == 0) begin
++        return 0;
++      end
++      if (rate_line_two == 0) begin
++        return rate_line_one;
++      end
++      rate_edge = (2 * rank[rate_line_two] == rank[rate_line_one]);
++      return (2 * rank[rate_line_two] >= rank[rate_line_one]) ? rate_line_two : rate_line_one;
 +    endfunction
    endclass
  
  endpackage
 diff --git a/tb/cse_harness.sv b/tb/cse_harness.sv
-index e4cbf03..0fd8e23 100644
+index e4cbf03..f61b9da 100644
 --- a/tb/cse_harness.sv
 +++ b/tb/cse_harness.sv
 @@ -50,6 +50,7 @@ module cse_harness (
    longint       clk_cycle;
    longint       core_release_cycle;
    random_source random;
-+  int           rate_lines [4];                // rate lines checked: line 1, line 2, none, equal ranks
++  int           rate_lines [4];                // rate lines checked: line 1, line 2, none, 2 R2 = R1
  
    // STREAMS
    stream_driver u_stream0 (.clk(clk), .valid(ch_valid[0]), .tag(ch_tag[0]), .sample_i(ch_i[0]), .sample_q(ch_q[0]));
@@ -83,7 +106,7 @@ index e4cbf03..0fd8e23 100644
    task automatic finish_run();
      int total = errors + u_ahb.errors + u_records.errors;
  
-+    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d of equal rank",
++    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d with 2 R2 = R1",
 +             test_name, rate_lines[0], rate_lines[1], rate_lines[2], rate_lines[3]);
      $display("run %s seed %0d: %0d bench errors, %0d bus faults, %0d record faults",
               test_name, seed, errors, u_ahb.errors, u_records.errors);
@@ -115,19 +138,22 @@ index e4cbf03..0fd8e23 100644
  
        for (int mode = 0; mode < 3; mode++) begin
          dwell_expectation(slice, carrier, mode, expected_frames[slice][carrier][mode], short_dwell[mode],
-@@ -751,6 +760,35 @@ module cse_harness (
+@@ -751,6 +760,38 @@ module cse_harness (
        end
        expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
  
 +      // symbol-rate line: the model's |x|^2 index 0 [31:24] held to the rule
-+      // of line 1 and line 2 by rank, formed here from the same sums
++      // on lines 1 and 2 (line 2 where 2 R2 >= R1), formed here from the
++      // same sums
 +      rule_bin = scoreboard.rate_line_bin(slice, carrier, 0, expected_frames[slice][carrier][0], shift_of(0));
 +      check(expected[0][31:24] == 8'(rule_bin),
-+            $sformatf("%s: carrier %0d model result word 0 bin %0d, the line of higher rank is bin %0d", text, n,
-+                      expected[0][31:24], rule_bin));
-+      check(rule_bin == 0 || 8'(rule_bin) == dwell_words[0][1][31:24] || 8'(rule_bin) == dwell_words[0][2][31:24],
-+            $sformatf("%s: carrier %0d line of higher rank at bin %0d is neither line 1 (bin %0d) nor line 2 (bin %0d)",
-+                      text, n, rule_bin, dwell_words[0][1][31:24], dwell_words[0][2][31:24]));
++            $sformatf("%s: carrier %0d model result word 0 bin %0d, the rule gives bin %0d (lines at %0d and %0d)",
++                      text, n, expected[0][31:24], rule_bin, scoreboard.rate_line_one, scoreboard.rate_line_two));
++      check(8'(scoreboard.rate_line_one) == dwell_words[0][1][31:24]
++            && 8'(scoreboard.rate_line_two) == dwell_words[0][2][31:24],
++            $sformatf("%s: carrier %0d lines 1 and 2 by the rule at bins %0d and %0d, model %0d and %0d", text, n,
++                      scoreboard.rate_line_one, scoreboard.rate_line_two, dwell_words[0][1][31:24],
++                      dwell_words[0][2][31:24]));
 +      check(result_table[8 * n][31:24] == expected[0][31:24],
 +            $sformatf("%s: carrier %0d result word 0 holds rate bin %0d, model %0d (line 1 bin %0d, line 2 bin %0d)",
 +                      text, n, result_table[8 * n][31:24], expected[0][31:24], dwell_words[0][1][31:24],
@@ -144,14 +170,14 @@ index e4cbf03..0fd8e23 100644
 +      end else begin
 +        rate_lines[1]++;
 +      end
-+      if (scoreboard.rate_tie) begin
++      if (scoreboard.rate_edge) begin
 +        rate_lines[3]++;
 +      end
 +
        // x^4 dwell: all six words from the peak list
        for (int index = 0; index < 6; index++) begin
          check(peak_list[8 * n + index] == dwell_words[2][index],
-@@ -776,6 +814,16 @@ module cse_harness (
+@@ -776,6 +817,16 @@ module cse_harness (
        check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
              $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                        result_word7(class_code, rate_bin)));
@@ -168,7 +194,7 @@ index e4cbf03..0fd8e23 100644
        if (verbose) begin
          $display("%s: carrier %0d %s class %0d (generated as %0d), rate bin %0d, gain %0d, frames %0d %0d %0d",
                   text, n, kind_name(carrier_config[slice][carrier].kind, carrier_config[slice][carrier].levels),
-@@ -804,7 +852,7 @@ module cse_harness (
+@@ -804,7 +855,7 @@ module cse_harness (
            logic [63:0] beat0;
  
            copies++;
@@ -177,7 +203,18 @@ index e4cbf03..0fd8e23 100644
                     result_table[8 * n + 6][19:16], result_table[8 * n + 6][13], result_table[8 * n + 6][14],
                     1'b0, 4'h0, result_table[8 * n + 6][12:0], 16'(census_count[slice])};
            check(record.beat0 == beat0, $sformatf("%s: record of carrier %0d is %016h, expected %016h", text, n,
-@@ -962,6 +1010,22 @@ module cse_harness (
+@@ -859,8 +910,8 @@ module cse_harness (
+ 
+   // REFINERS
+   // Each refiner runs on one burst carrier: refiner 0 from a start bin drawn
+-  // here, refiner 1 from the bin of its carrier's |x|^2 line 1 in the result
+-  // table. Variant 1 puts both on slice 0, so that both of its taps run;
++  // here, refiner 1 from the default start bin, result word 8n + 0 [31:24].
++  // Variant 1 puts both on slice 0, so that both of its taps run;
+   // other variants draw two different slices. The first REFk_CTRL write selects the tap, whose running mean then
+   // settles. A second write of the same value restarts the loop alone. The
+   // bench forms the taps as the slice does and runs the loop model from each
+@@ -962,6 +1013,22 @@ module cse_harness (
        for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
          carrier[k] = (carrier[k] + 1) % 8;
        end
@@ -200,7 +237,7 @@ index e4cbf03..0fd8e23 100644
        check(carrier_play[slice[k]][carrier[k]] == PLAY_BURST, $sformatf("%s: no burst carrier for refiner %0d", text, k));
        n = 8 * slice[k] + carrier[k];
        base[k] = ADDR_REF0_CTRL + 16'(16 * k);
-@@ -975,8 +1039,13 @@ module cse_harness (
+@@ -975,8 +1042,13 @@ module cse_harness (
          start_bin[k] = start_field;
        end else begin
          start_field = 8'd0;
@@ -216,7 +253,7 @@ index e4cbf03..0fd8e23 100644
        end
        ctrl[k] = {4'd0, 4'(shift[k]), start_field, 7'd0, 1'b1, 3'd0, 5'(n)};
        if (verbose) begin
-@@ -1528,8 +1597,8 @@ module cse_harness (
+@@ -1528,8 +1600,8 @@ module cse_harness (
    // negative rank follows (bins 16 and 18 of carrier 2, 17 and 19 of
    // carrier 5). The peak list holds the |x|^2 dwell's words until the x^2
    // dwell ends and the x^2 dwell's until the x^4 dwell ends, so the first
@@ -227,7 +264,7 @@ index e4cbf03..0fd8e23 100644
    // and 7 and the records.
    localparam int LAST_CENSUSES = 3;
  
-@@ -1625,7 +1694,7 @@ module cse_harness (
+@@ -1625,7 +1697,7 @@ module cse_harness (
      end
    endtask
  
@@ -236,7 +273,7 @@ index e4cbf03..0fd8e23 100644
    task automatic check_dwell_peaks(input int mode, input string text);
      for (int slice = 0; slice < 4; slice++) begin
        for (int carrier = 0; carrier < 8; carrier++) begin
-@@ -1633,7 +1702,7 @@ module cse_harness (
+@@ -1633,7 +1705,7 @@ module cse_harness (
          carrier_words_t words;
  
          dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
@@ -245,7 +282,7 @@ index e4cbf03..0fd8e23 100644
            logic [31:0] value;
  
            read_register(ADDR_PEAKS + 16'(4 * (8 * n + index)), value);
-@@ -1644,22 +1713,37 @@ module cse_harness (
+@@ -1644,22 +1716,37 @@ module cse_harness (
      end
    endtask
  
