@@ -119,7 +119,7 @@ index 39d542c..7bcd3dd 100644
  
    // ACCUMULATOR
 diff --git a/tests/unit/acc_tb.sv b/tests/unit/acc_tb.sv
-index e2ff804..2570f0f 100644
+index e2ff804..36a77d1 100644
 --- a/tests/unit/acc_tb.sv
 +++ b/tests/unit/acc_tb.sv
 @@ -92,6 +92,9 @@ module acc_tb;
@@ -387,15 +387,16 @@ index e2ff804..2570f0f 100644
      rst_n = 1'b0;
      fp_valid = '0;
      fp_carrier = '0;
-@@ -789,6 +989,8 @@ module acc_tb;
-             $urandom_range(0, 4), 2'($urandom_range(0, 3)), $urandom_range(30, 100));
-     end
+@@ -745,6 +945,9 @@ module acc_tb;
+     apply_reset(4, 1'b0);
+     apply_reset(4, 1'b1);
  
++    // chosen sums on cleared banks, where carrier 5 holds the word sent during the clear but no frame
 +    rate_lines();
 +
-     if (errors == 0 && checks > 0) begin
-       $display("%0d bank checks, %0d cycles", checks, cycle);
-       $display("BENCH PASS");
+     solo_rate();
+ 
+     dwell("offset 0, Gray order", 3, 0, 8'hFF, 0, -1, 0, 0, MODE_ENV, 100);
 diff --git a/tests/unit/slice_tb.sv b/tests/unit/slice_tb.sv
 index 3d78a59..db628f4 100644
 --- a/tests/unit/slice_tb.sv
