@@ -9,7 +9,7 @@ PDK_ROOT ?= /opt/pdk
 # The include leaves the Makefile's default goal as it was.
 BENCH_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: benches benches-quick benches-selftest
+.PHONY: benches benches-quick benches-selftest rate-benches rate-benches-selftest
 
 # SIMULATOR
 # The thread count is pinned for the build as well as for the run.
@@ -114,70 +114,118 @@ BENCH_EXPECT_rate_word_tb.word4 := peak list word 8n + 4 holds bin
 BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_records_tb.no_memory_model \
 	refiner_rtl_tb.loop_extra_cycle rate_word_tb.word4
 
+# RELEASE 1.2 RUNS
+# Every run again in the copy of the sources with the function change's
+# patches, which make rate-sources writes to build/rate/src, with results in
+# build/rate/benches. The copy's rate_word_tb has its own pass line.
+BENCH_RATE_SOURCES := build/rate/src
+BENCH_RATE_OUT := build/rate/benches
+BENCH_RATE_RUNS := $(BENCH_RUNS)
+BENCH_RATE_PASS_rate_word_tb := rate_word: [0-9]+ carriers, peak list word 6, result word 0, the record.s rate bin \
+	and the default start bin hold the symbol-rate line \(bins [0-9, and]+\) and match the model
+
+# The patched benches on release 1.1's RTL or model, which the repository's
+# own rtl/ and model/ keep: each must fail on the symbol-rate bin.
+bench_release_1_1 = $(BENCH_SIM_RUN) $(2) $$(sed 's|^$(3)/|$(BENCH_ROOT)/$(3)/|' $(1)) --top
+BENCH_COMMAND_acc_tb.release_1_1 := $(call bench_release_1_1,tests/unit/acc_files.f,$(BENCH_KIT_MODELS),rtl) acc_tb
+BENCH_EXPECT_acc_tb.release_1_1 := symbol-rate bin 0, by hand 45
+BENCH_COMMAND_slice_tb.release_1_1 := $(call bench_release_1_1,tests/unit/slice_files.f,$(BENCH_KIT_MODELS),rtl) slice_tb
+BENCH_EXPECT_slice_tb.release_1_1 := symbol-rate bin 0, by the rule
+BENCH_COMMAND_classifier_rtl_tb.release_1_1 := $(call bench_release_1_1,tests/model/classifier_rtl.f,,rtl) \
+	classifier_rtl_tb
+BENCH_EXPECT_classifier_rtl_tb.release_1_1 := , word 0 [31:24]
+BENCH_COMMAND_model_check_tb.release_1_1 := $(call bench_release_1_1,tests/model/model_check.f,,model) model_check_tb
+BENCH_EXPECT_model_check_tb.release_1_1 := env bin-0 word: got 5000, expected 671093640
+BENCH_RATE_SELFTEST_RUNS := acc_tb.release_1_1 slice_tb.release_1_1 classifier_rtl_tb.release_1_1 \
+	model_check_tb.release_1_1
+
 # ONE RUN
 # A run passes when the simulator exits 0 and the log holds the bench's pass line
 # and no BENCH FAIL. The result line goes to NAME.result, and the recipe itself
-# succeeds, so that make goes on to the next run.
+# succeeds, so that make goes on to the next run. A run starts in the folder
+# given first and writes its log and result to the second.
 bench_files = $(or $(BENCH_FILES_$(1)),$(BENCH_FILES_$(basename $(1))))
 bench_command = $(or $(BENCH_COMMAND_$(1)),$(BENCH_SIM_RUN) $(call bench_files,$(1)) --top $(basename $(1)) \
 	$(BENCH_PLUSARGS_$(1)))
 bench_pass = $(or $(BENCH_PASS_$(1)),$(BENCH_PASS_$(basename $(1))),BENCH PASS)
 bench_time_limit = $(or $(BENCH_TIME_LIMIT_$(1)),$(BENCH_TIME_LIMIT))
 
-BENCH_RESULTS := $(sort $(foreach run,$(BENCH_RUNS) $(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result))
-.PHONY: $(BENCH_RESULTS)
-
-$(BENCH_RESULTS): $(BENCH_OUT)/%.result:
-	@cd $(BENCH_ROOT) && mkdir -p $(BENCH_OUT) && rm -f $@ && \
+define bench_run
+	@cd $(1) && mkdir -p $(2) && rm -f $(2)/$*.result && \
 	start=$$(date +%s.%N); \
-	timeout $(call bench_time_limit,$*) $(call bench_command,$*) > $(BENCH_OUT)/$*.log 2>&1; \
+	timeout $(call bench_time_limit,$*) $(call bench_command,$*) > $(2)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
 	if [ $$status -eq 124 ]; then \
-		echo "time limit of $(call bench_time_limit,$*) s reached" >> $(BENCH_OUT)/$*.log; \
+		echo "time limit of $(call bench_time_limit,$*) s reached" >> $(2)/$*.log; \
 	fi; \
 	result=FAIL; \
-	if [ $$status -eq 0 ] && grep -q -x -E '$(call bench_pass,$*)' $(BENCH_OUT)/$*.log \
-			&& ! grep -q 'BENCH FAIL' $(BENCH_OUT)/$*.log; then \
+	if [ $$status -eq 0 ] && grep -q -x -E '$(call bench_pass,$*)' $(2)/$*.log \
+			&& ! grep -q 'BENCH FAIL' $(2)/$*.log; then \
 		result=PASS; \
 	fi; \
-	echo "BENCH $* $$result $$seconds s" | tee $@
+	echo "BENCH $* $$result $$seconds s" | tee $(2)/$*.result
+endef
+
+BENCH_RESULTS := $(sort $(foreach run,$(BENCH_RUNS) $(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result))
+BENCH_RATE_RESULTS := $(sort $(foreach run,$(BENCH_RATE_RUNS) $(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT)/$(run).result))
+.PHONY: $(BENCH_RESULTS) $(BENCH_RATE_RESULTS)
+
+$(BENCH_RESULTS): $(BENCH_OUT)/%.result:
+	$(call bench_run,$(BENCH_ROOT),$(BENCH_OUT))
+
+# The copy is made by rate-sources (mk/rate.mk). Without that target make
+# stops here, and without the copy each run fails.
+$(BENCH_RATE_RESULTS): $(BENCH_RATE_OUT)/%.result: | rate-sources
+	$(call bench_run,$(BENCH_ROOT)/$(BENCH_RATE_SOURCES),$(BENCH_ROOT)/$(BENCH_RATE_OUT))
+
+$(BENCH_RATE_OUT)/rate_word_tb.result: BENCH_PASS_rate_word_tb = $(BENCH_RATE_PASS_rate_word_tb)
 
 # SUMMARY
 # A run without a result line counts as failed.
 define bench_summary
 	@cd $(BENCH_ROOT) && passed=0; failed=0; failures=""; \
 	for run in $(1); do \
-		if grep -q "^BENCH $$run PASS " $(BENCH_OUT)/$$run.result 2> /dev/null; then \
+		if grep -q "^BENCH $$run PASS " $(2)/$$run.result 2> /dev/null; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); \
 			failures="$$failures $$run"; \
 		fi; \
 	done; \
-	if [ -n "$$failures" ]; then echo "failed runs:$$failures (logs in $(BENCH_OUT))"; fi; \
+	if [ -n "$$failures" ]; then echo "failed runs:$$failures (logs in $(2))"; fi; \
 	echo "benches: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 endef
 
 benches: $(foreach run,$(BENCH_RUNS),$(BENCH_OUT)/$(run).result)
-	$(call bench_summary,$(BENCH_RUNS))
+	$(call bench_summary,$(BENCH_RUNS),$(BENCH_OUT))
 
 benches-quick: $(foreach run,$(BENCH_QUICK_RUNS),$(BENCH_OUT)/$(run).result)
-	$(call bench_summary,$(BENCH_QUICK_RUNS))
+	$(call bench_summary,$(BENCH_QUICK_RUNS),$(BENCH_OUT))
+
+rate-benches: $(foreach run,$(BENCH_RATE_RUNS),$(BENCH_RATE_OUT)/$(run).result)
+	$(call bench_summary,$(BENCH_RATE_RUNS),$(BENCH_RATE_OUT))
 
 # SELF TEST
-benches-selftest: $(foreach run,$(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result)
-	@cd $(BENCH_ROOT) && for run in $(BENCH_SELFTEST_RUNS); do \
-		if ! grep -q "^BENCH $$run FAIL " $(BENCH_OUT)/$$run.result 2> /dev/null; then \
-			echo "benches-selftest: FAIL $$run passed its bad input"; exit 1; \
+define bench_selftest
+	@cd $(BENCH_ROOT) && for run in $(1); do \
+		if ! grep -q "^BENCH $$run FAIL " $(2)/$$run.result 2> /dev/null; then \
+			echo "$@: FAIL $$run passed its bad input"; exit 1; \
 		fi; \
 	done
-	@cd $(BENCH_ROOT) && $(foreach run,$(BENCH_SELFTEST_RUNS),\
-		if ! grep -q -F '$(BENCH_EXPECT_$(run))' $(BENCH_OUT)/$(run).log; then \
-			tail -20 $(BENCH_OUT)/$(run).log; \
-			echo "benches-selftest: FAIL $(run) failed without '$(BENCH_EXPECT_$(run))'"; exit 1; \
+	@cd $(BENCH_ROOT) && $(foreach run,$(1),\
+		if ! grep -q -F '$(BENCH_EXPECT_$(run))' $(2)/$(run).log; then \
+			tail -20 $(2)/$(run).log; \
+			echo "$@: FAIL $(run) failed without '$(BENCH_EXPECT_$(run))'"; exit 1; \
 		fi;) \
-	echo "benches-selftest: every bad input failed as expected"
+	echo "$@: every bad input failed as expected"
+endef
+
+benches-selftest: $(foreach run,$(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result)
+	$(call bench_selftest,$(BENCH_SELFTEST_RUNS),$(BENCH_OUT))
+
+rate-benches-selftest: $(foreach run,$(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT)/$(run).result)
+	$(call bench_selftest,$(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT))
 
 .DEFAULT_GOAL := $(BENCH_DEFAULT_GOAL)
