@@ -66,23 +66,24 @@ index 7443fce..87a51e9 100644
      $display("classifier_rtl: %0d carriers match the model", checked);
      $finish;
 diff --git a/tests/model/model_check_tb.sv b/tests/model/model_check_tb.sv
-index 39d542c..7bcd3dd 100644
+index 39d542c..7a8cc3b 100644
 --- a/tests/model/model_check_tb.sv
 +++ b/tests/model/model_check_tb.sv
-@@ -180,9 +180,10 @@ module model_check_tb;
+@@ -180,9 +180,11 @@ module model_check_tb;
      sums[255] = 700;
      sums[254] = 50;
  
 -    // |x|^2: bins 1..127 only; equal scores keep the lower bin first
 +    // |x|^2: bins 2..127 only; equal scores keep the lower bin first. Lines 1 and 2
-+    // both rank 400 - 20 = 380, so the symbol-rate bin is the lower bin, 40.
++    // both rank 400 - 20 = 380, and 2 x 380 >= 380 makes line 2 at 60 the
++    // symbol-rate line.
      peak_words(sums, MODE_ENV, words);
 -    expect_equal("env bin-0 word", words[0], {8'd0, float24(5000)});
-+    expect_equal("env bin-0 word", words[0], {8'd40, float24(5000)});
++    expect_equal("env bin-0 word", words[0], {8'd60, float24(5000)});
      expect_equal("env line 1", words[1], {8'd40, float24(400)});
      expect_equal("env line 2", words[2], {8'd60, float24(400)});
      expect_equal("env line 3", words[3], {8'd100, float24(210)});
-@@ -190,6 +191,7 @@ module model_check_tb;
+@@ -190,6 +192,7 @@ module model_check_tb;
  
      // x^2: bin 0 and the wrap-around are candidates
      peak_words(sums, MODE_SQ, words);
@@ -90,7 +91,7 @@ index 39d542c..7bcd3dd 100644
      expect_equal("square line 1", words[1], {8'd0, float24(5700)});
      expect_equal("square line 2", words[2], {8'd130, float24(910)});
      expect_equal("square line 3", words[3], {8'd40, float24(400)});
-@@ -202,6 +204,27 @@ module model_check_tb;
+@@ -202,6 +205,57 @@ module model_check_tb;
      peak_words(sums, MODE_QUAD, words);
      expect_equal("flat bin-0", words[0], {8'd0, float24(7)});
      expect_equal("flat line 1", words[1], 0);
@@ -115,11 +116,41 @@ index 39d542c..7bcd3dd 100644
 +    expect_equal("rate bin-0 word in mode 3", words[0], {8'd45, 24'd0});
 +    peak_words(sums, MODE_QUAD, words);
 +    expect_equal("rate bin-0 word in x^4", words[0], 0);
++    peak_words(sums, MODE_SQ, words);
++    expect_equal("rate bin-0 word in x^2", words[0], 0);
++
++    // 2 R2 = R1: spikes 200 at 30 and 100 at 80 rank as their height, and
++    // 2 x 100 = 200 makes line 2 at 80 the symbol-rate line. With 201 at 30,
++    // 200 < 201 leaves line 1.
++    for (int k = 0; k < BINS; k++) begin
++      sums[k] = 0;
++    end
++    sums[30] = 200;
++    sums[80] = 100;
++    peak_words(sums, MODE_ENV, words);
++    expect_equal("edge bin-0 word", words[0], {8'd80, 24'd0});
++    sums[30] = 201;
++    peak_words(sums, MODE_ENV, words);
++    expect_equal("edge less one bin-0 word", words[0], {8'd30, 24'd0});
++
++    // both ranks negative: plateau 100 with 84, 110, 84 at 59 to 61. Bin 60
++    // has S = 194 and R = 194 - 200 = -6, bin 62 S = 200 and R = 200 - 110
++    // - 100 = -10. Line 1 is 62 and 2 x -6 = -12 < -10 keeps it.
++    for (int k = 0; k < BINS; k++) begin
++      sums[k] = 100;
++    end
++    sums[59] = 84;
++    sums[60] = 110;
++    sums[61] = 84;
++    peak_words(sums, MODE_ENV, words);
++    expect_equal("negative line 1", words[1], {8'd62, float24(200)});
++    expect_equal("negative line 2", words[2], {8'd60, float24(194)});
++    expect_equal("negative bin-0 word", words[0], {8'd62, float24(100)});
    endtask
  
    // ACCUMULATOR
 diff --git a/tests/unit/acc_tb.sv b/tests/unit/acc_tb.sv
-index e2ff804..36a77d1 100644
+index e2ff804..e062b35 100644
 --- a/tests/unit/acc_tb.sv
 +++ b/tests/unit/acc_tb.sv
 @@ -92,6 +92,9 @@ module acc_tb;
@@ -141,7 +172,7 @@ index e2ff804..36a77d1 100644
      for (int index = 0; index < 6; index++) begin
        words[index] = 32'd0;
      end
-@@ -188,11 +193,23 @@ module acc_tb;
+@@ -188,11 +193,22 @@ module acc_tb;
            best = bin;
          end
        end
@@ -152,12 +183,11 @@ index e2ff804..36a77d1 100644
        end
      end
 +    // SYMBOL-RATE BIN
-+    // In MODE_ENV the higher rank of lines 1 and 2, the lower bin of equal ranks
++    // In MODE_ENV line 2 where 2 R2 >= R1 with signed ranks, else line 1
 +    rate_bin = 0;
 +    if (env && line_bin[0] >= 0) begin
 +      rate_bin = line_bin[0];
-+      if (line_bin[1] >= 0 && (rank[line_bin[1]] > rank[line_bin[0]]
-+                               || (rank[line_bin[1]] == rank[line_bin[0]] && line_bin[1] < line_bin[0]))) begin
++      if (line_bin[1] >= 0 && 2 * rank[line_bin[1]] >= rank[line_bin[0]]) begin
 +        rate_bin = line_bin[1];
 +      end
 +    end
@@ -165,7 +195,7 @@ index e2ff804..36a77d1 100644
    endfunction
  
    // BANK CONTENTS
-@@ -318,7 +335,8 @@ module acc_tb;
+@@ -318,7 +334,8 @@ module acc_tb;
    endtask
  
    // Power kinds: 0 wide random, 1 few strong lines, 2 small values with ties, 3 near full scale, 4 zero,
@@ -175,7 +205,7 @@ index e2ff804..36a77d1 100644
    function automatic logic [31:0] make_power(input int kind, input int bin, input int lines [4]);
      case (kind)
        0: return $urandom_range(0, 32'h00FF_FFFF);
-@@ -372,6 +390,10 @@ module acc_tb;
+@@ -372,6 +389,10 @@ module acc_tb;
          power[31:0] = mirror[order[index]];
          power[63:32] = mirror[128 - order[index]];
        end
@@ -186,7 +216,7 @@ index e2ff804..36a77d1 100644
        while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent && !abort_lanes) begin
          fp_valid[lane] = 1'b0;
          @(negedge clk);
-@@ -573,8 +595,27 @@ module acc_tb;
+@@ -573,8 +594,27 @@ module acc_tb;
            for (int slot = 0; slot < 6; slot++) begin
              expected[carrier][slot] = words[slot];
            end
@@ -214,7 +244,7 @@ index e2ff804..36a77d1 100644
          if (pk_carrier !== 3'(carrier) || pk_index !== 3'(index)) begin
            fail($sformatf("word %0d has carrier %0d index %0d", received, pk_carrier, pk_index));
          end
-@@ -710,6 +751,161 @@ module acc_tb;
+@@ -710,6 +750,200 @@ module acc_tb;
      check_banks("late frame in the next dwell");
    endtask
  
@@ -261,7 +291,14 @@ index e2ff804..36a77d1 100644
 +      end
 +    end
 +
-+    // Carrier 0: line 1 at 43 (S 90, R -4), line 2 at 45 (S 85, R 35), line 3 at 41 (R 9)
++    // Hand values below take one frame at ACC_SHIFT 0, so P is the power.
++    // A lone spike h on zero has S = R = h. Line 2 is the rate line where
++    // 2 R2 >= R1.
++
++    // Carrier 0: line 1 of negative rank, line 2 positive. Line 1 at 43,
++    // S = 50 + 40 = 90, R = 90 - 49 - 45 = -4. Line 2 at 45, S = 45 + 40 =
++    // 85, R = 85 - 50 - 0 = 35. Bin 41 ranks 59 - 0 - 50 = 9 (line 3).
++    // 2 x 35 = 70 >= -4 gives line 2.
 +    directed_power[0][41] = 49;
 +    directed_power[0][42] = 10;
 +    directed_power[0][43] = 50;
@@ -270,32 +307,24 @@ index e2ff804..36a77d1 100644
 +    hand_bins[0] = 45;
 +    hand_lines[0] = '{43, 45};
 +
-+    // Carrier 1: equal ranks 115, line 2 at the lower bin 20 (S 115), line 1 at 60 (S 135)
-+    directed_power[1][19] = 10;
-+    directed_power[1][20] = 105;
-+    directed_power[1][21] = 10;
-+    directed_power[1][58] = 10;
-+    directed_power[1][59] = 15;
-+    directed_power[1][60] = 120;
-+    directed_power[1][61] = 15;
-+    directed_power[1][62] = 10;
-+    hand_bins[1] = 20;
-+    hand_lines[1] = '{60, 20};
++    // Carrier 1: 2 R2 = R1 exactly. Spikes 200 at 30 (line 1, R1 = 200)
++    // and 100 at 80 (line 2, R2 = 100), 2 x 100 = 200 gives line 2 at the
++    // higher bin. Ranks compared alone would give line 1.
++    directed_power[1][30] = 200;
++    directed_power[1][80] = 100;
++    hand_bins[1] = 80;
++    hand_lines[1] = '{30, 80};
 +
-+    // Carrier 2: equal ranks 115, line 1 at the lower bin 20 (S 135), line 2 at 60 (S 115)
-+    directed_power[2][18] = 10;
-+    directed_power[2][19] = 15;
-+    directed_power[2][20] = 120;
-+    directed_power[2][21] = 15;
-+    directed_power[2][22] = 10;
-+    directed_power[2][59] = 10;
-+    directed_power[2][60] = 105;
-+    directed_power[2][61] = 10;
-+    hand_bins[2] = 20;
-+    hand_lines[2] = '{20, 60};
++    // Carrier 2: 2 R2 = R1 - 1. Spikes 201 at 80 (line 1, R1 = 201) and
++    // 100 at 30 (line 2, R2 = 100), 200 < 201 gives line 1.
++    directed_power[2][80] = 201;
++    directed_power[2][30] = 100;
++    hand_bins[2] = 80;
++    hand_lines[2] = '{80, 30};
 +
-+    // Carrier 3: line 1 alone at 120 with R = 160 - 100 - 100 = -40; the plateau below and the
-+    // ramp above it hold no other candidate in MODE_ENV
++    // Carrier 3: line 2 missing. Line 1 alone at 120, S = 150 + 10 = 160,
++    // R = 160 - 100 - 100 = -40. The plateau below and the ramp above it
++    // hold no other candidate in MODE_ENV.
 +    for (int bin = 0; bin < 256; bin++) begin
 +      directed_power[3][bin] = (bin <= 118) ? 100 : (bin >= 122 && bin <= 200) ? 100 + bin - 122 : 0;
 +    end
@@ -313,23 +342,26 @@ index e2ff804..36a77d1 100644
 +    hand_bins[5] = 0;
 +    hand_lines[5] = '{0, 0};
 +
-+    // Carrier 6: line 1 at 80 (S 210, R 210) outranks line 2 at the lower bin 30 (S 110, R 110)
-+    directed_power[6][29] = 10;
-+    directed_power[6][30] = 100;
-+    directed_power[6][31] = 10;
-+    directed_power[6][79] = 10;
-+    directed_power[6][80] = 200;
-+    directed_power[6][81] = 10;
-+    hand_bins[6] = 80;
-+    hand_lines[6] = '{80, 30};
++    // Carrier 6: both ranks negative. Plateau 100 with 84, 110, 84 at 59
++    // to 61. Bin 60 has S = 110 + 84 = 194, R = 194 - 100 - 100 = -6. Bin
++    // 62, the plateau's first bin above the dip, has S = 100 + 100 = 200,
++    // R = 200 - 110 - 100 = -10. Line 1 is 62 (R1 = -10), line 2 is 60
++    // (R2 = -6), and 2 x -6 = -12 < -10 gives line 1. Ranks compared alone,
++    // or scores in place of ranks, would give line 2.
++    for (int bin = 0; bin < 256; bin++) begin
++      directed_power[6][bin] = 100;
++    end
++    directed_power[6][59] = 84;
++    directed_power[6][60] = 110;
++    directed_power[6][61] = 84;
++    hand_bins[6] = 62;
++    hand_lines[6] = '{62, 60};
 +
-+    // Carrier 7: line 1 at 60 (S 310, R 110), line 2 at 127 with R = 220 - 2 P[125] = 200; with
-+    // P[129] in place of P[125] it would rank 20
-+    directed_power[7][58] = 100;
-+    directed_power[7][59] = 150;
-+    directed_power[7][60] = 160;
-+    directed_power[7][61] = 150;
-+    directed_power[7][62] = 100;
++    // Carrier 7: line 2 at bin 127 with 2 R2 = R1. Line 1 is a spike 400 at
++    // 60 (R1 = 400). Bin 127 has S = 200 + 20 = 220 and R = 220 - 2 x 10 =
++    // 200, so 2 x 200 = 400 gives bin 127. With P[129] in place of P[125]
++    // it would rank 220 - 10 - 190 = 20 and give line 1.
++    directed_power[7][60] = 400;
 +    directed_power[7][125] = 10;
 +    directed_power[7][126] = 20;
 +    directed_power[7][127] = 200;
@@ -341,8 +373,6 @@ index e2ff804..36a77d1 100644
 +    rate_cases("small sums", 8'hDF, hand_bins, hand_lines);
 +
 +    // LARGE SUMS
-+    // Carrier 0 as above times 85899345, so that 50 times it is just below 2^32 and the scores need
-+    // 33 bits. Carrier 1: a lone line 1 at 124 between sums near 2^32, R = 3 - (2^33 - 4).
 +    for (int carrier = 0; carrier < 8; carrier++) begin
 +      for (int bin = 0; bin < 256; bin++) begin
 +        directed_power[carrier][bin] = 32'd0;
@@ -350,6 +380,10 @@ index e2ff804..36a77d1 100644
 +      hand_bins[carrier] = 0;
 +      hand_lines[carrier] = '{0, 0};
 +    end
++
++    // Carrier 0: small carrier 0 times 85899345, so that 50 times it is
++    // just below 2^32 and the scores need 33 bits. R1 = -4 x 85899345 and
++    // R2 = 35 x 85899345 give line 2.
 +    scale = 85899345;
 +    directed_power[0][41] = 32'(49 * longint'(scale));
 +    directed_power[0][42] = 32'(10 * longint'(scale));
@@ -358,6 +392,10 @@ index e2ff804..36a77d1 100644
 +    directed_power[0][45] = 32'(45 * longint'(scale));
 +    hand_bins[0] = 45;
 +    hand_lines[0] = '{43, 45};
++
++    // Carrier 1: a lone line 1 at 124 between sums near 2^32, S = 2 + 1 =
++    // 3, R = 3 - (2^32 - 1) - (2^32 - 3) = -(2^33 - 7). Bin 127 is below
++    // bin 128 and no candidate.
 +    for (int bin = 0; bin < 256; bin++) begin
 +      directed_power[1][bin] = (bin <= 122) ? 32'hFFFF_FFFF : 32'd0;
 +    end
@@ -370,13 +408,44 @@ index e2ff804..36a77d1 100644
 +    hand_bins[1] = 124;
 +    hand_lines[1] = '{124, 0};
 +
-+    rate_cases("large sums", 8'h03, hand_bins, hand_lines);
++    // Carrier 2: 2 R2 = R1 in 33 bits. Line 1 at 40 with P = 2^32 - 1 and
++    // 2^32 - 3 at 41, S = R1 = 2^33 - 4. Line 2 a spike 2^32 - 2 at 90,
++    // 2 R2 = 2^33 - 4 gives line 2. Twice the offset rank R2 + 2^33 needs
++    // 35 bits.
++    directed_power[2][40] = 32'hFFFF_FFFF;
++    directed_power[2][41] = 32'hFFFF_FFFD;
++    directed_power[2][90] = 32'hFFFF_FFFE;
++    hand_bins[2] = 90;
++    hand_lines[2] = '{40, 90};
++
++    // Carrier 3: as carrier 2 with 2^32 - 2 at 41, R1 = 2^33 - 3 = 2 R2 + 1
++    // gives line 1.
++    directed_power[3][40] = 32'hFFFF_FFFF;
++    directed_power[3][41] = 32'hFFFF_FFFE;
++    directed_power[3][90] = 32'hFFFF_FFFE;
++    hand_bins[3] = 40;
++    hand_lines[3] = '{40, 90};
++
++    // Carrier 4: small carrier 6 times 39045157, so that 110 times it is
++    // just below 2^32. R1 = -10 x 39045157 = -390451570 and R2 = -6 x
++    // 39045157 = -234270942, 2 R2 = -468541884 < R1 gives line 1 at 62.
++    scale = 39045157;
++    for (int bin = 0; bin < 256; bin++) begin
++      directed_power[4][bin] = 32'(100 * longint'(scale));
++    end
++    directed_power[4][59] = 32'(84 * longint'(scale));
++    directed_power[4][60] = 32'(110 * longint'(scale));
++    directed_power[4][61] = 32'(84 * longint'(scale));
++    hand_bins[4] = 62;
++    hand_lines[4] = '{62, 60};
++
++    rate_cases("large sums", 8'h1F, hand_bins, hand_lines);
 +  endtask
 +
    // MAIN SEQUENCE
    int unsigned seed;
  
-@@ -722,6 +918,10 @@ module acc_tb;
+@@ -722,6 +956,10 @@ module acc_tb;
      errors = 0;
      checks = 0;
      expect_line_127 = 1'b0;
@@ -387,7 +456,7 @@ index e2ff804..36a77d1 100644
      rst_n = 1'b0;
      fp_valid = '0;
      fp_carrier = '0;
-@@ -745,6 +945,9 @@ module acc_tb;
+@@ -745,6 +983,9 @@ module acc_tb;
      apply_reset(4, 1'b0);
      apply_reset(4, 1'b1);
  
@@ -398,10 +467,10 @@ index e2ff804..36a77d1 100644
  
      dwell("offset 0, Gray order", 3, 0, 8'hFF, 0, -1, 0, 0, MODE_ENV, 100);
 diff --git a/tests/unit/slice_tb.sv b/tests/unit/slice_tb.sv
-index 3d78a59..db628f4 100644
+index 3d78a59..ced01a9 100644
 --- a/tests/unit/slice_tb.sv
 +++ b/tests/unit/slice_tb.sv
-@@ -543,6 +543,49 @@ module slice_tb;
+@@ -543,6 +543,54 @@ module slice_tb;
    cse_model_pkg::dwell_accumulator model_sums;
    int frame_count_expected;
  
@@ -418,15 +487,17 @@ index 3d78a59..db628f4 100644
 +           - model_sums.sums[carrier][(bin == 127) ? 125 : (bin + 2) % 256];
 +  endfunction
 +
-+  // Index 0 [31:24] against lines 1 and 2 as sent: in MODE_ENV the bin of the higher rank, the lower
-+  // bin of equal ranks, 0 without a line; 0 in MODE_SQ and MODE_QUAD. The sums are the model's, the
-+  // rule is applied here apart from the model's peak search.
++  // Index 0 [31:24] against lines 1 and 2 as sent: in MODE_ENV line 2 where twice its rank is at least
++  // line 1's (signed ranks), line 1 otherwise or without a line 2, 0 without a line; 0 in MODE_SQ and
++  // MODE_QUAD. The sums are the model's, the rule is applied here apart from the model's peak search.
 +  function automatic void check_rate_bins(input logic [1:0] mode, input string name);
 +    int line_one;
 +    int line_two;
 +    int rate_bin;
 +    int from_line_two;
++    int at_edge;
 +    from_line_two = 0;
++    at_edge = 0;
 +    for (int c = 0; c < CARRIERS; c++) begin
 +      rate_bin = 0;
 +      if (mode != MODE_SQ && mode != MODE_QUAD && peak_data[6 * c + 1] != 32'd0) begin
@@ -434,10 +505,12 @@ index 3d78a59..db628f4 100644
 +        rate_bin = line_one;
 +        if (peak_data[6 * c + 2] != 32'd0) begin
 +          line_two = int'(peak_data[6 * c + 2][31:24]);
-+          if (env_rank(c, line_two) > env_rank(c, line_one)
-+              || (env_rank(c, line_two) == env_rank(c, line_one) && line_two < line_one)) begin
++          if (2 * env_rank(c, line_two) >= env_rank(c, line_one)) begin
 +            rate_bin = line_two;
 +            from_line_two++;
++          end
++          if (2 * env_rank(c, line_two) == env_rank(c, line_one)) begin
++            at_edge++;
 +          end
 +        end
 +      end
@@ -445,13 +518,14 @@ index 3d78a59..db628f4 100644
 +            $sformatf("dwell %s carrier %0d: symbol-rate bin %0d, by the rule %0d", name, c, peak_data[6 * c][31:24],
 +                      rate_bin));
 +    end
-+    $display("dwell %s: symbol-rate bins checked by the rule, line 2 for %0d carriers", name, from_line_two);
++    $display("dwell %s: symbol-rate bins checked by the rule, line 2 for %0d carriers, %0d with 2 R2 = R1", name,
++             from_line_two, at_edge);
 +  endfunction
 +
    task automatic run_dwell(input logic [1:0] mode, input int frames_target, input logic [31:0] cycle_limit,
                             input int acc_shift, input int absent, input int abort_after, input string name);
      logic [31:0]  data;
-@@ -665,6 +708,9 @@ module slice_tb;
+@@ -665,6 +713,9 @@ module slice_tb;
      end
      $display("dwell %s: %0d frames accumulated, %0d of %0d peak words differ", name, accumulated.size(), wrong,
               peak_data.size());
