@@ -135,7 +135,7 @@ BENCH_COMMAND_classifier_rtl_tb.release_1_1 := $(call bench_release_1_1,tests/mo
 	classifier_rtl_tb
 BENCH_EXPECT_classifier_rtl_tb.release_1_1 := , word 0 [31:24]
 BENCH_COMMAND_model_check_tb.release_1_1 := $(call bench_release_1_1,tests/model/model_check.f,,model) model_check_tb
-BENCH_EXPECT_model_check_tb.release_1_1 := env bin-0 word: got 5000, expected 671093640
+BENCH_EXPECT_model_check_tb.release_1_1 := env bin-0 word: got 5000, expected 1006637960
 BENCH_RATE_SELFTEST_RUNS := acc_tb.release_1_1 slice_tb.release_1_1 classifier_rtl_tb.release_1_1 \
 	model_check_tb.release_1_1
 
