@@ -1,5 +1,5 @@
 diff --git a/model/cse_model_pkg.sv b/model/cse_model_pkg.sv
-index db5ee95..9ca01bc 100644
+index db5ee95..8e1f0b5 100644
 --- a/model/cse_model_pkg.sv
 +++ b/model/cse_model_pkg.sv
 @@ -260,7 +260,10 @@ package cse_model_pkg;
@@ -8,9 +8,9 @@ index db5ee95..9ca01bc 100644
    // and MODE_QUAD every k is a candidate and the rank is S. Every line's word
 -  // carries its score; words 1 to 4 of a missing line are 0.
 +  // carries its score; words 1 to 4 of a missing line are 0. In MODE_ENV word
-+  // 0 [31:24] is the bin of the symbol-rate line, line 2 where twice its rank
-+  // is at least line 1's rank and line 1 otherwise, and 0 without a line; in
-+  // MODE_SQ and MODE_QUAD it is 0.
++  // 0 [31:24] is the bin of the symbol-rate line, line 2 where it lies above
++  // line 1 and twice its rank is at least line 1's rank, line 1 otherwise, and
++  // 0 without a line; in MODE_SQ and MODE_QUAD it is 0.
    function automatic bit ahead(input longint value, input int bin, input longint other_value, input int other_bin);
      return value > other_value || (value == other_value && bin < other_bin);
    endfunction
@@ -30,7 +30,7 @@ index db5ee95..9ca01bc 100644
 +    rate = 0;
 +    if (env && chosen[0] >= 0) begin
 +      rate = chosen[0];
-+      if (chosen[1] >= 0 && 2 * rank[chosen[1]] >= rank[chosen[0]]) begin
++      if (chosen[1] > chosen[0] && 2 * rank[chosen[1]] >= rank[chosen[0]]) begin
 +        rate = chosen[1];
 +      end
 +    end
