@@ -638,8 +638,8 @@ the lines sent as index 1 and index 2, signed values formed as the
 specification gives them (line 1's too, although line 1 is chosen by
 score), it is:
 
-- the bin of index 2 when index 2 is not the word 0 and 2 R2 >= R1
-  (equality gives index 2)
+- the bin of index 2 when index 2 is not the word 0, its bin is above
+  index 1's and 2 R2 >= R1 (equality gives index 2)
 - the bin of index 1 otherwise, also when index 2 is the word 0
 - 0 when index 1 is the word 0, so the carrier has no line
 

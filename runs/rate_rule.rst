@@ -5,8 +5,9 @@ Release 1.2 sends the bin of the \|x\|^2 dwell's symbol-rate line in peak
 word index 0 [31:24], and the top takes the census record's coarse
 symbol-rate bin (for every class) and the default start bin of REFk_CTRL
 from result word 8n + 0 [31:24] (design review R3.2). These runs chose
-which of lines 1 and 2 the slice marks. We take line 2 where twice its rank
-is at least line 1's (2 R2 >= R1, signed), and line 1 otherwise.
+which of lines 1 and 2 the slice marks. We take line 2 where it lies above
+line 1 and twice its rank is at least line 1's (2 R2 >= R1, signed), and
+line 1 otherwise.
 
 Runs
 ----
@@ -38,6 +39,8 @@ The rules were run on seeds 1 to 13 from two trees:
   of commit ac51d37
 - 2 R2 >= R1: commit bf3451e, which differs from 3d1527f only in that
   comparison and its comment
+- 2 R2 >= R1 with line 2 above line 1: commit 8d07190, which adds the bin
+  condition to bf3451e
 
 A run takes about 260 s. Seeds 1 and 8 of commit bf3451e were run again for
 this record and printed the same tables.
@@ -193,9 +196,21 @@ The targets are the plain comparison's lowest counts on seeds 1 to 3
 them with no change in the design, as seed 8 does. The test runs seeds 1
 to 3.
 
-In the slice the list holds ranks as R + 2^33, so the rule is one unsigned
-comparison of 35 bits, 2 (R2 + 2^33) >= (R1 + 2^33) + 2^33, with no added
-register (``eco/rate/rtl.patch``, commit 66fbac9).
+A review of the factor of two worked a low-rate carrier at roll-off 0.35
+through an independent model of its own, in which the hump's maximum near
+half the symbol rate reached between half and all of the line's rank for
+lines below about 28 bins, so that the factor would move a true line 1 onto
+the hump. The reference model shows no such case (36 of 36 at 0.35 and 0.5
+on every seed, lines from 16 bins up), but the hump always lies below the
+line, so line 2 is now taken only where its bin is above line 1's. On
+seeds 1 to 13 that rule (commit 8d07190) gave exactly the figures of the
+factor of two alone at every roll-off, length and seed, so the table above
+stands for it too.
+
+In the slice the list holds ranks as R + 2^33 and bins as their
+complement, so the rule is one unsigned comparison of 35 bits,
+2 (R2 + 2^33) >= (R1 + 2^33) + 2^33, and one of 8 bits, with no added
+register (``eco/rate/rtl.patch``, commit a6b04d7).
 
 The run of seed 8 on commit bf3451e ends:
 
@@ -264,16 +279,14 @@ roll-off 0.2, 0.35 and 0.5:
 Open points
 -----------
 
-- The model check ``model_check_tb`` fails on the patched copy at commit
-  bf3451e: "env bin-0 word: got 1006637960, expected 5000". The patched
-  model sends bin 60 there, line 2, where the plain comparison sent bin 40,
-  line 1 (commit 9c86b10). The two ranks are equal, and equality gives
-  line 2. The check expects release 1.1's word and needs its release 1.2
-  value.
+- The model check ``model_check_tb`` expects release 1.1's bin-0 word, and
+  on the patched model it fails ("env bin-0 word: got 1006637960, expected
+  5000"). The unit bench patch ``eco/rate/unit.patch`` gives it release
+  1.2's value, with cases at the rule's edges.
 - The derivation's RATE lines still name the \|x\|^2 line 1, while on the
   patched model they count the record's rate bin.
 - The test checks that index 0 [31:24] is the bin of line 1 or line 2, but
   not which, since the words carry no rank. The comparison itself is
   covered only by the counts. Mode 3 is not run.
-- No make target runs the record test or the derivation on the patched
-  copy.
+- ``make rate-benches`` runs the record test on seeds 1 to 3 from the
+  patched copy; the derivation on the patched copy has no make target.

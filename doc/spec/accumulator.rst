@@ -440,7 +440,8 @@ which is treated as MODE_ENV, index 0 carries at [31:24] the bin of the
 symbol-rate line, where release 1.1 sent 0. With R1 and R2 the ranks of
 lines 1 and 2, compared as signed values, the field holds:
 
-- the bin of line 2 when 2 R2 >= R1 (equality gives line 2)
+- the bin of line 2 when its bin is above line 1's and 2 R2 >= R1
+  (equality gives line 2)
 - the bin of line 1 otherwise, and also when the carrier has no line 2
 - 0 when the carrier has no line
 
@@ -452,8 +453,9 @@ record's coarse symbol-rate bin and REFk_CTRL its default start bin.
 
 The list holds every rank as R + 2^33 (Peak search), so the search tests
 2 (R2 + 2^33) >= (R1 + 2^33) + 2^33 as unsigned values of 35 bits. That is
-the same comparison, and neither side can overflow. An empty line 2 holds 0
-in the list and never passes. The test and the choice of bin lie between
+the same comparison, and neither side can overflow. The bins are held as
+their complement, so line 2 lies above line 1 when its held bin is the
+smaller. An empty line 2 holds 0 in the list and never passes. The test and the choice of bin lie between
 the line list and the output word, and no register is added.
 
 At roll-off 0.2 line 1, the highest score by construction, is nearly
@@ -464,7 +466,12 @@ apart, and its list already holds both ranks. The hump's maxima keep their
 background in the bins two away and the narrow line does not, so the line
 mostly ranks higher. For low-rate carriers, however, the hump is only a few
 bins wide, and its maximum can rank close to the line. Taking line 2 from
-half of line 1's rank on removed most of those misses. The run record
+half of line 1's rank on removed most of those misses. The hump peaks near
+half the symbol rate, so its maxima lie below the line, and line 2 is taken
+only above line 1. That keeps a true line 1 where a narrow hump below it
+reaches half its rank, as a carrier at roll-off 0.35 or 0.5 with a line
+below the test's 16 bins could. On seeds 1 to 13 of the test below the
+condition changed no figure. The run record
 "Symbol-rate line rule for release 1.2" compares the rules that were tried.
 
 The model test ``tests/model/rate_record_tb.sv`` (file list

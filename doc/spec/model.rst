@@ -181,8 +181,8 @@ was the \|x\|^2 line 1, so it marked Rs only where this table says so.
 
 From release 1.2 the classifier writes, for every class, the bin of the
 symbol-rate line that the peak search marks in the \|x\|^2 dwell's index 0,
-which is line 2 where twice its rank is at least line 1's and line 1
-otherwise.
+which is line 2 where it lies above line 1 and twice its rank is at least
+line 1's, and line 1 otherwise.
 Over the same grid, in the threshold derivation on the model with release
 1.2's patch at commit bf3451e, that bin fell within one bin of Rs in these
 shares of runs:

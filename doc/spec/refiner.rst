@@ -274,7 +274,8 @@ Release 1.2 changes the default start bin. A write of REFk_CTRL with start
 bin [23:16] = 0 starts the refiner from result table word 8n + 0 [31:24],
 the bin of the symbol-rate line that the peak search marks in the \|x\|^2
 dwell (Accumulator and peak search, Symbol-rate line). That is line 2
-where twice its rank is at least line 1's, and line 1 otherwise. Release 1.1 started
+where it lies above line 1 and twice its rank is at least line 1's, and
+line 1 otherwise. Release 1.1 started
 from line 1 (word 8n + 1), which at roll-off 0.2 is nearly always a maximum
 of the self-noise. Over the carriers of the line position test the default
 start bin lies within one bin of the line for 32 to 36 of 36 at roll-off
