@@ -21,8 +21,8 @@ copy, made from the repository root:
     for p in eco/rate/*.patch; do (cd build/rate/src && patch -p1 < $OLDPWD/$p); done
 
 The test is ``tests/model/rate_record_tb.sv``, run by the simulator on one
-thread with the file list ``tests/model/rate_record.f`` and ``+seed=N``. No
-make target runs it yet. For each roll-off it takes the 36 carriers of the
+thread in the copy with the file list ``tests/model/rate_record.f`` and
+``+seed=N``; ``make rate-benches`` runs seeds 1 to 3 there. For each roll-off it takes the 36 carriers of the
 line position test and runs one census per dwell length (64, 256, 1,024 and
 4,096 frames). It counts the carriers whose start bin (result word 0
 [31:24]) and record bin (word 7 [15:8]) lie within one bin of the line,
@@ -240,7 +240,7 @@ Classifier features
 -------------------
 
 The threshold derivation ``derive_thresholds_tb`` ran on the patched copy
-(file list ``tests/model/derive_thresholds_rate.f``) and on release 1.1's
+(``make rate-benches`` runs it in the copy) and on release 1.1's
 model (``tests/model/derive_thresholds.f``, make target
 ``build/benches/derive_thresholds_tb.result``). At commit 9c86b10, with the
 plain comparison and rate bin 0 for class none, and again at commit

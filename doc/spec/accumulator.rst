@@ -475,8 +475,8 @@ condition changed no figure. The run record
 "Symbol-rate line rule for release 1.2" compares the rules that were tried.
 
 The model test ``tests/model/rate_record_tb.sv`` (file list
-``tests/model/rate_record.f``, on the copy of the model with release 1.2's
-patch) runs a census of each of the 36 carriers per roll-off of the line
+``tests/model/rate_record.f``, run in the copy of the sources with release
+1.2's patches by ``make rate-benches``) runs a census of each of the 36 carriers per roll-off of the line
 position test, one census for each dwell length of 64, 256, 1,024 and 4,096
 frames, so that each \|x\|^2 dwell sees the same frames as in that test. It
 counts the carriers whose start bin (result word 0 [31:24]) and whose

@@ -245,7 +245,7 @@ and the same 11 misreads.
 
 Release 1.2's symbol-rate bin does not move them either, since the features
 read only [23:0] of the words. The derivation on the model with release
-1.2's patch (file list ``tests/model/derive_thresholds_rate.f``) prints
+1.2's patch (``make rate-benches`` runs it in the patched copy) prints
 "derive_thresholds: defaults match the derivation" at commit 9c86b10 and
 again with the final rule of commit bf3451e, and its log differs from
 release 1.1's only in the RATE lines, which count the record's rate bin.

@@ -1,4 +1,4 @@
-build/rate/src/rtl/common/uvira_pkg.sv
-build/rate/src/model/cse_model_pkg.sv
-build/rate/src/model/carrier_gen_pkg.sv
+rtl/common/uvira_pkg.sv
+model/cse_model_pkg.sv
+model/carrier_gen_pkg.sv
 tests/model/rate_record_tb.sv

@@ -1,5 +1,0 @@
-build/rate/src/rtl/common/uvira_pkg.sv
-build/rate/src/model/cse_model_pkg.sv
-build/rate/src/model/carrier_gen_pkg.sv
-tests/model/census_run_pkg.sv
-tests/model/derive_thresholds_tb.sv
