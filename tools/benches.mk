@@ -120,7 +120,11 @@ BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_reco
 # build/rate/benches. The copy's rate_word_tb has its own pass line.
 BENCH_RATE_SOURCES := build/rate/src
 BENCH_RATE_OUT := build/rate/benches
-BENCH_RATE_RUNS := $(BENCH_RUNS)
+BENCH_RATE_RUNS := $(BENCH_RUNS) rate_record_tb rate_record_tb.seed2 rate_record_tb.seed3
+BENCH_FILES_rate_record_tb := -f tests/model/rate_record.f
+BENCH_PASS_rate_record_tb := rate_record: seed [0-9]+, [0-9]+ carriers, every figure met
+BENCH_PLUSARGS_rate_record_tb.seed2 := +seed=2
+BENCH_PLUSARGS_rate_record_tb.seed3 := +seed=3
 BENCH_RATE_PASS_rate_word_tb := rate_word: [0-9]+ carriers, peak list word 6, result word 0, the record.s rate bin \
 	and the default start bin hold the symbol-rate line \(bins [0-9, and]+\) and match the model
 
@@ -136,8 +140,10 @@ BENCH_COMMAND_classifier_rtl_tb.release_1_1 := $(call bench_release_1_1,tests/mo
 BENCH_EXPECT_classifier_rtl_tb.release_1_1 := , word 0 [31:24]
 BENCH_COMMAND_model_check_tb.release_1_1 := $(call bench_release_1_1,tests/model/model_check.f,,model) model_check_tb
 BENCH_EXPECT_model_check_tb.release_1_1 := env bin-0 word: got 5000, expected 1006637960
+BENCH_PLUSARGS_rate_record_tb.line1 := +seed=1 +rate_word=1
+BENCH_EXPECT_rate_record_tb.line1 := start bin on the line for 2 of 36, below 30
 BENCH_RATE_SELFTEST_RUNS := acc_tb.release_1_1 slice_tb.release_1_1 classifier_rtl_tb.release_1_1 \
-	model_check_tb.release_1_1
+	model_check_tb.release_1_1 rate_record_tb.line1
 
 # ONE RUN
 # A run passes when the simulator exits 0 and the log holds the bench's pass line
