@@ -1,18 +1,19 @@
 diff --git a/tb/census_scoreboard_pkg.sv b/tb/census_scoreboard_pkg.sv
-index 97a341f..054a6a1 100644
+index 97a341f..b2e09a2 100644
 --- a/tb/census_scoreboard_pkg.sv
 +++ b/tb/census_scoreboard_pkg.sv
-@@ -15,6 +15,9 @@ package census_scoreboard_pkg;
+@@ -15,6 +15,10 @@ package census_scoreboard_pkg;
      int            gain [4][8];
      power_frame_t  power [4][8][3];
      bit            power_valid [4][8][3];
 +    bit            rate_edge;                   // twice line 2's rank equals line 1's
++    bit            rate_below;                  // line 2 below line 1 with 2 R2 >= R1, so line 1
 +    int            rate_line_one;               // bins of lines 1 and 2 by the rule, 0 missing
 +    int            rate_line_two;
  
      function new();
        for (int slice = 0; slice < 4; slice++) begin
-@@ -74,6 +77,77 @@ package census_scoreboard_pkg;
+@@ -74,6 +78,81 @@ package census_scoreboard_pkg;
        end
        accumulator.carrier_words(carrier, ended, words);
      endfunction
@@ -22,7 +23,8 @@ index 97a341f..054a6a1 100644
 +    // the model's peak search. Line 1 is the candidate of highest score and
 +    // line 2 the other candidate of highest rank, the lower bin first on
 +    // equal values. In MODE_ENV (and mode 3) line 2 is the rate line where
-+    // 2 R2 >= R1 with signed ranks, line 1 otherwise or without a line 2.
++    // its bin is above line 1's and 2 R2 >= R1 with signed ranks, line 1
++    // otherwise or without a line 2.
 +    // It is 0 without a candidate, without frames and in MODE_SQ and
 +    // MODE_QUAD.
 +    function int rate_line_bin(input int slice, input int carrier, input int mode, input int frames,
@@ -34,6 +36,7 @@ index 97a341f..054a6a1 100644
 +      bit candidate [BINS];
 +
 +      rate_edge = 1'b0;
++      rate_below = 1'b0;
 +      rate_line_one = 0;
 +      rate_line_two = 0;
 +      if (frames == 0 || mode == MODE_SQ || mode == MODE_QUAD) begin
@@ -85,20 +88,22 @@ index 97a341f..054a6a1 100644
 +        return rate_line_one;
 +      end
 +      rate_edge = (2 * rank[rate_line_two] == rank[rate_line_one]);
-+      return (2 * rank[rate_line_two] >= rank[rate_line_one]) ? rate_line_two : rate_line_one;
++      rate_below = (rate_line_two < rate_line_one && 2 * rank[rate_line_two] >= rank[rate_line_one]);
++      return (rate_line_two > rate_line_one && 2 * rank[rate_line_two] >= rank[rate_line_one]) ? rate_line_two
++                                                                                               : rate_line_one;
 +    endfunction
    endclass
  
  endpackage
 diff --git a/tb/cse_harness.sv b/tb/cse_harness.sv
-index e4cbf03..f61b9da 100644
+index e4cbf03..bae5b50 100644
 --- a/tb/cse_harness.sv
 +++ b/tb/cse_harness.sv
 @@ -50,6 +50,7 @@ module cse_harness (
    longint       clk_cycle;
    longint       core_release_cycle;
    random_source random;
-+  int           rate_lines [4];                // rate lines checked: line 1, line 2, none, 2 R2 = R1
++  int           rate_lines [5];                // rate lines: line 1, line 2, none, 2 R2 = R1, line 1 above line 2
  
    // STREAMS
    stream_driver u_stream0 (.clk(clk), .valid(ch_valid[0]), .tag(ch_tag[0]), .sample_i(ch_i[0]), .sample_q(ch_q[0]));
@@ -106,8 +111,8 @@ index e4cbf03..f61b9da 100644
    task automatic finish_run();
      int total = errors + u_ahb.errors + u_records.errors;
  
-+    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d with 2 R2 = R1",
-+             test_name, rate_lines[0], rate_lines[1], rate_lines[2], rate_lines[3]);
++    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d with 2 R2 = R1, %0d at line 1 for a line 2 below it with 2 R2 >= R1",
++             test_name, rate_lines[0], rate_lines[1], rate_lines[2], rate_lines[3], rate_lines[4]);
      $display("run %s seed %0d: %0d bench errors, %0d bus faults, %0d record faults",
               test_name, seed, errors, u_ahb.errors, u_records.errors);
      if (total == 0) begin
@@ -115,7 +120,7 @@ index e4cbf03..f61b9da 100644
    initial begin
      scoreboard = new();
      errors = 0;
-+    rate_lines = '{0, 0, 0, 0};
++    rate_lines = '{0, 0, 0, 0, 0};
      clk_cycle = 0;
      watchdog_ns = 12_000_000;
      test_name = "classify";
@@ -138,13 +143,13 @@ index e4cbf03..f61b9da 100644
  
        for (int mode = 0; mode < 3; mode++) begin
          dwell_expectation(slice, carrier, mode, expected_frames[slice][carrier][mode], short_dwell[mode],
-@@ -751,6 +760,38 @@ module cse_harness (
+@@ -751,6 +760,41 @@ module cse_harness (
        end
        expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
  
 +      // symbol-rate line: the model's |x|^2 index 0 [31:24] held to the rule
-+      // on lines 1 and 2 (line 2 where 2 R2 >= R1), formed here from the
-+      // same sums
++      // on lines 1 and 2 (line 2 where its bin is above line 1's and
++      // 2 R2 >= R1), formed here from the same sums
 +      rule_bin = scoreboard.rate_line_bin(slice, carrier, 0, expected_frames[slice][carrier][0], shift_of(0));
 +      check(expected[0][31:24] == 8'(rule_bin),
 +            $sformatf("%s: carrier %0d model result word 0 bin %0d, the rule gives bin %0d (lines at %0d and %0d)",
@@ -173,11 +178,14 @@ index e4cbf03..f61b9da 100644
 +      if (scoreboard.rate_edge) begin
 +        rate_lines[3]++;
 +      end
++      if (scoreboard.rate_below) begin
++        rate_lines[4]++;
++      end
 +
        // x^4 dwell: all six words from the peak list
        for (int index = 0; index < 6; index++) begin
          check(peak_list[8 * n + index] == dwell_words[2][index],
-@@ -776,6 +817,16 @@ module cse_harness (
+@@ -776,6 +820,16 @@ module cse_harness (
        check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
              $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                        result_word7(class_code, rate_bin)));
@@ -194,7 +202,7 @@ index e4cbf03..f61b9da 100644
        if (verbose) begin
          $display("%s: carrier %0d %s class %0d (generated as %0d), rate bin %0d, gain %0d, frames %0d %0d %0d",
                   text, n, kind_name(carrier_config[slice][carrier].kind, carrier_config[slice][carrier].levels),
-@@ -804,7 +855,7 @@ module cse_harness (
+@@ -804,7 +858,7 @@ module cse_harness (
            logic [63:0] beat0;
  
            copies++;
@@ -203,7 +211,7 @@ index e4cbf03..f61b9da 100644
                     result_table[8 * n + 6][19:16], result_table[8 * n + 6][13], result_table[8 * n + 6][14],
                     1'b0, 4'h0, result_table[8 * n + 6][12:0], 16'(census_count[slice])};
            check(record.beat0 == beat0, $sformatf("%s: record of carrier %0d is %016h, expected %016h", text, n,
-@@ -859,8 +910,8 @@ module cse_harness (
+@@ -859,8 +913,8 @@ module cse_harness (
  
    // REFINERS
    // Each refiner runs on one burst carrier: refiner 0 from a start bin drawn
@@ -214,7 +222,7 @@ index e4cbf03..f61b9da 100644
    // other variants draw two different slices. The first REFk_CTRL write selects the tap, whose running mean then
    // settles. A second write of the same value restarts the loop alone. The
    // bench forms the taps as the slice does and runs the loop model from each
-@@ -962,6 +1013,22 @@ module cse_harness (
+@@ -962,6 +1016,22 @@ module cse_harness (
        for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
          carrier[k] = (carrier[k] + 1) % 8;
        end
@@ -237,7 +245,7 @@ index e4cbf03..f61b9da 100644
        check(carrier_play[slice[k]][carrier[k]] == PLAY_BURST, $sformatf("%s: no burst carrier for refiner %0d", text, k));
        n = 8 * slice[k] + carrier[k];
        base[k] = ADDR_REF0_CTRL + 16'(16 * k);
-@@ -975,8 +1042,13 @@ module cse_harness (
+@@ -975,8 +1045,13 @@ module cse_harness (
          start_bin[k] = start_field;
        end else begin
          start_field = 8'd0;
@@ -253,7 +261,7 @@ index e4cbf03..f61b9da 100644
        end
        ctrl[k] = {4'd0, 4'(shift[k]), start_field, 7'd0, 1'b1, 3'd0, 5'(n)};
        if (verbose) begin
-@@ -1528,8 +1600,8 @@ module cse_harness (
+@@ -1528,8 +1603,8 @@ module cse_harness (
    // negative rank follows (bins 16 and 18 of carrier 2, 17 and 19 of
    // carrier 5). The peak list holds the |x|^2 dwell's words until the x^2
    // dwell ends and the x^2 dwell's until the x^4 dwell ends, so the first
@@ -264,7 +272,7 @@ index e4cbf03..f61b9da 100644
    // and 7 and the records.
    localparam int LAST_CENSUSES = 3;
  
-@@ -1625,7 +1697,7 @@ module cse_harness (
+@@ -1625,7 +1700,7 @@ module cse_harness (
      end
    endtask
  
@@ -273,7 +281,7 @@ index e4cbf03..f61b9da 100644
    task automatic check_dwell_peaks(input int mode, input string text);
      for (int slice = 0; slice < 4; slice++) begin
        for (int carrier = 0; carrier < 8; carrier++) begin
-@@ -1633,7 +1705,7 @@ module cse_harness (
+@@ -1633,7 +1708,7 @@ module cse_harness (
          carrier_words_t words;
  
          dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
@@ -282,7 +290,7 @@ index e4cbf03..f61b9da 100644
            logic [31:0] value;
  
            read_register(ADDR_PEAKS + 16'(4 * (8 * n + index)), value);
-@@ -1644,22 +1716,37 @@ module cse_harness (
+@@ -1644,22 +1719,37 @@ module cse_harness (
      end
    endtask
  

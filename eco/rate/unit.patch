@@ -66,7 +66,7 @@ index 7443fce..87a51e9 100644
      $display("classifier_rtl: %0d carriers match the model", checked);
      $finish;
 diff --git a/tests/model/model_check_tb.sv b/tests/model/model_check_tb.sv
-index 39d542c..7a8cc3b 100644
+index 39d542c..cc2707c 100644
 --- a/tests/model/model_check_tb.sv
 +++ b/tests/model/model_check_tb.sv
 @@ -180,9 +180,11 @@ module model_check_tb;
@@ -91,7 +91,7 @@ index 39d542c..7a8cc3b 100644
      expect_equal("square line 1", words[1], {8'd0, float24(5700)});
      expect_equal("square line 2", words[2], {8'd130, float24(910)});
      expect_equal("square line 3", words[3], {8'd40, float24(400)});
-@@ -202,6 +205,57 @@ module model_check_tb;
+@@ -202,6 +205,66 @@ module model_check_tb;
      peak_words(sums, MODE_QUAD, words);
      expect_equal("flat bin-0", words[0], {8'd0, float24(7)});
      expect_equal("flat line 1", words[1], 0);
@@ -133,6 +133,15 @@ index 39d542c..7a8cc3b 100644
 +    peak_words(sums, MODE_ENV, words);
 +    expect_equal("edge less one bin-0 word", words[0], {8'd30, 24'd0});
 +
++    // line 2 below line 1: spikes 200 at 80 (R1 = 200) and 100 at 30 (R2 =
++    // 100) meet 2 x 100 >= 200, but bin 30 lies below bin 80, so line 1
++    sums[30] = 100;
++    sums[80] = 200;
++    peak_words(sums, MODE_ENV, words);
++    expect_equal("below line 1", words[1], {8'd80, float24(200)});
++    expect_equal("below line 2", words[2], {8'd30, float24(100)});
++    expect_equal("below bin-0 word", words[0], {8'd80, 24'd0});
++
 +    // both ranks negative: plateau 100 with 84, 110, 84 at 59 to 61. Bin 60
 +    // has S = 194 and R = 194 - 200 = -6, bin 62 S = 200 and R = 200 - 110
 +    // - 100 = -10. Line 1 is 62 and 2 x -6 = -12 < -10 keeps it.
@@ -150,7 +159,7 @@ index 39d542c..7a8cc3b 100644
  
    // ACCUMULATOR
 diff --git a/tests/unit/acc_tb.sv b/tests/unit/acc_tb.sv
-index e2ff804..e062b35 100644
+index e2ff804..c041cb1 100644
 --- a/tests/unit/acc_tb.sv
 +++ b/tests/unit/acc_tb.sv
 @@ -92,6 +92,9 @@ module acc_tb;
@@ -183,11 +192,11 @@ index e2ff804..e062b35 100644
        end
      end
 +    // SYMBOL-RATE BIN
-+    // In MODE_ENV line 2 where 2 R2 >= R1 with signed ranks, else line 1
++    // In MODE_ENV line 2 where its bin is above line 1's and 2 R2 >= R1 with signed ranks, else line 1
 +    rate_bin = 0;
 +    if (env && line_bin[0] >= 0) begin
 +      rate_bin = line_bin[0];
-+      if (line_bin[1] >= 0 && 2 * rank[line_bin[1]] >= rank[line_bin[0]]) begin
++      if (line_bin[1] > line_bin[0] && 2 * rank[line_bin[1]] >= rank[line_bin[0]]) begin
 +        rate_bin = line_bin[1];
 +      end
 +    end
@@ -244,7 +253,7 @@ index e2ff804..e062b35 100644
          if (pk_carrier !== 3'(carrier) || pk_index !== 3'(index)) begin
            fail($sformatf("word %0d has carrier %0d index %0d", received, pk_carrier, pk_index));
          end
-@@ -710,6 +750,200 @@ module acc_tb;
+@@ -710,6 +750,271 @@ module acc_tb;
      check_banks("late frame in the next dwell");
    endtask
  
@@ -293,7 +302,7 @@ index e2ff804..e062b35 100644
 +
 +    // Hand values below take one frame at ACC_SHIFT 0, so P is the power.
 +    // A lone spike h on zero has S = R = h. Line 2 is the rate line where
-+    // 2 R2 >= R1.
++    // its bin is above line 1's and 2 R2 >= R1.
 +
 +    // Carrier 0: line 1 of negative rank, line 2 positive. Line 1 at 43,
 +    // S = 50 + 40 = 90, R = 90 - 49 - 45 = -4. Line 2 at 45, S = 45 + 40 =
@@ -440,12 +449,83 @@ index e2ff804..e062b35 100644
 +    hand_lines[4] = '{62, 60};
 +
 +    rate_cases("large sums", 8'h1F, hand_bins, hand_lines);
++
++    // BIN ORDER
++    // Line 2 is the rate line only above line 1. Two candidates are never
++    // one bin apart, since a candidate is above its lower neighbour and not
++    // below its upper one, so the nearest line 2 above line 1 is two bins up.
++    for (int carrier = 0; carrier < 8; carrier++) begin
++      for (int bin = 0; bin < 256; bin++) begin
++        directed_power[carrier][bin] = 32'd0;
++      end
++      hand_bins[carrier] = 0;
++      hand_lines[carrier] = '{0, 0};
++    end
++
++    // Carrier 0: line 2 below line 1 with 2 R2 > R1. Spikes 200 at 90
++    // (line 1, R1 = 200) and 120 at 30 (line 2, R2 = 120). 2 x 120 = 240
++    // >= 200, but bin 30 is below bin 90, so line 1 at 90.
++    directed_power[0][90] = 200;
++    directed_power[0][30] = 120;
++    hand_bins[0] = 90;
++    hand_lines[0] = '{90, 30};
++
++    // Carrier 1: line 2 below line 1 with R2 > R1, small carrier 0 turned
++    // about bin 43 (45, 40, 50, 10, 49 at 41 to 45). Bin 43 has S = 50 + 40
++    // = 90, R = 90 - 45 - 49 = -4 (line 1). Bin 41 has S = 45 + 40 = 85, R
++    // = 85 - 0 - 50 = 35 (line 2). Bin 45 has S = 49 + 10 = 59, R = 59 - 50
++    // - 0 = 9. R2 = 35 > R1 = -4, but bin 41 is below, so line 1 at 43.
++    directed_power[1][41] = 45;
++    directed_power[1][42] = 40;
++    directed_power[1][43] = 50;
++    directed_power[1][44] = 10;
++    directed_power[1][45] = 49;
++    hand_bins[1] = 43;
++    hand_lines[1] = '{43, 41};
++
++    // Carrier 2: line 2 two bins above line 1 with 2 R2 = R1. 50, 30, 40 at
++    // 50 to 52. Bin 50 has S = 50 + 30 = 80, R = 80 - 0 - 40 = 40 (line 1).
++    // Bin 52 has S = 40 + 30 = 70, R = 70 - 50 - 0 = 20 (line 2). 2 x 20 =
++    // 40 = R1 and bin 52 is above, so line 2 at 52.
++    directed_power[2][50] = 50;
++    directed_power[2][51] = 30;
++    directed_power[2][52] = 40;
++    hand_bins[2] = 52;
++    hand_lines[2] = '{50, 52};
++
++    // Carrier 3: small carrier 1 turned over, 2 R2 = R1 below line 1.
++    // Spikes 200 at 80 (line 1, R1 = 200) and 100 at 30 (line 2, R2 =
++    // 100). 2 x 100 = 200, but bin 30 is below, so line 1 at 80.
++    directed_power[3][80] = 200;
++    directed_power[3][30] = 100;
++    hand_bins[3] = 80;
++    hand_lines[3] = '{80, 30};
++
++    // Carrier 4: both ranks negative with line 2 above line 1, since small
++    // carrier 6 has its line 2 below. 110 at bins 0 to 18, 84 at 19, 100
++    // from 20 on, and 84, 110, 84 at 59 to 61. Bin 20 has S = 100 + 100 =
++    // 200, R = 200 - 110 - 100 = -10. Bin 60 has S = 110 + 84 = 194, R =
++    // 194 - 100 - 100 = -6. Bin 62 has S = 200, R = 200 - 110 - 100 = -10.
++    // Line 1 is 20 (the lower of the equal scores 200), line 2 is 60, and
++    // 2 x -6 = -12 < -10 gives line 1 at 20. Ranks compared alone would
++    // give line 2.
++    for (int bin = 0; bin < 256; bin++) begin
++      directed_power[4][bin] = (bin <= 18) ? 110 : 100;
++    end
++    directed_power[4][19] = 84;
++    directed_power[4][59] = 84;
++    directed_power[4][60] = 110;
++    directed_power[4][61] = 84;
++    hand_bins[4] = 20;
++    hand_lines[4] = '{20, 60};
++
++    rate_cases("bin order", 8'h1F, hand_bins, hand_lines);
 +  endtask
 +
    // MAIN SEQUENCE
    int unsigned seed;
  
-@@ -722,6 +956,10 @@ module acc_tb;
+@@ -722,6 +1027,10 @@ module acc_tb;
      errors = 0;
      checks = 0;
      expect_line_127 = 1'b0;
@@ -456,7 +536,7 @@ index e2ff804..e062b35 100644
      rst_n = 1'b0;
      fp_valid = '0;
      fp_carrier = '0;
-@@ -745,6 +983,9 @@ module acc_tb;
+@@ -745,6 +1054,9 @@ module acc_tb;
      apply_reset(4, 1'b0);
      apply_reset(4, 1'b1);
  
@@ -467,10 +547,10 @@ index e2ff804..e062b35 100644
  
      dwell("offset 0, Gray order", 3, 0, 8'hFF, 0, -1, 0, 0, MODE_ENV, 100);
 diff --git a/tests/unit/slice_tb.sv b/tests/unit/slice_tb.sv
-index 3d78a59..ced01a9 100644
+index 3d78a59..3f2f90a 100644
 --- a/tests/unit/slice_tb.sv
 +++ b/tests/unit/slice_tb.sv
-@@ -543,6 +543,54 @@ module slice_tb;
+@@ -543,6 +543,61 @@ module slice_tb;
    cse_model_pkg::dwell_accumulator model_sums;
    int frame_count_expected;
  
@@ -487,17 +567,20 @@ index 3d78a59..ced01a9 100644
 +           - model_sums.sums[carrier][(bin == 127) ? 125 : (bin + 2) % 256];
 +  endfunction
 +
-+  // Index 0 [31:24] against lines 1 and 2 as sent: in MODE_ENV line 2 where twice its rank is at least
-+  // line 1's (signed ranks), line 1 otherwise or without a line 2, 0 without a line; 0 in MODE_SQ and
-+  // MODE_QUAD. The sums are the model's, the rule is applied here apart from the model's peak search.
++  // Index 0 [31:24] against lines 1 and 2 as sent: in MODE_ENV line 2 where its bin is above line 1's and
++  // twice its rank is at least line 1's (signed ranks), line 1 otherwise or without a line 2, 0 without a
++  // line; 0 in MODE_SQ and MODE_QUAD. The sums are the model's, the rule is applied here apart from the
++  // model's peak search.
 +  function automatic void check_rate_bins(input logic [1:0] mode, input string name);
 +    int line_one;
 +    int line_two;
 +    int rate_bin;
 +    int from_line_two;
 +    int at_edge;
++    int below;
 +    from_line_two = 0;
 +    at_edge = 0;
++    below = 0;
 +    for (int c = 0; c < CARRIERS; c++) begin
 +      rate_bin = 0;
 +      if (mode != MODE_SQ && mode != MODE_QUAD && peak_data[6 * c + 1] != 32'd0) begin
@@ -506,8 +589,12 @@ index 3d78a59..ced01a9 100644
 +        if (peak_data[6 * c + 2] != 32'd0) begin
 +          line_two = int'(peak_data[6 * c + 2][31:24]);
 +          if (2 * env_rank(c, line_two) >= env_rank(c, line_one)) begin
-+            rate_bin = line_two;
-+            from_line_two++;
++            if (line_two > line_one) begin
++              rate_bin = line_two;
++              from_line_two++;
++            end else begin
++              below++;
++            end
 +          end
 +          if (2 * env_rank(c, line_two) == env_rank(c, line_one)) begin
 +            at_edge++;
@@ -518,14 +605,14 @@ index 3d78a59..ced01a9 100644
 +            $sformatf("dwell %s carrier %0d: symbol-rate bin %0d, by the rule %0d", name, c, peak_data[6 * c][31:24],
 +                      rate_bin));
 +    end
-+    $display("dwell %s: symbol-rate bins checked by the rule, line 2 for %0d carriers, %0d with 2 R2 = R1", name,
-+             from_line_two, at_edge);
++    $display("dwell %s: symbol-rate bins checked by the rule, line 2 for %0d carriers, %0d with 2 R2 = R1, %0d line 1 above a line 2 with 2 R2 >= R1",
++             name, from_line_two, at_edge, below);
 +  endfunction
 +
    task automatic run_dwell(input logic [1:0] mode, input int frames_target, input logic [31:0] cycle_limit,
                             input int acc_shift, input int absent, input int abort_after, input string name);
      logic [31:0]  data;
-@@ -665,6 +713,9 @@ module slice_tb;
+@@ -665,6 +720,9 @@ module slice_tb;
      end
      $display("dwell %s: %0d frames accumulated, %0d of %0d peak words differ", name, accumulated.size(), wrong,
               peak_data.size());
