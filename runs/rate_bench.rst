@@ -141,8 +141,9 @@ in the copy by hand. The runs are those of the make targets
      - the files of ``design.json`` and of ``designs/cse_slice.json`` with
        each of their twelve plusargs entries and ``+period_ns=7.692``
 
-The unit runs used one simulator thread, where ``tools/benches.mk`` pins
-two, and the top runs two.
+The unit runs of this section used one simulator thread, where
+``tools/benches.mk`` pins two. The top runs and the later failing runs
+used two.
 
 Results
 -------
