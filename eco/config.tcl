@@ -43,7 +43,7 @@ set eco_sizing_paths 20
 set eco_sizing_reach 5.0
 set eco_repair_rounds 8
 
-# Where the register spread on nominal wires is above the trigger, leaves
+# Where the register spread at the slow corner is above the trigger, leaves
 # whose registers come more than the target before the latest one are loaded,
 # keeping the room before the latest; the paths of their registers must keep
 # the margin. The routed balance now evens the spread, and the loads stay off:

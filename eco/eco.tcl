@@ -91,7 +91,7 @@ proc report_register_skew {label} {
     set first [lindex $times 0 0]
     set last [lindex $times end 0]
     set ::register_skew [expr {$last - $first}]
-    puts [format "CLOCK %s registers from %.3f to %.3f ns at slow on nominal wires, skew %.3f ns, latest %s" $label \
+    puts [format "CLOCK %s registers from %.3f to %.3f ns at slow, skew %.3f ns, latest %s" $label \
         $first $last [expr {$last - $first}] [lindex $times end 1]]
     set bins [dict create]
     foreach entry $times {
@@ -114,41 +114,6 @@ proc report_register_skew {label} {
             [$leaf getName] [[$leaf getMaster] getName] $capture $launch]
     }
 }
-# VIA RESISTANCE
-# The platform's layer settings give Via1 to Via4 2 ohm and the top vias a
-# tenth of the kit's values, where the kit's technology LEF gives 20 ohm and
-# sign-off extracts with the kit's. On release 1.1's ECO'd slice one path
-# through long, high-slew nets read +0.110 ns here and -0.032 ns at sign-off,
-# its cells' delays within 2 ps of sign-off's once the same wires were read.
-# Every cut layer takes the LEF's resistance before the first extraction.
-set file [open $tech_lef]
-set layer_name ""
-set cut 0
-set cut_layers 0
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-        set layer_name $name
-        set cut 0
-    } elseif {$layer_name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        puts [format "ECO via resistance %s: %.3f ohm, the kit's %s" $layer_name [$layer getResistance] $ohms]
-        $layer setResistance $ohms
-        incr cut_layers
-        set cut 0
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
-        if {$cut} {
-            error "ECO: cut layer $layer_name has no resistance in $tech_lef"
-        }
-        set layer_name ""
-    }
-}
-close $file
-if {$cut_layers < 7} {
-    error "ECO: $cut_layers cut layers with a resistance in $tech_lef, where the kit has 7"
-}
-
 # START ON THE UPDATED KIT
 extract_wires
 report_slack eco_start extracted
@@ -198,11 +163,11 @@ report_paths swapped
 # hold time, and the hold cells on their write data were delay cells. A memory
 # with inputs short of hold is clocked earlier by taking out the trim buffer
 # ahead of its leaf, where its slow corner earliness leaves room in the window.
-# The window is judged on the nominal extraction, as the clock check reads it.
+# The window is judged on the slow copy of the extraction, as the clock check
+# reads it.
 set memory_pins [find_memory_pins]
 set retrimmed 0
 if {[llength $memory_pins]} {
-    read_spef -corner slow $out_dir/extracted.spef
     foreach corner $corners {
         set register_latency($corner) [mean_clock_arrival clk $corner]
     }
@@ -259,7 +224,6 @@ if {[llength $memory_pins]} {
     if {$retrimmed} {
         report_memory_clocks eco_retrimmed
     }
-    read_spef -corner slow $out_dir/extracted.slow.spef
     report_slack eco_retrimmed extracted
 }
 
@@ -276,9 +240,8 @@ proc hold_failing {} {
 }
 
 # REGISTER SPREAD
-# The register spread is judged on the nominal extraction at the slow corner,
-# as the clock check reads it; on the updated kit release 1.1's slice starts at
-# 0.165 ns. A leaf buffer one drive stronger moved its registers 0.035 ns
+# The register spread is judged on the slow copy of the extraction, as the
+# clock check reads it. A leaf buffer one drive stronger moved its registers 0.035 ns
 # earlier on the old wires, but its input net was routed again with it, and
 # the next extraction put them 0.05 ns later than before and moved the
 # neighbouring leaves too. A trim buffer by a leaf moved its registers by 0.13
@@ -311,12 +274,10 @@ proc leaf_of {pin} {
 set leaf_loads {sg13g2_buf_8 0.012 sg13g2_buf_16 0.025 sg13g2_inv_16 0.05}
 set leaf_load_count 0
 proc load_early_leaves {label} {
-    read_spef -corner slow $::out_dir/extracted.spef
     set times [register_arrivals]
     set first [lindex $times 0 0]
     set last [lindex $times end 0]
     if {$last - $first <= $::eco_skew_trigger} {
-        read_spef -corner slow $::out_dir/extracted.slow.spef
         return 0
     }
     set lower [expr {$last - $::eco_skew_target}]
@@ -365,7 +326,6 @@ proc load_early_leaves {label} {
     set times [register_arrivals]
     puts [format "CLOCK %s %d leaves loaded, %d left, registers from %.3f to %.3f ns, skew %.3f ns on the old wires" $label $added $left \
         [lindex $times 0 0] [lindex $times end 0] [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
-    read_spef -corner slow $::out_dir/extracted.slow.spef
     return $added
 }
 
@@ -616,14 +576,14 @@ proc mend_antennas {} {
 }
 mend_antennas
 
-# REGISTER BALANCE ON THE KIT'S VIA RESISTANCE
+# REGISTER BALANCE
 # As the flow's detail route stage balances the routed tree, with its check
-# of trims that overshoot, on the nominal extraction at the slow corner.
+# of trims that overshoot, on the slow copy of the extraction.
 set balance_route {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-    extract_wires nominal
+    extract_wires
 }
-extract_wires nominal
+extract_wires
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
         set before [balance_trims]
@@ -670,9 +630,7 @@ mend_antennas
 # extraction until nothing fails.
 extract_wires
 report_slack eco_routed extracted
-read_spef -corner slow $out_dir/extracted.spef
 report_register_skew eco_routed
-read_spef -corner slow $out_dir/extracted.slow.spef
 for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     set failing [expr {[setup_failing] || [hold_failing] || $register_skew > $eco_skew_trigger}]
     set electrical [electrical_violations]
@@ -689,9 +647,7 @@ for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     extract_wires
     report_slack eco_routed_$round extracted
     report_checks -path_delay max -digits 3 -scene slow -fields {slew cap fanout} > $out_dir/eco_routed_$round.slow.setup.rpt
-    read_spef -corner slow $out_dir/extracted.spef
     report_register_skew eco_routed_$round
-    read_spef -corner slow $out_dir/extracted.slow.spef
 }
 puts "ECO slew, capacitance and fanout violations at the end [electrical_violations]"
 puts "ECO banned instances at the end [count_banned]"

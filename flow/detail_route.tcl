@@ -25,14 +25,19 @@ puts "ROUTE antenna violations $violations"
 # REGISTER TREE ON EXTRACTED WIRES
 # Branches that the routed wires left early are trimmed towards the latest
 # register, and the trim buffers are routed; further rounds take what the
-# first left.
+# first left. The tree is judged on the slow corner's copy of the extraction,
+# as sign-off reads it. A trim's delay is mostly its cell's and a long
+# branch's mostly its wires', so a tree evened on the nominal copy does not
+# stay even on heavier wires: from the nominal copy to sign-off's slow
+# parasitics, release 1.1's slice registers moved 0.055 to 0.179 ns later and
+# the top's 0.14 to 0.23 ns, which spread them to 0.178 and 0.195 ns.
 source $flow_dir/config/clock.tcl
 source $flow_dir/memory_clock.tcl
 source $flow_dir/clock_balance.tcl
-extract_wires nominal
+extract_wires
 set balance_route {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-    extract_wires nominal
+    extract_wires
 }
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -71,17 +76,18 @@ if {$level ne $partition && $slice_clock_trims > 0} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-    extract_wires nominal
+    extract_wires
 }
 
 # MEMORY CLOCKS ON EXTRACTED WIRES
 # The tree stage trims the memory branch on placement estimates, and the
-# branch's long routed wires move the memories by up to 0.15 ns. On extracted
-# wires each memory outside a narrower window is trimmed again and the changed
-# nets are routed; further rounds take what the first left.
+# branch's long routed wires move the memories by up to 0.15 ns. On the slow
+# copy of the extraction each memory outside a narrower window is trimmed
+# again and the changed nets are routed; further rounds take what the first
+# left.
 set memory_pins [find_memory_pins]
 if {[llength $memory_pins]} {
-    extract_wires nominal
+    extract_wires
     for {set round 0} {$round < $memory_route_rounds} {incr round} {
         foreach corner $corners {
             set register_latency($corner) [mean_clock_arrival clk $corner]
@@ -94,7 +100,7 @@ if {[llength $memory_pins]} {
         puts "CLOCK round $round: $edits trim edits"
         if {!$edits} break
         detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-        extract_wires nominal
+        extract_wires
     }
     report_memory_clocks retrimmed
 }

@@ -49,20 +49,56 @@ read_sdc $flow_dir/sdc/${level}_func.sdc
 source $wire_rc_file
 set_dont_use $dont_use_cells
 
+# VIA RESISTANCE
+# The platform's layer settings give Via1 to Via4 2 ohm and the top vias a
+# tenth of the kit's values, where the kit's technology LEF gives 20 ohm and
+# sign-off extracts with the kit's. On release 1.1's ECO'd slice one path
+# through long, high-slew nets read +0.110 ns on the platform's values and
+# -0.032 ns at sign-off. Every cut layer takes the LEF's resistance, for
+# estimates and extraction alike, in every stage and in the ECO.
+set file [open $tech_lef]
+set layer_name ""
+set cut 0
+set cut_layers 0
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+        set layer_name $name
+        set cut 0
+    } elseif {$layer_name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set before [$layer getResistance]
+        set_layer_rc -via $layer_name -resistance [expr {$ohms / 1000.0}]
+        if {abs([$layer getResistance] - $ohms) > 1e-6 * $ohms} {
+            error "via resistance of $layer_name is [$layer getResistance] ohm after setting the LEF's $ohms"
+        }
+        puts [format "VIA %s resistance %.3f ohm, was %.3f" $layer_name $ohms $before]
+        incr cut_layers
+        set cut 0
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+        if {$cut} {
+            error "cut layer $layer_name has no resistance in $tech_lef"
+        }
+        set layer_name ""
+    }
+}
+close $file
+if {$cut_layers < 7} {
+    error "$cut_layers cut layers with a resistance in $tech_lef, where the kit has 7"
+}
+
 # EXTRACTED WIRES
 # The timer takes the extraction through SPEF files. Sign-off spreads the rules'
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one, so each corner
 # reads its own copy with that capacitance unit; the nominal one is handed over.
-# The clock trees are judged on the nominal one, as the clock check reads it.
+# The clock trees are balanced and checked on the slow copy, since that is the
+# corner where sign-off and the clock check judge them.
 # A view's session writes files of its own, since views are made side by side.
-proc extract_wires {{spread signoff}} {
+proc extract_wires {} {
     set name [expr {[info exists ::env(VIEW)] ? "extracted_$::env(VIEW)" : "extracted"}]
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $::out_dir/$name.spef
-    if {$spread eq "nominal"} {
-        read_spef $::out_dir/$name.spef
-        return
-    }
     set file [open $::out_dir/$name.spef]
     set text [read $file]
     close $file
