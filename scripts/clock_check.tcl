@@ -11,6 +11,21 @@ if {$view eq $top_level} {
     read_liberty $::env(BLOCK_LIB)
 }
 
+# PARASITICS
+# A file whose capacitance unit is not sign-off's scale for the session's
+# corner is another corner's copy or the nominal extraction.
+proc read_corner_spef {file args} {
+    set handle [open $file]
+    set head [read $handle 4096]
+    close $handle
+    set scale none
+    regexp -line {^\*C_UNIT\s+(\S+)\s+PF} $head -> scale
+    if {![string is double -strict $scale] || abs($scale - $::signoff_cap_scale($::corner)) > 1e-6} {
+        error "$file is not the $::corner copy of the extraction: capacitance unit $scale PF, sign-off's scale $::signoff_cap_scale($::corner)"
+    }
+    read_spef {*}$args $file
+}
+
 # DESIGN
 # A level comes from its final database; the flat view joins the top's netlist
 # and the slice's, and each slice instance gets the slice's parasitics.
@@ -19,13 +34,13 @@ if {$view eq "flat"} {
         read_verilog $netlist
     }
     link_design $top_level
-    read_spef $::env(SPEF)
+    read_corner_spef $::env(SPEF)
     foreach instance $::env(BLOCK_INSTANCES) {
-        read_spef -path $instance $::env(BLOCK_SPEF)
+        read_corner_spef $::env(BLOCK_SPEF) -path $instance
     }
 } else {
     read_db $::env(DATABASE)
-    read_spef $::env(SPEF)
+    read_corner_spef $::env(SPEF)
 }
 report_parasitic_annotation
 
