@@ -13,10 +13,12 @@ set swap_cells {
 # A memory whose inputs miss hold at the fast corner loses the trim buffer
 # ahead of its leaf, which clocks it earlier, if that keeps it within the clock
 # check's window of 0.7 to 0.9 ns early at the slow corner with the guard to
-# spare. Padding takes what is left.
+# spare. Padding takes what is left. The guard also covers the difference
+# between the flow's extraction and sign-off's, which put a trial ECO'd top's
+# peak list memory at 0.884 ns early where the flow read 0.875 ns.
 set memory_retrim 1
 set memory_window_high 0.9
-set memory_window_guard 0.02
+set memory_window_guard 0.05
 
 # REPAIR
 # Each corner is timed on sign-off's extraction, so hold needs only a small

@@ -578,17 +578,27 @@ mend_antennas
 
 # REGISTER BALANCE
 # As the flow's detail route stage balances the routed tree, with its check
-# of trims that overshoot, on the slow copy of the extraction.
+# of trims that overshoot and at the top its floor from the ECO'd slices, on
+# the slow copy of the extraction.
 set balance_route {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
     extract_wires
 }
 extract_wires
+if {$level ne $partition} {
+    block_slice_feed
+}
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
+        set floor 0
+        if {$level ne $partition} {
+            set slices [slice_register_mean]
+            set floor [expr {$slices + $slice_mean_lead + $balance_window / 2}]
+            puts [format "CLOCK slices' registers' mean %.3f ns flat, floor %.3f ns" $slices $floor]
+        }
         set before [balance_trims]
         global_route -start_incremental
-        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
+        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay $floor]
         detailed_placement
         global_route -end_incremental
         puts "ECO clock $clock_port round $round: $edits trim buffers"
@@ -597,31 +607,24 @@ foreach clock_port $balanced_clocks {
         mend_overshoots [lmap name [balance_trims] { if {$name in $before} continue; set name }] $balance_latest $balance_route
     }
 }
-# The balance moves the registers' mean later, so a memory now past the
-# window gets a trim buffer by its leaf.
+# The balance moves the registers' mean later, and at the top the slices'
+# floor can move it by 0.2 ns, so the memories are trimmed again towards the
+# target as the flow's detail route stage trims them, in rounds.
 if {[llength $memory_pins]} {
-    foreach corner $corners {
-        set register_latency($corner) [mean_clock_arrival clk $corner]
-    }
-    set edits 0
-    global_route -start_incremental
-    foreach clock_pin $memory_pins {
-        set early [earliness $clock_pin slow]
-        if {$early <= $memory_window_high - $memory_window_guard} continue
-        set leaf [[driver_of $clock_pin] getInst]
-        lassign [$leaf getLocation] x y
-        insert_buffer -buffer_cell $memory_delay_cell -load_pins [list "[$leaf getName]/A"] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name memory_clock_trim -net_name memory_clock_trim
-        incr edits
-        puts [format "ECO memory %s %.3f ns early at slow after the balance, one trim buffer added" [[$clock_pin getInst] getName] $early]
-    }
-    detailed_placement
-    global_route -end_incremental
-    if {$edits} {
+    for {set round 0} {$round < $memory_route_rounds} {incr round} {
+        foreach corner $corners {
+            set register_latency($corner) [mean_clock_arrival clk $corner]
+        }
+        report_memory_clocks eco_balanced
+        global_route -start_incremental
+        set edits [retrim_memory_clocks $memory_route_tolerance $memory_trim_delay]
+        detailed_placement
+        global_route -end_incremental
+        puts "ECO memory round $round: $edits trim edits"
+        if {!$edits} break
         eval $balance_route
     }
-    report_memory_clocks eco_balanced
+    report_memory_clocks eco_retrimmed_after_balance
 }
 mend_antennas
 
@@ -665,6 +668,11 @@ write_verilog $out_dir/final.v
 # TIMING ON EXTRACTED WIRES
 extract_wires
 report_slack eco_final extracted
+if {$level eq $partition} {
+    write_register_latency
+} else {
+    puts [format "CLOCK top registers' mean %.3f ns, slices' %.3f ns flat" [mean_clock_arrival clk slow] [slice_register_mean]]
+}
 report_paths final
 foreach corner $corners {
     file copy -force $out_dir/eco_final.$corner.setup.rpt $out_dir/final.$corner.setup.rpt

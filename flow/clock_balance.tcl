@@ -137,7 +137,8 @@ proc balance_node {inst lower latest delay} {
 }
 
 # One round on the current parasitics; returns the number of trim buffers added.
-proc balance_register_clocks {clock_port window delay} {
+# A floor above the latest register moves the whole tree up to it.
+proc balance_register_clocks {clock_port window delay {floor 0}} {
     array unset ::clock_node_min
     array unset ::clock_node_max
     array unset ::sink_time
@@ -151,9 +152,13 @@ proc balance_register_clocks {clock_port window delay} {
     }
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
+    puts [format "CLOCK %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $earliest $latest [expr {$latest - $earliest}]]
+    if {$floor > $latest} {
+        puts [format "CLOCK %s latest register %.3f ns taken up to the floor %.3f ns" $clock_port $latest $floor]
+        set latest $floor
+    }
     set ::balance_latest $latest
     set lower [expr {$latest - $window}]
-    puts [format "CLOCK %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $earliest $latest [expr {$latest - $earliest}]]
     foreach {iterm time} [lrange [lsort -real -decreasing -stride 2 -index 1 [array get ::sink_time]] 0 5] {
         set chain {}
         set net [$iterm getNet]
@@ -173,6 +178,21 @@ proc balance_register_clocks {clock_port window delay} {
     }
     puts "CLOCK $clock_port $::balance_edits trim buffers added"
     return $::balance_edits
+}
+
+# The spread that the stage leaves, on the current parasitics.
+proc report_register_spread {clock_port label} {
+    array unset ::clock_node_min
+    array unset ::clock_node_max
+    array unset ::sink_time
+    walk_clock_tree [[[ord::get_db_block] findBTerm $clock_port] getNet]
+    set times {}
+    foreach root $::walked_nodes {
+        lappend times {*}[clock_node_span $root]
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "CLOCK %s %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $label $earliest $latest [expr {$latest - $earliest}]]
 }
 
 # OVERSHOOT
@@ -283,5 +303,61 @@ proc mend_overshoots {trims latest route} {
         global_route -end_incremental
         uplevel #0 $route
         set over [overshooting $over $latest]
+    }
+}
+
+# SLICES AT THE TOP
+# Flat, a slice's registers come at its clock pin's arrival plus the slice's
+# own latency behind its clock port. The slice writes that latency, from the
+# inputs of its port's first clock cells to its registers' mean at the slow
+# corner, where its port's driver no longer counts.
+proc write_register_latency {} {
+    set net [[[ord::get_db_block] findBTerm clk] getNet]
+    set inputs [lmap iterm [$net getITerms] { clock_arrival [pin_name $iterm] slow }]
+    if {![llength $inputs]} {
+        error "no clock cell on the clock port's net"
+    }
+    set latency [expr {[mean_clock_arrival clk slow] - [tcl::mathop::+ {*}$inputs] / [llength $inputs]}]
+    set file [open $::out_dir/register_latency w]
+    puts $file [format "slow %.4f" $latency]
+    close $file
+    puts [format "CLOCK register latency behind the clock port %.3f ns at slow" $latency]
+}
+
+proc slice_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::partition} {
+            lappend pins [$inst findITerm clk]
+        }
+    }
+    return $pins
+}
+
+# The slices' registers' mean, flat, at the slow corner.
+proc slice_register_mean {} {
+    set file [open $::partition_dir/register_latency]
+    set text [read $file]
+    close $file
+    if {![regexp {slow\s+([0-9.]+)} $text -> latency]} {
+        error "no slow latency in $::partition_dir/register_latency"
+    }
+    set pins [slice_clock_pins]
+    set times [lmap iterm $pins { clock_arrival [pin_name $iterm] slow }]
+    expr {[tcl::mathop::+ {*}$times] / [llength $times] + $latency}
+}
+
+# The tree cells that feed a slice's clock pin are left untrimmed, so that a
+# trim moves the top's registers alone.
+proc block_slice_feed {} {
+    foreach iterm [slice_clock_pins] {
+        set driver [driver_of $iterm]
+        while {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            dict set ::clock_blocked [$inst getName] 1
+            set input [clock_cell_input $inst]
+            if {$input eq "NULL"} break
+            set driver [driver_of $input]
+        }
     }
 }

@@ -31,6 +31,10 @@ puts "ROUTE antenna violations $violations"
 # stay even on heavier wires: from the nominal copy to sign-off's slow
 # parasitics, release 1.1's slice registers moved 0.055 to 0.179 ns later and
 # the top's 0.14 to 0.23 ns, which spread them to 0.178 and 0.195 ns.
+# At the top the registers' latest is kept no lower than a floor, set from
+# the slices' registers' mean flat, so that the top's registers' mean lies
+# the lead after the slices'. The cells that feed the slices' clock pins take
+# no trim.
 source $flow_dir/config/clock.tcl
 source $flow_dir/memory_clock.tcl
 source $flow_dir/clock_balance.tcl
@@ -39,11 +43,20 @@ set balance_route {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
     extract_wires
 }
+if {$level ne $partition} {
+    block_slice_feed
+}
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
+        set floor 0
+        if {$level ne $partition} {
+            set slices [slice_register_mean]
+            set floor [expr {$slices + $slice_mean_lead + $balance_window / 2}]
+            puts [format "CLOCK slices' registers' mean %.3f ns flat, floor %.3f ns" $slices $floor]
+        }
         set before [balance_trims]
         global_route -start_incremental
-        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
+        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay $floor]
         detailed_placement
         global_route -end_incremental
         puts "CLOCK $clock_port round $round: $edits trim buffers"
@@ -54,29 +67,32 @@ foreach clock_port $balanced_clocks {
 }
 
 # SLICE CLOCK PINS
-# At the top's drive a slice's registers come earlier than its view tells, and
-# the routed balance above moves the top's registers later, so each slice's
-# clock pin gets trim buffers ahead of it; the flat clock check measures the
-# result.
-if {$level ne $partition && $slice_clock_trims > 0} {
+# Where the top's registers come later than the floor asks, the slices' clock
+# pins get as many trim buffers as bring the slices' mean the lead before the
+# top's; the flat clock check measures the result.
+if {$level ne $partition} {
+    set slices [slice_register_mean]
+    set top [mean_clock_arrival clk slow]
+    set count [expr {max(0, int(round(($top - $slice_mean_lead - $slices) / $slice_clock_trim_delay)))}]
+    puts [format "CLOCK top registers' mean %.3f ns, slices' %.3f ns flat: %d trim buffers at each slice clock pin" $top $slices $count]
+}
+if {$level ne $partition && $count > 0} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     global_route -start_incremental
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} continue
-        set pin [$inst findITerm clk]
+    foreach pin [slice_clock_pins] {
         set box [$pin getBBox]
-        for {set step 0} {$step < $slice_clock_trims} {incr step} {
+        for {set step 0} {$step < $count} {incr step} {
             insert_buffer -buffer_cell $slice_clock_trim_cell -load_pins [list [pin_name $pin]] \
                 -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
                 -buffer_name slice_clock_trim -net_name slice_clock_trim
         }
-        puts "CLOCK [$inst getName] clock pin: $slice_clock_trims trim buffers"
     }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
     extract_wires
+    puts [format "CLOCK slices' registers' mean %.3f ns flat after the trims" [slice_register_mean]]
 }
 
 # MEMORY CLOCKS ON EXTRACTED WIRES
@@ -142,5 +158,8 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     report_slack detail_route_repaired extracted
 }
 puts "ROUTE slew, capacitance and fanout violations at the end [electrical_violations]"
+foreach clock_port $balanced_clocks {
+    report_register_spread $clock_port "at the end,"
+}
 
 save_stage 9_detail_route extracted

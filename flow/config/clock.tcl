@@ -46,7 +46,14 @@ set clock_pass_masters {sg13g2_buf_* sg13g2_inv_* sg13g2_slgcp_* sg13g2_lgcp_*}
 set balance_window 0.12
 set balance_trim_cell sg13g2_buf_2
 set balance_trim_delay 0.12
-set balance_rounds 3
+
+# At the top the slices' floor moves whole branches by several trims, and a
+# leaf whose early registers alone are trimmed drives less and clocks the rest
+# earlier, which only the next round sees: three rounds left the ECO'd top at
+# 0.143 ns, with its earliest registers on a leaf that the last round had
+# trimmed in part. The slice takes three, since a fourth and fifth round left
+# its spread at 0.130 and 0.133 ns after 0.128 ns.
+set balance_rounds [expr {$level eq $partition ? 3 : 5}]
 
 # A trim counted at 0.12 ns measured 0.10 to 0.17 ns on extracted wires, and
 # a branch behind it moved up to 0.155 ns, since the trim's weak drive also
@@ -69,12 +76,16 @@ set hold_margin 0.02
 # repair times each corner as sign-off extracts it and mends the rest.
 set setup_margin 0.1
 
-# SLICE CLOCK PINS AT THE TOP
-# Without trims the flat check read the slices' registers 0.19 ns before the
-# top's at the slow corner. A trim of the register tree's kind, driving the
-# slice's root buffer, put them 0.04 ns after, and the flat hold check of the
-# top's outputs, timed against the mean of all five levels, then failed by
-# 0.018 ns at the fast corner; a stronger trim moves the slices about half as
-# far.
-set slice_clock_trims 1
+# SLICES' CLOCK AT THE TOP
+# Flat, the slices' registers' mean is held this far before the top's. The
+# flat hold check of the top's outputs is timed against the mean of all five
+# levels: with the slices 0.04 ns after the top's registers it failed by 0.018
+# ns at the fast corner, and with them 0.046 ns before it passed. The slices'
+# mean is estimated from their clock pins and the slice's own latency, which
+# read 0.032 to 0.040 ns later than the flat check on four top layouts.
+set slice_mean_lead 0.05
+
+# Where the top's registers still come later after routing, each slice clock
+# pin gets trim buffers, each about 0.11 ns at the slow corner.
 set slice_clock_trim_cell sg13g2_buf_8
+set slice_clock_trim_delay 0.11
