@@ -297,10 +297,57 @@ The 256x64 and 256x32 reads take about 5.2 ns.
 
 The SRAMs' hold on ADDR and DIN at the slow corner is 0.8 to 1.07 ns. A
 balanced tree would pay for it with hundreds of delay cells per slice, which
-the kit update then bans. We therefore clock all 26 SRAMs about 0.8 ns early,
-from a separate branch near the root of the tree of each level. That removes
-the hold padding and gives each read 0.8 ns more room, while the input setup
-of the SRAMs, which is negative, keeps more than 6 ns.
+the kit update then bans. We therefore clock all 26 SRAMs early, from a
+separate branch near the root of the tree of each level, within the window
+derived below. That removes the hold padding and gives each read the same
+extra room.
+
+Clock tree
+~~~~~~~~~~
+
+Both bounds hold at the slow corner in ``func``, on parasitics extracted as
+sign-off extracts them: the kit's via resistance and the rules' capacitance
+times 1.12. Arrivals are read midway between early and late, since the
+derates are symmetric.
+
+The registers of one clock at one level lie within 0.15 ns of each other.
+The paths that this bound protects are the direct connections between
+registers, the scan links above all, which carry no logic. At the fast
+corner a scan flop's clock-to-output with a light load is about 0.14 ns and
+its data and scan hold requirements are zero or negative, while the hold
+uncertainty is 0.05 ns. Clock arrivals at the fast corner are about 0.43 of
+those at the slow corner (a slice's registers' mean is 1.03 ns against
+2.40 ns), so a 0.15 ns spread at the slow corner is about 0.065 ns at the fast
+one, and a direct connection between the earliest and the latest register
+keeps about 0.14 - 0.05 - 0.065 = 0.025 ns of hold slack without a hold
+buffer. Scan links join neighbouring flops, whose clock paths part only in
+the last stages, so the derates add little there. A wider spread pads these
+links with hold buffers, which the kit-update ECO must buy within its 3% of
+each level's instances once the delay cells are banned. On the setup side
+the bound costs 2% of the 7.692 ns period.
+
+Each SRAM is clocked 0.7 to 0.9 ns before the registers' mean of its level,
+and the flow aims at 0.8 ns:
+
+- The lower bound removes the hold padding at the SRAM inputs. A register
+  that drives an SRAM input over a direct wire launches at the registers'
+  time plus its clock-to-output of about 0.39 ns and about 0.03 ns of wire,
+  and the SRAM, clocked E early, holds its input for up to 1.07 ns after its
+  own edge. With 0.05 ns of hold uncertainty that asks
+  E >= 1.07 + 0.05 - 0.39 - 0.03 = 0.70 ns.
+- The upper bound keeps the logic in front of the SRAM inputs. A path into an
+  SRAM input has the period less the setup uncertainty, the earliness and
+  the launching flop's clock-to-output, 7.692 - 0.23 - 0.9 - 0.39 = 6.17 ns
+  at E = 0.9 ns, before the SRAM's setup, which is negative. The tightest
+  such path, the enable of a lane's macro, had 0.45 ns of setup slack with
+  its macro 0.75 ns early, so 0.30 ns at the upper bound.
+- Between the two, 0.1 ns on either side of the aim covers one trim buffer
+  of the memory branch, about 0.08 ns at the slow corner, and the difference
+  between the flow's extraction and sign-off's, which read the memories of
+  the layouts measured so far up to about 0.02 ns apart.
+
+The early clock leaves the reads more room, not less: the tightest read path
+had 0.65 ns of setup slack with the memories about 0.8 ns early.
 
 Floorplan
 ---------
