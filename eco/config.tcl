@@ -45,6 +45,11 @@ set eco_sizing_paths 20
 set eco_sizing_reach 5.0
 set eco_repair_rounds 8
 
+# A net on a failing path is split where its pins span more than this, in um
+# along both axes.
+set eco_split_span 150
+set eco_split_cell sg13g2_buf_8
+
 # Where the register spread at the slow corner is above the trigger, leaves
 # whose registers come more than the target before the latest one are loaded,
 # keeping the room before the latest; the paths of their registers must keep

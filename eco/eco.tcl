@@ -336,19 +336,26 @@ proc load_early_leaves {label} {
 # earliest one; the registers of one leaf share the buffer. Its new wires are
 # short, where a sized cell moves and its nets are routed anew. Without the
 # skew bound, trims stacked on one register took the slice's skew to 0.583 ns.
-proc earliest_register_arrival {} {
+# A trimmed register may also come as late as the latest register is already,
+# which leaves the spread as it is: the ECO'd slice's last failing path ran
+# from one of its latest registers to one of its earliest, 0.145 ns apart.
+proc register_span {} {
     set earliest 1e9
+    set latest -1e9
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[get_property $pin lib_pin_name] ne "CLK"} continue
-        set earliest [expr {min($earliest, [clock_arrival [get_full_name $pin] slow])}]
+        set time [clock_arrival [get_full_name $pin] slow]
+        set earliest [expr {min($earliest, $time)}]
+        set latest [expr {max($latest, $time)}]
     }
-    return $earliest
+    list $earliest $latest
 }
 
 proc trim_late_registers {} {
     set groups [dict create]
     set location [dict create]
-    set latest [expr {[earliest_register_arrival] + $::eco_skew_limit - $::eco_skew_guard}]
+    lassign [register_span] earliest last
+    set latest [expr {max($last, $earliest + $::eco_skew_limit - $::eco_skew_guard)}]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $::eco_setup_target -sort_by_slack] {
         set data_pin [lindex [[$end path] pins] 0]
@@ -462,6 +469,69 @@ proc size_worst_paths {rounds} {
     return $sized
 }
 
+# SPLIT NETS
+# A gate without a stronger cell that drives a long net stays slow however
+# the path around it is sized: on a trial ECO'd slice a two-drive AND-OR gate
+# drove 0.33 pF to two loads about 450 um away, while the failing path's own
+# load stood 70 um from it, and the slice ended 0.030 ns short of setup on the
+# flow's extraction, which its views then carried to the top. Where sizing
+# leaves a path below the floor, a net of such a gate on it that spans more
+# than the reach has its other loads moved behind one strong buffer beside
+# the gate, which drives them faster than the gate did. Each net is split
+# once, and no split buffer is split again. The layout program's setup
+# repair, tried instead, also changed the clock tree and took the slice's
+# register skew from 0.137 to 0.243 ns.
+set split_nets {}
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A path's pins run from its end back to its start.
+proc split_long_nets {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set split 0
+    foreach end [find_timing_paths -path_delay max -group_path_count $::eco_sizing_paths -endpoint_path_count 1 \
+            -slack_max $::eco_setup_floor -sort_by_slack] {
+        set pins [lmap pin [[$end path] pins] { get_full_name $pin }]
+        for {set at 1} {$at < [llength $pins]} {incr at} {
+            set name [lindex $pins $at]
+            set inst [db_inst [file dirname $name]]
+            if {$inst eq "NULL" || [dict exists $::clock_cells [$inst getName]]} continue
+            if {[string match eco_split* [$inst getName]]} continue
+            if {[stronger_cell [[$inst getMaster] getName]] ne ""} continue
+            set driver [$inst findITerm [file tail $name]]
+            if {$driver eq "NULL" || ![$driver isOutputSignal] || [$driver getNet] eq "NULL"} continue
+            set net [$driver getNet]
+            if {[$net getName] in $::split_nets || [net_span $net] < $::eco_split_span * $dbu} continue
+            set next_inst [db_inst [file dirname [lindex $pins $at-1]]]
+            if {$next_inst eq "NULL"} continue
+            set next [$next_inst findITerm [file tail [lindex $pins $at-1]]]
+            set loads {}
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal] && $load ne $next} {
+                    lappend loads [pin_name $load]
+                }
+            }
+            if {![llength $loads]} continue
+            lappend ::split_nets [$net getName]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $::eco_split_cell -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_split -net_name eco_split
+            puts "ECO split: [llength $loads] loads of [$net getName] behind a buffer beside [$inst getName]"
+            incr split
+        }
+    }
+    return $split
+}
+
 proc repair_eco {} {
     load_early_leaves spread
     set ::clock_cells [clock_instances]
@@ -474,6 +544,9 @@ proc repair_eco {} {
     }
     if {[setup_failing]} {
         size_worst_paths $::eco_sizing_rounds
+    }
+    if {[setup_failing]} {
+        split_long_nets
     }
 }
 repair_eco
