@@ -314,6 +314,11 @@ On the way
        of each net
    * - The balance run again in the ECO's later rounds
      - ECO'd slice spread ran to 0.285 ns; taken back
+   * - One more balance round after the ECO's repair rounds, on commit
+       b2fb318
+     - the ECO'd slice went from 0.145 to 0.142 ns with 118 trims and its
+       setup from +0.075 to +0.044 ns; the ECO'd top, started from the new
+       slice views, ended at 0.142 ns instead of 0.120; taken back
    * - The ECO of commit 8ee662b through sign-off
      - ``eco_cse_slice`` +0.042 / +0.017 ns, spread 0.147 ns; ``eco_uvira_cse``
        failed its slack check: ``min_period/func/slow_1p08V_125C: -0.02988 ns
