@@ -336,26 +336,19 @@ proc load_early_leaves {label} {
 # earliest one; the registers of one leaf share the buffer. Its new wires are
 # short, where a sized cell moves and its nets are routed anew. Without the
 # skew bound, trims stacked on one register took the slice's skew to 0.583 ns.
-# A trimmed register may also come as late as the latest register is already,
-# which leaves the spread as it is: the ECO'd slice's last failing path ran
-# from one of its latest registers to one of its earliest, 0.145 ns apart.
-proc register_span {} {
+proc earliest_register_arrival {} {
     set earliest 1e9
-    set latest -1e9
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[get_property $pin lib_pin_name] ne "CLK"} continue
-        set time [clock_arrival [get_full_name $pin] slow]
-        set earliest [expr {min($earliest, $time)}]
-        set latest [expr {max($latest, $time)}]
+        set earliest [expr {min($earliest, [clock_arrival [get_full_name $pin] slow])}]
     }
-    list $earliest $latest
+    return $earliest
 }
 
 proc trim_late_registers {} {
     set groups [dict create]
     set location [dict create]
-    lassign [register_span] earliest last
-    set latest [expr {max($last, $earliest + $::eco_skew_limit - $::eco_skew_guard)}]
+    set latest [expr {[earliest_register_arrival] + $::eco_skew_limit - $::eco_skew_guard}]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $::eco_setup_target -sort_by_slack] {
         set data_pin [lindex [[$end path] pins] 0]
