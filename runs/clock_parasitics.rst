@@ -55,8 +55,9 @@ Fix
   in five rounds, the slice in three, and the ECO retrims its memories in
   rounds after its balance (commit 8ee662b).
 - The ECO splits a long net of a failing path whose gate has no stronger
-  cell, and lets a register trimmed for setup come as late as the latest
-  register is already (commit b2fb318).
+  cell (commit b2fb318). That commit also widened the bound of the ECO's
+  setup trims, which placed no trim here and was taken back (commit
+  1c2bf7c); ``make eco`` rebuilt the same DEF files without it.
 - The specification's clocking part derives the tree bound and the memory
   window (commit 9e3cc49).
 
