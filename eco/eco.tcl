@@ -91,7 +91,7 @@ proc report_register_skew {label} {
     set first [lindex $times 0 0]
     set last [lindex $times end 0]
     set ::register_skew [expr {$last - $first}]
-    puts [format "CLOCK %s registers from %.3f to %.3f ns at slow on nominal wires, skew %.3f ns, latest %s" $label \
+    puts [format "CLOCK %s registers from %.3f to %.3f ns at slow, skew %.3f ns, latest %s" $label \
         $first $last [expr {$last - $first}] [lindex $times end 1]]
     set bins [dict create]
     foreach entry $times {
@@ -114,41 +114,6 @@ proc report_register_skew {label} {
             [$leaf getName] [[$leaf getMaster] getName] $capture $launch]
     }
 }
-# VIA RESISTANCE
-# The platform's layer settings give Via1 to Via4 2 ohm and the top vias a
-# tenth of the kit's values, where the kit's technology LEF gives 20 ohm and
-# sign-off extracts with the kit's. On release 1.1's ECO'd slice one path
-# through long, high-slew nets read +0.110 ns here and -0.032 ns at sign-off,
-# its cells' delays within 2 ps of sign-off's once the same wires were read.
-# Every cut layer takes the LEF's resistance before the first extraction.
-set file [open $tech_lef]
-set layer_name ""
-set cut 0
-set cut_layers 0
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-        set layer_name $name
-        set cut 0
-    } elseif {$layer_name ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        set layer [[ord::get_db_tech] findLayer $layer_name]
-        puts [format "ECO via resistance %s: %.3f ohm, the kit's %s" $layer_name [$layer getResistance] $ohms]
-        $layer setResistance $ohms
-        incr cut_layers
-        set cut 0
-    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
-        if {$cut} {
-            error "ECO: cut layer $layer_name has no resistance in $tech_lef"
-        }
-        set layer_name ""
-    }
-}
-close $file
-if {$cut_layers < 7} {
-    error "ECO: $cut_layers cut layers with a resistance in $tech_lef, where the kit has 7"
-}
-
 # START ON THE UPDATED KIT
 extract_wires
 report_slack eco_start extracted
@@ -198,11 +163,11 @@ report_paths swapped
 # hold time, and the hold cells on their write data were delay cells. A memory
 # with inputs short of hold is clocked earlier by taking out the trim buffer
 # ahead of its leaf, where its slow corner earliness leaves room in the window.
-# The window is judged on the nominal extraction, as the clock check reads it.
+# The window is judged on the slow copy of the extraction, as the clock check
+# reads it.
 set memory_pins [find_memory_pins]
 set retrimmed 0
 if {[llength $memory_pins]} {
-    read_spef -corner slow $out_dir/extracted.spef
     foreach corner $corners {
         set register_latency($corner) [mean_clock_arrival clk $corner]
     }
@@ -259,7 +224,6 @@ if {[llength $memory_pins]} {
     if {$retrimmed} {
         report_memory_clocks eco_retrimmed
     }
-    read_spef -corner slow $out_dir/extracted.slow.spef
     report_slack eco_retrimmed extracted
 }
 
@@ -276,9 +240,8 @@ proc hold_failing {} {
 }
 
 # REGISTER SPREAD
-# The register spread is judged on the nominal extraction at the slow corner,
-# as the clock check reads it; on the updated kit release 1.1's slice starts at
-# 0.165 ns. A leaf buffer one drive stronger moved its registers 0.035 ns
+# The register spread is judged on the slow copy of the extraction, as the
+# clock check reads it. A leaf buffer one drive stronger moved its registers 0.035 ns
 # earlier on the old wires, but its input net was routed again with it, and
 # the next extraction put them 0.05 ns later than before and moved the
 # neighbouring leaves too. A trim buffer by a leaf moved its registers by 0.13
@@ -311,12 +274,10 @@ proc leaf_of {pin} {
 set leaf_loads {sg13g2_buf_8 0.012 sg13g2_buf_16 0.025 sg13g2_inv_16 0.05}
 set leaf_load_count 0
 proc load_early_leaves {label} {
-    read_spef -corner slow $::out_dir/extracted.spef
     set times [register_arrivals]
     set first [lindex $times 0 0]
     set last [lindex $times end 0]
     if {$last - $first <= $::eco_skew_trigger} {
-        read_spef -corner slow $::out_dir/extracted.slow.spef
         return 0
     }
     set lower [expr {$last - $::eco_skew_target}]
@@ -365,7 +326,6 @@ proc load_early_leaves {label} {
     set times [register_arrivals]
     puts [format "CLOCK %s %d leaves loaded, %d left, registers from %.3f to %.3f ns, skew %.3f ns on the old wires" $label $added $left \
         [lindex $times 0 0] [lindex $times end 0] [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
-    read_spef -corner slow $::out_dir/extracted.slow.spef
     return $added
 }
 
@@ -502,6 +462,69 @@ proc size_worst_paths {rounds} {
     return $sized
 }
 
+# SPLIT NETS
+# A gate without a stronger cell that drives a long net stays slow however
+# the path around it is sized: on a trial ECO'd slice a two-drive AND-OR gate
+# drove 0.33 pF to two loads about 450 um away, while the failing path's own
+# load stood 70 um from it, and the slice ended 0.030 ns short of setup on the
+# flow's extraction, which its views then carried to the top. Where sizing
+# leaves a path below the floor, a net of such a gate on it that spans more
+# than the reach has its other loads moved behind one strong buffer beside
+# the gate, which drives them faster than the gate did. Each net is split
+# once, and no split buffer is split again. The layout program's setup
+# repair, tried instead, also changed the clock tree and took the slice's
+# register skew from 0.137 to 0.243 ns.
+set split_nets {}
+proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# A path's pins run from its end back to its start.
+proc split_long_nets {} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set split 0
+    foreach end [find_timing_paths -path_delay max -group_path_count $::eco_sizing_paths -endpoint_path_count 1 \
+            -slack_max $::eco_setup_floor -sort_by_slack] {
+        set pins [lmap pin [[$end path] pins] { get_full_name $pin }]
+        for {set at 1} {$at < [llength $pins]} {incr at} {
+            set name [lindex $pins $at]
+            set inst [db_inst [file dirname $name]]
+            if {$inst eq "NULL" || [dict exists $::clock_cells [$inst getName]]} continue
+            if {[string match eco_split* [$inst getName]]} continue
+            if {[stronger_cell [[$inst getMaster] getName]] ne ""} continue
+            set driver [$inst findITerm [file tail $name]]
+            if {$driver eq "NULL" || ![$driver isOutputSignal] || [$driver getNet] eq "NULL"} continue
+            set net [$driver getNet]
+            if {[$net getName] in $::split_nets || [net_span $net] < $::eco_split_span * $dbu} continue
+            set next_inst [db_inst [file dirname [lindex $pins $at-1]]]
+            if {$next_inst eq "NULL"} continue
+            set next [$next_inst findITerm [file tail [lindex $pins $at-1]]]
+            set loads {}
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal] && $load ne $next} {
+                    lappend loads [pin_name $load]
+                }
+            }
+            if {![llength $loads]} continue
+            lappend ::split_nets [$net getName]
+            lassign [$inst getLocation] x y
+            insert_buffer -buffer_cell $::eco_split_cell -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name eco_split -net_name eco_split
+            puts "ECO split: [llength $loads] loads of [$net getName] behind a buffer beside [$inst getName]"
+            incr split
+        }
+    }
+    return $split
+}
+
 proc repair_eco {} {
     load_early_leaves spread
     set ::clock_cells [clock_instances]
@@ -514,6 +537,9 @@ proc repair_eco {} {
     }
     if {[setup_failing]} {
         size_worst_paths $::eco_sizing_rounds
+    }
+    if {[setup_failing]} {
+        split_long_nets
     }
 }
 repair_eco
@@ -616,19 +642,29 @@ proc mend_antennas {} {
 }
 mend_antennas
 
-# REGISTER BALANCE ON THE KIT'S VIA RESISTANCE
+# REGISTER BALANCE
 # As the flow's detail route stage balances the routed tree, with its check
-# of trims that overshoot, on the nominal extraction at the slow corner.
+# of trims that overshoot and at the top its floor from the ECO'd slices, on
+# the slow copy of the extraction.
 set balance_route {
     detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
-    extract_wires nominal
+    extract_wires
 }
-extract_wires nominal
+extract_wires
+if {$level ne $partition} {
+    block_slice_feed
+}
 foreach clock_port $balanced_clocks {
     for {set round 0} {$round < $balance_rounds} {incr round} {
+        set floor 0
+        if {$level ne $partition} {
+            set slices [slice_register_mean]
+            set floor [expr {$slices + $slice_mean_lead + $balance_window / 2}]
+            puts [format "CLOCK slices' registers' mean %.3f ns flat, floor %.3f ns" $slices $floor]
+        }
         set before [balance_trims]
         global_route -start_incremental
-        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay]
+        set edits [balance_register_clocks $clock_port $balance_window $balance_trim_delay $floor]
         detailed_placement
         global_route -end_incremental
         puts "ECO clock $clock_port round $round: $edits trim buffers"
@@ -637,31 +673,24 @@ foreach clock_port $balanced_clocks {
         mend_overshoots [lmap name [balance_trims] { if {$name in $before} continue; set name }] $balance_latest $balance_route
     }
 }
-# The balance moves the registers' mean later, so a memory now past the
-# window gets a trim buffer by its leaf.
+# The balance moves the registers' mean later, and at the top the slices'
+# floor can move it by 0.2 ns, so the memories are trimmed again towards the
+# target as the flow's detail route stage trims them, in rounds.
 if {[llength $memory_pins]} {
-    foreach corner $corners {
-        set register_latency($corner) [mean_clock_arrival clk $corner]
-    }
-    set edits 0
-    global_route -start_incremental
-    foreach clock_pin $memory_pins {
-        set early [earliness $clock_pin slow]
-        if {$early <= $memory_window_high - $memory_window_guard} continue
-        set leaf [[driver_of $clock_pin] getInst]
-        lassign [$leaf getLocation] x y
-        insert_buffer -buffer_cell $memory_delay_cell -load_pins [list "[$leaf getName]/A"] \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name memory_clock_trim -net_name memory_clock_trim
-        incr edits
-        puts [format "ECO memory %s %.3f ns early at slow after the balance, one trim buffer added" [[$clock_pin getInst] getName] $early]
-    }
-    detailed_placement
-    global_route -end_incremental
-    if {$edits} {
+    for {set round 0} {$round < $memory_route_rounds} {incr round} {
+        foreach corner $corners {
+            set register_latency($corner) [mean_clock_arrival clk $corner]
+        }
+        report_memory_clocks eco_balanced
+        global_route -start_incremental
+        set edits [retrim_memory_clocks $memory_route_tolerance $memory_trim_delay]
+        detailed_placement
+        global_route -end_incremental
+        puts "ECO memory round $round: $edits trim edits"
+        if {!$edits} break
         eval $balance_route
     }
-    report_memory_clocks eco_balanced
+    report_memory_clocks eco_retrimmed_after_balance
 }
 mend_antennas
 
@@ -670,9 +699,7 @@ mend_antennas
 # extraction until nothing fails.
 extract_wires
 report_slack eco_routed extracted
-read_spef -corner slow $out_dir/extracted.spef
 report_register_skew eco_routed
-read_spef -corner slow $out_dir/extracted.slow.spef
 for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     set failing [expr {[setup_failing] || [hold_failing] || $register_skew > $eco_skew_trigger}]
     set electrical [electrical_violations]
@@ -689,9 +716,7 @@ for {set round 1} {$round < $eco_repair_rounds} {incr round} {
     extract_wires
     report_slack eco_routed_$round extracted
     report_checks -path_delay max -digits 3 -scene slow -fields {slew cap fanout} > $out_dir/eco_routed_$round.slow.setup.rpt
-    read_spef -corner slow $out_dir/extracted.spef
     report_register_skew eco_routed_$round
-    read_spef -corner slow $out_dir/extracted.slow.spef
 }
 puts "ECO slew, capacitance and fanout violations at the end [electrical_violations]"
 puts "ECO banned instances at the end [count_banned]"
@@ -709,6 +734,11 @@ write_verilog $out_dir/final.v
 # TIMING ON EXTRACTED WIRES
 extract_wires
 report_slack eco_final extracted
+if {$level eq $partition} {
+    write_register_latency
+} else {
+    puts [format "CLOCK top registers' mean %.3f ns, slices' %.3f ns flat" [mean_clock_arrival clk slow] [slice_register_mean]]
+}
 report_paths final
 foreach corner $corners {
     file copy -force $out_dir/eco_final.$corner.setup.rpt $out_dir/final.$corner.setup.rpt
