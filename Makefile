@@ -289,3 +289,4 @@ include mk/signoff.mk
 include tools/benches.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/rate.mk
