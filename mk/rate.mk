@@ -67,6 +67,13 @@ $(RATE_OUT)/$(1)/$(1).v: $(RATE_OUT)/$(1)/synth/done
 endef
 $(foreach level,$(LEVELS),$(eval $(call rate_synthesis,$(level))))
 
+# A netlist of the layout against the patched synthesis, registers paired by
+# name: the new cones are proved before the layout session and the transfer
+# in it.
+rate_check = $(CHANGES_RUN) --start $(RATE_OUT)/$(1)/$(1).v --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(RATE_BOXES_$(1))) \
+	$(addprefix --clock ,$(EQ_CLOCKS_$(1))) $(addprefix --constant ,$(EQ_CONSTANTS)) --threads $(RATE_THREADS) \
+	--run $(RATE_OUT)/$(1)/$(2)
+
 # CHANGED ENDPOINTS
 # The equivalence checker compares the unpatched and the patched synthesis of
 # a level, registers paired by name, and lists the endpoints whose function
@@ -95,12 +102,14 @@ $(foreach level,$(LEVELS),$(eval $(call rate_changes,$(level))))
 
 # NEW CONES
 # The changed endpoints' cones of the patched synthesis, written as a patch
-# for the kit-update ECO'd database, reusing its nets of the same structure.
+# for the kit-update ECO'd database, reusing its nets of the same structure or
+# value.
 RATE_LEFS_$(PARTITION) := $(ECO_CELL_LEFS)
 RATE_LEFS_$(TOP) := $(ECO_CELL_LEFS) $(PARTITION_LEF)
 
 define rate_cones
-$(RATE_OUT)/$(1)/cones.stamp: scripts/rate_cones $(RATE_OUT)/$(1)/$(1).v $(RATE_OUT)/$(1)/changed.txt $(RATE_LEFS_$(1)) FORCE
+$(RATE_OUT)/$(1)/cones.stamp: scripts/rate_cones $(RATE_OUT)/$(1)/$(1).v $(RATE_OUT)/$(1)/changed.txt $(RATE_LEFS_$(1)) \
+		$(KIT_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib tools/changed_points.py tools/tools.mk FORCE
 	@test -f $(ECO_OUT)/$(1)/final.v || { echo "rate: no $(ECO_OUT)/$(1)/final.v (make eco builds it)"; exit 1; }
 	@sha256sum $$(filter-out FORCE,$$^) $(BUILD)/$(1)/$(1).v $(ECO_OUT)/$(1)/final.v > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -108,6 +117,8 @@ $(RATE_OUT)/$(1)/cones.stamp: scripts/rate_cones $(RATE_OUT)/$(1)/$(1).v $(RATE_
 $(RATE_OUT)/$(1)/cones.tcl: $(RATE_OUT)/$(1)/cones.stamp
 	$(PYTHON_EXE) scripts/rate_cones --start $(BUILD)/$(1)/$(1).v --patched $(RATE_OUT)/$(1)/$(1).v \
 		--changed $(RATE_OUT)/$(1)/changed.txt --layout $(ECO_OUT)/$(1)/final.v $(addprefix --lef ,$(RATE_LEFS_$(1))) \
+		--liberty $(KIT_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix --constant ,$(EQ_CONSTANTS)) \
+		--check "$(call rate_check,$(1),cones_check)" $(addprefix --unstitched ,$(EQ_SCAN_OUTPUTS)) \
 		--output $$@.new > $(RATE_OUT)/$(1)/logs/cones.log 2>&1 || { grep FAIL $(RATE_OUT)/$(1)/logs/cones.log; exit 1; }
 	@grep -v '^RATE_CONES changed' $(RATE_OUT)/$(1)/logs/cones.log
 	mv $$@.new $$@
@@ -127,7 +138,8 @@ RATE_VIEWS_$(TOP) := $(RATE_SLICE_VIEWS)
 rate: $(foreach level,$(RATE_LEVELS),$(RATE_OUT)/$(level)/final.gds) rate-views
 rate-views: $(if $(filter $(PARTITION),$(RATE_LEVELS)),$(RATE_SLICE_VIEWS))
 
-$(RATE_OUT)/%/rate.stamp: $(RATE_SCRIPTS) flow/sdc/$$*_func.sdc $(RATE_OUT)/%/cones.tcl $(ECO_KIT_VIEWS) $$(RATE_VIEWS_$$*) FORCE
+$(RATE_OUT)/%/rate.stamp: $(RATE_SCRIPTS) flow/sdc/$$*_func.sdc $(RATE_OUT)/%/cones.tcl $(ECO_KIT_VIEWS) $$(RATE_VIEWS_$$*) \
+		tools/changed_points.py tools/tools.mk FORCE
 	@test -f $(ECO_OUT)/$*/final.odb || { echo "rate: no kit-update ECO'd database $(ECO_OUT)/$*/final.odb (make eco builds it)"; exit 1; }
 	@sha256sum $(filter-out FORCE,$^) $(ECO_OUT)/$*/final.odb > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -136,6 +148,7 @@ $(RATE_OUT)/%/final.odb: $(RATE_OUT)/%/rate.stamp
 	@mkdir -p $(RATE_OUT)/$*/logs
 	cd $(CURDIR) && FLOW_HOME=$(ECO_HOME) LEVEL=$* FLOW_OUT=$(RATE_OUT)/$* PARTITION_OUT=$(RATE_SLICE_OUT) \
 		THREADS=$(RATE_THREADS) INPUT=$(ECO_OUT)/$*/final.odb RATE_PATCH=$(RATE_OUT)/$*/cones.tcl \
+		RATE_CHECK="$(call rate_check,$*,transfer_check)" RATE_CHECK_UNSTITCHED="$(EQ_SCAN_OUTPUTS)" \
 		/usr/bin/time -f "rate %e s %M KB" -a -o $(RATE_OUT)/$*/logs/times.txt \
 		$(PNR_RUN) eco/rate/eco.tcl > $(RATE_OUT)/$*/logs/rate.log 2>&1 || { tail -20 $(RATE_OUT)/$*/logs/rate.log; exit 1; }
 	@grep '^RATE \|^TIMING ' $(RATE_OUT)/$*/logs/rate.log

@@ -8,6 +8,10 @@ set rate_prefix rate_eco
 # that connect only to other new cells take their places in later passes.
 set rate_place_passes 4
 
+# CONE REPAIR
+# Setup margin of the new cones on placement estimates, ahead of routing.
+set rate_cone_margin 0.1
+
 # REPAIR
 # The kit-update ECO's margins and floors (eco/config.tcl) with its rounds.
 # The repair is limited to the hold and setup of the changed paths by the

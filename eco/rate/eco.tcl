@@ -144,6 +144,43 @@ proc legalize {} {
     puts "RATE legalized with [llength $locked] cells locked"
 }
 
+# CONE REPAIR
+# The new cones are copied as synthesis built them for ideal clocks and no
+# wires, and on the slice the rank comparison's chain missed setup by 1.1 to
+# 1.7 ns after routing, where sizing on extracted wires gained 0.4 ns. Before
+# routing, on placement estimates, the repair may also rebuild their logic
+# and buffer them; every cell of the start layout and every net that no new
+# cell touches is held meanwhile, so that nothing else changes.
+proc repair_cones {} {
+    estimate_parasitics -placement
+    report_slack rate_placed
+    set held_cells {}
+    set free_nets [dict create]
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::rate_start_master [$inst getName]]} {
+            lappend held_cells [$inst getName]
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set free_nets [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set held_nets {}
+    foreach net [$::block getNets] {
+        if {![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
+            lappend held_nets [$net getName]
+        }
+    }
+    set_dont_touch [get_cells $held_cells]
+    set_dont_touch [get_nets $held_nets]
+    repair_timing -setup -setup_margin $::rate_cone_margin -remap -skip_last_gasp -skip_placing_again
+    unset_dont_touch [get_cells $held_cells]
+    unset_dont_touch [get_nets $held_nets]
+    report_slack rate_cones_repaired
+}
+
 proc detail_route {} {
     detailed_route -output_drc $::out_dir/9_route_drc.rpt -bottom_routing_layer $::lowest -top_routing_layer $::highest -verbose 1
 }
@@ -334,6 +371,24 @@ step transfer {
     puts "RATE transfer: $created cells added, [dict size $::tie_location] ties added, $removed cells removed"
     reroute_changed
     write_db $out_dir/10_transfer.odb
+
+    # PROOF OF THE TRANSFER
+    # The layout's netlist against the patched synthesis, registers paired by
+    # name: only the scan outputs, which synthesis leaves unstitched, may
+    # differ.
+    write_verilog $out_dir/10_transfer.v
+    exec {*}$::env(RATE_CHECK) --patched $out_dir/10_transfer.v --output $out_dir/10_transfer.differences >@ stdout 2>@ stderr
+    set file [open $out_dir/10_transfer.differences]
+    set differences [split [string trim [read $file]] "\n"]
+    close $file
+    set left [lmap line $differences {
+        if {[regexp {^output (\S+?)(\[[0-9]+\])?$} $line -> port] && $port in $::env(RATE_CHECK_UNSTITCHED)} continue
+        set line
+    }]
+    puts "RATE transfer proof: [llength $differences] points differ, [llength $left] beyond the scan outputs"
+    if {[llength $left]} {
+        error "RATE: the transfer differs from the patched synthesis at [join [lrange $left 0 9] {, }]"
+    }
 }
 
 # PLACE
@@ -401,6 +456,8 @@ step place {
         puts [format "RATE new cells legalized at most %.1f um from their start, %.1f um on average" \
             [tcl::mathfunc::max {*}$moved] [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}]]
     }
+    repair_cones
+    legalize
     write_db $out_dir/11_place.odb
 }
 
