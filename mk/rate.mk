@@ -193,6 +193,17 @@ $(RATE_OUT)/$(PARTITION)/$(PARTITION).lef: $(RATE_OUT)/$(PARTITION)/grid.stamp
 		|| { echo "rate: the abstract differs from the signed-off $(PARTITION_LEF)"; exit 1; }
 	cp $(RATE_OUT)/$(PARTITION)/views/lef/$(PARTITION).lef $@
 
+# FROZEN EXCEPTIONS
+# The sign-off configurations list the start cells that the ECO removed or
+# moved; make rate-frozen writes the lists from the ECO's own list of changes,
+# and rate-frozen-check fails where the committed lists differ from it.
+.PHONY: rate-frozen rate-frozen-check
+rate-frozen: rate
+	@$(PYTHON_EXE) scripts/rate_frozen
+
+rate-frozen-check: rate
+	@$(PYTHON_EXE) scripts/rate_frozen --check
+
 # BUDGET
 # Each ECO'd level's DEF against the kit-update ECO'd one: no banned instance,
 # and at most 1% of the start's instances added, removed or resized.

@@ -2,7 +2,7 @@ LAYOUT_CHECK_OUT := build/checks/layout
 LAYOUT_SELFTEST_OUT := build/checks/selftest/layout
 SIGNOFF_LOGS := $(LAYOUT_CHECK_OUT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := 17
+SIGNOFF_STEPS := 25
 ECO_SIGNOFF_LINKS := build/checks/eco_signoff
 ECO_KIT_HOME = $(abspath build/kit/flow)
 
@@ -80,7 +80,9 @@ eco-layout-check:
 # sign-off run of each level in turn, then the project's own checks; then the
 # kit-update ECO of both levels, its budget, the proof that its netlists equal
 # the RTL, its recorded sign-off runs on the updated kit, and the own checks of
-# the ECO'd layouts. A step's failure does not stop the next, and the run ends
+# the ECO'd layouts; then the same for the functional ECO on the kit-update
+# ECO'd layouts, whose frozen lists must name the cells that it removed and
+# moved. A step's failure does not stop the next, and the run ends
 # with a line per step. A sign-off run passes only with SIGNOFF PASS.
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS); echo "=== $(1): $(2)"; start=$$(date +%s); \
@@ -109,6 +111,14 @@ signoff:
 	$(call signoff_step,eco-flat-timing,$(MAKE) eco-flat-timing,,-a)
 	$(call signoff_step,eco-clock-check,$(MAKE) eco-clock-check,,-a)
 	$(call signoff_step,eco-layout-check,$(MAKE) eco-layout-check,,-a)
+	$(call signoff_step,rate,$(MAKE) rate-frozen-check,,-a)
+	$(call signoff_step,rate-budget,$(MAKE) rate-budget,,-a)
+	$(call signoff_step,rate-equivalence,$(MAKE) rate-equivalence,,-a)
+	$(call signoff_step,signoff-rate_cse_slice,signoff run signoff/rate_cse_slice.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-rate_cse_slice),-a)
+	$(call signoff_step,signoff-rate_uvira_cse,signoff run signoff/rate_uvira_cse.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-rate_uvira_cse),-a)
+	$(call signoff_step,rate-flat-timing,$(MAKE) rate-flat-timing,,-a)
+	$(call signoff_step,rate-clock-check,$(MAKE) rate-clock-check,,-a)
+	$(call signoff_step,rate-layout-check,$(MAKE) rate-layout-check,,-a)
 	@echo "=== summary"; cat $(SIGNOFF_LOGS)/steps.txt; \
 		awk '{ if ($$2 == "PASS") passed++; else failed++ } \
 			END { printf "signoff: %d of $(SIGNOFF_STEPS) steps passed, %d failed\n", passed, failed; \

@@ -116,9 +116,11 @@ proc new_net {name} {
 # The start layout's cells by name, written by the first step.
 proc read_start_cells {} {
     set ::rate_start_master [dict create]
+    set ::rate_start_place [dict create]
     set file [open $::out_dir/start_cells.txt]
-    foreach {name master} [read $file] {
+    foreach {name master place} [read $file] {
         dict set ::rate_start_master $name $master
+        dict set ::rate_start_place $name $place
     }
     close $file
 }
@@ -150,7 +152,9 @@ proc legalize {} {
 # 1.7 ns after routing, where sizing on extracted wires gained 0.4 ns. Before
 # routing, on placement estimates, the repair may also rebuild their logic
 # and buffer them; every cell of the start layout and every net that no new
-# cell touches is held meanwhile, so that nothing else changes.
+# cell touches is held meanwhile, so that nothing else changes. The start's
+# cells are locked too, and its cell moves stay off: they moved three held
+# cells of the slice along the late path, and its own legalizing one more.
 proc repair_cones {} {
     estimate_parasitics -placement
     report_slack rate_placed
@@ -175,7 +179,18 @@ proc repair_cones {} {
     }
     set_dont_touch [get_cells $held_cells]
     set_dont_touch [get_nets $held_nets]
-    repair_timing -setup -setup_margin $::rate_cone_margin -remap -skip_last_gasp -skip_placing_again
+    set locked {}
+    foreach name $held_cells {
+        set inst [$::block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_timing -setup -setup_margin $::rate_cone_margin -remap -skip_last_gasp -skip_placing_again -skip_cell_moves
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     unset_dont_touch [get_cells $held_cells]
     unset_dont_touch [get_nets $held_nets]
     report_slack rate_cones_repaired
@@ -328,7 +343,7 @@ step transfer {
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![is_fill $master]} {
-            puts $file [list [$inst getName] $master]
+            puts $file [list [$inst getName] $master [list {*}[$inst getLocation] [$inst getOrient]]]
         }
     }
     close $file
@@ -546,14 +561,19 @@ step finish {
     report_rate_power final
 
     set final [dict create]
+    set moved [dict create]
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![is_fill $master]} {
             dict set final [$inst getName] $master
+            if {[dict exists $::rate_start_place [$inst getName]]
+                && [dict get $::rate_start_place [$inst getName]] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+                dict set moved [$inst getName] 1
+            }
         }
     }
     set file [open $out_dir/changes.txt w]
-    set counts [dict create added 0 removed 0 resized 0]
+    set counts [dict create added 0 removed 0 resized 0 moved [dict size $moved]]
     dict for {name master} $final {
         if {![dict exists $::rate_start_master $name]} {
             puts $file [list added $name $master]
@@ -563,6 +583,9 @@ step finish {
             dict incr counts resized
         }
     }
+    foreach name [dict keys $moved] {
+        puts $file [list moved $name [dict get $final $name]]
+    }
     dict for {name master} $::rate_start_master {
         if {![dict exists $final $name]} {
             puts $file [list removed $name $master]
@@ -570,8 +593,8 @@ step finish {
         }
     }
     close $file
-    puts "RATE cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized]\
-        of [dict size $::rate_start_master] (list in $out_dir/changes.txt)"
+    puts "RATE cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized],\
+        moved [dict get $counts moved] of [dict size $::rate_start_master] (list in $out_dir/changes.txt)"
     puts "RATE banned instances at the end [count_banned]"
 }
 
