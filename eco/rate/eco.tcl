@@ -58,7 +58,7 @@ proc kit_via_resistance {} {
 # The timer's estimate with its default activity, at the slow corner: a
 # comparison of before and after, not sign-off's figure.
 proc report_rate_power {label} {
-    report_power -scene slow > $::out_dir/power_$label.rpt
+    report_power -scene slow -digits 4 > $::out_dir/power_$label.rpt
     set file [open $::out_dir/power_$label.rpt]
     set text [read $file]
     close $file
@@ -560,6 +560,19 @@ step finish {
     write_figures final extracted
     report_rate_power final
 
+    # SLACK AT THE CHANGED ENDPOINTS
+    source $::env(RATE_PATCH)
+    foreach endpoint $rate_endpoints {
+        lassign [lindex $endpoint 0] kind first second
+        if {$kind eq "port"} {
+            set pin [get_ports $first]
+        } else {
+            set pin [get_pins [pin_name [[db_inst $first] findITerm $second]]]
+        }
+        puts [format "RATE endpoint %s setup slack %.3f ns, hold slack %.3f ns" [get_full_name $pin] \
+            [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+
     set final [dict create]
     set moved [dict create]
     foreach inst [$block getInsts] {
@@ -608,9 +621,19 @@ proc text_of {path} {
     close $file
     return $text
 }
-set script_text [text_of [file join $rate_dir eco.tcl]]
-foreach {name body} $steps {
-    set script_text [string map [list $body ""] $script_text]
+# The script's text less its steps, found by their first line; a body as Tcl
+# holds it differs from its text where a line ends in a backslash.
+set script_text ""
+set command ""
+foreach line [split [text_of [file join $rate_dir eco.tcl]] "\n"] {
+    if {$command eq "" && ![regexp {^step\s} $line]} {
+        append script_text $line "\n"
+        continue
+    }
+    append command $line "\n"
+    if {[info complete $command]} {
+        set command ""
+    }
 }
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set inputs [concat [list $::env(INPUT) $::env(RATE_PATCH) $rate_dir/config.tcl $eco_dir/config.tcl $eco_dir/eco.tcl \
@@ -637,8 +660,10 @@ foreach {name body} $steps {
     }
     if {![file exists $checkpoint] || $stored ne $key} {
         set restart $name
+        puts "RATE step $name changed: key $key, [expr {$stored eq "" ? "none" : $stored}] before"
     } else {
         set start_input $checkpoint
+        puts "RATE step $name up to date"
     }
 }
 if {$restart eq ""} {
