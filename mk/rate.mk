@@ -106,12 +106,15 @@ $(foreach level,$(LEVELS),$(eval $(call rate_changes,$(level))))
 # value.
 RATE_LEFS_$(PARTITION) := $(ECO_CELL_LEFS)
 RATE_LEFS_$(TOP) := $(ECO_CELL_LEFS) $(PARTITION_LEF)
+RATE_FLOW_LEFS_$(PARTITION) :=
+RATE_FLOW_LEFS_$(TOP) := $(PARTITION_LEF)
 
 define rate_cones
-$(RATE_OUT)/$(1)/cones.stamp: scripts/rate_cones $(RATE_OUT)/$(1)/$(1).v $(RATE_OUT)/$(1)/changed.txt $(RATE_LEFS_$(1)) \
+$(RATE_OUT)/$(1)/cones.stamp: scripts/rate_cones $(RATE_OUT)/$(1)/$(1).v $(RATE_OUT)/$(1)/changed.txt $(ECO_CELL_LEFS) \
 		$(KIT_OUT)/sg13g2_stdcell_slow_1p08V_125C.lib tools/changed_points.py tools/tools.mk FORCE
-	@test -f $(ECO_OUT)/$(1)/final.v || { echo "rate: no $(ECO_OUT)/$(1)/final.v (make eco builds it)"; exit 1; }
-	@sha256sum $$(filter-out FORCE,$$^) $(BUILD)/$(1)/$(1).v $(ECO_OUT)/$(1)/final.v > $$@.new
+	@for input in $(ECO_OUT)/$(1)/final.v $(RATE_FLOW_LEFS_$(1)); do \
+		test -f $$$$input || { echo "rate: no $$$$input (make gds views eco builds it)"; exit 1; }; done
+	@sha256sum $$(filter-out FORCE,$$^) $(BUILD)/$(1)/$(1).v $(ECO_OUT)/$(1)/final.v $(RATE_FLOW_LEFS_$(1)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(RATE_OUT)/$(1)/cones.tcl: $(RATE_OUT)/$(1)/cones.stamp
@@ -240,9 +243,12 @@ rate-budget-selftest:
 # EQUIVALENCE OF THE ECO'D NETLISTS
 # The project's proof, on each ECO'd level's last netlist against the patched
 # RTL copies.
+# The ECO'd databases are given to the inner make as old files: with the RTL
+# lists set to the copies, any rule behind them would rebuild the flow from
+# the patched RTL.
 rate-equivalence: rate
 	$(MAKE) $(addprefix equivalence-,$(RATE_LEVELS)) EQ_FLOW=$(RATE_OUT) EQ_OUT=build/eq_rate \
-		$(foreach level,$(RATE_LEVELS),RTL_$(level)="$(RATE_RTL_$(level))")
+		$(foreach level,$(RATE_LEVELS),-o $(RATE_OUT)/$(level)/final.odb RTL_$(level)="$(RATE_RTL_$(level))")
 
 # OWN CHECKS OF THE ECO
 # As for the kit-update ECO: flat timing from the functional ECO sign-off's
