@@ -274,6 +274,10 @@ rate-layout-check:
 		cat $(LAYOUT_CHECK_OUT)/rate_layout_check.log; exit $$status
 
 # THIRD HAND-OFF
-# The functional ECO'd databases' views on the updated kit.
+# The functional ECO'd databases' views on the updated kit. The inner make
+# takes the ECO'd databases and GDS as old files: with FLOW_HOME on the
+# updated kit the synthesis libraries change, and the resynthesis behind
+# them would run again on the updated kit's Liberty.
 rate-handoff: rate
-	$(MAKE) handoff HANDOFF=build/handoff_rate HANDOFF_BUILD=$(RATE_OUT) FLOW_HOME=$(abspath $(KIT_OUT)/flow)
+	$(MAKE) handoff HANDOFF=build/handoff_rate HANDOFF_BUILD=$(RATE_OUT) FLOW_HOME=$(abspath $(KIT_OUT)/flow) THREADS=$(RATE_THREADS) \
+		$(foreach level,$(RATE_LEVELS),-o $(RATE_OUT)/$(level)/final.odb -o $(RATE_OUT)/$(level)/final.gds)
