@@ -77,3 +77,5 @@ release 1.1 kit-update ECO (commit a177de7): flow,cse_slice,2,final,,,0.157,0.00
 release 1.1 kit-update ECO (commit a177de7): flow,uvira_cse,2,final,,,0.602,0.000,0.088,,0,3872.64 x 2422.98,,release_1_1.rst
 release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.258,0.000,0.038,,0,958.08 x 1995.84,65.7,release_1_1.rst
 release 1.1 ECO sign-off at commit a177de7 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.606,0.000,0.078,,0,3872.64 x 2422.98,,release_1_1.rst
+release 1.2 functional ECO (commit adda2e3): make rate,cse_slice,2,final,,,0.157,0.000,0.036,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO (commit adda2e3): make rate,uvira_cse,2,final,,,0.601,0.000,0.089,,0,3872.64 x 2422.98,,rate_eco.rst
