@@ -50,7 +50,10 @@ How the ECO works
 Each step saves the database (10_transfer to 13_repair, then final). A run
 restarts from the first step whose text, or whose inputs or the script
 outside the steps, changed: after an edit of the finish step alone the slice
-restarted there, from 13_repair.odb, with the same result.
+restarted there, from 13_repair.odb, with the same result. A second ``make
+rate`` from an empty build/rate gave the same DEF and netlist at both levels,
+byte for byte, so the removed cells that the sign-off configurations list
+come back under the same names.
 
 Changed endpoints
 -----------------
@@ -137,6 +140,11 @@ Checks run on these layouts:
        mean 0.050 ns before the top's. PASS
    * - ``make rate-handoff``
      - every view of both levels written to build/handoff_rate
+   * - ``signoff run signoff/rate_LEVEL.toml --only
+       slack,electrical,clocks,placement,routing,antenna -j 4``
+     - all six pass at both levels: setup +0.258 ns and hold +0.039 ns in the
+       slice, +0.606 ns and +0.078 ns at the top (the top timed on the
+       slice's Liberty views)
    * - ``signoff run signoff/rate_LEVEL.toml --only
        lock,design,frozen,equiv,goals``
      - design, equiv and frozen pass at both levels (8 and 22 removed cells
