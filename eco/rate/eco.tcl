@@ -202,9 +202,11 @@ proc detail_route {} {
 
 # CONNECTIONS OF THE PATCH
 # A source is a net of the layout, a pin of a register or macro, an input
-# port, a constant or a new net.
+# port, a constant or a new net. A constant gets a tie cell of its own, which
+# the placement puts beside its load.
+set leaf_count 0
 set tie_count 0
-proc source_net {source location} {
+proc source_net {source} {
     lassign $source kind first second
     switch $kind {
         net {
@@ -224,7 +226,7 @@ proc source_net {source location} {
                 error "RATE: no pin $second on $first"
             }
             if {[$iterm getNet] eq "NULL"} {
-                $iterm connect [new_net "$::rate_prefix\_leaf_[incr ::tie_count]"]
+                $iterm connect [new_net "$::rate_prefix\_leaf_[incr ::leaf_count]"]
             }
             return [$iterm getNet]
         }
@@ -241,7 +243,6 @@ proc source_net {source location} {
             set tie [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
             set net [new_net $name]
             [$tie findITerm $pin] connect $net
-            dict set ::tie_location $name $location
             return $net
         }
         new {
@@ -352,7 +353,6 @@ step transfer {
 
     source $::env(RATE_PATCH)
     puts "RATE patch of $rate_changed_endpoints changed endpoints, [llength $rate_cells] new cells"
-    set ::tie_location [dict create]
     set created 0
     foreach cell $rate_cells {
         lassign $cell name master original wiring
@@ -366,7 +366,7 @@ step transfer {
         }
         incr created
         foreach {pin source} $wiring {
-            [$inst findITerm $pin] connect [source_net $source $name]
+            [$inst findITerm $pin] connect [source_net $source]
         }
     }
     set left {}
@@ -374,7 +374,7 @@ step transfer {
         lassign $endpoint sink source
         set term [attach_point {*}$sink]
         set old [$term getNet]
-        set net [source_net $source ""]
+        set net [source_net $source]
         $term disconnect
         $term connect $net
         if {$old ne "NULL"} {
@@ -383,7 +383,7 @@ step transfer {
         puts "RATE endpoint [join $sink /] at [pin_name $term] from [$net getName]"
     }
     set removed [sweep $left]
-    puts "RATE transfer: $created cells added, [dict size $::tie_location] ties added, $removed cells removed"
+    puts "RATE transfer: $created cells added, $::tie_count ties added, $removed cells removed"
     reroute_changed
     write_db $out_dir/10_transfer.odb
 
@@ -604,6 +604,11 @@ step finish {
             puts $file [list removed $name $master]
             dict incr counts removed
         }
+    }
+    close $file
+    set file [open $out_dir/changes.txt]
+    foreach line [split [string trim [read $file]] "\n"] {
+        puts "RATE $line"
     }
     close $file
     puts "RATE cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized],\
