@@ -81,3 +81,5 @@ flat hold margin at commit 757129d: flow,uvira_cse,2,final,,,0.808,0.000,0.083,,
 flat hold margin at commit 757129d: sign-off timing group only,uvira_cse,2,sign-off timing,,,0.898,0.000,0.070,,,3872.64 x 2422.98,,flat_hold.rst
 flat hold margin at commit 757129d: kit-update ECO flow,uvira_cse,2,final,,,0.602,0.000,0.093,,0,3872.64 x 2422.98,,flat_hold.rst
 flat hold margin at commit 757129d: ECO sign-off timing group only,uvira_cse,2,sign-off timing,,,0.606,0.000,0.093,,,3872.64 x 2422.98,,flat_hold.rst
+release 1.2 functional ECO (commit adda2e3): make rate,cse_slice,2,final,,,0.157,0.000,0.036,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO (commit adda2e3): make rate,uvira_cse,2,final,,,0.601,0.000,0.089,,0,3872.64 x 2422.98,,rate_eco.rst
