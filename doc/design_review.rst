@@ -270,16 +270,16 @@ is measured within one dwell (R2.6).
        once the x^2 dwell's words are in, and no word tells whether line 1
        is a line of its own.
      - high
-     - Partly fixed in the sequencer (commit e7abbbd) and the model
+     - Fixed in release 1.2 as a functional ECO (rows R6): the peak search
+       marks the symbol-rate line in index 0 [31:24], and the record's rate
+       bin and the default start bin come from result word 0. Before that,
+       partly fixed in the sequencer (commit e7abbbd) and the model
        (commit 0974873). In the \|x\|^2 dwell the sequencer also writes
        each carrier's index 2, the highest-ranked line other than line 1,
-       to peak list word 8n + 6, which no later dwell writes. The result
-       table, the record, the classifier and the default start bin of
-       REFk_CTRL still take line 1, so at roll-off 0.2 the record's rate bin
-       is still the hump's maximum. Software takes the start bin and
-       TAP_SHIFT from word 8n + 6 when line 1 is not the symbol-rate line
-       (interface document, REFk_CTRL). No word yet tells whether line 1 is
-       a line of its own.
+       to peak list word 8n + 6, which no later dwell writes. At release 1.1
+       the result table, the record, the classifier and the default start
+       bin of REFk_CTRL still took line 1, so at roll-off 0.2 the record's
+       rate bin was the hump's maximum.
      - The top testbench compares peak list word 6 of every carrier with
        the model's \|x\|^2 peak word 2 and word 7 with 0 (commit
        ce72c80). All 16 bench runs passed on commit 8bc3e4c, and with the
@@ -293,7 +293,9 @@ is measured within one dwell (R2.6).
        frames 1 to 64 after the estimate on frame 0 the model scores bin 66
        at 2,190 and bin 100 at 1,236, a little off the case above.
        The run failed with the line sought in word 8n + 4, and with the
-       sequencer from before commit e7abbbd.
+       sequencer from before commit e7abbbd. With release 1.2's patches
+       the same run gives bins 100, 40 and 40 in result word 0, word 7,
+       the record and the default start bin (runs/rate_bench.rst).
    * - R3.3
      - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
        the mirror of P[127], so a line at bin 127 loses its own power. For
@@ -436,6 +438,201 @@ the sign-off records of release 1.1.
      - The specification's test section describes the added gates, and the
        run record gives the slice's power before and after.
      - Sign-off's power check of both levels.
+
+Findings of release 1.1 (R5)
+----------------------------
+
+Two findings on the release 1.1 layouts came from reading sign-off's own
+parasitics and the flat timing against the top's own. Each is fixed at its
+cause in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R5.1
+     - The flow, its routed register balance and the clock check read one
+       nominal extraction with the platform's via resistance, a tenth of the
+       kit's, while sign-off extracts with the kit's and scales capacitance
+       by 1.12 at the slow corner. On sign-off's slow parasitics release
+       1.1's registers spread 0.178 and 0.195 ns (first slice and top) and
+       0.164 and 0.180 ns (ECO'd) against 0.15 ns, and the top's memories
+       came 1.036 and 0.935 ns early against 0.7 to 0.9 ns. A trim buffer's
+       delay is mostly its cell's and a long branch's mostly its wires', so
+       a tree evened on the light extraction came apart on the heavy one.
+     - high
+     - Every cut layer takes the kit's via resistance in the flow's common
+       loading, and the balance, the memory retrim and the clock check read
+       the slow copy of the extraction, which the clock check refuses in any
+       other scale. The top's balance keeps its registers' latest above a
+       floor set from the slices' mean. The specification's clocking part
+       derives the tree bound and the memory window.
+     - Clock check on every layout (``make clock-check``, ``make
+       eco-clock-check``, ``make rate-clock-check``); its self test with
+       the nominal extraction; runs/clock_parasitics.rst compares the
+       flow's reading with sign-off's parasitics at each level.
+   * - R5.2
+     - Flat hold at the top's record outputs (``rec_data``) is +0.007 ns on
+       the first layouts and +0.001 ns on the kit-update ECO'd ones, where
+       the top's own timing reads +0.117 ns (the flow's timer) and +0.168 ns
+       (sign-off). Flat, the output budget counts from the mean clock arrival
+       of every register, and the register nearest that mean is a slice's,
+       clocked 0.049 ns after the top's at the fast corner and sharing the
+       launching tree only to its second level, so 0.069 ns less of the
+       common path's pessimism comes back.
+     - medium
+     - The flow pads each record output with buffers ahead of its output
+       buffer until its own routed timing reads 0.2 ns of hold there, which
+       covers the 0.104 ns that the flat check reads less. The output
+       budgets stay as the specification sets them.
+     - Flat timing (``make flat-timing``, ``make eco-flat-timing`` and
+       ``make rate-flat-timing``), which prints the worst hold at the output
+       ports; runs/flat_hold.rst.
+
+Symbol-rate line in the record (R6)
+-----------------------------------
+
+Release 1.2 takes the fix of R3.2 into the block as a functional ECO: the
+peak search marks the symbol-rate line in index 0 [31:24], and the record's
+rate bin and the default start bin come from result word 0. The change was
+read against the requirements and the plan from the change alone, twice:
+first with the plain comparison of ranks (rows R6.1 to R6.7), then with the
+factor of two (rows R6.8 to R6.13). The benches are those of release 1.2's
+patches (runs/rate_bench.rst), and the model's figures are in
+runs/rate_rule.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R6.1
+     - The classifier writes the rate bin for class none too, while the
+       interface's word 7 row still gave 0 for class none. A carrier of
+       6 MBd (line at bin 94) is class none, since the classifier serves 1
+       to 4 MBd, and a bench written from the interface would expect 0.
+     - high
+     - The interface and the specification give the rate bin for every
+       class, with the reason: the search lists lines up to 8.09 MBd.
+     - Patched top bench (word 7 and the record against the model for
+       every carrier, class none too); patched ``classifier_rtl_tb``
+       (word 7 [15:8] equal to word 0 [31:24] for every class).
+   * - R6.2
+     - The figures first written for the change were those of the record
+       with rate bin 0 for class none, which the final change no longer
+       writes, and the text said the test failed.
+     - medium
+     - The figures were taken again on the final model, and the record
+       now equals the start bin in every row.
+     - ``rate_record_tb`` seeds 1 to 3 (``make rate-benches``);
+       runs/rate_rule.rst.
+   * - R6.3
+     - If the list held ranks in two's complement, an unsigned comparison
+       would read a rank of -4 as larger than +35.
+     - medium
+     - None needed. The list holds every rank as R + 2^33 (accumulator
+       section), so unsigned order is signed order, and the rule is formed
+       on those values in 35 bits.
+     - ``acc_tb`` directed cases with negative ranks and 33-bit scores,
+       which a 34-bit comparison fails.
+   * - R6.4
+     - The slice tests line 1's presence by its score alone, where the line
+       words test all of the entry.
+     - low
+     - None needed. A candidate has P[k] > P[k-1] >= 0, so its score is at
+       least 1, and an empty entry is all 0.
+     - ``acc_tb`` directed case of a frame with all sums 0.
+   * - R6.5
+     - Software that reads result words 0 and 1 and peak list word 6 to set
+       TAP_SHIFT, then writes REFk_CTRL with start bin 0, can meet a later
+       census's rewrite of word 0 between the two, and start on another
+       line than its tap shift was set for.
+     - low
+     - The interface advises writing the bin with the tap shift, as at
+       release 1.1, and states that the default read takes word 0 as it
+       stands at its table grant.
+     - Interface document, REFk_CTRL. No bench forces the rewrite between
+       the reads.
+   * - R6.6
+     - The targets of the record test equal the lowest figures of seeds 1
+       to 3, so a seed outside them can fall below with no change in the
+       design.
+     - low
+     - The rule was compared on seeds 4 to 13 as well, where the plain
+       comparison of ranks met every target on 5 of 10 seeds and the
+       factor of two on 9 (seed 8: 29 of 36 at 64 frames). The factor of
+       two was taken; those seeds are not held out for it.
+     - runs/rate_rule.rst (seeds 1 to 13, run once); the test runs seeds 1
+       to 3.
+   * - R6.7
+     - A class-none record now carries a bin, which for a carrier of noise
+       alone is the bin of a noise maximum, and the record does not mark it.
+     - low
+     - The interface says that a class-none bin makes no claim that a
+       carrier is present, and that software reads it with the class and
+       the frame counts.
+     - Interface document, record stream.
+   * - R6.8
+     - At roll-off 0.35 or 0.5 a low-rate carrier's hump maximum, near half
+       the symbol rate, can rank at half the line's rank or more, so the
+       factor of two would move a true line 1 onto the hump. An independent
+       model put that between about 16 and 28 bins at 0.35.
+     - high
+     - Line 2 is taken only where its bin is above line 1's, since the
+       hump lies below the line. On seeds 1 to 13 the condition changes no
+       figure of the reference model, which shows no such case from 16
+       bins up.
+     - ``acc_tb`` directed cases with line 2 below line 1 (the rule
+       without the condition fails them); ``rate_record_tb``.
+   * - R6.9
+     - The test's figures do not show that a fresh seed meets the targets:
+       seed 8 gives 29 of 36 at 64 frames, and three seeds sit at 34 of 36
+       at 256 frames.
+     - medium
+     - None in the design. The documents state the result by seed and that
+       seeds 4 to 13 chose between the rules. The targets are the
+       specification's.
+     - runs/rate_rule.rst.
+   * - R6.10
+     - If the lines were ordered by score, line 2 could outrank line 1, and
+       the factor of two would invert for negative ranks.
+     - low
+     - None needed. Line 1 is the highest score and lines 2 to 4 the
+       highest ranks of the others (accumulator section); line 2's rank can
+       exceed line 1's, and the rule is stated on signed ranks.
+     - ``acc_tb`` directed cases with both ranks negative.
+   * - R6.11
+     - A line of score 0 would be sent as a line word while the rate test
+       reads it as no line.
+     - medium
+     - None needed. No candidate has score 0 (R6.4).
+     - ``acc_tb`` directed case of a frame with all sums 0.
+   * - R6.12
+     - Software's TAP_SHIFT rule reads three words in separate transfers,
+       and a census in between can change them.
+     - medium
+     - As R6.5. With rate bin 0 there is no line, and software leaves the
+       refiner alone.
+     - Interface document, REFk_CTRL.
+   * - R6.13
+     - Class-none records change meaning in an ECO release, and without the
+       class-none guard the rate bin depends on the classifier reading word
+       0 before every write.
+     - low
+     - The release notes state the change. The classifier reads word 0 of
+       every carrier before it writes word 7 (its read sequence starts at
+       word 0 for each carrier).
+     - Patched ``classifier_rtl_tb`` and top bench, which compare word 7
+       of every carrier.
 
 Minor findings
 --------------
