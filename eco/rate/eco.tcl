@@ -698,6 +698,7 @@ set_routing_layers -signal [join $signal_layers($level) -]
 lassign $signal_layers($level) lowest highest
 set sized_cells {}
 set leaf_loads {}
+set split_nets {}
 set leaf_load_count 0
 kit_via_resistance
 
