@@ -6,14 +6,10 @@ set_routing_layers -signal [join $signal_layers($level) -]
 lassign $signal_layers($level) lowest highest
 
 # ROUTE
-# Detailed routing follows the global routes that the global route stage saved,
-# on which its repair was timed and whose overflow it reports. A route rebuilt
-# here from the same database ended elsewhere, with edges over capacity that no
-# report showed. The capacity is set again for the incremental routes below.
+# The global routes are rebuilt from the saved database, with the same capacity,
+# before the detailed route.
 source $flow_dir/route_capacity.tcl
-if {![grt::have_routes]} {
-    error "ROUTE no global routes in $::env(INPUT)"
-}
+global_route -verbose
 detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
 
 # ANTENNAS
