@@ -51,11 +51,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set first_row [lindex [$block getRows] 0]
 set row_height [expr {[[$first_row getSite] getHeight] / double($dbu)}]
 set row_base [expr {[lindex [$first_row getOrigin] 1] / double($dbu)}]
+set stack_pad_layers {Metal2 Metal3 Metal4 Metal5}
 foreach net_name {VDD VSS} {
     set stacks [dict create]
     set rails [dict create]
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] ni $stack_pad_layers} continue
             set key [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             dict lappend stacks $key $box
             if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
