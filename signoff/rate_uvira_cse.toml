@@ -136,7 +136,36 @@ start = "build/eco/uvira_cse/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # BEGIN CHANGED CELLS (written by scripts/rate_frozen)
 except = [
-    "_31173_",
+    "_37411_",
+    "_37412_",
+    "_37413_",
+    "_37414_",
+    "_37415_",
+    "_37416_",
+    "_37417_",
+    "_37418_",
+    "_37419_",
+    "_37420_",
+    "_37421_",
+    "_37422_",
+    "_37423_",
+    "_37424_",
+    "_37425_",
+    "_37426_",
+    "_37427_",
+    "_37428_",
+    "_37431_",
+    "_37432_",
+    "_37435_",
+    "_37436_",
+    "_37437_",
+    "_37438_",
+    "_37439_",
+    "_37440_",
+    "_37441_",
+    "_37442_",
+    "_37443_",
+    "_37444_",
     "_41330_",
     "_41331_",
     "_42813_",
@@ -155,9 +184,10 @@ except = [
     "_42826_",
     "_42827_",
     "_42828_",
-    "rebuffer34130",
-    "rebuffer34131",
-    "rebuffer34132",
+    "rebuffer33561",
+    "rebuffer33562",
+    "rebuffer33563",
+    "rebuffer35332",
 ]
 # END CHANGED CELLS
 reason = "the cells of the old cones that nothing reads after the function change, removed by the ECO's sweep, and any start cell that its repair moved"
