@@ -145,6 +145,14 @@ Checks run on these layouts:
      - all six pass at both levels: setup +0.258 ns and hold +0.039 ns in the
        slice, +0.606 ns and +0.078 ns at the top (the top timed on the
        slice's Liberty views)
+   * - ``signoff run signoff/rate_cse_slice.toml --only drc,lvs -j 4``
+     - both pass (17 and 10 minutes); the memories are black boxes, as in
+       every run of the kit
+   * - ``signoff run signoff/rate_uvira_cse.toml --only drc,lvs -j 4``
+     - LVS: 11 of 12 items pass, and the twelfth finds no sign-off of the
+       slice's functional-ECO'd GDS, which only a whole run of the slice's
+       configuration gives. DRC did not finish in the 90 minutes that the run
+       was given and was stopped; its first two decks had ended
    * - ``signoff run signoff/rate_LEVEL.toml --only
        lock,design,frozen,equiv,goals``
      - design, equiv and frozen pass at both levels (8 and 22 removed cells
@@ -195,8 +203,9 @@ What failed on the way
 What was not run
 ----------------
 
-No whole sign-off run of either configuration, so the bench, gate-level
-simulation, slack, electrical, DRC, LVS, power and IR checks of the ECO'd
-layouts are open. ``make rate-flat-timing`` and ``make rate-layout-check`` read
+No whole sign-off run of either configuration, so the bench with the
+patched model and bench, gate-level simulation, coverage, mutants, the RTL
+check, power and IR of the ECO'd layouts are open, and so are the top's DRC
+and its LVS inside the slice. ``make rate-flat-timing`` and ``make rate-layout-check`` read
 those runs' netlists, parasitics and reports and were not run. ``make
 signoff`` was not run with its eight new steps.
