@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.2 (in progress)
+-------------------------
+
+Release 1.2 mends the census record's coarse symbol-rate bin (design review
+R3.2) as a functional ECO on the kit-update ECO'd databases, the ones handed
+off, and closes the two findings on release 1.1's layouts (design review
+R5.1 and R5.2). It is not recorded yet: no ``make signoff`` of this release
+has run end to end, and the open items of the README list what is left.
+Release 1.1 stays buildable from commit ``a177de7``, its design, flow and
+sign-off inputs, and its record is commit ``a489855``.
+
+For software
+~~~~~~~~~~~~
+
+Each change below is marked "changed in release 1.2" in the interface
+document.
+
+- Peak word index 0 [31:24], and with it result word 8n + 0 [31:24], holds
+  the bin of the \|x\|^2 dwell's symbol-rate line: line 2 where its bin is
+  above line 1's and twice its rank is at least line 1's, line 1 otherwise,
+  0 without a line. In the x^2 and x^4 dwells the field is 0. Release 1.1
+  sent 0 there.
+- The record's coarse symbol-rate bin (beat 0 [47:40], result word 7
+  [15:8]) is result word 8n + 0 [31:24] for every class, class none
+  included. Release 1.1 gave line 1's bin, and 0 for class none. A
+  class-none bin makes no claim that a carrier is present.
+- A REFk_CTRL write with start bin 0 starts the refiner from result word
+  8n + 0 [31:24] (release 1.1: line 1, word 8n + 1).
+- TAP_SHIFT is set from the score of the symbol-rate line: result word
+  8n + 1's score when its bin equals word 8n + 0 [31:24], otherwise peak list
+  word 8n + 6's. Software that sets it should write the line's bin into
+  REFk_CTRL [23:16] with it.
+- Classes, thresholds and every other word are as in release 1.1.
+
+At roll-off 0.2 the record's rate bin lies within one bin of the symbol-rate
+line for 32 to 36 of the 36 model carriers on the test's seeds, against 0 at
+release 1.1 (runs/rate_rule.rst).
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Pins, pin order, outline, macros and the power grid's pins are as in release
+1.1. The functional ECO changes 290 cells of the slice and 139 of the top
+(0.70% and 0.37% of each level's instances) and adds no register. The flow
+now extracts with the kit's via resistance and balances the clock trees on
+the slow copy of that extraction, so the slice's timing views carry the
+trees as sign-off times them. ``make rate-handoff`` writes the hand-off of
+the functional ECO'd block beside the two earlier ones.
+
 Release 1.1
 -----------
 

@@ -209,3 +209,63 @@ check, power and IR of the ECO'd layouts are open, and so are the top's DRC
 and its LVS inside the slice. ``make rate-flat-timing`` and ``make rate-layout-check`` read
 those runs' netlists, parasitics and reports and were not run. ``make
 signoff`` was not run with its eight new steps.
+
+Runs on the merged flow
+-----------------------
+
+With the clock work (runs/clock_parasitics.rst), the flat hold margin
+(runs/flat_hold.rst) and the final rule's patches merged, ``make gds views
+THREADS=8``, ``make eco ECO_THREADS=8`` and ``make rate RATE_THREADS=8``
+rebuilt the layouts from the inputs of commit ``64310db`` in one working
+build. The first run of ``make rate`` stopped in the repair, since the
+kit-update ECO's long-net split, new with the clock work, keeps a list that
+the functional ECO did not start (fixed in commit ``719f632``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+   * - Changed endpoints
+     - 8
+     - 9
+   * - Added, removed, resized (``make rate-budget``)
+     - 225, 8, 57: 290 of 41,693 (0.70%)
+     - 86, 52, 1: 139 of 37,689 (0.37%)
+   * - Start cells moved by the repair (listed under ``except``)
+     - 35
+     - 0
+   * - Flow's setup and hold, start and end
+     - +0.075 and +0.035 ns, -0.021 and +0.034 ns
+     - +0.322 and +0.028 ns, +0.322 and +0.031 ns
+   * - Sign-off setup and hold
+     - +0.057 and +0.024 ns
+     - +0.481 and +0.036 ns
+   * - Power at sign-off, workload run
+     - 62.97 mW
+     - 283.5 mW
+   * - ``make rate-equivalence``
+     - equal
+     - equal
+   * - ``make rate-clock-check``
+     - spread 0.145 ns
+     - spread 0.123 ns, flat insertion 3.438 ns
+
+The slice's start layout has less setup margin than on the branch (+0.075
+against +0.157 ns in the flow's timing). After the incremental route the
+flow read -0.281 ns, and six repair rounds ended at -0.021 ns on a path of
+lane 1's multiplier (``square_operand[2]`` to ``square_high[30]``) that the
+change does not touch: sizing reached +0.021 ns, and the reroute of the
+sized cells' nets took it back each time. The same path read +0.079 ns at
+the start with the same clock arrivals (2.687 and 2.359 ns). The changed
+endpoints keep +0.364 to +0.522 ns. The sized cells moved 35 start cells;
+the sign-off configuration lists them with the removed ones.
+
+``signoff run signoff/rate_cse_slice.toml`` passed every check but record,
+which had no row yet. ``signoff run signoff/rate_uvira_cse.toml --record``
+failed slack on the minimum period at the slices' clock pins, -0.021 ns,
+which the slice's view carries from the flow's timing after the repair
+(``min_period/func/slow_1p08V_125C: -0.02147 ns, u_slice0/clk``), and levels,
+since the slice's run had failed record. Every other check passed, with
+setup +0.481 ns and hold +0.036 ns over the top's own paths.
