@@ -18,6 +18,12 @@ set rate_cone_margin 0.1
 # floors: the start layout meets both.
 set rate_repair_rounds 6
 
+# The kit-update ECO sizes every path below 0.08 ns. Here that took in a path
+# of lane 1's multiplier that the change does not touch (+0.079 ns at the
+# start), whose rerouted nets then lost more than the sizing gained, so the
+# functional ECO sizes only paths below the floor.
+set eco_setup_target $eco_setup_floor
+
 # CELLS
 # A sweep removes cells of these classes when nothing reads their outputs.
 set rate_sweep_pattern {^sg13g2_(?!s?dfrbp|sdfbbp|dl[hl]|s?lgcp|sighold|fill|decap|antennanp)}
