@@ -106,33 +106,9 @@ start = "build/eco/cse_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # BEGIN CHANGED CELLS (written by scripts/rate_frozen)
 except = [
-    "_30671_",
-    "_30694_",
     "_34267_",
     "_34283_",
     "_34471_",
-    "_38257_",
-    "_38265_",
-    "_38289_",
-    "_38368_",
-    "_38429_",
-    "_42582_",
-    "_42684_",
-    "_45727_",
-    "_46067_",
-    "_48149_",
-    "_48151_",
-    "_48189_",
-    "_48232_",
-    "_48254_",
-    "_48255_",
-    "_48270_",
-    "_48309_",
-    "_48601_",
-    "_48606_",
-    "_48648_",
-    "_49941_",
-    "_52761_",
     "_58422_",
     "_58476_",
     "_58477_",
@@ -142,13 +118,7 @@ except = [
     "_58481_",
     "_58482_",
     "_58483_",
-    "fanout19232",
-    "fanout23802",
-    "rebuffer21161",
     "rebuffer21256",
-    "rebuffer22231",
-    "rebuffer22318",
-    "rebuffer22393",
 ]
 # END CHANGED CELLS
 reason = "the cells of the old cones that nothing reads after the function change, removed by the ECO's sweep, and any start cell that its repair moved"
