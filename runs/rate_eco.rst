@@ -216,10 +216,33 @@ Runs on the merged flow
 With the clock work (runs/clock_parasitics.rst), the flat hold margin
 (runs/flat_hold.rst) and the final rule's patches merged, ``make gds views
 THREADS=8``, ``make eco ECO_THREADS=8`` and ``make rate RATE_THREADS=8``
-rebuilt the layouts from the inputs of commit ``64310db`` in one working
-build. The first run of ``make rate`` stopped in the repair, since the
-kit-update ECO's long-net split, new with the clock work, keeps a list that
-the functional ECO did not start (fixed in commit ``719f632``).
+rebuilt the layouts in one working build. The first run of ``make rate``
+stopped in the repair, since the kit-update ECO's long-net split, new with
+the clock work, keeps a list that the functional ECO did not start (fixed in
+commit ``719f632``).
+
+The next run (inputs of commit ``64310db``) ended the slice at -0.021 ns in
+the flow's timing. The slice's start layout has less setup margin than on
+the branch (+0.075 against +0.157 ns). After the incremental route the new
+cone read -0.281 ns, and six repair rounds then ended at -0.021 ns on a path
+of lane 1's multiplier (``square_operand[2]`` to ``square_high[30]``) that
+the change does not touch: sizing reached +0.021 ns, and the reroute of the
+sized cells' nets took it back each time. The same path read +0.079 ns at
+the start with the same clock arrivals (2.687 and 2.359 ns), just under the
+kit-update ECO's sizing target of 0.08 ns, so the repair took it in. It
+resized 57 cells and moved 35 start cells. ``signoff run
+signoff/rate_uvira_cse.toml`` on those layouts failed the minimum period at
+the slices' clock pins, -0.021 ns, which the slice's view carries
+(``min_period/func/slow_1p08V_125C: -0.02147 ns, u_slice0/clk``); every
+other check passed but levels. The slice's own run passed every check but
+record (no row yet), with setup +0.057 ns.
+
+Two trials in a copy of that build changed nothing at the cause: a setup
+floor of 0.06 ns for the repair loop gave the same -0.021 ns, and a sizing
+target of 0.15 ns ended at -0.339 ns. The functional ECO now sizes only
+paths below the floor (commit ``c73571c``), which leaves every path that
+the change does not touch alone unless it fails. On the layouts of commit
+``02c1c1d``:
 
 .. list-table::
    :header-rows: 1
@@ -231,41 +254,18 @@ the functional ECO did not start (fixed in commit ``719f632``).
      - 8
      - 9
    * - Added, removed, resized (``make rate-budget``)
-     - 225, 8, 57: 290 of 41,693 (0.70%)
+     - 225, 8, 12: 245 of 41,693 (0.59%)
      - 86, 52, 1: 139 of 37,689 (0.37%)
    * - Start cells moved by the repair (listed under ``except``)
-     - 35
+     - 5
      - 0
    * - Flow's setup and hold, start and end
-     - +0.075 and +0.035 ns, -0.021 and +0.034 ns
+     - +0.075 and +0.035 ns, +0.039 and +0.034 ns
      - +0.322 and +0.028 ns, +0.322 and +0.031 ns
-   * - Sign-off setup and hold
-     - +0.057 and +0.024 ns
-     - +0.481 and +0.036 ns
-   * - Power at sign-off, workload run
-     - 62.97 mW
-     - 283.5 mW
    * - ``make rate-equivalence``
      - equal
      - equal
    * - ``make rate-clock-check``
-     - spread 0.145 ns
-     - spread 0.123 ns, flat insertion 3.438 ns
-
-The slice's start layout has less setup margin than on the branch (+0.075
-against +0.157 ns in the flow's timing). After the incremental route the
-flow read -0.281 ns, and six repair rounds ended at -0.021 ns on a path of
-lane 1's multiplier (``square_operand[2]`` to ``square_high[30]``) that the
-change does not touch: sizing reached +0.021 ns, and the reroute of the
-sized cells' nets took it back each time. The same path read +0.079 ns at
-the start with the same clock arrivals (2.687 and 2.359 ns). The changed
-endpoints keep +0.364 to +0.522 ns. The sized cells moved 35 start cells;
-the sign-off configuration lists them with the removed ones.
-
-``signoff run signoff/rate_cse_slice.toml`` passed every check but record,
-which had no row yet. ``signoff run signoff/rate_uvira_cse.toml --record``
-failed slack on the minimum period at the slices' clock pins, -0.021 ns,
-which the slice's view carries from the flow's timing after the repair
-(``min_period/func/slow_1p08V_125C: -0.02147 ns, u_slice0/clk``), and levels,
-since the slice's run had failed record. Every other check passed, with
-setup +0.481 ns and hold +0.036 ns over the top's own paths.
+     - spread 0.145 ns, memories 0.780 to 0.839 ns early
+     - spread 0.123 ns, memories 0.758 and 0.771 ns early, flat
+       insertion 3.438 ns
