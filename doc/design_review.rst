@@ -620,8 +620,8 @@ runs/rate_rule.rst.
      - Software's TAP_SHIFT rule reads three words in separate transfers,
        and a census in between can change them.
      - medium
-     - As R6.5. With rate bin 0 there is no line, and software leaves the
-       refiner alone.
+     - As R6.5. A rate bin of 0 means no line, and the interface states
+       that a default start then starts the refiner from bin 0.
      - Interface document, REFk_CTRL.
    * - R6.13
      - Class-none records change meaning in an ECO release, and without the
