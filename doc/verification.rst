@@ -356,3 +356,21 @@ Limits of the bench
 - The model's class is not always the generated kind at two frames of one
   burst (a BPSK read as ASK, an 8PSK as 16-QAM). The bench checks the design
   against the model, and ``+verbose`` prints both.
+
+Release 1.2 benches
+-------------------
+
+The function change of release 1.2 is verified by patches to the locked
+bench and to the unit benches (``eco/rate/tb.patch``, ``eco/rate/unit.patch``),
+which ``make rate-sources`` applies with the RTL and model patches to a copy
+of the sources. In every census run the patched top bench forms the
+\|x\|^2 dwell's symbol-rate line from the model's sums by the rule of the
+accumulator section and holds result word 8n + 0 [31:24] to it, compares
+word 7's rate bin and the record's with the model for every class, and
+starts refiner 1 from the default start bin where the slice has a carrier
+whose symbol-rate line is not line 1. ``rate_word_tb`` requires bins 100, 40
+and 40 in result word 0, word 7, the record and the default start word.
+``acc_tb`` adds directed cases at the rule's edges with bins worked by hand.
+``make rate-benches`` runs every bench and model test in the copy, and
+``make rate-benches-selftest`` runs the patched benches on release 1.1's
+RTL, where each must fail on the symbol-rate bin (runs/rate_bench.rst).
