@@ -43,12 +43,30 @@ For the integrator
 ~~~~~~~~~~~~~~~~~~
 
 Pins, pin order, outline, macros and the power grid's pins are as in release
-1.1. The functional ECO changes 290 cells of the slice and 139 of the top
-(0.70% and 0.37% of each level's instances) and adds no register. The flow
+1.1. The functional ECO changes 245 cells of the slice and 139 of the top
+(0.59% and 0.37% of each level's instances) and adds no register. The flow
 now extracts with the kit's via resistance and balances the clock trees on
 the slow copy of that extraction, so the slice's timing views carry the
 trees as sign-off times them. ``make rate-handoff`` writes the hand-off of
-the functional ECO'd block beside the two earlier ones.
+the functional ECO'd block beside the two earlier ones. On the layouts of
+commit ``02c1c1d`` the functional ECO'd slice draws 62.95 mW in the workload
+run and the top as a whole 283.45 mW.
+
+What was run
+~~~~~~~~~~~~
+
+On the layouts built from the inputs of commit ``02c1c1d`` in one working
+build: ``make rate``, ``make rate-budget``, ``make rate-equivalence`` (both
+netlists equal to the patched RTL), ``signoff run signoff/rate_cse_slice.toml
+--record`` and ``signoff run signoff/rate_uvira_cse.toml --record`` (both
+SIGNOFF PASS), ``make rate-flat-timing``, ``make rate-clock-check`` and
+``make rate-layout-check`` (all pass), ``make clock-check``, ``make
+eco-clock-check``, ``make check`` and ``make eco-budget`` on the first and
+kit-update ECO'd layouts, and ``make rate-benches`` (40 runs) with its self
+test. ``make ci`` passed its 10 steps in a clean clone of commit
+``cfbb007``. Not run: ``make signoff``, the whole sign-off of the first and
+kit-update ECO'd layouts of the changed flow, ``signoff run --release`` and
+the hand-offs (README, open items).
 
 Release 1.1
 -----------

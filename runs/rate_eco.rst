@@ -269,3 +269,20 @@ the change does not touch alone unless it fails. On the layouts of commit
      - spread 0.145 ns, memories 0.780 to 0.839 ns early
      - spread 0.123 ns, memories 0.758 and 0.771 ns early, flat
        insertion 3.438 ns
+
+``signoff run signoff/rate_cse_slice.toml --record`` on these layouts gave
+SIGNOFF PASS (30 checks; setup +0.115 ns, hold +0.024 ns, 62.95 mW, 245
+cells changed), and ``signoff run signoff/rate_uvira_cse.toml --record``
+then gave SIGNOFF PASS (31 checks; setup +0.481 ns, hold +0.036 ns,
+283.45 mW, 139 cells changed). Their figures are in runs/signoff.csv. The
+mutants of both leave release 1.1's two survivors. ``make rate-flat-timing``
+read +0.115 ns setup and +0.027 ns hold (+0.114 ns at the record outputs),
+and ``make rate-layout-check`` passed with 0.36% and 0.84% static drop on VDD
+(1.21% summed).
+
+::
+
+    SIGNOFF PASS rate_cse_slice: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS rate_uvira_cse: 31 passed; not applicable: rebuilt, faults, record
+    flat_timing: func fast output ports hold WNS 0.114 at rec_data[57]
+    IR_SPLIT PASS VDD 0.3649 + 0.84 = 1.205 % (at most 3)

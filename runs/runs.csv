@@ -83,3 +83,15 @@ flat hold margin at commit 757129d: kit-update ECO flow,uvira_cse,2,final,,,0.60
 flat hold margin at commit 757129d: ECO sign-off timing group only,uvira_cse,2,sign-off timing,,,0.606,0.000,0.093,,,3872.64 x 2422.98,,flat_hold.rst
 release 1.2 functional ECO (commit adda2e3): make rate,cse_slice,2,final,,,0.157,0.000,0.036,,0,958.08 x 1995.84,,rate_eco.rst
 release 1.2 functional ECO (commit adda2e3): make rate,uvira_cse,2,final,,,0.601,0.000,0.089,,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 merged flow (inputs of commit 64310db): first layout,cse_slice,2,final,,,0.050,0.000,0.022,1,0,958.08 x 1995.84,65.7,rate_eco.rst
+release 1.2 merged flow (inputs of commit 64310db): first layout,uvira_cse,2,final,,,0.580,0.000,0.028,2,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 merged flow (inputs of commit 64310db): kit-update ECO,cse_slice,2,final,,,0.075,0.000,0.032,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 merged flow (inputs of commit 64310db): kit-update ECO,uvira_cse,2,final,,,0.292,0.000,0.028,,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 functional ECO (inputs of commit 64310db): make rate,cse_slice,2,final,,,-0.021,-0.021,0.034,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO (inputs of commit 64310db): make rate,uvira_cse,2,final,,,0.322,0.000,0.031,,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 functional ECO sign-off (inputs of commit 64310db; FAIL: record),cse_slice,2,sign-off,,,0.057,,0.024,,,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO sign-off (inputs of commit 64310db; FAIL: min period at the slice pins -0.021 ns),uvira_cse,2,sign-off,,,0.481,,0.036,,,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 functional ECO (commit 02c1c1d): make rate,cse_slice,2,final,,,0.039,0.000,0.034,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO (commit 02c1c1d): make rate,uvira_cse,2,final,,,0.322,0.000,0.031,,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),cse_slice,2,sign-off,,,0.115,,0.024,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),uvira_cse,2,sign-off,,,0.481,,0.036,,0,3872.64 x 2422.98,,rate_eco.rst

@@ -39,6 +39,35 @@ eco_uvira_cse,setup_slack_ns,0.606422
 eco_uvira_cse,synth_cells,31050
 eco_uvira_cse,timed_endpoints,30143
 eco_uvira_cse,wire_length_um,2.86343e+06
+rate_cse_slice,bench_frame_cycles,549
+rate_cse_slice,cell_area_um2,699435
+rate_cse_slice,cells_changed,245
+rate_cse_slice,core_area_um2,1.67315e+06
+rate_cse_slice,die_area_um2,1.91217e+06
+rate_cse_slice,excepted_endpoints,0
+rate_cse_slice,exceptions,4
+rate_cse_slice,hold_slack_ns,0.023723
+rate_cse_slice,period_ns,7.692
+rate_cse_slice,power_mw,62.9517
+rate_cse_slice,setup_slack_ns,0.115382
+rate_cse_slice,synth_cells,35067
+rate_cse_slice,timed_endpoints,23168
+rate_cse_slice,wire_length_um,2.59749e+06
+rate_uvira_cse,bench_frame_cycles,549
+rate_uvira_cse,cell_area_um2,636252
+rate_uvira_cse,cells_changed,139
+rate_uvira_cse,core_area_um2,9.38333e+06
+rate_uvira_cse,die_area_um2,9.38333e+06
+rate_uvira_cse,excepted_endpoints,7796
+rate_uvira_cse,exceptions,22
+rate_uvira_cse,hold_slack_ns,0.036402
+rate_uvira_cse,max_delays_ns,77
+rate_uvira_cse,period_ns,7.692
+rate_uvira_cse,power_mw,283.446
+rate_uvira_cse,setup_slack_ns,0.480554
+rate_uvira_cse,synth_cells,31518
+rate_uvira_cse,timed_endpoints,30143
+rate_uvira_cse,wire_length_um,2.93859e+06
 uvira_cse,bench_frame_cycles,549
 uvira_cse,cell_area_um2,629631
 uvira_cse,core_area_um2,9.38333e+06
