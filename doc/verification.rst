@@ -86,9 +86,9 @@ After a census the bench reads the slice's 64 result-table words and 64
 peak-list words and compares them with the model:
 
 - the gain that the estimate sets (result word 6);
-- bin-0 and line-1 words of the |x|^2 and x^2 dwells (result words 0 to 3);
+- bin-0 and line-1 words of the \|x\|^2 and x^2 dwells (result words 0 to 3);
 - all six peak words of the x^4 dwell (peak list), word 6 equal to the
-  model's peak word 2 of the |x|^2 dwell, and word 7 at 0;
+  model's peak word 2 of the \|x\|^2 dwell, and word 7 at 0;
 - fewest frames, saturation and short-dwell flags (result word 6);
 - class and coarse symbol-rate bin (result word 7) from the model's
   classifier with the thresholds and shifts in force;
