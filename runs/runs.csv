@@ -95,3 +95,4 @@ release 1.2 functional ECO (commit 02c1c1d): make rate,cse_slice,2,final,,,0.039
 release 1.2 functional ECO (commit 02c1c1d): make rate,uvira_cse,2,final,,,0.322,0.000,0.031,,0,3872.64 x 2422.98,,rate_eco.rst
 release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),cse_slice,2,sign-off,,,0.115,,0.024,,0,958.08 x 1995.84,,rate_eco.rst
 release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),uvira_cse,2,sign-off,,,0.481,,0.036,,0,3872.64 x 2422.98,,rate_eco.rst
+release 1.2 merged flow sign-off, not recorded (commit 8c1321f; FAIL: record only),cse_slice,2,sign-off,,,0.167,,0.014,,0,958.08 x 1995.84,,rate_eco.rst
