@@ -6,3 +6,6 @@ CHECK_SIM_RUN = poppy sim --threads $${THREADS:-2} -nospecify +define+FUNCTIONAL
 
 # OpenROAD-command sessions: Tcl script $SCRIPT
 CHECK_TIMER_RUN = laypnr -exit $$SCRIPT
+
+# Global route overflow from the router's own reports
+include tools/route_overflow.mk
