@@ -20,7 +20,7 @@ rate-route-overflow:
 # SELF TEST
 # Routes over capacity, an unread report and a missing log must each fail with
 # their own message; the clean case must pass.
-ROUTE_OVERFLOW_CASES := tests/cases/route_overflow
+ROUTE_OVERFLOW_CASES := tools/cases/route_overflow
 ROUTE_OVERFLOW_SELFTEST := build/checks/route_overflow_selftest
 
 define route_overflow_bad_case
