@@ -45,14 +45,14 @@ Self test
 ---------
 
 ``make route-overflow-selftest`` at commit 6c7f16b runs the check on four
-cases that we wrote by hand in tests/cases/route_overflow. Each bad case
+cases that we wrote by hand in tools/cases/route_overflow. Each bad case
 failed with its own message and the clean one passed:
 
 ::
 
     ROUTE_OVERFLOW layout=over verdict=FAIL routes=3 over_capacity=2 routes_over=1,3
     ROUTE_OVERFLOW layout=unparsable verdict=FAIL cannot read .../unparsable/eco.log: line 7: unread router line: ...
-    ROUTE_OVERFLOW layout=missing verdict=FAIL missing log tests/cases/route_overflow/missing/eco.log
+    ROUTE_OVERFLOW layout=missing verdict=FAIL missing log tools/cases/route_overflow/missing/eco.log
     ROUTE_OVERFLOW layout=clean verdict=PASS routes=3 over_capacity=0 routes_over=none
 
 With ``ROUTE_OVERFLOW_RUN=true`` in place of the check the self test failed on
