@@ -229,7 +229,7 @@ flow-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 # The flow check must reject a broken level's figures and logs.
 flow-check-selftest:
 	@mkdir -p $(BUILD)
-	@if scripts/flow_check --build tests/cases/flow_check broken > $(BUILD)/flow_check_selftest.log 2>&1; then \
+	@if scripts/flow_check --build tools/cases/flow_check broken > $(BUILD)/flow_check_selftest.log 2>&1; then \
 		echo "flow-check-selftest: FAIL the broken case passed"; exit 1; fi
 	@for expected in 'constraint matches nothing' 'unconstrained endpoints' 'illegal macros' \
 			'unconnected supply' 'unrouted nets' 'router violations' 'setup slack'; do \
