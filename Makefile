@@ -287,6 +287,7 @@ include tools/equivalence.mk
 include mk/clock_check.mk
 include mk/signoff.mk
 include tools/benches.mk
+include tools/mutants.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/rate.mk
