@@ -328,6 +328,16 @@ fail; ``make benches-selftest`` holds it to that. It also failed at 7 cycles
 on a copy of the refiner with the frequency word and the phase each written
 one cycle later.
 
+Four more unit benches cover the changes that sign-off's mutant check leaves
+alive in the top-level bench: ``capture_slot_tb`` (one capture, its silence
+release against a drop), ``table_arbiter_tb`` (grants and read returns of
+both memories), ``acc_arbiter_tb`` (the bank arbiter's turn and its grant of
+the next cycle) and ``frame_memory_tb`` (the 256x64 frame memory's read data
+in both clock phases). ``make mutant-benches`` runs them on ``rtl/``, and
+``make mutant-benches-selftest`` runs each on a copy of ``rtl/`` with one
+patch of tests/cases/mutants and requires it to fail there
+(runs/mutants_1_2.rst).
+
 Limits of the bench
 -------------------
 
@@ -353,6 +363,11 @@ Limits of the bench
   words, and the \|x\|^2 dwell its line 2 in peak list word 6. Lines 3 and
   4 of both are read only in the first of the ``four_queued`` run's
   last-carrier censuses, while the next dwell runs.
+- Five mutants survive the top-level bench at release 1.2, since none
+  changes a value at the top's ports. They move the cycle in which a frame
+  ends, give a read return that no logic takes, change a count that the
+  next DWELL start clears, or show only on a half-cycle timing path. Each
+  fails its unit bench (runs/mutants_1_2.rst).
 - The model's class is not always the generated kind at two frames of one
   burst (a BPSK read as ASK, an 8PSK as 16-QAM). The bench checks the design
   against the model, and ``+verbose`` prints both.
