@@ -190,9 +190,12 @@ Not done
   and 19 of 20 at the top and 29 of 30 and 19 of 20 in the slice.
 - The new benches are not in ``make benches`` or CI's quick list. They run
   only through the two targets above.
-- A sequential comparison by the equivalence checker of ``capture`` against
-  its synthesized copy with ``silence_release_drop`` (both from a 4-cycle
-  reset, scan enable held at 0) ended without an answer: it found no
-  relation between the registers within its 900 s budget. The argument above
-  for that mutant is therefore not proved. We tried no proof for the other
-  four.
+- We compared ``capture`` with its synthesized copy carrying
+  ``silence_release_drop`` in the equivalence checker, sequentially, both
+  from a 4-cycle reset with the scan enable held at 0. Two runs by hand on
+  the sources of commit 92d9fe1, with budgets of 900 s on four threads and
+  2,700 s on three, both ended without an answer. The checker found no
+  relation between the registers, and in its random runs the registers
+  differed while no port did. An undecided proof is no pass, so the
+  argument above for that mutant is not proved. We tried no proof for the
+  other four.
