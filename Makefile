@@ -256,9 +256,12 @@ ci:
 IMAGE_WIDTH_$(PARTITION) := 300
 IMAGE_WIDTH_$(TOP) := 600
 IMAGE_WIDTH_$(TOP)_large := 1600
+# Pictures of the final layouts of $(BUILD) by default; IMAGE_BUILD=build/rate
+# draws the functional ECO'd layouts, the ones handed off.
+IMAGE_BUILD ?= $(BUILD)
 images: $(foreach level,$(LEVELS) $(TOP)_large,doc/img/$(level).png)
 
-doc/img/%.png: $(BUILD)/$$(subst _large,,$$*)/final.gds flow/picture.py
+doc/img/%.png: $(IMAGE_BUILD)/$$(subst _large,,$$*)/final.gds flow/picture.py
 	LEVEL=$(subst _large,,$*) PARTITION=$(PARTITION) MACROS="$(MEMORIES)" GDS=$< IMAGE=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 		LAYER_PROPERTIES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(PYTHON_EXE) flow/picture.py
 	convert $@ -colors 16 -strip $@
