@@ -1,44 +1,44 @@
 name,figure,value
 cse_slice,bench_frame_cycles,549
-cse_slice,cell_area_um2,691678
+cse_slice,cell_area_um2,694500
 cse_slice,core_area_um2,1.67315e+06
 cse_slice,die_area_um2,1.91217e+06
 cse_slice,excepted_endpoints,0
 cse_slice,exceptions,4
-cse_slice,hold_slack_ns,0.036452
+cse_slice,hold_slack_ns,0.014474
 cse_slice,period_ns,7.692
-cse_slice,power_mw,62.1001
-cse_slice,setup_slack_ns,0.413875
+cse_slice,power_mw,61.9603
+cse_slice,setup_slack_ns,0.166732
 cse_slice,synth_cells,34822
 cse_slice,timed_endpoints,23168
-cse_slice,wire_length_um,2.55179e+06
+cse_slice,wire_length_um,2.56555e+06
 eco_cse_slice,bench_frame_cycles,549
-eco_cse_slice,cell_area_um2,694768
+eco_cse_slice,cell_area_um2,697390
 eco_cse_slice,core_area_um2,1.67315e+06
 eco_cse_slice,die_area_um2,1.91217e+06
 eco_cse_slice,excepted_endpoints,0
 eco_cse_slice,exceptions,4
-eco_cse_slice,hold_slack_ns,0.038473
+eco_cse_slice,hold_slack_ns,0.024715
 eco_cse_slice,period_ns,7.692
-eco_cse_slice,power_mw,63.0772
-eco_cse_slice,setup_slack_ns,0.257772
+eco_cse_slice,power_mw,62.9492
+eco_cse_slice,setup_slack_ns,0.129286
 eco_cse_slice,synth_cells,34822
 eco_cse_slice,timed_endpoints,23168
-eco_cse_slice,wire_length_um,2.56978e+06
+eco_cse_slice,wire_length_um,2.58316e+06
 eco_uvira_cse,bench_frame_cycles,549
-eco_uvira_cse,cell_area_um2,629250
+eco_uvira_cse,cell_area_um2,635942
 eco_uvira_cse,core_area_um2,9.38333e+06
 eco_uvira_cse,die_area_um2,9.38333e+06
 eco_uvira_cse,excepted_endpoints,7796
 eco_uvira_cse,exceptions,22
-eco_uvira_cse,hold_slack_ns,0.077695
+eco_uvira_cse,hold_slack_ns,0.034824
 eco_uvira_cse,max_delays_ns,77
 eco_uvira_cse,period_ns,7.692
-eco_uvira_cse,power_mw,283.053
-eco_uvira_cse,setup_slack_ns,0.606422
+eco_uvira_cse,power_mw,283.432
+eco_uvira_cse,setup_slack_ns,0.624227
 eco_uvira_cse,synth_cells,31050
 eco_uvira_cse,timed_endpoints,30143
-eco_uvira_cse,wire_length_um,2.86343e+06
+eco_uvira_cse,wire_length_um,2.92202e+06
 rate_cse_slice,bench_frame_cycles,549
 rate_cse_slice,cell_area_um2,699435
 rate_cse_slice,cells_changed,245
@@ -54,31 +54,31 @@ rate_cse_slice,synth_cells,35067
 rate_cse_slice,timed_endpoints,23168
 rate_cse_slice,wire_length_um,2.59749e+06
 rate_uvira_cse,bench_frame_cycles,549
-rate_uvira_cse,cell_area_um2,636252
-rate_uvira_cse,cells_changed,139
+rate_uvira_cse,cell_area_um2,636210
+rate_uvira_cse,cells_changed,138
 rate_uvira_cse,core_area_um2,9.38333e+06
 rate_uvira_cse,die_area_um2,9.38333e+06
 rate_uvira_cse,excepted_endpoints,7796
 rate_uvira_cse,exceptions,22
-rate_uvira_cse,hold_slack_ns,0.036402
+rate_uvira_cse,hold_slack_ns,0.036428
 rate_uvira_cse,max_delays_ns,77
 rate_uvira_cse,period_ns,7.692
-rate_uvira_cse,power_mw,283.446
-rate_uvira_cse,setup_slack_ns,0.480554
+rate_uvira_cse,power_mw,283.445
+rate_uvira_cse,setup_slack_ns,0.401404
 rate_uvira_cse,synth_cells,31518
 rate_uvira_cse,timed_endpoints,30143
-rate_uvira_cse,wire_length_um,2.93859e+06
+rate_uvira_cse,wire_length_um,2.93819e+06
 uvira_cse,bench_frame_cycles,549
-uvira_cse,cell_area_um2,629631
+uvira_cse,cell_area_um2,636726
 uvira_cse,core_area_um2,9.38333e+06
 uvira_cse,die_area_um2,9.38333e+06
 uvira_cse,excepted_endpoints,7796
 uvira_cse,exceptions,22
-uvira_cse,hold_slack_ns,0.069919
+uvira_cse,hold_slack_ns,0.033308
 uvira_cse,max_delays_ns,77
 uvira_cse,period_ns,7.692
-uvira_cse,power_mw,278.603
-uvira_cse,setup_slack_ns,0.8984
+uvira_cse,power_mw,279.074
+uvira_cse,setup_slack_ns,0.667177
 uvira_cse,synth_cells,31050
 uvira_cse,timed_endpoints,30143
-uvira_cse,wire_length_um,2.86219e+06
+uvira_cse,wire_length_um,2.92072e+06
