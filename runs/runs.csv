@@ -95,4 +95,16 @@ release 1.2 functional ECO (commit 02c1c1d): make rate,cse_slice,2,final,,,0.039
 release 1.2 functional ECO (commit 02c1c1d): make rate,uvira_cse,2,final,,,0.322,0.000,0.031,,0,3872.64 x 2422.98,,rate_eco.rst
 release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),cse_slice,2,sign-off,,,0.115,,0.024,,0,958.08 x 1995.84,,rate_eco.rst
 release 1.2 functional ECO sign-off (commit 02c1c1d; SIGNOFF PASS),uvira_cse,2,sign-off,,,0.481,,0.036,,0,3872.64 x 2422.98,,rate_eco.rst
-release 1.2 merged flow sign-off, not recorded (commit 8c1321f; FAIL: record only),cse_slice,2,sign-off,,,0.167,,0.014,,0,958.08 x 1995.84,,rate_eco.rst
+"release 1.2 merged flow sign-off, not recorded (commit 8c1321f; FAIL: record only)",cse_slice,2,sign-off,,,0.167,,0.014,,0,958.08 x 1995.84,,rate_eco.rst
+release 1.2 flow at commit 39d4e35 (detail route stage),cse_slice,2,final,,,0.050,0.000,0.022,1,0,958.08 x 1995.84,,release_1_2.rst
+release 1.2 flow at commit 39d4e35 (detail route stage),uvira_cse,2,final,,,0.580,0.000,0.028,2,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.2 sign-off at commit 39d4e35 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.167,0.000,0.014,1,0,958.08 x 1995.84,65.7,release_1_2.rst
+release 1.2 sign-off at commit 39d4e35 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.667,0.000,0.033,2,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.2 kit-update ECO (commit 39d4e35): flow,cse_slice,2,final,,,0.075,0.000,0.032,0,0,958.08 x 1995.84,,release_1_2.rst
+release 1.2 kit-update ECO (commit 39d4e35): flow,uvira_cse,2,final,,,0.292,0.000,0.028,4,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.2 ECO sign-off at commit 39d4e35 (SIGNOFF PASS),cse_slice,2,sign-off,34822,5433,0.129,0.000,0.025,0,0,958.08 x 1995.84,65.9,release_1_2.rst
+release 1.2 ECO sign-off at commit 39d4e35 (SIGNOFF PASS),uvira_cse,2,sign-off,31050,,0.624,0.000,0.035,4,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.2 functional ECO (commit 39d4e35): flow,cse_slice,2,final,,,0.039,0.000,0.034,1,0,958.08 x 1995.84,,release_1_2.rst
+release 1.2 functional ECO (commit 39d4e35): flow,uvira_cse,2,final,,,0.322,0.000,0.030,1,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.2 functional ECO sign-off at commit 39d4e35 (SIGNOFF PASS),cse_slice,2,sign-off,35067,5433,0.115,0.000,0.024,1,0,958.08 x 1995.84,66.1,release_1_2.rst
+release 1.2 functional ECO sign-off at commit 39d4e35 (SIGNOFF PASS),uvira_cse,2,sign-off,31518,,0.401,0.000,0.036,1,0,3872.64 x 2422.98,,release_1_2.rst
