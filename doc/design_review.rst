@@ -475,7 +475,9 @@ cause in the flow.
      - Clock check on every layout (``make clock-check``, ``make
        eco-clock-check``, ``make rate-clock-check``); its self test with
        the nominal extraction; runs/clock_parasitics.rst compares the
-       flow's reading with sign-off's parasitics at each level.
+       flow's reading with sign-off's parasitics at each level, and
+       runs/release_1_2.rst the flow's figures with sign-off's on the six
+       layouts of the release.
    * - R5.2
      - Flat hold at the top's record outputs (``rec_data``) is +0.007 ns on
        the first layouts and +0.001 ns on the kit-update ECO'd ones, where
@@ -492,7 +494,8 @@ cause in the flow.
        budgets stay as the specification sets them.
      - Flat timing (``make flat-timing``, ``make eco-flat-timing`` and
        ``make rate-flat-timing``), which prints the worst hold at the output
-       ports; runs/flat_hold.rst.
+       ports; runs/flat_hold.rst; on the release's layouts +0.126, +0.115
+       and +0.115 ns (runs/release_1_2.rst).
 
 Symbol-rate line in the record (R6)
 -----------------------------------
