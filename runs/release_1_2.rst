@@ -293,9 +293,23 @@ both first netlists equal to the RTL (EQUIVALENT, exit 0) in 19 s.
 Release runs at commit ffd7cb5
 ------------------------------
 
+Before the release runs, a second ``make rate-handoff THREADS=4`` in the
+clone, right after the record's commit, went back to the slice's
+resynthesis: its inner make runs with FLOW_HOME on the updated kit, so the
+synthesis stamp listed the kit copy's slow library and technology LEF, and
+the patched slice was synthesized again on the updated kit's Liberty into
+build/rate/cse_slice/cse_slice.v before the cone copy stopped (its proof
+could not run; exit 2). The first call, at 18:15, had rebuilt nothing, and
+why the second reached the synthesis is not found. The hand-off of 18:16
+was not touched. The release run that had started was stopped within a
+minute, and the inputs of all six recorded runs were checked against the
+SHA-256 sums in their reports: only build/rate/cse_slice/cse_slice.v
+differed, and the copy from the second clone, whose sum equals the recorded
+one, was put back before the release runs started again.
+
 In the same clone at commit ``ffd7cb5``, the record's commit, ``signoff run
 signoff/NAME.toml --release --out build/signoff_release/NAME -j 14`` ran
-for each configuration, one after the other from 19:45, the functional ECO's
+for each configuration, one after the other from 19:47, the functional ECO's
 first: the release bars, the lock, and the record check, which compares each
 run's figures with runs/signoff.csv. Sign-off leaves out the kit's extra DRC
 rules in a release run of over 10,000 cells; the recorded runs of ``make
