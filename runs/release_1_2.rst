@@ -315,6 +315,16 @@ run's figures with runs/signoff.csv. Sign-off leaves out the kit's extra DRC
 rules in a release run of over 10,000 cells; the recorded runs of ``make
 signoff`` ran them.
 
+.. list-table::
+   :header-rows: 1
 
+   * - Configuration
+     - Verdict
+     - Record check
+     - Time
+   * - ``rate_cse_slice``
+     - SIGNOFF PASS, 31 checks
+     - 16 of 16 figures within the record
+     - 18 min 54 s
 
-Not run to its end: ``rate_cse_slice``, ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
+Not run to its end: ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
