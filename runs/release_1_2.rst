@@ -326,5 +326,9 @@ signoff`` ran them.
      - SIGNOFF PASS, 31 checks
      - 16 of 16 figures within the record
      - 18 min 54 s
+   * - ``rate_uvira_cse``
+     - SIGNOFF PASS, 32 checks
+     - 17 of 17 figures within the record
+     - 18 min 52 s
 
-Not run to its end: ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
+Not run to its end: ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
