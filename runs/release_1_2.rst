@@ -331,4 +331,13 @@ signoff`` ran them.
      - 17 of 17 figures within the record
      - 18 min 52 s
 
+Last lines of the ``rate_uvira_cse`` release run::
+
+    PASS  mutants      2 of 2 items passed, 1124 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rate_uvira_cse: 32 passed; not applicable: rebuilt, faults
+
 Not run to its end: ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
