@@ -334,6 +334,10 @@ signoff`` ran them.
      - SIGNOFF PASS, 31 checks
      - 15 of 15 figures within the record
      - 13 min 30 s
+   * - ``eco_uvira_cse``
+     - SIGNOFF PASS, 32 checks
+     - 16 of 16 figures within the record
+     - 18 min 9 s
 
 Last lines of the ``rate_uvira_cse`` release run::
 
@@ -344,4 +348,4 @@ Last lines of the ``rate_uvira_cse`` release run::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rate_uvira_cse: 32 passed; not applicable: rebuilt, faults
 
-Not run to its end: ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
+Not run to its end: ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
