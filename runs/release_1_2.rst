@@ -338,6 +338,10 @@ signoff`` ran them.
      - SIGNOFF PASS, 32 checks
      - 16 of 16 figures within the record
      - 18 min 9 s
+   * - ``cse_slice``
+     - SIGNOFF PASS, 30 checks
+     - 15 of 15 figures within the record
+     - 16 min 47 s
 
 Last lines of the ``rate_uvira_cse`` release run::
 
@@ -348,4 +352,4 @@ Last lines of the ``rate_uvira_cse`` release run::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rate_uvira_cse: 32 passed; not applicable: rebuilt, faults
 
-Not run to its end: ``cse_slice``, ``uvira_cse``. The record was landed while those runs went on or waited, and a run cut off by the landing gives no verdict, so their release run is open (README, open items).
+Not run to its end: ``uvira_cse``. The record was landed while that run went on or waited, and a run cut off by the landing gives no verdict, so its release run is open (README, open items).
