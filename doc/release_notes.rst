@@ -9,7 +9,7 @@ R3.2) as a functional ECO on the kit-update ECO'd databases, the ones handed
 off, and closes the two findings on release 1.1's layouts (design review
 R5.1 and R5.2). Its design, flow and sign-off inputs are those of commit
 ``39d4e35``; it is recorded at commit ``ffd7cb5`` by ``make signoff`` in a
-clean clone (all 25 steps passed in 4 h 7 min); at that commit ``signoff run --release`` gave SIGNOFF PASS for 5 of the six configurations (``rate_cse_slice``, ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``), and ``uvira_cse`` had not ended when the record landed (runs/release_1_2.rst). The database handed off is the
+clean clone (all 25 steps passed in 4 h 7 min) and by ``signoff run --release`` of each of the six configurations (runs/release_1_2.rst). The database handed off is the
 functional ECO'd one of each level on the updated kit (``make
 rate-handoff``). Global-route overflow stays open at both levels after three
 fixes that missed (README, open items; signoff/pending). Release 1.1 stays
@@ -72,7 +72,7 @@ whose six recorded sign-off runs gave SIGNOFF PASS; ``make handoff``,
 ``make eco-handoff`` and ``make rate-handoff``; ``make equivalence`` (both
 first netlists equal to the RTL); ``make route-overflow``, ``make
 eco-route-overflow`` and ``make rate-route-overflow`` (fail: overflow, open);
-and, at the record's commit ``ffd7cb5``, ``signoff run --release`` with SIGNOFF PASS for ``rate_cse_slice``, ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``; not run to its end: ``uvira_cse``. ``make ci`` passed
+and, at the record's commit ``ffd7cb5``, ``signoff run --release`` with SIGNOFF PASS for ``rate_cse_slice``, ``rate_uvira_cse``, ``eco_cse_slice``, ``eco_uvira_cse``, ``cse_slice``, ``uvira_cse``. ``make ci`` passed
 its 10 steps in a clean clone of commit ``39d4e35`` (README, building and
 testing).
 

@@ -342,6 +342,10 @@ signoff`` ran them.
      - SIGNOFF PASS, 30 checks
      - 15 of 15 figures within the record
      - 16 min 47 s
+   * - ``uvira_cse``
+     - SIGNOFF PASS, 31 checks
+     - 16 of 16 figures within the record
+     - 18 min 13 s
 
 Last lines of the ``rate_uvira_cse`` release run::
 
@@ -351,5 +355,3 @@ Last lines of the ``rate_uvira_cse`` release run::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS rate_uvira_cse: 32 passed; not applicable: rebuilt, faults
-
-Not run to its end: ``uvira_cse``. The record was landed while that run went on or waited, and a run cut off by the landing gives no verdict, so its release run is open (README, open items).
