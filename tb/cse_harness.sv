@@ -50,6 +50,7 @@ module cse_harness (
   longint       clk_cycle;
   longint       core_release_cycle;
   random_source random;
+  int           rate_lines [5];                // rate lines: line 1, line 2, none, 2 R2 = R1, line 1 above line 2
 
   // STREAMS
   stream_driver u_stream0 (.clk(clk), .valid(ch_valid[0]), .tag(ch_tag[0]), .sample_i(ch_i[0]), .sample_q(ch_q[0]));
@@ -109,6 +110,8 @@ module cse_harness (
   task automatic finish_run();
     int total = errors + u_ahb.errors + u_records.errors;
 
+    $display("run %s: rate line at line 1 for %0d carriers, at line 2 for %0d, none for %0d, %0d with 2 R2 = R1, %0d at line 1 for a line 2 below it with 2 R2 >= R1",
+             test_name, rate_lines[0], rate_lines[1], rate_lines[2], rate_lines[3], rate_lines[4]);
     $display("run %s seed %0d: %0d bench errors, %0d bus faults, %0d record faults",
              test_name, seed, errors, u_ahb.errors, u_records.errors);
     if (total == 0) begin
@@ -269,6 +272,7 @@ module cse_harness (
   initial begin
     scoreboard = new();
     errors = 0;
+    rate_lines = '{0, 0, 0, 0, 0};
     clk_cycle = 0;
     watchdog_ns = 12_000_000;
     test_name = "classify";
@@ -647,6 +651,10 @@ module cse_harness (
   logic [31:0] acc_shifts;
   int          expected_frames [4][8][3];
   logic        expected_short [4][3];
+  logic [2:0]  model_class [32];               // class of carrier n by the model
+  logic [7:0]  model_rate_bin [32];            // record's coarse symbol-rate bin by the model
+  logic [7:0]  model_start_bin [32];           // result word 8n + 0 [31:24] by the model
+  logic [7:0]  model_line1_bin [32];           // result word 8n + 1 [31:24] by the model
 
   function automatic void clear_expectations();
     for (int slice = 0; slice < 4; slice++) begin
@@ -744,12 +752,48 @@ module cse_harness (
       result_words_t expected;
       logic [2:0] class_code;
       logic [7:0] rate_bin;
+      int rule_bin;
 
       for (int mode = 0; mode < 3; mode++) begin
         dwell_expectation(slice, carrier, mode, expected_frames[slice][carrier][mode], short_dwell[mode],
                           dwell_words[mode]);
       end
       expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
+
+      // symbol-rate line: the model's |x|^2 index 0 [31:24] held to the rule
+      // on lines 1 and 2 (line 2 where its bin is above line 1's and
+      // 2 R2 >= R1), formed here from the same sums
+      rule_bin = scoreboard.rate_line_bin(slice, carrier, 0, expected_frames[slice][carrier][0], shift_of(0));
+      check(expected[0][31:24] == 8'(rule_bin),
+            $sformatf("%s: carrier %0d model result word 0 bin %0d, the rule gives bin %0d (lines at %0d and %0d)",
+                      text, n, expected[0][31:24], rule_bin, scoreboard.rate_line_one, scoreboard.rate_line_two));
+      check(8'(scoreboard.rate_line_one) == dwell_words[0][1][31:24]
+            && 8'(scoreboard.rate_line_two) == dwell_words[0][2][31:24],
+            $sformatf("%s: carrier %0d lines 1 and 2 by the rule at bins %0d and %0d, model %0d and %0d", text, n,
+                      scoreboard.rate_line_one, scoreboard.rate_line_two, dwell_words[0][1][31:24],
+                      dwell_words[0][2][31:24]));
+      check(result_table[8 * n][31:24] == expected[0][31:24],
+            $sformatf("%s: carrier %0d result word 0 holds rate bin %0d, model %0d (line 1 bin %0d, line 2 bin %0d)",
+                      text, n, result_table[8 * n][31:24], expected[0][31:24], dwell_words[0][1][31:24],
+                      dwell_words[0][2][31:24]));
+      check(dwell_words[1][0][31:24] == 8'd0 && dwell_words[2][0][31:24] == 8'd0,
+            $sformatf("%s: carrier %0d model x^2 and x^4 index 0 words %08h %08h carry a bin", text, n,
+                      dwell_words[1][0], dwell_words[2][0]));
+      model_start_bin[n] = expected[0][31:24];
+      model_line1_bin[n] = expected[1][31:24];
+      if (rule_bin == 0) begin
+        rate_lines[2]++;
+      end else if (8'(rule_bin) == dwell_words[0][1][31:24]) begin
+        rate_lines[0]++;
+      end else begin
+        rate_lines[1]++;
+      end
+      if (scoreboard.rate_edge) begin
+        rate_lines[3]++;
+      end
+      if (scoreboard.rate_below) begin
+        rate_lines[4]++;
+      end
 
       // x^4 dwell: all six words from the peak list
       for (int index = 0; index < 6; index++) begin
@@ -776,6 +820,16 @@ module cse_harness (
       check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
             $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                       result_word7(class_code, rate_bin)));
+
+      // the record's rate bin is result word 8n + 0 [31:24], class none too
+      check(rate_bin == expected[0][31:24],
+            $sformatf("%s: carrier %0d model class %0d rate bin %0d, result word 0 bin %0d", text, n, class_code,
+                      rate_bin, expected[0][31:24]));
+      check(result_table[8 * n + 7][15:8] == rate_bin,
+            $sformatf("%s: carrier %0d result word 7 rate bin %0d, model %0d (line 1 bin %0d)", text, n,
+                      result_table[8 * n + 7][15:8], rate_bin, expected[1][31:24]));
+      model_class[n] = class_code;
+      model_rate_bin[n] = rate_bin;
       if (verbose) begin
         $display("%s: carrier %0d %s class %0d (generated as %0d), rate bin %0d, gain %0d, frames %0d %0d %0d",
                  text, n, kind_name(carrier_config[slice][carrier].kind, carrier_config[slice][carrier].levels),
@@ -804,7 +858,7 @@ module cse_harness (
           logic [63:0] beat0;
 
           copies++;
-          beat0 = {8'hA5, 5'(n), result_table[8 * n + 7][2:0], result_table[8 * n + 7][15:8],
+          beat0 = {8'hA5, 5'(n), model_class[n], model_rate_bin[n],
                    result_table[8 * n + 6][19:16], result_table[8 * n + 6][13], result_table[8 * n + 6][14],
                    1'b0, 4'h0, result_table[8 * n + 6][12:0], 16'(census_count[slice])};
           check(record.beat0 == beat0, $sformatf("%s: record of carrier %0d is %016h, expected %016h", text, n,
@@ -859,8 +913,8 @@ module cse_harness (
 
   // REFINERS
   // Each refiner runs on one burst carrier: refiner 0 from a start bin drawn
-  // here, refiner 1 from the bin of its carrier's |x|^2 line 1 in the result
-  // table. Variant 1 puts both on slice 0, so that both of its taps run;
+  // here, refiner 1 from the default start bin, result word 8n + 0 [31:24].
+  // Variant 1 puts both on slice 0, so that both of its taps run;
   // other variants draw two different slices. The first REFk_CTRL write selects the tap, whose running mean then
   // settles. A second write of the same value restarts the loop alone. The
   // bench forms the taps as the slice does and runs the loop model from each
@@ -962,6 +1016,22 @@ module cse_harness (
       for (int step = 0; step < 8 && carrier_play[slice[k]][carrier[k]] != PLAY_BURST; step++) begin
         carrier[k] = (carrier[k] + 1) % 8;
       end
+
+      // Refiner 1 starts from the default bin. A carrier whose rate line is
+      // not line 1 is taken where the slice has one, so that the start word
+      // tells result word 8n + 0 from 8n + 1.
+      if (k == 1) begin
+        for (int step = 0; step < 8; step++) begin
+          int other = (carrier[1] + step) % 8;
+          int m = 8 * slice[1] + other;
+
+          if (carrier_play[slice[1]][other] == PLAY_BURST && !(slice[1] == slice[0] && other == carrier[0])
+              && model_start_bin[m] != model_line1_bin[m]) begin
+            carrier[1] = other;
+            break;
+          end
+        end
+      end
       check(carrier_play[slice[k]][carrier[k]] == PLAY_BURST, $sformatf("%s: no burst carrier for refiner %0d", text, k));
       n = 8 * slice[k] + carrier[k];
       base[k] = ADDR_REF0_CTRL + 16'(16 * k);
@@ -975,8 +1045,13 @@ module cse_harness (
         start_bin[k] = start_field;
       end else begin
         start_field = 8'd0;
-        read_register(ADDR_RESULT + 16'(4 * (8 * n + 1)), value);
-        start_bin[k] = value[31:24];
+        start_bin[k] = model_start_bin[n];
+        read_register(ADDR_RESULT + 16'(4 * (8 * n)), value);
+        check(value[31:24] == model_start_bin[n],
+              $sformatf("%s: refiner %0d default start: result word 0 of carrier %0d holds bin %0d, model %0d", text,
+                        k, n, value[31:24], model_start_bin[n]));
+        $display("%s: refiner %0d on carrier %0d starts from result word 8n + 0 bin %0d (line 1 bin %0d)", text, k,
+                 n, model_start_bin[n], model_line1_bin[n]);
       end
       ctrl[k] = {4'd0, 4'(shift[k]), start_field, 7'd0, 1'b1, 3'd0, 5'(n)};
       if (verbose) begin
@@ -1528,8 +1603,8 @@ module cse_harness (
   // negative rank follows (bins 16 and 18 of carrier 2, 17 and 19 of
   // carrier 5). The peak list holds the |x|^2 dwell's words until the x^2
   // dwell ends and the x^2 dwell's until the x^4 dwell ends, so the first
-  // census checks words 3 to 5 of both there. The first census gets every
-  // census check; the later two, for their frame counts, result words 6
+  // census checks words 0 to 5 of both there. The first census gets every
+  // census check; the later two, for their frame counts, result words 0, 6
   // and 7 and the records.
   localparam int LAST_CENSUSES = 3;
 
@@ -1625,7 +1700,7 @@ module cse_harness (
     end
   endtask
 
-  // Words 3 to 5 (lines 3 and 4, status) of a dwell still in the peak list.
+  // Words 0 to 5 of a dwell still in the peak list.
   task automatic check_dwell_peaks(input int mode, input string text);
     for (int slice = 0; slice < 4; slice++) begin
       for (int carrier = 0; carrier < 8; carrier++) begin
@@ -1633,7 +1708,7 @@ module cse_harness (
         carrier_words_t words;
 
         dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, words);
-        for (int index = 3; index < 6; index++) begin
+        for (int index = 0; index < 6; index++) begin
           logic [31:0] value;
 
           read_register(ADDR_PEAKS + 16'(4 * (8 * n + index)), value);
@@ -1644,22 +1719,37 @@ module cse_harness (
     end
   endtask
 
-  // Result words 6 and 7 only: word 6 holds the fewest frames of the three
-  // dwells, which must all reach DWELL_FRAMES.
+  // Result words 0, 6 and 7 only: word 6 holds the fewest frames of the
+  // three dwells, which must all reach DWELL_FRAMES, and words 0 and 7 the
+  // rate bin.
   task automatic check_frame_words(input int slice, input string text);
     for (int carrier = 0; carrier < 8; carrier++) begin
       int n = 8 * slice + carrier;
       carrier_words_t dwell_words [3];
       result_words_t expected;
+      logic [2:0] class_code;
+      logic [7:0] rate_bin;
 
       for (int mode = 0; mode < 3; mode++) begin
         dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, dwell_words[mode]);
       end
       expected = result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
+      read_register(ADDR_RESULT + 16'(4 * (8 * n)), result_table[8 * n]);
       read_register(ADDR_RESULT + 16'(4 * (8 * n + 6)), result_table[8 * n + 6]);
       read_register(ADDR_RESULT + 16'(4 * (8 * n + 7)), result_table[8 * n + 7]);
+      check(result_table[8 * n] == expected[0],
+            $sformatf("%s: carrier %0d result word 0 is %08h, model %08h", text, n, result_table[8 * n], expected[0]));
       check(result_table[8 * n + 6] == expected[6],
             $sformatf("%s: carrier %0d result word 6 is %08h, model %08h", text, n, result_table[8 * n + 6], expected[6]));
+      classify(expected, {acc_shifts[20:16], 3'b0, acc_shifts[12:8], 3'b0, acc_shifts[4:0]}, thresholds,
+               class_code, rate_bin);
+      check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
+            $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
+                      result_word7(class_code, rate_bin)));
+      model_class[n] = class_code;
+      model_rate_bin[n] = rate_bin;
+      model_start_bin[n] = expected[0][31:24];
+      model_line1_bin[n] = expected[1][31:24];
     end
   endtask
 

@@ -372,6 +372,31 @@ module peak_search (
     .word(select_float)
   );
 
+  // SYMBOL-RATE LINE
+  // In MODE_ENV index 0 carries the bin of line 2 where it lies above line 1
+  // and twice its rank is at least line 1's, and line 1's otherwise. Ranks are
+  // held as R + 2^33, so 2 R2 >= R1 reads 2 (R2 + 2^33) >= (R1 + 2^33) + 2^33
+  // in 35 bits, and bins as their complement. An empty entry 1 holds 0 and
+  // never wins. The rule adds no register, so that the change reaches the
+  // layout as logic alone.
+  logic       rate_second;
+  logic       rate_present;
+  logic [7:0] rate_bin;
+
+  assign rate_second = (entry[1][7:0] < entry[0][7:0])
+                     && ({entry[1][74:41], 1'b0} >= {1'b0, entry[0][74:41]} + 35'h2_0000_0000);
+
+  assign rate_present = env_mode && (entry[0][40:8] != 33'd0);
+
+  always_comb begin
+    rate_bin = 8'd0;
+    if (rate_present && rate_second) begin
+      rate_bin = ~entry[1][7:0];
+    end else if (rate_present) begin
+      rate_bin = ~entry[0][7:0];
+    end
+  end
+
   // An empty line holds key 0, and its word is 0.
   always_comb begin
     out_data = 32'd0;
@@ -379,7 +404,7 @@ module peak_search (
       out_data = {17'd0, dwell_short, sat[out_carrier], frames_carrier};
     end else if (out_index == 3'd0) begin
       if (has_frames) begin
-        out_data = {8'd0, select_float};
+        out_data = {rate_bin, select_float};
       end
     end else if (has_frames && line != 41'd0) begin
       out_data = {~line[7:0], select_float};

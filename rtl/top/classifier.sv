@@ -27,7 +27,7 @@ module classifier (
   localparam logic [2:0] CLASS_QAM16 = 3'd6;
 
   // RESULT WORDS READ
-  localparam logic [2:0] WORD_DC = 3'd0;        // |x|^2 bin-0 power
+  localparam logic [2:0] WORD_DC = 3'd0;        // |x|^2 bin-0 power and rate bin
   localparam logic [2:0] WORD_ENVELOPE = 3'd1;  // |x|^2 line 1
   localparam logic [2:0] WORD_SQUARE = 3'd3;    // x^2 line 1
   localparam logic [2:0] WORD_QUAD = 3'd5;      // x^4 line 1
@@ -187,7 +187,7 @@ module classifier (
   assign tbl_req = state == REQUEST || state == WRITE;
   assign tbl_write = state == WRITE;
   assign tbl_addr = {slice_held, carrier, word};
-  assign tbl_wdata = (state == WRITE) ? {16'd0, (class_code == CLASS_NONE) ? 8'd0 : rate_bin, 5'd0, class_code} : 32'd0;
+  assign tbl_wdata = (state == WRITE) ? {16'd0, rate_bin, 5'd0, class_code} : 32'd0;
 
   // READ DATA
   always_ff @(posedge gclk) begin
@@ -225,11 +225,11 @@ module classifier (
         WORD_DC: begin
           dc_log <= log_value;
           dc_zero <= word_data[23:0] == 24'd0;
+          rate_bin <= word_data[31:24];
         end
         WORD_ENVELOPE: begin
           envelope_log <= log_value;
           has_envelope <= word_data != 32'd0;
-          rate_bin <= word_data[31:24];
         end
         WORD_SQUARE: begin
           square_log <= log_value;

@@ -290,7 +290,7 @@ module top_regs #(
         end
 
         // REFINER SET-UP
-        // start bin 0 takes the bin of the carrier's |x|^2 line 1
+        // start bin 0 takes the carrier's rate bin from result word 0
         A_REF_TABLE: begin
           if (ref_ctrl[ref_index][23:16] != 8'd0) begin
             if (ref_index) begin
@@ -302,7 +302,7 @@ module top_regs #(
           end else if (!tbl_req) begin
             tbl_req <= 1'b1;
             tbl_mem <= 1'b0;
-            tbl_addr <= {ref_ctrl[ref_index][4:0], 3'd1};
+            tbl_addr <= {ref_ctrl[ref_index][4:0], 3'd0};
           end else if (tbl_gnt) begin
             tbl_req <= 1'b0;
             access <= A_REF_TABLE_WAIT;

@@ -116,10 +116,13 @@ module classifier_rtl_tb;
     int failures;
     int checked;
     int classes_seen[7];
+    int none_with_bin;
+    bit carrier_wrong;
     kind_t kinds[9] = '{KIND_ASK, KIND_BFSK, KIND_BPSK, KIND_QPSK, KIND_PSK8, KIND_QAM16, KIND_NOISE, KIND_ABSENT, KIND_ASK};
 
     failures = 0;
     checked = 0;
+    none_with_bin = 0;
     writes_seen = 0;
     for (int c = 0; c < 7; c++) begin
       classes_seen[c] = 0;
@@ -167,6 +170,7 @@ module classifier_rtl_tb;
           end
         end else begin
           words[0] = random_line(1'b1) & 32'h00FF_FFFF;
+          words[0][31:24] = 8'(random32());
           words[1] = random_line(1'b1);
           words[2] = random32();
           words[3] = random_line(1'b1);
@@ -203,22 +207,39 @@ module classifier_rtl_tb;
         classify(words, model_shift, model_thresholds, class_code, rate_bin);
         classes_seen[class_code]++;
         checked++;
+        carrier_wrong = 1'b0;
         if (table_words[64 * slice + 8 * c + 7] != result_word7(class_code, rate_bin)) begin
           $error("round %0d slice %0d carrier %0d: word 7 %h, model %h", round, slice, c,
                  table_words[64 * slice + 8 * c + 7], result_word7(class_code, rate_bin));
+          carrier_wrong = 1'b1;
+        end
+
+        // the rate bin is word 0 [31:24] for every class, class none too
+        if (table_words[64 * slice + 8 * c + 7][15:8] != words[0][31:24]) begin
+          $error("round %0d slice %0d carrier %0d: class %0d rate bin %0d, word 0 [31:24] %0d", round, slice, c,
+                 table_words[64 * slice + 8 * c + 7][2:0], table_words[64 * slice + 8 * c + 7][15:8], words[0][31:24]);
+          carrier_wrong = 1'b1;
+        end
+        if (carrier_wrong) begin
           failures++;
+        end
+        if (class_code == CLASS_NONE && words[0][31:24] != 8'd0) begin
+          none_with_bin++;
         end
       end
     end
 
     $display("classes seen: none %0d ASK %0d BFSK %0d BPSK %0d QPSK %0d 8PSK %0d 16-QAM %0d", classes_seen[0],
              classes_seen[1], classes_seen[2], classes_seen[3], classes_seen[4], classes_seen[5], classes_seen[6]);
+    $display("rate bin checked against word 0 [31:24] for %0d carriers, %0d of them class none with a bin", checked,
+             none_with_bin);
     if (writes_seen != checked) begin
       $error("%0d table writes for %0d carriers", writes_seen, checked);
       failures++;
     end
     if (failures != 0) begin
-      $fatal(1, "classifier_rtl: %0d of %0d carriers differ from the model", failures, checked);
+      $fatal(1, "classifier_rtl: %0d of %0d carriers differ from the model or from word 0's rate bin", failures,
+             checked);
     end
     $display("classifier_rtl: %0d carriers match the model", checked);
     $finish;

@@ -180,9 +180,11 @@ module model_check_tb;
     sums[255] = 700;
     sums[254] = 50;
 
-    // |x|^2: bins 1..127 only; equal scores keep the lower bin first
+    // |x|^2: bins 2..127 only; equal scores keep the lower bin first. Lines 1 and 2
+    // both rank 400 - 20 = 380, and 2 x 380 >= 380 makes line 2 at 60 the
+    // symbol-rate line.
     peak_words(sums, MODE_ENV, words);
-    expect_equal("env bin-0 word", words[0], {8'd0, float24(5000)});
+    expect_equal("env bin-0 word", words[0], {8'd60, float24(5000)});
     expect_equal("env line 1", words[1], {8'd40, float24(400)});
     expect_equal("env line 2", words[2], {8'd60, float24(400)});
     expect_equal("env line 3", words[3], {8'd100, float24(210)});
@@ -190,6 +192,7 @@ module model_check_tb;
 
     // x^2: bin 0 and the wrap-around are candidates
     peak_words(sums, MODE_SQ, words);
+    expect_equal("square bin-0 word", words[0], {8'd0, float24(5000)});
     expect_equal("square line 1", words[1], {8'd0, float24(5700)});
     expect_equal("square line 2", words[2], {8'd130, float24(910)});
     expect_equal("square line 3", words[3], {8'd40, float24(400)});
@@ -202,6 +205,66 @@ module model_check_tb;
     peak_words(sums, MODE_QUAD, words);
     expect_equal("flat bin-0", words[0], {8'd0, float24(7)});
     expect_equal("flat line 1", words[1], 0);
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("flat env bin-0", words[0], {8'd0, float24(7)});
+
+    // symbol-rate bin: line 1 at 43 ranks 90 - 49 - 45 = -4 and line 2 at 45
+    // ranks 85 - 50 - 0 = 35, so line 2 is the symbol-rate line
+    for (int k = 0; k < BINS; k++) begin
+      sums[k] = 0;
+    end
+    sums[41] = 49;
+    sums[42] = 10;
+    sums[43] = 50;
+    sums[44] = 40;
+    sums[45] = 45;
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("rate line 1", words[1], {8'd43, float24(90)});
+    expect_equal("rate line 2", words[2], {8'd45, float24(85)});
+    expect_equal("rate bin-0 word", words[0], {8'd45, 24'd0});
+    peak_words(sums, 2'd3, words);
+    expect_equal("rate bin-0 word in mode 3", words[0], {8'd45, 24'd0});
+    peak_words(sums, MODE_QUAD, words);
+    expect_equal("rate bin-0 word in x^4", words[0], 0);
+    peak_words(sums, MODE_SQ, words);
+    expect_equal("rate bin-0 word in x^2", words[0], 0);
+
+    // 2 R2 = R1: spikes 200 at 30 and 100 at 80 rank as their height, and
+    // 2 x 100 = 200 makes line 2 at 80 the symbol-rate line. With 201 at 30,
+    // 200 < 201 leaves line 1.
+    for (int k = 0; k < BINS; k++) begin
+      sums[k] = 0;
+    end
+    sums[30] = 200;
+    sums[80] = 100;
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("edge bin-0 word", words[0], {8'd80, 24'd0});
+    sums[30] = 201;
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("edge less one bin-0 word", words[0], {8'd30, 24'd0});
+
+    // line 2 below line 1: spikes 200 at 80 (R1 = 200) and 100 at 30 (R2 =
+    // 100) meet 2 x 100 >= 200, but bin 30 lies below bin 80, so line 1
+    sums[30] = 100;
+    sums[80] = 200;
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("below line 1", words[1], {8'd80, float24(200)});
+    expect_equal("below line 2", words[2], {8'd30, float24(100)});
+    expect_equal("below bin-0 word", words[0], {8'd80, 24'd0});
+
+    // both ranks negative: plateau 100 with 84, 110, 84 at 59 to 61. Bin 60
+    // has S = 194 and R = 194 - 200 = -6, bin 62 S = 200 and R = 200 - 110
+    // - 100 = -10. Line 1 is 62 and 2 x -6 = -12 < -10 keeps it.
+    for (int k = 0; k < BINS; k++) begin
+      sums[k] = 100;
+    end
+    sums[59] = 84;
+    sums[60] = 110;
+    sums[61] = 84;
+    peak_words(sums, MODE_ENV, words);
+    expect_equal("negative line 1", words[1], {8'd62, float24(200)});
+    expect_equal("negative line 2", words[2], {8'd60, float24(194)});
+    expect_equal("negative bin-0 word", words[0], {8'd62, float24(100)});
   endtask
 
   // ACCUMULATOR

@@ -1,4 +1,4 @@
-// Census of roll-off 0.2 carriers on the top, checking that peak list word 8n + 6 keeps the symbol-rate line.
+// Census of roll-off 0.2 carriers on the top, checking that the symbol-rate line reaches peak list word 8n + 6, result word 8n + 0, the record and the default start bin.
 `timescale 1ns/1ps
 
 module rate_word_tb;
@@ -33,6 +33,7 @@ module rate_word_tb;
   localparam int FRAME_WAIT = 6_000;         // cycles after a burst for its frame to be counted
   localparam int GAIN_MARK = 7;              // written before the census, never the estimate's
   localparam longint CYCLE_LIMIT = 12_000_000;
+  localparam int REF_START_WAIT = 64;        // clk cycles from a REFk_CTRL write to the FREQ read
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -198,6 +199,25 @@ module rate_word_tb;
     play[slice] = mode;
   endtask
 
+  // RECORDS
+  // rec_ready is held high, so every beat moves in the cycle it is offered.
+  logic [63:0] record_beat0 [32];
+  int          record_count [32];
+
+  initial begin
+    for (int n = 0; n < 32; n++) begin
+      record_beat0[n] = '0;
+      record_count[n] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && rec_valid === 1'b1 && rec_last === 1'b0 && rec_data[63:56] == 8'hA5) begin
+      record_beat0[rec_data[55:51]] <= rec_data;
+      record_count[rec_data[55:51]] <= record_count[rec_data[55:51]] + 1;
+    end
+  end
+
   // CHECKS
   int errors = 0;
 
@@ -254,6 +274,7 @@ module rate_word_tb;
     logic        sent [CASES];
     logic        pending;
     longint      burst_end;
+    string       bins_text;
 
     // word that must hold the symbol-rate line, 6 unless a bad input asks
     word_index = 6;
@@ -407,6 +428,8 @@ module rate_word_tb;
       logic [31:0] peaks [8];
       logic [2:0] class_code;
       logic [7:0] rate_bin;
+      logic [31:0] rule_word;
+      logic [15:0] reference;
       int gain_model;
       int n;
 
@@ -462,17 +485,49 @@ module rate_word_tb;
         check(int'(result[1][31:24]) == case_hump[c],
               $sformatf("carrier %0d: line 1 at bin %0d, expected bin %0d", n, result[1][31:24], case_hump[c]));
       end
-      $display("FIGURE rate_word carrier %0d %s seed %0d line %0.0f: word 8n+6 bin %0d score %0d tap_shift %0d, line 1 bin %0d score %0d tap_shift %0d, record rate bin %0d class %0d, %0d bursts for 64 frames",
+      // RATE BIN AND DEFAULT START BIN
+      // Result word 8n + 0 [31:24] carries the line, and the classifier
+      // passes it to word 7 and the record. A REFk_CTRL write with start bin
+      // 0 loads it as the start word; the streams are silent by now, so no
+      // tap moves the word before it is read. TAP_SHIFT follows the score of
+      // the line that word 0 names.
+      check(int'(result[0][31:24]) == int'(case_line[c]),
+            $sformatf("carrier %0d: result word 8n + 0 holds rate bin %0d, expected %0.0f", n, result[0][31:24],
+                      case_line[c]));
+      check(rate_bin == expected_result[0][31:24] && class_code != CLASS_NONE,
+            $sformatf("carrier %0d: model class %0d rate bin %0d, result word 0 bin %0d", n, class_code, rate_bin,
+                      expected_result[0][31:24]));
+      check(int'(result[7][15:8]) == int'(case_line[c]),
+            $sformatf("carrier %0d: result word 7 rate bin %0d, expected %0.0f", n, result[7][15:8], case_line[c]));
+      check(record_count[n] == 1, $sformatf("carrier %0d: %0d records", n, record_count[n]));
+      check(int'(record_beat0[n][47:40]) == int'(case_line[c]) && record_beat0[n][47:40] == rate_bin
+            && record_beat0[n][50:48] == class_code,
+            $sformatf("carrier %0d: record rate bin %0d class %0d, expected bin %0.0f, model bin %0d class %0d", n,
+                      record_beat0[n][47:40], record_beat0[n][50:48], case_line[c], rate_bin, class_code));
+
+      rule_word = (result[1][31:24] == result[0][31:24]) ? result[1] : peaks[6];
+      reference = ADDR_REF0_CTRL + 16'(16 * (c % 2));
+      u_ahb.write(reference, {4'd0, 4'(tap_shift(rule_word, DWELL, 6)), 8'd0, 7'd0, 1'b1, 3'd0, 5'(n)});
+      wait_clk(REF_START_WAIT);
+      u_ahb.read(reference + 16'h8, value);
+      check(value == {8'(int'(case_line[c])), 24'd0} && value == {expected_result[0][31:24], 24'd0},
+            $sformatf("carrier %0d: REF%0d_FREQ %08h after a start with start bin 0, expected bin %0.0f, model bin %0d",
+                      n, c % 2, value, case_line[c], expected_result[0][31:24]));
+
+      $display("FIGURE rate_word carrier %0d %s seed %0d line %0.0f: word 8n+6 bin %0d score %0d tap_shift %0d, line 1 bin %0d score %0d tap_shift %0d, word 8n+0 bin %0d, record rate bin %0d class %0d, default start word %08h tap_shift %0d, %0d bursts for 64 frames",
                n, kind_name(case_kind[c], 4), case_seed[c], case_line[c], peaks[6][31:24], peaks[6][23:0],
                tap_shift(peaks[6], DWELL, 6), result[1][31:24], result[1][23:0], tap_shift(result[1], DWELL, 6),
-               result[7][15:8], result[7][2:0], tries[c] - early_tries[c]);
+               result[0][31:24], record_beat0[n][47:40], record_beat0[n][50:48], value,
+               tap_shift(rule_word, DWELL, 6), tries[c] - early_tries[c]);
+      bins_text = {bins_text, (c == 0) ? "" : (c == CASES - 1) ? " and " : ", ", $sformatf("%0.0f", case_line[c])};
     end
 
     $display("rate_word: longest wait for a paced frame %0d cycles, paced dwell done at cycle %0d, run ended at cycle %0d",
              longest_wait, last_paced_cycle, cycle);
     errors += u_ahb.errors;
     if (errors == 0) begin
-      $display("rate_word: %0d carriers, word 6 holds the symbol-rate line and matches the model", CASES);
+      $display("rate_word: %0d carriers, peak list word 6, result word 0, the record's rate bin and the default start bin hold the symbol-rate line (bins %s) and match the model",
+               CASES, bins_text);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL (%0d errors)", errors);

@@ -543,6 +543,61 @@ module slice_tb;
   cse_model_pkg::dwell_accumulator model_sums;
   int frame_count_expected;
 
+  // SYMBOL-RATE BIN
+  // Rank of a bin from the model's sums, as the peak search ranks in MODE_ENV
+  function automatic longint env_rank(input int carrier, input int bin);
+    longint score;
+    longint left;
+    longint right;
+    left = model_sums.sums[carrier][(bin + 255) % 256];
+    right = model_sums.sums[carrier][(bin + 1) % 256];
+    score = model_sums.sums[carrier][bin] + ((left > right) ? left : right);
+    return score - model_sums.sums[carrier][(bin + 254) % 256]
+           - model_sums.sums[carrier][(bin == 127) ? 125 : (bin + 2) % 256];
+  endfunction
+
+  // Index 0 [31:24] against lines 1 and 2 as sent: in MODE_ENV line 2 where its bin is above line 1's and
+  // twice its rank is at least line 1's (signed ranks), line 1 otherwise or without a line 2, 0 without a
+  // line; 0 in MODE_SQ and MODE_QUAD. The sums are the model's, the rule is applied here apart from the
+  // model's peak search.
+  function automatic void check_rate_bins(input logic [1:0] mode, input string name);
+    int line_one;
+    int line_two;
+    int rate_bin;
+    int from_line_two;
+    int at_edge;
+    int below;
+    from_line_two = 0;
+    at_edge = 0;
+    below = 0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      rate_bin = 0;
+      if (mode != MODE_SQ && mode != MODE_QUAD && peak_data[6 * c + 1] != 32'd0) begin
+        line_one = int'(peak_data[6 * c + 1][31:24]);
+        rate_bin = line_one;
+        if (peak_data[6 * c + 2] != 32'd0) begin
+          line_two = int'(peak_data[6 * c + 2][31:24]);
+          if (2 * env_rank(c, line_two) >= env_rank(c, line_one)) begin
+            if (line_two > line_one) begin
+              rate_bin = line_two;
+              from_line_two++;
+            end else begin
+              below++;
+            end
+          end
+          if (2 * env_rank(c, line_two) == env_rank(c, line_one)) begin
+            at_edge++;
+          end
+        end
+      end
+      check(peak_data[6 * c][31:24] === 8'(rate_bin),
+            $sformatf("dwell %s carrier %0d: symbol-rate bin %0d, by the rule %0d", name, c, peak_data[6 * c][31:24],
+                      rate_bin));
+    end
+    $display("dwell %s: symbol-rate bins checked by the rule, line 2 for %0d carriers, %0d with 2 R2 = R1, %0d line 1 above a line 2 with 2 R2 >= R1",
+             name, from_line_two, at_edge, below);
+  endfunction
+
   task automatic run_dwell(input logic [1:0] mode, input int frames_target, input logic [31:0] cycle_limit,
                            input int acc_shift, input int absent, input int abort_after, input string name);
     logic [31:0]  data;
@@ -665,6 +720,9 @@ module slice_tb;
     end
     $display("dwell %s: %0d frames accumulated, %0d of %0d peak words differ", name, accumulated.size(), wrong,
              peak_data.size());
+    if (peak_data.size() == PEAK_WORDS) begin
+      check_rate_bins(mode, name);
+    end
     for (int c = 0; c < CARRIERS; c++) begin
       $display("  carrier %0d: frames %0d bin0 %h line1 %h line2 %h status %h", c, frames_of[c],
                expected[6 * c], expected[6 * c + 1], expected[6 * c + 2], expected[6 * c + 5]);
