@@ -833,14 +833,15 @@ two beats of 64 bits:
 the first beat until the second has moved, and the record emitter keeps no
 gap between the two beats of a record except while ``rec_ready`` is low.
 
-The record emitter takes pending carriers in round-robin order, starting after
-the carrier it copied last. It copies a record, reading result words 6 and 7
-together and the refiners' state in the same cycles, into a holding register
-of both beats, and clears the carrier's pending bit, before it raises
-``rec_valid``. It does not copy a carrier of a slice that is between step 3 of
-its census and the marking of its records pending, so a copied record never
-mixes two censuses. The stream never holds back a census: with ``rec_ready``
-low, records wait and censuses go on.
+The record emitter scans the carriers in turn, one per cycle, and copies each
+pending carrier it reaches. Which carrier of a census comes first is free. It
+copies a record, reading result words 6 and 7 together and the refiners' state
+in the same cycles, into a holding register of both beats, and clears the
+carrier's pending bit, before it raises ``rec_valid``. It does not copy a
+carrier of a slice that is between step 3 of its census and the marking of its
+records pending, so a copied record never mixes two censuses. The stream
+never holds back a census: with ``rec_ready`` low, records wait and censuses
+go on.
 
 Requests that meet
 ------------------
@@ -883,6 +884,9 @@ Requests that meet
    * - AHB write of a dwell setting during a census
      - The order is free. The sequencer takes the value it finds when it
        configures each dwell.
+   * - THRESHk write during a census
+     - The classifier uses the values it finds as it classifies each carrier.
+       The order is free.
    * - a census completing while its carrier's record waits in the holding
        register
      - The waiting record is sent unchanged. The pending bit is set again and

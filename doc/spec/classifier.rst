@@ -66,8 +66,8 @@ bin of the \|x\|^2 dwell's symbol-rate line (Accumulator and peak search,
 Symbol-rate line), for every class. With grants in the cycle of the request,
 a carrier takes 30 cycles and a slice 241. The unit sits behind its own clock
 gate, open from ``start`` until the cycle after ``done`` and whenever
-``rst_n`` is low. ACC_SHIFT and the thresholds must hold from the first dwell
-of the census until ``done``, because the ratios take each dwell's shift back.
+``rst_n`` is low. ACC_SHIFT must hold from the first dwell of the census until
+``done``, because the ratios take each dwell's shift back.
 
 The rate bin changed in release 1.2. Release 1.1 wrote the bin of line 1
 (word 1 [31:24]), and 0 for class none. The peak search lists the \|x\|^2
@@ -86,11 +86,12 @@ value m * 2^e with its leading one at bit p of m:
 
 ::
 
-    L = 64 (p + e) + T[six bits of m below bit p],  T[i] = round(64 log2(1 + i/64))
+    L = 64 (p + e) + T[six bits of m below bit p (bits below bit 0 count as 0)]
+    T[i] = round(64 log2(1 + i/64))
 
-The frame count F is taken as a FLOAT24 of exponent 0. With D, E, S and Q the
-values of words 0, 1, 3 and 5 and s0, s1, s2 the shifts of the \|x\|^2, x^2
-and x^4 dwells:
+The frame count F, the fewest frames of result word 6 [12:0], is taken as a
+FLOAT24 of exponent 0. With D, E, S and Q the values of words 0, 1, 3 and 5
+and s0, s1, s2 the shifts of the \|x\|^2, x^2 and x^4 dwells:
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +117,12 @@ and x^4 dwells:
      - quad corrected for roll-off (below)
 
 A word of 0 (a line the peak search did not find) makes its features absent:
-a test on an absent feature fails, and an absent envelope counts as 0 in
-balance. The features and thresholds are 16-bit signed values. The x^4 line
-of QPSK and 16-QAM falls by about 1.6 dB from roll-off 0.5 to 0.2, while
-their \|x\|^2 line falls by about 9 dB. Subtracting half the envelope ratio
-takes out much of the effect of roll-off on quad.
+a test on an absent feature fails, except that an absent envelope passes
+envelope < QUIET in rule 3. It counts as 0 in balance. The features and
+thresholds are 16-bit signed values. The x^4 line of QPSK and 16-QAM falls by
+about 1.6 dB from roll-off 0.5 to 0.2, while their \|x\|^2 line falls by
+about 9 dB. Subtracting half the envelope ratio takes out much of the effect of
+roll-off on quad.
 
 Rules
 ^^^^^

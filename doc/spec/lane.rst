@@ -288,7 +288,9 @@ its points are dropped and the carrier's committed count falls by one. The
 count needs no limit, since at 65,535 it has reached any SILENCE. A sample in
 the same cycle wins over the release. The nominal gap between samples of one
 carrier is 8 cycles, and SILENCE should be well above 8. A value of 0 releases
-each capture at once.
+each capture at once. A frame needs 256 samples of its carrier with no pause
+of SILENCE cycles, so a carrier that pauses longer between bursts can give no
+frame in a dwell.
 
 Dwell change
 """"""""""""
