@@ -1029,7 +1029,8 @@ Instance ``u_classifier`` of module ``classifier``. It gates its own clock.
    * - ``acc_shift``
      - in
      - 15
-     - ACC_SHIFT of each dwell: x^4 at [14:10], x^2 at [9:5], \|x\|^2 at [4:0]
+     - ACC_SHIFT fields with which the three dwells of slice ``slice`` were
+       configured: x^4 at [14:10], x^2 at [9:5], \|x\|^2 at [4:0]
    * - ``done``
      - out
      - 1

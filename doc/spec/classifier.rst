@@ -41,7 +41,8 @@ Ports
    * - ``acc_shift``
      - in
      - 15
-     - ACC_SHIFT of the three dwells: x^4 [14:10], x^2 [9:5], \|x\|^2 [4:0]
+     - ACC_SHIFT fields with which the slice's three dwells were configured:
+       x^4 [14:10], x^2 [9:5], \|x\|^2 [4:0]
    * - ``done``
      - out
      - 1
@@ -66,8 +67,9 @@ bin of the \|x\|^2 dwell's symbol-rate line (Accumulator and peak search,
 Symbol-rate line), for every class. With grants in the cycle of the request,
 a carrier takes 30 cycles and a slice 241. The unit sits behind its own clock
 gate, open from ``start`` until the cycle after ``done`` and whenever
-``rst_n`` is low. ACC_SHIFT must hold from the first dwell of the census until
-``done``, because the ratios take each dwell's shift back.
+``rst_n`` is low. The ratios take back the shift with which each dwell was
+configured, so an ACC_SHIFT write applies from the next dwell configured after
+it, in the sums and the ratios alike.
 
 The rate bin changed in release 1.2. Release 1.1 wrote the bin of line 1
 (word 1 [31:24]), and 0 for class none. The peak search lists the \|x\|^2
