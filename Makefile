@@ -8,10 +8,19 @@ LEVELS := $(PARTITION) $(TOP)
 
 export PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
-export FLOW_HOME ?= /opt/orfs/flow
+
+# UPDATED KIT
+# Every level is built on the kit update (eco/kit_update.json): copies of the
+# cell Liberty, cell and technology LEF, layer RC and extraction rules, and a
+# platform of links to them that FLOW_HOME names. Make writes the copies before
+# it reads its rules again, so that each view below is found among them.
+STOCK_FLOW_HOME ?= /opt/orfs/flow
+KIT_OUT := build/kit
+include $(KIT_OUT)/kit.mk
+export FLOW_HOME := $(abspath $(KIT_OUT)/flow)
 # The flow's platform holds the cell views that sign-off reads; the kit gives the
 # rest, and the memories' Liberty, whose capacitance limits have the right units.
-PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM := $(KIT_OUT)/flow/platforms/ihp-sg13g2
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 kit_view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
 export TECH_LEF := $(call kit_view,lef,sg13g2_tech.lef,sg13g2_stdcell)
@@ -73,6 +82,18 @@ endef
 .SECONDEXPANSION:
 .SECONDARY:
 
+.PHONY: kit
+kit: $(KIT_OUT)/kit.mk
+
+$(KIT_OUT)/kit.stamp: scripts/kit_update eco/kit_update.json FORCE
+	$(stamp)
+
+$(KIT_OUT)/kit.mk: $(KIT_OUT)/kit.stamp
+	@$(PYTHON_EXE) scripts/kit_update --platform $(STOCK_FLOW_HOME)/platforms/ihp-sg13g2 --out $(KIT_OUT) \
+		> $(KIT_OUT)/kit_update.log 2>&1 || { grep FAIL $(KIT_OUT)/kit_update.log; exit 1; }
+	@grep '^kit_update: ' $(KIT_OUT)/kit_update.log
+	@echo "KIT_BANNED := $$(python3 -c 'import json; print(" ".join(json.load(open("eco/kit_update.json"))["banned_cells"]))')" > $@
+
 # SYNTHESIS
 # The slice gates the clocks of registers that share an enable, for area and power;
 # the top, at 40% of its rows, keeps its multiplexers.
@@ -94,9 +115,9 @@ $(BUILD)/%.v: $$(dir $$@)synth/done
 	cp $(dir $@)synth/$(notdir $@) $@
 
 # FLOORPLAN
-# The slice's width is derived from both levels' cell areas, so the slice reads the
-# top's netlist; the top's floorplan places the slice's abstract.
-TOP_FLOORPLAN_INPUTS_$(PARTITION) := $(BUILD)/$(TOP)/$(TOP).v
+# Both outlines stand as frozen in flow/config/floorplan.tcl, so the slice no
+# longer reads the top's netlist; the top's floorplan places the slice's abstract.
+TOP_FLOORPLAN_INPUTS_$(PARTITION) :=
 TOP_FLOORPLAN_INPUTS_$(TOP) := $(PARTITION_LEF)
 
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/$$*/$$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$$*.tcl \
@@ -195,8 +216,8 @@ LEVEL_LEFS_$(PARTITION) :=
 LEVEL_LEFS_$(TOP) := $(PARTITION_LEF)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/stream.py $$(LEVEL_GDS_$$*)
-	LEVEL=$* DEF=$(BUILD)/$*/final.def GDS=$@ LAYER_MAP=$(PLATFORM)/sg13g2.map \
-		LEF_FILES="$(abspath $(CELL_LEFS) $(LEVEL_LEFS_$*))" GDS_FILES="$(CELL_GDS) $(LEVEL_GDS_$*)" \
+	LEVEL=$* DEF=$(BUILD)/$*/final.def GDS=$@ LAYER_MAP=$(abspath $(PLATFORM))/sg13g2.map \
+		LEF_FILES="$(abspath $(CELL_LEFS) $(LEVEL_LEFS_$*))" GDS_FILES="$(abspath $(CELL_GDS) $(LEVEL_GDS_$*))" \
 		$(PYTHON_EXE) flow/stream.py > $(BUILD)/$*/logs/stream.log 2>&1 || { tail -20 $(BUILD)/$*/logs/stream.log; exit 1; }
 
 # SLICE VIEWS FOR THE TOP
@@ -256,8 +277,7 @@ ci:
 IMAGE_WIDTH_$(PARTITION) := 300
 IMAGE_WIDTH_$(TOP) := 600
 IMAGE_WIDTH_$(TOP)_large := 1600
-# Pictures of the final layouts of $(BUILD) by default; IMAGE_BUILD=build/rate
-# draws the functional ECO'd layouts, the ones handed off.
+# Pictures of the final layouts of $(BUILD), the ones handed off.
 IMAGE_BUILD ?= $(BUILD)
 images: $(foreach level,$(LEVELS) $(TOP)_large,doc/img/$(level).png)
 
@@ -292,5 +312,4 @@ include mk/signoff.mk
 include tools/benches.mk
 include tools/mutants.mk
 include mk/handoff.mk
-include mk/eco.mk
-include mk/rate.mk
+include mk/kit.mk

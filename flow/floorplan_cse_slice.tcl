@@ -77,19 +77,11 @@ if {$lanes > 1} {
     lappend stack [list macro $frame(1,b) MX] [list band lane1] [list macro $frame(1,a) R0]
 }
 
-# WIDTH
-# The smallest slice whose row of four, under the top's own band, reaches the
-# least aspect ratio; the top's cells come from its synthesized netlist.
-lassign [netlist_area $::env(TOP_NETLIST)] top_cells top_scan top_final top_row_area
-puts [format "FLOORPLAN top cells %.0f um2, scan adds %.0f, final estimate %.0f, rows needed %.0f" \
-    $top_cells $top_scan $top_final $top_row_area]
-lassign [derive_slice_width $stack $row_area_needed $top_row_area] width height top
-lassign [slice_stack $width $stack $row_area_needed] height macro_places band_places
-
 # FROZEN OUTLINE
 # The outline stands as it was frozen with the RTL. The bands then share the
 # largest row area whose stack fits the frozen height, and the last macro moves
-# up to the outline's edge.
+# up to the outline's edge. The top's netlist is not read then, so that a change
+# of the top's RTL leaves the slice's layout as it is.
 if {[info exists frozen_outline($level)]} {
     lassign $frozen_outline($level) width frozen_height
     set low 0.0
@@ -108,7 +100,20 @@ if {[info exists frozen_outline($level)]} {
     puts [format "FLOORPLAN frozen outline %.2f x %.2f um: rows for %.0f um2 where %.0f are needed" \
         $width $frozen_height $low $row_area_needed]
     set height $frozen_height
-    set top [top_outline $width $height $top_row_area]
+} else {
+
+    # WIDTH
+    # The smallest slice whose row of four, under the top's own band, reaches the
+    # least aspect ratio; the top's cells come from its synthesized netlist.
+    lassign [netlist_area $::env(TOP_NETLIST)] top_cells top_scan top_final top_row_area
+    puts [format "FLOORPLAN top cells %.0f um2, scan adds %.0f, final estimate %.0f, rows needed %.0f" \
+        $top_cells $top_scan $top_final $top_row_area]
+    lassign [derive_slice_width $stack $row_area_needed $top_row_area] width height top
+    lassign [slice_stack $width $stack $row_area_needed] height macro_places band_places
+    puts [format "FLOORPLAN top foreseen %.2f x %.2f um, aspect %.3f, area %.3f mm2, slice pitch %.2f, channel %.2f, strap pitch %.2f" \
+        [dict get $top width] [dict get $top height] [dict get $top aspect] \
+        [expr {[dict get $top width] * [dict get $top height] / 1e6}] \
+        [dict get $top pitch] [dict get $top channel] [dict get $top strap]]
 }
 foreach band $band_places {
     lassign $band what rows start end
@@ -117,10 +122,6 @@ foreach band $band_places {
 set side_width [expr {($width - $macro_width) / 2 - $channel_width}]
 puts [format "FLOORPLAN slice %.2f x %.2f um, side strips %.2f um, area %.3f mm2" \
     $width $height $side_width [expr {$width * $height / 1e6}]]
-puts [format "FLOORPLAN top foreseen %.2f x %.2f um, aspect %.3f, area %.3f mm2, slice pitch %.2f, channel %.2f, strap pitch %.2f" \
-    [dict get $top width] [dict get $top height] [dict get $top aspect] \
-    [expr {[dict get $top width] * [dict get $top height] / 1e6}] \
-    [dict get $top pitch] [dict get $top channel] [dict get $top strap]]
 
 # OUTLINE
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site

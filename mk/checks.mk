@@ -6,7 +6,7 @@ CHECK_OUT := build/checks
 CHECK_ENV = THREADS=$(CHECK_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
 	CHECK_SIM_RUN='$(CHECK_SIM_RUN)' CHECK_TIMER_RUN='$(CHECK_TIMER_RUN)'
 
-.PHONY: reset-check scan-check flat-timing flat-timing-dry flat-timing-wrapper area-breakdown check-selftest
+.PHONY: banned-check reset-check scan-check flat-timing flat-timing-dry flat-timing-wrapper area-breakdown check-selftest
 
 # RESET
 reset-check:
@@ -30,6 +30,12 @@ flat-timing-dry:
 
 flat-timing-wrapper:
 	@$(CHECK_ENV) scripts/flat_timing --wrapper --out $(CHECK_OUT)/flat_wrapper
+
+# BANNED CELLS
+# No final layout may hold a cell that the kit update bans.
+banned-check:
+	@$(PYTHON_EXE) scripts/banned_check $(addprefix --banned ,$(KIT_BANNED)) \
+		$(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
 
 # AREA BY CLASS
 # The layout is read as it stands and is not rebuilt, so that any stage's database
@@ -59,6 +65,16 @@ define expect_failure
 endef
 
 check-selftest:
+	@mkdir -p $(CHECK_OUT)/selftest
+	awk '/^ROW / && ++rows % 30 == 0 { next } { print }' $(BUILD)/$(PARTITION)/final.def \
+		> $(CHECK_OUT)/selftest/rows_cut.def
+	$(call expect_failure,LEVEL=$(PARTITION) DEF=$(CHECK_OUT)/selftest/rows_cut.def STAGE=final \
+		PARTITION_OUT=$(BUILD)/$(PARTITION) SLICE_DEF=$(CHECK_OUT)/selftest/rows_cut.def \
+		$(CHECK_RUN) scripts/check_floorplan.tcl,floorplan_rows_cut,CHECK utilization +FAIL .*allowed 64.0% to 66.5%)
+	$(call expect_failure,$(PYTHON_EXE) scripts/banned_check $(addprefix --banned ,$(KIT_BANNED)) \
+		tests/cases/eco_budget/eco_over.def,banned_left,BANNED FAIL .*eco_over.def: 1 banned of 124)
+	$(call expect_failure,$(PYTHON_EXE) scripts/banned_check $(addprefix --banned ,$(KIT_BANNED)) \
+		tests/cases/eco_budget/eco_truncated.def,banned_unread,BANNED FAIL .*eco_truncated.def: unreadable input)
 	$(call expect_failure,scripts/reset_check --patch tests/cases/reset_check_no_reset.patch \
 		--out $(CHECK_OUT)/selftest/reset cse_slice,reset_check,RESET_CHECK UNKNOWN pk_valid)
 	$(call expect_failure,scripts/scan_shift cse_slice --fault cut --chain 1 \
@@ -69,6 +85,8 @@ check-selftest:
 		--out $(CHECK_OUT)/selftest/flat_missing,flat_missing,FAIL missing input .*absent.v)
 	$(call expect_failure,DB=$(CHECK_OUT)/selftest/absent.odb NETLIST=$(BUILD)/$(PARTITION)/$(PARTITION).v \
 		$(PNR_RUN) scripts/area_breakdown.tcl,area_missing,AREA FAIL missing input .*absent.odb)
+	$(call expect_failure,scripts/flat_timing --logs tests/cases/flat_timing_record_hold \
+		--out $(CHECK_OUT)/selftest/flat_record,flat_record,func fast record outputs hold WNS 0.015 at rec_data.5. FAIL)
 	$(call expect_failure,FLAT_SDC_func=tests/cases/flat_timing_short_clock.sdc scripts/flat_timing --wrapper \
 		--out $(CHECK_OUT)/selftest/flat_short,flat_short,func slow setup WNS -[0-9.]+ .*FAIL)
 	$(call expect_failure,scripts/reset_check --patch tests/cases/reset_check_no_reset.patch \

@@ -2,11 +2,9 @@ LAYOUT_CHECK_OUT := build/checks/layout
 LAYOUT_SELFTEST_OUT := build/checks/selftest/layout
 SIGNOFF_LOGS := $(LAYOUT_CHECK_OUT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := 25
-ECO_SIGNOFF_LINKS := build/checks/eco_signoff
-ECO_KIT_HOME = $(abspath build/kit/flow)
+SIGNOFF_STEPS := 13
 
-.PHONY: layout-check layout-check-selftest signoff eco-flat-timing eco-clock-check eco-layout-check
+.PHONY: layout-check layout-check-selftest signoff
 
 # LAYOUT CHECK
 # No level draws on TopMetal2, which belongs to the chip, and the levels' static
@@ -54,36 +52,13 @@ layout-check-selftest:
 		'IR FAIL cse_slice VDD: unread line' \
 		'IR FAIL cse_slice VDD: unread figures nan V')
 
-# OWN CHECKS OF THE ECO
-# The ECO'd layouts on the updated kit: flat timing from the ECO sign-off's
-# netlists and parasitics, the clock trees, and the layout check against the
-# ECO sign-off's reports.
-eco-flat-timing:
-	@$(CHECK_ENV) FLOW_HOME=$(ECO_KIT_HOME) \
-		FLAT_TOP_NETLIST=build/signoff/eco_uvira_cse/layout/final.v FLAT_BLOCK_NETLIST=build/signoff/eco_cse_slice/layout/final.v \
-		FLAT_TOP_SPEF_DIR=build/signoff/eco_uvira_cse/parasitics FLAT_BLOCK_SPEF_DIR=build/signoff/eco_cse_slice/parasitics \
-		scripts/flat_timing --out $(CHECK_OUT)/eco_flat
-
-eco-clock-check:
-	@$(CHECK_ENV) FLOW_HOME=$(ECO_KIT_HOME) CLOCK_CHECK_FLOW=build/eco CLOCK_CHECK_KEY=eco-clock-check \
-		scripts/clock_check --out $(CHECK_OUT)/eco_clock $(CHECK_LEVELS) flat
-
-eco-layout-check:
-	@mkdir -p $(ECO_SIGNOFF_LINKS) $(LAYOUT_CHECK_OUT)
-	@for level in $(CHECK_LEVELS); do ln -sfn ../../signoff/eco_$$level $(ECO_SIGNOFF_LINKS)/$$level; done
-	@$(PYTHON_EXE) scripts/layout_check --flow-root build/eco --signoff-root $(ECO_SIGNOFF_LINKS) \
-		> $(LAYOUT_CHECK_OUT)/eco_layout_check.log 2>&1; status=$$?; \
-		cat $(LAYOUT_CHECK_OUT)/eco_layout_check.log; exit $$status
-
 # SIGN-OFF
-# Every level from its sources to GDS and the slice's views, a whole recorded
-# sign-off run of each level in turn, then the project's own checks; then the
-# kit-update ECO of both levels, its budget, the proof that its netlists equal
-# the RTL, its recorded sign-off runs on the updated kit, and the own checks of
-# the ECO'd layouts; then the same for the functional ECO on the kit-update
-# ECO'd layouts, whose frozen lists must name the cells that it removed and
-# moved. A step's failure does not stop the next, and the run ends
-# with a line per step. A sign-off run passes only with SIGNOFF PASS.
+# Every level from its sources to GDS on the updated kit and the slice's views,
+# a whole recorded sign-off run of each level in turn, the proof of both
+# netlists against the RTL, the project's own checks of both layouts, and the
+# hand-off views with their read-back against sign-off. A step's failure does
+# not stop the next, and the run ends with a line per step. A sign-off run
+# passes only with SIGNOFF PASS.
 define signoff_step
 	@mkdir -p $(SIGNOFF_LOGS); echo "=== $(1): $(2)"; start=$$(date +%s); \
 		if $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 $(3); then status=PASS; else status=FAIL; fi; \
@@ -103,22 +78,10 @@ signoff:
 	$(call signoff_step,check,$(MAKE) check,,-a)
 	$(call signoff_step,layout-check,$(MAKE) layout-check,,-a)
 	$(call signoff_step,clock-check,$(MAKE) clock-check,,-a)
-	$(call signoff_step,eco,$(MAKE) eco,,-a)
-	$(call signoff_step,eco-budget,$(MAKE) eco-budget,,-a)
-	$(call signoff_step,eco-equivalence,$(MAKE) eco-equivalence,,-a)
-	$(call signoff_step,signoff-eco_cse_slice,signoff run signoff/eco_cse_slice.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_cse_slice),-a)
-	$(call signoff_step,signoff-eco_uvira_cse,signoff run signoff/eco_uvira_cse.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-eco_uvira_cse),-a)
-	$(call signoff_step,eco-flat-timing,$(MAKE) eco-flat-timing,,-a)
-	$(call signoff_step,eco-clock-check,$(MAKE) eco-clock-check,,-a)
-	$(call signoff_step,eco-layout-check,$(MAKE) eco-layout-check,,-a)
-	$(call signoff_step,rate,$(MAKE) rate-frozen-check,,-a)
-	$(call signoff_step,rate-budget,$(MAKE) rate-budget,,-a)
-	$(call signoff_step,rate-equivalence,$(MAKE) rate-equivalence,,-a)
-	$(call signoff_step,signoff-rate_cse_slice,signoff run signoff/rate_cse_slice.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-rate_cse_slice),-a)
-	$(call signoff_step,signoff-rate_uvira_cse,signoff run signoff/rate_uvira_cse.toml --record $(SIGNOFF_FLAGS),$(call signoff_passed,signoff-rate_uvira_cse),-a)
-	$(call signoff_step,rate-flat-timing,$(MAKE) rate-flat-timing,,-a)
-	$(call signoff_step,rate-clock-check,$(MAKE) rate-clock-check,,-a)
-	$(call signoff_step,rate-layout-check,$(MAKE) rate-layout-check,,-a)
+	$(call signoff_step,banned-check,$(MAKE) banned-check,,-a)
+	$(call signoff_step,equivalence,$(MAKE) equivalence,,-a)
+	$(call signoff_step,handoff,$(MAKE) handoff,,-a)
+	$(call signoff_step,handoff-readback,$(MAKE) handoff-readback,,-a)
 	@echo "=== summary"; cat $(SIGNOFF_LOGS)/steps.txt; \
 		awk '{ if ($$2 == "PASS") passed++; else failed++ } \
 			END { printf "signoff: %d of $(SIGNOFF_STEPS) steps passed, %d failed\n", passed, failed; \

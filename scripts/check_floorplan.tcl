@@ -90,7 +90,7 @@ if {$level eq $partition} {
         } else {
             set low [expr {$utilization_target / (1.0 + $growth_allowance) - 0.03}]
         }
-        set high [expr {$utilization_target + 0.02}]
+        set high $utilization_limit
         verdict utilization [expr {$utilization >= $low && $utilization <= $high}] \
             [format "%.1f%% of %.0f um2 rows, allowed %.1f%% to %.1f%% at this stage" \
                 [expr {100 * $utilization}] $row_area [expr {100 * $low}] [expr {100 * $high}]]

@@ -57,3 +57,11 @@ if {![llength $outputs]} {
 }
 lassign [lindex [lsort -real -index 0 $outputs] 0] port_hold port
 puts [format "FLAT_OUTPUTS %s %s hold_wns %.3f port %s" $mode $corner $port_hold $port]
+
+# RECORD OUTPUTS
+# The record stream's hold margin is judged apart (design review R5.2).
+set records [lsearch -all -inline -glob -index 1 $outputs rec_*]
+if {[llength $records]} {
+    lassign [lindex [lsort -real -index 0 $records] 0] record_hold record_port
+    puts [format "FLAT_RECORDS %s %s hold_wns %.3f port %s" $mode $corner $record_hold $record_port]
+}

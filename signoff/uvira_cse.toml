@@ -7,6 +7,27 @@ synth = "build/flow/uvira_cse/uvira_cse.v"
 def = "build/flow/uvira_cse/final.def"
 gds = "build/flow/uvira_cse/final.gds"
 
+# UPDATED KIT
+# The kit update's copies: Liberty with the banned cells marked dont_use, and
+# extraction rules and technology LEF with the added capacitance.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"]
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"]
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+rcx = "build/kit/IHP_rcx_patterns.rules"
+
+[platform]
+lef = ["build/kit/sg13g2_tech.lef", "build/kit/sg13g2_stdcell.lef"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -4,6 +4,9 @@
 # so the rows are sized for the netlist with scan plus this allowance, which the
 # routed slice measured (10% from the scan netlist to the final cells).
 set utilization_target 0.66
+
+# A final slice's cells may fill at most 66.5% of its rows.
+set utilization_limit 0.665
 set growth_allowance 0.10
 set scan_masters {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
