@@ -9,7 +9,7 @@ PDK_ROOT ?= /opt/pdk
 # The include leaves the Makefile's default goal as it was.
 BENCH_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: benches benches-quick benches-selftest rate-benches rate-benches-selftest
+.PHONY: benches benches-quick benches-selftest
 
 # SIMULATOR
 # The thread count is pinned for the build as well as for the run.
@@ -43,6 +43,7 @@ BENCH_FILES_refiner_lock_tb := -f tests/model/refiner_lock.f
 BENCH_FILES_refiner_rtl_tb := -f tests/model/refiner_rtl.f
 BENCH_FILES_classifier_rtl_tb := -f tests/model/classifier_rtl.f
 BENCH_FILES_rate_line_tb := -f tests/model/rate_line.f
+BENCH_FILES_rate_record_tb := -f tests/model/rate_record.f
 
 BENCH_PASS_model_check_tb := model_check: 0 failures
 BENCH_PASS_classify_offsets_tb := classify_offsets: [0-9]+ runs, 0 misread
@@ -52,7 +53,9 @@ BENCH_PASS_refiner_lock_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_refiner_rtl_tb := [0-9]+ passed, 0 failed
 BENCH_PASS_classifier_rtl_tb := classifier_rtl: [0-9]+ carriers match the model
 BENCH_PASS_rate_line_tb := rate_line: seed [0-9]+, [0-9]+ carriers, every figure met
-BENCH_PASS_rate_word_tb := rate_word: [0-9]+ carriers, word 6 holds the symbol-rate line and matches the model
+BENCH_PASS_rate_word_tb := rate_word: [0-9]+ carriers, peak list word 6, result word 0, the record.s rate bin \
+	and the default start bin hold the symbol-rate line \(bins [0-9, and]+\) and match the model
+BENCH_PASS_rate_record_tb := rate_record: seed [0-9]+, [0-9]+ carriers, every figure met
 
 # The lane's twiddle table is generated and committed, so it is held to its
 # generator before the lane runs.
@@ -83,6 +86,8 @@ BENCH_PLUSARGS_refiner_lock_tb.seed3 := +seed=3
 BENCH_PLUSARGS_refiner_rtl_tb.seed2 := +seed=2
 BENCH_PLUSARGS_refiner_rtl_tb.seed3 := +seed=3
 BENCH_PLUSARGS_rate_line_tb.seed2 := +seed=2
+BENCH_PLUSARGS_rate_record_tb.seed2 := +seed=2
+BENCH_PLUSARGS_rate_record_tb.seed3 := +seed=3
 
 # RUN LISTS
 # The quick list is one run of every bench and fits CI's budget of about five
@@ -94,7 +99,7 @@ BENCH_QUICK_RUNS := lane_twiddle_table acc_tb front_tb lane_tb.workload lane_tb.
 BENCH_RUNS := $(BENCH_QUICK_RUNS) acc_tb.seed2 acc_tb.seed3 front_tb.seed2 front_tb.seed3 lane_tb.workload_seed2 \
 	lane_tb.reset_seed2 slice_tb.seed2 slice_tb.seed3 slice_tb.full_ready top_ahb_tb.quarter_phase \
 	top_ahb_tb.half_phase refiner_lock_tb.seed2 refiner_lock_tb.seed3 refiner_rtl_tb.seed2 refiner_rtl_tb.seed3 \
-	rate_line_tb.seed2
+	rate_line_tb.seed2 rate_record_tb rate_record_tb.seed2 rate_record_tb.seed3
 
 # BAD INPUTS
 # Each must fail, with the cause named in its log: a test the bench does not
@@ -114,23 +119,26 @@ BENCH_EXPECT_rate_word_tb.word4 := peak list word 8n + 4 holds bin
 BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_records_tb.no_memory_model \
 	refiner_rtl_tb.loop_extra_cycle rate_word_tb.word4
 
-# RELEASE 1.2 RUNS
-# Every run again in the copy of the sources with the function change's
-# patches, which make rate-sources writes to build/rate/src, with results in
-# build/rate/benches. The copy's rate_word_tb has its own pass line.
-BENCH_RATE_SOURCES := build/rate/src
-BENCH_RATE_OUT := build/rate/benches
-BENCH_RATE_RUNS := $(BENCH_RUNS) rate_record_tb rate_record_tb.seed2 rate_record_tb.seed3
-BENCH_FILES_rate_record_tb := -f tests/model/rate_record.f
-BENCH_PASS_rate_record_tb := rate_record: seed [0-9]+, [0-9]+ carriers, every figure met
-BENCH_PLUSARGS_rate_record_tb.seed2 := +seed=2
-BENCH_PLUSARGS_rate_record_tb.seed3 := +seed=3
-BENCH_RATE_PASS_rate_word_tb := rate_word: [0-9]+ carriers, peak list word 6, result word 0, the record.s rate bin \
-	and the default start bin hold the symbol-rate line \(bins [0-9, and]+\) and match the model
+# RELEASE 1.1 BEHAVIOUR
+# The record's symbol-rate bin of release 1.1 is a bad input for the benches
+# that check the bin: a copy of the peak search, the classifier and the model
+# with release 1.2's function change (eco/rate/) taken back out. Each bench
+# must fail on the bin there.
+BENCH_OLD := $(BENCH_OUT)/release_1_1
+BENCH_OLD_FILES := rtl/slice/peak_search.sv rtl/top/classifier.sv model/cse_model_pkg.sv
+bench_old_hunks = awk -v file=$(1) '/^diff --git / { keep = ($$3 == "a/" file) } keep' $(2)
 
-# The patched benches on release 1.1's RTL or model, which the repository's
-# own rtl/ and model/ keep: each must fail on the symbol-rate bin.
-bench_release_1_1 = $(BENCH_SIM_RUN) $(2) $$(sed 's|^$(3)/|$(BENCH_ROOT)/$(3)/|' $(1)) --top
+$(BENCH_OLD)/done: $(BENCH_OLD_FILES) eco/rate/rtl.patch eco/rate/model.patch
+	@rm -rf $(BENCH_OLD) && mkdir -p $(BENCH_OLD)
+	@cp -r rtl model $(BENCH_OLD)/
+	@for file in $(BENCH_OLD_FILES); do \
+		patch=$$(case $$file in model/*) echo eco/rate/model.patch;; *) echo eco/rate/rtl.patch;; esac); \
+		$(call bench_old_hunks,$$file,$$patch) | patch -R -d $(BENCH_OLD) -p1 --no-backup-if-mismatch \
+			|| { echo "benches: FAIL release 1.1's $$file could not be made"; exit 1; }; \
+	done
+	@touch $@
+
+bench_release_1_1 = $(BENCH_SIM_RUN) $(2) $$(sed 's|^$(3)/|$(BENCH_OLD)/$(3)/|' $(1)) --top
 BENCH_COMMAND_acc_tb.release_1_1 := $(call bench_release_1_1,tests/unit/acc_files.f,$(BENCH_KIT_MODELS),rtl) acc_tb
 BENCH_EXPECT_acc_tb.release_1_1 := symbol-rate bin 0, by hand 45
 BENCH_COMMAND_slice_tb.release_1_1 := $(call bench_release_1_1,tests/unit/slice_files.f,$(BENCH_KIT_MODELS),rtl) slice_tb
@@ -142,8 +150,8 @@ BENCH_COMMAND_model_check_tb.release_1_1 := $(call bench_release_1_1,tests/model
 BENCH_EXPECT_model_check_tb.release_1_1 := env bin-0 word: got 5000, expected 1006637960
 BENCH_PLUSARGS_rate_record_tb.line1 := +seed=1 +rate_word=1
 BENCH_EXPECT_rate_record_tb.line1 := start bin on the line for 2 of 36, below 30
-BENCH_RATE_SELFTEST_RUNS := acc_tb.release_1_1 slice_tb.release_1_1 classifier_rtl_tb.release_1_1 \
-	model_check_tb.release_1_1 rate_record_tb.line1
+BENCH_OLD_RUNS := acc_tb.release_1_1 slice_tb.release_1_1 classifier_rtl_tb.release_1_1 model_check_tb.release_1_1
+BENCH_SELFTEST_RUNS += $(BENCH_OLD_RUNS) rate_record_tb.line1
 
 # ONE RUN
 # A run passes when the simulator exits 0 and the log holds the bench's pass line
@@ -174,18 +182,12 @@ define bench_run
 endef
 
 BENCH_RESULTS := $(sort $(foreach run,$(BENCH_RUNS) $(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result))
-BENCH_RATE_RESULTS := $(sort $(foreach run,$(BENCH_RATE_RUNS) $(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT)/$(run).result))
-.PHONY: $(BENCH_RESULTS) $(BENCH_RATE_RESULTS)
+.PHONY: $(BENCH_RESULTS)
 
 $(BENCH_RESULTS): $(BENCH_OUT)/%.result:
 	$(call bench_run,$(BENCH_ROOT),$(BENCH_OUT))
 
-# The copy is made by rate-sources (mk/rate.mk). Without that target make
-# stops here, and without the copy each run fails.
-$(BENCH_RATE_RESULTS): $(BENCH_RATE_OUT)/%.result: | rate-sources
-	$(call bench_run,$(BENCH_ROOT)/$(BENCH_RATE_SOURCES),$(BENCH_ROOT)/$(BENCH_RATE_OUT))
-
-$(BENCH_RATE_OUT)/rate_word_tb.result: BENCH_PASS_rate_word_tb = $(BENCH_RATE_PASS_rate_word_tb)
+$(foreach run,$(BENCH_OLD_RUNS),$(BENCH_OUT)/$(run).result): $(BENCH_OLD)/done
 
 # SUMMARY
 # A run without a result line counts as failed.
@@ -210,9 +212,6 @@ benches: $(foreach run,$(BENCH_RUNS),$(BENCH_OUT)/$(run).result)
 benches-quick: $(foreach run,$(BENCH_QUICK_RUNS),$(BENCH_OUT)/$(run).result)
 	$(call bench_summary,$(BENCH_QUICK_RUNS),$(BENCH_OUT))
 
-rate-benches: $(foreach run,$(BENCH_RATE_RUNS),$(BENCH_RATE_OUT)/$(run).result)
-	$(call bench_summary,$(BENCH_RATE_RUNS),$(BENCH_RATE_OUT))
-
 # SELF TEST
 define bench_selftest
 	@cd $(BENCH_ROOT) && for run in $(1); do \
@@ -230,8 +229,5 @@ endef
 
 benches-selftest: $(foreach run,$(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result)
 	$(call bench_selftest,$(BENCH_SELFTEST_RUNS),$(BENCH_OUT))
-
-rate-benches-selftest: $(foreach run,$(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT)/$(run).result)
-	$(call bench_selftest,$(BENCH_RATE_SELFTEST_RUNS),$(BENCH_RATE_OUT))
 
 .DEFAULT_GOAL := $(BENCH_DEFAULT_GOAL)

@@ -1,21 +1,15 @@
 # GLOBAL ROUTE OVERFLOW
 # The router's own report of each route that detailed routing follows, from the
-# logs of the detail route stage and of both ECOs. The logs are read as they
-# stand and never rebuilt, so ROUTE_OVERFLOW_ROOT may name another build folder.
+# logs of the detail route stage. The logs are read as they stand and never
+# rebuilt, so ROUTE_OVERFLOW_ROOT may name another build folder.
 ROUTE_OVERFLOW_ROOT ?= build
 ROUTE_OVERFLOW_RUN = python3 tools/route_overflow.py
 route_overflow_logs = $(foreach level,$(2),--log $(1)$(level) $(3) $(ROUTE_OVERFLOW_ROOT)/$(notdir $(4))/$(level)/logs/$(5))
 
-.PHONY: route-overflow eco-route-overflow rate-route-overflow route-overflow-selftest
+.PHONY: route-overflow route-overflow-selftest
 
 route-overflow:
 	@$(ROUTE_OVERFLOW_RUN) $(call route_overflow_logs,,$(LEVELS),detail_route,$(BUILD),detail_route.log)
-
-eco-route-overflow:
-	@$(ROUTE_OVERFLOW_RUN) $(call route_overflow_logs,eco_,$(ECO_LEVELS),eco,$(ECO_OUT),eco.log)
-
-rate-route-overflow:
-	@$(ROUTE_OVERFLOW_RUN) $(call route_overflow_logs,rate_,$(RATE_LEVELS),rate,$(RATE_OUT),rate.log)
 
 # SELF TEST
 # Routes over capacity, an unread report and a missing log must each fail with
