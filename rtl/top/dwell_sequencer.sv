@@ -1,6 +1,7 @@
 // Census sequencer of one slice.
 module dwell_sequencer #(
-  parameter logic [1:0] SLICE = 2'd0
+  parameter logic [1:0]  SLICE = 2'd0,
+  parameter logic [14:0] ACC_SHIFT_RESET = '0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,7 @@ module dwell_sequencer #(
   input  logic [15:0] silence,
   input  logic [10:0] lane_offset,
   input  logic [14:0] acc_shift,
+  output logic [14:0] dwell_shift,          // as written to the slice: x^4 [14:10], x^2 [9:5], |x|^2 [4:0]
 
   // AHB ACCESS TO THE SLICE REGISTERS
   input  logic        ahb_req,
@@ -239,6 +241,22 @@ module dwell_sequencer #(
         config_wdata = {29'd0, mode, 1'b1};
       end
     endcase
+  end
+
+  // SHIFTS WRITTEN
+  // The classifier takes back each dwell's shift, so it gets the value written
+  // to the slice rather than the AHB register, which software may change
+  // during a census.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dwell_shift <= ACC_SHIFT_RESET;
+    end else if (state == S_CONFIG && own_gnt && config_step == 3'd4) begin
+      case (mode)
+        2'd1: dwell_shift[9:5] <= own_wdata[4:0];
+        2'd2: dwell_shift[14:10] <= own_wdata[4:0];
+        default: dwell_shift[4:0] <= own_wdata[4:0];
+      endcase
+    end
   end
 
   // CENSUS STEPS

@@ -109,6 +109,7 @@ module uvira_cse (
   logic [3:0]       seq_finishing;
   logic [3:0]       seq_done;
   logic [63:0]      census_number;
+  logic [3:0][14:0] dwell_shift;
   logic [3:0]       seq_cls_req;
   logic [3:0]       seq_cls_done;
   logic [3:0]       slice_req;
@@ -150,6 +151,7 @@ module uvira_cse (
   // CLASSIFIER AND REFINERS
   logic        cls_start;
   logic [1:0]  cls_slice;
+  logic [14:0] cls_shift;
   logic        cls_done;
   logic [1:0]  ref_enable;
   logic [1:0]  ref_restart;
@@ -420,7 +422,8 @@ module uvira_cse (
 
   // DWELL SEQUENCERS
   dwell_sequencer #(
-    .SLICE(2'd0)
+    .SLICE(2'd0),
+    .ACC_SHIFT_RESET(ACC_SHIFT_RESET)
   ) u_sequencer0 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -434,6 +437,7 @@ module uvira_cse (
     .silence(silence),
     .lane_offset(lane_offset),
     .acc_shift(acc_shift),
+    .dwell_shift(dwell_shift[0]),
     .ahb_req(slice_req[0]),
     .ahb_write(slice_write),
     .ahb_addr(slice_addr),
@@ -464,7 +468,8 @@ module uvira_cse (
   );
 
   dwell_sequencer #(
-    .SLICE(2'd1)
+    .SLICE(2'd1),
+    .ACC_SHIFT_RESET(ACC_SHIFT_RESET)
   ) u_sequencer1 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -478,6 +483,7 @@ module uvira_cse (
     .silence(silence),
     .lane_offset(lane_offset),
     .acc_shift(acc_shift),
+    .dwell_shift(dwell_shift[1]),
     .ahb_req(slice_req[1]),
     .ahb_write(slice_write),
     .ahb_addr(slice_addr),
@@ -508,7 +514,8 @@ module uvira_cse (
   );
 
   dwell_sequencer #(
-    .SLICE(2'd2)
+    .SLICE(2'd2),
+    .ACC_SHIFT_RESET(ACC_SHIFT_RESET)
   ) u_sequencer2 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -522,6 +529,7 @@ module uvira_cse (
     .silence(silence),
     .lane_offset(lane_offset),
     .acc_shift(acc_shift),
+    .dwell_shift(dwell_shift[2]),
     .ahb_req(slice_req[2]),
     .ahb_write(slice_write),
     .ahb_addr(slice_addr),
@@ -552,7 +560,8 @@ module uvira_cse (
   );
 
   dwell_sequencer #(
-    .SLICE(2'd3)
+    .SLICE(2'd3),
+    .ACC_SHIFT_RESET(ACC_SHIFT_RESET)
   ) u_sequencer3 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -566,6 +575,7 @@ module uvira_cse (
     .silence(silence),
     .lane_offset(lane_offset),
     .acc_shift(acc_shift),
+    .dwell_shift(dwell_shift[3]),
     .ahb_req(slice_req[3]),
     .ahb_write(slice_write),
     .ahb_addr(slice_addr),
@@ -598,6 +608,10 @@ module uvira_cse (
   assign tbl_lock[3:0] = 4'd0;
 
   // CLASSIFIER
+  // The classifier takes the shifts that the dwells of its slice ran with.
+  // cls_slice and that sequencer's shifts both hold from start to done.
+  assign cls_shift = dwell_shift[cls_slice];
+
   classifier u_classifier (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -605,7 +619,7 @@ module uvira_cse (
     .start(cls_start),
     .slice(cls_slice),
     .thresholds(thresholds),
-    .acc_shift(acc_shift),
+    .acc_shift(cls_shift),
     .done(cls_done),
     .tbl_req(tbl_req[CLIENT_CLASSIFIER]),
     .tbl_write(tbl_write[CLIENT_CLASSIFIER]),
