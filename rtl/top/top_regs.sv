@@ -74,6 +74,7 @@ module top_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h4353_4531;
   localparam logic [31:0] REF_CTRL_MASK = 32'h0FFF_011F;
+  localparam logic [31:0] REF_GAIN_MASK = 32'hFF1F_0F1F;
 
   typedef enum logic [3:0] {
     A_IDLE,
@@ -216,8 +217,9 @@ module top_regs #(
                   bus_done <= 1'b0;
                   access <= A_REF_TABLE;
                 end
-                5'd17: ref_gain_reg[0] <= bus_wdata;
-                5'd21: ref_gain_reg[1] <= bus_wdata;
+                5'd17, 5'd21: begin
+                  ref_gain_reg[local_word[2]] <= bus_wdata & REF_GAIN_MASK;
+                end
                 5'd24: begin
                   overrun_clear_valid <= 1'b1;
                   overrun_clear <= bus_wdata[15:0];
