@@ -195,9 +195,8 @@ driven from a flop.
    * - ``pk_index``
      - out
      - 3
-     - 0 bin-0 power (from release 1.2 with the symbol-rate bin, see Peak
-       words), 1 line of highest score, 2 to 4 further lines by falling
-       rank, 5 status
+     - 0 bin-0 power and the symbol-rate bin (see Peak words), 1 line of
+       highest score, 2 to 4 further lines by falling rank, 5 status
    * - ``pk_data``
      - out
      - 32
@@ -371,8 +370,8 @@ read 0 and ignore writes.
      - REF0_GAIN
      - RW
      - 0xE915_0A16
-     - [31:0] loop gains, to refiner 0 (fields in the refiner section of the
-       specification)
+     - [4:0], [11:8], [20:16], [31:24] loop gains of refiner 0 (fields in the
+       refiner section of the specification)
    * - 0x0048
      - REF0_FREQ
      - R
@@ -473,22 +472,16 @@ REFk_CTRL.
   bin of 0 there (no line, no frame or no census) starts the refiner from
   bin 0. The transfer ends OKAY after the slice writes have been issued.
 
-  Changed in release 1.2: the start bin for a written 0 is read from result
-  word 8n + 0 [31:24]. Release 1.1 reads result word 8n + 1 [31:24], the
-  bin of the \|x\|^2 dwell's line 1. A written start bin other than 0 is
-  used as it stands in both releases.
-
   The tap shift field [27:24] carries the line-to-DC scaling of the tap and is
   set by software from the score of the line it starts from. For the
   symbol-rate line that score is result word 8n + 1 [23:0] when result word
   8n + 1 [31:24] equals result word 8n + 0 [31:24], and otherwise peak list
-  word 8n + 6 [23:0], the \|x\|^2 dwell's line 2 (changed in release 1.2,
-  where release 1.1's default start is line 1 with the score of result word
-  8n + 1). The sequencer rewrites result words 8n + 0 and 8n + 1 and peak
-  list word 8n + 6 in the \|x\|^2 dwell of every later census of the slice.
-  Software that sets TAP_SHIFT from a line's score should therefore write
-  that line's bin into [23:16] in the same write, as at release 1.1, so that
-  the start bin and the tap shift come from one census.
+  word 8n + 6 [23:0], the \|x\|^2 dwell's line 2. The sequencer rewrites
+  result words 8n + 0 and 8n + 1 and peak list word 8n + 6 in the \|x\|^2
+  dwell of every later census of the slice. Software that sets TAP_SHIFT
+  from a line's score should therefore write that line's bin into [23:16] in
+  the same write, so that the start bin and the tap shift come from one
+  census.
 
 REFk_FREQ, REFk_STATUS.
   Read live from refiner k.
@@ -615,8 +608,7 @@ else e = msb_index(v) - 17 and m = v >> e (truncated). The field is
    * - Index
      - Word
    * - 0
-     - [31:24] symbol-rate bin in MODE 0 and 3, 0 in MODE 1 and 2 (changed
-       in release 1.2, 0 in every mode at release 1.1), [23:0]
+     - [31:24] symbol-rate bin in MODE 0 and 3, 0 in MODE 1 and 2, [23:0]
        FLOAT24(P[0])
    * - 1 to 4
      - [31:24] bin k, [23:0] FLOAT24(P[k] + max(P[k-1], P[k+1])), bins
@@ -632,11 +624,10 @@ four lines come by falling score. Of two equal scores or ranks the lower bin
 comes first. The rank itself is not sent. The specification gives the
 candidates and the rank (Accumulator and peak search, Peak search).
 
-Changed in release 1.2: in MODE 0, and in MODE 3, which the slice treats as
-MODE 0, index 0 [31:24] is the symbol-rate bin. With R1 and R2 the ranks of
-the lines sent as index 1 and index 2, signed values formed as the
-specification gives them (line 1's too, although line 1 is chosen by
-score), it is:
+In MODE 0, and in MODE 3, which the slice treats as MODE 0, index 0
+[31:24] is the symbol-rate bin. With R1 and R2 the ranks of the lines sent
+as index 1 and index 2, signed values formed as the specification gives
+them (line 1's too, although line 1 is chosen by score), it is:
 
 - the bin of index 2 when index 2 is not the word 0, its bin is above
   index 1's and 2 R2 >= R1 (equality gives index 2)
@@ -645,8 +636,7 @@ score), it is:
 
 A line bin in MODE 0 is 2 to 127, so 0 never names a line. In MODE 1 and 2
 [31:24] is 0, and a carrier with no frame sends index 0 as the word 0 in
-every mode. At release 1.1 index 0 [31:24] is 0 in every mode. Index 0
-[23:0] and indices 1 to 5 are the same in both releases.
+every mode.
 
 A slice sends its words in order: carrier 0 indices 0 to 5, then carrier 1, up
 to carrier 7 index 5 with ``pk_last``. A carrier with no frame sends index 0
@@ -667,8 +657,8 @@ Both are 256 x 32 single-port memories in the ``clk`` domain. Carrier n
      - Content
    * - 0
      - sequencer, \|x\|^2 dwell
-     - peak word index 0 of the \|x\|^2 dwell: [31:24] symbol-rate bin
-       (changed in release 1.2, 0 at release 1.1), [23:0] bin-0 power
+     - peak word index 0 of the \|x\|^2 dwell: [31:24] symbol-rate bin,
+       [23:0] bin-0 power
    * - 1
      - sequencer, \|x\|^2 dwell
      - peak word index 1 of the \|x\|^2 dwell (line 1)
@@ -692,9 +682,7 @@ Both are 256 x 32 single-port memories in the ``clk`` domain. Carrier n
    * - 7
      - classifier
      - [2:0] class, [15:8] coarse symbol-rate bin, other bits 0. The bin is
-       word 8n + 0 [31:24] for every class, class 0 included (changed in
-       release 1.2, where release 1.1 writes word 8n + 1 [31:24], the bin
-       of line 1, and 0 for class 0).
+       word 8n + 0 [31:24] for every class, class 0 included.
 
 Classes: 0 none, 1 ASK, 2 BFSK, 3 BPSK, 4 QPSK, 5 8PSK, 6 16-QAM.
 
@@ -713,9 +701,9 @@ the frame counts.
      - Content
    * - 0 to 5
      - peak word index k of carrier n's latest dwell. After a census that
-       is the x^4 dwell, and word 0 [31:24] is 0. From release 1.2 word 0
-       [31:24] holds the symbol-rate bin from the \|x\|^2 dwell's words
-       until the x^2 dwell's words replace them.
+       is the x^4 dwell, and word 0 [31:24] is 0. Word 0 [31:24] holds the
+       symbol-rate bin from the \|x\|^2 dwell's words until the x^2
+       dwell's words replace them.
    * - 6
      - peak word index 2 of the \|x\|^2 dwell (its highest-ranked line other
        than line 1), written by the sequencer in the \|x\|^2 dwell
@@ -724,11 +712,9 @@ the frame counts.
 
 Word 6 keeps the \|x\|^2 dwell's line 2 after the census, since no later
 dwell writes it. At small roll-off line 1 is nearly always a maximum of the
-self-noise hump, and the symbol-rate line is then line 2. From release 1.2
-result word 8n + 0 [31:24] names the symbol-rate line, and software reads
-word 6 for its score when that bin is not line 1's (see REFk_CTRL). At
-release 1.1 software takes both the start bin and the tap shift from word 6
-when line 1 is not the symbol-rate line.
+self-noise hump, and the symbol-rate line is then line 2. Result word
+8n + 0 [31:24] names the symbol-rate line, and software reads word 6 for its
+score when that bin is not line 1's (see REFk_CTRL).
 
 After a core reset the top writes zero to every word of both memories in the
 first 256 ``clk`` cycles after release. The sequencer, the classifier, the
@@ -794,8 +780,7 @@ two beats of 64 bits:
    * - 0
      - [47:40]
      - coarse symbol-rate bin (result word 7 [15:8]): result word 8n + 0
-       [31:24] of the census for every class (changed in release 1.2,
-       where release 1.1 sends line 1's bin and 0 for class 0)
+       [31:24] of the census for every class
    * - 0
      - [39:36]
      - gain exponent (result word 6 [19:16])
@@ -883,7 +868,8 @@ Requests that meet
        the slice later wins.
    * - AHB write of a dwell setting during a census
      - The order is free. The sequencer takes the value it finds when it
-       configures each dwell.
+       configures each dwell, and the classifier takes back the ACC_SHIFT
+       fields with which the census's dwells were configured.
    * - THRESHk write during a census
      - The classifier uses the values it finds as it classifies each carrier.
        The order is free.

@@ -140,20 +140,20 @@ The sequencer first commands ESTIMATE, which sets the gain of each carrier to
 bring its mean \|x\|^2 near 2^10 LSB. It then writes the dwell settings to the
 slice and starts the \|x\|^2 dwell, collects its peak words into the peak list
 and its features into the result table, and repeats for x^2 and x^4 with that
-mode's accumulator shift. Once the third dwell is in, the classifier runs on
-each carrier of the slice and the record emitter marks the slice's eight
-records pending. The four slices run their censuses independently.
+mode's accumulator shift. The sequencer keeps the three shifts that it wrote
+to the slice. Once the third dwell is in, the classifier runs on each carrier
+of the slice with those shifts, and the record emitter marks the slice's
+eight records pending. The four slices run their censuses independently.
 
 Each peak word is written to the peak list at word 8n + index. Indices 0
 and 1 are written again to the result table, and in the \|x\|^2 dwell
 index 2 is written again to peak list word 8n + 6. No later dwell writes
 word 6, so the \|x\|^2 dwell's line 2, which is the symbol-rate line at
-small roll-off, is kept after the census. From release 1.2 index 0 of the
-\|x\|^2 dwell also carries the bin of the symbol-rate line, and the record's
-coarse symbol-rate bin and the default start bin of REFk_CTRL come from it
-in result word 8n + 0 (Accumulator and peak search, Symbol-rate line).
-Release 1.1 took both from line 1. The classifier's features read line 1
-in both releases.
+small roll-off, is kept after the census. Index 0 of the \|x\|^2 dwell
+also carries the bin of the symbol-rate line, and the record's coarse
+symbol-rate bin and the default start bin of REFk_CTRL come from it in
+result word 8n + 0 (Accumulator and peak search, Symbol-rate line). The
+classifier's features read line 1.
 
 The sequencer takes the peak stream through a queue of four words and
 lowers ``pk_ready`` before the queue can overflow, so no word is lost. Every
@@ -252,11 +252,10 @@ The enable of a gate is held on while the reset of its domain is asserted.
 Synthesis adds gates of the same kit cell in the slice, in place of the
 multiplexer in front of each register, for every set of 32 or more registers
 that share one load condition. Each added gate drives at most eight registers,
-the kit's fanout limit, and release 1.1 has 136 of them for 1,033 registers.
-A gate follows the register's whole load condition, reset included, so the
-registers behind it reset as the RTL's do. Synthesis ties an added gate's
-scan enable low, and the scan swap connects it to ``scan_en``. The top adds no
-gates.
+the kit's fanout limit. A gate follows the register's whole load condition,
+reset included, so the registers behind it reset as the RTL's do. Synthesis
+ties an added gate's scan enable low, and the scan swap connects it to
+``scan_en``. The top adds no gates.
 
 Timing
 ------
@@ -300,11 +299,11 @@ setup. That is 7.1 ns against 7.692 - 0.23 = 7.46 ns, a margin of 0.36 ns.
 The 256x64 and 256x32 reads take about 5.2 ns.
 
 The SRAMs' hold on ADDR and DIN at the slow corner is 0.8 to 1.07 ns. A
-balanced tree would pay for it with hundreds of delay cells per slice, which
-the kit update then bans. We therefore clock all 26 SRAMs early, from a
-separate branch near the root of the tree of each level, within the window
-derived below. That removes the hold padding and gives each read the same
-extra room.
+balanced tree would pay for it with hundreds of hold cells per slice, which
+on the updated kit must be buffers, since its delay cells are banned. We
+therefore clock all 26 SRAMs early, from a separate branch near the root of
+the tree of each level, within the window derived below. That removes the
+hold padding and gives each read the same extra room.
 
 Clock tree
 ~~~~~~~~~~
@@ -326,9 +325,9 @@ one, and a direct connection between the earliest and the latest register
 keeps about 0.14 - 0.05 - 0.065 = 0.025 ns of hold slack without a hold
 buffer. Scan links join neighbouring flops, whose clock paths part only in
 the last stages, so the derates add little there. A wider spread pads these
-links with hold buffers, which the kit-update ECO must buy within its 3% of
-each level's instances once the delay cells are banned. On the setup side
-the bound costs 2% of the 7.692 ns period.
+links with hold buffers, which the flow adds in place of the banned delay
+cells, on rows already filled to 66%. On the setup side the bound costs 2%
+of the 7.692 ns period.
 
 Each SRAM is clocked 0.7 to 0.9 ns before the registers' mean of its level,
 and the flow aims at 0.8 ns:
@@ -513,13 +512,12 @@ specification's limits hold both die areas (1,912,200 um2 for the slice and
 9,383,400 um2 for the die). The floorplan still prints the outline that the
 rule gives, but places the frozen one, and the bands share the largest row
 area that fits the frozen height. The peak search's rank of lines 2 to 4 (see
-the accumulator section) added 19,247 um2 of cells after the freeze, and
-with the setup repair's margin the routed slice signed off at commit
-``c84daed`` used 68.9% of its rows against the 66% target. By the rule the
-slice would have grown about 40 um taller and the die past its limit.
-Release 1.1 took the area back inside the frozen outline (added clock gates,
-fewer registers, and a flow that times as sign-off extracts), and its routed
-slice uses 65.4% of its rows.
+the accumulator section) added 19,247 um2 of cells after the freeze, which
+by the rule would make the slice about 40 um taller and the die pass its
+limit. Clock gates added by synthesis, fewer registers and a flow that times
+as sign-off extracts keep the cells inside the frozen outline, and the
+floorplan check fails a routed slice whose cells fill more than 66.5% of its
+rows.
 
 Power grid
 ----------

@@ -86,12 +86,16 @@ After a census the bench reads the slice's 64 result-table words and 64
 peak-list words and compares them with the model:
 
 - the gain that the estimate sets (result word 6);
-- bin-0 and line-1 words of the \|x\|^2 and x^2 dwells (result words 0 to 3);
+- bin-0 and line-1 words of the \|x\|^2 and x^2 dwells (result words 0 to 3),
+  and the symbol-rate bin of result word 0 [31:24] against the rule of the
+  accumulator section applied to the model's \|x\|^2 sums;
 - all six peak words of the x^4 dwell (peak list), word 6 equal to the
   model's peak word 2 of the \|x\|^2 dwell, and word 7 at 0;
 - fewest frames, saturation and short-dwell flags (result word 6);
 - class and coarse symbol-rate bin (result word 7) from the model's
-  classifier with the thresholds and shifts in force;
+  classifier, with the shifts with which each dwell was configured and the
+  thresholds in force as each carrier is classified, and the rate bin equal
+  to result word 0 [31:24] for every class;
 - one record per carrier with the fields of words 6 and 7 and the slice's
   census number.
 
@@ -105,13 +109,14 @@ Refiner checks
 
 After the census of a ``classify`` run both refiners are set to burst
 carriers. Refiner 0 gets a start bin drawn by the seed, and refiner 1 takes
-its start bin from the result table (start bin 0). The first run puts both on
-slice 0, so that both of its taps are used, and the other runs draw two
-different slices. The first REFk_CTRL write selects the tap. After 3,000
-samples, when the tap's running mean no longer depends on the sample that
-seeded it, a second write of the same value restarts the loop alone. The
-bench then reads REFk_FREQ twelve times, 1,000 cycles apart, and REFk_STATUS
-once.
+the default start bin, result word 8n + 0 [31:24] (start bin 0), on a
+carrier whose symbol-rate line is not line 1 where the slice has one. The
+first run puts both on slice 0, so that both of its taps are used, and the
+other runs draw two different slices. The first REFk_CTRL write selects the
+tap. After 3,000 samples, when the tap's running mean no longer depends on
+the sample that seeded it, a second write of the same value restarts the
+loop alone. The bench then reads REFk_FREQ twelve times, 1,000 cycles apart,
+and REFk_STATUS once.
 
 The bench forms the taps from the samples that it drove, with the gain read
 from GAIN[n], the 64-sample running mean and the tap shift. It runs the
@@ -306,11 +311,12 @@ Unit benches and model tests
 ----------------------------
 
 The unit benches in tests/unit (front end, lane, accumulator, slice, the AHB
-slave and crossing, the record emitter) and the model tests in tests/model
-(the model against itself, classification over offsets, the threshold
-derivation, the longest dwell, the refiner's lock and its RTL, the
-classifier's RTL) run with ``make benches``, each judged by its own pass line
-and exit status under a time limit. CI runs one run of each with ``make
+slave and crossing, the record emitter, the symbol-rate word) and the model
+tests in tests/model (the model against itself, classification over offsets,
+the threshold derivation, the longest dwell, the refiner's lock and its RTL,
+the classifier's RTL, the symbol-rate line and record) run with ``make
+benches``, each judged by its own pass line and exit status under a time
+limit. CI runs one run of each with ``make
 benches-quick``; ``make benches`` adds further seeds and settings. The runs
 and their times stand in runs/benches.rst.
 
@@ -372,20 +378,16 @@ Limits of the bench
   burst (a BPSK read as ASK, an 8PSK as 16-QAM). The bench checks the design
   against the model, and ``+verbose`` prints both.
 
-Release 1.2 benches
--------------------
+Symbol-rate bin
+---------------
 
-The function change of release 1.2 is verified by patches to the locked
-bench and to the unit benches (``eco/rate/tb.patch``, ``eco/rate/unit.patch``),
-which ``make rate-sources`` applies with the RTL and model patches to a copy
-of the sources. In every census run the patched top bench forms the
-\|x\|^2 dwell's symbol-rate line from the model's sums by the rule of the
-accumulator section and holds result word 8n + 0 [31:24] to it, compares
-word 7's rate bin and the record's with the model for every class, and
-starts refiner 1 from the default start bin where the slice has a carrier
-whose symbol-rate line is not line 1. ``rate_word_tb`` requires bins 100, 40
-and 40 in result word 0, word 7, the record and the default start word.
-``acc_tb`` adds directed cases at the rule's edges with bins worked by hand.
-``make rate-benches`` runs every bench and model test in the copy, and
-``make rate-benches-selftest`` runs the patched benches on release 1.1's
-RTL, where each must fail on the symbol-rate bin (runs/rate_bench.rst).
+Beside the top bench's census checks, ``rate_word_tb`` requires bins 100,
+40 and 40 in result word 0, word 7, the record and the default start word,
+and ``acc_tb`` adds directed cases at the rule's edges with bins worked by
+hand. ``rate_word_tb`` is in the quick list, and ``rate_record_tb`` runs
+seeds 1 to 3 in the full list of ``make benches``. ``make benches-selftest``
+runs ``acc_tb``, ``slice_tb``, ``classifier_rtl_tb`` and ``model_check_tb``
+on a copy of the peak search, the classifier and the model without the
+symbol-rate bin, whose record takes line 1's bin, where each must fail on
+that bin, and ``rate_record_tb`` with the start bin read from line 1, which
+must fail its count.

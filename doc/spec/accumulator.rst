@@ -381,10 +381,9 @@ and as line 1 or 2 from 256 frames on (28 of 29 at 64 frames).
 What remains:
 
 - Line 1 is still the highest score, which at roll-off 0.2 is nearly always
-  a maximum of the hump. Release 1.1 took the census record's rate bin from
-  line 1, which put it on the symbol rate for only 2 of those 36 carriers.
-  From release 1.2 index 0 marks the symbol-rate line (Symbol-rate line,
-  below).
+  a maximum of the hump. A rate bin taken from line 1 lies on the symbol
+  rate for only 2 of those 36 carriers, so index 0 marks the symbol-rate
+  line (Symbol-rate line, below).
 - Below the test's 16 bins, at roll-off 0.2, the line sits on the steep
   side of the hump and can be no local maximum at all, which no ranking can
   mend. The test does not cover that range.
@@ -420,7 +419,7 @@ position.
 After a carrier has been searched the search sends its six words and then
 moves to the next carrier. The words are those of the peak stream
 format in the interface document: index 0 FLOAT24(P[0]) with the bin of
-the symbol-rate line at [31:24] (release 1.2), index 1 line 1,
+the symbol-rate line at [31:24], index 1 line 1,
 indices 2 to 4 lines 2 to 4 by falling rank (the word 0 for a missing
 line), index 5 the status
 word with ``frames[c]``, ``sat[c]`` and ``dwell_short``. A carrier with
@@ -435,10 +434,10 @@ search while frames are in flight, so this only happens in tests.
 Symbol-rate line
 ^^^^^^^^^^^^^^^^
 
-Changed in release 1.2 (design review R3.2). In MODE_ENV, and in mode 3,
-which is treated as MODE_ENV, index 0 carries at [31:24] the bin of the
-symbol-rate line, where release 1.1 sent 0. With R1 and R2 the ranks of
-lines 1 and 2, compared as signed values, the field holds:
+In MODE_ENV, and in mode 3, which is treated as MODE_ENV, index 0 carries
+at [31:24] the bin of the symbol-rate line (design review R3.2). With R1
+and R2 the ranks of lines 1 and 2, compared as signed values, the field
+holds:
 
 - the bin of line 2 when its bin is above line 1's and 2 R2 >= R1
   (equality gives line 2)
@@ -446,10 +445,10 @@ lines 1 and 2, compared as signed values, the field holds:
 - 0 when the carrier has no line
 
 A carrier with ``frames[c]`` = 0 still sends index 0 as the word 0, and in
-MODE_SQ and MODE_QUAD the field is 0. Index 0 [23:0] and indices 1 to 5
-are as at release 1.1. The sequencer stores the \|x\|^2 dwell's index 0 in
-result word 8n + 0, and from there the classifier takes the census
-record's coarse symbol-rate bin and REFk_CTRL its default start bin.
+MODE_SQ and MODE_QUAD the field is 0. The sequencer stores the \|x\|^2
+dwell's index 0 in result word 8n + 0, and from there the classifier takes
+the census record's coarse symbol-rate bin and REFk_CTRL its default start
+bin.
 
 The list holds every rank as R + 2^33 (Peak search), so the search tests
 2 (R2 + 2^33) >= (R1 + 2^33) + 2^33 as unsigned values of 35 bits. That is
@@ -475,21 +474,21 @@ condition changed no figure. The run record
 "Symbol-rate line rule for release 1.2" compares the rules that were tried.
 
 The model test ``tests/model/rate_record_tb.sv`` (file list
-``tests/model/rate_record.f``, run in the copy of the sources with release
-1.2's patches by ``make rate-benches``) runs a census of each of the 36 carriers per roll-off of the line
-position test, one census for each dwell length of 64, 256, 1,024 and 4,096
-frames, so that each \|x\|^2 dwell sees the same frames as in that test. It
-counts the carriers whose start bin (result word 0 [31:24]) and whose
-record bin (result word 7 [15:8]) lie within one bin of the line. Beside
-them it counts release 1.1's start bin (line 1) and record (line 1, and 0
-for class none). It also checks that the record bin equals result word 0
-[31:24], that this bin is line 1's or line 2's, and that the x^2 and x^4
-dwells send 0 there. The test fails when a count misses its target:
+``tests/model/rate_record.f``, seeds 1 to 3 in ``make benches``) runs a
+census of each of the 36 carriers per roll-off of the line position test,
+one census for each dwell length of 64, 256, 1,024 and 4,096 frames, so
+that each \|x\|^2 dwell sees the same frames as in that test. It counts the
+carriers whose start bin (result word 0 [31:24]) and whose record bin
+(result word 7 [15:8]) lie within one bin of the line. Beside them it counts
+line 1, and a record bin of line 1 with 0 for class none, the rule that
+design review R3.2 replaced. It also checks that the record bin equals
+result word 0 [31:24], that this bin is line 1's or line 2's, and that the
+x^2 and x^4 dwells send 0 there. The test fails when a count misses its target:
 
 - at roll-off 0.2, at least 30 of 36 at 64 frames and at least 34 of 36
   from 256 frames on, for the start bin and the record
-- at roll-off 0.35 and 0.5, at least release 1.1's count of the same seed
-  and length
+- at roll-off 0.35 and 0.5, at least line 1's count of the same seed and
+  length
 
 The targets of 30 and 34 are the lowest counts that seeds 1 to 3 gave at
 64 and 256 frames with the plain comparison of ranks, the rule first proposed.
@@ -503,8 +502,8 @@ design. The test runs seeds 1 to 3, which give, at commit bf3451e:
    * - Roll-off
      - Frames
      - Start bin and record
-     - Line 1 (1.1)
-     - Record (1.1)
+     - Line 1
+     - Line 1, 0 for none
      - Line 1 or 2
      - Class none
    * - 0.2
@@ -594,9 +593,9 @@ design. The test runs seeds 1 to 3, which give, at commit bf3451e:
 
 The start bin and the record are one count, since the classifier writes the
 rate bin for every class. At roll-off 0.2 they reach the count of line 1 or
-2 except at 256 frames on seed 1 (35 of 36). Release 1.1's record falls
-below its line 1 because it wrote 0 for class none. The test places no
-line below 16 bins, where the line can be no local maximum (Peak search).
+2 except at 256 frames on seed 1 (35 of 36). The line 1 record falls below
+line 1 because it gives 0 for class none. The test places no line below 16
+bins, where the line can be no local maximum (Peak search).
 
 On seeds 4 to 13 the chosen rule met every target on 9 of the 10 seeds.
 Seed 8 gave 29 of 36 at roll-off 0.2 and 64 frames, where line 1 or 2 also

@@ -71,14 +71,13 @@ gate, open from ``start`` until the cycle after ``done`` and whenever
 configured, so an ACC_SHIFT write applies from the next dwell configured after
 it, in the sums and the ratios alike.
 
-The rate bin changed in release 1.2. Release 1.1 wrote the bin of line 1
-(word 1 [31:24]), and 0 for class none. The peak search lists the \|x\|^2
-line up to about 127.4 bins (8.09 MBd), while the rules serve 1 to 4 MBd
-(Operating range), so carriers of 4.9 to 7.3 MBd come out as class none and
-still have a symbol-rate line. The bin of a class-none record therefore
-makes no claim that a carrier is present. For noise alone it is the bin of
-a noise maximum, line 1 or line 2 by the peak search's rule, and software
-must read it together with the class and the frame counts.
+The peak search lists the \|x\|^2 line up to about 127.4 bins (8.09 MBd),
+while the rules serve 1 to 4 MBd (Operating range), so carriers of 4.9 to
+7.3 MBd come out as class none and still have a symbol-rate line. The bin of
+a class-none record therefore makes no claim that a carrier is present. For
+noise alone it is the bin of a noise maximum, line 1 or line 2 by the peak
+search's rule, and software must read it together with the class and the
+frame counts.
 
 Features
 ^^^^^^^^
@@ -247,12 +246,13 @@ read line 1 only, so they did not move: at commit c392230 the derivation
 printed the same feature for every carrier of the grid, the same defaults
 and the same 11 misreads.
 
-Release 1.2's symbol-rate bin does not move them either, since the features
-read only [23:0] of the words. The derivation on the model with release
-1.2's patch (``make rate-benches`` runs it in the patched copy) prints
-"derive_thresholds: defaults match the derivation" at commit 9c86b10 and
-again with the final rule of commit bf3451e, and its log differs from
-release 1.1's only in the RATE lines, which count the record's rate bin.
+The symbol-rate bin in word 0 [31:24] does not move them either, since the
+features read only [23:0] of the words. The derivation on the model with
+that bin printed "derive_thresholds: defaults match the derivation" at
+commit 9c86b10 and again with the final rule of commit bf3451e, and its log
+differed from that of the model without the bin only in the RATE lines,
+which count the record's rate bin. ``derive_thresholds_tb`` in ``make
+benches`` holds the defaults to the derivation.
 
 The other words of the three dwells do not separate those 11. Eight are QPSK
 at 1 MBd and roll-off 0.2 with offsets of 5 and 7.9 kHz, which put the x^4

@@ -176,16 +176,15 @@ of Rs in these shares of runs:
 An ASK carrier's envelope carries the modulation itself, so its low-frequency
 spectrum always outweighs the Rs line. At roll-off 0.2 the line is about
 24 dB under the DC term and sits below the envelope's own spectrum for every
-class. At release 1.1 the coarse symbol-rate bin that the classifier writes
-was the \|x\|^2 line 1, so it marked Rs only where this table says so.
+class. A coarse symbol-rate bin taken from the \|x\|^2 line 1 would mark Rs
+only where this table says so.
 
-From release 1.2 the classifier writes, for every class, the bin of the
-symbol-rate line that the peak search marks in the \|x\|^2 dwell's index 0,
-which is line 2 where it lies above line 1 and twice its rank is at least
-line 1's, and line 1 otherwise.
-Over the same grid, in the threshold derivation on the model with release
-1.2's patch at commit bf3451e, that bin fell within one bin of Rs in these
-shares of runs:
+The classifier writes, for every class, the bin of the symbol-rate line that
+the peak search marks in the \|x\|^2 dwell's index 0, which is line 2 where
+it lies above line 1 and twice its rank is at least line 1's, and line 1
+otherwise. Over the same grid, in the threshold derivation on the model of
+commit bf3451e, that bin fell within one bin of Rs in these shares of
+runs:
 
 .. list-table::
    :header-rows: 1
@@ -230,26 +229,24 @@ BFSK symbol rate
 
 A BFSK carrier switched without band-limiting has a constant envelope and no
 \|x\|^2 line. Our BFSK carrier switches between its two oscillators with the
-shaped symbol, as a band-limited switch does. During a change of tone the two
-oscillators add with their phases free, so the envelope dips once per tone
-change, and \|x\|^2 gets a line at Rs (and lines at the tone spacing and its
-distance from Rs). The BFSK symbol rate comes from that line: at roll-off 0.5
-it was the \|x\|^2 line 1 in 47 of 48 runs, at 0.35 in 16 of 48 and at 0.2 in
-none. From release 1.2 the record's bin lies on it in 48, 46 and 15 of those
-48 runs at roll-off 0.5, 0.35 and 0.2. The tone spacing is seen in the x^2
+shaped symbol, as a band-limited switch does. During a change of tone the
+two oscillators add with their phases free, so the envelope dips once per
+tone change, and \|x\|^2 gets a line at Rs (and lines at the tone spacing
+and its distance from Rs). The BFSK symbol rate comes from that line: at
+roll-off 0.5 it was the \|x\|^2 line 1 in 47 of 48 runs, at 0.35 in 16 of 48
+and at 0.2 in none. The record's bin lies on it in 48, 46 and 15 of those 48
+runs at roll-off 0.5, 0.35 and 0.2. The tone spacing is seen in the x^2
 dwell, whose line 1 is one of the two tones at 2 f0 -/+ h Rs. A
-continuous-phase FSK carrier (the reference's
-variable-oscillator method, "Digital Modulation Techniques on FPGA" 3.1.2,
-Figure 3.5) has no envelope dip, and its symbol rate is not seen by any of the
-three dwells.
+continuous-phase FSK carrier (the reference's variable-oscillator method,
+"Digital Modulation Techniques on FPGA" 3.1.2, Figure 3.5) has no envelope
+dip, and its symbol rate is not seen by any of the three dwells.
 
 Reference model
 ~~~~~~~~~~~~~~~
 
 The model implements the arithmetic of the front end, lane and accumulator
-sections exactly. ``model/`` holds release 1.1's model, and release 1.2's is
-that package with ``eco/rate/model.patch`` applied to a copy under
-``build/rate/src/``. Its interface, documented at the top of the package, is:
+sections exactly. Its interface, documented at the top of
+``cse_model_pkg``, is:
 
 .. list-table::
    :header-rows: 1
@@ -266,14 +263,13 @@ that package with ``eco/rate/model.patch`` applied to a copy under
      - the sums of a dwell with ACC_SHIFT and saturation, and the peak
        stream words of one carrier or of the slice in stream order
    * - ``peak_words(sums, mode, words)``
-     - the peak search of one carrier; from release 1.2 index 0 [31:24] holds
-       the bin of the symbol-rate line in MODE_ENV
+     - the peak search of one carrier; index 0 [31:24] holds the bin of the
+       symbol-rate line in MODE_ENV
    * - ``result_words(env, square, quad, gain)``
      - result table words 0 to 6 after a census
    * - ``classify(words, acc_shift, thresholds, class, bin)``
      - the classifier's class and coarse symbol-rate bin, the latter from
-       result word 1 [31:24] and 0 for class none at release 1.1, and from
-       word 0 [31:24] for every class from release 1.2
+       result word 0 [31:24] for every class
 
 The power estimate takes the mean of \|x\|^2 over one raw frame, truncated to
 an integer with 0 counted as 1, and chooses g so that the leading one of the

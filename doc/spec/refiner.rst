@@ -270,32 +270,30 @@ line 2, and at 0.5 line 1. The tests form the line score at the start bin
 from the dwell's sums, as the peak search scores a line, so that the lock
 figures do not rest on the list.
 
-Release 1.2 changes the default start bin. A write of REFk_CTRL with start
-bin [23:16] = 0 starts the refiner from result table word 8n + 0 [31:24],
-the bin of the symbol-rate line that the peak search marks in the \|x\|^2
-dwell (Accumulator and peak search, Symbol-rate line). That is line 2
-where it lies above line 1 and twice its rank is at least line 1's, and
-line 1 otherwise. Release 1.1 started
-from line 1 (word 8n + 1), which at roll-off 0.2 is nearly always a maximum
-of the self-noise. Over the carriers of the line position test the default
-start bin lies within one bin of the line for 32 to 36 of 36 at roll-off
-0.2 and for all 36 at 0.35 and 0.5, at dwells of 64 to 4,096 frames
-(``rate_record_tb``, seeds 1 to 3 at commit bf3451e). That count takes
-either bin next to the line, while the lock figures above assume the
-nearer one. A field of 0 means that the dwell found no line or that the
-carrier had no frame, and the refiner then starts from bin 0, outside the
-range above.
+A write of REFk_CTRL with start bin [23:16] = 0 starts the refiner from
+result table word 8n + 0 [31:24], the bin of the symbol-rate line that the
+peak search marks in the \|x\|^2 dwell (Accumulator and peak search,
+Symbol-rate line). That is line 2 where it lies above line 1 and twice its
+rank is at least line 1's, and line 1 otherwise. Line 1 alone (word 8n + 1)
+is nearly always a maximum of the self-noise at roll-off 0.2. Over the
+carriers of the line position test the default start bin lies within one bin
+of the line for 32 to 36 of 36 at roll-off 0.2 and for all 36 at 0.35 and
+0.5, at dwells of 64 to 4,096 frames (``rate_record_tb``, seeds 1 to 3 at
+commit bf3451e). That count takes either bin next to the line, while the
+lock figures above assume the nearer one. A field of 0 means that the dwell
+found no line or that the carrier had no frame, and the refiner then starts
+from bin 0, outside the range above.
 
-Software sets TAP_SHIFT by the rule above from the score of the
-symbol-rate line. That is the score of result word 8n + 1 when its bin
-equals word 8n + 0 [31:24], and otherwise the score of peak list word
-8n + 6, the \|x\|^2 dwell's line 2. The sequencer rewrites result words 0
-and 1 and peak list word 6 in the \|x\|^2 dwell of every later census, so
-the words that software read can differ from the one the top reads for the
-default start. Software that sets TAP_SHIFT from a line's score should
-therefore write that line's bin into [23:16] in the same write, as at
-release 1.1. With [23:16] = 0 the top reads result word 8n + 0 as it stands
-at the table grant of that read (interface document, Arbitration).
+Software sets TAP_SHIFT by the rule above from the score of the symbol-rate
+line. That is the score of result word 8n + 1 when its bin equals word 8n +
+0 [31:24], and otherwise the score of peak list word 8n + 6, the \|x\|^2
+dwell's line 2. The sequencer rewrites result words 0 and 1 and peak list
+word 6 in the \|x\|^2 dwell of every later census, so the words that
+software read can differ from the one the top reads for the default start.
+Software that sets TAP_SHIFT from a line's score should therefore write that
+line's bin into [23:16] in the same write. With [23:16] = 0 the top reads
+result word 8n + 0 as it stands at the table grant of that read (interface
+document, Arbitration).
 
 Outside that range the default gains are not specified. Below bin 32 at
 roll-off 0.2 the self-noise per bin relative to the line grows as the symbol
