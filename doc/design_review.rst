@@ -252,8 +252,9 @@ is measured within one dwell (R2.6).
        as sign-off extracts it, lets synthesis add clock gates and drops
        109 registers from the RTL; its routed slice fills 65.4% of the rows
        (runs/area_recovery.rst).
-     - Floorplan check (utilization of the routed slice) and the
-       floorplan's rows-needed line, which must not exceed the rows placed.
+     - Floorplan check (utilization of the routed slice, now at most
+       66.5%) and the floorplan's rows-needed line, which must not exceed
+       the rows placed.
    * - R3.2
      - The symbol-rate line that the rank brings into lines 2 to 4 of the
        \|x\|^2 dwell is lost after the census. The peak list then holds the
@@ -270,9 +271,9 @@ is measured within one dwell (R2.6).
        once the x^2 dwell's words are in, and no word tells whether line 1
        is a line of its own.
      - high
-     - Fixed in release 1.2 as a functional ECO (rows R6): the peak search
-       marks the symbol-rate line in index 0 [31:24], and the record's rate
-       bin and the default start bin come from result word 0. Before that,
+     - Fixed in release 1.2 (rows R6): the peak search marks the
+       symbol-rate line in index 0 [31:24], and the record's rate bin and
+       the default start bin come from result word 0. Before that,
        partly fixed in the sequencer (commit e7abbbd) and the model
        (commit 0974873). In the \|x\|^2 dwell the sequencer also writes
        each carrier's index 2, the highest-ranked line other than line 1,
@@ -293,9 +294,9 @@ is measured within one dwell (R2.6).
        frames 1 to 64 after the estimate on frame 0 the model scores bin 66
        at 2,190 and bin 100 at 1,236, a little off the case above.
        The run failed with the line sought in word 8n + 4, and with the
-       sequencer from before commit e7abbbd. With release 1.2's patches
-       the same run gives bins 100, 40 and 40 in result word 0, word 7,
-       the record and the default start bin (runs/rate_bench.rst).
+       sequencer from before commit e7abbbd. It now requires bins 100, 40
+       and 40 in result word 0, word 7, the record and the default start
+       bin (``make benches``).
    * - R3.3
      - At k = 127 the rank takes away P[129], which for the real \|x\|^2 is
        the mirror of P[127], so a line at bin 127 loses its own power. For
@@ -421,9 +422,10 @@ the sign-off records of release 1.1.
        earlier, and their hold repair then takes delay cells, which the kit
        update bans.
      - medium
-     - No design change. The ECO swaps every banned cell, as in release 1.0.
-     - ``make eco`` and ``make eco-budget`` (no banned cell left, at most 3%
-       added or resized); sign-off of both ECO'd levels on the updated kit.
+     - No design change. Both levels are built on the updated kit, whose
+       delay cells are banned, so hold is repaired with buffers.
+     - ``make banned-check`` (no banned cell in either final layout);
+       sign-off of both levels on the updated kit.
    * - R4.7
      - Sign-off's logic check pairs registers by name, and the added gates
        have no register of the RTL behind them.
@@ -472,10 +474,10 @@ cause in the flow.
        other scale. The top's balance keeps its registers' latest above a
        floor set from the slices' mean. The specification's clocking part
        derives the tree bound and the memory window.
-     - Clock check on every layout (``make clock-check``, ``make
-       eco-clock-check``, ``make rate-clock-check``); its self test with
-       the nominal extraction; runs/clock_parasitics.rst compares the
-       flow's reading with sign-off's parasitics at each level, and
+     - Clock check of both levels' layouts (``make clock-check``); its
+       self test with the nominal extraction; runs/clock_parasitics.rst
+       compares the flow's reading with sign-off's parasitics at each
+       level, and
        runs/release_1_2.rst the flow's figures with sign-off's on the six
        layouts of the release.
    * - R5.2
@@ -492,22 +494,21 @@ cause in the flow.
        buffer until its own routed timing reads 0.2 ns of hold there, which
        covers the 0.104 ns that the flat check reads less. The output
        budgets stay as the specification sets them.
-     - Flat timing (``make flat-timing``, ``make eco-flat-timing`` and
-       ``make rate-flat-timing``), which prints the worst hold at the output
-       ports; runs/flat_hold.rst; on the release's layouts +0.126, +0.115
-       and +0.115 ns (runs/release_1_2.rst).
+     - Flat timing (``make flat-timing``), which prints the worst hold at
+       the output ports and fails a record output below 0.02 ns in
+       ``func``; runs/flat_hold.rst; on release 1.2's layouts +0.126,
+       +0.115 and +0.115 ns (runs/release_1_2.rst).
 
 Symbol-rate line in the record (R6)
 -----------------------------------
 
-Release 1.2 takes the fix of R3.2 into the block as a functional ECO: the
-peak search marks the symbol-rate line in index 0 [31:24], and the record's
-rate bin and the default start bin come from result word 0. The change was
-read against the requirements and the plan from the change alone, twice:
-first with the plain comparison of ranks (rows R6.1 to R6.7), then with the
-factor of two (rows R6.8 to R6.13). The benches are those of release 1.2's
-patches (runs/rate_bench.rst), and the model's figures are in
-runs/rate_rule.rst.
+Release 1.2 took the fix of R3.2 into the block: the peak search marks the
+symbol-rate line in index 0 [31:24], and the record's rate bin and the
+default start bin come from result word 0. The change was read against the
+requirements and the plan from the change alone, twice: first with the
+plain comparison of ranks (rows R6.1 to R6.7), then with the factor of two
+(rows R6.8 to R6.13). The benches run with ``make benches``, and the
+model's figures are in runs/rate_rule.rst.
 
 .. list-table::
    :header-rows: 1
@@ -526,9 +527,9 @@ runs/rate_rule.rst.
      - high
      - The interface and the specification give the rate bin for every
        class, with the reason: the search lists lines up to 8.09 MBd.
-     - Patched top bench (word 7 and the record against the model for
-       every carrier, class none too); patched ``classifier_rtl_tb``
-       (word 7 [15:8] equal to word 0 [31:24] for every class).
+     - Top testbench (word 7 and the record against the model for every
+       carrier, class none too); ``classifier_rtl_tb`` (word 7 [15:8]
+       equal to word 0 [31:24] for every class).
    * - R6.2
      - The figures first written for the change were those of the record
        with rate bin 0 for class none, which the final change no longer
@@ -536,7 +537,7 @@ runs/rate_rule.rst.
      - medium
      - The figures were taken again on the final model, and the record
        now equals the start bin in every row.
-     - ``rate_record_tb`` seeds 1 to 3 (``make rate-benches``);
+     - ``rate_record_tb`` seeds 1 to 3 (``make benches``);
        runs/rate_rule.rst.
    * - R6.3
      - If the list held ranks in two's complement, an unsigned comparison
@@ -560,9 +561,8 @@ runs/rate_rule.rst.
        census's rewrite of word 0 between the two, and start on another
        line than its tap shift was set for.
      - low
-     - The interface advises writing the bin with the tap shift, as at
-       release 1.1, and states that the default read takes word 0 as it
-       stands at its table grant.
+     - The interface advises writing the bin with the tap shift, and states
+       that the default read takes word 0 as it stands at its table grant.
      - Interface document, REFk_CTRL. No bench forces the rewrite between
        the reads.
    * - R6.6
@@ -634,7 +634,7 @@ runs/rate_rule.rst.
      - The release notes state the change. The classifier reads word 0 of
        every carrier before it writes word 7 (its read sequence starts at
        word 0 for each carrier).
-     - Patched ``classifier_rtl_tb`` and top bench, which compare word 7
+     - ``classifier_rtl_tb`` and the top testbench, which compare word 7
        of every carrier.
 
 Minor findings
