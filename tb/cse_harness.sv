@@ -323,6 +323,7 @@ module cse_harness (
   // REGISTER ACCESS
   localparam logic [31:0] ACC_SHIFT_RESET = 32'h000B_0606;
   localparam logic [31:0] REF_GAIN_RESET = 32'hE915_0A16;
+  localparam logic [31:0] REF_GAIN_FIELDS = 32'hFF1F_0F1F;   // [4:0], [11:8], [20:16], [27:24], [31:28]
   localparam int CORE_RESET_MIN = 4;           // clk cycles, interface document
   localparam int AHB_RESET_MIN = 2;            // hclk cycles, interface document
   localparam int READY_BOUND = 16;             // hclk cycles from core reset release to OKAY
@@ -382,6 +383,7 @@ module cse_harness (
 
   // RESET VALUES
   typedef struct {
+    string       name;
     logic [15:0] addr;
     logic [31:0] value;
     logic [31:0] mask;                         // bits that read back what was written
@@ -389,9 +391,10 @@ module cse_harness (
 
   register_t registers[$];
 
-  function automatic register_t make_register(input logic [15:0] addr, input logic [31:0] value,
+  function automatic register_t make_register(input string name, input logic [15:0] addr, input logic [31:0] value,
                                               input logic [31:0] mask);
     register_t entry;
+    entry.name = name;
     entry.addr = addr;
     entry.value = value;
     entry.mask = mask;
@@ -400,31 +403,37 @@ module cse_harness (
 
   function automatic void build_register_table();
     registers = {};
-    registers.push_back(make_register(ADDR_ID, ID_VALUE, 32'h0));
-    registers.push_back(make_register(ADDR_CTRL, 32'h0000_00F0, 32'h0000_00F0));
-    registers.push_back(make_register(ADDR_STATUS, 32'h0, 32'h0));
-    registers.push_back(make_register(ADDR_DWELL_FRAMES, 32'h0000_0040, 32'h0000_1FFF));
-    registers.push_back(make_register(ADDR_DWELL_CYCLES, 32'h0100_0000, 32'hFFFF_FFFF));
-    registers.push_back(make_register(ADDR_SILENCE, 32'h0000_0400, 32'h0000_FFFF));
-    registers.push_back(make_register(ADDR_LANE_OFFSET, 32'h0000_0226, 32'h0000_07FF));
-    registers.push_back(make_register(ADDR_ACC_SHIFT, ACC_SHIFT_RESET, 32'h001F_1F1F));
+    registers.push_back(make_register("ID", ADDR_ID, ID_VALUE, 32'h0));
+    registers.push_back(make_register("CTRL", ADDR_CTRL, 32'h0000_00F0, 32'h0000_00F0));
+    registers.push_back(make_register("STATUS", ADDR_STATUS, 32'h0, 32'h0));
+    registers.push_back(make_register("DWELL_FRAMES", ADDR_DWELL_FRAMES, 32'h0000_0040, 32'h0000_1FFF));
+    registers.push_back(make_register("DWELL_CYCLES", ADDR_DWELL_CYCLES, 32'h0100_0000, 32'hFFFF_FFFF));
+    registers.push_back(make_register("SILENCE", ADDR_SILENCE, 32'h0000_0400, 32'h0000_FFFF));
+    registers.push_back(make_register("LANE_OFFSET", ADDR_LANE_OFFSET, 32'h0000_0226, 32'h0000_07FF));
+    registers.push_back(make_register("ACC_SHIFT", ADDR_ACC_SHIFT, ACC_SHIFT_RESET, 32'h001F_1F1F));
     for (int k = 0; k < 8; k++) begin
-      registers.push_back(make_register(ADDR_THRESH + 16'(4 * k), THRESH_DEFAULT[k], 32'hFFFF_FFFF));
+      registers.push_back(make_register($sformatf("THRESH%0d", k), ADDR_THRESH + 16'(4 * k), THRESH_DEFAULT[k],
+                                        32'hFFFF_FFFF));
     end
     for (int r = 0; r < 2; r++) begin
-      registers.push_back(make_register(ADDR_REF0_CTRL + 16'(16 * r), 32'h0, 32'h0FFF_011F));
-      registers.push_back(make_register(ADDR_REF0_GAIN + 16'(16 * r), REF_GAIN_RESET, 32'hFFFF_FFFF));
-      registers.push_back(make_register(ADDR_REF0_FREQ + 16'(16 * r), 32'h0, 32'h0));
-      registers.push_back(make_register(ADDR_REF0_STATUS + 16'(16 * r), 32'h0, 32'h0));
+      registers.push_back(make_register($sformatf("REF%0d_CTRL", r), ADDR_REF0_CTRL + 16'(16 * r), 32'h0,
+                                        32'h0FFF_011F));
+      registers.push_back(make_register($sformatf("REF%0d_GAIN", r), ADDR_REF0_GAIN + 16'(16 * r), REF_GAIN_RESET,
+                                        REF_GAIN_FIELDS));
+      registers.push_back(make_register($sformatf("REF%0d_FREQ", r), ADDR_REF0_FREQ + 16'(16 * r), 32'h0, 32'h0));
+      registers.push_back(make_register($sformatf("REF%0d_STATUS", r), ADDR_REF0_STATUS + 16'(16 * r), 32'h0,
+                                        32'h0));
     end
-    registers.push_back(make_register(ADDR_OVERRUN, 32'h0, 32'h0));
-    registers.push_back(make_register(ADDR_PENDING, 32'h0, 32'h0));
+    registers.push_back(make_register("OVERRUN", ADDR_OVERRUN, 32'h0, 32'h0));
+    registers.push_back(make_register("PENDING", ADDR_PENDING, 32'h0, 32'h0));
     for (int slice = 0; slice < 4; slice++) begin
-      registers.push_back(make_register(ADDR_FRAME_COUNT + 16'(4 * slice), 32'h0, 32'h0));
-      registers.push_back(make_register(ADDR_STALL_COUNT + 16'(4 * slice), 32'h0, 32'h0));
+      registers.push_back(make_register($sformatf("FRAME_COUNT[%0d]", slice), ADDR_FRAME_COUNT + 16'(4 * slice),
+                                        32'h0, 32'h0));
+      registers.push_back(make_register($sformatf("STALL_COUNT[%0d]", slice), ADDR_STALL_COUNT + 16'(4 * slice),
+                                        32'h0, 32'h0));
     end
     for (int n = 0; n < 32; n++) begin
-      registers.push_back(make_register(ADDR_GAIN + 16'(4 * n), 32'h0, 32'h0000_000F));
+      registers.push_back(make_register($sformatf("GAIN[%0d]", n), ADDR_GAIN + 16'(4 * n), 32'h0, 32'h0000_000F));
     end
   endfunction
 
@@ -462,6 +471,34 @@ module cse_harness (
     foreach (registers[r]) begin
       if (registers[r].mask != 32'h0) begin
         expect_register(registers[r].addr, registers[r].value, text);
+      end
+    end
+  endtask
+
+  // UNLISTED BITS
+  // Each read-write register is written with all ones and then with ones in
+  // its unlisted bits alone, and must read back its fields only. CTRL keeps
+  // START at 0 and takes RUN only with SLICE_EN clear, so no census starts.
+  task automatic check_register_fields();
+    build_register_table();
+    foreach (registers[r]) begin
+      logic [31:0] writes[$];
+      logic [31:0] reads[$];
+
+      if (registers[r].mask == 32'h0) begin
+        continue;
+      end
+      if (registers[r].addr == ADDR_CTRL) begin
+        writes = {32'hFFFF_FF0D, 32'hFFFF_FFFC, 32'hFFFF_FF0C};
+        reads = {32'h0000_0001, 32'h0000_00F0, 32'h0000_0000};
+      end else begin
+        writes = {32'hFFFF_FFFF, ~registers[r].mask};
+        reads = {registers[r].mask, 32'h0};
+      end
+      foreach (writes[n]) begin
+        write_register(registers[r].addr, writes[n]);
+        expect_register(registers[r].addr, reads[n],
+                        $sformatf("%s after a write of %08h", registers[r].name, writes[n]));
       end
     end
   endtask
@@ -519,6 +556,9 @@ module cse_harness (
 
     power_up();
     check_reset_values("after power-up");
+
+    // fields of every writable register, unlisted bits included
+    check_register_fields();
 
     // read-back of every writable field
     write_random_registers();
