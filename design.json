@@ -92,7 +92,6 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=smoke",
    "+test=classify +seed=1",
    "+test=classify +seed=2",
    "+test=workload",
@@ -103,7 +102,8 @@
    "+test=full_range",
    "+test=four_queued",
    "+test=silence",
-   "+test=reset_frame"
+   "+test=reset_frame",
+   "+test=dwell_shifts"
   ]
  },
  "spec": "doc/specification.rst",

@@ -504,6 +504,8 @@ module cse_harness (
   endtask
 
   // CENSUS CONTROL
+  // The runs configure the dwells only while no census runs, so every dwell
+  // of the next census takes these shifts.
   task automatic configure_dwells(input int frames, input int cycles, input int silence,
                                   input int offset, input logic [31:0] shifts);
     write_register(ADDR_DWELL_FRAMES, 32'(frames));
@@ -511,6 +513,7 @@ module cse_harness (
     write_register(ADDR_SILENCE, 32'(silence));
     write_register(ADDR_LANE_OFFSET, 32'(offset));
     write_register(ADDR_ACC_SHIFT, shifts);
+    set_census_shifts(shifts);
   endtask
 
   task automatic start_census(input logic [3:0] slices);
@@ -688,7 +691,8 @@ module cse_harness (
   logic [31:0] thresholds [8];
   int          census_count [4];               // censuses completed per slice since reset
   int          dwell_frames;
-  logic [31:0] acc_shifts;
+  logic [31:0] acc_shifts;                     // ACC_SHIFT as last written
+  logic [31:0] census_shifts [4];              // ACC_SHIFT fields that each dwell of the slice's census took
   int          expected_frames [4][8][3];
   logic        expected_short [4][3];
   logic [2:0]  model_class [32];               // class of carrier n by the model
@@ -705,20 +709,35 @@ module cse_harness (
       thresholds[k] = THRESH_DEFAULT[k];
     end
     acc_shifts = ACC_SHIFT_RESET;
+    for (int slice = 0; slice < 4; slice++) begin
+      census_shifts[slice] = ACC_SHIFT_RESET;
+    end
   endfunction
 
   function automatic logic carrier_present(input int slice, input int carrier);
     return carrier_play[slice][carrier] != PLAY_OFF;
   endfunction
 
-  function automatic int shift_of(input int mode);
-    return int'((acc_shifts >> (8 * mode)) & 32'h1F);
+  function automatic void set_census_shifts(input logic [31:0] shifts);
+    acc_shifts = shifts & 32'h001F_1F1F;
+    for (int slice = 0; slice < 4; slice++) begin
+      census_shifts[slice] = acc_shifts;
+    end
+  endfunction
+
+  function automatic int shift_of(input int slice, input int mode);
+    return int'((census_shifts[slice] >> (8 * mode)) & 32'h1F);
+  endfunction
+
+  // The classifier's shifts in the register's layout: those of the dwells.
+  function automatic logic [20:0] classifier_shifts(input int slice);
+    return census_shifts[slice][20:0] & 21'h1F_1F1F;
   endfunction
 
   // Peak words of one carrier after a given number of frames of its burst.
   function automatic void dwell_expectation(input int slice, input int carrier, input int mode, input int frames,
                                             input logic ended, output carrier_words_t words);
-    scoreboard.dwell_words(slice, carrier, mode, frames, shift_of(mode), ended, words);
+    scoreboard.dwell_words(slice, carrier, mode, frames, shift_of(slice, mode), ended, words);
   endfunction
 
   task automatic read_tables(input int slice);
@@ -803,7 +822,8 @@ module cse_harness (
       // symbol-rate line: the model's |x|^2 index 0 [31:24] held to the rule
       // on lines 1 and 2 (line 2 where its bin is above line 1's and
       // 2 R2 >= R1), formed here from the same sums
-      rule_bin = scoreboard.rate_line_bin(slice, carrier, 0, expected_frames[slice][carrier][0], shift_of(0));
+      rule_bin = scoreboard.rate_line_bin(slice, carrier, 0, expected_frames[slice][carrier][0],
+                                           shift_of(slice, 0));
       check(expected[0][31:24] == 8'(rule_bin),
             $sformatf("%s: carrier %0d model result word 0 bin %0d, the rule gives bin %0d (lines at %0d and %0d)",
                       text, n, expected[0][31:24], rule_bin, scoreboard.rate_line_one, scoreboard.rate_line_two));
@@ -855,8 +875,7 @@ module cse_harness (
       end
 
       // word 7: the model's class of the model's words
-      classify(expected, {acc_shifts[20:16], 3'b0, acc_shifts[12:8], 3'b0, acc_shifts[4:0]}, thresholds,
-               class_code, rate_bin);
+      classify(expected, classifier_shifts(slice), thresholds, class_code, rate_bin);
       check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
             $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                       result_word7(class_code, rate_bin)));
@@ -1781,8 +1800,7 @@ module cse_harness (
             $sformatf("%s: carrier %0d result word 0 is %08h, model %08h", text, n, result_table[8 * n], expected[0]));
       check(result_table[8 * n + 6] == expected[6],
             $sformatf("%s: carrier %0d result word 6 is %08h, model %08h", text, n, result_table[8 * n + 6], expected[6]));
-      classify(expected, {acc_shifts[20:16], 3'b0, acc_shifts[12:8], 3'b0, acc_shifts[4:0]}, thresholds,
-               class_code, rate_bin);
+      classify(expected, classifier_shifts(slice), thresholds, class_code, rate_bin);
       check(result_table[8 * n + 7] == result_word7(class_code, rate_bin),
             $sformatf("%s: carrier %0d result word 7 is %08h, model %08h", text, n, result_table[8 * n + 7],
                       result_word7(class_code, rate_bin)));
@@ -1854,6 +1872,182 @@ module cse_harness (
         check_census_records(slice, $sformatf("last carrier census %0d slice %0d", census, slice));
       end
     end
+  endtask
+
+  // SHIFTS OF THE DWELLS
+  // An ACC_SHIFT write in a census reaches only the dwells configured after
+  // it, and the classifier takes back the shifts that the dwells used. One
+  // slice runs two censuses of one frame a dwell. In the first the write
+  // follows a carrier's x^4 words in the result table, which the sequencer
+  // writes only after it has configured that dwell, and comes before the
+  // last such words of the slice, so before the classifier starts. In the
+  // second it follows carrier 0's |x|^2 words in the peak list and comes
+  // before carrier 7's, so before the x^2 dwell is configured. The |x|^2
+  // dwell then keeps the shift it had, and the x^2 and x^4 dwells take the
+  // new ones.
+  localparam logic [31:0] SHIFT_AFTER_QUAD = 32'h000B_1006;
+  localparam logic [31:0] SHIFT_IN_ENVELOPE = 32'h000A_0802;
+  localparam int CLEAR_CYCLES = 300;           // past the clearing of the tables after the reset
+
+  // Restarts the slice's bursts together, so that their gaps coincide. With
+  // gaps apart, six captures for eight carriers can each be given in mid
+  // burst, released in the gap and given again in mid burst, and a dwell can
+  // then go on without a frame.
+  task automatic align_bursts(input int slice, input int start);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      case (slice)
+        0: u_stream0.play_burst(carrier, burst_gap, start);
+        1: u_stream1.play_burst(carrier, burst_gap, start);
+        2: u_stream2.play_burst(carrier, burst_gap, start);
+        default: u_stream3.play_burst(carrier, burst_gap, start);
+      endcase
+    end
+  endtask
+
+  // Polls a word of the result table or the peak list until it is no longer old.
+  task automatic wait_word_change(input logic [15:0] addr, input logic [31:0] old, input longint cycle_limit,
+                                  input string text);
+    logic [31:0] value;
+    longint first = clk_cycle;
+
+    forever begin
+      read_register(addr, value);
+      if (value != old) begin
+        break;
+      end
+      if (clk_cycle - first > cycle_limit) begin
+        check(1'b0, $sformatf("%s: 0x%04h still %08h after %0d cycles", text, addr, value, clk_cycle - first));
+        break;
+      end
+    end
+  endtask
+
+  // Result words of a carrier by the model, every dwell of dwell_frames frames.
+  function automatic result_words_t model_result_words(input int slice, input int carrier);
+    carrier_words_t dwell_words [3];
+
+    for (int mode = 0; mode < 3; mode++) begin
+      dwell_expectation(slice, carrier, mode, dwell_frames, 1'b0, dwell_words[mode]);
+    end
+    return result_words(dwell_words[0], dwell_words[1], dwell_words[2], scoreboard.gain[slice][carrier]);
+  endfunction
+
+  // Result word 4 or 5 of the carrier that the x^4 dwell leaves nonzero, -1 for neither.
+  function automatic int quad_word(input int slice, input int carrier);
+    result_words_t expected = model_result_words(slice, carrier);
+
+    if (expected[4] != 32'h0) begin
+      return 4;
+    end
+    return (expected[5] != 32'h0) ? 5 : -1;
+  endfunction
+
+  // Carriers of the slice to which the model gives another class under the
+  // given classifier shifts, with the dwells' words unchanged.
+  function automatic int class_changes(input int slice, input logic [20:0] shifts);
+    int changes = 0;
+
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      logic [2:0] class_code;
+      logic [7:0] rate_bin;
+
+      classify(model_result_words(slice, carrier), shifts & 21'h1F_1F1F, thresholds, class_code, rate_bin);
+      if (class_code != model_class[8 * slice + carrier]) begin
+        changes++;
+      end
+    end
+    return changes;
+  endfunction
+
+  task automatic run_dwell_shifts();
+    int slice = seed % 4;
+    logic [3:0] slices = 4'(1 << slice);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    logic [31:0] first_old;
+    logic [31:0] last_old;
+    carrier_words_t words;
+    int first_carrier = -1;
+    int last_carrier = -1;
+    int first_index;
+    int last_index;
+    int changes;
+
+    clear_expectations();
+    power_up();
+    burst_gap = BURST_GAP;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      load_carrier(slice, carrier, census_carrier(slice, carrier, seed), PLAY_BURST, -1);
+    end
+    align_bursts(slice, random.below(BINS));
+    dwell_frames = 1;
+    configure_dwells(dwell_frames, 32'h0100_0000, BURST_SILENCE, 550, ACC_SHIFT_RESET);
+
+    // FIRST CENSUS, WRITE AFTER THE X^4 DWELL IS CONFIGURED
+    // The table is clear after the reset, so the first nonzero x^4 word of
+    // a carrier is this census's.
+    expect_estimate(slice);
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      if (quad_word(slice, carrier) >= 0) begin
+        if (first_carrier < 0) begin
+          first_carrier = carrier;
+        end
+        last_carrier = carrier;
+      end
+    end
+    check(first_carrier >= 0 && last_carrier > first_carrier,
+          $sformatf("stimulus: x^4 words at carriers %0d to %0d of slice %0d, two needed", first_carrier,
+                    last_carrier, slice));
+    first_index = quad_word(slice, first_carrier);
+    last_index = quad_word(slice, last_carrier);
+    start_census(slices);
+    wait_clk(CLEAR_CYCLES);
+    wait_word_change(ADDR_RESULT + 16'(4 * (64 * slice + 8 * first_carrier + first_index)), 32'h0, 400000,
+                     $sformatf("x^4 words of carrier %0d", 8 * slice + first_carrier));
+    write_register(ADDR_ACC_SHIFT, SHIFT_AFTER_QUAD);
+    acc_shifts = SHIFT_AFTER_QUAD;
+    read_register(ADDR_RESULT + 16'(4 * (64 * slice + 8 * last_carrier + last_index)), value);
+    check(value == 32'h0, $sformatf("bench timing: ACC_SHIFT written after the x^4 words of carrier %0d",
+                                    8 * slice + last_carrier));
+    wait_censuses(1, 400000, status);
+    expect_register(ADDR_ACC_SHIFT, SHIFT_AFTER_QUAD, "ACC_SHIFT written in the census");
+    expect_estimate(slice);
+    census_count[slice]++;
+    check_census_tables(slice, 1'b1, "ACC_SHIFT written once the x^4 dwell is configured");
+    check_census_records(slice, "ACC_SHIFT written once the x^4 dwell is configured");
+    changes = class_changes(slice, acc_shifts[20:0]);
+    $display("slice %0d: dwells at shifts %08h, %08h written once the x^4 dwell is configured; %0d classes differ under the written value",
+             slice, census_shifts[slice], acc_shifts, changes);
+    check(changes > 0, "stimulus: the written ACC_SHIFT would change no class");
+
+    // SECOND CENSUS, WRITE IN THE |X|^2 DWELL
+    earlier = acc_shifts;
+    first_old = peak_list[64 * slice];
+    last_old = peak_list[64 * slice + 56];
+    census_shifts[slice] = (SHIFT_IN_ENVELOPE & 32'h001F_1F00) | (earlier & 32'h0000_001F);
+    dwell_expectation(slice, 0, 0, dwell_frames, 1'b0, words);
+    check(words[0] != first_old, "stimulus: carrier 0's |x|^2 word 0 equals its x^4 word 0");
+    dwell_expectation(slice, 7, 0, dwell_frames, 1'b0, words);
+    check(words[0] != last_old, "stimulus: carrier 7's |x|^2 word 0 equals its x^4 word 0");
+    start_census(slices);
+    wait_word_change(ADDR_PEAKS + 16'(4 * 64 * slice), first_old, 400000,
+                     $sformatf("|x|^2 words of carrier %0d", 8 * slice));
+    write_register(ADDR_ACC_SHIFT, SHIFT_IN_ENVELOPE);
+    acc_shifts = SHIFT_IN_ENVELOPE;
+    read_register(ADDR_PEAKS + 16'(4 * (64 * slice + 56)), value);
+    check(value == last_old, $sformatf("bench timing: ACC_SHIFT written after the |x|^2 words of carrier %0d",
+                                       8 * slice + 7));
+    wait_censuses(2, 400000, status);
+    expect_estimate(slice);
+    census_count[slice]++;
+    check_census_tables(slice, 1'b1, "ACC_SHIFT written in the |x|^2 dwell");
+    check_census_records(slice, "ACC_SHIFT written in the |x|^2 dwell");
+    changes = class_changes(slice, acc_shifts[20:0]);
+    $display("slice %0d: dwells at shifts %08h, %08h written in the |x|^2 dwell; %0d classes differ under the written value, %0d under the census's first",
+             slice, census_shifts[slice], acc_shifts, changes, class_changes(slice, earlier[20:0]));
+    check(changes > 0 && class_changes(slice, earlier[20:0]) > 0,
+          "stimulus: the written ACC_SHIFT or the census's first changes no class");
   endtask
 
   // SILENT CARRIERS
