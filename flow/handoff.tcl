@@ -1,6 +1,87 @@
-# VIEW names the session's work: a corner's Liberty and SPEF (slow, typ, fast),
-# a mode's SDC (func, shift), or the netlists and the abstract (physical).
+# VIEW names the session's work: a corner's SPEF (parasitics) or Liberty (slow,
+# typ, fast), a mode's SDC (func, shift), or the netlists and the abstract
+# (physical).
 set view $::env(VIEW)
+
+# CORNER PARASITICS
+# Extracted as sign-off extracts them: the routed DEF on the kit's LEF, the
+# technology LEF's via resistance and the nominal IHP rules, by sign-off's own
+# extractor, since the layout program's gave the final slice 1.5% more
+# capacitance and 36 ps less setup slack at slow. Sign-off then scales the
+# capacitance by 1.12 at slow and 0.88 at fast through the unit of its SPEF.
+# Here the values carry the scale under a unit of 1 pF, so that no reader has to
+# honour a scaled unit.
+if {$view eq "parasitics"} {
+    set level $::env(LEVEL)
+    set flow_dir [file normalize [file dirname [info script]]]
+    set out_dir [file normalize $::env(FLOW_OUT)]
+    set partition_dir [file normalize $::env(PARTITION_OUT)]
+    source $flow_dir/config/common.tcl
+    set_thread_count $::env(THREADS)
+    set corner $::env(CORNERS)
+
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $sram_lefs {
+        read_lef $lef
+    }
+    if {$level ne $partition} {
+        read_lef $partition_dir/$partition.lef
+    }
+    read_def [file rootname $::env(INPUT)].def
+
+    # Via resistance of every cut layer from the technology LEF
+    set layer_name ""
+    set cut 0
+    set file [open $tech_lef]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer_name $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
+            puts "HANDOFF via $layer_name $ohms ohm"
+        }
+    }
+    close $file
+
+    set signoff_rules $platform/IHP_rcx_patterns.rules
+    if {![file exists $signoff_rules]} {
+        set signoff_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    }
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $signoff_rules
+    set nominal $out_dir/$level.$corner.nominal.spef
+    write_spef $nominal
+
+    set scale $signoff_cap_scale($corner)
+    set input [open $nominal]
+    set output [open $out_dir/$level.$corner.spef w]
+    fconfigure $input -buffersize 1048576
+    fconfigure $output -buffersize 1048576
+    set in_caps 0
+    while {[gets $input line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set in_caps [string equal $line *CAP]
+            if {![string match {\*D_NET *} $line]} {
+                puts $output $line
+                continue
+            }
+        } elseif {!$in_caps || $line eq ""} {
+            puts $output $line
+            continue
+        }
+        set last [string last " " $line]
+        puts $output "[string range $line 0 $last][format %.6g [expr {[string range $line $last+1 end] * $scale}]]"
+    }
+    close $input
+    close $output
+    file delete $nominal
+    puts [format "HANDOFF %s rules %s capacitance scale %.2f" $corner $signoff_rules $scale]
+    exit
+}
 
 # MODE CONSTRAINTS
 # Read as sign-off reads them, on extracted wires with the scan controls held by
@@ -43,12 +124,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 # CORNER VIEWS
 # The session holds its own corner alone, so the timing model keeps that corner's
-# clock-to-output. The kit's extraction rules hold one model, so the three SPEF
-# files carry the same wires and the corners differ in their cells' Liberty.
+# clock-to-output, and it is timed on the corner's own SPEF.
 if {$view in {slow typ fast}} {
-    define_process_corner -ext_model_index 0 $view
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $out_dir/$level.$view.spef
     read_spef $out_dir/$level.$view.spef
     write_timing_model -corner $view $out_dir/$level.$view.lib
     exit

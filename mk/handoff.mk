@@ -3,7 +3,7 @@ HANDOFF ?= build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 
-.PHONY: handoff
+.PHONY: handoff handoff-readback
 
 # HAND-OFF VIEWS
 # Each level's views for integration, from the final databases in HANDOFF_BUILD:
@@ -36,27 +36,34 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS)
 # A level's views are redone only when the content of its database, the scripts or
 # the constraints changed. The top is timed through the slice's own hand-off views.
 HANDOFF_INPUTS_$(PARTITION) :=
-HANDOFF_INPUTS_$(TOP) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(PARTITION)/$(PARTITION).$(corner).lib)
+HANDOFF_INPUTS_$(TOP) := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(PARTITION)/$(PARTITION).$(corner).lib) \
+	$(HANDOFF)/$(PARTITION)/$(PARTITION).lef
 
 define handoff_inputs
-$(HANDOFF)/$(1)/inputs.stamp: $(HANDOFF_BUILD)/$(1)/final.odb flow/handoff.tcl flow/load.tcl flow/config/common.tcl \
+$(HANDOFF)/$(1)/inputs.stamp: $(HANDOFF_BUILD)/$(1)/final.odb $(HANDOFF_BUILD)/$(1)/final.def \
+		flow/handoff.tcl flow/load.tcl flow/config/common.tcl \
 		flow/sdc/$(1)_func.sdc flow/sdc/$(1)_shift.sdc tools/tools.mk $(HANDOFF_INPUTS_$(1)) FORCE
 	$$(stamp)
 endef
 
 # SESSIONS
-# One layout session for each corner, for each mode and for the netlists.
+# One session for each corner's parasitics, each corner's Liberty, each mode and
+# the netlists. The parasitics come from sign-off's extractor (flow/handoff.tcl
+# says why), the rest from the layout program.
 define handoff_session
 	@mkdir -p $(HANDOFF)/$(1)/logs
 	cd $(CURDIR) && LEVEL=$(1) FLOW_OUT=$(HANDOFF)/$(1) PARTITION_OUT=$(HANDOFF)/$(PARTITION) THREADS=$(THREADS) \
 		INPUT=$(HANDOFF_BUILD)/$(1)/final.odb VIEW=$(2) CORNERS="$(3)" \
-		/usr/bin/time -f "$(2) %e s %M KB" -a -o $(HANDOFF)/$(1)/logs/times.txt \
-		$(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/$(2).log 2>&1 \
-		|| { tail -20 $(HANDOFF)/$(1)/logs/$(2).log; exit 1; }
+		/usr/bin/time -f "$(or $(4),$(2)) %e s %M KB" -a -o $(HANDOFF)/$(1)/logs/times.txt \
+		$(or $(5),$(PNR_RUN)) flow/handoff.tcl > $(HANDOFF)/$(1)/logs/$(or $(4),$(2)).log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(1)/logs/$(or $(4),$(2)).log; exit 1; }
 endef
 
 define handoff_corner
-$(HANDOFF)/$(1)/$(1).$(2).lib $(HANDOFF)/$(1)/$(1).$(2).spef &: $(HANDOFF)/$(1)/inputs.stamp
+$(HANDOFF)/$(1)/$(1).$(2).spef: $(HANDOFF)/$(1)/inputs.stamp
+	$$(call handoff_session,$(1),parasitics,$(2),$(2)_parasitics,$(CHECK_RUN))
+
+$(HANDOFF)/$(1)/$(1).$(2).lib: $(HANDOFF)/$(1)/$(1).$(2).spef
 	$$(call handoff_session,$(1),$(2),$(2))
 endef
 
@@ -87,3 +94,35 @@ $(HANDOFF)/$(PARTITION)/$(PARTITION).lef: $(HANDOFF_SLICE_LEF)
 	cp $< $@
 
 $(foreach level,$(LEVELS),$(eval $(HANDOFF)/$(level)/$(level).gds: $(HANDOFF_BUILD)/$(level)/final.gds ; @mkdir -p $$(dir $$@) && cp $$< $$@))
+
+# READ-BACK AGAINST SIGN-OFF
+# Each level's hand-off netlist, func SDC and SPEF, with the slice's hand-off
+# Liberty at the top, timed one corner a session as the chip would time them,
+# beside a sign-off run of the same layout (its folder in HANDOFF_SIGNOFF_LEVEL).
+# A worst slack that reads more than READBACK_TOLERANCE (ns) better than sign-off's,
+# or wire capacitance 0.1% away from sign-off's extraction, fails, and so does a
+# session that gives no figure.
+READBACK_CORNERS := slow fast
+READBACK_TOLERANCE := 0.010
+HANDOFF_SIGNOFF_$(PARTITION) ?= build/signoff/$(PARTITION)
+HANDOFF_SIGNOFF_$(TOP) ?= build/signoff/$(TOP)
+READBACK_LOGS := $(foreach level,$(LEVELS),$(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/readback/$(level).$(corner).log))
+
+define handoff_readback
+$(HANDOFF)/readback/$(1).$(2).log: $(call handoff_views,$(1)) $(HANDOFF_INPUTS_$(1)) scripts/handoff_readback.tcl FORCE
+	@mkdir -p $$(dir $$@)
+	-@cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) \
+		LAYOUT_SHA256=$$$$(sha256sum $(HANDOFF_BUILD)/$(1)/final.def | cut -d ' ' -f 1) \
+		SIGNOFF_DIR=$(HANDOFF_SIGNOFF_$(1)) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+		/usr/bin/time -f "$(1) $(2) %e s %M KB" -a -o $(HANDOFF)/readback/times.txt \
+		sta -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl > $$@ 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(READBACK_CORNERS),$(eval $(call handoff_readback,$(level),$(corner)))))
+
+handoff-readback: $(READBACK_LOGS)
+	@failed=0; for log in $(READBACK_LOGS); do \
+		grep '^READBACK ' $$log || tail -5 $$log; \
+		[ $$(grep -c '^READBACK PASS ' $$log) -eq 3 ] && [ $$(grep -c '^READBACK ' $$log) -eq 3 ] || failed=1; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "handoff-readback: PASS"; else echo "handoff-readback: FAIL"; exit 1; fi
