@@ -138,8 +138,15 @@ Runs
    * - Run
      - What it checks
      - Design review
-   * - ``test=smoke``
-     - power-up from both resets and the ID register
+   * - ``test=dwell_shifts,seed=1``
+     - one slice, eight burst carriers, DWELL_FRAMES 1: ACC_SHIFT written
+       once a carrier's x^4 words are in the result table and before the
+       classifier runs, then in a second census once carrier 0's \|x\|^2
+       words are in the peak list and before the x^2 dwell is configured;
+       result words 0 to 7, the peak list and every record against the model
+       on the shifts each dwell was configured with, and a failure when
+       neither the live register nor the census's first value would change a
+       class
      -
    * - ``test=classify,seed=1``, ``seed=2``
      - 32 carriers of every class (2-, 4- and 8-ASK, BFSK, BPSK, QPSK, 8PSK,
@@ -175,6 +182,8 @@ Runs
      - minor: record torn under back-pressure
    * - ``test=ahb_errors,seed=1``
      - reset values of every register; read-back of every writable field;
+       each read-write register written with all ones and then with ones in
+       its unlisted bits alone reads back its listed fields only;
        writes to read-only registers ignored with OKAY; unmapped addresses,
        sizes other than a word and unaligned words refused with ERROR and no
        effect; unselected, BUSY and IDLE transfers without effect;
@@ -215,6 +224,9 @@ Runs
        samples of its burst, in the middle of a census; the next census
        matches the model
      - 9, R2.2
+
+The slice's bench runs the same list with ``test=smoke`` (power-up from both
+resets and the ID register) in place of ``test=dwell_shifts``.
 
 The ``full_range`` run checks the accumulator's sums over their whole
 width. A carrier that delivers fewer than 256 samples in its estimate turn
