@@ -65,11 +65,12 @@ set balance_overshoot_tolerance 0.005
 set balance_stronger_cells {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 
 # REPAIR
-# Hold is repaired to a small margin behind the tree. The memories' input hold
-# grows with their clock slew and extraction moves it, which the routed repair
-# mends on sign-off's extraction. With 0.1 ns here and 0.05 ns after routing, the
-# slice took 894 hold buffers.
-set hold_margin 0.02
+# Hold is repaired to no margin behind the tree. The memories' input hold grows
+# with their clock slew and extraction moves it, which the routed repair mends
+# with its own floor on sign-off's extraction. On the updated kit, without delay
+# cells, a margin of 0.02 ns here and at global routing took 2,085 hold buffers
+# in the slice and none took 1,248, with the same floor after routing.
+set hold_margin 0.0
 
 # Setup is repaired behind the tree with some margin, since the slice's worst
 # path read 0.27 ns worse on extracted wires than at global routing; the routed

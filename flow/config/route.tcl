@@ -11,7 +11,7 @@ set row_adjustment(uvira_cse,Metal3) 0.3
 set wire_only_adjustment 0.15
 
 # REPAIR ON GLOBAL ROUTES
-set route_hold_margin 0.02
+set route_hold_margin 0.0
 
 # REPAIR ON EXTRACTED WIRES
 # Each corner is timed as sign-off extracts it, so the repair aims at small
