@@ -68,13 +68,19 @@ Test
 Hand-off views
 --------------
 
+Both levels are laid out in one run on the updated kit: its cell Liberty, which
+marks the banned cells ``dont_use``, its cell and technology LEF, layer RC and
+extraction rules, with 10% more capacitance per unit length on Metal1 to Metal5
+and 6% more on the top metals. The chip must time the views with the updated
+kit's cell Liberty.
+
 ``make handoff`` writes the views of both levels under
 ``build/handoff/LEVEL/`` from the final layout of each level. The layouts are
-read from ``build/flow`` unless ``HANDOFF_BUILD`` names another folder, such as
-that of an ECO. A view is written again only when the content of its layout,
-the scripts or the constraints has changed. ``build/handoff/MANIFEST.txt``
-lists each view with its size and SHA-256 and the commit at which it was built,
-and the target fails if a view is missing or empty.
+read from ``build/flow`` unless ``HANDOFF_BUILD`` names another folder. A view
+is written again only when the content of its layout, the scripts or the
+constraints has changed. ``build/handoff/MANIFEST.txt`` lists each view with
+its size and SHA-256 and the commit at which it was built, and the target fails
+if a view is missing or empty.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +99,8 @@ and the target fails if a view is missing or empty.
      - The block as one timing cell at each corner.
    * - SPEF
      - ``LEVEL.slow.spef``, ``.typ.spef``, ``.fast.spef``
-     - Extracted wires, for timing with the netlist.
+     - Extracted wires of each corner as sign-off times them, for timing with
+       the netlist.
    * - Netlist
      - ``LEVEL.v``
      - Simulation, without physical cells or supplies.
@@ -113,19 +120,31 @@ Timing views
   (``read_liberty -corner``).
 - Each corner is written in a session of its own. With several corners loaded,
   the fast view takes the slow corner's clock-to-output and hides hold misses
-  at the next level. At the top's ``rec_valid`` the clock-to-output is 4.59 ns
-  at slow, 2.90 ns at typical and 1.93 ns at fast.
+  at the next level. At the top's ``rec_valid``, from an ideal clock edge into
+  20 fF, the clock-to-output is 1.14 ns at slow, 0.65 ns at typical and
+  0.37 ns at fast.
 - The views are written without the port drivers of the block's constraints,
   which the timing model would otherwise count into every arc. The scan
   controls are left free, so the arcs cover both modes.
 - The top's views are timed through the slice's own hand-off views.
-- The kit's extraction rules hold one model, so the three SPEF files carry the
-  same wires. The corners differ only in their cells' Liberty.
+- Each SPEF holds the parasitics that sign-off times its corner with, and each
+  corner's Liberty is written from that corner's SPEF. Sign-off extracts the
+  routed DEF once, with the kit's nominal rules (the kit update's copy of
+  ``IHP_rcx_patterns.rules``) and the via resistance of the technology LEF. It
+  times the slow corner (maximum RC) on 1.12 times that capacitance and the
+  fast corner (minimum RC) on 0.88 times. The typical corner is nominal, and
+  resistance is the same at every corner.
+- The hand-off runs sign-off's own extractor on the same DEF, LEF and rules, so
+  the typical SPEF equals sign-off's but for its date. Sign-off applies its
+  factor through the capacitance unit (``*C_UNIT 1.12 PF``). Our files carry
+  the scaled values under ``*C_UNIT 1 PF`` instead, so that a timer which
+  ignores the factor of the unit still reads the right capacitance.
+- The layout program's own extraction, which the flow times with, is not used
+  for the views. On the final slice it gives 1.6% more wire capacitance than
+  sign-off's extractor, and its SPEF reads back 86 ps less setup slack at slow
+  and 8 ps more hold slack at fast than sign-off gives.
 - For flat timing the chip reads the top's netlist and SPEF, and the slice's
   netlist and SPEF once for each of the four instances (``read_spef -path``).
-- The SPEF comes from the layout program's extraction. It gives the slice
-  0.18 ns more setup slack at the slow corner than the sign-off extraction
-  does (table below). Sign-off's figures bind.
 
 Constraints
 ~~~~~~~~~~~
@@ -146,10 +165,12 @@ Netlists
 ~~~~~~~~
 
 - ``LEVEL.v`` leaves out the fill cells (``sg13g2_fill_1``, ``_2``, ``_4`` and
-  ``_8``) at both levels and the 754 antenna diodes (``sg13g2_antennanp``) of
-  the top. These cells have no function. The design has no tap, end cap or
-  decap cells. The top's netlist instantiates ``cse_slice`` four times, so the
-  slice's netlist must be simulated with it.
+  ``_8``) at both levels and the 752 antenna diodes (``sg13g2_antennanp``) of
+  the top. These cells have no function. The top's SPEF still names the
+  diodes' pins, so a timer that reads ``uvira_cse.v`` warns of them and leaves
+  out their pin capacitance. The design has no tap, end cap or decap cells.
+  The top's netlist instantiates ``cse_slice`` four times, so the slice's
+  netlist must be simulated with it.
 - ``LEVEL.physical.v`` keeps every cell and adds the supply connections, for
   LVS against the GDS.
 
@@ -171,18 +192,11 @@ Layout views
 Hand-off runs
 ~~~~~~~~~~~~~
 
-The first hand-off, after the first sign-off, was built at commit ``0650f31``
-from the final layouts of commit ``e1fbc5f``, the layouts that sign-off passed
-at commit ``c84daed``. It took 37 s with three sessions at a time.
-The hand-offs of release 1.0, both the first layouts' and the ECO'd ones,
-were built together by ``make handoff eco-handoff THREADS=4`` in a clean
-clone at commit ``1653784``, after that clone's ``make signoff`` run, in
-67.5 s: 569 MB under build/handoff and 584 MB under build/handoff_eco.
-
-An earlier run, at commit ``eb95df8`` from the final layouts of commit
-``90ba97d``, gave the figures below. The run took 29.5 s with three sessions at a time, each on one
-thread. A corner's session took 8 to 9.5 s, a mode's 3.6 to 4.5 s and the
-netlists 1.1 to 1.4 s.
+The hand-off of commit ``0304aa3`` was built from copies of the final layouts
+of the same commit by ``make -j3 handoff THREADS=1``, three sessions at a time,
+each on one thread. It took 77 s. A corner's parasitics took 22 to 30 s, a corner's
+Liberty 4.7 to 8.3 s, a mode's SDC 4.4 to 5.7 s and the netlists 1.3 to
+1.5 s. All views together take 464 MB.
 
 .. list-table::
    :header-rows: 1
@@ -191,30 +205,43 @@ netlists 1.1 to 1.4 s.
      - ``cse_slice``
      - ``uvira_cse``
    * - GDS
-     - 52.1
-     - 100.5
+     - 51.4
+     - 102.1
    * - LEF
      - 0.06
      - 0.19
    * - Liberty, each corner
-     - 0.57
-     - 1.05 to 1.06
+     - 0.56 to 0.58
+     - 1.06 to 1.09
    * - SPEF, each corner
-     - 68.3
-     - 58.9
+     - 46.5
+     - 44.8
    * - Netlist, simulation
      - 5.6
-     - 4.7
+     - 4.8
    * - Netlist, LVS
-     - 8.6
-     - 10.2
+     - 8.3
+     - 10.6
    * - SDC, each mode
-     - 0.07
+     - 0.08
      - 0.91
 
-All views together take 545 MB. We read each level's hand-off views back, one
-corner a session, with the hand-off SDC and SPEF, and compared the worst slack
-of the ``func`` mode with the sign-off runs on the same layouts.
+``make handoff-readback`` reads each level's views back as the chip would
+time them, one corner a session: the hand-off netlist, ``func`` SDC and SPEF
+of the corner with the kit's cell and memory Liberty and, at the top, the
+slice's hand-off Liberty. An ``sg13g2_buf_2`` drives every input in place of
+the chip's drivers, as in sign-off. The worst setup and hold slack and the
+total wire capacitance are compared with a sign-off run of the same layout
+(``build/signoff/LEVEL``, or the folder that ``HANDOFF_SIGNOFF_LEVEL``
+names). The target fails where a slack reads more than 10 ps better than
+sign-off's, where the capacitance differs by more than 0.1%, where the
+sign-off run read another DEF, or where a session gives no figure.
+
+We compared this hand-off with ``signoff run signoff/LEVEL.toml --only slack``
+on the same layouts. Every slack agrees within 1 ps, and the wire capacitance
+of each SPEF equals that of sign-off's extraction (527.52 pF at slow and
+414.48 pF at fast in the slice, 612.25 pF and 481.05 pF at the top). The
+read-back took 44 s with three sessions at a time.
 
 .. list-table::
    :header-rows: 1
@@ -225,53 +252,22 @@ of the ``func`` mode with the sign-off runs on the same layouts.
      - Hold (ns), hand-off
      - Hold (ns), sign-off
    * - ``cse_slice`` slow
-     - +0.314
-     - +0.138
-     - +0.254
-     - +0.263
+     - +0.280
+     - +0.280
+     - +0.193
+     - +0.193
    * - ``cse_slice`` fast
-     - +2.220
-     - +2.171
-     - +0.057
-     - +0.048
+     - +2.214
+     - +2.213
+     - +0.019
+     - +0.019
    * - ``uvira_cse`` slow
-     - +0.551
-     - +0.408
-     - +0.182
-     - +0.253
+     - +0.190
+     - +0.190
+     - +0.280
+     - +0.280
    * - ``uvira_cse`` fast
-     - +2.501
-     - +2.498
-     - +0.061
-     - +0.072
-
-The sign-off extraction of the slice, read with the hand-off SDC at the slow
-corner, gives +0.137 ns of setup slack, so the slice's setup difference comes
-from the extraction. The top's differences were not traced. The top's SDC
-also carries the reset bounds to the clear pins, which came after its sign-off
-run.
-
-After the kit-update ECO
-------------------------
-
-``make eco-handoff`` writes the same views of the ECO'd layouts under
-``build/handoff_eco/LEVEL/``, on the updated kit: its Liberty, technology LEF,
-layer RC and extraction rules, with 10% more capacitance per unit length on
-Metal1 to Metal5 and 6% more on the top metals. The second hand-off was built
-at commit ``6538376`` from the ECO'd layouts of the first hand-off's
-databases. For the integrator the ECO changed the following:
-
-- The outline, the macros, every pin with its shape, layer and order, and
-  the slice's LEF are unchanged (sign-off's frozen check on each level, and a
-  byte comparison of the slice's LEF).
-- Inside, every delay cell became ``sg13g2_buf_1`` and every
-  ``sg13g2_mux2_1`` became ``sg13g2_mux2_2``, in place. Hold repair then added
-  779 buffers in the slice and 377 at the top, and 27 and 1 cells were
-  resized. No banned cell is left at either level (``make eco-budget``).
-- The Liberty, SPEF and SDC views are those of the updated kit. The chip must
-  time the ECO'd views with the updated kit's cell Liberty and extraction
-  rules, and must not mix them with the first hand-off's views.
-- The GDS differs from the first hand-off wherever cells were swapped, added
-  or resized and their nets routed again. The netlists name the new cells, so
-  a netlist of the first hand-off does not match the ECO'd GDS.
-
+     - +2.407
+     - +2.406
+     - +0.067
+     - +0.068
