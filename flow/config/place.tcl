@@ -13,9 +13,11 @@ set place_options {-timing_driven -routability_driven -keep_resize_below_overflo
 # Cells swell until the routes' demand reaches this share of their capacity,
 # which the global route stage then reduces for pin access. The top's band
 # carries the slices' wires east and west, and its Metal3 and Metal5 ran full in
-# the middle at 0.9; its rows are 40% used, so its cells may swell further.
+# the middle at 0.9, and on the updated kit still at 0.7 (51 gcell edges one
+# track over, between x = 1,512 and 2,146 um); its rows are 40% used, so its
+# cells may swell further.
 set routability_target(cse_slice) 0.9
-set routability_target(uvira_cse) 0.7
+set routability_target(uvira_cse) 0.6
 
 # TIE CELLS
 # Each tie cell drives up to the kit's fanout limit of 8 loads, taken in bands of
