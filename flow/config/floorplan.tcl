@@ -27,11 +27,8 @@ set macro_halo_x $channel_width
 set min_band_rows 20
 
 # Every channel wire fans out where the channel meets a band: the first rows of
-# the band in front of each channel stay free of cells. On the updated kit the
-# global route overflowed 15 gcell edges by 23 tracks with 24 um, most on Metal2
-# where the west channel enters the accumulator band, and 6 edges by 6 tracks
-# with 36 um.
-set mouth_clearance 36.0
+# the band in front of each channel stay free of cells.
+set mouth_clearance 24.0
 
 # Beside each mouth, cells fill at most this share of the band's first rows.
 set corner_width 48.0
