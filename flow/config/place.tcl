@@ -13,9 +13,9 @@ set place_options {-timing_driven -routability_driven -keep_resize_below_overflo
 # Cells swell until the routes' demand reaches this share of their capacity,
 # which the global route stage then reduces for pin access. The top's band
 # carries the slices' wires east and west, and its Metal3 and Metal5 ran full in
-# the middle at 0.9, and on the updated kit still at 0.7 (51 gcell edges one
-# track over, between x = 1,512 and 2,146 um); its rows are 40% used, so its
-# cells may swell further.
+# the middle at 0.9; its rows are 40% used, so its cells may swell further. On
+# the updated kit 0.6 in place of 0.7 gave the routed top 0.2 ns more setup
+# slack, with as many gcell edges over in the middle of the band.
 set routability_target(cse_slice) 0.9
 set routability_target(uvira_cse) 0.6
 
