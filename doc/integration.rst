@@ -121,8 +121,8 @@ Timing views
 - Each corner is written in a session of its own. With several corners loaded,
   the fast view takes the slow corner's clock-to-output and hides hold misses
   at the next level. At the top's ``rec_valid``, from an ideal clock edge into
-  20 fF, the clock-to-output is 1.14 ns at slow, 0.65 ns at typical and
-  0.37 ns at fast.
+  20 fF, the clock-to-output is 1.42 ns at slow, 0.77 ns at typical and
+  0.40 ns at fast.
 - The views are written without the port drivers of the block's constraints,
   which the timing model would otherwise count into every arc. The scan
   controls are left free, so the arcs cover both modes.
@@ -140,9 +140,9 @@ Timing views
   the scaled values under ``*C_UNIT 1 PF`` instead, so that a timer which
   ignores the factor of the unit still reads the right capacitance.
 - The layout program's own extraction, which the flow times with, is not used
-  for the views. On the final slice it gives 1.6% more wire capacitance than
-  sign-off's extractor, and its SPEF reads back 86 ps less setup slack at slow
-  and 8 ps more hold slack at fast than sign-off gives.
+  for the views. On the final slice it gives 1.5% more wire capacitance than
+  sign-off's extractor, and its SPEF reads back 65 ps less setup slack than
+  sign-off at slow but 15 ps more at fast.
 - For flat timing the chip reads the top's netlist and SPEF, and the slice's
   netlist and SPEF once for each of the four instances (``read_spef -path``).
 
@@ -192,11 +192,11 @@ Layout views
 Hand-off runs
 ~~~~~~~~~~~~~
 
-The hand-off of commit ``0304aa3`` was built from copies of the final layouts
-of the same commit by ``make -j3 handoff THREADS=1``, three sessions at a time,
-each on one thread. It took 77 s. A corner's parasitics took 22 to 30 s, a corner's
-Liberty 4.7 to 8.3 s, a mode's SDC 4.4 to 5.7 s and the netlists 1.3 to
-1.5 s. All views together take 464 MB.
+The hand-off was built at commit ``f49e417`` from copies of the final layouts
+of commit ``d43cbf4`` by ``make -j3 handoff THREADS=1``, three sessions at a
+time, each on one thread. It took 85 s. A corner's parasitics took 28 to 31 s,
+a corner's Liberty 5.5 to 8.4 s, a mode's SDC 5.4 to 5.5 s and the netlists
+1.0 to 1.8 s. All views together take 465 MB.
 
 .. list-table::
    :header-rows: 1
@@ -205,26 +205,26 @@ Liberty 4.7 to 8.3 s, a mode's SDC 4.4 to 5.7 s and the netlists 1.3 to
      - ``cse_slice``
      - ``uvira_cse``
    * - GDS
-     - 51.4
-     - 102.1
+     - 50.6
+     - 101.7
    * - LEF
      - 0.06
      - 0.19
    * - Liberty, each corner
-     - 0.56 to 0.58
-     - 1.06 to 1.09
+     - 0.57 to 0.59
+     - 1.05 to 1.09
    * - SPEF, each corner
-     - 46.5
-     - 44.8
+     - 46.3
+     - 45.6
    * - Netlist, simulation
      - 5.6
-     - 4.8
+     - 4.9
    * - Netlist, LVS
-     - 8.3
-     - 10.6
+     - 8.4
+     - 10.7
    * - SDC, each mode
-     - 0.08
-     - 0.91
+     - 0.07
+     - 0.92
 
 ``make handoff-readback`` reads each level's views back as the chip would
 time them, one corner a session: the hand-off netlist, ``func`` SDC and SPEF
@@ -238,10 +238,13 @@ sign-off's, where the capacitance differs by more than 0.1%, where the
 sign-off run read another DEF, or where a session gives no figure.
 
 We compared this hand-off with ``signoff run signoff/LEVEL.toml --only slack``
-on the same layouts. Every slack agrees within 1 ps, and the wire capacitance
-of each SPEF equals that of sign-off's extraction (527.52 pF at slow and
-414.48 pF at fast in the slice, 612.25 pF and 481.05 pF at the top). The
-read-back took 44 s with three sessions at a time.
+on the same layouts. The wire capacitance of each SPEF equals that of
+sign-off's extraction (527.39 pF at slow and 414.37 pF at fast in the slice,
+648.32 pF and 509.39 pF at the top), and every slack agrees within 1 ps but
+one. The top's hold at slow reads 5 ps less on the views, because its worst
+path starts at ``rec_ready``, whose input delay refers to another register
+than the one sign-off picks at the slow corner (see Constraints). The
+read-back took 43 s with three sessions at a time.
 
 .. list-table::
    :header-rows: 1
@@ -252,22 +255,22 @@ read-back took 44 s with three sessions at a time.
      - Hold (ns), hand-off
      - Hold (ns), sign-off
    * - ``cse_slice`` slow
-     - +0.280
-     - +0.280
-     - +0.193
-     - +0.193
+     - +0.123
+     - +0.123
+     - +0.141
+     - +0.141
    * - ``cse_slice`` fast
-     - +2.214
-     - +2.213
-     - +0.019
-     - +0.019
+     - +2.000
+     - +2.000
+     - +0.026
+     - +0.026
    * - ``uvira_cse`` slow
-     - +0.190
-     - +0.190
-     - +0.280
-     - +0.280
+     - +0.371
+     - +0.371
+     - +0.245
+     - +0.250
    * - ``uvira_cse`` fast
-     - +2.407
-     - +2.406
-     - +0.067
-     - +0.068
+     - +2.501
+     - +2.501
+     - +0.079
+     - +0.079

@@ -6,11 +6,11 @@ set view $::env(VIEW)
 # CORNER PARASITICS
 # Extracted as sign-off extracts them: the routed DEF on the kit's LEF, the
 # technology LEF's via resistance and the nominal IHP rules, by sign-off's own
-# extractor, since the layout program's gave the final slice 1.6% more
-# capacitance and read back 8 ps more hold slack at fast. Sign-off then scales
-# the capacitance by 1.12 at slow and 0.88 at fast through the unit of its
-# SPEF. Here the values carry the scale under a unit of 1 pF, so that no reader
-# has to honour a scaled unit.
+# extractor, since the layout program's gave the final slices 1.5% more
+# capacitance and read back up to 15 ps more slack than sign-off at fast.
+# Sign-off then scales the capacitance by 1.12 at slow and 0.88 at fast through
+# the unit of its SPEF. Here the values carry the scale under a unit of 1 pF,
+# so that no reader has to honour a scaled unit.
 if {$view eq "parasitics"} {
     set level $::env(LEVEL)
     set flow_dir [file normalize [file dirname [info script]]]
