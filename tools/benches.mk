@@ -121,24 +121,24 @@ BENCH_SELFTEST_RUNS := lane_tb.unknown_test longest_dwell_tb.time_limit top_reco
 
 # RELEASE 1.1 BEHAVIOUR
 # The record's symbol-rate bin of release 1.1 is a bad input for the benches
-# that check the bin: a copy of the peak search, the classifier and the model
-# with release 1.2's function change (eco/rate/) taken back out. Each bench
-# must fail on the bin there.
+# that check the bin: a copy of the RTL with release 1.2's function change
+# taken back out of the peak search and the classifier (eco/rate/rtl.patch in
+# reverse), and the model as locked, without the change. Each bench must fail
+# on the bin there.
 BENCH_OLD := $(BENCH_OUT)/release_1_1
-BENCH_OLD_FILES := rtl/slice/peak_search.sv rtl/top/classifier.sv model/cse_model_pkg.sv
+BENCH_OLD_FILES := rtl/slice/peak_search.sv rtl/top/classifier.sv
 bench_old_hunks = awk -v file=$(1) '/^diff --git / { keep = ($$3 == "a/" file) } keep' $(2)
 
-$(BENCH_OLD)/done: $(BENCH_OLD_FILES) eco/rate/rtl.patch eco/rate/model.patch
+$(BENCH_OLD)/done: $(BENCH_OLD_FILES) model/cse_model_pkg.sv eco/rate/rtl.patch
 	@rm -rf $(BENCH_OLD) && mkdir -p $(BENCH_OLD)
 	@cp -r rtl model $(BENCH_OLD)/
 	@for file in $(BENCH_OLD_FILES); do \
-		patch=$$(case $$file in model/*) echo eco/rate/model.patch;; *) echo eco/rate/rtl.patch;; esac); \
-		$(call bench_old_hunks,$$file,$$patch) | patch -R -d $(BENCH_OLD) -p1 --no-backup-if-mismatch \
+		$(call bench_old_hunks,$$file,eco/rate/rtl.patch) | patch -R -d $(BENCH_OLD) -p1 --no-backup-if-mismatch \
 			|| { echo "benches: FAIL release 1.1's $$file could not be made"; exit 1; }; \
 	done
 	@touch $@
 
-bench_release_1_1 = $(BENCH_SIM_RUN) $(2) $$(sed 's|^$(3)/|$(BENCH_OLD)/$(3)/|' $(1)) --top
+bench_release_1_1 = $(BENCH_SIM_RUN) $(2) $$(sed 's|^$(3)/|$(BENCH_ROOT)/$(BENCH_OLD)/$(3)/|' $(1)) --top
 BENCH_COMMAND_acc_tb.release_1_1 := $(call bench_release_1_1,tests/unit/acc_files.f,$(BENCH_KIT_MODELS),rtl) acc_tb
 BENCH_EXPECT_acc_tb.release_1_1 := symbol-rate bin 0, by hand 45
 BENCH_COMMAND_slice_tb.release_1_1 := $(call bench_release_1_1,tests/unit/slice_files.f,$(BENCH_KIT_MODELS),rtl) slice_tb
@@ -184,8 +184,10 @@ endef
 BENCH_RESULTS := $(sort $(foreach run,$(BENCH_RUNS) $(BENCH_SELFTEST_RUNS),$(BENCH_OUT)/$(run).result))
 .PHONY: $(BENCH_RESULTS)
 
-$(BENCH_RESULTS): $(BENCH_OUT)/%.result:
-	$(call bench_run,$(BENCH_ROOT),$(BENCH_OUT))
+# Every run reads the copy of the sources with the bench and model patch
+# (bench-sources, mk/bench.mk).
+$(BENCH_RESULTS): $(BENCH_OUT)/%.result: | bench-sources
+	$(call bench_run,$(BENCH_ROOT)/$(BENCH_SOURCES),$(BENCH_ROOT)/$(BENCH_OUT))
 
 $(foreach run,$(BENCH_OLD_RUNS),$(BENCH_OUT)/$(run).result): $(BENCH_OLD)/done
 
