@@ -17,10 +17,10 @@ $(BENCH_SOURCES).stamp: $(BENCH_SOURCE_FILES) $(BENCH_PATCH) FORCE
 	$(stamp)
 
 $(BENCH_SOURCES)/done: $(BENCH_SOURCES).stamp
-	rm -rf $(BENCH_SOURCES) && mkdir -p $(BENCH_SOURCES)
-	cp -r $(BENCH_COPIED) $(BENCH_SOURCES)/
-	patch -d $(BENCH_SOURCES) -p1 --forward --no-backup-if-mismatch < $(BENCH_PATCH) \
+	@rm -rf $(BENCH_SOURCES) && mkdir -p $(BENCH_SOURCES)
+	@cp -r $(BENCH_COPIED) $(BENCH_SOURCES)/
+	@patch -d $(BENCH_SOURCES) -p1 --forward --no-backup-if-mismatch < $(BENCH_PATCH) \
 		|| { echo "bench-sources: FAIL $(BENCH_PATCH) does not apply"; exit 1; }
-	touch $@
+	@touch $@
 
 bench-sources: $(BENCH_SOURCES)/done
