@@ -126,3 +126,27 @@ handoff-readback: $(READBACK_LOGS)
 		[ $$(grep -c '^READBACK PASS ' $$log) -eq 3 ] && [ $$(grep -c '^READBACK ' $$log) -eq 3 ] || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "handoff-readback: PASS"; else echo "handoff-readback: FAIL"; exit 1; fi
+
+# SELF TEST
+# The slice's nominal SPEF, handed over as its slow corner's, must fail the
+# read-back on both capacitance and setup.
+READBACK_SELFTEST := build/checks/selftest/readback
+READBACK_SELFTEST_VIEWS := $(READBACK_SELFTEST)/views/$(PARTITION)
+
+.PHONY: handoff-readback-selftest
+handoff-readback-selftest: $(call handoff_views,$(PARTITION))
+	@rm -rf $(READBACK_SELFTEST) && mkdir -p $(READBACK_SELFTEST_VIEWS) $(READBACK_SELFTEST)/views/readback
+	@for view in $(PARTITION).v $(PARTITION)_func.sdc; do \
+		ln -s $(abspath $(HANDOFF))/$(PARTITION)/$$view $(READBACK_SELFTEST_VIEWS)/; done
+	@ln -s $(abspath $(HANDOFF))/$(PARTITION)/$(PARTITION).typ.spef $(READBACK_SELFTEST_VIEWS)/$(PARTITION).slow.spef
+	@if cd $(CURDIR) && LEVEL=$(PARTITION) CORNER=slow HANDOFF=$(READBACK_SELFTEST)/views \
+			LAYOUT_SHA256=$$(sha256sum $(HANDOFF_BUILD)/$(PARTITION)/final.def | cut -d ' ' -f 1) \
+			SIGNOFF_DIR=$(HANDOFF_SIGNOFF_$(PARTITION)) READBACK_TOLERANCE=$(READBACK_TOLERANCE) \
+			sta -no_splash -threads $(THREADS) -exit scripts/handoff_readback.tcl > $(READBACK_SELFTEST)/readback.log 2>&1; then \
+		echo "handoff-readback-selftest: FAIL the nominal SPEF passed"; exit 1; fi
+	@for expected in 'READBACK FAIL $(PARTITION) slow setup' 'READBACK FAIL $(PARTITION) slow capacitance'; do \
+		grep -q -F "$$expected" $(READBACK_SELFTEST)/readback.log || { tail -5 $(READBACK_SELFTEST)/readback.log; \
+			echo "handoff-readback-selftest: FAIL no '$$expected'"; exit 1; }; \
+	done
+	@grep '^READBACK ' $(READBACK_SELFTEST)/readback.log
+	@echo "handoff-readback-selftest: the nominal SPEF failed as expected"
