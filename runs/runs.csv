@@ -108,3 +108,17 @@ release 1.2 functional ECO (commit 39d4e35): flow,cse_slice,2,final,,,0.039,0.00
 release 1.2 functional ECO (commit 39d4e35): flow,uvira_cse,2,final,,,0.322,0.000,0.030,1,0,3872.64 x 2422.98,,release_1_2.rst
 release 1.2 functional ECO sign-off at commit 39d4e35 (SIGNOFF PASS),cse_slice,2,sign-off,35067,5433,0.115,0.000,0.024,1,0,958.08 x 1995.84,66.1,release_1_2.rst
 release 1.2 functional ECO sign-off at commit 39d4e35 (SIGNOFF PASS),uvira_cse,2,sign-off,31518,,0.401,0.000,0.036,1,0,3872.64 x 2422.98,,release_1_2.rst
+release 1.3 updated-kit flow (commit 5ebf0c7),cse_slice,2,final,35138,5433,0.050,0.000,0.044,25,0,958.08 x 1995.84,66.6,release_1_3.rst
+release 1.3 trial: setup margin 0.05 behind the tree,cse_slice,2,final,,,-0.056,-0.085,0.028,,0,958.08 x 1995.84,66.8,release_1_3.rst
+release 1.3 trial: memories 0.85 ns early,cse_slice,2,final,,,-0.168,-2.300,0.035,,0,958.08 x 1995.84,,release_1_3.rst
+release 1.3 trial: no hold margin before routing (taken),cse_slice,2,final,,,0.058,0.000,0.024,23,0,958.08 x 1995.84,66.0,release_1_3.rst
+release 1.3 trial: channel mouths 36 um,cse_slice,2,final,,,0.193,0.000,0.027,6,0,958.08 x 1995.84,66.7,release_1_3.rst
+release 1.3 trial: west channel mouths 36 um,cse_slice,2,final,,,0.059,0.000,0.004,65,0,958.08 x 1995.84,66.6,release_1_3.rst
+release 1.3 trial: tree slew aim 139 ps (-load_ratio 1.0),cse_slice,2,final,,,0.158,0.000,0.001,53,0,958.08 x 1995.84,66.7,release_1_3.rst
+release 1.3 top on the 36 um slice,uvira_cse,2,final,,,0.065,0.000,0.065,51,0,3872.64 x 2422.98,,release_1_3.rst
+release 1.3 trial: top placement density 0.4,uvira_cse,2,final,,,-0.705,-23.232,0.077,,0,3872.64 x 2422.98,,release_1_3.rst
+release 1.3 trial: top routability target 0.6 on the 36 um slice,uvira_cse,2,final,,,0.093,0.000,0.087,32,0,3872.64 x 2422.98,,release_1_3.rst
+release 1.3 flow at commit dde190f (detail route stage),cse_slice,2,final,,,0.058,0.000,0.024,23,0,958.08 x 1995.84,66.0,release_1_3.rst
+release 1.3 flow at commit dde190f (detail route stage),uvira_cse,2,final,,,0.301,0.000,0.081,28,0,3872.64 x 2422.98,,release_1_3.rst
+release 1.3 sign-off at commit dde190f (SIGNOFF PASS),cse_slice,2,sign-off,35132,5433,0.123,0.000,0.026,23,0,958.08 x 1995.84,66.0,release_1_3.rst
+release 1.3 sign-off at commit dde190f (SIGNOFF PASS),uvira_cse,2,sign-off,30943,,0.371,0.000,0.079,28,0,3872.64 x 2422.98,,release_1_3.rst
