@@ -192,10 +192,13 @@ Layout views
 Hand-off runs
 ~~~~~~~~~~~~~
 
-The hand-off was built at commit ``f49e417`` from copies of the final layouts
-of commit ``d43cbf4`` by ``make -j3 handoff THREADS=1``, three sessions at a
-time, each on one thread. It took 85 s. A corner's parasitics took 28 to 31 s,
-a corner's Liberty 5.5 to 8.4 s, a mode's SDC 5.4 to 5.5 s and the netlists
+Release 1.3's hand-off was built by ``make signoff`` in a clean clone of
+commit ``dde190f`` (``make handoff``, 109 s on 8 threads; runs/release_1_3.rst),
+and its read-back there against the recorded sign-off runs gave the figures
+below. An earlier build of the same layouts (those of commit ``d43cbf4``, whose
+DEF files are equal) by ``make -j3 handoff THREADS=1``, three sessions at a
+time, each on one thread, took 85 s: a corner's parasitics 28 to 31 s, a
+corner's Liberty 5.5 to 8.4 s, a mode's SDC 5.4 to 5.5 s and the netlists
 1.0 to 1.8 s. All views together take 465 MB.
 
 .. list-table::
@@ -237,8 +240,9 @@ names). The target fails where a slack reads more than 10 ps better than
 sign-off's, where the capacitance differs by more than 0.1%, where the
 sign-off run read another DEF, or where a session gives no figure.
 
-We compared this hand-off with ``signoff run signoff/LEVEL.toml --only slack``
-on the same layouts. The wire capacitance of each SPEF equals that of
+The read-back of the record, and that of the earlier build against
+``signoff run signoff/LEVEL.toml --only slack`` on the same layouts, gave the
+same figures. The wire capacitance of each SPEF equals that of
 sign-off's extraction (527.39 pF at slow and 414.37 pF at fast in the slice,
 648.32 pF and 509.39 pF at the top), and every slack agrees within 1 ps but
 one. The top's hold at slow reads 5 ps less on the views, because its worst

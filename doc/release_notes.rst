@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out once, on the updated kit, from RTL that
+holds release 1.2's symbol-rate bin and two mends, and hands the new layouts
+off with timing views that carry each corner's parasitics. Its design, flow
+and sign-off inputs are those of commit ``dde190f``; it is recorded at commit
+``c943c9d`` by ``make signoff`` in a clean clone and by ``signoff run --release`` of
+both configurations (runs/release_1_3.rst). Global-route overflow stays open at
+both levels, and the flat clock insertion delay is over the plan's bound
+(README, open items; signoff/pending).
+
+For software
+~~~~~~~~~~~~
+
+- The classifier forms each carrier's features with the ACC_SHIFT fields
+  with which the slice's three dwells were configured. An ACC_SHIFT write
+  during a census applies from the next dwell configured after it and no
+  longer changes the classes of dwells already configured. Release 1.2 took
+  the register's value at the time the classifier ran.
+- REF0_GAIN and REF1_GAIN read 0 in their unlisted bits and ignore writes to
+  them (a write of 0xFFFF_FFFF reads back 0xFF1F_0F1F). Release 1.2 kept the
+  whole word.
+- The symbol-rate bin, the classes, the thresholds and every other word are
+  as in release 1.2. The specification and the interface document now also
+  state the record emitter's scan order, what an absent envelope does in rule
+  3, the frame count F, the bits below bit 0 of L, THRESHk writes during a
+  census and carriers that pause longer than SILENCE.
+
+For the integrator
+~~~~~~~~~~~~~~~~~~
+
+Pins, pin order, outline, macros and the power grid's pins are as in release
+1.2. Inside, both levels are new layouts: no cell of the kit update's banned
+list is placed (``make banned-check``), and hold is repaired with buffers.
+Each corner's SPEF is now extracted as sign-off extracts it, with the
+capacitance times 1.12 at the slow corner and 0.88 at the fast one, and each
+corner's Liberty is written from it; release 1.2's views carried the nominal
+extraction at every corner and read up to 0.18 ns more setup slack than
+sign-off (doc/integration.rst). In the workload run the slice draws 63.49 mW and the top as a whole 284.99
+mW (62.95 and 283.45 mW at release 1.2).
+
+What was run
+~~~~~~~~~~~~
+
+In a clean clone of commit ``dde190f``: ``make signoff`` (all 13 steps passed
+in 82 min), whose two recorded sign-off runs gave SIGNOFF PASS, and whose own
+checks, equivalence proofs, hand-off and read-back passed, with the flat
+insertion delay's miss listed; ``make route-overflow`` (fail: overflow, open);
+and, at the record's commit ``c943c9d``, ``signoff run --release`` with
+«RELEASE». ``make ci`` passed its 9 steps in a second clean clone of commit
+``dde190f`` (README, building and testing). The kit-update ECO and release
+1.2's functional ECO were not run again; their scripts run at commit
+``39d4e35``.
+
 Release 1.2
 -----------
 
@@ -19,8 +74,7 @@ its record is commit ``a489855``.
 For software
 ~~~~~~~~~~~~
 
-Each change below is marked "changed in release 1.2" in the interface
-document.
+The interface document of release 1.2 marked each change below.
 
 - Peak word index 0 [31:24], and with it result word 8n + 0 [31:24], holds
   the bin of the \|x\|^2 dwell's symbol-rate line: line 2 where its bin is
