@@ -51,7 +51,8 @@ in 82 min), whose two recorded sign-off runs gave SIGNOFF PASS, and whose own
 checks, equivalence proofs, hand-off and read-back passed, with the flat
 insertion delay's miss listed; ``make route-overflow`` (fail: overflow, open);
 and, at the record's commit ``c943c9d``, ``signoff run --release`` with
-«RELEASE». ``make ci`` passed its 9 steps in a second clean clone of commit
+SIGNOFF PASS for ``uvira_cse`` and ``cse_slice``, every figure within the
+record. ``make ci`` passed its 9 steps in a second clean clone of commit
 ``dde190f`` (README, building and testing). The kit-update ECO and release
 1.2's functional ECO were not run again; their scripts run at commit
 ``39d4e35``.

@@ -333,6 +333,42 @@ corner's and failed as it must::
 That run rewrote the clone's SPEF views with a new date line, so the
 manifest of build/handoff was written again afterwards.
 
+Release runs at commit c943c9d
+------------------------------
+
+In the same clone at commit ``c943c9d``, the record's commit, ``signoff run
+signoff/NAME.toml --release --out build/signoff_release/NAME -j 14`` ran for
+each configuration, one after the other from 09:25: the release bars, the
+lock, and the record check, which compares each run's figures with
+runs/signoff.csv. Sign-off leaves out the kit's extra DRC rules in a release
+run of over 10,000 cells; the recorded runs of ``make signoff`` ran them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Record check
+     - Time
+   * - ``uvira_cse``
+     - SIGNOFF PASS, 31 checks
+     - 16 of 16 figures within the record
+     - 14 min 50 s
+   * - ``cse_slice``
+     - SIGNOFF PASS, 30 checks
+     - 15 of 15 figures within the record
+     - 14 min 44 s
+
+Last lines of the ``cse_slice`` release run::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS cse_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+After the release runs ``make handoff`` in the clone wrote the manifest again
+(commit ``c943c9d``); every view's SHA-256 sum in it matches its file.
+
 Tests of the two mends
 ----------------------
 
