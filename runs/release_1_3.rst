@@ -404,3 +404,15 @@ then with ones in its unlisted bits alone. Before the mend::
 No other register failed. The RTL's other registers were read against the
 interface document's register map for the same cause, and none keeps a bit
 that the map does not list.
+
+Benches after the record
+------------------------
+
+``make ci`` in a clean clone of commit ``934b23c`` passed all nine steps in
+29 min with its default of 8 threads. In the working copy at that commit,
+``rate_record_tb`` on seeds 1 to 3 (the full list of ``make benches``) met
+every figure::
+
+    rate_record: seed 1, 108 carriers, every figure met
+    rate_record: seed 2, 108 carriers, every figure met
+    rate_record: seed 3, 108 carriers, every figure met
