@@ -121,7 +121,7 @@ TOP_FLOORPLAN_INPUTS_$(PARTITION) :=
 TOP_FLOORPLAN_INPUTS_$(TOP) := $(PARTITION_LEF)
 
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/$$*/$$*.v $(FLOW_COMMON) flow/floorplan.tcl flow/floorplan_$$*.tcl \
-		flow/outline.tcl flow/config/floorplan.tcl $$(TOP_FLOORPLAN_INPUTS_$$*) FORCE
+		flow/outline.tcl flow/config/floorplan.tcl flow/pins.tcl flow/pins/$$*.pins $$(TOP_FLOORPLAN_INPUTS_$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
@@ -129,7 +129,7 @@ $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/1_floorplan.stamp
 
 # POWER GRID
 $(BUILD)/%/2_power_grid.stamp: $(BUILD)/%/1_floorplan.odb $(FLOW_COMMON) flow/power_grid.tcl flow/outline.tcl \
-		flow/config/floorplan.tcl flow/config/power_grid.tcl FORCE
+		flow/config/floorplan.tcl flow/config/power_grid.tcl flow/pins.tcl flow/pins/$$*.pins FORCE
 	$(stamp)
 
 $(BUILD)/%/2_power_grid.odb: $(BUILD)/%/2_power_grid.stamp
@@ -243,9 +243,13 @@ check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 
 # Each level's last stage against the landing rules: constraints that match nothing,
 # endpoints without constraints, illegal macros, open supply pins, unrouted nets,
-# router violations and negative slack that signoff/pending does not list.
+# router violations and negative slack that signoff/pending does not list; and
+# each level's pins against its pin set, the pins handed off.
 flow-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	scripts/flow_check --require final $(LEVELS)
+	status=0; for level in $(LEVELS); do \
+		scripts/pin_set compare flow/pins/$$level.pins $(BUILD)/$$level/final.def || status=1; \
+	done; exit $$status
 
 # The flow check must reject a broken level's figures and logs.
 flow-check-selftest:
@@ -258,6 +262,18 @@ flow-check-selftest:
 			cat $(BUILD)/flow_check_selftest.log; echo "flow-check-selftest: FAIL no '$$expected'"; exit 1; }; \
 	done
 	@echo "flow-check-selftest: the broken case failed as expected"
+	@scripts/pin_set compare tests/cases/pin_check/set.pins tests/cases/pin_check/same.def > $(BUILD)/pin_check_selftest.log 2>&1 || { \
+		cat $(BUILD)/pin_check_selftest.log; echo "flow-check-selftest: FAIL the pin case equal to its set failed"; exit 1; }
+	@for case in moved cut; do \
+		if scripts/pin_set compare tests/cases/pin_check/set.pins tests/cases/pin_check/$$case.def >> $(BUILD)/pin_check_selftest.log 2>&1; then \
+			echo "flow-check-selftest: FAIL the pin case $$case passed"; exit 1; fi; \
+	done
+	@for expected in 'clk moved' 'pk_data\[3\] layer changed' 'VDD moved' 'cfg_ack missing' 'scan_out not in the set' \
+			'cut.def: no UNITS line or no PINS section'; do \
+		grep -q "$$expected" $(BUILD)/pin_check_selftest.log || { \
+			cat $(BUILD)/pin_check_selftest.log; echo "flow-check-selftest: FAIL no '$$expected'"; exit 1; }; \
+	done
+	@echo "flow-check-selftest: the pin check passed the equal case and failed the moved and cut ones as expected"
 
 # Constraints of each placed level against the specification's limits.
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_detail_place.odb)

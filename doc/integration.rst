@@ -38,8 +38,8 @@ Streams and records
 - The four channelizer streams enter on the south edge, stream ``s`` under
   slice ``s``. Inputs must be valid 3.5 ns after the clock at the port
   registers of the block.
-- ``clk`` enters on the north edge at x = 1,500 um, just west of the
-  memories.
+- ``clk`` enters on the north edge at x = 2,557.92 um, on Metal2, east of
+  the memories.
 - The record stream and AHB-Lite leave on the north edge. The record stream
   is valid/ready. ``rec_ready`` may stay low for any time, and the census goes
   on and counts overruns.

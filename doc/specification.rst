@@ -360,8 +360,11 @@ channels of at most 20 um. The top's own logic and its two 256x32 macros form
 a band along the north edge, and a strip of top-level rows under the slices
 holds the stream port buffers. Streams enter on the south edge, and AHB-Lite
 and the record stream leave on the north edge. The ``clk`` port stands on the
-north edge midway between the slices' clock pins, at the west end of the
-memories, so that the top's tree reaches every slice over about 1.8 mm.
+north edge at x = 2,557.92 um, east of the memories. The pins of both levels
+(position, layer and size, signal and supply) are those that release 1.3
+handed off; each level's pin set in the flow lists them, the floorplan draws
+the signal pins from it and fixes them, and the flow check fails a layout
+whose pins differ from it.
 
 Slice
 ~~~~~

@@ -58,6 +58,8 @@ proc make_layer_tracks {} {
 
 source $flow_dir/floorplan_$level.tcl
 
-place_pins_by_plan
+# PINS
+source $flow_dir/pins.tcl
+place_pins_from_set $flow_dir/pins/$level.pins
 
 save_stage 1_floorplan

@@ -178,29 +178,3 @@ foreach place $macro_places {
         create_blockage -region [list [expr {$x1 - $corner_width}] $low $x1 $high] -max_density $corner_density
     }
 }
-
-# PINS
-proc place_pins_by_plan {} {
-    set width [expr {[[$::block getDieArea] xMax] / double($::dbu)}]
-    set edge_margin 0.5
-    set side $::side_width
-    set west [list [expr {$side + $edge_margin}] [expr {$side + $::channel_width - $edge_margin}]]
-    set east [list [expr {$width - $side - $::channel_width + $edge_margin}] [expr {$width - $side - $edge_margin}]]
-    set regions(south_west) "bottom:[join $west -]"
-    set regions(north_west) "top:[join $west -]"
-    set regions(north_east) "top:[join $east -]"
-    foreach group {south_west north_west north_east} {
-        set names {}
-        foreach bterm [$::block getBTerms] {
-            if {[$bterm getSigType] in {POWER GROUND}} continue
-            foreach pattern $::pin_groups($group) {
-                if {[string match $pattern [$bterm getName]]} {
-                    lappend names [$bterm getName]
-                    break
-                }
-            }
-        }
-        set_io_pin_constraint -pin_names $names -region $regions($group)
-    }
-    place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
-}

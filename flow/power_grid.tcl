@@ -120,4 +120,9 @@ if {$level ne $partition} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# SUPPLY PINS
+# The grid's pins are those of the level's pin set.
+source $flow_dir/pins.tcl
+check_supply_pins $flow_dir/pins/$level.pins
+
 save_stage 2_power_grid

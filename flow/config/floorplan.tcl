@@ -56,7 +56,8 @@ set band_default_share(lane1) 0.40
 
 # SLICE PINS
 # Only the channel ends reach the slice edges. Streams enter at the south,
-# everything else leaves at the north.
+# everything else leaves at the north; the floorplan check holds the pin set to
+# these sides.
 set pin_groups(south_west) {in_*}
 set pin_groups(north_west) {clk rst_n cfg_* scan_* test_mode}
 set pin_groups(north_east) {pk_* tap_*}
