@@ -427,8 +427,8 @@ The main sizes follow from the macros and the cell area:
 - Channels: about 480 nets cross each back-to-back macro pair, where the plan
   counted 250. Each side channel is 86.4 um wide (180 tracks on each of Metal2
   and Metal4), which keeps the plan's ratio of signals to tracks. The first
-  36 um of each band in front of a channel stays free of cells, and the 30 um
-  in front of each macro pin edge is filled to at most 60%.
+  36 um of each band in front of a channel stays free of cells, and so do the
+  first 12 um in front of each macro pin edge.
 - Rows: utilization counts standard cells, with scan, tree and repair cells
   and without fill, over the core less the macros and their halos. The
   floorplan sizes the rows from the synthesized cells, adds what the scan
@@ -443,8 +443,10 @@ The main sizes follow from the macros and the cell area:
   The peak search counts into lane 1's band, where the placer puts it by its
   stream pins on the north edge.
 - Mouth corners: the channel wires turn into the bands beside each channel
-  mouth, so the first 60 um of band rows there, 72 um wide at each macro
-  corner, are filled to at most 40%.
+  mouth, so the first 36 um of band rows there, 72 um wide at each macro
+  corner, stay free of cells. The legalizer keeps cells out of every
+  placement blockage, so the free rows are drawn whole and next to the mouth
+  or the pin edge, as deep as the share of the rows that is to stay free.
 
 Top
 ~~~
@@ -456,7 +458,10 @@ pitch is a whole number of sites, and the channel between slices (at least
 10.08 um, at most 20 um) takes what the pitch leaves. From south to north the
 die holds a port strip of 8 rows (30.24 um), the slices 4 um above it, the
 top's own rows 4 um above them, sized like a slice's at 66%, and the two
-118.78 um memories along the north edge.
+118.78 um memories along the north edge. The pins of each slice leave its
+north edge at the ends of its two channels, and the first 36 um of the top's
+rows in front of each channel end stay free of cells, as do the first 12 um in
+front of each memory's pin edge.
 
 The outline has an aspect ratio between 1.5:1 and 1.6:1 and is the smallest
 die in that range. The height is the larger of what the stack above needs and

@@ -276,17 +276,32 @@ proc overshooting {trims latest} {
 
 # Each overshooting trim takes the next stronger cell, or goes; the changed
 # nets are routed again by the caller's route command, and the check repeats.
+# Where a branch's trim is a chain of buffers that all overshoot at the
+# strongest cell, one buffer of the chain goes in each step, and the branch is
+# given up only with its last, since a branch given up keeps its registers a
+# whole window or more before the latest.
 proc mend_overshoots {trims latest route} {
     set over [overshooting $trims $latest]
-    for {set step 0} {[llength $over] && $step < [llength $::balance_stronger_cells]} {incr step} {
+    for {set step 0} {[llength $over] && $step < 2 * [llength $::balance_stronger_cells]} {incr step} {
         set block [ord::get_db_block]
         set remove {}
+        set chains [dict create]
+        foreach name $over {
+            dict lappend chains [trim_block_key [$block findInst $name]] $name
+        }
         global_route -start_incremental
         foreach name $over {
             set inst [$block findInst $name]
             set at [lsearch -exact $::balance_stronger_cells [[$inst getMaster] getName]]
             if {$at < 0 || $at == [llength $::balance_stronger_cells] - 1} {
                 set key [trim_block_key $inst]
+                set chain [dict get $chains $key]
+                if {[llength $chain] > 1} {
+                    if {$name ne [lindex $chain 0]} continue
+                    lappend remove $name
+                    puts "CLOCK overshoot: $name taken out, [expr {[llength $chain] - 1}] left on $key"
+                    continue
+                }
                 dict set ::clock_blocked $key 1
                 lappend remove $name
                 puts "CLOCK overshoot: $name taken out, $key not trimmed again"

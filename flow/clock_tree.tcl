@@ -136,7 +136,7 @@ set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 set added [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

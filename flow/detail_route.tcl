@@ -207,7 +207,7 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     if {$round > 0 && !$failing && $electrical == 0} break
     global_route -start_incremental
     if {$failing} {
-        repair_timing -setup -setup_margin $route_setup_margin -hold -hold_margin $route_hold_floor -skip_pin_swap
+        repair_timing -setup -setup_margin $route_setup_margin -hold -hold_margin $route_hold_floor -skip_pin_swap {*}$hold_repair_options
     }
     repair_design -cap_margin $route_electrical_margin -slew_margin $route_electrical_margin
     detailed_placement

@@ -149,7 +149,7 @@ foreach place $macro_places {
 
 # PIN EDGES
 # Each macro's pins leave its edge on Metal2 into the registers lined up along
-# it; the rows in front of the pin edge are kept partly free for those wires.
+# it; the first rows in front of the pin edge are kept free for those wires.
 foreach place $macro_places {
     lassign $place inst x y orient
     set box [$inst getBBox]
@@ -162,19 +162,19 @@ foreach place $macro_places {
         set edge [expr {[$box yMax] / double($dbu)}]
         set region [list $x0 $edge $x1 [expr {min($height, $edge + $pin_edge_depth)}]]
     }
-    create_blockage -region $region -max_density $pin_edge_density
+    create_blockage -region $region
 }
 
 # MOUTH CORNERS
 # Wires from the channels turn into the bands beside each mouth, across the band's
-# first rows. Cells there are spread thinner, so that those rows keep tracks for
-# the turns.
+# first rows. Those rows stay free of cells, so that they keep tracks for the
+# turns.
 foreach place $macro_places {
     set box [[lindex $place 0] getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }] x0 y0 x1 y1
     foreach {low high} [list [expr {max(0.0, $y0 - $corner_depth)}] $y0 $y1 [expr {min($height, $y1 + $corner_depth)}]] {
         if {$high - $low < 1.0} continue
-        create_blockage -region [list $x0 $low [expr {$x0 + $corner_width}] $high] -max_density $corner_density
-        create_blockage -region [list [expr {$x1 - $corner_width}] $low $x1 $high] -max_density $corner_density
+        create_blockage -region [list $x0 $low [expr {$x0 + $corner_width}] $high]
+        create_blockage -region [list [expr {$x1 - $corner_width}] $low $x1 $high]
     }
 }

@@ -3,6 +3,7 @@
 # apart, so the channels between them are what the pitch leaves over.
 set slices [macros_of $partition]
 lassign [master_size [[[lindex $slices 0] getMaster] getName]] slice_width slice_height
+# The slice's frame memories, and so its channels, span this width.
 set macro_width [lindex [master_size [lindex $sram_masters 0]] 0]
 
 # TOP BAND
@@ -56,3 +57,24 @@ foreach inst $memories x $memory_x {
 # KEEP-OUTS
 cut_rows -halo_width_x $slice_channel -halo_width_y [expr {$top_pin_halo - 0.01}]
 
+# SLICE MOUTHS
+# Each slice's pins leave its north edge at the ends of its two channels, and
+# their wires fan out east and west across the band's first rows; those rows in
+# front of each channel end stay free of cells, as the slice's own mouths do.
+set slice_side [expr {($slice_width - $macro_width) / 2 - $channel_width}]
+set slice_top [expr {$slice_y + $slice_height}]
+foreach index [array names slice_x] {
+    set x $slice_x($index)
+    foreach start [list [expr {$x + $slice_side}] [expr {$x + $slice_width - $slice_side - $channel_width}]] {
+        create_blockage -region [list $start $slice_top [expr {$start + $channel_width}] [expr {$slice_top + $mouth_clearance}]]
+    }
+}
+
+# PIN EDGES
+# In front of each memory's pin edge, as in the slice.
+foreach inst $memories {
+    set box [$inst getBBox]
+    set edge [expr {[$box yMin] / double($dbu)}]
+    create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {$edge - $pin_edge_depth}] \
+        [expr {[$box xMax] / double($dbu)}] $edge]
+}

@@ -57,7 +57,7 @@ report_slack global_route global_routing
 # that moved are then redone.
 if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
     global_route -start_incremental
-    repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap
+    repair_timing -setup -hold -hold_margin $route_hold_margin -skip_pin_swap {*}$hold_repair_options
     detailed_placement
     global_route -end_incremental -congestion_report_file $out_dir/8_congestion.rpt
     estimate_parasitics -global_routing

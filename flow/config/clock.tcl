@@ -58,8 +58,11 @@ set balance_trim_delay 0.12
 # earlier, which only the next round sees: three rounds left the ECO'd top at
 # 0.143 ns, with its earliest registers on a leaf that the last round had
 # trimmed in part. The slice takes three, since a fourth and fifth round left
-# its spread at 0.130 and 0.133 ns after 0.128 ns.
-set balance_rounds [expr {$level eq $partition ? 3 : 5}]
+# its spread at 0.130 and 0.133 ns after 0.128 ns. With the clock port at the
+# east end of the north edge, the top's registers come about 0.65 ns apart
+# after routing and each round takes 0.01 to 0.4 ns off, so the top takes up
+# to eight rounds; rounds end once one adds no trim.
+set balance_rounds [expr {$level eq $partition ? 3 : 8}]
 
 # A trim counted at 0.12 ns measured 0.10 to 0.17 ns on extracted wires, and
 # a branch behind it moved up to 0.155 ns, since the trim's weak drive also

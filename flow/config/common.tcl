@@ -60,3 +60,12 @@ set track_pitch_y 0.42
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+
+# HOLD REPAIR
+# Every hold repair pads the ends that miss its margin, up to the margin, and no
+# others. The option that asks this of the layout program comes from the tools'
+# make include.
+set hold_repair_options {}
+if {[info exists ::env(HOLD_TOOL_OPTIONS)]} {
+    set hold_repair_options $::env(HOLD_TOOL_OPTIONS)
+}

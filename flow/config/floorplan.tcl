@@ -32,14 +32,15 @@ set min_band_rows 20
 # mouth's east-west tracks and the band's first north-south tracks.
 set mouth_clearance 36.0
 
-# Beside each mouth, cells fill at most this share of the band's first rows.
+# Beside each mouth the band's first rows stay free of cells, and in front of
+# each macro's pin edge the first rows too. The legalizer keeps cells out of any
+# placement blockage, also one that only limits density, while global placement
+# spreads cells into such a limit and the legalizer then packs them into the
+# rows around. So the free rows are drawn whole, as deep as the share that is
+# to stay free: 60% of 60 um at a corner, 40% of 30 um at a pin edge.
 set corner_width 72.0
-set corner_depth 60.0
-set corner_density 40
-
-# In front of each macro's pin edge, cells fill at most this share of the rows.
-set pin_edge_depth 30.0
-set pin_edge_density 60
+set corner_depth 36.0
+set pin_edge_depth 12.0
 
 # SLICE BANDS
 # Cells are counted into bands by instance name, read without brackets and escapes.
