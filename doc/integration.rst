@@ -123,7 +123,7 @@ Timing views
 - Each corner is written in a session of its own. With several corners loaded,
   the fast view takes the slow corner's clock-to-output and hides hold misses
   at the next level. At the top's ``rec_valid`` the arc from ``clk``, clock
-  latency included, is 4.52 ns at slow, 2.77 ns at typical and 1.79 ns at
+  latency included, is 4.45 ns at slow, 2.73 ns at typical and 1.77 ns at
   fast at the smallest slew and load of its table.
 - The views are written without the port drivers of the block's constraints,
   which the timing model would otherwise count into every arc. The scan

@@ -135,3 +135,19 @@ flow at commit ca9fce1 (detail route stage),cse_slice,2,final,,,0.179,0.000,0.02
 flow at commit ca9fce1 (detail route stage),uvira_cse,2,final,,,0.315,0.000,0.092,3,0,3872.64 x 2422.98,,layouts_1_3.rst
 sign-off at commit ca9fce1 (SIGNOFF PASS),cse_slice,2,sign-off,35132,5433,0.236,0.000,0.008,2,0,958.08 x 1995.84,66.2,layouts_1_3.rst
 sign-off at commit ca9fce1 (SIGNOFF PASS),uvira_cse,2,sign-off,30943,,0.405,0.000,0.094,3,0,3872.64 x 2422.98,,layouts_1_3.rst
+layout trial pins held: flow of commit d44acbb,cse_slice,2,final,,,-0.100,-1.108,0.026,7,0,958.08 x 1995.84,66.3,pins_1_3.rst
+layout trial pins held: flow of commit d44acbb,uvira_cse,2,final,,,0.077,0.000,0.074,4,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: rail stacks at every third strap in the slice,cse_slice,2,final,,,-0.095,-1.317,0.022,14,0,958.08 x 1995.84,66.8,pins_1_3.rst
+layout trial pins held: rail stacks at every third strap in the slice,uvira_cse,2,final,,,0.172,0.000,0.100,2,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: free rows drawn whole; top slice mouths and memory pin edges,cse_slice,2,final,,,0.403,0.000,0.094,0,0,958.08 x 1995.84,67.1,pins_1_3.rst
+layout trial pins held: free rows drawn whole; top slice mouths and memory pin edges,uvira_cse,2,final,,,0.067,0.000,0.108,28,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: global-route hold margin just under 0,cse_slice,2,final,,,0.336,0.000,0.095,0,0,958.08 x 1995.84,66.6,pins_1_3.rst
+layout trial pins held: global-route hold margin just under 0,uvira_cse,2,final,,,0.457,0.000,0.106,2,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: hold repair pads only missed ends,cse_slice,2,final,,,0.399,0.000,0.021,0,0,958.08 x 1995.84,66.2,pins_1_3.rst
+layout trial pins held: hold repair pads only missed ends,uvira_cse,2,final,,,0.113,0.000,0.030,1,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: trim chains given up one buffer at a time,cse_slice,2,final,,,0.399,0.000,0.021,0,0,958.08 x 1995.84,66.2,pins_1_3.rst
+layout trial pins held: trim chains given up one buffer at a time,uvira_cse,2,final,,,0.108,0.000,0.024,1,0,3872.64 x 2422.98,,pins_1_3.rst
+layout trial pins held: top takes up to eight balance rounds,cse_slice,2,final,,,0.399,0.000,0.021,0,0,958.08 x 1995.84,66.2,pins_1_3.rst
+layout trial pins held: top takes up to eight balance rounds,uvira_cse,2,final,,,0.109,0.000,0.024,1,0,3872.64 x 2422.98,,pins_1_3.rst
+sign-off at commit af0b4f2 (SIGNOFF PASS),cse_slice,2,sign-off,35132,5433,0.446,0.000,0.011,0,0,958.08 x 1995.84,66.2,pins_1_3.rst
+sign-off at commit af0b4f2 (SIGNOFF PASS),uvira_cse,2,sign-off,30943,,0.204,0.000,0.026,1,0,3872.64 x 2422.98,,pins_1_3.rst
