@@ -37,6 +37,15 @@ fails::
     PIN_CHECK FAIL build/flow/uvira_cse/final.def: ahb_haddr[10] layer changed and moved: Metal4 (1254.140 2422.260) (1254.340 2422.980), the set has Metal2 (1251.260 2422.260) (1251.460 2422.980)
     PIN_CHECK FAIL build/flow/uvira_cse/final.def: 317 pins against 317 in flow/pins/uvira_cse.pins, 171 differ
 
+The power grid stage's comparison of the supply pins, run by hand on the
+slice's power grid database of the record build against the self test's set,
+stopped as it should::
+
+    PINS tests/cases/pin_check/set.pins: supply pin VDD has 307 boxes unlike the set's 2: first difference {Metal1 0 1001480 160 1001920} {TopMetal1 10000 0 15000 200000}
+
+and against the slice's own set it passed (``PINS 2 supply pins as in
+flow/pins/cse_slice.pins``).
+
 Trials
 ------
 
