@@ -141,7 +141,9 @@ passed all 13 steps in 56 min. Its final DEF files equal, byte for byte,
 those of the last trial. The two recorded runs wrote runs/signoff.csv,
 committed from that clone as commit ``5656dad``. Beside it, ``make ci
 THREADS=3 CI_THREADS=3`` in a second clean clone of the same commit passed
-all nine steps in 36 min, its final DEF files again equal to the record's.
+all nine steps in 36 min, its final DEF files again equal to the record's,
+and .ci/run in a clean clone of commit ``dae919a``, with HOME unset and 8
+threads, passed all nine in 25 min with the same layouts.
 
 .. list-table::
    :header-rows: 1
