@@ -12,8 +12,9 @@ route-overflow:
 	@$(ROUTE_OVERFLOW_RUN) $(call route_overflow_logs,,$(LEVELS),detail_route,$(BUILD),detail_route.log)
 
 # SELF TEST
-# Routes over capacity, an unread report and a missing log must each fail with
-# their own message; the clean case must pass.
+# Routes over capacity, an unread report, a full route that reports overflow and
+# no markers, and a missing log must each fail with their own message; the clean
+# case must pass.
 ROUTE_OVERFLOW_CASES := tools/cases/route_overflow
 ROUTE_OVERFLOW_SELFTEST := build/checks/route_overflow_selftest
 
@@ -29,6 +30,7 @@ route-overflow-selftest:
 	@mkdir -p $(ROUTE_OVERFLOW_SELFTEST)
 	$(call route_overflow_bad_case,over,detail_route,detail_route.log,over_capacity=2 routes_over=1)
 	$(call route_overflow_bad_case,unparsable,eco,eco.log,unread router line)
+	$(call route_overflow_bad_case,carried_over,detail_route,detail_route.log,1 tracks over and stored no congestion markers)
 	$(call route_overflow_bad_case,missing,eco,eco.log,verdict=FAIL missing log)
 	@$(ROUTE_OVERFLOW_RUN) --log clean detail_route $(ROUTE_OVERFLOW_CASES)/clean/detail_route.log \
 		|| { echo "route-overflow-selftest: FAIL the clean case failed"; exit 1; }

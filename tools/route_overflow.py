@@ -157,8 +157,16 @@ def read_routes(path, stage):
             continue
         if code == "1279":
             match = CARRIED.match(message)
-            if not match or full is not None:
+            if not match:
                 raise Unreadable(f"line {number}: unread router line: {text}")
+            if full is not None:
+                # A full route that ends within capacity stores no markers and
+                # says so where an earlier route left some.
+                if full["tracks"] > 0:
+                    raise Unreadable(f"line {number}: the full route of line {full['line']} reports {full['edges']} "
+                                     f"edges {full['tracks']} tracks over and stored no congestion markers")
+                full["carried"] = int(match.group(1))
+                continue
             route = update or new_route("update", number, after)
             route["carried"] = int(match.group(1))
             route["report"] = number
