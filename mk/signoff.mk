@@ -2,9 +2,9 @@ LAYOUT_CHECK_OUT := build/checks/layout
 LAYOUT_SELFTEST_OUT := build/checks/selftest/layout
 SIGNOFF_LOGS := $(LAYOUT_CHECK_OUT)/signoff
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := 13
+SIGNOFF_STEPS := 14
 
-.PHONY: layout-check layout-check-selftest signoff
+.PHONY: layout-check layout-check-selftest antenna-check antenna-check-selftest signoff
 
 # LAYOUT CHECK
 # No level draws on TopMetal2, which belongs to the chip, and the levels' static
@@ -52,6 +52,49 @@ layout-check-selftest:
 		'IR FAIL cse_slice VDD: unread line' \
 		'IR FAIL cse_slice VDD: unread figures nan V')
 
+# ANTENNAS
+# Each level's GDS, with the wires and gates inside its slices and memories,
+# against the antenna rules, a diode counted only from the metal that joins it
+# (scripts/antenna_check). The two levels run side by side.
+ANTENNA_OUT := build/checks/antenna
+ANTENNA_THREADS_$(PARTITION) := 4
+ANTENNA_THREADS_$(TOP) := 8
+ANTENNA_LEFS := $(call kit_view,lef,sg13g2_stdcell.lef,sg13g2_stdcell) \
+	$(foreach memory,$(MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef) $(PARTITION_LEF)
+antenna_run = $(PYTHON_EXE) scripts/antenna_check --gds $(BUILD)/$(1)/final.gds --top $(1) \
+	--def $(BUILD)/$(1)/final.def --slice-def $(BUILD)/$(PARTITION)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)) \
+	--threads $(ANTENNA_THREADS_$(1)) --out $(ANTENNA_OUT)/$(1) > $(ANTENNA_OUT)/$(1).txt 2>&1
+
+antenna-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(PARTITION_LEF)
+	@mkdir -p $(ANTENNA_OUT)
+	@$(call antenna_run,$(PARTITION)) & slice=$$!; $(call antenna_run,$(TOP)) & top=$$!; \
+		status=0; wait $$slice || status=1; wait $$top || status=1; \
+		cat $(foreach level,$(LEVELS),$(ANTENNA_OUT)/$(level).txt); exit $$status
+
+# A gate under a Metal4 plate of 265 times its area: bare, with a diode that
+# only Metal5 joins, and with one that Metal1 joins. The first two must fail
+# and the third pass; a missing GDS must fail.
+antenna-check-selftest:
+	@mkdir -p $(ANTENNA_OUT)/selftest
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_OUT)/selftest
+	@for case in bare high; do \
+		if $(PYTHON_EXE) scripts/antenna_check --gds $(ANTENNA_OUT)/selftest/antenna_$$case.gds --top antenna_$$case \
+				--threads 2 --out $(ANTENNA_OUT)/selftest/$$case > $(ANTENNA_OUT)/selftest/$$case.txt 2>&1; then \
+			cat $(ANTENNA_OUT)/selftest/$$case.txt; echo "antenna-check-selftest: FAIL $$case passed its bad input"; exit 1; fi; \
+		grep -q "ANTENNA antenna_$$case Ant.b_Metal4 ratio 268 " $(ANTENNA_OUT)/selftest/$$case.txt || { \
+			cat $(ANTENNA_OUT)/selftest/$$case.txt; echo "antenna-check-selftest: FAIL $$case failed without its Metal4 ratio"; exit 1; }; \
+		grep -h 'ANTENNA' $(ANTENNA_OUT)/selftest/$$case.txt; \
+	done
+	@$(PYTHON_EXE) scripts/antenna_check --gds $(ANTENNA_OUT)/selftest/antenna_low.gds --top antenna_low \
+		--threads 2 --out $(ANTENNA_OUT)/selftest/low > $(ANTENNA_OUT)/selftest/low.txt 2>&1 || { \
+		cat $(ANTENNA_OUT)/selftest/low.txt; echo "antenna-check-selftest: FAIL the diode joined by Metal1 failed"; exit 1; }
+	@cat $(ANTENNA_OUT)/selftest/low.txt
+	@if $(PYTHON_EXE) scripts/antenna_check --gds $(ANTENNA_OUT)/selftest/absent.gds --top absent \
+			--out $(ANTENNA_OUT)/selftest/absent > $(ANTENNA_OUT)/selftest/absent.txt 2>&1 \
+			|| ! grep -q 'ANTENNA FAIL absent: no GDS' $(ANTENNA_OUT)/selftest/absent.txt; then \
+		cat $(ANTENNA_OUT)/selftest/absent.txt; echo "antenna-check-selftest: FAIL a missing GDS did not fail as such"; exit 1; fi
+	@echo "antenna-check-selftest: the bare gate and the one whose diode only Metal5 joins failed, the one whose diode Metal1 joins passed, and the missing GDS failed"
+
 # SIGN-OFF
 # Every level from its sources to GDS on the updated kit and the slice's views,
 # a whole recorded sign-off run of each level in turn, the proof of both
@@ -77,6 +120,7 @@ signoff:
 	$(call signoff_step,flat-timing,$(MAKE) flat-timing,,-a)
 	$(call signoff_step,check,$(MAKE) check,,-a)
 	$(call signoff_step,layout-check,$(MAKE) layout-check,,-a)
+	$(call signoff_step,antenna-check,$(MAKE) antenna-check,,-a)
 	$(call signoff_step,clock-check,$(MAKE) clock-check,,-a)
 	$(call signoff_step,banned-check,$(MAKE) banned-check,,-a)
 	$(call signoff_step,equivalence,$(MAKE) equivalence,,-a)
