@@ -181,7 +181,7 @@ $(BUILD)/%/7_clock_tree.odb: $(BUILD)/%/7_clock_tree.stamp
 # GLOBAL ROUTE
 ROUTE_COMMON := flow/config/route.tcl flow/config/floorplan.tcl flow/route_capacity.tcl
 
-$(BUILD)/%/8_global_route.stamp: $(BUILD)/%/7_clock_tree.odb $(FLOW_COMMON) flow/global_route.tcl \
+$(BUILD)/%/8_global_route.stamp: $(BUILD)/%/7_clock_tree.odb $(FLOW_COMMON) flow/global_route.tcl flow/diodes.tcl \
 		$(ROUTE_COMMON) $$(TIMING_INPUTS_$$*) FORCE
 	$(stamp)
 

@@ -6,44 +6,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers($level) -]
 
-# SLICE DIODES
-# One beside each slice input, and one beside each gate input that a slice
-# output drives, each joined to its net.
-proc add_diode {net x y} {
-    set diode [odb::dbInst_create $::block $::antenna_master "slice_diode_$::diodes"]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    incr ::diodes
-}
-if {$level ne $partition} {
-    set antenna_master [[ord::get_db] findMaster $antenna_cell]
-    set diodes 0
-    set gate_diodes 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $partition} continue
-        set slice_box [$inst getBBox]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-            set box [$iterm getBBox]
-            set outside [expr {[$box yCenter] > [$slice_box yCenter] ? [$slice_box yMax] + 6 * $dbu : [$slice_box yMin] - 6 * $dbu}]
-            if {[$iterm isInputSignal]} {
-                add_diode $net [$box xCenter] $outside
-                continue
-            }
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-                set load_box [$load getBBox]
-                add_diode $net [$load_box xCenter] [$load_box yCenter]
-                incr gate_diodes
-            }
-        }
-    }
-    global_connect
-    detailed_placement
-    puts "ROUTE $diodes diodes beside slice inputs and the $gate_diodes gate inputs that slice outputs drive"
-}
+source $flow_dir/diodes.tcl
 
 source $flow_dir/route_capacity.tcl
 

@@ -36,10 +36,12 @@ set output_hold_step 0.04
 set output_hold_rounds 3
 
 # ANTENNAS
-# A diode beside each slice input at the top: the slice's abstract has no antenna
-# values, so wires into it would pass the check and break the rule in the GDS.
+# Diodes beside the slices' and memories' inputs and the gates behind them
+# (flow/diodes.tcl); the router's repair after detailed routing takes the rest.
+# A memory input's diode goes to a free site within the reach of its pin.
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
+set memory_diode_reach 24.0
 
 # DETAILED ROUTING
 set route_drc_limit 0
