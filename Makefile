@@ -189,7 +189,7 @@ $(BUILD)/%/8_global_route.odb: $(BUILD)/%/8_global_route.stamp
 	$(call run_stage,$(BUILD)/$*/7_clock_tree.odb,global_route)
 
 # DETAILED ROUTE
-$(BUILD)/%/9_detail_route.stamp: $(BUILD)/%/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl \
+$(BUILD)/%/9_detail_route.stamp: $(BUILD)/%/8_global_route.odb $(FLOW_COMMON) flow/detail_route.tcl flow/diodes.tcl \
 		flow/memory_clock.tcl flow/clock_balance.tcl flow/config/clock.tcl \
 		$(ROUTE_COMMON) FORCE
 	$(stamp)

@@ -218,6 +218,29 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     extract_wires
     report_slack detail_route_repaired extracted
 }
+
+# DIODES AFTER THE REPAIRS
+# The repairs' buffers can leave a pin or gate without its diode (flow/diodes.tcl);
+# the missing ones are added and routed in place, and the antennas checked again.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source $flow_dir/diodes.tcl
+global_route -start_incremental
+set mended [mend_diodes]
+global_route -end_incremental
+if {$mended > 0} {
+    detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+    set violations [check_antennas -report_file $out_dir/9_antenna.rpt]
+    if {$violations > 0} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        detailed_placement
+        detailed_route -output_drc $out_dir/9_route_drc.rpt -bottom_routing_layer $lowest -top_routing_layer $highest -verbose 1
+        set violations [check_antennas -report_file $out_dir/9_antenna.rpt]
+    }
+    puts "ROUTE antenna violations after the mended diodes $violations"
+    extract_wires
+    report_slack detail_route_diodes extracted
+}
 puts "ROUTE slew, capacitance and fanout violations at the end [electrical_violations]"
 foreach clock_port $balanced_clocks {
     report_register_spread $clock_port "at the end,"

@@ -7,6 +7,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal [join $signal_layers($level) -]
 
 source $flow_dir/diodes.tcl
+place_diodes
 
 source $flow_dir/route_capacity.tcl
 

@@ -38,10 +38,13 @@ set output_hold_rounds 3
 # ANTENNAS
 # Diodes beside the slices' and memories' inputs and the gates behind them
 # (flow/diodes.tcl); the router's repair after detailed routing takes the rest.
-# A memory input's diode goes to a free site within the reach of its pin.
+# A memory input's diode goes to a free site within the reach of its pin. After
+# the last repair, a pin or gate whose net has no diode within the mend reach of
+# it gets one (Manhattan distance).
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set memory_diode_reach 24.0
+set diode_mend_reach 60.0
 
 # DETAILED ROUTING
 set route_drc_limit 0
