@@ -153,6 +153,11 @@ proc balance_register_clocks {clock_port window delay {floor 0}} {
     set earliest [tcl::mathfunc::min {*}$times]
     set latest [tcl::mathfunc::max {*}$times]
     puts [format "CLOCK %s registers from %.3f to %.3f ns, skew %.3f ns" $clock_port $earliest $latest [expr {$latest - $earliest}]]
+    if {$latest - $earliest <= $::balance_stop && $floor <= $latest} {
+        puts [format "CLOCK %s spread within %.3f ns and the floor met: no trims" $clock_port $::balance_stop]
+        set ::balance_latest $latest
+        return 0
+    }
     if {$floor > $latest} {
         puts [format "CLOCK %s latest register %.3f ns taken up to the floor %.3f ns" $clock_port $latest $floor]
         set latest $floor

@@ -64,6 +64,13 @@ set balance_trim_delay 0.12
 # to eight rounds; rounds end once one adds no trim.
 set balance_rounds [expr {$level eq $partition ? 3 : 8}]
 
+# A round trims every branch more than the window before the latest register,
+# and its routes move other branches by up to 0.025 ns, so a round after the
+# spread has come within the bound can take it out again. Rounds end once the
+# spread is within this stop, 0.01 ns inside the plan's 0.15 ns bound, and the
+# floor is met.
+set balance_stop 0.14
+
 # A trim counted at 0.12 ns measured 0.10 to 0.17 ns on extracted wires, and
 # a branch behind it moved up to 0.155 ns, since the trim's weak drive also
 # slows the cells behind it. A trimmed branch whose latest register then lies
