@@ -1,17 +1,17 @@
 name,figure,value
 cse_slice,bench_frame_cycles,549
-cse_slice,cell_area_um2,699693
+cse_slice,cell_area_um2,703180
 cse_slice,core_area_um2,1.67315e+06
 cse_slice,die_area_um2,1.91217e+06
 cse_slice,excepted_endpoints,0
 cse_slice,exceptions,4
-cse_slice,hold_slack_ns,0.011276
+cse_slice,hold_slack_ns,0.020053
 cse_slice,period_ns,7.692
-cse_slice,power_mw,63.106
-cse_slice,setup_slack_ns,0.446487
+cse_slice,power_mw,63.2699
+cse_slice,setup_slack_ns,0.191642
 cse_slice,synth_cells,35132
 cse_slice,timed_endpoints,23168
-cse_slice,wire_length_um,2.62553e+06
+cse_slice,wire_length_um,2.62479e+06
 eco_cse_slice,bench_frame_cycles,549
 eco_cse_slice,cell_area_um2,697390
 eco_cse_slice,core_area_um2,1.67315e+06
@@ -69,16 +69,16 @@ rate_uvira_cse,synth_cells,31518
 rate_uvira_cse,timed_endpoints,30143
 rate_uvira_cse,wire_length_um,2.93819e+06
 uvira_cse,bench_frame_cycles,549
-uvira_cse,cell_area_um2,634334
+uvira_cse,cell_area_um2,638979
 uvira_cse,core_area_um2,9.38333e+06
 uvira_cse,die_area_um2,9.38333e+06
 uvira_cse,excepted_endpoints,7916
 uvira_cse,exceptions,22
-uvira_cse,hold_slack_ns,0.025928
+uvira_cse,hold_slack_ns,0.031095
 uvira_cse,max_delays_ns,77
 uvira_cse,period_ns,7.692
-uvira_cse,power_mw,283.309
-uvira_cse,setup_slack_ns,0.203692
+uvira_cse,power_mw,286.379
+uvira_cse,setup_slack_ns,0.180833
 uvira_cse,synth_cells,30943
 uvira_cse,timed_endpoints,30503
-uvira_cse,wire_length_um,3.08452e+06
+uvira_cse,wire_length_um,3.09997e+06
