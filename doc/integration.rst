@@ -167,10 +167,10 @@ Netlists
 ~~~~~~~~
 
 - ``LEVEL.v`` leaves out the fill cells (``sg13g2_fill_1``, ``_2``, ``_4`` and
-  ``_8``) at both levels and the 752 antenna diodes (``sg13g2_antennanp``) of
-  the top. These cells have no function. The top's SPEF still names the
-  diodes' pins, so a timer that reads ``uvira_cse.v`` warns of them and leaves
-  out their pin capacitance. The design has no tap, end cap or decap cells.
+  ``_8``) and the antenna diodes (``sg13g2_antennanp``: 535 in the slice, 844
+  at the top) at both levels. These cells have no function. Each level's SPEF
+  still names the diodes' pins, so a timer that reads ``LEVEL.v`` warns of
+  them and leaves out their pin capacitance, about 1.1 fF each. The design has no tap, end cap or decap cells.
   The top's netlist instantiates ``cse_slice`` four times, so the slice's
   netlist must be simulated with it.
 - ``LEVEL.physical.v`` keeps every cell and adds the supply connections, for

@@ -151,3 +151,12 @@ layout trial pins held: top takes up to eight balance rounds,cse_slice,2,final,,
 layout trial pins held: top takes up to eight balance rounds,uvira_cse,2,final,,,0.109,0.000,0.024,1,0,3872.64 x 2422.98,,pins_1_3.rst
 sign-off at commit af0b4f2 (SIGNOFF PASS),cse_slice,2,sign-off,35132,5433,0.446,0.000,0.011,0,0,958.08 x 1995.84,66.2,pins_1_3.rst
 sign-off at commit af0b4f2 (SIGNOFF PASS),uvira_cse,2,sign-off,30943,,0.204,0.000,0.026,1,0,3872.64 x 2422.98,,pins_1_3.rst
+antenna trial 1: diodes on every memory input,cse_slice,2,final,,,0.202,0.000,0.021,0,0,958.08 x 1995.84,66.7,antenna_diodes.rst
+antenna trial 1: diodes on every memory input,uvira_cse,2,final,,,0.160,0.000,0.030,3,0,3872.64 x 2422.98,,antenna_diodes.rst
+antenna trial 2: memory inputs that logic drives,cse_slice,2,final,,,0.177,0.000,0.022,0,0,958.08 x 1995.84,66.5,antenna_diodes.rst
+antenna trial 2: memory inputs that logic drives,uvira_cse,2,final,,,0.024,0.000,0.032,1,0,3872.64 x 2422.98,,antenna_diodes.rst
+antenna trial 3: as 2 with every top memory input,uvira_cse,2,final,,,-0.035,-0.035,0.023,,0,3872.64 x 2422.98,,antenna_diodes.rst
+antenna trial 4: diodes mended after the last repair,cse_slice,2,final,,,0.177,0.000,0.020,0,0,958.08 x 1995.84,66.5,antenna_diodes.rst
+antenna trial 4: diodes mended after the last repair,uvira_cse,2,final,,,0.065,0.000,0.023,1,0,3872.64 x 2422.98,,antenna_diodes.rst
+antenna trial 5: register balance stops within 0.14 ns,cse_slice,2,final,,,0.177,0.000,0.020,0,0,958.08 x 1995.84,66.5,antenna_diodes.rst
+antenna trial 5: register balance stops within 0.14 ns,uvira_cse,2,final,,,0.055,0.000,0.023,1,0,3872.64 x 2422.98,,antenna_diodes.rst
